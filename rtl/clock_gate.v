@@ -1,0 +1,19 @@
+// ============================================================================
+// clock_gate.v   Latch-based clock gate with test enable
+// ============================================================================
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clock
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clock)
+    );
+
+endmodule

@@ -1,0 +1,67 @@
+// ============================================================================
+// kit_cells.v   Zero-delay models of kit cells for unit benches
+// ============================================================================
+
+// The kit's own models take their delayed inputs from timing checks, which
+// neither Icarus nor Verilator drives, so unit benches use these instead.
+
+module sg13g2_slgcp_1 (
+    output wire GCLK,
+    input  wire GATE,
+    input  wire CLK,
+    input  wire SCE
+);
+
+    reg enable_latched;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_mux2_2 (
+    output wire X,
+    input  wire A0,
+    input  wire A1,
+    input  wire S
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
+
+module sg13g2_dlhq_1 (
+    output reg  Q,
+    input  wire D,
+    input  wire GATE
+);
+
+    always @(*) begin
+        if (GATE) begin
+            Q = D;
+        end
+    end
+
+endmodule
+
+module sg13g2_dfrbpq_1 (
+    output reg  Q,
+    input  wire CLK,
+    input  wire D,
+    input  wire RESET_B
+);
+
+    always @(posedge CLK or negedge RESET_B) begin
+        if (!RESET_B) begin
+            Q <= 1'b0;
+        end else begin
+            Q <= D;
+        end
+    end
+
+endmodule
