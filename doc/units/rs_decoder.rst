@@ -1,0 +1,315 @@
+..  ===========================================================================
+..  rs_decoder.rst   Reed-Solomon decoder: syndromes, locator, search
+..  ===========================================================================
+
+=====================
+Reed-Solomon decoder
+=====================
+
+1  Design
+=========
+
+The Reed-Solomon decoder (``rs_decoder``, ring node 0x07) corrects the
+codeword blocks that the codeword reader sends and passes their data
+codewords to the result port. Symbols are bytes of GF(256). Each block
+carries its own field polynomial (0x11D for QR, 0x12D for Data Matrix)
+and the exponent b of the first generator root (alpha^0 or alpha^1), and
+holds n <= 255 codewords of which c <= 32 are check codewords, so up to
+t = 16 errors can be corrected.
+
+The decoder is a two-stage pipeline on the codeword buffers CW0 and CW1.
+The front stage receives a block into one buffer and forms its
+syndromes as the codewords arrive. It then finds the error locator with
+the inversionless Berlekamp-Massey algorithm, one iteration per cycle,
+and an error evaluator. The back stage takes the locator and evaluator,
+searches all n positions of the block one per cycle for errors, and
+reads the block's data codewords out of its buffer with the errors
+applied. While the back stage works on one block, the front stage
+receives the next one into the other buffer.
+
+The unit is built from the modules below.
+
+===========================  ==================================================
+Module                       Contents
+===========================  ==================================================
+``rs_decoder``               block framing, buffer ports, hand-over, registers
+``rs_syndrome``              33 syndrome accumulators
+``rs_berlekamp_massey``      locator iteration, evaluator, locator latency
+``rs_chien_forney``          position search, error values, error list
+``rs_readout``               buffer reads, correction, result queue
+``gf_multiply``              GF(256) multiplier for both field polynomials
+``gf_inverse``               GF(256) inverse for both field polynomials
+===========================  ==================================================
+
+2  Ports
+========
+
+Besides the common unit ports of the specification (section 4.1), the
+codeword stream (section 4.5), the result stream (section 4.6) and the
+functional ports of CW0 and CW1 (section 4.2, ``cw0_*`` and ``cw1_*``),
+the unit has no ports. ``scan_en`` is not used because the unit has no
+clock gate of its own. The stream ports are summarized below from the
+decoder's side.
+
+==========================  =====  ======  ===============================================
+Port                        Dir    Width   Use in the decoder
+==========================  =====  ======  ===============================================
+``codeword_valid``          in     1       a codeword is offered
+``codeword_ready``          out    1       registered, low in reset (section 5.1)
+``codeword_data``           in     8       the codeword
+``codeword_first``          in     1       not used, a block starts after the previous end
+``codeword_last``           in     1       ends the block
+``codeword_symbol_last``    in     1       taken with the first codeword
+``block_length``            in     8       taken with the first codeword, checked at the end
+``block_check_count``       in     6       taken with the first codeword
+``block_field``             in     1       taken with the first codeword
+``block_first_root``        in     1       taken with the first codeword
+``result_valid``            out    1       a data codeword is offered
+``result_ready``            in     1       the result port takes it
+``result_data``             out    8       the corrected data codeword
+``result_last``             out    1       last data codeword of a symbol
+==========================  =====  ======  ===============================================
+
+3  Operation
+============
+
+3.1  Receiving a block
+----------------------
+
+A block starts with the first codeword accepted after reset or after the
+previous block's end. The block parameters and ``codeword_symbol_last``
+are latched from that codeword. The block ends at the codeword that
+carries ``codeword_last``, or at its 255th codeword if none does. The
+number of codewords received is the block length n used everywhere
+below. Codeword i of the block (i = 0 for the first) is written to word i
+of the front stage's buffer at bits [7:0] with write mask 0x00FF. Bits
+[15:8] of the buffers are never written and never used.
+
+3.2  Syndromes
+--------------
+
+The decoder keeps 33 accumulators A_0 to A_32. For every codeword r_i,
+A_m becomes A_m alpha^m + r_i, and the first codeword of a block loads
+r_i. After the last codeword A_m = r(alpha^m) with
+r(x) = sum of r_i x^(n-1-i), so the block's syndromes are
+S_k = A_(b+k) for k = 0 to c - 1. Keeping alpha^0 to alpha^32 instead of
+two sets of roots halves the constant multipliers.
+
+3.3  Error locator
+------------------
+
+The locator is found by the inversionless Berlekamp-Massey algorithm in
+c iterations, one per cycle. The registers are the locator Lambda and
+the auxiliary polynomial B (17 coefficients each), the syndrome window
+T (17 bytes, T_j = S_(r-j) in iteration r, zero for r < j), the scale
+gamma and the length L. They start at Lambda = B = 1, gamma = 1, L = 0,
+T_0 = S_0. Iteration r (0 to c - 1) does the steps below in one cycle.
+
+1. delta = sum of Lambda_j T_j over j = 0 to 16.
+2. Lambda_j becomes gamma Lambda_j + delta B_(j-1), with B_(-1) = 0.
+3. If delta is not zero and 2L <= r, B becomes the old Lambda,
+   L becomes r + 1 - L and gamma becomes delta. Otherwise B becomes x B.
+4. T shifts by one (T_j becomes T_(j-1)) and T_0 takes S_(r+1), or zero
+   after the last iteration.
+
+Coefficients above x^16 are dropped. This changes no result of a block
+that ends with L <= 16, because L never decreases and the polynomials
+used in an iteration then have degree at most L. A block with L > 16 is
+uncorrectable in any case.
+
+3.4  Error evaluator
+--------------------
+
+Forney's algorithm needs an evaluator. The decoder uses the upper part
+of S(x) Lambda(x), which needs only the last 17 syndromes, so it follows
+from the window T left by the iterations. In 16 further cycles delta is
+formed as in step 1 with Lambda held and T shifting in zeros, and delta
+of cycle k is
+
+    Omega_k = sum of Lambda_j S_(c+k-j) over j = k + 1 to L.
+
+The values are shifted into B. For an error of value e at position
+p (the codeword with i = n - 1 - p, X = alpha^p) this evaluator gives
+
+    e = Omega(X^-1) / (X^(b+c) Lambda_odd(X^-1)),
+
+where Lambda_odd holds the odd terms of Lambda. A register h is
+multiplied by alpha in every iteration from alpha^b, so it holds
+alpha^(b+c) at the end.
+
+3.5  Search
+-----------
+
+When the back stage is free it takes Lambda, Omega, h, L and the block
+parameters, and the front stage's buffer passes to it. The search then
+tests positions p = 0 to n - 1, one per cycle. Register V_j starts at
+Lambda_j and is multiplied by alpha^(-j) every cycle, register W_k starts
+at Omega_k and is multiplied by alpha^(-k), and register Z starts at 1
+and is multiplied by h. Position p is an error position when the sum of
+the V_j is zero. Its value is formed in a three-stage pipeline: the
+product D = Z Lambda_odd, then 1/D, then Omega(X^-1)/D. Every error
+position and value is written to the error list (16 entries). A locator
+with Lambda_0 != 0 and degree at most 16 has at most 16 roots, so the
+list cannot overflow.
+
+3.6  Decision and read-out
+--------------------------
+
+A block is correctable when all of these hold:
+
+* it has no parameter error (section 5.4),
+* 2L <= c,
+* the number of error positions found equals L.
+
+The decision is taken when the search has ended. The data codewords
+i = 0 to n - c - 1 are then read from the buffer in order. For a
+correctable block every codeword whose index is in the error list is
+combined with its value by exclusive OR. An uncorrectable block is sent
+as it was received. ``result_last`` is high with the last data codeword
+of a block that was latched with ``codeword_symbol_last``. When the last
+data codeword has been taken by the result port, the buffer is free and
+the back stage takes the next block.
+
+4  Timing
+=========
+
+4.1  Cycle table
+----------------
+
+Cycle 0 is the cycle in which the block's last codeword is transferred.
+The front stage then runs as below. The figures assume no wait for the
+back stage.
+
+==================  =====================================================
+Cycle               Front stage
+==================  =====================================================
+1                   start: Lambda, B, gamma, L, T_0 and h are loaded
+2 to c + 1          iterations r = 0 to c - 1
+c + 2               the locator is ready, the latency registers show it
+c + 2 to c + 17     evaluator
+c + 18 on           waiting for the back stage, hand-over when it is free
+==================  =====================================================
+
+``codeword_ready`` is low from cycle 1 until the cycle after the
+hand-over. If the hand-over is in cycle H, the back stage runs as below.
+
+==================  =====================================================
+Cycle               Back stage
+==================  =====================================================
+H + 1 to H + n      search of positions p = 0 to n - 1
+H + n + 3           decision, counters and last-block registers updated
+H + n + 4 on        read-out, at most one data codeword per cycle
+==================  =====================================================
+
+4.2  Locator latency
+--------------------
+
+The locator latency of a block is the number of cycles from the
+transfer of its last codeword to the first cycle in which its locator is
+complete, which is c + 2 by the table above. It is at most 34 cycles,
+within the specification's limit of 38. A block never waits for the
+locator logic, because the front stage accepts a block only after
+handing the previous one over. The latency is measured by a counter
+that starts at the last transfer, and LOCATOR_LATENCY_LAST and
+LOCATOR_LATENCY_MAX are written in cycle c + 1, so they show the new
+value from cycle c + 2. A block with a parameter error has latency 2.
+
+4.3  Throughput
+---------------
+
+The back stage holds a block for its search (n + 4 cycles) and its
+read-out, which takes one cycle per data codeword when ``result_ready``
+stays high. The result port takes one codeword every two cycles, so a
+block of 255 codewords with 32 check codewords holds the back stage for
+about 255 + 4 + 2 x 223 = 705 cycles. The front stage receives the next
+block meanwhile, so the decoder sends about 0.32 data codewords per
+cycle for such blocks and more for short ones.
+
+5  Special cases
+================
+
+5.1  Both buffers busy
+----------------------
+
+The front stage accepts the first codeword of a block only when it holds
+no block. After its last codeword the front stage keeps its block and
+buffer until the back stage is free, which is when the previous block's
+last data codeword has been taken. ``codeword_ready`` stays low
+meanwhile, so a new block waits on the codeword stream and nothing is
+lost or overwritten. ``codeword_ready`` is high while a block is being
+received and never drops inside a block.
+
+5.2  More than t errors
+-----------------------
+
+A block with more errors than c / 2 usually gives L > c / 2, or fewer
+roots in positions 0 to n - 1 than L, and is then uncorrectable and sent
+unchanged. It is counted in BLOCKS_UNCORRECTABLE and STATUS.correctable
+is low. As with every Reed-Solomon decoder, such a block can also lie
+within c / 2 of another codeword, and it is then corrected to that
+codeword and counted as corrected. The model shows the same outcome.
+
+5.3  Odd or zero check count
+----------------------------
+
+The iterations run over all c syndromes, so an odd c corrects up to
+(c - 1) / 2 errors and uses the last syndrome for detection. QR version
+1 blocks have c = 7, 13 or 17. The QR standard's misdecode protection,
+which corrects fewer errors in these blocks, is left to the host, which
+can read the error count in STATUS. A block with c = 0 has no syndromes.
+Its locator is 1, so it is correctable with no error and all n codewords
+are sent unchanged.
+
+5.4  Parameter errors
+---------------------
+
+A block has a parameter error when c > 32, when c >= n, when n differs
+from the latched ``block_length``, or when it was ended at its 255th
+codeword without ``codeword_last``. The locator then runs no iteration
+(latency 2), the search runs as usual and finds no error, and the block
+is uncorrectable and sent unchanged as its first n - c codewords. When
+c >= n no codeword is sent, and if the block carried
+``codeword_symbol_last`` the symbol gets no ``result_last``. Codewords
+after the 255th of an unended block start a new block with the
+parameters on the stream at that time.
+
+5.5  Reset
+----------
+
+The unit has one reset, the core reset ``rst_n``, which includes the
+core soft reset. Every register is cleared asynchronously, so one
+``clk`` cycle of reset is enough. Blocks in flight are dropped, the
+counters and registers read zero, and both buffers are free.
+``codeword_ready`` and ``result_valid`` are low during reset.
+``codeword_ready`` is a register and rises at the first clock edge
+after the release, so a codeword offered in the first cycle after reset
+is accepted one cycle later.
+
+6  Implementation
+=================
+
+6.1  Iteration path
+-------------------
+
+The path of one iteration runs from the Lambda and T registers through
+17 products and their sum to delta, and from delta through the product
+delta B_(j-1) and the sum with gamma Lambda_j back into Lambda. It is the
+longest logic path of the chip.
+
+6.2  Results
+------------
+
+Synthesis and timing results are listed in section 7 with the runs.
+
+7  Verification
+===============
+
+The reference model is ``model/rs.py``. It gives the result stream and
+the registers of a sequence of blocks and holds the encoder that other
+models use to build symbols.
+
+=======================  ==================================================  =========
+Run                      Checks                                              Result
+=======================  ==================================================  =========
+not run yet
+=======================  ==================================================  =========
