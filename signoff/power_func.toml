@@ -1,0 +1,7 @@
+# ============================================================================
+# power_func.toml   Functional power workload
+# ============================================================================
+
+[power]
+mode     = "func"
+workload = "test=workload"
