@@ -65,3 +65,35 @@ module sg13g2_dfrbpq_1 (
     end
 
 endmodule
+
+// Pad pins follow the Liberty directions, not the inout pins of the kit's own
+// pad models, so that the top simulates without tristate resolution.
+module sg13g2_IOPadIn (
+    input  wire pad,
+    output wire p2c
+);
+
+    assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut16mA (
+    output wire pad,
+    input  wire c2p
+);
+
+    assign pad = c2p;
+
+endmodule
+
+module sg13g2_IOPadVdd ();
+endmodule
+
+module sg13g2_IOPadVss ();
+endmodule
+
+module sg13g2_IOPadIOVdd ();
+endmodule
+
+module sg13g2_IOPadIOVss ();
+endmodule
