@@ -1,0 +1,348 @@
+..  ===========================================================================
+..  perspective_sampler.rst   Perspective sampler: setup, lanes, fetches, grid
+..  ===========================================================================
+
+===================
+Perspective sampler
+===================
+
+1  Design
+=========
+
+The perspective sampler (``perspective_sampler``, ring node 0x05) maps
+the four symbol corners onto an N x N module grid with a
+square-to-quadrilateral mapping, samples the tile store at the centre of
+every module by bilinear interpolation and writes the 8-bit samples into
+the grid buffer that the codeword reader hands it. The parameter LANES
+(planned 2, 1 to 4 accepted) sets the number of modules sampled per
+cycle.
+
+A setup stage turns the corners into mapping coefficients with one
+shared multiplier and a sequential divider. The coefficients are
+double-buffered, so the next symbol can be set up while the current one
+is sampled. A generator steps the homogeneous coordinates (X, Y, W) of
+LANES modules a cycle, each lane forms 1/W and the sample position, a
+planner fetches 8 x 4 pixel regions from the tile store ahead of the
+interpolators, and a gather register packs the samples into 64-bit grid
+words.
+
+The unit is built from the modules below.
+
+==============================  ============  ==============================================
+Module                          Instances     Contents
+==============================  ============  ==============================================
+``perspective_sampler``         1             registers, symbol control, generator, region
+                                              registers, clock gates
+``sampler_setup``               1             setup sequence, shared multiplier, divider,
+                                              queued coefficient set
+``sampler_projection``          LANES         clamp, normalization, reciprocal, position
+``sampler_reciprocal_table``    LANES         64-entry reciprocal base and slope table
+``sampler_planner``             1             skid register, fetch planner, issue stage
+``sampler_interpolator``        LANES         2 x 2 pixel selection, bilinear interpolation
+``sampler_gather``              1             gather register, word buffer, grid outputs
+==============================  ============  ==============================================
+
+2  Ports
+========
+
+Besides the common unit ports of the specification (section 4.1), the
+unit has the tile-store read port (section 4.3) and the grid buffer
+write port (section 4.4). They are listed below as the unit sees them.
+
+=========================  =====  ======  ================================================
+Port                       Dir    Width   Meaning
+=========================  =====  ======  ================================================
+``tile_request``           out    1       a region fetch, registered
+``tile_block_x``           out    5       block column of the region, registered
+``tile_block_y``           out    6       block row of the region, registered
+``tile_accept``            in     1       the finder takes the request this cycle
+``tile_data_valid``        in     1       region data of the request two cycles back
+``tile_data``              in     256     pixel (row r, column c) at [8 (8 r + c) +: 8]
+``sampler_busy``           out    1       equal to STATUS.SAMPLING_BUSY
+``grid_free``              in     1       the reader has a free grid buffer
+``grid_fill_start``        out    1       one cycle, the sampler takes the free buffer
+``grid_write``             out    1       write one grid word, registered
+``grid_write_address``     out    9       word address, registered
+``grid_write_data``        out    64      module j mod 8 of the word at [8 (j mod 8) +: 8]
+``grid_fill_done``         out    1       one cycle after the last grid write
+``grid_fill_size``         out    7       N, valid with ``grid_fill_done``
+``grid_fill_transpose``    out    1       the walk follows symbol columns, valid with done
+=========================  =====  ======  ================================================
+
+Every output is driven from a register. ``tile_data_valid`` is not used
+by the datapath, because the sampler tracks its own requests, but it
+must be high exactly when the sampler loads a region.
+
+3  Operation
+============
+
+3.1  Symbol sequence
+--------------------
+
+The host starts a symbol only after the finder has stored the window.
+It writes the corners and N, then START (the register table gives the
+rules for a START that meets a busy or queued sampler). The setup stage
+takes 47 cycles and leaves the coefficients as the queued set.
+
+A queued symbol starts when no symbol is being sampled and ``grid_free``
+is high. In the next cycle ``grid_fill_start`` and ``sampler_busy`` are
+asserted, and two cycles later the generator issues the first LANES
+modules. ``sampler_busy`` stays high until the symbol is complete, which
+tells the finder that the sampler reads the window. The last grid write
+is followed one cycle later by ``grid_fill_done`` together with N and
+the transpose flag. A queued symbol can start in the cycle after
+``grid_fill_done``.
+
+3.2  Coordinates and corners
+----------------------------
+
+Positions are in 1/16 pixel, and pixel (x, y) of the window has its
+centre at (16 x, 16 y). Corner 0 is the outer corner of module (0, 0),
+corner 1 ends row 0, corner 2 is opposite corner 0 and corner 3 ends
+column 0. Module (r, c) is sampled at u = c + 1/2, v = r + 1/2 of the
+N x N grid.
+
+3.3  Setup arithmetic
+---------------------
+
+All setup values are integers. x0 to x3 and y0 to y3 are the corner
+fields, ``>>`` is an arithmetic shift (rounding toward minus infinity)
+and N is SIZE.
+
+.. code-block:: text
+
+   dx1 = x1 - x2      dx2 = x3 - x2      dx3 = x0 - x1 + x2 - x3
+   dy1 = y1 - y2      dy2 = y3 - y2      dy3 = y0 - y1 + y2 - y3
+   D   = dx1 dy2 - dx2 dy1
+   g   = div(dx3 dy2 - dx2 dy3, D)
+   h   = div(dx1 dy3 - dx3 dy1, D)
+   a   = ((x1 - x0) << 8) + ((g x1 + 128) >> 8)
+   d   = ((y1 - y0) << 8) + ((g y1 + 128) >> 8)
+   b   = ((x3 - x0) << 8) + ((h x3 + 128) >> 8)
+   e   = ((y3 - y0) << 8) + ((h y3 + 128) >> 8)
+   X0  = ((N x0) << 8) + ((a + b) >> 1)
+   Y0  = ((N y0) << 8) + ((d + e) >> 1)
+   W0  = (N << 16) + ((g + h) >> 1)
+
+div(p, q) has the magnitude floor(|p| 2^16 / |q|), saturated at 65535
+when |p| >= |q| (which includes q = 0), and is negative when p and q
+have opposite signs. g and h therefore lie strictly between -1 and 1,
+which covers any convex view of a square with less than a 2 : 1 ratio
+between opposite edges.
+
+The formats that result are given in the table below. X and Y are
+scaled by the homogeneous W, so they carry N times the range of a
+position.
+
+==========  ========  =====  ==========  ==========================================
+Value       Signed    Bits   Fraction    Meaning
+==========  ========  =====  ==========  ==========================================
+x, y        no        11     4           corners, 1/16 pixel
+g, h        yes       17     16          perspective terms
+a, d        yes       21     12          column step of X and Y (8 bits of 1/16 px)
+b, e        yes       21     12          row step of X and Y
+X, Y        yes       29     12          homogeneous position
+W           yes       25     16          homogeneous weight
+==========  ========  =====  ==========  ==========================================
+
+3.4  Walk order and transpose
+-----------------------------
+
+The grid is walked in raster order along whichever symbol axis lies
+nearer the image x axis, so that neighbouring modules of one cycle share
+a fetch. With
+
+.. code-block:: text
+
+   ux = (x1 - x0) + (x2 - x3)      uy = (y1 - y0) + (y2 - y3)
+   vx = (x3 - x0) + (x2 - x1)      vy = (y3 - y0) + (y2 - y1)
+
+the walk is transposed when |uy| > |ux|. A symbol turned by more than
+45 degrees is therefore walked down its columns. Walk position (i, j)
+is then module (r, c) = (j, i), the inner step is (b, e, h) and the
+outer step (a, d, g). Otherwise (i, j) is (r, c), the inner step is
+(a, d, g) and the outer step (b, e, h). The samples are stored in walk
+order and ``grid_fill_transpose`` is set for a transposed walk, so the
+codeword reader swaps rows and columns. At exactly 45 degrees the two
+sums can tie, and a tie is not transposed.
+
+The signs of the walk axis in the image (ux and uy, or vx and vy when
+transposed) steer the region choice of section 3.6.
+
+3.5  Lane arithmetic
+--------------------
+
+Walk module k = N i + j goes to lane k mod LANES, and each cycle the
+generator issues LANES consecutive modules. The homogeneous coordinates
+of (i, j) are exactly
+
+.. code-block:: text
+
+   X = X0 + i Xouter + j Xinner      (and the same for Y and W)
+
+because the lanes add whole steps only. A lane forms the sample position
+from them as follows, where m is a 24-bit mantissa with its top bit set
+and s the normalizing shift.
+
+.. code-block:: text
+
+   Wc   = max(W, 2048)
+   s    = 23 - (position of the leading one of Wc)            0 to 12
+   m    = Wc << s
+   R    = T0[m[22:17]] - ((T1[m[22:17]] * m[16:7]) >> 10)     about 2^38 / m
+   Xt   = min(max(X >> (12 - s), 0), 65535)
+   x    = min((Xt R) >> 18, 2031)                              and the same for y
+
+The table holds, for segment n (n = 0 to 63) of the mantissa with ends
+ma = 2^23 + n 2^17 and mb = ma + 2^17, the values below. T1 is the drop
+of 2^38 / m over the segment, and T0 is its start lowered by half of the
+chord's largest error, both rounded to the nearest integer, ties up.
+
+.. code-block:: text
+
+   T1[n] = round(2^38 / ma - 2^38 / mb)
+   T0[n] = round(2^38 / ma - ((2^38 / ma + 2^38 / mb) / 2 - 2^38 / (ma + 2^16)) / 2)
+
+R is within 2.6 of 2^38 / m over all 2^23 mantissas, a relative error
+below 1.0e-4, which moves a position by at most 0.2 of 1/16 pixel at the
+far edge of the window. R fits in 15 bits (16,385 to 32,767). The clamp to 2031 keeps the
+neighbourhood inside the window, because pixel 127 is then reached with
+a weight of 15/16.
+
+With px = x >> 4, fx = x & 15 and the same for y, the sample is
+
+.. code-block:: text
+
+   top    = p(px, py)     (16 - fx) + p(px + 1, py)     fx
+   bottom = p(px, py + 1) (16 - fx) + p(px + 1, py + 1) fx
+   sample = (top (16 - fy) + bottom fy + 128) >> 8
+
+which is a bilinear interpolation with 1/16 pixel weights, rounded half
+up, and lies in 0 to 255.
+
+3.6  Tile fetches
+-----------------
+
+A fetch returns the 8 x 4 pixel region whose top-left block is
+(bx, by), that is columns 4 bx to 4 bx + 7 and rows 2 by to 2 by + 3. A
+module at (px, py) fits the region when px - 4 bx is 0 to 6 and
+py - 2 by is 0 to 2. The interpolators read two region registers, and
+each module uses register i mod 2 of its walk row i. Within a row, the
+register of the row is refreshed by a fetch whenever the next modules no
+longer fit. The other register is preloaded with the first region of the
+next row, so that the two modules that meet at a row end (for example
+modules (r, 56) and (r + 1, 0) with two lanes and N = 57) issue in the
+same cycle.
+
+The planner holds one group of modules and the planned contents of both
+registers, which equal the contents that the modules will find when
+they reach the interpolators. In each cycle it does the following.
+
+1. Each waiting module is tested against the planned region of its own
+   register.
+2. When every module fits, all of them pass. If the port is then unused
+   and a preload is due (below), the preload region is requested.
+3. Otherwise T is the register of the first module that does not fit,
+   and the region is chosen for the first waiting module that uses T.
+   It is requested into T, and the modules pass in walk order up to the
+   first one that fits neither its planned region nor the new one. The
+   rest wait for the next cycle.
+
+The region for a module at (px, py) leaves the most room ahead of the
+walk. With the walk axis signs of section 3.4 it is
+
+.. code-block:: text
+
+   bx = min(px >> 2, 30)          walk toward larger x
+   bx = max((px - 3) >> 2, 0)     walk toward smaller x
+   by = min(py >> 1, 62)          walk toward larger y
+   by = max((py - 1) >> 1, 0)     walk toward smaller y
+
+When the first module (i, 0) of a row passes, its position is recorded.
+From the second row on, the next row's first position is predicted as
+twice the last recorded position minus the one before, clamped to 0 to
+2031, and a preload of its region into register (i + 1) mod 2 is due
+once. It is requested in the first cycle in which every waiting module
+belongs to row i and no other fetch is needed. A wrong prediction costs
+no correctness, because the planner tests the real positions and
+fetches again.
+
+A request leaves from the issue stage, one cycle after the planner's
+decision, and its data is loaded into the register two cycles after it
+is accepted. While ``tile_accept`` is low the issue stage and the
+planner hold, and the modules in the position pipeline stop one cycle
+later through a skid register. The finder has priority on the port, but
+it is idle while ``sampler_busy`` is high, so a refused request only
+costs cycles.
+
+3.7  Grid writes
+----------------
+
+Walk module (i, j) is stored in byte j mod 8 of word 8 i + j / 8, so
+each walk row uses ceil(N / 8) of its 8 words. The samples of a cycle
+enter a 64-bit gather register in walk order. A word is written when
+its byte 7 is filled or at a row end, and bytes past the row end are
+zero. Words are written in ascending address order.
+
+One group of LANES modules can complete two words at once when it holds
+byte 7 of one word and the end of the row within the next three modules
+(for example modules (i, 55) and (i, 56) with N = 57). The second word
+is then held in a one-word buffer and written in the next cycle. That
+cycle never completes a word, because the next word ends at least eight
+modules later, so the port is never asked for two writes in a cycle.
+
+4  Timing
+=========
+
+The path of one module is given in the table below, in cycles after the
+generator issues it. Every stage is one register. Only the planner and
+the stages before it can be held.
+
+=====  ===============  =========================================================
+Cycle  Stage            Work
+=====  ===============  =========================================================
+0      generator        (X, Y, W) of the module, issue
+1      normalize        clamp W, leading one, shifts of W, X and Y
+2      table            reciprocal table lookup
+3      reciprocal       R
+4      product          partial products of Xt R and Yt R
+5      position         x, y
+6      planner          region tests, fetch decision
+7      issue            tile request
+8, 9   tile wait        region data on ``tile_data`` in cycle 9, loaded at its end
+10     select           2 x 2 pixels and weights
+11     lerp             top and bottom
+12     sample           sample
+13     gather           grid word
+14     write            ``grid_write`` asserted
+=====  ===============  =========================================================
+
+sample_cycles counts the cycles from the first issue of a symbol to its
+last grid write, both included. Without stalls it is ceil(N^2 / LANES)
++ 14, so 1,639 for N = 57 and two lanes. A stall is a cycle in which the
+planner holds back a module. The specification's limit for a 57 x 57
+symbol with two lanes is 1,650 cycles.
+
+5  Special cases
+================
+
+Corners that do not form a convex quadrilateral, or that view the square
+with more than a 2 : 1 perspective, give saturated g or h, W values
+below the clamp and positions clamped to the window. The samples are
+then of no use, but every value stays defined and the model reproduces
+it. A zero determinant D gives g = h = 65535 or -65535 by the rule of
+section 3.3.
+
+A reset clears every register. A symbol in setup, queued or being
+sampled is lost, and ``grid_fill_done`` is not sent for it. After reset
+the sampler accepts a START in the first cycle.
+
+6  Reference model
+==================
+
+The model is ``model/sampler.py``. Its function ``sample_symbol`` takes
+a 128 x 128 window, the corners, N and LANES and returns the samples
+and grid words as stored, together with sample_cycles for a finder that
+never refuses a request. ``render_window`` draws a synthetic window from
+an N x N module matrix and ``symbol_corners`` makes the corners of a
+turned square with mild perspective.
