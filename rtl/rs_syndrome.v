@@ -1,0 +1,76 @@
+// ============================================================================
+// rs_syndrome.v   Syndrome accumulators r(alpha^0) to r(alpha^32)
+// ============================================================================
+
+module rs_syndrome (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       field,
+    input  wire       first_root,
+    input  wire       load,
+    input  wire       accumulate,
+    input  wire [7:0] symbol,
+    input  wire       shift,
+    output wire [7:0] head
+);
+
+    localparam CELLS = 33;
+
+    function [7:0] alpha_power;
+        input integer     exponent;
+        input       [7:0] polynomial;
+        integer           step;
+        begin
+            alpha_power = 8'd1;
+            for (step = 0; step < exponent; step = step + 1) begin
+                alpha_power = {alpha_power[6:0], 1'b0} ^ (alpha_power[7] ? polynomial : 8'd0);
+            end
+        end
+    endfunction
+
+    reg  [8 * CELLS - 1:0] accumulator;
+    wire [8 * CELLS - 1:0] scaled;
+
+    genvar m;
+
+    generate
+        for (m = 0; m < CELLS; m = m + 1) begin : accumulator_cell
+            localparam [7:0] STEP_QR          = alpha_power(m, 8'h1D);
+            localparam [7:0] STEP_DATA_MATRIX = alpha_power(m, 8'h2D);
+
+            wire [7:0] step;
+            wire [7:0] above;
+
+            assign step = field ? STEP_DATA_MATRIX : STEP_QR;
+
+            gf_multiply u_scale (
+                .a       (accumulator[8 * m +: 8]),
+                .b       (step),
+                .field   (field),
+                .product (scaled[8 * m +: 8])
+            );
+
+            if (m == CELLS - 1) begin : top
+                assign above = 8'd0;
+            end else begin : inner
+                assign above = accumulator[8 * (m + 1) +: 8];
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    accumulator[8 * m +: 8] <= 8'd0;
+                end else if (load) begin
+                    accumulator[8 * m +: 8] <= symbol;
+                end else if (accumulate) begin
+                    accumulator[8 * m +: 8] <= scaled[8 * m +: 8] ^ symbol;
+                end else if (shift) begin
+                    accumulator[8 * m +: 8] <= above;
+                end
+            end
+        end
+    endgenerate
+
+    // Chain head is S_b, the next syndrome the locator takes
+    assign head = first_root ? accumulator[15:8] : accumulator[7:0];
+
+endmodule
