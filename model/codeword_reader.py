@@ -129,7 +129,7 @@ def valid_size(symbology, size):
     if size <= 26:
         return size >= 10 and size % 2 == 0
     if size <= 52:
-        return size % 4 == 0
+        return size >= 32 and size % 4 == 0
     return size == 64
 
 

@@ -5,9 +5,8 @@
 
 Placement follows ISO/IEC 18004 (QR) and ISO/IEC 16022 Annex F (Data
 Matrix). Data codewords are random bytes from a seed, since no unit of
-the chip interprets them. Check codewords come from the small systematic
-encoder below, because the decoder's model is not used here to keep the
-reader's tests independent of it.
+the chip interprets them. Check codewords come from the encoder of the
+Reed-Solomon decoder's model.
 
 Every matrix is indexed [row, column], row 0 at the top, and holds 1 for
 a dark module.
@@ -15,59 +14,7 @@ a dark module.
 
 import numpy as np
 
-# -----------------------------------------------------------------------------
-# Galois field and encoder
-# -----------------------------------------------------------------------------
-
-QR_FIELD = 0x11D
-DATAMATRIX_FIELD = 0x12D
-
-
-def gf_tables(polynomial):
-    """Return (exp, log) tables of GF(256) for a field polynomial."""
-    exp = [0] * 512
-    log = [0] * 256
-    value = 1
-    for power in range(255):
-        exp[power] = value
-        log[value] = power
-        value <<= 1
-        if value & 0x100:
-            value ^= polynomial
-    for power in range(255, 512):
-        exp[power] = exp[power - 255]
-    return exp, log
-
-
-def rs_encode(data, check_count, polynomial, first_root):
-    """Return the check codewords of a systematic Reed-Solomon code.
-
-    The generator has the roots alpha^first_root to
-    alpha^(first_root + check_count - 1). QR uses first_root 0 with
-    QR_FIELD, Data Matrix first_root 1 with DATAMATRIX_FIELD.
-    """
-    exp, log = gf_tables(polynomial)
-    generator = [1]
-    for index in range(check_count):
-        root = exp[first_root + index]
-        product = [0] * (len(generator) + 1)
-        for position, coefficient in enumerate(generator):
-            product[position] ^= coefficient
-            if coefficient:
-                product[position + 1] ^= exp[log[coefficient] + log[root]]
-        generator = product
-
-    remainder = [0] * check_count
-    for byte in data:
-        feedback = byte ^ remainder[0]
-        remainder = remainder[1:] + [0]
-        if feedback:
-            for position in range(check_count):
-                coefficient = generator[position + 1]
-                if coefficient:
-                    remainder[position] ^= exp[log[feedback] + log[coefficient]]
-    return remainder
-
+from model.rs import DATA_MATRIX_FIELD, QR_FIELD, encode_block
 
 # -----------------------------------------------------------------------------
 # Symbol record
@@ -343,7 +290,8 @@ def qr_symbol(version, level='M', mask=0, seed=0, data=None):
         for _ in range(count):
             blocks_data.append(data[position:position + data_count])
             position += data_count
-    blocks_check = [rs_encode(block, check, QR_FIELD, 0) for block in blocks_data]
+    blocks_check = [encode_block(block, check, QR_FIELD, 0)[len(block):]
+                    for block in blocks_data]
     stream = _interleave(blocks_data, blocks_check)
 
     modules, _ = _qr_function_patterns(version, level, mask)
@@ -497,7 +445,7 @@ def datamatrix_symbol(size, seed=0, data=None):
     check = check_total // block_count
 
     blocks_data = [data[block::block_count] for block in range(block_count)]
-    blocks_check = [rs_encode(block, check, DATAMATRIX_FIELD, 1)
+    blocks_check = [encode_block(block, check, DATA_MATRIX_FIELD, 1)[len(block):]
                     for block in blocks_data]
     stream = _interleave(blocks_data, blocks_check)
 
