@@ -1,0 +1,655 @@
+// ============================================================================
+// finder_geometry.v   Symbology, corners and module count
+// ============================================================================
+
+module finder_geometry (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          start,
+
+    input  wire [3:0]    slot_valid,
+    input  wire [23:0]   slot_count,
+    input  wire [55:0]   slot_sum_x,
+    input  wire [51:0]   slot_sum_y,
+    input  wire [59:0]   slot_sum_total,
+
+    input  wire [6:0]    row_edge_length,
+    input  wire [6:0]    row_edge_line,
+    input  wire [6:0]    row_edge_end,
+    input  wire [5:0]    row_edge_count,
+    input  wire [6:0]    column_edge_length,
+    input  wire [6:0]    column_edge_line,
+    input  wire [6:0]    column_edge_end,
+
+    output reg           done,
+    output reg  [1:0]    symbology,
+    output reg  [2:0]    pattern_count,
+    output reg  [5:0]    module_count,
+    output reg  [55:0]   corner_x,
+    output reg  [55:0]   corner_y
+);
+
+    localparam IDLE         = 5'd0;
+    localparam SELECT       = 5'd1;
+    localparam DIVIDE_START = 5'd2;
+    localparam DIVIDE_WAIT  = 5'd3;
+    localparam SIDE0        = 5'd4;
+    localparam SIDE1        = 5'd5;
+    localparam SIDE2        = 5'd6;
+    localparam SIDE3        = 5'd7;
+    localparam SIDE4        = 5'd8;
+    localparam SIDE5        = 5'd9;
+    localparam SIDE6        = 5'd10;
+    localparam ORDER        = 5'd11;
+    localparam CROSS0       = 5'd12;
+    localparam CROSS1       = 5'd13;
+    localparam CROSS2       = 5'd14;
+    localparam SPAN         = 5'd15;
+    localparam RATIO_START  = 5'd16;
+    localparam RATIO_WAIT   = 5'd17;
+    localparam PUSH0        = 5'd18;
+    localparam PUSH1        = 5'd19;
+    localparam PUSH2        = 5'd20;
+    localparam PUSH3        = 5'd21;
+    localparam PUSH4        = 5'd22;
+    localparam DATAMATRIX   = 5'd23;
+
+    reg  [4:0]   state;
+
+    // ------------------------------------------------------------------------
+    // Pattern choice
+    // ------------------------------------------------------------------------
+
+    wire [5:0]   count0;
+    wire [5:0]   count1;
+    wire [5:0]   count2;
+    wire [5:0]   count3;
+    wire [3:0]   qualified;
+    wire [2:0]   qualified_count;
+
+    assign count0 = slot_count[5:0];
+    assign count1 = slot_count[11:6];
+    assign count2 = slot_count[17:12];
+    assign count3 = slot_count[23:18];
+
+    assign qualified[0] = slot_valid[0] & (count0 >= 6'd3);
+    assign qualified[1] = slot_valid[1] & (count1 >= 6'd3);
+    assign qualified[2] = slot_valid[2] & (count2 >= 6'd3);
+    assign qualified[3] = slot_valid[3] & (count3 >= 6'd3);
+
+    assign qualified_count = {2'b00, qualified[0]} + {2'b00, qualified[1]} +
+                             {2'b00, qualified[2]} + {2'b00, qualified[3]};
+
+    // With four patterns the one with fewest hits is dropped, the later
+    // one on a tie.
+    wire [1:0]   drop_01;
+    wire [5:0]   least_01;
+    wire [1:0]   drop_012;
+    wire [5:0]   least_012;
+    wire [1:0]   dropped;
+    wire [3:0]   chosen;
+
+    assign drop_01   = (count1 <= count0) ? 2'd1 : 2'd0;
+    assign least_01  = (count1 <= count0) ? count1 : count0;
+    assign drop_012  = (count2 <= least_01) ? 2'd2 : drop_01;
+    assign least_012 = (count2 <= least_01) ? count2 : least_01;
+    assign dropped   = (count3 <= least_012) ? 2'd3 : drop_012;
+    assign chosen    = (qualified == 4'b1111) ? ~(4'b0001 << dropped) : qualified;
+
+    function [1:0] lowest;
+        input [3:0] bits;
+        begin
+            lowest = bits[0] ? 2'd0 : (bits[1] ? 2'd1 : (bits[2] ? 2'd2 : 2'd3));
+        end
+    endfunction
+
+    wire [1:0]   choice0;
+    wire [1:0]   choice1;
+    wire [1:0]   choice2;
+    wire [3:0]   rest1;
+    wire [3:0]   rest2;
+
+    assign choice0 = lowest(chosen);
+    assign rest1   = chosen & ~(4'b0001 << choice0);
+    assign choice1 = lowest(rest1);
+    assign rest2   = rest1 & ~(4'b0001 << choice1);
+    assign choice2 = lowest(rest2);
+
+    reg  [1:0]   selected0;
+    reg  [1:0]   selected1;
+    reg  [1:0]   selected2;
+
+    // ------------------------------------------------------------------------
+    // Divisions
+    // ------------------------------------------------------------------------
+
+    reg  [2:0]   division;
+    wire         divide_start;
+    reg  [20:0]  dividend;
+    reg  [15:0]  divisor;
+    wire [20:0]  quotient;
+    wire         divide_done;
+
+    finder_divider u_divider (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (divide_start),
+        .dividend (dividend),
+        .divisor  (divisor),
+        .quotient (quotient),
+        .done     (divide_done)
+    );
+
+    assign divide_start = (state == DIVIDE_START) | (state == RATIO_START);
+
+    wire [1:0]   division_slot;
+    wire [5:0]   division_count;
+    wire [13:0]  division_sum_x;
+    wire [12:0]  division_sum_y;
+
+    assign division_slot  = (division[2:1] == 2'd0) ? selected0 :
+                            (division[2:1] == 2'd1) ? selected1 : selected2;
+    assign division_count = slot_count[6*division_slot +: 6];
+    assign division_sum_x = slot_sum_x[14*division_slot +: 14];
+    assign division_sum_y = slot_sum_y[13*division_slot +: 13];
+
+    wire [16:0]  total_sum;
+    wire [7:0]   count_sum;
+    wire [10:0]  count_sum_7;
+
+    assign total_sum   = {2'b00, slot_sum_total[15*selected0 +: 15]} +
+                         {2'b00, slot_sum_total[15*selected1 +: 15]} +
+                         {2'b00, slot_sum_total[15*selected2 +: 15]};
+    assign count_sum   = {2'b00, slot_count[6*selected0 +: 6]} +
+                         {2'b00, slot_count[6*selected1 +: 6]} +
+                         {2'b00, slot_count[6*selected2 +: 6]};
+    assign count_sum_7 = {count_sum, 3'b000} - {3'b000, count_sum};
+
+    // centres in 1/16 pixel, module in 1/16 pixel
+    reg  [10:0]  centre_x0;
+    reg  [10:0]  centre_x1;
+    reg  [10:0]  centre_x2;
+    reg  [10:0]  centre_y0;
+    reg  [10:0]  centre_y1;
+    reg  [10:0]  centre_y2;
+    reg  [9:0]   module_size;
+
+    // ------------------------------------------------------------------------
+    // Multiplier
+    // ------------------------------------------------------------------------
+
+    reg  signed [9:0]   factor_a;
+    reg  signed [9:0]   factor_b;
+    reg  signed [19:0]  product;
+
+    wire signed [19:0]  product_next;
+
+    assign product_next = factor_a * factor_b;
+
+    // ------------------------------------------------------------------------
+    // Triangle
+    // ------------------------------------------------------------------------
+
+    wire [6:0]   pixel_x0;
+    wire [6:0]   pixel_x1;
+    wire [6:0]   pixel_x2;
+    wire [6:0]   pixel_y0;
+    wire [6:0]   pixel_y1;
+    wire [6:0]   pixel_y2;
+
+    assign pixel_x0 = centre_x0[10:4];
+    assign pixel_x1 = centre_x1[10:4];
+    assign pixel_x2 = centre_x2[10:4];
+    assign pixel_y0 = centre_y0[10:4];
+    assign pixel_y1 = centre_y1[10:4];
+    assign pixel_y2 = centre_y2[10:4];
+
+    wire signed [9:0]   dx12;
+    wire signed [9:0]   dy12;
+    wire signed [9:0]   dx02;
+    wire signed [9:0]   dy02;
+    wire signed [9:0]   dx01;
+    wire signed [9:0]   dy01;
+
+    assign dx12 = {3'b000, pixel_x1} - {3'b000, pixel_x2};
+    assign dy12 = {3'b000, pixel_y1} - {3'b000, pixel_y2};
+    assign dx02 = {3'b000, pixel_x0} - {3'b000, pixel_x2};
+    assign dy02 = {3'b000, pixel_y0} - {3'b000, pixel_y2};
+    assign dx01 = {3'b000, pixel_x0} - {3'b000, pixel_x1};
+    assign dy01 = {3'b000, pixel_y0} - {3'b000, pixel_y1};
+
+    reg  [14:0]  side12;
+    reg  [14:0]  side02;
+    reg  [14:0]  side01;
+
+    reg  [1:0]   corner;
+    reg  [1:0]   first;
+    reg  [1:0]   second;
+
+    function [10:0] pick;
+        input [1:0]  index;
+        input [10:0] value0;
+        input [10:0] value1;
+        input [10:0] value2;
+        begin
+            pick = (index == 2'd0) ? value0 : ((index == 2'd1) ? value1 : value2);
+        end
+    endfunction
+
+    wire [10:0]  corner_x_centre;
+    wire [10:0]  corner_y_centre;
+    wire [10:0]  first_x_centre;
+    wire [10:0]  first_y_centre;
+    wire [10:0]  second_x_centre;
+    wire [10:0]  second_y_centre;
+
+    assign corner_x_centre = pick(corner, centre_x0, centre_x1, centre_x2);
+    assign corner_y_centre = pick(corner, centre_y0, centre_y1, centre_y2);
+    assign first_x_centre  = pick(first, centre_x0, centre_x1, centre_x2);
+    assign first_y_centre  = pick(first, centre_y0, centre_y1, centre_y2);
+    assign second_x_centre = pick(second, centre_x0, centre_x1, centre_x2);
+    assign second_y_centre = pick(second, centre_y0, centre_y1, centre_y2);
+
+    // leg vectors in pixels
+    wire signed [9:0]   first_dx;
+    wire signed [9:0]   first_dy;
+    wire signed [9:0]   second_dx;
+    wire signed [9:0]   second_dy;
+
+    assign first_dx  = {3'b000, first_x_centre[10:4]} - {3'b000, corner_x_centre[10:4]};
+    assign first_dy  = {3'b000, first_y_centre[10:4]} - {3'b000, corner_y_centre[10:4]};
+    assign second_dx = {3'b000, second_x_centre[10:4]} - {3'b000, corner_x_centre[10:4]};
+    assign second_dy = {3'b000, second_y_centre[10:4]} - {3'b000, corner_y_centre[10:4]};
+
+    function [7:0] magnitude;
+        input signed [9:0] value;
+        reg   [9:0] positive;
+        begin
+            positive = value[9] ? (10'd0 - value) : value;
+            magnitude = positive[7:0];
+        end
+    endfunction
+
+    function [7:0] larger;
+        input [7:0] a;
+        input [7:0] b;
+        begin
+            larger = (a >= b) ? a : b;
+        end
+    endfunction
+
+    wire [8:0]   spans;
+    wire [8:0]   module_quarter;
+    wire [15:0]  legs;
+
+    assign spans = {1'b0, larger(magnitude(first_dx), magnitude(first_dy))} +
+                   {1'b0, larger(magnitude(second_dx), magnitude(second_dy))};
+    wire [10:0]  module_rounded;
+
+    assign module_rounded = {1'b0, module_size} + 11'd2;
+    assign module_quarter = module_rounded[10:2];
+    assign legs = (corner == 2'd0) ? {1'b0, side02} + {1'b0, side01} :
+                  (corner == 2'd1) ? {1'b0, side12} + {1'b0, side01} :
+                                     {1'b0, side12} + {1'b0, side02};
+
+    reg  signed [19:0]  cross_first;
+
+    // ------------------------------------------------------------------------
+    // Symbol size and push
+    // ------------------------------------------------------------------------
+
+    reg  [3:0]   size_step;
+
+    wire [3:0]   step_next;
+
+    assign step_next = {3'b000, quotient >= 21'd16} + {3'b000, quotient >= 21'd20} +
+                       {3'b000, quotient >= 21'd24} + {3'b000, quotient >= 21'd28} +
+                       {3'b000, quotient >= 21'd32} + {3'b000, quotient >= 21'd36} +
+                       {3'b000, quotient >= 21'd40} + {3'b000, quotient >= 21'd44} +
+                       {3'b000, quotient >= 21'd48} + {3'b000, quotient >= 21'd52};
+
+    // push = round(3.5 * 1024 / (module count - 7))
+    reg  [8:0]   push;
+
+    always @(*) begin
+        case (size_step)
+            4'd0:    push = 9'd256;
+            4'd1:    push = 9'd199;
+            4'd2:    push = 9'd163;
+            4'd3:    push = 9'd138;
+            4'd4:    push = 9'd119;
+            4'd5:    push = 9'd105;
+            4'd6:    push = 9'd94;
+            4'd7:    push = 9'd85;
+            4'd8:    push = 9'd78;
+            4'd9:    push = 9'd72;
+            default: push = 9'd66;
+        endcase
+    end
+
+    // leg vectors in 1/16 pixel, their sum and difference in pixels
+    wire signed [12:0]  first_vx;
+    wire signed [12:0]  first_vy;
+    wire signed [12:0]  second_vx;
+    wire signed [12:0]  second_vy;
+    wire signed [12:0]  sum_vx;
+    wire signed [12:0]  sum_vy;
+    wire signed [12:0]  difference_vx;
+    wire signed [12:0]  difference_vy;
+
+    assign first_vx      = {2'b00, first_x_centre} - {2'b00, corner_x_centre};
+    assign first_vy      = {2'b00, first_y_centre} - {2'b00, corner_y_centre};
+    assign second_vx     = {2'b00, second_x_centre} - {2'b00, corner_x_centre};
+    assign second_vy     = {2'b00, second_y_centre} - {2'b00, corner_y_centre};
+    assign sum_vx        = first_vx + second_vx;
+    assign sum_vy        = first_vy + second_vy;
+    assign difference_vx = first_vx - second_vx;
+    assign difference_vy = first_vy - second_vy;
+
+    wire signed [13:0]  offset;
+    wire signed [13:0]  far_x;
+    wire signed [13:0]  far_y;
+
+    assign offset = product[19:6];
+    assign far_x  = {3'b000, first_x_centre} + {3'b000, second_x_centre} - {3'b000, corner_x_centre};
+    assign far_y  = {3'b000, first_y_centre} + {3'b000, second_y_centre} - {3'b000, corner_y_centre};
+
+    // ------------------------------------------------------------------------
+    // Data Matrix edges
+    // ------------------------------------------------------------------------
+
+    wire [6:0]   row_start;
+    wire [6:0]   column_start;
+    wire [7:0]   end_gap;
+    wire [7:0]   start_gap;
+    wire         edges_meet;
+
+    assign row_start    = row_edge_end - row_edge_length + 7'd1;
+    assign column_start = column_edge_end - column_edge_length + 7'd1;
+    assign end_gap      = {1'b0, column_edge_end} - {1'b0, row_edge_line};
+    assign start_gap    = {1'b0, column_edge_line} - {1'b0, row_start};
+
+    assign edges_meet = (row_edge_length >= 7'd16) & (column_edge_length >= 7'd16) &
+                        ((end_gap[7] ? (8'd0 - end_gap) : end_gap) <= 8'd3) &
+                        ((start_gap[7] ? (8'd0 - start_gap) : start_gap) <= 8'd3);
+
+    wire [13:0]  left;
+    wire [13:0]  top;
+    wire [13:0]  right;
+    wire [13:0]  bottom;
+
+    assign left   = {3'b000, column_edge_line, 4'b0000} - 14'd8;
+    assign top    = {3'b000, column_start, 4'b0000} - 14'd8;
+    assign right  = {3'b000, row_edge_end, 4'b0000} + 14'd8;
+    assign bottom = {3'b000, row_edge_line, 4'b0000} + 14'd8;
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    always @(*) begin
+        factor_a = 10'sd0;
+        factor_b = 10'sd0;
+        case (state)
+            SIDE0: begin
+                factor_a = dx12;
+                factor_b = dx12;
+            end
+            SIDE1: begin
+                factor_a = dy12;
+                factor_b = dy12;
+            end
+            SIDE2: begin
+                factor_a = dx02;
+                factor_b = dx02;
+            end
+            SIDE3: begin
+                factor_a = dy02;
+                factor_b = dy02;
+            end
+            SIDE4: begin
+                factor_a = dx01;
+                factor_b = dx01;
+            end
+            SIDE5: begin
+                factor_a = dy01;
+                factor_b = dy01;
+            end
+            CROSS0: begin
+                factor_a = first_dx;
+                factor_b = second_dy;
+            end
+            CROSS1: begin
+                factor_a = first_dy;
+                factor_b = second_dx;
+            end
+            SPAN: begin
+                factor_a = {1'b0, module_quarter};
+                factor_b = {1'b0, spans};
+            end
+            PUSH0: begin
+                factor_a = {1'b0, push};
+                factor_b = {sum_vx[12], sum_vx[12:4]};
+            end
+            PUSH1: begin
+                factor_a = {1'b0, push};
+                factor_b = {sum_vy[12], sum_vy[12:4]};
+            end
+            PUSH2: begin
+                factor_a = {1'b0, push};
+                factor_b = {difference_vx[12], difference_vx[12:4]};
+            end
+            PUSH3: begin
+                factor_a = {1'b0, push};
+                factor_b = {difference_vy[12], difference_vy[12:4]};
+            end
+            default: begin
+                factor_a = 10'sd0;
+                factor_b = 10'sd0;
+            end
+        endcase
+    end
+
+    always @(*) begin
+        dividend = 21'd0;
+        divisor = 16'd0;
+        if (state == RATIO_START) begin
+            dividend = {3'b000, legs, 2'b00};
+            divisor = product[15:0];
+        end else if (division == 3'd6) begin
+            dividend = {total_sum, 4'b0000};
+            divisor = {5'd0, count_sum_7};
+        end else if (division[0]) begin
+            dividend = {4'd0, division_sum_y, 4'b0000};
+            divisor = {10'd0, division_count};
+        end else begin
+            dividend = {4'd0, division_sum_x, 3'b000};
+            divisor = {10'd0, division_count};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            done <= 1'b0;
+            division <= 3'd0;
+            selected0 <= 2'd0;
+            selected1 <= 2'd0;
+            selected2 <= 2'd0;
+            centre_x0 <= 11'd0;
+            centre_x1 <= 11'd0;
+            centre_x2 <= 11'd0;
+            centre_y0 <= 11'd0;
+            centre_y1 <= 11'd0;
+            centre_y2 <= 11'd0;
+            module_size <= 10'd0;
+            product <= 20'sd0;
+            side12 <= 15'd0;
+            side02 <= 15'd0;
+            side01 <= 15'd0;
+            corner <= 2'd0;
+            first <= 2'd1;
+            second <= 2'd2;
+            cross_first <= 20'sd0;
+            size_step <= 4'd0;
+            symbology <= 2'd0;
+            pattern_count <= 3'd0;
+            module_count <= 6'd0;
+            corner_x <= 56'd0;
+            corner_y <= 56'd0;
+        end else begin
+            done <= 1'b0;
+            product <= product_next;
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state <= SELECT;
+                    end
+                end
+
+                SELECT: begin
+                    selected0 <= choice0;
+                    selected1 <= choice1;
+                    selected2 <= choice2;
+                    pattern_count <= qualified_count;
+                    division <= 3'd0;
+                    if (qualified_count >= 3'd3) begin
+                        state <= DIVIDE_START;
+                    end else begin
+                        state <= DATAMATRIX;
+                    end
+                end
+
+                DIVIDE_START: state <= DIVIDE_WAIT;
+
+                DIVIDE_WAIT: begin
+                    if (divide_done) begin
+                        case (division)
+                            3'd0:    centre_x0 <= quotient[10:0];
+                            3'd1:    centre_y0 <= quotient[10:0];
+                            3'd2:    centre_x1 <= quotient[10:0];
+                            3'd3:    centre_y1 <= quotient[10:0];
+                            3'd4:    centre_x2 <= quotient[10:0];
+                            3'd5:    centre_y2 <= quotient[10:0];
+                            default: module_size <= quotient[9:0];
+                        endcase
+                        division <= division + 3'd1;
+                        state <= (division == 3'd6) ? SIDE0 : DIVIDE_START;
+                    end
+                end
+
+                // squared sides between pattern centres
+                SIDE0: state <= SIDE1;
+                SIDE1: begin
+                    side12 <= product[14:0];
+                    state <= SIDE2;
+                end
+                SIDE2: begin
+                    side12 <= side12 + product[14:0];
+                    state <= SIDE3;
+                end
+                SIDE3: begin
+                    side02 <= product[14:0];
+                    state <= SIDE4;
+                end
+                SIDE4: begin
+                    side02 <= side02 + product[14:0];
+                    state <= SIDE5;
+                end
+                SIDE5: begin
+                    side01 <= product[14:0];
+                    state <= SIDE6;
+                end
+                SIDE6: begin
+                    side01 <= side01 + product[14:0];
+                    state <= ORDER;
+                end
+
+                // corner pattern faces the longest side
+                ORDER: begin
+                    if (side12 >= side02 && side12 >= side01) begin
+                        corner <= 2'd0;
+                        first <= 2'd1;
+                        second <= 2'd2;
+                    end else if (side02 >= side01) begin
+                        corner <= 2'd1;
+                        first <= 2'd0;
+                        second <= 2'd2;
+                    end else begin
+                        corner <= 2'd2;
+                        first <= 2'd0;
+                        second <= 2'd1;
+                    end
+                    state <= CROSS0;
+                end
+
+                CROSS0: state <= CROSS1;
+                CROSS1: begin
+                    cross_first <= product;
+                    state <= CROSS2;
+                end
+                CROSS2: begin
+                    if (cross_first < product) begin
+                        first <= second;
+                        second <= first;
+                    end
+                    state <= SPAN;
+                end
+
+                SPAN: state <= RATIO_START;
+                RATIO_START: state <= RATIO_WAIT;
+                RATIO_WAIT: begin
+                    if (divide_done) begin
+                        size_step <= step_next;
+                        state <= PUSH0;
+                    end
+                end
+
+                // outer corners pushed out by 3.5 modules
+                PUSH0: state <= PUSH1;
+                PUSH1: begin
+                    corner_x[13:0] <= {3'b000, corner_x_centre} - offset;
+                    corner_x[41:28] <= far_x + offset;
+                    state <= PUSH2;
+                end
+                PUSH2: begin
+                    corner_y[13:0] <= {3'b000, corner_y_centre} - offset;
+                    corner_y[41:28] <= far_y + offset;
+                    state <= PUSH3;
+                end
+                PUSH3: begin
+                    corner_x[27:14] <= {3'b000, first_x_centre} + offset;
+                    corner_x[55:42] <= {3'b000, second_x_centre} - offset;
+                    state <= PUSH4;
+                end
+                PUSH4: begin
+                    corner_y[27:14] <= {3'b000, first_y_centre} + offset;
+                    corner_y[55:42] <= {3'b000, second_y_centre} - offset;
+                    symbology <= 2'd1;
+                    module_count <= {size_step, 2'b00} + 6'd21;
+                    done <= 1'b1;
+                    state <= IDLE;
+                end
+
+                DATAMATRIX: begin
+                    if (edges_meet) begin
+                        symbology <= 2'd2;
+                        module_count <= row_edge_count;
+                        corner_x <= {left, right, right, left};
+                        corner_y <= {bottom, bottom, top, top};
+                    end else begin
+                        symbology <= 2'd0;
+                        module_count <= 6'd0;
+                        corner_x <= 56'd0;
+                        corner_y <= 56'd0;
+                    end
+                    done <= 1'b1;
+                    state <= IDLE;
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py   Finder bench windows and model expectations
+# ============================================================================
+"""Write the finder bench cases into a build folder.
+
+Each case gives three files read by finder_tb.v with $readmemh:
+
+* ``window_N.hex``: last column, last row, then 128 x 128 pixels in raster
+  order (pixels outside the window are zero and never sent).
+* ``expect_N.hex``: RESULT and CORNER0 to CORNER3 as the model gives them.
+* ``tile_N.hex``: for every block (x 0 to 30, y 0 to 62, x fastest) the
+  expected 256-bit ``tile_data`` and a mask of the bytes the window wrote.
+
+The script also holds the model to the true symbol geometry of each window,
+and exits non-zero when it misses.
+"""
+
+import math
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+import numpy as np  # noqa: E402
+
+import finder  # noqa: E402
+
+CASES = [
+    ("qr", dict(version=1, module=4.0, angle=0.0, seed=3)),
+    ("qr", dict(version=2, module=3.5, angle=15.0, seed=4)),
+    ("qr", dict(version=3, module=3.0, angle=30.0, seed=5)),
+    ("qr", dict(version=2, module=4.0, angle=-20.0, seed=6)),
+    ("datamatrix", dict(size=24, module=3.5, seed=8)),
+    ("datamatrix", dict(size=20, module=4.0, seed=1)),
+    ("qr", dict(version=1, module=3.0, angle=60.0, seed=10, width=96, height=80,
+                centre=(47.5, 39.5))),
+    ("blank", dict(width=64, height=48)),
+]
+
+
+def draw(kind, options):
+    if kind == "qr":
+        window, corners = finder.render_qr(**options)
+        return window, corners, 17 + 4 * options["version"], finder.SYMBOLOGY_QR
+    if kind == "datamatrix":
+        window, corners = finder.render_datamatrix(**options)
+        return window, corners, options["size"], finder.SYMBOLOGY_DATAMATRIX
+    window = np.full((options["height"], options["width"]), 200, dtype=np.uint8)
+    return window, None, 0, finder.SYMBOLOGY_NONE
+
+
+def main():
+    folder = sys.argv[1]
+    os.makedirs(folder, exist_ok=True)
+    misses = 0
+    checks = 0
+
+    for number, (kind, options) in enumerate(CASES):
+        window, truth, modules, symbology = draw(kind, options)
+        last_row = window.shape[0] - 1
+        last_column = window.shape[1] - 1
+        result = finder.process(window, last_column, last_row)
+
+        # model against the drawn symbol
+        checks += 1
+        if result.symbology != symbology or result.module_count != modules:
+            print(f"case {number}: model gives symbology {result.symbology} and "
+                  f"{result.module_count} modules, drawn {symbology} and {modules}")
+            misses += 1
+        if truth is not None:
+            checks += 1
+            module = options["module"]
+            error = max(math.hypot(x / 16.0 - tx, y / 16.0 - ty) / module
+                        for (x, y), (tx, ty) in zip(result.corners, truth))
+            if error > 1.5:
+                print(f"case {number}: corner error {error:.2f} modules")
+                misses += 1
+
+        header = "// made by tests/unit/finder/make_cases.py\n"
+        with open(os.path.join(folder, f"window_{number}.hex"), "w") as stream:
+            stream.write(header)
+            stream.write(f"{last_column:02x}\n{last_row:02x}\n")
+            padded = np.zeros((128, 128), dtype=np.uint8)
+            padded[:last_row + 1, :last_column + 1] = window
+            for value in padded.flatten():
+                stream.write(f"{value:02x}\n")
+
+        registers = finder.result_registers(result)
+        with open(os.path.join(folder, f"expect_{number}.hex"), "w") as stream:
+            stream.write(header)
+            for address in range(0x03, 0x08):
+                stream.write(f"{registers[address]:08x}\n")
+
+        with open(os.path.join(folder, f"tile_{number}.hex"), "w") as stream:
+            stream.write(header)
+            for block_y in range(63):
+                for block_x in range(31):
+                    region = finder.tile_region(result.banks, block_x, block_y)
+                    value, known = finder.pack_region(region)
+                    stream.write(f"{value:064x}\n{known:064x}\n")
+
+    with open(os.path.join(folder, "count.hex"), "w") as stream:
+        stream.write(f"{len(CASES):02x}\n")
+    print(f"model checks: {checks - misses} passed, {misses} failed")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
