@@ -1,0 +1,149 @@
+..  ===========================================================================
+..  mbist.rst   Memory BIST: March C- controller and SRAM collars
+..  ===========================================================================
+
+===========
+Memory BIST
+===========
+
+1  Design
+=========
+
+Memory BIST tests the 12 SRAMs through the BIST port of each macro. The
+controller (``mbist_controller``, ring node 0x01) stands beside the ring
+interface in the south strip and runs a March C- sequence on all
+selected memories at once. It broadcasts one registered command a cycle
+to the 12 collars. Each collar (``mbist_collar``) sits at its macro's
+pins, registers the command, drives the macro's BIST port, compares the
+read data and keeps a fail flag and the first failing address. The host
+starts a test and reads the results through the ring registers.
+
+The memories are numbered as below. The number is the bit of the SELECT,
+PASS and FAIL registers.
+
+======  ========  ==================  ========  =====  =====
+Number  Memory    Wrapper             Owner     Words  Bits
+======  ========  ==================  ========  =====  =====
+0       LB0       ``sram_512x32``     input     512    32
+1       LB1       ``sram_512x32``     input     512    32
+2       HIST      ``sram_256x64``     locator   256    64
+3       TILE0     ``sram_512x64``     finder    512    64
+4       TILE1     ``sram_512x64``     finder    512    64
+5       TILE2     ``sram_512x64``     finder    512    64
+6       TILE3     ``sram_512x64``     finder    512    64
+7       COL       ``sram_256x48``     finder    256    48
+8       GRID0     ``sram_512x64``     reader    512    64
+9       GRID1     ``sram_512x64``     reader    512    64
+10      CW0       ``sram_256x16``     decoder   256    16
+11      CW1       ``sram_256x16``     decoder   256    16
+======  ========  ==================  ========  =====  =====
+
+2  Ports
+========
+
+The controller has the common unit register ports of the specification
+without ``scan_en``, since it holds no clock gate, and the ports below.
+
+=========================  =====  ======  ==================================================
+Port                       Dir    Width   Meaning
+=========================  =====  ======  ==================================================
+``bist_run``               out    12      test running and memory selected, per memory
+``bist_clear``             out    1       one-cycle clear of every collar's result at start
+``command_select``         out    1       an access this cycle
+``command_write``          out    1       write access
+``command_read``           out    1       read access
+``command_address``        out    9       word address, 0 to 511
+``command_data``           out    1       background written, or value expected by a read
+``fail``                   in     12      fail flag of each collar
+``fail_address``           in     108     first failing address of memory ``m`` at [9m +: 9]
+=========================  =====  ======  ==================================================
+
+The collar has the parameters ``ADDRESS_WIDTH`` (8 or 9) and
+``DATA_WIDTH`` (16 to 64), the broadcast inputs above for one memory
+(``bist_run``, ``bist_clear`` and the ``command_*`` bus), the wrapper's
+BIST port outputs (``bist_enable``, ``bist_select``, ``bist_write``,
+``bist_read``, ``bist_address``, ``bist_write_data``,
+``bist_write_mask``), the wrapper's ``read_data`` as input, and the
+outputs ``fail`` and ``fail_address``. It is clocked by the owning
+unit's ungated group branch, the same clock as its wrapper.
+
+3  Test sequence
+================
+
+A write of 1 to CONTROL[0] latches SELECT, clears the results and
+starts the sequence below over addresses 0 to 511. Every memory is
+tested in parallel. A 256-word collar skips broadcast addresses 256 to
+511, which keeps the address order of every element.
+
+=========  ==========  ==================  ====================
+Element    Order       Operations          Cycles
+=========  ==========  ==================  ====================
+M0         up          write 0             512
+M1         up          read 0, write 1     1,024
+M2         up          read 1, write 0     1,024
+M3         down        read 0, write 1     1,024
+M4         down        read 1, write 0     1,024
+M5         up          read 0              512
+=========  ==========  ==================  ====================
+
+The backgrounds are solid, all zeros or all ones in every bit of the
+word. The sequence finds stuck-at, transition and address decoder faults
+and coupling faults between words. It does not find coupling between
+bits of one word. One test takes 5,120 cycles plus three to drain the
+pipeline, 44.6 us at 115 MHz. The bench counts 5,124 cycles from the
+start write to done.
+
+4  Collar
+=========
+
+The controller's command registers feed the collar's own registers,
+which drive the macro through the wrapper. The wrapper opens its clock
+gate for each access, so the BIST clock is the macro's own gated clock.
+The read data arrives one cycle after the read, and the collar compares
+it with the expected background in that cycle and updates the fail flag
+at the end of it. The compare is an AND or OR reduction of the word, so
+it fits in the cycle after the macro's clock-to-output delay without a
+data register. The controller sets done three cycles after its last
+command, in the same cycle in which the last compare is recorded.
+
+The collar holds ``bist_enable`` high while its memory is selected and a
+test runs, from one cycle before the first access to one cycle after
+done. The macro then takes every access from the BIST port and ignores
+its functional port, and its read data is the test's. The functional
+port must therefore be idle during a test. The simplest way is to set
+the core soft reset before the start and clear it after done, because
+every unit drives its memory selects low in reset. A functional access
+during a test is not detected and leaves the unit's data and the test
+result undefined.
+
+5  Verification
+===============
+
+The unit bench ``tests/unit/mbist`` (target ``unit-mbist``) connects the
+controller to five collars and wrappers with the kit's SRAM models
+(LB0, HIST, TILE0, COL and CW0, built with ``FUNCTIONAL``). Faults are
+injected by rewriting one bit of a model's memory array after every
+clock edge. The runs below pass in Icarus 13.
+
+===================================  ==================================================  ======
+Run                                  Checks                                              Result
+===================================  ==================================================  ======
+Registers after reset                SELECT 0xFFF, STATUS 0, unused address 0            pass
+No fault                             PASS equals the mask, FAIL 0, 5,124 cycles          pass
+Start and SELECT written while       start ignored, mask latched at start                pass
+running
+Stuck-at 0 in LB0 (word 300, bit     FAIL 0x401, FIRST_FAIL 300 and 255, STATUS 0x6      pass
+17), stuck-at 1 in CW0 (word 255,
+bit 15)
+LB0 left out of SELECT               LB0 neither passes nor fails, result cleared        pass
+Stuck-at 0 in HIST (word 0, bit 40)  FAIL 0x004, FIRST_FAIL 0                            pass
+Fault seen only by the last read     FAIL bit already set when done first reads 1        pass
+(TILE0 word 511)
+Functional access after a test       write and read through the functional port          pass
+Reset in mid-test                    results cleared, BIST port released, next test      pass
+                                     passes
+===================================  ==================================================  ======
+
+The bench was run against two broken copies of the RTL (a compare that
+never sees a one where a zero is expected, and a done set two cycles
+early). Each failed.
