@@ -53,6 +53,8 @@ module finder_geometry (
     localparam PUSH3        = 5'd21;
     localparam PUSH4        = 5'd22;
     localparam DATAMATRIX   = 5'd23;
+    localparam PREPARE      = 5'd24;
+    localparam LEGS         = 5'd25;
 
     reg  [4:0]   state;
 
@@ -282,8 +284,13 @@ module finder_geometry (
     wire [8:0]   module_quarter;
     wire [15:0]  legs;
 
-    assign spans = {1'b0, larger(magnitude(first_dx), magnitude(first_dy))} +
-                   {1'b0, larger(magnitude(second_dx), magnitude(second_dy))};
+    reg  signed [9:0]   first_dx_held;
+    reg  signed [9:0]   first_dy_held;
+    reg  signed [9:0]   second_dx_held;
+    reg  signed [9:0]   second_dy_held;
+
+    assign spans = {1'b0, larger(magnitude(first_dx_held), magnitude(first_dy_held))} +
+                   {1'b0, larger(magnitude(second_dx_held), magnitude(second_dy_held))};
     wire [10:0]  module_rounded;
 
     assign module_rounded = {1'b0, module_size} + 11'd2;
@@ -293,6 +300,12 @@ module finder_geometry (
                                      {1'b0, side12} + {1'b0, side02};
 
     reg  signed [19:0]  cross_first;
+    reg  [8:0]          spans_held;
+    reg  [15:0]         legs_held;
+    reg  signed [9:0]   sum_x_held;
+    reg  signed [9:0]   sum_y_held;
+    reg  signed [9:0]   difference_x_held;
+    reg  signed [9:0]   difference_y_held;
 
     // ------------------------------------------------------------------------
     // Symbol size and push
@@ -416,32 +429,32 @@ module finder_geometry (
                 factor_b = dy01;
             end
             CROSS0: begin
-                factor_a = first_dx;
-                factor_b = second_dy;
+                factor_a = first_dx_held;
+                factor_b = second_dy_held;
             end
             CROSS1: begin
-                factor_a = first_dy;
-                factor_b = second_dx;
+                factor_a = first_dy_held;
+                factor_b = second_dx_held;
             end
             SPAN: begin
                 factor_a = {1'b0, module_quarter};
-                factor_b = {1'b0, spans};
+                factor_b = {1'b0, spans_held};
             end
             PUSH0: begin
                 factor_a = {1'b0, push};
-                factor_b = {sum_vx[12], sum_vx[12:4]};
+                factor_b = sum_x_held;
             end
             PUSH1: begin
                 factor_a = {1'b0, push};
-                factor_b = {sum_vy[12], sum_vy[12:4]};
+                factor_b = sum_y_held;
             end
             PUSH2: begin
                 factor_a = {1'b0, push};
-                factor_b = {difference_vx[12], difference_vx[12:4]};
+                factor_b = difference_x_held;
             end
             PUSH3: begin
                 factor_a = {1'b0, push};
-                factor_b = {difference_vy[12], difference_vy[12:4]};
+                factor_b = difference_y_held;
             end
             default: begin
                 factor_a = 10'sd0;
@@ -454,7 +467,7 @@ module finder_geometry (
         dividend = 21'd0;
         divisor = 16'd0;
         if (state == RATIO_START) begin
-            dividend = {3'b000, legs, 2'b00};
+            dividend = {3'b000, legs_held, 2'b00};
             divisor = product[15:0];
         end else if (division == 3'd6) begin
             dividend = {total_sum, 4'b0000};
@@ -491,6 +504,16 @@ module finder_geometry (
             first <= 2'd1;
             second <= 2'd2;
             cross_first <= 20'sd0;
+            spans_held <= 9'd0;
+            first_dx_held <= 10'sd0;
+            first_dy_held <= 10'sd0;
+            second_dx_held <= 10'sd0;
+            second_dy_held <= 10'sd0;
+            legs_held <= 16'd0;
+            sum_x_held <= 10'sd0;
+            sum_y_held <= 10'sd0;
+            difference_x_held <= 10'sd0;
+            difference_y_held <= 10'sd0;
             size_step <= 4'd0;
             symbology <= 2'd0;
             pattern_count <= 3'd0;
@@ -580,6 +603,14 @@ module finder_geometry (
                         first <= 2'd0;
                         second <= 2'd1;
                     end
+                    state <= LEGS;
+                end
+
+                LEGS: begin
+                    first_dx_held <= first_dx;
+                    first_dy_held <= first_dy;
+                    second_dx_held <= second_dx;
+                    second_dy_held <= second_dy;
                     state <= CROSS0;
                 end
 
@@ -593,6 +624,17 @@ module finder_geometry (
                         first <= second;
                         second <= first;
                     end
+                    state <= PREPARE;
+                end
+
+                // operands registered ahead of the multiplier
+                PREPARE: begin
+                    spans_held <= spans;
+                    legs_held <= legs;
+                    sum_x_held <= {sum_vx[12], sum_vx[12:4]};
+                    sum_y_held <= {sum_vy[12], sum_vy[12:4]};
+                    difference_x_held <= {difference_vx[12], difference_vx[12:4]};
+                    difference_y_held <= {difference_vy[12], difference_vy[12:4]};
                     state <= SPAN;
                 end
 
