@@ -1,0 +1,339 @@
+..  ===========================================================================
+..  finder.rst   Finder unit specification
+..  ===========================================================================
+
+==========================================
+Finder
+==========================================
+
+1  Design
+=========
+
+The finder stores one window of at most 128 x 128 8-bit pixels in the
+tile store, binarizes it as it arrives, tracks dark and light runs along
+rows and columns, and from them locates QR finder patterns or the solid
+L edges of a Data Matrix symbol. After the frame it computes the
+symbology, the four symbol corners in 1/16 pixel and the number of
+modules per side. The host reads these over the ring, confirms or
+overrides them in the sampler's corner registers, and starts the
+sampler, which reads the stored window through the tile store read
+port. The window stays stored until the host releases it.
+
+The unit is ``finder`` with five submodules: ``tile_store_port`` (bank
+writes, sampler reads, crossbar), ``finder_runs`` (binarizer, run
+tracking, pattern checks, edge tracking), ``finder_slots`` (pattern
+clustering), ``finder_geometry`` (results) and ``finder_divider``. It
+owns TILE0 to TILE3 (512 x 64) and COL (256 x 48). The model is
+``model/finder.py``, which gives the tile store and every result register
+bit for bit.
+
+2  Ports
+========
+
+Besides the common unit ports, the finder has the ports below. The
+memory ports follow the naming of the SRAM wrappers.
+
+=======================  =====  =====  ===================================================
+Port                     Dir    Width  Meaning
+=======================  =====  =====  ===================================================
+``window_pixel_valid``   in     1      one window pixel, at most one every two cycles
+``window_pixel``         in     8      pixel value
+``window_x``             in     7      column
+``window_y``             in     7      row
+``window_frame_start``   in     1      with the first pixel of a window frame
+``window_frame_end``     in     1      after the last pixel of a window frame
+``window_armed``         out    1      the next window frame will be stored
+``sampler_busy``         in     1      the sampler is reading the stored window
+``tile_request``         in     1      sampler read request
+``tile_block_x``         in     5      top-left block column
+``tile_block_y``         in     6      top-left block row
+``tile_accept``          out    1      the request of this cycle is taken
+``tile_data_valid``      out    1      two cycles after an accepted request
+``tile_data``            out    256    8 x 4 region
+``tile0_*``              both   \-     TILE0 functional port, likewise TILE1 to TILE3
+``col_*``                both   \-     COL functional port
+=======================  =====  =====  ===================================================
+
+Pixels arrive in raster order. Pixels with ``window_x`` above the last
+column or ``window_y`` above the last row of WINDOW are dropped. The
+window must be at least 8 x 8 pixels, which the WINDOW register
+enforces, because a column's state is written back at most five cycles
+after it is read.
+
+3  Window ownership
+===================
+
+The tile store holds one window. It is free, capturing, computing or
+stored, as STATUS shows. The host asks for a capture with CONTROL.ARM.
+``window_armed`` rises one cycle after ARMED is set while the store is
+free and ``sampler_busy`` is low. The input unit sends a window frame
+only when ``window_armed`` was high at its frame start, and drops it
+otherwise. Once high, ``window_armed`` stays high until a frame starts,
+because the input unit may already have decided to send that frame. A
+frame is stored only if ``window_frame_start`` arrives while
+``window_armed`` is high, and that frame start clears ARMED and
+``window_armed``. A frame that arrives at any other time changes neither
+the tile store nor any register.
+
+A frame is complete if the pixel at the last column and last row was
+taken before ``window_frame_end``. The finder then drains its pipeline,
+computes the results, sets VALID and STORED and keeps the window until
+the host writes CONTROL.RELEASE. Because the store is not free while
+STORED is set, and ``window_armed`` stays low while ``sampler_busy`` is
+high, a window read by the sampler cannot be overwritten, even if the
+host arms the next capture while sampling is still in progress.
+
+A frame that ends early leaves the store free and sets SHORT and ARMED
+again, so the next window frame is captured without another ARM. The
+partly written tile store is not valid. A second frame start during a
+capture is ignored.
+
+The results take about 200 cycles after the last pixel for QR and a few
+cycles for Data Matrix or no symbol.
+
+4  Tile store
+=============
+
+4.1  Layout
+-----------
+
+A tile word holds a block of 4 x 2 pixels. Pixel (x, y) of the window
+lies as follows.
+
+================  ==========================================
+Item              Value
+================  ==========================================
+block             column x[6:2], row y[6:1]
+bank              {y[1], x[2]}
+word address      {y[6:2], x[6:3]}
+byte in word      4 y[0] + x[1:0], at bits [8 byte +: 8]
+================  ==========================================
+
+Each pixel is written with a byte write mask, so the two rows of a block
+can arrive a line apart. Bytes outside the window keep their previous
+contents.
+
+4.2  Read port
+--------------
+
+A request names the top-left block (bx, by) of an 8 x 4 region. Pixel
+(r, c) of the region is byte 4 (r mod 2) + (c mod 4) of block
+(bx + c div 4, by + r div 2) and appears at ``tile_data`` bits
+[8 (8r + c) +: 8]. Block coordinates wrap at 32 columns and 64 rows.
+The four blocks lie in the four banks, so one read of each bank returns
+the region. The request is registered, the banks are read in the next
+cycle and ``tile_data`` is driven from the bank outputs through the
+crossbar in the cycle after, together with ``tile_data_valid``. The
+sampler registers it.
+
+``tile_accept`` is ``tile_request`` and not a pixel in the finder's
+input stage, which writes a bank in the following cycle. At most one
+request in two cycles is refused while a window arrives, and none
+outside a capture.
+
+5  Binarizer
+============
+
+Two running means are kept: a row mean R in 1/16 grey level (12 bits),
+restarted at 2048 at the first pixel of each row, and a column mean C
+in 1/4 grey level (10 bits) per column, held in COL and started at 512
+in row 0. For pixel p the finder computes the items below, with ``>>``
+an arithmetic shift (rounding down).
+
+=================  ==================================================
+Item               Value
+=================  ==================================================
+threshold          t = (R + 4 C) >> 5
+dark               p <= t
+new row mean       R + ((16 p - R) >> 3)
+new column mean    C + ((4 p - C) >> 3)
+=================  ==================================================
+
+The means use the pixels before p. A large light area stays light
+because the means approach it from below, while a mean that reaches
+exactly a dark level still marks it dark.
+
+6  Run tracking
+===============
+
+A row and each column keep the state below. The row state is in
+registers and the column state in COL, one entry per column, read when
+the pixel arrives and written back four or five cycles later.
+
+==========  =====  ==========================================================
+COL bits    Width  Field
+==========  =====  ==========================================================
+[0]         1      colour of the open run, 1 dark
+[7:1]       7      length of the open run, held at 127
+[13:8]      6      most recent completed run, held at 63
+[19:14]     6      second run
+[25:20]     6      third run
+[31:26]     6      fourth run
+[37:32]     6      number of runs including the open one, held at 63
+[47:38]     10     column mean C
+==========  =====  ==========================================================
+
+The first pixel of a row (column) starts the state with one run of one
+pixel, completed runs zero and count one. A pixel of the same colour
+extends the open run. A pixel of the other colour completes it: the
+runs shift by one, the open run becomes the most recent run, a new open
+run of one pixel starts and the count rises. A dark run ends when a
+light pixel follows it or when the row (column) ends with it.
+
+7  QR finder patterns
+=====================
+
+7.1  Row check
+--------------
+
+When a dark run r0 ends in a row, it and the four runs before it
+(r4 dark, r3 light, r2 dark, r1 light) are tested with T = r0 + r1 +
+r2 + r3 + r4.
+
+==============  ==========================================
+Run             Condition
+==============  ==========================================
+r0, r1, r3, r4  T <= 14 r <= 3 T
+r2              2 T <= 7 r2 <= 4 T
+==============  ==========================================
+
+A passing row gives a hit with centre c = 2 e + 1 - 2 r0 - 2 r1 - r2 in
+half pixels, where e is the column of the last dark pixel, and module
+estimate E = (9 T + 16) >> 5 in half pixels. The hit joins a queue of
+four entries (centre, T, row), and is dropped when the queue is full.
+
+7.2  Column check
+-----------------
+
+The head of the queue is tested when the next row reaches column
+c >> 1, against the column state read there, which describes the rows
+down to the hit's row. The hit is confirmed if the open run is dark,
+7 x open run <= 4 T, and the two most recent completed runs each meet
+T <= 14 r <= 3 T. The head leaves the queue whether or not it passes.
+
+7.3  Clustering
+---------------
+
+Confirmed centres are gathered in four slots. Each holds an anchor
+(centre a and row b of its first hit), the first hit's E, the hit count
+n (held at 63), and sums of centres, rows and T.
+
+=======================  ===========================================================
+Step                     Rule
+=======================  ===========================================================
+match                    lowest valid slot with abs(c - a) <= E and row - b <= 2 E
+join                     add centre, row and T, count plus one, unless n is 63
+create                   lowest free slot, if no slot matched
+evict                    at the first pixel of each row, a slot with n < 3 and
+                         row - b > E, or n < E >> 1 and row - b > 2 E, is freed,
+                         unless it takes a hit in the same pixel
+=======================  ===========================================================
+
+A confirmed centre is matched against the slots as they were before its
+pixel.
+
+8  Data Matrix edges
+====================
+
+The longest dark row run (its length, row, last column and the count of
+runs in its last column) and the longest dark column run (length,
+column, last row) are kept. A row run replaces the kept one when it is
+at least as long, so the lowest of equal edges wins, and a column run
+when it is longer, so the leftmost wins.
+
+9  Results
+==========
+
+9.1  Choice
+-----------
+
+A slot with at least three hits is a pattern, and the pattern count is
+their number. With three or more patterns the symbol is QR. With four,
+the one with fewest hits is dropped (the higher slot on a tie), and the
+remaining three are used in slot order. Otherwise the symbol is Data
+Matrix if both edges are at least 16 pixels long, the column edge ends
+within 3 rows of the row edge's row, and the column edge's column is
+within 3 columns of the row edge's first column. Otherwise no symbol is
+reported.
+
+9.2  QR geometry
+----------------
+
+Divisions give the quotient rounded down, or 2^21 - 1 for a zero
+divisor. With slot sums Sx, Sy, ST and count n, the steps are as
+follows.
+
+=======================  ==================================================================
+Item                     Value
+=======================  ==================================================================
+centre (1/16 px)         X = 8 Sx / n, Y = 16 Sy / n
+module (1/16 px)         M = 16 (ST0 + ST1 + ST2) / (7 (n0 + n1 + n2))
+pixel centres            x = X >> 4, y = Y >> 4
+sides                    Lij = (xi - xj)^2 + (yi - yj)^2
+corner pattern           0 if L12 >= L02 and L12 >= L01, else 1 if L02 >= L01, else 2
+legs                     first and second are the other two in order, and are swapped
+                         when (xf - xc)(ys - yc) - (yf - yc)(xs - xc) < 0
+ratio                    4 (Lcf + Lcs) / (((M + 2) >> 2) (span f + span s)),
+                         span = max(abs(dx), abs(dy)) of the leg in pixels
+size step k              number of values 16, 20, .., 52 not above the ratio
+module count             21 + 4 k
+push P                   256, 199, 163, 138, 119, 105, 94, 85, 78, 72, 66 for k = 0 .. 10
+sum, difference          s = (A + B) >> 4, d = (A - B) >> 4, A and B the legs in 1/16 px
+offsets                  ps = (P s) >> 6, pd = (P d) >> 6 (1/16 px)
+CORNER0                  C - ps
+CORNER1                  F + pd
+CORNER2                  F + S - C + ps
+CORNER3                  S - pd
+=======================  ==================================================================
+
+The span corrects the module estimate, which is taken from horizontal
+runs and is too large by 1 / max(abs(cos a), abs(sin a)) for a symbol
+turned by a. P is 3.5 x 1024 / (module count - 7) rounded, which pushes
+each corner out by 3.5 modules from the finder centres.
+
+9.3  Data Matrix geometry
+-------------------------
+
+With left column l and top row t of the column edge, and last column r
+and row b of the row edge, the corners are (16 l - 8, 16 t - 8),
+(16 r + 8, 16 t - 8), (16 r + 8, 16 b + 8) and (16 l - 8, 16 b + 8).
+The module count is the run count of column r, which crosses the
+alternating right edge and so counts its modules when the area above
+the symbol is light.
+
+10  Limits
+==========
+
+The results are meant to be good for clean windows, and the host
+confirms them. Known limits are listed below.
+
+* QR patterns are found reliably from 3 pixels per module. At 2.5
+  pixels per module turned by 30 to 60 degrees most windows give no
+  symbol.
+* Data Matrix edges must lie within a few degrees of the window axes.
+  Random data inside a Data Matrix symbol can show three QR-like
+  patterns, which are then reported as QR.
+* The module count of a Data Matrix symbol is held at 63.
+
+11  Verification
+================
+
+The unit bench (``make unit-finder``) drives eight windows drawn by the
+model (four QR windows turned by 0 to 30 degrees, two Data Matrix
+windows, one 96 x 80 QR window turned by 60 degrees and one blank 64 x
+48 window) with random gaps of two to four cycles between pixels, and
+compares RESULT, CORNER0 to CORNER3 and every region of the read port
+with the model. It also checks that a frame sent while not armed is not
+stored, that a stored window blocks arming until it is released and the
+sampler is idle, that a short frame sets SHORT and rearms, that pixel
+writes refuse sampler requests, and that ``tile_data_valid`` follows an
+accepted request by exactly two cycles. Before writing the cases, the
+generator holds the model's results to the drawn symbols: symbology,
+module count and every corner within 1.5 modules.
+
+Synthesis with the slow library (``make synth-finder``) gives about
+11,000 cells, far above the plan's 4,500, with about 1,300 flip-flops.
+After fanout repair without wires, the worst register-to-register slack
+is +0.99 ns. The ``tile_data`` path from the banks through the crossbar
+to the sampler's registers is an interface path and has not been timed
+against the sampler.
