@@ -51,6 +51,7 @@ module texture_locator (
     wire        sample_frame_end;
     wire        sample_frame_early;
     wire        histogram_busy;
+    wire        table_busy;
     wire        candidate_valid;
     wire [7:0]  candidate_x;
     wire [6:0]  candidate_y;
@@ -118,7 +119,7 @@ module texture_locator (
                     end
                 end
                 FINISHING: begin
-                    if (~histogram_busy) begin
+                    if (~histogram_busy & ~table_busy) begin
                         state <= DONE;
                     end
                 end
@@ -167,6 +168,7 @@ module texture_locator (
         .candidate_x     (candidate_x),
         .candidate_y     (candidate_y),
         .candidate_score (candidate_score),
+        .busy            (table_busy),
         .count           (region_count),
         .full            (table_full),
         .candidates      (candidates),
