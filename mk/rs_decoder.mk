@@ -4,7 +4,7 @@
 
 RS_BUILD    := build/unit/rs
 RS_RTL      := rtl/rs_decoder.v rtl/rs_syndrome.v rtl/rs_berlekamp_massey.v rtl/rs_chien_forney.v \
-               rtl/rs_readout.v rtl/rs_xor_sum.v rtl/gf_multiply.v rtl/gf_inverse.v
+               rtl/rs_readout.v rtl/rs_xor_sum.v rtl/gf_multiply.v rtl/gf_multiply_wide.v rtl/gf_reduce.v rtl/gf_multiply_late.v rtl/gf_inverse.v
 RS_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RS_BENCH    := tests/unit/rs_decoder/tb_rs_decoder.v rtl/sram_256x16.v rtl/clock_gate.v \
                tests/models/kit_cells.v $(RS_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
@@ -40,5 +40,6 @@ unit-rs_decoder-synth:
 	mkdir -p $(RS_BUILD)
 	yosys -q -l $(RS_BUILD)/synth.log -p "read_verilog $(RS_RTL); hierarchy -top rs_decoder; \
 	    synth -flatten -top rs_decoder; dfflibmap -liberty $(RS_LIBERTY); abc -D 8695 -liberty $(RS_LIBERTY); \
-	    opt_clean; stat -liberty $(RS_LIBERTY); write_verilog -noattr $(RS_BUILD)/rs_decoder.v"
-	sta -no_init -exit tests/unit/rs_decoder/rs_decoder_timing.tcl | tee $(RS_BUILD)/timing.log
+	    opt_clean -purge; stat -liberty $(RS_LIBERTY); write_verilog -noattr $(RS_BUILD)/rs_decoder.v"
+	openroad -no_init -exit tests/unit/rs_decoder/rs_decoder_timing.tcl > $(RS_BUILD)/timing.log
+	grep -E "^worst slack|^Design area" $(RS_BUILD)/timing.log

@@ -41,7 +41,8 @@ module rs_berlekamp_massey (
     reg  [5:0]             locator_length;
     reg  [7:0]             root_power;
 
-    wire [8 * CELLS - 1:0] product;
+    wire [15 * CELLS - 1:0] product;
+    wire [14:0]            delta_wide;
     wire [8 * CELLS - 1:0] lambda_next;
     wire [7:0]             delta;
     wire [7:0]             root_power_next;
@@ -49,25 +50,34 @@ module rs_berlekamp_massey (
     wire                   length_change;
     wire [7:0]             window_input;
 
+    genvar i;
     genvar j;
 
-    // Discrepancy
+    // Discrepancy, reduced once after the sum
     generate
         for (j = 0; j < CELLS; j = j + 1) begin : term
-            gf_multiply u_term (
+            gf_multiply_wide u_term (
                 .a       (lambda[8 * j +: 8]),
                 .b       (window[8 * j +: 8]),
-                .field   (field),
-                .product (product[8 * j +: 8])
+                .product (product[15 * j +: 15])
             );
+        end
+
+        for (i = 0; i < 15; i = i + 1) begin : sum_bit
+            wire [CELLS - 1:0] bits;
+
+            for (j = 0; j < CELLS; j = j + 1) begin : term
+                assign bits[j] = product[15 * j + i];
+            end
+
+            assign delta_wide[i] = ^bits;
         end
     endgenerate
 
-    rs_xor_sum #(
-        .TERMS (CELLS)
-    ) u_delta (
-        .terms (product),
-        .sum   (delta)
+    gf_reduce u_delta (
+        .wide    (delta_wide),
+        .field   (field),
+        .reduced (delta)
     );
 
     // Locator update
@@ -87,9 +97,9 @@ module rs_berlekamp_massey (
             end else begin : shifted
                 wire [7:0] correction;
 
-                gf_multiply u_correct (
-                    .a       (auxiliary[8 * (j - 1) +: 8]),
-                    .b       (delta),
+                gf_multiply_late u_correct (
+                    .early   (auxiliary[8 * (j - 1) +: 8]),
+                    .late    (delta),
                     .field   (field),
                     .product (correction)
                 );

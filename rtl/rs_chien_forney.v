@@ -80,24 +80,48 @@ module rs_chien_forney (
             localparam [7:0] STEP_QR          = alpha_power((255 - j) % 255, 8'h1D);
             localparam [7:0] STEP_DATA_MATRIX = alpha_power((255 - j) % 255, 8'h2D);
 
-            gf_multiply u_step (
+            wire [7:0] stepped_qr;
+            wire [7:0] stepped_data_matrix;
+
+            gf_multiply u_step_qr (
                 .a       (locator_terms[8 * j +: 8]),
-                .b       (search_field ? STEP_DATA_MATRIX : STEP_QR),
-                .field   (search_field),
-                .product (locator_stepped[8 * j +: 8])
+                .b       (STEP_QR),
+                .field   (1'b0),
+                .product (stepped_qr)
             );
+
+            gf_multiply u_step_data_matrix (
+                .a       (locator_terms[8 * j +: 8]),
+                .b       (STEP_DATA_MATRIX),
+                .field   (1'b1),
+                .product (stepped_data_matrix)
+            );
+
+            assign locator_stepped[8 * j +: 8] = search_field ? stepped_data_matrix : stepped_qr;
         end
 
         for (j = 0; j < EVALUATOR_CELLS; j = j + 1) begin : evaluator_step
             localparam [7:0] STEP_QR          = alpha_power((255 - j) % 255, 8'h1D);
             localparam [7:0] STEP_DATA_MATRIX = alpha_power((255 - j) % 255, 8'h2D);
 
-            gf_multiply u_step (
+            wire [7:0] stepped_qr;
+            wire [7:0] stepped_data_matrix;
+
+            gf_multiply u_step_qr (
                 .a       (evaluator_terms[8 * j +: 8]),
-                .b       (search_field ? STEP_DATA_MATRIX : STEP_QR),
-                .field   (search_field),
-                .product (evaluator_stepped[8 * j +: 8])
+                .b       (STEP_QR),
+                .field   (1'b0),
+                .product (stepped_qr)
             );
+
+            gf_multiply u_step_data_matrix (
+                .a       (evaluator_terms[8 * j +: 8]),
+                .b       (STEP_DATA_MATRIX),
+                .field   (1'b1),
+                .product (stepped_data_matrix)
+            );
+
+            assign evaluator_stepped[8 * j +: 8] = search_field ? stepped_data_matrix : stepped_qr;
         end
 
         for (j = 0; j < 8; j = j + 1) begin : odd
@@ -134,9 +158,9 @@ module rs_chien_forney (
         .product (point_next)
     );
 
-    gf_multiply u_denominator (
-        .a       (point),
-        .b       (odd_value),
+    gf_multiply_late u_denominator (
+        .early   (point),
+        .late    (odd_value),
         .field   (search_field),
         .product (denominator)
     );

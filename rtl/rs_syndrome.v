@@ -38,17 +38,26 @@ module rs_syndrome (
             localparam [7:0] STEP_QR          = alpha_power(m, 8'h1D);
             localparam [7:0] STEP_DATA_MATRIX = alpha_power(m, 8'h2D);
 
-            wire [7:0] step;
+            wire [7:0] scaled_qr;
+            wire [7:0] scaled_data_matrix;
             wire [7:0] above;
 
-            assign step = field ? STEP_DATA_MATRIX : STEP_QR;
-
-            gf_multiply u_scale (
+            // One fixed XOR network per field, cheaper than a muxed constant
+            gf_multiply u_scale_qr (
                 .a       (accumulator[8 * m +: 8]),
-                .b       (step),
-                .field   (field),
-                .product (scaled[8 * m +: 8])
+                .b       (STEP_QR),
+                .field   (1'b0),
+                .product (scaled_qr)
             );
+
+            gf_multiply u_scale_data_matrix (
+                .a       (accumulator[8 * m +: 8]),
+                .b       (STEP_DATA_MATRIX),
+                .field   (1'b1),
+                .product (scaled_data_matrix)
+            );
+
+            assign scaled[8 * m +: 8] = field ? scaled_data_matrix : scaled_qr;
 
             if (m == CELLS - 1) begin : top
                 assign above = 8'd0;

@@ -1,0 +1,31 @@
+# ============================================================================
+# rs_decoder_timing.tcl   Buffered slow-corner timing of the rs_decoder netlist
+# ============================================================================
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_verilog build/unit/rs/rs_decoder.v
+link_design rs_decoder
+
+create_clock -name clk -period 8.695 [get_ports clk]
+set_clock_uncertainty 0.25 [get_clocks clk]
+
+# The synthesized netlist has no buffers, so fanout is repaired first as
+# placement would. Wires are left out, and ports stay unconstrained, so
+# only register-to-register paths count.
+set_max_fanout 16 [current_design]
+set_wire_rc -signal -resistance 0.001 -capacitance 0.0001
+set_wire_rc -clock -resistance 0.001 -capacitance 0.0001
+
+# Fanout repair only
+repair_design
+report_worst_slack -max
+
+# Sizing and cloning toward 1 ns of slack
+repair_timing -setup -setup_margin 1.0
+report_worst_slack -max
+report_checks -path_delay max -fields {fanout cap slew}
+report_design_area
