@@ -234,40 +234,67 @@ module codeword_reader (
 
     // settings of the buffer being walked
     wire [34:0] walk_settings;
-    wire        symbology;
+    reg         symbology;
     wire        invert;
-    wire [2:0]  mask;
+    reg  [2:0]  mask;
     wire [7:0]  threshold;
     wire [3:0]  group1;
     wire [3:0]  group2;
     wire [7:0]  data_count;
     wire [5:0]  check_count;
-    wire [6:0]  size;
-    wire        transpose;
+    reg  [6:0]  size;
+    reg         transpose;
+    reg  [5:0]  mapping_size;
     wire [4:0]  block_count;
 
     assign walk_settings = walk_buffer ? buffer_settings1 : buffer_settings0;
-    assign symbology     = walk_settings[34];
     assign invert        = walk_settings[33];
-    assign mask          = walk_settings[32:30];
     assign threshold     = walk_settings[29:22];
     assign group1        = walk_settings[21:18];
     assign group2        = walk_settings[17:14];
     assign data_count    = walk_settings[13:6];
     assign check_count   = walk_settings[5:0];
-    assign size          = walk_buffer ? size1 : size0;
-    assign transpose     = walk_buffer ? transpose1 : transpose0;
     assign block_count   = {1'b0, group1} + {1'b0, group2};
 
     assign block_check_count = check_count;
     assign block_field       = symbology;
     assign block_first_root  = symbology;
 
+    // Symbol shape of the next walk, registered when the buffer is picked
+    // because the walk and position logic would not close timing through
+    // the settings multiplexer.
+    reg  [2:0]  walk_state;
+    wire        pick_buffer;
+    wire [34:0] pick_settings;
+    wire [6:0]  pick_size;
+    wire [5:0]  pick_mapping_size;
+
+    assign pick_buffer       = (state0 != READING);
+    assign pick_settings     = pick_buffer ? buffer_settings1 : buffer_settings0;
+    assign pick_size         = pick_buffer ? size1 : size0;
+    assign pick_mapping_size = (pick_size <= 7'd26) ? pick_size[5:0] - 6'd2 :
+                               pick_size[6] ? 6'd56 : pick_size[5:0] - 6'd4;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbology    <= 1'b0;
+            mask         <= 3'd0;
+            size         <= 7'd0;
+            transpose    <= 1'b0;
+            mapping_size <= 6'd0;
+        end else if (walk_state == IDLE) begin
+            symbology    <= pick_settings[34];
+            mask         <= pick_settings[32:30];
+            size         <= pick_size;
+            transpose    <= pick_buffer ? transpose1 : transpose0;
+            mapping_size <= pick_mapping_size;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Walk control
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  walk_state;
     reg  [4:0]  block;
     reg  [1:0]  credits;
     reg  [2:0]  bit_count;
@@ -335,11 +362,8 @@ module codeword_reader (
             case (walk_state)
                 IDLE: begin
                     block <= 5'd0;
-                    if (state0 == READING) begin
-                        walk_buffer <= 1'b0;
-                        walk_state  <= INIT;
-                    end else if (state1 == READING) begin
-                        walk_buffer <= 1'b1;
+                    if (state0 == READING || state1 == READING) begin
+                        walk_buffer <= pick_buffer;
                         walk_state  <= INIT;
                     end
                 end
@@ -421,12 +445,6 @@ module codeword_reader (
     // ------------------------------------------------------------------------
     // Pipeline S0 and S1
     // ------------------------------------------------------------------------
-
-    wire [5:0] mapping_size;
-    wire       one_region;
-
-    assign one_region   = (size <= 7'd26);
-    assign mapping_size = one_region ? size[5:0] - 6'd2 : size[6] ? 6'd56 : size[5:0] - 6'd4;
 
     reader_qr_walk u_qr_walk (
         .clk            (clk),
