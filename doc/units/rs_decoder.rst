@@ -37,7 +37,11 @@ Module                       Contents
 ``rs_berlekamp_massey``      locator iteration, evaluator, locator latency
 ``rs_chien_forney``          position search, error values, error list
 ``rs_readout``               buffer reads, correction, result queue
+``rs_xor_sum``               balanced sum of byte terms
 ``gf_multiply``              GF(256) multiplier for both field polynomials
+``gf_multiply_wide``         carry-free 8 x 8 product
+``gf_reduce``                reduction by either field polynomial
+``gf_multiply_late``         multiplier for an operand that arrives late
 ``gf_inverse``               GF(256) inverse for both field polynomials
 ===========================  ==================================================
 
@@ -286,7 +290,7 @@ after the release, so a codeword offered in the first cycle after reset
 is accepted one cycle later.
 
 6  Implementation
-=================
+================
 
 6.1  Iteration path
 -------------------
@@ -294,22 +298,99 @@ is accepted one cycle later.
 The path of one iteration runs from the Lambda and T registers through
 17 products and their sum to delta, and from delta through the product
 delta B_(j-1) and the sum with gamma Lambda_j back into Lambda. It is the
-longest logic path of the chip.
+longest logic path of the chip. Three choices keep it short.
 
-6.2  Results
-------------
+* The 17 products are summed as 15-bit carry-free products and reduced
+  once, so the field select sits after the sum and not in 17 places.
+* Every XOR sum is one reduction operator per bit, which synthesis
+  builds as a balanced tree.
+* The product delta B_(j-1) is formed from the eight columns
+  B_(j-1) x^k, which are ready early, so delta passes only one AND and a
+  three-level XOR tree (``gf_multiply_late``).
 
-Synthesis and timing results are listed in section 7 with the runs.
+The path that remains longest is delta, its zero test and the
+length-change select, which drives the 142 register selects of B, gamma
+and L.
+
+6.2  Synthesis and timing
+-------------------------
+
+The unit was synthesized with Yosys and ABC (``make
+unit-rs_decoder-synth``) on the slow library (1.08 V, 125 C), and the
+netlist was timed in OpenROAD with the 8.695 ns clock and 250 ps of
+uncertainty. The synthesized netlist has no buffers, so its fanout was
+repaired first, without wires and without placement. The results are
+below.
+
+=========================================  ======================
+Figure                                     Result
+=========================================  ======================
+cells after synthesis                      18,072
+of which flip-flops                        1,525
+cell area                                  252,028 um2
+worst slack after fanout repair            -3.66 ns
+worst slack after sizing and cloning       +0.90 ns
+cell area after sizing and cloning         255,313 um2
+=========================================  ======================
+
+The sections take the cells below, each synthesized alone.
+
+==========================  ======  ==========
+Module                      Cells   Flip-flops
+==========================  ======  ==========
+``rs_syndrome``             3,241   264
+``rs_berlekamp_massey``     9,617   449
+``rs_chien_forney``         4,747   606
+``rs_readout``              710     72
+==========================  ======  ==========
+
+The iteration needs 50 general multipliers (17 for delta, 17 for gamma
+Lambda and 16 for delta B), about 150 cells each with both field
+polynomials. The decoder is therefore about three times the 6,500 cells
+that the architecture plan assumes for it. The slack was found without
+wires and without on-chip variation, so it is an estimate, and the
+iteration logic should be placed as one compact group.
 
 7  Verification
 ===============
 
 The reference model is ``model/rs.py``. It gives the result stream and
 the registers of a sequence of blocks and holds the encoder that other
-models use to build symbols.
+models use to build symbols. Its encoder reproduces the check codewords
+of the worked examples in the QR standard (ISO/IEC 18004, Annex I,
+"01234567" at 1-M) and the Data Matrix standard (ISO/IEC 16022,
+"123456" in a 10 x 10 symbol). Random blocks in both fields with up to
+c / 2 errors decode to the sent data, and every miscorrection of a block
+with more errors lands on a codeword.
 
-=======================  ==================================================  =========
-Run                      Checks                                              Result
-=======================  ==================================================  =========
-not run yet
-=======================  ==================================================  =========
+The unit bench (``make unit-rs_decoder``) is built by Verilator with the
+kit's SRAM models. ``tests/unit/rs_decoder/make_vectors.py`` writes a
+stream of 147 blocks (21,693 codewords) and the model's results into the
+build folder. The stream holds the two worked examples with errors, full
+blocks of both fields with 0 to 18 errors at c = 32, first roots not
+tied to the field, errors at the first and last positions, c = 0, 1, 2,
+3, 7, 13, 17 and 31 each with 0, c / 2 and c / 2 + 1 errors, blocks of 1
+to 3 codewords, 60 random blocks and the parameter errors of section
+5.4. The bench compares every result byte and ``result_last``, STATUS
+and SYMBOLS_CORRECTED after every decision, LOCATOR_LATENCY_LAST after
+every locator and all registers at the end. It also measures each
+locator latency itself from the last transfer, checks that
+``codeword_ready`` never drops inside a block and that no data codeword
+is offered before its block's decision, and tests the clearing writes,
+including one in each update cycle. The runs are listed below with their
+results.
+
+=====================================  ===================================================  =========
+Run                                    Checks                                               Result
+=====================================  ===================================================  =========
+plain                                  the stream with ``result_ready`` always high         pass
+stall                                  random gaps on both streams (seed 3)                 pass
+reset                                  random gaps and a reset at codeword 9000, then the   pass
+                                       whole stream, with the first cycle after reset
+length-change test as 2L < r           broken copy in the build folder, plain run           fails, 612
+parameter error ignored                broken copy in the build folder, plain run           fails, 9
+=====================================  ===================================================  =========
+
+The worst locator latency measured in every run is 34 cycles. The gate
+netlist has not been simulated, and the reset was tested only with its
+one-cycle minimum length at one point of the stream.
