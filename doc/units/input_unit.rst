@@ -266,12 +266,64 @@ frame end are given only for location-mode frames.
 The reference model is ``model/input_unit.py``. For a sequence of
 frames, modes and ``window_armed`` values it gives the locator events,
 the finder stream and the counters. The unit bench in
-``tests/unit/input_unit`` drives the RTL with the kit's SRAM models and
-compares every event of both streams and every register with the model.
-The runs are listed below with their results.
+``tests/unit/input_unit`` (``make unit-input_unit``) drives the sensor bus
+of the RTL from a step script, with the PDK's SRAM models behind LB0 and
+LB1, and runs in Icarus. After every frame it compares each event of both
+streams, their spacing and every register with the model. In a frame hit
+by a reset or an overflow the events must be a prefix of the model's
+events for the whole frame, followed by the early frame end. ``clk``
+runs at 8.696 ns so that its half period is a whole number of
+picoseconds. The runs and their results are listed below.
 
-=======================  ==================================================  =========
-Run                      Checks                                              Result
-=======================  ==================================================  =========
-not run yet
-=======================  ==================================================  =========
+==========  ==================================================================  =======
+Run         Checks                                                              Result
+==========  ==================================================================  =======
+main        ``pix_clk`` at 50 MHz. Location frames 40 and 37 pixels wide, an    pass
+            early end with a cut last line, 1290-pixel lines (LONG_LINES),
+            lines longer than the line before, window frames armed, not armed
+            and larger than 128 x 128, a pixel soft reset of one pixel clock
+            cycle in a window frame and in a location frame, and a core soft
+            reset of one ``clk`` cycle in a location frame, each followed by a
+            clean frame that must match the model exactly
+interval    ``pix_clk`` at 57.5 MHz (17.392 ns), 256 x 8 frames with four and   pass, 2
+            one blanking cycles. MAX_PIXEL_INTERVAL must be exactly 2
+overflow    ``clk`` at 25 MHz for one frame. The overflow is counted once, the  pass
+            open frame is ended early at the next frame start, and that frame
+            matches the model
+==========  ==================================================================  =======
+
+The bench was seen to fail on each of the broken copies below, built in
+the build folder from the RTL with one change.
+
+=================================================  ==========================================
+Change                                             Failure seen
+=================================================  ==========================================
+read side reset by ``rst_n`` only (the pointer     window stream after the pixel soft reset
+is kept through a pixel soft reset)                differs from the model
+LB1 written from the prefetched word               first window differs
+no extra hold-off after a marker                   interval run, first window of a line
+no release handshake on the write side             no frame arrives
+early rule uses <= instead of <                    frame end flagged early, EARLY_FRAMES
+frame end and restart one cycle apart              spacing check in the overflow run
+interval counter started at 0                      MAX_PIXEL_INTERVAL reads 1
+=================================================  ==========================================
+
+Synthesis with Yosys and the slow (1.08 V, 125 C) library, followed by
+fanout repair in OpenROAD without placement and an OpenSTA check at
+8.695 ns, gives the figures below. Wires, placement, scan flops and
+on-chip variation are not included, so they are estimates.
+
+===========================  =========
+Figure                       Value
+===========================  =========
+Cells                        2,662
+Area                         55,707 um2
+Flip-flops                   747
+Worst slack, ``clk``         2.53 ns
+Worst slack, pixel clock     17.26 ns
+===========================  =========
+
+Not run: a full 1280 x 960 frame (too slow in Icarus), the benches in
+Verilator, gate-level simulation, the ``test_mode`` bypass of the reset
+synchronizers, and resets started in every cycle of a FIFO transfer,
+which the top-level testbench covers.

@@ -47,15 +47,16 @@ For the window p (row r, column c, row 0 at the top) the gradients are
    gy = (p[2][0] + 2 p[2][1] + p[2][2]) - (p[0][0] + 2 p[0][1] + p[0][2])
 
 so gx is positive when the right side is brighter and gy when the bottom
-is brighter, and |gx|, |gy| <= 4092. The magnitude is m = |gx| + |gy|.
+is brighter, and ``|gx|`` and ``|gy|`` are at most 4092. The magnitude
+is ``m = |gx| + |gy|``.
 The direction is quantized without division, with tan(22.5 degrees)
 taken as 53 / 128.
 
 ====================================  =============================================
 Condition                             Bin
 ====================================  =============================================
-128 |gy| < 53 |gx|                    0 if gx >= 0, else 4
-128 |gx| < 53 |gy|                    2 if gy >= 0, else 6
+``128 |gy| < 53 |gx|``                0 if gx >= 0, else 4
+``128 |gx| < 53 |gy|``                2 if gy >= 0, else 6
 otherwise                             1, 3, 5, 7 for (gx >= 0, gy >= 0),
                                       (gx < 0, gy >= 0), (gx < 0, gy < 0),
                                       (gx >= 0, gy < 0)
@@ -94,9 +95,10 @@ valid. A flush of cell cx in row y proceeds as follows.
 3. If y mod 8 = 7 the result is scored (section 5) and not written.
 
 N is cleared at a frame start, after the line end of a row with
-y mod 8 = 7, and after the frame end. A flush takes four cycles and at
-most one flush waits behind it, which is enough for one event every two
-cycles.
+y mod 8 = 7, and after the frame end. A flush holds HIST for five cycles
+and one more flush can wait behind it. Flushes come at most once every
+16 cycles within a row, and the line-end flush at least two cycles after
+the one before it, so no flush is ever lost.
 
 At the frame end the cell row that is still open (N > 0) is scored as
 well: entries 0 to N - 1 are read and scored in order. Note that in a
@@ -164,15 +166,54 @@ the regions of the rows that arrived.
 ===============
 
 The reference model is ``model/texture_locator.py``. It takes the
-locator events of the input unit model and gives the region table,
-the status and the counters, and it keeps HIST as the RTL does. The
-bench in ``tests/unit/texture_locator`` runs the input unit and the
-locator RTL together from the sensor bus, with the kit's SRAM models,
-and compares every register with the model after each frame. The
-runs are listed below with their results.
+locator events of the input unit model, keeps HIST as the RTL does and
+gives the region table, the status and the counters. The bench in
+``tests/unit/texture_locator`` (``make unit-texture_locator``) runs the
+input unit and the locator RTL together from the sensor bus, with the
+PDK's SRAM models for LB0, LB1 and HIST, at 50 MHz and 115 MHz. After
+each frame it reads all 48 register addresses and compares them with the
+model. The frames and their results are listed below.
 
-=======================  ==================================================  =========
-Run                      Checks                                              Result
-=======================  ==================================================  =========
-not run yet
-=======================  ==================================================  =========
+=====  ==========================================================================  ======
+Frame  Checks                                                                      Result
+=====  ==========================================================================  ======
+0      256 x 64, an 11 x 11 module code block beside a thin dark line. The         pass
+       regions lie inside the code block and none covers the line
+1      42 rows of 64 with the last line cut by the frame end: STATUS.early, and    pass
+       the open cell row scored by the frame end pass
+2      a frame while STATUS.done is still set: skipped, table kept                 pass
+3      a full frame after the early end, code block and line elsewhere             pass
+4      20 separate checkerboard cells: 16 regions, STATUS.full                     pass
+5      1280 x 20 with other thresholds: cells 150 to 159 and 0 to 1, the bottom    pass
+       cell row scored at the frame end
+=====  ==========================================================================  ======
+
+The bench was seen to fail on each of the broken copies below.
+
+=================================================  ==========================================
+Change                                             Failure seen
+=================================================  ==========================================
+HIST read when cx = N (stale sums added)           frame 0 status and candidates
+tan(22.5 degrees) taken as 54 / 128                frame 5 candidates
+no touch within the same cell row                  frame 0 regions
+no frame end pass                                  frame 5 regions
+=================================================  ==========================================
+
+Synthesis with Yosys and the slow (1.08 V, 125 C) library, followed by
+fanout repair in OpenROAD without placement and an OpenSTA check at
+8.695 ns, gives the figures below, which are estimates like those of the
+input unit. In a synthesis that keeps the hierarchy the region table is
+3,451 of 6,851 cells, since its 16 entries alone hold 736 flip-flops.
+The locator is therefore above the plan's estimate of 4,500 cells.
+
+===========================  ==========
+Figure                       Value
+===========================  ==========
+Cells                        6,918
+Area                         129,523 um2
+Flip-flops                   1,528
+Worst slack, ``clk``         1.31 ns
+===========================  ==========
+
+Not run: a full 1280 x 960 frame, the benches in Verilator and
+gate-level simulation.
