@@ -1,0 +1,169 @@
+..  ===========================================================================
+..  result_port.rst   Result port: clock crossing and pad outputs
+..  ===========================================================================
+
+============
+Result port
+============
+
+1  Design
+=========
+
+The result port (``result_port``, ring node 0x08) sends the corrected
+data codewords that the Reed-Solomon decoder passes on, one byte per
+cycle of ``res_clk``. ``res_clk`` is the result clock (``clk`` divided by
+two in ``clock_control``), which the unit receives as ``result_clock``
+and drives unchanged onto its ``res_clk`` output. The bytes cross from
+``clk`` to the result clock through a FIFO of eight entries.
+
+``res_data``, ``res_valid`` and ``res_last`` are registers clocked on the
+falling edge of the result clock, so they change on the falling edge of
+``res_clk`` and the host samples them on the rising edge. The RTL writes
+them as negedge processes. Synthesis maps each of these flops to a
+rising-edge flop behind a clock inverter, and no multicycle path is
+needed. The read pointer and its FIFO logic are on the same falling
+edge, and the synchronizers of the result side are on the rising edge,
+which leaves half a result clock cycle (8.7 ns) between them.
+
+2  Ports
+========
+
+Besides the common unit ports (specification section 4.1) and the
+result stream (section 4.6), the unit has the ports below. ``scan_en``
+is not used because the unit has no clock gate of its own.
+
+==================  =====  ======  ===================================================
+Port                Dir    Width   Meaning
+==================  =====  ======  ===================================================
+``result_clock``    in     1       result clock from ``clock_control``
+``result_rst_n``    in     1       reset released on the result clock
+``res_clk``         out    1       ``result_clock``, to the pad
+``res_data``        out    8       byte, changes on the falling edge
+``res_valid``       out    1       ``res_data`` holds a byte for this rising edge
+``res_last``        out    1       last byte of a symbol
+``res_ready``       in     1       host accepts bytes, asynchronous
+==================  =====  ======  ===================================================
+
+3  Pad protocol
+===============
+
+A byte is taken by the host at every rising edge of ``res_clk`` at which
+``res_valid`` is high, whatever the level of ``res_ready``. Each byte is
+presented for exactly one ``res_clk`` cycle, and no byte is repeated or
+skipped. ``res_last`` marks the last byte of a symbol, the one that came
+with ``result_last``.
+
+``res_ready`` is asynchronous and passes a two-stage synchronizer on the
+rising edge of the result clock. A byte is read from the FIFO on a
+falling edge only while the synchronized ``res_ready`` is high. If the
+first rising edge after ``res_ready`` falls is edge 1, bytes can still
+be sent at edges 1 and 2, and at edge 3 if the synchronizer's first
+stage misses edge 1. ``res_valid`` is low at every rising edge from
+edge 4 on, for as long as ``res_ready`` stays low. The host must
+therefore have room for three bytes after it lowers ``res_ready``. After
+``res_ready`` rises, bytes resume within three rising edges.
+
+With ``res_ready`` high and the decoder offering a byte every cycle,
+the port sends one byte at every rising edge of ``res_clk`` (57.5
+Mbyte/s).
+
+4  Clock crossing
+=================
+
+The result clock is derived from ``clk``, but the crossing does not rely
+on that relation, because the result divider is clocked from the root
+outside the balanced tree and its skew to the core registers is not
+controlled. The FIFO is an asynchronous FIFO with 4-bit Gray-coded
+pointers. The write pointer passes a two-stage synchronizer on the
+result clock and one more register on its falling edge. The read
+pointer passes a two-stage synchronizer on ``clk``. An entry is written
+in the ``clk`` cycle before its pointer changes and is read at least
+two result clock cycles later, so the entry registers need no timing
+relation to the result clock. Every crossing path can be bounded with a
+maximum delay of one ``clk`` period.
+
+The depth follows from the pointer round trip. A byte written at a
+``clk`` edge becomes readable at the third or fourth falling edge of the
+result clock after it, and an entry freed by a read reaches the write
+side after two or three ``clk`` cycles. The loop is therefore about five
+result clock cycles, so eight entries keep the sustained rate of section
+3 with margin, while four would not.
+
+5  Resets
+=========
+
+The core side is cleared by ``rst_n``, the result side (read pointer,
+output registers, FIFO entries) by ``result_rst_n``. Each side keeps an
+alive flag that is set in the first cycle after its reset and passes a
+synchronizer to the other side. While a side does not see the other one
+alive, it holds its own pointer at zero. The write side then keeps
+``result_ready`` low, and the read side keeps ``res_valid`` low. Either
+reset alone thus empties the FIFO, and no port accepts a transfer while
+the logic behind it is in reset.
+
+The write pointer's extra register on the result side makes sure that a
+pointer cut to zero by ``rst_n`` is used only after the read side has
+seen the core side leave. The FIFO entries are cleared by
+``result_rst_n`` and not by ``rst_n``, so that a core reset alone never
+changes a byte that the read side may still send before it sees that
+reset.
+
+The effects of each reset are listed below.
+
+=========================  ============================================================
+Reset                      Effect
+=========================  ============================================================
+``rst_n`` alone            ``result_ready`` low at once. Up to three bytes taken before
+                           the reset may still leave, in order, within three result
+                           clock cycles. The other bytes in the FIFO are dropped.
+``result_rst_n`` alone     ``res_valid`` low at once. ``result_ready`` falls within three
+                           ``clk`` cycles, and bytes taken in that time are dropped
+                           with the FIFO contents.
+both                       every register cleared, FIFO empty
+=========================  ============================================================
+
+Each reset must be held for at least four result clock cycles (eight
+``clk`` cycles), so that the other side's synchronizer samples the
+alive flag low. After both resets have ended, ``result_ready`` rises
+within six ``clk`` cycles. A byte offered in the first cycle after
+``rst_n`` ends is taken as soon as ``result_ready`` rises.
+
+BYTES_SENT and SYMBOLS_SENT count from the read pointer as the core side
+sees it, and they may miss a byte sent in the three cycles around a
+reset of the result side alone.
+
+6  Verification
+===============
+
+The unit bench (``make unit-result_port``) drives the result stream
+with random gaps in ``clk`` and a host model on ``res_clk``, with the
+result clock divided from ``clk`` as on the chip. Every byte carries its
+stream index, so each received byte is matched to the one byte sent
+with it. It runs with four seeds, and its checks and results are listed
+below.
+
+=====================================  ==================================================
+Check                                  Result (seeds 1 to 4)
+=====================================  ==================================================
+sustained rate, ``res_ready`` high     400 bytes in 400 ``res_clk`` cycles
+random ``res_ready`` stalls, about     no byte lost or repeated, at most 2 bytes after a
+15,000 bytes                           fall (limit 3 at edge 4), pass
+outputs change only while              pass
+``res_clk`` is low
+BYTES_SENT, SYMBOLS_SENT, STATUS       equal to the host's counts, clear on write, pass
+each reset alone and both, 12 runs     no repeated or foreign byte, ``result_ready``
+at random points, minimum length       low in reset, pass
+=====================================  ==================================================
+
+The bench was seen to fail on two broken copies: with two more register
+stages after the ``res_ready`` synchronizer it reported bytes at the
+fourth rising edge after ``res_ready`` fell, and with the FIFO entries
+cleared by ``rst_n`` it reported a byte that was never sent after a core
+reset. Zero-delay simulation never makes a synchronizer miss an edge,
+so the three-byte case of section 3 was not seen. Gate-level and timed
+simulation were not run.
+
+Synthesis with the slow corner library (1.08 V, 125 C) gives 772 cells
+(15,494 um2), of which 194 are flops. The two 32-bit counters take
+about half. The worst register-to-register slack at 8.695 ns in
+OpenSTA, ideal clocks and no wires, is 1.55 ns.
