@@ -155,3 +155,8 @@ Clock multiplexers, every run        each domain clock follows its source       
 
 The bench was run against a broken copy in which the group enable
 decoded only the low bit of the counter. It failed.
+
+The chip bench ``tests/unit/cardston_core/cardston_core_tb.v`` checks at
+the pads that ``scan_out`` is low in functional mode and follows
+``scan_in`` through the zero-length chains in test mode, and that
+``res_clk`` runs in functional mode and stops in test mode. It passes.

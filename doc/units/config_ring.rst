@@ -215,3 +215,11 @@ cycles of a round trip
 The bench was run against three broken copies of the RTL (a node that
 never sets taken, a dropped flag that is never set, a frame one bit
 short). Each failed.
+
+The chip bench ``tests/unit/cardston_core/cardston_core_tb.v`` (target
+``unit-cardston_core``) drives the same frames at the pads of
+``cardston``. A read of address 0x00 of every node from 0x00 to 0x08 is
+answered and node 0x09 is not, and nodes 0x02 to 0x08 are unanswered
+while the core soft reset is set. It passes in Icarus 13 and in a
+scratch run of the sign-off command's design and bench checks with all
+units in place.

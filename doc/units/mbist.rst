@@ -147,3 +147,12 @@ Reset in mid-test                    results cleared, BIST port released, next t
 The bench was run against two broken copies of the RTL (a compare that
 never sees a one where a zero is expected, and a done set two cycles
 early). Each failed.
+
+At chip level two benches in ``tests/unit/cardston_core`` run the test
+through the ring pins with the units held in the core soft reset. The
+first tests all 12 memories without a fault, and PASS reads 0xFFF. The
+second places a stuck-at 0 in bit 0 of word 10 + ``m`` of memory ``m``.
+FAIL then reads 0xFFF, every FIRST_FAIL register holds its own word, and
+the masks 0x555 and 0xAAA give exactly themselves in FAIL, which shows
+that each collar tests its own macro. The second bench failed on a copy
+in which CW0's collar took CW1's run bit.
