@@ -4,8 +4,10 @@
 
 TEXTURE_LOCATOR_BUILD := build/unit/front/texture_locator
 TEXTURE_LOCATOR_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TEXTURE_LOCATOR_RUNS  := frames full
 
-TEXTURE_LOCATOR_RTL := \
+TEXTURE_LOCATOR_SOURCES := \
+    tests/unit/texture_locator/tb_texture_locator.v \
     rtl/texture_locator.v \
     rtl/locator_gradient.v \
     rtl/locator_histogram.v \
@@ -18,9 +20,7 @@ TEXTURE_LOCATOR_RTL := \
     rtl/reset_synchronizer.v \
     rtl/clock_gate.v \
     rtl/sram_512x32.v \
-    rtl/sram_256x64.v
-
-TEXTURE_LOCATOR_MODELS := \
+    rtl/sram_256x64.v \
     tests/models/kit_cells.v \
     $(TEXTURE_LOCATOR_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
     $(TEXTURE_LOCATOR_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -30,11 +30,14 @@ TEXTURE_LOCATOR_MODELS := \
 
 unit-texture_locator:
 	mkdir -p $(TEXTURE_LOCATOR_BUILD)
-	iverilog -g2005 -DFUNCTIONAL -s tb_texture_locator -o $(TEXTURE_LOCATOR_BUILD)/tb_texture_locator.vvp \
-	    tests/unit/texture_locator/tb_texture_locator.v $(TEXTURE_LOCATOR_RTL) $(TEXTURE_LOCATOR_MODELS)
-	python3 -m tests.unit.texture_locator.texture_locator_bench generate frames $(TEXTURE_LOCATOR_BUILD)/frames
-	rm -f $(TEXTURE_LOCATOR_BUILD)/frames/run.log
-	timeout 900 vvp -n $(TEXTURE_LOCATOR_BUILD)/tb_texture_locator.vvp +script=$(TEXTURE_LOCATOR_BUILD)/frames/script.hex \
-	    +log=$(TEXTURE_LOCATOR_BUILD)/frames/run.log $$(cat $(TEXTURE_LOCATOR_BUILD)/frames/plusargs) \
-	    > $(TEXTURE_LOCATOR_BUILD)/frames/sim.out
-	python3 -m tests.unit.texture_locator.texture_locator_bench check frames $(TEXTURE_LOCATOR_BUILD)/frames
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --top-module tb_texture_locator \
+	    -Mdir $(TEXTURE_LOCATOR_BUILD)/obj $(TEXTURE_LOCATOR_SOURCES) > $(TEXTURE_LOCATOR_BUILD)/build.log
+	for run in $(TEXTURE_LOCATOR_RUNS); do \
+	    folder=$(TEXTURE_LOCATOR_BUILD)/$$run; \
+	    python3 -m tests.unit.texture_locator.texture_locator_bench generate $$run $$folder || exit 1; \
+	    rm -f $$folder/run.log; \
+	    timeout 900 $(TEXTURE_LOCATOR_BUILD)/obj/Vtb_texture_locator +script=$$folder/script.hex \
+	        +log=$$folder/run.log $$(cat $$folder/plusargs) > $$folder/sim.out || exit 1; \
+	    python3 -m tests.unit.texture_locator.texture_locator_bench check $$run $$folder || exit 1; \
+	done

@@ -268,7 +268,8 @@ frames, modes and ``window_armed`` values it gives the locator events,
 the finder stream and the counters. The unit bench in
 ``tests/unit/input_unit`` (``make unit-input_unit``) drives the sensor bus
 of the RTL from a step script, with the PDK's SRAM models behind LB0 and
-LB1, and runs in Icarus. After every frame it compares each event of both
+LB1, and runs in Verilator (the same runs also pass in Icarus). After
+every frame it compares each event of both
 streams, their spacing and every register with the model. In a frame hit
 by a reset or an overflow the events must be a prefix of the model's
 events for the whole frame, followed by the early frame end. ``clk``
@@ -292,8 +293,8 @@ overflow    ``clk`` at 25 MHz for one frame. The overflow is counted once, the  
             matches the model
 ==========  ==================================================================  =======
 
-The bench was seen to fail on each of the broken copies below, built in
-the build folder from the RTL with one change.
+The bench was seen to fail, in Icarus, on each of the broken copies
+below, built in the build folder from the RTL with one change.
 
 =================================================  ==========================================
 Change                                             Failure seen
@@ -323,7 +324,7 @@ Worst slack, ``clk``         2.53 ns
 Worst slack, pixel clock     17.26 ns
 ===========================  =========
 
-Not run: a full 1280 x 960 frame (too slow in Icarus), the benches in
-Verilator, gate-level simulation, the ``test_mode`` bypass of the reset
-synchronizers, and resets started in every cycle of a FIFO transfer,
-which the top-level testbench covers.
+Not run: a full-size frame in this bench (the locator bench runs one
+through the input unit), gate-level simulation, the ``test_mode`` bypass
+of the reset synchronizers, and resets started in every cycle of a FIFO
+transfer, which the top-level testbench covers.

@@ -170,9 +170,11 @@ locator events of the input unit model, keeps HIST as the RTL does and
 gives the region table, the status and the counters. The bench in
 ``tests/unit/texture_locator`` (``make unit-texture_locator``) runs the
 input unit and the locator RTL together from the sensor bus, with the
-PDK's SRAM models for LB0, LB1 and HIST, at 50 MHz and 115 MHz. After
-each frame it reads all 48 register addresses and compares them with the
-model. The frames and their results are listed below.
+PDK's SRAM models for LB0, LB1 and HIST, at 50 MHz and 115 MHz, in
+Verilator. After each frame it reads all 48 register addresses and
+compares them with the model. The run ``frames`` holds frames 0 to 5
+below, and the run ``full`` holds frame 6. Frames 0 to 5 also pass in
+Icarus.
 
 =====  ==========================================================================  ======
 Frame  Checks                                                                      Result
@@ -186,9 +188,13 @@ Frame  Checks                                                                   
 4      20 separate checkerboard cells: 16 regions, STATUS.full                     pass
 5      1280 x 20 with other thresholds: cells 150 to 159 and 0 to 1, the bottom    pass
        cell row scored at the frame end
+6      1280 x 960 with two code blocks, two lines and a strong cell at (159,       pass
+       119): five regions, none on a line, the corner cell from the frame end
+       pass
 =====  ==========================================================================  ======
 
-The bench was seen to fail on each of the broken copies below.
+The bench (``frames``, in Icarus) was seen to fail on each of the
+broken copies below.
 
 =================================================  ==========================================
 Change                                             Failure seen
@@ -215,5 +221,5 @@ Flip-flops                   1,528
 Worst slack, ``clk``         1.31 ns
 ===========================  ==========
 
-Not run: a full 1280 x 960 frame, the benches in Verilator and
-gate-level simulation.
+Not run: gate-level simulation, and a core soft reset in the middle of
+a location frame with the locator attached.

@@ -8,7 +8,7 @@ module tb_input_unit;
 
     reg         clk;
     reg         pix_clk;
-    reg         rst_n;
+    reg         rst_n = 1'b0;
     reg         pixel_rst_n;
     reg  [9:0]  pix_data;
     reg         pix_fval;
@@ -59,6 +59,7 @@ module tb_input_unit;
     reg  [31:0] word;
     reg         core_reset_request;
     reg         core_reset_seen;
+    integer     power_on = 0;
     reg  [1023:0] script_name;
     reg  [1023:0] log_name;
 
@@ -170,7 +171,10 @@ module tb_input_unit;
 
     // Core reset pulse of exactly one clk cycle, released on a clk edge
     always @(posedge clk) begin
-        if (core_reset_request & ~core_reset_seen) begin
+        if (power_on < 4) begin
+            power_on <= power_on + 1;
+            rst_n    <= 1'b0;
+        end else if (core_reset_request & ~core_reset_seen) begin
             rst_n           <= 1'b0;
             core_reset_seen <= 1'b1;
         end else begin
@@ -264,7 +268,6 @@ module tb_input_unit;
         log_file = $fopen(log_name, "w");
 
         cycle              = 0;
-        rst_n              = 1'b0;
         pixel_rst_n        = 1'b0;
         core_reset_request = 1'b0;
         core_reset_seen    = 1'b0;

@@ -8,7 +8,7 @@ module tb_texture_locator;
 
     reg         clk;
     reg         pix_clk;
-    reg         rst_n;
+    reg         rst_n = 1'b0;
     reg         pixel_rst_n;
     reg  [9:0]  pix_data;
     reg         pix_fval;
@@ -64,10 +64,11 @@ module tb_texture_locator;
     integer     step;
     integer     cycle;
     integer     index;
-    reg  [31:0] script [0:262143];
+    reg  [31:0] script [0:2097151];
     reg  [31:0] word;
     reg         core_reset_request;
     reg         core_reset_seen;
+    integer     power_on = 0;
     reg  [1023:0] script_name;
     reg  [1023:0] log_name;
 
@@ -223,7 +224,10 @@ module tb_texture_locator;
 
     // Core reset pulse of exactly one clk cycle, released on a clk edge
     always @(posedge clk) begin
-        if (core_reset_request & ~core_reset_seen) begin
+        if (power_on < 4) begin
+            power_on <= power_on + 1;
+            rst_n    <= 1'b0;
+        end else if (core_reset_request & ~core_reset_seen) begin
             rst_n           <= 1'b0;
             core_reset_seen <= 1'b1;
         end else begin
@@ -302,7 +306,6 @@ module tb_texture_locator;
         log_file = $fopen(log_name, "w");
 
         cycle              = 0;
-        rst_n              = 1'b0;
         pixel_rst_n        = 1'b0;
         core_reset_request = 1'b0;
         core_reset_seen    = 1'b0;

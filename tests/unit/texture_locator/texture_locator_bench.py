@@ -4,8 +4,10 @@
 
 """Writes the step script of the locator bench and checks its log.
 
-    python3 -m tests.unit.texture_locator.texture_locator_bench generate frames DIR
-    python3 -m tests.unit.texture_locator.texture_locator_bench check frames DIR
+    python3 -m tests.unit.texture_locator.texture_locator_bench generate RUN DIR
+    python3 -m tests.unit.texture_locator.texture_locator_bench check RUN DIR
+
+RUN is ``frames`` (six small frames) or ``full`` (one 1280 x 960 frame).
 
 The input unit and the locator run together from the sensor bus. After
 each frame every locator register is compared with the model.
@@ -45,7 +47,7 @@ def patch_frame(width, height, cells, seed):
     return frame
 
 
-def steps():
+def frames_steps():
     result = [("write", INPUT, EXPECTED_LINES, 64)]
 
     # Review case: code block beside a thin line
@@ -86,6 +88,17 @@ def steps():
     return result
 
 
+def full_steps():
+    """One sensor frame with two code blocks, two lines and a corner cell."""
+    frame = render_review_frame(width=1280, height=960, seed=8, block=(600, 400), line_x=300)
+    frame[896:960, 1024:1280] = render_review_frame(seed=9)
+    frame[952:960, 1272:1280] = patch_frame(8, 8, [(0, 0)], 10)
+    return [("frame", frame, {}, None), ("dump",)]
+
+
+RUNS = {"frames": frames_steps, "full": full_steps}
+
+
 # ----------------------------------------------------------------------------
 # Script and log
 # ----------------------------------------------------------------------------
@@ -103,11 +116,11 @@ def script_words(step_list):
     return words
 
 
-def generate(directory):
+def generate(run, directory):
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "script.hex"), "w") as handle:
-        handle.write("// texture_locator_bench.py generate frames\n")
-        for word in script_words(steps()):
+        handle.write("// texture_locator_bench.py generate %s\n" % run)
+        for word in script_words(RUNS[run]()):
             handle.write("%08x\n" % word)
     with open(os.path.join(directory, "plusargs"), "w") as handle:
         handle.write("+core_period=%d +pixel_period=%d\n" % (CORE_PERIOD, PIXEL_PERIOD))
@@ -150,7 +163,7 @@ def review_errors(regions, case):
     return errors
 
 
-def check(directory):
+def check(run, directory):
     dumps, problems, ended = read_dumps(os.path.join(directory, "run.log"))
     errors = ["log line: " + problem for problem in problems]
     if not ended:
@@ -160,7 +173,7 @@ def check(directory):
     locator = TextureLocator()
     number = 0
     case = None
-    for step in steps():
+    for step in RUNS[run]():
         if step[0] == "write":
             if step[1] == INPUT:
                 unit.expected_lines = step[3]
@@ -194,13 +207,13 @@ def check(directory):
 
     for error in errors:
         print("FAIL " + error)
-    print("%s frames" % ("FAIL" if errors else "PASS"))
+    print("%s %s" % ("FAIL" if errors else "PASS", run))
     return 1 if errors else 0
 
 
 if __name__ == "__main__":
     command, run_name, folder = sys.argv[1:4]
     if command == "generate":
-        generate(folder)
+        generate(run_name, folder)
         sys.exit(0)
-    sys.exit(check(folder))
+    sys.exit(check(run_name, folder))
