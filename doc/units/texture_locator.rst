@@ -172,9 +172,9 @@ gives the region table, the status and the counters. The bench in
 input unit and the locator RTL together from the sensor bus, with the
 PDK's SRAM models for LB0, LB1 and HIST, at 50 MHz and 115 MHz, in
 Verilator. After each frame it reads all 48 register addresses and
-compares them with the model. The run ``frames`` holds frames 0 to 5
-below, and the run ``full`` holds frame 6. Frames 0 to 5 also pass in
-Icarus.
+compares them with the model. The run ``frames`` holds frames 0 to 7
+below, and the run ``full`` holds one sensor frame. Frames 0 to 5 also
+pass in Icarus.
 
 =====  ==========================================================================  ======
 Frame  Checks                                                                      Result
@@ -188,7 +188,11 @@ Frame  Checks                                                                   
 4      20 separate checkerboard cells: 16 regions, STATUS.full                     pass
 5      1280 x 20 with other thresholds: cells 150 to 159 and 0 to 1, the bottom    pass
        cell row scored at the frame end
-6      1280 x 960 with two code blocks, two lines and a strong cell at (159,       pass
+6      a core soft reset of one ``clk`` cycle in mid-frame: every register at  pass
+       its reset value
+7      a clean frame after the reset, checked against a model whose HIST is        pass
+       unknown, so that any read of stale sums fails
+full   1280 x 960 with two code blocks, two lines and a strong cell at (159,       pass
        119): five regions, none on a line, the corner cell from the frame end
        pass
 =====  ==========================================================================  ======
@@ -221,5 +225,4 @@ Flip-flops                   1,528
 Worst slack, ``clk``         1.31 ns
 ===========================  ==========
 
-Not run: gate-level simulation, and a core soft reset in the middle of
-a location frame with the locator attached.
+Not run: gate-level simulation.

@@ -85,6 +85,16 @@ def frames_steps():
     cells = [(x, y) for x in (150, 152, 155, 157, 158, 159) for y in (0, 1, 2)] + [(0, 1), (1, 1)]
     result.append(("frame", patch_frame(1280, 20, cells, 6), {}, None))
     result.append(("dump",))
+
+    # Core soft reset in mid-frame; the next frame must not read stale HIST
+    result.append(("write", LOCATOR, STATUS, 1))
+    result.append(("write", INPUT, EXPECTED_LINES, 64))
+    result.append(("frame", render_review_frame(seed=11), {"reset": ("core", 30, 5)}, None))
+    result.append(("write", INPUT, EXPECTED_LINES, 64))
+    result.append(("dump",))
+    review = render_review_frame(seed=12, block=(90, 12), line_x=200)
+    result.append(("frame", review, {}, {"code": (90, 12, 44), "line": 200}))
+    result.append(("dump",))
     return result
 
 
@@ -181,6 +191,9 @@ def check(run, directory):
                 locator.clear_done()
             else:
                 setattr(locator, THRESHOLDS[step[2]], step[3])
+        elif step[0] == "frame" and step[2].get("reset"):
+            unit = InputUnit()
+            locator = TextureLocator()
         elif step[0] == "frame":
             locator.process(unit.frame(step[1])[0])
             case = step[3]
