@@ -60,10 +60,9 @@ buffer's next ``grid_fill_done``.
 
 A write to WINDOW_ADDRESS starts a read of four samples of the named
 buffer in symbol coordinates, with the buffer's transpose flag applied,
-and sets bit 7. The read waits while the buffer is filling, then takes
-four grid reads, each in the first cycle in which no other window read
-is in flight, ahead of the walk, which stalls for those cycles. Bit 7
-falls in the cycle in which WINDOW_DATA holds all four samples, at
-least six cycles after the write. A write while bit 7 is set starts the
-read again at the new address, and WINDOW_DATA then holds the new
-samples only.
+and sets bit 7. The read waits while the buffer is filling, then makes
+four grid reads in consecutive cycles ahead of the walk, which stalls
+for those cycles. Bit 7 falls in the cycle in which WINDOW_DATA holds
+all four samples, seven cycles after the write when the buffer is not
+filling. A write while bit 7 is set starts the read again at the new
+address, and WINDOW_DATA then ends with the new samples.

@@ -53,7 +53,7 @@ gate of its own. The table below gives the use of each group.
 ==============================  =====  ======  =============================================
 Port                            Dir    Width   Use in the reader
 ==============================  =====  ======  =============================================
-``grid_free``                   out    1       registered, the next buffer can be filled
+``grid_free``                   out    1       from registers, the next buffer can be filled
 ``grid_fill_start``             in     1       takes the next buffer when ``grid_free``
 ``grid_write``                  in     1       writes the filling buffer, never refused
 ``grid_write_address``          in     9       word 8 i + j / 8 of stored module (i, j)
@@ -115,10 +115,10 @@ symbol k of a run is in GRID(k mod 2). ``grid_free`` is high when the
 next buffer in turn is free and neither buffer is filling. If the host
 frees GRID1 while GRID0 is still busy, the sampler waits for GRID0.
 
-A buffer is freed in the cycle after the transfer of the codeword that
-carries both ``codeword_last`` and ``codeword_symbol_last``, and
-``grid_free`` can rise one cycle later. Every grid read of the symbol
-has then been made.
+A buffer reads free, and ``grid_free`` can rise, in the second cycle
+after the transfer of the codeword that carries both ``codeword_last``
+and ``codeword_symbol_last``. Every grid read of the symbol has then
+been made.
 
 3.3  Requests that meet
 -----------------------
@@ -328,10 +328,29 @@ position visited up to the last module of the block's last codeword,
 plus about six cycles to start and to drain. A QR walk visits N (N - 1)
 positions in all, function modules included. The Data Matrix sweep
 takes one cycle per diagonal position looked at, nine cycles for each
-codeword placed and one cycle for each corner check. A symbol takes
-about G1 + G2 walks.
+codeword placed and one cycle for each corner check. A symbol therefore
+takes a little less than G1 + G2 full walks.
 
-The cycle counts measured by the unit bench are given in section 9.
+The table below gives the cycles from the START write to the transfer
+of the symbol's last codeword, measured by the unit bench with
+``codeword_ready`` always high.
+
+==================  ======  ===========  ========
+Symbol              Blocks  Codewords    Cycles
+==================  ======  ===========  ========
+QR 1-L (21 x 21)    1       26           410
+QR 2-M (25 x 25)    1       44           583
+QR 4-H (33 x 33)    4       100          4,108
+QR 5-Q (37 x 37)    4       134          5,212
+QR 7-H (45 x 45)    5       196          9,740
+QR 10-H (57 x 57)   8       346          25,184
+QR 11-Q (61 x 61)   8       404          28,928
+QR 11-H (61 x 61)   11      404          39,644
+==================  ======  ===========  ========
+
+The worst case is QR 11-H at 39,644 cycles (345 us). This is far below
+the frame time that the window phase needs for the next symbol, so the
+walk per block costs no throughput at the chip level.
 
 8  Reset
 ========
@@ -356,12 +375,45 @@ against them for QR versions 1 to 11 at all four levels and all 16
 Data Matrix sizes, transposed and not.
 
 The unit bench (``make unit-codeword_reader``) runs the RTL with two
-grid buffers built from the PDK's 512 x 64 SRAM model and compares
-every transfer of the codeword stream with the model. Its results are
+grid buffers built from the PDK's 512 x 64 SRAM model. A sampler model
+fills the buffers with random gaps between writes, and a decoder model
+drives ``codeword_ready`` always high, at random (three cycles in four)
+or held low. Every transfer of the codeword stream, with all its block
+fields, is compared with the model, and the stream must not change
+while it is not taken. Sample noise of +-30 around 48 (dark) and 200
+(light) is used with THRESHOLD 124. The runs and their results are
 listed below.
 
-========================================  ==========================================
-Run                                       Result
-========================================  ==========================================
-(filled in from the last bench run)
-========================================  ==========================================
+=========================  =======================================================
+Run                        Result
+=========================  =======================================================
+QR symbols                 pass, 1-L, 2-M, 4-H, 5-Q, 7-H, 10-H, 11-Q and 11-H,
+                           transposed and not, ready always high, 1,654 codewords
+Data Matrix symbols        pass, 10, 12, 14, 16, 24, 44, 52 and 64, transposed and
+                           not, ready at random, both corner patterns, the
+                           skipped anchors and two blocks
+light on dark              pass, Data Matrix 22 x 22 with INVERT set
+settings overlap           pass, QR 10-M held by the decoder while Data Matrix
+                           32 x 32 fills the other buffer and is started with
+                           other settings, both decode with their own
+refused and released       pass, START on a free buffer and with G1 = 0 set
+                           STATUS bit 8, release of a full buffer frees it
+window reads               pass, four positions in both orientations equal the
+                           model's window words, GRID_INFO as filled
+block table too long       pass, QR 2-L with D two above the table, zero fill
+                           and STATUS bit 9
+reset in a walk            pass, SETTINGS written in the first cycle after it
+                           holds, both buffers free, next symbol decodes
+=========================  =======================================================
+
+The whole run carries 3,984 codewords of 25 symbols in 180,965 cycles.
+It was seen to fail on two broken copies: with the skip of the two
+covered Data Matrix anchors removed (53 codeword errors) and with the
+window using GRID0's transpose flag for GRID1 (window data errors).
+
+Synthesis with the slow corner library (1.08 V, 125 C) gives 2,671
+cells (42,703 um2), of which 356 are flops. This is above the 1,500
+cells of the first estimate, mostly because of the two settings copies
+and the staging registers (105 flops). The worst register-to-register
+slack at 8.695 ns in OpenSTA, ideal clocks and no wires, is 1.14 ns.
+Gate-level simulation was not run.

@@ -142,18 +142,19 @@ stream index, so each received byte is matched to the one byte sent
 with it. It runs with four seeds, and its checks and results are listed
 below.
 
-=====================================  ==================================================
-Check                                  Result (seeds 1 to 4)
-=====================================  ==================================================
-sustained rate, ``res_ready`` high     400 bytes in 400 ``res_clk`` cycles
-random ``res_ready`` stalls, about     no byte lost or repeated, at most 2 bytes after a
-15,000 bytes                           fall (limit 3 at edge 4), pass
-outputs change only while              pass
-``res_clk`` is low
-BYTES_SENT, SYMBOLS_SENT, STATUS       equal to the host's counts, clear on write, pass
-each reset alone and both, 12 runs     no repeated or foreign byte, ``result_ready``
-at random points, minimum length       low in reset, pass
-=====================================  ==================================================
+=====================  ==============================================================
+Check                  Result (seeds 1 to 4)
+=====================  ==============================================================
+sustained rate         400 bytes in 400 ``res_clk`` cycles with ``res_ready`` high
+``res_ready`` stalls   pass, about 15,000 bytes at random stalls, none lost or
+                       repeated, at most 2 bytes after a fall (limit: none at edge 4)
+output timing          pass, outputs change only while ``res_clk`` is low
+registers              pass, BYTES_SENT and SYMBOLS_SENT equal the host's counts and
+                       clear on write, STATUS as expected when idle
+resets                 pass, each reset alone and both, 12 runs at random points and
+                       minimum length, no repeated or foreign byte, ``result_ready``
+                       low in reset
+=====================  ==============================================================
 
 The bench was seen to fail on two broken copies: with two more register
 stages after the ``res_ready`` synchronizer it reported bytes at the
