@@ -372,7 +372,9 @@ flag and the window words. ``model/symbols.py`` builds the test symbols
 from the QR and Data Matrix standards with its own placement code, and
 ``tests/unit/codeword_reader/check_model.py`` checks the reader model
 against them for QR versions 1 to 11 at all four levels and all 16
-Data Matrix sizes, transposed and not.
+Data Matrix sizes, transposed and not. It was seen to fail (11
+failures) on a copy of the model without the timing column in the QR
+function rule.
 
 The unit bench (``make unit-codeword_reader``) runs the RTL with two
 grid buffers built from the PDK's 512 x 64 SRAM model. A sampler model
