@@ -176,26 +176,26 @@ compares them with the model. The run ``frames`` holds frames 0 to 7
 below, and the run ``full`` holds one sensor frame. Frames 0 to 5 also
 pass in Icarus.
 
-=====  ==========================================================================  ======
-Frame  Checks                                                                      Result
-=====  ==========================================================================  ======
-0      256 x 64, an 11 x 11 module code block beside a thin dark line. The         pass
+=====  ========================================================================  ======
+Frame  Checks                                                                    Result
+=====  ========================================================================  ======
+0      256 x 64, an 11 x 11 module code block beside a thin dark line. The       pass
        regions lie inside the code block and none covers the line
-1      42 rows of 64 with the last line cut by the frame end: STATUS.early, and    pass
+1      42 rows of 64 with the last line cut by the frame end: STATUS.early, and  pass
        the open cell row scored by the frame end pass
-2      a frame while STATUS.done is still set: skipped, table kept                 pass
-3      a full frame after the early end, code block and line elsewhere             pass
-4      20 separate checkerboard cells: 16 regions, STATUS.full                     pass
-5      1280 x 20 with other thresholds: cells 150 to 159 and 0 to 1, the bottom    pass
+2      a frame while STATUS.done is still set: skipped, table kept               pass
+3      a full frame after the early end, code block and line elsewhere           pass
+4      20 separate checkerboard cells: 16 regions, STATUS.full                   pass
+5      1280 x 20 with other thresholds: cells 150 to 159 and 0 to 1, the bottom  pass
        cell row scored at the frame end
-6      a core soft reset of one ``clk`` cycle in mid-frame: every register at  pass
+6      a core soft reset of one ``clk`` cycle in mid-frame: every register at    pass
        its reset value
-7      a clean frame after the reset, checked against a model whose HIST is        pass
+7      a clean frame after the reset, checked against a model whose HIST is      pass
        unknown, so that any read of stale sums fails
-full   1280 x 960 with two code blocks, two lines and a strong cell at (159,       pass
+full   1280 x 960 with two code blocks, two lines and a strong cell at (159,     pass
        119): five regions, none on a line, the corner cell from the frame end
        pass
-=====  ==========================================================================  ======
+=====  ========================================================================  ======
 
 The bench (``frames``, in Icarus) was seen to fail on each of the
 broken copies below.
