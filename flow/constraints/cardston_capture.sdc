@@ -1,0 +1,72 @@
+# ============================================================================
+# cardston_capture.sdc   Scan capture mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The bond pad on every port net has no timing view, so a constant set on the
+# port stops there. Mode values are set on the input pad's core pin as well.
+proc pad_core_pin {port} {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]] \
+                 -filter "ref_name == sg13g2_IOPadIn"]
+    return [get_pins -of_objects $pad -filter "direction == output"]
+}
+
+# Capture mode: test clocks selected. The scan enable is left free, because
+# it must reach every scan flop and gate between the last shift pulse and the
+# capture pulse.
+set_case_analysis 1 [list [get_ports test_mode] [pad_core_pin test_mode]]
+
+# ----------------------------------------------------------------------------
+# Test clock
+# ----------------------------------------------------------------------------
+
+set test_period 10.0
+create_clock -name clk -period $test_period [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# Clock multiplexers
+# ----------------------------------------------------------------------------
+
+# The timer's clock checks ignore case values, so the functional branch of
+# each clock multiplexer is cut here as well.
+set_disable_timing -from A0 -to X \
+    [get_cells -hierarchical *u_clock_control* -filter "ref_name == sg13g2_mux2_2"]
+
+# ----------------------------------------------------------------------------
+# All clocks
+# ----------------------------------------------------------------------------
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Board drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Every port, 40% of the test clock period
+# ----------------------------------------------------------------------------
+
+set tester_budget [expr {0.4 * $test_period}]
+set other_inputs [get_ports {rst_n scan_en scan_in[*] pix_clk pix_fval pix_lval
+                             pix_data[*] res_ready ring_clk ring_en ring_din}]
+set other_outputs [get_ports {scan_out[*] res_clk res_data[*] res_valid res_last
+                              ring_dout}]
+set_input_delay  -clock clk -max $tester_budget $other_inputs
+set_input_delay  -clock clk -min 0.0 $other_inputs
+set_output_delay -clock clk -max $tester_budget $other_outputs
+set_output_delay -clock clk -min 0.0 $other_outputs

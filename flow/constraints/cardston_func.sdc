@@ -1,0 +1,151 @@
+# ============================================================================
+# cardston_func.sdc   Functional mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The bond pad on every port net has no timing view, so a constant set on the
+# port stops there. Mode values are set on the input pad's core pin as well.
+proc pad_core_pin {port} {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]] \
+                 -filter "ref_name == sg13g2_IOPadIn"]
+    return [get_pins -of_objects $pad -filter "direction == output"]
+}
+
+# Functional mode: test clocks and scan paths are off.
+set_case_analysis 0 [list [get_ports test_mode] [pad_core_pin test_mode]]
+# Functional mode: scan enable held low by the tester.
+set_case_analysis 0 [list [get_ports scan_en] [pad_core_pin scan_en]]
+
+# The BIST enable register is clear in functional operation, so every macro
+# is driven from its functional port.
+set_case_analysis 0 [get_pins -hierarchical */A_BIST_EN]
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+set core_period 8.695
+create_clock -name clk -period $core_period [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# Result clock
+# ----------------------------------------------------------------------------
+
+# Defined on the clock gate after the divide-by-two register, because a
+# generated clock on the register output stops the tree builder.
+set result_gate [get_pins -hierarchical *u_clock_control*u_result_gate*/GCLK]
+create_generated_clock -name res_div -source [get_ports clk] -divide_by 2 $result_gate
+
+# Forwarded copy on the output pad, against which the result bus is timed.
+create_generated_clock -name res_clk -source $result_gate -master_clock res_div \
+    -combinational [get_ports res_clk]
+
+# ----------------------------------------------------------------------------
+# Clock multiplexers
+# ----------------------------------------------------------------------------
+
+# The timer's clock checks ignore case values, so the test branch of each
+# functional clock multiplexer is cut here as well.
+set_disable_timing -from A1 -to X \
+    [get_cells -hierarchical *u_clock_control* -filter "ref_name == sg13g2_mux2_2"]
+
+# ----------------------------------------------------------------------------
+# Sensor and ring clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name pix_clk -period 20.0 [get_ports pix_clk]
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+
+# ----------------------------------------------------------------------------
+# All clocks
+# ----------------------------------------------------------------------------
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Board drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Sensor bus
+# ----------------------------------------------------------------------------
+
+set sensor_inputs [get_ports {pix_data[*] pix_fval pix_lval}]
+set_input_delay -clock pix_clk -max 7.5 $sensor_inputs
+set_input_delay -clock pix_clk -min 0.0 $sensor_inputs
+
+# ----------------------------------------------------------------------------
+# Result port
+# ----------------------------------------------------------------------------
+
+set result_outputs [get_ports {res_data[*] res_valid res_last}]
+set_output_delay -clock res_clk -max 6.7 $result_outputs
+set_output_delay -clock res_clk -min 0.0 $result_outputs
+
+# ----------------------------------------------------------------------------
+# Configuration ring
+# ----------------------------------------------------------------------------
+
+set_input_delay -clock ring_clk -max 45.0 [get_ports {ring_en ring_din}]
+set_input_delay -clock ring_clk -min 0.0  [get_ports {ring_en ring_din}]
+set_output_delay -clock ring_clk -max 45.0 [get_ports ring_dout]
+set_output_delay -clock ring_clk -min 0.0  [get_ports ring_dout]
+
+# ----------------------------------------------------------------------------
+# Other ports, 40% of the core period
+# ----------------------------------------------------------------------------
+
+set tester_budget [expr {0.4 * $core_period}]
+set core_inputs [get_ports {rst_n res_ready scan_in[*]}]
+set_input_delay -clock clk -max $tester_budget $core_inputs
+set_input_delay -clock clk -min 0.0 $core_inputs
+set_output_delay -clock clk -max $tester_budget [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+
+# The forwarded clock pin is itself an output, held to the same budget
+# against the core clock that it is divided from.
+set_output_delay -clock clk -max $tester_budget [get_ports res_clk]
+set_output_delay -clock clk -min 0.0 [get_ports res_clk]
+
+# ----------------------------------------------------------------------------
+# Asynchronous crossings
+# ----------------------------------------------------------------------------
+
+# The pixel FIFO passes Gray-coded pointers and its reset handshake between
+# pix_clk and clk through two-stage synchronizers. The bound of one core
+# period keeps the pointer bits within one capture cycle of each other, and
+# hold has no meaning between unrelated clocks.
+set_max_delay $core_period -from [get_clocks pix_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
+# Read pointer and reset release back into the pixel domain, as above.
+set_max_delay $core_period -from [get_clocks clk] -to [get_clocks pix_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
+
+# The ring interface hands each frame to the core by a four-phase handshake
+# through synchronizers, so only the settling time of the request and its
+# data needs a bound.
+set_max_delay $core_period -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Acknowledge and response data back into the ring domain, as above.
+set_max_delay $core_period -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The host drives res_ready without regard to any chip clock, and it enters
+# through a synchronizer. Its bound keeps it within one core period.
+set_max_delay $core_period -from [get_ports res_ready] -ignore_clock_latency
+set_false_path -hold -from [get_ports res_ready]

@@ -1,0 +1,99 @@
+# ============================================================================
+# cardston_shift.sdc   Staggered scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The bond pad on every port net has no timing view, so a constant set on the
+# port stops there. Mode values are set on the input pad's core pin as well.
+proc pad_core_pin {port} {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]] \
+                 -filter "ref_name == sg13g2_IOPadIn"]
+    return [get_pins -of_objects $pad -filter "direction == output"]
+}
+
+# Shift mode: test clocks selected.
+set_case_analysis 1 [list [get_ports test_mode] [pad_core_pin test_mode]]
+# Shift mode: scan enable held high for the whole load and unload.
+set_case_analysis 1 [list [get_ports scan_en] [pad_core_pin scan_en]]
+
+# ----------------------------------------------------------------------------
+# Test clock
+# ----------------------------------------------------------------------------
+
+set test_period 10.0
+create_clock -name clk -period $test_period [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# Clock multiplexers
+# ----------------------------------------------------------------------------
+
+# The timer's clock checks ignore case values, so the functional branch of
+# each clock multiplexer is cut here as well.
+set_disable_timing -from A0 -to X \
+    [get_cells -hierarchical *u_clock_control* -filter "ref_name == sg13g2_mux2_2"]
+
+# ----------------------------------------------------------------------------
+# Shift group clocks
+# ----------------------------------------------------------------------------
+
+# Each group gate passes one test clock pulse in four, group k on the pulse
+# at 10k ns, so the group clocks are 40 ns clocks staggered by 10 ns.
+create_generated_clock -name shift_g0 -source [get_ports clk] -edges {1 2 9} \
+    [get_pins -hierarchical *u_clock_control*g_group?0?.u_group_gate*/GCLK]
+create_generated_clock -name shift_g1 -source [get_ports clk] -edges {3 4 11} \
+    [get_pins -hierarchical *u_clock_control*g_group?1?.u_group_gate*/GCLK]
+create_generated_clock -name shift_g2 -source [get_ports clk] -edges {5 6 13} \
+    [get_pins -hierarchical *u_clock_control*g_group?2?.u_group_gate*/GCLK]
+create_generated_clock -name shift_g3 -source [get_ports clk] -edges {7 8 15} \
+    [get_pins -hierarchical *u_clock_control*g_group?3?.u_group_gate*/GCLK]
+
+# ----------------------------------------------------------------------------
+# All clocks
+# ----------------------------------------------------------------------------
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Board drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Scan data, 16 ns of the group period
+# ----------------------------------------------------------------------------
+
+# Chain k belongs to group k/2.
+foreach chain {0 1 2 3 4 5 6 7} {
+    set group_clock shift_g[expr {$chain / 2}]
+    set_input_delay  -clock $group_clock -max 16.0 [get_ports scan_in[$chain]]
+    set_input_delay  -clock $group_clock -min 0.0  [get_ports scan_in[$chain]]
+    set_output_delay -clock $group_clock -max 16.0 [get_ports scan_out[$chain]]
+    set_output_delay -clock $group_clock -min 0.0  [get_ports scan_out[$chain]]
+}
+
+# ----------------------------------------------------------------------------
+# Other ports, 40% of the test clock period
+# ----------------------------------------------------------------------------
+
+set tester_budget [expr {0.4 * $test_period}]
+set other_inputs [get_ports {rst_n pix_clk pix_fval pix_lval pix_data[*] res_ready
+                             ring_clk ring_en ring_din}]
+set other_outputs [get_ports {res_clk res_data[*] res_valid res_last ring_dout}]
+set_input_delay  -clock clk -max $tester_budget $other_inputs
+set_input_delay  -clock clk -min 0.0 $other_inputs
+set_output_delay -clock clk -max $tester_budget $other_outputs
+set_output_delay -clock clk -min 0.0 $other_outputs

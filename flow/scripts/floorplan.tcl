@@ -1,0 +1,43 @@
+# ============================================================================
+# floorplan.tcl   Die, core, pad ring and SRAM columns
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+
+read_views
+read_timing_views
+read_verilog $results/1_synth.v
+link_design $design
+
+# ----------------------------------------------------------------------------
+# Die and core
+# ----------------------------------------------------------------------------
+
+set die_side [expr {$core_side + 2.0 * $die_margin}]
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_side $die_side] \
+    -core_area [list $die_margin $die_margin \
+                    [expr {$die_margin + $core_side}] [expr {$die_margin + $core_side}]]
+
+# Signal tracks on the cell grid, 0.48 um across and 0.42 um up. The platform
+# pitches miss the cell pins and slow the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------------------
+
+remove_buffers
+
+# ----------------------------------------------------------------------------
+# Pads and macros
+# ----------------------------------------------------------------------------
+
+source $root/flow/scripts/pads.tcl
+source $root/flow/scripts/macros.tcl
+
+write_db $results/2_1_floorplan.odb

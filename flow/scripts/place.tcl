@@ -1,0 +1,38 @@
+# ============================================================================
+# place.tcl   Global placement, repair and legalization
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+
+load_stage $results/2_2_pdn.odb
+read_sdc $root/flow/constraints/cardston_func.sdc
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_routing_layers -signal $route_layers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $results/3_place.odb

@@ -1,0 +1,93 @@
+# ============================================================================
+# setup.tcl   Libraries, corners and stage settings for OpenROAD
+# ============================================================================
+
+set design      cardston
+set root        $::env(FLOW_ROOT)
+set results     $::env(FLOW_RESULTS)
+set reports     $::env(FLOW_REPORTS)
+set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+set sram_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+proc read_views {} {
+    global platform kit sram_masters
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_io.lef
+    read_lef $platform/lef/bondpad_70x70.lef
+    foreach master $sram_masters {
+        read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# The SRAM fast view is characterized at -55 C, the nearest to the cells' -40 C.
+proc read_timing_views {} {
+    global kit sram_masters
+    define_corners slow fast
+    read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+        read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    }
+}
+
+proc set_parasitic_estimates {} {
+    global platform
+    source $platform/setRC.tcl
+}
+
+proc load_stage {odb} {
+    read_views
+    read_timing_views
+    read_db $odb
+    set_parasitic_estimates
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_side       2420.0
+set die_margin      400.0
+set io_offset       140.0
+set site            CoreSite
+set macro_halo      20.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers   Metal1-Metal5
+set route_layers    Metal2-Metal5
+set supply_layers   {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.60
