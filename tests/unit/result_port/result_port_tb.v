@@ -229,7 +229,6 @@ module result_port_tb;
 
     // reset of one or both domains, started at a random point of the traffic
     integer reset_wait;
-    integer ready_low;
 
     task reset_domains;
         input core;
@@ -246,7 +245,6 @@ module result_port_tb;
                 result_rst_n = 1'b0;
             end
             if (result && !core) begin
-                ready_low = 0;
                 repeat (3) @(posedge clk);
                 #0.1;
                 if (result_ready) begin
