@@ -160,3 +160,15 @@ The chip bench ``tests/unit/cardston_core/cardston_core_tb.v`` checks at
 the pads that ``scan_out`` is low in functional mode and follows
 ``scan_in`` through the zero-length chains in test mode, and that
 ``res_clk`` runs in functional mode and stops in test mode. It passes.
+
+The unit bench also passes in Verilator 5 from random start states
+(seeds 1 to 3).
+
+8  Synthesis
+============
+
+``clock_control`` synthesizes with Yosys and the slow corner Liberty to
+68 cells (1,121 um2): 13 flip-flops, five clock gates, three clock
+multiplexers and the reset and scan output logic. The only
+register-to-register path, the rotation counter, has 7.85 ns of slack at
+8.695 ns in OpenSTA without wires or clock tree.

@@ -206,15 +206,35 @@ Core clock stopped                   busy, then dropped, dropped frame not execu
 Core soft reset                      unit unanswered, BIST node answers, unit answers    pass
                                      in the first frame after release
 Pixel soft reset                     only ``pixel_rst_n`` asserted                       pass
-Chip reset in mid-frame              rest of frame ignored, empty response, soft reset   pass
-                                     bits cleared
+Chip reset in mid-frame              rest of frame and two back-to-back frames           pass
+                                     ignored, empty response, soft reset bits cleared
 Chip reset in each of 70 core        write whole or absent, empty response, ring works   pass
 cycles of a round trip
+Random start, seeds 1 to 3           every run above, with every register and bench      pass
+                                     variable starting at random (Verilator)
 ===================================  ==================================================  ======
 
-The bench was run against three broken copies of the RTL (a node that
+The bench was run against four broken copies of the RTL (a node that
 never sets taken, a dropped flag that is never set, a frame one bit
-short). Each failed.
+short, framing armed straight out of reset). Each failed.
+
+8  Synthesis
+============
+
+Each module was synthesized alone with Yosys and the slow corner
+Liberty (1.08 V, 125 C) and timed register to register with OpenSTA at
+8.695 ns, without wires or clock tree. The results are below.
+
+=======================================  =====  ==========  ============
+Module                                   Cells  Area (um2)  Slack (ns)
+=======================================  =====  ==========  ============
+``config_ring`` with node 0x00           1,011  25,827      3.38
+``ring_node``                            209    3,902       8.05
+=======================================  =====  ==========  ============
+
+A node's read path runs through its unit's read decode, so its slack is
+set in the unit. Eight nodes and the interface come to about 2,700
+cells, because every node holds a full 50-bit request stage.
 
 The chip bench ``tests/unit/cardston_core/cardston_core_tb.v`` (target
 ``unit-cardston_core``) drives the same frames at the pads of

@@ -156,3 +156,26 @@ FAIL then reads 0xFFF, every FIRST_FAIL register holds its own word, and
 the masks 0x555 and 0xAAA give exactly themselves in FAIL, which shows
 that each collar tests its own macro. The second bench failed on a copy
 in which CW0's collar took CW1's run bit.
+
+The unit bench also passes in Verilator 5 with every register and the
+memory arrays starting at random (seeds 1 to 3).
+
+6  Synthesis
+============
+
+The modules were synthesized alone with Yosys and the slow corner
+Liberty and timed register to register with OpenSTA at 8.695 ns, without
+wires or clock tree. The results are below.
+
+==========================================  =====  ==========  ============
+Module                                      Cells  Area (um2)  Slack (ns)
+==========================================  =====  ==========  ============
+``mbist_controller``                        366    6,143       5.26
+``mbist_collar``, 512 x 64                  134    2,879       6.51
+``mbist_collar``, 256 x 16                  96     2,321       not run
+==========================================  =====  ==========  ============
+
+The controller and 12 collars come to about 1,900 cells. The collar's
+compare path from the macro's read data is not in these figures, because
+the macro is a black box here. It must be checked with the macro's
+Liberty after placement.

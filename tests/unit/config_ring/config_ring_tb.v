@@ -340,10 +340,11 @@ module config_ring_tb;
             ring_din = index[0];
         end
         chip_reset(50);
-        frame(1'b1, 7'h06, 8'h00, 32'hDEAD_0006, 8);
+        frame(1'b1, 7'h06, 8'h00, 32'hDEAD_0006, 0);
+        frame(1'b1, 7'h06, 8'h01, 32'hDEAD_0016, 8);
         frame(1'b0, 7'h00, 8'h00, 32'd0, 8);
         check(response[47:45] == 3'b001, "empty after mid-frame reset");
-        check(unit_register[24] != 32'hDEAD_0006, "interrupted frame not executed");
+        check(unit_register[24] != 32'hDEAD_0006 && unit_register[25] != 32'hDEAD_0016, "frames after reset wait for ring_en low");
         frame(1'b0, 7'h00, 8'h02, 32'd0, 8);
         check(response == {8'h00, 8'h00, CHIP_ID}, "ring works after mid-frame reset");
         check(core_soft_reset == 1'b0 && pixel_soft_reset == 1'b0, "soft resets cleared by chip reset");
