@@ -352,8 +352,7 @@ module cardston_core (
     wire [8:0]     lb0_bist_address;
     wire [31:0]    lb0_bist_write_data;
     wire [31:0]    lb0_bist_write_mask;
-    wire           lb0_fail;
-    wire [8:0]     lb0_fail_address;
+    wire           lb0_mismatch;
 
     wire           lb1_select;
     wire           lb1_write;
@@ -369,8 +368,7 @@ module cardston_core (
     wire [8:0]     lb1_bist_address;
     wire [31:0]    lb1_bist_write_data;
     wire [31:0]    lb1_bist_write_mask;
-    wire           lb1_fail;
-    wire [8:0]     lb1_fail_address;
+    wire           lb1_mismatch;
 
     wire           hist_select;
     wire           hist_write;
@@ -386,8 +384,7 @@ module cardston_core (
     wire [7:0]     hist_bist_address;
     wire [63:0]    hist_bist_write_data;
     wire [63:0]    hist_bist_write_mask;
-    wire           hist_fail;
-    wire [7:0]     hist_fail_address;
+    wire           hist_mismatch;
 
     wire           tile0_select;
     wire           tile0_write;
@@ -403,8 +400,7 @@ module cardston_core (
     wire [8:0]     tile0_bist_address;
     wire [63:0]    tile0_bist_write_data;
     wire [63:0]    tile0_bist_write_mask;
-    wire           tile0_fail;
-    wire [8:0]     tile0_fail_address;
+    wire           tile0_mismatch;
 
     wire           tile1_select;
     wire           tile1_write;
@@ -420,8 +416,7 @@ module cardston_core (
     wire [8:0]     tile1_bist_address;
     wire [63:0]    tile1_bist_write_data;
     wire [63:0]    tile1_bist_write_mask;
-    wire           tile1_fail;
-    wire [8:0]     tile1_fail_address;
+    wire           tile1_mismatch;
 
     wire           tile2_select;
     wire           tile2_write;
@@ -437,8 +432,7 @@ module cardston_core (
     wire [8:0]     tile2_bist_address;
     wire [63:0]    tile2_bist_write_data;
     wire [63:0]    tile2_bist_write_mask;
-    wire           tile2_fail;
-    wire [8:0]     tile2_fail_address;
+    wire           tile2_mismatch;
 
     wire           tile3_select;
     wire           tile3_write;
@@ -454,8 +448,7 @@ module cardston_core (
     wire [8:0]     tile3_bist_address;
     wire [63:0]    tile3_bist_write_data;
     wire [63:0]    tile3_bist_write_mask;
-    wire           tile3_fail;
-    wire [8:0]     tile3_fail_address;
+    wire           tile3_mismatch;
 
     wire           col_select;
     wire           col_write;
@@ -471,8 +464,7 @@ module cardston_core (
     wire [7:0]     col_bist_address;
     wire [47:0]    col_bist_write_data;
     wire [47:0]    col_bist_write_mask;
-    wire           col_fail;
-    wire [7:0]     col_fail_address;
+    wire           col_mismatch;
 
     wire           grid0_select;
     wire           grid0_write;
@@ -488,8 +480,7 @@ module cardston_core (
     wire [8:0]     grid0_bist_address;
     wire [63:0]    grid0_bist_write_data;
     wire [63:0]    grid0_bist_write_mask;
-    wire           grid0_fail;
-    wire [8:0]     grid0_fail_address;
+    wire           grid0_mismatch;
 
     wire           grid1_select;
     wire           grid1_write;
@@ -505,8 +496,7 @@ module cardston_core (
     wire [8:0]     grid1_bist_address;
     wire [63:0]    grid1_bist_write_data;
     wire [63:0]    grid1_bist_write_mask;
-    wire           grid1_fail;
-    wire [8:0]     grid1_fail_address;
+    wire           grid1_mismatch;
 
     wire           cw0_select;
     wire           cw0_write;
@@ -522,8 +512,7 @@ module cardston_core (
     wire [7:0]     cw0_bist_address;
     wire [15:0]    cw0_bist_write_data;
     wire [15:0]    cw0_bist_write_mask;
-    wire           cw0_fail;
-    wire [7:0]     cw0_fail_address;
+    wire           cw0_mismatch;
 
     wire           cw1_select;
     wire           cw1_write;
@@ -539,8 +528,7 @@ module cardston_core (
     wire [7:0]     cw1_bist_address;
     wire [15:0]    cw1_bist_write_data;
     wire [15:0]    cw1_bist_write_mask;
-    wire           cw1_fail;
-    wire [7:0]     cw1_fail_address;
+    wire           cw1_mismatch;
 
     // ------------------------------------------------------------------------
     // Memory BIST controller
@@ -553,8 +541,7 @@ module cardston_core (
     wire           command_read;
     wire [8:0]     command_address;
     wire           command_data;
-    wire [11:0]    memory_fail;
-    wire [107:0]   memory_fail_address;
+    wire [11:0]    memory_mismatch;
 
     mbist_controller u_mbist (
         .clk             (clk_group[1]),
@@ -564,24 +551,17 @@ module cardston_core (
         .reg_write_data  (bist_reg_write_data),
         .reg_read_data   (bist_reg_read_data),
         .bist_run        (bist_run),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
         .command_address (command_address),
         .command_data    (command_data),
-        .fail            (memory_fail),
-        .fail_address    (memory_fail_address)
+        .mismatch        (memory_mismatch)
     );
 
-    // Memory m at bit m, and its first failing address at bits [9m +: 9]
-    assign memory_fail = {cw1_fail, cw0_fail, grid1_fail, grid0_fail, col_fail, tile3_fail,
-                          tile2_fail, tile1_fail, tile0_fail, hist_fail, lb1_fail, lb0_fail};
-
-    assign memory_fail_address = {1'b0, cw1_fail_address, 1'b0, cw0_fail_address, grid1_fail_address,
-                                  grid0_fail_address, 1'b0, col_fail_address, tile3_fail_address,
-                                  tile2_fail_address, tile1_fail_address, tile0_fail_address,
-                                  1'b0, hist_fail_address, lb1_fail_address, lb0_fail_address};
+    // Memory m at bit m
+    assign memory_mismatch = {cw1_mismatch, cw0_mismatch, grid1_mismatch, grid0_mismatch, col_mismatch, tile3_mismatch,
+                              tile2_mismatch, tile1_mismatch, tile0_mismatch, hist_mismatch, lb1_mismatch, lb0_mismatch};
 
     // ------------------------------------------------------------------------
     // Units
@@ -905,7 +885,6 @@ module cardston_core (
         .clk             (clk_group[0]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[0]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -919,8 +898,7 @@ module cardston_core (
         .bist_write_data (lb0_bist_write_data),
         .bist_write_mask (lb0_bist_write_mask),
         .read_data       (lb0_read_data),
-        .fail            (lb0_fail),
-        .fail_address    (lb0_fail_address)
+        .mismatch        (lb0_mismatch)
     );
 
     sram_512x32 u_lb0 (
@@ -949,7 +927,6 @@ module cardston_core (
         .clk             (clk_group[0]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[1]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -963,8 +940,7 @@ module cardston_core (
         .bist_write_data (lb1_bist_write_data),
         .bist_write_mask (lb1_bist_write_mask),
         .read_data       (lb1_read_data),
-        .fail            (lb1_fail),
-        .fail_address    (lb1_fail_address)
+        .mismatch        (lb1_mismatch)
     );
 
     sram_512x32 u_lb1 (
@@ -993,7 +969,6 @@ module cardston_core (
         .clk             (clk_group[0]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[2]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1007,8 +982,7 @@ module cardston_core (
         .bist_write_data (hist_bist_write_data),
         .bist_write_mask (hist_bist_write_mask),
         .read_data       (hist_read_data),
-        .fail            (hist_fail),
-        .fail_address    (hist_fail_address)
+        .mismatch        (hist_mismatch)
     );
 
     sram_256x64 u_hist (
@@ -1037,7 +1011,6 @@ module cardston_core (
         .clk             (clk_group[1]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[3]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1051,8 +1024,7 @@ module cardston_core (
         .bist_write_data (tile0_bist_write_data),
         .bist_write_mask (tile0_bist_write_mask),
         .read_data       (tile0_read_data),
-        .fail            (tile0_fail),
-        .fail_address    (tile0_fail_address)
+        .mismatch        (tile0_mismatch)
     );
 
     sram_512x64 u_tile0 (
@@ -1081,7 +1053,6 @@ module cardston_core (
         .clk             (clk_group[1]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[4]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1095,8 +1066,7 @@ module cardston_core (
         .bist_write_data (tile1_bist_write_data),
         .bist_write_mask (tile1_bist_write_mask),
         .read_data       (tile1_read_data),
-        .fail            (tile1_fail),
-        .fail_address    (tile1_fail_address)
+        .mismatch        (tile1_mismatch)
     );
 
     sram_512x64 u_tile1 (
@@ -1125,7 +1095,6 @@ module cardston_core (
         .clk             (clk_group[1]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[5]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1139,8 +1108,7 @@ module cardston_core (
         .bist_write_data (tile2_bist_write_data),
         .bist_write_mask (tile2_bist_write_mask),
         .read_data       (tile2_read_data),
-        .fail            (tile2_fail),
-        .fail_address    (tile2_fail_address)
+        .mismatch        (tile2_mismatch)
     );
 
     sram_512x64 u_tile2 (
@@ -1169,7 +1137,6 @@ module cardston_core (
         .clk             (clk_group[1]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[6]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1183,8 +1150,7 @@ module cardston_core (
         .bist_write_data (tile3_bist_write_data),
         .bist_write_mask (tile3_bist_write_mask),
         .read_data       (tile3_read_data),
-        .fail            (tile3_fail),
-        .fail_address    (tile3_fail_address)
+        .mismatch        (tile3_mismatch)
     );
 
     sram_512x64 u_tile3 (
@@ -1213,7 +1179,6 @@ module cardston_core (
         .clk             (clk_group[1]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[7]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1227,8 +1192,7 @@ module cardston_core (
         .bist_write_data (col_bist_write_data),
         .bist_write_mask (col_bist_write_mask),
         .read_data       (col_read_data),
-        .fail            (col_fail),
-        .fail_address    (col_fail_address)
+        .mismatch        (col_mismatch)
     );
 
     sram_256x48 u_col (
@@ -1257,7 +1221,6 @@ module cardston_core (
         .clk             (clk_group[3]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[8]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1271,8 +1234,7 @@ module cardston_core (
         .bist_write_data (grid0_bist_write_data),
         .bist_write_mask (grid0_bist_write_mask),
         .read_data       (grid0_read_data),
-        .fail            (grid0_fail),
-        .fail_address    (grid0_fail_address)
+        .mismatch        (grid0_mismatch)
     );
 
     sram_512x64 u_grid0 (
@@ -1301,7 +1263,6 @@ module cardston_core (
         .clk             (clk_group[3]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[9]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1315,8 +1276,7 @@ module cardston_core (
         .bist_write_data (grid1_bist_write_data),
         .bist_write_mask (grid1_bist_write_mask),
         .read_data       (grid1_read_data),
-        .fail            (grid1_fail),
-        .fail_address    (grid1_fail_address)
+        .mismatch        (grid1_mismatch)
     );
 
     sram_512x64 u_grid1 (
@@ -1345,7 +1305,6 @@ module cardston_core (
         .clk             (clk_group[3]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[10]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1359,8 +1318,7 @@ module cardston_core (
         .bist_write_data (cw0_bist_write_data),
         .bist_write_mask (cw0_bist_write_mask),
         .read_data       (cw0_read_data),
-        .fail            (cw0_fail),
-        .fail_address    (cw0_fail_address)
+        .mismatch        (cw0_mismatch)
     );
 
     sram_256x16 u_cw0 (
@@ -1389,7 +1347,6 @@ module cardston_core (
         .clk             (clk_group[3]),
         .rst_n           (clk_rst_n),
         .bist_run        (bist_run[11]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -1403,8 +1360,7 @@ module cardston_core (
         .bist_write_data (cw1_bist_write_data),
         .bist_write_mask (cw1_bist_write_mask),
         .read_data       (cw1_read_data),
-        .fail            (cw1_fail),
-        .fail_address    (cw1_fail_address)
+        .mismatch        (cw1_mismatch)
     );
 
     sram_256x16 u_cw1 (

@@ -9,7 +9,6 @@ module mbist_collar #(
     input  wire                     clk,
     input  wire                     rst_n,
     input  wire                     bist_run,
-    input  wire                     bist_clear,
     input  wire                     command_select,
     input  wire                     command_write,
     input  wire                     command_read,
@@ -23,8 +22,7 @@ module mbist_collar #(
     output wire [DATA_WIDTH-1:0]    bist_write_data,
     output wire [DATA_WIDTH-1:0]    bist_write_mask,
     input  wire [DATA_WIDTH-1:0]    read_data,
-    output reg                      fail,
-    output reg  [ADDRESS_WIDTH-1:0] fail_address
+    output reg                      mismatch
 );
 
     // ------------------------------------------------------------------------
@@ -70,38 +68,32 @@ module mbist_collar #(
     // Compare
     // ------------------------------------------------------------------------
 
-    reg                      check;
-    reg                      expected;
-    reg  [ADDRESS_WIDTH-1:0] check_address;
-    wire                     mismatch;
+    reg  check;
+    reg  expected;
+    wire word_mismatch;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check         <= 1'b0;
-            expected      <= 1'b0;
-            check_address <= {ADDRESS_WIDTH{1'b0}};
+            check    <= 1'b0;
+            expected <= 1'b0;
         end else begin
             check <= bist_read;
             if (bist_read) begin
-                expected      <= data;
-                check_address <= bist_address;
+                expected <= data;
             end
         end
     end
 
     // Backgrounds are solid, so a word either matches all ones or all zeros.
-    assign mismatch = expected ? ~&read_data : |read_data;
+    assign word_mismatch = expected ? ~&read_data : |read_data;
 
+    // The macro's read data arrives late in the cycle, so only the one-bit
+    // result is registered here and the controller keeps the fail state.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fail         <= 1'b0;
-            fail_address <= {ADDRESS_WIDTH{1'b0}};
-        end else if (bist_clear) begin
-            fail         <= 1'b0;
-            fail_address <= {ADDRESS_WIDTH{1'b0}};
-        end else if (check && mismatch && !fail) begin
-            fail         <= 1'b1;
-            fail_address <= check_address;
+            mismatch <= 1'b0;
+        end else begin
+            mismatch <= check & word_mismatch;
         end
     end
 

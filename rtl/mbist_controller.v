@@ -10,14 +10,12 @@ module mbist_controller (
     input  wire [31:0]  reg_write_data,
     output reg  [31:0]  reg_read_data,
     output wire [11:0]  bist_run,
-    output reg          bist_clear,
     output reg          command_select,
     output reg          command_write,
     output reg          command_read,
     output reg  [8:0]   command_address,
     output reg          command_data,
-    input  wire [11:0]  fail,
-    input  wire [107:0] fail_address
+    input  wire [11:0]  mismatch
 );
 
     // ------------------------------------------------------------------------
@@ -38,12 +36,12 @@ module mbist_controller (
     reg  [11:0] select_mask;
     reg  [11:0] run_mask;
     reg         sequencing;
-    reg  [1:0]  drain;
+    reg  [2:0]  drain;
     reg         done;
     wire        running;
     wire        start;
 
-    assign running = sequencing | (drain != 2'd0);
+    assign running = sequencing | (drain != 3'd0);
     assign start   = reg_write & (reg_address == ADDRESS_CONTROL) & reg_write_data[0] & ~running;
 
     always @(posedge clk or negedge rst_n) begin
@@ -56,13 +54,9 @@ module mbist_controller (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            run_mask   <= 12'd0;
-            bist_clear <= 1'b0;
-        end else begin
-            bist_clear <= start;
-            if (start) begin
-                run_mask <= select_mask;
-            end
+            run_mask <= 12'd0;
+        end else if (start) begin
+            run_mask <= select_mask;
         end
     end
 
@@ -97,7 +91,7 @@ module mbist_controller (
             element    <= 3'd0;
             phase      <= 1'b0;
             count      <= 9'd0;
-            drain      <= 2'd0;
+            drain      <= 3'd0;
             done       <= 1'b0;
         end else if (start) begin
             sequencing <= 1'b1;
@@ -116,12 +110,12 @@ module mbist_controller (
                 element <= element + 3'd1;
                 if (element == 3'd5) begin
                     sequencing <= 1'b0;
-                    drain      <= 2'd3;
+                    drain      <= 3'd4;
                 end
             end
-        end else if (drain != 2'd0) begin
-            drain <= drain - 2'd1;
-            if (drain == 2'd1) begin
+        end else if (drain != 3'd0) begin
+            drain <= drain - 3'd1;
+            if (drain == 3'd1) begin
                 done <= 1'b1;
             end
         end
@@ -145,6 +139,47 @@ module mbist_controller (
                 command_read    <= ~operation_write;
                 command_address <= descending ? ~count : count;
                 command_data    <= operation_data;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Results
+    // ------------------------------------------------------------------------
+
+    // A collar reports a read three cycles after its command leaves here.
+    reg  [8:0]   address_delay_1;
+    reg  [8:0]   address_delay_2;
+    reg  [8:0]   address_delay_3;
+    reg  [11:0]  fail;
+    reg  [107:0] fail_address;
+    integer      memory;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address_delay_1 <= 9'd0;
+            address_delay_2 <= 9'd0;
+            address_delay_3 <= 9'd0;
+        end else begin
+            address_delay_1 <= command_address;
+            address_delay_2 <= address_delay_1;
+            address_delay_3 <= address_delay_2;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fail         <= 12'd0;
+            fail_address <= 108'd0;
+        end else if (start) begin
+            fail         <= 12'd0;
+            fail_address <= 108'd0;
+        end else begin
+            for (memory = 0; memory < 12; memory = memory + 1) begin
+                if (mismatch[memory] && !fail[memory]) begin
+                    fail[memory]                  <= 1'b1;
+                    fail_address[memory * 9 +: 9] <= address_delay_3;
+                end
             end
         end
     end

@@ -15,8 +15,9 @@ interface in the south strip and runs a March C- sequence on all
 selected memories at once. It broadcasts one registered command a cycle
 to the 12 collars. Each collar (``mbist_collar``) sits at its macro's
 pins, registers the command, drives the macro's BIST port, compares the
-read data and keeps a fail flag and the first failing address. The host
-starts a test and reads the results through the ring registers.
+read data and reports a mismatch. The controller keeps the fail flag and
+the first failing address of every memory. The host starts a test and
+reads the results through the ring registers.
 
 The memories are numbered as below. The number is the bit of the SELECT,
 PASS and FAIL registers.
@@ -48,23 +49,20 @@ without ``scan_en``, since it holds no clock gate, and the ports below.
 Port                       Dir    Width   Meaning
 =========================  =====  ======  ==================================================
 ``bist_run``               out    12      test running and memory selected, per memory
-``bist_clear``             out    1       one-cycle clear of every collar's result at start
 ``command_select``         out    1       an access this cycle
 ``command_write``          out    1       write access
 ``command_read``           out    1       read access
 ``command_address``        out    9       word address, 0 to 511
 ``command_data``           out    1       background written, or value expected by a read
-``fail``                   in     12      fail flag of each collar
-``fail_address``           in     108     first failing address of memory ``m`` at [9m +: 9]
+``mismatch``               in     12      registered compare result of each collar
 =========================  =====  ======  ==================================================
 
 The collar has the parameters ``ADDRESS_WIDTH`` (8 or 9) and
 ``DATA_WIDTH`` (16 to 64), the broadcast inputs above for one memory
-(``bist_run``, ``bist_clear`` and the ``command_*`` bus), the wrapper's
-BIST port outputs (``bist_enable``, ``bist_select``, ``bist_write``,
-``bist_read``, ``bist_address``, ``bist_write_data``,
-``bist_write_mask``), the wrapper's ``read_data`` as input, and the
-outputs ``fail`` and ``fail_address``. It is clocked by the owning
+(``bist_run`` and the ``command_*`` bus), the wrapper's BIST port
+outputs (``bist_enable``, ``bist_select``, ``bist_write``, ``bist_read``,
+``bist_address``, ``bist_write_data``, ``bist_write_mask``), the
+wrapper's ``read_data`` as input, and the output ``mismatch``. It is clocked by the owning
 unit's ungated group branch, the same clock as its wrapper.
 
 3  Test sequence
@@ -89,8 +87,8 @@ M5         up          read 0              512
 The backgrounds are solid, all zeros or all ones in every bit of the
 word. The sequence finds stuck-at, transition and address decoder faults
 and coupling faults between words. It does not find coupling between
-bits of one word. One test takes 5,120 cycles plus three to drain the
-pipeline, 44.6 us at 115 MHz. The bench counts 5,124 cycles from the
+bits of one word. One test takes 5,120 cycles plus four to drain the
+pipeline, 44.6 us at 115 MHz. The bench counts 5,125 cycles from the
 start write to done.
 
 4  Collar
@@ -100,11 +98,16 @@ The controller's command registers feed the collar's own registers,
 which drive the macro through the wrapper. The wrapper opens its clock
 gate for each access, so the BIST clock is the macro's own gated clock.
 The read data arrives one cycle after the read, and the collar compares
-it with the expected background in that cycle and updates the fail flag
-at the end of it. The compare is an AND or OR reduction of the word, so
-it fits in the cycle after the macro's clock-to-output delay without a
-data register. The controller sets done three cycles after its last
-command, in the same cycle in which the last compare is recorded.
+it with the expected background in that cycle. The compare is an AND or
+OR reduction of the word. Only its one-bit result is registered in the
+collar, because the slow corner Liberty of the 512 x 64 macro gives
+6.43 ns from clock to read data, which leaves no room for the fail
+update logic in the same cycle. The mismatch reaches the controller
+three cycles after the command left it. The controller delays the
+broadcast address by three cycles, sets the memory's fail flag and
+records that address as the first failing one if the flag was clear.
+It sets done four cycles after its last command, in the same cycle in
+which the last result is recorded.
 
 The collar holds ``bist_enable`` high while its memory is selected and a
 test runs, from one cycle before the first access to one cycle after
@@ -129,7 +132,7 @@ clock edge. The runs below pass in Icarus 13.
 Run                                  Checks                                              Result
 ===================================  ==================================================  ======
 Registers after reset                SELECT 0xFFF, STATUS 0, unused address 0            pass
-No fault                             PASS equals the mask, FAIL 0, 5,124 cycles          pass
+No fault                             PASS equals the mask, FAIL 0, 5,125 cycles          pass
 Start and SELECT written while       start ignored, mask latched at start                pass
 running
 Stuck-at 0 in LB0 (word 300, bit     FAIL 0x401, FIRST_FAIL 300 and 255, STATUS 0x6      pass
@@ -137,16 +140,16 @@ Stuck-at 0 in LB0 (word 300, bit     FAIL 0x401, FIRST_FAIL 300 and 255, STATUS 
 bit 15)
 LB0 left out of SELECT               LB0 neither passes nor fails, result cleared        pass
 Stuck-at 0 in HIST (word 0, bit 40)  FAIL 0x004, FIRST_FAIL 0                            pass
-Fault seen only by the last read     FAIL bit already set when done first reads 1        pass
-(TILE0 word 511)
+Faults that appear in M5 (TILE0      FAIL bit already set when done first reads 1,       pass
+word 511, LB0 word 450)              FIRST_FAIL 511 and 450
 Functional access after a test       write and read through the functional port          pass
 Reset in mid-test                    results cleared, BIST port released, next test      pass
                                      passes
 ===================================  ==================================================  ======
 
-The bench was run against two broken copies of the RTL (a compare that
-never sees a one where a zero is expected, and a done set two cycles
-early). Each failed.
+The bench was run against four broken copies of the RTL (a compare that
+never sees a one where a zero is expected, done set one or two cycles
+early, and an address delay one cycle short). Each failed.
 
 At chip level two benches in ``tests/unit/cardston_core`` run the test
 through the ring pins with the units held in the core soft reset. The
@@ -157,8 +160,9 @@ the masks 0x555 and 0xAAA give exactly themselves in FAIL, which shows
 that each collar tests its own macro. The second bench failed on a copy
 in which CW0's collar took CW1's run bit.
 
-The unit bench also passes in Verilator 5 with every register and the
-memory arrays starting at random (seeds 1 to 3).
+The unit bench also passes in Verilator 5, with the cell models that the
+sign-off command builds from the kit's Liberty, when every register and
+the memory arrays start at random (seeds 1 to 3).
 
 6  Synthesis
 ============
@@ -170,12 +174,15 @@ wires or clock tree. The results are below.
 ==========================================  =====  ==========  ============
 Module                                      Cells  Area (um2)  Slack (ns)
 ==========================================  =====  ==========  ============
-``mbist_controller``                        366    6,143       5.26
-``mbist_collar``, 512 x 64                  134    2,879       6.51
-``mbist_collar``, 256 x 16                  96     2,321       not run
+``mbist_controller``                        797    15,564      2.97
+``mbist_collar``, 512 x 64                  77     1,562       7.45
+``mbist_collar``, 256 x 16                  45     1,147       not run
+``mbist_collar`` with ``sram_512x64``,      77     1,562       1.22
+read data to mismatch
 ==========================================  =====  ==========  ============
 
-The controller and 12 collars come to about 1,900 cells. The collar's
-compare path from the macro's read data is not in these figures, because
-the macro is a black box here. It must be checked with the macro's
-Liberty after placement.
+The controller and 12 collars come to about 1,600 cells. The last row
+times the collar with the macro's slow corner Liberty and ideal clocks.
+The clock gate in the wrapper delays the macro's clock against the
+collar's, which will take part of the 1.22 ns after clock tree
+synthesis. Before the compare was registered this path had 0.38 ns.

@@ -20,14 +20,12 @@ module mbist_tb;
     reg  [31:0]  reg_write_data = 32'd0;
     wire [31:0]  reg_read_data;
     wire [11:0]  bist_run;
-    wire         bist_clear;
     wire         command_select;
     wire         command_write;
     wire         command_read;
     wire [8:0]   command_address;
     wire         command_data;
-    wire [11:0]  fail;
-    wire [107:0] fail_address;
+    wire [11:0]  mismatch;
 
     mbist_controller u_controller (
         .clk             (clk),
@@ -37,14 +35,12 @@ module mbist_tb;
         .reg_write_data  (reg_write_data),
         .reg_read_data   (reg_read_data),
         .bist_run        (bist_run),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
         .command_address (command_address),
         .command_data    (command_data),
-        .fail            (fail),
-        .fail_address    (fail_address)
+        .mismatch        (mismatch)
     );
 
     // ------------------------------------------------------------------------
@@ -69,7 +65,6 @@ module mbist_tb;
     wire [8:0]  lb0_bist_address;
     wire [31:0] lb0_bist_write_data;
     wire [31:0] lb0_bist_write_mask;
-    wire [8:0]  lb0_fail_address;
 
     mbist_collar #(
         .ADDRESS_WIDTH (9),
@@ -78,7 +73,6 @@ module mbist_tb;
         .clk             (clk),
         .rst_n           (rst_n),
         .bist_run        (bist_run[0]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -92,8 +86,7 @@ module mbist_tb;
         .bist_write_data (lb0_bist_write_data),
         .bist_write_mask (lb0_bist_write_mask),
         .read_data       (lb0_read_data),
-        .fail            (fail[0]),
-        .fail_address    (lb0_fail_address)
+        .mismatch        (mismatch[0])
     );
 
     sram_512x32 u_lb0 (
@@ -122,7 +115,6 @@ module mbist_tb;
     wire [7:0]  hist_bist_address;
     wire [63:0] hist_bist_write_data;
     wire [63:0] hist_bist_write_mask;
-    wire [7:0]  hist_fail_address;
 
     mbist_collar #(
         .ADDRESS_WIDTH (8),
@@ -131,7 +123,6 @@ module mbist_tb;
         .clk             (clk),
         .rst_n           (rst_n),
         .bist_run        (bist_run[2]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -145,8 +136,7 @@ module mbist_tb;
         .bist_write_data (hist_bist_write_data),
         .bist_write_mask (hist_bist_write_mask),
         .read_data       (hist_read_data),
-        .fail            (fail[2]),
-        .fail_address    (hist_fail_address)
+        .mismatch        (mismatch[2])
     );
 
     sram_256x64 u_hist (
@@ -175,7 +165,6 @@ module mbist_tb;
     wire [8:0]  tile0_bist_address;
     wire [63:0] tile0_bist_write_data;
     wire [63:0] tile0_bist_write_mask;
-    wire [8:0]  tile0_fail_address;
 
     mbist_collar #(
         .ADDRESS_WIDTH (9),
@@ -184,7 +173,6 @@ module mbist_tb;
         .clk             (clk),
         .rst_n           (rst_n),
         .bist_run        (bist_run[3]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -198,8 +186,7 @@ module mbist_tb;
         .bist_write_data (tile0_bist_write_data),
         .bist_write_mask (tile0_bist_write_mask),
         .read_data       (tile0_read_data),
-        .fail            (fail[3]),
-        .fail_address    (tile0_fail_address)
+        .mismatch        (mismatch[3])
     );
 
     sram_512x64 u_tile0 (
@@ -228,7 +215,6 @@ module mbist_tb;
     wire [7:0]  col_bist_address;
     wire [47:0] col_bist_write_data;
     wire [47:0] col_bist_write_mask;
-    wire [7:0]  col_fail_address;
 
     mbist_collar #(
         .ADDRESS_WIDTH (8),
@@ -237,7 +223,6 @@ module mbist_tb;
         .clk             (clk),
         .rst_n           (rst_n),
         .bist_run        (bist_run[7]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -251,8 +236,7 @@ module mbist_tb;
         .bist_write_data (col_bist_write_data),
         .bist_write_mask (col_bist_write_mask),
         .read_data       (col_read_data),
-        .fail            (fail[7]),
-        .fail_address    (col_fail_address)
+        .mismatch        (mismatch[7])
     );
 
     sram_256x48 u_col (
@@ -281,7 +265,6 @@ module mbist_tb;
     wire [7:0]  cw0_bist_address;
     wire [15:0] cw0_bist_write_data;
     wire [15:0] cw0_bist_write_mask;
-    wire [7:0]  cw0_fail_address;
 
     mbist_collar #(
         .ADDRESS_WIDTH (8),
@@ -290,7 +273,6 @@ module mbist_tb;
         .clk             (clk),
         .rst_n           (rst_n),
         .bist_run        (bist_run[10]),
-        .bist_clear      (bist_clear),
         .command_select  (command_select),
         .command_write   (command_write),
         .command_read    (command_read),
@@ -304,8 +286,7 @@ module mbist_tb;
         .bist_write_data (cw0_bist_write_data),
         .bist_write_mask (cw0_bist_write_mask),
         .read_data       (cw0_read_data),
-        .fail            (fail[10]),
-        .fail_address    (cw0_fail_address)
+        .mismatch        (mismatch[10])
     );
 
     sram_256x16 u_cw0 (
@@ -328,12 +309,10 @@ module mbist_tb;
     );
 
     // Memories without a model in this bench never fail.
-    assign fail[1]      = 1'b0;
-    assign fail[6:4]    = 3'd0;
-    assign fail[9:8]    = 2'd0;
-    assign fail[11]     = 1'b0;
-    assign fail_address = {9'd0, 1'b0, cw0_fail_address, 18'd0, 1'b0, col_fail_address,
-                           27'd0, tile0_fail_address, 1'b0, hist_fail_address, 9'd0, lb0_fail_address};
+    assign mismatch[1]   = 1'b0;
+    assign mismatch[6:4] = 3'd0;
+    assign mismatch[9:8] = 2'd0;
+    assign mismatch[11]  = 1'b0;
 
     // ------------------------------------------------------------------------
     // Fault injection
@@ -344,6 +323,7 @@ module mbist_tb;
     reg        cw0_fault = 1'b0;
     reg        hist_fault = 1'b0;
     reg        tile0_fault = 1'b0;
+    reg        late_fault = 1'b0;
 
     always @(negedge clk) begin
         if (lb0_fault) begin
@@ -357,6 +337,9 @@ module mbist_tb;
         end
         if (tile0_fault) begin
             u_tile0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511][0] = 1'b1;
+        end
+        if (late_fault) begin
+            u_lb0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[450][5] = 1'b1;
         end
     end
 
@@ -440,7 +423,7 @@ module mbist_tb;
         run_test(TESTED);
         expect_register(8'h03, {20'd0, TESTED}, "pass, no fault");
         expect_register(8'h04, 32'd0, "fail, no fault");
-        if (cycles < 5120 || cycles > 5130) begin
+        if (cycles < 5120 || cycles > 5131) begin
             errors = errors + 1;
             $display("FAIL run length %0d cycles", cycles);
         end
@@ -482,17 +465,23 @@ module mbist_tb;
         expect_register(8'h12, 32'd0, "HIST first failing address");
         hist_fault = 1'b0;
 
-        // A fault seen only by the last read is in the result when done rises
+        // Faults that appear during the last element: one seen only by the
+        // last read is in the result when done rises, and one in the middle
+        // is reported at its own word.
         write_register(8'h00, 32'd1);
         repeat (5000) @(negedge clk);
         tile0_fault = 1'b1;
+        late_fault  = 1'b1;
         wait_done;
         if (reg_read_data !== 32'h0000_0006) begin
             errors = errors + 1;
             $display("FAIL status %h when done first rises", reg_read_data);
         end
         expect_register(8'h13, 32'd511, "TILE0 fails at the last read");
+        expect_register(8'h10, 32'd450, "LB0 fails in the last element");
+        expect_register(8'h04, 32'h0000_0009, "late faults");
         tile0_fault = 1'b0;
+        late_fault  = 1'b0;
 
         // Functional port works again once the test is done
         @(negedge clk);
