@@ -206,6 +206,8 @@ Core clock stopped                   busy, then dropped, dropped frame not execu
 Core soft reset                      unit unanswered, BIST node answers, unit answers    pass
                                      in the first frame after release
 Pixel soft reset                     only ``pixel_rst_n`` asserted                       pass
+Both soft resets                     pixel, core and result resets asserted, ring not,   pass
+                                     unit answers after release
 Chip reset in mid-frame              rest of frame and two back-to-back frames           pass
                                      ignored, empty response, soft reset bits cleared
 Chip reset in each of 70 core        write whole or absent, empty response, ring works   pass

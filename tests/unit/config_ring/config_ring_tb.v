@@ -333,6 +333,16 @@ module config_ring_tb;
         frame(1'b1, 7'h00, 8'h01, 32'd0, 8);
         check(pixel_rst_n == 1'b1, "pixel soft reset released");
 
+        // Both soft resets together
+        frame(1'b1, 7'h00, 8'h01, 32'd3, 8);
+        check(pixel_rst_n == 1'b0 && core_rst_n == 1'b0 && result_rst_n == 1'b0, "both soft resets asserted");
+        check(clk_rst_n == 1'b1 && ring_rst_n == 1'b1, "ring outside both soft resets");
+        frame(1'b1, 7'h00, 8'h01, 32'd0, 8);
+        check(pixel_rst_n == 1'b1 && core_rst_n == 1'b1 && result_rst_n == 1'b1, "both soft resets released");
+        frame(1'b0, 7'h02, 8'h01, 32'd0, 8);
+        frame(1'b0, 7'h00, 8'h00, 32'd0, 8);
+        check(response == {8'h00, 8'h01, 32'hC0DE_0002}, "unit answers after both soft resets");
+
         // Chip reset in mid-frame: the rest of the frame is ignored
         for (index = 47; index >= 20; index = index - 1) begin
             @(negedge ring_clk);
