@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+# ============================================================================
+# vectors.py   Vector files of the top-level testbench
+# ============================================================================
+"""Write the frames, ring scripts and result streams of tb/cardston_tb.sv.
+
+Every expected value comes from the unit models: the input unit and
+texture locator for location frames, and the finder, sampler, codeword
+reader and decoder for windows. The files go to tests/cases/ and start
+with a comment line that names this generator.
+
+A ring script is a list of steps, one 88-bit hex word a line:
+
+    [87:80] operation   0 write, 1 read and compare, 2 poll until equal,
+                        3 write with the bench's grid buffer in bit 0
+    [79:72] node
+    [71:64] address
+    [63:32] mask of the compared bits
+    [31:0]  value
+
+A frame file holds the width, the height and the 10-bit pixels in raster
+order. A result file holds the byte count and then {last, byte} words.
+"""
+
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import codeword_reader, finder, rs, sampler, symbols  # noqa: E402
+from model.input_unit import InputUnit  # noqa: E402
+from model.texture_locator import TextureLocator, render_review_frame  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+HEADER = "// made by model/vectors.py\n"
+
+# ----------------------------------------------------------------------------
+# Ring nodes and registers
+# ----------------------------------------------------------------------------
+
+INPUT_UNIT = 0x02
+LOCATOR = 0x03
+FINDER = 0x04
+SAMPLER = 0x05
+READER = 0x06
+DECODER = 0x07
+
+WRITE, EXPECT, POLL, WRITE_BUFFER = range(4)
+ALL = 0xFFFFFFFF
+
+FINDER_STATUS = 0x01
+FINDER_RESULT = 0x03
+FINDER_CORNER = 0x04
+SAMPLER_CORNER = 0x00
+SAMPLER_SIZE = 0x04
+SAMPLER_CYCLES = 0x07
+READER_SETTINGS = 0x00
+READER_BLOCKS = 0x01
+READER_STATUS = 0x04
+READER_GRID_INFO = 0x05
+READER_WINDOW_ADDRESS = 0x06
+READER_WINDOW_DATA = 0x07
+DECODER_NAMES = {
+    0x00: "BLOCKS_DECODED",
+    0x01: "BLOCKS_CORRECTED",
+    0x02: "BLOCKS_UNCORRECTABLE",
+    0x03: "SYMBOLS_CORRECTED",
+    0x04: "STATUS",
+    0x05: "LOCATOR_LATENCY_MAX",
+    0x06: "LOCATOR_LATENCY_LAST",
+}
+
+FINDER_STORED = 0x30
+WINDOW_BUSY = 0x80
+
+# ----------------------------------------------------------------------------
+# File writers
+# ----------------------------------------------------------------------------
+
+
+def write_file(name, lines):
+    path = CASES / name
+    path.write_text(HEADER + "".join(line + "\n" for line in lines))
+
+
+def write_frame(name, pixels):
+    pixels = np.asarray(pixels, dtype=np.int64)
+    height, width = pixels.shape
+    lines = ["%04x" % width, "%04x" % height]
+    lines += ["%03x" % value for value in pixels.reshape(-1)]
+    write_file(name, lines)
+
+
+def write_script(name, steps):
+    lines = ["%02x%02x%02x%08x%08x" % (operation, node, address, mask & ALL, value & ALL)
+             for operation, node, address, mask, value in steps]
+    write_file(name, lines)
+
+
+def write_result(name, output):
+    lines = ["%04x" % len(output)]
+    lines += ["%03x" % ((last << 8) | byte) for byte, last in output]
+    write_file(name, lines)
+
+
+def sensor_pixels(window, seed):
+    """10-bit sensor values whose top eight bits are the window."""
+    generator = np.random.default_rng(seed)
+    low = generator.integers(0, 4, size=window.shape)
+    return (window.astype(np.int64) << 2) | low
+
+
+# ----------------------------------------------------------------------------
+# Location frame
+# ----------------------------------------------------------------------------
+
+
+def location_case():
+    frame = render_review_frame(width=256, height=64, seed=1)
+    write_frame("location_frame.hex", frame)
+
+    unit = InputUnit()
+    unit.expected_lines = 64
+    locator = TextureLocator()
+    locator.process(unit.frame(frame)[0])
+    registers = locator.registers()
+    regions = len(locator.regions)
+    if regions == 0:
+        raise SystemExit("the location frame gives no region")
+
+    # SKIPPED_FRAMES depends on the run, so it is left out
+    steps = [(POLL, LOCATOR, 0x00, 0x1, 0x1)]
+    steps += [(EXPECT, LOCATOR, address, ALL, registers[address]) for address in (0x00, 0x04)]
+    steps += [(EXPECT, LOCATOR, 0x10 + index, ALL, registers[0x10 + index]) for index in range(16)]
+    steps += [(EXPECT, LOCATOR, 0x20 + index, ALL, registers[0x20 + index]) for index in range(16)]
+    write_script("location_table.hex", steps)
+
+    # Short check of one frame, small enough for the frame gap
+    steps = [(POLL, LOCATOR, 0x00, 0x1, 0x1)]
+    steps += [(EXPECT, LOCATOR, address, ALL, registers[address]) for address in (0x00, 0x04, 0x10, 0x20)]
+    steps += [(WRITE, LOCATOR, 0x00, 0, 0x1)]
+    write_script("location_brief.hex", steps)
+    return regions
+
+
+# ----------------------------------------------------------------------------
+# Symbols with errors
+# ----------------------------------------------------------------------------
+
+
+def interleave(blocks):
+    """Codeword stream of equal-length blocks, data first, as QR and the reader send them."""
+    stream = []
+    for index in range(max(len(block) for block in blocks)):
+        for block in blocks:
+            if index < len(block):
+                stream.append(block[index])
+    return stream
+
+
+def stream_layout(table):
+    """(block, position) of every stream index for a block table."""
+    blocks = table["group1"] + table["group2"]
+    data = [table["data"] + (1 if block >= table["group1"] else 0) for block in range(blocks)]
+    data_part = interleave([[(block, position) for position in range(data[block])] for block in range(blocks)])
+    check_part = interleave([[(block, data[block] + position) for position in range(table["check"])]
+                             for block in range(blocks)])
+    return data_part + check_part
+
+
+def stream_modules(symbol):
+    """Module positions of the eight bits of every stream codeword, most significant first."""
+    if symbol.symbology == "qr":
+        order = symbols.qr_placement((symbol.size - 17) // 4)
+        return [order[8 * index:8 * index + 8] for index in range(len(symbol.codewords))]
+    regions, region_size = symbols.datamatrix_region(symbol.size)
+    placement = symbols.datamatrix_placement(regions * region_size)
+    bits = {}
+    for mapping_row, mapping_column in zip(*np.nonzero(placement >= 0)):
+        row = mapping_row + 2 * (mapping_row // region_size) + 1
+        column = mapping_column + 2 * (mapping_column // region_size) + 1
+        bits[int(placement[mapping_row, mapping_column])] = (row, column)
+    return [[bits[8 * index + bit] for bit in range(8)] for index in range(len(symbol.codewords))]
+
+
+def add_errors(symbol, table, errors, seed):
+    """Corrupt errors[b] codewords of block b in the module matrix."""
+    generator = np.random.default_rng(seed)
+    layout = stream_layout(table)
+    positions = stream_modules(symbol)
+    modules = symbol.modules.copy()
+    for block, count in enumerate(errors):
+        indices = [index for index, (owner, _) in enumerate(layout) if owner == block]
+        for index in generator.choice(indices, size=count, replace=False):
+            value = int(generator.integers(1, 256))
+            for bit, (row, column) in enumerate(positions[index]):
+                if (value >> (7 - bit)) & 1:
+                    modules[row, column] ^= 1
+    return modules
+
+
+def datamatrix_blocks(size, table, seed):
+    """Data Matrix symbol whose stream is split into the blocks of table."""
+    generator = np.random.default_rng(seed)
+    blocks = []
+    for _ in range(table["group1"]):
+        data = [int(value) for value in generator.integers(0, 256, table["data"])]
+        blocks.append(rs.encode_data_matrix_block(data, table["check"]))
+    stream = interleave([block[:table["data"]] for block in blocks])
+    stream += interleave([block[table["data"]:] for block in blocks])
+
+    symbol = symbols.datamatrix_symbol(size, seed=seed)
+    if len(stream) != len(symbol.codewords):
+        raise SystemExit("block table does not fill the Data Matrix symbol")
+    positions = stream_modules(symbol)
+    modules = symbol.modules.copy()
+    for index, codeword in enumerate(stream):
+        for bit, (row, column) in enumerate(positions[index]):
+            modules[row, column] = (codeword >> (7 - bit)) & 1
+    return symbols.Symbol("datamatrix", size, modules, stream, blocks, table)
+
+
+# ----------------------------------------------------------------------------
+# Windows
+# ----------------------------------------------------------------------------
+
+
+def settings_of(symbol, table):
+    kind = codeword_reader.QR if symbol.symbology == "qr" else codeword_reader.DATAMATRIX
+    return codeword_reader.Settings.from_table(kind, table, mask=symbol.mask or 0)
+
+
+def corner_word(corner):
+    x, y = corner
+    return (x & 0x7FF) | ((y & 0x7FF) << 16)
+
+
+def finder_steps(window):
+    found = finder.process(window)
+    steps = [(POLL, FINDER, FINDER_STATUS, FINDER_STORED, FINDER_STORED)]
+    result = found.symbology | (found.pattern_count << 4) | (found.module_count << 8)
+    steps.append((EXPECT, FINDER, FINDER_RESULT, ALL, result))
+    for index, (x, y) in enumerate(found.corners):
+        steps.append((EXPECT, FINDER, FINDER_CORNER + index, ALL, (x & 0xFFFF) | ((y & 0xFFFF) << 16)))
+    return steps, found
+
+
+def grid_of(sampled):
+    """Stored 64 x 64 grid after the sampler's grid writes."""
+    words = [0] * 512
+    for address, data in sampled.words:
+        words[address] = data
+    return codeword_reader.stored_from_words(words)
+
+
+def sampled_steps(stored, size, transpose, sample_cycles):
+    """Grid checks after sampling, through the reader's grid window."""
+    steps = [(EXPECT, SAMPLER, SAMPLER_CYCLES, ALL, sample_cycles)]
+    spots = [(0, 0), (size // 2, size // 3), (size - 1, size - 4), (size // 3, size - 4)]
+    for row, column in spots:
+        steps.append((WRITE_BUFFER, READER, READER_WINDOW_ADDRESS, 0, (row << 8) | (column << 16)))
+        steps.append((POLL, READER, READER_STATUS, WINDOW_BUSY, 0))
+        steps.append((EXPECT, READER, READER_WINDOW_DATA, ALL,
+                      codeword_reader.window_word(stored, transpose, row, column)))
+    return steps
+
+
+def symbol_case(name, symbol, table, modules, render_corners, seed, sample_corners=None,
+                with_finder=True):
+    """Write the frame, scripts and result stream of one window."""
+    window = sampler.render_window(modules, render_corners, seed=seed)
+    write_frame(name + "_frame.hex", sensor_pixels(window, seed + 100))
+    corners = sample_corners or render_corners
+    size = symbol.size
+    sampled = sampler.sample_symbol(window, corners, size, lanes=2)
+    stored = grid_of(sampled)
+    settings = settings_of(symbol, table)
+
+    found_steps, found = finder_steps(window)
+    if with_finder:
+        write_script(name + "_found.hex", found_steps)
+
+    setup = [(WRITE, SAMPLER, SAMPLER_CORNER + index, 0, corner_word(corner))
+             for index, corner in enumerate(corners)]
+    setup.append((WRITE, SAMPLER, SAMPLER_SIZE, 0, size))
+    setup.append((WRITE, READER, READER_SETTINGS, 0, settings.settings_word()))
+    setup.append((WRITE, READER, READER_BLOCKS, 0, settings.blocks_word()))
+    write_script(name + "_setup.hex", setup)
+
+    write_script(name + "_sampled.hex", sampled_steps(stored, size, sampled.transpose, sampled.sample_cycles))
+
+    codewords, overrun = codeword_reader.read_symbol(stored, size, sampled.transpose, settings)
+    blocks, current = [], []
+    for codeword in codewords:
+        current.append(codeword.data)
+        if codeword.last:
+            blocks.append(rs.Block(current, codeword.check, codeword.field, codeword.first_root,
+                                   bool(codeword.symbol_last)))
+            current = []
+    output, results, registers = rs.decode_stream(blocks)
+    write_result(name + "_result.hex", output)
+    steps = [(EXPECT, DECODER, address, ALL, registers[register]) for address, register in DECODER_NAMES.items()]
+    write_script(name + "_decoded.hex", steps)
+    return sampled, results, output, found
+
+
+def sampler_only_case(name, window, corners, size):
+    """Scripts that sample a stored window with other corners and check the grid."""
+    sampled = sampler.sample_symbol(window, corners, size, lanes=2)
+    stored = grid_of(sampled)
+    setup = [(WRITE, SAMPLER, SAMPLER_CORNER + index, 0, corner_word(corner))
+             for index, corner in enumerate(corners)]
+    setup.append((WRITE, SAMPLER, SAMPLER_SIZE, 0, size))
+    write_script(name + "_setup.hex", setup)
+    write_script(name + "_sampled.hex", sampled_steps(stored, size, sampled.transpose, sampled.sample_cycles))
+    return sampled
+
+
+def data_of(symbol, table):
+    return [byte for block in symbol.blocks for byte in block[:len(block) - table["check"]]]
+
+
+def check_decode(name, symbol, table, output, results, errors):
+    """Stop when a case does not test what it is meant to."""
+    t = table["check"] // 2
+    data = data_of(symbol, table)
+    sent = [byte for byte, _ in output]
+    position = 0
+    for block, result in enumerate(results):
+        length = len(result.data)
+        expected = data[position:position + length]
+        count = errors[block] if errors else 0
+        if count <= t and (not result.correctable or result.data != expected):
+            raise SystemExit("%s: block %d with %d errors is not corrected by the model" % (name, block, count))
+        if count > t and result.correctable:
+            raise SystemExit("%s: block %d with %d errors is not flagged by the model" % (name, block, count))
+        position += length
+    if len(sent) != len(data):
+        raise SystemExit("%s: %d result bytes, expected %d" % (name, len(sent), len(data)))
+
+
+def window_cases():
+    summary = []
+
+    # workload: 57 x 57 QR turned 15 degrees with mild perspective
+    symbol = symbols.qr_symbol(10, "M", mask=2, seed=5)
+    table = symbol.block_table
+    corners = sampler.symbol_corners((63.5, 63.5), 100, 15, tilt=0.04)
+    sampled, results, output, found = symbol_case("workload", symbol, table, symbol.modules, corners, seed=3)
+    check_decode("workload", symbol, table, output, results, None)
+    summary.append(("workload", sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
+
+    # The same window sampled at other angles, for cycle counts
+    window = sampler.render_window(symbol.modules, corners, seed=3)
+    for angle in (0, 30, 45):
+        turned = sampler.symbol_corners((63.5, 63.5), 84, angle)
+        sampled = sampler_only_case("angle%d" % angle, window, turned, 57)
+        summary.append(("angle%d" % angle, sampled.sample_cycles, sampled.transpose, None))
+
+    # QR with 0 to t + 1 errors, t = 9
+    symbol = symbols.qr_symbol(5, "Q", mask=6, seed=11)
+    table = symbol.block_table
+    errors = [0, 5, 9, 10]
+    modules = add_errors(symbol, table, errors, seed=12)
+    corners = sampler.symbol_corners((63.5, 63.5), 104, 0)
+    sampled, results, output, found = symbol_case("qr_errors", symbol, table, modules, corners, seed=13)
+    check_decode("qr_errors", symbol, table, output, results, errors)
+    summary.append(("qr_errors", sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
+
+    # Data Matrix in four blocks with t = 5 and up to 12 errors
+    table = {"group1": 4, "group2": 0, "data": 8, "check": 10}
+    symbol = datamatrix_blocks(26, table, seed=21)
+    errors = [2, 5, 6, 12]
+    modules = add_errors(symbol, table, errors, seed=22)
+    corners = sampler.symbol_corners((63.5, 63.5), 86, 30)
+    sampled, results, output, found = symbol_case("dm_errors", symbol, table, modules, corners, seed=23)
+    check_decode("dm_errors", symbol, table, output, results, errors)
+    summary.append(("dm_errors", sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
+
+    # Walks that store the grid transposed
+    for angle, seed in ((60, 31), (90, 32), (270, 33)):
+        symbol = symbols.qr_symbol(2, "M", mask=seed % 8, seed=seed)
+        table = symbol.block_table
+        corners = sampler.symbol_corners((63.5, 63.5), 86, angle)
+        name = "turn%d" % angle
+        sampled, results, output, found = symbol_case(name, symbol, table, symbol.modules, corners, seed=seed)
+        check_decode(name, symbol, table, output, results, None)
+        if not sampled.transpose:
+            raise SystemExit("%s is not walked transposed" % name)
+        summary.append((name, sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
+    return summary
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    regions = location_case()
+    print("location_frame: %d regions" % regions)
+    for name, cycles, transpose, latency in window_cases():
+        print("%-12s sample_cycles %5d  transpose %d  locator latency %s" % (name, cycles, transpose, latency))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,50 @@
+// ============================================================================
+// ring_host.sv   Host side of the configuration ring
+// ============================================================================
+
+module ring_host (
+    input  logic ring_clk,
+    output logic ring_en,
+    output logic ring_din,
+    input  logic ring_dout
+);
+
+    logic [47:0] response;
+    int          frames;
+    bit          busy;
+
+    initial begin
+        busy = 1'b0;
+        ring_en = 1'b0;
+        ring_din = 1'b0;
+        frames = 0;
+        response = 48'd0;
+    end
+
+    // ------------------------------------------------------------------------
+    // One frame
+    // ------------------------------------------------------------------------
+
+    // The host drives on the falling edge. ring_dout changes just after a
+    // rising edge, so the bit that the next rising edge would sample is taken
+    // at the falling edge, away from the chip's own edge.
+    task automatic shift(input logic [47:0] frame, input int gap = 8);
+        logic [47:0] captured;
+
+        busy = 1'b1;
+        for (int i = 47; i >= 0; i--) begin
+            @(negedge ring_clk);
+            ring_en = 1'b1;
+            ring_din = frame[i];
+            captured[i] = ring_dout;
+        end
+        @(negedge ring_clk);
+        ring_en = 1'b0;
+        ring_din = 1'b0;
+        repeat (gap) @(negedge ring_clk);
+        response = captured;
+        frames++;
+        busy = 1'b0;
+    endtask
+
+endmodule
