@@ -53,7 +53,7 @@ module config_ring (
     assign frame_last = frame_bit & (bit_count == 6'd47);
     assign ring_busy  = request_flag | acknowledge_seen;
 
-    // Frame framing
+    // Bit count and arming
     always @(posedge ring_clock or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             armed     <= 1'b0;
