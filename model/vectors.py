@@ -131,6 +131,12 @@ def location_case():
     if regions == 0:
         raise SystemExit("the location frame gives no region")
 
+    # Only the code block may become a candidate, never the thin line
+    line_cell = 150 // 8
+    for region in locator.regions:
+        if region["x0"] <= line_cell <= region["x1"]:
+            raise SystemExit("the thin line in the location frame became a candidate")
+
     # SKIPPED_FRAMES depends on the run, so it is left out
     steps = [(POLL, LOCATOR, 0x00, 0x1, 0x1)]
     steps += [(EXPECT, LOCATOR, address, ALL, registers[address]) for address in (0x00, 0x04)]

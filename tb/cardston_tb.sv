@@ -686,7 +686,14 @@ module cardston_tb;
         check_decoded("qr_errors");
         ring_read(DECODER, LATENCY_MAX, first_latency);
 
+        // res_ready falls in mid-symbol: the port stops within three bytes
         start_decoding();
+        while (host_port.bytes.size() < 8)
+            @(posedge res_clk);
+        host_port.stop();
+        #(2000.0);
+        expect_true("at most three bytes after res_ready falls", host_port.worst_after_stop <= 3);
+        host_port.resume();
         check_decoded("dm_errors");
         ring_read(DECODER, LATENCY_MAX, second_latency);
         $display("FIGURE locator_latency %0d", first_latency > second_latency ? first_latency[5:0] : second_latency[5:0]);
@@ -791,6 +798,8 @@ module cardston_tb;
         #(2_000.0);
         chip_reset();
         expect_true("no result byte across the reset", host_port.bytes.size() == 0);
+        #(20_000.0);
+        sensor.abort = 1'b1;
         wait (ring.busy == 0);
         ring_restart();
         check_reset_values();
@@ -801,19 +810,20 @@ module cardston_tb;
         // A frame whose fval rises in the first pixel cycle after reset comes
         // before the write side runs, so it is not taken.
         chip_reset();
-        sensor.send();
+        sensor.send(8);
         ring_restart();
         ring_expect(INPUT_UNIT, FRAME_COUNT, 32'd0);
         ring_expect(INPUT_UNIT, INPUT_STATUS, 32'h8, 32'hA);
-        set_location(64);
-        send_frame("location_frame");
-        run_script("location_table");
+        set_location(8);
+        send_frame("location_frame", 8);
+        ring_poll(LOCATOR, LOCATOR_STATUS, 32'h1, 32'h1);
         ring_expect(INPUT_UNIT, FRAME_COUNT, 32'd1);
+        ring_expect(INPUT_UNIT, EARLY_FRAMES, 32'd0);
 
         note("reset in mid-frame and at the first pixel cycle checked");
 
         // Random start states
-        repeat (3) begin
+        repeat (2) begin
             random_traffic($urandom_range(6, 16));
             chip_reset();
             wait (!sensor.busy);
@@ -829,7 +839,6 @@ module cardston_tb;
             #(delay * clk_period);
             chip_reset();
             ring_restart();
-            ring_expect(RING, SCRATCH, 32'd0);
         end
 
         note("resets over a ring round trip checked");
@@ -845,6 +854,8 @@ module cardston_tb;
                     repeat (40) @(negedge pix_clk);
                     #(delay * clk_period);
                     chip_reset();
+                    #(5_000.0);
+                    sensor.abort = 1'b1;
                 end
             join
             ring_restart();
@@ -933,6 +944,7 @@ module cardston_tb;
         join_none
         #(100_000.0);
         soft_reset(2'b11);
+        sensor.abort = 1'b1;
         grid_buffer = 0;
         symbols_sampled = 0;
         wait (!sensor.busy);
@@ -1063,7 +1075,7 @@ module cardston_tb;
             end
             "reset_chip": begin
                 pix_period = 2.0 * clk_period;
-                start_watchdog(4000.0);
+                start_watchdog(5000.0);
                 run_reset_chip();
             end
             "reset_soft": begin

@@ -54,11 +54,12 @@ module pixel_source (
 
     // Outputs change on the rising edge because the chip samples on the
     // falling one. Lines past last_line are not sent, which ends the frame
-    // early. A set abort flag drops fval at the next pixel clock.
+    // early. A set abort flag ends the line and the frame at once.
     task automatic send(input int last_line = -1);
         int lines;
 
         lines = (last_line < 0 || last_line > height) ? height : last_line;
+        abort = 1'b0;
         busy = 1'b1;
         @(posedge pix_clk);
         pix_fval <= 1'b1;

@@ -1,0 +1,190 @@
+..  ===========================================================================
+..  verification.rst   Top-level testbench of the chip
+..  ===========================================================================
+
+==========================================
+Cardston-BCR verification
+==========================================
+
+1  Testbench
+============
+
+The top-level testbench ``cardston_tb`` (``tb/cardston_tb.sv``) drives
+the pads of ``cardston`` and nothing else. It was written from the
+specification, and every expected value comes from the reference models
+through ``model/vectors.py``, which writes the frames, ring scripts and
+result streams in ``tests/cases/`` (``make bench-vectors``). The bench
+reads those files with ``$readmemh`` and compares what it reads over
+the ring and at the result port.
+
+The bench is built of four modules.
+
+======================  ============================================================
+Module                  Contents
+======================  ============================================================
+``cardston_tb``         clocks, ``rst_n``, test pins, ring scripts, runs, verdict
+``ring_host``           48-bit ring frames on ``ring_en`` and ``ring_din``, responses
+``pixel_source``        sensor frames from a case file, early frame ends, noise
+``result_sink``         bytes taken at each rising edge of ``res_clk``, ``res_ready``
+======================  ============================================================
+
+The sensor model drives ``pix_fval``, ``pix_lval`` and ``pix_data`` on
+the rising edge of ``pix_clk``, since the chip samples on the falling
+edge. The ring host drives on the falling edge of ``ring_clk`` and takes
+each response bit at the falling edge before the rising edge that the
+specification names. Each frame is followed by 8 idle ``ring_clk``
+cycles. The response to every request is checked in the next frame: no
+busy, dropped or empty flag, answered or unanswered as expected, the
+request's address and write flag, and the read data under a mask.
+
+Sign-off runs the bench once for each ``+test`` value with
+``+period_ns`` of ``clk`` added last. A run passes when its last line is
+``BENCH PASS``. Every run has a watchdog in simulated time, and a run
+with no check fails.
+
+2  Clocks
+=========
+
+The clock periods of the runs are listed below. Runs other than the
+workload take ``pix_clk`` at half the core rate, where the pixel FIFO
+runs at the specification's limit, which also shortens the frames.
+
+===============  ==========  ============  ==========
+Run              ``clk``     ``pix_clk``   ``ring_clk``
+===============  ==========  ============  ==========
+workload         8.695 ns    20.0 ns       100 ns
+shift_power      10.0 ns     20.0 ns       100 ns
+every other      8.695 ns    17.39 ns      100 ns
+===============  ==========  ============  ==========
+
+3  Cases
+========
+
+The case files below are made by ``model/vectors.py``. Each window is
+128 x 128 pixels, drawn by the sampler model's ``render_window`` with
+blur and noise, and sent as 10-bit pixels whose top eight bits are the
+window. The corners written to the sampler are those of the drawn
+symbol. The finder's own results are compared with the finder model but
+are not used.
+
+=============  =============================================  ========  ===========
+Case           Symbol                                         Angle     Transposed
+=============  =============================================  ========  ===========
+location       256 x 64 frame, 11 x 11 code block and a thin  none      none
+               line (texture locator model)
+workload       QR version 10-M, 57 x 57, mask 2, mild         15 deg    no
+               perspective
+angle0-45      corners of a 57-module square on the           0, 30,    no
+               workload window                                45 deg
+qr_errors      QR version 5-Q, 4 blocks with t = 9, errors    0 deg     no
+               0, 5, 9 and 10
+dm_errors      Data Matrix 26 x 26, 4 blocks of 8 data and    30 deg    no
+               10 check codewords (t = 5), errors 2, 5, 6, 12
+turn60-270     QR version 2-M, 25 x 25                        60, 90,   yes
+                                                              270 deg
+=============  =============================================  ========  ===========
+
+For each window the generator checks that the model corrects every block
+with at most t errors to the original data and flags every block with
+more, so each case tests what it is meant to.
+
+4  Runs
+=======
+
+The runs and their checks are listed below.
+
+=============  ===================================================================
+Run            Checks
+=============  ===================================================================
+workload       The workload window is captured and checked against the finder
+               model. Three location frames then stream back to back, and in
+               each one the stored window is sampled and decoded: four grid
+               samples, SAMPLE_CYCLES, every result byte and flag, and the
+               decoder registers against the models. The region table is
+               checked after each frame. Prints ``sample_cycles`` and
+               ``locator_latency``.
+pixel_rate     A location frame, a frame that ends after 37 of 64 lines, and a
+               full frame. The region table equals the model after both full
+               frames, so no stale histogram sum is added. MAX_PIXEL_INTERVAL
+               is 2 and no FIFO overflow or long line is counted. Prints
+               ``pixel_interval``.
+sampler        The workload window sampled with the corners of a 57-module
+               square at 0, 30 and 45 degrees, with grid samples and cycle
+               counts against the model. A window that arrives while the
+               stored one is sampled, after the host has released and armed,
+               is dropped (DROPPED_WINDOWS is 1, the store stays armed and
+               free) and the sampled symbol still decodes correctly. The next
+               frame is captured. Symbols at 60, 90 and 270 degrees are walked
+               transposed and decode correctly.
+decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
+               leaves, and meanwhile the Data Matrix window is captured and
+               sampled and its settings are written. After ``res_ready`` rises
+               the QR symbol decodes with its own settings, then the Data
+               Matrix symbol, during which ``res_ready`` falls for 2 us and at
+               most three more bytes arrive. Blocks with up to t errors are
+               corrected, and blocks with t + 1 and more are flagged and sent
+               unchanged, in both fields.
+ring           A writable register of every node, unused addresses, nodes 0x09
+               and 0x7F (unanswered and counted), REQUEST_COUNT. Memory BIST of
+               all 12 memories and of a subset under the core soft reset, with
+               PASS, FAIL and STATUS. A window decoded after the test.
+reset_chip     ``rst_n`` for 50 ns in mid-frame and during a ring frame, with
+               every register at its reset value after. A frame whose
+               ``pix_fval`` rises in the first pixel cycle after reset is not
+               taken, and the next one is. Two resets from random states
+               (random register writes and random sensor bits). ``rst_n`` at
+               each of 48 core cycles after a ring frame ends, and at each of
+               6 core cycles of a pixel transfer, each followed by a working
+               ring and a short frame.
+reset_soft     The pixel soft reset in mid-frame ends the frame early and keeps
+               every register. The core soft reset while a symbol is sampled
+               and a frame streams: units 0x02 to 0x08 are unanswered during
+               it, the BIST node answers, every unit register is at its reset
+               value in the first frame after, and no result byte leaves. Both
+               soft resets together in mid-frame. A location frame and a
+               window decode work after.
+shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
+               In shift mode at 10 ns, random data enter every chain once per
+               group rotation for 3,000 rotations, and each ``scan_out``
+               repeats its ``scan_in`` after a fixed number of rotations. The
+               chip works after a reset in functional mode.
+=============  ===================================================================
+
+5  Results
+=========
+
+The results below were measured by the sign-off command's bench check
+(``signoff run signoff/cardston.toml --only design,bench``) on the RTL,
+with the PDK's SRAM models built with ``FUNCTIONAL``. The simulated
+times are those of the latest bench, the CPU times those of the
+sign-off run, which took 36.5 s in all before the reset runs were
+shortened.
+
+=============  ======  ==========  ======  ==========================================
+Run            Result  Simulated   CPU     Figures
+=============  ======  ==========  ======  ==========================================
+workload       pass    2,030 us    4.0 s   sample_cycles 1,639, locator_latency 28
+pixel_rate     pass    1,321 us    4.0 s   pixel_interval 2
+sampler        pass    3,368 us    6.0 s   sample_cycles 1,639, 1,639 and 1,656 at 0,
+                                           30 and 45 degrees, 448 at 60 degrees
+                                           (25 x 25)
+decoder        pass    1,405 us    4.2 s   locator_latency 20
+ring           pass    1,133 us    3.3 s
+reset_chip     pass    2,423 us    8.6 s
+reset_soft     pass    3,324 us    6.2 s
+shift_power    pass    146 us      0.2 s   chains of zero length before scan insertion
+=============  ======  ==========  ======  ==========================================
+
+Note that a 57 x 57 symbol at 45 degrees takes 1,656 cycles, above the
+1,650 of the specification's limit, which is held at the workload's 15
+degrees. The model gives the same counts.
+
+6  Not covered
+==============
+
+A failing memory BIST is not shown, because the bench cannot reach
+inside the chip and the collars keep functional accesses away from a
+memory under test. The soft resets are tested at the shortest pulse
+that the host can make with two ring frames (5.6 us), which is longer
+than their minimum lengths. The scan chain check is trivial before
+scan insertion and was not run on a netlist.
