@@ -69,9 +69,9 @@ Port                       Dir    Width   Meaning
 ``grid_fill_transpose``    out    1       the walk follows symbol columns, valid with done
 =========================  =====  ======  ================================================
 
-Every output is driven from a register. ``tile_data_valid`` is not used
-by the datapath, because the sampler tracks its own requests, but it
-must be high exactly when the sampler loads a region.
+Every output is driven from a register. The sampler tracks its own
+requests and loads a region two cycles after acceptance, only when
+``tile_data_valid`` is high in that cycle.
 
 3  Operation
 ============
