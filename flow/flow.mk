@@ -22,7 +22,7 @@ export FLOW_RTL
 
 FLOW_ENV = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_REPORTS=$(CURDIR)/$(FLOW_REPORTS)
 
-.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-timing \
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-timing flow-power flow-picture \
         check-floorplan check-floorplan-bad flow-clean FORCE
 
 flow: flow-place flow-timing check-floorplan
@@ -105,7 +105,7 @@ flow-timing: $(FLOW_RESULTS)/3_place.odb
 	@for mode in $(FLOW_MODES); do \
 	    echo "timing: $$mode"; \
 	    set -o pipefail; \
-	    $(FLOW_ENV) FLOW_MODE=$$mode FLOW_STAGE=3_place FLOW_THREADS=2 \
+	    $(FLOW_ENV) FLOW_MODE=$$mode FLOW_STAGE=3_place FLOW_CORNER=slow FLOW_THREADS=2 \
 	        $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/timing.tcl > $(FLOW_LOGS)/3_place_$$mode.log 2>&1 \
 	        || { tail -20 $(FLOW_LOGS)/3_place_$$mode.log; exit 1; }; \
 	    if grep -E "not found|no valid objects" $(FLOW_LOGS)/3_place_$$mode.log; then \
@@ -136,3 +136,20 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_STAMPS)
+
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+
+flow-power: $(FLOW_RESULTS)/3_place.odb
+	$(call run_openroad,power,,3_place_power)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+flow-picture: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_REPORTS)
+	$(FLOW_ENV) PICTURE_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_REPORTS)/3_place.boxes \
+	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/3_place_picture.log 2>&1
+	$(PYTHON) $(FLOW_SCRIPTS)/picture.py $(FLOW_REPORTS)/3_place.boxes $(FLOW_REPORTS)/3_place.png

@@ -18,6 +18,8 @@ proc pad_core_pin {port} {
 set_case_analysis 1 [list [get_ports test_mode] [pad_core_pin test_mode]]
 # Shift mode: scan enable held high for the whole load and unload.
 set_case_analysis 1 [list [get_ports scan_en] [pad_core_pin scan_en]]
+# Shift mode: reset held inactive, or the load would be cleared.
+set_case_analysis 1 [list [get_ports rst_n] [pad_core_pin rst_n]]
 
 # ----------------------------------------------------------------------------
 # Test clock
@@ -86,14 +88,36 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 
 # ----------------------------------------------------------------------------
-# Other ports, 40% of the test clock period
+# Functional ports, 40% of their group clock period
 # ----------------------------------------------------------------------------
 
+# In shift mode the pixel, ring and result registers run on the branches of
+# groups 0, 1 and 3, so each port is timed against the group that clocks it.
+set group_budget [expr {0.4 * 4.0 * $test_period}]
+
+set pixel_inputs [get_ports {pix_fval pix_lval pix_data[*]}]
+set_input_delay -clock shift_g0 -max $group_budget $pixel_inputs
+set_input_delay -clock shift_g0 -min 0.0 $pixel_inputs
+
+set_input_delay  -clock shift_g1 -max $group_budget [get_ports {ring_en ring_din}]
+set_input_delay  -clock shift_g1 -min 0.0 [get_ports {ring_en ring_din}]
+set_output_delay -clock shift_g1 -max $group_budget [get_ports ring_dout]
+set_output_delay -clock shift_g1 -min 0.0 [get_ports ring_dout]
+
+set result_outputs [get_ports {res_data[*] res_valid res_last}]
+set_input_delay  -clock shift_g3 -max $group_budget [get_ports res_ready]
+set_input_delay  -clock shift_g3 -min 0.0 [get_ports res_ready]
+set_output_delay -clock shift_g3 -max $group_budget $result_outputs
+set_output_delay -clock shift_g3 -min 0.0 $result_outputs
+
+# ----------------------------------------------------------------------------
+# Clock pins, 40% of the test clock period
+# ----------------------------------------------------------------------------
+
+# The functional clock pads feed only multiplexer inputs cut above, and the
+# result clock pad is held by its closed gate.
 set tester_budget [expr {0.4 * $test_period}]
-set other_inputs [get_ports {rst_n pix_clk pix_fval pix_lval pix_data[*] res_ready
-                             ring_clk ring_en ring_din}]
-set other_outputs [get_ports {res_clk res_data[*] res_valid res_last ring_dout}]
-set_input_delay  -clock clk -max $tester_budget $other_inputs
-set_input_delay  -clock clk -min 0.0 $other_inputs
-set_output_delay -clock clk -max $tester_budget $other_outputs
-set_output_delay -clock clk -min 0.0 $other_outputs
+set_input_delay  -clock clk -max $tester_budget [get_ports {pix_clk ring_clk}]
+set_input_delay  -clock clk -min 0.0 [get_ports {pix_clk ring_clk}]
+set_output_delay -clock clk -max $tester_budget [get_ports res_clk]
+set_output_delay -clock clk -min 0.0 [get_ports res_clk]

@@ -27,7 +27,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-set ring_width    20.0
+set ring_width    30.0
 set ring_spacing  5.0
 set ring_offset   10.0
 set strap_width   6.0

@@ -43,16 +43,20 @@ proc read_views {} {
 # ----------------------------------------------------------------------------
 
 # The SRAM fast view is characterized at -55 C, the nearest to the cells' -40 C.
-proc read_timing_views {} {
+proc read_timing_views {{corners {slow fast}}} {
     global kit sram_masters
-    define_corners slow fast
-    read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-    foreach master $sram_masters {
-        read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-        read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    set views {
+        slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+        fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $views $corner] cells pads memories
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+        read_liberty -corner $corner $kit/sg13g2_io/lib/$pads.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$memories.lib
+        }
     }
 }
 
@@ -61,9 +65,9 @@ proc set_parasitic_estimates {} {
     source $platform/setRC.tcl
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {corners {slow fast}}} {
     read_views
-    read_timing_views
+    read_timing_views $corners
     read_db $odb
     set_parasitic_estimates
 }
@@ -72,7 +76,7 @@ proc load_stage {odb} {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_side       2420.0
+set core_side       2460.0
 set die_margin      400.0
 set io_offset       140.0
 set site            CoreSite

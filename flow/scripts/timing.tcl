@@ -7,7 +7,10 @@ source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 set mode  $::env(FLOW_MODE)
 set stage $::env(FLOW_STAGE)
 
-load_stage $results/$stage.odb
+# One corner a session, because with two loaded the forwarded clock's
+# latency is taken from the fast corner against slow data.
+set corner $::env(FLOW_CORNER)
+load_stage $results/$stage.odb $corner
 read_sdc $root/flow/constraints/cardston_$mode.sdc
 estimate_parasitics -placement
 
@@ -40,7 +43,7 @@ report_tns -digits 3 >> $summary
 report_worst_slack -min -digits 3 >> $summary
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $reports/${stage}_${mode}_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 \
+report_checks -path_delay min -group_path_count 3 -digits 3 \
     > $reports/${stage}_${mode}_hold_paths.txt
 
 # ----------------------------------------------------------------------------
@@ -68,6 +71,7 @@ dict for {unit entry} $worst {
     puts $handle [format "%-28s %10.3f   %s" $unit [sta::time_sta_ui $slack] $name]
 }
 close $handle
+file delete $reports/${stage}_${mode}_unit_paths.txt
 dict for {unit entry} $worst {
     report_checks -path_delay max -to [lindex $entry 1] -digits 3 \
         >> $reports/${stage}_${mode}_unit_paths.txt

@@ -1,0 +1,304 @@
+..  ===========================================================================
+..  floorplan.rst   Floorplan, pad ring and power grid
+..  ===========================================================================
+
+==================================
+Floorplan, pad ring and power grid
+==================================
+
+1  Design
+=========
+
+The chip is one flat block on a square die. The core holds every
+standard cell and the 12 SRAMs, and the pad ring around it holds the 65
+pads. The data flow runs from the sensor pads on the west edge to the
+result pads on the east edge, so the tall SRAMs are turned 90 degrees and
+stand as columns with their pins toward the logic they serve. Metal5 is
+horizontal, and every SRAM blocks Metal1 to Metal4, so west-to-east
+signals cross the columns on Metal5 and vertical routes run in the
+channels between columns. The grid uses TopMetal1 and TopMetal2 only.
+
+The outline is set from the first synthesis of the full RTL and is fixed
+at RTL freeze. Section 2 derives it, and the floorplan check in CI holds
+the placed database to it.
+
+2  Outline
+==========
+
+2.1  Core side
+--------------
+
+The core is square at 53% utilization, counted as standard cells and
+macros over the core area. Flops are counted at the area of their scan
+twin (sg13g2_dfrbpq_1 at 48.99 um2 becomes sg13g2_sdfrbpq_1 at
+63.50 um2), because scan is inserted after placement::
+
+    side = sqrt((A_cells + N_flops x 14.52 um2 + A_macros) / 0.53)
+
+The first synthesis and placement of the full RTL gave the figures below,
+which fix the present outline. The placed cell area includes the buffers
+that placement repair adds, and no clock tree.
+
+=================================  ==============  ==============================
+Quantity                           Value           Source
+=================================  ==============  ==============================
+Standard cells after synthesis     134,733         synthesis, hierarchy kept
+Buffers removed at floorplan       9,172           floorplan stage
+Cell area after synthesis          1.684 mm2       synthesis
+Cell area after placement          1.776 mm2       first placement, 2,420 um core
+Flops                              10,009          synthesis
+Scan growth                        0.144 mm2       10,009 x 14.52 um2
+Macro area                         1.280 mm2       LEF sizes, 12 SRAMs
+Core side at 53%                   2,457 um        formula above
+Core side used                     2,460 um        rounded up
+=================================  ==============  ==============================
+
+Rows snap the core to whole sites and rows, so the placed core is
+2,459.52 x 2,457.00 um. The plan's first estimate
+was 1,950 um for 30,000 cells, and the first synthesis has 4.5 times that
+many cells (section 6).
+
+2.2  Die
+--------
+
+The die adds 400 um on each side of the core, 3,260 um in all.
+
+===========================================  =========
+Band, from the core outward                  Width
+===========================================  =========
+Core ring and pad pin escape                 80 um
+Pad cells                                    180 um
+Bond pads and seal-ring offset               140 um
+===========================================  =========
+
+The core ring takes 75 um of the 80 um band (two 30 um rings, 5 um apart,
+10 um from the core). It lies on TopMetal1 and TopMetal2 only, so the pad
+pins reach the core under it on Metal2 to Metal5.
+
+3  Pad ring
+===========
+
+Each edge is one I/O row. Its pads are spread evenly, so a pad sits in the
+middle of a slot of (3,260 - 2 x 320) / n um, where n is the number of
+pads on the edge. I/O filler closes every gap, so no two supply pads abut.
+The order is the inherited board pinout, with one core supply pad between
+each group of signal pads. North and south run west to east, east and
+west run north to south.
+
+=======  =====  =================================================================
+Edge     Pads   Order
+=======  =====  =================================================================
+West     16     ``pix_clk`` ``pix_fval`` ``pix_lval`` VDD ``pix_data[9:7]`` VSS
+                ``pix_data[6:4]`` VDD ``pix_data[3:0]``
+East     17     ``res_clk`` VSS ``res_data[7:4]`` VDD ``res_data[3:0]`` VSS
+                ``res_valid`` ``res_last`` ``res_ready`` IOVDD IOVSS
+South    11     ``ring_clk`` ``ring_en`` ``ring_din`` ``ring_dout`` VDD ``clk``
+                VSS ``rst_n`` ``test_mode`` VDD ``scan_en``
+North    21     IOVDD ``scan_in[1:0]`` ``scan_out[1:0]`` VSS ``scan_in[3:2]``
+                ``scan_out[3:2]`` VDD ``scan_in[5:4]`` ``scan_out[5:4]`` VSS
+                ``scan_in[7:6]`` ``scan_out[7:6]`` IOVSS
+=======  =====  =================================================================
+
+The clock pad is the sixth of eleven on the south edge, at the middle of
+the edge. The scan pads of each group sit together on the north edge,
+group 0 at the west end, so that every chain starts and ends above its
+own group of the floorplan. Bus bits are listed from the high bit where
+the board routes them that way.
+
+4  Macro placement
+==================
+
+4.1  Columns
+------------
+
+Turned macros keep their supply pins in rows at a 5.62 um pitch. R90 puts
+the pins on the east side and MXR90 on the west side, with the supply
+rows at the same heights, so one Metal5 stripe pattern serves both. Each
+column holds two macros 40 um apart and is flush with the north edge of
+the core. The table below gives the present placement in core
+coordinates.
+
+==========  =====================  ===========  ======  ================================
+Memories    Macro                  x (um)       Pins    Logic beside the pins
+==========  =====================  ===========  ======  ================================
+LB0, LB1    512x32, turned         0-191        east    input unit, y 700 to 1,573
+TILE0, 2    512x64, turned         570-761      east    tile-store crossbar, finder
+TILE1, 3    512x64, turned         1,056-1,247  west    tile-store crossbar, finder
+GRID0, 1    512x64, turned         1,737-1,928  west    sampler lanes, codeword reader
+CW0, CW1    256x16, turned         2,341-2,460  west    Reed-Solomon decoder
+HIST        256x64, unturned       0-784        north   texture locator, south edge
+COL         256x48, unturned       1,056-1,652  north   finder, south edge
+==========  =====================  ===========  ======  ================================
+
+The tall columns end at y = 851 um (2 x 784.48 + 40 below the north
+edge), and the codeword buffers end at y = 1,946 um, north of the
+result-port routes. The channels between columns are where the logic is
+placed.
+
+===============================================  ===============
+Channel                                          Width
+===============================================  ===============
+Input unit, texture locator (LB to TILE0)        359 um
+Crossbar, finder, clock root (TILE0 to TILE1)    255 um
+Sampler lanes, codeword reader (TILE1 to GRID)   470 um
+Decoder, result port (GRID to CW)                393 um
+===============================================  ===============
+
+The south strip below the columns (y 0 to 851 um) holds HIST at the west
+end and COL under the TILE1 column, both with their pins facing north.
+The ring interface, the BIST controller and the clock, reset and test
+control are placed beside the south pads. The clock pad faces COL
+(core x about 1,230 um), so the clock trunk runs west under the core edge
+to the 272 um gap between HIST and COL and then north to the root in the
+crossbar channel.
+
+4.2  Halos and blockages
+------------------------
+
+Each macro has a hard placement blockage of 20 um along its pin edge,
+which leaves its Metal2 pins room to escape. The 40 um gap between the two
+macros of a column carries a soft blockage, so only repair buffers are
+placed there and the channel mouths do not fill with logic. The other
+edges of a macro need no halo, because no pins lie there.
+
+5  Power grid
+=============
+
+5.1  Structure
+--------------
+
+A core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides)
+joins the six VDD and six VSS core pads, which are its only feed points.
+TopMetal1 straps run north-south and TopMetal2 straps run east-west across
+the whole core, and via stacks join TopMetal1 to the Metal1 rails of
+every row. Each SRAM has short Metal5 stripes over its Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!), joined up to the TopMetal1 straps above.
+
+==================  ==========  ==========  ===========  ==========================
+Layer               Width       Pitch       Direction    Role
+==================  ==========  ==========  ===========  ==========================
+TopMetal1 ring      30 um       35 um       vertical     core ring, west and east
+TopMetal2 ring      30 um       35 um       horizontal   core ring, north and south
+TopMetal1 straps    6 um        75.6 um     vertical     core grid
+TopMetal2 straps    6 um        75.6 um     horizontal   core grid
+Metal5 stripes      2.81 um     44.96 um    horizontal   SRAM supply pins
+Metal1 rails        0.44 um     3.78 um     horizontal   standard cell rows
+==================  ==========  ==========  ===========  ==========================
+
+Pitch is the repeat of one net, and the VDD and VSS straps of a pair are
+6 um apart. On a turned SRAM the Metal5 stripes lie exactly on every
+fourth pin of each net, which costs one eighth of the Metal5 tracks over
+the column.
+
+5.2  Width and pitch
+--------------------
+
+The static drop must stay within 19 mV (1.6% of 1.2 V) at the workload's
+power. The grid is sized from a drop budget per level:
+
+==============================  ==========  =========================================
+Level                           Budget      Model
+==============================  ==========  =========================================
+Pads and core ring              8 mV        I/6 per pad along half a ring side
+TopMetal1 and TopMetal2 straps  6 mV        uniform load, fed from the ring
+Via stacks and Metal1 rails     3 mV        rail between two straps, fed at both ends
+Margin                          2 mV
+==============================  ==========  =========================================
+
+For a grid of straps of width w and pitch p on both top layers, fed on all
+four sides and loaded uniformly by a current I, the drop at the centre is
+about::
+
+    V = I x p / (8 w) x R1 R2 / (R1 + R2)
+
+with the sheet resistances R1 = 0.021 ohm (TopMetal1) and
+R2 = 0.0145 ohm (TopMetal2). It does not depend on the core side. The
+drop of a Metal1 rail of sheet resistance 0.135 ohm, width 0.44 um and
+length p between two straps, carrying the rail current density j, is
+j x 0.307 ohm/um x p^2 / 8.
+
+With w = 6 um and p = 75.6 um the straps give 0.0135 ohm, so their 6 mV
+budget holds up to 0.44 A (530 mW of core power). The Metal1 rails add
+well under 1 mV at that current, and so do the via stacks, whose Via1 to
+Via4 cuts take about 7 ohm a stack for a few microamperes each.
+
+The ring limits the grid first. A ring side of 30 um on TopMetal2 has
+7.25e-4 ohm/um, and the longest stretch between two pads of one net is
+about 1,290 um, half of the pad row. With each of the six pads of a net
+feeding I/6 along it, the drop at the middle of the stretch is about
+I/6 x 0.94 ohm x 30/20 / 4 = 0.026 ohm x I, so the 8 mV ring budget holds
+up to 0.31 A (370 mW).
+
+===================================  =================  ===================
+Figure                               Value              State
+===================================  =================  ===================
+Core power held by the straps        530 mW             derived
+Core power held by the core ring     370 mW             derived
+Workload power, functional           not yet measured   sign-off power run
+Workload power, shift                not yet measured   sign-off power run
+===================================  =================  ===================
+
+A vectorless estimate of the first placement (20% input activity, typical
+corner) gave unphysical figures (infinite switching power and 239 W in
+the macros), so it is not used. The ring width and the strap pitch are
+rechecked once the workload gives the first power figure, and the static
+drop itself is judged by the sign-off IR check.
+
+6  First synthesis by unit
+==========================
+
+The first synthesis of the full RTL, with hierarchy kept, counted the
+cells below. The plan column is the estimate that sized the 1,950 um
+outline. Cells include synthesis buffers, which the floorplan stage
+removes.
+
+===========================  ==========  ==========  =========  =======
+Unit                         Plan        Cells       Area mm2   Flops
+===========================  ==========  ==========  =========  =======
+Input unit                   2,000       3,507       0.062      747
+Texture locator              4,500       9,948       0.151      1,528
+Finder                       4,500       16,803      0.207      1,420
+Perspective sampler          8,000       35,363      0.444      2,996
+Codeword reader              1,500       4,295       0.052      356
+Reed-Solomon decoder         6,500       55,148      0.627      1,526
+Result port                  300         985         0.017      194
+Configuration ring           800         4,358       0.069      766
+Memory BIST and collars      1,500       4,125       0.055      463
+Clock, reset and test        400         74          0.001      13
+SRAM clock gates, pads       none        127         0.002      0
+Total                        30,000      134,733     1.684      10,009
+===========================  ==========  ==========  =========  =======
+
+The configuration ring row holds the ring interface and the eight unit
+ring nodes. Note that the Reed-Solomon decoder and the perspective
+sampler hold two thirds of the cells. The outline of section 2 follows
+these figures, and it shrinks again if the units come closer to the plan
+before RTL freeze.
+
+7  Floorplan check
+==================
+
+A check in CI reads the placed database and holds it to the targets
+below. It fails on any miss, and reports the scan chain part as open
+until scan is inserted.
+
+=======================  =====================================================
+Item                     Target
+=======================  =====================================================
+Outline                  core square within 5 um
+Utilization              53% within 2 points, cells, scan growth and macros
+Macros                   inside the core, on the manufacturing grid, fixed,
+                         no overlap
+Orientation              every memory but HIST and COL turned 90 degrees,
+                         pins on the side of section 4.1
+Keep-outs                hard blockage 20 um deep along every pin edge, with
+                         no cell or macro in it
+Pads                     signal pads on their edge in the order of section 3,
+                         supply pads counted by kind and edge
+Routing layers           signals up to Metal5, nothing above it
+Scan chains              eight chains from scan_in to scan_out, chain k in
+                         group k/2, lengths within a group differing by one
+=======================  =====================================================
+
+A bad floorplan with TILE1 turned to face east is kept as a test case, and
+the check must fail on it.

@@ -1,0 +1,28 @@
+..  ===========================================================================
+..  README.rst   Table of flow runs
+..  ===========================================================================
+
+==========
+Flow runs
+==========
+
+1  Runs
+=======
+
+Every run that decided something has a record in this folder. The table
+below gives each run's stage reached and its figures. Timing is the func
+mode at the slow corner with 5% OCV and 250 ps uncertainty, from placement
+parasitic estimates with ideal clocks (the result clocks propagated).
+Hold is the worst hold slack at the slow corner before any hold repair.
+Overflow is the placer's share of overflowed routing tiles. No run has
+been routed, so no DRC count exists yet.
+
+==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
+Run                             Core      Stage      WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cells      Util.
+==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
+2026-12-22-first-placement      2,420 um  placement  -2.591    -272.0    -0.763    9.0%      none   1.776 mm2  54.7%
+2026-12-22-first-placement      2,460 um  placement  -1.964    -366.8    -0.759    8.7%      none   1.778 mm2  53.0%
+==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
+
+Utilization counts cells, scan growth and macros over the core, as the
+floorplan check does, and cells are the placed standard cell area.
