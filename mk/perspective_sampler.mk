@@ -34,8 +34,8 @@ synth-perspective_sampler:
 	    synth -flatten -top perspective_sampler; \
 	    dfflibmap -liberty $(SAMPLER_LIB); \
 	    abc -D 8695 -liberty $(SAMPLER_LIB); \
-	    opt_clean -purge; \
+	    opt_clean; \
 	    stat -liberty $(SAMPLER_LIB); \
 	    write_verilog -noattr $(SAMPLER_BUILD)/perspective_sampler.v"
 	sed -i 's/wire signed /wire /' $(SAMPLER_BUILD)/perspective_sampler.v
-	sta -no_splash -exit tests/unit/perspective_sampler/timing.tcl | tee $(SAMPLER_BUILD)/timing.log
+	openroad -no_splash -exit tests/unit/perspective_sampler/timing.tcl | tee $(SAMPLER_BUILD)/timing.log

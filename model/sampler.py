@@ -298,7 +298,7 @@ def count_cycles(coefficients, positions, lanes, accept=None):
         accept = lambda cycle: True
 
     # Generator register holds group 0 when counting starts
-    depth = 6
+    depth = 7
     pipe = [list(range(min(lanes, total)))] + [None] * (depth - 1)
     next_group = 1
     skid = None
@@ -312,6 +312,7 @@ def count_cycles(coefficients, positions, lanes, accept=None):
     rows_recorded = 0
     recorded_row = 0
     preloaded = False
+    record = None
 
     fetches = 0
     stalls = 0
@@ -323,7 +324,8 @@ def count_cycles(coefficients, positions, lanes, accept=None):
         up_ready = skid is None
         issue_stall = issue_request and not accept(cycle)
 
-        # Planner
+        # Planner, with a row start recorded one cycle after it passes
+        apply, record = record, None
         passed = []
         request = False
         remaining_after = None
@@ -371,15 +373,17 @@ def count_cycles(coefficients, positions, lanes, accept=None):
                 passed = list(remaining[:count])
             for k in passed:
                 if k % size == 0:
-                    row_previous = row_current
-                    row_current = tuple(positions[k // size, 0])
-                    recorded_row = k // size
-                    rows_recorded = min(rows_recorded + 1, 2)
-                    preloaded = False
+                    record = k // size
             remaining_after = remaining[len(passed):] or None
             if remaining_after is not None:
                 stalls += 1
 
+        if apply is not None:
+            row_previous = row_current
+            row_current = tuple(positions[apply, 0])
+            recorded_row = apply
+            rows_recorded = min(rows_recorded + 1, 2)
+            preloaded = False
         if request:
             fetches += 1
         if not issue_stall:

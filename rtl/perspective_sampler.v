@@ -377,11 +377,18 @@ module perspective_sampler #(
             reg  [5:0]  row;
             reg  [5:0]  column;
             reg         valid;
+            reg         wraps;
+            reg  [2:0]  multiple;
 
+            // The wrap flag and the step multiple are formed a cycle early,
+            // off the path of the coordinate adders.
             wire [6:0]  column_sum = {1'b0, column} + LANES;
-            wire        wraps = (column_sum >= active_size);
             wire [6:0]  column_wrapped = column_sum - active_size;
-            wire [2:0]  multiple = (state == PREPARE) ? lane : wraps ? column_wrapped[2:0] : LANES;
+            wire [6:0]  column_next = wraps ? column_wrapped : column_sum;
+            wire [6:0]  column_ahead = column_next + LANES;
+            wire [6:0]  wrapped_ahead = column_ahead - active_size;
+            wire [6:0]  first_ahead = lane + LANES;
+            wire [6:0]  first_wrapped = first_ahead - active_size;
             wire        from_row = (state == RUN) && wraps;
 
             reg  signed [28:0] step_x;
@@ -406,11 +413,15 @@ module perspective_sampler #(
                     row <= 6'd0;
                     column <= 6'd0;
                     valid <= 1'b0;
+                    wraps <= 1'b0;
+                    multiple <= 3'd0;
                 end else if (state == PRELOAD) begin
                     x <= next_start_x;
                     y <= next_start_y;
                     w <= next_start_w;
                     valid <= 1'b0;
+                    wraps <= 1'b0;
+                    multiple <= lane;
                 end else if (state == PREPARE) begin
                     x <= x + step_x;
                     y <= y + step_y;
@@ -418,18 +429,24 @@ module perspective_sampler #(
                     row <= 6'd0;
                     column <= lane;
                     valid <= 1'b1;
+                    wraps <= (first_ahead >= active_size);
+                    multiple <= (first_ahead >= active_size) ? first_wrapped[2:0] : LANES;
                 end else if (from_row) begin
                     x <= row_x + step_x;
                     y <= row_y + step_y;
                     w <= row_w + step_w;
                     row <= row + 6'd1;
-                    column <= column_wrapped[5:0];
+                    column <= column_next[5:0];
                     valid <= valid && (row != active_size[5:0] - 6'd1);
+                    wraps <= (column_ahead >= active_size);
+                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANES;
                 end else begin
                     x <= x + step_x;
                     y <= y + step_y;
                     w <= w + step_w;
-                    column <= column_sum[5:0];
+                    column <= column_next[5:0];
+                    wraps <= (column_ahead >= active_size);
+                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANES;
                 end
             end
 

@@ -270,16 +270,23 @@ module sampler_planner #(
     end
 
     // ------------------------------------------------------------------------
-    // Next row prediction
+    // Row starts and next row prediction
     // ------------------------------------------------------------------------
+
+    // A row start is recorded one cycle after its module passes, which
+    // keeps the extrapolation off the path of the fetch decision.
+    reg         pending;
+    reg  [10:0] pending_x;
+    reg  [10:0] pending_y;
+    reg  [5:0]  pending_row;
 
     wire [12:0] extrapolated_x;
     wire [12:0] extrapolated_y;
     wire [10:0] predicted_position_x;
     wire [10:0] predicted_position_y;
 
-    assign extrapolated_x = {1'b0, record_x, 1'b0} - {2'b00, current_x};
-    assign extrapolated_y = {1'b0, record_y, 1'b0} - {2'b00, current_y};
+    assign extrapolated_x = {1'b0, pending_x, 1'b0} - {2'b00, current_x};
+    assign extrapolated_y = {1'b0, pending_y, 1'b0} - {2'b00, current_y};
     assign predicted_position_x = extrapolated_x[12] ? 11'd0 : (extrapolated_x > 13'd2031) ? 11'd2031 : extrapolated_x[10:0];
     assign predicted_position_y = extrapolated_y[12] ? 11'd0 : (extrapolated_y > 13'd2031) ? 11'd2031 : extrapolated_y[10:0];
 
@@ -291,6 +298,10 @@ module sampler_planner #(
             planned_x1 <= 5'd0;
             planned_y1 <= 6'd0;
             planned_known1 <= 1'b0;
+            pending <= 1'b0;
+            pending_x <= 11'd0;
+            pending_y <= 11'd0;
+            pending_row <= 6'd0;
             current_x <= 11'd0;
             current_y <= 11'd0;
             rows_recorded <= 2'd0;
@@ -301,26 +312,33 @@ module sampler_planner #(
         end else if (symbol_start) begin
             planned_known0 <= 1'b0;
             planned_known1 <= 1'b0;
+            pending <= 1'b0;
             rows_recorded <= 2'd0;
             preloaded <= 1'b0;
-        end else if (!issue_stall) begin
-            if (request && !request_target) begin
+        end else begin
+            if (!issue_stall && request && !request_target) begin
                 planned_x0 <= request_x;
                 planned_y0 <= request_y;
                 planned_known0 <= 1'b1;
             end
-            if (request && request_target) begin
+            if (!issue_stall && request && request_target) begin
                 planned_x1 <= request_x;
                 planned_y1 <= request_y;
                 planned_known1 <= 1'b1;
             end
-            if (eligible) begin
+            if (!issue_stall && eligible) begin
                 preloaded <= 1'b1;
             end
-            if (record) begin
-                current_x <= record_x;
-                current_y <= record_y;
-                recorded_row <= record_row;
+
+            pending <= !issue_stall && record;
+            pending_x <= record_x;
+            pending_y <= record_y;
+            pending_row <= record_row;
+
+            if (pending) begin
+                current_x <= pending_x;
+                current_y <= pending_y;
+                recorded_row <= pending_row;
                 rows_recorded <= rows_recorded[1] ? 2'd2 : rows_recorded + 2'd1;
                 preloaded <= 1'b0;
                 predicted_x <= choose_x(predicted_position_x[10:4], x_negative);
@@ -351,11 +369,6 @@ module sampler_planner #(
             plan_row <= {6*LANES{1'b0}};
             plan_column <= {6*LANES{1'b0}};
             skid_valid <= 1'b0;
-            skid_lane_valid <= {LANES{1'b0}};
-            skid_x <= {11*LANES{1'b0}};
-            skid_y <= {11*LANES{1'b0}};
-            skid_row <= {6*LANES{1'b0}};
-            skid_column <= {6*LANES{1'b0}};
         end else if (symbol_start) begin
             plan_valid <= {LANES{1'b0}};
             skid_valid <= 1'b0;
@@ -374,14 +387,25 @@ module sampler_planner #(
             plan_column <= position_column;
         end else begin
             plan_valid <= remaining;
-            if (transfer) begin
-                skid_valid <= 1'b1;
-                skid_lane_valid <= position_valid;
-                skid_x <= position_x;
-                skid_y <= position_y;
-                skid_row <= position_row;
-                skid_column <= position_column;
-            end
+            skid_valid <= skid_valid || transfer;
+        end
+    end
+
+    // The skid data follows every transfer, so only its valid flag waits
+    // for the planner's decision.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_lane_valid <= {LANES{1'b0}};
+            skid_x <= {11*LANES{1'b0}};
+            skid_y <= {11*LANES{1'b0}};
+            skid_row <= {6*LANES{1'b0}};
+            skid_column <= {6*LANES{1'b0}};
+        end else if (transfer) begin
+            skid_lane_valid <= position_valid;
+            skid_x <= position_x;
+            skid_y <= position_y;
+            skid_row <= position_row;
+            skid_column <= position_column;
         end
     end
 

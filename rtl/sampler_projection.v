@@ -19,16 +19,11 @@ module sampler_projection (
 );
 
     // ------------------------------------------------------------------------
-    // Normalize
+    // Leading one
     // ------------------------------------------------------------------------
 
     reg  [23:0] w_clamped;
     reg  [3:0]  shift;
-    reg  [23:0] mantissa;
-    reg  [28:0] x_shifted;
-    reg  [28:0] y_shifted;
-    reg  [15:0] x_truncated;
-    reg  [15:0] y_truncated;
     integer     bit_index;
 
     always @(*) begin
@@ -44,10 +39,50 @@ module sampler_projection (
                 shift = 23 - bit_index;
             end
         end
+    end
 
-        mantissa = w_clamped << shift;
-        x_shifted = $signed(in_x) >>> (4'd12 - shift);
-        y_shifted = $signed(in_y) >>> (4'd12 - shift);
+    reg         lead_valid;
+    reg  [23:0] lead_w;
+    reg  [3:0]  lead_shift;
+    reg  [28:0] lead_x;
+    reg  [28:0] lead_y;
+    reg  [5:0]  lead_row;
+    reg  [5:0]  lead_column;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lead_valid <= 1'b0;
+            lead_w <= 24'd0;
+            lead_shift <= 4'd0;
+            lead_x <= 29'd0;
+            lead_y <= 29'd0;
+            lead_row <= 6'd0;
+            lead_column <= 6'd0;
+        end else begin
+            lead_valid <= in_valid;
+            lead_w <= w_clamped;
+            lead_shift <= shift;
+            lead_x <= in_x;
+            lead_y <= in_y;
+            lead_row <= in_row;
+            lead_column <= in_column;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Normalize
+    // ------------------------------------------------------------------------
+
+    reg  [23:0] mantissa;
+    reg  [28:0] x_shifted;
+    reg  [28:0] y_shifted;
+    reg  [15:0] x_truncated;
+    reg  [15:0] y_truncated;
+
+    always @(*) begin
+        mantissa = lead_w << lead_shift;
+        x_shifted = $signed(lead_x) >>> (4'd12 - lead_shift);
+        y_shifted = $signed(lead_y) >>> (4'd12 - lead_shift);
 
         if (x_shifted[28]) begin
             x_truncated = 16'd0;
@@ -82,12 +117,12 @@ module sampler_projection (
             norm_row <= 6'd0;
             norm_column <= 6'd0;
         end else begin
-            norm_valid <= in_valid;
+            norm_valid <= lead_valid;
             norm_mantissa <= mantissa[22:7];
             norm_x <= x_truncated;
             norm_y <= y_truncated;
-            norm_row <= in_row;
-            norm_column <= in_column;
+            norm_row <= lead_row;
+            norm_column <= lead_column;
         end
     end
 

@@ -32,7 +32,7 @@ module sampler_setup (
     output reg  [6:0]   symbol_size
 );
 
-    localparam LAST_STEP = 6'd46;
+    localparam LAST_STEP = 6'd48;
 
     reg  [5:0]  step;
 
@@ -74,21 +74,30 @@ module sampler_setup (
             6'd3:    {operand_a, operand_b} = {{4{dx2[12]}}, dx2, dy3};
             6'd4:    {operand_a, operand_b} = {{4{dx1[12]}}, dx1, dy3};
             6'd5:    {operand_a, operand_b} = {{4{dx3[12]}}, dx3, dy1};
-            6'd40:   {operand_a, operand_b} = {step_g, sx1};
-            6'd41:   {operand_a, operand_b} = {step_g, sy1};
-            6'd42:   {operand_a, operand_b} = {step_h, sx3};
-            6'd43:   {operand_a, operand_b} = {step_h, sy3};
-            6'd44:   {operand_a, operand_b} = {10'd0, size, sx0};
-            6'd45:   {operand_a, operand_b} = {10'd0, size, sy0};
+            6'd41:   {operand_a, operand_b} = {step_g, sx1};
+            6'd42:   {operand_a, operand_b} = {step_g, sy1};
+            6'd43:   {operand_a, operand_b} = {step_h, sx3};
+            6'd44:   {operand_a, operand_b} = {step_h, sy3};
+            6'd45:   {operand_a, operand_b} = {10'd0, size, sx0};
+            6'd46:   {operand_a, operand_b} = {10'd0, size, sy0};
             default: {operand_a, operand_b} = 30'd0;
         endcase
     end
 
+    // Operands are registered before the multiplier, so a product is
+    // ready two steps after its operands are chosen.
+    reg  signed [16:0] factor_a;
+    reg  signed [12:0] factor_b;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            factor_a <= 17'sd0;
+            factor_b <= 13'sd0;
             product <= 30'sd0;
         end else begin
-            product <= operand_a * operand_b;
+            factor_a <= operand_a;
+            factor_b <= operand_b;
+            product <= factor_a * factor_b;
         end
     end
 
@@ -107,12 +116,12 @@ module sampler_setup (
             h_numerator <= 26'sd0;
         end else begin
             case (step)
-                6'd1: denominator <= product[25:0];
-                6'd2: denominator <= denominator - product[25:0];
-                6'd3: g_numerator <= product[25:0];
-                6'd4: g_numerator <= g_numerator - product[25:0];
-                6'd5: h_numerator <= product[25:0];
-                6'd6: h_numerator <= h_numerator - product[25:0];
+                6'd2: denominator <= product[25:0];
+                6'd3: denominator <= denominator - product[25:0];
+                6'd4: g_numerator <= product[25:0];
+                6'd5: g_numerator <= g_numerator - product[25:0];
+                6'd6: h_numerator <= product[25:0];
+                6'd7: h_numerator <= h_numerator - product[25:0];
                 default: ;
             endcase
         end
@@ -122,13 +131,13 @@ module sampler_setup (
     // Sequential divider
     // ------------------------------------------------------------------------
 
-    // Steps 6 and 23 load g and h, and the 16 steps after each form one
-    // quotient bit apiece. Step 6 still sees h_numerator unfinished, which
+    // Steps 7 and 24 load g and h, and the 16 steps after each form one
+    // quotient bit apiece. Step 7 still sees h_numerator unfinished, which
     // is why g goes first.
-    wire        load_g = (step == 6'd6);
-    wire        load_h = (step == 6'd23);
-    wire        store_g = (step == 6'd23);
-    wire        store_h = (step == 6'd40);
+    wire        load_g = (step == 6'd7);
+    wire        load_h = (step == 6'd24);
+    wire        store_g = (step == 6'd24);
+    wire        store_h = (step == 6'd41);
 
     wire signed [25:0] dividend = load_g ? g_numerator : h_numerator;
     wire [25:0] dividend_magnitude = dividend[25] ? -dividend : dividend;
@@ -211,12 +220,12 @@ module sampler_setup (
                 step_h <= quotient_signed;
             end
             case (step)
-                6'd41: step_a <= span_x1 + rounded_step;
-                6'd42: step_d <= span_y1 + rounded_step;
-                6'd43: step_b <= span_x3 + rounded_step;
-                6'd44: step_e <= span_y3 + rounded_step;
-                6'd45: start_x <= {product[20:0], 8'd0} + {{8{sum_ab[21]}}, sum_ab[21:1]};
-                6'd46: begin
+                6'd43: step_a <= span_x1 + rounded_step;
+                6'd44: step_d <= span_y1 + rounded_step;
+                6'd45: step_b <= span_x3 + rounded_step;
+                6'd46: step_e <= span_y3 + rounded_step;
+                6'd47: start_x <= {product[20:0], 8'd0} + {{8{sum_ab[21]}}, sum_ab[21:1]};
+                6'd48: begin
                     start_y <= {product[20:0], 8'd0} + {{8{sum_de[21]}}, sum_de[21:1]};
                     start_w <= {2'b00, size, 16'd0} + {{8{sum_gh[17]}}, sum_gh[17:1]};
                     transpose <= walk_columns;

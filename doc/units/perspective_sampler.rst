@@ -35,7 +35,8 @@ Module                          Instances     Contents
                                               registers, clock gates
 ``sampler_setup``               1             setup sequence, shared multiplier, divider,
                                               queued coefficient set
-``sampler_projection``          LANES         clamp, normalization, reciprocal, position
+``sampler_projection``          LANES         clamp, leading one, normalization, reciprocal,
+                                              position
 ``sampler_reciprocal_table``    LANES         64-entry reciprocal base and slope table
 ``sampler_planner``             1             skid register, fetch planner, issue stage
 ``sampler_interpolator``        LANES         2 x 2 pixel selection, bilinear interpolation
@@ -82,7 +83,7 @@ requests and loads a region two cycles after acceptance, only when
 The host starts a symbol only after the finder has stored the window.
 It writes the corners and N, then START (the register table gives the
 rules for a START that meets a busy or queued sampler). The setup stage
-takes 47 cycles and leaves the coefficients as the queued set.
+takes 49 cycles and leaves the coefficients as the queued set.
 
 A queued symbol starts when no symbol is being sampled and ``grid_free``
 is high. In the next cycle ``grid_fill_start`` and ``sampler_busy`` are
@@ -258,8 +259,8 @@ walk. With the walk axis signs of section 3.4 it is
    by = min(py >> 1, 62)          walk toward larger y
    by = max((py - 1) >> 1, 0)     walk toward smaller y
 
-When the first module (i, 0) of a row passes, its position is recorded.
-From the second row on, the next row's first position is predicted as
+When the first module (i, 0) of a row passes, its position is recorded
+in the next cycle. From the second row on, the next row's first position is predicted as
 twice the last recorded position minus the one before, clamped to 0 to
 2031, and a preload of its region into register (i + 1) mod 2 is due
 once. It is requested in the first cycle in which every waiting module
@@ -302,24 +303,26 @@ the stages before it can be held.
 Cycle  Stage            Work
 =====  ===============  =========================================================
 0      generator        (X, Y, W) of the module, issue
-1      normalize        clamp W, leading one, shifts of W, X and Y
-2      table            reciprocal table lookup
-3      reciprocal       R
-4      product          partial products of Xt R and Yt R
-5      position         x, y
-6      planner          region tests, fetch decision
-7      issue            tile request
-8, 9   tile wait        region data on ``tile_data`` in cycle 9, loaded at its end
-10     select           2 x 2 pixels and weights
-11     lerp             top and bottom
-12     sample           sample
-13     gather           grid word
-14     write            ``grid_write`` asserted
+1      leading one      clamp W, normalizing shift s
+2      normalize        shifts of W, X and Y
+3      table            reciprocal table lookup
+4      reciprocal       R
+5      product          partial products of Xt R and Yt R
+6      position         x, y
+7      planner          region tests, fetch decision
+8      issue            tile request
+9, 10  tile wait        region data on ``tile_data`` in cycle 10, loaded at its end
+11     select           2 x 2 pixels and weights
+12     lerp             top and bottom
+13     sample           sample
+14     gather           grid word
+15     write            ``grid_write`` asserted
 =====  ===============  =========================================================
 
 sample_cycles counts the cycles from the first issue of a symbol to its
 last grid write, both included. Without stalls it is ceil(N^2 / LANES)
-+ 14, so 1,639 for N = 57 and two lanes. A stall is a cycle in which the
++ 15, so 1,640 for N = 57 and two lanes, one cycle more when the last
+group completes two words. A stall is a cycle in which the
 planner holds back a module. The specification's limit for a 57 x 57
 symbol with two lanes is 1,650 cycles.
 
@@ -346,3 +349,84 @@ and grid words as stored, together with sample_cycles for a finder that
 never refuses a request. ``render_window`` draws a synthetic window from
 an N x N module matrix and ``symbol_corners`` makes the corners of a
 turned square with mild perspective.
+
+7  Verification
+===============
+
+The unit testbench drives the register port as the host does, models
+the tile-store port with its two-cycle latency and checks every grid
+write, in order, against the reference model. It is run by ``make
+unit-perspective_sampler`` with Icarus Verilog, once for each LANES value
+from 1 to 4, over 13 symbols in one run. The symbols are 57 x 57 at 0,
+15, 30, 45, 60, 90 and 270 degrees with mild perspective, 21 x 21, 64 x
+64 and 8 x 8 symbols, a 57 x 57 symbol during which the port refuses
+about one request in four, and two corner sets that saturate g and h
+(collinear corners and a 3 : 1 perspective). Each run also checks the
+following.
+
+* The transpose flag and N given with ``grid_fill_done``, and that done
+  follows the last write by one cycle.
+* SAMPLE_CYCLES against the model for every symbol except the refusing
+  one, and the limit of 1,650 cycles for the 15 degree symbol at two
+  lanes.
+* The setup length of 49 cycles, a START refused while the setup is
+  busy, the clear of REFUSED, and a corner write ignored during setup.
+* The SIZE clamp, the STATUS value after reset, ``grid_fill_start`` only
+  after ``grid_free`` and no tile request outside ``sampler_busy``.
+* Setup overlapping the sampling of the previous symbol, and symbols
+  queued behind a grid buffer that is not free for up to 100 cycles.
+
+Every check passed at all four LANES values. The cycle counts of the
+57 x 57 symbols at two lanes are listed below. Every figure equals the
+model's.
+
+=======  =========  =============  ======
+Angle    Transpose  sample_cycles  Stalls
+=======  =========  =============  ======
+0        no         1,660          20
+15       no         1,640          0
+30       no         1,641          1
+45       no         1,668          28
+60       yes        1,640          0
+90       yes        1,647          7
+270      yes        1,646          6
+=======  =========  =============  ======
+
+The workload angle of 15 degrees meets the limit with 10 cycles to
+spare. The worst case over 0, 30 and 45 degrees is 1,668 cycles at
+45 degrees, where the two modules of a cycle often span more than the
+four rows of a region. With other lane counts the 57 x 57 symbols take
+3,264 cycles at one lane, 1,193 to 1,664 at three and 1,281 to 1,653 at
+four, because three and four modules a cycle more often need two
+regions.
+
+The bench was seen to fail on two altered copies of the RTL, one with
+the interpolation rounding constant changed from 128 to 127 and one
+whose planner accepts a neighbourhood reaching one column past the
+region. The first gave 832 mismatching words and the second 1,245.
+
+8  Implementation
+=================
+
+``make synth-perspective_sampler`` synthesizes the unit at LANES = 2
+with Yosys onto the slow-corner library and times it with OpenROAD
+after buffering of high-fanout nets, without placement and with wire
+load models. The figures below are estimates of that kind.
+
+========================  ==================================
+Figure                    Value
+========================  ==================================
+Cells                     26,674
+Flip-flops                3,250
+Cell area                 401,000 um2
+Clock gates               4
+Worst setup slack         +0.15 ns at 8.695 ns, 250 ps uncertainty
+========================  ==================================
+
+The slack is below the margin of about 1 ns that placement, scan and
+OCV need, and the cell count is about three times the planned 8,000.
+The largest parts are the two projection pipelines (about 4,100 cells
+each), the two interpolators (about 2,900 each, mostly the selection of
+four pixels from the region registers), the setup stage (about 5,500)
+and the two 256-bit region registers themselves. Gate-level simulation, a bench on the kit SRAM
+models of the tile store and reset during sampling were not run.

@@ -11,7 +11,7 @@ module tb_perspective_sampler;
 
     localparam ENTRIES = 16;
     localparam WORDS_MAX = 65536;
-    localparam SETUP_CYCLES = 47;
+    localparam SETUP_CYCLES = 49;
 
     // ------------------------------------------------------------------------
     // Clock, reset and unit
