@@ -32,6 +32,8 @@ module perspective_sampler #(
     output wire          grid_fill_transpose
 );
 
+    localparam [6:0] LANE_COUNT = LANES[6:0];
+
     localparam IDLE    = 2'd0;
     localparam PRELOAD = 2'd1;
     localparam PREPARE = 2'd2;
@@ -102,7 +104,7 @@ module perspective_sampler #(
         end
     end
 
-    wire [2:0]  lanes_field = LANES;
+    wire [2:0]  lanes_field = LANE_COUNT[2:0];
 
     always @(*) begin
         case (reg_address)
@@ -271,12 +273,19 @@ module perspective_sampler #(
     reg         active_x_negative;
     reg         active_y_negative;
 
-    wire signed [28:0] select_inner_x = next_transpose ? next_b : next_a;
-    wire signed [28:0] select_inner_y = next_transpose ? next_e : next_d;
-    wire signed [24:0] select_inner_w = next_transpose ? next_h : next_g;
-    wire signed [28:0] select_outer_x = next_transpose ? next_a : next_b;
-    wire signed [28:0] select_outer_y = next_transpose ? next_d : next_e;
-    wire signed [24:0] select_outer_w = next_transpose ? next_g : next_h;
+    wire signed [28:0] wide_a = {{8{next_a[20]}}, next_a};
+    wire signed [28:0] wide_b = {{8{next_b[20]}}, next_b};
+    wire signed [28:0] wide_d = {{8{next_d[20]}}, next_d};
+    wire signed [28:0] wide_e = {{8{next_e[20]}}, next_e};
+    wire signed [24:0] wide_g = {{8{next_g[16]}}, next_g};
+    wire signed [24:0] wide_h = {{8{next_h[16]}}, next_h};
+
+    wire signed [28:0] select_inner_x = next_transpose ? wide_b : wide_a;
+    wire signed [28:0] select_inner_y = next_transpose ? wide_e : wide_d;
+    wire signed [24:0] select_inner_w = next_transpose ? wide_h : wide_g;
+    wire signed [28:0] select_outer_x = next_transpose ? wide_a : wide_b;
+    wire signed [28:0] select_outer_y = next_transpose ? wide_d : wide_e;
+    wire signed [24:0] select_outer_w = next_transpose ? wide_g : wide_h;
 
     wire        row_advance;
 
@@ -380,14 +389,16 @@ module perspective_sampler #(
             reg         wraps;
             reg  [2:0]  multiple;
 
+            localparam [6:0] LANE_INDEX = lane;
+
             // The wrap flag and the step multiple are formed a cycle early,
             // off the path of the coordinate adders.
-            wire [6:0]  column_sum = {1'b0, column} + LANES;
+            wire [6:0]  column_sum = {1'b0, column} + LANE_COUNT;
             wire [6:0]  column_wrapped = column_sum - active_size;
             wire [6:0]  column_next = wraps ? column_wrapped : column_sum;
-            wire [6:0]  column_ahead = column_next + LANES;
+            wire [6:0]  column_ahead = column_next + LANE_COUNT;
             wire [6:0]  wrapped_ahead = column_ahead - active_size;
-            wire [6:0]  first_ahead = lane + LANES;
+            wire [6:0]  first_ahead = LANE_INDEX + LANE_COUNT;
             wire [6:0]  first_wrapped = first_ahead - active_size;
             wire        from_row = (state == RUN) && wraps;
 
@@ -421,16 +432,16 @@ module perspective_sampler #(
                     w <= next_start_w;
                     valid <= 1'b0;
                     wraps <= 1'b0;
-                    multiple <= lane;
+                    multiple <= LANE_INDEX[2:0];
                 end else if (state == PREPARE) begin
                     x <= x + step_x;
                     y <= y + step_y;
                     w <= w + step_w;
                     row <= 6'd0;
-                    column <= lane;
+                    column <= LANE_INDEX[5:0];
                     valid <= 1'b1;
                     wraps <= (first_ahead >= active_size);
-                    multiple <= (first_ahead >= active_size) ? first_wrapped[2:0] : LANES;
+                    multiple <= (first_ahead >= active_size) ? first_wrapped[2:0] : LANE_COUNT[2:0];
                 end else if (from_row) begin
                     x <= row_x + step_x;
                     y <= row_y + step_y;
@@ -439,14 +450,14 @@ module perspective_sampler #(
                     column <= column_next[5:0];
                     valid <= valid && (row != active_size[5:0] - 6'd1);
                     wraps <= (column_ahead >= active_size);
-                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANES;
+                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANE_COUNT[2:0];
                 end else begin
                     x <= x + step_x;
                     y <= y + step_y;
                     w <= w + step_w;
                     column <= column_next[5:0];
                     wraps <= (column_ahead >= active_size);
-                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANES;
+                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANE_COUNT[2:0];
                 end
             end
 

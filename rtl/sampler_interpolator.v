@@ -67,14 +67,18 @@ module sampler_interpolator (
     // ------------------------------------------------------------------------
 
     wire [255:0] region;
-    wire [127:0] row_pair;
+    wire [255:0] rows_shifted;
+    wire [63:0]  top_shifted;
+    wire [63:0]  bottom_shifted;
     wire [15:0]  top_pair;
     wire [15:0]  bottom_pair;
 
     assign region = select_target ? region1 : region0;
-    assign row_pair = region >> {select_offset_y, 6'd0};
-    assign top_pair = row_pair[63:0] >> {select_offset_x, 3'd0};
-    assign bottom_pair = row_pair[127:64] >> {select_offset_x, 3'd0};
+    assign rows_shifted = region >> {select_offset_y, 6'd0};
+    assign top_shifted = rows_shifted[63:0] >> {select_offset_x, 3'd0};
+    assign bottom_shifted = rows_shifted[127:64] >> {select_offset_x, 3'd0};
+    assign top_pair = top_shifted[15:0];
+    assign bottom_pair = bottom_shifted[15:0];
 
     reg         pixel_valid;
     reg  [7:0]  pixel00;

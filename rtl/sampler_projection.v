@@ -24,7 +24,7 @@ module sampler_projection (
 
     reg  [23:0] w_clamped;
     reg  [3:0]  shift;
-    integer     bit_index;
+    integer     offset;
 
     always @(*) begin
         if (in_w[24] || in_w[23:11] == 13'd0) begin
@@ -34,9 +34,9 @@ module sampler_projection (
         end
 
         shift = 4'd12;
-        for (bit_index = 11; bit_index <= 23; bit_index = bit_index + 1) begin
-            if (w_clamped[bit_index]) begin
-                shift = 23 - bit_index;
+        for (offset = 0; offset <= 12; offset = offset + 1) begin
+            if (w_clamped[11 + offset]) begin
+                shift = 4'd12 - offset[3:0];
             end
         end
     end
@@ -178,7 +178,7 @@ module sampler_projection (
     wire [14:0] reciprocal;
 
     assign correction = table_slope * table_delta;
-    assign reciprocal = table_base - correction[18:10];
+    assign reciprocal = table_base - {6'd0, correction[18:10]};
 
     reg         recip_valid;
     reg  [14:0] recip_value;
@@ -246,8 +246,8 @@ module sampler_projection (
     wire [12:0] x_whole;
     wire [12:0] y_whole;
 
-    assign x_full = product_x_low + {product_x_high, 8'd0};
-    assign y_full = product_y_low + {product_y_high, 8'd0};
+    assign x_full = {7'd0, product_x_low} + {product_x_high, 8'd0};
+    assign y_full = {7'd0, product_y_low} + {product_y_high, 8'd0};
     assign x_whole = x_full[30:18];
     assign y_whole = y_full[30:18];
 

@@ -17,19 +17,19 @@ module sampler_setup (
     input  wire [6:0]   size,
     output reg          busy,
     output wire         done,
-    output reg  signed [20:0] step_a,
-    output reg  signed [20:0] step_b,
-    output reg  signed [20:0] step_d,
-    output reg  signed [20:0] step_e,
-    output reg  signed [16:0] step_g,
-    output reg  signed [16:0] step_h,
-    output reg  signed [28:0] start_x,
-    output reg  signed [28:0] start_y,
-    output reg  signed [24:0] start_w,
-    output reg          transpose,
-    output reg          x_negative,
-    output reg          y_negative,
-    output reg  [6:0]   symbol_size
+    output reg  signed [20:0]  step_a,
+    output reg  signed [20:0]  step_b,
+    output reg  signed [20:0]  step_d,
+    output reg  signed [20:0]  step_e,
+    output reg  signed [16:0]  step_g,
+    output reg  signed [16:0]  step_h,
+    output reg  signed [28:0]  start_x,
+    output reg  signed [28:0]  start_y,
+    output reg  signed [24:0]  start_w,
+    output reg                 transpose,
+    output reg                 x_negative,
+    output reg                 y_negative,
+    output reg         [6:0]   symbol_size
 );
 
     localparam LAST_STEP = 6'd48;
@@ -178,21 +178,25 @@ module sampler_setup (
     // Coefficients
     // ------------------------------------------------------------------------
 
-    wire signed [21:0] rounded = (product + 30'sd128) >>> 8;
+    wire signed [29:0] rounded = (product + 30'sd128) >>> 8;
     wire signed [20:0] rounded_step = rounded[20:0];
-    wire signed [20:0] span_x1 = (sx1 - sx0) <<< 8;
-    wire signed [20:0] span_y1 = (sy1 - sy0) <<< 8;
-    wire signed [20:0] span_x3 = (sx3 - sx0) <<< 8;
-    wire signed [20:0] span_y3 = (sy3 - sy0) <<< 8;
+    wire signed [12:0] edge_x1 = sx1 - sx0;
+    wire signed [12:0] edge_y1 = sy1 - sy0;
+    wire signed [12:0] edge_x3 = sx3 - sx0;
+    wire signed [12:0] edge_y3 = sy3 - sy0;
+    wire signed [20:0] span_x1 = {edge_x1, 8'd0};
+    wire signed [20:0] span_y1 = {edge_y1, 8'd0};
+    wire signed [20:0] span_x3 = {edge_x3, 8'd0};
+    wire signed [20:0] span_y3 = {edge_y3, 8'd0};
 
     wire signed [21:0] sum_ab = step_a + step_b;
     wire signed [21:0] sum_de = step_d + step_e;
     wire signed [17:0] sum_gh = step_g + step_h;
 
-    wire signed [12:0] ux = (sx1 - sx0) + (sx2 - sx3);
-    wire signed [12:0] uy = (sy1 - sy0) + (sy2 - sy3);
-    wire signed [12:0] vx = (sx3 - sx0) + (sx2 - sx1);
-    wire signed [12:0] vy = (sy3 - sy0) + (sy2 - sy1);
+    wire signed [12:0] ux = edge_x1 + (sx2 - sx3);
+    wire signed [12:0] uy = edge_y1 + (sy2 - sy3);
+    wire signed [12:0] vx = edge_x3 + (sx2 - sx1);
+    wire signed [12:0] vy = edge_y3 + (sy2 - sy1);
     wire [12:0] ux_magnitude = ux[12] ? -ux : ux;
     wire [12:0] uy_magnitude = uy[12] ? -uy : uy;
     wire        walk_columns = (uy_magnitude > ux_magnitude);

@@ -409,24 +409,29 @@ region. The first gave 832 mismatching words and the second 1,245.
 =================
 
 ``make synth-perspective_sampler`` synthesizes the unit at LANES = 2
-with Yosys onto the slow-corner library and times it with OpenROAD
-after buffering of high-fanout nets, without placement and with wire
-load models. The figures below are estimates of that kind.
+with Yosys onto the slow-corner library and times it with OpenROAD at
+8.695 ns with 250 ps of uncertainty. High-fanout nets are buffered
+first, and the gates on failing paths are then sized and cloned toward
+a 1 ns margin. No placement is done and wires add only their load
+model, so the figures below are estimates.
 
-========================  ==================================
-Figure                    Value
-========================  ==================================
-Cells                     26,674
-Flip-flops                3,250
-Cell area                 401,000 um2
-Clock gates               4
-Worst setup slack         +0.15 ns at 8.695 ns, 250 ps uncertainty
-========================  ==================================
+=================================  ==================
+Figure                             Value
+=================================  ==================
+Cells after synthesis              26,763
+Flip-flops                         3,250
+Clock gates                        4
+Cell area after sizing             404,000 um2
+Worst setup slack, buffered        +0.15 ns
+Worst setup slack, sized           +1.02 ns
+=================================  ==================
 
-The slack is below the margin of about 1 ns that placement, scan and
-OCV need, and the cell count is about three times the planned 8,000.
-The largest parts are the two projection pipelines (about 4,100 cells
-each), the two interpolators (about 2,900 each, mostly the selection of
-four pixels from the region registers), the setup stage (about 5,500)
-and the two 256-bit region registers themselves. Gate-level simulation, a bench on the kit SRAM
-models of the tile store and reset during sampling were not run.
+The cell count is about three times the planned 8,000. The largest
+parts are the two projection pipelines (about 4,100 cells each), the two
+interpolators (about 2,900 each, mostly the selection of four pixels
+from the region registers), the setup stage (about 5,500) and the two
+256-bit region registers themselves. The paths nearest the limit run
+from the planner's held group through the region tests to its own
+registers, and from the lane counters through the coordinate adders.
+Gate-level simulation, a bench on the kit SRAM models of the tile store
+and reset during sampling were not run.

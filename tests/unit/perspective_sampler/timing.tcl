@@ -13,9 +13,17 @@ create_clock -name clk -period 8.695 [get_ports clk]
 set_clock_uncertainty 0.25 [get_clocks clk]
 
 # Synthesis leaves high-fanout nets unbuffered, so buffer them before timing.
+# No placement is done, so wires add only their load model.
+set_wire_rc -signal -layer Metal2
+set_wire_rc -clock -layer Metal3
 set_max_fanout 16 [current_design]
 repair_design
+puts "after buffering"
+report_worst_slack -max -digits 3
 
-report_checks -path_delay max -group_path_count 3 -fields {net fanout} -digits 3
-report_wns
-report_tns
+# Sizing and cloning as the flow will do, with the 1 ns margin as target
+repair_timing -setup -setup_margin 1.0
+puts "after sizing"
+report_worst_slack -max -digits 3
+report_checks -path_delay max -group_path_count 1 -fields {net fanout} -digits 3
+report_design_area
