@@ -375,6 +375,10 @@ following.
   after ``grid_free`` and no tile request outside ``sampler_busy``.
 * Setup overlapping the sampling of the previous symbol, and symbols
   queued behind a grid buffer that is not free for up to 100 cycles.
+* A reset of two cycles 300 cycles into a symbol, a register write in
+  the first cycle after it, the reset values of STATUS and
+  SAMPLE_CYCLES, quiet ports until the next START, and a complete symbol
+  after it.
 
 Every check passed at all four LANES values. The cycle counts of the
 57 x 57 symbols at two lanes are listed below. Every figure equals the
@@ -433,5 +437,5 @@ from the region registers), the setup stage (about 5,500) and the two
 256-bit region registers themselves. The paths nearest the limit run
 from the planner's held group through the region tests to its own
 registers, and from the lane counters through the coordinate adders.
-Gate-level simulation, a bench on the kit SRAM models of the tile store
-and reset during sampling were not run.
+Gate-level simulation and a bench on the kit SRAM models of the tile
+store were not run.

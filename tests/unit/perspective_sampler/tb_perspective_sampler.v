@@ -365,6 +365,57 @@ module tb_perspective_sampler;
             errors = errors + 1;
         end
 
+        // Reset in mid-symbol, then a write in the first cycle after it
+        sampling_case = -1;
+        write_register(8'h00, cases[0]);
+        write_register(8'h01, cases[1]);
+        write_register(8'h02, cases[2]);
+        write_register(8'h03, cases[3]);
+        write_register(8'h04, cases[4]);
+        write_register(8'h05, 32'h1);
+        status = 32'd0;
+        while (!status[2]) begin
+            read_register(8'h06, status);
+        end
+        repeat (300) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        reg_address = 8'h00;
+        reg_write_data = cases[ENTRIES*1+0];
+        reg_write = 1'b1;
+        rst_n = 1'b1;
+        @(negedge clk);
+        reg_write = 1'b0;
+        sampling_case = -1;
+
+        read_register(8'h00, value);
+        if (value !== cases[ENTRIES*1+0]) begin
+            $display("ERROR write in the first cycle after reset reads %h", value);
+            errors = errors + 1;
+        end
+        read_register(8'h06, status);
+        read_register(8'h07, value);
+        if (status !== (LANES << 16) || value !== 32'd0) begin
+            $display("ERROR status %h and cycles %0d after reset", status, value);
+            errors = errors + 1;
+        end
+        repeat (20) begin
+            @(negedge clk);
+            if (grid_write || grid_fill_done || tile_request || sampler_busy) begin
+                $display("ERROR port active after reset without a START");
+                errors = errors + 1;
+            end
+        end
+
+        write_register(8'h00, cases[0]);
+        write_register(8'h01, cases[1]);
+        write_register(8'h02, cases[2]);
+        write_register(8'h03, cases[3]);
+        write_register(8'h04, cases[4]);
+        write_register(8'h05, 32'h1);
+        wait_symbols(1);
+        check_cycles(0);
+
         if (errors == 0) begin
             $display("RESULT PASS");
         end else begin
