@@ -23,7 +23,7 @@ Addr     Name             Access  Reset       Fields
                                               column 0
 0x04     SIZE             rw      0x15        [6:0] modules per side N, 8 to 64
 0x05     CONTROL          wo      --          [0] START, [1] clear REFUSED
-0x06     STATUS           ro      0x0         [0] SETUP_BUSY, [1] QUEUED,
+0x06     STATUS           ro      0x20000     [0] SETUP_BUSY, [1] QUEUED,
                                               [2] SAMPLING_BUSY, [3] REFUSED,
                                               [15:8] symbols finished, modulo 256,
                                               [18:16] LANES
@@ -57,4 +57,5 @@ SAMPLING_BUSY sets in the same cycle. A START written in that cycle is
 judged on the values before it, so it is refused. SAMPLING_BUSY clears
 in the cycle that ``grid_fill_done`` is asserted, and in that same cycle
 the symbol count and SAMPLE_CYCLES are updated. LANES reads the value of
-the LANES parameter.
+the LANES parameter, so the reset value of STATUS shown is that of two
+lanes.
