@@ -4,8 +4,7 @@
 
 """Bit-accurate model of the perspective sampler.
 
-The integer arithmetic below is the arithmetic of rtl/perspective_sampler.v
-and its submodules. Every value that leaves the unit (grid words, write
+The integer arithmetic below is the arithmetic of the sampler RTL. Every value that leaves the unit (grid words, write
 order, transpose flag and SAMPLE_CYCLES) is reproduced exactly. Coordinates
 are in 1/16 pixel with pixel (x, y) of the window centred at (16 x, 16 y).
 Corner 0 is the outer corner of module (0, 0), corner 1 ends row 0,

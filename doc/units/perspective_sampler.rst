@@ -70,7 +70,7 @@ Port                       Dir    Width   Meaning
 ``grid_fill_transpose``    out    1       the walk follows symbol columns, valid with done
 =========================  =====  ======  ================================================
 
-Every output is driven from a register. The sampler tracks its own
+Every output except ``reg_read_data`` is driven from a register. The sampler tracks its own
 requests and loads a region two cycles after acceptance, only when
 ``tile_data_valid`` is high in that cycle.
 
