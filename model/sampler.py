@@ -4,9 +4,10 @@
 
 """Bit-accurate model of the perspective sampler.
 
-The integer arithmetic below is the arithmetic of the sampler RTL. Every value that leaves the unit (grid words, write
-order, transpose flag and SAMPLE_CYCLES) is reproduced exactly. Coordinates
-are in 1/16 pixel with pixel (x, y) of the window centred at (16 x, 16 y).
+The integer arithmetic below is the arithmetic of the sampler RTL. Every
+value that leaves the unit (grid words, write order, transpose flag and
+SAMPLE_CYCLES) is reproduced exactly. Coordinates are in 1/16 pixel with
+pixel (x, y) of the window centred at (16 x, 16 y).
 Corner 0 is the outer corner of module (0, 0), corner 1 ends row 0,
 corner 2 is opposite corner 0 and corner 3 ends column 0.
 """
