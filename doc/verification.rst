@@ -155,25 +155,27 @@ shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
 
 The results below were measured by the sign-off command's bench check
 (``signoff run signoff/cardston.toml --only design,bench``) on the RTL,
-with the PDK's SRAM models built with ``FUNCTIONAL``. The simulated
-times are those of the latest bench, the CPU times those of the
-sign-off run, which took 36.5 s in all before the reset runs were
-shortened.
+with the PDK's SRAM models built with ``FUNCTIONAL``. The runs took
+27.0 s of CPU time in all, and every clock was applied at its period.
 
 =============  ======  ==========  ======  ==========================================
 Run            Result  Simulated   CPU     Figures
 =============  ======  ==========  ======  ==========================================
-workload       pass    2,030 us    4.0 s   sample_cycles 1,639, locator_latency 28
-pixel_rate     pass    1,321 us    4.0 s   pixel_interval 2
-sampler        pass    3,368 us    6.0 s   sample_cycles 1,639, 1,639 and 1,656 at 0,
+workload       pass    2,030 us    3.5 s   sample_cycles 1,639, locator_latency 28
+pixel_rate     pass    1,321 us    2.0 s   pixel_interval 2
+sampler        pass    3,368 us    6.5 s   sample_cycles 1,639, 1,639 and 1,656 at 0,
                                            30 and 45 degrees, 448 at 60 degrees
                                            (25 x 25)
-decoder        pass    1,405 us    4.2 s   locator_latency 20
-ring           pass    1,133 us    3.3 s
-reset_chip     pass    2,423 us    8.6 s
-reset_soft     pass    3,324 us    6.2 s
+decoder        pass    1,405 us    2.3 s   locator_latency 20
+ring           pass    1,133 us    1.9 s
+reset_chip     pass    2,445 us    4.0 s
+reset_soft     pass    3,324 us    6.6 s
 shift_power    pass    146 us      0.2 s   chains of zero length before scan insertion
 =============  ======  ==========  ======  ==========================================
+
+The decoder run was seen to fail against a copy of the cases with one
+expected result byte changed, and against a copy of the RTL in which
+``res_last`` is held low.
 
 Note that a 57 x 57 symbol at 45 degrees takes 1,656 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
