@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/cardston.toml
 
-.PHONY: all model unit bench mutants ci signoff lock
+.PHONY: all unit bench mutants early ci lock
 
 all: bench
 
@@ -29,4 +29,18 @@ mutants:
 # ----------------------------------------------------------------------------
 
 include $(sort $(wildcard mk/*.mk))
--include flow/flow.mk
+include flow/flow.mk
+
+UNIT_BENCHES := input_unit texture_locator finder perspective_sampler rs_decoder codeword_reader \
+                result_port config_ring mbist cardston_core
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+early: $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+ci: lock unit bench flow early

@@ -98,7 +98,6 @@
     "plusargs": [
       "+test=workload",
       "+test=pixel_rate",
-      "+test=location_table",
       "+test=sampler",
       "+test=decoder",
       "+test=ring",

@@ -81,8 +81,8 @@ Wrapper                    Kit cell
 ``clock_gate``             sg13g2_slgcp_1
 ``clock_mux``              sg13g2_mux2_2
 ``lockup_latch``           sg13g2_dlhq_1
-``synchronizer``           two sg13g2_dfrbp_1 in series
-``reset_synchronizer``     two sg13g2_dfrbp_1 in series, asynchronous assert
+``synchronizer``           two sg13g2_dfrbpq_1 in series
+``reset_synchronizer``     two sg13g2_dfrbpq_1 in series, asynchronous assert
 =========================  ===================================================
 
 4  Internal interfaces
