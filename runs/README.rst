@@ -22,6 +22,7 @@ Run                             Core      Stage      WNS (ns)  TNS (ns)  Hold   
 ==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 2026-12-22-first-placement      2,420 um  placement  -2.591    -272.0    -0.763    9.0%      none   1.776 mm2  54.7%
 2026-12-22-first-placement      2,460 um  placement  -1.964    -366.8    -0.759    8.7%      none   1.778 mm2  53.0%
+2026-12-22-shift-port-clocks    2,460 um  placement  -2.607    -285.7    -0.750    8.7%      none   1.779 mm2  53.0%
 ==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
