@@ -2,9 +2,9 @@
 ..  2026-12-22-shift-port-clocks.rst   Shift-mode port budgets by group clock
 ..  ===========================================================================
 
-=====================================
+======================================
 Shift-mode port budgets by group clock
-=====================================
+======================================
 
 1  Cause
 ========
