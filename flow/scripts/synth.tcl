@@ -32,10 +32,13 @@ hierarchy -check -top cardston
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # ----------------------------------------------------------------------------
-# Generic synthesis, hierarchy kept for unit reports
+# Generic synthesis, flattened
 # ----------------------------------------------------------------------------
 
-synth -top cardston -noabc
+# Flatten before mapping, so that multipliers with a constant operand in the
+# decoder and the sampler fold into XOR networks. Kept hierarchical, the
+# first synthesis gave 134,733 cells against 77,575 flat.
+synth -flatten -top cardston -noabc
 renames -wire
 opt -purge
 
@@ -60,9 +63,10 @@ puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
 
-# The area script maps for delay under -D and gave faster logic on this kit
-# than the speed script.
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cells_lib \
+# The default script under -D is used. The flow's area script gave 179,444
+# cells on the flat design, so repair after placement is left to size the
+# critical paths.
+abc -liberty $cells_lib \
     {*}$dont_use -constr $constraints -D $::env(FLOW_PERIOD_PS)
 
 splitnets
