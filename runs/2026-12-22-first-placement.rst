@@ -28,6 +28,26 @@ many, and two units hold two thirds of them:
     35363           perspective_sampler (with its submodules)
     10000   489888   sg13g2_dfrbpq_1
 
+The cells by unit, with hierarchy kept and synthesis buffers included,
+are given below against the plan's estimate.
+
+===========================  ==========  ==========  =========
+Unit                         Plan        Cells       Area mm2
+===========================  ==========  ==========  =========
+Input unit                   2,000       3,507       0.062
+Texture locator              4,500       9,948       0.151
+Finder                       4,500       16,803      0.207
+Perspective sampler          8,000       35,363      0.444
+Codeword reader              1,500       4,295       0.052
+Reed-Solomon decoder         6,500       55,148      0.627
+Result port                  300         985         0.017
+Ring interface and nodes     800         4,358       0.069
+Memory BIST and collars      1,500       4,125       0.055
+Clock, reset and test        400         74          0.001
+SRAM clock gates, pads       none        127         0.002
+Total                        30,000      134,733     1.684
+===========================  ==========  ==========  =========
+
 At 1,950 um the cells and macros would fill about 80% of the core, so the
 core side was derived afresh from the synthesized area and rounded up to
 2,420 um. The first placement then showed 54.7% with the scan flops
