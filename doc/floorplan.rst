@@ -56,7 +56,9 @@ Core side used                     2,460 um        rounded up
 Rows snap the core to whole sites and rows, so the placed core is
 2,459.52 x 2,457.00 um. The plan's first estimate
 was 1,950 um for 30,000 cells, and the first synthesis has 4.5 times that
-many cells (section 6).
+many. The run record "First synthesis and placement of the full RTL"
+lists them by unit. The outline shrinks again if the units come closer to
+the plan before RTL freeze.
 
 2.2  Die
 --------
@@ -244,38 +246,7 @@ the macros), so it is not used. The ring width and the strap pitch are
 rechecked once the workload gives the first power figure, and the static
 drop itself is judged by the sign-off IR check.
 
-6  First synthesis by unit
-==========================
-
-The first synthesis of the full RTL, with hierarchy kept, counted the
-cells below. The plan column is the estimate that sized the 1,950 um
-outline. Cells include synthesis buffers, which the floorplan stage
-removes.
-
-===========================  ==========  ==========  =========  =======
-Unit                         Plan        Cells       Area mm2   Flops
-===========================  ==========  ==========  =========  =======
-Input unit                   2,000       3,507       0.062      747
-Texture locator              4,500       9,948       0.151      1,528
-Finder                       4,500       16,803      0.207      1,420
-Perspective sampler          8,000       35,363      0.444      2,996
-Codeword reader              1,500       4,295       0.052      356
-Reed-Solomon decoder         6,500       55,148      0.627      1,526
-Result port                  300         985         0.017      194
-Configuration ring           800         4,358       0.069      766
-Memory BIST and collars      1,500       4,125       0.055      463
-Clock, reset and test        400         74          0.001      13
-SRAM clock gates, pads       none        127         0.002      0
-Total                        30,000      134,733     1.684      10,009
-===========================  ==========  ==========  =========  =======
-
-The configuration ring row holds the ring interface and the eight unit
-ring nodes. Note that the Reed-Solomon decoder and the perspective
-sampler hold two thirds of the cells. The outline of section 2 follows
-these figures, and it shrinks again if the units come closer to the plan
-before RTL freeze.
-
-7  Floorplan check
+6  Floorplan check
 ==================
 
 A check in CI reads the placed database and holds it to the targets
