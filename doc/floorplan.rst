@@ -104,8 +104,7 @@ North    21     IOVDD ``scan_in[1:0]`` ``scan_out[1:0]`` VSS ``scan_in[3:2]``
 The clock pad is the sixth of eleven on the south edge, at the middle of
 the edge. The scan pads of each group sit together on the north edge,
 group 0 at the west end, so that every chain starts and ends above its
-own group of the floorplan. Bus bits are listed from the high bit where
-the board routes them that way.
+own group of the floorplan.
 
 4  Macro placement
 ==================
@@ -123,7 +122,7 @@ coordinates.
 ==========  =====================  ===========  ======  ================================
 Memories    Macro                  x (um)       Pins    Logic beside the pins
 ==========  =====================  ===========  ======  ================================
-LB0, LB1    512x32, turned         0-191        east    input unit, y 700 to 1,573
+LB0, LB1    512x32, turned         0-191        east    input unit
 TILE0, 2    512x64, turned         570-761      east    tile-store crossbar, finder
 TILE1, 3    512x64, turned         1,056-1,247  west    tile-store crossbar, finder
 GRID0, 1    512x64, turned         1,737-1,928  west    sampler lanes, codeword reader
@@ -132,7 +131,8 @@ HIST        256x64, unturned       0-784        north   texture locator, south e
 COL         256x48, unturned       1,056-1,652  north   finder, south edge
 ==========  =====================  ===========  ======  ================================
 
-The tall columns end at y = 851 um (2 x 784.48 + 40 below the north
+The LB column stands at y = 700 to 1,573 um, beside the sensor pads. The
+other tall columns end at y = 851 um (2 x 784.48 + 40 below the north
 edge), and the codeword buffers end at y = 1,946 um, north of the
 result-port routes. The channels between columns are where the logic is
 placed.
@@ -149,10 +149,10 @@ Decoder, result port (GRID to CW)                393 um
 The south strip below the columns (y 0 to 851 um) holds HIST at the west
 end and COL under the TILE1 column, both with their pins facing north.
 The ring interface, the BIST controller and the clock, reset and test
-control are placed beside the south pads. The clock pad faces COL
-(core x about 1,230 um), so the clock trunk runs west under the core edge
-to the 272 um gap between HIST and COL and then north to the root in the
-crossbar channel.
+control belong beside the south pads, although no region holds them there
+yet. The clock pad faces COL (core x about 1,230 um), so the clock trunk
+must run west under the core edge to the 272 um gap between HIST and COL
+and then north to the root in the crossbar channel.
 
 4.2  Halos and blockages
 ------------------------
@@ -225,10 +225,10 @@ well under 1 mV at that current, and so do the via stacks, whose Via1 to
 Via4 cuts take about 7 ohm a stack for a few microamperes each.
 
 The ring limits the grid first. A ring side of 30 um on TopMetal2 has
-7.25e-4 ohm/um, and the longest stretch between two pads of one net is
-about 1,290 um, half of the pad row. With each of the six pads of a net
-feeding I/6 along it, the drop at the middle of the stretch is about
-I/6 x 0.94 ohm x 30/20 / 4 = 0.026 ohm x I, so the 8 mV ring budget holds
+4.83e-4 ohm/um, and the longest stretch between two pads of one net is
+about 1,290 um (0.62 ohm), half of the pad row. With each of the six pads
+of a net feeding I/6 along it, the drop at the middle of the stretch is
+about I/6 x 0.62 ohm / 4 = 0.026 ohm x I, so the 8 mV ring budget holds
 up to 0.31 A (370 mW).
 
 ===================================  =================  ===================
