@@ -311,14 +311,14 @@ module perspective_sampler #(
             outer_x <= select_outer_x;
             outer_y <= select_outer_y;
             outer_w <= select_outer_w;
-            row_x <= next_start_x + select_outer_x;
-            row_y <= next_start_y + select_outer_y;
-            row_w <= next_start_w + select_outer_w;
+            row_x <= next_start_x;
+            row_y <= next_start_y;
+            row_w <= next_start_w;
             active_size <= next_size;
             active_transpose <= next_transpose;
             active_x_negative <= next_x_negative;
             active_y_negative <= next_y_negative;
-        end else if (row_advance) begin
+        end else if (state == PREPARE || row_advance) begin
             row_x <= row_x + outer_x;
             row_y <= row_y + outer_y;
             row_w <= row_w + outer_w;
@@ -387,12 +387,14 @@ module perspective_sampler #(
             reg  [5:0]  column;
             reg         valid;
             reg         wraps;
-            reg  [2:0]  multiple;
+            reg  signed [28:0] step_x;
+            reg  signed [28:0] step_y;
+            reg  signed [24:0] step_w;
 
             localparam [6:0] LANE_INDEX = lane;
 
-            // The wrap flag and the step multiple are formed a cycle early,
-            // off the path of the coordinate adders.
+            // The wrap flag and the step of the next cycle are formed a cycle
+            // early, so the coordinate adders start from registers.
             wire [6:0]  column_sum = {1'b0, column} + LANE_COUNT;
             wire [6:0]  column_wrapped = column_sum - active_size;
             wire [6:0]  column_next = wraps ? column_wrapped : column_sum;
@@ -402,17 +404,40 @@ module perspective_sampler #(
             wire [6:0]  first_wrapped = first_ahead - active_size;
             wire        from_row = (state == RUN) && wraps;
 
-            reg  signed [28:0] step_x;
-            reg  signed [28:0] step_y;
-            reg  signed [24:0] step_w;
+            reg  [2:0]  multiple;
+            reg  signed [28:0] next_step_x;
+            reg  signed [28:0] next_step_y;
+            reg  signed [24:0] next_step_w;
 
             always @(*) begin
+                if (state == PREPARE) begin
+                    multiple = (first_ahead >= active_size) ? first_wrapped[2:0] : LANE_COUNT[2:0];
+                end else begin
+                    multiple = (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANE_COUNT[2:0];
+                end
                 case (multiple)
-                    3'd1:    {step_x, step_y, step_w} = {inner_x, inner_y, inner_w};
-                    3'd2:    {step_x, step_y, step_w} = {inner_x <<< 1, inner_y <<< 1, inner_w <<< 1};
-                    3'd3:    {step_x, step_y, step_w} = {triple_x, triple_y, triple_w};
-                    3'd4:    {step_x, step_y, step_w} = {inner_x <<< 2, inner_y <<< 2, inner_w <<< 2};
-                    default: {step_x, step_y, step_w} = 83'd0;
+                    3'd1:    {next_step_x, next_step_y, next_step_w} = {inner_x, inner_y, inner_w};
+                    3'd2:    {next_step_x, next_step_y, next_step_w} = {inner_x <<< 1, inner_y <<< 1, inner_w <<< 1};
+                    3'd3:    {next_step_x, next_step_y, next_step_w} = {triple_x, triple_y, triple_w};
+                    3'd4:    {next_step_x, next_step_y, next_step_w} = {inner_x <<< 2, inner_y <<< 2, inner_w <<< 2};
+                    default: {next_step_x, next_step_y, next_step_w} = 83'd0;
+                endcase
+            end
+
+            // The first step of lane 3 needs the triple of the new inner
+            // step before its register is loaded.
+            reg  signed [28:0] first_step_x;
+            reg  signed [28:0] first_step_y;
+            reg  signed [24:0] first_step_w;
+
+            always @(*) begin
+                case (LANE_INDEX[2:0])
+                    3'd1:    {first_step_x, first_step_y, first_step_w} = {select_inner_x, select_inner_y, select_inner_w};
+                    3'd2:    {first_step_x, first_step_y, first_step_w} = {select_inner_x <<< 1, select_inner_y <<< 1, select_inner_w <<< 1};
+                    3'd3:    {first_step_x, first_step_y, first_step_w} = {select_inner_x + (select_inner_x <<< 1),
+                                                                           select_inner_y + (select_inner_y <<< 1),
+                                                                           select_inner_w + (select_inner_w <<< 1)};
+                    default: {first_step_x, first_step_y, first_step_w} = 83'd0;
                 endcase
             end
 
@@ -425,14 +450,18 @@ module perspective_sampler #(
                     column <= 6'd0;
                     valid <= 1'b0;
                     wraps <= 1'b0;
-                    multiple <= 3'd0;
+                    step_x <= 29'sd0;
+                    step_y <= 29'sd0;
+                    step_w <= 25'sd0;
                 end else if (state == PRELOAD) begin
                     x <= next_start_x;
                     y <= next_start_y;
                     w <= next_start_w;
                     valid <= 1'b0;
                     wraps <= 1'b0;
-                    multiple <= LANE_INDEX[2:0];
+                    step_x <= first_step_x;
+                    step_y <= first_step_y;
+                    step_w <= first_step_w;
                 end else if (state == PREPARE) begin
                     x <= x + step_x;
                     y <= y + step_y;
@@ -441,7 +470,9 @@ module perspective_sampler #(
                     column <= LANE_INDEX[5:0];
                     valid <= 1'b1;
                     wraps <= (first_ahead >= active_size);
-                    multiple <= (first_ahead >= active_size) ? first_wrapped[2:0] : LANE_COUNT[2:0];
+                    step_x <= next_step_x;
+                    step_y <= next_step_y;
+                    step_w <= next_step_w;
                 end else if (from_row) begin
                     x <= row_x + step_x;
                     y <= row_y + step_y;
@@ -450,14 +481,18 @@ module perspective_sampler #(
                     column <= column_next[5:0];
                     valid <= valid && (row != active_size[5:0] - 6'd1);
                     wraps <= (column_ahead >= active_size);
-                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANE_COUNT[2:0];
+                    step_x <= next_step_x;
+                    step_y <= next_step_y;
+                    step_w <= next_step_w;
                 end else begin
                     x <= x + step_x;
                     y <= y + step_y;
                     w <= w + step_w;
                     column <= column_next[5:0];
                     wraps <= (column_ahead >= active_size);
-                    multiple <= (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANE_COUNT[2:0];
+                    step_x <= next_step_x;
+                    step_y <= next_step_y;
+                    step_w <= next_step_w;
                 end
             end
 
@@ -501,6 +536,7 @@ module perspective_sampler #(
     ) u_planner (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .symbol_start      (state == PRELOAD),
         .size              (active_size),
         .x_negative        (active_x_negative),

@@ -25,11 +25,23 @@ module sampler_gather #(
     reg  [63:0] gather_data;
     reg  [8:0]  gather_address;
 
-    wire [5:0]  last_index;
-    wire [8:0]  last_address;
+    // The size is held for the whole symbol, so its last index is
+    // registered to keep the subtraction off the word completion path.
+    reg  [5:0]  last_index;
+    reg  [8:0]  last_address;
+    wire [5:0]  size_index;
 
-    assign last_index = size[5:0] - 6'd1;
-    assign last_address = {last_index, last_index[5:3]};
+    assign size_index = size[5:0] - 6'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_index <= 6'd0;
+            last_address <= 9'd0;
+        end else begin
+            last_index <= size_index;
+            last_address <= {size_index, size_index[5:3]};
+        end
+    end
 
     reg  [63:0] word;
     reg  [8:0]  address;

@@ -49,36 +49,86 @@ module sampler_interpolator (
         end
     end
 
+    wire        wait_target;
+    wire [2:0]  wait_offset_x;
+    wire [1:0]  wait_offset_y;
+
+    assign wait_target = wait2[25];
+    assign wait_offset_x = wait2[24:22];
+    assign wait_offset_y = wait2[21:20];
+
+    // The row and column choices are decoded one stage early, so every
+    // select line of the pixel multiplexer comes straight from a register.
+    reg  [7:0]  select_rows;
+    reg  [7:0]  select_columns;
+    wire [7:0]  decoded_rows;
+    wire [7:0]  decoded_columns;
+
+    genvar choice;
+    generate
+        for (choice = 0; choice < 8; choice = choice + 1) begin : decode
+            assign decoded_rows[choice] = ({wait_target, wait_offset_y} == choice);
+            assign decoded_columns[choice] = (wait_offset_x == choice);
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_rows <= 8'd0;
+            select_columns <= 8'd0;
+        end else begin
+            select_rows <= decoded_rows;
+            select_columns <= decoded_columns;
+        end
+    end
+
     wire        select_valid;
-    wire        select_target;
-    wire [2:0]  select_offset_x;
-    wire [1:0]  select_offset_y;
     wire [3:0]  select_fraction_x;
     wire [3:0]  select_fraction_y;
     wire [5:0]  select_row;
     wire [5:0]  select_column;
 
-    assign {select_valid, select_target, select_offset_x, select_offset_y,
-            select_fraction_x, select_fraction_y, select_row,
-            select_column} = wait3;
+    assign select_valid = wait3[26];
+    assign {select_fraction_x, select_fraction_y, select_row, select_column} = wait3[19:0];
 
     // ------------------------------------------------------------------------
     // Select the 2 x 2 pixels
     // ------------------------------------------------------------------------
 
-    wire [255:0] region;
-    wire [255:0] rows_shifted;
-    wire [63:0]  top_shifted;
-    wire [63:0]  bottom_shifted;
-    wire [15:0]  top_pair;
-    wire [15:0]  bottom_pair;
+    // Rows past the region read as zero, as a shift would give.
+    wire [767:0] padded;
+    reg  [127:0] rows;
+    wire [71:0]  top_row;
+    wire [71:0]  bottom_row;
+    reg  [15:0]  top_pair;
+    reg  [15:0]  bottom_pair;
+    integer      pick;
+    integer      column_pick;
 
-    assign region = select_target ? region1 : region0;
-    assign rows_shifted = region >> {select_offset_y, 6'd0};
-    assign top_shifted = rows_shifted[63:0] >> {select_offset_x, 3'd0};
-    assign bottom_shifted = rows_shifted[127:64] >> {select_offset_x, 3'd0};
-    assign top_pair = top_shifted[15:0];
-    assign bottom_pair = bottom_shifted[15:0];
+    assign padded = {128'd0, region1, 128'd0, region0};
+
+    always @(*) begin
+        rows = 128'd0;
+        for (pick = 0; pick < 8; pick = pick + 1) begin
+            if (select_rows[pick]) begin
+                rows = rows | padded[384*(pick/4) + 64*(pick%4) +: 128];
+            end
+        end
+    end
+
+    assign top_row = {8'd0, rows[63:0]};
+    assign bottom_row = {8'd0, rows[127:64]};
+
+    always @(*) begin
+        top_pair = 16'd0;
+        bottom_pair = 16'd0;
+        for (column_pick = 0; column_pick < 8; column_pick = column_pick + 1) begin
+            if (select_columns[column_pick]) begin
+                top_pair = top_pair | top_row[8*column_pick +: 16];
+                bottom_pair = bottom_pair | bottom_row[8*column_pick +: 16];
+            end
+        end
+    end
 
     reg         pixel_valid;
     reg  [7:0]  pixel00;

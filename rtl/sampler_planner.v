@@ -7,6 +7,7 @@ module sampler_planner #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
     input  wire                symbol_start,
     input  wire [6:0]          size,
     input  wire                x_negative,
@@ -40,18 +41,20 @@ module sampler_planner #(
     // Region arithmetic
     // ------------------------------------------------------------------------
 
+    // Equal block fields replace the subtraction, which keeps the region
+    // tests short on the planner's decision path.
     function fits;
         input [4:0] block_x;
         input [5:0] block_y;
         input       known;
         input [6:0] pixel_x;
         input [6:0] pixel_y;
-        reg   [7:0] offset_x;
-        reg   [7:0] offset_y;
+        reg         inside_x;
+        reg         inside_y;
         begin
-            offset_x = {1'b0, pixel_x} - {1'b0, block_x, 2'b00};
-            offset_y = {1'b0, pixel_y} - {1'b0, block_y, 1'b0};
-            fits = known && !offset_x[7] && (offset_x[6:0] <= 7'd6) && !offset_y[7] && (offset_y[6:0] <= 7'd2);
+            inside_x = (pixel_x[6:2] == block_x) || (({1'b0, pixel_x[6:2]} == {1'b0, block_x} + 6'd1) && (pixel_x[1:0] != 2'd3));
+            inside_y = (pixel_y[6:1] == block_y) || (({1'b0, pixel_y[6:1]} == {1'b0, block_y} + 7'd1) && !pixel_y[0]);
+            fits = known && inside_x && inside_y;
         end
     endfunction
 
@@ -84,20 +87,56 @@ module sampler_planner #(
     endfunction
 
     // ------------------------------------------------------------------------
+    // Region terms of the arriving group
+    // ------------------------------------------------------------------------
+
+    // The region each module would ask for, and whether it also holds the
+    // other modules of its group, are formed before the planner register.
+    // The decision then only selects among registered flags.
+    reg  [5*LANES-1:0]     arriving_chosen_x;
+    reg  [6*LANES-1:0]     arriving_chosen_y;
+    reg  [LANES*LANES-1:0] arriving_cross;
+    reg  [LANES-1:0]       arriving_first;
+    integer                anchor;
+    integer                member;
+
+    always @(*) begin
+        for (anchor = 0; anchor < LANES; anchor = anchor + 1) begin
+            arriving_chosen_x[5*anchor +: 5] = choose_x(position_x[11*anchor+4 +: 7], x_negative);
+            arriving_chosen_y[6*anchor +: 6] = choose_y(position_y[11*anchor+4 +: 7], y_negative);
+            arriving_first[anchor] = (position_column[6*anchor +: 6] == 6'd0);
+        end
+        for (anchor = 0; anchor < LANES; anchor = anchor + 1) begin
+            for (member = 0; member < LANES; member = member + 1) begin
+                arriving_cross[LANES*anchor + member] = fits(arriving_chosen_x[5*anchor +: 5], arriving_chosen_y[6*anchor +: 6], 1'b1,
+                                                             position_x[11*member+4 +: 7], position_y[11*member+4 +: 7]);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Planner state
     // ------------------------------------------------------------------------
 
-    reg  [LANES-1:0]    plan_valid;
-    reg  [11*LANES-1:0] plan_x;
-    reg  [11*LANES-1:0] plan_y;
-    reg  [6*LANES-1:0]  plan_row;
-    reg  [6*LANES-1:0]  plan_column;
+    reg  [LANES-1:0]       plan_valid;
+    reg  [11*LANES-1:0]    plan_x;
+    reg  [11*LANES-1:0]    plan_y;
+    reg  [6*LANES-1:0]     plan_row;
+    reg  [6*LANES-1:0]     plan_column;
+    reg  [5*LANES-1:0]     plan_chosen_x;
+    reg  [6*LANES-1:0]     plan_chosen_y;
+    reg  [LANES*LANES-1:0] plan_cross;
+    reg  [LANES-1:0]       plan_first;
 
-    reg  [LANES-1:0]    skid_lane_valid;
-    reg  [11*LANES-1:0] skid_x;
-    reg  [11*LANES-1:0] skid_y;
-    reg  [6*LANES-1:0]  skid_row;
-    reg  [6*LANES-1:0]  skid_column;
+    reg  [LANES-1:0]       skid_lane_valid;
+    reg  [11*LANES-1:0]    skid_x;
+    reg  [11*LANES-1:0]    skid_y;
+    reg  [6*LANES-1:0]     skid_row;
+    reg  [6*LANES-1:0]     skid_column;
+    reg  [5*LANES-1:0]     skid_chosen_x;
+    reg  [6*LANES-1:0]     skid_chosen_y;
+    reg  [LANES*LANES-1:0] skid_cross;
+    reg  [LANES-1:0]       skid_first;
 
     reg  [4:0]  planned_x0;
     reg  [5:0]  planned_y0;
@@ -126,57 +165,47 @@ module sampler_planner #(
     // Fetch decision
     // ------------------------------------------------------------------------
 
-    reg  [6:0]        pixel_x;
-    reg  [6:0]        pixel_y;
-    reg               parity;
-    reg  [LANES-1:0]  fit_old;
-    reg  [5*LANES-1:0] chosen_x;
-    reg  [6*LANES-1:0] chosen_y;
-    reg               found;
-    reg               target;
-    reg               anchored;
-    reg  [4:0]        candidate_x;
-    reg  [5:0]        candidate_y;
-    reg               fit_new;
-    reg               running;
-    reg  [LANES-1:0]  pass;
-    reg               same_row;
-    reg               eligible;
-    reg               request;
-    reg               request_target;
-    reg  [4:0]        request_x;
-    reg  [5:0]        request_y;
-    reg  [4:0]        region_x;
-    reg  [5:0]        region_y;
-    reg  [7:0]        offset_x;
-    reg  [7:0]        offset_y;
-    reg  [LANES-1:0]  pass_target;
+    reg  [LANES-1:0]   parity;
+    reg  [LANES-1:0]   fit_old;
+    reg                found;
+    reg                target;
+    reg  [LANES-1:0]   anchor_select;
+    reg                anchored;
+    reg  [4:0]         candidate_x;
+    reg  [5:0]         candidate_y;
+    reg  [LANES-1:0]   fit_cross;
+    reg                fit_new;
+    reg                running;
+    reg  [LANES-1:0]   pass;
+    reg                same_row;
+    reg                eligible;
+    reg                request;
+    reg                request_target;
+    reg  [4:0]         request_x;
+    reg  [5:0]         request_y;
+    reg                region_x0;
+    reg                region_y0;
     reg  [3*LANES-1:0] pass_offset_x;
     reg  [2*LANES-1:0] pass_offset_y;
-    reg  [4*LANES-1:0] pass_fraction_x;
-    reg  [4*LANES-1:0] pass_fraction_y;
-    reg               record;
-    reg  [10:0]       record_x;
-    reg  [10:0]       record_y;
-    reg  [5:0]        record_row;
-    wire [6:0]        next_row;
-    integer           lane;
+    reg                record;
+    reg  [10:0]        record_x;
+    reg  [10:0]        record_y;
+    reg  [5:0]         record_row;
+    wire [6:0]         next_row;
+    integer            lane;
+    integer            other;
 
     assign next_row = {1'b0, recorded_row} + 7'd1;
 
     always @(*) begin
         // Tests against the planned regions
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            pixel_x = plan_x[11*lane+4 +: 7];
-            pixel_y = plan_y[11*lane+4 +: 7];
-            parity = plan_row[6*lane];
-            if (parity) begin
-                fit_old[lane] = fits(planned_x1, planned_y1, planned_known1, pixel_x, pixel_y);
+            parity[lane] = plan_row[6*lane];
+            if (parity[lane]) begin
+                fit_old[lane] = fits(planned_x1, planned_y1, planned_known1, plan_x[11*lane+4 +: 7], plan_y[11*lane+4 +: 7]);
             end else begin
-                fit_old[lane] = fits(planned_x0, planned_y0, planned_known0, pixel_x, pixel_y);
+                fit_old[lane] = fits(planned_x0, planned_y0, planned_known0, plan_x[11*lane+4 +: 7], plan_y[11*lane+4 +: 7]);
             end
-            chosen_x[5*lane +: 5] = choose_x(pixel_x, x_negative);
-            chosen_y[6*lane +: 6] = choose_y(pixel_y, y_negative);
         end
 
         // Register of the first module that does not fit
@@ -185,19 +214,35 @@ module sampler_planner #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             if (plan_valid[lane] && !fit_old[lane] && !found) begin
                 found = 1'b1;
-                target = plan_row[6*lane];
+                target = parity[lane];
             end
         end
 
-        // Region of the first module that uses it
+        // First module that uses it, and its region
         anchored = 1'b0;
+        anchor_select = {LANES{1'b0}};
         candidate_x = 5'd0;
         candidate_y = 6'd0;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            if (plan_valid[lane] && plan_row[6*lane] == target && !anchored) begin
+            if (plan_valid[lane] && parity[lane] == target && !anchored) begin
                 anchored = 1'b1;
-                candidate_x = chosen_x[5*lane +: 5];
-                candidate_y = chosen_y[6*lane +: 6];
+                anchor_select[lane] = 1'b1;
+            end
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (anchor_select[lane]) begin
+                candidate_x = candidate_x | plan_chosen_x[5*lane +: 5];
+                candidate_y = candidate_y | plan_chosen_y[6*lane +: 6];
+            end
+        end
+
+        // Fit in the new region, from the anchor's precomputed row
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            fit_cross[lane] = 1'b0;
+            for (other = 0; other < LANES; other = other + 1) begin
+                if (anchor_select[other] && plan_cross[LANES*other + lane]) begin
+                    fit_cross[lane] = 1'b1;
+                end
             end
         end
 
@@ -205,13 +250,7 @@ module sampler_planner #(
         running = 1'b1;
         same_row = 1'b1;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            pixel_x = plan_x[11*lane+4 +: 7];
-            pixel_y = plan_y[11*lane+4 +: 7];
-            if (plan_row[6*lane] == target) begin
-                fit_new = fits(candidate_x, candidate_y, 1'b1, pixel_x, pixel_y);
-            end else begin
-                fit_new = fit_old[lane];
-            end
+            fit_new = (parity[lane] == target) ? fit_cross[lane] : fit_old[lane];
             if (plan_valid[lane] && found && !fit_new) begin
                 running = 1'b0;
             end
@@ -230,38 +269,34 @@ module sampler_planner #(
         request_x = found ? candidate_x : predicted_x;
         request_y = found ? candidate_y : predicted_y;
 
-        // Offsets in the region each module will find
+        // Offsets in the region each module will find. Only the low bit of
+        // the block field matters, and a preload never goes to the register
+        // of a waiting module.
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            pixel_x = plan_x[11*lane+4 +: 7];
-            pixel_y = plan_y[11*lane+4 +: 7];
-            parity = plan_row[6*lane];
-            if (request && request_target == parity) begin
-                region_x = request_x;
-                region_y = request_y;
-            end else if (parity) begin
-                region_x = planned_x1;
-                region_y = planned_y1;
+            if (found && parity[lane] == target) begin
+                region_x0 = candidate_x[0];
+                region_y0 = candidate_y[0];
+            end else if (parity[lane]) begin
+                region_x0 = planned_x1[0];
+                region_y0 = planned_y1[0];
             end else begin
-                region_x = planned_x0;
-                region_y = planned_y0;
+                region_x0 = planned_x0[0];
+                region_y0 = planned_y0[0];
             end
-            offset_x = {1'b0, pixel_x} - {1'b0, region_x, 2'b00};
-            offset_y = {1'b0, pixel_y} - {1'b0, region_y, 1'b0};
-            pass_target[lane] = parity;
-            pass_offset_x[3*lane +: 3] = offset_x[2:0];
-            pass_offset_y[2*lane +: 2] = offset_y[1:0];
-            pass_fraction_x[4*lane +: 4] = plan_x[11*lane +: 4];
-            pass_fraction_y[4*lane +: 4] = plan_y[11*lane +: 4];
+            pass_offset_x[3*lane +: 3] = {plan_x[11*lane+6] ^ region_x0, plan_x[11*lane+4 +: 2]};
+            pass_offset_y[2*lane +: 2] = {plan_y[11*lane+5] ^ region_y0, plan_y[11*lane+4]};
         end
 
-        // First module of a row
+        // First module of a row, at most one in a group
         record = 1'b0;
         record_x = 11'd0;
         record_y = 11'd0;
         record_row = 6'd0;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            if (pass[lane] && plan_column[6*lane +: 6] == 6'd0) begin
+            if (pass[lane] && plan_first[lane]) begin
                 record = 1'b1;
+            end
+            if (plan_first[lane]) begin
                 record_x = plan_x[11*lane +: 11];
                 record_y = plan_y[11*lane +: 11];
                 record_row = plan_row[6*lane +: 6];
@@ -284,11 +319,15 @@ module sampler_planner #(
     wire [12:0] extrapolated_y;
     wire [10:0] predicted_position_x;
     wire [10:0] predicted_position_y;
+    wire [4:0]  predicted_block_x;
+    wire [5:0]  predicted_block_y;
 
     assign extrapolated_x = {1'b0, pending_x, 1'b0} - {2'b00, current_x};
     assign extrapolated_y = {1'b0, pending_y, 1'b0} - {2'b00, current_y};
     assign predicted_position_x = extrapolated_x[12] ? 11'd0 : (extrapolated_x > 13'd2031) ? 11'd2031 : extrapolated_x[10:0];
     assign predicted_position_y = extrapolated_y[12] ? 11'd0 : (extrapolated_y > 13'd2031) ? 11'd2031 : extrapolated_y[10:0];
+    assign predicted_block_x = choose_x(predicted_position_x[10:4], x_negative);
+    assign predicted_block_y = choose_y(predicted_position_y[10:4], y_negative);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -341,8 +380,8 @@ module sampler_planner #(
                 recorded_row <= pending_row;
                 rows_recorded <= rows_recorded[1] ? 2'd2 : rows_recorded + 2'd1;
                 preloaded <= 1'b0;
-                predicted_x <= choose_x(predicted_position_x[10:4], x_negative);
-                predicted_y <= choose_y(predicted_position_y[10:4], y_negative);
+                predicted_x <= predicted_block_x;
+                predicted_y <= predicted_block_y;
             end
         end
     end
@@ -364,30 +403,62 @@ module sampler_planner #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             plan_valid <= {LANES{1'b0}};
-            plan_x <= {11*LANES{1'b0}};
-            plan_y <= {11*LANES{1'b0}};
-            plan_row <= {6*LANES{1'b0}};
-            plan_column <= {6*LANES{1'b0}};
             skid_valid <= 1'b0;
         end else if (symbol_start) begin
             plan_valid <= {LANES{1'b0}};
             skid_valid <= 1'b0;
         end else if (plan_free && skid_valid) begin
             plan_valid <= skid_lane_valid;
+            skid_valid <= 1'b0;
+        end else if (plan_free) begin
+            plan_valid <= transfer ? position_valid : {LANES{1'b0}};
+        end else begin
+            plan_valid <= remaining;
+            skid_valid <= skid_valid || transfer;
+        end
+    end
+
+    // The planner data runs on its own gated clock, because the load
+    // decision comes late and a data multiplexer on it would load the
+    // decision with about a hundred inputs. The data is not cleared at a
+    // symbol start, since plan_valid already discards it.
+    wire plan_clock;
+
+    clock_gate u_plan_gate (
+        .clk         (clk),
+        .enable      (plan_free),
+        .test_enable (scan_en),
+        .gated_clock (plan_clock)
+    );
+
+    always @(posedge plan_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            plan_x <= {11*LANES{1'b0}};
+            plan_y <= {11*LANES{1'b0}};
+            plan_row <= {6*LANES{1'b0}};
+            plan_column <= {6*LANES{1'b0}};
+            plan_chosen_x <= {5*LANES{1'b0}};
+            plan_chosen_y <= {6*LANES{1'b0}};
+            plan_cross <= {LANES*LANES{1'b0}};
+            plan_first <= {LANES{1'b0}};
+        end else if (skid_valid) begin
             plan_x <= skid_x;
             plan_y <= skid_y;
             plan_row <= skid_row;
             plan_column <= skid_column;
-            skid_valid <= 1'b0;
-        end else if (plan_free) begin
-            plan_valid <= transfer ? position_valid : {LANES{1'b0}};
+            plan_chosen_x <= skid_chosen_x;
+            plan_chosen_y <= skid_chosen_y;
+            plan_cross <= skid_cross;
+            plan_first <= skid_first;
+        end else begin
             plan_x <= position_x;
             plan_y <= position_y;
             plan_row <= position_row;
             plan_column <= position_column;
-        end else begin
-            plan_valid <= remaining;
-            skid_valid <= skid_valid || transfer;
+            plan_chosen_x <= arriving_chosen_x;
+            plan_chosen_y <= arriving_chosen_y;
+            plan_cross <= arriving_cross;
+            plan_first <= arriving_first;
         end
     end
 
@@ -400,18 +471,37 @@ module sampler_planner #(
             skid_y <= {11*LANES{1'b0}};
             skid_row <= {6*LANES{1'b0}};
             skid_column <= {6*LANES{1'b0}};
+            skid_chosen_x <= {5*LANES{1'b0}};
+            skid_chosen_y <= {6*LANES{1'b0}};
+            skid_cross <= {LANES*LANES{1'b0}};
+            skid_first <= {LANES{1'b0}};
         end else if (transfer) begin
             skid_lane_valid <= position_valid;
             skid_x <= position_x;
             skid_y <= position_y;
             skid_row <= position_row;
             skid_column <= position_column;
+            skid_chosen_x <= arriving_chosen_x;
+            skid_chosen_y <= arriving_chosen_y;
+            skid_cross <= arriving_cross;
+            skid_first <= arriving_first;
         end
     end
 
     // ------------------------------------------------------------------------
     // Issue stage
     // ------------------------------------------------------------------------
+
+    wire [4*LANES-1:0] fraction_x;
+    wire [4*LANES-1:0] fraction_y;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < LANES; slot = slot + 1) begin : fractions
+            assign fraction_x[4*slot +: 4] = plan_x[11*slot +: 4];
+            assign fraction_y[4*slot +: 4] = plan_y[11*slot +: 4];
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -436,11 +526,11 @@ module sampler_planner #(
             tile_block_y <= request_y;
             issue_target <= request_target;
             issue_lane_valid <= pass;
-            issue_lane_target <= pass_target;
+            issue_lane_target <= parity;
             issue_offset_x <= pass_offset_x;
             issue_offset_y <= pass_offset_y;
-            issue_fraction_x <= pass_fraction_x;
-            issue_fraction_y <= pass_fraction_y;
+            issue_fraction_x <= fraction_x;
+            issue_fraction_y <= fraction_y;
             issue_row <= plan_row;
             issue_column <= plan_column;
         end
