@@ -79,7 +79,8 @@ angle0-45      corners of a 57-module square on the           0, 30,    no
 qr_errors      QR version 5-Q, 4 blocks with t = 9, errors    0 deg     no
                0, 5, 9 and 10
 dm_errors      Data Matrix 26 x 26, 4 blocks of 8 data and    30 deg    no
-               10 check codewords (t = 5), errors 2, 5, 6, 12
+               10 check codewords (t = 5), errors 2, 5, 6
+               and 12
 turn60-270     QR version 2-M, 25 x 25                        60, 90,   yes
                                                               270 deg
 =============  =============================================  ========  ===========
