@@ -152,7 +152,7 @@ shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
 =============  ===================================================================
 
 5  Results
-=========
+==========
 
 The results below were measured by the sign-off command's bench check
 (``signoff run signoff/cardston.toml --only design,bench``) on the RTL,
