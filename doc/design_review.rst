@@ -45,8 +45,9 @@ and of the unit benches (``make unit-NAME``).
      - A tile word is a 4 x 2 block in bank {y[1], x[2]}, so one fetch
        returns an 8 x 4 region from any block boundary. The grid is
        walked along the symbol axis nearer the image x axis.
-     - ``make unit-perspective_sampler`` at 0, 30 and 45 degrees against
-       the model, with cycle counts
+     - ``+test=sampler`` at 0, 30 and 45 degrees, and
+       ``make unit-perspective_sampler``, against the model with cycle
+       counts
    * - 3
      - Chien search during read-out alters bytes with false roots of a
        degree-14 locator before the root shortfall is known.
@@ -54,15 +55,17 @@ and of the unit benches (``make unit-NAME``).
      - Chien search and Forney's algorithm run over all positions first.
        The block is read out only when the root count equals the locator
        degree, otherwise it is flagged and sent unchanged.
-     - ``make unit-rs_decoder`` with t + 1 and more errors in both fields
+     - ``+test=decoder`` (QR and Data Matrix blocks with t + 1 and more
+       errors) and ``make unit-rs_decoder``
    * - 4
      - A 400 LSB edge gives a Sobel magnitude of 1,600, so one edge pixel
        saturates an 8-bit bin and a thin line reads like a code.
      - serious
      - Each pixel adds a weight of 0 to 3 from two magnitude thresholds,
        so a bin is at most 192.
-     - ``make unit-texture_locator`` with a high-contrast line beside a
-       code, where only the code is a candidate
+     - ``+test=workload`` location frames and
+       ``make unit-texture_locator``, a high-contrast line beside a code
+       where only the code is a candidate
    * - 5
      - ``scan_en`` held by case analysis in every mode leaves its path to
        every scan enable and group gate untimed.
@@ -77,8 +80,8 @@ and of the unit benches (``make unit-NAME``).
      - Either soft reset clears both FIFO sides through their own reset
        synchronizers, with a release handshake. The write side restarts
        at the next frame start.
-     - ``make unit-input_unit`` soft resets in mid-frame, and the
-       top-level reset runs
+     - ``+test=reset_soft`` and ``make unit-input_unit``, soft resets in
+       mid-frame followed by a clean frame
    * - 7
      - Lanes that write byte-masked partial words need 9 writes in 8
        cycles at three lanes and 16 at four, on one port.
@@ -91,8 +94,8 @@ and of the unit benches (``make unit-NAME``).
        an early frame end adds stale sums.
      - moderate
      - The first pixel row of each cell row writes without reading.
-     - ``make unit-texture_locator`` with an early frame end followed by
-       a full frame
+     - ``+test=pixel_rate`` and ``make unit-texture_locator``, an early
+       frame end followed by a full frame
    * - 9
      - The first floorplan table did not fit its columns, had no halos,
        and put the clock root on a macro.
@@ -132,8 +135,8 @@ plan and was fixed in the specification, the model and the RTL.
      - The grid is stored in walk order with a transpose bit for each
        buffer. The codeword reader and the host's grid window swap row
        and column when it is set.
-     - ``make unit-perspective_sampler`` and ``make unit-codeword_reader``
-       at 60, 90 and 270 degrees
+     - ``+test=sampler`` at 60, 90 and 270 degrees, decoded to the
+       result port, and ``make unit-perspective_sampler``
    * - 12
      - Modules (r, 56) and (r + 1, 0) issue together but lie far apart,
        so one shared region cannot serve both and each row takes 29
@@ -151,7 +154,8 @@ plan and was fixed in the specification, the model and the RTL.
      - The host arms each window capture. The finder ignores and counts
        window frames while not armed, and arming takes effect only after
        the host has released the stored window and sampling has ended.
-     - ``make unit-finder`` arming case
+     - ``+test=sampler`` (a window frame during sampling is dropped) and
+       ``make unit-finder`` arming case
    * - 14
      - Settings written for the next symbol change the decoding of the
        previous one while it waits for the host.
@@ -159,4 +163,5 @@ plan and was fixed in the specification, the model and the RTL.
      - One set of settings is kept for each grid buffer, latched when the
        host starts that symbol's decoding, and the field, first root and
        block lengths travel with each block.
-     - ``make unit-codeword_reader`` settings overlap case
+     - ``+test=decoder`` settings overlap and
+       ``make unit-codeword_reader``
