@@ -68,9 +68,15 @@ module mbist_collar #(
     // Compare
     // ------------------------------------------------------------------------
 
-    reg  check;
-    reg  expected;
-    wire word_mismatch;
+    localparam GROUPS = DATA_WIDTH / 4;
+
+    reg                check;
+    reg                expected;
+    reg  [GROUPS-1:0]  some_one;
+    reg  [GROUPS-1:0]  some_zero;
+    reg                check_late;
+    reg                expected_late;
+    integer            group;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -84,16 +90,31 @@ module mbist_collar #(
         end
     end
 
-    // Backgrounds are solid, so a word either matches all ones or all zeros.
-    assign word_mismatch = expected ? ~&read_data : |read_data;
-
-    // The macro's read data arrives late in the cycle, so only the one-bit
-    // result is registered here and the controller keeps the fail state.
+    // The macro's read data arrives late in the cycle, so each group of four
+    // bits passes one gate before its register. Both reductions are kept
+    // because choosing by the expected value would add a gate level.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mismatch <= 1'b0;
+            some_one  <= {GROUPS{1'b0}};
+            some_zero <= {GROUPS{1'b0}};
         end else begin
-            mismatch <= check & word_mismatch;
+            for (group = 0; group < GROUPS; group = group + 1) begin
+                some_one[group]  <= |read_data[4 * group +: 4];
+                some_zero[group] <= ~&read_data[4 * group +: 4];
+            end
+        end
+    end
+
+    // Backgrounds are solid, so a word either matches all ones or all zeros.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_late    <= 1'b0;
+            expected_late <= 1'b0;
+            mismatch      <= 1'b0;
+        end else begin
+            check_late    <= check;
+            expected_late <= expected;
+            mismatch      <= check_late & (expected_late ? |some_zero : |some_one);
         end
     end
 

@@ -110,7 +110,7 @@ module mbist_controller (
                 element <= element + 3'd1;
                 if (element == 3'd5) begin
                     sequencing <= 1'b0;
-                    drain      <= 3'd4;
+                    drain      <= 3'd5;
                 end
             end
         end else if (drain != 3'd0) begin
@@ -147,10 +147,11 @@ module mbist_controller (
     // Results
     // ------------------------------------------------------------------------
 
-    // A collar reports a read three cycles after its command leaves here.
+    // A collar reports a read four cycles after its command leaves here.
     reg  [8:0]   address_delay_1;
     reg  [8:0]   address_delay_2;
     reg  [8:0]   address_delay_3;
+    reg  [8:0]   address_delay_4;
     reg  [11:0]  fail;
     reg  [107:0] fail_address;
     integer      memory;
@@ -160,10 +161,12 @@ module mbist_controller (
             address_delay_1 <= 9'd0;
             address_delay_2 <= 9'd0;
             address_delay_3 <= 9'd0;
+            address_delay_4 <= 9'd0;
         end else begin
             address_delay_1 <= command_address;
             address_delay_2 <= address_delay_1;
             address_delay_3 <= address_delay_2;
+            address_delay_4 <= address_delay_3;
         end
     end
 
@@ -178,7 +181,7 @@ module mbist_controller (
             for (memory = 0; memory < 12; memory = memory + 1) begin
                 if (mismatch[memory] && !fail[memory]) begin
                     fail[memory]                  <= 1'b1;
-                    fail_address[memory * 9 +: 9] <= address_delay_3;
+                    fail_address[memory * 9 +: 9] <= address_delay_4;
                 end
             end
         end

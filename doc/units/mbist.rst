@@ -87,8 +87,8 @@ M5         up          read 0              512
 The backgrounds are solid, all zeros or all ones in every bit of the
 word. The sequence finds stuck-at, transition and address decoder faults
 and coupling faults between words. It does not find coupling between
-bits of one word. One test takes 5,120 cycles plus four to drain the
-pipeline, 44.6 us at 115 MHz. The bench counts 5,125 cycles from the
+bits of one word. One test takes 5,120 cycles plus five to drain the
+pipeline, 44.6 us at 115 MHz. The bench counts 5,126 cycles from the
 start write to done.
 
 4  Collar
@@ -97,17 +97,26 @@ start write to done.
 The controller's command registers feed the collar's own registers,
 which drive the macro through the wrapper. The wrapper opens its clock
 gate for each access, so the BIST clock is the macro's own gated clock.
-The read data arrives one cycle after the read, and the collar compares
-it with the expected background in that cycle. The compare is an AND or
-OR reduction of the word. Only its one-bit result is registered in the
-collar, because the slow corner Liberty of the 512 x 64 macro gives
-6.43 ns from clock to read data, which leaves no room for the fail
-update logic in the same cycle. The mismatch reaches the controller
-three cycles after the command left it. The controller delays the
-broadcast address by three cycles, sets the memory's fail flag and
-records that address as the first failing one if the flag was clear.
-It sets done four cycles after its last command, in the same cycle in
-which the last result is recorded.
+The read data arrives one cycle after the read. The slow corner Liberty
+of the 512 x 64 macro gives 6.42 to 6.56 ns from clock to read data,
+about 6.76 ns with the 5% derate, so only one gate fits between the
+macro and a register with 1.5 ns to spare. The compare therefore takes
+two stages.
+
+1. Each group of four bits is reduced by one gate into two registers,
+   one set when a bit of the group is one and one set when a bit is
+   zero. Both are kept, because a choice by the expected background at
+   this point would add a gate level.
+2. The group results of the expected background are ORed (any zero bit
+   where ones are expected, any one bit where zeros are expected) and
+   the one-bit mismatch is registered.
+
+``DATA_WIDTH`` must therefore be a multiple of four. The mismatch
+reaches the controller four cycles after the command left it. The
+controller delays the broadcast address by four cycles, sets the
+memory's fail flag and records that address as the first failing one if
+the flag was clear. It sets done five cycles after its last command, in
+the same cycle in which the last result is recorded.
 
 The collar holds ``bist_enable`` high while its memory is selected and a
 test runs, from one cycle before the first access to one cycle after
@@ -132,7 +141,7 @@ clock edge. The runs below pass in Icarus 13.
 Run                                  Checks                                              Result
 ===================================  ==================================================  ======
 Registers after reset                SELECT 0xFFF, STATUS 0, unused address 0            pass
-No fault                             PASS equals the mask, FAIL 0, 5,125 cycles          pass
+No fault                             PASS equals the mask, FAIL 0, 5,126 cycles          pass
 Start and SELECT written while       start ignored, mask latched at start                pass
 running
 Stuck-at 0 in LB0 (word 300, bit     FAIL 0x401, FIRST_FAIL 300 and 255, STATUS 0x6      pass
@@ -140,16 +149,20 @@ Stuck-at 0 in LB0 (word 300, bit     FAIL 0x401, FIRST_FAIL 300 and 255, STATUS 
 bit 15)
 LB0 left out of SELECT               LB0 neither passes nor fails, result cleared        pass
 Stuck-at 0 in HIST (word 0, bit 40)  FAIL 0x004, FIRST_FAIL 0                            pass
-Faults that appear in M5 (TILE0      FAIL bit already set when done first reads 1,       pass
-word 511, LB0 word 450)              FIRST_FAIL 511 and 450
+Faults that appear in M5 (TILE0      FAIL reads 0x009 in the cycle in which done first   pass
+word 511, LB0 word 450)              reads 1, FIRST_FAIL 511 and 450
+Stuck-at 1 in TILE0 (word 20, bit    FAIL 0x088, FIRST_FAIL 20 and 30                    pass
+63), stuck-at 0 in COL (word 30,
+bit 47)
 Functional access after a test       write and read through the functional port          pass
 Reset in mid-test                    results cleared, BIST port released, next test      pass
                                      passes
 ===================================  ==================================================  ======
 
-The bench was run against four broken copies of the RTL (a compare that
-never sees a one where a zero is expected, done set one or two cycles
-early, and an address delay one cycle short). Each failed.
+The bench was run against three broken copies of the RTL: a collar
+that leaves out the last group of four bits, a controller with a
+three-cycle address delay, and a controller that sets done one cycle
+early. Each failed.
 
 At chip level two benches in ``tests/unit/cardston_core`` run the test
 through the ring pins with the units held in the core soft reset. The
@@ -160,29 +173,39 @@ the masks 0x555 and 0xAAA give exactly themselves in FAIL, which shows
 that each collar tests its own macro. The second bench failed on a copy
 in which CW0's collar took CW1's run bit.
 
-The unit bench also passes in Verilator 5, with the cell models that the
+The unit bench also passed in Verilator 5, with the cell models that the
 sign-off command builds from the kit's Liberty, when every register and
-the memory arrays start at random (seeds 1 to 3).
+the memory arrays started at random (seeds 1 to 3). That run was made
+with the one-stage compare and has not been repeated since.
 
 6  Synthesis
-============
+===========
 
 The modules were synthesized alone with Yosys and the slow corner
-Liberty and timed register to register with OpenSTA at 8.695 ns, without
-wires or clock tree. The results are below.
+Liberty and timed register to register with OpenSTA at 8.695 ns, ideal
+clocks, no wires and no uncertainty. The last row times the collar
+together with ``sram_512x64``, the macro's slow corner Liberty and a 5%
+late derate, from the macro clock to the first register. The results
+are below.
 
 ==========================================  =====  ==========  ============
 Module                                      Cells  Area (um2)  Slack (ns)
 ==========================================  =====  ==========  ============
-``mbist_controller``                        797    15,564      2.97
-``mbist_collar``, 512 x 64                  77     1,562       7.45
-``mbist_collar``, 256 x 16                  45     1,147       not run
-``mbist_collar`` with ``sram_512x64``,      77     1,562       1.22
-read data to mismatch
+``mbist_controller``                        828    16,167      3.57
+``mbist_collar``, 512 x 64                  110    3,282       not run
+``mbist_collar``, 512 x 32                  74     2,230       not run
+``mbist_collar``, 256 x 48                  91     2,700       not run
+``mbist_collar``, 256 x 16                  55     1,647       not run
+``mbist_collar`` with ``sram_512x64``,      117    3,322       1.54
+read data to first register
 ==========================================  =====  ==========  ============
 
-The controller and 12 collars come to about 1,600 cells. The last row
-times the collar with the macro's slow corner Liberty and ideal clocks.
-The clock gate in the wrapper delays the macro's clock against the
-collar's, which will take part of the 1.22 ns after clock tree
-synthesis. Before the compare was registered this path had 0.38 ns.
+The controller and 12 collars come to about 1,950 cells (49,500 um2),
+against about 1,600 cells (32,800 um2) with the one-stage compare, which
+gave 0.86 ns on the last row. In a synthesis of the whole chip with the
+same timing setup, every path from a macro's read data to a collar
+register has one gate and at least 1.51 ns of slack (TILE0 to TILE3),
+against 1.01 ns and seven gates before. The 250 ps setup uncertainty of
+the sign-off comes off these figures. The clock gate in the wrapper
+delays the macro's clock against the collar's and will take a further
+part after clock tree synthesis.

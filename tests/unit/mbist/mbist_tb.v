@@ -324,6 +324,7 @@ module mbist_tb;
     reg        hist_fault = 1'b0;
     reg        tile0_fault = 1'b0;
     reg        late_fault = 1'b0;
+    reg        top_fault = 1'b0;
 
     always @(negedge clk) begin
         if (lb0_fault) begin
@@ -340,6 +341,10 @@ module mbist_tb;
         end
         if (late_fault) begin
             u_lb0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[450][5] = 1'b1;
+        end
+        if (top_fault) begin
+            u_tile0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[20][63] = 1'b1;
+            u_col.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[30][47]   = 1'b0;
         end
     end
 
@@ -477,11 +482,25 @@ module mbist_tb;
             errors = errors + 1;
             $display("FAIL status %h when done first rises", reg_read_data);
         end
+        reg_address = 8'h04;
+        #1;
+        if (reg_read_data !== 32'h0000_0009) begin
+            errors = errors + 1;
+            $display("FAIL register %h when done first rises", reg_read_data);
+        end
         expect_register(8'h13, 32'd511, "TILE0 fails at the last read");
         expect_register(8'h10, 32'd450, "LB0 fails in the last element");
         expect_register(8'h04, 32'h0000_0009, "late faults");
         tile0_fault = 1'b0;
         late_fault  = 1'b0;
+
+        // Faults in the last four-bit group of the widest words
+        top_fault = 1'b1;
+        run_test(TESTED);
+        expect_register(8'h04, 32'h0000_0088, "faults in the last group");
+        expect_register(8'h13, 32'd20, "TILE0 bit 63 first failing address");
+        expect_register(8'h17, 32'd30, "COL bit 47 first failing address");
+        top_fault = 1'b0;
 
         // Functional port works again once the test is done
         @(negedge clk);
