@@ -23,7 +23,7 @@ module reader_assembly (
 
     // window sample
     output reg         sample_window,
-    output reg  [7:0]  sample,
+    output wire [7:0]  sample,
 
     // codeword stream
     output wire        codeword_valid,
@@ -34,13 +34,9 @@ module reader_assembly (
     output wire        codeword_taken
 );
 
-    // S3 sample select
-    wire [63:0] read_word;
-    wire [7:0]  read_byte;
-
-    assign read_word = issue_buffer ? grid1_read_data : grid0_read_data;
-    assign read_byte = read_word[8 * issue_byte +: 8];
-
+    // S3 read word register
+    reg [63:0] read_word;
+    reg [2:0]  read_byte;
     reg        sample_valid;
     reg        sample_zero;
     reg        sample_mask;
@@ -48,14 +44,16 @@ module reader_assembly (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample        <= 8'd0;
+            read_word     <= 64'd0;
+            read_byte     <= 3'd0;
             sample_valid  <= 1'b0;
             sample_zero   <= 1'b0;
             sample_mask   <= 1'b0;
             sample_last   <= 1'b0;
             sample_window <= 1'b0;
         end else begin
-            sample        <= read_byte;
+            read_word     <= issue_buffer ? grid1_read_data : grid0_read_data;
+            read_byte     <= issue_byte;
             sample_valid  <= issue_valid;
             sample_zero   <= issue_zero;
             sample_mask   <= issue_mask;
@@ -63,6 +61,8 @@ module reader_assembly (
             sample_window <= issue_window;
         end
     end
+
+    assign sample = read_word[8 * read_byte +: 8];
 
     // S4 module bit and codeword shift
     wire       module_bit;

@@ -143,7 +143,10 @@ buffer in a cycle. A sampler write to the filling buffer is never
 delayed, because the sampler has no stall on its grid writes. The walk
 and the window read only buffers that are full or reading, and only one
 of them reads in a cycle, the window first. Read data is taken one
-cycle after the read and goes through one register before any logic.
+cycle after the read. The whole word of the read buffer is registered
+with only the buffer choice in front (S3), and the byte is selected
+after the register, because the macro's read data arrives about 6.8 ns
+into the cycle at the slow corner.
 
 4  Settings
 ===========
@@ -309,8 +312,9 @@ Stage    Work
 S0       walk position (QR symbol position, Data Matrix mapping position)
 S1       function module test and mask bit (QR), region mapping (Data Matrix)
 S2       codeword and block count, grid read of the blocks' own modules
-S3       sample selected from the read word and registered
-S4       threshold, invert, mask, shift into the codeword, output queue
+S3       read word of the buffer registered
+S4       sample byte selected, threshold, invert, mask, shift into the
+         codeword, output queue
 =======  ===================================================================
 
 S0 to S2 stall together. They stall for a window read, and at the first
@@ -413,9 +417,26 @@ It was seen to fail on two broken copies: with the skip of the two
 covered Data Matrix anchors removed (53 codeword errors) and with the
 window using GRID0's transpose flag for GRID1 (window data errors).
 
-Synthesis with the slow corner library (1.08 V, 125 C) gives 2,671
-cells (42,703 um2), of which 356 are flops. This is above the 1,500
-cells of the first estimate, mostly because of the two settings copies
-and the staging registers (105 flops). The worst register-to-register
-slack at 8.695 ns in OpenSTA, ideal clocks and no wires, is 1.14 ns.
+Synthesis with the slow corner library (1.08 V, 125 C) gives 2,800
+cells (45,846 um2), of which 415 are flops. This is above the 1,500
+cells of the first estimate, mostly because of the two settings copies,
+the staging registers (105 flops) and the S3 read word (64 flops). The
+results of OpenSTA at 8.695 ns, with ideal clocks, no wires and no
+uncertainty, are given below. The read path was timed with the unit's
+S3 and S4 logic and two ``sram_512x64`` wrappers, using the macro's slow
+corner Liberty with a 5% late derate.
+
+=====================================================  ==========
+Path                                                   Slack (ns)
+=====================================================  ==========
+GRID0 or GRID1 read data to the S3 read word (1 gate)  1.60
+Same path before, byte selected ahead of S3 (4 gates)  1.18
+S3 read word through S4                                6.12
+Worst register to register (walk position)             0.69
+=====================================================  ==========
+
+The worst path runs from the Data Matrix walk's bit index to the module
+mask of ``reader_position`` and does not pass the read word. The same
+path gave 1.14 ns when the unit was synthesized without the S3 read
+word, so its figure moves with the mapping of the walk logic.
 Gate-level simulation was not run.
