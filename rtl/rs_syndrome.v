@@ -14,7 +14,8 @@ module rs_syndrome (
     output wire [7:0] head
 );
 
-    localparam CELLS = 33;
+    localparam CELLS  = 33;
+    localparam GROUPS = 9;
 
     function [7:0] alpha_power;
         input integer     exponent;
@@ -29,9 +30,43 @@ module rs_syndrome (
     endfunction
 
     reg  [8 * CELLS - 1:0] accumulator;
+    reg  [7:0]             symbol_held;
+    reg  [GROUPS - 1:0]    load_held;
+    reg  [GROUPS - 1:0]    accumulate_held;
+    reg  [GROUPS - 1:0]    field_held;
     wire [8 * CELLS - 1:0] scaled;
 
+    genvar g;
     genvar m;
+
+    // Input register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_held <= 8'd0;
+        end else begin
+            symbol_held <= symbol;
+        end
+    end
+
+    // The controls are registered once per group of four accumulators, so
+    // that no select net reaches all 264 bits. The keep attribute stops
+    // synthesis from merging the equal registers.
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : control
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    load_held[g] <= 1'b0;
+                    accumulate_held[g] <= 1'b0;
+                    field_held[g] <= 1'b0;
+                end else begin
+                    load_held[g] <= load;
+                    accumulate_held[g] <= accumulate;
+                    field_held[g] <= field;
+                end
+            end
+        end
+    endgenerate
 
     generate
         for (m = 0; m < CELLS; m = m + 1) begin : accumulator_cell
@@ -57,7 +92,7 @@ module rs_syndrome (
                 .product (scaled_data_matrix)
             );
 
-            assign scaled[8 * m +: 8] = field ? scaled_data_matrix : scaled_qr;
+            assign scaled[8 * m +: 8] = field_held[m / 4] ? scaled_data_matrix : scaled_qr;
 
             if (m == CELLS - 1) begin : top
                 assign above = 8'd0;
@@ -68,10 +103,10 @@ module rs_syndrome (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     accumulator[8 * m +: 8] <= 8'd0;
-                end else if (load) begin
-                    accumulator[8 * m +: 8] <= symbol;
-                end else if (accumulate) begin
-                    accumulator[8 * m +: 8] <= scaled[8 * m +: 8] ^ symbol;
+                end else if (load_held[m / 4]) begin
+                    accumulator[8 * m +: 8] <= symbol_held;
+                end else if (accumulate_held[m / 4]) begin
+                    accumulator[8 * m +: 8] <= scaled[8 * m +: 8] ^ symbol_held;
                 end else if (shift) begin
                     accumulator[8 * m +: 8] <= above;
                 end
