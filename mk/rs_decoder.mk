@@ -40,6 +40,6 @@ unit-rs_decoder-synth:
 	mkdir -p $(RS_BUILD)
 	yosys -q -l $(RS_BUILD)/synth.log -p "read_verilog $(RS_RTL); hierarchy -top rs_decoder; \
 	    synth -flatten -top rs_decoder; dfflibmap -liberty $(RS_LIBERTY); abc -D 8695 -liberty $(RS_LIBERTY); \
-	    opt_clean -purge; stat -liberty $(RS_LIBERTY); write_verilog -noattr $(RS_BUILD)/rs_decoder.v"
+	    rename -wire; opt_clean -purge; stat -liberty $(RS_LIBERTY); write_verilog -noattr $(RS_BUILD)/rs_decoder.v"
 	openroad -no_init -exit tests/unit/rs_decoder/rs_decoder_timing.tcl > $(RS_BUILD)/timing.log
 	grep -E "^worst slack|^Design area" $(RS_BUILD)/timing.log

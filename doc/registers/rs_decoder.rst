@@ -40,7 +40,7 @@ read as zero. Writes to read-only registers are ignored.
 The block counters, SYMBOLS_CORRECTED and STATUS change together in the
 decision cycle of a block (cycle H + n + 3 of the decoder's cycle table),
 which is before its first data codeword is offered. The "last block" is
-the last one decided. The two latency registers change in cycle c + 1
+the last one decided. The two latency registers change in cycle c + 2
 after the block's last codeword, and the latency is defined in the
 decoder's section 4.2. Every decided block increments BLOCKS_DECODED. An
 uncorrectable block also increments BLOCKS_UNCORRECTABLE, and a

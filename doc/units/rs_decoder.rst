@@ -97,7 +97,10 @@ A_m becomes A_m alpha^m + r_i, and the first codeword of a block loads
 r_i. After the last codeword A_m = r(alpha^m) with
 r(x) = sum of r_i x^(n-1-i), so the block's syndromes are
 S_k = A_(b+k) for k = 0 to c - 1. Keeping alpha^0 to alpha^32 instead of
-two sets of roots halves the constant multipliers.
+two sets of roots halves the constant multipliers. The codeword, its load
+and accumulate strobes and the field are registered before the
+accumulators, so each codeword reaches them one cycle after its
+transfer.
 
 3.3  Error locator
 ------------------
@@ -107,14 +110,20 @@ c iterations, one per cycle. The registers are the locator Lambda and
 the auxiliary polynomial B (17 coefficients each), the syndrome window
 T (17 bytes, T_j = S_(r-j) in iteration r, zero for r < j), the scale
 gamma and the length L. They start at Lambda = B = 1, gamma = 1, L = 0,
-T_0 = S_0. Iteration r (0 to c - 1) does the steps below in one cycle.
+T_0 = S_0. The discrepancy delta is a register as well and starts at
+S_0. Iteration r (0 to c - 1) does the steps below in one cycle.
 
-1. delta = sum of Lambda_j T_j over j = 0 to 16.
-2. Lambda_j becomes gamma Lambda_j + delta B_(j-1), with B_(-1) = 0.
-3. If delta is not zero and 2L <= r, B becomes the old Lambda,
+1. Lambda_j becomes gamma Lambda_j + delta B_(j-1), with B_(-1) = 0.
+2. If delta is not zero and 2L <= r, B becomes the old Lambda,
    L becomes r + 1 - L and gamma becomes delta. Otherwise B becomes x B.
-4. T shifts by one (T_j becomes T_(j-1)) and T_0 takes S_(r+1), or zero
+3. T shifts by one (T_j becomes T_(j-1)) and T_0 takes S_(r+1), or zero
    after the last iteration.
+4. delta becomes the sum of Lambda_j T_j over j = 0 to 16, formed from
+   the new Lambda and T of steps 1 and 3.
+
+Step 4 gives the discrepancy of iteration r + 1, so every iteration
+starts from registers. The results equal those of the usual order, in
+which delta is formed first from the old Lambda and T.
 
 Coefficients above x^16 are dropped. This changes no result of a block
 that ends with L <= 16, because L never decreases and the polynomials
@@ -127,7 +136,7 @@ uncorrectable in any case.
 Forney's algorithm needs an evaluator. The decoder uses the upper part
 of S(x) Lambda(x), which needs only the last 17 syndromes, so it follows
 from the window T left by the iterations. In 16 further cycles delta is
-formed as in step 1 with Lambda held and T shifting in zeros, and delta
+formed as in step 4 with Lambda held and T shifting in zeros, and delta
 of cycle k is
 
     Omega_k = sum of Lambda_j S_(c+k-j) over j = k + 1 to L.
@@ -187,11 +196,12 @@ back stage.
 ==================  =====================================================
 Cycle               Front stage
 ==================  =====================================================
-1                   start: Lambda, B, gamma, L, T_0 and h are loaded
-2 to c + 1          iterations r = 0 to c - 1
-c + 2               the locator is ready, the latency registers show it
-c + 2 to c + 17     evaluator
-c + 18 on           waiting for the back stage, hand-over when it is free
+1                   the last codeword enters the syndrome accumulators
+2                   start: Lambda, B, gamma, delta, L, T_0 and h are loaded
+3 to c + 2          iterations r = 0 to c - 1
+c + 3               the locator is ready, the latency registers show it
+c + 3 to c + 18     evaluator
+c + 19 on           waiting for the back stage, hand-over when it is free
 ==================  =====================================================
 
 ``codeword_ready`` is low from cycle 1 until the cycle after the
@@ -210,13 +220,13 @@ H + n + 4 on        read-out, at most one data codeword per cycle
 
 The locator latency of a block is the number of cycles from the
 transfer of its last codeword to the first cycle in which its locator is
-complete, which is c + 2 by the table above. It is at most 34 cycles,
+complete, which is c + 3 by the table above. It is at most 35 cycles,
 within the specification's limit of 38. A block never waits for the
 locator logic, because the front stage accepts a block only after
 handing the previous one over. The latency is measured by a counter
 that starts at the last transfer, and LOCATOR_LATENCY_LAST and
-LOCATOR_LATENCY_MAX are written in cycle c + 1, so they show the new
-value from cycle c + 2. A block with a parameter error has latency 2.
+LOCATOR_LATENCY_MAX are written in cycle c + 2, so they show the new
+value from cycle c + 3. A block with a parameter error has latency 3.
 
 4.3  Throughput
 ---------------
@@ -270,7 +280,7 @@ are sent unchanged.
 A block has a parameter error when c > 32, when c >= n, when n differs
 from the latched ``block_length``, or when it was ended at its 255th
 codeword without ``codeword_last``. The locator then runs no iteration
-(latency 2), the search runs as usual and finds no error, and the block
+(latency 3), the search runs as usual and finds no error, and the block
 is uncorrectable and sent unchanged as its first n - c codewords. When
 c >= n no codeword is sent, and if the block carried
 ``codeword_symbol_last`` the symbol gets no ``result_last``. Codewords
@@ -295,61 +305,89 @@ is accepted one cycle later.
 6.1  Iteration path
 -------------------
 
-The path of one iteration runs from the Lambda and T registers through
-17 products and their sum to delta, and from delta through the product
-delta B_(j-1) and the sum with gamma Lambda_j back into Lambda. It is the
-longest logic path of the chip. Three choices keep it short.
+The path of one iteration runs from the gamma, delta, Lambda and B
+registers through the products gamma Lambda_j and delta B_(j-1) and
+their sum to the new Lambda_j, and from there through the 17 products
+with the shifted window and their sum to the next delta. It is the
+longest logic path of the chip. The choices below keep it short.
 
-* The 17 products are summed as 15-bit carry-free products and reduced
-  once, so the field select sits after the sum and not in 17 places.
+* delta is a register (section 3.3), so the zero test and the
+  length-change select start from a register and not from the end of
+  the sum.
+* The two products of a locator cell are summed as 15-bit carry-free
+  products and reduced once, and so are the 17 products of delta. The
+  field select then sits after each sum.
 * Every XOR sum is one reduction operator per bit, which synthesis
   builds as a balanced tree.
-* The product delta B_(j-1) is formed from the eight columns
-  B_(j-1) x^k, which are ready early, so delta passes only one AND and a
-  three-level XOR tree (``gf_multiply_late``).
+* The 17 locator cells are split into six groups of three. Each group
+  has its own registers for gamma, delta, the field and the decoded
+  state, and its own length-change select, so no operand or select net
+  has more than about 72 loads. The copies carry the ``keep`` attribute
+  because synthesis would merge equal registers.
 
-The path that remains longest is delta, its zero test and the
-length-change select, which drives the 142 register selects of B, gamma
-and L.
+After the last iteration the gamma copies are loaded with 1 and the delta
+copies with 0. The locator update then gives Lambda unchanged, and the
+same logic forms the evaluator terms of section 3.4.
+
+The syndrome accumulators are driven by registered strobes, one set per
+group of four accumulators, for the same reason. This register costs one
+cycle of locator latency (section 4.2).
 
 6.2  Synthesis and timing
 -------------------------
 
-The unit was synthesized with Yosys and ABC (``make
-unit-rs_decoder-synth``) on the slow library (1.08 V, 125 C), and the
-netlist was timed in OpenROAD with the 8.695 ns clock and 250 ps of
-uncertainty. The synthesized netlist has no buffers, so its fanout was
-repaired first, without wires and without placement. The results are
-below.
+The unit was synthesized flat with Yosys and ABC (``make
+unit-rs_decoder-synth``, ``abc -D 8695``) on the slow library (1.08 V,
+125 C), as the chip flow does, so that constant multipliers fold into
+XOR networks. The netlist was timed in OpenROAD with the 8.695 ns clock
+and 250 ps of uncertainty after fanout repair (``repair_design``),
+without wires and without placement. Note that this repair leaves nets
+of more than about 100 loads unbuffered, which is why the copies of
+section 6.1 are made in the RTL. Ports are unconstrained, so only
+register-to-register paths count. The results are below, for the
+restructured iteration and for the previous one with delta formed at
+the start of the cycle.
 
-=========================================  ======================
-Figure                                     Result
-=========================================  ======================
-cells after synthesis                      18,072
-of which flip-flops                        1,525
-cell area                                  252,028 um2
-worst slack after fanout repair            -3.66 ns
-worst slack after sizing and cloning       +0.90 ns
-cell area after sizing and cloning         255,313 um2
-=========================================  ======================
+=========================================  ==============  ==============
+Figure                                     Previous        Restructured
+=========================================  ==============  ==============
+cells after synthesis                      18,030          18,155
+of which flip-flops                        1,525           1,674
+cell area                                  252,000 um2     256,400 um2
+worst slack                                -4.02 ns        +2.08 ns
+worst slack with 5% on-chip variation      -4.63 ns        +1.78 ns
+=========================================  ==============  ==============
 
-The sections take the cells below, each synthesized alone.
+The ten worst endpoints of each version are listed below, with 5% on-chip
+variation. Before the change they all start at Lambda and end at gamma
+and L, through the combinational delta and a 132-load net. After it they
+start at a delta copy and end at a delta register, through one locator
+update and the sum of the next delta.
 
-==========================  ======  ==========
-Module                      Cells   Flip-flops
-==========================  ======  ==========
-``rs_syndrome``             3,241   264
-``rs_berlekamp_massey``     9,617   449
-``rs_chien_forney``         4,747   606
-``rs_readout``              710     72
-==========================  ======  ==========
+==========  ==============================  ==========  ==============================
+Previous    Endpoint                        Now         Endpoint
+==========  ==============================  ==========  ==============================
+-4.63 ns    ``gamma[6]``                    +1.78 ns    ``delta_copy[36]``
+-4.63 ns    ``gamma[5]``                    +1.78 ns    ``delta_copy[20]``
+-4.62 ns    ``gamma[3]``                    +1.78 ns    ``delta_copy[12]``
+-4.61 ns    ``gamma[1]``                    +1.78 ns    ``delta_copy[28]``
+-4.61 ns    ``gamma[7]``                    +1.78 ns    ``delta_copy[44]``
+-4.61 ns    ``gamma[4]``                    +1.82 ns    ``delta[5]``
+-4.57 ns    ``gamma[2]``                    +1.82 ns    ``delta[4]``
+-4.53 ns    ``locator_length[1]``           +1.84 ns    ``delta_copy[4]``
+-4.53 ns    ``locator_length[2]``           +1.88 ns    ``delta[0]``
+-4.53 ns    ``locator_length[3]``           +1.91 ns    ``delta_copy[2]``
+==========  ==============================  ==========  ==============================
 
-The iteration needs 50 general multipliers (17 for delta, 17 for gamma
-Lambda and 16 for delta B), about 150 cells each with both field
-polynomials. The decoder is therefore about three times the 6,500 cells
-that the architecture plan assumes for it. The slack was found without
-wires and without on-chip variation, so it is an estimate, and the
-iteration logic should be placed as one compact group.
+Below +2.0 ns with variation there are only 24 delta copy and 4 delta
+endpoints. ``make unit-rs_decoder-synth`` reads the files in another
+order and gives +2.17 ns and +1.87 ns for the same RTL. Before the change, 128 window, 128 auxiliary and 249 syndrome
+endpoints were also below +1.5 ns. The iteration needs 50 general
+multipliers (17 for gamma Lambda, 16 for delta B and 17 for delta), about
+150 cells each with both field polynomials, so the decoder remains about
+three times the 6,500 cells of the architecture plan. The slack was found
+without wires, so the iteration logic should still be placed as one
+compact group.
 
 7  Verification
 ===============
@@ -388,9 +426,12 @@ stall                                  random gaps on both streams (seed 3)     
 reset                                  random gaps and a reset at codeword 9000, then the   pass
                                        whole stream, with the first cycle after reset
 length-change test as 2L < r           broken copy in the build folder, plain run           fails, 612
-parameter error ignored                broken copy in the build folder, plain run           fails, 9
+delta copies kept after the last       broken copy in the build folder, plain run           fails, 365
+iteration
+parameter error ignored                broken copy in the build folder, plain run           fails, 25
 =====================================  ===================================================  =========
 
-The worst locator latency measured in every run is 34 cycles. The gate
+The worst locator latency measured in every run is 35 cycles. The chip
+testbench passed all 13 of its items with these cases. The gate
 netlist has not been simulated, and the reset was tested only with its
 one-cycle minimum length at one point of the stream.
