@@ -24,6 +24,7 @@ unit-perspective_sampler:
 	    exit $${PIPESTATUS[0]}
 
 # OpenSTA does not read signed net declarations, so the flag is dropped.
+# autoname gives the flip-flops their register names for the path reports.
 synth-perspective_sampler:
 	mkdir -p $(SAMPLER_BUILD)
 	yosys -q -l $(SAMPLER_BUILD)/synth.log -p " \
@@ -35,6 +36,7 @@ synth-perspective_sampler:
 	    dfflibmap -liberty $(SAMPLER_LIB); \
 	    abc -D 8695 -liberty $(SAMPLER_LIB); \
 	    opt_clean; \
+	    autoname; \
 	    stat -liberty $(SAMPLER_LIB); \
 	    write_verilog -noattr $(SAMPLER_BUILD)/perspective_sampler.v"
 	sed -i 's/wire signed /wire /' $(SAMPLER_BUILD)/perspective_sampler.v

@@ -629,6 +629,17 @@ module perspective_sampler #(
     wire [8*LANES-1:0] sample;
     wire [6*LANES-1:0] sample_row;
     wire [6*LANES-1:0] sample_column;
+    wire [LANES-1:0]   sample_first;
+    wire [LANES-1:0]   sample_complete;
+    reg  [5:0]         last_column;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_column <= 6'd0;
+        end else begin
+            last_column <= active_size[5:0] - 6'd1;
+        end
+    end
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : interpolators
@@ -645,10 +656,13 @@ module perspective_sampler #(
                 .in_column     (issue_column[6*lane +: 6]),
                 .region0       (region0),
                 .region1       (region1),
+                .last_column   (last_column),
                 .out_valid     (sample_valid[lane]),
                 .out_sample    (sample[8*lane +: 8]),
                 .out_row       (sample_row[6*lane +: 6]),
-                .out_column    (sample_column[6*lane +: 6])
+                .out_column    (sample_column[6*lane +: 6]),
+                .out_first     (sample_first[lane]),
+                .out_complete  (sample_complete[lane])
             );
         end
     endgenerate
@@ -667,6 +681,8 @@ module perspective_sampler #(
         .sample             (sample),
         .sample_row         (sample_row),
         .sample_column      (sample_column),
+        .sample_first       (sample_first),
+        .sample_complete    (sample_complete),
         .grid_write         (grid_write),
         .grid_write_address (grid_write_address),
         .grid_write_data    (grid_write_data),

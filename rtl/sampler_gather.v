@@ -12,6 +12,8 @@ module sampler_gather #(
     input  wire [8*LANES-1:0] sample,
     input  wire [6*LANES-1:0] sample_row,
     input  wire [6*LANES-1:0] sample_column,
+    input  wire [LANES-1:0]   sample_first,
+    input  wire [LANES-1:0]   sample_complete,
     output reg                grid_write,
     output reg  [8:0]         grid_write_address,
     output reg  [63:0]        grid_write_data,
@@ -25,21 +27,19 @@ module sampler_gather #(
     reg  [63:0] gather_data;
     reg  [8:0]  gather_address;
 
-    // The size is held for the whole symbol, so its last index is
-    // registered to keep the subtraction off the word completion path.
-    reg  [5:0]  last_index;
+    // The size is held for the whole symbol, so the last word address
+    // is registered. The word start and completion flags come registered
+    // with each sample.
     reg  [8:0]  last_address;
-    wire [5:0]  size_index;
+    wire [5:0]  last_index;
 
-    assign size_index = size[5:0] - 6'd1;
+    assign last_index = size[5:0] - 6'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_index <= 6'd0;
             last_address <= 9'd0;
         end else begin
-            last_index <= size_index;
-            last_address <= {size_index, size_index[5:3]};
+            last_address <= {last_index, last_index[5:3]};
         end
     end
 
@@ -74,14 +74,14 @@ module sampler_gather #(
                 row = sample_row[6*lane +: 6];
                 column = sample_column[6*lane +: 6];
 
-                if (column[2:0] == 3'd0) begin
+                if (sample_first[lane]) begin
                     word = 64'd0;
                     address = {row, column[5:3]};
                 end
 
                 word[{column[2:0], 3'b000} +: 8] = sample[8*lane +: 8];
 
-                complete = (column[2:0] == 3'd7) || (column == last_index);
+                complete = sample_complete[lane];
                 if (complete && first_valid) begin
                     second_valid = 1'b1;
                     second_data = word;

@@ -43,7 +43,7 @@ module sampler_planner #(
 
     // Equal block fields replace the subtraction, which keeps the region
     // tests short on the planner's decision path.
-    function fits;
+    function automatic fits;
         input [4:0] block_x;
         input [5:0] block_y;
         input       known;
@@ -58,7 +58,7 @@ module sampler_planner #(
         end
     endfunction
 
-    function [4:0] choose_x;
+    function automatic [4:0] choose_x;
         input [6:0] pixel_x;
         input       negative;
         reg   [6:0] behind;
@@ -72,7 +72,7 @@ module sampler_planner #(
         end
     endfunction
 
-    function [5:0] choose_y;
+    function automatic [5:0] choose_y;
         input [6:0] pixel_y;
         input       negative;
         reg   [6:0] behind;

@@ -44,6 +44,7 @@ module sampler_projection (
     reg         lead_valid;
     reg  [23:0] lead_w;
     reg  [3:0]  lead_shift;
+    reg  [3:0]  lead_shift_right;
     reg  [28:0] lead_x;
     reg  [28:0] lead_y;
     reg  [5:0]  lead_row;
@@ -54,6 +55,7 @@ module sampler_projection (
             lead_valid <= 1'b0;
             lead_w <= 24'd0;
             lead_shift <= 4'd0;
+            lead_shift_right <= 4'd0;
             lead_x <= 29'd0;
             lead_y <= 29'd0;
             lead_row <= 6'd0;
@@ -62,6 +64,7 @@ module sampler_projection (
             lead_valid <= in_valid;
             lead_w <= w_clamped;
             lead_shift <= shift;
+            lead_shift_right <= 4'd12 - shift;
             lead_x <= in_x;
             lead_y <= in_y;
             lead_row <= in_row;
@@ -81,8 +84,8 @@ module sampler_projection (
 
     always @(*) begin
         mantissa = lead_w << lead_shift;
-        x_shifted = $signed(lead_x) >>> (4'd12 - lead_shift);
-        y_shifted = $signed(lead_y) >>> (4'd12 - lead_shift);
+        x_shifted = $signed(lead_x) >>> lead_shift_right;
+        y_shifted = $signed(lead_y) >>> lead_shift_right;
 
         if (x_shifted[28]) begin
             x_truncated = 16'd0;
@@ -139,10 +142,12 @@ module sampler_projection (
         .slope   (slope)
     );
 
+    // The correction is split into two 9 x 5 products in the table stage,
+    // which has time to spare after the lookup.
     reg         table_valid;
     reg  [14:0] table_base;
-    reg  [8:0]  table_slope;
-    reg  [9:0]  table_delta;
+    reg  [13:0] table_correction_low;
+    reg  [13:0] table_correction_high;
     reg  [15:0] table_x;
     reg  [15:0] table_y;
     reg  [5:0]  table_row;
@@ -152,8 +157,8 @@ module sampler_projection (
         if (!rst_n) begin
             table_valid <= 1'b0;
             table_base <= 15'd0;
-            table_slope <= 9'd0;
-            table_delta <= 10'd0;
+            table_correction_low <= 14'd0;
+            table_correction_high <= 14'd0;
             table_x <= 16'd0;
             table_y <= 16'd0;
             table_row <= 6'd0;
@@ -161,8 +166,8 @@ module sampler_projection (
         end else begin
             table_valid <= norm_valid;
             table_base <= base;
-            table_slope <= slope;
-            table_delta <= norm_mantissa[9:0];
+            table_correction_low <= slope * norm_mantissa[4:0];
+            table_correction_high <= slope * norm_mantissa[9:5];
             table_x <= norm_x;
             table_y <= norm_y;
             table_row <= norm_row;
@@ -177,7 +182,7 @@ module sampler_projection (
     wire [18:0] correction;
     wire [14:0] reciprocal;
 
-    assign correction = table_slope * table_delta;
+    assign correction = {5'd0, table_correction_low} + {table_correction_high, 5'd0};
     assign reciprocal = table_base - {6'd0, correction[18:10]};
 
     reg         recip_valid;
@@ -209,29 +214,36 @@ module sampler_projection (
     // Partial products
     // ------------------------------------------------------------------------
 
+    // Three 16 x 5 products per coordinate, summed in the position stage
     reg         product_valid;
-    reg  [23:0] product_x_low;
-    reg  [22:0] product_x_high;
-    reg  [23:0] product_y_low;
-    reg  [22:0] product_y_high;
+    reg  [20:0] product_x_low;
+    reg  [20:0] product_x_middle;
+    reg  [20:0] product_x_high;
+    reg  [20:0] product_y_low;
+    reg  [20:0] product_y_middle;
+    reg  [20:0] product_y_high;
     reg  [5:0]  product_row;
     reg  [5:0]  product_column;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
-            product_x_low <= 24'd0;
-            product_x_high <= 23'd0;
-            product_y_low <= 24'd0;
-            product_y_high <= 23'd0;
+            product_x_low <= 21'd0;
+            product_x_middle <= 21'd0;
+            product_x_high <= 21'd0;
+            product_y_low <= 21'd0;
+            product_y_middle <= 21'd0;
+            product_y_high <= 21'd0;
             product_row <= 6'd0;
             product_column <= 6'd0;
         end else begin
             product_valid <= recip_valid;
-            product_x_low <= recip_x * recip_value[7:0];
-            product_x_high <= recip_x * recip_value[14:8];
-            product_y_low <= recip_y * recip_value[7:0];
-            product_y_high <= recip_y * recip_value[14:8];
+            product_x_low <= recip_x * recip_value[4:0];
+            product_x_middle <= recip_x * recip_value[9:5];
+            product_x_high <= recip_x * recip_value[14:10];
+            product_y_low <= recip_y * recip_value[4:0];
+            product_y_middle <= recip_y * recip_value[9:5];
+            product_y_high <= recip_y * recip_value[14:10];
             product_row <= recip_row;
             product_column <= recip_column;
         end
@@ -246,8 +258,8 @@ module sampler_projection (
     wire [12:0] x_whole;
     wire [12:0] y_whole;
 
-    assign x_full = {7'd0, product_x_low} + {product_x_high, 8'd0};
-    assign y_full = {7'd0, product_y_low} + {product_y_high, 8'd0};
+    assign x_full = {10'd0, product_x_low} + {5'd0, product_x_middle, 5'd0} + {product_x_high, 10'd0};
+    assign y_full = {10'd0, product_y_low} + {5'd0, product_y_middle, 5'd0} + {product_y_high, 10'd0};
     assign x_whole = x_full[30:18];
     assign y_whole = y_full[30:18];
 

@@ -74,30 +74,48 @@ module sampler_setup (
             6'd3:    {operand_a, operand_b} = {{4{dx2[12]}}, dx2, dy3};
             6'd4:    {operand_a, operand_b} = {{4{dx1[12]}}, dx1, dy3};
             6'd5:    {operand_a, operand_b} = {{4{dx3[12]}}, dx3, dy1};
-            6'd41:   {operand_a, operand_b} = {step_g, sx1};
-            6'd42:   {operand_a, operand_b} = {step_g, sy1};
-            6'd43:   {operand_a, operand_b} = {step_h, sx3};
-            6'd44:   {operand_a, operand_b} = {step_h, sy3};
-            6'd45:   {operand_a, operand_b} = {10'd0, size, sx0};
-            6'd46:   {operand_a, operand_b} = {10'd0, size, sy0};
+            6'd40:   {operand_a, operand_b} = {step_g, sx1};
+            6'd41:   {operand_a, operand_b} = {step_g, sy1};
+            6'd42:   {operand_a, operand_b} = {step_h, sx3};
+            6'd43:   {operand_a, operand_b} = {step_h, sy3};
+            6'd44:   {operand_a, operand_b} = {10'd0, size, sx0};
+            6'd45:   {operand_a, operand_b} = {10'd0, size, sy0};
             default: {operand_a, operand_b} = 30'd0;
         endcase
     end
 
-    // Operands are registered before the multiplier, so a product is
-    // ready two steps after its operands are chosen.
+    // Operands are registered before the multiplier, and the multiplier
+    // keeps three partial products of factor_a with bits 4 to 0, 8 to 5
+    // and 12 to 9 of factor_b. A product is therefore ready three steps
+    // after its operands are chosen.
     reg  signed [16:0] factor_a;
     reg  signed [12:0] factor_b;
+    reg  signed [22:0] partial_low;
+    reg  signed [21:0] partial_middle;
+    reg  signed [20:0] partial_high;
+
+    wire signed [5:0]  factor_b_low = {1'b0, factor_b[4:0]};
+    wire signed [4:0]  factor_b_middle = {1'b0, factor_b[8:5]};
+    wire signed [3:0]  factor_b_high = factor_b[12:9];
+    wire signed [29:0] partial_sum = {{7{partial_low[22]}}, partial_low}
+                                     + {{3{partial_middle[21]}}, partial_middle, 5'd0}
+                                     + {partial_high, 9'd0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             factor_a <= 17'sd0;
             factor_b <= 13'sd0;
+            partial_low <= 23'sd0;
+            partial_middle <= 22'sd0;
+            partial_high <= 21'sd0;
             product <= 30'sd0;
         end else begin
             factor_a <= operand_a;
             factor_b <= operand_b;
-            product <= factor_a * factor_b;
+            partial_low <= factor_a * factor_b_low;
+            partial_middle <= factor_a * factor_b_middle;
+            partial_high <= factor_a * factor_b_high;
+            product <= partial_sum;
         end
     end
 
@@ -106,22 +124,20 @@ module sampler_setup (
     // ------------------------------------------------------------------------
 
     reg  signed [25:0] denominator;
-    reg  signed [25:0] g_numerator;
-    reg  signed [25:0] h_numerator;
+    reg  signed [25:0] numerator;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             denominator <= 26'sd0;
-            g_numerator <= 26'sd0;
-            h_numerator <= 26'sd0;
+            numerator <= 26'sd0;
         end else begin
             case (step)
-                6'd2: denominator <= product[25:0];
-                6'd3: denominator <= denominator - product[25:0];
-                6'd4: g_numerator <= product[25:0];
-                6'd5: g_numerator <= g_numerator - product[25:0];
-                6'd6: h_numerator <= product[25:0];
-                6'd7: h_numerator <= h_numerator - product[25:0];
+                6'd3: denominator <= product[25:0];
+                6'd4: denominator <= denominator - product[25:0];
+                6'd5: numerator <= product[25:0];
+                6'd6: numerator <= numerator - product[25:0];
+                6'd7: numerator <= product[25:0];
+                6'd8: numerator <= numerator - product[25:0];
                 default: ;
             endcase
         end
@@ -132,45 +148,57 @@ module sampler_setup (
     // ------------------------------------------------------------------------
 
     // Steps 7 and 24 load g and h, and the 16 steps after each form one
-    // quotient bit apiece. Step 7 still sees h_numerator unfinished, which
-    // is why g goes first.
-    wire        load_g = (step == 6'd7);
-    wire        load_h = (step == 6'd24);
+    // quotient bit apiece. Both numerators share one register, so no
+    // multiplexer stands before the negation. Step 7 loads g in the cycle
+    // that the first product of h overwrites it.
+    reg         load_g;
+    reg         load_h;
     wire        store_g = (step == 6'd24);
     wire        store_h = (step == 6'd41);
 
-    wire signed [25:0] dividend = load_g ? g_numerator : h_numerator;
-    wire [25:0] dividend_magnitude = dividend[25] ? -dividend : dividend;
+    wire [25:0] dividend_magnitude = (numerator ^ {26{numerator[25]}}) + {25'd0, numerator[25]};
     wire [25:0] divisor_magnitude = denominator[25] ? -denominator : denominator;
 
-    reg  [25:0] remainder;
+    // Non-restoring division, so the choice of adding or subtracting the
+    // divisor comes from the sign bit of a register and no multiplexer
+    // follows the adder. Its quotient bits equal those of restoring
+    // division. The overflow test is made in the first step after the
+    // load, away from the negation.
+    reg  signed [27:0] partial;
     reg  [25:0] divisor;
     reg  [15:0] quotient;
+    reg         first_step;
     reg         overflow;
     reg         negative;
 
-    wire [26:0] doubled = {remainder, 1'b0};
-    wire        subtract = (doubled >= {1'b0, divisor});
-    wire [26:0] reduced = doubled - {1'b0, divisor};
+    wire signed [27:0] divisor_wide = {2'b00, divisor};
+    wire signed [27:0] partial_doubled = partial <<< 1;
+    wire signed [27:0] partial_next = partial[27] ? partial_doubled + divisor_wide : partial_doubled - divisor_wide;
+    wire signed [27:0] excess = partial - divisor_wide;
     wire [15:0] magnitude = overflow ? 16'hFFFF : quotient;
     wire [16:0] quotient_signed = negative ? -{1'b0, magnitude} : {1'b0, magnitude};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            remainder <= 26'd0;
+            partial <= 28'sd0;
             divisor <= 26'd0;
             quotient <= 16'd0;
+            first_step <= 1'b0;
             overflow <= 1'b0;
             negative <= 1'b0;
         end else if (load_g || load_h) begin
-            remainder <= dividend_magnitude;
+            partial <= {2'b00, dividend_magnitude};
             divisor <= divisor_magnitude;
             quotient <= 16'd0;
-            overflow <= (dividend_magnitude >= divisor_magnitude);
-            negative <= dividend[25] ^ denominator[25];
+            first_step <= 1'b1;
+            negative <= numerator[25] ^ denominator[25];
         end else begin
-            remainder <= subtract ? reduced[25:0] : doubled[25:0];
-            quotient <= {quotient[14:0], subtract};
+            partial <= partial_next;
+            quotient <= {quotient[14:0], !partial_next[27]};
+            first_step <= 1'b0;
+            if (first_step) begin
+                overflow <= !excess[27];
+            end
         end
     end
 
@@ -189,17 +217,50 @@ module sampler_setup (
     wire signed [20:0] span_x3 = {edge_x3, 8'd0};
     wire signed [20:0] span_y3 = {edge_y3, 8'd0};
 
-    wire signed [21:0] sum_ab = step_a + step_b;
-    wire signed [21:0] sum_de = step_d + step_e;
     wire signed [17:0] sum_gh = step_g + step_h;
 
-    wire signed [12:0] ux = edge_x1 + (sx2 - sx3);
-    wire signed [12:0] uy = edge_y1 + (sy2 - sy3);
-    wire signed [12:0] vx = edge_x3 + (sx2 - sx1);
-    wire signed [12:0] vy = edge_y3 + (sy2 - sy1);
+    // Sums and walk terms are registered ahead of the steps that store
+    // them. The steps and corners they read are final by then, because
+    // corners are not written while the setup is busy.
+    reg  signed [21:0] sum_ab;
+    reg  signed [21:0] sum_de;
+    reg  signed [12:0] ux;
+    reg  signed [12:0] uy;
+    reg         vx_negative;
+    reg         vy_negative;
+    reg         walk_transposed;
+    reg         walk_x_negative;
+    reg         walk_y_negative;
+
     wire [12:0] ux_magnitude = ux[12] ? -ux : ux;
     wire [12:0] uy_magnitude = uy[12] ? -uy : uy;
     wire        walk_columns = (uy_magnitude > ux_magnitude);
+    wire signed [12:0] vx = edge_x3 + (sx2 - sx1);
+    wire signed [12:0] vy = edge_y3 + (sy2 - sy1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_ab <= 22'sd0;
+            sum_de <= 22'sd0;
+            ux <= 13'sd0;
+            uy <= 13'sd0;
+            vx_negative <= 1'b0;
+            vy_negative <= 1'b0;
+            walk_transposed <= 1'b0;
+            walk_x_negative <= 1'b0;
+            walk_y_negative <= 1'b0;
+        end else begin
+            sum_ab <= step_a + step_b;
+            sum_de <= step_d + step_e;
+            ux <= edge_x1 + (sx2 - sx3);
+            uy <= edge_y1 + (sy2 - sy3);
+            vx_negative <= vx[12];
+            vy_negative <= vy[12];
+            walk_transposed <= walk_columns;
+            walk_x_negative <= walk_columns ? vx_negative : ux[12];
+            walk_y_negative <= walk_columns ? vy_negative : uy[12];
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -232,9 +293,9 @@ module sampler_setup (
                 6'd48: begin
                     start_y <= {product[20:0], 8'd0} + {{8{sum_de[21]}}, sum_de[21:1]};
                     start_w <= {2'b00, size, 16'd0} + {{8{sum_gh[17]}}, sum_gh[17:1]};
-                    transpose <= walk_columns;
-                    x_negative <= walk_columns ? vx[12] : ux[12];
-                    y_negative <= walk_columns ? vy[12] : uy[12];
+                    transpose <= walk_transposed;
+                    x_negative <= walk_x_negative;
+                    y_negative <= walk_y_negative;
                     symbol_size <= size;
                 end
                 default: ;
@@ -245,6 +306,17 @@ module sampler_setup (
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
+
+    // The divider loads are decoded a step early.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_g <= 1'b0;
+            load_h <= 1'b0;
+        end else begin
+            load_g <= (step == 6'd6);
+            load_h <= (step == 6'd23);
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -20,6 +20,7 @@ set_max_fanout 16 [current_design]
 repair_design
 puts "after buffering"
 report_worst_slack -max -digits 3
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary -digits 3
 
 # Sizing and cloning as the flow will do, with the 1 ns margin as target
 repair_timing -setup -setup_margin 1.0
