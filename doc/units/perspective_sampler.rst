@@ -38,7 +38,8 @@ Module                          Instances     Contents
 ``sampler_projection``          LANES         clamp, leading one, normalization, reciprocal,
                                               position
 ``sampler_reciprocal_table``    LANES         64-entry reciprocal base and slope table
-``sampler_planner``             1             skid register, fetch planner, issue stage
+``sampler_planner``             1             skid register, fetch planner, issue stage,
+                                              planner clock gate
 ``sampler_interpolator``        LANES         2 x 2 pixel selection, bilinear interpolation
 ``sampler_gather``              1             gather register, word buffer, grid outputs
 ==============================  ============  ==============================================
@@ -125,8 +126,8 @@ and N is SIZE.
    Y0  = ((N y0) << 8) + ((d + e) >> 1)
    W0  = (N << 16) + ((g + h) >> 1)
 
-div(p, q) has the magnitude floor(|p| 2^16 / |q|), saturated at 65535
-when |p| >= |q| (which includes q = 0), and is negative when p and q
+div(p, q) has the magnitude ``floor(|p| 2^16 / |q|)``, saturated at 65535
+when ``|p| >= |q|`` (which includes q = 0), and is negative when p and q
 have opposite signs. g and h therefore lie strictly between -1 and 1,
 which covers any convex view of a square with less than a 2 : 1 ratio
 between opposite edges.
@@ -158,7 +159,7 @@ a fetch. With
    ux = (x1 - x0) + (x2 - x3)      uy = (y1 - y0) + (y2 - y3)
    vx = (x3 - x0) + (x2 - x1)      vy = (y3 - y0) + (y2 - y1)
 
-the walk is transposed when |uy| > |ux|. A symbol turned by more than
+the walk is transposed when ``|uy| > |ux|``. A symbol turned by more than
 45 degrees is therefore walked down its columns. Walk position (i, j)
 is then module (r, c) = (j, i), the inner step is (b, e, h) and the
 outer step (a, d, g). Otherwise (i, j) is (r, c), the inner step is
@@ -305,7 +306,7 @@ Cycle  Stage            Work
 0      generator        (X, Y, W) of the module, issue
 1      leading one      clamp W, normalizing shift s
 2      normalize        shifts of W, X and Y
-3      table            reciprocal table lookup
+3      table            reciprocal table lookup, correction products
 4      reciprocal       R
 5      product          partial products of Xt R and Yt R
 6      position         x, y
@@ -412,30 +413,116 @@ region. The first gave 832 mismatching words and the second 1,245.
 8  Implementation
 =================
 
+8.1  Synthesis and timing
+-------------------------
+
 ``make synth-perspective_sampler`` synthesizes the unit at LANES = 2
 with Yosys onto the slow-corner library and times it with OpenROAD at
 8.695 ns with 250 ps of uncertainty. High-fanout nets are buffered
 first, and the gates on failing paths are then sized and cloned toward
 a 1 ns margin. No placement is done and wires add only their load
-model, so the figures below are estimates.
+model, so the figures are estimates. The first placement of the whole
+chip cost about 2 to 2.5 ns of wire delay on the planner's paths, so
+every register path of the unit must keep at least 2.0 ns of slack
+after buffering. The figures of the synthesized unit are given in the
+table below.
 
 =================================  ==================
 Figure                             Value
 =================================  ==================
-Cells after synthesis              26,763
-Flip-flops                         3,250
-Clock gates                        4
-Cell area after sizing             404,000 um2
-Worst setup slack, buffered        +0.15 ns
-Worst setup slack, sized           +1.02 ns
+Cells after synthesis              26,381
+Flip-flops                         3,665
+Clock gates                        5
+Cell area after buffering          413,800 um2
+Worst setup slack, buffered        +2.08 ns
+Planner clock gate enable slack    +3.81 ns
 =================================  ==================
 
+Sizing finds no path below its 1 ns target, so the buffered figures are
+final. The clock gate of the planner data is checked against an ideal
+clock here. In the placed chip its enable loses the insertion delay of
+the gated branch.
+
+8.2  Path structure
+-------------------
+
+The decision and coordinate paths are kept short as follows. None of
+these measures moves a module by a cycle, so the model, the cycle
+counts of section 7 and the 49-cycle setup are unchanged.
+
+* The planner forms, for every arriving module, the region it would
+  request and whether that region also holds each other module of its
+  group. These terms are registered with the group, so the decision
+  only selects among flags. Region tests compare block fields for
+  equality instead of subtracting.
+* The planner data registers run on their own gated clock, enabled by
+  the load decision. The decision then drives one clock gate instead of
+  about a hundred multiplexer inputs.
+* Each lane holds its next coordinate step in a register, chosen a
+  cycle early from the wrap flag. The row start adds its first outer
+  step in the PREPARE cycle.
+* Each interpolator decodes its row and column choice into one-hot
+  select registers, and flags the first and the last module of a grid
+  word, one stage early. The gather register works from those flags.
+* The projection forms the reciprocal's correction as two 9 x 5
+  products in the table stage, and the products Xt R and Yt R as three
+  16 x 5 products each, summed in the position stage. The right shift
+  of X and Y is registered with the leading one.
+* The setup multiplier keeps three partial products for one step, so a
+  product is ready three steps after its operands are chosen, and the
+  coefficient operands are chosen one step earlier to match. The
+  divider is non-restoring, with g and h sharing one numerator
+  register. The coefficient sums and the walk terms are registered
+  before the steps that store them.
+
+8.3  Results
+------------
+
+The slack after buffering of the ten endpoints that were worst before
+the restructuring is compared below with the slack of the same
+registers now.
+
+=================================  ==========  ==========
+Endpoint register                  Before      After
+=================================  ==========  ==========
+``lanes[1].x``                     +0.15 ns    +2.27 ns
+``lanes[0].x``                     +0.19 ns    +2.35 ns
+``u_planner.plan_x``               +0.19 ns    +7.17 ns
+``u_planner.plan_y``               +0.19 ns    +7.17 ns
+``u_planner.plan_row``             +0.19 ns    +7.17 ns
+``u_planner.plan_column``          +0.19 ns    +7.18 ns
+``lanes[0].y``                     +0.27 ns    +2.66 ns
+``u_planner.pending_x``            +0.31 ns    +6.05 ns
+``u_planner.pending_y``            +0.31 ns    +6.05 ns
+``u_planner.pending_row``          +0.31 ns    +6.08 ns
+=================================  ==========  ==========
+
+The ten worst endpoints now are listed below. The planner's worst
+endpoint is ``plan_valid`` at +3.32 ns.
+
+======  ===============================================  ========
+Rank    Startpoint to endpoint                           Slack
+======  ===============================================  ========
+1       ``active_size`` to ``lanes[0].step_y``           +2.08 ns
+2       ``row_y`` to ``row_y``                           +2.11 ns
+3       ``active_size`` to ``lanes[0].step_x``           +2.12 ns
+4       ``active_size`` to ``lanes[0].step_w``           +2.15 ns
+5       ``row_y`` to ``lanes[1].y``                      +2.18 ns
+6       ``row_x`` to ``row_x``                           +2.18 ns
+7       ``norm_mantissa`` to ``table_correction_high``   +2.26 ns
+8       ``recip_value`` to ``product_y_high``            +2.26 ns
+9       ``recip_value`` to ``product_x_middle``          +2.26 ns
+10      ``recip_value`` to ``product_x_high``            +2.26 ns
+======  ===============================================  ========
+
+The remaining margin lies in the 29-bit coordinate adders of the
+generator and in the lane step selection, which drives 83 multiplexer
+inputs. Yosys maps the adders as ripple-carry chains, and the slack of
+these paths moved by up to 0.3 ns when unrelated logic of the unit
+changed.
+
 The cell count is about three times the planned 8,000. The largest
-parts are the two projection pipelines (about 4,100 cells each), the two
-interpolators (about 2,900 each, mostly the selection of four pixels
-from the region registers), the setup stage (about 5,500) and the two
-256-bit region registers themselves. The paths nearest the limit run
-from the planner's held group through the region tests to its own
-registers, and from the lane counters through the coordinate adders.
-Gate-level simulation and a bench on the kit SRAM models of the tile
-store were not run.
+parts are the two projection pipelines, the two interpolators (mostly
+the selection of four pixels from the region registers), the setup
+stage and the two 256-bit region registers. Gate-level simulation and a
+bench on the kit SRAM models of the tile store were not run.
