@@ -394,12 +394,16 @@ module perspective_sampler #(
             localparam [6:0] LANE_INDEX = lane;
 
             // The wrap flag and the step of the next cycle are formed a cycle
-            // early, so the coordinate adders start from registers.
+            // early, so the coordinate adders start from registers. A lane
+            // that wraps now cannot wrap in the next cycle, because N is at
+            // least 8 and at least twice LANES, so the next wrap is tested
+            // on the column two steps ahead without wrapping it first.
             wire [6:0]  column_sum = {1'b0, column} + LANE_COUNT;
             wire [6:0]  column_wrapped = column_sum - active_size;
             wire [6:0]  column_next = wraps ? column_wrapped : column_sum;
-            wire [6:0]  column_ahead = column_next + LANE_COUNT;
-            wire [6:0]  wrapped_ahead = column_ahead - active_size;
+            wire [6:0]  column_ahead = {1'b0, column} + {LANE_COUNT[5:0], 1'b0};
+            wire [2:0]  wrapped_ahead = column_ahead[2:0] - active_size[2:0];
+            wire        wraps_ahead = !wraps && (column_ahead >= active_size);
             wire [6:0]  first_ahead = LANE_INDEX + LANE_COUNT;
             wire [6:0]  first_wrapped = first_ahead - active_size;
             wire        from_row = (state == RUN) && wraps;
@@ -413,7 +417,7 @@ module perspective_sampler #(
                 if (state == PREPARE) begin
                     multiple = (first_ahead >= active_size) ? first_wrapped[2:0] : LANE_COUNT[2:0];
                 end else begin
-                    multiple = (column_ahead >= active_size) ? wrapped_ahead[2:0] : LANE_COUNT[2:0];
+                    multiple = wraps_ahead ? wrapped_ahead : LANE_COUNT[2:0];
                 end
                 case (multiple)
                     3'd1:    {next_step_x, next_step_y, next_step_w} = {inner_x, inner_y, inner_w};
@@ -480,7 +484,7 @@ module perspective_sampler #(
                     row <= row + 6'd1;
                     column <= column_next[5:0];
                     valid <= valid && (row != active_size[5:0] - 6'd1);
-                    wraps <= (column_ahead >= active_size);
+                    wraps <= wraps_ahead;
                     step_x <= next_step_x;
                     step_y <= next_step_y;
                     step_w <= next_step_w;
@@ -489,7 +493,7 @@ module perspective_sampler #(
                     y <= y + step_y;
                     w <= w + step_w;
                     column <= column_next[5:0];
-                    wraps <= (column_ahead >= active_size);
+                    wraps <= wraps_ahead;
                     step_x <= next_step_x;
                     step_y <= next_step_y;
                     step_w <= next_step_w;
@@ -625,12 +629,12 @@ module perspective_sampler #(
     // Interpolators
     // ------------------------------------------------------------------------
 
-    wire [LANES-1:0]   sample_valid;
     wire [8*LANES-1:0] sample;
     wire [6*LANES-1:0] sample_row;
     wire [6*LANES-1:0] sample_column;
     wire [LANES-1:0]   sample_first;
     wire [LANES-1:0]   sample_complete;
+    wire [8*LANES-1:0] sample_byte;
     reg  [5:0]         last_column;
 
     always @(posedge clk or negedge rst_n) begin
@@ -657,12 +661,12 @@ module perspective_sampler #(
                 .region0       (region0),
                 .region1       (region1),
                 .last_column   (last_column),
-                .out_valid     (sample_valid[lane]),
                 .out_sample    (sample[8*lane +: 8]),
                 .out_row       (sample_row[6*lane +: 6]),
                 .out_column    (sample_column[6*lane +: 6]),
                 .out_first     (sample_first[lane]),
-                .out_complete  (sample_complete[lane])
+                .out_complete  (sample_complete[lane]),
+                .out_byte      (sample_byte[8*lane +: 8])
             );
         end
     endgenerate
@@ -677,12 +681,12 @@ module perspective_sampler #(
         .clk                (clk),
         .rst_n              (rst_n),
         .size               (active_size),
-        .sample_valid       (sample_valid),
         .sample             (sample),
         .sample_row         (sample_row),
         .sample_column      (sample_column),
         .sample_first       (sample_first),
         .sample_complete    (sample_complete),
+        .sample_byte        (sample_byte),
         .grid_write         (grid_write),
         .grid_write_address (grid_write_address),
         .grid_write_data    (grid_write_data),

@@ -8,12 +8,12 @@ module sampler_gather #(
     input  wire               clk,
     input  wire               rst_n,
     input  wire [6:0]         size,
-    input  wire [LANES-1:0]   sample_valid,
     input  wire [8*LANES-1:0] sample,
     input  wire [6*LANES-1:0] sample_row,
     input  wire [6*LANES-1:0] sample_column,
     input  wire [LANES-1:0]   sample_first,
     input  wire [LANES-1:0]   sample_complete,
+    input  wire [8*LANES-1:0] sample_byte,
     output reg                grid_write,
     output reg  [8:0]         grid_write_address,
     output reg  [63:0]        grid_write_data,
@@ -28,8 +28,8 @@ module sampler_gather #(
     reg  [8:0]  gather_address;
 
     // The size is held for the whole symbol, so the last word address
-    // is registered. The word start and completion flags come registered
-    // with each sample.
+    // is registered. The word start, byte and completion flags of a valid
+    // sample come registered with it, and are zero for an empty lane.
     reg  [8:0]  last_address;
     wire [5:0]  last_index;
 
@@ -51,10 +51,8 @@ module sampler_gather #(
     reg         second_valid;
     reg  [63:0] second_data;
     reg  [8:0]  second_address;
-    reg  [5:0]  row;
-    reg  [5:0]  column;
-    reg         complete;
     integer     lane;
+    integer     position;
 
     always @(*) begin
         word = gather_data;
@@ -65,33 +63,28 @@ module sampler_gather #(
         second_valid = 1'b0;
         second_data = 64'd0;
         second_address = 9'd0;
-        row = 6'd0;
-        column = 6'd0;
-        complete = 1'b0;
 
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            if (sample_valid[lane]) begin
-                row = sample_row[6*lane +: 6];
-                column = sample_column[6*lane +: 6];
+            if (sample_first[lane]) begin
+                word = 64'd0;
+                address = {sample_row[6*lane +: 6], sample_column[6*lane+3 +: 3]};
+            end
 
-                if (sample_first[lane]) begin
-                    word = 64'd0;
-                    address = {row, column[5:3]};
+            for (position = 0; position < 8; position = position + 1) begin
+                if (sample_byte[8*lane + position]) begin
+                    word[8*position +: 8] = sample[8*lane +: 8];
                 end
+            end
 
-                word[{column[2:0], 3'b000} +: 8] = sample[8*lane +: 8];
-
-                complete = sample_complete[lane];
-                if (complete && first_valid) begin
-                    second_valid = 1'b1;
-                    second_data = word;
-                    second_address = address;
-                end
-                if (complete && !first_valid) begin
-                    first_valid = 1'b1;
-                    first_data = word;
-                    first_address = address;
-                end
+            if (sample_complete[lane] && first_valid) begin
+                second_valid = 1'b1;
+                second_data = word;
+                second_address = address;
+            end
+            if (sample_complete[lane] && !first_valid) begin
+                first_valid = 1'b1;
+                first_data = word;
+                first_address = address;
             end
         end
     end

@@ -16,12 +16,12 @@ module sampler_interpolator (
     input  wire [255:0]  region0,
     input  wire [255:0]  region1,
     input  wire [5:0]    last_column,
-    output reg           out_valid,
     output reg  [7:0]    out_sample,
     output reg  [5:0]    out_row,
     output reg  [5:0]    out_column,
     output reg           out_first,
-    output reg           out_complete
+    output reg           out_complete,
+    output reg  [7:0]    out_byte
 );
 
     // ------------------------------------------------------------------------
@@ -216,19 +216,19 @@ module sampler_interpolator (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
             out_sample <= 8'd0;
             out_row <= 6'd0;
             out_column <= 6'd0;
             out_first <= 1'b0;
             out_complete <= 1'b0;
+            out_byte <= 8'd0;
         end else begin
-            out_valid <= lerp_valid;
             out_sample <= blend[15:8];
             out_row <= lerp_row;
             out_column <= lerp_column;
-            out_first <= (lerp_column[2:0] == 3'd0);
-            out_complete <= (lerp_column[2:0] == 3'd7) || (lerp_column == last_column);
+            out_first <= lerp_valid && (lerp_column[2:0] == 3'd0);
+            out_complete <= lerp_valid && ((lerp_column[2:0] == 3'd7) || (lerp_column == last_column));
+            out_byte <= {7'd0, lerp_valid} << lerp_column[2:0];
         end
     end
 
