@@ -35,35 +35,37 @@ twin (sg13g2_dfrbpq_1 at 48.99 um2 becomes sg13g2_sdfrbpq_1 at
 
     side = sqrt((A_cells + N_flops x 14.52 um2 + A_macros) / 0.53)
 
-The first synthesis and placement of the full RTL gave the figures below,
-which fix the present outline. The placed cell area includes the buffers
-that placement repair adds, and no clock tree.
+The synthesis and placement of the full RTL gave the figures below, which
+fix the present outline. Synthesis flattens the design before mapping.
+The placed cell area includes the buffers that placement repair adds, and
+no clock tree.
 
 =================================  ==============  ==============================
 Quantity                           Value           Source
 =================================  ==============  ==============================
-Standard cells after synthesis     134,733         synthesis, hierarchy kept
-Buffers removed at floorplan       9,172           floorplan stage
-Cell area after synthesis          1.684 mm2       synthesis
-Cell area after placement          1.776 mm2       first placement, 2,420 um core
-Flops                              10,009          synthesis
-Scan growth                        0.144 mm2       10,009 x 14.52 um2
+Standard cells after synthesis     77,519          synthesis, flat
+Buffers removed at floorplan       3,803           floorplan stage
+Cell area after synthesis          1.227 mm2       synthesis
+Cell area after placement          1.308 mm2       placement, 2,280 um core
+Flops                              11,128          synthesis
+Scan growth                        0.162 mm2       11,128 x 14.52 um2
 Macro area                         1.280 mm2       LEF sizes, 12 SRAMs
-Core side at 53%                   2,457 um        formula above
-Core side used                     2,460 um        rounded up
+Core side at 53%                   2,278 um        formula above
+Core side used                     2,280 um        rounded up
 =================================  ==============  ==============================
 
 Rows snap the core to whole sites and rows, so the placed core is
-2,459.52 x 2,457.00 um. The plan's first estimate
-was 1,950 um for 30,000 cells, and the first synthesis has 4.5 times that
-many. The run record "First synthesis and placement of the full RTL"
-lists them by unit. The outline shrinks again if the units come closer to
-the plan before RTL freeze.
+2,279.52 x 2,275.56 um. The plan's first estimate was 1,950 um for 30,000
+cells, and the flat synthesis has 2.6 times that many. The run records
+"First synthesis and placement of the full RTL" and "Flat synthesis and
+the 2,280 um outline" give the cells by unit and the earlier outlines.
+The outline shrinks again if the units come closer to the plan before
+RTL freeze.
 
 2.2  Die
 --------
 
-The die adds 400 um on each side of the core, 3,260 um in all.
+The die adds 400 um on each side of the core, 3,080 um in all.
 
 ===========================================  =========
 Band, from the core outward                  Width
@@ -81,7 +83,7 @@ pins reach the core under it on Metal2 to Metal5.
 ===========
 
 Each edge is one I/O row. Its pads are spread evenly, so a pad sits in the
-middle of a slot of (3,260 - 2 x 320) / n um, where n is the number of
+middle of a slot of (3,080 - 2 x 320) / n um, where n is the number of
 pads on the edge. I/O filler closes every gap, so no two supply pads abut.
 The order is the inherited board pinout, with one core supply pad between
 each group of signal pads. North and south run west to east, east and
@@ -126,14 +128,14 @@ LB0, LB1    512x32, turned         0-191        east    input unit
 TILE0, 2    512x64, turned         570-761      east    tile-store crossbar, finder
 TILE1, 3    512x64, turned         1,056-1,247  west    tile-store crossbar, finder
 GRID0, 1    512x64, turned         1,737-1,928  west    sampler lanes, codeword reader
-CW0, CW1    256x16, turned         2,341-2,460  west    Reed-Solomon decoder
+CW0, CW1    256x16, turned         2,161-2,280  west    Reed-Solomon decoder
 HIST        256x64, unturned       0-784        north   texture locator, south edge
 COL         256x48, unturned       1,056-1,652  north   finder, south edge
 ==========  =====================  ===========  ======  ================================
 
 The LB column stands at y = 700 to 1,573 um, beside the sensor pads. The
-other tall columns end at y = 851 um (2 x 784.48 + 40 below the north
-edge), and the codeword buffers end at y = 1,946 um, north of the
+other tall columns end at y = 671 um (2 x 784.48 + 40 below the north
+edge), and the codeword buffers end at y = 1,766 um, north of the
 result-port routes. The channels between columns are where the logic is
 placed.
 
@@ -143,14 +145,14 @@ Channel                                          Width
 Input unit, texture locator (LB to TILE0)        359 um
 Crossbar, finder, clock root (TILE0 to TILE1)    255 um
 Sampler lanes, codeword reader (TILE1 to GRID)   470 um
-Decoder, result port (GRID to CW)                393 um
+Decoder, result port (GRID to CW)                213 um
 ===============================================  ===============
 
-The south strip below the columns (y 0 to 851 um) holds HIST at the west
+The south strip below the columns (y 0 to 671 um) holds HIST at the west
 end and COL under the TILE1 column, both with their pins facing north.
 The ring interface, the BIST controller and the clock, reset and test
 control belong beside the south pads, although no region holds them there
-yet. The clock pad faces COL (core x about 1,230 um), so the clock trunk
+yet. The clock pad faces COL (core x about 1,140 um), so the clock trunk
 must run west under the core edge to the 272 um gap between HIST and COL
 and then north to the root in the crossbar channel.
 
@@ -226,16 +228,16 @@ Via4 cuts take about 7 ohm a stack for a few microamperes each.
 
 The ring limits the grid first. A ring side of 30 um on TopMetal2 has
 4.83e-4 ohm/um, and the longest stretch between two pads of one net is
-about 1,290 um (0.62 ohm), half of the pad row. With each of the six pads
+about 1,220 um (0.59 ohm), half of the pad row. With each of the six pads
 of a net feeding I/6 along it, the drop at the middle of the stretch is
-about I/6 x 0.62 ohm / 4 = 0.026 ohm x I, so the 8 mV ring budget holds
-up to 0.31 A (370 mW).
+about I/6 x 0.59 ohm / 4 = 0.025 ohm x I, so the 8 mV ring budget holds
+up to 0.33 A (390 mW).
 
 ===================================  =================  ===================
 Figure                               Value              State
 ===================================  =================  ===================
 Core power held by the straps        530 mW             derived
-Core power held by the core ring     370 mW             derived
+Core power held by the core ring     390 mW             derived
 Workload power, functional           not yet measured   sign-off power run
 Workload power, shift                not yet measured   sign-off power run
 ===================================  =================  ===================

@@ -17,13 +17,15 @@ Hold is the worst hold slack at the slow corner before any hold repair.
 Overflow is the placer's share of overflowed routing tiles. No run has
 been routed, so no DRC count exists yet.
 
-==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
-Run                             Core      Stage      WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cells      Util.
-==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
-2026-12-22-first-placement      2,420 um  placement  -2.591    -272.0    -0.763    9.0%      none   1.776 mm2  54.7%
-2026-12-22-first-placement      2,460 um  placement  -1.964    -366.8    -0.759    8.7%      none   1.778 mm2  53.0%
-2026-12-22-shift-port-clocks    2,460 um  placement  -2.607    -285.7    -0.750    8.7%      none   1.779 mm2  53.0%
-==============================  ========  =========  ========  ========  ========  ========  =====  =========  ======
+=======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
+Run                                      Core      Stage      WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cells      Util.
+=======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
+2026-12-22-first-placement               2,420 um  placement  -2.591    -272.0    -0.763    9.0%      none   1.776 mm2  54.7%
+2026-12-22-first-placement               2,460 um  placement  -1.964    -366.8    -0.759    8.7%      none   1.778 mm2  53.0%
+2026-12-22-shift-port-clocks             2,460 um  placement  -2.607    -285.7    -0.750    8.7%      none   1.779 mm2  53.0%
+2026-12-22-flat-synthesis-outline        2,460 um  placement  -1.654    -61.3     -0.753    not read  none   1.302 mm2  45.4%
+2026-12-22-flat-synthesis-outline        2,280 um  placement  -1.263    -56.2     -0.761    9.95%     none   1.308 mm2  53.0%
+=======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
 floorplan check does, and cells are the placed standard cell area.

@@ -76,7 +76,7 @@ proc load_stage {odb {corners {slow fast}}} {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_side       2460.0
+set core_side       2280.0
 set die_margin      400.0
 set io_offset       140.0
 set site            CoreSite

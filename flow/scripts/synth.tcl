@@ -78,12 +78,9 @@ insbuf -buf sg13g2_buf_1 A X
 # Reports and netlist
 # ----------------------------------------------------------------------------
 
-tee -o $reports/synth_stat.txt stat -liberty $cells_lib
 check -assert -mapped
 
-# Public names before flattening keep each cell's unit in its name.
+# Names taken from the nets keep each cell's unit in its name.
 autoname
-flatten
-opt_clean -purge
-tee -o $reports/synth_stat_flat.txt stat -liberty $cells_lib
+tee -o $reports/synth_stat.txt stat -liberty $cells_lib
 write_verilog -noexpr -noattr -nohex -nodec $results/1_synth.v
