@@ -75,9 +75,12 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # ----------------------------------------------------------------------------
-# Board loads
+# Board drivers and loads
 # ----------------------------------------------------------------------------
 
+# Sign-off wants a driver on every input, and the specification's port
+# limits name none yet. A buffer of drive 4 stands for the board until then.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
