@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/cardston.toml
 
-.PHONY: all unit bench mutants early ci lock
+.PHONY: all unit bench mutants early ci lock cases-current
 
 all: bench
 
@@ -43,4 +43,8 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 early: $(FLOW_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: lock unit bench flow early
+# The committed cases must be what the model gives today.
+cases-current: bench-vectors
+	git diff --exit-code --stat -- tests/cases
+
+ci: lock cases-current unit bench flow early
