@@ -236,7 +236,7 @@ module sampler_planner #(
             end
         end
 
-        // Fit in the new region, from the anchor's precomputed row
+        // Fit in the new region, from the anchor's precomputed flags
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             fit_cross[lane] = 1'b0;
             for (other = 0; other < LANES; other = other + 1) begin

@@ -405,10 +405,19 @@ four rows of a region. With other lane counts the 57 x 57 symbols take
 four, because three and four modules a cycle more often need two
 regions.
 
-The bench was seen to fail on two altered copies of the RTL, one with
-the interpolation rounding constant changed from 128 to 127 and one
-whose planner accepts a neighbourhood reaching one column past the
-region. The first gave 832 mismatching words and the second 1,245.
+The bench was seen to fail on four altered copies of the RTL, listed
+in the table below. The last two were run at two lanes, and their
+figure counts every error line of the bench, mismatching words and
+cycle counts together.
+
+=============================================================  =====================
+Alteration                                                     Result
+=============================================================  =====================
+Interpolation rounding constant 127 instead of 128             832 mismatching words
+Planner accepts a neighbourhood one column past the region     1,245 mismatching words
+Planner ignores the precomputed fit in the new region          214 errors
+Divider never sets the overflow flag                           149 errors
+=============================================================  =====================
 
 8  Implementation
 =================
@@ -430,12 +439,12 @@ table below.
 =================================  ==================
 Figure                             Value
 =================================  ==================
-Cells after synthesis              26,381
-Flip-flops                         3,665
+Cells after synthesis              26,015
+Flip-flops                         3,671
 Clock gates                        5
-Cell area after buffering          413,800 um2
-Worst setup slack, buffered        +2.08 ns
-Planner clock gate enable slack    +3.81 ns
+Cell area after buffering          409,800 um2
+Worst setup slack, buffered        +2.07 ns
+Planner clock gate enable slack    +4.31 ns
 =================================  ==================
 
 Sizing finds no path below its 1 ns target, so the buffered figures are
@@ -462,8 +471,13 @@ counts of section 7 and the 49-cycle setup are unchanged.
   cycle early from the wrap flag. The row start adds its first outer
   step in the PREPARE cycle.
 * Each interpolator decodes its row and column choice into one-hot
-  select registers, and flags the first and the last module of a grid
-  word, one stage early. The gather register works from those flags.
+  select registers. It also delivers each sample with registered flags
+  for the first module of a grid word, the byte it fills and the word's
+  completion, all zero for an empty lane. The gather register works
+  from those flags only.
+* A lane that wraps in one cycle cannot wrap in the next, because N is
+  at least 8 and at least twice LANES. The next wrap is therefore
+  tested on the column two steps ahead without wrapping it first.
 * The projection forms the reciprocal's correction as two 9 x 5
   products in the table stage, and the products Xt R and Yt R as three
   16 x 5 products each, summed in the position stage. The right shift
@@ -485,41 +499,42 @@ registers now.
 =================================  ==========  ==========
 Endpoint register                  Before      After
 =================================  ==========  ==========
-``lanes[1].x``                     +0.15 ns    +2.27 ns
-``lanes[0].x``                     +0.19 ns    +2.35 ns
+``lanes[1].x``                     +0.15 ns    +2.44 ns
+``lanes[0].x``                     +0.19 ns    +2.31 ns
 ``u_planner.plan_x``               +0.19 ns    +7.17 ns
-``u_planner.plan_y``               +0.19 ns    +7.17 ns
+``u_planner.plan_y``               +0.19 ns    +7.18 ns
 ``u_planner.plan_row``             +0.19 ns    +7.17 ns
-``u_planner.plan_column``          +0.19 ns    +7.18 ns
-``lanes[0].y``                     +0.27 ns    +2.66 ns
+``u_planner.plan_column``          +0.19 ns    +7.17 ns
+``lanes[0].y``                     +0.27 ns    +2.31 ns
 ``u_planner.pending_x``            +0.31 ns    +6.05 ns
 ``u_planner.pending_y``            +0.31 ns    +6.05 ns
 ``u_planner.pending_row``          +0.31 ns    +6.08 ns
 =================================  ==========  ==========
 
-The ten worst endpoints now are listed below. The planner's worst
-endpoint is ``plan_valid`` at +3.32 ns.
+The ten worst endpoints now are listed below. Projection registers are
+named within ``lanes[k].u_projection`` of the lane given. The planner's
+worst endpoint is ``planned_x0`` at +3.04 ns, and the gather's is
+``grid_last`` at +4.25 ns.
 
-======  ===============================================  ========
-Rank    Startpoint to endpoint                           Slack
-======  ===============================================  ========
-1       ``active_size`` to ``lanes[0].step_y``           +2.08 ns
-2       ``row_y`` to ``row_y``                           +2.11 ns
-3       ``active_size`` to ``lanes[0].step_x``           +2.12 ns
-4       ``active_size`` to ``lanes[0].step_w``           +2.15 ns
-5       ``row_y`` to ``lanes[1].y``                      +2.18 ns
-6       ``row_x`` to ``row_x``                           +2.18 ns
-7       ``norm_mantissa`` to ``table_correction_high``   +2.26 ns
-8       ``recip_value`` to ``product_y_high``            +2.26 ns
-9       ``recip_value`` to ``product_x_middle``          +2.26 ns
-10      ``recip_value`` to ``product_x_high``            +2.26 ns
-======  ===============================================  ========
+======  ====  ==============================================  ========
+Rank    Lane  Startpoint to endpoint                          Slack
+======  ====  ==============================================  ========
+1       1     ``norm_mantissa`` to ``table_correction_high``  +2.07 ns
+2       0     ``recip_value`` to ``product_y_middle``         +2.17 ns
+3       1     ``recip_value`` to ``product_x_middle``         +2.17 ns
+4       none  ``row_x`` to ``row_x``                          +2.22 ns
+5       1     ``recip_value`` to ``product_y_high``           +2.24 ns
+6       0     ``lanes[0].step_y`` to ``lanes[0].y``           +2.31 ns
+7       0     ``row_x`` to ``lanes[0].x``                     +2.31 ns
+8       none  ``row_y`` to ``row_y``                          +2.35 ns
+9       1     ``product_y_middle`` to ``out_y``               +2.37 ns
+10      1     ``norm_mantissa`` to ``table_correction_low``   +2.38 ns
+======  ====  ==============================================  ========
 
-The remaining margin lies in the 29-bit coordinate adders of the
-generator and in the lane step selection, which drives 83 multiplexer
-inputs. Yosys maps the adders as ripple-carry chains, and the slack of
-these paths moved by up to 0.3 ns when unrelated logic of the unit
-changed.
+The remaining margin lies in the multipliers of the projection stages
+and in the 29-bit coordinate adders of the generator. Yosys maps both
+with ripple-carry chains, and the slack of these paths moved by up to
+0.3 ns when unrelated logic of the unit changed.
 
 The cell count is about three times the planned 8,000. The largest
 parts are the two projection pipelines, the two interpolators (mostly
