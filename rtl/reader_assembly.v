@@ -34,17 +34,31 @@ module reader_assembly (
     output wire        codeword_taken
 );
 
-    // S3 read word register
-    reg [63:0] read_word;
+    // S3 read word registers
+    reg [63:0] read_word0;
+    reg [63:0] read_word1;
+    reg        read_buffer;
     reg [2:0]  read_byte;
     reg        sample_valid;
     reg        sample_zero;
     reg        sample_mask;
     reg        sample_last;
 
+    // Each buffer's word is registered on its own, without the buffer
+    // choice in front, so every register can stand at its own macro's pins.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_word     <= 64'd0;
+            read_word0 <= 64'd0;
+            read_word1 <= 64'd0;
+        end else begin
+            read_word0 <= grid0_read_data;
+            read_word1 <= grid1_read_data;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_buffer   <= 1'b0;
             read_byte     <= 3'd0;
             sample_valid  <= 1'b0;
             sample_zero   <= 1'b0;
@@ -52,7 +66,7 @@ module reader_assembly (
             sample_last   <= 1'b0;
             sample_window <= 1'b0;
         end else begin
-            read_word     <= issue_buffer ? grid1_read_data : grid0_read_data;
+            read_buffer   <= issue_buffer;
             read_byte     <= issue_byte;
             sample_valid  <= issue_valid;
             sample_zero   <= issue_zero;
@@ -62,7 +76,11 @@ module reader_assembly (
         end
     end
 
-    assign sample = read_word[8 * read_byte +: 8];
+    // S4 sample select
+    wire [63:0] read_word;
+
+    assign read_word = read_buffer ? read_word1 : read_word0;
+    assign sample    = read_word[8 * read_byte +: 8];
 
     // S4 module bit and codeword shift
     wire       module_bit;

@@ -143,10 +143,11 @@ buffer in a cycle. A sampler write to the filling buffer is never
 delayed, because the sampler has no stall on its grid writes. The walk
 and the window read only buffers that are full or reading, and only one
 of them reads in a cycle, the window first. Read data is taken one
-cycle after the read. The whole word of the read buffer is registered
-with only the buffer choice in front (S3), and the byte is selected
-after the register, because the macro's read data arrives about 6.8 ns
-into the cycle at the slow corner.
+cycle after the read. The read data of each buffer goes straight into
+its own 64-bit register (S3), and the buffer and byte are selected
+after it, because the macro's read data arrives about 6.8 ns into the
+cycle at the slow corner. A register that took both buffers would also
+have to stand between two macros about 800 um apart.
 
 4  Settings
 ===========
@@ -312,8 +313,8 @@ Stage    Work
 S0       walk position (QR symbol position, Data Matrix mapping position)
 S1       function module test and mask bit (QR), region mapping (Data Matrix)
 S2       codeword and block count, grid read of the blocks' own modules
-S3       read word of the buffer registered
-S4       sample byte selected, threshold, invert, mask, shift into the
+S3       read data of both buffers registered
+S4       sample selected, threshold, invert, mask, shift into the
          codeword, output queue
 =======  ===================================================================
 
@@ -413,14 +414,16 @@ reset in a walk            pass, SETTINGS written in the first cycle after it
 =========================  =======================================================
 
 The whole run carries 3,984 codewords of 25 symbols in 180,965 cycles.
-It was seen to fail on two broken copies: with the skip of the two
-covered Data Matrix anchors removed (53 codeword errors) and with the
-window using GRID0's transpose flag for GRID1 (window data errors).
+It was seen to fail on four broken copies: with the skip of the two
+covered Data Matrix anchors removed (53 codeword errors), with the
+window using GRID0's transpose flag for GRID1 (window data errors), and
+with the byte or the buffer in S4 selected by the S2 fields instead of
+their S3 copies (3,425 and 4 errors).
 
-Synthesis with the slow corner library (1.08 V, 125 C) gives 2,800
-cells (45,846 um2), of which 415 are flops. This is above the 1,500
+Synthesis with the slow corner library (1.08 V, 125 C) gives 2,765
+cells (48,465 um2), of which 480 are flops. This is above the 1,500
 cells of the first estimate, mostly because of the two settings copies,
-the staging registers (105 flops) and the S3 read word (64 flops). The
+the staging registers (105 flops) and the S3 read words (128 flops). The
 results of OpenSTA at 8.695 ns, with ideal clocks, no wires and no
 uncertainty, are given below. The read path was timed with the unit's
 S3 and S4 logic and two ``sram_512x64`` wrappers, using the macro's slow
@@ -429,14 +432,19 @@ corner Liberty with a 5% late derate.
 =====================================================  ==========
 Path                                                   Slack (ns)
 =====================================================  ==========
-GRID0 or GRID1 read data to the S3 read word (1 gate)  1.60
+GRID0 or GRID1 read data to its S3 register (no gate)  1.75
 Same path before, byte selected ahead of S3 (4 gates)  1.18
-S3 read word through S4                                6.12
-Worst register to register (walk position)             0.69
+S3 read words through S4                               5.99
+Worst register to register (walk position)             0.65
 =====================================================  ==========
 
 The worst path runs from the Data Matrix walk's bit index to the module
 mask of ``reader_position`` and does not pass the read word. The same
 path gave 1.14 ns when the unit was synthesized without the S3 read
-word, so its figure moves with the mapping of the walk logic.
+words, so its figure moves with the mapping of the walk logic.
 Gate-level simulation was not run.
+
+After placement of the whole chip (250 ps uncertainty, 5% derate,
+placement wire estimates, ideal clocks) the GRID0 read path has
++0.26 ns and GRID1 +0.87 ns, against -0.80 ns in the first placement.
+Five repeaters on the wire from GRID0's pins take about 1.2 ns of it.

@@ -209,3 +209,10 @@ against 1.01 ns and seven gates before. The 250 ps setup uncertainty of
 the sign-off comes off these figures. The clock gate in the wrapper
 delays the macro's clock against the collar's and will take a further
 part after clock tree synthesis.
+
+After placement of the whole chip (mbist mode, 250 ps uncertainty, 5%
+derate, placement wire estimates, ideal clocks) the worst collar path
+has -0.07 ns at TILE0 and -0.00 ns at GRID0, against -1.20 ns and
+-0.91 ns in the first placement. What remains is the wire from the
+macro's pins to the first register, about 0.7 to 1.2 ns through two to
+five repeaters, so the first registers must be placed at the pins.
