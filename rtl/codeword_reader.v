@@ -605,8 +605,20 @@ module codeword_reader (
             window_data         <= 32'd0;
         end else begin
             sample_window_index <= issue_window_index;
-            if (sample_window) begin
-                window_data[8 * sample_window_index +: 8] <= sample;
+            // One constant byte lane for each index. A computed part-select
+            // on the left side is written back by Yosys as an out-of-range
+            // select, which the mutant runs then simulate as lost bytes.
+            if (sample_window && sample_window_index == 2'd0) begin
+                window_data[7:0] <= sample;
+            end
+            if (sample_window && sample_window_index == 2'd1) begin
+                window_data[15:8] <= sample;
+            end
+            if (sample_window && sample_window_index == 2'd2) begin
+                window_data[23:16] <= sample;
+            end
+            if (sample_window && sample_window_index == 2'd3) begin
+                window_data[31:24] <= sample;
             end
         end
     end

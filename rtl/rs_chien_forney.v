@@ -240,8 +240,6 @@ module rs_chien_forney (
     // Error list
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            list_positions <= 128'd0;
-            list_values <= 128'd0;
             list_count <= 5'd0;
             search_done <= 1'b0;
         end else begin
@@ -249,12 +247,29 @@ module rs_chien_forney (
             if (load) begin
                 list_count <= 5'd0;
             end else if (inverse_valid && inverse_root) begin
-                list_positions[8 * list_count[3:0] +: 8] <= inverse_position;
-                list_values[8 * list_count[3:0] +: 8] <= value;
                 list_count <= list_count + 5'd1;
             end
         end
     end
+
+    // One constant slot for each entry. A computed part-select on the left
+    // side is written back by Yosys as an out-of-range select, which the
+    // mutant runs then simulate as lost entries.
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    list_positions[8 * entry +: 8] <= 8'd0;
+                    list_values[8 * entry +: 8] <= 8'd0;
+                end else if (!load && inverse_valid && inverse_root && list_count[3:0] == entry) begin
+                    list_positions[8 * entry +: 8] <= inverse_position;
+                    list_values[8 * entry +: 8] <= value;
+                end
+            end
+        end
+    endgenerate
 
     assign error_positions = list_positions;
     assign error_values = list_values;
