@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/cardston.toml
 
-.PHONY: all unit bench mutants early ci lock cases-current
+.PHONY: all unit bench bench-ci mutants early ci lock cases-current
 
 all: bench
 
@@ -23,6 +23,11 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+SIGNOFF_THREADS ?= 4
+
+bench-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
 
 # ----------------------------------------------------------------------------
 # Unit benches, model and flow fragments
@@ -47,4 +52,5 @@ early: $(FLOW_RESULTS)/3_place.odb
 cases-current: bench-vectors
 	git diff --exit-code --stat -- tests/cases
 
-ci: lock cases-current unit bench flow early
+ci:
+	scripts/ci.sh

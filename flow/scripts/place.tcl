@@ -27,6 +27,17 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 # ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# The result clocks are propagated as in the timing step, so the forwarded
+# clock's pad delay counts. XOR cells come in one drive strength here, so
+# repair mostly buffers and resizes the drivers of long XOR chains.
+set_propagated_clock [get_clocks -quiet {res_div res_clk}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -max_passes 4
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 
