@@ -226,7 +226,9 @@ module perspective_sampler #(
         end
     end
 
-    assign sampler_busy = sampling_busy;
+    // A symbol in setup or queued will read the window too, so the finder
+    // must not rearm the capture until all of them have been sampled.
+    assign sampler_busy = setup_busy | queued | sampling_busy;
 
     // Cycles from the first issue, which is the first cycle of RUN
     always @(posedge clk or negedge rst_n) begin

@@ -60,7 +60,7 @@ Port                       Dir    Width   Meaning
 ``tile_accept``            in     1       the finder takes the request this cycle
 ``tile_data_valid``        in     1       region data of the request two cycles back
 ``tile_data``              in     256     pixel (row r, column c) at [8 (8 r + c) +: 8]
-``sampler_busy``           out    1       equal to STATUS.SAMPLING_BUSY
+``sampler_busy``           out    1       STATUS.SETUP_BUSY, QUEUED or SAMPLING_BUSY
 ``grid_free``              in     1       the reader has a free grid buffer
 ``grid_fill_start``        out    1       one cycle, the sampler takes the free buffer
 ``grid_write``             out    1       write one grid word, registered
@@ -89,8 +89,10 @@ takes 49 cycles and leaves the coefficients as the queued set.
 A queued symbol starts when no symbol is being sampled and ``grid_free``
 is high. In the next cycle ``grid_fill_start`` and ``sampler_busy`` are
 asserted, and two cycles later the generator issues the first LANES
-modules. ``sampler_busy`` stays high until the symbol is complete, which
-tells the finder that the sampler reads the window. The last grid write
+modules. ``sampler_busy`` is high from the START that begins a setup
+until the last started symbol is complete, which tells the finder that
+the window is still needed. A released window is therefore never
+rearmed while a symbol is in setup or queued. The last grid write
 is followed one cycle later by ``grid_fill_done`` together with N and
 the transpose flag. A queued symbol can start in the cycle after
 ``grid_fill_done``.
