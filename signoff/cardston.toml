@@ -82,3 +82,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after placement"
+
+# ----------------------------------------------------------------------------
+# Board driver at every input
+# ----------------------------------------------------------------------------
+
+# The specification names no board driver, so the SDCs model every input
+# as driven by a four-times buffer, which sign-off requires to be named.
+[[timing.port]]
+name   = "*"
+driver = "sg13g2_buf_4"
