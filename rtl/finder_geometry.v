@@ -57,6 +57,18 @@ module finder_geometry (
     localparam LEGS         = 5'd25;
 
     reg  [4:0]   state;
+    reg  [1:0]   pace;
+    wire         paced;
+
+    // Every state that selects or reads a product lasts three cycles and
+    // acts in its last, so its product has left the multiplier pipeline.
+    assign paced = (state == SIDE0) | (state == SIDE1) | (state == SIDE2) |
+                   (state == SIDE3) | (state == SIDE4) | (state == SIDE5) |
+                   (state == SIDE6) | (state == ORDER) | (state == LEGS) |
+                   (state == CROSS0) | (state == CROSS1) | (state == CROSS2) |
+                   (state == PREPARE) | (state == SPAN) | (state == PUSH0) |
+                   (state == PUSH1) | (state == PUSH2) | (state == PUSH3) |
+                   (state == PUSH4);
 
     // ------------------------------------------------------------------------
     // Pattern choice
@@ -117,7 +129,6 @@ module finder_geometry (
     assign rest2   = rest1 & ~(4'b0001 << choice1);
     assign choice2 = lowest(rest2);
 
-    reg  [1:0]   selected0;
     reg  [1:0]   selected1;
     reg  [1:0]   selected2;
 
@@ -144,28 +155,60 @@ module finder_geometry (
 
     assign divide_start = (state == DIVIDE_START) | (state == RATIO_START);
 
-    wire [1:0]   division_slot;
+    // The slot of the next division is held in a register, so the slot
+    // multiplexers are driven from a flip-flop.
+    reg  [1:0]   division_slot;
+
     wire [5:0]   division_count;
     wire [13:0]  division_sum_x;
     wire [12:0]  division_sum_y;
 
-    assign division_slot  = (division[2:1] == 2'd0) ? selected0 :
-                            (division[2:1] == 2'd1) ? selected1 : selected2;
     assign division_count = slot_count[6*division_slot +: 6];
     assign division_sum_x = slot_sum_x[14*division_slot +: 14];
     assign division_sum_y = slot_sum_y[13*division_slot +: 13];
 
-    wire [16:0]  total_sum;
-    wire [7:0]   count_sum;
+    // Module size terms over the three chosen slots, summed in two registered
+    // steps. They are needed only by the seventh division.
+    reg  [3:0]   chosen_held;
+    reg  [15:0]  total_low;
+    reg  [15:0]  total_high;
+    reg  [16:0]  total_sum;
+    reg  [7:0]   count_sum;
+
+    wire [14:0]  masked_total0;
+    wire [14:0]  masked_total1;
+    wire [14:0]  masked_total2;
+    wire [14:0]  masked_total3;
+    wire [5:0]   masked_count0;
+    wire [5:0]   masked_count1;
+    wire [5:0]   masked_count2;
+    wire [5:0]   masked_count3;
     wire [10:0]  count_sum_7;
 
-    assign total_sum   = {2'b00, slot_sum_total[15*selected0 +: 15]} +
-                         {2'b00, slot_sum_total[15*selected1 +: 15]} +
-                         {2'b00, slot_sum_total[15*selected2 +: 15]};
-    assign count_sum   = {2'b00, slot_count[6*selected0 +: 6]} +
-                         {2'b00, slot_count[6*selected1 +: 6]} +
-                         {2'b00, slot_count[6*selected2 +: 6]};
-    assign count_sum_7 = {count_sum, 3'b000} - {3'b000, count_sum};
+    assign masked_total0 = slot_sum_total[14:0]  & {15{chosen_held[0]}};
+    assign masked_total1 = slot_sum_total[29:15] & {15{chosen_held[1]}};
+    assign masked_total2 = slot_sum_total[44:30] & {15{chosen_held[2]}};
+    assign masked_total3 = slot_sum_total[59:45] & {15{chosen_held[3]}};
+    assign masked_count0 = count0 & {6{chosen_held[0]}};
+    assign masked_count1 = count1 & {6{chosen_held[1]}};
+    assign masked_count2 = count2 & {6{chosen_held[2]}};
+    assign masked_count3 = count3 & {6{chosen_held[3]}};
+    assign count_sum_7   = {count_sum, 3'b000} - {3'b000, count_sum};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            total_low <= 16'd0;
+            total_high <= 16'd0;
+            total_sum <= 17'd0;
+            count_sum <= 8'd0;
+        end else begin
+            total_low <= {1'b0, masked_total0} + {1'b0, masked_total1};
+            total_high <= {1'b0, masked_total2} + {1'b0, masked_total3};
+            total_sum <= {1'b0, total_low} + {1'b0, total_high};
+            count_sum <= {2'b00, masked_count0} + {2'b00, masked_count1} +
+                         {2'b00, masked_count2} + {2'b00, masked_count3};
+        end
+    end
 
     // centres in 1/16 pixel, module in 1/16 pixel
     reg  [10:0]  centre_x0;
@@ -180,13 +223,24 @@ module finder_geometry (
     // Multiplier
     // ------------------------------------------------------------------------
 
+    // A product is read three cycles after its operands are selected:
+    // operand registers, two partial products, then their sum.
     reg  signed [9:0]   factor_a;
     reg  signed [9:0]   factor_b;
+    reg  signed [9:0]   operand_a;
+    reg  signed [9:0]   operand_b;
+    reg  signed [15:0]  partial_low;
+    reg  signed [14:0]  partial_high;
     reg  signed [19:0]  product;
 
+    wire signed [15:0]  partial_low_next;
+    wire signed [14:0]  partial_high_next;
     wire signed [19:0]  product_next;
 
-    assign product_next = factor_a * factor_b;
+    assign partial_low_next  = operand_a * $signed({1'b0, operand_b[4:0]});
+    assign partial_high_next = operand_a * $signed(operand_b[9:5]);
+    assign product_next      = {{4{partial_low[15]}}, partial_low} +
+                               {partial_high, 5'b00000};
 
     // ------------------------------------------------------------------------
     // Triangle
@@ -238,19 +292,32 @@ module finder_geometry (
         end
     endfunction
 
-    wire [10:0]  corner_x_centre;
-    wire [10:0]  corner_y_centre;
-    wire [10:0]  first_x_centre;
-    wire [10:0]  first_y_centre;
-    wire [10:0]  second_x_centre;
-    wire [10:0]  second_y_centre;
+    // The picked centres lag corner, first and second by one cycle, which
+    // the paced states cover.
+    reg  [10:0]  corner_x_centre;
+    reg  [10:0]  corner_y_centre;
+    reg  [10:0]  first_x_centre;
+    reg  [10:0]  first_y_centre;
+    reg  [10:0]  second_x_centre;
+    reg  [10:0]  second_y_centre;
 
-    assign corner_x_centre = pick(corner, centre_x0, centre_x1, centre_x2);
-    assign corner_y_centre = pick(corner, centre_y0, centre_y1, centre_y2);
-    assign first_x_centre  = pick(first, centre_x0, centre_x1, centre_x2);
-    assign first_y_centre  = pick(first, centre_y0, centre_y1, centre_y2);
-    assign second_x_centre = pick(second, centre_x0, centre_x1, centre_x2);
-    assign second_y_centre = pick(second, centre_y0, centre_y1, centre_y2);
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corner_x_centre <= 11'd0;
+            corner_y_centre <= 11'd0;
+            first_x_centre <= 11'd0;
+            first_y_centre <= 11'd0;
+            second_x_centre <= 11'd0;
+            second_y_centre <= 11'd0;
+        end else begin
+            corner_x_centre <= pick(corner, centre_x0, centre_x1, centre_x2);
+            corner_y_centre <= pick(corner, centre_y0, centre_y1, centre_y2);
+            first_x_centre <= pick(first, centre_x0, centre_x1, centre_x2);
+            first_y_centre <= pick(first, centre_y0, centre_y1, centre_y2);
+            second_x_centre <= pick(second, centre_x0, centre_x1, centre_x2);
+            second_y_centre <= pick(second, centre_y0, centre_y1, centre_y2);
+        end
+    end
 
     // leg vectors in pixels
     wire signed [9:0]   first_dx;
@@ -386,6 +453,17 @@ module finder_geometry (
                         ((end_gap[7] ? (8'd0 - end_gap) : end_gap) <= 8'd3) &
                         ((start_gap[7] ? (8'd0 - start_gap) : start_gap) <= 8'd3);
 
+    // The edges are final before the start, so the match is registered.
+    reg          edges_meet_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edges_meet_held <= 1'b0;
+        end else begin
+            edges_meet_held <= edges_meet;
+        end
+    end
+
     wire [13:0]  left;
     wire [13:0]  top;
     wire [13:0]  right;
@@ -486,9 +564,10 @@ module finder_geometry (
             state <= IDLE;
             done <= 1'b0;
             division <= 3'd0;
-            selected0 <= 2'd0;
             selected1 <= 2'd0;
             selected2 <= 2'd0;
+            division_slot <= 2'd0;
+            chosen_held <= 4'd0;
             centre_x0 <= 11'd0;
             centre_x1 <= 11'd0;
             centre_x2 <= 11'd0;
@@ -496,6 +575,11 @@ module finder_geometry (
             centre_y1 <= 11'd0;
             centre_y2 <= 11'd0;
             module_size <= 10'd0;
+            pace <= 2'd0;
+            operand_a <= 10'sd0;
+            operand_b <= 10'sd0;
+            partial_low <= 16'sd0;
+            partial_high <= 15'sd0;
             product <= 20'sd0;
             side12 <= 15'd0;
             side02 <= 15'd0;
@@ -522,175 +606,189 @@ module finder_geometry (
             corner_y <= 56'd0;
         end else begin
             done <= 1'b0;
+            operand_a <= factor_a;
+            operand_b <= factor_b;
+            partial_low <= partial_low_next;
+            partial_high <= partial_high_next;
             product <= product_next;
-            case (state)
-                IDLE: begin
-                    if (start) begin
-                        state <= SELECT;
+
+            if (paced & (pace != 2'd2)) begin
+                pace <= pace + 2'd1;
+            end else begin
+                pace <= 2'd0;
+                case (state)
+                    IDLE: begin
+                        if (start) begin
+                            state <= SELECT;
+                        end
                     end
-                end
 
-                SELECT: begin
-                    selected0 <= choice0;
-                    selected1 <= choice1;
-                    selected2 <= choice2;
-                    pattern_count <= qualified_count;
-                    division <= 3'd0;
-                    if (qualified_count >= 3'd3) begin
-                        state <= DIVIDE_START;
-                    end else begin
-                        state <= DATAMATRIX;
+                    SELECT: begin
+                        selected1 <= choice1;
+                        selected2 <= choice2;
+                        division_slot <= choice0;
+                        chosen_held <= chosen;
+                        pattern_count <= qualified_count;
+                        division <= 3'd0;
+                        if (qualified_count >= 3'd3) begin
+                            state <= DIVIDE_START;
+                        end else begin
+                            state <= DATAMATRIX;
+                        end
                     end
-                end
 
-                DIVIDE_START: state <= DIVIDE_WAIT;
+                    DIVIDE_START: state <= DIVIDE_WAIT;
 
-                DIVIDE_WAIT: begin
-                    if (divide_done) begin
-                        case (division)
-                            3'd0:    centre_x0 <= quotient[10:0];
-                            3'd1:    centre_y0 <= quotient[10:0];
-                            3'd2:    centre_x1 <= quotient[10:0];
-                            3'd3:    centre_y1 <= quotient[10:0];
-                            3'd4:    centre_x2 <= quotient[10:0];
-                            3'd5:    centre_y2 <= quotient[10:0];
-                            default: module_size <= quotient[9:0];
-                        endcase
-                        division <= division + 3'd1;
-                        state <= (division == 3'd6) ? SIDE0 : DIVIDE_START;
+                    DIVIDE_WAIT: begin
+                        if (divide_done) begin
+                            case (division)
+                                3'd0:    centre_x0 <= quotient[10:0];
+                                3'd1:    centre_y0 <= quotient[10:0];
+                                3'd2:    centre_x1 <= quotient[10:0];
+                                3'd3:    centre_y1 <= quotient[10:0];
+                                3'd4:    centre_x2 <= quotient[10:0];
+                                3'd5:    centre_y2 <= quotient[10:0];
+                                default: module_size <= quotient[9:0];
+                            endcase
+                            if (division[0]) begin
+                                division_slot <= (division[2:1] == 2'd0) ? selected1 : selected2;
+                            end
+                            division <= division + 3'd1;
+                            state <= (division == 3'd6) ? SIDE0 : DIVIDE_START;
+                        end
                     end
-                end
 
-                // squared sides between pattern centres
-                SIDE0: state <= SIDE1;
-                SIDE1: begin
-                    side12 <= product[14:0];
-                    state <= SIDE2;
-                end
-                SIDE2: begin
-                    side12 <= side12 + product[14:0];
-                    state <= SIDE3;
-                end
-                SIDE3: begin
-                    side02 <= product[14:0];
-                    state <= SIDE4;
-                end
-                SIDE4: begin
-                    side02 <= side02 + product[14:0];
-                    state <= SIDE5;
-                end
-                SIDE5: begin
-                    side01 <= product[14:0];
-                    state <= SIDE6;
-                end
-                SIDE6: begin
-                    side01 <= side01 + product[14:0];
-                    state <= ORDER;
-                end
-
-                // corner pattern faces the longest side
-                ORDER: begin
-                    if (side12 >= side02 && side12 >= side01) begin
-                        corner <= 2'd0;
-                        first <= 2'd1;
-                        second <= 2'd2;
-                    end else if (side02 >= side01) begin
-                        corner <= 2'd1;
-                        first <= 2'd0;
-                        second <= 2'd2;
-                    end else begin
-                        corner <= 2'd2;
-                        first <= 2'd0;
-                        second <= 2'd1;
+                    // squared sides between pattern centres
+                    SIDE0: state <= SIDE1;
+                    SIDE1: begin
+                        side12 <= product[14:0];
+                        state <= SIDE2;
                     end
-                    state <= LEGS;
-                end
-
-                LEGS: begin
-                    first_dx_held <= first_dx;
-                    first_dy_held <= first_dy;
-                    second_dx_held <= second_dx;
-                    second_dy_held <= second_dy;
-                    state <= CROSS0;
-                end
-
-                CROSS0: state <= CROSS1;
-                CROSS1: begin
-                    cross_first <= product;
-                    state <= CROSS2;
-                end
-                CROSS2: begin
-                    if (cross_first < product) begin
-                        first <= second;
-                        second <= first;
+                    SIDE2: begin
+                        side12 <= side12 + product[14:0];
+                        state <= SIDE3;
                     end
-                    state <= PREPARE;
-                end
-
-                // operands registered ahead of the multiplier
-                PREPARE: begin
-                    spans_held <= spans;
-                    legs_held <= legs;
-                    sum_x_held <= {sum_vx[12], sum_vx[12:4]};
-                    sum_y_held <= {sum_vy[12], sum_vy[12:4]};
-                    difference_x_held <= {difference_vx[12], difference_vx[12:4]};
-                    difference_y_held <= {difference_vy[12], difference_vy[12:4]};
-                    state <= SPAN;
-                end
-
-                SPAN: state <= RATIO_START;
-                RATIO_START: state <= RATIO_WAIT;
-                RATIO_WAIT: begin
-                    if (divide_done) begin
-                        size_step <= step_next;
-                        state <= PUSH0;
+                    SIDE3: begin
+                        side02 <= product[14:0];
+                        state <= SIDE4;
                     end
-                end
-
-                // outer corners pushed out by 3.5 modules
-                PUSH0: state <= PUSH1;
-                PUSH1: begin
-                    corner_x[13:0] <= {3'b000, corner_x_centre} - offset;
-                    corner_x[41:28] <= far_x + offset;
-                    state <= PUSH2;
-                end
-                PUSH2: begin
-                    corner_y[13:0] <= {3'b000, corner_y_centre} - offset;
-                    corner_y[41:28] <= far_y + offset;
-                    state <= PUSH3;
-                end
-                PUSH3: begin
-                    corner_x[27:14] <= {3'b000, first_x_centre} + offset;
-                    corner_x[55:42] <= {3'b000, second_x_centre} - offset;
-                    state <= PUSH4;
-                end
-                PUSH4: begin
-                    corner_y[27:14] <= {3'b000, first_y_centre} + offset;
-                    corner_y[55:42] <= {3'b000, second_y_centre} - offset;
-                    symbology <= 2'd1;
-                    module_count <= {size_step, 2'b00} + 6'd21;
-                    done <= 1'b1;
-                    state <= IDLE;
-                end
-
-                DATAMATRIX: begin
-                    if (edges_meet) begin
-                        symbology <= 2'd2;
-                        module_count <= row_edge_count;
-                        corner_x <= {left, right, right, left};
-                        corner_y <= {bottom, bottom, top, top};
-                    end else begin
-                        symbology <= 2'd0;
-                        module_count <= 6'd0;
-                        corner_x <= 56'd0;
-                        corner_y <= 56'd0;
+                    SIDE4: begin
+                        side02 <= side02 + product[14:0];
+                        state <= SIDE5;
                     end
-                    done <= 1'b1;
-                    state <= IDLE;
-                end
+                    SIDE5: begin
+                        side01 <= product[14:0];
+                        state <= SIDE6;
+                    end
+                    SIDE6: begin
+                        side01 <= side01 + product[14:0];
+                        state <= ORDER;
+                    end
 
-                default: state <= IDLE;
-            endcase
+                    // corner pattern faces the longest side
+                    ORDER: begin
+                        if (side12 >= side02 && side12 >= side01) begin
+                            corner <= 2'd0;
+                            first <= 2'd1;
+                            second <= 2'd2;
+                        end else if (side02 >= side01) begin
+                            corner <= 2'd1;
+                            first <= 2'd0;
+                            second <= 2'd2;
+                        end else begin
+                            corner <= 2'd2;
+                            first <= 2'd0;
+                            second <= 2'd1;
+                        end
+                        state <= LEGS;
+                    end
+
+                    LEGS: begin
+                        first_dx_held <= first_dx;
+                        first_dy_held <= first_dy;
+                        second_dx_held <= second_dx;
+                        second_dy_held <= second_dy;
+                        state <= CROSS0;
+                    end
+
+                    CROSS0: state <= CROSS1;
+                    CROSS1: begin
+                        cross_first <= product;
+                        state <= CROSS2;
+                    end
+                    CROSS2: begin
+                        if (cross_first < product) begin
+                            first <= second;
+                            second <= first;
+                        end
+                        state <= PREPARE;
+                    end
+
+                    // operands registered ahead of the multiplier
+                    PREPARE: begin
+                        spans_held <= spans;
+                        legs_held <= legs;
+                        sum_x_held <= {sum_vx[12], sum_vx[12:4]};
+                        sum_y_held <= {sum_vy[12], sum_vy[12:4]};
+                        difference_x_held <= {difference_vx[12], difference_vx[12:4]};
+                        difference_y_held <= {difference_vy[12], difference_vy[12:4]};
+                        state <= SPAN;
+                    end
+
+                    SPAN: state <= RATIO_START;
+                    RATIO_START: state <= RATIO_WAIT;
+                    RATIO_WAIT: begin
+                        if (divide_done) begin
+                            size_step <= step_next;
+                            state <= PUSH0;
+                        end
+                    end
+
+                    // outer corners pushed out by 3.5 modules
+                    PUSH0: state <= PUSH1;
+                    PUSH1: begin
+                        corner_x[13:0] <= {3'b000, corner_x_centre} - offset;
+                        corner_x[41:28] <= far_x + offset;
+                        state <= PUSH2;
+                    end
+                    PUSH2: begin
+                        corner_y[13:0] <= {3'b000, corner_y_centre} - offset;
+                        corner_y[41:28] <= far_y + offset;
+                        state <= PUSH3;
+                    end
+                    PUSH3: begin
+                        corner_x[27:14] <= {3'b000, first_x_centre} + offset;
+                        corner_x[55:42] <= {3'b000, second_x_centre} - offset;
+                        state <= PUSH4;
+                    end
+                    PUSH4: begin
+                        corner_y[27:14] <= {3'b000, first_y_centre} + offset;
+                        corner_y[55:42] <= {3'b000, second_y_centre} - offset;
+                        symbology <= 2'd1;
+                        module_count <= {size_step, 2'b00} + 6'd21;
+                        done <= 1'b1;
+                        state <= IDLE;
+                    end
+
+                    DATAMATRIX: begin
+                        if (edges_meet_held) begin
+                            symbology <= 2'd2;
+                            module_count <= row_edge_count;
+                            corner_x <= {left, right, right, left};
+                            corner_y <= {bottom, bottom, top, top};
+                        end else begin
+                            symbology <= 2'd0;
+                            module_count <= 6'd0;
+                            corner_x <= 56'd0;
+                            corner_y <= 56'd0;
+                        end
+                        done <= 1'b1;
+                        state <= IDLE;
+                    end
+
+                    default: state <= IDLE;
+                endcase
+            end
         end
     end
 

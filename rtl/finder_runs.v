@@ -316,7 +316,11 @@ module finder_runs (
     reg  [8:0]   pending_total  [0:3];
     reg          pending_parity [0:3];
     reg  [2:0]   pending_count;
+    reg  [1:0]   pending_read;
+    reg  [1:0]   pending_write;
 
+    wire [7:0]   head_centre;
+    wire         head_parity;
     wire         head_match;
     wire [8:0]   head_total;
     wire [10:0]  head_total_3;
@@ -327,10 +331,12 @@ module finder_runs (
     wire         column_fits;
     wire         pop;
 
-    assign head_total   = pending_total[0];
+    assign head_centre  = pending_centre[pending_read];
+    assign head_total   = pending_total[pending_read];
+    assign head_parity  = pending_parity[pending_read];
     assign head_match   = (pending_count != 3'd0) &
-                          (pending_centre[0][7:1] == s4_x) &
-                          (pending_parity[0] != s4_y[0]);
+                          (head_centre[7:1] == s4_x) &
+                          (head_parity != s4_y[0]);
     assign head_total_3 = {2'b00, head_total} + {1'b0, head_total, 1'b0};
     assign head_total_2 = {head_total, 1'b0};
     assign open_7       = {column_open, 3'b000} - {3'b000, column_open};
@@ -435,7 +441,7 @@ module finder_runs (
                 token_row <= s4_y;
             end
             if (pop) begin
-                hit_centre <= pending_centre[0];
+                hit_centre <= head_centre;
                 hit_row <= s4_y - 7'd1;
                 hit_total <= head_total;
                 hit_module <= module_of(head_total);
@@ -567,20 +573,49 @@ module finder_runs (
     assign push = s6_candidate & pattern_fits;
 
     // ------------------------------------------------------------------------
+    // Queue write stage
+    // ------------------------------------------------------------------------
+
+    // A row hit is written one cycle after its check. The full test counts
+    // the hit still in this stage.
+    reg          s7_push;
+    reg  [7:0]   s7_centre;
+    reg  [8:0]   s7_total;
+    reg          s7_parity;
+
+    wire [2:0]   pending_held;
+
+    assign pending_held = pending_count + {2'b00, s7_push};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s7_push <= 1'b0;
+            s7_centre <= 8'd0;
+            s7_total <= 9'd0;
+            s7_parity <= 1'b0;
+        end else begin
+            s7_push <= push & ~clear & (pending_held != 3'd4);
+            if (push) begin
+                s7_centre <= s6_centre[7:0];
+                s7_total <= s6_total;
+                s7_parity <= s6_y[0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Pending queue
     // ------------------------------------------------------------------------
 
-    wire [2:0]   count_after_pop;
-    wire         push_taken;
-
-    assign count_after_pop = pending_count - {2'b00, pop};
-    assign push_taken      = push & (pending_count != 3'd4);
-
+    // Entries stay where they were written and a pop only advances the read
+    // pointer, so the entry write enables do not wait for the column check.
     integer index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_count <= 3'd0;
+            pending_read <= 2'd0;
+            pending_write <= 2'd0;
             for (index = 0; index < 4; index = index + 1) begin
                 pending_centre[index] <= 8'd0;
                 pending_total[index] <= 9'd0;
@@ -588,22 +623,23 @@ module finder_runs (
             end
         end else if (clear) begin
             pending_count <= 3'd0;
+            pending_read <= 2'd0;
+            pending_write <= 2'd0;
         end else begin
-            pending_count <= count_after_pop + {2'b00, push_taken};
-            for (index = 0; index < 4; index = index + 1) begin
-                if (push_taken && count_after_pop == index[2:0]) begin
-                    pending_centre[index] <= s6_centre[7:0];
-                    pending_total[index] <= s6_total;
-                    pending_parity[index] <= s6_y[0];
-                end else if (pop && index < 3) begin
-                    pending_centre[index] <= pending_centre[index + 1];
-                    pending_total[index] <= pending_total[index + 1];
-                    pending_parity[index] <= pending_parity[index + 1];
-                end
+            pending_count <= pending_count - {2'b00, pop} + {2'b00, s7_push};
+            if (pop) begin
+                pending_read <= pending_read + 2'd1;
+            end
+            if (s7_push) begin
+                pending_centre[pending_write] <= s7_centre;
+                pending_total[pending_write] <= s7_total;
+                pending_parity[pending_write] <= s7_parity;
+                pending_write <= pending_write + 2'd1;
             end
         end
     end
 
-    assign busy = s3_valid | s4_valid | s5_valid | s6_valid | hit_valid | token_valid;
+    assign busy = s3_valid | s4_valid | s5_valid | s6_valid | s7_push | hit_valid |
+                  token_valid;
 
 endmodule

@@ -87,10 +87,8 @@ module tile_store_port (
             parity_y <= 1'b0;
         end else begin
             tile_data_valid <= read_valid;
-            if (read_valid) begin
-                parity_x <= read_x[0];
-                parity_y <= read_y[0];
-            end
+            parity_x <= read_x[0];
+            parity_y <= read_y[0];
         end
     end
 

@@ -88,8 +88,8 @@ again, so the next window frame is captured without another ARM. The
 partly written tile store is not valid. A second frame start during a
 capture is ignored.
 
-The results take about 200 cycles after the last pixel for QR and a few
-cycles for Data Matrix or no symbol.
+The results take about 250 cycles after the last pixel for QR and a few
+cycles for Data Matrix or no symbol (section 9.4).
 
 4  Tile store
 =============
@@ -301,6 +301,24 @@ The module count is the run count of column r, which crosses the
 alternating right edge and so counts its modules when the area above
 the symbol is light.
 
+9.4  Latency
+------------
+
+The QR steps share one signed 10 x 10 multiplier with three register
+stages: the selected operands, two partial products (the operand times
+the low five and the high five bits of the other), and their sum. Every
+step that selects or reads a product therefore takes three cycles. The
+divider gives one quotient bit a cycle. The latency counts from the
+cycle in which the run pipeline has drained to the cycle in which the
+results are written, and is given in the table below.
+
+=======================  ========
+Symbol                   Cycles
+=======================  ========
+QR                       243
+Data Matrix or none      3
+=======================  ========
+
 10  Limits
 ==========
 
@@ -331,9 +349,32 @@ accepted request by exactly two cycles. Before writing the cases, the
 generator holds the model's results to the drawn symbols: symbology,
 module count and every corner within 1.5 modules.
 
+Two altered copies of the RTL were run on the same bench and failed as
+expected. With the multiplier steps cut to two cycles, 25 of the 77
+checks fail, and with the leg terms taken before the picked centres
+follow a swap, 2 fail.
+
 Synthesis with the slow library (``make synth-finder``) gives about
-11,000 cells, far above the plan's 4,500, with about 1,300 flip-flops.
-After fanout repair without wires, the worst register-to-register slack
-is +0.99 ns. The ``tile_data`` path from the banks through the crossbar
+11,500 cells, far above the plan's 4,500, with about 1,620 flip-flops.
+Register-to-register paths were timed with the slow library after
+fanout repair without wires, with 250 ps uncertainty and 5% derate. The
+worst slack is +2.63 ns (the row hit queue count). The plain repair
+leaves some nets of high fanout unbuffered, and with every net buffered
+to a fanout of 16 (``repair_design -pre_placement``) the worst slack is
++3.60 ns. The worst slack of the former critical groups is given below,
+before and after the geometry multiplier was pipelined.
+
+=================================  ========  ========
+Endpoint group                     Before    After
+=================================  ========  ========
+multiplier product                 +0.50     +4.66
+tile read crossbar parity          +1.36     +7.87
+leg sum and difference             +1.64     +4.28
+corners                            +1.82     +3.77
+divider shifter                    +1.94     +4.21
+row hit queue entries              +2.51     +5.38
+=================================  ========  ========
+
+The ``tile_data`` path from the banks through the crossbar
 to the sampler's registers is an interface path and has not been timed
 against the sampler.
