@@ -94,20 +94,22 @@ way. The resets, what they clear and their minimum lengths are below.
 ==================  =========================  ==================================  ===================
 Reset               Asserted by                Clears                              Minimum length
 ==================  =========================  ==================================  ===================
-``clk_rst_n``       ``rst_n``                  ring interface, ring nodes, BIST    50 ns
+``clk_rst_n``       ``rst_n``                  ring interface, ring nodes, BIST    100 ns
                                                controller and collars
-``core_rst_n``      ``rst_n``, core soft       every other unit in the core        50 ns, or 35 ns
+``core_rst_n``      ``rst_n``, core soft       every other unit in the core        100 ns, or 35 ns
                     reset                      clock                               for the soft reset
 ``result_rst_n``    ``rst_n``, core soft       result port output registers        as ``core_rst_n``
                     reset
-``pixel_rst_n``     ``rst_n``, pixel soft      pixel capture and FIFO write side   50 ns, or 40 ns
+``pixel_rst_n``     ``rst_n``, pixel soft      pixel capture and FIFO write side   100 ns, or 40 ns
                     reset                                                          for the soft reset
-``ring_rst_n``      ``rst_n``                  ring frame and response shifters    50 ns
+``ring_rst_n``      ``rst_n``                  ring frame and response shifters    100 ns
 ==================  =========================  ==================================  ===================
 
 Every register that a reset clears is cleared asynchronously, so no
 clock has to run while a reset is asserted and no pipeline needs clock
-edges to empty. The 50 ns of ``rst_n`` cover the pad and the reset tree.
+edges to empty. ``rst_n`` must last 100 ns, which covers the pad, the
+reset tree and the four result clock cycles that the result port's
+crossing needs (section on the result port).
 A soft reset must last two cycles of the slowest clock that it clears
 (the result clock for the core soft reset, ``pix_clk`` for the pixel soft
 reset) so that the synchronizer of that domain sees it. The host holds
