@@ -25,6 +25,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-22-shift-port-clocks             2,460 um  placement  -2.607    -285.7    -0.750    8.7%      none   1.779 mm2  53.0%
 2026-12-22-flat-synthesis-outline        2,460 um  placement  -1.654    -61.3     -0.753    not read  none   1.302 mm2  45.4%
 2026-12-22-flat-synthesis-outline        2,280 um  placement  -1.263    -56.2     -0.761    9.95%     none   1.308 mm2  53.0%
+2026-12-22-timing-repair                 2,280 um  placement  -0.368    -4.8      -0.762    9.73%     none   1.311 mm2  53.2%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
