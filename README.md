@@ -15,10 +15,11 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Placed floorplan](runs/2026-12-22-first-placement.png)
+![Placed floorplan](runs/2026-12-22-timing-repair.png)
 
 The design is **not signed off**. The RTL is complete at full size and
-passes its testbench; the layout has reached global placement only.
+passes its testbench, and the layout has reached global placement, where
+setup in the functional and BIST modes is within 5% of the period.
 
 ## Targets and results
 
@@ -27,22 +28,25 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | RTL built for it; placed func WNS in runs/ | runs/README.rst |
-| Placed setup, func and mbist (milestone) | WNS no worse than -0.43 ns | not met, see runs/ | runs/README.rst |
+| Core clock | 8.695 ns (115 MHz) | placed, not yet routed | runs/2026-12-22-timing-repair.rst |
+| Placed setup, func and mbist | WNS no worse than -0.43 ns (5% of the period) | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
+| Placed setup, shift | positive | +1.280 ns | runs/2026-12-22-timing-repair.rst |
+| Placed setup, capture | positive | -9.125 ns (no reset tree yet) | runs/2026-12-22-timing-repair.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
-| Locator latency | at most 38 cycles | 28 (bench), 34 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
+| Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Cells | about 30,000 planned, 60,000 ceiling | 77,575 at flat synthesis | runs/ cell count record |
-| Core utilization | 53% | 53.0% at a 2,460 um core (hierarchical synthesis) | runs/2026-12-22-first-placement.rst |
+| Cells | about 30,000 planned, 60,000 in the limits | 77,427 at flat synthesis | runs/2026-12-22-cell-count.rst |
+| Core utilization | 53% | 53.2% with scan growth, 2,280 um core | runs/2026-12-22-timing-repair.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not measured (no clock tree yet) | |
 | Hold buffers | under 8% of cell area | not measured (no hold repair yet) | |
 | Static IR drop | 1.6% at the workload's power | not measured | |
 | Setup and hold in every mode, DRC, LVS | sign-off | not run (no routed database) | |
 
-Figures from the testbench are from `signoff run signoff/cardston.toml
---only lock,design,bench` on the commit that holds this README. Figures
-that rest on the SRAMs' timing views are slow-corner estimates before
-clock tree synthesis.
+Testbench figures are from `signoff run signoff/cardston.toml --only
+lock,design,bench`, and placement figures from `make flow` at commit
+7d0257e. Placement figures use the SRAMs' slow timing views with ideal
+clocks and placement parasitics, so they are estimates before clock tree
+synthesis and routing.
 
 ## What is open
 
