@@ -28,8 +28,13 @@ The chip works in three phases on the pixel stream.
    codeword reader turns modules into codewords, and the Reed-Solomon
    decoder corrects each block and sends it out of the result port.
 
-The behaviour of each unit is given in doc/units/, the ports and
-registers in doc/interface.rst.
+The behaviour of each unit is given in its own unit description, and the
+ports and registers in the Cardston-BCR interface document. The
+floorplan, pad ring and power grid are derived in their own section, and
+the verification section lists what each testbench run checks. Scan and
+memory BIST follow common practice. Test-data compression, as surveyed in
+"Research on test data compression of SoC based on state correlativity
+and power division" (chapters 2 to 4), is not part of this tapeout.
 
 2  Units
 ========
