@@ -83,11 +83,30 @@ dm_errors      Data Matrix 26 x 26, 4 blocks of 8 data and    30 deg    no
                and 12
 turn60-270     QR version 2-M, 25 x 25                        60, 90,   yes
                                                               270 deg
+region_edge    corners of a 20-module square of about 39      355 deg   no
+               pixels with strong perspective on the
+               workload window
+dm_blocks      Data Matrix 24 x 24, 15 blocks of 1 data and   10 deg    no
+               1 check codeword and 10 blocks of 2 data and
+               1 check codeword, no errors
+shear          QR version 2-M, 25 x 25, sheared by 0.36 of    0 deg     none
+               its side, finder only
 =============  =============================================  ========  ===========
 
 For each window the generator checks that the model corrects every block
 with at most t errors to the original data and flags every block with
 more, so each case tests what it is meant to.
+
+Three cases reach corners of the units that the other windows miss.
+The region_edge corners are given in 1/16 pixel, because its cycle count
+depends on neighbourhoods in the last three columns of a fetched region
+(Perspective sampler, section 3.6) and changes with the last
+bit of a corner. The dm_blocks mapping matrix is 22 x 22, so its
+placement uses the second corner pattern, and its two-codeword blocks
+are short enough that a whole block waits in the reader's output queue
+while the decoder is held. In the shear window the row hits of the top
+left finder pattern drift by exactly the merge tolerance from the
+pattern's first hit. The generator stops if it finds no such hit.
 
 4  Runs
 =======
@@ -110,8 +129,9 @@ pixel_rate     A location frame, a frame that ends after 37 of 64 lines, and a
                is 2 and no FIFO overflow or long line is counted. Prints
                ``pixel_interval``.
 sampler        The workload window sampled with the corners of a 57-module
-               square at 0, 30 and 45 degrees, with grid samples and cycle
-               counts against the model. A window that arrives while the
+               square at 0, 30 and 45 degrees and with the region_edge
+               corners, with grid samples and cycle counts against the
+               model. A window that arrives while the
                stored one is sampled, after the host has released and armed,
                is dropped (DROPPED_WINDOWS is 1, the store stays armed and
                free) and the sampled symbol still decodes correctly. The next
@@ -124,7 +144,11 @@ decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
                Matrix symbol, during which ``res_ready`` falls for 2 us and at
                most three more bytes arrive. Blocks with up to t errors are
                corrected, and blocks with t + 1 and more are flagged and sent
-               unchanged, in both fields.
+               unchanged, in both fields. The shear window is captured and
+               its finder results are checked. The dm_blocks symbol is then
+               decoded with ``res_ready`` low for 20 us, during which no byte
+               leaves, and every byte, flag and decoder register is checked
+               after ``res_ready`` rises.
 ring           A writable register of every node, unused addresses, nodes 0x09
                and 0x7F (unanswered and counted), REQUEST_COUNT. Memory BIST of
                all 12 memories and of a subset under the core soft reset, with

@@ -212,11 +212,13 @@ def datamatrix_blocks(size, table, seed):
     """Data Matrix symbol whose stream is split into the blocks of table."""
     generator = np.random.default_rng(seed)
     blocks = []
-    for _ in range(table["group1"]):
-        data = [int(value) for value in generator.integers(0, 256, table["data"])]
+    for block in range(table["group1"] + table["group2"]):
+        length = table["data"] + (1 if block >= table["group1"] else 0)
+        data = [int(value) for value in generator.integers(0, 256, length)]
         blocks.append(rs.encode_data_matrix_block(data, table["check"]))
-    stream = interleave([block[:table["data"]] for block in blocks])
-    stream += interleave([block[table["data"]:] for block in blocks])
+    split = [len(block) - table["check"] for block in blocks]
+    stream = interleave([block[:data] for block, data in zip(blocks, split)])
+    stream += interleave([block[data:] for block, data in zip(blocks, split)])
 
     symbol = symbols.datamatrix_symbol(size, seed=seed)
     if len(stream) != len(symbol.codewords):
@@ -325,6 +327,35 @@ def sampler_only_case(name, window, corners, size):
     return sampled
 
 
+def tolerance_hits(window):
+    """Confirmed hits of slot 0 that lie exactly one tolerance right of its anchor."""
+    hits = []
+    update = finder.update_slots
+
+    def watch(slots, row_start, row, hit):
+        first = slots[0]
+        if hit is not None and first.valid and hit.centre - first.anchor_x == hit.module:
+            hits.append((hit.centre, hit.position))
+        update(slots, row_start, row, hit)
+
+    # The finder model looks the function up at each pixel, so it can be
+    # wrapped for one run and put back after.
+    finder.update_slots = watch
+    try:
+        finder.process(window)
+    finally:
+        finder.update_slots = update
+    return hits
+
+
+def finder_only_case(name, window, seed):
+    """Frame and finder checks of a window that is not sampled."""
+    write_frame(name + "_frame.hex", sensor_pixels(window, seed + 100))
+    steps, found = finder_steps(window)
+    write_script(name + "_found.hex", steps)
+    return found
+
+
 def data_of(symbol, table):
     return [byte for block in symbol.blocks for byte in block[:len(block) - table["check"]]]
 
@@ -366,6 +397,13 @@ def window_cases():
         sampled = sampler_only_case("angle%d" % angle, window, turned, 57)
         summary.append(("angle%d" % angle, sampled.sample_cycles, sampled.transpose, None))
 
+    # 20 modules at 2 pixels with perspective, whose cycle count depends on
+    # the neighbourhoods in the last columns of a region. The corners are
+    # given in 1/16 pixel because the count changes with the last bit.
+    corners = [(427, 671), (1060, 628), (997, 1351), (380, 1198)]
+    sampled = sampler_only_case("region_edge", window, corners, 20)
+    summary.append(("region_edge", sampled.sample_cycles, sampled.transpose, None))
+
     # QR with 0 to t + 1 errors, t = 9
     symbol = symbols.qr_symbol(5, "Q", mask=6, seed=11)
     table = symbol.block_table
@@ -385,6 +423,30 @@ def window_cases():
     sampled, results, output, found = symbol_case("dm_errors", symbol, table, modules, corners, seed=23)
     check_decode("dm_errors", symbol, table, output, results, errors)
     summary.append(("dm_errors", sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
+
+    # Data Matrix 16 x 16 (mapping 14, second corner pattern) in 14 blocks
+    # without check codewords. Once the host stops, whole two-codeword
+    # blocks of the second group wait in the reader's output queue.
+    table = {"group1": 4, "group2": 10, "data": 1, "check": 0}
+    symbol = datamatrix_blocks(16, table, seed=51)
+    regions, region_size = symbols.datamatrix_region(16)
+    if regions * region_size % 8 != 6:
+        raise SystemExit("dm_blocks does not use the second corner pattern")
+    corners = sampler.symbol_corners((63.5, 63.5), 80, 10)
+    sampled, results, output, found = symbol_case("dm_blocks", symbol, table, symbol.modules, corners, seed=53)
+    check_decode("dm_blocks", symbol, table, output, results, None)
+    summary.append(("dm_blocks", sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
+
+    # QR sheared by a third of its side, so the row hits of the top left
+    # pattern drift to the edge of the merge tolerance
+    symbol = symbols.qr_symbol(2, "M", mask=1, seed=41)
+    corners = [(160, 384), (1440, 384), (1901, 1664), (621, 1664)]
+    window = sampler.render_window(symbol.modules, corners, seed=41)
+    found = finder_only_case("shear", window, seed=41)
+    if found.symbology != finder.SYMBOLOGY_QR or found.pattern_count != 3:
+        raise SystemExit("shear: the finder does not find three patterns")
+    if not tolerance_hits(window):
+        raise SystemExit("shear: no hit lies at the merge tolerance")
 
     # Walks that store the grid transposed
     for angle, seed in ((60, 31), (90, 32), (270, 33)):

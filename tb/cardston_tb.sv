@@ -633,6 +633,10 @@ module cardston_tb;
             release_grid();
         end
 
+        // Neighbourhoods in the last columns of a region
+        sample_symbol("region_edge", cycles);
+        release_grid();
+
         // A window that arrives while the stored one is being sampled is
         // dropped, although the host has already released and armed.
         ring_write(INPUT_UNIT, DROPPED_WINDOWS, 32'd0);
@@ -696,6 +700,20 @@ module cardston_tb;
         host_port.resume();
         check_decoded("dm_errors");
         ring_read(DECODER, LATENCY_MAX, second_latency);
+
+        // Finder hits at the merge tolerance
+        capture_window("shear", 1'b1);
+
+        // Two-codeword blocks queue in the reader while the host is stopped
+        capture_window("dm_blocks", 1'b1);
+        sample_symbol("dm_blocks", cycles);
+        host_port.stop();
+        start_decoding();
+        #(20_000.0);
+        expect_true("no byte of dm_blocks while res_ready is low", host_port.bytes.size() == 0);
+        host_port.resume();
+        check_decoded("dm_blocks");
+
         $display("FIGURE locator_latency %0d", first_latency > second_latency ? first_latency[5:0] : second_latency[5:0]);
     endtask
 
@@ -1065,7 +1083,7 @@ module cardston_tb;
             end
             "decoder": begin
                 pix_period = 2.0 * clk_period;
-                start_watchdog(3000.0);
+                start_watchdog(4000.0);
                 run_decoder();
             end
             "ring": begin
