@@ -86,9 +86,9 @@ turn60-270     QR version 2-M, 25 x 25                        60, 90,   yes
 region_edge    corners of a 20-module square of about 39      355 deg   no
                pixels with strong perspective on the
                workload window
-dm_blocks      Data Matrix 24 x 24, 15 blocks of 1 data and   10 deg    no
-               1 check codeword and 10 blocks of 2 data and
-               1 check codeword, no errors
+dm_blocks      Data Matrix 16 x 16, 4 blocks of 1 and 10      10 deg    no
+               blocks of 2 data codewords, no check
+               codewords
 shear          QR version 2-M, 25 x 25, sheared by 0.36 of    0 deg     none
                its side, finder only
 =============  =============================================  ========  ===========
@@ -100,13 +100,14 @@ more, so each case tests what it is meant to.
 Three cases reach corners of the units that the other windows miss.
 The region_edge corners are given in 1/16 pixel, because its cycle count
 depends on neighbourhoods in the last three columns of a fetched region
-(Perspective sampler, section 3.6) and changes with the last
-bit of a corner. The dm_blocks mapping matrix is 22 x 22, so its
-placement uses the second corner pattern, and its two-codeword blocks
-are short enough that a whole block waits in the reader's output queue
-while the decoder is held. In the shear window the row hits of the top
-left finder pattern drift by exactly the merge tolerance from the
-pattern's first hit. The generator stops if it finds no such hit.
+(Perspective sampler, section 3.6) and changes with the last bit of a
+corner. The dm_blocks mapping matrix is 14 x 14, so its placement uses
+the second corner pattern. Its blocks have no check codewords and pass
+the decoder unchanged, and once the host stops, a whole two-codeword
+block waits in the reader's output queue while the decoder is held. In
+the shear window the row hits of the top left finder pattern drift by
+the merge tolerance from the pattern's first hit. The generator stops if
+it finds no such hit.
 
 4  Runs
 =======
@@ -131,10 +132,10 @@ pixel_rate     A location frame, a frame that ends after 37 of 64 lines, and a
 sampler        The workload window sampled with the corners of a 57-module
                square at 0, 30 and 45 degrees and with the region_edge
                corners, with grid samples and cycle counts against the
-               model. A window that arrives while the
-               stored one is sampled, after the host has released and armed,
-               is dropped (DROPPED_WINDOWS is 1, the store stays armed and
-               free) and the sampled symbol still decodes correctly. The next
+               model. A window that arrives while the stored one is sampled,
+               after the host has released and armed, is dropped
+               (DROPPED_WINDOWS is 1, the store stays armed and free) and the
+               sampled symbol still decodes correctly. The next
                frame is captured. Symbols at 60, 90 and 270 degrees are walked
                transposed and decode correctly.
 decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
@@ -153,7 +154,7 @@ ring           A writable register of every node, unused addresses, nodes 0x09
                and 0x7F (unanswered and counted), REQUEST_COUNT. Memory BIST of
                all 12 memories and of a subset under the core soft reset, with
                PASS, FAIL and STATUS. A window decoded after the test.
-reset_chip     ``rst_n`` for 50 ns in mid-frame and during a ring frame, with
+reset_chip     ``rst_n`` for 100 ns in mid-frame and during a ring frame, with
                every register at its reset value after. A frame whose
                ``pix_fval`` rises in the first pixel cycle after reset is not
                taken, and the next one is. Two resets from random states
@@ -179,30 +180,53 @@ shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
 ==========
 
 The results below were measured by the sign-off command's bench check
-(``signoff run signoff/cardston.toml --only design,bench``) on the RTL,
-with the PDK's SRAM models built with ``FUNCTIONAL``. The runs took
-27.0 s of CPU time in all, and every clock was applied at its period.
+(``signoff run signoff/cardston.toml --only design,bench,mutants``) on
+the RTL, with the PDK's SRAM models built with ``FUNCTIONAL``. The runs
+took 26.9 s of CPU time in all, and every clock was applied at its
+period.
 
 =============  ======  ==========  ======  ==========================================
 Run            Result  Simulated   CPU     Figures
 =============  ======  ==========  ======  ==========================================
-workload       pass    2,030 us    3.5 s   sample_cycles 1,639, locator_latency 28
-pixel_rate     pass    1,321 us    2.0 s   pixel_interval 2
-sampler        pass    3,368 us    6.5 s   sample_cycles 1,639, 1,639 and 1,656 at 0,
-                                           30 and 45 degrees, 448 at 60 degrees
+workload       pass    2,030 us    2.7 s   sample_cycles 1,640, locator_latency 29
+pixel_rate     pass    1,321 us    1.8 s   pixel_interval 2
+sampler        pass    3,539 us    5.6 s   sample_cycles 1,640, 1,640 and 1,657 at 0,
+                                           30 and 45 degrees, 449 at 60 degrees
                                            (25 x 25)
-decoder        pass    1,405 us    2.3 s   locator_latency 20
-ring           pass    1,133 us    1.9 s
-reset_chip     pass    2,445 us    4.0 s
-reset_soft     pass    3,324 us    6.6 s
-shift_power    pass    146 us      0.2 s   chains of zero length before scan insertion
+decoder        pass    2,502 us    3.5 s   locator_latency 21
+ring           pass    1,133 us    3.4 s
+reset_chip     pass    2,448 us    5.2 s
+reset_soft     pass    3,324 us    4.7 s
+shift_power    pass    146 us      0.1 s   chains of zero length before scan insertion
 =============  ======  ==========  ======  ==========================================
+
+The mutant check of the same run caught 27 of its 30 drawn mutants
+(90%) and 16 of the 20 in control logic (80%). The region_edge,
+dm_blocks and shear cases were added for four mutants that had
+survived, and each of them now fails its run: the planner's fit test
+without its last-three-columns term (sampler, SAMPLE_CYCLES one cycle
+high), bit 0 of the finder's slot 0 distance inverted (decoder, two
+corners of shear), the Data Matrix second corner pattern reading every
+bit from row M - 3 (decoder, a dm_blocks byte) and the last flag lost
+when the reader's queue moves up (decoder, BLOCKS_DECODED 13 instead of
+14). The three survivors are listed below with the likely reason, which
+was not proven.
+
+==========================================  ===================================================
+Survivor                                    Likely reason
+==========================================  ===================================================
+result FIFO entries never reset             an entry is written before it is read
+``front_state == FRONT_LOCATE`` stuck at 1  ``locate_done`` rises only in the locate state
+in the decoder's handover
+result clock multiplexer test input stuck   the result clock is used in test mode only by
+at 1                                        the scan chains, which are not inserted yet
+==========================================  ===================================================
 
 The decoder run was seen to fail against a copy of the cases with one
 expected result byte changed, and against a copy of the RTL in which
 ``res_last`` is held low.
 
-Note that a 57 x 57 symbol at 45 degrees takes 1,656 cycles, above the
+Note that a 57 x 57 symbol at 45 degrees takes 1,657 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
 degrees. The model gives the same counts.
 

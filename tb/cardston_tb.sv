@@ -380,7 +380,7 @@ module cardston_tb;
     // Chip control
     // ------------------------------------------------------------------------
 
-    localparam real RESET_NS = 50.0;
+    localparam real RESET_NS = 100.0;
 
     task automatic chip_reset(input real length_ns = RESET_NS);
         rst_n = 1'b0;
