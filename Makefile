@@ -7,7 +7,9 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/cardston.toml
 
-.PHONY: all unit bench bench-ci mutants early ci lock cases-current
+SIGNOFF_THREADS ?= 4
+
+.PHONY: all unit bench bench-ci early ci lock cases-current
 
 all: bench
 
@@ -19,13 +21,9 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
-
-SIGNOFF_THREADS ?= 4
-
+# The testbench with mutants, as CI runs it
 bench-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
 
@@ -46,7 +44,7 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 # ----------------------------------------------------------------------------
 
 early: $(FLOW_RESULTS)/3_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_THREADS) --out build/signoff/early
 
 # The committed cases must be what the model gives today.
 cases-current: bench-vectors

@@ -90,6 +90,7 @@ The project needs these installed tools:
 | `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, flow through placement, early sign-off |
 | `make unit` | every unit bench |
 | `make bench` | the top-level testbench through `signoff --only lock,design,bench` |
+| `make bench-ci` | the same with mutants, as CI runs it |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make flow` | synthesis, floorplan, power grid, placement, timing in four modes and the floorplan check |
 
