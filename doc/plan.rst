@@ -47,11 +47,11 @@ The ring node number is the value of the node field of a ring frame
 Unit                       Module                     Node  Group   Memories
 =========================  =========================  ====  ======  ===========================
 Ring interface             ``config_ring``            0x00  1       none
-Memory BIST                ``mbist_controller``       0x01  1       all 12, through collars
+Memory BIST                ``mbist_controller``       0x01  0       all 12, through collars
 Input unit                 ``input_unit``             0x02  0       LB0, LB1
 Texture locator            ``texture_locator``        0x03  0       HIST
 Finder                     ``finder``                 0x04  1       TILE0 to TILE3, COL
-Perspective sampler        ``perspective_sampler``    0x05  2       none (writes GRID0, GRID1)
+Perspective sampler        ``perspective_sampler``    0x05  2 *     none (writes GRID0, GRID1)
 Codeword reader            ``codeword_reader``        0x06  3       GRID0, GRID1
 Reed-Solomon decoder       ``rs_decoder``             0x07  3       CW0, CW1
 Result port                ``result_port``            0x08  3       none
@@ -60,7 +60,11 @@ Clock, reset, test         ``clock_control``          none  root    none
 
 The group column names the shift group (section 8) whose clock branch
 drives the unit's registers. It follows the floorplan and is rebalanced
-from the synthesized flop counts.
+from the synthesized flop counts. The sampler (marked \*) takes three
+branches: its setup stage runs on group 1, beside the finder that
+supplies the corners, and its fetch planner on group 3, beside the
+codeword reader. With one group per unit the sampler alone held 3,727
+of 11,424 scan flops, 30% over a quarter.
 
 3  Conventions
 ==============

@@ -145,7 +145,7 @@ module cardston_core (
     ring_node #(
         .NODE (7'h01)
     ) u_node_bist (
-        .clk                 (clk_group[1]),
+        .clk                 (clk_group[0]),
         .rst_n               (clk_rst_n),
         .unit_ready          (1'b1),
         .request_in_valid    (link_valid[0]),
@@ -544,7 +544,7 @@ module cardston_core (
     wire [11:0]    memory_mismatch;
 
     mbist_controller u_mbist (
-        .clk             (clk_group[1]),
+        .clk             (clk_group[0]),
         .rst_n           (clk_rst_n),
         .reg_write       (bist_reg_write),
         .reg_address     (bist_reg_address),
@@ -750,6 +750,8 @@ module cardston_core (
         .LANES (2)
     ) u_sampler (
         .clk                 (clk_group[2]),
+        .setup_clk           (clk_group[1]),
+        .planner_clk         (clk_group[3]),
         .rst_n               (core_rst_n),
         .scan_en             (scan_en),
         .reg_write           (sampler_reg_write),

@@ -6,6 +6,8 @@ module perspective_sampler #(
     parameter LANES = 2
 ) (
     input  wire          clk,
+    input  wire          setup_clk,
+    input  wire          planner_clk,
     input  wire          rst_n,
     input  wire          scan_en,
 
@@ -138,8 +140,10 @@ module perspective_sampler #(
     wire        next_y_negative;
     wire [6:0]  next_size;
 
+    // The setup and planner clocks are the core clock from other scan groups,
+    // which keeps each group's share of the scan flops within its target.
     clock_gate u_setup_gate (
-        .clk         (clk),
+        .clk         (setup_clk),
         .enable      (setup_busy | setup_start),
         .test_enable (scan_en),
         .gated_clock (setup_clock)
@@ -540,7 +544,7 @@ module perspective_sampler #(
     sampler_planner #(
         .LANES (LANES)
     ) u_planner (
-        .clk               (clk),
+        .clk               (planner_clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .symbol_start      (state == PRELOAD),

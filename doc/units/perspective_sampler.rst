@@ -54,6 +54,8 @@ write port (section 4.4). They are listed below as the unit sees them.
 =========================  =====  ======  ================================================
 Port                       Dir    Width   Meaning
 =========================  =====  ======  ================================================
+``setup_clk``              in     1       core clock, group 1 branch, for the setup stage
+``planner_clk``            in     1       core clock, group 3 branch, for the fetch planner
 ``tile_request``           out    1       a region fetch, registered
 ``tile_block_x``           out    5       block column of the region, registered
 ``tile_block_y``           out    6       block row of the region, registered

@@ -48,6 +48,8 @@ module tb_perspective_sampler;
         .LANES (LANES)
     ) dut (
         .clk                 (clk),
+        .setup_clk           (clk),
+        .planner_clk         (clk),
         .rst_n               (rst_n),
         .scan_en             (1'b0),
         .reg_write           (reg_write),
