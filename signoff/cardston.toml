@@ -8,6 +8,7 @@ design  = "design.json"
 
 [vars]
 variant = "func"
+stage   = "6_final"
 
 # ----------------------------------------------------------------------------
 # Built files
@@ -15,7 +16,7 @@ variant = "func"
 
 [files]
 synth = "build/flow/results/cardston/1_synth.v"
-odb   = "build/flow/results/cardston/6_final.odb"
+odb   = "build/flow/results/cardston/$stage.odb"
 gds   = "build/flow/results/cardston/6_final.gds"
 
 # ----------------------------------------------------------------------------
