@@ -93,3 +93,73 @@ reason = "scan flops, chains and lockup latches are inserted after placement"
 [[timing.port]]
 name   = "*"
 driver = "sg13g2_buf_4"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Scan modes bypass the reset synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "in scan modes the reset synchronizers are bypassed, so rst_n clears every register directly and the tester changes it only with the test clock stopped"
+
+# Chip and soft resets
+# Memory BIST runs with test_mode low, so its resets pass the synchronizers
+# exactly as in functional mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n",
+          "u_core.u_ring.u_registers.soft_reset",
+          "u_core.u_clock_control.u_core_reset.u_stage_2",
+          "u_core.u_clock_control.u_pixel_reset.u_stage_2"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in each receiving domain"
+
+# Configuration ring hand-over
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring.request_flag", "u_core.u_ring.acknowledge"]
+reason = "four-phase request and acknowledge between ring_clk and clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.request_hold"]
+reason = "frame held while request_flag is high, and loaded into the launch registers only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.response_write",
+          "u_core.u_ring.response_unanswered",
+          "u_core.u_ring.response_address",
+          "u_core.u_ring.response_data"]
+reason = "written with the rise of acknowledge, and selected into the response shifter only after the synchronized acknowledge has cleared request_flag"
+
+# Pixel FIFO
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_input.u_fifo.write_gray", "u_core.u_input.u_fifo.read_gray"]
+reason = "Gray-coded pointers, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_input.u_fifo.u_write_reset.u_stage_2",
+          "u_core.u_input.u_fifo.u_read_reset.u_stage_2"]
+to     = ["u_core.u_input.u_fifo.u_write_release.u_stage_1",
+          "u_core.u_input.u_fifo.u_read_release.u_stage_1"]
+reason = "release handshake, in which each side's reset level reaches the other side through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_input.u_fifo.entries[*].value"]
+reason = "FIFO words, read only while the synchronized write pointer shows them written"
+
+# Result port
+# res_div is generated from clk and the SDCs time the two together, so the
+# result FIFO's pointers and words stay inside the clk domain for this check.
+# Only the host's res_ready crosses.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["res_ready"]
+reason = "host handshake, asynchronous to every chip clock, through a two-stage synchronizer on the result clock and on clk"
