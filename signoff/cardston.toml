@@ -163,3 +163,18 @@ reason = "FIFO words, read only while the synchronized write pointer shows them 
 scheme = "synchroniser"
 from   = ["res_ready"]
 reason = "host handshake, asynchronous to every chip clock, through a two-stage synchronizer on the result clock and on clk"
+
+# ----------------------------------------------------------------------------
+# Output pads at the board load
+# ----------------------------------------------------------------------------
+
+# The 16 mA pad's Liberty limit (2.1 pF at the slow corner) lies below the
+# specified 10 pF board load, while its delay and slew tables reach 15 pF.
+[[timing.macro_pin]]
+name   = ["u_pad_res_clk/pad",
+          "u_pad_res_data_*/pad",
+          "u_pad_res_valid/pad",
+          "u_pad_res_last/pad",
+          "u_pad_ring_dout/pad",
+          "u_pad_scan_out_*/pad"]
+reason = "every output drives the specified 10 pF board load, which lies inside the pad's characterised tables but above its max_capacitance"
