@@ -22,7 +22,7 @@ export FLOW_RTL
 
 FLOW_ENV = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_REPORTS=$(CURDIR)/$(FLOW_REPORTS)
 
-.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-timing flow-power flow-picture \
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-timing flow-power flow-picture \
         check-floorplan check-floorplan-bad flow-clean FORCE
 
 flow: flow-place flow-timing check-floorplan
@@ -31,6 +31,10 @@ flow-synth:     $(FLOW_RESULTS)/1_synth.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-pdn:       $(FLOW_RESULTS)/2_2_pdn.odb
 flow-place:     $(FLOW_RESULTS)/3_place.odb
+flow-cts:       $(FLOW_RESULTS)/4_cts.odb
+flow-grt:       $(FLOW_RESULTS)/5_1_grt.odb
+flow-route:     $(FLOW_RESULTS)/5_2_route.odb
+flow-final:     $(FLOW_RESULTS)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -66,7 +70,8 @@ $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth
 
 FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.v $(FLOW_SCRIPTS)/setup.tcl \
                     $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pads.tcl \
-                    $(FLOW_SCRIPTS)/macros.tcl
+                    $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/clock_root.tcl \
+                    $(FLOW_SCRIPTS)/scan_swap.tcl
 
 $(FLOW_STAMPS)/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -87,13 +92,52 @@ $(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_STAMPS)/pdn
 # ----------------------------------------------------------------------------
 
 PLACE_INPUTS := $(FLOW_RESULTS)/2_2_pdn.odb $(FLOW_SCRIPTS)/setup.tcl \
-                $(FLOW_SCRIPTS)/place.tcl flow/constraints/cardston_func.sdc
+                $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+                flow/constraints/cardston_func.sdc
 
 $(FLOW_STAMPS)/place: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place
 	$(call run_openroad,place,,3_place)
+
+# ----------------------------------------------------------------------------
+# Clock tree, global route, detailed route, final database
+# ----------------------------------------------------------------------------
+
+CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/cts.tcl \
+              flow/constraints/cardston_func.sdc
+
+$(FLOW_STAMPS)/cts: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
+	$(call run_openroad,cts,,4_cts)
+
+GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt.tcl \
+              flow/constraints/cardston_func.sdc
+
+$(FLOW_STAMPS)/grt: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt
+	$(call run_openroad,grt,,5_1_grt)
+
+ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl
+
+$(FLOW_STAMPS)/route: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/route
+	$(call run_openroad,route,,5_2_route)
+
+FINAL_INPUTS := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/final.tcl
+
+$(FLOW_STAMPS)/final: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final
+	$(call run_openroad,final,,6_final)
 
 # ----------------------------------------------------------------------------
 # Timing and constraint checks in every mode

@@ -39,5 +39,12 @@ remove_buffers
 
 source $root/flow/scripts/pads.tcl
 source $root/flow/scripts/macros.tcl
+source $root/flow/scripts/clock_root.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source $root/flow/scripts/scan_swap.tcl
 
 write_db $results/2_1_floorplan.odb

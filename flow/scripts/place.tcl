@@ -7,7 +7,7 @@ source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 load_stage $results/2_2_pdn.odb
 read_sdc $root/flow/constraints/cardston_func.sdc
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers
 
 # ----------------------------------------------------------------------------
@@ -16,6 +16,12 @@ set_routing_layers -signal $route_layers
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $root/flow/scripts/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -95,3 +95,4 @@ set supply_layers   {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 
 set place_density   0.60
+set dont_use_cells  {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}

@@ -1,0 +1,60 @@
+# ============================================================================
+# cts.tcl   Clock tree, setup and hold repair
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+
+load_stage $results/3_place.odb
+read_sdc $root/flow/constraints/cardston_func.sdc
+
+# The functional constraints hold scan_en low. Freed here, the shift paths
+# through every scan input are timed on the core clock and get hold repair.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [pad_core_pin scan_en]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layers
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds clock nets too, so leaves are clustered
+# in eights and the trunk is buffered every 100 um.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival once the tree exists, so
+# the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $root/flow/constraints/cardston_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [pad_core_pin scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -max_passes 6
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $results/4_cts.odb

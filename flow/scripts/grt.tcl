@@ -1,0 +1,45 @@
+# ============================================================================
+# grt.tcl   Global route and antenna repair
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+
+load_stage $results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $root/flow/constraints/cardston_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Metal2 carries the cell pins and Metal3 the short hops, so they are held
+# back most. Less crowding on Metal2 halves detailed routing.
+set_routing_layers -signal $route_layers -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -congestion_iterations 30 \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing at global route
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
+
+write_db $results/5_1_grt.odb
