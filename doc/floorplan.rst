@@ -275,3 +275,93 @@ Scan chains              eight chains from scan_in to scan_out, chain k in
 
 A bad floorplan with TILE1 turned to face east is kept as a test case, and
 the check must fail on it.
+
+7  Clock tree and area checks
+=============================
+
+7.1  Limits
+-----------
+
+The sign-off command does not measure clock insertion delay, skew or the
+hold buffer area, so three own checks read the final database after it.
+``make signoff`` runs the sign-off command and then the three checks on
+the same stage, and fails if any of them fails. Each check can also be
+run alone (``make check-clocks``, ``check-hold-area``,
+``check-utilization``), with ``STAGE`` naming another stage of the flow
+or ``ODB`` naming a database. The checks hold the database to the limits
+below.
+
+===================  ======================  =====================================================
+Figure               Limit                   Measured at
+===================  ======================  =====================================================
+Insertion delay      3.5 ns from the pad     every register and SRAM clock pin of ``clk``,
+                                             ``pix_clk`` and ``ring_clk``, and the output
+                                             registers of ``res_data``, ``res_valid`` and
+                                             ``res_last`` for the result clock, functional mode
+Skew                 0.6 ns                  each clock domain in functional mode, and each
+                                             shift group in shift mode
+Hold buffers         under 8% of cell area   instances that hold repair inserts
+Utilization          reported only           cells and macros over the core area
+===================  ======================  =====================================================
+
+7.2  Insertion delay and skew
+-----------------------------
+
+The clocks are timed at the slow corner (sg13g2 slow 1p08V 125C) with
+the SRAMs' slow views and propagated clocks. The parasitics are the slow
+corner SPEF that the sign-off command extracts from the same database
+(maximum RC). Without a SPEF they are estimated from placement, and the
+output says so. The SDC's derates are removed, so the figures are nominal
+delays.
+
+The insertion delay of a sink is the late arrival of the rising
+transition at its clock pin, counted from the edge at the clock pad that
+causes it. The pixel and result registers capture on the falling edge of
+their clock, so their delay counts from that edge. The result clock's
+delay includes the divider register and the result gate. The output pad
+is not part of it. Skew is the spread (maximum minus minimum) of the
+insertion delay over the sinks of a domain or group.
+
+In shift mode a group is every sink of the clock defined on the group
+gate's output (``shift_g0`` to ``shift_g3``). Its sinks include the
+pixel, ring and result registers that their clock multiplexers move to
+groups 0, 1 and 3 in test mode. The rotation counter and the result
+divider stay on the root and belong to no group.
+
+The check fails on a missing database or SPEF, a SPEF older than the
+database or one that leaves a core net without parasitics, a clock or
+group with no sinks, and any report line it cannot read. Only the nets
+between a port and its bond pad may stay without parasitics, because the
+bond pad has no timing view.
+
+7.3  Hold buffers and utilization
+---------------------------------
+
+Hold repair (``repair_timing -hold``) names every buffer that it inserts
+``hold`` followed by a number, and the check adds up the area of those
+instances. The standard-cell area is that of every core cell except the
+fill and decap cells, which the kit's LEF defines as spacers.
+
+Utilization is given without and with the fill and decap cells. Section 2
+sizes the outline for 53%, and the floorplan check holds only the placed
+database to it, so the final figure is reported and not judged. The check
+fails on a missing database, a database without cells, and cells and
+macros that cover more than the core.
+
+7.4  Bad cases
+--------------
+
+Each check is run on a copy of the database that a script in
+``tests/cases`` has altered, and the target below succeeds only when the
+check fails on it and names the fault. The copies have no SPEF, so their
+parasitics are estimated.
+
+=========================  ============================  =================================================
+Target                     Case                          Fault
+=========================  ============================  =================================================
+``check-clocks-bad``       ``clock_bad_skew.tcl``        eight delay cells before the clock pin of a
+                                                         sampler lane register
+``check-hold-area-bad``    ``hold_area_bad.tcl``         delay cells named as hold buffers before
+                                                         register data pins, 9% of the cell area
+``check-utilization-bad``  ``utilization_bad_core.tcl``  core shrunk to 1,000 um square
+=========================  ============================  =================================================
