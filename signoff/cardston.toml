@@ -103,7 +103,7 @@ driver = "sg13g2_buf_4"
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift", "capture"]
-reason = "in scan modes the reset synchronizers are bypassed, so rst_n clears every register directly and the tester changes it only with the test clock stopped"
+reason = "test_mode bypasses every reset synchronizer, so rst_n reaches each register as a plain asynchronous reset for the scan tester"
 
 # Chip and soft resets
 # Memory BIST runs with test_mode low, so its resets pass the synchronizers
