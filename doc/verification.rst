@@ -151,9 +151,12 @@ decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
                leaves, and every byte, flag and decoder register is checked
                after ``res_ready`` rises.
 ring           A writable register of every node, unused addresses, nodes 0x09
-               and 0x7F (unanswered and counted), REQUEST_COUNT. Memory BIST of
-               all 12 memories and of a subset under the core soft reset, with
-               PASS, FAIL and STATUS. A window decoded after the test.
+               and 0x7F (unanswered and counted), REQUEST_COUNT. Memory BIST
+               under the core soft reset: all 12 memories pass, then the subset
+               0x5A3 passes, and in the diagnostic test FAIL reads 0x5A3,
+               PASS 0 and STATUS 0x6, and FIRST_FAIL holds 511 or 255 for each
+               selected memory and 0 for the others. A normal test of all 12
+               then passes with CONTROL 0. A window decoded after the tests.
 reset_chip     ``rst_n`` for 100 ns in mid-frame and during a ring frame, with
                every register at its reset value after. A frame whose
                ``pix_fval`` rises in the first pixel cycle after reset is not
@@ -233,9 +236,13 @@ degrees. The model gives the same counts.
 6  Not covered
 ==============
 
-A failing memory BIST is not shown, because the bench cannot reach
-inside the chip and the collars keep functional accesses away from a
-memory under test. The soft resets are tested at the shortest pulse
-that the host can make with two ring frames (5.6 us), which is longer
-than their minimum lengths. The scan chain check is trivial before
+A memory fault is not shown from the pads, because the bench cannot
+reach inside the chip and the collars keep functional accesses away
+from a memory under test. The diagnostic test shows instead that each
+collar and the result registers report a failing memory. The command
+bus is common to all collars, so no single test can fail some memories
+and pass the others, and the subset passes and fails in two tests. The
+soft resets are tested at the shortest pulse that the host can make
+with two ring frames (5.6 us), which is longer than their minimum
+lengths. The scan chain check is trivial before
 scan insertion and was not run on a netlist.

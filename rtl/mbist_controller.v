@@ -35,6 +35,7 @@ module mbist_controller (
 
     reg  [11:0] select_mask;
     reg  [11:0] run_mask;
+    reg         invert_expected;
     reg         sequencing;
     reg  [2:0]  drain;
     reg         done;
@@ -61,6 +62,15 @@ module mbist_controller (
     end
 
     assign bist_run = {12{running}} & run_mask;
+
+    // Diagnostic test, CONTROL[1] taken with the start
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            invert_expected <= 1'b0;
+        end else if (start) begin
+            invert_expected <= reg_write_data[1];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // March C- sequence
@@ -125,6 +135,13 @@ module mbist_controller (
     // Broadcast command
     // ------------------------------------------------------------------------
 
+    // The diagnostic test inverts the value expected by the reads of elements
+    // 3 and 4 and leaves every write as it is, so a working memory fails at the
+    // first read of element 3, its top word.
+    wire command_invert;
+
+    assign command_invert = invert_expected & descending & ~operation_write;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             command_select  <= 1'b0;
@@ -138,7 +155,7 @@ module mbist_controller (
                 command_write   <= operation_write;
                 command_read    <= ~operation_write;
                 command_address <= descending ? ~count : count;
-                command_data    <= operation_data;
+                command_data    <= operation_data ^ command_invert;
             end
         end
     end
@@ -200,7 +217,7 @@ module mbist_controller (
     always @(*) begin
         reg_read_data = 32'd0;
         case (reg_address)
-            ADDRESS_CONTROL: reg_read_data = {31'd0, running};
+            ADDRESS_CONTROL: reg_read_data = {30'd0, invert_expected, running};
             ADDRESS_SELECT:  reg_read_data = {20'd0, select_mask};
             ADDRESS_STATUS:  reg_read_data = {29'd0, |fail, done, running};
             ADDRESS_PASS:    reg_read_data = {20'd0, pass};

@@ -100,6 +100,8 @@ module cardston_tb;
     localparam logic [7:0] BIST_STATUS      = 8'h02;
     localparam logic [7:0] BIST_PASS        = 8'h03;
     localparam logic [7:0] BIST_FAIL        = 8'h04;
+    localparam logic [7:0] BIST_FIRST_FAIL  = 8'h10;
+    localparam logic [11:0] BIST_256_WORDS  = 12'hC84;
 
     localparam logic [7:0] INPUT_CONTROL    = 8'h00;
     localparam logic [7:0] EXPECTED_LINES   = 8'h01;
@@ -783,6 +785,28 @@ module cardston_tb;
         ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
         ring_expect(MBIST, BIST_PASS, 32'h5A3);
         ring_expect(MBIST, BIST_FAIL, 32'h0);
+
+        // Diagnostic test of the same selection: exactly those memories fail,
+        // each at its top word
+        ring_write(MBIST, BIST_CONTROL, 32'h3);
+        ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
+        ring_expect(MBIST, BIST_CONTROL, 32'h2);
+        ring_expect(MBIST, BIST_STATUS, 32'h6);
+        ring_expect(MBIST, BIST_PASS, 32'h0);
+        ring_expect(MBIST, BIST_FAIL, 32'h5A3);
+        for (int memory = 0; memory < 12; memory++)
+            ring_expect(MBIST, BIST_FIRST_FAIL + 8'(memory),
+                        !(12'h5A3 & (12'd1 << memory)) ? 32'd0 : BIST_256_WORDS[memory] ? 32'd255 : 32'd511);
+
+        // A normal test of all 12 passes again
+        ring_write(MBIST, BIST_SELECT, 32'hFFF);
+        ring_write(MBIST, BIST_CONTROL, 32'h1);
+        ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
+        ring_expect(MBIST, BIST_CONTROL, 32'h0);
+        ring_expect(MBIST, BIST_STATUS, 32'h2);
+        ring_expect(MBIST, BIST_PASS, 32'hFFF);
+        ring_expect(MBIST, BIST_FAIL, 32'h0);
+        ring_expect(MBIST, BIST_FIRST_FAIL, 32'h0);
         ring_write(RING, SOFT_RESET, 32'h0);
         ring_expect(SAMPLER, SAMPLER_STATUS, 32'h2_0000);
 

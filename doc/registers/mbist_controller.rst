@@ -13,8 +13,9 @@ to memory ``m`` of the memory BIST description (LB0 is 0, CW1 is 11).
 =========  ====================  ======  =======  ===========================================
 Addr       Name                  Access  Reset    Fields
 =========  ====================  ======  =======  ===========================================
-0x00       CONTROL               rw      0x0      write [0] = 1 starts a test, read [0]
-                                                  running
+0x00       CONTROL               rw      0x0      write [0] = 1 starts a test, [1] = 1
+                                                  with the start selects the diagnostic
+                                                  test, read [0] running, [1] diagnostic
 0x01       SELECT                rw      0xFFF    [11:0] memories to test
 0x02       STATUS                ro      0x0      [0] running, [1] done, [2] some memory
                                                   failed
@@ -30,3 +31,8 @@ SELECT. A start written while a test is running is ignored, and a write
 to SELECT during a test takes effect at the next start. FIRST_FAIL is
 valid only while the memory's FAIL bit is set. A memory that is not
 selected reads 0 in both PASS and FAIL.
+
+CONTROL[1] is taken only by a write that starts a test, and it reads
+back the kind of the last test started. A start with CONTROL[1] clear
+runs the normal test. The diagnostic test is described in Memory BIST,
+section 5.

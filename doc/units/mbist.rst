@@ -128,7 +128,37 @@ every unit drives its memory selects low in reset. A functional access
 during a test is not detected and leaves the unit's data and the test
 result undefined.
 
-5  Verification
+5  Diagnostic test
+==================
+
+The diagnostic test shows from the ring that the compare and the result
+path of each selected memory can report a failure. It is started by
+writing 0x3 to CONTROL. The sequence, the addresses, the written
+backgrounds and the run time are those of the normal test. Only the
+value that the reads of M3 and M4 expect is inverted on the command bus,
+so every read of a working memory in those elements mismatches. The
+setting is latched with the start into one register of the controller.
+
+The command bus is common to all collars, so the diagnostic test applies
+to every memory in SELECT, and a memory is left out by clearing its
+SELECT bit. The results after done are listed below for a memory that
+is selected and works.
+
+=============  =====================================================
+Register       Value
+=============  =====================================================
+CONTROL        0x2 until the next start
+STATUS         0x6
+PASS           bit clear
+FAIL           bit set
+FIRST_FAIL     511, or 255 for a 256-word memory (first read of M3)
+=============  =====================================================
+
+A fault found in M1 or M2 keeps the address of that read, as in the
+normal test. A selected memory that passes the diagnostic test has a
+collar or result path that cannot report a mismatch.
+
+6  Verification
 ===============
 
 The unit bench ``tests/unit/mbist`` (target ``unit-mbist``) connects the
@@ -141,7 +171,8 @@ clock edge. The runs below pass in Icarus 13.
 Run                                  Checks                                              Result
 ===================================  ==================================================  ======
 Registers after reset                SELECT 0xFFF, STATUS 0, unused address 0            pass
-No fault                             PASS equals the mask, FAIL 0, 5,126 cycles          pass
+No fault                             PASS equals the mask, FAIL 0, CONTROL 0, 5,126      pass
+                                     cycles, LB0 takes 2,560 writes, 1,024 of them ones
 Start and SELECT written while       start ignored, mask latched at start                pass
 running
 Stuck-at 0 in LB0 (word 300, bit     FAIL 0x401, FIRST_FAIL 300 and 255, STATUS 0x6      pass
@@ -154,6 +185,14 @@ word 511, LB0 word 450)              reads 1, FIRST_FAIL 511 and 450
 Stuck-at 1 in TILE0 (word 20, bit    FAIL 0x088, FIRST_FAIL 20 and 30                    pass
 63), stuck-at 0 in COL (word 30,
 bit 47)
+Diagnostic test                      FAIL equals the mask, PASS 0, STATUS 0x6, CONTROL   pass
+                                     0x2, FIRST_FAIL 511 (LB0, TILE0) and 255 (HIST,
+                                     COL, CW0), 5,126 cycles, LB0's writes equal to
+                                     those of the normal test in order, address and
+                                     data
+Diagnostic test with the stuck-at 0  LB0 FIRST_FAIL 300, CW0 reads 0 in FAIL and         pass
+in LB0 and CW0 left out of SELECT    FIRST_FAIL
+Normal test after it                 CONTROL 0, PASS equals the mask, FAIL 0             pass
 Functional access after a test       write and read through the functional port          pass
 Reset in mid-test                    results cleared, BIST port released, next test      pass
                                      passes
@@ -162,7 +201,11 @@ Reset in mid-test                    results cleared, BIST port released, next t
 The bench was run against three broken copies of the RTL: a collar
 that leaves out the last group of four bits, a controller with a
 three-cycle address delay, and a controller that sets done one cycle
-early. Each failed.
+early. Each failed. It also failed against four copies of the
+controller with a broken diagnostic test: one that inverts the written
+data of M3 and M4 as well, one that inverts the reads of every element,
+one that never takes CONTROL[1], and one that keeps CONTROL[1] set after
+a normal start.
 
 At chip level two benches in ``tests/unit/cardston_core`` run the test
 through the ring pins with the units held in the core soft reset. The
@@ -173,13 +216,16 @@ the masks 0x555 and 0xAAA give exactly themselves in FAIL, which shows
 that each collar tests its own macro. The second bench failed on a copy
 in which CW0's collar took CW1's run bit.
 
+The top-level testbench runs the diagnostic test from the pads in its
+ring run (Cardston-BCR verification, section 4).
+
 The unit bench also passed in Verilator 5, with the cell models that the
 sign-off command builds from the kit's Liberty, when every register and
 the memory arrays started at random (seeds 1 to 3). That run was made
 with the one-stage compare and has not been repeated since.
 
-6  Synthesis
-===========
+7  Synthesis
+============
 
 The modules were synthesized alone with Yosys and the slow corner
 Liberty and timed register to register with OpenSTA at 8.695 ns, ideal
@@ -191,7 +237,7 @@ are below.
 ==========================================  =====  ==========  ============
 Module                                      Cells  Area (um2)  Slack (ns)
 ==========================================  =====  ==========  ============
-``mbist_controller``                        828    16,167      3.57
+``mbist_controller``                        798    16,241      1.20
 ``mbist_collar``, 512 x 64                  110    3,282       not run
 ``mbist_collar``, 512 x 32                  74     2,230       not run
 ``mbist_collar``, 256 x 48                  91     2,700       not run
@@ -200,7 +246,11 @@ Module                                      Cells  Area (um2)  Slack (ns)
 read data to first register
 ==========================================  =====  ==========  ============
 
-The controller and 12 collars come to about 1,950 cells (49,500 um2),
+Before the diagnostic test the controller gave 828 cells, 16,167 um2
+and 3.57 ns. Its worst path now ends behind the start decode, which Yosys
+maps to one gate with 158 loads and no buffer, against 54 loads before.
+The controller and 12 collars came to about
+1,950 cells (49,500 um2) before the diagnostic test,
 against about 1,600 cells (32,800 um2) with the one-stage compare, which
 gave 0.86 ns on the last row. In a synthesis of the whole chip with the
 same timing setup, every path from a macro's read data to a collar

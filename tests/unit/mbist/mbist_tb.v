@@ -349,6 +349,25 @@ module mbist_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Writes seen by LB0
+    // ------------------------------------------------------------------------
+
+    // The signature depends on the order of the writes, their addresses and
+    // their data.
+    integer lb0_writes;
+    integer lb0_ones;
+    integer lb0_signature;
+    integer normal_signature;
+
+    always @(posedge clk) begin
+        if (lb0_bist_enable && lb0_bist_select && lb0_bist_write) begin
+            lb0_writes    = lb0_writes + 1;
+            lb0_ones      = lb0_ones + lb0_bist_write_data[0];
+            lb0_signature = lb0_signature * 3 + lb0_bist_address + 512 * lb0_bist_write_data[0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Register access
     // ------------------------------------------------------------------------
 
@@ -383,13 +402,38 @@ module mbist_tb;
         end
     endtask
 
-    task run_test;
+    task start_test;
         input [11:0] mask;
+        input [31:0] control;
         begin
             write_register(8'h01, {20'd0, mask});
-            write_register(8'h00, 32'd1);
+            lb0_writes    = 0;
+            lb0_ones      = 0;
+            lb0_signature = 0;
+            write_register(8'h00, control);
             wait_done;
-            $display("INFO mask %h done after %0d cycles", mask, cycles);
+            $display("INFO mask %h control %h done after %0d cycles", mask, control, cycles);
+        end
+    endtask
+
+    task run_test;
+        input [11:0] mask;
+        start_test(mask, 32'd1);
+    endtask
+
+    task run_diagnostic;
+        input [11:0] mask;
+        start_test(mask, 32'd3);
+    endtask
+
+    // March C- writes 2,560 words, 1,024 of them ones.
+    task expect_writes;
+        input [8*40-1:0] message;
+        begin
+            if (lb0_writes !== 2560 || lb0_ones !== 1024) begin
+                errors = errors + 1;
+                $display("FAIL %0s: LB0 took %0d writes, %0d of ones", message, lb0_writes, lb0_ones);
+            end
         end
     endtask
 
@@ -428,6 +472,9 @@ module mbist_tb;
         run_test(TESTED);
         expect_register(8'h03, {20'd0, TESTED}, "pass, no fault");
         expect_register(8'h04, 32'd0, "fail, no fault");
+        expect_register(8'h00, 32'd0, "control after a test");
+        expect_writes("writes, no fault");
+        normal_signature = lb0_signature;
         if (cycles < 5120 || cycles > 5131) begin
             errors = errors + 1;
             $display("FAIL run length %0d cycles", cycles);
@@ -501,6 +548,43 @@ module mbist_tb;
         expect_register(8'h13, 32'd20, "TILE0 bit 63 first failing address");
         expect_register(8'h17, 32'd30, "COL bit 47 first failing address");
         top_fault = 1'b0;
+
+        // Diagnostic test: every working memory fails at its top word, and
+        // the written backgrounds are those of the normal test.
+        run_diagnostic(TESTED);
+        expect_register(8'h00, 32'd2, "diagnostic control");
+        expect_register(8'h02, 32'h0000_0006, "diagnostic status");
+        expect_register(8'h03, 32'd0, "diagnostic pass");
+        expect_register(8'h04, {20'd0, TESTED}, "diagnostic fail");
+        expect_register(8'h10, 32'd511, "diagnostic LB0 first failing address");
+        expect_register(8'h12, 32'd255, "diagnostic HIST first failing address");
+        expect_register(8'h13, 32'd511, "diagnostic TILE0 first failing address");
+        expect_register(8'h17, 32'd255, "diagnostic COL first failing address");
+        expect_register(8'h1A, 32'd255, "diagnostic CW0 first failing address");
+        expect_writes("diagnostic writes");
+        if (lb0_signature !== normal_signature) begin
+            errors = errors + 1;
+            $display("FAIL diagnostic writes differ from the normal test");
+        end
+        if (cycles < 5120 || cycles > 5131) begin
+            errors = errors + 1;
+            $display("FAIL diagnostic run length %0d cycles", cycles);
+        end
+
+        // A fault found before element 3 keeps its own address, and a memory
+        // left out of the mask is not reported.
+        lb0_fault = 1'b1;
+        run_diagnostic(TESTED & ~12'b0100_0000_0000);
+        expect_register(8'h04, {20'd0, TESTED & ~12'b0100_0000_0000}, "diagnostic without CW0");
+        expect_register(8'h10, 32'd300, "diagnostic LB0 real fault first");
+        expect_register(8'h1A, 32'd0, "diagnostic CW0 not selected");
+        lb0_fault = 1'b0;
+
+        // A normal start clears the diagnostic bit.
+        run_test(TESTED);
+        expect_register(8'h00, 32'd0, "control after diagnostic");
+        expect_register(8'h03, {20'd0, TESTED}, "pass after diagnostic");
+        expect_register(8'h04, 32'd0, "fail after diagnostic");
 
         // Functional port works again once the test is done
         @(negedge clk);
