@@ -178,3 +178,12 @@ name   = ["u_pad_res_clk/pad",
           "u_pad_ring_dout/pad",
           "u_pad_scan_out_*/pad"]
 reason = "every output drives the specified 10 pF board load, which lies inside the pad's characterised tables but above its max_capacitance"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["u_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, reset tied inactive) that the scan stage inserts where a chain passes from one clock tree to another"
