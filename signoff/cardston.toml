@@ -168,8 +168,8 @@ reason = "host handshake, asynchronous to every chip clock, through a two-stage 
 # Output pads at the board load
 # ----------------------------------------------------------------------------
 
-# The 16 mA pad's Liberty limit (2.1 pF at the slow corner) lies below the
-# specified 10 pF board load, while its delay and slew tables reach 15 pF.
+# The 16 mA pad's Liberty limit (2.1, 4.2 and 6.5 pF at the slow, typical
+# and fast corners) lies below the 10 pF board load. Its tables reach 15 pF.
 [[timing.macro_pin]]
 name   = ["u_pad_res_clk/pad",
           "u_pad_res_data_*/pad",
