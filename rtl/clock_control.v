@@ -133,9 +133,10 @@ module clock_control (
     wire pixel_rst_request_n;
 
     // Soft resets assert through the synchronizer reset pins and are released
-    // like the chip reset.
-    assign core_rst_request_n  = rst_n & ~core_soft_reset;
-    assign pixel_rst_request_n = rst_n & ~pixel_soft_reset;
+    // like the chip reset. In test modes the soft reset registers shift scan
+    // data, so they are masked and the synchronizers see rst_n alone.
+    assign core_rst_request_n  = rst_n & (test_mode | ~core_soft_reset);
+    assign pixel_rst_request_n = rst_n & (test_mode | ~pixel_soft_reset);
 
     reset_synchronizer u_clk_reset (
         .clk                (clk_group[1]),

@@ -118,7 +118,9 @@ longer. The release handshake between both sides of the pixel FIFO is
 described with the input unit.
 
 In test modes each reset output equals ``rst_n``, which then behaves as
-a plain asynchronous reset for the scan tester.
+a plain asynchronous reset for the scan tester. The soft resets are
+masked in test modes, because their registers are in the scan chains and
+would otherwise reset the synchronizers' own flops while data shifts.
 
 6  Scan outputs
 ===============

@@ -255,10 +255,20 @@ module clock_control_tb;
         #1;
         check({clk_rst_n, core_rst_n, pixel_rst_n, ring_rst_n, result_rst_n} == 5'b11111, "test mode reset follows pin");
 
+        // Soft resets masked in test mode
+        pixel_soft_reset = 1'b1;
+        core_soft_reset  = 1'b1;
+        repeat (8) @(posedge clk);
+        pixel_soft_reset = 1'b0;
+        core_soft_reset  = 1'b0;
+
         // Back to functional mode
         @(negedge clk);
         test_mode = 1'b0;
         scan_en   = 1'b0;
+        #1;
+        check({core_rst_n, pixel_rst_n, result_rst_n} == 3'b111,
+              "synchronizers not reset by soft resets in test mode");
         clk_half  = 4.3475;
         clear_counts;
         repeat (40) @(posedge clk);
