@@ -111,8 +111,22 @@ CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIP
 $(FLOW_STAMPS)/cts: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
-	$(call run_openroad,cts,,4_cts)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/cts
+	$(call run_openroad,cts,,4_1_cts)
+
+# Hold repair in functional, shift and capture mode, a session each, since
+# a session holds one mode's constraints.
+HOLD_STEPS := func:4_1_cts:4_2_hold_func shift:4_2_hold_func:4_3_hold_shift capture:4_3_hold_shift:4_cts
+
+define hold_step
+$(FLOW_STAMPS)/$(3): $(FLOW_RESULTS)/$(2).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc FORCE
+	$$(call stamp,$(FLOW_RESULTS)/$(2).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc)
+
+$(FLOW_RESULTS)/$(3).odb: $(FLOW_STAMPS)/$(3)
+	$$(call run_openroad,hold,FLOW_MODE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3),$(3))
+endef
+
+$(foreach step,$(HOLD_STEPS),$(eval $(call hold_step,$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step))),$(word 3,$(subst :, ,$(step))))))
 
 GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt.tcl \
               flow/constraints/cardston_func.sdc

@@ -1,10 +1,12 @@
 # ============================================================================
-# cts.tcl   Clock tree, setup and hold repair
+# cts.tcl   Clock tree and setup repair
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
-load_stage $results/3_place.odb
+# One corner: with two loaded, the forwarded result clock's latency mixes
+# them and setup repair chases misses that single-corner timing never sees.
+load_stage $results/3_place.odb slow
 read_sdc $root/flow/constraints/cardston_func.sdc
 
 # The functional constraints hold scan_en low. Freed here, the shift paths
@@ -16,16 +18,33 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers
 
 # ----------------------------------------------------------------------------
+# Placement repair chains
+# ----------------------------------------------------------------------------
+
+# Setup repair at placement strings rebuffer cells in series on side loads
+# (eight in a row on the decoder's worst path). They are taken out, and
+# repair after the tree buffers those nets again.
+set rebuffers {}
+foreach inst [get_cells -quiet rebuffer*] {
+    lappend rebuffers [get_full_name $inst]
+}
+if {[llength $rebuffers]} {
+    remove_buffers {*}$rebuffers
+}
+puts "cts: [llength $rebuffers] rebuffer cells removed"
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds clock nets too, so leaves are clustered
-# in eights and the trunk is buffered every 100 um.
+# in eights. Buffers every 100 um gave 14 levels and 4.4 ns of insertion, so
+# the trunk is buffered every 250 um.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 250 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -balance_levels -repair_clock_nets
+    -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 set_placement_padding -global -left 1 -right 1
@@ -48,13 +67,11 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_passes 6
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 report_tns -digits 3
 
-write_db $results/4_cts.odb
+write_db $results/4_1_cts.odb

@@ -73,10 +73,12 @@ foreach inst [$block getInsts] {
 # Order
 # ----------------------------------------------------------------------------
 
-# Falling-edge sinks come first, so that each shifts before the rising-edge
-# sink behind it. Core sinks come next and muxed branches last, which keeps
-# to one lockup latch a chain. Within each part the order is a serpentine in
-# horizontal bands from the north, which keeps hops short.
+# Core sinks come first and muxed branches next, which keeps to one lockup
+# latch a chain. Falling-edge sinks come last, behind a lockup latch, so
+# that the scan input reaches a rising edge first and a falling-edge sink
+# takes its neighbour's bit from before the rising edge. Within each part
+# the order is a serpentine in horizontal bands from the north, which keeps
+# hops short.
 proc serpentine {sinks band} {
     set keyed {}
     foreach sink $sinks {
@@ -97,9 +99,9 @@ set band [ord::microns_to_dbu $band_um]
 proc part_rank {sink} {
     lassign $sink inst tree edge
     if {$edge eq "fall"} {
-        return 0
+        return 2
     }
-    return [expr {$tree eq "core" ? 1 : 2}]
+    return [expr {$tree eq "core" ? 0 : 1}]
 }
 
 # ----------------------------------------------------------------------------
@@ -160,13 +162,14 @@ for {set group 0} {$group < 4} {incr group} {
             lassign $sink inst tree edge x y
             if {$previous_sink ne ""} {
                 lassign $previous_sink previous_inst previous_tree previous_edge
-                if {$previous_edge eq "rise" && $edge eq "fall"} {
-                    error "scan_stitch: chain $chain passes from a rising to a falling edge"
+                if {$previous_edge eq "fall" && $edge eq "rise"} {
+                    error "scan_stitch: chain $chain passes from a falling to a rising edge"
                 }
 
-                # A lockup latch between trees holds the launched bit through
-                # the launching clock's high phase.
-                if {$previous_tree ne $tree && $previous_edge eq "rise"} {
+                # A lockup latch between trees, or ahead of a falling edge,
+                # holds the launched bit through the launching clock's high
+                # phase.
+                if {$previous_edge eq "rise" && ($previous_tree ne $tree || $edge eq "fall")} {
                     set latch_name "u_lockup_$lockups"
                     set latch [odb::dbInst_create $block $lockup $latch_name]
                     $latch setLocation $x $y

@@ -11,14 +11,22 @@ set stage $::env(FLOW_STAGE)
 # latency is taken from the fast corner against slow data.
 set corner $::env(FLOW_CORNER)
 load_stage $results/$stage.odb $corner
+set tree_built [expr {$stage ne "3_place"}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $root/flow/constraints/cardston_$mode.sdc
 estimate_parasitics -placement
 
 # Before the tree is built, the result clocks alone are propagated, so that
 # the forwarded clock's pad delay counts against the result bus.
-set forwarded [get_clocks -quiet {res_div res_clk}]
-if {[llength $forwarded]} {
-    set_propagated_clock $forwarded
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    set forwarded [get_clocks -quiet {res_div res_clk}]
+    if {[llength $forwarded]} {
+        set_propagated_clock $forwarded
+    }
 }
 
 # ----------------------------------------------------------------------------
