@@ -32,6 +32,7 @@ proc microns {value} {
 set target_utilization 53.0
 set utilization_tolerance 2.0
 set halo_target 20.0
+set group_tolerance 10.0
 set top_signal_layer Metal5
 
 # Pins face, by memory. Every memory but HIST and COL stands turned.
@@ -352,7 +353,8 @@ if {![regexp {Metal\d+-(\S+)} $route_layers -> top_setting] || $top_setting ne $
 # ----------------------------------------------------------------------------
 
 # A chain is traced from its scan_in pad through scan inputs to its scan_out
-# pad. A flop's group is the group gate that its clock reaches back to.
+# pad. A flop's group is the group gate that its clock reaches back to,
+# through clock buffers, unit gates and the test-mode input of a clock mux.
 proc clock_group {iterm} {
     set net [$iterm getNet]
     for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
@@ -360,32 +362,56 @@ proc clock_group {iterm} {
         if {$driver eq "NULL"} {
             return ""
         }
-        set name [[$driver getInst] getName]
-        if {[regexp {g_group.(\d).\.u_group_gate} $name -> group]} {
+        set inst [$driver getInst]
+        if {[regexp {g_group\\?\[(\d)\\?\]\.u_group_gate} [$inst getName] -> group]} {
             return $group
         }
-        set inputs {}
-        foreach pin [[$driver getInst] getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                lappend inputs $pin
-            }
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_slgcp_* { set pin CLK }
+            sg13g2_mux2_*  { set pin A1 }
+            sg13g2_buf_*   -
+            sg13g2_inv_*   { set pin A }
+            default        { return "" }
         }
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set net [[lindex $inputs 0] getNet]
+        set net [[$inst findITerm $pin] getNet]
     }
     return ""
 }
 
-# Buffers and lockup latches pass a chain on from their one output.
-proc output_net {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getNet]
+# A hop passes through buffers, delay cells and lockup latches, and the last
+# flop reaches its scan_out pad through the test-mode gate and the repeaters
+# of a long wire.
+proc scan_successor {net chain} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst   [$iterm getInst]
+                set pin    [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SCD"} {
+                    return [list flop $inst]
+                }
+                if {$pin eq "c2p"} {
+                    if {[regexp "scan_out.${chain}.?\$" [$inst getName]]} {
+                        return [list end $inst]
+                    }
+                    continue
+                }
+                if {[regexp {^sg13g2_(buf|dlygate|dllrq|and2)_} $master]} {
+                    foreach term [$inst getITerms] {
+                        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                            lappend next_nets [$term getNet]
+                        }
+                    }
+                }
+            }
         }
+        set nets $next_nets
     }
-    return "NULL"
+    return [list none ""]
 }
 
 set scan_flops 0
@@ -401,34 +427,31 @@ if {$scan_flops == 0} {
     set lengths {}
     for {set chain 0} {$chain < 8} {incr chain} {
         set group [expr {$chain / 2}]
-        set net [[$block findBTerm scan_in\[$chain\]] getNet]
+        set net "NULL"
+        foreach iterm [[[$block findBTerm scan_in\[$chain\]] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+                set net [[[$iterm getInst] findITerm p2c] getNet]
+            }
+        }
         set length 0
         set wrong 0
         set ended 0
-        for {set step 0} {$step < 100000 && !$ended} {incr step} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq "p2c"} continue
-                if {$pin eq "c2p"} {
-                    set ended [expr {[string match *scan_out?${chain}? [$inst getName]] ? 1 : 2}]
-                } elseif {$pin eq "SCD"} {
-                    incr length
-                    if {[clock_group [$inst findITerm CLK]] ne $group} {
-                        incr wrong
-                    }
-                    set next [[$inst findITerm Q] getNet]
-                } elseif {[llength [$inst getITerms]] <= 4 && [$iterm isInputSignal]} {
-                    set next [output_net $inst]
-                }
-            }
-            if {$ended} break
-            if {$next eq "NULL"} {
-                set ended 3
+        set last_flop ""
+        for {set step 0} {$step < 100000} {incr step} {
+            lassign [scan_successor $net $chain] kind inst
+            if {$kind eq "end"} {
+                set ended 1
                 break
             }
-            set net $next
+            if {$kind ne "flop"} {
+                break
+            }
+            incr length
+            set last_flop $inst
+            if {[clock_group [$inst findITerm CLK]] ne $group} {
+                incr wrong
+            }
+            set net [[$inst findITerm Q] getNet]
         }
         if {$ended != 1} {
             verdict FAIL chains "chain $chain does not reach scan_out\[$chain\]"
@@ -437,12 +460,22 @@ if {$scan_flops == 0} {
         } else {
             verdict PASS chains "chain $chain holds $length flops of group $group"
         }
+        if {$last_flop ne "" && [string match *u_stage_1 [$last_flop getName]]} {
+            verdict FAIL chains "chain $chain ends on a synchronizer's first stage [$last_flop getName]"
+        }
         dict lappend lengths $group $length
     }
+    set quarter [expr {$scan_flops / 4.0}]
     dict for {group pair} $lengths {
         lassign $pair first second
         if {abs($first - $second) > 1} {
             verdict FAIL chains "group $group chains hold $first and $second flops"
+        }
+        set share [expr {100.0 * ($first + $second - $quarter) / $quarter}]
+        if {abs($share) > $group_tolerance} {
+            verdict FAIL groups [format "group %d holds %d scan flops, %+.1f%% from a quarter" $group [expr {$first + $second}] $share]
+        } else {
+            verdict PASS groups [format "group %d holds %d scan flops, %+.1f%% from a quarter" $group [expr {$first + $second}] $share]
         }
     }
 }

@@ -123,7 +123,7 @@ proc pad_core_net {block port pin} {
 
 set chain_file [open $results/cardston.chains w]
 puts $chain_file "# Scan chain order written by flow/scripts/scan_stitch.tcl"
-puts $chain_file "# CHAIN GROUP POSITION KIND INSTANCE"
+puts $chain_file "# CHAIN GROUP POSITION KIND INSTANCE, named as in the written netlist"
 
 set lockups 0
 for {set group 0} {$group < 4} {incr group} {
@@ -142,9 +142,22 @@ for {set group 0} {$group < 4} {incr group} {
     set parts [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
 
     foreach chain [list [expr {2 * $group}] [expr {2 * $group + 1}]] sinks $parts {
-        # A chain must not end on a synchronizer's first stage.
+        # A chain must not end on a synchronizer's first stage, so the last
+        # other sink of the same kind moves to the end.
         if {[string match *u_stage_1 [[lindex $sinks end 0] getName]]} {
-            set sinks [lreplace $sinks end-1 end [lindex $sinks end] [lindex $sinks end-1]]
+            set tail_rank [part_rank [lindex $sinks end]]
+            set moved -1
+            for {set index [expr {[llength $sinks] - 2}]} {$index >= 0} {incr index -1} {
+                set sink [lindex $sinks $index]
+                if {[part_rank $sink] == $tail_rank && ![string match *u_stage_1 [[lindex $sink 0] getName]]} {
+                    set moved $index
+                    break
+                }
+            }
+            if {$moved < 0} {
+                error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
+            }
+            set sinks [concat [lreplace $sinks $moved $moved] [list [lindex $sinks $moved]]]
         }
 
         set scan_in_net [pad_core_net $block "scan_in\[$chain\]" p2c]
@@ -191,7 +204,7 @@ for {set group 0} {$group < 4} {incr group} {
                 }
             }
             [$inst findITerm SCD] connect $previous_net
-            puts $chain_file "$chain $group $position flop [$inst getName]"
+            puts $chain_file "$chain $group $position flop [string map {\\ {}} [$inst getName]]"
             incr position
             set previous_net  [[$inst findITerm Q] getNet]
             set previous_sink $sink
