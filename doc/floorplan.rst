@@ -360,7 +360,7 @@ parasitics are estimated.
 Target                     Case                          Fault
 =========================  ============================  =================================================
 ``check-clocks-bad``       ``clock_bad_skew.tcl``        eight delay cells before the clock pin of a
-                                                         sampler lane register
+                                                         pixel capture register
 ``check-hold-area-bad``    ``hold_area_bad.tcl``         delay cells named as hold buffers before
                                                          register data pins, 9% of the cell area
 ``check-utilization-bad``  ``utilization_bad_core.tcl``  core shrunk to 1,000 um square

@@ -82,7 +82,7 @@ define bad_case
 endef
 
 check-clocks-bad:
-	$(call bad_case,clock_bad_skew,check_clocks,CHECK_MODE=func,^clk .* FAIL$$)
+	$(call bad_case,clock_bad_skew,check_clocks,CHECK_MODE=func,^pix_clk .* FAIL$$)
 
 check-hold-area-bad:
 	$(call bad_case,hold_area_bad,check_hold_area,,^Hold buffer share .* FAIL$$)

@@ -124,44 +124,17 @@ if {![llength $sinks]} {
 sta::find_timing
 
 # ----------------------------------------------------------------------------
-# Source latency of each clock
-# ----------------------------------------------------------------------------
-
-# Arrivals on a generated clock's network start at its own pin. The part
-# from the pad to that pin is read from the latency report by clock edge.
-proc source_latency {clock} {
-    sta::redirect_string_begin
-    report_clock_latency -clocks $clock -digits 4
-    set text [sta::redirect_string_end]
-    set latency {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} {
-            continue
-        }
-        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+source latency} $line -> early late]} {
-            if {![dict exists $latency $edge] || $late > [dict get $latency $edge]} {
-                dict set latency $edge $late
-            }
-        }
-    }
-    foreach edge {rise fall} {
-        if {![dict exists $latency $edge]} {
-            input_failure "no $edge source latency in the latency report of $clock"
-        }
-    }
-    return $latency
-}
-
-# ----------------------------------------------------------------------------
 # Arrival at every sink
 # ----------------------------------------------------------------------------
 
 # The rising transition at the pin is measured, late path, for each clock
 # that reaches it. Its clock edge is read from the path tag, so a pin behind
-# an inversion is measured from the falling edge.
+# an inversion is measured from the falling edge. A propagated generated
+# clock arrives from its master's pad, so the arrival already holds the
+# divider or gate in front of it. The latency report adds that part once
+# more as source latency, which is why it is not used.
 set latencies {}
 set edge_times {}
-set source {}
 set unclocked 0
 foreach pin $sinks {
     set vertex [lindex [$pin vertices] 0]
@@ -183,10 +156,8 @@ foreach pin $sinks {
         if {![dict exists $edge_times $clock]} {
             set waveform [[sta::find_clock $clock] waveform]
             dict set edge_times $clock [dict create rise [lindex $waveform 0] fall [lindex $waveform 1]]
-            dict set source $clock [source_latency $clock]
         }
-        set latency [expr {([$path arrival] - [dict get $edge_times $clock $edge]) * 1e9
-                           + [dict get $source $clock $edge]}]
+        set latency [expr {([$path arrival] - [dict get $edge_times $clock $edge]) * 1e9}]
         if {![dict exists $found $clock] || $latency > [dict get $found $clock]} {
             dict set found $clock $latency
         }

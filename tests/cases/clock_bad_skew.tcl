@@ -2,9 +2,9 @@
 # clock_bad_skew.tcl   Database with a delay chain before one clock pin
 # ============================================================================
 
-# Eight delay cells are put in front of the clock pin of one sampler lane
-# register, which is on the core clock and on group 2 in shift mode. They
-# add several nanoseconds, so the clock check must fail on that domain.
+# Eight delay cells are put in front of the clock pin of one pixel capture
+# register. They add several nanoseconds to one sink of pix_clk, so the
+# clock check must fail on that domain.
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 read_views
@@ -15,14 +15,14 @@ set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
 set target "NULL"
 foreach inst [$block getInsts] {
-    if {[string match u_core.u_sampler.lanes* [$inst getName]] &&
+    if {[string match u_core.u_input.u_capture.data_q* [$inst getName]] &&
         [string match sg13g2_*df* [[$inst getMaster] getName]]} {
         set target $inst
         break
     }
 }
 if {$target eq "NULL"} {
-    error "no sampler lane register to delay"
+    error "no pixel capture register to delay"
 }
 
 # Chain of delay cells
