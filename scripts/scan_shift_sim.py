@@ -1,0 +1,408 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_shift_sim.py   Scan chain flush on the gate-level netlist
+# ============================================================================
+
+import argparse
+import pathlib
+import random
+import re
+import sys
+import time
+
+import gate_sim
+
+CHAINS = 8
+GROUPS = 4
+CLOCK_PERIOD_NS = 10.0
+CAPTURE_CYCLES = 4
+
+# Shifts after the longest chain is full, and the last shifts in which every
+# element is read back
+MARGIN = 64
+SNAPSHOTS = 32
+
+
+class Element:
+    def __init__(self, chain, group, position, kind, name):
+        self.chain = chain
+        self.group = group
+        self.position = position
+        self.kind = kind
+        self.name = name
+        self.depth = None
+
+
+# ----------------------------------------------------------------------------
+# Chain file
+# ----------------------------------------------------------------------------
+
+def read_chains(path, faults):
+    chains = {chain: [] for chain in range(CHAINS)}
+    excluded = {}
+    path = pathlib.Path(path)
+    if not path.is_file():
+        faults.append(f"no chain file at {path}")
+        return chains, excluded
+
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        line = text.strip()
+        if not line:
+            continue
+        if line.startswith("#"):
+            match = re.match(r"#\s*excluded\b\s*(.*)$", line)
+            if match:
+                fields = match.group(1).split(None, 1)
+                if len(fields) < 2:
+                    faults.append(f"{path.name}:{number}: an excluded flop needs a name and a reason")
+                else:
+                    excluded[gate_sim.plain(fields[0])] = fields[1]
+            continue
+
+        fields = line.split()
+        if len(fields) != 5 or not all(re.fullmatch(r"\d+", field) for field in fields[:3]):
+            faults.append(f"{path.name}:{number}: unread line {line!r}")
+            continue
+        chain, group, position = (int(field) for field in fields[:3])
+        kind = fields[3]
+        if chain >= CHAINS:
+            faults.append(f"{path.name}:{number}: chain {chain} does not exist")
+            continue
+        if group != chain // 2:
+            faults.append(f"{path.name}:{number}: chain {chain} is given group {group}, not {chain // 2}")
+        if kind not in ("flop", "lockup"):
+            faults.append(f"{path.name}:{number}: unknown kind {kind!r}")
+            continue
+        chains[chain].append(Element(chain, group, position, kind, gate_sim.plain(fields[4])))
+
+    for chain, elements in chains.items():
+        elements.sort(key=lambda element: element.position)
+        positions = [element.position for element in elements]
+        if positions != list(range(len(elements))):
+            faults.append(f"chain {chain}: positions are not 0 to {len(elements) - 1} once each")
+        if not any(element.kind == "flop" for element in elements):
+            faults.append(f"chain {chain}: no flops")
+        flops = 0
+        for element in elements:
+            if element.kind == "flop":
+                element.depth = flops
+                flops += 1
+    return chains, excluded
+
+
+def length(elements):
+    return sum(1 for element in elements if element.kind == "flop")
+
+
+# ----------------------------------------------------------------------------
+# Chain file against the netlist
+# ----------------------------------------------------------------------------
+
+def compare_names(chains, excluded, netlist, faults, chain_faults):
+    seen = {}
+    for chain, elements in chains.items():
+        for element in elements:
+            instance = netlist.instances.get(element.name)
+            if instance is None:
+                chain_faults[chain].append(f"position {element.position} names {element.name}, which is not in the netlist")
+                continue
+            if element.kind == "flop" and not gate_sim.SCAN_FLOP.match(instance.cell):
+                chain_faults[chain].append(f"position {element.position} ({element.name}) is a {instance.cell}, not a scan flop")
+            if element.kind == "lockup" and not gate_sim.LATCH.match(instance.cell):
+                chain_faults[chain].append(f"position {element.position} ({element.name}) is a {instance.cell}, not a latch")
+            if element.name in seen:
+                chain_faults[chain].append(f"position {element.position} ({element.name}) is also at {seen[element.name]}")
+            seen[element.name] = f"chain {chain} position {element.position}"
+
+    for name in excluded:
+        if name not in netlist.instances:
+            faults.append(f"excluded flop {name} is not in the netlist")
+        elif name in seen:
+            faults.append(f"excluded flop {name} is in {seen[name]}")
+
+    unlisted = sorted(name for name, instance in netlist.instances.items()
+                      if gate_sim.SCAN_FLOP.match(instance.cell) and name not in seen and name not in excluded)
+    for name in unlisted[:20]:
+        faults.append(f"scan flop {name} is in no chain and not excluded")
+    if len(unlisted) > 20:
+        faults.append(f"{len(unlisted) - 20} more scan flops are in no chain")
+
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+def patterns(shifts):
+    result = {}
+    for chain in range(CHAINS):
+        generator = random.Random(f"cardston scan chain {chain}")
+        result[chain] = "".join(generator.choice("01") for _ in range(shifts + 1))
+    return result
+
+
+def write_testbench(path, netlist, chains, readable, shifts, pattern):
+    required = ["clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"]
+    missing = [port for port in required if port not in netlist.ports]
+    if missing:
+        raise gate_sim.NetlistError(f"the netlist has no port {', '.join(missing)}")
+
+    lines = [
+        "// Written by scripts/scan_shift_sim.py",
+        "`timescale 1ns/1ps",
+        "",
+        "module scan_shift_tb;",
+        "",
+        f"    localparam SHIFTS    = {shifts};",
+        f"    localparam SNAPSHOTS = {SNAPSHOTS};",
+        "",
+        "    reg        clk       = 1'b0;",
+        "    reg        rst_n     = 1'b1;",
+        "    reg        test_mode = 1'b1;",
+        "    reg        scan_en   = 1'b0;",
+        "    reg  [7:0] scan_in   = 8'd0;",
+        "    wire [7:0] scan_out;",
+        "",
+        "    reg  [0:SHIFTS]   pattern  [0:7];",
+        "    reg  [0:SHIFTS-1] observed [0:7];",
+        "    integer cycle, shift, group, chain;",
+        "",
+    ]
+
+    connections = []
+    for name, (kind, width) in netlist.ports.items():
+        if name in ("clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"):
+            connections.append(f".{name}({name})")
+        elif kind == "input":
+            size = 1 if width is None else abs(width[0] - width[1]) + 1
+            connections.append(f".{name}({size}'d0)")
+        else:
+            connections.append(f".{name}()")
+    lines.append("    cardston dut (")
+    lines.append(",\n".join(f"        {connection}" for connection in connections))
+    lines.append("    );")
+    lines.append("")
+    lines.append(f"    always #{CLOCK_PERIOD_NS / 2} clk = ~clk;")
+    lines.append("")
+
+    # Element values of one group, in chain order
+    lines.append("    task snapshot;")
+    lines.append("        begin")
+    lines.append("            case (group)")
+    for group in range(GROUPS):
+        lines.append(f"                {group}: begin")
+        for chain in (2 * group, 2 * group + 1):
+            if chain not in readable:
+                continue
+            references = [gate_sim.reference(netlist.instances[element.name], "Q") for element in chains[chain]]
+            lines.append(f"                    $write(\"STATE {chain} %0d \", shift);")
+            for start in range(0, len(references), 32):
+                block = references[start:start + 32]
+                lines.append(f"                    $write(\"{'%b' * len(block)}\", {', '.join(block)});")
+            lines.append("                    $display;")
+        lines.append("                end")
+    lines.append("            endcase")
+    lines.append("        end")
+    lines.append("    endtask")
+    lines.append("")
+
+    lines.append("    initial begin")
+    for chain in range(CHAINS):
+        lines.append(f"        pattern[{chain}] = {shifts + 1}'b{pattern[chain]};")
+    lines += [
+        "        for (chain = 0; chain < 8; chain = chain + 1) begin",
+        "            scan_in[chain] = pattern[chain][0];",
+        "        end",
+        "",
+        "        // Capture cycles with scan_en low clear the rotation counter",
+        f"        repeat ({CAPTURE_CYCLES}) @(posedge clk);",
+        "        @(negedge clk) scan_en = 1'b1;",
+        "",
+        "        // Each group is read and given its next bit in its own low phase",
+        "        for (cycle = 0; cycle < 4 * SHIFTS; cycle = cycle + 1) begin",
+        "            @(posedge clk);",
+        f"            #{CLOCK_PERIOD_NS * 0.6};",
+        "            group = cycle % 4;",
+        "            shift = cycle / 4;",
+        "            for (chain = 2 * group; chain < 2 * group + 2; chain = chain + 1) begin",
+        "                observed[chain][shift] = scan_out[chain];",
+        "            end",
+        "            if (shift >= SHIFTS - SNAPSHOTS) begin",
+        "                snapshot;",
+        "            end",
+        "            for (chain = 2 * group; chain < 2 * group + 2; chain = chain + 1) begin",
+        "                scan_in[chain] = pattern[chain][shift + 1];",
+        "            end",
+        "        end",
+        "",
+        "        for (chain = 0; chain < 8; chain = chain + 1) begin",
+        "            $display(\"OUT %0d %b\", chain, observed[chain]);",
+        "        end",
+        "        $display(\"SIMULATION END\");",
+        "        $finish;",
+        "    end",
+        "",
+        "endmodule",
+        "",
+    ]
+    pathlib.Path(path).write_text("\n".join(lines))
+
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+def lag_of(values, pattern, first, last_lag):
+    """Smallest lag d with values[n] == pattern[n - d] for every n from first."""
+    for lag in range(-1, last_lag + 1):
+        if all(values[n] == pattern[n - lag] for n in range(max(first, lag), len(values))):
+            return lag
+    return None
+
+
+def judge_output(chain, elements, observed, pattern, shifts, faults):
+    flops = length(elements)
+    window = range(flops - 1, shifts)
+    # observed[n] is read after shift n, so a chain of L flops shows bit n + 1 - L.
+    mismatches = [n for n in window if observed[n] != pattern[n + 1 - flops]]
+    if not mismatches:
+        return
+    lag = lag_of(observed, pattern, 0, shifts - SNAPSHOTS)
+    unknown = [n for n in window if observed[n] not in "01"]
+    if lag is not None:
+        faults.append(f"scan_out[{chain}] repeats scan_in[{chain}] after {lag + 1} shifts, the chain file gives {flops}")
+    elif unknown:
+        faults.append(f"scan_out[{chain}] is {observed[unknown[0]]} after {unknown[0] + 1} shifts "
+                      f"({len(unknown)} unknown of {len(window)} compared)")
+    else:
+        faults.append(f"scan_out[{chain}] does not repeat scan_in[{chain}] at any length "
+                      f"(first difference after {mismatches[0] + 1} shifts)")
+
+
+def judge_state(chain, elements, states, pattern, faults):
+    if len(states) != SNAPSHOTS:
+        faults.append("the element read-back is incomplete")
+        return
+    shifts = sorted(states)
+    wrong = []
+    for index, element in enumerate(elements):
+        values = "".join(states[shift][index] for shift in shifts)
+        if any(value not in "01" for value in values):
+            wrong.append(f"position {index} ({element.name}) holds {values[-1]}")
+            continue
+        expected_depth = element.depth
+        if element.kind == "lockup":
+            # A lockup latch is open while its clock is low and shows the
+            # element before it, or scan_in when it comes first.
+            before = [other for other in elements[:index] if other.kind == "flop"]
+            expected_depth = before[-1].depth if before else 0
+        if all(values[n] == pattern[shifts[n] - expected_depth] for n in range(len(shifts))):
+            continue
+        depth = None
+        for candidate in range(0, shifts[0] + 1):
+            if all(values[n] == pattern[shifts[n] - candidate] for n in range(len(shifts))):
+                depth = candidate
+                break
+        if depth is None:
+            wrong.append(f"position {index} ({element.name}) holds no bit of scan_in[{chain}]")
+        else:
+            owner = [other.position for other in elements if other.kind == "flop" and other.depth == depth]
+            where = f"the bits of position {owner[0]}" if owner else f"the bits of flop {depth + 1} from scan_in"
+            wrong.append(f"position {index} ({element.name}) holds {where}")
+    for text in wrong[:10]:
+        faults.append(text)
+    if len(wrong) > 10:
+        faults.append(f"{len(wrong) - 10} more elements hold wrong bits")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan chain flush on the gate-level netlist")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--timeout", type=int, default=1200)
+    arguments = parser.parse_args()
+
+    started = time.time()
+    build = pathlib.Path(arguments.build)
+    build.mkdir(parents=True, exist_ok=True)
+    faults = []
+    chain_faults = {chain: [] for chain in range(CHAINS)}
+
+    chains, excluded = read_chains(arguments.chains, faults)
+    try:
+        netlist = gate_sim.Netlist(arguments.netlist)
+    except gate_sim.NetlistError as error:
+        print(f"FAIL {error}")
+        print("SCAN SHIFT FAIL (the netlist cannot be read)")
+        return 1
+    compare_names(chains, excluded, netlist, faults, chain_faults)
+
+    print(f"netlist  {arguments.netlist}")
+    print(f"chains   {arguments.chains}")
+    for name, reason in sorted(excluded.items()):
+        print(f"excluded {name}: {reason}")
+
+    simulated = False
+    observed = {}
+    states = {chain: {} for chain in range(CHAINS)}
+    longest = max((length(elements) for elements in chains.values()), default=0)
+    shifts = longest + MARGIN
+    if longest and not any("unread line" in fault or "no chain file" in fault for fault in faults):
+        readable = [chain for chain in range(CHAINS)
+                    if chains[chain] and all(element.name in netlist.instances for element in chains[chain])]
+        pattern = patterns(shifts)
+        testbench = build / "scan_shift_tb.v"
+        write_testbench(testbench, netlist, chains, readable, shifts, pattern)
+        try:
+            sources = gate_sim.kit_models(netlist, build / "kit")
+            output = gate_sim.simulate(testbench, "scan_shift_tb", [arguments.netlist] + sources, build, arguments.timeout)
+            simulated = True
+        except gate_sim.NetlistError as error:
+            faults.append(str(error))
+        if simulated:
+            for line in output.splitlines():
+                fields = line.split()
+                if len(fields) == 3 and fields[0] == "OUT":
+                    observed[int(fields[1])] = fields[2].lower()
+                elif len(fields) == 4 and fields[0] == "STATE":
+                    states[int(fields[1])][int(fields[2])] = fields[3].lower()
+            for chain in range(CHAINS):
+                if chain not in observed or len(observed[chain]) != shifts:
+                    chain_faults[chain].append("no output stream was recorded")
+                    continue
+                judge_output(chain, chains[chain], observed[chain], pattern[chain], shifts, chain_faults[chain])
+                if chain in readable:
+                    judge_state(chain, chains[chain], states[chain], pattern[chain], chain_faults[chain])
+
+    print()
+    print("chain  group  length  lockups  result")
+    for chain in range(CHAINS):
+        elements = chains[chain]
+        lockups = sum(1 for element in elements if element.kind == "lockup")
+        result = "PASS" if simulated and not chain_faults[chain] else "FAIL"
+        print(f"{chain:<5}  {chain // 2:<5}  {length(elements):<6}  {lockups:<7}  {result}")
+    print()
+
+    count = len(faults)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    for chain in range(CHAINS):
+        for fault in chain_faults[chain]:
+            print(f"FAIL chain {chain}: {fault}")
+            count += 1
+    if not simulated and not count:
+        count = 1
+    print(f"{shifts} shifts of every chain at {CLOCK_PERIOD_NS:g} ns, {time.time() - started:.1f} s")
+    if count:
+        print(f"SCAN SHIFT FAIL ({count} faults)")
+        return 1
+    print("SCAN SHIFT PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
