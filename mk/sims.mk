@@ -2,13 +2,16 @@
 # sims.mk   Gate-level scan shift and reset simulations
 # ============================================================================
 
-.PHONY: scan-shift-sim scan-shift-sim-case scan-shift-sim-bad
+.PHONY: scan-shift-sim scan-shift-sim-case scan-shift-sim-bad scan-shift-sim-placed \
+        reset-x-sim reset-x-sim-case reset-x-sim-bad reset-x-sim-placed sims-placed-netlist
 
 SIM_NETLIST ?= build/flow/results/cardston/6_final.v
 SIM_CHAINS  ?= build/flow/results/cardston/cardston.chains
 SIM_TIMEOUT ?= 1200
 
-SIMS_BUILD  := build/sims
+SIMS_BUILD     := build/sims
+PLACED_ODB     ?= build/flow/results/cardston/3_place.odb
+PLACED_NETLIST := $(SIMS_BUILD)/placed/3_place.v
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -42,3 +45,46 @@ scan-shift-sim-bad:
 	    fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+reset-x-sim:
+	@mkdir -p $(SIMS_BUILD)/reset_x
+	set -o pipefail; $(PYTHON) scripts/reset_x_sim.py --netlist $(SIM_NETLIST) --skip-output res_data \
+	    --build $(SIMS_BUILD)/reset_x --timeout $(SIM_TIMEOUT) | tee $(SIMS_BUILD)/reset_x.log
+
+reset-x-sim-case:
+	@mkdir -p $(SIMS_BUILD)/reset_case
+	set -o pipefail; $(PYTHON) scripts/reset_x_sim.py --netlist tests/cases/reset_x_small.v --skip-output res_data \
+	    --build $(SIMS_BUILD)/reset_case | tee $(SIMS_BUILD)/reset_case.log
+
+# The bad case must fail on res_valid and on the flop whose reset is blocked.
+reset-x-sim-bad:
+	@mkdir -p $(SIMS_BUILD)/reset_bad
+	@if $(PYTHON) scripts/reset_x_sim.py --netlist tests/cases/reset_x_small_bad.v --skip-output res_data \
+	    --build $(SIMS_BUILD)/reset_bad > $(SIMS_BUILD)/reset_bad.log 2>&1; then \
+	    echo "$@: the check passed tests/cases/reset_x_small_bad.v"; exit 1; \
+	fi
+	@grep -F "FAIL output res_valid is X" $(SIMS_BUILD)/reset_bad.log
+	@grep -F 'FAIL flop u_core.u_result.last$$_DFF_PN0_ holds x' $(SIMS_BUILD)/reset_bad.log
+	@echo "$@: the check fails on tests/cases/reset_x_small_bad.v as it must"
+
+# ----------------------------------------------------------------------------
+# Placed netlist
+# ----------------------------------------------------------------------------
+
+# Until the flow writes 6_final.v, both checks can run on a netlist written
+# from the placed database, which already holds the scan chains.
+sims-placed-netlist:
+	@mkdir -p $(dir $(PLACED_NETLIST))
+	NETLIST_ODB=$(PLACED_ODB) NETLIST_VERILOG=$(PLACED_NETLIST) \
+	    $(OPENROAD) -no_init -threads 2 -exit scripts/write_netlist.tcl > $(SIMS_BUILD)/placed/write_netlist.log 2>&1 \
+	    || { tail -20 $(SIMS_BUILD)/placed/write_netlist.log; exit 1; }
+
+scan-shift-sim-placed: sims-placed-netlist
+	$(MAKE) --no-print-directory scan-shift-sim SIM_NETLIST=$(PLACED_NETLIST)
+
+reset-x-sim-placed: sims-placed-netlist
+	$(MAKE) --no-print-directory reset-x-sim SIM_NETLIST=$(PLACED_NETLIST)
