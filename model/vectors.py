@@ -437,6 +437,22 @@ def window_cases():
     check_decode("dm_blocks", symbol, table, output, results, None)
     summary.append(("dm_blocks", sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
 
+    # Data Matrix 22 x 22 (mapping 20, first corner pattern) drawn upright,
+    # so that the finder reports it from its two solid edges
+    table = symbols.datamatrix_block_table(22)
+    symbol = datamatrix_blocks(22, table, seed=61)
+    regions, region_size = symbols.datamatrix_region(22)
+    if regions * region_size % 8 != 4:
+        raise SystemExit("dm_upright does not use the first corner pattern")
+    errors = [7]
+    modules = add_errors(symbol, table, errors, seed=62)
+    corners = sampler.symbol_corners((63.5, 63.5), 96, 0)
+    sampled, results, output, found = symbol_case("dm_upright", symbol, table, modules, corners, seed=63)
+    check_decode("dm_upright", symbol, table, output, results, errors)
+    if found.symbology != finder.SYMBOLOGY_DATAMATRIX or found.module_count != 22:
+        raise SystemExit("dm_upright: the finder does not report a 22 x 22 Data Matrix")
+    summary.append(("dm_upright", sampled.sample_cycles, sampled.transpose, max(r.latency for r in results)))
+
     # QR sheared by a third of its side, so the row hits of the top left
     # pattern drift to the edge of the merge tolerance
     symbol = symbols.qr_symbol(2, "M", mask=1, seed=41)
