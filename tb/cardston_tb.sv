@@ -115,13 +115,17 @@ module cardston_tb;
 
     localparam logic [7:0] LOCATOR_STATUS   = 8'h00;
     localparam logic [7:0] MAGNITUDE_LOW    = 8'h01;
+    localparam logic [7:0] SCORE_MIN        = 8'h03;
+    localparam logic [7:0] CANDIDATES       = 8'h04;
     localparam logic [7:0] SKIPPED_FRAMES   = 8'h05;
+    localparam logic [7:0] REGION_BOX       = 8'h10;
 
     localparam logic [7:0] FINDER_CONTROL   = 8'h00;
     localparam logic [7:0] FINDER_STATUS    = 8'h01;
     localparam logic [7:0] FINDER_WINDOW    = 8'h02;
 
     localparam logic [7:0] SAMPLER_CORNER0  = 8'h00;
+    localparam logic [7:0] SAMPLER_SIZE     = 8'h04;
     localparam logic [7:0] SAMPLER_CONTROL  = 8'h05;
     localparam logic [7:0] SAMPLER_STATUS   = 8'h06;
     localparam logic [7:0] SAMPLE_CYCLES    = 8'h07;
@@ -132,7 +136,11 @@ module cardston_tb;
     localparam logic [7:0] READER_STATUS    = 8'h04;
 
     localparam logic [7:0] BLOCKS_DECODED   = 8'h00;
+    localparam logic [7:0] BLOCKS_CORRECTED = 8'h01;
+    localparam logic [7:0] UNCORRECTABLE    = 8'h02;
+    localparam logic [7:0] DECODER_STATUS   = 8'h04;
     localparam logic [7:0] LATENCY_MAX      = 8'h05;
+    localparam logic [7:0] LATENCY_LAST     = 8'h06;
     localparam logic [7:0] DECODER_STATE    = 8'h07;
 
     localparam logic [7:0] BYTES_SENT       = 8'h00;
@@ -378,6 +386,22 @@ module cardston_tb;
         host_port.clear();
     endtask
 
+    // For bytes that the bench cannot predict, only the count and the last
+    // flags are compared.
+    task automatic expect_bytes(input string what, input int count, input real limit_us = 200.0);
+        real deadline;
+
+        deadline = $realtime + limit_us * 1000.0;
+        while (host_port.bytes.size() < count && $realtime < deadline)
+            @(posedge res_clk);
+        repeat (8) @(posedge res_clk);
+
+        expect_value({what, " byte count"}, host_port.bytes.size(), count);
+        for (int i = 0; i < host_port.bytes.size(); i++)
+            expect_value($sformatf("%s last flag %0d", what, i), host_port.lasts[i], i == count - 1);
+        host_port.clear();
+    endtask
+
     // ------------------------------------------------------------------------
     // Chip control
     // ------------------------------------------------------------------------
@@ -445,11 +469,15 @@ module cardston_tb;
 
     // Symbol k of a run lands in GRID(k mod 2). The decoder counters are
     // cleared first so that each symbol is compared on its own.
-    task automatic start_decoding();
-        ring_write(DECODER, 8'h00, 32'd0);
-        ring_write(DECODER, 8'h01, 32'd0);
-        ring_write(DECODER, 8'h02, 32'd0);
+    task automatic clear_decoder_counters();
+        ring_write(DECODER, BLOCKS_DECODED, 32'd0);
+        ring_write(DECODER, BLOCKS_CORRECTED, 32'd0);
+        ring_write(DECODER, UNCORRECTABLE, 32'd0);
         ring_write(DECODER, LATENCY_MAX, 32'd0);
+    endtask
+
+    task automatic start_decoding();
+        clear_decoder_counters();
         ring_write(READER, READER_START0 + grid_buffer, 32'h1);
         grid_buffer = 1 - grid_buffer;
     endtask
@@ -615,8 +643,48 @@ module cardston_tb;
         ring_expect(INPUT_UNIT, EARLY_FRAMES, 1);
         ring_expect(INPUT_UNIT, FIFO_OVERFLOWS, 0);
         ring_expect(INPUT_UNIT, LONG_LINES, 0);
+
+        // More separate candidates than regions
+        ring_write(LOCATOR, LOCATOR_STATUS, 32'h1);
+        set_location(32);
+        draw_squares();
+        sensor.send();
+        ring_poll(LOCATOR, LOCATOR_STATUS, 32'h1, 32'h1);
+        ring_expect(LOCATOR, LOCATOR_STATUS, 32'h109);
+        ring_expect(LOCATOR, CANDIDATES, 32'd22);
+        ring_expect(LOCATOR, REGION_BOX, 32'h8000_0000);
+        ring_expect(LOCATOR, REGION_BOX + 8'd15, 32'h8183_0C0C);
+
+        // Lines of 1,290 pixels while the locator holds its table
+        sensor.blank(1290, 4, 10'h200);
+        sensor.send();
+        ring_expect(INPUT_UNIT, LONG_LINES, 32'd4);
+        ring_expect(INPUT_UNIT, FRAME_COUNT, 32'd5);
+        ring_expect(INPUT_UNIT, EARLY_FRAMES, 32'd2);
+        ring_expect(LOCATOR, SKIPPED_FRAMES, 32'd1);
+        ring_expect(LOCATOR, LOCATOR_STATUS, 32'h109);
+
+        // Counter clears
+        for (int address = FRAME_COUNT; address <= PIXEL_INTERVAL; address++) begin
+            ring_write(INPUT_UNIT, address, 32'hFFFF_FFFF);
+            ring_expect(INPUT_UNIT, address, 32'd0);
+        end
+        ring_write(LOCATOR, SKIPPED_FRAMES, 32'hFFFF_FFFF);
+        ring_expect(LOCATOR, SKIPPED_FRAMES, 32'd0);
         ring_flush();
         $display("FIGURE pixel_interval %0d", interval[7:0]);
+    endtask
+
+    // A 4 x 4 square of level 1000 in the middle of every third cell of
+    // cell rows 0 and 3, on black. Each square is a candidate of its own
+    // because its gradients stay inside its cell.
+    task automatic draw_squares();
+        sensor.blank(256, 32);
+        for (int cell_y = 0; cell_y <= 3; cell_y += 3)
+            for (int cell_x = 0; cell_x < 32; cell_x += 3)
+                for (int y = 2; y < 6; y++)
+                    for (int x = 2; x < 6; x++)
+                        sensor.put(8 * cell_x + x, 8 * cell_y + y, 10'd1000);
     endtask
 
     // ------------------------------------------------------------------------
@@ -628,7 +696,17 @@ module cardston_tb;
         string       angles [3] = '{"angle0", "angle30", "angle45"};
 
         power_up();
+
+        // A window frame that ends early rearms the finder
+        ring_write(FINDER, FINDER_CONTROL, 32'h1);
+        ring_write(INPUT_UNIT, INPUT_CONTROL, 32'd1);
+        ring_write(INPUT_UNIT, EXPECTED_LINES, 32'd128);
+        ring_flush();
+        send_frame("workload_frame", 20);
+        ring_expect(FINDER, FINDER_STATUS, 32'h43);
+
         capture_window("workload");
+        ring_expect(FINDER, FINDER_STATUS, 32'h30);
         foreach (angles[i]) begin
             sample_symbol(angles[i], cycles);
             $display("FIGURE sample_cycles_%s %0d", angles[i], cycles[15:0]);
@@ -716,6 +794,9 @@ module cardston_tb;
         host_port.resume();
         check_decoded("dm_blocks");
 
+        // Data Matrix reported by the finder, first corner pattern
+        decode_window("dm_upright", 1'b1);
+
         $display("FIGURE locator_latency %0d", first_latency > second_latency ? first_latency[5:0] : second_latency[5:0]);
     endtask
 
@@ -747,6 +828,10 @@ module cardston_tb;
         ring_expect(LOCATOR, MAGNITUDE_LOW, 32'h1555);
         ring_write(FINDER, FINDER_WINDOW, 32'h0000_3F03);
         ring_expect(FINDER, FINDER_WINDOW, 32'h3F07);
+        ring_write(FINDER, FINDER_WINDOW, 32'h0000_0250);
+        ring_expect(FINDER, FINDER_WINDOW, 32'h0750);
+        ring_write(LOCATOR, SCORE_MIN, 32'hFFFF_FF2A);
+        ring_expect(LOCATOR, SCORE_MIN, 32'h2A);
         ring_write(SAMPLER, SAMPLER_CORNER0, 32'hFFFF_FFFF);
         ring_expect(SAMPLER, SAMPLER_CORNER0, 32'h07FF_07FF);
         ring_write(SAMPLER, 8'h04, 32'd3);
@@ -768,6 +853,10 @@ module cardston_tb;
         ring_frame(1'b0, 7'h09, 8'h00, 32'd0, 1'b0, 32'd0, 32'd0, 1'b0);
         ring_frame(1'b1, 7'h7F, 8'h00, 32'd0, 1'b0, 32'd0, 32'd0, 1'b0);
         ring_expect(RING, UNANSWERED_COUNT, 32'd2);
+        ring_write(RING, UNANSWERED_COUNT, 32'hFFFF_FFFF);
+        ring_expect(RING, UNANSWERED_COUNT, 32'd0);
+
+        meet_busy_units();
 
         // Memory BIST on all 12 memories, with the units held in reset
         ring_write(RING, SOFT_RESET, 32'h2);
@@ -814,6 +903,67 @@ module cardston_tb;
         decode_window("turn90");
         ring_expect(RESULT_PORT, SYMBOLS_SENT, 32'd1);
         ring_flush();
+    endtask
+
+    // Symbols of whatever the tile store holds, so only states, flags and
+    // counts are compared. The corners are mirrored, which walks each row
+    // from right to left.
+    task automatic meet_busy_units();
+        logic [31:0] corners [4] = '{32'h0010_0150, 32'h0010_0010, 32'h0150_0010, 32'h0150_0150};
+
+        foreach (corners[i])
+            ring_write(SAMPLER, SAMPLER_CORNER0 + 8'(i), corners[i]);
+        ring_write(SAMPLER, SAMPLER_SIZE, 32'd21);
+
+        // Both grid buffers filled
+        for (int symbol = 1; symbol <= 2; symbol++) begin
+            ring_write(SAMPLER, SAMPLER_CONTROL, 32'h1);
+            ring_poll(SAMPLER, SAMPLER_STATUS, 32'hFF0F, {16'd0, 8'(symbol), 8'h00});
+        end
+        ring_expect(READER, READER_STATUS, 32'h00A, 32'h31F);
+
+        // A third symbol queues, a fourth START is refused, and the clear wins
+        ring_write(SAMPLER, SAMPLER_CONTROL, 32'h1);
+        ring_expect(SAMPLER, SAMPLER_STATUS, 32'h0202, 32'hFF0F);
+        ring_write(SAMPLER, SAMPLER_CONTROL, 32'h1);
+        ring_expect(SAMPLER, SAMPLER_STATUS, 32'h020A, 32'hFF0F);
+        ring_write(SAMPLER, SAMPLER_CONTROL, 32'h3);
+        ring_expect(SAMPLER, SAMPLER_STATUS, 32'h0202, 32'hFF0F);
+
+        // A block table without blocks is refused
+        ring_write(READER, READER_SETTINGS, 32'h0000_8000);
+        ring_write(READER, READER_BLOCKS, 32'h0000_1400);
+        ring_write(READER, READER_START0, 32'h1);
+        ring_expect(READER, READER_STATUS, 32'h10A, 32'h31F);
+        ring_write(READER, READER_STATUS, 32'h100);
+
+        // GRID1 released out of turn, so the third symbol still waits for GRID0
+        ring_write(READER, READER_START0 + 1, 32'h2);
+        ring_expect(READER, READER_STATUS, 32'h002, 32'h31F);
+        ring_expect(SAMPLER, SAMPLER_STATUS, 32'h0202, 32'hFF0F);
+
+        // 30 codewords asked of a 21 x 21 placement, which holds 26
+        clear_decoder_counters();
+        ring_write(READER, READER_BLOCKS, 32'h000A_1401);
+        ring_write(READER, READER_START0, 32'h1);
+        expect_bytes("block beyond the placement", 20);
+        ring_poll(SAMPLER, SAMPLER_STATUS, 32'hFF0F, 32'h0300);
+        ring_expect(READER, READER_STATUS, 32'h212, 32'h31F);
+        ring_expect(DECODER, BLOCKS_DECODED, 32'd1);
+        ring_expect(DECODER, DECODER_STATUS, 32'h0, 32'h200);
+        ring_write(READER, READER_STATUS, 32'h200);
+        ring_expect(READER, READER_STATUS, 32'h012, 32'h31F);
+
+        // 40 check codewords, a parameter error
+        clear_decoder_counters();
+        ring_write(READER, READER_BLOCKS, 32'h0028_0101);
+        ring_write(READER, READER_START0, 32'h1);
+        expect_bytes("block with 40 check codewords", 1);
+        ring_expect(READER, READER_STATUS, 32'h210, 32'h31F);
+        ring_expect(DECODER, BLOCKS_DECODED, 32'd1);
+        ring_expect(DECODER, UNCORRECTABLE, 32'd1);
+        ring_expect(DECODER, DECODER_STATUS, 32'h200, 32'h300);
+        ring_expect(DECODER, LATENCY_LAST, 32'd3);
     endtask
 
     // ------------------------------------------------------------------------

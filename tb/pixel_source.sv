@@ -48,6 +48,20 @@ module pixel_source (
             $display("error: %s holds no usable frame (%0d x %0d)", path, width, height);
     endtask
 
+    // Frames drawn by the bench
+    task automatic blank(input int columns, input int rows, input logic [9:0] level = 10'd0);
+        width = columns;
+        height = rows;
+        if (columns * rows + 2 > MOST_WORDS)
+            $error("a frame of %0d x %0d does not fit the store", columns, rows);
+        for (int i = 0; i < columns * rows && i < MOST_WORDS - 2; i++)
+            frame[2 + i] = 16'(level);
+    endtask
+
+    task automatic put(input int x, input int y, input logic [9:0] level);
+        frame[2 + y * width + x] = 16'(level);
+    endtask
+
     // ------------------------------------------------------------------------
     // Frame timing
     // ------------------------------------------------------------------------
