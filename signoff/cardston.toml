@@ -189,3 +189,27 @@ reason = "every output drives the specified 10 pF board load, which lies inside 
 what   = "latch"
 names  = ["u_lockup_*"]
 reason = "scan lockup latches (sg13g2_dllrq_1, reset tied inactive) that the scan stage inserts where a chain passes from one clock tree to another"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "rs_decoder"
+text   = ["default: begin"]
+reason = "the front and back stage state registers are only ever loaded with three of their four codes"
+
+[[coverage.exclude]]
+module = "rs_berlekamp_massey"
+text   = ["default: begin"]
+reason = "the locator state register is only ever loaded with six of its eight codes"
+
+[[coverage.exclude]]
+module = "finder_geometry"
+text   = ["default: state <= IDLE"]
+reason = "the geometry state register is only ever loaded with 26 of its 32 codes"
+
+[[coverage.exclude]]
+module = "perspective_sampler"
+text   = ["3'd3: {next_step_x, next_step_y, next_step_w}"]
+reason = "the step multiple is 3 only with three or more lanes, and the core builds the sampler with LANES = 2"
