@@ -9,7 +9,7 @@ CONFIG  := signoff/cardston.toml
 
 SIGNOFF_THREADS ?= 4
 
-.PHONY: all unit bench bench-ci early ci lock cases-current
+.PHONY: all unit bench bench-ci coverage early ci lock cases-current
 
 all: bench
 
@@ -26,6 +26,10 @@ bench:
 # The testbench with mutants, as CI runs it
 bench-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
+
+# Line and branch coverage over every bench run
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out build/signoff/coverage
 
 # ----------------------------------------------------------------------------
 # Unit benches, model and flow fragments
