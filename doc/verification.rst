@@ -233,7 +233,154 @@ Note that a 57 x 57 symbol at 45 degrees takes 1,657 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
 degrees. The model gives the same counts.
 
-6  Not covered
+6  Gate-level simulations
+=========================
+
+Two checks simulate the chip's gate-level netlist in Icarus Verilog, which
+keeps X and Z, with the kit's cell, pad and SRAM models (the SRAMs built
+with ``FUNCTIONAL``). The sign-off command neither traces scan chains nor
+runs a four-state simulation, so both checks are the project's own. By
+default they read the flow's final netlist ``6_final.v`` and its chain
+order file ``cardston.chains``. The make variables ``SIM_NETLIST`` and
+``SIM_CHAINS`` name other files.
+
+The kit's flop models change Q in zero time, and Icarus clocks a flop
+behind a deeper clock buffer some delta cycles after the flop before it,
+which has by then passed on its new value. Both checks therefore wrap every
+kit flop in a model that delays Q by 100 ps, built under ``build/sims``
+from a renamed copy of the kit's models. With the kit's models used
+directly, every chain of the small scan case below came out one or two
+shifts short.
+
+6.1  Scan shift
+---------------
+
+The check holds ``test_mode`` and ``scan_en`` high and ``rst_n`` inactive,
+runs ``clk`` at 10 ns and shifts a pseudo-random sequence, different for
+each chain, into every ``scan_in``. Four ``clk`` cycles with ``scan_en``
+low come first and clear the rotation counter. Each bit is then held for
+four ``clk`` cycles and changed in the low phase after its group's pulse,
+group 0 first. Flops start at X and are not reset, so a known value at the
+end of a chain can only have come from its ``scan_in``. Every chain is
+shifted 64 times more than the longest chain holds. A chain's length counts
+its flops only, because a lockup latch adds no shift.
+
+The check fails on any of the faults below.
+
+==============  ==============================================================
+Item            Fault
+==============  ==============================================================
+Chain file      a line that cannot be read, a chain outside 0 to 7 or missing,
+                a group other than chain/2, positions other than 0 to n-1, an
+                instance that is not in the netlist, a flop that is not a scan
+                flop, a lockup that is not a latch
+Coverage        a scan flop (``sg13g2_sdf*``) that is in no chain and not on a
+                ``# excluded INSTANCE reason`` line
+Output          ``scan_out`` X, Z or different from the bit that entered
+                ``scan_in`` one chain length earlier, from the chain's length on
+Order           in the last 32 shifts, an element that does not hold the bits
+                that its position gives (a lockup latch shows the flop before it)
+==============  ==============================================================
+
+On an output fault the check reports the length at which ``scan_out`` does
+repeat ``scan_in``, and on an order fault the position whose bits the
+element holds.
+
+6.2  Reset
+----------
+
+The check drives every input to a known value, with ``test_mode`` and
+``scan_en`` low, runs ``clk``, ``pix_clk`` and ``ring_clk`` at 8.695, 20
+and 100 ns, and holds ``rst_n`` low for the specification's minimum of
+100 ns. Flops and memories start at X. The outputs are read at every
+``clk`` edge from 1,000 ns after the release (ten ``ring_clk`` cycles) for
+400 ns, and the flops are read at the end. The check fails on any of the
+faults below.
+
+==============  ==============================================================
+Item            Fault
+==============  ==============================================================
+Outputs         any output except ``res_data`` X or Z at a read
+Flops           X or Z in a flop whose reset or set pin is driven by a net
+                that is not tied
+==============  ==============================================================
+
+Flops with tied reset pins are counted but not read. An X flop whose D
+input has memory read data in its fan-in is marked as such, because a
+memory's read data is unknown until its first read.
+
+6.3  Targets
+------------
+
+The checks are run by the make targets below.
+
+===========================  ===================================================
+Target                       Runs
+===========================  ===================================================
+``scan-shift-sim``           the scan shift check on ``SIM_NETLIST`` and
+                             ``SIM_CHAINS``
+``reset-x-sim``              the reset check on ``SIM_NETLIST``
+``scan-shift-sim-placed``    the scan shift check on a netlist written from the
+                             placed database, with the flow's chain file
+``reset-x-sim-placed``       the reset check on the same netlist
+``scan-shift-sim-case``      the scan shift check on a small netlist of eight
+                             chains (37 scan flops, two lockup latches, one
+                             excluded flop, six-level clock trees)
+``reset-x-sim-case``         the reset check on a small netlist that passes
+``scan-shift-sim-bad``       four bad chain files, each of which must fail with
+                             the fault that it names
+``reset-x-sim-bad``          a small netlist with ``res_valid`` unreset and a
+                             flop whose reset is blocked, which must fail on both
+===========================  ===================================================
+
+6.4  Results
+------------
+
+The runs below were made at commit d8f80b0 on one thread. The placed
+database is the first one with scan chains (11,424 scan flops, three lockup
+latches), written before the soft resets were masked in test modes.
+
+==================================  =======================================  ======
+Run                                 Result                                   Time
+==================================  =======================================  ======
+``scan-shift-sim-case``             pass                                     0.3 s
+``scan-shift-sim-bad``              each of the four files fails with its    1.3 s
+                                    fault
+``scan-shift-sim-placed``           chains 0, 3, 4, 5 and 6 pass, chains 1,  104 s
+                                    2 and 7 fail
+``scan-shift-sim``, placed netlist  all eight chains pass                    84 s
+with both soft resets tied low
+``reset-x-sim-case``                pass                                     0.3 s
+``reset-x-sim-bad``                 fails on ``res_valid``, ``res_last`` and 0.3 s
+                                    the blocked flop
+``reset-x-sim`` on ``1_synth.v``    424 of 11,428 flops X, outputs known     16 s
+``reset-x-sim-placed``              424 of 11,427 flops X, outputs known     17 s
+==================================  =======================================  ======
+
+The three chains of the placed netlist fail because the soft reset
+register, itself a scan flop, drives the reset pins of the core, pixel and
+result reset synchronizers, whose flops are in those chains. Shifted data
+clears them, so every element behind them holds no bit of ``scan_in``::
+
+    FAIL chain 2: position 197 (u_core.u_clock_control.u_core_reset.u_stage_1) holds no bit of scan_in[2]
+    FAIL chain 7: scan_out[7] does not repeat scan_in[7] at any length (first difference after 1502 shifts)
+
+Commit 06506a4 masks the soft resets in test modes. The flow has not been
+run since, so a copy of the placed netlist with both soft reset inputs of
+the request gates tied low stands in for it, and passes.
+
+The 424 X flops are the ``some_one`` and ``some_zero`` registers of the 12
+BIST collars (296) and ``read_word0`` and ``read_word1`` of the codeword
+reader's assembly stage (128). Each loads its memory's read data in every
+cycle without an enable, and no memory is read after reset, so each is
+marked as fed by memory read data. Whether these registers are to be
+cleared by a read after reset or listed as accepted is not decided, and
+the reset check fails until one of the two is done.
+
+Neither check has run on ``6_final.v``, which the flow has not written
+yet, and ``make signoff`` does not call them yet.
+
+7  Not covered
 ==============
 
 A memory fault is not shown from the pads, because the bench cannot
