@@ -348,11 +348,12 @@ Run                                 Result                                   Tim
                                     fault
 ``scan-shift-sim-placed``           chains 0, 3, 4, 5 and 6 pass, chains 1,  104 s
                                     2 and 7 fail
-``scan-shift-sim``, placed netlist  all eight chains pass                    84 s
-with both soft resets tied low
+``scan-shift-sim``                  all eight chains pass on a copy of the   84 s
+                                    placed netlist with both soft resets
+                                    tied low
 ``reset-x-sim-case``                pass                                     0.3 s
-``reset-x-sim-bad``                 fails on ``res_valid``, ``res_last`` and 0.3 s
-                                    the blocked flop
+``reset-x-sim-bad``                 fails on ``res_valid``, ``res_last``     0.3 s
+                                    and the blocked flop
 ``reset-x-sim`` on ``1_synth.v``    424 of 11,428 flops X, outputs known     16 s
 ``reset-x-sim-placed``              424 of 11,427 flops X, outputs known     17 s
 ==================================  =======================================  ======
