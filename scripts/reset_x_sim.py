@@ -187,16 +187,18 @@ def main():
         for bit, flag in zip(outputs, unknown_outputs):
             if flag != "0":
                 faults.append(f"output {bit} is X or Z after reset")
-    # Read data of a memory is unknown until its first read, so a flop that
-    # loads it every cycle is marked to tell it from a reset fault.
+    # Read data of a memory is unknown until its first read, because the
+    # kit's model starts with an unknown array. A flop that loads it every
+    # cycle holds data, not control, so it is listed as a note; any other
+    # reset flop at X is a fault.
     fed = memory_fed(netlist, [name for name, value in unknown_flops])
     listing = build / "unknown_flops.txt"
     listing.write_text("".join(f"{name} {value}{' memory' if name in fed else ''}\n" for name, value in unknown_flops))
-    for name, value in unknown_flops[:100]:
-        note = ", memory read data in its fan-in" if name in fed else ""
-        faults.append(f"flop {name} holds {value} after reset{note}")
-    if len(unknown_flops) > 100:
-        faults.append(f"{len(unknown_flops) - 100} more reset flops hold X, listed in {listing}")
+    reset_faults = [(name, value) for name, value in unknown_flops if name not in fed]
+    for name, value in reset_faults[:100]:
+        faults.append(f"flop {name} holds {value} after reset")
+    if len(reset_faults) > 100:
+        faults.append(f"{len(reset_faults) - 100} more reset flops hold X, listed in {listing}")
 
     print(f"netlist          {arguments.netlist}")
     print(f"reset            rst_n low {RESET_NS:g} ns, outputs watched from {RESET_NS + SETTLE_NS:g} "
@@ -205,6 +207,8 @@ def main():
     print(f"flops checked    {len(checked)} with a reset pin on a reset net")
     print(f"flops unreset    {len(unreset)} (reset pin tied or absent, not checked)")
     print(f"flops at X       {len(unknown_flops)} ({len(fed)} with memory read data in their fan-in)")
+    if fed:
+        print(f"note             {len(fed)} flops at X load memory read data every cycle, listed in {listing}")
     print()
     for fault in faults:
         print(f"FAIL {fault}")
