@@ -1,0 +1,212 @@
+# ============================================================================
+# gds_fill.py   Seal ring check and active and poly fill
+# ============================================================================
+
+import argparse
+import collections
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--report", required=True)
+args = parser.parse_args()
+
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.cell(args.top)
+um = lambda value: int(round(value / layout.dbu))
+
+failures = []
+lines = []
+
+
+def fail(text):
+    failures.append(text)
+    print(f"gds_fill: FAIL {text}")
+
+
+def note(text):
+    lines.append(text)
+    print(f"gds_fill: {text}")
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def flat(number, datatype):
+    region = db.Region(top.begin_shapes_rec(layer(number, datatype)))
+    region.merge()
+    return region
+
+
+if top is None:
+    sys.exit(f"gds_fill: no cell {args.top} in {args.gds}")
+
+# ----------------------------------------------------------------------------
+# Seal ring against die and bond pads
+# ----------------------------------------------------------------------------
+
+# Kit rule values: Seal.b for fill against the ring, Pad.d and Pad.dR for the
+# bond pad opening against the ring, Pad.d1R for the opening against Activ.
+seal_space     = 5.0
+pad_seal_min   = 25.0
+pad_activ      = 11.2
+
+die = db.Region(top.shapes(layer(189, 4))).bbox()
+boundary = flat(39, 4).bbox()
+ring = flat(39, 0)
+pads = flat(41, 0)
+if die.empty():
+    fail("no die outline (189/4) in the top cell")
+if ring.is_empty() or boundary != die:
+    fail(f"seal ring boundary {boundary.to_dtype(layout.dbu)} is not the die {die.to_dtype(layout.dbu)}")
+
+inside = ring.holes()
+inner_edge = (inside.bbox().left - die.left) * layout.dbu
+note(f"seal ring inner edge {inner_edge:.1f} um from the die edge")
+
+spacing = ring.separation_check(pads, um(200.0), db.Metrics.Euclidian)
+pad_space = min((pair.distance() * layout.dbu for pair in spacing.each()), default=None)
+if pads.is_empty() or pad_space is None:
+    fail("no bond pad (dfpad) within 200 um of the seal ring")
+else:
+    note(f"bond pad to seal ring {pad_space:.1f} um ({pads.count()} pads)")
+    if pad_space < pad_seal_min:
+        fail(f"bond pad to seal ring {pad_space:.1f} um is under {pad_seal_min} um")
+
+# ----------------------------------------------------------------------------
+# Fill area
+# ----------------------------------------------------------------------------
+
+# Every placed cell is kept clear with a margin that covers the fill rules
+# against its wells, diffusion, gates and contacts (AFil.c to GFil.e).
+margin = 1.5
+cells = db.Region()
+kept = ("VIA_", "sealring")
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(kept) or name.endswith("_FILL_CELL"):
+        continue
+    cells.insert(instance.bbox())
+
+device = db.Region()
+for number, datatype in [(1, 0), (1, 23), (5, 0), (5, 23), (6, 0), (7, 0), (7, 21), (14, 0),
+                         (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]:
+    device.insert(top.shapes(layer(number, datatype)))
+
+area = inside.sized(-um(seal_space)) - cells.sized(um(margin)) - device.sized(um(margin)) - pads.sized(um(pad_activ))
+area.merge()
+
+# ----------------------------------------------------------------------------
+# Fill tiles
+# ----------------------------------------------------------------------------
+
+# A tile holds an Activ square and a GatPoly bar 1.1 um apart (AFil.c,
+# GFil.d), and a tile's right and upper edges keep that space to the next.
+def tile(name, side, bar):
+    gap_x, gap_y = 1.1, 1.0
+    cell = layout.create_cell(name)
+    cell.shapes(layer(1, 22)).insert(db.DBox(0, 0, side, side))
+    cell.shapes(layer(5, 22)).insert(db.DBox(side + gap_x, 0, side + gap_x + bar, side))
+    return cell, db.DBox(0, 0, side + bar + 2 * gap_x, side + gap_y)
+
+
+large, large_box = tile(f"{args.top}_ActGatP_FILL_L", 5.0, 2.5)
+small, small_box = tile(f"{args.top}_ActGatP_FILL_S", 2.0, 1.0)
+
+def tiles(cell):
+    return sum(parent.inst().size() for parent in cell.each_parent_inst())
+
+
+rest = area
+for cell, box in [(large, large_box), (small, small_box)]:
+    left = db.Region()
+    top.fill_region(rest, cell.cell_index(), box.to_itype(layout.dbu), None, left,
+                    db.Vector(um(1.1), um(1.1)), None)
+    rest = left
+
+activ_fill = flat(1, 22).area() * layout.dbu ** 2
+poly_fill = flat(5, 22).area() * layout.dbu ** 2
+die_area = die.area() * layout.dbu ** 2
+note(f"fill area {area.area() * layout.dbu ** 2:.0f} um2, {100 * area.area() / max(1, die.area()):.1f}% of the die")
+for cell in (large, small):
+    note(f"{cell.name}: {tiles(cell)} tiles")
+note(f"Activ fill {activ_fill:.0f} um2 ({100 * activ_fill / die_area:.2f}%), "
+     f"GatPoly fill {poly_fill:.0f} um2 ({100 * poly_fill / die_area:.2f}%)")
+if not activ_fill or not poly_fill:
+    fail("no Activ or GatPoly fill was placed")
+
+# ----------------------------------------------------------------------------
+# Metal1 between the rails
+# ----------------------------------------------------------------------------
+
+# The kit's Metal1 fill is laid on its own grid and misses most of the 2.5 um
+# between the rails of filler cells. These boxes follow the rows: 0.44 um
+# rails, 0.42 um to any metal (M1Fil.b, M1Fil.c), 1 um to TRANS (M1Fil.d).
+rail = 0.44
+metal_space = 0.42
+rows = []
+scale = 1.0
+for line in open(args.def_file):
+    words = line.split()
+    if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+        scale = 1.0 / (int(words[3]) * layout.dbu)
+    elif words[:1] == ["ROW"]:
+        x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+        rows.append([round(value * scale) for value in (x, y, x + count * step)])
+    elif words[:1] in (["COMPONENTS"], ["NETS"]):
+        break
+if not rows:
+    sys.exit(f"gds_fill: no ROW in {args.def_file}")
+levels = sorted({y for _, y, _ in rows})
+row_height = min(upper - lower for lower, upper in zip(levels, levels[1:])) * layout.dbu
+
+strips = db.Region()
+for left, bottom, right in rows:
+    strips.insert(db.Box(left, bottom + um(rail / 2 + metal_space), right, bottom + um(row_height - rail / 2 - metal_space)))
+
+metal1 = flat(8, 0) + flat(8, 22)
+avoid = metal1.sized(um(metal_space)) + flat(26, 0).sized(um(1.0)) + flat(8, 23) + flat(8, 24) + flat(160, 0)
+metal1_area = (strips & inside.sized(-um(seal_space))) - avoid
+
+box_width, box_height = 3.0, 2.0
+strip_height = row_height - rail - 2 * metal_space
+metal1_cell = layout.create_cell(f"{args.top}_Met1_FILL_ROW")
+metal1_cell.shapes(layer(8, 22)).insert(db.DBox(0, 0, box_width, box_height))
+origin = db.DPoint(0, levels[0] * layout.dbu + rail / 2 + metal_space + (strip_height - box_height) / 2)
+top.fill_region(metal1_area, metal1_cell.cell_index(), db.DBox(0, 0, box_width, box_height).to_itype(layout.dbu),
+                db.DVector(box_width + metal_space, 0).to_itype(layout.dbu),
+                db.DVector(0, row_height).to_itype(layout.dbu), origin.to_itype(layout.dbu),
+                None, db.Vector(), None)
+note(f"{metal1_cell.name}: {tiles(metal1_cell)} boxes in {len(rows)} rows")
+
+# ----------------------------------------------------------------------------
+# Metal fill from the kit's filler
+# ----------------------------------------------------------------------------
+
+for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
+                     ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)]:
+    shapes = sum(1 for _ in top.begin_shapes_rec(layer(number, 22)))
+    note(f"{name} fill shapes {shapes}")
+    if shapes == 0:
+        fail(f"no {name} fill")
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+with open(args.report, "w") as report:
+    report.write("\n".join(lines + [f"FAIL {text}" for text in failures]) + "\n")
+if failures:
+    sys.exit(f"gds_fill: {len(failures)} failure(s), no GDS written")
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(args.out, options)
+print(f"gds_fill: wrote {args.out}")
