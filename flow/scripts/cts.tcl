@@ -65,8 +65,10 @@ unset_case_analysis [pad_core_pin scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Rebuffering after the tree strung ten buf_1 in series on the decoder's
+# worst path (1.1 ns), so this repair sizes, swaps and clones only.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -max_passes 6
+repair_timing -setup -setup_margin 0.05 -max_passes 6 -skip_buffering
 detailed_placement
 check_placement -verbose
 

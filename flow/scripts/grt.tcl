@@ -19,7 +19,7 @@ set_dont_use $dont_use_cells
 # 60 iterations. The overflow lies along the pin edges of the TILE1 and GRID
 # columns, where Metal5 alone crosses the macros, so Metal5 is held back
 # least.
-set_routing_layers -signal $route_layers -clock Metal3-Metal5
+set_routing_layers -signal $route_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10

@@ -60,9 +60,12 @@ proc read_timing_views {{corners {slow fast}}} {
     }
 }
 
+# Clock nets are routed on Metal4 and Metal5, so the tree is estimated with
+# Metal4's resistance, a quarter of the platform's clock figure.
 proc set_parasitic_estimates {} {
     global platform
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer Metal4
 }
 
 proc load_stage {odb {corners {slow fast}}} {
