@@ -2,11 +2,13 @@
 # picture.py   Floorplan picture in PNG from picture.tcl boxes
 # ============================================================================
 
+import re
 import struct
 import sys
 import zlib
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
+congestion_file = sys.argv[3] if len(sys.argv) > 3 else None
 boxes = [line.split() for line in open(boxes_file)]
 die = [float(value) for value in boxes[0][1:]]
 scale = 800.0 / (die[2] - die[0])
@@ -49,6 +51,17 @@ for row in range(size):
         fill = min(1.0, density[row // tile][column // tile] / tile_area)
         if fill > 0.0:
             pixels[row][column] = (int(235 - 200 * fill), int(235 - 150 * fill), 235)
+
+# Overflowed global-route cells from the router's congestion report, in red
+if congestion_file:
+    report = open(congestion_file).read()
+    found = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)
+    if not found and "violation" in report:
+        sys.exit(f"picture: no box read from {congestion_file}")
+    for x0, y0, x1, y1 in found:
+        for row in span(float(y0), float(y1)):
+            for column in span(float(x0), float(x1)):
+                pixels[row][column] = (220, 30, 30)
 
 # PNG rows run from the top, the layout from the bottom.
 raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel)
