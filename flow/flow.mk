@@ -214,3 +214,89 @@ flow-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).odb
 	$(FLOW_ENV) PICTURE_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_REPORTS)/$(PICTURE_STAGE).boxes \
 	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/$(PICTURE_STAGE)_picture.log 2>&1
 	$(PYTHON) $(FLOW_SCRIPTS)/picture.py $(FLOW_REPORTS)/$(PICTURE_STAGE).boxes $(FLOW_REPORTS)/$(PICTURE_STAGE).png $(PICTURE_CONGESTION)
+
+# ----------------------------------------------------------------------------
+# GDS with seal ring and fill
+# ----------------------------------------------------------------------------
+
+GDS_STAGE      ?= 6_final
+GDS_BUILD      := $(FLOW_BUILD)/gds
+GDS_THREADS    := 4
+GDS_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_TECH_LEF   := $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+GDS_CELL_LEFS  := $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                  $(GDS_KIT)/sg13g2_io/lef/sg13g2_io.lef \
+                  $(GDS_PLATFORM)/lef/bondpad_70x70.lef
+GDS_CELL_GDS   := $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(GDS_KIT)/sg13g2_io/gds/sg13g2_io.gds \
+                  $(GDS_PLATFORM)/gds/bondpad_70x70.gds
+GDS_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,gds_def.tcl gds_stream.py gds_fill.py gds_density.py)
+GDS_INPUTS     := $(FLOW_RESULTS)/$(GDS_STAGE).odb $(GDS_SCRIPTS)
+GDS_WORK        = $(GDS_BUILD)/$(GDS_STAGE)
+KLAYOUT        ?= klayout
+PYTHON_EXE     ?= python3
+
+# The kit's seal ring and filler scripts find their PCells and fill macros
+# through PDK and KLAYOUT_PATH. KLAYOUT_HOME keeps KLayout's settings here.
+GDS_KIT_ENV     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KLAYOUT) KLAYOUT_HOME=$(CURDIR)/$(GDS_BUILD)/klayout
+
+# The bond pad has no view in the kit's libs.ref, so it comes from the platform.
+gds_stream = $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_stream.py --map $(GDS_PLATFORM)/sg13g2.map \
+    --macros $(GDS_KIT)/sg13g2_sram $(addprefix --lef ,$(1)) $(addprefix --gds ,$(2))
+
+.PHONY: flow-gds flow-gds-bad
+
+flow-gds: $(FLOW_RESULTS)/$(GDS_STAGE).gds
+
+$(FLOW_STAMPS)/gds_$(GDS_STAGE): $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS),$(GDS_TECH_LEF) $(GDS_CELL_LEFS) $(GDS_CELL_GDS))
+
+# Each step writes a new file, so a step that stops leaves nothing for the next.
+$(FLOW_RESULTS)/$(GDS_STAGE).gds: $(FLOW_STAMPS)/gds_$(GDS_STAGE)
+	@mkdir -p $(GDS_BUILD)/klayout $(FLOW_REPORTS) $(FLOW_LOGS)
+	rm -f $@ $(GDS_WORK)_*.gds $(GDS_WORK)_die.txt
+	set -o pipefail; $(FLOW_ENV) FLOW_THREADS=$(GDS_THREADS) GDS_STAGE=$(GDS_STAGE) GDS_DIE=$(GDS_WORK)_die.txt \
+	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/gds_def.tcl 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_def.log
+	set -o pipefail; $(call gds_stream,$(GDS_TECH_LEF) $(GDS_CELL_LEFS),$(GDS_CELL_GDS)) \
+	    --def $(FLOW_RESULTS)/$(GDS_STAGE)_gds.def --top cardston --out $(GDS_WORK)_stream.gds \
+	    --report $(FLOW_REPORTS)/$(GDS_STAGE)_gds_stream.txt 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_stream.log
+	set -o pipefail; read width height x y < $(GDS_WORK)_die.txt; \
+	$(GDS_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(GDS_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$width -rd height=$$height -rd offset_x=$$x -rd offset_y=$$y \
+	    -rd input=$(GDS_WORK)_stream.gds -rd output=$(GDS_WORK)_seal.gds 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_seal.log
+	set -o pipefail; $(GDS_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(GDS_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	    -rd output_file=$(GDS_WORK)_metal.gds $(GDS_WORK)_seal.gds 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_metal.log
+	set -o pipefail; $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_fill.py --gds $(GDS_WORK)_metal.gds \
+	    --def $(FLOW_RESULTS)/$(GDS_STAGE)_gds.def --top cardston --out $(GDS_WORK)_filled.gds \
+	    --report $(FLOW_REPORTS)/$(GDS_STAGE)_gds_fill.txt 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_fill.log
+	set -o pipefail; $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_density.py --gds $(GDS_WORK)_filled.gds --top cardston \
+	    --deck $(GDS_KLAYOUT)/tech/drc/run_drc.py --run-dir $(GDS_WORK)_density --threads $(GDS_THREADS) \
+	    --report $(FLOW_REPORTS)/$(GDS_STAGE)_gds_density.txt 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_density.log
+	cp $(GDS_WORK)_filled.gds $@
+
+# The slice streams clean with all its views. Without the technology LEF,
+# KLayout drops its vias and draws its wires without width, with warnings
+# only, and without the cell GDS its cells stay LEF abstracts. The stream
+# must stop on both, so this target succeeds only when it does.
+GDS_SLICE      := tests/cases/gds_slice.def
+GDS_SLICE_LEF  := $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+GDS_SLICE_GDS  := $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+flow-gds-bad:
+	@mkdir -p $(GDS_BUILD)/bad $(FLOW_LOGS)
+	$(call gds_stream,$(GDS_TECH_LEF) $(GDS_SLICE_LEF),$(GDS_SLICE_GDS)) --def $(GDS_SLICE) --top slice \
+	    --out $(GDS_BUILD)/bad/slice.gds --report $(GDS_BUILD)/bad/slice.txt
+	@if $(call gds_stream,$(GDS_SLICE_LEF),$(GDS_SLICE_GDS)) --def $(GDS_SLICE) --top slice \
+	    --out $(GDS_BUILD)/bad/slice_no_tech.gds --report $(GDS_BUILD)/bad/slice_no_tech.txt \
+	    > $(FLOW_LOGS)/gds_bad_no_tech.log 2>&1; then \
+	    echo "flow-gds-bad: the stream passed without the technology LEF"; exit 1; \
+	fi
+	@grep "FAIL" $(FLOW_LOGS)/gds_bad_no_tech.log
+	@if $(call gds_stream,$(GDS_TECH_LEF) $(GDS_SLICE_LEF),) --def $(GDS_SLICE) --top slice \
+	    --out $(GDS_BUILD)/bad/slice_no_cells.gds --report $(GDS_BUILD)/bad/slice_no_cells.txt \
+	    > $(FLOW_LOGS)/gds_bad_no_cells.log 2>&1; then \
+	    echo "flow-gds-bad: the stream passed without the cell GDS"; exit 1; \
+	fi
+	@grep "FAIL" $(FLOW_LOGS)/gds_bad_no_cells.log
