@@ -18,14 +18,24 @@ set_dont_use $dont_use_cells
 # back most. With 0.65 and 0.5 on them the router did not clear overflow in
 # 60 iterations. The overflow lies along the pin edges of the TILE1 and GRID
 # columns, where Metal5 alone crosses the macros, so Metal5 is held back
-# least.
+# least. Forty iterations at these settings did not clear it either, so
+# the route stops after fifteen and the overflow left is reported.
 set_routing_layers -signal $route_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.05
 
-global_route -congestion_iterations 40 -allow_congestion \
+# The tree's non-default rules double the clock wires' spacing. When the
+# router gives up on them it starts its iterations again, so they are taken
+# off before routing.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+global_route -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
