@@ -114,19 +114,21 @@ $(FLOW_STAMPS)/cts: $(CTS_INPUTS) FORCE
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/cts
 	$(call run_openroad,cts,,4_1_cts)
 
-# Hold repair in functional, shift and capture mode, a session each, since
-# a session holds one mode's constraints.
-HOLD_STEPS := func:4_1_cts:4_2_hold_func shift:4_2_hold_func:4_3_hold_shift capture:4_3_hold_shift:4_cts
+# Hold repair in functional mode at each corner, then shift and capture
+# mode, a session each, since a session holds one mode's constraints.
+HOLD_STEPS := func:fast:4_1_cts:4_2_hold_fast func:slow:4_2_hold_fast:4_2_hold_slow \
+              shift:slow+fast:4_2_hold_slow:4_3_hold_shift capture:slow+fast:4_3_hold_shift:4_cts
 
 define hold_step
-$(FLOW_STAMPS)/$(3): $(FLOW_RESULTS)/$(2).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc FORCE
-	$$(call stamp,$(FLOW_RESULTS)/$(2).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc)
+$(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc FORCE
+	$$(call stamp,$(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc,$(2))
 
-$(FLOW_RESULTS)/$(3).odb: $(FLOW_STAMPS)/$(3)
-	$$(call run_openroad,hold,FLOW_MODE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3),$(3))
+$(FLOW_RESULTS)/$(4).odb: $(FLOW_STAMPS)/$(4)
+	$$(call run_openroad,hold,FLOW_MODE=$(1) FLOW_CORNERS="$(subst +, ,$(2))" FLOW_INPUT=$(3) FLOW_OUTPUT=$(4),$(4))
 endef
 
-$(foreach step,$(HOLD_STEPS),$(eval $(call hold_step,$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step))),$(word 3,$(subst :, ,$(step))))))
+hold_field = $(word $(1),$(subst :, ,$(2)))
+$(foreach step,$(HOLD_STEPS),$(eval $(call hold_step,$(call hold_field,1,$(step)),$(call hold_field,2,$(step)),$(call hold_field,3,$(step)),$(call hold_field,4,$(step)))))
 
 GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt.tcl \
               flow/constraints/cardston_func.sdc

@@ -4,8 +4,12 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
+# One corner a session where a divided clock is timed: with both loaded,
+# the result clock's latency at the fast corner takes the slow corner's
+# delay up to the divider, and repair put a nanosecond of delay cells on
+# the soft reset requests for removal misses that neither corner has.
 set mode $::env(FLOW_MODE)
-load_stage $results/$::env(FLOW_INPUT).odb
+load_stage $results/$::env(FLOW_INPUT).odb $::env(FLOW_CORNERS)
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/cardston_$mode.sdc
 set_propagated_clock [all_clocks]
