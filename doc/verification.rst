@@ -184,12 +184,12 @@ ring           A writable register of every node, with the WINDOW clamp of both
                bytes with one last flag. A block of 40 check codewords is a
                parameter error (decoder STATUS bit 9, latency 3) and gives one
                byte. Only counts and flags are compared, since the samples
-               are not known. Memory BIST
-               under the core soft reset: all 12 memories pass, then the subset
-               0x5A3 passes, and in the diagnostic test FAIL reads 0x5A3,
-               PASS 0 and STATUS 0x6, and FIRST_FAIL holds 511 or 255 for each
-               selected memory and 0 for the others. A normal test of all 12
-               then passes with CONTROL 0. A window decoded after the tests.
+               are not known. Memory BIST under the core soft reset passes
+               on all 12 memories and on the subset 0x5A3. The diagnostic test
+               of the other memories (0xA5C) gives FAIL 0xA5C, PASS 0 and
+               STATUS 0x6, and FIRST_FAIL holds 511 or 255 for each of them
+               and 0 for the others. A normal test of all 12 then passes with
+               CONTROL 0. A window decoded after the tests.
 reset_chip     ``rst_n`` for 100 ns in mid-frame and during a ring frame, with
                every register at its reset value after. A frame whose
                ``pix_fval`` rises in the first pixel cycle after reset is not
@@ -419,12 +419,12 @@ yet, and ``make signoff`` does not call them yet.
 ==============
 
 A memory fault is not shown from the pads, because the bench cannot
-reach inside the chip and the collars keep functional accesses away
-from a memory under test. The diagnostic test shows instead that each
-collar and the result registers report a failing memory. The command
-bus is common to all collars, so no single test can fail some memories
-and pass the others, and the subset passes and fails in two tests. The
-soft resets are tested at the shortest pulse that the host can make
-with two ring frames (5.6 us), which is longer than their minimum
-lengths. The scan chain check is trivial before
-scan insertion and was not run on a netlist.
+reach inside the chip and the collars keep functional accesses away from
+a memory under test. The diagnostic test shows instead that each collar
+and the result registers report a failing memory. The command bus is
+common to all collars, so no single test can fail some memories and pass
+the others, and the two halves of the memories are tested in turn, one
+normally and one in the diagnostic test. The soft resets are tested at
+the shortest pulse that the host can make with two ring frames (5.6 us),
+which is longer than their minimum lengths. The scan chain check is
+trivial before scan insertion and was not run on a netlist.

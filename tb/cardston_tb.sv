@@ -875,17 +875,19 @@ module cardston_tb;
         ring_expect(MBIST, BIST_PASS, 32'h5A3);
         ring_expect(MBIST, BIST_FAIL, 32'h0);
 
-        // Diagnostic test of the same selection: exactly those memories fail,
-        // each at its top word
+        // Diagnostic test of the other memories, which fail at their top
+        // words. With the test above every collar is left out once, where it
+        // must stay silent.
+        ring_write(MBIST, BIST_SELECT, 32'hA5C);
         ring_write(MBIST, BIST_CONTROL, 32'h3);
         ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
         ring_expect(MBIST, BIST_CONTROL, 32'h2);
         ring_expect(MBIST, BIST_STATUS, 32'h6);
         ring_expect(MBIST, BIST_PASS, 32'h0);
-        ring_expect(MBIST, BIST_FAIL, 32'h5A3);
+        ring_expect(MBIST, BIST_FAIL, 32'hA5C);
         for (int memory = 0; memory < 12; memory++)
             ring_expect(MBIST, BIST_FIRST_FAIL + 8'(memory),
-                        !(12'h5A3 & (12'd1 << memory)) ? 32'd0 : BIST_256_WORDS[memory] ? 32'd255 : 32'd511);
+                        !(12'hA5C & (12'd1 << memory)) ? 32'd0 : BIST_256_WORDS[memory] ? 32'd255 : 32'd511);
 
         // A normal test of all 12 passes again
         ring_write(MBIST, BIST_SELECT, 32'hFFF);

@@ -217,7 +217,10 @@ that each collar tests its own macro. The second bench failed on a copy
 in which CW0's collar took CW1's run bit.
 
 The top-level testbench runs the diagnostic test from the pads in its
-ring run (Cardston-BCR verification, section 4).
+ring run (Cardston-BCR verification, section 4). Its two subset tests
+leave every memory out of SELECT once. That run failed on a copy in
+which COL's collar took every access as if selected (FAIL 0xADC instead
+of 0xA5C), a mutant that the sign-off's mutant check had left alive.
 
 The unit bench also passed in Verilator 5, with the cell models that the
 sign-off command builds from the kit's Liberty, when every register and
