@@ -248,9 +248,12 @@ GDS_KIT_ENV     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KLAYOUT) KLAYOUT_HOME=$(CURD
 gds_stream = $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_stream.py --map $(GDS_PLATFORM)/sg13g2.map \
     --macros $(GDS_KIT)/sg13g2_sram $(addprefix --lef ,$(1)) $(addprefix --gds ,$(2))
 
-.PHONY: flow-gds flow-gds-bad
+.PHONY: flow-gds flow-gds-bad flow-gds-picture
 
 flow-gds: $(FLOW_RESULTS)/$(GDS_STAGE).gds
+
+flow-gds-picture: $(FLOW_RESULTS)/$(GDS_STAGE).gds
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_picture.py $< $(GDS_KLAYOUT)/tech/sg13g2.lyp $(FLOW_REPORTS)/$(GDS_STAGE)_gds.png
 
 $(FLOW_STAMPS)/gds_$(GDS_STAGE): $(GDS_INPUTS) FORCE
 	$(call stamp,$(GDS_INPUTS),$(GDS_TECH_LEF) $(GDS_CELL_LEFS) $(GDS_CELL_GDS))
