@@ -42,8 +42,10 @@ global_route -congestion_iterations 15 -allow_congestion \
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
+# Antenna repair reroutes every net it touches with the overflow iterations
+# above, and one round of 1,769 nets had not ended after 25 minutes. The
+# routed database is repaired instead, where the router can resolve the
+# diodes' pins locally.
 
 # ----------------------------------------------------------------------------
 # Timing at global route

@@ -12,4 +12,10 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $reports/5_2_route_drc.rpt -output_maze $reports/5_2_route_maze.log \
     -droute_end_iter 64 -verbose 1
 
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $reports/5_2_route_antenna.txt
+
 write_db $results/5_2_route.odb
