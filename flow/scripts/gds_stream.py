@@ -115,8 +115,11 @@ def route_counts(tokens, special):
             virtual = True
             position += 1
             continue
-        if token == "MASK":
+        if token == "MASK" or token == "TAPERRULE":
             position += 2
+            continue
+        if token == "TAPER":
+            position += 1
             continue
         if token == "DO":
             columns, rows = int(tokens[position + 1]), int(tokens[position + 3])
