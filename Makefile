@@ -56,3 +56,11 @@ cases-current: bench-vectors
 
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole flow to GDS, both sign-off variants, then the own checks
+signoff: flow-gds
+	scripts/signoff.sh

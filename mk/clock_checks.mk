@@ -2,7 +2,7 @@
 # clock_checks.mk   Clock tree, hold buffer and utilization checks
 # ============================================================================
 
-.PHONY: signoff check-clocks check-hold-area check-utilization \
+.PHONY: check-clocks check-hold-area check-utilization \
         check-clocks-bad check-hold-area-bad check-utilization-bad
 
 STAGE ?= 6_final
@@ -12,24 +12,9 @@ SPEF  ?=
 CHECKS_BUILD  = build/clock_checks
 CHECKS_LOGS   = $(CHECKS_BUILD)/logs
 CHECKS_BAD    = $(CHECKS_BUILD)/bad
-SIGNOFF_SPEF  = build/signoff/cardston-func/parasitics/slow_1p08V_125C.spef
 
 CHECK_ENV = $(FLOW_ENV) FLOW_THREADS=2 CHECK_ODB=$(abspath $(ODB)) \
             CHECK_SPEF_SLOW=$(if $(SPEF),$(abspath $(SPEF)))
-
-# ----------------------------------------------------------------------------
-# Sign-off with the own checks
-# ----------------------------------------------------------------------------
-
-# The own checks run even when sign-off fails, and read the slow corner
-# parasitics that it has just extracted from the same database.
-signoff:
-	@mkdir -p $(CHECKS_LOGS)
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D stage=$(STAGE) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k check-clocks check-hold-area check-utilization \
-	    STAGE=$(STAGE) SPEF=$(SIGNOFF_SPEF) || status=1; \
-	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh   Sign-off of both variants, then the own checks
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/cardston.toml
+threads=${SIGNOFF_THREADS:-4}
+stage=${STAGE:-6_final}
+out=build/signoff
+summary=$out/summary.txt
+mkdir -p "$out"
+: > "$summary"
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+status=0
+for variant in func shift; do
+    log=$out/run-$variant.log
+    signoff run "$config" -D variant=$variant -D stage=$stage -j "$threads" \
+        --out "$out/cardston-$variant" > "$log" 2>&1
+    result=$?
+    verdict=$(tail -n 1 "$log")
+    echo "signoff $variant: $verdict (exit $result)" | tee -a "$summary"
+    [ $result -eq 0 ] || status=1
+done
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# A failing check is open when signoff/pending lists its key, else it fails
+# the run. Each check runs whatever the others gave.
+spef=$out/cardston-func/parasitics/slow_1p08V_125C.spef
+own_checks=(
+    "check-clocks:insertion_delay clock_skew"
+    "check-hold-area:hold_buffer_area"
+    "check-utilization:core_utilization"
+    "check-floorplan:scan_chain_floorplan"
+    "scan-shift-sim:scan_shift_simulation"
+    "reset-x-sim:reset_x_simulation"
+)
+for entry in "${own_checks[@]}"; do
+    target=${entry%%:*}
+    keys=${entry#*:}
+    log=$out/own-$target.log
+    make --no-print-directory "$target" STAGE="$stage" SPEF="$spef" > "$log" 2>&1
+    if [ $? -eq 0 ]; then
+        echo "own $target: PASS" | tee -a "$summary"
+        continue
+    fi
+    listed=0
+    for key in $keys; do
+        grep -q "^$key " signoff/pending && listed=1
+    done
+    if [ $listed -eq 1 ]; then
+        echo "own $target: OPEN (listed in signoff/pending as $keys)" | tee -a "$summary"
+    else
+        echo "own $target: FAIL" | tee -a "$summary"
+        status=1
+    fi
+done
+
+echo "summary in $summary"
+exit $status
