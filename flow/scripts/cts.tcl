@@ -34,34 +34,6 @@ if {[llength $rebuffers]} {
 puts "cts: [llength $rebuffers] rebuffer cells removed"
 
 # ----------------------------------------------------------------------------
-# Root buffers
-# ----------------------------------------------------------------------------
-
-# A group gate is the kit's only test-enabled clock gate, sg13g2_slgcp_1.
-# Driving the tree's first wire itself it took 1.3 ns with a 1.7 ns slew,
-# so each root gate gets a sixteen-times buffer beside it, which the tree
-# then starts from.
-set root_gates {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
-        && [regexp {(g_group\\?\[\d\\?\]\.u_group_gate|u_result_gate)\.u_cell$} [$inst getName]]} {
-        lappend root_gates $inst
-    }
-}
-if {[llength $root_gates] != 5} {
-    error "cts: [llength $root_gates] root gates found, five expected"
-}
-set root_index 0
-foreach gate $root_gates {
-    lassign [$gate getLocation] x y
-    set net [[$gate findITerm GCLK] getNet]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.78}]] \
-        -buffer_name root_buffer_$root_index -net_name root_clock_$root_index
-    incr root_index
-}
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

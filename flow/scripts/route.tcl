@@ -8,9 +8,7 @@ read_views
 read_db $results/5_1_grt.odb
 
 set_routing_layers -signal $route_layers -clock Metal4-Metal5
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $reports/5_2_route_drc.rpt -output_maze $reports/5_2_route_maze.log \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas
