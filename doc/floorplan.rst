@@ -365,3 +365,53 @@ Target                     Case                          Fault
                                                          register data pins, 9% of the cell area
 ``check-utilization-bad``  ``utilization_bad_core.tcl``  core shrunk to 1,000 um square
 =========================  ============================  =================================================
+
+8  Scan chains and clock tree
+=============================
+
+8.1  Scan insertion
+-------------------
+
+Every flip-flop is swapped for ``sg13g2_sdfrbpq_1`` at the floorplan,
+with its scan enable on ``scan_en``, except the rotation counter and the
+result divider, which run on the ungated clock. After global placement
+the flops of each group are ordered and cut into two chains of equal
+length. Core-branch flops come first and muxed-branch flops (pixel, ring,
+result) next, then the falling-edge result output registers. Within each
+part the order is a serpentine in 60 um bands from the north. A lockup
+latch (``sg13g2_dllrq_1``, reset tied high, clocked by the launching
+flop's clock) stands wherever a chain passes from a core branch to a
+muxed branch and ahead of the falling-edge registers. A chain never ends
+on a synchronizer's first stage. The order is written to
+``cardston.chains`` beside the netlist. The chains of the third run are
+below.
+
+=======  =====  =====  ============  =================================
+Chain    Group  Flops  Lockups       Last part
+=======  =====  =====  ============  =================================
+0        0      1,380  1             pixel branch
+1        0      1,379  0             core
+2        1      1,417  1             ring branch
+3        1      1,417  0             core
+4        2      1,415  0             core
+5        2      1,415  0             core
+6        3      1,501  0             core
+7        3      1,501  2             result branch, falling edge
+=======  =====  =====  ============  =================================
+
+The groups hold 2,759, 2,834, 2,830 and 3,002 scan flops, -3.4% to +5.1%
+from a quarter of 11,425.
+
+8.2  Clock tree
+---------------
+
+The four group gates, the result gate, the divider and the rotation
+counter are fixed at the clock root in the crossbar channel (core x 900,
+y 1,140). The tree is built in clusters of eight, the kit's fanout limit,
+with repeaters every 250 um and sixteen-times buffers, from a Metal4 wire
+estimate, and clock nets are routed on Metal4 and Metal5. Setup is
+repaired after the tree at the slow corner alone, and hold in functional
+mode one corner a session, then in shift and capture mode. Test-mode
+sessions leave inputs and D pins to the functional repair. The insertion
+delay of this tree is 4.6 ns at the slow corner, over the 3.5 ns limit
+(runs of 2026-12-23).
