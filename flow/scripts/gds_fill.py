@@ -1,9 +1,8 @@
 # ============================================================================
-# gds_fill.py   Seal ring check and active and poly fill
+# gds_fill.py   Seal ring check, device fill and Metal1 fill
 # ============================================================================
 
 import argparse
-import collections
 import sys
 
 import klayout.db as db
@@ -19,6 +18,8 @@ args = parser.parse_args()
 layout = db.Layout()
 layout.read(args.gds)
 top = layout.cell(args.top)
+if top is None:
+    sys.exit(f"gds_fill: no cell {args.top} in {args.gds}")
 um = lambda value: int(round(value / layout.dbu))
 
 failures = []
@@ -45,15 +46,12 @@ def flat(number, datatype):
     return region
 
 
-if top is None:
-    sys.exit(f"gds_fill: no cell {args.top} in {args.gds}")
-
 # ----------------------------------------------------------------------------
 # Seal ring against die and bond pads
 # ----------------------------------------------------------------------------
 
-# Kit rule values: Seal.b for fill against the ring, Pad.d and Pad.dR for the
-# bond pad opening against the ring, Pad.d1R for the opening against Activ.
+# Seal.b (4.9 um) holds fill off the ring. Pad.dR is the kit's advice for
+# wire bonding, and Pad.d1R keeps Activ off the pad opening.
 seal_space     = 5.0
 pad_seal_min   = 25.0
 pad_activ      = 11.2
@@ -88,10 +86,10 @@ else:
 # against its wells, diffusion, gates and contacts (AFil.c to GFil.e).
 margin = 1.5
 cells = db.Region()
-kept = ("VIA_", "sealring")
+not_cells = ("VIA_", "sealring")
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith(kept) or name.endswith("_FILL_CELL"):
+    if name.startswith(not_cells) or name.endswith("_FILL_CELL"):
         continue
     cells.insert(instance.bbox())
 
@@ -119,6 +117,7 @@ def tile(name, side, bar):
 
 large, large_box = tile(f"{args.top}_ActGatP_FILL_L", 5.0, 2.5)
 small, small_box = tile(f"{args.top}_ActGatP_FILL_S", 2.0, 1.0)
+
 
 def tiles(cell):
     return sum(parent.inst().size() for parent in cell.each_parent_inst())
@@ -168,8 +167,8 @@ levels = sorted({y for _, y, _ in rows})
 row_height = min(upper - lower for lower, upper in zip(levels, levels[1:])) * layout.dbu
 
 strips = db.Region()
-for left, bottom, right in rows:
-    strips.insert(db.Box(left, bottom + um(rail / 2 + metal_space), right, bottom + um(row_height - rail / 2 - metal_space)))
+for start, bottom, end in rows:
+    strips.insert(db.Box(start, bottom + um(rail / 2 + metal_space), end, bottom + um(row_height - rail / 2 - metal_space)))
 
 metal1 = flat(8, 0) + flat(8, 22)
 avoid = metal1.sized(um(metal_space)) + flat(26, 0).sized(um(1.0)) + flat(8, 23) + flat(8, 24) + flat(160, 0)
@@ -187,7 +186,7 @@ top.fill_region(metal1_area, metal1_cell.cell_index(), db.DBox(0, 0, box_width, 
 note(f"{metal1_cell.name}: {tiles(metal1_cell)} boxes in {len(rows)} rows")
 
 # ----------------------------------------------------------------------------
-# Metal fill from the kit's filler
+# Metal fill on every layer
 # ----------------------------------------------------------------------------
 
 for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
