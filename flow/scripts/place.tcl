@@ -4,7 +4,9 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
-load_stage $results/2_2_pdn.odb
+# The slow corner alone: with both loaded, the forwarded result clock mixes
+# them and repair chases a result-output miss that one corner never has.
+load_stage $results/2_2_pdn.odb slow
 read_sdc $root/flow/constraints/cardston_func.sdc
 
 set_dont_use $dont_use_cells
