@@ -664,8 +664,12 @@ module cardston_tb;
         ring_expect(LOCATOR, SKIPPED_FRAMES, 32'd1);
         ring_expect(LOCATOR, LOCATOR_STATUS, 32'h109);
 
-        // Counter clears
-        for (int address = FRAME_COUNT; address <= PIXEL_INTERVAL; address++) begin
+        // Each counter clears on a write to its own address only
+        ring_write(INPUT_UNIT, FRAME_COUNT, 32'hFFFF_FFFF);
+        ring_expect(INPUT_UNIT, FRAME_COUNT, 32'd0);
+        ring_expect(INPUT_UNIT, EARLY_FRAMES, 32'd2);
+        ring_expect(INPUT_UNIT, LONG_LINES, 32'd4);
+        for (int address = EARLY_FRAMES; address <= PIXEL_INTERVAL; address++) begin
             ring_write(INPUT_UNIT, address, 32'hFFFF_FFFF);
             ring_expect(INPUT_UNIT, address, 32'd0);
         end
