@@ -213,3 +213,8 @@ reason = "the geometry state register is only ever loaded with 26 of its 32 code
 module = "perspective_sampler"
 text   = ["3'd3: {next_step_x, next_step_y, next_step_w}"]
 reason = "the step multiple is 3 only with three or more lanes, and the core builds the sampler with LANES = 2"
+
+[[coverage.exclude]]
+module = "perspective_sampler"
+text   = ["multiple = (first_ahead >= active_size)"]
+reason = "SIZE is stored as at least 8, and a lane's index plus LANES is at most 7 for every allowed LANES, so the first step of a symbol never wraps"
