@@ -389,10 +389,10 @@ below.
 =======  =====  =====  ============  =================================
 Chain    Group  Flops  Lockups       Last part
 =======  =====  =====  ============  =================================
-0        0      1,380  1             pixel branch
-1        0      1,379  0             core
-2        1      1,417  1             ring branch
-3        1      1,417  0             core
+0        0      1,380  0             core
+1        0      1,379  1             pixel branch
+2        1      1,417  0             core
+3        1      1,417  1             ring branch
 4        2      1,415  0             core
 5        2      1,415  0             core
 6        3      1,501  0             core
