@@ -18,13 +18,19 @@ mkdir -p "$out"
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
+# The variants differ only in the power workload, so they run side by
+# side, each with its own thread count and out folder.
 status=0
 for variant in func shift; do
-    log=$out/run-$variant.log
     signoff run "$config" -D variant=$variant -D stage=$stage -j "$threads" \
-        --out "$out/cardston-$variant" > "$log" 2>&1
+        --out "$out/cardston-$variant" > "$out/run-$variant.log" 2>&1 &
+    eval "job_$variant=$!"
+done
+for variant in func shift; do
+    job=job_$variant
+    wait "${!job}"
     result=$?
-    verdict=$(tail -n 1 "$log")
+    verdict=$(tail -n 1 "$out/run-$variant.log")
     echo "signoff $variant: $verdict (exit $result)" | tee -a "$summary"
     [ $result -eq 0 ] || status=1
 done
