@@ -72,6 +72,23 @@ set_propagated_clock [all_clocks]
 # are removed. With them, each late arrival reads 5% long.
 unset_timing_derate
 
+# The annotation report lists outputs on no net (the tree's dummy loads)
+# among its bare drivers, so those are passed over.
+proc on_net {name} {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst term]} {
+        return 1
+    }
+    set block [ord::get_db_block]
+    foreach candidate [list $inst [string map {\[ \\[ \] \\]} $inst]] {
+        set db_inst [$block findInst $candidate]
+        if {$db_inst ne "NULL"} {
+            set iterm [$db_inst findITerm $term]
+            return [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL"}]
+        }
+    }
+    return 1
+}
+
 if {$spef ne ""} {
     if {![file readable $spef]} {
         input_failure "no SPEF at $spef"
@@ -95,7 +112,7 @@ if {$spef ne ""} {
     foreach line [split $text "\n"] {
         set name [string trim $line]
         if {[regexp {^\S+$} $name] && ![regexp {/pad$} $name] &&
-            [[ord::get_db_block] findBTerm $name] eq "NULL"} {
+            [[ord::get_db_block] findBTerm $name] eq "NULL" && [on_net $name]} {
             lappend core_bare $name
         }
     }
