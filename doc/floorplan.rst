@@ -285,8 +285,8 @@ the check must fail on it.
 The sign-off command does not measure clock insertion delay, skew or the
 hold buffer area, so three own checks read the final database after it.
 ``make signoff`` runs the sign-off command and then the three checks on
-the same stage, and fails if any of them fails. Each check can also be
-run alone (``make check-clocks``, ``check-hold-area``,
+the same stage, with the slow corner SPEF that the sign-off command has
+extracted. Each check can also be run alone (``make check-clocks``, ``check-hold-area``,
 ``check-utilization``), with ``STAGE`` naming another stage of the flow
 or ``ODB`` naming a database. The checks hold the database to the limits
 below.
