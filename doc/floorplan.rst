@@ -286,9 +286,10 @@ The sign-off command does not measure clock insertion delay, skew or the
 hold buffer area, so three own checks read the final database after it.
 ``make signoff`` runs the sign-off command and then the three checks on
 the same stage, with the slow corner SPEF that the sign-off command has
-extracted. Each check can also be run alone (``make check-clocks``, ``check-hold-area``,
-``check-utilization``), with ``STAGE`` naming another stage of the flow
-or ``ODB`` naming a database, and ``SPEF`` naming its slow corner SPEF. The checks hold the database to the limits
+extracted. Each check can also be run alone (``make check-clocks``,
+``check-hold-area``, ``check-utilization``), with ``STAGE`` naming
+another stage of the flow or ``ODB`` naming a database, and ``SPEF``
+naming its slow corner SPEF. The checks hold the database to the limits
 below.
 
 ===================  ======================  =====================================================
