@@ -71,6 +71,11 @@ with open(args.report, "w") as report:
     report.write(f"{'total':<10} {sum(markers.values()):>8}\n")
 print(open(args.report).read(), end="")
 
-if markers or status:
-    sys.exit(f"gds_density: {sum(markers.values())} density markers (runner exit {status})")
-print("gds_density: all density rules pass")
+# Markers leave the GDS in place, since sign-off's drc judges density on
+# it; a deck that stops without markers fails the stage.
+if status and not markers:
+    sys.exit(f"gds_density: the density deck failed with no marker (runner exit {status})")
+if markers:
+    print(f"gds_density: DENSITY MISS, {sum(markers.values())} markers in {args.report}, left to sign-off's drc")
+else:
+    print("gds_density: all density rules pass")
