@@ -143,9 +143,10 @@ pixel_rate     A location frame, a frame that ends after 37 of 64 lines, and a
                frame fills the region table: STATUS reads 0x109 (done, full,
                16 regions), CANDIDATES 22, and regions 0 and 15 hold cells
                (0, 0) and (12, 3). The long-line frame then starts while the
-               table is held, so SKIPPED_FRAMES is 1 and LONG_LINES 4. Every
-               input unit counter and SKIPPED_FRAMES read zero after a write.
-               Prints ``pixel_interval``.
+               table is held, so SKIPPED_FRAMES is 1 and LONG_LINES 4. A write
+               to FRAME_COUNT leaves EARLY_FRAMES and LONG_LINES as they are,
+               and every input unit counter and SKIPPED_FRAMES read zero after
+               a write to its own address. Prints ``pixel_interval``.
 sampler        A window frame that ends after 20 lines leaves the store free
                and rearms the finder (STATUS 0x43, with SHORT), and the ARM
                write of the next capture clears SHORT. The workload window
@@ -216,37 +217,40 @@ shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
 ==========
 
 The results below were measured by the sign-off command's bench check
-(``signoff run signoff/cardston.toml --only design,bench,mutants``) on
-the RTL, with the PDK's SRAM models built with ``FUNCTIONAL``. The runs
-took 26.9 s of CPU time in all, and every clock was applied at its
+(``signoff run signoff/cardston.toml --only lock,design,bench``) at
+commit 71ae34a, on the RTL with the PDK's SRAM models built with
+``FUNCTIONAL``. The runs took 30.6 s of CPU time in all, while the
+machine was shared with other jobs, and every clock was applied at its
 period.
 
 =============  ======  ==========  ======  ==========================================
 Run            Result  Simulated   CPU     Figures
 =============  ======  ==========  ======  ==========================================
-workload       pass    2,030 us    2.7 s   sample_cycles 1,640, locator_latency 29
-pixel_rate     pass    1,321 us    1.8 s   pixel_interval 2
-sampler        pass    3,539 us    5.6 s   sample_cycles 1,640, 1,640 and 1,657 at 0,
+workload       pass    2,030 us    3.5 s   sample_cycles 1,640, locator_latency 29
+pixel_rate     pass    1,743 us    2.5 s   pixel_interval 2
+sampler        pass    3,628 us    7.8 s   sample_cycles 1,640, 1,640 and 1,657 at 0,
                                            30 and 45 degrees, 449 at 60 degrees
                                            (25 x 25)
-decoder        pass    2,502 us    3.5 s   locator_latency 21
-ring           pass    1,133 us    3.4 s
-reset_chip     pass    2,448 us    5.2 s
-reset_soft     pass    3,324 us    4.7 s
+decoder        pass    3,165 us    5.5 s   locator_latency 21
+ring           pass    1,717 us    2.5 s
+reset_chip     pass    2,448 us    3.7 s
+reset_soft     pass    3,324 us    4.9 s
 shift_power    pass    146 us      0.1 s   chains of zero length before scan insertion
 =============  ======  ==========  ======  ==========================================
 
-The mutant check of the same run caught 27 of its 30 drawn mutants
-(90%) and 16 of the 20 in control logic (80%). The region_edge,
-dm_blocks and shear cases were added for four mutants that had
-survived, and each of them now fails its run: the planner's fit test
-without its last-three-columns term (sampler, SAMPLE_CYCLES one cycle
-high), bit 0 of the finder's slot 0 distance inverted (decoder, two
-corners of shear), the Data Matrix second corner pattern reading every
-bit from row M - 3 (decoder, a dm_blocks byte) and the last flag lost
-when the reader's queue moves up (decoder, BLOCKS_DECODED 13 instead of
-14). The three survivors are listed below with the likely reason, which
-was not proven.
+The mutant check (``--only lock,design,bench,mutants``, 50 minutes with
+four threads) was run at commit 3a25f6e, before 9fc4488 and 71ae34a
+(section 6). It caught 27 of its 30 drawn mutants (90%) and 17 of the 20
+in control logic (85%). Earlier runs added the region_edge, dm_blocks
+and shear cases for four mutants that had survived, and each of them
+still fails its run: the planner's fit test without its
+last-three-columns term (sampler, SAMPLE_CYCLES one cycle high), bit 0
+of the finder's slot 0 distance inverted (decoder, two corners of
+shear), the Data Matrix second corner pattern reading every bit from
+row M - 3 (decoder, a dm_blocks byte) and the last flag lost when the
+reader's queue moves up (decoder, BLOCKS_DECODED 13 instead of 14). The
+survivors are listed below with the likely reason, which was not
+proven unless a later change is named.
 
 ==========================================  ===================================================
 Survivor                                    Likely reason
@@ -256,6 +260,14 @@ result FIFO entries never reset             an entry is written before it is rea
 in the decoder's handover
 result clock multiplexer test input stuck   the result clock is used in test mode only by
 at 1                                        the scan chains, which are not inserted yet
+QR walk's ``row_count`` never reset         every walk start loads it before it is used
+COL collar's ``bist_run`` stuck at 1        in its access enable. No run left COL out of a
+                                            test, which the diagnostic test of 0xA5C does
+                                            from 68bb112.
+``reg_address == 8'h05`` stuck at 1         in the input unit's LONG_LINES clear. No run
+                                            wrote another input unit register while
+                                            LONG_LINES was not zero, which pixel_rate does
+                                            from 9fc4488.
 ==========================================  ===================================================
 
 The decoder run was seen to fail against a copy of the cases with one
@@ -266,7 +278,91 @@ Note that a 57 x 57 symbol at 45 degrees takes 1,657 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
 degrees. The model gives the same counts.
 
-6  Gate-level simulations
+6  Coverage
+===========
+
+Coverage is measured by the sign-off command's coverage check, which
+``make coverage`` runs (``signoff run signoff/cardston.toml --only
+coverage``). It builds the bench with Verilator's line coverage, adds the
+points of all eight runs and counts the instances of a module as one.
+The bar is 90% of the RTL's lines and 90% of its branches, a branch being
+each arm of an if or ``?:`` and each case item. CI runs the check beside
+its other long steps with two threads. At commit 71ae34a it took
+19 minutes, most of them in the compiler, while the machine was
+shared with other jobs.
+
+The figures before and after the cases added for coverage are given
+below. Both were measured on a clean export of the commit.
+
+========  ============  =========================  =========================
+Commit    Threads       Lines                      Branches
+========  ============  =========================  =========================
+58d3383   4             97.34% (3,399 of 3,492)    94.18% (1,570 of 1,667)
+71ae34a   2             99.03% (3,455 of 3,489)    96.87% (1,611 of 1,663)
+========  ============  =========================  =========================
+
+The cases added for coverage are the squares and long-line frames and
+the counter clears of pixel_rate, the short window frame of sampler,
+dm_upright in decoder, and the clamps, clears and requests that meet
+busy units in ring (section 4). Altered copies of the RTL were run to
+see them fail. The table below lists each alteration and the check that
+failed.
+
+==========================================  ==========  ==============================================
+Alteration                                  Run         Failing check
+==========================================  ==========  ==============================================
+region table never sets STATUS.full         pixel_rate  LOCATOR STATUS 0x101, expected 0x109
+any input unit write clears LONG_LINES      pixel_rate  LONG_LINES 0 after the FRAME_COUNT write,
+                                                        expected 4
+finder never sets SHORT                     sampler     FINDER STATUS 0x03, expected 0x43
+first corner pattern takes row 2 for bit 5  decoder     dm_upright SYMBOLS_CORRECTED 8, expected 7
+START with the clear leaves REFUSED set     ring        SAMPLER_STATUS 0x20A, expected 0x202, then the
+                                                        poll for the third symbol ends at the watchdog
+==========================================  ==========  ==============================================
+
+The last copy also never set the reader's overrun bit. The ring run
+stopped at the watchdog before it reached that check, so the overrun
+check was not seen to fail.
+
+Five points are left out of the count, each by a ``[[coverage.exclude]]``
+entry with its reason in the sign-off configuration. They are listed
+below.
+
+=========================  ======================================  =============================================
+Module                     Points                                  Reason
+=========================  ======================================  =============================================
+``rs_decoder``             default items of the front and back     the state registers are only loaded with
+                           stage state cases                       three of their four codes
+``rs_berlekamp_massey``    default item of the locator state case  the register is only loaded with six of its
+                                                                   eight codes
+``finder_geometry``        default item of the geometry state      the register is only loaded with 26 of its
+                           case                                    32 codes
+``perspective_sampler``    step multiple 3                         occurs with three or more lanes only, and
+                                                                   the core sets LANES = 2
+``perspective_sampler``    wrap of a symbol's first step           needs a lane index plus LANES of at least
+                                                                   SIZE, which is never below 8
+=========================  ======================================  =============================================
+
+The points that stay uncovered are listed in ``coverage/uncovered.txt``
+of the run. They can all be reached, but not by the present cases or
+within a short run. They are grouped below.
+
+=====================  ===========================================================================
+Points                 Cause
+=====================  ===========================================================================
+QR data masks 3 to 5   the decoded QR cases use masks 0, 1, 2, 6 and 7
+Data Matrix 64 x 64    no case of that size, the only one with four regions a side
+finder corner push     module counts other than 21, 25, 29 and 53, which are the only counts
+                       that the finder reports for the cases' windows
+saturations            CANDIDATES, a region score, SAMPLE_CYCLES and a column's run count need
+                       65,535 events or a column of 63 runs
+row ceiling            row numbers held at 1022 need a frame of more than 1,023 lines
+sampler corners        the projection clamps, 13 reciprocal table segments, the planner's issue
+                       stall and its region choice at block column 31 need positions, W values
+                       and fetches that the cases do not produce
+=====================  ===========================================================================
+
+7  Gate-level simulations
 =========================
 
 Two checks simulate the chip's gate-level netlist in Icarus Verilog, which
@@ -285,7 +381,7 @@ from a renamed copy of the kit's models. With the kit's models used
 directly, every chain of the small scan case below came out one or two
 shifts short.
 
-6.1  Scan shift
+7.1  Scan shift
 ---------------
 
 The check holds ``test_mode`` and ``scan_en`` high and ``rst_n`` inactive,
@@ -319,7 +415,7 @@ On an output fault the check reports the length at which ``scan_out`` does
 repeat ``scan_in``, and on an order fault the position whose bits the
 element holds.
 
-6.2  Reset
+7.2  Reset
 ----------
 
 The check drives every input to a known value, with ``test_mode`` and
@@ -343,7 +439,7 @@ input has memory read data in its fan-in is listed as a note and not as a
 fault, because a memory's read data is unknown until its first read in
 the kit's model and such a register holds data, not control.
 
-6.3  Targets
+7.3  Targets
 ------------
 
 The checks are run by the make targets below.
@@ -367,7 +463,7 @@ Target                       Runs
                              flop whose reset is blocked, which must fail on both
 ===========================  ===================================================
 
-6.4  Results
+7.4  Results
 ------------
 
 The runs below were made at commit d8f80b0 on one thread. The placed
@@ -415,7 +511,7 @@ check lists as a note, and ``reset-x-sim`` on ``1_synth.v`` then passes
 Neither check has run on ``6_final.v``, which the flow has not written
 yet, and ``make signoff`` does not call them yet.
 
-7  Not covered
+8  Not covered
 ==============
 
 A memory fault is not shown from the pads, because the bench cannot

@@ -35,8 +35,8 @@ latest measured figure and the run that made it.
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | `signoff --only design,bench,mutants` |
-| Coverage | 90% of lines and branches | not yet measured (from RTL freeze on) | |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only lock,design,bench,mutants` |
+| Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` |
 | Cells | about 30,000 planned, 60,000 in the limits | 77,427 at flat synthesis | runs/2026-12-22-cell-count.rst |
 | Core utilization | 53% | 53.2% with scan growth, 2,280 um core | runs/2026-12-22-timing-repair.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not measured (no clock tree yet) | |
@@ -45,7 +45,8 @@ latest measured figure and the run that made it.
 | Setup and hold in every mode, DRC, LVS | sign-off | not run (no routed database) | |
 
 Testbench and mutant figures are from `signoff run signoff/cardston.toml
---only lock,design,bench,mutants` at commit 3bff27f, and placement
+--only lock,design,bench,mutants` at commit 3a25f6e, coverage from
+`make coverage` at commit 71ae34a, and placement
 figures from `make flow` at commit 7d0257e. Placement figures use the SRAMs' slow timing views with ideal
 clocks and placement parasitics, so they are estimates before clock tree
 synthesis and routing.
@@ -87,10 +88,11 @@ The project needs these installed tools:
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, flow through placement, early sign-off |
+| `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, coverage, flow through placement, early sign-off |
 | `make unit` | every unit bench |
 | `make bench` | the top-level testbench through `signoff --only lock,design,bench` |
 | `make bench-ci` | the same with mutants, as CI runs it |
+| `make coverage` | line and branch coverage of every bench run through `signoff --only coverage` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make flow` | synthesis, floorplan, power grid, placement, timing in four modes and the floorplan check |
 
