@@ -218,3 +218,12 @@ reason = "the step multiple is 3 only with three or more lanes, and the core bui
 module = "perspective_sampler"
 text   = ["multiple = (first_ahead >= active_size)"]
 reason = "SIZE is stored as at least 8, and a lane's index plus LANES is at most 7 for every allowed LANES, so the first step of a symbol never wraps"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# Over 10,000 cells a release leaves the kit's extra rules out, and on this
+# 3 mm die they add over an hour to every run, so the runs match a release.
+[decks]
+extra_rules = false
