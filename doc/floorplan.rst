@@ -62,6 +62,30 @@ the 2,280 um outline" give the cells by unit and the earlier outlines.
 The outline shrinks again if the units come closer to the plan before
 RTL freeze.
 
+2.3  Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at commit 06506a4. Its placed database (third run of
+2026-12-23, scan flops already swapped in) gives the outline below by the
+same rule.
+
+=================================  ==============  ==============================
+Quantity                           Value           Source
+=================================  ==============  ==============================
+Cell area after placement          1.488 mm2       placement, scan flops in
+Macro area                         1.280 mm2       LEF sizes, 12 SRAMs
+Core area at 53%                   5.224 mm2       (1.488 + 1.280) / 0.53
+Core side at 53%                   2,286 um        square root
+Core used                          2,279.52 x      53.4%, the present rows
+                                   2,275.56 um
+Die side                           3,080 um        core plus 400 um a side
+Die area                           9.486 mm2       3,080 x 3,080 um
+=================================  ==============  ==============================
+
+The present core is 0.8% smaller in area than 53% asks for, which the
+floorplan check's 2-point tolerance covers, so the outline stays. A goal
+on ``die_area_um2`` of at most 9,486,400 um2 holds the die to it.
+
 2.2  Die
 --------
 

@@ -281,3 +281,12 @@ The response to the previous frame leaves on ``ring_dout`` during the
 next frame. Inside the core the request passes through the ring nodes
 in the order of section 2, one register stage each, and returns to the
 interface.
+
+7  RTL freeze
+=============
+
+The RTL is frozen at commit 06506a4. From then on a change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, and
+its commit message gives that reason. The core and die outline that the
+frozen netlist gives at 53% utilization is derived in the floorplan
+description (section 2.3): a 2,280 um core and a 3,080 um die, 9.486 mm2.
