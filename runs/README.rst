@@ -26,7 +26,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-22-flat-synthesis-outline        2,460 um  placement  -1.654    -61.3     -0.753    not read  none   1.302 mm2  45.4%
 2026-12-22-flat-synthesis-outline        2,280 um  placement  -1.263    -56.2     -0.761    9.95%     none   1.308 mm2  53.0%
 2026-12-22-timing-repair                 2,280 um  placement  -0.368    -4.8      -0.762    9.73%     none   1.311 mm2  53.2%
-2026-12-23-scan-and-clock-tree, run 1    2,280 um  tree       -1.210    not read  -0.573    not clear none   not read   57.2%
+2026-12-23-scan-and-clock-tree, run 1    2,280 um  tree       -1.210    not read  -0.573    high      none   not read   57.2%
 2026-12-23-scan-and-clock-tree, run 2    2,280 um  global rt  -1.850    -36.1     0.050     402       none   not read   56.9%
 2026-12-23-first-route                   2,280 um  GDS        -1.850    -32.0     0.052     400       0      1.662 mm2  56.7%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
