@@ -2,9 +2,9 @@
 ..  2026-12-23-first-route.rst   First routed database and GDS
 ..  ===========================================================================
 
-=====================================
+=================================
 2026-12-23  First routed database
-=====================================
+=================================
 
 1  Run
 ======
@@ -17,7 +17,7 @@ and the GDS stage of 7fbd81c. The picture
 (``2026-12-23-first-route.png``) is the filled GDS with the seal ring.
 
 2  Route
-=======
+========
 
 Global route ran 15 overflow iterations in 4 minutes and left 400
 overflow, 332 of it on Metal5 over the SRAM columns::

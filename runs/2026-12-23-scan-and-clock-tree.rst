@@ -2,9 +2,9 @@
 ..  2026-12-23-scan-and-clock-tree.rst   First scan, clock tree and global route
 ..  ===========================================================================
 
-===================================================
+====================================================
 2026-12-23  Scan insertion, clock tree, global route
-===================================================
+====================================================
 
 1  Runs
 =======
