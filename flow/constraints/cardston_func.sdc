@@ -151,3 +151,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # through a synchronizer. Its bound keeps it within one core period.
 set_max_delay $core_period -from [get_ports res_ready] -ignore_clock_latency
 set_false_path -hold -from [get_ports res_ready]
+
+# rst_n asserts asynchronously and is released only through the reset
+# synchronizers, which take its release at any time. Its removal checks at
+# their first stages made hold repair delay the soft reset requests that
+# share its gate, past the pixel synchronizer's bound (-2.0 ns).
+set_max_delay $core_period -from [get_ports rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports rst_n]
