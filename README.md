@@ -15,11 +15,13 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Placed floorplan](runs/2026-12-22-timing-repair.png)
+![Routed chip with seal ring and fill](runs/2026-12-23-first-route.png)
 
-The design is **not signed off**. The RTL is complete at full size and
-passes its testbench, and the layout has reached global placement, where
-setup in the functional and BIST modes is within 5% of the period.
+The design is **not signed off**. The RTL is complete at full size,
+passes its testbench and is frozen at commit 06506a4. The layout has
+been taken through scan insertion, clock tree, routing and a GDS with
+seal ring and fill, and `make signoff` has been run on it from a clean
+checkout. Timing, clock insertion, antennas and fill density are open.
 
 ## Targets and results
 
@@ -28,37 +30,40 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | placed, not yet routed | runs/2026-12-22-timing-repair.rst |
-| Placed setup, func and mbist | WNS no worse than -0.43 ns (5% of the period) | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
-| Placed setup, shift | positive | +1.280 ns | runs/2026-12-22-timing-repair.rst |
-| Placed setup, capture | positive | -9.125 ns (no reset tree yet) | runs/2026-12-22-timing-repair.rst |
+| Core clock | 8.695 ns (115 MHz) | not met: -2.03 ns at the slow corner after the tree (placement estimate), on the pixel reset synchronizer's recovery bound; decoder -1.38 ns | clean-checkout run at 11e6ca2, timing step |
+| Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only lock,design,bench,mutants` |
-| Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` |
-| Cells | about 30,000 planned, 60,000 in the limits | 77,427 at flat synthesis | runs/2026-12-22-cell-count.rst |
-| Core utilization | 53% | 53.2% with scan growth, 2,280 um core | runs/2026-12-22-timing-repair.rst |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | not measured (no clock tree yet) | |
-| Hold buffers | under 8% of cell area | not measured (no hold repair yet) | |
-| Static IR drop | 1.6% at the workload's power | not measured | |
-| Setup and hold in every mode, DRC, LVS | sign-off | not run (no routed database) | |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only lock,design,bench,mutants` at 3a25f6e |
+| Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` at 71ae34a; sign-off coverage passes at 11e6ca2 |
+| Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
+| Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,379 to 1,501 flops, groups -3.4% to +5.1% | floorplan check, runs/2026-12-23-scan-and-clock-tree.rst |
+| Scan shift simulation | every chain flushes | 8 of 8 chains pass, 1,565 shifts | `make scan-shift-sim`, runs/2026-12-23-first-route.rst |
+| Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 6.86 ns and 5.64 ns extracted | `make check-clocks`, runs/2026-12-23-first-route.rst |
+| Hold buffers | under 8% of cell area | 1.03% | `make check-hold-area`, runs/2026-12-23-first-route.rst |
+| Core utilization | 53% at placement | 53.4% placed, 56.7% routed without fill | floorplan check, `make check-utilization` |
+| Routing | no router violation, no antenna | 0 violations; 469 antenna nets (15 after one repair round) | runs/2026-12-23-first-route.rst |
+| Fill density | the kit's density rules | 55 markers, Metal2 32.9% against 35% | runs/2026-12-23-first-route.rst |
+| Sign-off | SIGNOFF PASS | see runs/2026-12-23-signoff.rst | `make signoff` |
 
-Testbench and mutant figures are from `signoff run signoff/cardston.toml
+Bench and mutant figures are from `signoff run signoff/cardston.toml
 --only lock,design,bench,mutants` at commit 3a25f6e, coverage from
-`make coverage` at commit 71ae34a, and placement
-figures from `make flow` at commit 7d0257e. Placement figures use the SRAMs' slow timing views with ideal
-clocks and placement parasitics, so they are estimates before clock tree
-synthesis and routing.
+`make coverage` at commit 71ae34a. Layout figures are from the third run
+of 2026-12-23 unless the table names the clean-checkout run. Timing
+figures from the timing step use placement parasitic estimates, and
+figures from the SRAMs' models are estimates where the kit gives a
+typical view only.
 
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause. The main ones are the cell count (the decoder, the sampler and the
-finder are each two to three times their plan estimates), placed timing,
-and everything after global placement: scan insertion, clock tree,
-routing, sign-off in every mode, IR drop and the GDS with seal ring and
-fill.
+cause. The main ones are setup timing (the decoder's Berlekamp-Massey
+update and the reset synchronizer bound), the clock tree's insertion
+delay and skew, capture-mode timing of the result outputs and reset
+recovery, the antenna diodes, and the fill density on Metal2 to Metal5.
+The cell count is 2.6 times the plan's estimate, inside the size bar.
 
 ## Tools
 
@@ -94,7 +99,9 @@ The project needs these installed tools:
 | `make bench-ci` | the same with mutants, as CI runs it |
 | `make coverage` | line and branch coverage of every bench run through `signoff --only coverage` |
 | `make model` | regenerates `tests/cases/` from the reference model |
-| `make flow` | synthesis, floorplan, power grid, placement, timing in four modes and the floorplan check |
+| `make flow` | synthesis, floorplan, power grid, scan, placement, timing in four modes and the floorplan check |
+| `make flow-gds` | the flow to the routed database and the GDS with seal ring and fill |
+| `make signoff` | the flow to GDS, `signoff run` for the func and shift variants, then the own checks (clocks, hold buffers, utilization, floorplan, scan shift and reset simulations) |
 
 The test command is `make ci`, which `.ci/run` calls after installing
 what it needs. `build/` may be a link to a cache folder; everything in it
