@@ -1199,19 +1199,22 @@ module cardston_tb;
         end
         scan_en = 1'b0;
 
+        // Only the samples after a chain's own length carry shifted data, so
+        // toggles are counted from there; random data toggles at half rate.
         for (int chain = 0; chain < 8; chain++) begin
             found = 1'b0;
             toggles[chain] = 0;
-            for (int rotation = 1; rotation < ROTATIONS; rotation++)
-                toggles[chain] += shifted_out[rotation][chain] != shifted_out[rotation - 1][chain];
             for (delay = 1; delay <= LONGEST_CHAIN && !found; delay++) begin
                 aligned = 1'b1;
                 for (int rotation = delay; rotation < ROTATIONS && aligned; rotation++)
                     aligned = shifted_out[rotation][chain] == shifted_in[rotation - delay][chain];
                 found = aligned;
             end
+            delay = found ? delay - 1 : 0;
+            for (int rotation = delay + 1; rotation < ROTATIONS; rotation++)
+                toggles[chain] += shifted_out[rotation][chain] != shifted_out[rotation - 1][chain];
             expect_true($sformatf("scan chain %0d shifts its input through unchanged", chain), found);
-            expect_true($sformatf("scan_out[%0d] toggles in shift", chain), toggles[chain] > ROTATIONS / 4);
+            expect_true($sformatf("scan_out[%0d] toggles in shift", chain), toggles[chain] > (ROTATIONS - delay) / 4);
             $display("chain %0d: %0d rotations from scan_in to scan_out", chain, delay - 1);
         end
 
