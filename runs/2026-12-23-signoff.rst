@@ -1,0 +1,106 @@
+..  ===========================================================================
+..  2026-12-23-signoff.rst   First make signoff from a clean checkout
+..  ===========================================================================
+
+==========================================================
+2026-12-23  First ``make signoff`` from a clean checkout
+==========================================================
+
+1  Run
+======
+
+``make signoff FLOW_THREADS=6 SIGNOFF_THREADS=5`` ran in a fresh clone
+with an empty build folder. The clone was made at commit 2e98f4e, and the
+whole flow, synthesis to GDS, ran from it (66 minutes, 04:35 to 05:41).
+Two commits reached the clone during the run: 7fbd81c before the GDS
+stage's density step (the stage keeps the GDS when the density deck
+finds markers, where it had stopped the run) and 11e6ca2 before the
+sign-off runs (the kit's extra rules left out as at a release, and the
+pending list). No flow input other than the density step changed. Both
+variants then ran side by side, five threads each. The clone has no
+project lock folder beside it, so ``lock`` printed N/A; CI compares the
+lock.
+
+2  Layout
+=========
+
+=================================  =========================================
+Figure                             Value
+=================================  =========================================
+Scan                               11,425 scan flops, 8 chains, 4 lockups
+Global route overflow              360 (Metal5 291, Metal4 48, Metal3 21)
+Detailed route                     no violation, 23.7 min on six threads
+Antenna nets                       457
+Density markers                    54 (Metal2 32.9% over the die)
+=================================  =========================================
+
+3  Verdicts
+===========
+
+The checks of both variants are below as the run printed them. A FAIL
+whose only failed item is a pending row under which nothing failed is
+marked as such: the check itself passed, and the row is gone from the
+pending list.
+
+=============  ==========  ==========  ===============================================
+Check          func        shift       Items and figures
+=============  ==========  ==========  ===============================================
+design         PASS        PASS        14 of 14
+size           PASS        PASS        77k cells within 1.5 x 60,000
+structure      PASS        PASS        four lockup latches listed
+crossings      row only    row only    15 of 16, the pending row
+equiv          row only    row only    6 of 7, the pending row
+placement      not yet     row only    3 of 4, the pending row
+grid           row only    row only    11 of 12, the pending row
+lvs            row only    not yet     28 of 29, the pending row
+parasitics     not yet     row only    3 of 4, the pending row
+corners        not yet     row only    18 of 19, the pending row
+coverage       not yet     PASS        8 of 8
+bench          not yet     PASS        13 of 13
+antenna        OPEN        OPEN        457 nets
+drc            not yet     OPEN        3 of 9: density rules, NW.b1 (3)
+routing        not yet     OPEN        5 of 6: 49 pad nets on TopMetal2
+electrical     not yet     OPEN        13 of 37: 519 slew and 185 capacitance pins
+slack          not yet     OPEN        47 of 78 (below)
+power, ir      not yet     OPEN        the shift workload failed on the netlist
+=============  ==========  ==========  ===============================================
+
+Slack at the func mode's slow corner, from the shift variant's run::
+
+    fail recovery/func/slow_1p08V_125C: -2.0757 ns, rst_n to u_pixel_reset.u_stage_1/RESET_B
+    fail setup/func/slow_1p08V_125C: -4.9052 ns, u_berlekamp_massey.delta_copy[32] to delta_copy[3]; 526 of 24614 endpoints
+    fail output_setup/func/slow_1p08V_125C: -0.10332 ns, u_result.res_last to res_last
+    fail hold/func/slow_1p08V_125C: -2.076 ns, u_mbist.run_mask[8] to u_grid0_collar.bist_enable; 726 of 24595 endpoints
+    fail hold/func/fast_1p32V_m40C: -0.93062 ns, same path; 939 of 24595 endpoints
+
+4  Causes
+=========
+
+The extracted clock tree is the main cause. Its insertion reaches 6.86 ns
+with 5.6 ns of skew on ``clk`` (third run, same flow), where the
+placement estimate used by the flow's repair had 4.6 and 3.1 ns, so the
+repairs after the tree worked against a tree that does not exist, and
+setup and hold both miss by up to 5 and 2 ns. The electrical misses come
+from the same gap: repair ran on placement estimates, and nothing
+repairs the routed database yet. The recovery miss on the pixel reset
+synchronizer comes from rst_n being timed as a synchronous input; commit
+9ce1593 bounds it as asynchronous, and a run of the flow at b6e5338 then
+had no reset path among its misses (timing step, tree stage, slow corner
+-1.375 ns on the decoder, hold met).
+
+The shift workload failed its toggle check on ``scan_out[6]``: the bar
+of a quarter of 3,000 rotations ignored the 1,501 rotations in which the
+chain puts out its reset state. Commit 5c18f60 counts toggles after the
+chain's length. Power and IR drop of the shift variant, and gatesim, wait
+for a rerun.
+
+The routing check counts the pads' connections to their bond pads on
+TopMetal2 as signal nets above Metal5. The pad ring's metal is the pad
+cells' own, and the specification keeps core signals on Metal1 to
+Metal5, so the limit as written misreads the pads; the item stays open.
+
+5  Not finished
+===============
+
+The rows marked "not yet" had not been printed when this record was
+written, while the run went on.
