@@ -76,11 +76,20 @@ Slack at the func mode's slow corner, from the shift variant's run::
 4  Causes
 =========
 
-The extracted clock tree is the main cause. Its insertion reaches 6.86 ns
-with 5.6 ns of skew on ``clk`` (third run, same flow), where the
-placement estimate used by the flow's repair had 4.6 and 3.1 ns, so the
-repairs after the tree worked against a tree that does not exist, and
-setup and hold both miss by up to 5 and 2 ns. The electrical misses come
+The extracted clock tree is the main cause. On this run's database the
+clock check, with the slow corner's extracted parasitics, reads::
+
+    clk         10984     1.196     7.025     4.711     5.829  insertion, skew   FAIL
+    shift_g0     2763     3.103     3.930     3.302     0.827  skew              FAIL
+    shift_g2     2830     4.830     6.532     5.362     1.702  skew              FAIL
+    shift_g3     3008     5.466     7.025     6.242     1.558  skew              FAIL
+
+The four group trees are built apart, each from its gate at the root, and
+nothing balances them against each other: group 3's registers in the east
+see the clock 2.9 ns later on average than group 0's. Every path between
+groups carries that difference, so setup and hold both miss by up to 5
+and 2 ns, where the placement estimate used by the flow's repair had put
+the tree at 4.6 ns with 3.1 ns of spread. The electrical misses come
 from the same gap: repair ran on placement estimates, and nothing
 repairs the routed database yet. The recovery miss on the pixel reset
 synchronizer comes from rst_n being timed as a synchronous input; commit
