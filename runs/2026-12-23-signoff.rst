@@ -37,9 +37,9 @@ Density markers                    54 (Metal2 32.9% over the die)
 3  Verdicts
 ===========
 
-The checks of both variants are below as the run printed them. A FAIL
-whose only failed item is a pending row under which nothing failed is
-marked as such: the check itself passed, and the row is gone from the
+The checks of both variants are below as the run printed them. "Row
+only" marks a FAIL whose only failed item is a pending row under which
+nothing failed: the check itself passed, and the row is gone from the
 pending list.
 
 =============  ==========  ==========  ===============================================
@@ -48,22 +48,34 @@ Check          func        shift       Items and figures
 design         PASS        PASS        14 of 14
 size           PASS        PASS        77k cells within 1.5 x 60,000
 structure      PASS        PASS        four lockup latches listed
-crossings      row only    row only    15 of 16, the pending row
-equiv          row only    row only    6 of 7, the pending row
-placement      not yet     row only    3 of 4, the pending row
-grid           row only    row only    11 of 12, the pending row
-lvs            row only    not yet     28 of 29, the pending row
-parasitics     not yet     row only    3 of 4, the pending row
-corners        not yet     row only    18 of 19, the pending row
-coverage       not yet     PASS        8 of 8
-bench          not yet     PASS        13 of 13
+coverage       PASS        PASS        8 of 8
+bench          PASS        PASS        13 of 13
+crossings      row only    row only    15 of 16
+equiv          row only    row only    6 of 7
+placement      row only    row only    3 of 4
+grid           row only    row only    11 of 12
+lvs            row only    row only    28 of 29
+parasitics     row only    row only    3 of 4
+corners        row only    row only    18 of 19
+sdc            row only    row only    40 of 41
+constrained    row only    row only    33 of 34
+exceptions     row only    row only    3 of 4
+macros         not yet     row only    23 of 24
+power          row only    OPEN        shift: the workload failed on the netlist
+ir             row only    OPEN        func: 0.49% on VDD, 0.36% on VSS
+gatesim        not yet     OPEN        15 of 16: shift_power on the final netlist
 antenna        OPEN        OPEN        457 nets
-drc            not yet     OPEN        3 of 9: density rules, NW.b1 (3)
-routing        not yet     OPEN        5 of 6: 49 pad nets on TopMetal2
-electrical     not yet     OPEN        13 of 37: 519 slew and 185 capacitance pins
-slack          not yet     OPEN        47 of 78 (below)
-power, ir      not yet     OPEN        the shift workload failed on the netlist
+drc            OPEN        OPEN        3 of 9: density rules, NW.b1 (3)
+routing        OPEN        OPEN        5 of 6: 49 pad nets on TopMetal2
+electrical     OPEN        OPEN        13 of 37: 519 slew and 185 capacitance pins
+clocks         OPEN        OPEN        34 of 47: port skew, clock-pin slew
+slack          OPEN        OPEN        47 of 78 (below)
 =============  ==========  ==========  ===============================================
+
+The own checks on the same database, run beside sign-off: hold buffers
+782, 0.77% of the cell area (pass); utilization 56.6% without fill
+(reported); scan shift simulation, eight chains (pass); reset simulation
+(pass); clock insertion and skew (fail, section 4).
 
 Slack at the func mode's slow corner, from the shift variant's run::
 
