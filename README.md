@@ -30,7 +30,7 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met: -2.03 ns at the slow corner after the tree (placement estimate), on the pixel reset synchronizer's recovery bound; decoder -1.38 ns | clean-checkout run at 11e6ca2, timing step |
+| Core clock | 8.695 ns (115 MHz) | not met: func setup -4.91 ns and hold -2.08 ns at the slow corner, extracted, mostly from the 2.9 ns between the group trees | runs/2026-12-23-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
@@ -41,12 +41,13 @@ latest measured figure and the run that made it.
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,379 to 1,501 flops, groups -3.4% to +5.1% | floorplan check, runs/2026-12-23-scan-and-clock-tree.rst |
 | Scan shift simulation | every chain flushes | 8 of 8 chains pass, 1,565 shifts | `make scan-shift-sim`, runs/2026-12-23-first-route.rst |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 6.86 ns and 5.64 ns extracted | `make check-clocks`, runs/2026-12-23-first-route.rst |
-| Hold buffers | under 8% of cell area | 1.03% | `make check-hold-area`, runs/2026-12-23-first-route.rst |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 7.03 ns and 5.83 ns extracted, group means 3.30 to 6.24 ns | `make check-clocks`, runs/2026-12-23-signoff.rst |
+| Hold buffers | under 8% of cell area | 0.77% | `make check-hold-area`, runs/2026-12-23-signoff.rst |
 | Core utilization | 53% at placement | 53.4% placed, 56.7% routed without fill | floorplan check, `make check-utilization` |
-| Routing | no router violation, no antenna | 0 violations; 469 antenna nets (15 after one repair round) | runs/2026-12-23-first-route.rst |
-| Fill density | the kit's density rules | 55 markers, Metal2 32.9% against 35% | runs/2026-12-23-first-route.rst |
-| Sign-off | SIGNOFF PASS | see runs/2026-12-23-signoff.rst | `make signoff` |
+| Routing | no router violation, no antenna | 0 violations; 457 antenna nets (repair on the routed database cut 469 to 15 in a trial) | runs/2026-12-23-signoff.rst |
+| Fill density | the kit's density rules | 54 markers, Metal2 32.9% against 35% | runs/2026-12-23-signoff.rst |
+| Static IR drop | 1.6% at the workload's power | 0.49% on VDD, 0.36% on VSS (func workload) | runs/2026-12-23-signoff.rst |
+| Sign-off | SIGNOFF PASS | not passed: 15 checks pass in each variant; slack, clocks, electrical, antenna, drc density and the pad nets on TopMetal2 are open | runs/2026-12-23-signoff.rst |
 
 Bench and mutant figures are from `signoff run signoff/cardston.toml
 --only lock,design,bench,mutants` at commit 3a25f6e, coverage from
@@ -59,11 +60,16 @@ typical view only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause. The main ones are setup timing (the decoder's Berlekamp-Massey
-update and the reset synchronizer bound), the clock tree's insertion
-delay and skew, capture-mode timing of the result outputs and reset
-recovery, the antenna diodes, and the fill density on Metal2 to Metal5.
-The cell count is 2.6 times the plan's estimate, inside the size bar.
+cause. The main one is the clock tree: the four group trees are built
+apart, and their mean insertion differs by 2.9 ns, which makes most of
+the setup and hold misses. The others are the decoder's Berlekamp-Massey
+update, the routed database's slew and capacitance (no post-route
+repair yet), capture-mode timing of the result outputs, the antenna
+diodes, and the fill density on Metal2 to Metal5. The routing check's
+top layer counts the pads' bond-pad connections on TopMetal2, which the
+specification does not restrict; that item is listed as a limit that
+misreads the pads. The cell count is 2.6 times the plan's estimate,
+inside the size bar.
 
 ## Tools
 
