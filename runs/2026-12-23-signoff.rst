@@ -60,10 +60,11 @@ corners        row only    row only    18 of 19
 sdc            row only    row only    40 of 41
 constrained    row only    row only    33 of 34
 exceptions     row only    row only    3 of 4
-macros         not yet     row only    23 of 24
+macros         row only    row only    23 of 24
+rtl            not yet     row only    6 of 7, compared with scan_en and test_mode 0
 power          row only    OPEN        shift: the workload failed on the netlist
 ir             row only    OPEN        func: 0.49% on VDD, 0.36% on VSS
-gatesim        not yet     OPEN        15 of 16: shift_power on the final netlist
+gatesim        OPEN        OPEN        15 of 16: shift_power on the final netlist
 antenna        OPEN        OPEN        457 nets
 drc            OPEN        OPEN        3 of 9: density rules, NW.b1 (3)
 routing        OPEN        OPEN        5 of 6: 49 pad nets on TopMetal2
