@@ -21,7 +21,8 @@ The design is **not signed off**. The RTL is complete at full size,
 passes its testbench and is frozen at commit 06506a4. The layout has
 been taken through scan insertion, clock tree, routing and a GDS with
 seal ring and fill, and `make signoff` has been run on it from a clean
-checkout. Timing, clock insertion, antennas and fill density are open.
+checkout, ending in SIGNOFF FAIL. Timing, clock insertion, antennas and
+fill density are open.
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ latest measured figure and the run that made it.
 | Routing | no router violation, no antenna | 0 violations; 457 antenna nets (repair on the routed database cut 469 to 15 in a trial) | runs/2026-12-23-signoff.rst |
 | Fill density | the kit's density rules | 54 markers, Metal2 32.9% against 35% | runs/2026-12-23-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.49% on VDD, 0.36% on VSS (func workload) | runs/2026-12-23-signoff.rst |
-| Sign-off | SIGNOFF PASS | not passed: 15 checks pass in each variant; slack, clocks, electrical, antenna, drc density and the pad nets on TopMetal2 are open | runs/2026-12-23-signoff.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants, every FAIL a pending row that had become stale; slack, clocks, electrical, antenna, drc density, the pad nets on TopMetal2 and the shift workload on the netlist are open | runs/2026-12-23-signoff.rst |
 
 Bench and mutant figures are from `signoff run signoff/cardston.toml
 --only lock,design,bench,mutants` at commit 3a25f6e, coverage from
