@@ -142,3 +142,14 @@ the open checks are those of section 3. The run's figures include::
 
 The worst slacks over all modes are in capture mode, whose result
 outputs and reset recovery were not repaired.
+
+6  Flow after the run
+=====================
+
+A run of the flow at b6e5338 (rst_n bounded as asynchronous, antenna
+repair on the routed database) reached its final database but was not
+signed off. Its tree-stage timing at the slow corner has no reset path
+among its misses (worst -1.375 ns on the decoder, hold met at both
+corners), and its route stage took the antenna nets from 437 to 19 and
+then to none in two rounds of diodes, with no router violation, in 49
+minutes on a loaded machine.
