@@ -1215,7 +1215,7 @@ module cardston_tb;
                 toggles[chain] += shifted_out[rotation][chain] != shifted_out[rotation - 1][chain];
             expect_true($sformatf("scan chain %0d shifts its input through unchanged", chain), found);
             expect_true($sformatf("scan_out[%0d] toggles in shift", chain), toggles[chain] > (ROTATIONS - delay) / 4);
-            $display("chain %0d: %0d rotations from scan_in to scan_out", chain, delay - 1);
+            $display("chain %0d: %0d rotations from scan_in to scan_out", chain, delay);
         end
 
         // Back to functional mode
