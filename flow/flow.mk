@@ -105,7 +105,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place
 # Clock tree, global route, detailed route, final database
 # ----------------------------------------------------------------------------
 
-CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/cts.tcl \
+CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
               flow/constraints/cardston_func.sdc
 
 $(FLOW_STAMPS)/cts: $(CTS_INPUTS) FORCE

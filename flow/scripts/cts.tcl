@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+source $::env(FLOW_ROOT)/flow/scripts/clock_balance.tcl
 
 # One corner: with two loaded, the forwarded result clock's latency mixes
 # them and setup repair chases misses that single-corner timing never sees.
@@ -51,6 +52,18 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 3
+
+# ----------------------------------------------------------------------------
+# Group balance
+# ----------------------------------------------------------------------------
+
+drive_group_gates
+estimate_parasitics -placement
+balance_groups clk
+balance_root clk
+detailed_placement
+estimate_parasitics -placement
+report_groups [group_stats [group_members] clk] placed
 
 # ----------------------------------------------------------------------------
 # Timing repair
