@@ -1,5 +1,5 @@
 # ============================================================================
-# grt.tcl   Global route and antenna repair
+# grt.tcl   Global route and repair on its wires
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
@@ -37,6 +37,27 @@ foreach net [[ord::get_db_block] getNets] {
 
 global_route -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on the global route
+# ----------------------------------------------------------------------------
+
+# Repair before routing ran on placement estimates, and the first sign-off
+# found 519 pins over their slew limit and 185 over their capacitance
+# limit on the routed database. The global route's wires are much nearer
+# the final ones, so slew and capacitance are repaired on them (162 and 79
+# pins in a trial run). Setup repair here chased the result outputs, whose
+# forwarded clock reads 5 ns worse on these estimates than extracted, and
+# was left out. The incremental global route after the repair had not
+# ended after 25 minutes, against 5 for the whole design, so the design is
+# routed again.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+
+global_route -congestion_iterations 15 -allow_congestion \
+    -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Antennas
