@@ -29,6 +29,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-23-scan-and-clock-tree, run 1    2,280 um  tree       -1.210    not read  -0.573    high      none   not read   57.2%
 2026-12-23-scan-and-clock-tree, run 2    2,280 um  global rt  -1.850    -36.1     0.050     402       none   not read   56.9%
 2026-12-23-first-route                   2,280 um  GDS        -1.850    -32.0     0.052     400       0      1.662 mm2  56.7%
+2026-12-23-clock-balance                 2,280 um  final      -4.070 x  -246.5 x  -0.475 x  372       0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -38,4 +39,5 @@ From 2026-12-23 on, timing is read on the hold-repaired clock tree with
 every clock propagated, one corner a session, and hold is the worst at
 the fast corner after repair. Overflow is then the global router's total
 after its iterations, and DRC the detailed router's count; utilization
-leaves out filler cells.
+leaves out filler cells. Figures marked x are from an OpenRCX extraction
+of the routed database at the slow corner (hold too), not estimates.
