@@ -434,9 +434,37 @@ The four group gates, the result gate, the divider and the rotation
 counter are fixed at the clock root in the crossbar channel (core x 900,
 y 1,140). The tree is built in clusters of eight, the kit's fanout limit,
 with repeaters every 250 um and sixteen-times buffers, from a Metal4 wire
-estimate, and clock nets are routed on Metal4 and Metal5. Setup is
-repaired after the tree at the slow corner alone, and hold in functional
-mode one corner a session, then in shift and capture mode. Test-mode
-sessions leave inputs and D pins to the functional repair. The insertion
-delay of this tree is 4.6 ns at the slow corner, over the 3.5 ns limit
-(runs of 2026-12-23).
+estimate, and clock nets are routed on Metal4 and Metal5.
+
+Each group's tree starts at the centroid of its sinks, up to a millimetre
+from the root, so a sixteen-times buffer beside each group gate drives
+that wire. The groups are then balanced: buffer chains ahead of the early
+groups' gates bring every group's mean arrival within 0.1 ns of the
+latest, and a chain ahead of the rotation counter and divider brings them
+to the groups' mean.
+
+Setup is repaired after the tree at the slow corner alone, and hold in
+functional mode one corner a session, then in shift and capture mode.
+Test-mode sessions leave inputs and D pins to the functional repair.
+Slew and capacitance are repaired again on the first global route's
+wires, and the design is then routed globally once more.
+
+The table gives the clock figures of the balanced tree on an extracted
+routed database (run of 2026-12-23, group balance). Both limits are
+still missed.
+
+=====================================  ==============  ==========
+Figure, slow corner                    Measured        Limit
+=====================================  ==============  ==========
+clk insertion, latest sink             4.45 ns         3.5 ns
+clk skew (root registers included)     3.27 ns         0.6 ns
+Skew within shift groups 0 to 3        0.83 to 1.52    0.6 ns
+Result port registers                  4.84 ns         3.5 ns
+pix_clk and ring_clk skew              0.45, 0.24 ns   0.6 ns
+=====================================  ==============  ==========
+
+The insertion is set by the pad (0.6 ns), the root buffers, gate and
+gate driver (0.9 ns), a
+trunk of up to 1.5 mm to groups that span most of the core, and the
+second-level gates inside the groups (the sampler's pipeline gate adds
+about 1 ns).
