@@ -464,7 +464,6 @@ pix_clk and ring_clk skew              0.45, 0.24 ns   0.6 ns
 =====================================  ==============  ==========
 
 The insertion is set by the pad (0.6 ns), the root buffers, gate and
-gate driver (0.9 ns), a
-trunk of up to 1.5 mm to groups that span most of the core, and the
-second-level gates inside the groups (the sampler's pipeline gate adds
-about 1 ns).
+gate driver (0.9 ns), a trunk of up to 1.5 mm to groups that span most of
+the core, and the second-level gates inside the groups (the sampler's
+pipeline gate adds about 1 ns).
