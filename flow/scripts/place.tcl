@@ -45,6 +45,32 @@ set_propagated_clock [get_clocks -quiet {res_div res_clk}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_passes 4
 
+# Rebuffering strings buf_1 cells in series, each driving only the next
+# (75 of them on the decoder's worst path, 3.2 ns). Such chains are taken
+# out, and a second repair sizes, swaps and clones only.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [[$load getInst] getName]
+        }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+        lappend chained [$inst getName]
+    }
+}
+puts "place: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -max_passes 4 -sequence "unbuffer,sizeup,swap,clone,split"
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
