@@ -443,6 +443,10 @@ groups' gates bring every group's mean arrival within 0.1 ns of the
 latest, and a chain ahead of the rotation counter and divider brings them
 to the groups' mean.
 
+Setup repair at placement strings buf_1 cells in series, each driving
+only the next. Such chains are removed after the first repair, and a
+second repair sizes, swaps and clones only.
+
 Setup is repaired after the tree at the slow corner alone, and hold in
 functional mode one corner a session, then in shift and capture mode.
 Test-mode sessions leave inputs and D pins to the functional repair.
