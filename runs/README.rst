@@ -30,6 +30,9 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-23-scan-and-clock-tree, run 2    2,280 um  global rt  -1.850    -36.1     0.050     402       none   not read   56.9%
 2026-12-23-first-route                   2,280 um  GDS        -1.850    -32.0     0.052     400       0      1.662 mm2  56.7%
 2026-12-23-clock-balance                 2,280 um  final      -4.070 x  -246.5 x  -0.475 x  372       0      not read   not read
+2026-12-23-release-signoff               2,280 um  GDS        -3.657 x  -276.7 x  -0.649 x  349       0      not read   not read
+2026-12-23-routed-eco, placement         2,280 um  placement  -0.960    -40.0     not read  not read  none   not read   not read
+2026-12-23-routed-eco, routed again      2,280 um  final      -4.684 x  -522.7 x  -0.529 x  377       0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the

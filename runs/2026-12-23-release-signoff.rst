@@ -1,0 +1,83 @@
+..  ===========================================================================
+..  2026-12-23-release-signoff.rst   make signoff from one commit
+..  ===========================================================================
+
+====================================================
+2026-12-23  ``make signoff`` from one clean commit
+====================================================
+
+1  Run
+======
+
+``make signoff SIGNOFF_THREADS=4 FLOW_THREADS=6`` ran in a fresh clone of
+commit 79a1010 with an empty build folder, and nothing else reached the
+clone. It is the first whole run with the group gate drivers, the group
+and root balance, and the repair on the global route's wires. The flow
+ran from 11:50 to 15:33 (synthesis 24 minutes, global route 20, detailed
+route with three antenna rounds 105, GDS with its density report 51) on
+a machine shared with other runs, and both sign-off variants started at
+15:35, side by side, four threads each.
+
+The run had not ended when this record was written (18:30). The checks
+below are those it had printed by then; slack, clocks, electrical,
+power, IR drop, gatesim, mutants and the own checks had not reported.
+
+2  Layout
+=========
+
+The table gives the flow's own figures from its logs.
+
+=================================  =========================================
+Figure                             Value
+=================================  =========================================
+Tree stage, func, slow (estimate)  -1.375 ns, TNS -58.2 ns
+Group means after balance          3.42 to 3.50 ns (placement estimate)
+Global route overflow              349 (Metal5 282, Metal4 46, Metal3 21)
+Detailed route                     0 violations
+Antenna nets after each round      486, 17, 5, 0
+Density markers (GDS stage)        55 (Metal2 32.9% over the die)
+=================================  =========================================
+
+3  Verdicts so far
+==================
+
+The checks that had reported, as the run printed them, were the same in
+both variants.
+
+=============  ==========  ===============================================
+Check          Verdict     Items and figures
+=============  ==========  ===============================================
+design         PASS        14 of 14
+size           PASS        2 of 2
+structure      PASS        7 of 7, four lockup latches listed
+placement      PASS        3 of 3
+equiv          PASS        6 of 6
+drc            OPEN        3 of 9: M2.j, M2Fil.h 20, M3Fil.h 15, M4Fil.h 12,
+                           M5Fil.h 7, NW.b1 3
+bench          PASS        13 of 13
+antenna        PASS        1 of 1
+crossings      PASS        15 of 15
+coverage       PASS        8 of 8
+lvs            PASS        28 of 28
+=============  ==========  ===============================================
+
+Antenna passes for the first time: the repair loop on the routed
+database took the nets from 486 to none in three rounds. The drc items
+are the fill density and the three NW.b1 markers of the earlier run;
+the density report of the GDS stage gives the same figures::
+
+    Metal2       32.90%  35.00  60.00
+    M2.j              1
+    M2Fil.h          20
+    M3Fil.h          15
+    M4Fil.h          12
+    M5Fil.h           7
+
+4  Not checked
+==============
+
+No verdict of the whole run exists yet, so this run does not close the
+sign-off record. Slack, clocks and electrical of this layout are known
+only from the flow's estimates and from the extraction in the routed
+repair record of the same day (func, slow: -3.657 ns, TNS -276.7 ns,
+hold -0.649 ns on this run's routed database).

@@ -21,8 +21,11 @@ The design is **not signed off**. The RTL is complete at full size,
 passes its testbench and is frozen at commit 06506a4. The layout has
 been taken through scan insertion, clock tree, routing and a GDS with
 seal ring and fill, and `make signoff` has been run on it from a clean
-checkout, ending in SIGNOFF FAIL. Timing, clock insertion, antennas and
-fill density are open.
+checkout, ending in SIGNOFF FAIL. A second run from the single commit
+79a1010 had passed design, size, structure, placement, equivalence,
+bench, antenna, crossings, coverage and LVS when its record was written,
+with the fill density open (runs/2026-12-23-release-signoff.rst). Timing,
+clock insertion and fill density are open.
 
 ## Targets and results
 
@@ -33,6 +36,7 @@ latest measured figure and the run that made it.
 |---|---|---|---|
 | Core clock | 8.695 ns (115 MHz) | not met: func setup -4.91 ns and hold -2.08 ns at the slow corner, extracted, mostly from the 2.9 ns between the group trees | runs/2026-12-23-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
+| Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | not met: -0.960 ns, TNS -40.0 ns (decoder discrepancy path) | runs/2026-12-23-routed-eco.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
@@ -45,8 +49,8 @@ latest measured figure and the run that made it.
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 7.03 ns and 5.83 ns extracted, group means 3.30 to 6.24 ns | `make check-clocks`, runs/2026-12-23-signoff.rst |
 | Hold buffers | under 8% of cell area | 0.77% | `make check-hold-area`, runs/2026-12-23-signoff.rst |
 | Core utilization | 53% at placement | 53.4% placed, 56.7% routed without fill | floorplan check, `make check-utilization` |
-| Routing | no router violation, no antenna | 0 violations; 457 antenna nets at sign-off; the flow at b6e5338 repairs them to none on the routed database | runs/2026-12-23-signoff.rst |
-| Fill density | the kit's density rules | 54 markers, Metal2 32.9% against 35% | runs/2026-12-23-signoff.rst |
+| Routing | no router violation, no antenna | 0 violations, antenna check passes at sign-off (486 nets to none in three rounds) | runs/2026-12-23-release-signoff.rst |
+| Fill density | the kit's density rules | 55 markers, Metal2 32.9% against 35% | runs/2026-12-23-release-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.49% on VDD, 0.36% on VSS (func workload) | runs/2026-12-23-signoff.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants, every FAIL a pending row that had become stale; slack, clocks, electrical, antenna, drc density, the pad nets on TopMetal2 and the shift workload on the netlist are open | runs/2026-12-23-signoff.rst |
 
@@ -61,16 +65,28 @@ typical view only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause. The main one is the clock tree: the four group trees are built
-apart, and their mean insertion differs by 2.9 ns, which makes most of
-the setup and hold misses. The others are the decoder's Berlekamp-Massey
-update, the routed database's slew and capacitance (no post-route
-repair yet), capture-mode timing of the result outputs, the antenna
-diodes, and the fill density on Metal2 to Metal5. The routing check's
+cause. The clock tree misses its insertion and skew limits: the group
+trees are now balanced to within 0.45 ns of each other on an extracted
+database (runs/2026-12-23-clock-balance.rst), but clk still reaches its
+latest sink after 4.45 ns and spreads by 3.27 ns with the root
+registers. The others are the decoder's Berlekamp-Massey update, the
+routed database's slew and capacitance (a routed repair was tried and
+not kept), capture-mode timing of the result outputs, and the fill
+density on Metal2 to Metal5. The routing check's
 top layer counts the pads' bond-pad connections on TopMetal2, which the
 specification does not restrict; that item is listed as a limit that
 misreads the pads. The cell count is 2.6 times the plan's estimate,
 inside the size bar.
+
+Placed timing with the scan flops in misses the 5% criterion (-0.43 ns)
+in func and mbist. Three changes were tried: removing the rebuffer
+chains of placement repair (-4.196 to -0.960 ns, kept), registering the
+decoder's iteration compares (proven equal, -1.903 ns from placement
+spread, not kept) and a repair on the extracted routed database
+(-3.657 to -2.221 ns on the same wires, -4.684 ns once routed again, not
+kept). What limits it is the discrepancy path of the Berlekamp-Massey
+iteration, whose cells spread over about 1.1 mm, so that single-strength
+XOR cells drive long wires (runs/2026-12-23-routed-eco.rst).
 
 ## Tools
 
