@@ -31,7 +31,9 @@ on one side load of the decoder (3.2 ns of the path)::
 
 Removing the chain cells and repairing again without buffering gave the
 figures below on the same database. The change is in placement (commit
-bc674a1). A repair that could buffer again put 72 chain cells back.
+bc674a1). A repair that could buffer again put 72 chain cells back. A
+clean-clone CI run of bc674a1 placed the design anew, removed 75 chain
+cells and read -0.984 ns (TNS -37.0 ns) in func and mbist.
 
 ==========================  ==========  ==========
 Placed, func, slow          WNS (ns)    TNS (ns)

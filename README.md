@@ -36,7 +36,7 @@ latest measured figure and the run that made it.
 |---|---|---|---|
 | Core clock | 8.695 ns (115 MHz) | not met: func setup -4.91 ns and hold -2.08 ns at the slow corner, extracted, mostly from the 2.9 ns between the group trees | runs/2026-12-23-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
-| Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | not met: -0.960 ns, TNS -40.0 ns (decoder discrepancy path) | runs/2026-12-23-routed-eco.rst |
+| Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | not met: -0.984 ns, TNS -37.0 ns (decoder discrepancy path) | timing step of a clean-clone CI run at bc674a1, runs/2026-12-23-routed-eco.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
@@ -80,7 +80,7 @@ inside the size bar.
 
 Placed timing with the scan flops in misses the 5% criterion (-0.43 ns)
 in func and mbist. Three changes were tried: removing the rebuffer
-chains of placement repair (-4.196 to -0.960 ns, kept), registering the
+chains of placement repair (-4.196 to -0.960 ns on one database, -0.984 ns placed anew, kept), registering the
 decoder's iteration compares (proven equal, -1.903 ns from placement
 spread, not kept) and a repair on the extracted routed database
 (-3.657 to -2.221 ns on the same wires, -4.684 ns once routed again, not
