@@ -18,9 +18,10 @@ route with three antenna rounds 105, GDS with its density report 51) on
 a machine shared with other runs, and both sign-off variants started at
 15:35, side by side, four threads each.
 
-The run had not ended when this record was written (18:30). The checks
-below are those it had printed by then; slack, clocks, electrical,
-power, IR drop, gatesim, mutants and the own checks had not reported.
+The run had not ended when this record was last written (18:50). The
+checks below are those the func variant had printed by then; clocks,
+IR drop, gatesim, mutants, the remaining checks and the own checks had
+not reported.
 
 2  Layout
 =========
@@ -59,7 +60,31 @@ antenna        PASS        1 of 1
 crossings      PASS        15 of 15
 coverage       PASS        8 of 8
 lvs            PASS        28 of 28
+power          PASS        5 of 5 (func)
+grid           PASS        11 of 11
+parasitics     PASS        3 of 3
+corners        PASS        18 of 18
+electrical     OPEN        13 of 37: 447 slew and 73 capacitance pins (slow)
+slack          OPEN        47 of 78 (below)
 =============  ==========  ===============================================
+
+Slack of the func mode, as the run printed it (shortened)::
+
+    fail setup/func/slow_1p08V_125C: -4.2112 ns, u_berlekamp_massey.lambda[81]
+         to delta_copy[21]; 249 of 24624 endpoints miss
+    fail recovery/func/slow_1p08V_125C: -0.38278 ns, rst_n to
+         u_result_reset.u_stage_2/RESET_B; 2 of 11428 endpoints miss
+    fail output_setup/func/slow_1p08V_125C: -0.039716 ns, res_last
+    fail hold/func/slow_1p08V_125C: -0.66909 ns, u_planner.plan_chosen_y[2]
+         to skid_chosen_y[9]/SCD; 142 of 24595 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.55782 ns, same path; 514 endpoints
+
+Against the run of 2e98f4e, setup went from -4.905 to -4.211 ns (526 to
+249 endpoints), hold from -2.076 to -0.669 ns at the slow corner and from
+-0.931 to -0.558 ns at the fast one, recovery from -2.076 to -0.383 ns
+and the result output from -0.103 to -0.040 ns. The worst slew is now on
+the scan output nets, where the last antenna round put its diodes
+(6.238 ns against 2.507 ns on ``core_scan_out[6]``).
 
 Antenna passes for the first time: the repair loop on the routed
 database took the nets from 486 to none in three rounds. The drc items
