@@ -34,7 +34,7 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met: func setup -4.91 ns and hold -2.08 ns at the slow corner, extracted, mostly from the 2.9 ns between the group trees | runs/2026-12-23-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | not met: func setup -4.21 ns (decoder) and hold -0.67 ns at the slow corner, extracted, at 79a1010 | runs/2026-12-23-release-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | not met: -0.984 ns, TNS -37.0 ns (decoder discrepancy path) | timing step of a clean-clone CI run at bc674a1, runs/2026-12-23-routed-eco.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
