@@ -20,7 +20,7 @@ a machine shared with other runs, and both sign-off variants started at
 
 The run had not ended when this record was last written (18:50). The
 checks below are those the func variant had printed by then; clocks,
-IR drop, gatesim, mutants, the remaining checks and the own checks had
+gatesim, mutants, the remaining checks and the own checks had
 not reported.
 
 2  Layout
@@ -61,6 +61,7 @@ crossings      PASS        15 of 15
 coverage       PASS        8 of 8
 lvs            PASS        28 of 28
 power          PASS        5 of 5 (func)
+ir             PASS        2 of 2 (func)
 grid           PASS        11 of 11
 parasitics     PASS        3 of 3
 corners        PASS        18 of 18
