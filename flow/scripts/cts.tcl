@@ -22,9 +22,9 @@ set_routing_layers -signal $route_layers
 # Placement repair chains
 # ----------------------------------------------------------------------------
 
-# Setup repair at placement strings rebuffer cells in series on side loads
-# (eight in a row on the decoder's worst path). They are taken out, and
-# repair after the tree buffers those nets again.
+# Placement takes out the rebuffer chains of its own repair, and the
+# single rebuffer cells left are taken out here, since repair after the
+# tree buffers those nets again on the tree's timing.
 set rebuffers {}
 foreach inst [get_cells -quiet rebuffer*] {
     lappend rebuffers [get_full_name $inst]

@@ -46,13 +46,13 @@ latest measured figure and the run that made it.
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,379 to 1,501 flops, groups -3.4% to +5.1% | floorplan check, runs/2026-12-23-scan-and-clock-tree.rst |
 | Scan shift simulation | every chain flushes | 8 of 8 chains pass, 1,565 shifts | `make scan-shift-sim`, runs/2026-12-23-first-route.rst |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 7.03 ns and 5.83 ns extracted, group means 3.30 to 6.24 ns | `make check-clocks`, runs/2026-12-23-signoff.rst |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.45 ns and 3.27 ns extracted on the balanced tree, group means within 0.45 ns (7.03 ns and 5.83 ns before the balance) | runs/2026-12-23-clock-balance.rst, `make check-clocks` in runs/2026-12-23-signoff.rst |
 | Hold buffers | under 8% of cell area | 0.77% | `make check-hold-area`, runs/2026-12-23-signoff.rst |
 | Core utilization | 53% at placement | 53.4% placed, 56.7% routed without fill | floorplan check, `make check-utilization` |
 | Routing | no router violation, no antenna | 0 violations, antenna check passes at sign-off (486 nets to none in three rounds) | runs/2026-12-23-release-signoff.rst |
 | Fill density | the kit's density rules | 55 markers, Metal2 32.9% against 35% | runs/2026-12-23-release-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.49% on VDD, 0.36% on VSS (func workload) | runs/2026-12-23-signoff.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants, every FAIL a pending row that had become stale; slack, clocks, electrical, antenna, drc density, the pad nets on TopMetal2 and the shift workload on the netlist are open | runs/2026-12-23-signoff.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants, every FAIL a pending row that had become stale; slack, clocks, electrical, antenna, drc density, the pad nets on TopMetal2 and the shift workload on the netlist are open. The run of 79a1010 had no verdict when recorded: drc, electrical and slack open, antenna passing | runs/2026-12-23-signoff.rst, runs/2026-12-23-release-signoff.rst |
 
 Bench and mutant figures are from `signoff run signoff/cardston.toml
 --only lock,design,bench,mutants` at commit 3a25f6e, coverage from
