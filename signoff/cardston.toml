@@ -6,6 +6,10 @@ include = ["signoff/cardston.limits.toml", "signoff/power_$variant.toml"]
 name    = "cardston-$variant"
 design  = "design.json"
 
+# Magic's extraction of the whole die did not end within the default
+# time-outs (60 minutes for lvs) while other runs shared the machine.
+patience = 8
+
 [vars]
 variant = "func"
 stage   = "6_final"

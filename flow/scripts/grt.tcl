@@ -46,13 +46,17 @@ global_route -congestion_iterations 15 -allow_congestion \
 # found 519 pins over their slew limit and 185 over their capacitance
 # limit on the routed database. The global route's wires are much nearer
 # the final ones, so slew and capacitance are repaired on them (162 and 79
-# pins in a trial run). Setup repair here chased the result outputs, whose
+# pins in a trial run). Extracted, the run of 8ca4931 still broke the
+# limits on long decoder and placement-buffer nets with 10% margins, so
+# the margins are 30%. Setup repair here chased the result outputs, whose
 # forwarded clock reads 5 ns worse on these estimates than extracted, and
 # was left out. The incremental global route after the repair had not
 # ended after 25 minutes, against 5 for the whole design, so the design is
 # routed again.
+unset_case_analysis [list [get_ports test_mode] [pad_core_pin test_mode]]
+unset_case_analysis [get_pins -hierarchical */A_BIST_EN]
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 detailed_placement
 check_placement -verbose
 
@@ -71,6 +75,9 @@ global_route -congestion_iterations 15 -allow_congestion \
 # ----------------------------------------------------------------------------
 # Timing at global route
 # ----------------------------------------------------------------------------
+
+read_sdc $root/flow/constraints/cardston_func.sdc
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -128,6 +128,16 @@ dict for {memory entry} $placed {
     odb::dbBlockage_create $block {*}$area
 }
 
+# A cell whose n-well comes within 1.8 um of a memory's n-well breaks NW.b1,
+# as tie cells placed at three macro corners did. A 3 um ring of hard
+# blockage round every macro keeps all cells that far off.
+set well_halo [ord::microns_to_dbu 3.0]
+dict for {memory entry} $placed {
+    set box [[lindex $entry 0] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $well_halo}] [expr {[$box yMin] - $well_halo}] \
+        [expr {[$box xMax] + $well_halo}] [expr {[$box yMax] + $well_halo}]
+}
+
 # ----------------------------------------------------------------------------
 # Gaps inside columns
 # ----------------------------------------------------------------------------

@@ -29,10 +29,21 @@ source $root/flow/scripts/scan_stitch.tcl
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# test_mode and each memory's A_BIST_EN are constant in every mode, so
+# repair would leave their die-wide nets unbuffered. They are freed here and
+# on the global route. Unbuffered, test_mode took 187 antenna diodes and a
+# 6.3 ns slew in the run of 8ca4931.
+unset_case_analysis [list [get_ports test_mode] [pad_core_pin test_mode]]
+unset_case_analysis [get_pins -hierarchical */A_BIST_EN]
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Freed, test_mode selects the test clocks, and setup repair chased a
+# scan-out path 6.5 ns short in a trial, so the constraints are read again.
+read_sdc $root/flow/constraints/cardston_func.sdc
 
 # ----------------------------------------------------------------------------
 # Setup repair
