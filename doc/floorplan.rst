@@ -186,8 +186,10 @@ and then north to the root in the crossbar channel.
 Each macro has a hard placement blockage of 20 um along its pin edge,
 which leaves its Metal2 pins room to escape. The 40 um gap between the two
 macros of a column carries a soft blockage, so only repair buffers are
-placed there and the channel mouths do not fill with logic. The other
-edges of a macro need no halo, because no pins lie there.
+placed there and the channel mouths do not fill with logic. A ring of
+hard blockage 3 um wide surrounds every macro. It keeps the n-wells of
+standard cells 1.8 um from the memories' own n-wells (rule NW.b1), which
+tie cells placed at three macro corners broke in the run of 79a1010.
 
 5  Power grid
 =============
@@ -471,3 +473,32 @@ The insertion is set by the pad (0.6 ns), the root buffers, gate and
 gate driver (0.9 ns), a trunk of up to 1.5 mm to groups that span most of
 the core, and the second-level gates inside the groups (the sampler's
 pipeline gate adds about 1 ns).
+
+8.3  Repair of constant nets
+----------------------------
+
+test_mode is held by case analysis in every mode, and each memory's
+A_BIST_EN in each mode, so repair in any one mode takes their nets as
+constant and leaves them unbuffered. In the run of 8ca4931 the test_mode
+pad drove 20 gates across the die alone, the antenna rounds hung 187
+diodes on that net, and its slew reached 6.31 ns against 2.51 ns.
+Placement and the repair on the global route therefore free both before
+repair_design. Slew and capacitance on the global route are repaired with
+30% margins, since the extracted wires of that run still broke the
+limits on long decoder nets with 10%.
+
+8.4  Metal fill
+---------------
+
+The kit's metal fill keeps 1.5 to 2 um from wires and from its own
+squares, which left Metal2 at 32.9% over the die against the 35% minimum
+and 58 windows of 800 um under 25% on Metal2 to Metal5. The kit's script
+now fills TopMetal1 and TopMetal2 only, and the project's fill lays Metal1
+to Metal5. Each layer takes 2.5 um squares 0.8 um apart, then 1 x 4 um
+bars along its routing direction, then 1 um squares, each 0.45 um from any
+other shape of the layer and 1 um from TRANS. The area is cut into 100 um
+tiles first, so the filler works on small polygons. Memories are kept
+clear up to Metal4, their top metal. Metal5 takes no bars, which would put
+it over the 60% global maximum. On the GDS of the run of 8ca4931 the kit's
+density deck then found 8 markers in place of 58 (M2Fil.h 7, M3Fil.h 1),
+with Metal2 at 39.1% over the die.

@@ -271,7 +271,7 @@ $(FLOW_RESULTS)/$(GDS_STAGE).gds: $(FLOW_STAMPS)/gds_$(GDS_STAGE)
 	$(GDS_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(GDS_KLAYOUT)/tech/scripts/sealring.py \
 	    -rd width=$$width -rd height=$$height -rd offset_x=$$x -rd offset_y=$$y \
 	    -rd input=$(GDS_WORK)_stream.gds -rd output=$(GDS_WORK)_seal.gds 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_seal.log
-	set -o pipefail; $(GDS_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(GDS_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	set -o pipefail; $(GDS_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(GDS_KLAYOUT)/tech/scripts/filler.py -rd no_activ -rd no_metal \
 	    -rd output_file=$(GDS_WORK)_metal.gds $(GDS_WORK)_seal.gds 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_metal.log
 	set -o pipefail; $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_fill.py --gds $(GDS_WORK)_metal.gds \
 	    --def $(FLOW_RESULTS)/$(GDS_STAGE)_gds.def --top cardston --out $(GDS_WORK)_filled.gds \

@@ -1,9 +1,10 @@
 # ============================================================================
-# gds_fill.py   Seal ring check, device fill and Metal1 fill
+# gds_fill.py   Seal ring check, device and metal fill
 # ============================================================================
 
 import argparse
 import sys
+import time
 
 import klayout.db as db
 
@@ -184,6 +185,61 @@ top.fill_region(metal1_area, metal1_cell.cell_index(), db.DBox(0, 0, box_width, 
                 db.DVector(0, row_height).to_itype(layout.dbu), origin.to_itype(layout.dbu),
                 None, db.Vector(), None)
 note(f"{metal1_cell.name}: {tiles(metal1_cell)} boxes in {len(rows)} rows")
+
+# ----------------------------------------------------------------------------
+# Metal1 to Metal5 between wires
+# ----------------------------------------------------------------------------
+
+# The kit's metal fill keeps 1.5 to 2 um from wires and fill, which left
+# Metal2 at 32.9% over the die against 35% and 800 um windows under 25% on
+# Metal2 to Metal5. This fill keeps 0.45 um from any other shape of its
+# layer (MxFil.b and MxFil.c ask 0.42) and 1 um from TRANS (MxFil.d), and
+# lays bars along the routing direction in the narrow gaps between wires.
+# Memories are kept clear up to Metal4, their top metal, since their own
+# metal is dense and their timing is characterized without fill.
+wire_space = 0.45
+memories = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("RM_IHPSG13"):
+        memories.insert(instance.bbox())
+fill_limit = inside.sized(-um(seal_space)) - flat(26, 0).sized(um(1.0)) - flat(160, 0)
+
+# The fill area is cut into 100 um tiles, so the filler works on small
+# polygons. They stand 1 nm apart and stay apart when merged.
+tile_side = um(100.0)
+tiles_grid = db.Region()
+for x in range(die.left, die.right, tile_side):
+    for y in range(die.bottom, die.top, tile_side):
+        tiles_grid.insert(db.Box(x, y, min(x + tile_side, die.right) - 1, min(y + tile_side, die.top) - 1))
+
+for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Metal3", 30, False),
+                               ("Metal4", 50, True), ("Metal5", 67, False)]:
+    start = time.time()
+    limit = fill_limit if number == 67 else fill_limit - memories.sized(um(wire_space))
+    drawn = db.Region()
+    for info in layout.layer_infos():
+        if info.layer == number and info.datatype not in (22, 23, 24):
+            drawn.insert(top.begin_shapes_rec(layout.layer(info)))
+    drawn.merge()
+    rest = limit - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
+        - flat(number, 23) - flat(number, 24)
+    rest = rest & tiles_grid
+    # Metal5 has the fewest wires and would pass the 60% global maximum
+    # (M5.k) with bars, so it takes squares only.
+    shapes = [("square", (2.5, 2.5), 0.8)]
+    if number != 67:
+        shapes.append(("bar", (1.0, 4.0) if vertical else (4.0, 1.0), wire_space))
+    shapes.append(("small", (1.0, 1.0), wire_space))
+    for label, (width, height), space in shapes:
+        shape = layout.create_cell(f"{args.top}_{name}_FILL_{label}")
+        shape.shapes(layer(number, 22)).insert(db.DBox(space / 2, space / 2, space / 2 + width, space / 2 + height))
+        left = db.Region()
+        top.fill_region(rest, shape.cell_index(), db.DBox(0, 0, width + space, height + space).to_itype(layout.dbu),
+                        None, left, db.Vector(), None)
+        rest = left
+        note(f"{shape.name}: {tiles(shape)} shapes")
+    covered = (drawn + flat(number, 22)).merged().area() / die.area()
+    note(f"{name} over the die {100 * covered:.1f}% with fill, {time.time() - start:.0f} s")
 
 # ----------------------------------------------------------------------------
 # Metal fill on every layer
