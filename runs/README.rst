@@ -33,6 +33,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-23-release-signoff               2,280 um  GDS        -3.657 x  -276.7 x  -0.649 x  349       0      not read   not read
 2026-12-23-routed-eco, placement         2,280 um  placement  -0.960    -40.0     not read  not read  none   not read   not read
 2026-12-23-routed-eco, routed again      2,280 um  final      -4.684 x  -522.7 x  -0.529 x  377       0      not read   not read
+2026-12-24-single-commit-signoff         2,280 um  GDS        -4.241 s  -257.9 s  -0.554 s  342       0      1.665 mm2  56.8%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -44,3 +45,5 @@ the fast corner after repair. Overflow is then the global router's total
 after its iterations, and DRC the detailed router's count; utilization
 leaves out filler cells. Figures marked x are from an OpenRCX extraction
 of the routed database at the slow corner (hold too), not estimates.
+Figures marked s are sign-off's own (5% OCV, slow corner for setup,
+fast corner for hold).

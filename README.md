@@ -15,17 +15,19 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Routed chip with seal ring and fill](runs/2026-12-23-first-route.png)
+![Routed chip with seal ring and fill](runs/2026-12-24-single-commit-signoff.png)
 
 The design is **not signed off**. The RTL is complete at full size,
 passes its testbench and is frozen at commit 06506a4. The layout has
 been taken through scan insertion, clock tree, routing and a GDS with
-seal ring and fill, and `make signoff` has been run on it from a clean
-checkout, ending in SIGNOFF FAIL. A second run from the single commit
-79a1010 had passed design, size, structure, placement, equivalence,
-bench, antenna, crossings, coverage and LVS when its record was written,
-with the fill density open (runs/2026-12-23-release-signoff.rst). Timing,
-clock insertion and fill density are open.
+seal ring and fill. `make signoff` from a clean clone of the single
+commit 8ca4931 ran to its end and gave SIGNOFF FAIL in both variants:
+one antenna net and an LVS time-out failed, and slack, clocks,
+electrical, fill density and NW.b1 are open
+(runs/2026-12-24-single-commit-signoff.rst). The flow since then
+buffers the constant test_mode and A_BIST_EN nets, repairs the global
+route with wider margins, rings the macros with a blockage and lays its
+own metal fill; no sign-off run has judged those changes yet.
 
 ## Targets and results
 
@@ -34,25 +36,25 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met: func setup -4.21 ns (decoder) and hold -0.67 ns at the slow corner, extracted, at 79a1010 | runs/2026-12-23-release-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | not met: func setup -4.24 ns (decoder), hold -0.63 ns and removal -1.94 ns at the slow corner, at 8ca4931 | runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | not met: -0.984 ns, TNS -37.0 ns (decoder discrepancy path) | timing step of a clean-clone CI run at bc674a1, runs/2026-12-23-routed-eco.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only lock,design,bench,mutants` at 3a25f6e |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20; 90% of the draw and 95% in control at 8ca4931 | `signoff --only lock,design,bench,mutants` at 3a25f6e, runs/2026-12-24-single-commit-signoff.rst |
 | Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` at 71ae34a; sign-off coverage passes at 11e6ca2 |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,379 to 1,501 flops, groups -3.4% to +5.1% | floorplan check, runs/2026-12-23-scan-and-clock-tree.rst |
 | Scan shift simulation | every chain flushes | 8 of 8 chains pass, 1,565 shifts | `make scan-shift-sim`, runs/2026-12-23-first-route.rst |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.45 ns and 3.27 ns extracted on the balanced tree, group means within 0.45 ns (7.03 ns and 5.83 ns before the balance) | runs/2026-12-23-clock-balance.rst, `make check-clocks` in runs/2026-12-23-signoff.rst |
-| Hold buffers | under 8% of cell area | 0.77% | `make check-hold-area`, runs/2026-12-23-signoff.rst |
-| Core utilization | 53% at placement | 53.4% placed, 56.7% routed without fill | floorplan check, `make check-utilization` |
-| Routing | no router violation, no antenna | 0 violations, antenna check passes at sign-off (486 nets to none in three rounds) | runs/2026-12-23-release-signoff.rst |
-| Fill density | the kit's density rules | 55 markers, Metal2 32.9% against 35% | runs/2026-12-23-release-signoff.rst |
-| Static IR drop | 1.6% at the workload's power | 0.49% on VDD, 0.36% on VSS (func workload) | runs/2026-12-23-signoff.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants, every FAIL a pending row that had become stale; slack, clocks, electrical, antenna, drc density, the pad nets on TopMetal2 and the shift workload on the netlist are open. The run of 79a1010 had no verdict when recorded: drc, electrical and slack open, antenna passing | runs/2026-12-23-signoff.rst, runs/2026-12-23-release-signoff.rst |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
+| Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
+| Core utilization | 53% at placement | 53.4% placed, 56.8% routed without fill | floorplan check, `make check-utilization` at 8ca4931 |
+| Routing | no router violation, no antenna | 0 violations; 1 antenna net left (466 nets, then 24, 1 and 1 in three rounds) | runs/2026-12-24-single-commit-signoff.rst |
+| Fill density | the kit's density rules | 58 markers with the kit's metal fill at 8ca4931; 8 with the project's fill on the same GDS (Metal2 39.1%), not yet signed off | runs/2026-12-24-single-commit-signoff.rst |
+| Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) | runs/2026-12-24-single-commit-signoff.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants at 8ca4931: antenna (1 net) and LVS (Magic time-out) fail; slack, clocks, electrical, drc, record and the pad nets on TopMetal2 are open; 21 checks pass, gatesim with BIST on the final netlist among them | runs/2026-12-24-single-commit-signoff.rst |
 
 Bench and mutant figures are from `signoff run signoff/cardston.toml
 --only lock,design,bench,mutants` at commit 3a25f6e, coverage from
@@ -65,18 +67,18 @@ typical view only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause. The clock tree misses its insertion and skew limits: the group
-trees are now balanced to within 0.45 ns of each other on an extracted
-database (runs/2026-12-23-clock-balance.rst), but clk still reaches its
-latest sink after 4.45 ns and spreads by 3.27 ns with the root
-registers. The others are the decoder's Berlekamp-Massey update, the
-routed database's slew and capacitance (a routed repair was tried and
-not kept), capture-mode timing of the result outputs, and the fill
-density on Metal2 to Metal5. The routing check's
-top layer counts the pads' bond-pad connections on TopMetal2, which the
-specification does not restrict; that item is listed as a limit that
-misreads the pads. The cell count is 2.6 times the plan's estimate,
-inside the size bar.
+cause. The clock tree misses its insertion and skew limits: clk reaches
+its latest sink after 4.39 ns and spreads by 1.81 ns at 8ca4931, and
+three attempts have not closed it (runs/2026-12-23-clock-balance.rst).
+The others are the decoder's Berlekamp-Massey update, hold on the
+sampler planner's scan hop, removal on the result reset, capture-mode
+timing of the result outputs, slew and capacitance on the routed
+database, one antenna net into a memory address pin, fill density and
+NW.b1 at memory corners. The last three have changes in the flow that no
+sign-off run has judged yet. The routing check's top layer counts the
+pads' bond-pad connections on TopMetal2, which the specification does
+not restrict; that item is listed as a limit that misreads the pads. The
+cell count is 2.6 times the plan's estimate, inside the size bar.
 
 Placed timing with the scan flops in misses the 5% criterion (-0.43 ns)
 in func and mbist. Three changes were tried: removing the rebuffer
