@@ -169,10 +169,10 @@ long decoder XOR nets and placement buffers up to 0.46 pF against
 LVS did not finish in either variant, so this layout has no LVS verdict.
 The fill, the macro ring and the repair of constant nets (commits
 01fd2fa and 40aebfb) came after this run. The fill was tried on this
-run's seal-ring GDS alone (section 8.4 of the floorplan document): the
-kit's density deck found 8 markers, and the fill rules were clean in two
-400 um windows, not over the whole die. A placement with the flow of
-01fd2fa gave the test_mode pad one buf_8 and read -0.491 ns (TNS
--9.8 ns) in func and mbist. A trial route of an earlier state of that
-change, without the second reading of the constraints at placement, had
-not finished when this record was written.
+run's seal-ring GDS alone (Floorplan, pad ring and power grid, section
+8.4): the kit's density deck found 8 markers, and the fill rules were
+clean in two 400 um windows, not over the whole die. A placement with
+the flow of 01fd2fa gave the test_mode pad one buf_8 and read -0.491 ns
+(TNS -9.8 ns) in func and mbist. A trial route of an earlier state of
+that change, without the second reading of the constraints at placement,
+had not finished when this record was written.
