@@ -173,6 +173,11 @@ run's seal-ring GDS alone (Floorplan, pad ring and power grid, section
 8.4): the kit's density deck found 8 markers, and the fill rules were
 clean in two 400 um windows, not over the whole die. A placement with
 the flow of 01fd2fa gave the test_mode pad one buf_8 and read -0.491 ns
-(TNS -9.8 ns) in func and mbist. A trial route of an earlier state of
+(TNS -9.8 ns) in func and mbist. A trial flow of an earlier state of
 that change, without the second reading of the constraints at placement,
-had not finished when this record was written.
+was routed at 04:59. Its antenna rounds went from 459 nets to 15, 1 and
+none. The same nominal OpenRCX extraction that counted 305 slew and 47
+capacitance pins on this run's routed database counted 64 and 39 on the
+trial's, the 24 board-facing pad pins included in both; the worst left
+are decoder XOR nets at 4.19 ns. That trial was not signed off and its
+GDS was not made.
