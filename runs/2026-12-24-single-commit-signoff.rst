@@ -178,6 +178,6 @@ that change, without the second reading of the constraints at placement,
 was routed at 04:59. Its antenna rounds went from 459 nets to 15, 1 and
 none. The same nominal OpenRCX extraction that counted 305 slew and 47
 capacitance pins on this run's routed database counted 64 and 39 on the
-trial's, the 24 board-facing pad pins included in both; the worst left
-are decoder XOR nets at 4.19 ns. That trial was not signed off and its
-GDS was not made.
+trial's, the board-facing pad pins (20 slew and 12 capacitance) included
+in both; the worst left are decoder XOR nets at 4.19 ns. That trial was
+not signed off and its GDS was not made.
