@@ -196,7 +196,7 @@ note(f"{metal1_cell.name}: {tiles(metal1_cell)} boxes in {len(rows)} rows")
 # layer (MxFil.b and MxFil.c ask 0.42) and 1 um from TRANS (MxFil.d), and
 # lays bars along the routing direction in the narrow gaps between wires.
 # Memories are kept clear up to Metal4, their top metal, since their own
-# metal is dense and their timing is characterized without fill.
+# metal is dense.
 wire_space = 0.45
 memories = db.Region()
 for instance in top.each_inst():
