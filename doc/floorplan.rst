@@ -294,13 +294,20 @@ Keep-outs                hard blockage 20 um deep along every pin edge, with
                          no cell or macro in it
 Pads                     signal pads on their edge in the order of section 3,
                          supply pads counted by kind and edge
-Routing layers           signals up to Metal5, nothing above it
+Routing layers           signals up to Metal5, nothing above it; on the
+                         routed database no signal or clock wire above
+                         Metal5, pad cells and bond pads excluded
 Scan chains              eight chains from scan_in to scan_out, chain k in
                          group k/2, lengths within a group differing by one
 =======================  =====================================================
 
-A bad floorplan with TILE1 turned to face east is kept as a test case, and
-the check must fail on it.
+The same check runs on the routed database (``6_final``) in ``make
+signoff``. The sign-off routing check cannot hold signal layers on this
+chip, because it counts ports and every signal port is a bond pad on
+TopMetal2, so the floorplan check holds every core signal and clock wire
+to Metal1 to Metal5. A bad floorplan with TILE1 turned to face east and a
+routed database with one signal wire on TopMetal1 are kept as test cases,
+and the check must fail on each.
 
 7  Clock tree and area checks
 =============================
@@ -409,7 +416,9 @@ part the order is a serpentine in 60 um bands from the north. A lockup
 latch (``sg13g2_dllrq_1``, reset tied high, clocked by the launching
 flop's clock) stands wherever a chain passes from a core branch to a
 muxed branch and ahead of the falling-edge registers. A chain never ends
-on a synchronizer's first stage. The order is written to
+on a synchronizer's first stage, and each chain ends on a flop beside its
+own ``scan_out`` pad, so that the output path in capture mode is one
+short wire into the pad. The order is written to
 ``cardston.chains`` beside the netlist. The chains of the third run are
 below.
 
@@ -429,50 +438,59 @@ Chain    Group  Flops  Lockups       Last part
 The groups hold 2,759, 2,834, 2,830 and 3,002 scan flops, -3.4% to +5.1%
 from a quarter of 11,425.
 
-8.2  Clock tree
----------------
+8.2  Clock distribution
+-----------------------
 
-The four group gates, the result gate, the divider and the rotation
-counter are fixed at the clock root in the crossbar channel (core x 900,
-y 1,140). The tree is built in clusters of eight, the kit's fanout limit,
-with repeaters every 250 um and sixteen-times buffers, from a Metal4 wire
-estimate, and clock nets are routed on Metal4 and Metal5.
+The core clock is distributed as a trunk, a root and four group trees,
+one for each shift group. The structure is below, from the pad to the
+registers.
 
-Each group's tree starts at the centroid of its sinks, up to a millimetre
-from the root, so a sixteen-times buffer beside each group gate drives
-that wire. The groups are then balanced: buffer chains ahead of the early
-groups' gates bring every group's mean arrival within 0.1 ns of the
-latest, and a chain ahead of the rotation counter and divider brings them
-to the groups' mean.
+* Bands. The core is cut at three x positions into four vertical bands,
+  group 0 at the west, each holding a quarter of the scan flops within
+  10%. The cuts are found from the placed flops. Every register, memory
+  and unit clock gate takes the branch of the band that it stands in,
+  whatever unit it belongs to, so a unit that straddles a cut has its
+  clock gate copied into each band. The scan pads of each group stand on
+  the north edge above its band.
+* Trunk. The ``clk`` pad drives a chain of sixteen-times buffers at most
+  300 um apart to the root, placed before the tree is built and routed on
+  Metal4 and Metal5 at double width and double spacing.
+* Root. The root stands at the flop-weighted centre of the core. The
+  four group gates, the rotation counter and a driver for each group
+  stand there together.
+* Group trees. Each gate's driver feeds a tree over its own band only,
+  with the same number of buffer levels in every group. Leaves are
+  clustered in eights, the kit's fanout limit. A unit clock gate stands
+  at the centroid of its registers and is a node of its group's tree,
+  not a leaf, so its registers arrive with the rest of the group. No
+  delay chain balances a whole group.
+* Result clock. The result port's divider, half-rate gate and output
+  registers are leaves of the group 3 tree beside the east pads.
 
-Setup repair at placement strings buf_1 cells in series, each driving
-only the next. Such chains are removed after the first repair, and a
-second repair sizes, swaps and clones only.
+The insertion budget from the ``clk`` pad to a register pin at the slow
+corner is below. The pad stage is the figure measured on the runs so
+far. The other stages are the budget that the tree is built to, and each
+is reported per stage when the tree has been built.
 
-Setup is repaired after the tree at the slow corner alone, and hold in
-functional mode one corner a session, then in shift and capture mode.
-Test-mode sessions leave inputs and D pins to the functional repair.
-Slew and capacitance are repaired again on the first global route's
-wires, and the design is then routed globally once more.
+======================================  ==========
+Stage                                   Budget
+======================================  ==========
+input pad                               0.6 ns
+trunk, about 1.3 mm                     0.6 ns
+root gate and its driver                0.5 ns
+group tree, four levels of fanout 8     1.0 ns
+unit clock gate                         0.4 ns
+leaf wire                               0.1 ns
+total                                   3.2 ns
+limit                                   3.5 ns
+======================================  ==========
 
-The table gives the clock figures of the balanced tree on an extracted
-routed database (run of 2026-12-23, group balance). Both limits are
-still missed.
-
-=====================================  ==============  ==========
-Figure, slow corner                    Measured        Limit
-=====================================  ==============  ==========
-clk insertion, latest sink             4.45 ns         3.5 ns
-clk skew (root registers included)     3.27 ns         0.6 ns
-Skew within shift groups 0 to 3        0.83 to 1.52    0.6 ns
-Result port registers                  4.84 ns         3.5 ns
-pix_clk and ring_clk skew              0.45, 0.24 ns   0.6 ns
-=====================================  ==============  ==========
-
-The insertion is set by the pad (0.6 ns), the root buffers, gate and
-gate driver (0.9 ns), a trunk of up to 1.5 mm to groups that span most of
-the core, and the second-level gates inside the groups (the sampler's
-pipeline gate adds about 1 ns).
+Skew must stay within 0.6 ns over all of ``clk`` and within each shift
+group. In capture mode every register is a port register of ``rst_n``
+and ``scan_en``, so the sign-off port skew limit holds the whole ``clk``
+tree within 0.3 ns of its mean arrival. The tree is judged with ``make
+check-clocks`` on the tree database and again after the global route,
+and detailed routing starts only when both limits are met there.
 
 8.3  Repair of constant nets
 ----------------------------

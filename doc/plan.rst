@@ -259,8 +259,10 @@ Port                       Dir    Width   Meaning
 ``clock_control`` makes every clock and reset of the core. The core
 clock enters on pad ``clk`` and is split by four root clock gates into
 the group branches ``clk_group[3:0]``. In functional and BIST modes the
-four gates are open. The result clock is ``clk`` divided by two, by a
-register clocked from the root and a clock gate after it.
+four gates are open. The result clock is made in the result port, beside
+the east pads, from the group 3 branch: a divide-by-two register drives
+the ``res_clk`` pad, and a clock gate enabled by it passes every second
+``clk`` pulse to the result registers.
 
 ==================  ==================================  ==========================
 Reset               Clears                              Released in
@@ -269,7 +271,7 @@ Reset               Clears                              Released in
 ``core_rst_n``      every other unit                    ``clk``
 ``pixel_rst_n``     pixel capture and FIFO write side   ``pix_clk`` (falling edge)
 ``ring_rst_n``      ring shift register                 ``ring_clk``
-``result_rst_n``    result output registers             result clock
+``result_rst_n``    result side of the result port      ``clk`` (group 3 branch)
 ==================  ==================================  ==========================
 
 6  Configuration ring

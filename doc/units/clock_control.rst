@@ -10,12 +10,12 @@ Clock, reset and test control
 =========
 
 ``clock_control`` makes every clock and reset of the core and gates the
-scan outputs. It stands at the clock root in the crossbar channel, where
-the four group clock gates and the result divider are placed together.
+scan outputs. Its group clock gates stand together at the clock root.
 The core clock from pad ``clk`` is split into the group branches
-``clk_group[3:0]``. The pixel, ring and result clocks are each chosen by
-a ``clock_mux`` between their functional source and the branch of the
-group that holds their registers. Every domain has a two-stage
+``clk_group[3:0]``. The pixel and ring clocks are each chosen by a
+``clock_mux`` between their functional source and the branch of the
+group that holds their registers. The result clock is made in the result
+port from ``clk_group[3]`` (section 4). Every domain has a two-stage
 ``reset_synchronizer``, and ``test_mode`` bypasses all of them.
 
 2  Ports
@@ -39,8 +39,6 @@ Port                       Dir    Width   Meaning
 ``clk_group``              out    4       group branches of the core clock
 ``pixel_clock``            out    1       inverted ``pix_clk``, or ``clk_group[0]`` in test modes
 ``ring_clock``             out    1       ``ring_clk``, or ``clk_group[1]`` in test modes
-``result_clock``           out    1       divided clock, or ``clk_group[3]`` in test modes
-``res_clk``                out    1       divided clock to the ``res_clk`` pad
 ``clk_rst_n``              out    1       reset of the ring and the BIST controller
 ``core_rst_n``             out    1       reset of every other unit in the core clock
 ``pixel_rst_n``            out    1       pixel domain reset
@@ -73,15 +71,63 @@ after ``scan_en`` rises reaches group 0, the next group 1, and so on.
 Two groups never rise within 10 ns of each other at 100 MHz, and every
 group pulse is a full half period wide.
 
+3.1  Scan protocol
+-----------------
+
+The tester drives ``clk`` at 100 MHz while ``scan_en`` is high, so each
+group shifts once in every 40 ns and the groups rise 10 ns apart. A
+stuck-at capture takes the steps below. Every ``clk`` cycle around the
+capture pulse is a 40 ns tester cycle.
+
+====  ===========  ==============================================================
+Step  Time         Action
+====  ===========  ==============================================================
+1     0            last shift pulse of the load (any group)
+2     0 to 40 ns   ``clk`` held low for one tester cycle; ``scan_en`` falls
+3     40 ns        capture pulse, which reaches all four groups together
+4     40 to 80 ns  ``clk`` held low for one tester cycle; ``scan_en`` rises;
+                   the captured chain ends are strobed on ``scan_out``
+5     80 ns        first shift pulse of the unload, on group 0
+6     90 ns on     shift at 100 MHz, groups 1, 2, 3, 0 and so on
+====  ===========  ==============================================================
+
+The rotation counter is cleared while ``scan_en`` is low, so the first
+pulse after ``scan_en`` rises always reaches group 0. Every input,
+``scan_en`` included, changes within the first 16 ns after the tester
+cycle starts (40% of 40 ns), and every output is strobed at its end, with
+10 pF on each output pad. ``test_mode`` and ``rst_n`` are static during
+the pattern. The capture constraints (``cardston_capture.sdc``) time
+``clk`` at a 40 ns period with these budgets.
+
 4  Result clock
 ===============
 
-The result clock is ``clk`` divided by two. A divider register clocked
-from the root toggles every cycle and feeds a ``clock_gate``, on whose
-output the generated clock ``res_div`` is defined. The gate is open in
-functional and BIST modes and closed in test modes, so the ``res_clk``
-pad does not toggle while the chains shift. The result port's registers
-take ``result_clock`` and launch on its falling edge.
+The result clock is made beside the east pads, as leaves of the group 3
+tree, so that it reaches the result port's registers with the core's own
+insertion delay. ``clock_control`` keeps no divider of its own. The
+result port holds the parts below, all clocked by ``clk_group[3]``.
+
+==========================  ==========================================================
+Part                        Function
+==========================  ==========================================================
+divide-by-two register      toggles on every rising edge of ``clk`` in functional and
+                            BIST modes, held low in test modes, drives the
+                            ``res_clk`` pad
+half-rate clock gate        ``clock_gate`` enabled by the divider register, so it
+                            passes every second ``clk`` pulse, the one at which
+                            ``res_clk`` falls; its test enable is ``test_mode``
+result registers            every register of the result side, on the gate's output
+==========================  ==========================================================
+
+The generated clock ``res_div`` is defined on the output of the half-rate
+gate (edges 1, 2 and 5 of ``clk``), and ``res_clk`` is generated on the
+output port from the divider register's clock pin, divided by two. Both
+come from the same ``clk`` leaf level, so the result data and ``res_clk``
+leave the core within the skew of one group. In test modes the gate is
+held open by its test enable, so the result registers shift and capture
+with group 3 and no clock multiplexer is needed. The divider is not a
+scan flop. It is cleared by ``result_rst_n`` and held low while
+``test_mode`` is high, so the ``res_clk`` pad is still in test modes.
 
 5  Resets
 =========
@@ -96,10 +142,11 @@ Reset               Asserted by                Clears                           
 ==================  =========================  ==================================  ===================
 ``clk_rst_n``       ``rst_n``                  ring interface, ring nodes, BIST    100 ns
                                                controller and collars
-``core_rst_n``      ``rst_n``, core soft       every other unit in the core        100 ns, or 35 ns
-                    reset                      clock                               for the soft reset
-``result_rst_n``    ``rst_n``, core soft       result port output registers        as ``core_rst_n``
-                    reset
+``core_rst_n``      ``rst_n``, core soft       every other unit in the core        100 ns, or 8 ``clk``
+                    reset                      clock                               cycles (70 ns) for
+                                                                                   the soft reset
+``result_rst_n``    ``rst_n``, core soft       result side of the result port,     as ``core_rst_n``
+                    reset                      released on ``clk_group[3]``
 ``pixel_rst_n``     ``rst_n``, pixel soft      pixel capture and FIFO write side   100 ns, or 40 ns
                     reset                                                          for the soft reset
 ``ring_rst_n``      ``rst_n``                  ring frame and response shifters    100 ns
@@ -110,9 +157,13 @@ clock has to run while a reset is asserted and no pipeline needs clock
 edges to empty. ``rst_n`` must last 100 ns, which covers the pad, the
 reset tree and the four result clock cycles that the result port's
 crossing needs (section on the result port).
-A soft reset must last two cycles of the slowest clock that it clears
-(the result clock for the core soft reset, ``pix_clk`` for the pixel soft
-reset) so that the synchronizer of that domain sees it. The host holds
+The core soft reset must last eight ``clk`` cycles, which are four
+cycles of the result clock. Its synchronizers see it in two, and the
+result port's own crossing needs four result clock cycles of reset on
+each side, so that each side's synchronizer samples the other side's
+alive flag low (section 5 of the result port). The pixel soft reset must
+last two ``pix_clk`` cycles, so that the synchronizer of that domain sees
+it. The host holds
 each soft reset for at least one frame and gap (5.6 us), which is far
 longer. The release handshake between both sides of the pixel FIFO is
 described with the input unit.

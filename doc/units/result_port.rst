@@ -11,19 +11,25 @@ Result port
 
 The result port (``result_port``, ring node 0x08) sends the corrected
 data codewords that the Reed-Solomon decoder passes on, one byte per
-cycle of ``res_clk``. ``res_clk`` is the result clock (``clk`` divided by
-two in ``clock_control``), which the unit receives as ``result_clock``
-and drives unchanged onto its ``res_clk`` output. The bytes cross from
-``clk`` to the result clock through a FIFO of eight entries.
+cycle of ``res_clk``. The bytes cross from ``clk`` to the result side of
+the unit through a FIFO of eight entries.
 
-``res_data``, ``res_valid`` and ``res_last`` are registers clocked on the
-falling edge of the result clock, so they change on the falling edge of
-``res_clk`` and the host samples them on the rising edge. The RTL writes
-them as negedge processes. Synthesis maps each of these flops to a
-rising-edge flop behind a clock inverter, and no multicycle path is
-needed. The read pointer and its FIFO logic are on the same falling
-edge, and the synchronizers of the result side are on the rising edge,
-which leaves half a result clock cycle (8.7 ns) between them.
+The unit makes its own result clock beside the east pads from
+``clk_group[3]``. A divide-by-two register toggles on every rising edge of
+``clk`` and drives the ``res_clk`` output. A ``clock_gate`` enabled by that
+register passes every second pulse of ``clk``, the one at which ``res_clk``
+falls. This half-rate gated clock is the result clock (``res_div`` in the
+constraints), and it clocks every register of the result side on its
+rising edge. ``res_data``, ``res_valid`` and ``res_last`` therefore change
+just after the falling edge of ``res_clk``, and the host samples them on
+the rising edge, one ``clk`` period (8.7 ns) later. The divider, the gate
+and the output registers are leaves of the same group tree, so the data
+and ``res_clk`` leave the core within that group's skew and no multicycle
+path is needed.
+
+In test modes the gate's test enable (``test_mode``) holds it open, so
+the result side shifts and captures with group 3, and the divider is held
+low, so ``res_clk`` does not toggle.
 
 2  Ports
 ========
@@ -35,9 +41,9 @@ is not used because the unit has no clock gate of its own.
 ==================  =====  ======  ===================================================
 Port                Dir    Width   Meaning
 ==================  =====  ======  ===================================================
-``result_clock``    in     1       result clock from ``clock_control``
-``result_rst_n``    in     1       reset released on the result clock
-``res_clk``         out    1       ``result_clock``, to the pad
+``test_mode``       in     1       holds the divider low and the result gate open
+``result_rst_n``    in     1       reset of the result side, released on ``clk``
+``res_clk``         out    1       divide-by-two register, to the pad
 ``res_data``        out    8       byte, changes on the falling edge
 ``res_valid``       out    1       ``res_data`` holds a byte for this rising edge
 ``res_last``        out    1       last byte of a symbol
@@ -54,14 +60,16 @@ skipped. ``res_last`` marks the last byte of a symbol, the one that came
 with ``result_last``.
 
 ``res_ready`` is asynchronous and passes a two-stage synchronizer on the
-rising edge of the result clock. A byte is read from the FIFO on a
-falling edge only while the synchronized ``res_ready`` is high. If the
-first rising edge after ``res_ready`` falls is edge 1, bytes can still
-be sent at edges 1 and 2, and at edge 3 if the synchronizer's first
-stage misses edge 1. ``res_valid`` is low at every rising edge from
-edge 4 on, for as long as ``res_ready`` stays low. The host must
-therefore have room for three bytes after it lowers ``res_ready``. After
-``res_ready`` rises, bytes resume within three rising edges.
+result clock, whose edges fall with those of ``res_clk``. A byte is read
+from the FIFO at a result clock edge only while the synchronized
+``res_ready`` is high. If the first rising edge of ``res_clk`` after
+``res_ready`` falls is edge 1, bytes can still be sent at edges 1, 2 and
+3, and at edge 4 if the synchronizer's first stage misses the falling
+edge after edge 1. ``res_valid`` is low at every rising edge from edge 5
+on, for as long as ``res_ready`` stays low, so the port stops within four
+``res_clk`` cycles. The host must therefore have room for four bytes
+after it lowers ``res_ready``. After ``res_ready`` rises, bytes resume
+within four rising edges.
 
 With ``res_ready`` high and the decoder offering a byte every cycle,
 the port sends one byte at every rising edge of ``res_clk`` (57.5
@@ -70,21 +78,19 @@ Mbyte/s).
 4  Clock crossing
 =================
 
-The result clock is derived from ``clk``, but the crossing does not rely
-on that relation, because the result divider is clocked from the root
-outside the balanced tree and its skew to the core registers is not
-controlled. The FIFO is an asynchronous FIFO with 4-bit Gray-coded
-pointers. The write pointer passes a two-stage synchronizer on the
-result clock and one more register on its falling edge. The read
+The result clock is derived from ``clk``, and its registers are timed
+against ``clk`` by the constraints, but the crossing keeps an
+asynchronous FIFO with 4-bit Gray-coded pointers, so that its protocol
+does not depend on the phase of the divider after a reset. The write
+pointer passes a two-stage synchronizer and one more register on the
+result clock. The read
 pointer passes a two-stage synchronizer on ``clk``. An entry is written
-in the ``clk`` cycle before its pointer changes and is read at least
-two result clock cycles later, so the entry registers need no timing
-relation to the result clock. Every crossing path can be bounded with a
-maximum delay of one ``clk`` period.
+in the ``clk`` cycle before its pointer changes and is read at least two
+result clock cycles later.
 
 The depth follows from the pointer round trip. A byte written at a
-``clk`` edge becomes readable at the third or fourth falling edge of the
-result clock after it, and an entry freed by a read reaches the write
+``clk`` edge becomes readable at the third or fourth result clock edge
+after it, and an entry freed by a read reaches the write
 side after two or three ``clk`` cycles. The loop is therefore about five
 result clock cycles, so eight entries keep the sustained rate of section
 3 with margin, while four would not.
@@ -123,9 +129,9 @@ both                       every register cleared, FIFO empty
 =========================  ============================================================
 
 Each reset must be held for at least four result clock cycles (eight
-``clk`` cycles), so that the other side's synchronizer samples the
-alive flag low. After both resets have ended, ``result_ready`` rises
-within six ``clk`` cycles. A byte offered in the first cycle after
+``clk`` cycles, the minimum length of the core soft reset), so that the
+other side's synchronizer samples the alive flag low. After both resets
+have ended, ``result_ready`` rises within six ``clk`` cycles. A byte offered in the first cycle after
 ``rst_n`` ends is taken as soon as ``result_ready`` rises.
 
 BYTES_SENT and SYMBOLS_SENT count from the read pointer as the core side

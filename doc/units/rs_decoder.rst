@@ -20,8 +20,8 @@ t = 16 errors can be corrected.
 The decoder is a two-stage pipeline on the codeword buffers CW0 and CW1.
 The front stage receives a block into one buffer and forms its
 syndromes as the codewords arrive. It then finds the error locator with
-the inversionless Berlekamp-Massey algorithm, one iteration per cycle,
-and an error evaluator. The back stage takes the locator and evaluator,
+the reformulated inversionless Berlekamp-Massey algorithm, one
+iteration per cycle, which leaves the error evaluator beside it. The back stage takes the locator and evaluator,
 searches all n positions of the block one per cycle for errors, and
 reads the block's data codewords out of its buffer with the errors
 applied. While the back stage works on one block, the front stage
@@ -34,7 +34,7 @@ Module                       Contents
 ===========================  ==================================================
 ``rs_decoder``               block framing, buffer ports, hand-over, registers
 ``rs_syndrome``              33 syndrome accumulators
-``rs_berlekamp_massey``      locator iteration, evaluator, locator latency
+``rs_berlekamp_massey``      locator and evaluator iteration, locator latency
 ``rs_chien_forney``          position search, error values, error list
 ``rs_readout``               buffer reads, correction, result queue
 ``rs_xor_sum``               balanced sum of byte terms
@@ -102,53 +102,54 @@ and accumulate strobes and the field are registered before the
 accumulators, so each codeword reaches them one cycle after its
 transfer.
 
-3.3  Error locator
-------------------
+3.3  Error locator and evaluator
+--------------------------------
 
-The locator is found by the inversionless Berlekamp-Massey algorithm in
-c iterations, one per cycle. The registers are the locator Lambda and
-the auxiliary polynomial B (17 coefficients each), the syndrome window
-T (17 bytes, T_j = S_(r-j) in iteration r, zero for r < j), the scale
-gamma and the length L. They start at Lambda = B = 1, gamma = 1, L = 0,
-T_0 = S_0. The discrepancy delta is a register as well and starts at
-S_0. Iteration r (0 to c - 1) does the steps below in one cycle.
+The locator is found by the reformulated inversionless Berlekamp-Massey
+algorithm in c iterations, one per cycle. The discrepancy is not summed
+from the locator in each iteration. It is held in a register array and
+updated alongside the locator, so every register of an iteration is
+formed by one multiply and one add from registers. The registers are the
+array delta_0 to delta_48, the array theta_0 to theta_47, the scale gamma
+and a signed count k. They start at delta_i = theta_i = S_i for i < c,
+delta_(c+16) = theta_(c+16) = 1, every other entry 0, gamma = 1 and k = 0.
+Iteration r (0 to c - 1) does the steps below in one cycle.
 
-1. Lambda_j becomes gamma Lambda_j + delta B_(j-1), with B_(-1) = 0.
-2. If delta is not zero and 2L <= r, B becomes the old Lambda,
-   L becomes r + 1 - L and gamma becomes delta. Otherwise B becomes x B.
-3. T shifts by one (T_j becomes T_(j-1)) and T_0 takes S_(r+1), or zero
-   after the last iteration.
-4. delta becomes the sum of Lambda_j T_j over j = 0 to 16, formed from
-   the new Lambda and T of steps 1 and 3.
+1. Every delta_i becomes gamma delta_(i+1) + delta_0 theta_i, with
+   delta_49 = 0.
+2. If delta_0 is not zero and k >= 0, every theta_i becomes delta_(i+1),
+   gamma becomes delta_0 and k becomes -k - 1. Otherwise theta and gamma
+   are kept and k becomes k + 1.
 
-Step 4 gives the discrepancy of iteration r + 1, so every iteration
-starts from registers. The results equal those of the usual order, in
-which delta is formed first from the old Lambda and T.
+delta_0 is the discrepancy of iteration r, and each entry delta_i holds
+one coefficient of the product of the present locator with the
+syndromes, shifted down by r. After the last iteration the array holds
+the locator and the evaluator:
 
-Coefficients above x^16 are dropped. This changes no result of a block
-that ends with L <= 16, because L never decreases and the polynomials
-used in an iteration then have degree at most L. A block with L > 16 is
+    Lambda_j = delta_(16+j) for j = 0 to 16,
+
+    Omega_k = delta_k = sum of Lambda_j S_(c+k-j) over j = k + 1 to 16,
+    for k = 0 to 15,
+
+and the locator's degree is L = (c - k) / 2. Lambda is the locator of
+the inversionless algorithm in its usual form, and Omega is the upper
+part of S(x) Lambda(x). Both are the polynomials that the search takes,
+so the search and the error values are as before. Coefficients of Lambda
+above x^16 fall outside delta_32 only for a block with L > 16, which is
 uncorrectable in any case.
 
-3.4  Error evaluator
---------------------
-
-Forney's algorithm needs an evaluator. The decoder uses the upper part
-of S(x) Lambda(x), which needs only the last 17 syndromes, so it follows
-from the window T left by the iterations. In 16 further cycles delta is
-formed as in step 4 with Lambda held and T shifting in zeros, and delta
-of cycle k is
-
-    Omega_k = sum of Lambda_j S_(c+k-j) over j = k + 1 to L.
-
-The values are shifted into B. For an error of value e at position
-p (the codeword with i = n - 1 - p, X = alpha^p) this evaluator gives
+Forney's algorithm with this evaluator gives, for an error of value e at
+position p (the codeword with i = n - 1 - p, X = alpha^p),
 
     e = Omega(X^-1) / (X^(b+c) Lambda_odd(X^-1)),
 
 where Lambda_odd holds the odd terms of Lambda. A register h is
 multiplied by alpha in every iteration from alpha^b, so it holds
 alpha^(b+c) at the end.
+
+The 49 processing elements are alike and each needs only its neighbour,
+delta_0 and gamma, so the array is placed as a row beside the syndrome
+and search units and needs no region of its own.
 
 3.5  Search
 -----------
@@ -197,11 +198,10 @@ back stage.
 Cycle               Front stage
 ==================  =====================================================
 1                   the last codeword enters the syndrome accumulators
-2                   start: Lambda, B, gamma, delta, L, T_0 and h are loaded
+2                   start: delta, theta, gamma, k and h are loaded
 3 to c + 2          iterations r = 0 to c - 1
-c + 3               the locator is ready, the latency registers show it
-c + 3 to c + 18     evaluator
-c + 19 on           waiting for the back stage, hand-over when it is free
+c + 3               locator and evaluator ready, the latency registers show it
+c + 3 on            waiting for the back stage, hand-over when it is free
 ==================  =====================================================
 
 ``codeword_ready`` is low from cycle 1 until the cycle after the
@@ -305,29 +305,14 @@ is accepted one cycle later.
 6.1  Iteration path
 -------------------
 
-The path of one iteration runs from the gamma, delta, Lambda and B
-registers through the products gamma Lambda_j and delta B_(j-1) and
-their sum to the new Lambda_j, and from there through the 17 products
-with the shifted window and their sum to the next delta. It is the
-longest logic path of the chip. The choices below keep it short.
-
-* delta is a register (section 3.3), so the zero test and the
-  length-change select start from a register and not from the end of
-  the sum.
-* The two products of a locator cell are summed as 15-bit carry-free
-  products and reduced once, and so are the 17 products of delta. The
-  field select then sits after each sum.
-* Every XOR sum is one reduction operator per bit, which synthesis
-  builds as a balanced tree.
-* The 17 locator cells are split into six groups of three. Each group
-  has its own registers for gamma, delta, the field and the decoded
-  state, and its own length-change select, so no operand or select net
-  has more than about 72 loads. The copies carry the ``keep`` attribute
-  because synthesis would merge equal registers.
-
-After the last iteration the gamma copies are loaded with 1 and the delta
-copies with 0. The locator update then gives Lambda unchanged, and the
-same logic forms the evaluator terms of section 3.4.
+Each processing element of section 3.3 forms gamma delta_(i+1) and
+delta_0 theta_i as carry-free products, adds them and reduces the sum
+once by the block's field polynomial, so an iteration is one multiply
+and one add, about nine cell levels, from registers to registers. The
+select of step 2 starts from the delta_0 register and the sign of k.
+delta_0 and gamma each drive all 49 elements, so each is held in several
+register copies with the ``keep`` attribute, since synthesis would merge
+equal registers, and no operand net has more than about 16 loads.
 
 The syndrome accumulators are driven by registered strobes, one set per
 group of four accumulators, for the same reason. This register costs one
@@ -336,58 +321,13 @@ cycle of locator latency (section 4.2).
 6.2  Synthesis and timing
 -------------------------
 
-The unit was synthesized flat with Yosys and ABC (``make
-unit-rs_decoder-synth``, ``abc -D 8695``) on the slow library (1.08 V,
-125 C), as the chip flow does, so that constant multipliers fold into
-XOR networks. The netlist was timed in OpenROAD with the 8.695 ns clock
-and 250 ps of uncertainty after fanout repair (``repair_design``),
-without wires and without placement. Note that this repair leaves nets
-of more than about 100 loads unbuffered, which is why the copies of
-section 6.1 are made in the RTL. Ports are unconstrained, so only
-register-to-register paths count. The results are below, for the
-restructured iteration and for the previous one with delta formed at
-the start of the cycle.
-
-=========================================  ==============  ==============
-Figure                                     Previous        Restructured
-=========================================  ==============  ==============
-cells after synthesis                      18,030          18,155
-of which flip-flops                        1,525           1,674
-cell area                                  252,000 um2     256,400 um2
-worst slack                                -4.02 ns        +2.08 ns
-worst slack with 5% on-chip variation      -4.63 ns        +1.78 ns
-=========================================  ==============  ==============
-
-The ten worst endpoints of each version are listed below, with 5% on-chip
-variation. Before the change they all start at Lambda and end at gamma
-and L, through the combinational delta and a 132-load net. After it they
-start at a delta copy and end at a delta register, through one locator
-update and the sum of the next delta.
-
-==========  ==============================  ==========  ==============================
-Previous    Endpoint                        Now         Endpoint
-==========  ==============================  ==========  ==============================
--4.63 ns    ``gamma[6]``                    +1.78 ns    ``delta_copy[36]``
--4.63 ns    ``gamma[5]``                    +1.78 ns    ``delta_copy[20]``
--4.62 ns    ``gamma[3]``                    +1.78 ns    ``delta_copy[12]``
--4.61 ns    ``gamma[1]``                    +1.78 ns    ``delta_copy[28]``
--4.61 ns    ``gamma[7]``                    +1.78 ns    ``delta_copy[44]``
--4.61 ns    ``gamma[4]``                    +1.82 ns    ``delta[5]``
--4.57 ns    ``gamma[2]``                    +1.82 ns    ``delta[4]``
--4.53 ns    ``locator_length[1]``           +1.84 ns    ``delta_copy[4]``
--4.53 ns    ``locator_length[2]``           +1.88 ns    ``delta[0]``
--4.53 ns    ``locator_length[3]``           +1.91 ns    ``delta_copy[2]``
-==========  ==============================  ==========  ==============================
-
-Below +2.0 ns with variation there are only 24 delta copy and 4 delta
-endpoints. ``make unit-rs_decoder-synth`` reads the files in another
-order and gives +2.17 ns and +1.87 ns for the same RTL. Before the change, 128 window, 128 auxiliary and 249 syndrome
-endpoints were also below +1.5 ns. The iteration needs 50 general
-multipliers (17 for gamma Lambda, 16 for delta B and 17 for delta), about
-150 cells each with both field polynomials, so the decoder remains about
-three times the 6,500 cells of the architecture plan. The slack was found
-without wires, so the iteration logic should still be placed as one
-compact group.
+The figures of the reformulated iteration (cells, area and the worst
+register-to-register slack at 8.695 ns on the slow library) are given by
+``make unit-rs_decoder-synth`` and recorded here once measured. The
+previous iteration, with the discrepancy summed from the new locator in
+each cycle, reached +1.78 ns in that synthesis without wires but -4.24 ns
+on the routed and extracted chip, since its path was about 22 cell
+levels deep.
 
 7  Verification
 ===============
