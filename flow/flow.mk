@@ -23,7 +23,7 @@ export FLOW_RTL
 FLOW_ENV = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_REPORTS=$(CURDIR)/$(FLOW_REPORTS)
 
 .PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-timing flow-power flow-picture \
-        check-floorplan check-floorplan-bad flow-clean FORCE
+        check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad flow-clean FORCE
 
 flow: flow-place flow-timing check-floorplan
 
@@ -193,6 +193,24 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi
 	@grep "FAIL" $(FLOW_LOGS)/check_floorplan_bad.log
+
+# The routed database is held to the same targets, with utilization only
+# reported and every signal wire on Metal1 to Metal5. Sign-off's routing
+# check counts ports, and every signal port here is a bond pad on
+# TopMetal2, so this check holds the signal layers.
+check-floorplan-routed: $(FLOW_RESULTS)/6_final.odb
+	set -o pipefail; $(FLOW_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=routed \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
+
+check-floorplan-routed-bad: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	set -o pipefail; $(FLOW_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/floorplan_bad_layer.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_bad_layer_prepare.log
+	@if $(FLOW_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_BUILD)/bad/floorplan_bad_layer.odb CHECK_STAGE=routed \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_routed_bad.log 2>&1; then \
+	    echo "check-floorplan-routed-bad: the check passed a signal wire on TopMetal1"; exit 1; \
+	fi
+	@grep "FAIL  layers" $(FLOW_LOGS)/check_floorplan_routed_bad.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_STAMPS)

@@ -29,6 +29,8 @@ scan-shift-sim-case:
 
 # Every bad chain file names its fault on a '# fault:' line. The target
 # succeeds only when the check fails on each file and reports that fault.
+# A copy of the small netlist whose group 2 gate stays closed with scan_en
+# low must fail the capture.
 scan-shift-sim-bad:
 	@mkdir -p $(SIMS_BUILD)/scan_bad
 	@status=0; \
@@ -44,6 +46,17 @@ scan-shift-sim-bad:
 	        echo "$@: $$case fails as it must:"; grep -F -- "$$fault" $(SIMS_BUILD)/scan_bad/$$case.log; \
 	    fi; \
 	done; \
+	sed 's/\.GATE(group_enable\[2\])/.GATE(group_select[2])/' tests/cases/scan_small.v \
+	    > $(SIMS_BUILD)/scan_bad/scan_small_no_capture.v; \
+	if $(PYTHON) scripts/scan_shift_sim.py --netlist $(SIMS_BUILD)/scan_bad/scan_small_no_capture.v \
+	    --chains tests/cases/scan_small.chains --build $(SIMS_BUILD)/scan_bad/no_capture \
+	    > $(SIMS_BUILD)/scan_bad/no_capture.log 2>&1; then \
+	    echo "$@: the check passed a group gate closed at capture"; status=1; \
+	elif ! grep -q "group 2: no flop changed at the capture pulse" $(SIMS_BUILD)/scan_bad/no_capture.log; then \
+	    echo "$@: the closed group gate failed without its fault"; status=1; \
+	else \
+	    echo "$@: group 2's gate closed at capture fails as it must"; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl   Floorplan and scan targets on the placed database
+# check_floorplan.tcl   Floorplan, scan and layer targets on a database
 # ============================================================================
 
 set root $::env(FLOW_ROOT)
@@ -111,7 +111,10 @@ set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_area}]
 set text [format "%.1f%% with scan flops (placed %.1f%%, cells %.0f um2, scan %.0f um2, macros %.0f um2)" \
     $utilization $placed_utilization $cell_area $scan_growth $macro_area]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
+if {$routed} {
+    verdict INFO utilization "$text, judged on the placed database only"
+} elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
     verdict FAIL utilization "$text, target $target_utilization +/- $utilization_tolerance%"
 } else {
     verdict PASS utilization $text
@@ -325,26 +328,63 @@ foreach {edge order} $edge_target {
 # Routing layers
 # ----------------------------------------------------------------------------
 
+# Wires are read from the routed database, pad cells and bond pads
+# excluded: their own metal is not wire, and a net that joins only pad cells
+# and bond pads belongs to the pad ring.
+proc wire_shapes_above {wire level} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set count 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer NULL
+        if {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]} {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $level} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc pad_ring_net {net} {
+    if {[llength [$net getITerms]] == 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![string match PAD* [$master getType]] && [$master getName] ne "bondpad_70x70"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
 if {![regexp {Metal\d+-(\S+)} $route_layers -> top_setting] || $top_setting ne $top_signal_layer} {
     verdict FAIL layers "flow routes signals on $route_layers, up to $top_signal_layer expected"
 } else {
-    set high 0
+    set high_nets {}
+    set wired 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-                incr high
-            }
+        if {$wire eq "NULL" || [pad_ring_net $net]} continue
+        incr wired
+        if {[wire_shapes_above $wire $top_level]} {
+            lappend high_nets [$net getName]
         }
     }
-    if {$high} {
-        verdict FAIL layers "$high signal shapes above $top_signal_layer"
+    if {[llength $high_nets]} {
+        verdict FAIL layers "[llength $high_nets] signal nets with wire above $top_signal_layer: [lrange $high_nets 0 4]"
+    } elseif {$wired} {
+        verdict PASS layers "$wired routed signal nets on $route_layers, none above $top_signal_layer"
     } else {
-        verdict PASS layers "signals on $route_layers, none above $top_signal_layer"
+        verdict PASS layers "flow routes signals on $route_layers, no wires yet"
     }
 }
 
@@ -381,9 +421,11 @@ proc clock_group {iterm} {
 # A hop passes through buffers, delay cells and lockup latches, and the last
 # flop reaches its scan_out pad through the test-mode gate and the repeaters
 # of a long wire.
+# Hold repair on a scan input can string a hundred delay cells in series,
+# so the search allows many buffer levels between two scan elements.
 proc scan_successor {net chain} {
     set nets [list $net]
-    for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 400 && [llength $nets]} {incr depth} {
         set next_nets {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -400,7 +442,7 @@ proc scan_successor {net chain} {
                     }
                     continue
                 }
-                if {[regexp {^sg13g2_(buf|dlygate|dllrq|and2)_} $master]} {
+                if {[regexp {^sg13g2_(buf_|dlygate|dllrq_|and2_)} $master]} {
                     foreach term [$inst getITerms] {
                         if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
                             lappend next_nets [$term getNet]

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 
-make lock cases-current || exit 1
+make lock cases-current scan-shift-sim-case scan-shift-sim-bad || exit 1
 
 # Unit benches, the testbench with mutants, the flow run and coverage side by
 # side. Thread counts are pinned so that the four fit the machine's 15 cores.

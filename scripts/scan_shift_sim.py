@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_shift_sim.py   Scan chain flush on the gate-level netlist
+# scan_shift_sim.py   Scan flush and capture on the gate-level netlist
 # ============================================================================
 
 import argparse
@@ -16,6 +16,15 @@ CHAINS = 8
 GROUPS = 4
 CLOCK_PERIOD_NS = 10.0
 CAPTURE_CYCLES = 4
+
+# Capture protocol: 40 ns tester cycles round the capture pulse, every input
+# changed within the first 40% of a cycle
+TESTER_CYCLE_NS = 40.0
+TESTER_SKEW_NS = 12.0
+
+# The capture pulse is as wide as a shift pulse, so scan_en rises after it
+# has ended and falling-edge flops capture with scan_en still low.
+CAPTURE_PULSE_NS = 5.0
 
 # Shifts after the longest chain is full, and the last shifts in which every
 # element is read back
@@ -140,7 +149,18 @@ def patterns(shifts):
     return result
 
 
+def state_lines(netlist, elements, tag, chain, index, indent):
+    references = [gate_sim.reference(netlist.instances[element.name], "Q") for element in elements]
+    lines = [f"{indent}$write(\"{tag} {chain} %0d \", {index});"]
+    for start in range(0, len(references), 32):
+        block = references[start:start + 32]
+        lines.append(f"{indent}$write(\"{'%b' * len(block)}\", {', '.join(block)});")
+    lines.append(f"{indent}$display;")
+    return lines
+
+
 def write_testbench(path, netlist, chains, readable, shifts, pattern):
+    unload = max(length(elements) for elements in chains.values())
     required = ["clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"]
     missing = [port for port in required if port not in netlist.ports]
     if missing:
@@ -164,6 +184,8 @@ def write_testbench(path, netlist, chains, readable, shifts, pattern):
         "",
         "    reg  [0:SHIFTS]   pattern  [0:7];",
         "    reg  [0:SHIFTS-1] observed [0:7];",
+        f"    localparam UNLOAD    = {unload};",
+        "    reg  [0:UNLOAD]   unload   [0:7];",
         "    integer cycle, shift, group, chain;",
         "",
     ]
@@ -181,8 +203,18 @@ def write_testbench(path, netlist, chains, readable, shifts, pattern):
     lines.append(",\n".join(f"        {connection}" for connection in connections))
     lines.append("    );")
     lines.append("")
-    lines.append(f"    always #{CLOCK_PERIOD_NS / 2} clk = ~clk;")
-    lines.append("")
+    lines += [
+        "    // One shift pulse of the 100 MHz test clock",
+        "    task pulse;",
+        "        begin",
+        "            clk = 1'b1;",
+        f"            #{CLOCK_PERIOD_NS / 2};",
+        "            clk = 1'b0;",
+        f"            #{CLOCK_PERIOD_NS / 2};",
+        "        end",
+        "    endtask",
+        "",
+    ]
 
     # Element values of one group, in chain order
     lines.append("    task snapshot;")
@@ -191,19 +223,23 @@ def write_testbench(path, netlist, chains, readable, shifts, pattern):
     for group in range(GROUPS):
         lines.append(f"                {group}: begin")
         for chain in (2 * group, 2 * group + 1):
-            if chain not in readable:
-                continue
-            references = [gate_sim.reference(netlist.instances[element.name], "Q") for element in chains[chain]]
-            lines.append(f"                    $write(\"STATE {chain} %0d \", shift);")
-            for start in range(0, len(references), 32):
-                block = references[start:start + 32]
-                lines.append(f"                    $write(\"{'%b' * len(block)}\", {', '.join(block)});")
-            lines.append("                    $display;")
+            if chain in readable:
+                lines += state_lines(netlist, chains[chain], "STATE", chain, "shift", " " * 20)
         lines.append("                end")
     lines.append("            endcase")
     lines.append("        end")
     lines.append("    endtask")
     lines.append("")
+
+    # Every element, before and after the capture pulse
+    for tag in ("LOADED", "CAPTURED"):
+        lines.append(f"    task dump_{tag.lower()};")
+        lines.append("        begin")
+        for chain in readable:
+            lines += state_lines(netlist, chains[chain], tag, chain, "0", " " * 12)
+        lines.append("        end")
+        lines.append("    endtask")
+        lines.append("")
 
     lines.append("    initial begin")
     for chain in range(CHAINS):
@@ -213,14 +249,16 @@ def write_testbench(path, netlist, chains, readable, shifts, pattern):
         "            scan_in[chain] = pattern[chain][0];",
         "        end",
         "",
-        "        // Capture cycles with scan_en low clear the rotation counter",
-        f"        repeat ({CAPTURE_CYCLES}) @(posedge clk);",
-        "        @(negedge clk) scan_en = 1'b1;",
+        "        // Cycles with scan_en low clear the rotation counter",
+        f"        repeat ({CAPTURE_CYCLES}) pulse;",
+        "        scan_en = 1'b1;",
         "",
         "        // Each group is read and given its next bit in its own low phase",
         "        for (cycle = 0; cycle < 4 * SHIFTS; cycle = cycle + 1) begin",
-        "            @(posedge clk);",
-        f"            #{CLOCK_PERIOD_NS * 0.6};",
+        "            clk = 1'b1;",
+        f"            #{CLOCK_PERIOD_NS / 2};",
+        "            clk = 1'b0;",
+        f"            #{CLOCK_PERIOD_NS * 0.1};",
         "            group = cycle % 4;",
         "            shift = cycle / 4;",
         "            for (chain = 2 * group; chain < 2 * group + 2; chain = chain + 1) begin",
@@ -232,10 +270,47 @@ def write_testbench(path, netlist, chains, readable, shifts, pattern):
         "            for (chain = 2 * group; chain < 2 * group + 2; chain = chain + 1) begin",
         "                scan_in[chain] = pattern[chain][shift + 1];",
         "            end",
+        f"            #{CLOCK_PERIOD_NS * 0.4};",
         "        end",
         "",
         "        for (chain = 0; chain < 8; chain = chain + 1) begin",
         "            $display(\"OUT %0d %b\", chain, observed[chain]);",
+        "        end",
+        "",
+        "        // Capture: one 40 ns tester cycle each side of the pulse, inputs",
+        f"        // changed {TESTER_SKEW_NS:g} ns into a cycle, outputs strobed at its end",
+        f"        #{TESTER_SKEW_NS - CLOCK_PERIOD_NS};",
+        "        scan_en = 1'b0;",
+        f"        #{TESTER_CYCLE_NS - TESTER_SKEW_NS};",
+        "        dump_loaded;",
+        "        clk = 1'b1;",
+        f"        #{CAPTURE_PULSE_NS};",
+        "        clk = 1'b0;",
+        "        #1;",
+        "        dump_captured;",
+        f"        #{TESTER_SKEW_NS - CAPTURE_PULSE_NS - 1};",
+        "        scan_en = 1'b1;",
+        f"        #{TESTER_CYCLE_NS - TESTER_SKEW_NS - 1};",
+        "        for (chain = 0; chain < 8; chain = chain + 1) begin",
+        "            unload[chain][0] = scan_out[chain];",
+        "        end",
+        "        #1;",
+        "",
+        "        // Unload at 100 MHz from group 0, each group read after its pulse",
+        "        for (cycle = 0; cycle < 4 * UNLOAD; cycle = cycle + 1) begin",
+        "            clk = 1'b1;",
+        f"            #{CLOCK_PERIOD_NS / 2};",
+        "            clk = 1'b0;",
+        f"            #{CLOCK_PERIOD_NS * 0.1};",
+        "            group = cycle % 4;",
+        "            shift = cycle / 4;",
+        "            for (chain = 2 * group; chain < 2 * group + 2; chain = chain + 1) begin",
+        "                unload[chain][shift + 1] = scan_out[chain];",
+        "            end",
+        f"            #{CLOCK_PERIOD_NS * 0.4};",
+        "        end",
+        "        for (chain = 0; chain < 8; chain = chain + 1) begin",
+        "            $display(\"UNLOAD %0d %b\", chain, unload[chain]);",
         "        end",
         "        $display(\"SIMULATION END\");",
         "        $finish;",
@@ -314,6 +389,27 @@ def judge_state(chain, elements, states, pattern, faults):
         faults.append(f"{len(wrong) - 10} more elements hold wrong bits")
 
 
+def judge_capture(chain, elements, loaded, captured, unload, faults):
+    """The unload after capture must give every flop's captured value, chain end first."""
+    flops = [index for index, element in enumerate(elements) if element.kind == "flop"]
+    if len(loaded) != len(elements) or len(captured) != len(elements):
+        faults.append("the state around the capture pulse was not recorded")
+        return 0
+    wrong = []
+    for bit, index in enumerate(reversed(flops)):
+        if bit >= len(unload):
+            wrong.append(f"unload ended after {len(unload)} bits")
+            break
+        if unload[bit] != captured[index]:
+            wrong.append(f"unload bit {bit} is {unload[bit]}, position {index} "
+                         f"({elements[index].name}) captured {captured[index]}")
+    for text in wrong[:10]:
+        faults.append(text)
+    if len(wrong) > 10:
+        faults.append(f"{len(wrong) - 10} more unload bits differ from the captured state")
+    return sum(1 for index in flops if captured[index] in "01" and captured[index] != loaded[index])
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -348,6 +444,9 @@ def main():
 
     simulated = False
     observed = {}
+    unloads = {}
+    around = {"LOADED": {}, "CAPTURED": {}}
+    changed = {}
     states = {chain: {} for chain in range(CHAINS)}
     longest = max((length(elements) for elements in chains.values()), default=0)
     shifts = longest + MARGIN
@@ -368,6 +467,10 @@ def main():
                 fields = line.split()
                 if len(fields) == 3 and fields[0] == "OUT":
                     observed[int(fields[1])] = fields[2].lower()
+                elif len(fields) == 3 and fields[0] == "UNLOAD":
+                    unloads[int(fields[1])] = fields[2].lower()
+                elif len(fields) == 4 and fields[0] in around:
+                    around[fields[0]][int(fields[1])] = fields[3].lower()
                 elif len(fields) == 4 and fields[0] == "STATE":
                     states[int(fields[1])][int(fields[2])] = fields[3].lower()
             for chain in range(CHAINS):
@@ -377,14 +480,25 @@ def main():
                 judge_output(chain, chains[chain], observed[chain], pattern[chain], shifts, chain_faults[chain])
                 if chain in readable:
                     judge_state(chain, chains[chain], states[chain], pattern[chain], chain_faults[chain])
+                    if chain not in unloads:
+                        chain_faults[chain].append("no unload after capture was recorded")
+                        continue
+                    changed[chain] = judge_capture(chain, chains[chain], around["LOADED"].get(chain, ""),
+                                                   around["CAPTURED"].get(chain, ""), unloads[chain],
+                                                   chain_faults[chain])
+            # A group whose flops all kept their loaded bits saw no capture pulse.
+            for group in range(GROUPS):
+                members = [chain for chain in (2 * group, 2 * group + 1) if chain in changed]
+                if members and sum(changed[chain] for chain in members) == 0:
+                    faults.append(f"group {group}: no flop changed at the capture pulse")
 
     print()
-    print("chain  group  length  lockups  result")
+    print("chain  group  length  lockups  captured  result")
     for chain in range(CHAINS):
         elements = chains[chain]
         lockups = sum(1 for element in elements if element.kind == "lockup")
         result = "PASS" if simulated and not chain_faults[chain] else "FAIL"
-        print(f"{chain:<5}  {chain // 2:<5}  {length(elements):<6}  {lockups:<7}  {result}")
+        print(f"{chain:<5}  {chain // 2:<5}  {length(elements):<6}  {lockups:<7}  {changed.get(chain, '-'):<8}  {result}")
     print()
 
     count = len(faults)
@@ -396,7 +510,8 @@ def main():
             count += 1
     if not simulated and not count:
         count = 1
-    print(f"{shifts} shifts of every chain at {CLOCK_PERIOD_NS:g} ns, {time.time() - started:.1f} s")
+    print(f"{shifts} shifts of every chain at {CLOCK_PERIOD_NS:g} ns, a capture pulse between "
+          f"{TESTER_CYCLE_NS:g} ns tester cycles and an unload, {time.time() - started:.1f} s")
     if count:
         print(f"SCAN SHIFT FAIL ({count} faults)")
         return 1

@@ -47,6 +47,8 @@ own_checks=(
     "check-hold-area:hold_buffer_area"
     "check-utilization:core_utilization"
     "check-floorplan:scan_chain_floorplan"
+    "check-floorplan-routed:routed_floorplan"
+    "check-floorplan-routed-bad:routed_floorplan"
     "scan-shift-sim:scan_shift_simulation"
     "reset-x-sim:reset_x_simulation"
 )

@@ -84,9 +84,11 @@ Step  Time         Action
 ====  ===========  ==============================================================
 1     0            last shift pulse of the load (any group)
 2     0 to 40 ns   ``clk`` held low for one tester cycle; ``scan_en`` falls
-3     40 ns        capture pulse, which reaches all four groups together
-4     40 to 80 ns  ``clk`` held low for one tester cycle; ``scan_en`` rises;
-                   the captured chain ends are strobed on ``scan_out``
+3     40 ns        capture pulse, 5 ns wide like a shift pulse, which reaches
+                   all four groups together
+4     40 to 80 ns  ``clk`` low after the pulse; ``scan_en`` rises once the
+                   pulse has ended; the captured chain ends are strobed on
+                   ``scan_out``
 5     80 ns        first shift pulse of the unload, on group 0
 6     90 ns on     shift at 100 MHz, groups 1, 2, 3, 0 and so on
 ====  ===========  ==============================================================
@@ -95,8 +97,10 @@ The rotation counter is cleared while ``scan_en`` is low, so the first
 pulse after ``scan_en`` rises always reaches group 0. Every input,
 ``scan_en`` included, changes within the first 16 ns after the tester
 cycle starts (40% of 40 ns), and every output is strobed at its end, with
-10 pF on each output pad. ``test_mode`` and ``rst_n`` are static during
-the pattern. The capture constraints (``cardston_capture.sdc``) time
+10 pF on each output pad. ``scan_en`` must not rise while the capture
+pulse is high, or a flop that captures on the falling edge would shift in
+place of capturing. ``test_mode`` and ``rst_n`` are static during the
+pattern. The capture constraints (``cardston_capture.sdc``) time
 ``clk`` at a 40 ns period with these budgets.
 
 4  Result clock

@@ -23,8 +23,12 @@ set_case_analysis 1 [list [get_ports test_mode] [pad_core_pin test_mode]]
 # Test clock
 # ----------------------------------------------------------------------------
 
-set test_period 10.0
-create_clock -name clk -period $test_period [get_ports clk]
+# Stuck-at capture: the tester holds clk for one 40 ns cycle on each side of
+# the capture pulse, so every capture path and port is timed on that cycle.
+# The pulse is as wide as a shift pulse, so scan_en can rise after it ends.
+set test_period 40.0
+set capture_pulse 5.0
+create_clock -name clk -period $test_period -waveform [list 0.0 $capture_pulse] [get_ports clk]
 
 # ----------------------------------------------------------------------------
 # Clock multiplexers
@@ -60,7 +64,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
-# Every port, 40% of the test clock period
+# Every port, 40% of the tester cycle
 # ----------------------------------------------------------------------------
 
 set tester_budget [expr {0.4 * $test_period}]

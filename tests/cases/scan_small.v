@@ -134,7 +134,7 @@ module cardston (clk, rst_n, pix_clk, pix_fval, pix_lval, pix_data, res_clk, res
   // Capture data
   // ------------------------------------------------------------------------
 
-  sg13g2_nand2_1 u_capture (.A(\u_core.u_input.line_count[0] ), .B(\u_core.u_result.byte_count[4] ), .Y(capture_data));
+  sg13g2_nand2_1 u_capture (.A(\u_core.u_input.line_count[0] ), .B(chain_out[7]), .Y(capture_data));
 
   // ------------------------------------------------------------------------
   // Chains 0 and 1, group 0
