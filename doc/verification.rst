@@ -164,7 +164,7 @@ decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
                sampled and its settings are written. After ``res_ready`` rises
                the QR symbol decodes with its own settings, then the Data
                Matrix symbol, during which ``res_ready`` falls for 2 us and at
-               most three more bytes arrive. Blocks with up to t errors are
+               most four more bytes arrive. Blocks with up to t errors are
                corrected, and blocks with t + 1 and more are flagged and sent
                unchanged, in both fields. The shear window is captured and
                its finder results are checked. The dm_blocks symbol is then
@@ -255,11 +255,14 @@ proven unless a later change is named.
 ==========================================  ===================================================
 Survivor                                    Likely reason
 ==========================================  ===================================================
-result FIFO entries never reset             an entry is written before it is read
+result FIFO entries never reset             no input sequence can observe it (section 5.1)
 ``front_state == FRONT_LOCATE`` stuck at 1  ``locate_done`` rises only in the locate state
 in the decoder's handover
 result clock multiplexer test input stuck   the result clock is used in test mode only by
-at 1                                        the scan chains, which are not inserted yet
+at 1                                        the scan chains, which are not inserted yet. The
+                                            multiplexer itself was removed when the result
+                                            clock moved into the result port, for the clock
+                                            structure, and the mutant no longer exists.
 QR walk's ``row_count`` never reset         every walk start loads it before it is used
 COL collar's ``bist_run`` stuck at 1        in its access enable. No run left COL out of a
                                             test, which the diagnostic test of 0xA5C does
@@ -273,6 +276,47 @@ COL collar's ``bist_run`` stuck at 1        in its access enable. No run left CO
 The decoder run was seen to fail against a copy of the cases with one
 expected result byte changed, and against a copy of the RTL in which
 ``res_last`` is held low.
+
+5.1  Reset of the result FIFO entries
+-------------------------------------
+
+The reset of the result port's FIFO entries by ``result_rst_n`` cannot
+be observed at the pins in functional or BIST mode, so no bench can
+catch the mutant that removes it. The entries are read in two places
+only. The output registers load the entry at the read pointer when
+``read_enable`` is high, which needs the read pointer to differ from the
+write pointer that the result side holds. The symbol counter reads the
+last flag of the entry behind the read pointer that the core side sees,
+and only when that pointer has moved on by one (``byte_left``).
+
+After a reset of the result side, the output registers read only
+entries written after it, for the reasons below.
+
+1. When ``result_rst_n`` asserts, the read pointer, the result side's
+   copy of the write pointer and its synchronizers are cleared, and the
+   divider is held low, so the result clock stops until the release.
+2. The write side sees the result side's alive flag fall at the second
+   ``clk`` edge (the third if a stage misses) and then holds its write
+   pointer at zero. It takes no byte while it does not see that flag, so
+   the pointer moves again only with bytes written after the reset.
+3. The reset lasts at least eight ``clk`` cycles, and the result side
+   samples the write pointer first at the second ``clk`` edge after the
+   release, so it finds the pointer at zero. From then on every step of
+   the pointer that it sees belongs to a byte written after the reset,
+   and the read pointer never passes that pointer.
+
+A reset of ``rst_n`` alone does not clear the entries in the design or
+in the mutant. For the symbol counter, the read pointer and the alive
+flag fall together when ``result_rst_n`` asserts and pass synchronizers
+of the same length, so in simulation ``byte_left`` is low at the edge at
+which the core side sees the pointer jump to zero, and later steps
+follow reads of written entries. In silicon the two synchronizers can
+resolve on different edges, and one count can then come from an entry
+that the reset has just cleared or, in the mutant, from a stale one.
+Those counts are among those that the result port's specification
+leaves open around a reset of the result side alone (section 5 of the
+result port). The entries' reset pins can be observed only through the
+scan chains, which the RTL bench does not have.
 
 Note that a 57 x 57 symbol at 45 degrees takes 1,657 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
@@ -522,5 +566,8 @@ common to all collars, so no single test can fail some memories and pass
 the others, and the two halves of the memories are tested in turn, one
 normally and one in the diagnostic test. The soft resets are tested at
 the shortest pulse that the host can make with two ring frames (5.6 us),
-which is longer than their minimum lengths. The scan chain check is
+which is longer than their minimum lengths. The minimum lengths (eight
+``clk`` cycles for the core soft reset, 40 ns for the pixel soft reset)
+are tested in the clock control unit bench, with a result port behind
+its resets. The scan chain check is
 trivial before scan insertion and was not run on a netlist.

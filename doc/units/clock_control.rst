@@ -72,7 +72,7 @@ Two groups never rise within 10 ns of each other at 100 MHz, and every
 group pulse is a full half period wide.
 
 3.1  Scan protocol
------------------
+------------------
 
 The tester drives ``clk`` at 100 MHz while ``scan_en`` is high, so each
 group shifts once in every 40 ns and the groups rise 10 ns apart. A
@@ -185,10 +185,13 @@ Before scan insertion the core connects ``scan_in`` straight to
 ===============
 
 The bench ``tests/unit/cardston_core/clock_control_tb.v`` (target
-``unit-cardston_core``) runs ``clock_control`` alone, with ``clk`` at
-115 MHz in functional mode and 100 MHz in test modes. The runs below
-pass in Icarus 13 and in Verilator 5 with the sign-off command's cell
-models.
+``unit-cardston_core``) runs ``clock_control`` with a ``result_port``
+clocked by ``clk_group[3]`` and reset by ``core_rst_n`` and
+``result_rst_n``, as in the core, with ``clk`` at 115 MHz in functional
+mode and 100 MHz in test modes. Each soft reset request rises just after
+a ``clk`` edge, as from its ring register, and lasts exactly its minimum
+length. A source offers counting bytes to the result port throughout.
+The runs below pass in Icarus 13.
 
 ===================================  ==================================================  ======
 Run                                  Checks                                              Result
@@ -197,9 +200,13 @@ Run                                  Checks                                     
                                      edges
 Functional mode, 100 cycles          100 edges on each group, 50 on ``res_clk``,         pass
                                      ``scan_out`` low
-Core soft reset for one cycle        ``core_rst_n`` and ``result_rst_n`` only, release   pass
-                                     after two edges
-Pixel soft reset for one cycle       ``pixel_rst_n`` only, release after two edges       pass
+Soft resets, 12 runs at random       core soft reset (8 ``clk`` cycles), pixel soft      pass
+points                               reset (40 ns) and both: each reset output asserts
+                                     at once and is released at the second edge of its
+                                     clock, the ring resets stay released,
+                                     ``result_ready`` low during the core reset, the
+                                     byte offered in the first cycle after it is the
+                                     first received, 521 bytes in order
 Shift mode, 400 cycles               100 edges a group, closest edges 10.00 ns, every    pass
                                      pulse 5.00 ns, order 0 1 2 3, ``res_clk`` still,
                                      ``scan_out`` follows the chains
@@ -209,21 +216,22 @@ Clock multiplexers, every run        each domain clock follows its source       
 ===================================  ==================================================  ======
 
 The bench was run against a broken copy in which the group enable
-decoded only the low bit of the counter. It failed.
+decoded only the low bit of the counter. It failed. It also failed with
+the result reset synchronizer fed by ``rst_n`` alone (the core resets
+were not held together), and with a result port whose ``result_ready``
+ignores the result side's alive flag (bytes out of order after a soft
+reset).
 
 The chip bench ``tests/unit/cardston_core/cardston_core_tb.v`` checks at
 the pads that ``scan_out`` is low in functional mode and follows
 ``scan_in`` through the zero-length chains in test mode, and that
 ``res_clk`` runs in functional mode and stops in test mode. It passes.
 
-The unit bench also passes in Verilator 5 from random start states
-(seeds 1 to 3).
-
 8  Synthesis
 ============
 
 ``clock_control`` synthesizes with Yosys and the slow corner Liberty to
-68 cells (1,121 um2): 13 flip-flops, five clock gates, three clock
+51 cells (1,016 um2): 12 flip-flops, four clock gates, two clock
 multiplexers and the reset and scan output logic. The only
-register-to-register path, the rotation counter, has 7.85 ns of slack at
-8.695 ns in OpenSTA without wires or clock tree.
+register-to-register path, the rotation counter, has 7.939 ns of slack
+at 8.695 ns in OpenSTA without wires or clock tree.
