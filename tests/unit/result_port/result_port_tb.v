@@ -113,6 +113,23 @@ module result_port_tb;
         edges_since_fall = 0;
     end
 
+    // keeps the largest value seen and fails one above its limit
+    task track_figure;
+        inout integer    most;
+        input integer    value;
+        input integer    limit;
+        input [8*48-1:0] what;
+        begin
+            if (value > most) begin
+                most = value;
+            end
+            if (value > limit) begin
+                $display("ERROR cycle %0d: %0s %0d, limit %0d", cycle, what, value, limit);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     task take_byte;
         begin
             if (resync) begin
@@ -149,14 +166,7 @@ module result_port_tb;
         end
         if (res_valid) begin
             if (!res_ready) begin
-                if (edges_since_fall >= 5) begin
-                    $display("ERROR cycle %0d: byte at rising edge %0d after res_ready fell",
-                             cycle, edges_since_fall);
-                    errors = errors + 1;
-                end
-                if (edges_since_fall > most_after_fall) begin
-                    most_after_fall = edges_since_fall;
-                end
+                track_figure(most_after_fall, edges_since_fall, 4, "rising edge of a byte after res_ready fell");
             end
             take_byte;
         end
@@ -335,13 +345,7 @@ module result_port_tb;
                 #0.1;
                 ready_wait = ready_wait + 1;
             end
-            if (ready_wait > most_ready_wait) begin
-                most_ready_wait = ready_wait;
-            end
-            if (ready_wait > 6) begin
-                $display("ERROR cycle %0d: result_ready rose %0d cycles after a reset", cycle, ready_wait);
-                errors = errors + 1;
-            end
+            track_figure(most_ready_wait, ready_wait, 6, "cycles to result_ready after a reset");
             if (!result_valid) begin
                 $display("ERROR cycle %0d: no byte offered after a reset", cycle);
                 errors = errors + 1;
@@ -353,13 +357,7 @@ module result_port_tb;
                 errors = errors + 1;
             end
             source_rate = rate_before;
-            if (valid_after_core > most_valid_after_core) begin
-                most_valid_after_core = valid_after_core;
-            end
-            if (valid_after_core > 4) begin
-                $display("ERROR cycle %0d: %0d bytes left after a core reset", cycle, valid_after_core);
-                errors = errors + 1;
-            end
+            track_figure(most_valid_after_core, valid_after_core, 4, "bytes after a core reset");
         end
     endtask
 
