@@ -350,17 +350,19 @@ delays.
 
 The insertion delay of a sink is the late arrival of the rising
 transition at its clock pin, counted from the edge at the clock pad that
-causes it. The pixel and result registers capture on the falling edge of
-their clock, so their delay counts from that edge. The result clock's
-delay includes the divider register and the result gate. The output pad
-is not part of it. Skew is the spread (maximum minus minimum) of the
+causes it. The pixel registers capture on the falling edge of
+``pix_clk``, so their delay counts from that edge. The result registers
+are rising-edge registers behind the half-rate gate, and their delay
+counts from the ``clk`` edge that the gate passes. The output pad is not
+part of it. Skew is the spread (maximum minus minimum) of the
 insertion delay over the sinks of a domain or group.
 
 In shift mode a group is every sink of the clock defined on the group
 gate's output (``shift_g0`` to ``shift_g3``). Its sinks include the
-pixel, ring and result registers that their clock multiplexers move to
-groups 0, 1 and 3 in test mode. The rotation counter and the result
-divider stay on the root and belong to no group.
+pixel and ring registers that their clock multiplexers move to the
+branch of their band in test mode, and the result registers behind the
+half-rate gate in group 3. The rotation counter stays on the root and
+belongs to no group.
 
 The check fails on a missing database or SPEF, a SPEF older than the
 database or one that leaves a core net without parasitics, a clock or

@@ -50,10 +50,13 @@ is high inside it.
 ==============
 
 ``res_data``, ``res_valid`` and ``res_last`` change on the falling edge
-of ``res_clk`` and are sampled by the host on its rising edge. They are
-valid at most 6.7 ns after the falling edge at the pins. A byte is taken
+of ``res_clk`` and are sampled by the host on its rising edge. At the
+pins they are valid 6.7 ns before that rising edge, so at most 2.0 ns
+(8.695 - 6.7 ns) after the falling edge. A byte is taken
 on every rising edge of ``res_clk`` with ``res_valid`` high. After
-``res_ready`` falls, at most four more bytes are sent.
+``res_ready`` falls, at most four more bytes are sent. ``res_clk`` stops
+low while ``rst_n`` or the core soft reset holds the result side in
+reset, and in test modes.
 
 4  Configuration ring
 =====================

@@ -89,7 +89,8 @@ Wrapper                    Kit cell
 ``sram_256x16``            RM_IHPSG13_1P_256x16_c2_bm_bist, with clock gate
 ``clock_gate``             sg13g2_slgcp_1
 ``clock_mux``              sg13g2_mux2_2
-``lockup_latch``           sg13g2_dlhq_1
+``lockup_latch``           sg13g2_dllrq_1, reset tied high, the cell that scan
+                           stitching places between chains
 ``synchronizer``           two sg13g2_dfrbpq_1 in series
 ``reset_synchronizer``     two sg13g2_dfrbpq_1 in series, asynchronous assert
 =========================  ===================================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// lockup_latch.v   Scan lockup latch, transparent while clock high
+// lockup_latch.v   Scan lockup latch, transparent while clock low
 // ============================================================================
 
 module lockup_latch (
@@ -8,10 +8,11 @@ module lockup_latch (
     output wire data_out
 );
 
-    sg13g2_dlhq_1 u_cell (
-        .GATE (clk),
-        .D    (data_in),
-        .Q    (data_out)
+    sg13g2_dllrq_1 u_cell (
+        .GATE_N  (clk),
+        .D       (data_in),
+        .RESET_B (1'b1),
+        .Q       (data_out)
     );
 
 endmodule

@@ -151,8 +151,9 @@ Reset               Asserted by                Clears                           
                                                                                    the soft reset
 ``result_rst_n``    ``rst_n``, core soft       result side of the result port,     as ``core_rst_n``
                     reset                      released on ``clk_group[3]``
-``pixel_rst_n``     ``rst_n``, pixel soft      pixel capture and FIFO write side   100 ns, or 40 ns
-                    reset                                                          for the soft reset
+``pixel_rst_n``     ``rst_n``, pixel soft      pixel capture and FIFO write side   100 ns, or one
+                    reset                                                          ``pix_clk`` cycle
+                                                                                   for the soft reset
 ``ring_rst_n``      ``rst_n``                  ring frame and response shifters    100 ns
 ==================  =========================  ==================================  ===================
 
@@ -166,8 +167,9 @@ cycles of the result clock. Its synchronizers see it in two, and the
 result port's own crossing needs four result clock cycles of reset on
 each side, so that each side's synchronizer samples the other side's
 alive flag low (section 5 of the result port). The pixel soft reset must
-last two ``pix_clk`` cycles, so that the synchronizer of that domain sees
-it. The host holds
+last one ``pix_clk`` cycle, as the input unit states, since it asserts
+the pixel domain's reset asynchronously and the synchronizer then holds
+it for two more edges. The host holds
 each soft reset for at least one frame and gap (5.6 us), which is far
 longer. The release handshake between both sides of the pixel FIFO is
 described with the input unit.

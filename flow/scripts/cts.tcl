@@ -54,12 +54,15 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 
 # ----------------------------------------------------------------------------
-# Group balance
+# Group drivers and root registers
 # ----------------------------------------------------------------------------
 
+# Each group's tree covers its own band, so the groups are not balanced by
+# delay ahead of their gates. Only the root registers are brought to the
+# groups' mean, since in capture mode they are port registers of scan_en.
 drive_group_gates
 estimate_parasitics -placement
-balance_groups clk
+report_groups [group_stats [group_members] clk] tree
 balance_root clk
 detailed_placement
 estimate_parasitics -placement

@@ -20,9 +20,10 @@ global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Clock bands and scan chains
 # ----------------------------------------------------------------------------
 
+source $root/flow/scripts/clock_bands.tcl
 source $root/flow/scripts/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
