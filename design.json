@@ -50,6 +50,7 @@
     "rtl/rs_xor_sum.v",
     "rtl/sampler_gather.v",
     "rtl/sampler_interpolator.v",
+    "rtl/sampler_group_register.v",
     "rtl/sampler_planner.v",
     "rtl/sampler_projection.v",
     "rtl/sampler_reciprocal_table.v",

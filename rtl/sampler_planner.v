@@ -119,24 +119,21 @@ module sampler_planner #(
     // ------------------------------------------------------------------------
 
     reg  [LANES-1:0]       plan_valid;
-    reg  [11*LANES-1:0]    plan_x;
-    reg  [11*LANES-1:0]    plan_y;
-    reg  [6*LANES-1:0]     plan_row;
-    reg  [6*LANES-1:0]     plan_column;
-    reg  [5*LANES-1:0]     plan_chosen_x;
-    reg  [6*LANES-1:0]     plan_chosen_y;
-    reg  [LANES*LANES-1:0] plan_cross;
-    reg  [LANES-1:0]       plan_first;
+    wire [11*LANES-1:0]    plan_x;
+    wire [11*LANES-1:0]    plan_y;
+    wire [6*LANES-1:0]     plan_row;
+    wire [6*LANES-1:0]     plan_column;
+    wire [5*LANES-1:0]     plan_chosen_x;
+    wire [6*LANES-1:0]     plan_chosen_y;
+    wire [LANES*LANES-1:0] plan_cross;
+    wire [LANES-1:0]       plan_first;
 
-    reg  [LANES-1:0]       skid_lane_valid;
-    reg  [11*LANES-1:0]    skid_x;
-    reg  [11*LANES-1:0]    skid_y;
-    reg  [6*LANES-1:0]     skid_row;
-    reg  [6*LANES-1:0]     skid_column;
-    reg  [5*LANES-1:0]     skid_chosen_x;
-    reg  [6*LANES-1:0]     skid_chosen_y;
-    reg  [LANES*LANES-1:0] skid_cross;
-    reg  [LANES-1:0]       skid_first;
+    // 46 bits a lane, and a cross flag for every other lane and itself
+    localparam GROUP_WIDTH = LANES * (LANES + 46);
+
+    wire [GROUP_WIDTH-1:0] arriving_group;
+    wire [GROUP_WIDTH-1:0] skid_group;
+    wire [LANES-1:0]       skid_lane_valid;
 
     reg  [4:0]  planned_x0;
     reg  [5:0]  planned_y0;
@@ -422,7 +419,12 @@ module sampler_planner #(
     // decision comes late and a data multiplexer on it would load the
     // decision with about a hundred inputs. The data is not cleared at a
     // symbol start, since plan_valid already discards it.
-    wire plan_clock;
+    wire                   plan_clock;
+    wire [GROUP_WIDTH-1:0] plan_source;
+
+    assign arriving_group = {position_x, position_y, position_row, position_column,
+                             arriving_chosen_x, arriving_chosen_y, arriving_cross, arriving_first};
+    assign plan_source = skid_valid ? skid_group : arriving_group;
 
     clock_gate u_plan_gate (
         .clk         (clk),
@@ -431,62 +433,27 @@ module sampler_planner #(
         .gated_clock (plan_clock)
     );
 
-    always @(posedge plan_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            plan_x <= {11*LANES{1'b0}};
-            plan_y <= {11*LANES{1'b0}};
-            plan_row <= {6*LANES{1'b0}};
-            plan_column <= {6*LANES{1'b0}};
-            plan_chosen_x <= {5*LANES{1'b0}};
-            plan_chosen_y <= {6*LANES{1'b0}};
-            plan_cross <= {LANES*LANES{1'b0}};
-            plan_first <= {LANES{1'b0}};
-        end else if (skid_valid) begin
-            plan_x <= skid_x;
-            plan_y <= skid_y;
-            plan_row <= skid_row;
-            plan_column <= skid_column;
-            plan_chosen_x <= skid_chosen_x;
-            plan_chosen_y <= skid_chosen_y;
-            plan_cross <= skid_cross;
-            plan_first <= skid_first;
-        end else begin
-            plan_x <= position_x;
-            plan_y <= position_y;
-            plan_row <= position_row;
-            plan_column <= position_column;
-            plan_chosen_x <= arriving_chosen_x;
-            plan_chosen_y <= arriving_chosen_y;
-            plan_cross <= arriving_cross;
-            plan_first <= arriving_first;
-        end
-    end
+    sampler_group_register #(
+        .WIDTH (GROUP_WIDTH)
+    ) u_plan_register (
+        .clk   (plan_clock),
+        .rst_n (rst_n),
+        .load  (1'b1),
+        .data  (plan_source),
+        .value ({plan_x, plan_y, plan_row, plan_column, plan_chosen_x, plan_chosen_y, plan_cross, plan_first})
+    );
 
     // The skid data follows every transfer, so only its valid flag waits
     // for the planner's decision.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skid_lane_valid <= {LANES{1'b0}};
-            skid_x <= {11*LANES{1'b0}};
-            skid_y <= {11*LANES{1'b0}};
-            skid_row <= {6*LANES{1'b0}};
-            skid_column <= {6*LANES{1'b0}};
-            skid_chosen_x <= {5*LANES{1'b0}};
-            skid_chosen_y <= {6*LANES{1'b0}};
-            skid_cross <= {LANES*LANES{1'b0}};
-            skid_first <= {LANES{1'b0}};
-        end else if (transfer) begin
-            skid_lane_valid <= position_valid;
-            skid_x <= position_x;
-            skid_y <= position_y;
-            skid_row <= position_row;
-            skid_column <= position_column;
-            skid_chosen_x <= arriving_chosen_x;
-            skid_chosen_y <= arriving_chosen_y;
-            skid_cross <= arriving_cross;
-            skid_first <= arriving_first;
-        end
-    end
+    sampler_group_register #(
+        .WIDTH (GROUP_WIDTH + LANES)
+    ) u_skid_register (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .load  (transfer),
+        .data  ({position_valid, arriving_group}),
+        .value ({skid_lane_valid, skid_group})
+    );
 
     // ------------------------------------------------------------------------
     // Issue stage

@@ -24,6 +24,7 @@ SOURCES = [
     "rtl/sampler_setup.v",
     "rtl/sampler_projection.v",
     "rtl/sampler_reciprocal_table.v",
+    "rtl/sampler_group_register.v",
     "rtl/sampler_planner.v",
     "rtl/sampler_interpolator.v",
     "rtl/sampler_gather.v",
