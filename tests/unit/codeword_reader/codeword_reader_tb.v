@@ -202,30 +202,18 @@ module codeword_reader_tb;
     // Ring and sampler tasks
     // ------------------------------------------------------------------------
 
-    task register_write;
+    `include "tests/unit/common/register_access.vh"
+
+    // A write to START0 or START1 marks the start of a symbol. The mark is
+    // the write's own cycle, one before write_register returns.
+    task command_write;
         input [7:0]  address;
         input [31:0] data;
         begin
-            @(negedge clk);
-            reg_write      = 1'b1;
-            reg_address    = address;
-            reg_write_data = data;
+            write_register(address, data);
             if (address == 8'h02 || address == 8'h03) begin
-                last_start = cycle;
+                last_start = cycle - 1;
             end
-            @(negedge clk);
-            reg_write = 1'b0;
-        end
-    endtask
-
-    task register_read;
-        input  [7:0]  address;
-        output [31:0] data;
-        begin
-            @(negedge clk);
-            reg_address = address;
-            #1;
-            data = reg_read_data;
         end
     endtask
 
@@ -321,11 +309,11 @@ module codeword_reader_tb;
                     fill_buffer(a, b, c);
                 end
                 8'h02: begin
-                    register_write(a[7:0], b);
+                    command_write(a[7:0], b);
                 end
                 8'h03: begin
                     polls = 0;
-                    register_read(a[7:0], value);
+                    read_register(a[7:0], value);
                     while ((value & b) != c) begin
                         polls = polls + 1;
                         if (polls > 400000) begin
@@ -334,11 +322,11 @@ module codeword_reader_tb;
                             errors = errors + 1;
                             $finish;
                         end
-                        register_read(a[7:0], value);
+                        read_register(a[7:0], value);
                     end
                 end
                 8'h04: begin
-                    register_read(a[7:0], value);
+                    read_register(a[7:0], value);
                     if ((value & b) != c) begin
                         $display("ERROR command %0d: register %0h is %h, expected %h under %h",
                                  index - 1, a, value, c, b);

@@ -202,29 +202,7 @@ module finder_tb;
     // Ring and pixel drivers
     // ------------------------------------------------------------------------
 
-    task write_register;
-        input [7:0]  address;
-        input [31:0] data;
-        begin
-            @(negedge clk);
-            reg_write = 1'b1;
-            reg_address = address;
-            reg_write_data = data;
-            @(negedge clk);
-            reg_write = 1'b0;
-        end
-    endtask
-
-    task read_register;
-        input  [7:0]  address;
-        output [31:0] data;
-        begin
-            @(negedge clk);
-            reg_address = address;
-            #1;
-            data = reg_read_data;
-        end
-    endtask
+    `include "tests/unit/common/register_access.vh"
 
     integer seed;
 

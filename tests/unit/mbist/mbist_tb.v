@@ -374,30 +374,18 @@ module mbist_tb;
     integer errors;
     integer cycles;
 
-    task write_register;
-        input [7:0]  address;
-        input [31:0] data;
-        begin
-            @(negedge clk);
-            reg_write      = 1'b1;
-            reg_address    = address;
-            reg_write_data = data;
-            @(negedge clk);
-            reg_write = 1'b0;
-        end
-    endtask
+    `include "tests/unit/common/register_access.vh"
 
     task expect_register;
         input [7:0]      address;
         input [31:0]     expected;
         input [8*40-1:0] message;
+        reg   [31:0]     value;
         begin
-            @(negedge clk);
-            reg_address = address;
-            #1;
-            if (reg_read_data !== expected) begin
+            read_register(address, value);
+            if (value !== expected) begin
                 errors = errors + 1;
-                $display("FAIL %0s: register %h reads %h, expected %h", message, address, reg_read_data, expected);
+                $display("FAIL %0s: register %h reads %h, expected %h", message, address, value, expected);
             end
         end
     endtask

@@ -97,7 +97,7 @@ def run_lanes(build, lanes, sources):
     directory = os.path.join(build, "lanes%d" % lanes)
     expected = write_cases(directory, lanes)
     binary = os.path.join(directory, "bench.vvp")
-    compile_command = ["iverilog", "-g2005", "-o", binary,
+    compile_command = ["iverilog", "-g2005", "-I", ROOT, "-o", binary,
                        "-P", "tb_perspective_sampler.LANES=%d" % lanes,
                        "-P", "tb_perspective_sampler.CASES=%d" % len(expected),
                        BENCH] + [os.path.join(ROOT, s) for s in sources]

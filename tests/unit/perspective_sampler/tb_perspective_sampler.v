@@ -212,29 +212,7 @@ module tb_perspective_sampler;
     // Host
     // ------------------------------------------------------------------------
 
-    task write_register;
-        input [7:0]  address;
-        input [31:0] data;
-        begin
-            @(negedge clk);
-            reg_address = address;
-            reg_write_data = data;
-            reg_write = 1'b1;
-            @(negedge clk);
-            reg_write = 1'b0;
-        end
-    endtask
-
-    task read_register;
-        input  [7:0]  address;
-        output [31:0] data;
-        begin
-            @(negedge clk);
-            reg_address = address;
-            #1;
-            data = reg_read_data;
-        end
-    endtask
+    `include "tests/unit/common/register_access.vh"
 
     task check_cycles;
         input integer index;
