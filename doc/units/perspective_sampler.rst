@@ -38,8 +38,9 @@ Module                          Instances     Contents
 ``sampler_projection``          LANES         clamp, leading one, normalization, reciprocal,
                                               position
 ``sampler_reciprocal_table``    LANES         64-entry reciprocal base and slope table
-``sampler_planner``             1             skid register, fetch planner, issue stage,
-                                              planner clock gate
+``sampler_planner``             1             fetch planner, issue stage, planner clock gate
+``sampler_group_register``      2             planner and skid registers of one position
+                                              group
 ``sampler_interpolator``        LANES         2 x 2 pixel selection, bilinear interpolation
 ``sampler_gather``              1             gather register, word buffer, grid outputs
 ==============================  ============  ==============================================
