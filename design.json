@@ -104,7 +104,8 @@
       "+test=ring",
       "+test=reset_chip",
       "+test=reset_soft",
-      "+test=shift_power"
+      "+test=shift_power",
+      "+test=bist_fault +sram_fault=u_grid1:300:41:1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,20 +43,28 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Memories
 # ----------------------------------------------------------------------------
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# The project's own models, which match the kit's and can hold a stuck bit
+# that a bench run selects with +sram_fault.
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
 
 # ----------------------------------------------------------------------------
 # Modes

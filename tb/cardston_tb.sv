@@ -1233,6 +1233,66 @@ module cardston_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Memory BIST with a stuck bit
+    // ------------------------------------------------------------------------
+
+    // The SRAM models read the same +sram_fault setting and make one bit of
+    // the named memory stuck. The bench takes its expected result from it.
+    localparam string MEMORY_NAMES [12] = '{"u_lb0", "u_lb1", "u_hist", "u_tile0", "u_tile1", "u_tile2",
+                                            "u_tile3", "u_col", "u_grid0", "u_grid1", "u_cw0", "u_cw1"};
+
+    task automatic test_memories(input logic [11:0] selected);
+        ring_write(MBIST, BIST_SELECT, {20'd0, selected});
+        ring_write(MBIST, BIST_CONTROL, 32'h1);
+        ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
+    endtask
+
+    task automatic run_bist_fault();
+        string       setting;
+        string       name;
+        int          address;
+        int          bit_number;
+        int          value;
+        int          faulty;
+        logic [11:0] failing;
+
+        faulty = -1;
+        if ($value$plusargs("sram_fault=%s", setting)) begin
+            for (int i = 0; i < setting.len(); i++)
+                if (setting.getc(i) == ":")
+                    setting.putc(i, " ");
+            if ($sscanf(setting, "%s %d %d %d", name, address, bit_number, value) == 4)
+                foreach (MEMORY_NAMES[memory])
+                    if (MEMORY_NAMES[memory] == name)
+                        faulty = memory;
+        end
+        expect_true("+sram_fault names one of the 12 memories", faulty >= 0);
+        failing = (faulty >= 0) ? 12'd1 << faulty : 12'd0;
+        note($sformatf("%s word %0d bit %0d stuck at %0d, memory %0d", name, address, bit_number, value, faulty));
+
+        power_up();
+        ring_write(RING, SOFT_RESET, 32'h2);
+        ring_frame(1'b0, SAMPLER, SAMPLER_STATUS, 32'd0, 1'b0, 32'd0, 32'd0, 1'b0);
+
+        // All 12 memories, only the faulty one fails
+        test_memories(12'hFFF);
+        ring_expect(MBIST, BIST_STATUS, 32'h6);
+        ring_expect(MBIST, BIST_PASS, {20'd0, ~failing});
+        ring_expect(MBIST, BIST_FAIL, {20'd0, failing});
+        for (int memory = 0; memory < 12; memory++)
+            ring_expect(MBIST, BIST_FIRST_FAIL + 8'(memory), (memory == faulty) ? address : 32'd0);
+
+        // The others again, without it
+        test_memories(~failing);
+        ring_expect(MBIST, BIST_STATUS, 32'h2);
+        ring_expect(MBIST, BIST_PASS, {20'd0, ~failing});
+        ring_expect(MBIST, BIST_FAIL, 32'h0);
+        ring_write(RING, SOFT_RESET, 32'h0);
+        ring_expect(SAMPLER, SAMPLER_STATUS, 32'h2_0000);
+        ring_flush();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Dispatcher
     // ------------------------------------------------------------------------
 
@@ -1287,6 +1347,10 @@ module cardston_tb;
             "shift_power": begin
                 start_watchdog(1000.0);
                 run_shift_power();
+            end
+            "bist_fault": begin
+                start_watchdog(1000.0);
+                run_bist_fault();
             end
             default:
                 $display("error: unknown test %s", test_name);
