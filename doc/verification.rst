@@ -28,6 +28,33 @@ Module                  Contents
 ``result_sink``         bytes taken at each rising edge of ``res_clk``, ``res_ready``
 ======================  ============================================================
 
+The SRAMs are simulated with the project's own model
+(``tests/models/sram_macros.v``), which every ``[[macro]]`` entry of the
+sign-off configuration names, so the bench and the gate-level check take
+it in place of the PDK's. It has the PDK model's ports and behaves as its
+functional view. ``A_BIST_EN`` selects every input of the BIST port,
+writes take the bit mask, a read together with a write returns the
+written word, and the read data is registered. A run can make one bit of
+one memory stuck with ``+sram_fault=NAME:ADDRESS:BIT:VALUE``, whose
+fields are listed below.
+
+=========  ==============================================================
+Field      Meaning
+=========  ==============================================================
+NAME       instance name of the memory (``u_grid1``), matched against
+           whole segments of the model's instance path
+ADDRESS    word, 0 to 255 or 0 to 511
+BIT        bit of the word
+VALUE      0 or 1
+=========  ==============================================================
+
+The stuck bit holds its value in every write and read, also in a word
+that the simulator filled at the start. The model prints the instance
+that takes the fault. A setting that cannot be read, or that lies
+outside the named memory, stops the run with an error. In the flat
+netlist of the gate-level check the macro instance is named
+``u_u_core.u_grid1.u_macro``, which the same setting matches.
+
 The sensor model drives ``pix_fval``, ``pix_lval`` and ``pix_data`` on
 the rising edge of ``pix_clk``, since the chip samples on the falling
 edge. The ring host drives on the falling edge of ``ring_clk`` and takes
@@ -53,6 +80,7 @@ runs at the specification's limit, which also shortens the frames.
 Run              ``clk``     ``pix_clk``   ``ring_clk``
 ===============  ==========  ============  ==========
 workload         8.695 ns    20.0 ns       100 ns
+bist_fault       8.695 ns    20.0 ns       100 ns
 shift_power      10.0 ns     20.0 ns       100 ns
 every other      8.695 ns    17.39 ns      100 ns
 ===============  ==========  ============  ==========
@@ -211,6 +239,12 @@ shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
                group rotation for 3,000 rotations, and each ``scan_out``
                repeats its ``scan_in`` after a fixed number of rotations. The
                chip works after a reset in functional mode.
+bist_fault     With ``+sram_fault=u_grid1:300:41:1``, memory BIST of all 12
+               memories under the core soft reset gives STATUS 0x6, PASS
+               0xDFF, FAIL 0x200, FIRST_FAIL 300 for GRID1 and 0 for the
+               others. A test of the other eleven then passes (STATUS 0x2,
+               FAIL 0). The memory and word expected are read from the same
+               setting, and the run fails when it names no memory.
 =============  ===================================================================
 
 5  Results
@@ -277,6 +311,51 @@ expected result byte changed, and against a copy of the RTL in which
 Note that a 57 x 57 symbol at 45 degrees takes 1,657 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
 degrees. The model gives the same counts.
+
+The bist_fault run was added at commit 0b36f4f, where ``make bench``
+(``SIGNOFF_THREADS=4``) passed all nine runs with the project's SRAM
+model. The runs were then repeated one after another from the same
+build, with one compiler job of another check running alongside. Their
+CPU times are listed below.
+
+=============  ======  ==========  ======  ========
+Run            Result  Simulated   CPU     Checks
+=============  ======  ==========  ======  ========
+workload       pass    2,030 us    7.3 s   1,890
+pixel_rate     pass    1,743 us    6.1 s   345
+sampler        pass    3,628 us    12.4 s  1,574
+decoder        pass    3,165 us    11.4 s  962
+ring           pass    1,717 us    6.0 s   703
+reset_chip     pass    2,448 us    12.6 s  715
+reset_soft     pass    3,324 us    13.6 s  1,157
+shift_power    pass    146 us      0.2 s   244
+bist_fault     pass    274 us      0.9 s   128
+=============  ======  ==========  ======  ========
+
+The nine runs took 70 s together, and the sign-off's own count in that
+``make bench`` was 75 s. The eight runs without bist_fault took 78 s in
+a ``make bench`` at commit 4bc4b63, while unit benches ran alongside,
+against the 30.6 s measured at 71ae34a. The 40 s aim of the sign-off
+command is therefore missed on this machine with or without the new
+run, which adds under 1 s. The simulated times of
+the eight older runs are unchanged.
+
+The check of bist_fault was seen to fail. The ring run, which expects
+every memory to pass, was run by hand with
+``+sram_fault=u_grid1:300:41:1`` and failed with 7 mismatches, among
+them::
+
+    mismatch at 687.800 us: node 0x1 register 0x2 is 0x6, expected 0x2
+    mismatch at 693.500 us: node 0x1 register 0x3 is 0xdff, expected 0xfff
+    mismatch at 699.200 us: node 0x1 register 0x4 is 0x200, expected 0x0
+    mismatch at 927.200 us: node 0x1 register 0x19 is 0x12c, expected 0x1ff
+    BENCH FAIL ring: 7 of 703 checks failed
+
+The bist_fault run failed with no ``+sram_fault`` and with the name
+``u_grid7`` (STATUS 0x2, expected 0x6). It passed by hand with a stuck-at
+0 in CW0 (``u_cw0:255:15:0``) and in LB1 (``u_lb1:0:0:0``). These hand
+runs were made from the build of the run's first version, which wrote
+out the three BIST register accesses that ``test_memories`` now makes.
 
 6  Coverage
 ===========
@@ -511,16 +590,41 @@ check lists as a note, and ``reset-x-sim`` on ``1_synth.v`` then passes
 Neither check has run on ``6_final.v``, which the flow has not written
 yet, and ``make signoff`` does not call them yet.
 
+7.5  Sign-off gate-level check
+------------------------------
+
+The sign-off command's own gate-level check (``signoff run
+signoff/cardston.toml --only gatesim -j 4``) was run at commit 0b36f4f
+on ``1_synth.v`` from ``make flow-synth``. It builds the netlist as one
+flat module with the project's SRAM model and runs every bench run from
+three random starts and from all ones. The final netlist does not exist
+yet, so its half of the check could not run and the check as a whole
+reports an error. The results are below.
+
+=============================  ================================  ========
+Netlist                        Result                            Time
+=============================  ================================  ========
+``1_synth.v``                  all nine runs pass from seed1,    42 min
+                               seed2, seed3 and ones
+final netlist                  not run (no ``6_final.odb``)      none
+=============================  ================================  ========
+
+Most of the 42 minutes went into the compiler. The bist_fault runs took
+2.6 to 3.4 s of CPU time each and the ring runs 22 to 23 s. The model
+took the fault at ``cardston_tb.dut.u_u_core.u_grid1.u_macro.u_array``
+and FAIL read 0x200 from every start. The ring run with the same fault,
+made by hand from an earlier build of the same netlist (seed 1, random
+start), failed with the same 7 mismatches as on the RTL.
+
 8  Not covered
 ==============
 
-A memory fault is not shown from the pads, because the bench cannot
-reach inside the chip and the collars keep functional accesses away from
-a memory under test. The diagnostic test shows instead that each collar
-and the result registers report a failing memory. The command bus is
-common to all collars, so no single test can fail some memories and pass
-the others, and the two halves of the memories are tested in turn, one
-normally and one in the diagnostic test. The soft resets are tested at
+A memory fault is shown from the pads only through the SRAM model's
+stuck bit, in one memory (GRID1), one word and one polarity. The stuck-at
+1 is found in M1, and a stuck-at 0, which is found in M2, was run only
+by hand (section 5). Transition, address decoder and coupling faults are
+not modelled. The diagnostic test shows that each collar and the result
+registers can report a failing memory. The soft resets are tested at
 the shortest pulse that the host can make with two ring frames (5.6 us),
 which is longer than their minimum lengths. The scan chain check is
 trivial before scan insertion and was not run on a netlist.
