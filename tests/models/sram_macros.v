@@ -2,12 +2,6 @@
 // sram_macros.v   SRAM macro models with a stuck-at fault option
 // ============================================================================
 
-// A run may name one stuck bit as +sram_fault=NAME:ADDRESS:BIT:VALUE, for
-// example +sram_fault=u_tile2:300:17:0. NAME is matched against whole
-// segments of the instance path, so it works alike on the RTL and on a
-// flattened netlist, whose macro names carry the hierarchy as one escaped
-// identifier.
-
 module sram_macro_core #(
     parameter ADDRESS_WIDTH = 9,
     parameter DATA_WIDTH    = 32
@@ -31,6 +25,10 @@ module sram_macro_core #(
     // Fault selection
     // ------------------------------------------------------------------------
 
+    // A run may name one stuck bit as +sram_fault=NAME:ADDRESS:BIT:VALUE
+    // (u_tile2:300:17:0). NAME is matched against whole segments of the
+    // instance path, so it works alike on the RTL and on a flat netlist,
+    // whose macro names carry the hierarchy as one escaped identifier.
     bit    fault_on;
     int    fault_address;
     int    fault_bit;
