@@ -50,6 +50,7 @@
     "rtl/rs_xor_sum.v",
     "rtl/sampler_gather.v",
     "rtl/sampler_interpolator.v",
+    "rtl/sampler_group_register.v",
     "rtl/sampler_planner.v",
     "rtl/sampler_projection.v",
     "rtl/sampler_reciprocal_table.v",
@@ -103,7 +104,8 @@
       "+test=ring",
       "+test=reset_chip",
       "+test=reset_soft",
-      "+test=shift_power"
+      "+test=shift_power",
+      "+test=bist_fault +sram_fault=u_grid1:300:41:1"
     ]
   },
   "spec": "doc/plan.rst",
