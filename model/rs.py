@@ -148,7 +148,9 @@ class BlockResult:
     the number of locator roots found in the block (the STATUS register's
     error count) and ``symbols_corrected`` is that number when the block
     is correctable, else 0. ``latency`` is the cycle count from the last
-    codeword's transfer to the error locator being ready.
+    codeword's transfer to the error locator being ready. ``locator``,
+    ``evaluator`` and ``scale`` are Lambda_0 to Lambda_16, Omega_0 to
+    Omega_15 and h as the search takes them.
     """
 
     data: list
@@ -161,6 +163,9 @@ class BlockResult:
     symbol_last: bool = False
     positions: list = dataclass_field(default_factory=list)
     values: list = dataclass_field(default_factory=list)
+    locator: list = dataclass_field(default_factory=list)
+    evaluator: list = dataclass_field(default_factory=list)
+    scale: int = 1
 
 
 def _berlekamp_massey(syndrome_values, check_count, field):
@@ -273,6 +278,9 @@ def decode_block(codewords, check_count, field=QR_FIELD, first_root=0,
         symbol_last=symbol_last,
         positions=positions,
         values=values,
+        locator=locator,
+        evaluator=evaluator,
+        scale=scale,
     )
 
 # ----------------------------------------------------------------------------
