@@ -238,6 +238,15 @@ reset_soft     pass    3,324 us    4.9 s
 shift_power    pass    146 us      0.1 s   chains of zero length before scan insertion
 =============  ======  ==========  ======  ==========================================
 
+At 02f81e6, with the reformulated locator of the decoder, the same
+check passed 13 of 13 items with the same figures (locator_latency 29
+in workload and 21 in decoder). Its runs took 69 s of CPU time in all,
+over the 40 s that keeps gatesim and mutants short, while the machine
+ran other jobs at a load of about four. pixel_rate alone took 7.4 s
+again on an otherwise idle build. The decoder's unit bench runs the
+same stream in 0.24 to 0.30 s on the new RTL and in 0.39 to 0.46 s on
+the previous one, so the rise has not been traced to the decoder.
+
 The mutant check (``--only lock,design,bench,mutants``, 50 minutes with
 four threads) was run at commit 3a25f6e, before 9fc4488 and 71ae34a
 (section 6). It caught 27 of its 30 drawn mutants (90%) and 17 of the 20
@@ -256,7 +265,7 @@ proven unless a later change is named.
 Survivor                                    Likely reason
 ==========================================  ===================================================
 result FIFO entries never reset             an entry is written before it is read
-``front_state == FRONT_LOCATE`` stuck at 1  ``locate_done`` rises only in the locate state
+``front_state == FRONT_LOCATE`` stuck at 1  equivalent, proven below
 in the decoder's handover
 result clock multiplexer test input stuck   the result clock is used in test mode only by
 at 1                                        the scan chains, which are not inserted yet
@@ -269,6 +278,19 @@ COL collar's ``bist_run`` stuck at 1        in its access enable. No run left CO
                                             LONG_LINES was not zero, which pixel_rate does
                                             from 9fc4488.
 ==========================================  ===================================================
+
+The decoder's hand-over survivor is equivalent to the RTL, so no input
+sequence can observe it. The locator sequencer leaves its idle state
+only on ``block_end``, and in that cycle the front stage enters
+FRONT_LOCATE. ``block_end`` needs a transfer, and ``codeword_ready`` is
+low in every cycle in FRONT_LOCATE, because it is registered from
+``front_state_next != FRONT_LOCATE``. The front stage leaves FRONT_LOCATE
+only on ``handover``, which also returns the sequencer from its done
+state to idle, and ``handover`` needs that done state. Both start idle
+from ``rst_n``. The sequencer is therefore out of its idle state exactly
+while the front stage is in FRONT_LOCATE, and ``locate_done`` implies
+``front_state == FRONT_LOCATE``, so the term never decides
+``handover``. This holds for the reformulated locator as it did before.
 
 The decoder run was seen to fail against a copy of the cases with one
 expected result byte changed, and against a copy of the RTL in which
@@ -333,7 +355,7 @@ Module                     Points                                  Reason
 =========================  ======================================  =============================================
 ``rs_decoder``             default items of the front and back     the state registers are only loaded with
                            stage state cases                       three of their four codes
-``rs_berlekamp_massey``    default item of the locator state case  the register is only loaded with six of its
+``rs_berlekamp_massey``    default item of the locator state case  the register is only loaded with five of its
                                                                    eight codes
 ``finder_geometry``        default item of the geometry state      the register is only loaded with 26 of its
                            case                                    32 codes

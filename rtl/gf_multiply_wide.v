@@ -12,7 +12,8 @@ module gf_multiply_wide (
 
     genvar i;
 
-    // Rows a b_i x^i
+    // Rows a b_i x^i, summed as whole words. A generate scope per product
+    // bit made Icarus take minutes to elaborate the decoder.
     generate
         for (i = 0; i < 8; i = i + 1) begin : row
             assign partial[i] = {7'd0, a & {8{b[i]}}} << i;

@@ -21,8 +21,9 @@ The decoder is a two-stage pipeline on the codeword buffers CW0 and CW1.
 The front stage receives a block into one buffer and forms its
 syndromes as the codewords arrive. It then finds the error locator with
 the reformulated inversionless Berlekamp-Massey algorithm, one
-iteration per cycle, which leaves the error evaluator beside it. The back stage takes the locator and evaluator,
-searches all n positions of the block one per cycle for errors, and
+iteration per cycle, which leaves the error evaluator beside it. The
+back stage takes the locator and evaluator, searches all n positions of
+the block one per cycle for errors, and
 reads the block's data codewords out of its buffer with the errors
 applied. While the back stage works on one block, the front stage
 receives the next one into the other buffer.
@@ -42,6 +43,7 @@ Module                       Contents
 ``gf_multiply_wide``         carry-free 8 x 8 product
 ``gf_reduce``                reduction by either field polynomial
 ``gf_multiply_late``         multiplier for an operand that arrives late
+``gf_multiply_power``        product with a fixed power of alpha, both fields
 ``gf_inverse``               GF(256) inverse for both field polynomials
 ===========================  ==================================================
 
@@ -110,10 +112,10 @@ algorithm in c iterations, one per cycle. The discrepancy is not summed
 from the locator in each iteration. It is held in a register array and
 updated alongside the locator, so every register of an iteration is
 formed by one multiply and one add from registers. The registers are the
-array delta_0 to delta_48, the array theta_0 to theta_47, the scale gamma
-and a signed count k. They start at delta_i = theta_i = S_i for i < c,
-delta_(c+16) = theta_(c+16) = 1, every other entry 0, gamma = 1 and k = 0.
-Iteration r (0 to c - 1) does the steps below in one cycle.
+arrays delta_0 to delta_48 and theta_0 to theta_48, the scale gamma and
+a signed count k. They start at delta_i = theta_i = S_i for i < c,
+delta_(c+16) = theta_(c+16) = 1, every other entry 0, gamma = 1 and
+k = 0. Iteration r (0 to c - 1) does the steps below in one cycle.
 
 1. Every delta_i becomes gamma delta_(i+1) + delta_0 theta_i, with
    delta_49 = 0.
@@ -121,22 +123,32 @@ Iteration r (0 to c - 1) does the steps below in one cycle.
    gamma becomes delta_0 and k becomes -k - 1. Otherwise theta and gamma
    are kept and k becomes k + 1.
 
-delta_0 is the discrepancy of iteration r, and each entry delta_i holds
-one coefficient of the product of the present locator with the
-syndromes, shifted down by r. After the last iteration the array holds
-the locator and the evaluator:
+delta_0 is the discrepancy of iteration r. With S(x) the sum of S_i x^i
+for i < c, entry delta_i holds the coefficient of x^(i+r) in
+Lambda(x) (S(x) + x^(c+16)), and theta_i the same for the auxiliary
+polynomial. Both polynomials have degree at most r, so no entry above 48
+is ever needed. theta_48 is used only at c = 32, where it holds the 1
+until the first change of length. After the last iteration the array
+holds the locator and the evaluator:
 
     Lambda_j = delta_(16+j) for j = 0 to 16,
 
     Omega_k = delta_k = sum of Lambda_j S_(c+k-j) over j = k + 1 to 16,
     for k = 0 to 15,
 
-and the locator's degree is L = (c - k) / 2. Lambda is the locator of
-the inversionless algorithm in its usual form, and Omega is the upper
-part of S(x) Lambda(x). Both are the polynomials that the search takes,
-so the search and the error values are as before. Coefficients of Lambda
-above x^16 fall outside delta_32 only for a block with L > 16, which is
-uncorrectable in any case.
+and the locator's length is L = (c - k) / 2, since k = r - 2L after
+every iteration. Lambda is the locator of the inversionless algorithm in
+its usual form, and Omega is the upper part of S(x) Lambda(x). Both are
+the polynomials that the search takes. A block with c = 0, and every
+block with a parameter error (section 5.4), runs no iteration and ends
+with Lambda = 1, Omega = 0 and L = 0.
+
+These equations hold while the locator has degree at most 16. For a
+block with L > 16, which is uncorrectable since 2L > c, the upper part
+of S(x) Lambda(x) reaches delta_16 and beyond, so delta_16 to delta_32
+are not the locator's low coefficients. The search then runs on those
+entries as they are, and the error count in STATUS is the number of
+their roots (section 5.2).
 
 Forney's algorithm with this evaluator gives, for an error of value e at
 position p (the codeword with i = n - 1 - p, X = alpha^p),
@@ -151,7 +163,7 @@ The 49 processing elements are alike and each needs only its neighbour,
 delta_0 and gamma, so the array is placed as a row beside the syndrome
 and search units and needs no region of its own.
 
-3.5  Search
+3.4  Search
 -----------
 
 When the back stage is free it takes Lambda, Omega, h, L and the block
@@ -163,10 +175,10 @@ and is multiplied by h. Position p is an error position when the sum of
 the V_j is zero. Its value is formed in a three-stage pipeline: the
 product D = Z Lambda_odd, then 1/D, then Omega(X^-1)/D. Every error
 position and value is written to the error list (16 entries). A locator
-with Lambda_0 != 0 and degree at most 16 has at most 16 roots, so the
-list cannot overflow.
+with L <= 16 has Lambda_0 != 0 and degree at most 16, so it has at most
+16 roots and the list cannot overflow.
 
-3.6  Decision and read-out
+3.5  Decision and read-out
 --------------------------
 
 A block is correctable when all of these hold:
@@ -263,6 +275,14 @@ is low. As with every Reed-Solomon decoder, such a block can also lie
 within c / 2 of another codeword, and it is then corrected to that
 codeword and counted as corrected. The model shows the same outcome.
 
+A block can end with L > 16 only when c >= 17, and it is then
+uncorrectable. Its search runs on delta_16 to delta_32 (section 3.3),
+so the error count in STATUS is the number of roots of that polynomial
+and not of the locator. delta_16 can be zero. If all 17 entries were
+zero, every position would count as a root, the count would wrap at 32
+and the error list would be overwritten. The block is sent unchanged in
+every case, and the model gives the same count.
+
 5.3  Odd or zero check count
 ----------------------------
 
@@ -300,7 +320,7 @@ after the release, so a codeword offered in the first cycle after reset
 is accepted one cycle later.
 
 6  Implementation
-================
+=================
 
 6.1  Iteration path
 -------------------
@@ -308,26 +328,63 @@ is accepted one cycle later.
 Each processing element of section 3.3 forms gamma delta_(i+1) and
 delta_0 theta_i as carry-free products, adds them and reduces the sum
 once by the block's field polynomial, so an iteration is one multiply
-and one add, about nine cell levels, from registers to registers. The
+and one add, about ten cell levels, from registers to registers. The
 select of step 2 starts from the delta_0 register and the sign of k.
-delta_0 and gamma each drive all 49 elements, so each is held in several
-register copies with the ``keep`` attribute, since synthesis would merge
-equal registers, and no operand net has more than about 16 loads.
+
+delta_0 and gamma drive all 49 elements, and each operand bit enters
+eight AND gates of a product. They are therefore held in 25 register
+copies, one for each pair of elements, so no operand bit has more than
+about 16 loads. The copies carry the ``keep`` attribute, since synthesis
+would merge equal registers. Each pair also has its own field, sign of
+k, start strobe and iteration strobe. delta_0 of the array is the copy
+of the first pair and has no register of its own.
 
 The syndrome accumulators are driven by registered strobes, one set per
 group of four accumulators, for the same reason. This register costs one
 cycle of locator latency (section 4.2).
 
+The check count is latched in cycle 1 of the cycle table, and the start
+values of cycle 2 are decoded from it (S_i for i < c, the 1 at c + 16).
+The array holds its values from the last iteration to the hand-over.
+
 6.2  Synthesis and timing
 -------------------------
 
-The figures of the reformulated iteration (cells, area and the worst
-register-to-register slack at 8.695 ns on the slow library) are given by
-``make unit-rs_decoder-synth`` and recorded here once measured. The
-previous iteration, with the discrepancy summed from the new locator in
-each cycle, reached +1.78 ns in that synthesis without wires but -4.24 ns
-on the routed and extracted chip, since its path was about 22 cell
-levels deep.
+The unit is synthesized flat with Yosys and ABC (``make
+unit-rs_decoder-synth``, ``abc -D 8695``) on the slow library (1.08 V,
+125 C). The netlist is timed in OpenROAD with the 8.695 ns clock and
+250 ps of uncertainty after fanout repair, without wires and without
+placement, and only register-to-register paths count. The figures
+below come from that target at 02f81e6, and for the previous iteration
+from the same commands on the RTL of 4bc4b63.
+
+=========================================  ==============  ==============
+Figure                                     Previous        Reformulated
+=========================================  ==============  ==============
+cells after synthesis                      17,994          27,840
+of which flip-flops                        1,674           2,411
+cell area                                  255,777 um2     389,202 um2
+worst slack                                +2.14 ns        +2.43 ns
+worst slack with 5% on-chip variation      +1.84 ns        +2.14 ns
+worst iteration slack with 5% variation    +1.84 ns        +4.57 ns
+cell levels of the worst iteration path    24              10
+=========================================  ==============  ==============
+
+The worst path of the unit now starts at the search's field register,
+which drives 236 loads before placement buffers it, and ends at the
+search's denominator register. The worst iteration path runs from the first pair's delta_0
+copy through element 0 to the 25 copies of the next delta_0. The
+previous iteration reached -4.24 ns on the routed and extracted chip
+(func, slow corner, 8ca4931), about 6 ns below its figure here, and the
+array has not been placed or routed yet.
+
+The array adds 133,425 um2 of cells and 737 flops, more than twice the
+plan's estimate of 0.06 mm2. Most of it is the 98 general products and
+49 reductions. With the scan growth of section 2.1 of "Floorplan, pad
+ring and power grid", the placed cells of the outline at RTL freeze
+(section 2.3 there) would rise from 1.488 to about 1.632 mm2, which puts
+the core at about 56% against 53% within 2 points. This is an estimate
+from synthesis, not a placed figure.
 
 7  Verification
 ===============
@@ -341,22 +398,40 @@ of the worked examples in the QR standard (ISO/IEC 18004, Annex I,
 c / 2 errors decode to the sent data, and every miscorrection of a block
 with more errors lands on a codeword.
 
+The model runs the iteration of section 3.3 on the same 49-entry
+arrays. Before the RTL was changed, its locator, evaluator and L were
+compared once with those of the previous formulation (the model at
+4bc4b63, window and 16 evaluator cycles) on 10,856 blocks: both fields,
+both first roots, every c from 0 to 32 with 0 to c / 2 + 3 and 40
+errors in bursts at both ends and at random positions, 200 parameter
+errors and 6,000 random words with c from 29 to 32. All results agreed
+in 10,853 blocks. The other three had L = 17 and differed only in the
+error count (section 5.2). The same run with theta_48 left out gave
+another locator in 748 of 3,000 random blocks, which is why the array
+has 49 theta entries. The comparison script is not kept in the
+repository.
+
 The unit bench (``make unit-rs_decoder``) is built by Verilator with the
 kit's SRAM models. ``tests/unit/rs_decoder/make_vectors.py`` writes a
-stream of 147 blocks (21,693 codewords) and the model's results into the
+stream of 224 blocks (26,691 codewords) and the model's results into the
 build folder. The stream holds the two worked examples with errors, full
 blocks of both fields with 0 to 18 errors at c = 32, first roots not
-tied to the field, errors at the first and last positions, c = 0, 1, 2,
-3, 7, 13, 17 and 31 each with 0, c / 2 and c / 2 + 1 errors, blocks of 1
-to 3 codewords, 60 random blocks and the parameter errors of section
-5.4. The bench compares every result byte and ``result_last``, STATUS
-and SYMBOLS_CORRECTED after every decision, LOCATOR_LATENCY_LAST after
-every locator and all registers at the end. It also measures each
-locator latency itself from the last transfer, checks that
-``codeword_ready`` never drops inside a block and that no data codeword
-is offered before its block's decision, and tests the clearing writes,
-including one in each update cycle. The runs are listed below with their
-results.
+tied to the field, errors at the first and last positions, 16 errors in
+a burst at either end and 17 at the end of full blocks, every c from 0
+to 31 with 0, c / 2 and c / 2 + 1 errors, two random words with L = 17,
+blocks of 1 to 3 codewords, 60 random blocks and the parameter errors
+of section 5.4. The bench compares every result byte and
+``result_last``, STATUS and SYMBOLS_CORRECTED after every decision,
+LOCATOR_LATENCY_LAST after every locator and all registers at the end.
+At every hand-over it compares L, h, Lambda and Omega as the search
+takes them, through hierarchical references into ``rs_decoder``. It
+also measures each locator latency itself from the last transfer and
+fails above 38 cycles, checks that ``codeword_ready`` never drops inside
+a block and that no data codeword is offered before its block's
+decision, and tests the clearing writes, including one in each update
+cycle. The runs are listed below with their results. A broken copy is
+made in the build folder from the RTL with the one change named, and
+its plain run is counted in errors.
 
 =====================================  ===================================================  =========
 Run                                    Checks                                               Result
@@ -365,13 +440,12 @@ plain                                  the stream with ``result_ready`` always h
 stall                                  random gaps on both streams (seed 3)                 pass
 reset                                  random gaps and a reset at codeword 9000, then the   pass
                                        whole stream, with the first cycle after reset
-length-change test as 2L < r           broken copy in the build folder, plain run           fails, 612
-delta copies kept after the last       broken copy in the build folder, plain run           fails, 365
-iteration
-parameter error ignored                broken copy in the build folder, plain run           fails, 25
+theta select of element 20 inverted    broken copy, plain run                               fails, 896
+theta_48 never loaded                  broken copy, plain run                               fails, 378
+parameter error ignored except c > 32  broken copy, plain run                               fails, 24
 =====================================  ===================================================  =========
 
-The worst locator latency measured in every run is 35 cycles. The chip
-testbench passed all 13 of its items with these cases. The gate
-netlist has not been simulated, and the reset was tested only with its
-one-cycle minimum length at one point of the stream.
+The worst locator latency measured in every run is 35 cycles, at
+c = 32. The gate netlist has not been simulated, and the reset was
+tested only with its one-cycle minimum length at one point of the
+stream.
