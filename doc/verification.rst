@@ -240,12 +240,13 @@ shift_power    pass    146 us      0.1 s   chains of zero length before scan ins
 
 At 02f81e6, with the reformulated locator of the decoder, the same
 check passed 13 of 13 items with the same figures (locator_latency 29
-in workload and 21 in decoder). Its runs took 69 s of CPU time in all,
-over the 40 s that keeps gatesim and mutants short, while the machine
-ran other jobs at a load of about four. pixel_rate alone took 7.4 s
-again on an otherwise idle build. The decoder's unit bench runs the
-same stream in 0.24 to 0.30 s on the new RTL and in 0.39 to 0.46 s on
-the previous one, so the rise has not been traced to the decoder.
+in workload and 21 in decoder). Its runs took 69 s of CPU time in all
+while the machine ran other jobs, over the 40 s that keeps gatesim and
+mutants short. The eight runs were then repeated one after another on
+the idle machine with the bench built by that check, and with the bench
+that the same check built from 4bc4b63, the commit before the change.
+They took 47.4 s and 56.2 s, so the new locator makes the bench faster,
+but it stays above 40 s on this machine.
 
 The mutant check (``--only lock,design,bench,mutants``, 50 minutes with
 four threads) was run at commit 3a25f6e, before 9fc4488 and 71ae34a
