@@ -165,3 +165,166 @@ plan and was fixed in the specification, the model and the RTL.
        block lengths travel with each block.
      - ``+test=decoder`` settings overlap and
        ``make unit-codeword_reader``
+
+3  Review of the second-pass revision
+=====================================
+
+The first full pass was routed and signed off in both variants, and the
+specification was then revised: the result clock, the decoder's
+iteration, the capture protocol, the clock distribution and the signal
+layer check. The revision was reviewed before its RTL was changed. The
+review got the requirements and the revised specification only and
+worked each case below through them. Rows 15 to 17 were found in the
+revised plan before the specification was written.
+
+.. list-table:: Findings of the revision review
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Capture outputs timed at 10 ns: a chain end beside its pad reaches
+       ``scan_out`` after about 9.0 ns (3.0 ns clock, 0.8 ns cells, 4.8 ns
+       pad at 10 pF, 5% derate), and the next edge already shifts group
+       0, so chains 0 and 1 are strobed inside the cycle with none of the
+       tester's 40% margin left.
+     - serious
+     - Stuck-at capture with one 40 ns tester cycle on each side of the
+       pulse, every port at 16 ns and 10 pF, the protocol written into
+       the specification (clock, reset and test control, section 3.1).
+     - sign-off timing in capture mode; the scan shift simulation runs
+       the protocol through a capture and unloads every chain
+   * - 16
+     - The decoder iteration was to be reformulated only if its placed
+       path missed by more than 5%. Placement read about -1 ns where the
+       extracted route read -4.24 ns, since the path is about 22 cell
+       levels (7.7 ns of 8.7 ns without wire), so a layout could pass at
+       placement and fail six hours later.
+     - serious
+     - The iteration is reformulated now (Reed-Solomon decoder, section
+       3.3): one multiply and one add a cycle, one iteration a cycle,
+       latency unchanged.
+     - ``make unit-rs_decoder``, bench ``locator_latency``, sign-off
+       timing in func mode
+   * - 17
+     - A 400 um cluster for the old iteration (about 0.13 mm2 of cells)
+       stands at about 80% density before tree and repair cells.
+     - minor
+     - Dropped with row 16, since the new elements only talk to their
+       neighbours.
+     - placement density picture of the decoder
+   * - 18
+     - ``res_clk`` declared as a plain divide-by-two rises with
+       ``res_div`` at the same ``clk`` edge, while on the chip the gate
+       passes the pulse at which ``res_clk`` falls. Timing then allows
+       10.44 ns for the result bus in place of 1.745 ns, and checks hold
+       against the launch edge.
+     - serious
+     - ``res_clk`` is generated from the divider's clock pin on edges 3,
+       5 and 7 of ``clk``, one period after each ``res_div`` edge.
+     - OpenSTA on the synthesized netlist with propagated clocks: +1.22
+       ns on ``res_data[0]`` over one period; sign-off timing in func mode
+   * - 19
+     - The array theta_0 to theta_47 has no place for the 1 that c = 32
+       puts at theta_48. One error 0x01 at p = 0 (every syndrome 1)
+       gives Lambda = 1 and no root, and 23 of 24 random c = 32 blocks
+       with errors were left uncorrected.
+     - serious
+     - theta_0 to theta_48, 49 entries like delta.
+     - ``make unit-rs_decoder``, c = 32 blocks with 1 to 16 errors
+   * - 20
+     - The limits still timed capture at 10 ns, so the ports had 4 ns,
+       while the specification gave 16 ns of a 40 ns cycle.
+     - serious
+     - The locked limits now time ``clk`` at 40 ns in capture mode.
+     - ``signoff lock``, sign-off timing in capture mode
+   * - 21
+     - The rotation counter takes ``scan_en`` and sits on the root at
+       about 1.3 ns, against about 3.0 ns for every other register, while
+       capture mode holds every port register of ``scan_en`` within 0.3
+       ns of the mean.
+     - serious
+     - A buffer chain ahead of the counter's clock pins brings it to the
+       groups' mean arrival (1.51 to 3.05 ns on the tree database of the
+       banded flow).
+     - sign-off port skew in capture mode, ``make check-clocks``
+   * - 22
+     - The interface called the result outputs valid at most 6.7 ns after
+       the falling edge, where the 6.7 ns output delay means valid at
+       most 2.0 ns after it.
+     - minor
+     - The interface states 6.7 ns before the rising edge at the pins.
+     - sign-off timing of the result outputs
+   * - 23
+     - A block with a parameter error and 17 <= c <= 32 leaves syndromes
+       in the locator's entries, so a valid block ended at its 255th
+       codeword gives Lambda = 0, every position tests as a root and the
+       error count wraps.
+     - minor
+     - On a parameter error the array is loaded as for c = 0.
+     - ``make unit-rs_decoder``, parameter-error blocks with valid
+       codewords
+   * - 24
+     - The result divider was on ``clk_group[3]`` in one section and on
+       the root in two others, and the clock check still counted the
+       result registers from a falling edge.
+     - minor
+     - The divider is a leaf of group 3 in the result port everywhere;
+       the clock check counts the result registers from the edge that the
+       half-rate gate passes.
+     - ``make check-clocks``
+   * - 25
+     - The ring-clock registers stand beside the south ring pads, in band
+       0, while their test-mode multiplexer was wired to group 1.
+     - minor
+     - The flow gives each clock multiplexer the branch of the band that
+       holds most of its registers, and a copy for every other band.
+     - floorplan check (chains per group), shift-mode skew in ``make
+       check-clocks``
+   * - 26
+     - The lockup latch wrapper used a transparent-high latch, while scan
+       stitching places a transparent-low one.
+     - minor
+     - The wrapper names the cell that stitching places
+       (sg13g2_dllrq_1).
+     - scan shift simulation through every chain
+   * - 27
+     - The eight-cycle soft reset was explained by four result clock
+       cycles during reset, but the divider is itself cleared by that
+       reset, so the result clock stops.
+     - minor
+     - The minimum is derived from ``rst_n`` alone, which must let the
+       read side clear its pointers (result port, section 5).
+     - ``make unit-result_port`` and the clock control bench, resets of
+       exactly eight cycles
+   * - 28
+     - ``res_clk`` stops low during every chip and core soft reset, which
+       the interface did not say.
+     - minor
+     - Stated in the interface, section 3.
+     - ``make unit-result_port`` test mode and reset runs
+   * - 29
+     - The result port bench lowered ``res_ready`` only at rising edges
+       of ``res_clk``, so the three-byte stop case never ran.
+     - minor
+     - None needed: the bench already drives ``res_ready`` at random
+       times unrelated to either clock, and its stall run reaches a byte
+       at edge 3. The unit document now says so.
+     - ``make unit-result_port`` stall run
+   * - 30
+     - The clock control synthesis and bench record predated the move of
+       the divider.
+     - minor
+     - Synthesized and run again on the revised unit.
+     - ``make unit-cardston_core``
+   * - 31
+     - The pixel soft reset had two minimum lengths, 40 ns and one pixel
+       clock cycle.
+     - minor
+     - One pixel clock cycle in both units, since the reset asserts
+       asynchronously and its synchronizer holds it two more edges.
+     - ``make unit-input_unit`` soft reset of one pixel clock cycle

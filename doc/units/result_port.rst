@@ -169,7 +169,8 @@ so each received byte is matched to the one byte sent with it. Each
 reset is asserted just after a ``clk`` edge, held for exactly eight
 ``clk`` cycles and released just after a ``clk`` edge, as by the reset
 synchronizers. The source offers a byte in the first cycle after every
-release. The bench runs with four seeds, and its checks and results are
+release. ``res_ready`` toggles at random times, unrelated to either
+clock. The bench runs with four seeds, and its checks and results are
 listed below.
 
 =====================  ==============================================================
