@@ -12,9 +12,7 @@ CLOCK_CONTROL_SOURCES := \
 	rtl/clock_gate.v \
 	rtl/clock_mux.v \
 	rtl/reset_synchronizer.v \
-	rtl/synchronizer.v \
-	rtl/clock_control.v \
-	rtl/result_port.v
+	rtl/clock_control.v
 
 unit-cardston_core:
 	mkdir -p $(CORE_BUILD)

@@ -85,7 +85,8 @@ module rs_decoder (
     wire [5:0] iterations;
     wire       handover;
 
-    wire [255:0] syndromes;
+    wire         syndrome_shift;
+    wire [7:0]   syndrome_head;
     wire [135:0] locator;
     wire [127:0] evaluator;
     wire [5:0]   locator_length;
@@ -176,7 +177,8 @@ module rs_decoder (
         .load       (transfer && first_codeword),
         .accumulate (transfer && !first_codeword),
         .symbol     (codeword_data),
-        .syndromes  (syndromes)
+        .shift      (syndrome_shift),
+        .head       (syndrome_head)
     );
 
     rs_berlekamp_massey u_berlekamp_massey (
@@ -186,8 +188,9 @@ module rs_decoder (
         .first_root     (front_first_root),
         .iterations     (iterations),
         .block_end      (block_end),
-        .syndromes      (syndromes),
+        .syndrome_head  (syndrome_head),
         .hand_over      (handover),
+        .syndrome_shift (syndrome_shift),
         .locator        (locator),
         .evaluator      (evaluator),
         .length         (locator_length),

@@ -41,7 +41,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
-source $root/flow/scripts/macro_buffers.tcl
 
 # Freed, test_mode selects the test clocks, and setup repair chased a
 # scan-out path 6.5 ns short in a trial, so the constraints are read again.
@@ -51,12 +50,10 @@ read_sdc $root/flow/constraints/cardston_func.sdc
 # Setup repair
 # ----------------------------------------------------------------------------
 
-# Every clock stays ideal here. With the result clocks alone propagated
-# from the half-rate gate and the divider, repair_timing aborted in the
-# timer's required times (RequiredCmp) on the first placement of the new
-# result port. The result outputs cannot be mended by placement anyway.
-# XOR cells come in one drive strength, so repair mostly buffers and
-# resizes the drivers of long XOR chains.
+# The result clocks are propagated as in the timing step, so the forwarded
+# clock's pad delay counts. XOR cells come in one drive strength here, so
+# repair mostly buffers and resizes the drivers of long XOR chains.
+set_propagated_clock [get_clocks -quiet {res_div res_clk}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_passes 4
 
