@@ -29,6 +29,18 @@ buffers the constant test_mode and A_BIST_EN nets, repairs the global
 route with wider margins, rings the macros with a blockage and lays its
 own metal fill; no sign-off run has judged those changes yet.
 
+The specification has since been revised for a second pass (result
+clock made beside the east pads, reformulated decoder iteration, capture
+on 40 ns tester cycles, banded clock distribution), and the revision was
+reviewed (doc/design_review.rst, section 3). The flow now cuts the core
+into four clock bands; on the tree database of the first-pass RTL, clk
+reaches 2.56 to 3.16 ns by placement estimates
+(runs/2026-12-24-clock-bands.rst). The RTL of the revision is not on
+this commit: placement of the new result port stopped in the placer's
+timing-driven rebuffering, and the reformulated decoder adds 0.133 mm2,
+which puts placed utilization near 56% by estimate, outside the
+floorplan check's 53% +/- 2.
+
 ## Targets and results
 
 The table below sets each target of the specification against the
@@ -46,9 +58,11 @@ latest measured figure and the run that made it.
 | Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` at 71ae34a; sign-off coverage passes at 11e6ca2 |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,379 to 1,501 flops, groups -3.4% to +5.1% | floorplan check, runs/2026-12-23-scan-and-clock-tree.rst |
-| Scan shift simulation | every chain flushes | 8 of 8 chains pass, 1,565 shifts | `make scan-shift-sim`, runs/2026-12-23-first-route.rst |
+| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles (routed netlist of the trial flow at 01fd2fa, 390 s) | `make scan-shift-sim`, commit 2884a5e |
+| Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
+| Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
 | Core utilization | 53% at placement | 53.4% placed, 56.8% routed without fill | floorplan check, `make check-utilization` at 8ca4931 |
 | Routing | no router violation, no antenna | 0 violations; 1 antenna net left (466 nets, then 24, 1 and 1 in three rounds) | runs/2026-12-24-single-commit-signoff.rst |
@@ -75,10 +89,14 @@ sampler planner's scan hop, removal on the result reset, capture-mode
 timing of the result outputs, slew and capacitance on the routed
 database, one antenna net into a memory address pin, fill density and
 NW.b1 at memory corners. The last three have changes in the flow that no
-sign-off run has judged yet. The routing check's top layer counts the
-pads' bond-pad connections on TopMetal2, which the specification does
-not restrict; that item is listed as a limit that misreads the pads. The
-cell count is 2.6 times the plan's estimate, inside the size bar.
+sign-off run has judged yet. The cell count is 2.6 times the plan's
+estimate, inside the size bar.
+
+Signal layers are held by the project's floorplan check on the routed
+database, which fails on any signal or clock wire above Metal5 (pad cells
+and bond pads excluded) and runs in `make signoff`. Sign-off's routing
+check counts ports, and every signal port of this chip is a bond pad on
+TopMetal2, so the locked limits no longer give it a top layer.
 
 Placed timing with the scan flops in misses the 5% criterion (-0.43 ns)
 in func and mbist. Three changes were tried: removing the rebuffer
