@@ -22,6 +22,7 @@
     "rtl/gf_inverse.v",
     "rtl/gf_multiply.v",
     "rtl/gf_multiply_late.v",
+    "rtl/gf_multiply_power.v",
     "rtl/gf_multiply_wide.v",
     "rtl/gf_reduce.v",
     "rtl/grid_control.v",

@@ -224,12 +224,10 @@ revised plan before the specification was written.
        10.44 ns for the result bus in place of 1.745 ns, and checks hold
        against the launch edge.
      - serious
-     - ``res_clk`` is generated as the inverted half rate of ``clk``, so
-       it rises one period after each ``res_div`` edge. A first form with
-       ``-edges`` gave +1.22 ns on ``res_data[0]`` over one period in
-       OpenSTA on the synthesized netlist, but stopped the placer's
-       rebuffering, and the divide-by-two form has not yet been timed.
-     - sign-off timing in func mode
+     - ``res_clk`` is generated from the divider's clock pin on edges 3,
+       5 and 7 of ``clk``, one period after each ``res_div`` edge.
+     - OpenSTA on the synthesized netlist with propagated clocks: +1.22
+       ns on ``res_data[0]`` over one period; sign-off timing in func mode
    * - 19
      - The array theta_0 to theta_47 has no place for the 1 that c = 32
        puts at theta_48. One error 0x01 at p = 0 (every syndrome 1)

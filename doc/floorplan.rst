@@ -191,6 +191,13 @@ hard blockage 3 um wide surrounds every macro. It keeps the n-wells of
 standard cells 1.8 um from the memories' own n-wells (rule NW.b1), which
 tie cells placed at three macro corners broke in the run of 79a1010.
 
+A net that reaches input pins of two memories (the line buffers share
+their address and data, for example) gets one four-times buffer per
+memory, 26 um from the memory's pin edge, so no wire runs from one
+macro's pins to another's. One such net, LB0 and LB1's address bit 5,
+broke the antenna rule at a ratio of 457.6 in the run of 8ca4931. The
+placement of 01fd2fa had 57 such nets, which took 114 buffers.
+
 5  Power grid
 =============
 
@@ -409,18 +416,21 @@ Target                     Case                          Fault
 -------------------
 
 Every flip-flop is swapped for ``sg13g2_sdfrbpq_1`` at the floorplan,
-with its scan enable on ``scan_en``, except the rotation counter and the
-result divider, which run on the ungated clock. After global placement
-the flops of each group are ordered and cut into two chains of equal
-length. Core-branch flops come first and muxed-branch flops (pixel, ring,
-result) next, then the falling-edge result output registers. Within each
-part the order is a serpentine in 60 um bands from the north. A lockup
-latch (``sg13g2_dllrq_1``, reset tied high, clocked by the launching
-flop's clock) stands wherever a chain passes from a core branch to a
-muxed branch and ahead of the falling-edge registers. A chain never ends
-on a synchronizer's first stage, and each chain ends on a flop beside its
-own ``scan_out`` pad, so that the output path in capture mode is one
-short wire into the pad. The order is written to
+with its scan enable on ``scan_en``, except the rotation counter, which
+runs on the ungated clock, and the result divider, which is held low in
+test modes. After global placement and the clock bands, the flops of each
+group are split into two chains of equal length that run side by side.
+The core-branch flops are split by x into a west and an east half, and
+the muxed-branch flops (pixel and ring registers in test mode) lead the
+west chain, one tree after the other. Within each part the order is a
+serpentine in 60 um bands from the south, and the flop nearest the
+chain's ``scan_out`` pad goes last, so each chain ends beside its own pad
+and the output path in capture mode is one short wire into the pad. A
+lockup latch (``sg13g2_dllrq_1``, reset tied high, clocked by the
+launching flop's clock) stands wherever a chain passes from one clock
+tree to another. A chain never ends on a synchronizer's first stage, and
+no chain holds a falling-edge flop, since every test-mode clock reaches
+its registers without inversion. The order is written to
 ``cardston.chains`` beside the netlist. The chains of the third run are
 below.
 

@@ -93,6 +93,7 @@ $(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_STAMPS)/pdn
 
 PLACE_INPUTS := $(FLOW_RESULTS)/2_2_pdn.odb $(FLOW_SCRIPTS)/setup.tcl \
                 $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/clock_bands.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+                $(FLOW_SCRIPTS)/macro_buffers.tcl \
                 flow/constraints/cardston_func.sdc
 
 $(FLOW_STAMPS)/place: $(PLACE_INPUTS) FORCE

@@ -12,7 +12,9 @@ CLOCK_CONTROL_SOURCES := \
 	rtl/clock_gate.v \
 	rtl/clock_mux.v \
 	rtl/reset_synchronizer.v \
-	rtl/clock_control.v
+	rtl/synchronizer.v \
+	rtl/clock_control.v \
+	rtl/result_port.v
 
 unit-cardston_core:
 	mkdir -p $(CORE_BUILD)

@@ -4,7 +4,8 @@
 
 RS_BUILD    := build/unit/rs
 RS_RTL      := rtl/rs_decoder.v rtl/rs_syndrome.v rtl/rs_berlekamp_massey.v rtl/rs_chien_forney.v \
-               rtl/rs_readout.v rtl/rs_xor_sum.v rtl/gf_multiply.v rtl/gf_multiply_wide.v rtl/gf_reduce.v rtl/gf_multiply_late.v rtl/gf_inverse.v
+               rtl/rs_readout.v rtl/rs_xor_sum.v rtl/gf_multiply.v rtl/gf_multiply_wide.v rtl/gf_reduce.v \
+               rtl/gf_multiply_late.v rtl/gf_multiply_power.v rtl/gf_inverse.v
 RS_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RS_BENCH    := tests/unit/rs_decoder/tb_rs_decoder.v rtl/sram_256x16.v rtl/clock_gate.v \
                tests/models/kit_cells.v $(RS_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \

@@ -28,6 +28,7 @@ MAX_CHECK_COUNT = 32
 MAX_BLOCK_LENGTH = 255
 LOCATOR_CELLS = 17
 EVALUATOR_CELLS = 16
+ARRAY_CELLS = 49
 COUNTER_LIMIT = 0xFFFF
 
 
@@ -147,7 +148,9 @@ class BlockResult:
     the number of locator roots found in the block (the STATUS register's
     error count) and ``symbols_corrected`` is that number when the block
     is correctable, else 0. ``latency`` is the cycle count from the last
-    codeword's transfer to the error locator being ready.
+    codeword's transfer to the error locator being ready. ``locator``,
+    ``evaluator`` and ``scale`` are Lambda_0 to Lambda_16, Omega_0 to
+    Omega_15 and h as the search takes them.
     """
 
     data: list
@@ -160,59 +163,43 @@ class BlockResult:
     symbol_last: bool = False
     positions: list = dataclass_field(default_factory=list)
     values: list = dataclass_field(default_factory=list)
+    locator: list = dataclass_field(default_factory=list)
+    evaluator: list = dataclass_field(default_factory=list)
+    scale: int = 1
 
 
 def _berlekamp_massey(syndrome_values, check_count, field):
-    """Inversionless Berlekamp-Massey with the RTL's register sizes.
+    """Reformulated inversionless Berlekamp-Massey on the RTL's array.
 
-    ``syndrome_values`` lists S_b .. S_(b+c-1). Returns the locator
-    (17 coefficients, lowest first), its length L and the 16 coefficients
-    of the upper evaluator, lowest first.
+    ``syndrome_values`` lists S_b .. S_(b+c-1). The array delta holds the
+    discrepancies and theta the shifted auxiliary products, 49 entries
+    each, with the 1 placed at entry c + 16. Returns the locator (delta_16
+    to delta_32, lowest first), its length L = (c - k) / 2 and the
+    evaluator (delta_0 to delta_15, lowest first).
     """
     gf = FIELDS[field]
-    locator = [1] + [0] * (LOCATOR_CELLS - 1)
-    auxiliary = [1] + [0] * (LOCATOR_CELLS - 1)
+    delta = [0] * ARRAY_CELLS
+    delta[:check_count] = syndrome_values[:check_count]
+    delta[check_count + EVALUATOR_CELLS] = 1
+    theta = list(delta)
     gamma = 1
-    length = 0
+    count = 0
 
-    # Window of syndromes, T[j] = S(r - j)
-    window = [0] * LOCATOR_CELLS
-    if check_count > 0:
-        window[0] = syndrome_values[0]
-
-    for iteration in range(check_count):
-        delta = 0
-        for j in range(LOCATOR_CELLS):
-            delta ^= gf.multiply(locator[j], window[j])
-
-        updated = [gf.multiply(gamma, locator[0])]
-        for j in range(1, LOCATOR_CELLS):
-            updated.append(gf.multiply(gamma, locator[j]) ^ gf.multiply(delta, auxiliary[j - 1]))
-
-        if delta != 0 and 2 * length <= iteration:
-            auxiliary = list(locator)
-            length = iteration + 1 - length
-            gamma = delta
+    for _ in range(check_count):
+        discrepancy = delta[0]
+        above = delta[1:] + [0]
+        delta = [gf.multiply(gamma, above[i]) ^ gf.multiply(discrepancy, theta[i])
+                 for i in range(ARRAY_CELLS)]
+        if discrepancy != 0 and count >= 0:
+            theta = above
+            gamma = discrepancy
+            count = -count - 1
         else:
-            auxiliary = [0] + auxiliary[:-1]
-        locator = updated
+            count += 1
 
-        if iteration + 1 < check_count:
-            incoming = syndrome_values[iteration + 1]
-        else:
-            incoming = 0
-        window = [incoming] + window[:-1]
-
-    # Upper evaluator, shifted into the auxiliary register
-    for _ in range(EVALUATOR_CELLS):
-        delta = 0
-        for j in range(LOCATOR_CELLS):
-            delta ^= gf.multiply(locator[j], window[j])
-        auxiliary = [delta] + auxiliary[:-1]
-        window = [0] + window[:-1]
-
-    evaluator = [auxiliary[EVALUATOR_CELLS - 1 - k] for k in range(EVALUATOR_CELLS)]
-    return locator, length, evaluator
+    locator = delta[EVALUATOR_CELLS:EVALUATOR_CELLS + LOCATOR_CELLS]
+    evaluator = delta[:EVALUATOR_CELLS]
+    return locator, (check_count - count) // 2, evaluator
 
 
 def _chien_forney(locator, evaluator, scale, block_length, field):
@@ -291,6 +278,9 @@ def decode_block(codewords, check_count, field=QR_FIELD, first_root=0,
         symbol_last=symbol_last,
         positions=positions,
         values=values,
+        locator=locator,
+        evaluator=evaluator,
+        scale=scale,
     )
 
 # ----------------------------------------------------------------------------

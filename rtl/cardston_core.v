@@ -31,7 +31,6 @@ module cardston_core (
     wire [3:0]     clk_group;
     wire           pixel_clock;
     wire           ring_clock;
-    wire           result_clock;
     wire           clk_rst_n;
     wire           core_rst_n;
     wire           pixel_rst_n;
@@ -58,8 +57,6 @@ module cardston_core (
         .clk_group        (clk_group),
         .pixel_clock      (pixel_clock),
         .ring_clock       (ring_clock),
-        .result_clock     (result_clock),
-        .res_clk          (res_clk),
         .clk_rst_n        (clk_rst_n),
         .core_rst_n       (core_rst_n),
         .pixel_rst_n      (pixel_rst_n),
@@ -859,17 +856,17 @@ module cardston_core (
         .clk            (clk_group[3]),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .reg_write      (result_reg_write),
         .reg_address    (result_reg_address),
         .reg_write_data (result_reg_write_data),
         .reg_read_data  (result_reg_read_data),
-        .result_clock   (result_clock),
         .result_rst_n   (result_rst_n),
         .result_valid   (result_valid),
         .result_ready   (result_ready),
         .result_data    (result_data),
         .result_last    (result_last),
-        .res_clk        (),
+        .res_clk        (res_clk),
         .res_data       (res_data),
         .res_valid      (res_valid),
         .res_last       (res_last),

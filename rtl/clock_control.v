@@ -16,8 +16,6 @@ module clock_control (
     output wire [3:0] clk_group,
     output wire       pixel_clock,
     output wire       ring_clock,
-    output wire       result_clock,
-    output wire       res_clk,
     output wire       clk_rst_n,
     output wire       core_rst_n,
     output wire       pixel_rst_n,
@@ -66,31 +64,6 @@ module clock_control (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Result clock divider
-    // ------------------------------------------------------------------------
-
-    reg  result_divide;
-    wire result_divided_clock;
-
-    always @(posedge clk or negedge clk_rst_n) begin
-        if (!clk_rst_n) begin
-            result_divide <= 1'b0;
-        end else begin
-            result_divide <= ~result_divide;
-        end
-    end
-
-    // Closed in test modes, so the east pads stay quiet while shifting
-    clock_gate u_result_gate (
-        .clk         (result_divide),
-        .enable      (~test_mode),
-        .test_enable (1'b0),
-        .gated_clock (result_divided_clock)
-    );
-
-    assign res_clk = result_divided_clock;
-
-    // ------------------------------------------------------------------------
     // Domain clock muxes
     // ------------------------------------------------------------------------
 
@@ -111,13 +84,6 @@ module clock_control (
         .clock_1   (clk_group[1]),
         .select    (test_mode),
         .clock_out (ring_clock)
-    );
-
-    clock_mux u_result_mux (
-        .clock_0   (result_divided_clock),
-        .clock_1   (clk_group[3]),
-        .select    (test_mode),
-        .clock_out (result_clock)
     );
 
     // ------------------------------------------------------------------------
@@ -162,8 +128,10 @@ module clock_control (
         .synchronized_rst_n (ring_rst_synchronized)
     );
 
+    // The result clock is made from group 3 beside the east pads, so its
+    // reset is released on that branch.
     reset_synchronizer u_result_reset (
-        .clk                (result_clock),
+        .clk                (clk_group[3]),
         .rst_n              (core_rst_request_n),
         .synchronized_rst_n (result_rst_synchronized)
     );

@@ -8,24 +8,20 @@ module gf_multiply_wide (
     output wire [14:0] product
 );
 
+    wire [14:0] partial [0:7];
+
     genvar i;
-    genvar k;
 
-    // Each bit one balanced XOR tree
+    // Rows a b_i x^i, summed as whole words. A generate scope per product
+    // bit made Icarus take minutes to elaborate the decoder.
     generate
-        for (k = 0; k < 15; k = k + 1) begin : product_bit
-            wire [7:0] terms;
-
-            for (i = 0; i < 8; i = i + 1) begin : term
-                if (k - i >= 0 && k - i < 8) begin : used
-                    assign terms[i] = a[i] & b[k - i];
-                end else begin : unused
-                    assign terms[i] = 1'b0;
-                end
-            end
-
-            assign product[k] = ^terms;
+        for (i = 0; i < 8; i = i + 1) begin : row
+            assign partial[i] = {7'd0, a & {8{b[i]}}} << i;
         end
     endgenerate
+
+    // Balanced sum of the rows
+    assign product = ((partial[0] ^ partial[1]) ^ (partial[2] ^ partial[3]))
+                   ^ ((partial[4] ^ partial[5]) ^ (partial[6] ^ partial[7]));
 
 endmodule

@@ -12,26 +12,26 @@ module gf_reduce (
     localparam [55:0] REDUCE_QR          = 56'h13_87_CD_E8_74_3A_1D;
     localparam [55:0] REDUCE_DATA_MATRIX = 56'h72_39_8A_45_B4_5A_2D;
 
+    wire [7:0] fold_qr [0:6];
+    wire [7:0] fold_data_matrix [0:6];
     wire [7:0] reduced_qr;
     wire [7:0] reduced_data_matrix;
 
-    genvar i;
     genvar k;
 
+    // Residue of each high bit
     generate
-        for (i = 0; i < 8; i = i + 1) begin : reduce_bit
-            wire [6:0] mask_qr;
-            wire [6:0] mask_data_matrix;
-
-            for (k = 0; k < 7; k = k + 1) begin : column
-                assign mask_qr[k] = REDUCE_QR[8 * k + i];
-                assign mask_data_matrix[k] = REDUCE_DATA_MATRIX[8 * k + i];
-            end
-
-            assign reduced_qr[i] = wide[i] ^ (^(wide[14:8] & mask_qr));
-            assign reduced_data_matrix[i] = wide[i] ^ (^(wide[14:8] & mask_data_matrix));
+        for (k = 0; k < 7; k = k + 1) begin : fold
+            assign fold_qr[k] = wide[8 + k] ? REDUCE_QR[8 * k +: 8] : 8'd0;
+            assign fold_data_matrix[k] = wide[8 + k] ? REDUCE_DATA_MATRIX[8 * k +: 8] : 8'd0;
         end
     endgenerate
+
+    // Balanced sums
+    assign reduced_qr = ((wide[7:0] ^ fold_qr[0]) ^ (fold_qr[1] ^ fold_qr[2]))
+                      ^ ((fold_qr[3] ^ fold_qr[4]) ^ (fold_qr[5] ^ fold_qr[6]));
+    assign reduced_data_matrix = ((wide[7:0] ^ fold_data_matrix[0]) ^ (fold_data_matrix[1] ^ fold_data_matrix[2]))
+                               ^ ((fold_data_matrix[3] ^ fold_data_matrix[4]) ^ (fold_data_matrix[5] ^ fold_data_matrix[6]));
 
     assign reduced = field ? reduced_data_matrix : reduced_qr;
 

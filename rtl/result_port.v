@@ -1,11 +1,12 @@
 // ============================================================================
-// result_port.v   Result byte port on the divided clock
+// result_port.v   Result byte port with its own half-rate clock
 // ============================================================================
 
 module result_port (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire        test_mode,
     input  wire        reg_write,
     input  wire [7:0]  reg_address,
     input  wire [31:0] reg_write_data,
@@ -17,8 +18,7 @@ module result_port (
     input  wire [7:0]  result_data,
     input  wire        result_last,
 
-    // result clock domain
-    input  wire        result_clock,
+    // result side reset, released on clk
     input  wire        result_rst_n,
 
     // pads
@@ -28,6 +28,34 @@ module result_port (
     output reg         res_last,
     input  wire        res_ready
 );
+
+    // ------------------------------------------------------------------------
+    // Result clock
+    // ------------------------------------------------------------------------
+
+    reg  result_divide;
+    wire result_clock;
+
+    // Not a scan flop. Held low in test modes, so the res_clk pad stays still
+    // while the chains shift.
+    always @(posedge clk or negedge result_rst_n) begin
+        if (!result_rst_n) begin
+            result_divide <= 1'b0;
+        end else begin
+            result_divide <= ~result_divide & ~test_mode;
+        end
+    end
+
+    assign res_clk = result_divide;
+
+    // Passes the clk pulse at which res_clk falls. The test enable holds it
+    // open, so the result side shifts and captures with its group.
+    clock_gate u_half_rate_gate (
+        .clk         (clk),
+        .enable      (result_divide),
+        .test_enable (test_mode),
+        .gated_clock (result_clock)
+    );
 
     // ------------------------------------------------------------------------
     // Core side: FIFO write
@@ -123,7 +151,7 @@ module result_port (
     );
 
     // ------------------------------------------------------------------------
-    // Result side: synchronizers on the rising edge
+    // Result side synchronizers
     // ------------------------------------------------------------------------
 
     wire [3:0] write_gray_sync;
@@ -156,7 +184,7 @@ module result_port (
     );
 
     // ------------------------------------------------------------------------
-    // Result side: read and output registers on the falling edge
+    // Result side: read pointer and output registers
     // ------------------------------------------------------------------------
 
     // The write pointer passes one more register than core_alive, so a
@@ -173,7 +201,7 @@ module result_port (
     assign read_enable = core_alive_seen && res_ready_seen && !empty;
     assign read_next   = read_pointer + 4'd1;
 
-    always @(negedge result_clock or negedge result_rst_n) begin
+    always @(posedge result_clock or negedge result_rst_n) begin
         if (!result_rst_n) begin
             result_alive <= 1'b0;
         end else begin
@@ -181,7 +209,7 @@ module result_port (
         end
     end
 
-    always @(negedge result_clock or negedge result_rst_n) begin
+    always @(posedge result_clock or negedge result_rst_n) begin
         if (!result_rst_n) begin
             write_gray_seen <= 4'd0;
             read_pointer    <= 4'd0;
@@ -199,9 +227,10 @@ module result_port (
         end
     end
 
-    // Entries are core-side registers read on the falling edge. An entry is
-    // written at least two result clock cycles before its pointer is seen.
-    always @(negedge result_clock or negedge result_rst_n) begin
+    // Entries are core side registers. An entry is written at the clk edge
+    // that moves the write pointer past it, three result clock edges before
+    // that pointer can be seen here.
+    always @(posedge result_clock or negedge result_rst_n) begin
         if (!result_rst_n) begin
             res_data  <= 8'd0;
             res_last  <= 1'b0;
@@ -214,8 +243,6 @@ module result_port (
             end
         end
     end
-
-    assign res_clk = result_clock;
 
     // ------------------------------------------------------------------------
     // Counters from the read pointer as the core side sees it

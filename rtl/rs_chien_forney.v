@@ -20,18 +20,6 @@ module rs_chien_forney (
     localparam LOCATOR_CELLS   = 17;
     localparam EVALUATOR_CELLS = 16;
 
-    function [7:0] alpha_power;
-        input integer     exponent;
-        input       [7:0] polynomial;
-        integer           step;
-        begin
-            alpha_power = 8'd1;
-            for (step = 0; step < exponent; step = step + 1) begin
-                alpha_power = {alpha_power[6:0], 1'b0} ^ (alpha_power[7] ? polynomial : 8'd0);
-            end
-        end
-    endfunction
-
     reg                             searching;
     reg                             search_field;
     reg  [7:0]                      position;
@@ -77,51 +65,23 @@ module rs_chien_forney (
     // Step constants alpha^-j
     generate
         for (j = 0; j < LOCATOR_CELLS; j = j + 1) begin : locator_step
-            localparam [7:0] STEP_QR          = alpha_power((255 - j) % 255, 8'h1D);
-            localparam [7:0] STEP_DATA_MATRIX = alpha_power((255 - j) % 255, 8'h2D);
-
-            wire [7:0] stepped_qr;
-            wire [7:0] stepped_data_matrix;
-
-            gf_multiply u_step_qr (
+            gf_multiply_power #(
+                .EXPONENT ((255 - j) % 255)
+            ) u_step (
                 .a       (locator_terms[8 * j +: 8]),
-                .b       (STEP_QR),
-                .field   (1'b0),
-                .product (stepped_qr)
+                .field   (search_field),
+                .product (locator_stepped[8 * j +: 8])
             );
-
-            gf_multiply u_step_data_matrix (
-                .a       (locator_terms[8 * j +: 8]),
-                .b       (STEP_DATA_MATRIX),
-                .field   (1'b1),
-                .product (stepped_data_matrix)
-            );
-
-            assign locator_stepped[8 * j +: 8] = search_field ? stepped_data_matrix : stepped_qr;
         end
 
         for (j = 0; j < EVALUATOR_CELLS; j = j + 1) begin : evaluator_step
-            localparam [7:0] STEP_QR          = alpha_power((255 - j) % 255, 8'h1D);
-            localparam [7:0] STEP_DATA_MATRIX = alpha_power((255 - j) % 255, 8'h2D);
-
-            wire [7:0] stepped_qr;
-            wire [7:0] stepped_data_matrix;
-
-            gf_multiply u_step_qr (
+            gf_multiply_power #(
+                .EXPONENT ((255 - j) % 255)
+            ) u_step (
                 .a       (evaluator_terms[8 * j +: 8]),
-                .b       (STEP_QR),
-                .field   (1'b0),
-                .product (stepped_qr)
+                .field   (search_field),
+                .product (evaluator_stepped[8 * j +: 8])
             );
-
-            gf_multiply u_step_data_matrix (
-                .a       (evaluator_terms[8 * j +: 8]),
-                .b       (STEP_DATA_MATRIX),
-                .field   (1'b1),
-                .product (stepped_data_matrix)
-            );
-
-            assign evaluator_stepped[8 * j +: 8] = search_field ? stepped_data_matrix : stepped_qr;
         end
 
         for (j = 0; j < 8; j = j + 1) begin : odd

@@ -85,8 +85,7 @@ module rs_decoder (
     wire [5:0] iterations;
     wire       handover;
 
-    wire         syndrome_shift;
-    wire [7:0]   syndrome_head;
+    wire [255:0] syndromes;
     wire [135:0] locator;
     wire [127:0] evaluator;
     wire [5:0]   locator_length;
@@ -177,8 +176,7 @@ module rs_decoder (
         .load       (transfer && first_codeword),
         .accumulate (transfer && !first_codeword),
         .symbol     (codeword_data),
-        .shift      (syndrome_shift),
-        .head       (syndrome_head)
+        .syndromes  (syndromes)
     );
 
     rs_berlekamp_massey u_berlekamp_massey (
@@ -188,9 +186,8 @@ module rs_decoder (
         .first_root     (front_first_root),
         .iterations     (iterations),
         .block_end      (block_end),
-        .syndrome_head  (syndrome_head),
+        .syndromes      (syndromes),
         .hand_over      (handover),
-        .syndrome_shift (syndrome_shift),
         .locator        (locator),
         .evaluator      (evaluator),
         .length         (locator_length),

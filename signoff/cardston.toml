@@ -214,7 +214,7 @@ reason = "the front and back stage state registers are only ever loaded with thr
 [[coverage.exclude]]
 module = "rs_berlekamp_massey"
 text   = ["default: begin"]
-reason = "the locator state register is only ever loaded with six of its eight codes"
+reason = "the locator state register is only ever loaded with five of its eight codes"
 
 [[coverage.exclude]]
 module = "finder_geometry"

@@ -769,18 +769,18 @@ module cardston_tb;
         capture_window("dm_errors", 1'b1);
         sample_symbol("dm_errors", cycles);
         expect_true("no byte of symbol A while res_ready is low", host_port.bytes.size() == 0);
-        expect_true("at most three bytes after res_ready falls", host_port.worst_after_stop <= 3);
+        expect_true("at most four bytes after res_ready falls", host_port.worst_after_stop <= 4);
         host_port.resume();
         check_decoded("qr_errors");
         ring_read(DECODER, LATENCY_MAX, first_latency);
 
-        // res_ready falls in mid-symbol: the port stops within three bytes
+        // res_ready falls in mid-symbol: the port stops within four bytes
         start_decoding();
         while (host_port.bytes.size() < 8)
             @(posedge res_clk);
         host_port.stop();
         #(2000.0);
-        expect_true("at most three bytes after res_ready falls", host_port.worst_after_stop <= 3);
+        expect_true("at most four bytes after res_ready falls", host_port.worst_after_stop <= 4);
         host_port.resume();
         check_decoded("dm_errors");
         ring_read(DECODER, LATENCY_MAX, second_latency);

@@ -332,12 +332,16 @@ and one add, about ten cell levels, from registers to registers. The
 select of step 2 starts from the delta_0 register and the sign of k.
 
 delta_0 and gamma drive all 49 elements, and each operand bit enters
-eight AND gates of a product. They are therefore held in 25 register
-copies, one for each pair of elements, so no operand bit has more than
-about 16 loads. The copies carry the ``keep`` attribute, since synthesis
-would merge equal registers. Each pair also has its own field, sign of
-k, start strobe and iteration strobe. delta_0 of the array is the copy
-of the first pair and has no register of its own.
+eight AND gates of a product. They are therefore held in seven register
+copies, one for each group of seven elements, so no operand bit has more
+than 56 loads, which placement buffers to the kit's fanout limit. The
+copies carry the ``keep`` attribute, since synthesis would merge equal
+registers. Each group also has its own field, sign of k, start strobe and
+iteration strobe. delta_0 of the array is the copy of the first group and
+has no register of its own. With one copy for each pair of elements (25
+copies), the decoder synthesized to 0.392 mm2 with 2.14 ns of slack; with
+seven it was 0.367 mm2 with 3.08 ns, since a buffer costs less area than
+a scan flop (``make unit-rs_decoder-synth``, slow corner, no wires).
 
 The syndrome accumulators are driven by registered strobes, one set per
 group of four accumulators, for the same reason. This register costs one

@@ -34,14 +34,20 @@ create_clock -name clk -period $core_period [get_ports clk]
 # Result clock
 # ----------------------------------------------------------------------------
 
-# Defined on the clock gate after the divide-by-two register, because a
-# generated clock on the register output stops the tree builder.
-set result_gate [get_pins -hierarchical *u_clock_control*u_result_gate*/GCLK]
+# The result port halves group 3 beside the east pads. Its gate passes the
+# clk pulse at which the divide-by-two register falls, so every result
+# register runs on every second clk edge. The clock stands on the gate,
+# because one on the register output stops the tree builder.
+set result_gate [get_pins -hierarchical *u_result.u_half_rate_gate.u_cell/GCLK]
 create_generated_clock -name res_div -source [get_ports clk] -divide_by 2 $result_gate
 
-# Forwarded copy on the output pad, against which the result bus is timed.
-create_generated_clock -name res_clk -source $result_gate -master_clock res_div \
-    -combinational [get_ports res_clk]
+# The divide-by-two register drives the pad and falls at each res_div edge,
+# so the forwarded clock is the inverted half rate and the result bus is
+# timed over one clk period. Declared with -edges, the two clocks stopped
+# the placer's timing-driven rebuffering in the timer's required times
+# (RequiredCmp) on the first placements of this result port.
+create_generated_clock -name res_clk -source [get_ports clk] -divide_by 2 -invert \
+    [get_ports res_clk]
 
 # ----------------------------------------------------------------------------
 # Clock multiplexers

@@ -117,7 +117,7 @@ set_output_delay -clock shift_g3 -min 0.0 $result_outputs
 # ----------------------------------------------------------------------------
 
 # The functional clock pads feed only multiplexer inputs cut above, and the
-# result clock pad is held by its closed gate.
+# result clock pad is held low by its divider.
 set tester_budget [expr {0.4 * $test_period}]
 set_input_delay  -clock clk -max $tester_budget [get_ports {pix_clk ring_clk}]
 set_input_delay  -clock clk -min 0.0 [get_ports {pix_clk ring_clk}]

@@ -235,10 +235,11 @@ proc balance_groups {clock {rounds 4}} {
     return [dict keys $added]
 }
 
-# The rotation counter and the result divider take the clock at the root,
-# ahead of the group gates, 2 ns before the groups' registers. A buffer
-# chain ahead of their clock pins brings them to the groups' mean. They
-# only set the gates' enables, which have the rest of the cycle.
+# The rotation counter takes the clock at the root, ahead of the group
+# gates, 2 ns before the groups' registers. In capture mode it is a port
+# register of scan_en like every other, so a buffer chain ahead of its
+# clock pins brings it to the groups' mean. It only sets the gates'
+# enables, which have the rest of the cycle.
 proc balance_root {clock {rounds 3}} {
     set grouped {}
     dict for {group pins} [group_members] {

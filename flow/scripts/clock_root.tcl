@@ -1,10 +1,11 @@
 # ============================================================================
-# clock_root.tcl   Group gates and result divider at the clock root
+# clock_root.tcl   Group gates and rotation counter at the clock root
 # ============================================================================
 
-# Sourced by floorplan.tcl after the macros. The four group gates, the
-# result divider with its gate and the rotation counter stand together in
-# the crossbar channel, so each group's tree starts from one point.
+# Sourced by floorplan.tcl after the macros. The four group gates and the
+# rotation counter stand together, so each group's tree starts from one
+# point. clock_bands.tcl moves them to the flop-weighted centre once the
+# flops are placed.
 
 set root_x      900.0
 set root_y      1140.0
@@ -13,8 +14,6 @@ set root_patterns {
     {g_group\\?\[1\\?\]\.u_group_gate\.u_cell}
     {g_group\\?\[2\\?\]\.u_group_gate\.u_cell}
     {g_group\\?\[3\\?\]\.u_group_gate\.u_cell}
-    {u_clock_control\.result_divide\$_DFF_PN0_}
-    {u_clock_control\.u_result_gate\.u_cell}
     {u_clock_control\.rotation\\?\[0\\?\]\$_DFF_PN0_}
     {u_clock_control\.rotation\\?\[1\\?\]\$_DFF_PN0_}
 }

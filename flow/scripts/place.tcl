@@ -4,10 +4,20 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
-# The slow corner alone: with both loaded, the forwarded result clock mixes
-# them and repair chases a result-output miss that one corner never has.
+# The forwarded result clock is left out of placement. Declared on the
+# res_clk port, it stopped the placer's timing-driven rebuffering in the
+# timer's required times (RequiredCmp) on two placements of the result
+# port, and with ideal clocks the result outputs miss by the divider's and
+# pad's own delay, which the clock's propagated latency cancels after the
+# tree. Without it, the third placement ran to its end.
+proc read_placement_constraints {} {
+    global root
+    read_sdc $root/flow/constraints/cardston_func.sdc
+    delete_generated_clock [get_clocks res_clk]
+}
+
 load_stage $results/2_2_pdn.odb slow
-read_sdc $root/flow/constraints/cardston_func.sdc
+read_placement_constraints
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers
@@ -41,19 +51,22 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+source $root/flow/scripts/macro_buffers.tcl
 
 # Freed, test_mode selects the test clocks, and setup repair chased a
 # scan-out path 6.5 ns short in a trial, so the constraints are read again.
-read_sdc $root/flow/constraints/cardston_func.sdc
+read_placement_constraints
 
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 
-# The result clocks are propagated as in the timing step, so the forwarded
-# clock's pad delay counts. XOR cells come in one drive strength here, so
-# repair mostly buffers and resizes the drivers of long XOR chains.
-set_propagated_clock [get_clocks -quiet {res_div res_clk}]
+# Every clock stays ideal here. With the result clocks alone propagated
+# from the half-rate gate and the divider, repair_timing aborted in the
+# timer's required times (RequiredCmp) on the first placement of the new
+# result port.
+# XOR cells come in one drive strength, so repair mostly buffers and
+# resizes the drivers of long XOR chains.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_passes 4
 

@@ -2,7 +2,8 @@
 # scan_stitch.tcl   Scan chains stitched by location, with lockup latches
 # ============================================================================
 
-# Sourced by place.tcl after global placement. Writes the chain order file.
+# Sourced by place.tcl after global placement and the clock bands. Writes
+# the chain order file.
 
 set block      [ord::get_db_block]
 set db         [ord::get_db]
@@ -73,17 +74,19 @@ foreach inst [$block getInsts] {
 # Order
 # ----------------------------------------------------------------------------
 
-# Core sinks come first and muxed branches next, which keeps to one lockup
-# latch a chain. Falling-edge sinks come last, behind a lockup latch, so
-# that the scan input reaches a rising edge first and a falling-edge sink
-# takes its neighbour's bit from before the rising edge. Within each part
-# the order is a serpentine in horizontal bands from the north, which keeps
-# hops short.
+# Each group's two chains run side by side: the core sinks are split by x
+# into a west and an east half, and the muxed branches (pixel and ring
+# registers) lead the west chain, which keeps to one lockup latch per
+# change of tree. Within a chain the order is a serpentine in horizontal
+# bands from the south, so the chain ends in the north band, and the sink
+# nearest the chain's scan_out pad goes last, so the output path in capture
+# mode is one short wire into the pad. A falling-edge sink cannot come
+# before a rising one, so none is allowed here.
 proc serpentine {sinks band} {
     set keyed {}
     foreach sink $sinks {
         lassign $sink inst tree edge x y
-        set row [expr {-int($y / $band)}]
+        set row [expr {int($y / $band)}]
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $sink]
     }
@@ -96,12 +99,36 @@ proc serpentine {sinks band} {
 
 set band [ord::microns_to_dbu $band_um]
 
-proc part_rank {sink} {
-    lassign $sink inst tree edge
-    if {$edge eq "fall"} {
-        return 2
+proc pad_location {block port} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
     }
-    return [expr {$tree eq "core" ? 0 : 1}]
+    error "scan_stitch: no pad on $port"
+}
+
+# The sink nearest the pad moves to the end, unless it is a synchronizer's
+# first stage, which a chain must never end on.
+proc end_beside {sinks pad} {
+    lassign $pad pad_x pad_y
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $sinks]} {incr index} {
+        lassign [lindex $sinks $index] inst tree edge x y
+        if {[string match *u_stage_1 [$inst getName]]} continue
+        set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} {
+        error "scan_stitch: a chain can only end on a synchronizer's first stage"
+    }
+    return [concat [lreplace $sinks $best $best] [list [lindex $sinks $best]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -127,38 +154,35 @@ puts $chain_file "# CHAIN GROUP POSITION KIND INSTANCE, named as in the written 
 
 set lockups 0
 for {set group 0} {$group < 4} {incr group} {
-    set ordered {}
-    foreach rank {0 1 2} {
-        set part {}
-        foreach sink $members($group) {
-            if {[part_rank $sink] == $rank} {
-                lappend part $sink
-            }
+    set core {}
+    set muxed {}
+    foreach sink $members($group) {
+        lassign $sink inst tree edge
+        if {$edge eq "fall"} {
+            error "scan_stitch: [$inst getName] is a falling-edge sink in group $group"
         }
-        lappend ordered {*}[serpentine $part $band]
+        if {$tree eq "core"} {
+            lappend core $sink
+        } else {
+            lappend muxed $sink
+        }
     }
-
-    set half [expr {([llength $ordered] + 1) / 2}]
-    set parts [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+    set half [expr {([llength $members($group)] + 1) / 2}]
+    set west_core [expr {$half - [llength $muxed]}]
+    if {$west_core < 0} {
+        error "scan_stitch: group $group has more muxed sinks than half a group"
+    }
+    set leading {}
+    foreach tree [lsort -unique [lmap sink $muxed {lindex $sink 1}]] {
+        lappend leading {*}[serpentine [lsearch -all -inline -index 1 -exact $muxed $tree] $band]
+    }
+    set core [lsort -integer -index 3 $core]
+    set parts [list \
+        [concat $leading [serpentine [lrange $core 0 [expr {$west_core - 1}]] $band]] \
+        [serpentine [lrange $core $west_core end] $band]]
 
     foreach chain [list [expr {2 * $group}] [expr {2 * $group + 1}]] sinks $parts {
-        # A chain must not end on a synchronizer's first stage, so the last
-        # other sink of the same kind moves to the end.
-        if {[string match *u_stage_1 [[lindex $sinks end 0] getName]]} {
-            set tail_rank [part_rank [lindex $sinks end]]
-            set moved -1
-            for {set index [expr {[llength $sinks] - 2}]} {$index >= 0} {incr index -1} {
-                set sink [lindex $sinks $index]
-                if {[part_rank $sink] == $tail_rank && ![string match *u_stage_1 [[lindex $sink 0] getName]]} {
-                    set moved $index
-                    break
-                }
-            }
-            if {$moved < 0} {
-                error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
-            }
-            set sinks [concat [lreplace $sinks $moved $moved] [list [lindex $sinks $moved]]]
-        }
+        set sinks [end_beside $sinks [pad_location $block "scan_out\[$chain\]"]]
 
         set scan_in_net [pad_core_net $block "scan_in\[$chain\]" p2c]
         set loads {}

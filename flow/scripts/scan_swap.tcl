@@ -10,11 +10,12 @@ set scan_master_for {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# The shift rotation counter and the result divider run on the ungated
-# clock, which fires every test clock cycle, so they stay outside the chains.
+# The shift rotation counter runs on the ungated clock, which fires every
+# test clock cycle, and the result divider is held low in test modes so that
+# res_clk stays still. Both stay outside the chains.
 set scan_excluded {
     u_core.u_clock_control.rotation*
-    u_core.u_clock_control.result_divide*
+    u_core.u_result.result_divide*
 }
 
 set block [ord::get_db_block]

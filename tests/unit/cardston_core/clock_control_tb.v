@@ -36,8 +36,6 @@ module clock_control_tb;
     wire [3:0] clk_group;
     wire       pixel_clock;
     wire       ring_clock;
-    wire       result_clock;
-    wire       res_clk;
     wire       clk_rst_n;
     wire       core_rst_n;
     wire       pixel_rst_n;
@@ -58,14 +56,79 @@ module clock_control_tb;
         .clk_group        (clk_group),
         .pixel_clock      (pixel_clock),
         .ring_clock       (ring_clock),
-        .result_clock     (result_clock),
-        .res_clk          (res_clk),
         .clk_rst_n        (clk_rst_n),
         .core_rst_n       (core_rst_n),
         .pixel_rst_n      (pixel_rst_n),
         .ring_rst_n       (ring_rst_n),
         .result_rst_n     (result_rst_n)
     );
+
+    // ------------------------------------------------------------------------
+    // Result port behind the core and result resets
+    // ------------------------------------------------------------------------
+
+    reg         source_on    = 1'b0;
+    reg         result_valid = 1'b0;
+    reg  [7:0]  result_data  = 8'd0;
+    wire        result_ready;
+    wire [31:0] result_read_data;
+    wire        res_clk;
+    wire [7:0]  res_data;
+    wire        res_valid;
+    wire        res_last;
+
+    result_port u_result (
+        .clk            (clk_group[3]),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .reg_write      (1'b0),
+        .reg_address    (8'd0),
+        .reg_write_data (32'd0),
+        .reg_read_data  (result_read_data),
+        .result_valid   (result_valid),
+        .result_ready   (result_ready),
+        .result_data    (result_data),
+        .result_last    (1'b0),
+        .result_rst_n   (result_rst_n),
+        .res_clk        (res_clk),
+        .res_data       (res_data),
+        .res_valid      (res_valid),
+        .res_last       (res_last),
+        .res_ready      (1'b1)
+    );
+
+    // Bytes count up. The host expects each byte to follow the one before,
+    // except the first after a reset, which must be the byte offered in the
+    // first cycle after it.
+    reg     [7:0] expected_byte = 8'd0;
+    reg           after_reset   = 1'b0;
+    integer       byte_errors   = 0;
+    integer       bytes_received = 0;
+
+    always @(posedge clk_group[3]) begin
+        if (result_valid && result_ready) begin
+            if (!core_rst_n) begin
+                byte_errors = byte_errors + 1;
+            end
+            result_data <= result_data + 8'd1;
+        end
+        if (!result_valid || result_ready) begin
+            result_valid <= source_on;
+        end
+    end
+
+    always @(posedge res_clk) begin
+        if (res_valid && !test_mode) begin
+            if (res_data !== expected_byte) begin
+                byte_errors = byte_errors + 1;
+                $display("FAIL byte %h, expected %h at %0t", res_data, expected_byte, $time);
+            end
+            expected_byte  = res_data + 8'd1;
+            after_reset    = 1'b0;
+            bytes_received = bytes_received + 1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Edge monitor
@@ -135,21 +198,87 @@ module clock_control_tb;
         end
     endtask
 
-    // Clock follower checks, sampled just after every clk edge
+    // Clock follower checks, sampled just after every clk edge. A mismatch is
+    // sampled again 10 ps later, because a pix_clk edge can fall on the
+    // sampling time.
     integer follow_errors;
+    wire    follow_ok;
+
+    assign follow_ok = test_mode ? (pixel_clock === clk_group[0] && ring_clock === clk_group[1])
+                                 : (pixel_clock === ~pix_clk && ring_clock === ring_clk);
 
     always @(clk) begin
         #0.1;
-        if (test_mode) begin
-            if (pixel_clock !== clk_group[0] || ring_clock !== clk_group[1] || result_clock !== clk_group[3]) begin
-                follow_errors = follow_errors + 1;
-            end
-        end else if (rst_n) begin
-            if (pixel_clock !== ~pix_clk || ring_clock !== ring_clk || result_clock !== res_clk) begin
+        if ((test_mode || rst_n) && !follow_ok) begin
+            #0.01;
+            if (!follow_ok) begin
                 follow_errors = follow_errors + 1;
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Soft reset run
+    // ------------------------------------------------------------------------
+
+    // A soft reset request rises just after a clk edge, as from its ring
+    // register. The core one lasts eight clk cycles and the pixel one two
+    // pix_clk cycles, the minimum lengths. Each reset output must assert at
+    // once and be released at the second edge of its clock after the request
+    // ends. The byte offered in the first cycle after the core reset must be
+    // the first that the host receives.
+    integer run;
+    integer held;
+
+    task soft_resets;
+        input core;
+        input pixel;
+        input integer wait_cycles;
+        begin
+            repeat (wait_cycles) @(posedge clk);
+            #0.1;
+            core_soft_reset  = core;
+            pixel_soft_reset = pixel;
+            #0.1;
+            check(core_rst_n == !core && result_rst_n == !core && pixel_rst_n == !pixel,
+                  "soft reset outputs assert at once");
+            check(clk_rst_n && ring_rst_n, "ring resets stay released");
+            fork
+                begin
+                    if (pixel) begin
+                        #40;
+                        pixel_soft_reset = 1'b0;
+                        @(posedge pixel_clock);
+                        #0.1;
+                        check(!pixel_rst_n, "pixel reset held until the second edge");
+                        @(posedge pixel_clock);
+                        #0.1;
+                        check(pixel_rst_n, "pixel reset released at the second edge");
+                    end
+                end
+                begin
+                    if (core) begin
+                        for (held = 0; held < 8; held = held + 1) begin
+                            check(!core_rst_n && !result_rst_n && !result_ready, "core side held in reset");
+                            @(posedge clk);
+                        end
+                        #0.1;
+                        core_soft_reset = 1'b0;
+                        @(posedge clk);
+                        #0.1;
+                        check(!core_rst_n && !result_rst_n, "core resets held until the second edge");
+                        @(posedge clk);
+                        #0.1;
+                        check(core_rst_n && result_rst_n, "core resets released at the second edge");
+                        after_reset   = 1'b1;
+                        expected_byte = result_data;
+                        repeat (40) @(posedge clk);
+                        check(!after_reset, "byte offered after the core reset received");
+                    end
+                end
+            join
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Runs
@@ -183,31 +312,16 @@ module clock_control_tb;
         check(result_edges == 50, "result clock is clk divided by two");
         check(scan_out == 8'h00, "scan_out low outside test mode");
 
-        // Soft resets
-        @(posedge clk);
-        core_soft_reset = 1'b1;
-        @(posedge clk);
-        #1;
-        check(core_rst_n == 1'b0 && clk_rst_n == 1'b1 && ring_rst_n == 1'b1 && pixel_rst_n == 1'b1,
-              "core soft reset alone");
-        @(posedge result_clock);
-        #1;
-        check(result_rst_n == 1'b0, "result reset follows core soft reset");
-        core_soft_reset = 1'b0;
-        repeat (2) @(posedge clk_group[1]);
-        #1;
-        check(core_rst_n == 1'b1, "core reset released after two edges");
-        pixel_soft_reset = 1'b1;
-        @(posedge clk);
-        #1;
-        check(pixel_rst_n == 1'b0 && core_rst_n == 1'b1, "pixel soft reset alone");
-        repeat (2) @(posedge result_clock);
-        #1;
-        check(result_rst_n == 1'b1 && pixel_rst_n == 1'b0, "result reset released");
-        pixel_soft_reset = 1'b0;
-        repeat (2) @(posedge pixel_clock);
-        #1;
-        check(pixel_rst_n == 1'b1, "pixel reset released after two edges");
+        // Soft resets at their minimum lengths, alone and together
+        source_on = 1'b1;
+        for (run = 0; run < 12; run = run + 1) begin
+            soft_resets(run % 3 != 1, run % 3 != 0, $urandom_range(20, 120));
+        end
+        repeat (40) @(posedge clk);
+        source_on = 1'b0;
+        repeat (40) @(posedge clk);
+        $display("INFO soft resets: %0d runs, %0d bytes through the result port", run, bytes_received);
+        check(byte_errors == 0 && bytes_received > 500, "result bytes in order across soft resets");
 
         // Shift mode at 100 MHz
         @(negedge clk);

@@ -25,8 +25,6 @@ module config_ring_tb;
     wire [3:0] clk_group;
     wire       pixel_clock;
     wire       ring_clock;
-    wire       result_clock;
-    wire       res_clk;
     wire       clk_rst_n;
     wire       core_rst_n;
     wire       pixel_rst_n;
@@ -51,8 +49,6 @@ module config_ring_tb;
         .clk_group        (clk_group),
         .pixel_clock      (pixel_clock),
         .ring_clock       (ring_clock),
-        .result_clock     (result_clock),
-        .res_clk          (res_clk),
         .clk_rst_n        (clk_rst_n),
         .core_rst_n       (core_rst_n),
         .pixel_rst_n      (pixel_rst_n),

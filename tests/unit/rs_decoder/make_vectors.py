@@ -62,17 +62,26 @@ def block_list(seed):
 
     # Errors at the ends of the block
     blocks.append(coded_block(rng, 255, 32, QR, 0, 2, positions=[0, 254]))
+    blocks.append(coded_block(rng, 255, 32, QR, 0, 16, positions=list(range(16))))
+    blocks.append(coded_block(rng, 255, 32, DM, 1, 16, positions=list(range(239, 255))))
+    blocks.append(coded_block(rng, 255, 32, DM, 1, 17, positions=list(range(238, 255))))
     blocks.append(coded_block(rng, 40, 8, DM, 1, 4, positions=[0, 1, 38, 39]))
     blocks.append(coded_block(rng, 40, 8, DM, 1, 2, positions=[31, 32]))
 
-    # Odd, small and zero check counts
-    for check_count in (1, 2, 3, 7, 13, 17, 31):
+    # Every check count below 32, odd ones included
+    for check_count in range(1, 32):
         for errors in (0, check_count // 2, check_count // 2 + 1):
             field = rng.randrange(2)
             blocks.append(coded_block(rng, rng.randrange(check_count + 1, 120), check_count,
                                       field, field, errors))
     blocks.append(coded_block(rng, 9, 0, QR, 0, 0))
     blocks.append(coded_block(rng, 9, 0, DM, 1, 2))
+
+    # Random words with L = 17, for which delta_16 to delta_32 also hold
+    # terms of S(x) Lambda(x)
+    for seed, field in ((321, DM), (1402, QR)):
+        word_rng = random.Random(seed)
+        blocks.append(rs.Block([word_rng.randrange(256) for _ in range(255)], 32, field, field))
 
     # Shortest blocks
     blocks.append(coded_block(rng, 1, 0, QR, 0, 0))
@@ -126,6 +135,12 @@ def stimulus_lines(blocks):
     return lines
 
 
+def locator_line(result):
+    """L, h, Lambda_16 to Lambda_0 and Omega_15 to Omega_0, highest first."""
+    fields = [result.locator_length, result.scale] + result.locator[::-1] + result.evaluator[::-1]
+    return "".join("%02x" % value for value in fields)
+
+
 def write_file(path, header, lines):
     with open(path, "w") as handle:
         handle.write("// %s\n" % header)
@@ -154,6 +169,8 @@ def main():
                 for number, (byte, last) in zip(block_of_byte, output)])
     write_file(os.path.join(arguments.directory, "expected_blocks.hex"), header,
                ["%08x%02x%02x" % (rs.status_word(r), r.symbols_corrected, r.latency) for r in results])
+    write_file(os.path.join(arguments.directory, "expected_locators.hex"), header,
+               [locator_line(r) for r in results])
     summary = [len(stimulus), len(output), len(results),
                registers["BLOCKS_DECODED"], registers["BLOCKS_CORRECTED"],
                registers["BLOCKS_UNCORRECTABLE"], registers["SYMBOLS_CORRECTED"],

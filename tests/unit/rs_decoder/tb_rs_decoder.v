@@ -10,6 +10,7 @@ module tb_rs_decoder;
     localparam MAX_OUTPUTS   = 32768;
     localparam MAX_BLOCKS    = 1024;
     localparam TIMEOUT       = 2000000;
+    localparam LATENCY_LIMIT = 38;
 
     // ------------------------------------------------------------------------
     // Vectors
@@ -18,6 +19,7 @@ module tb_rs_decoder;
     reg [27:0] stimulus [0:MAX_CODEWORDS - 1];
     reg [27:0] expected_output [0:MAX_OUTPUTS - 1];
     reg [47:0] expected_block [0:MAX_BLOCKS - 1];
+    reg [279:0] expected_locator [0:MAX_BLOCKS - 1];
     reg [31:0] summary [0:9];
 
     integer codeword_total;
@@ -168,6 +170,7 @@ module tb_rs_decoder;
     integer output_limit;
     integer decisions;
     integer locators;
+    integer handovers;
     integer block_ends;
     integer block_count;
     integer latency_worst;
@@ -287,6 +290,9 @@ module tb_rs_decoder;
                 $display("FAIL cycle %0d: block %0d locator after %0d cycles, expected %0d", cycle, locators,
                          measured, expected_block[locators][7:0]);
             end
+            if (measured > LATENCY_LIMIT) begin
+                fail("locator latency above its limit");
+            end
             if (measured > latency_worst) begin
                 latency_worst = measured;
             end
@@ -296,6 +302,23 @@ module tb_rs_decoder;
         if (running && dut.search_done) begin
             decisions = decisions + 1;
             check_decision = 1'b1;
+        end
+    end
+
+    // Locator, evaluator, L and h as the search takes them
+    always @(posedge clk) begin
+        if (running && dut.handover) begin
+            if ({2'b00, dut.locator_length, dut.scale, dut.locator, dut.evaluator} !== expected_locator[handovers]) begin
+                errors = errors + 1;
+                if (errors <= 20) begin
+                    $display("FAIL cycle %0d: block %0d hands over L %0d h %02h locator %h evaluator %h", cycle, handovers,
+                             dut.locator_length, dut.scale, dut.locator, dut.evaluator);
+                    $display("     expected L %0d h %02h locator %h evaluator %h", expected_locator[handovers][277:272],
+                             expected_locator[handovers][271:264], expected_locator[handovers][263:128],
+                             expected_locator[handovers][127:0]);
+                end
+            end
+            handovers = handovers + 1;
         end
     end
 
@@ -338,6 +361,7 @@ module tb_rs_decoder;
             output_limit = output_total;
             decisions = 0;
             locators = 0;
+            handovers = 0;
             block_ends = 0;
             block_count = 0;
             codeword_valid = 1'b0;
@@ -399,6 +423,7 @@ module tb_rs_decoder;
         $readmemh("build/unit/rs/stimulus.hex", stimulus);
         $readmemh("build/unit/rs/expected_output.hex", expected_output);
         $readmemh("build/unit/rs/expected_blocks.hex", expected_block);
+        $readmemh("build/unit/rs/expected_locators.hex", expected_locator);
         $readmemh("build/unit/rs/summary.hex", summary);
         codeword_total = summary[0];
         output_total = summary[1];
@@ -461,6 +486,10 @@ module tb_rs_decoder;
             errors = errors + 1;
             $display("FAIL %0d blocks decided, expected %0d", decisions, block_total);
         end
+        if (handovers != block_total) begin
+            errors = errors + 1;
+            $display("FAIL %0d locators handed over, expected %0d", handovers, block_total);
+        end
 
         // Final registers
         @(negedge clk);
@@ -514,8 +543,8 @@ module tb_rs_decoder;
         expect_register(8'h01, summary[4] + 32'd1);
         expect_register(8'h04, expected_block[0][47:16]);
 
-        $display("rs_decoder: %0d blocks, %0d result bytes, worst locator latency %0d cycles",
-                 summary[2], summary[1], latency_worst);
+        $display("rs_decoder: %0d blocks, %0d result bytes, worst locator latency %0d cycles (limit %0d)",
+                 summary[2], summary[1], latency_worst, LATENCY_LIMIT);
         if (errors == 0) begin
             $display("PASS rs_decoder");
         end else begin
