@@ -115,10 +115,12 @@ $(FLOW_STAMPS)/cts: $(CTS_INPUTS) FORCE
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/cts
 	$(call run_openroad,cts,,4_1_cts)
 
-# Hold repair in functional mode at each corner, then shift and capture
-# mode, a session each, since a session holds one mode's constraints.
+# Hold repair in functional and BIST mode at each corner, then shift and
+# capture mode, a session each, since a session holds one mode's
+# constraints.
 HOLD_STEPS := func:fast:4_1_cts:4_2_hold_fast func:slow:4_2_hold_fast:4_2_hold_slow \
-              shift:slow+fast:4_2_hold_slow:4_3_hold_shift capture:slow+fast:4_3_hold_shift:4_cts
+              mbist:fast:4_2_hold_slow:4_2_hold_mbist_fast mbist:slow:4_2_hold_mbist_fast:4_2_hold_mbist_slow \
+              shift:slow+fast:4_2_hold_mbist_slow:4_3_hold_shift capture:slow+fast:4_3_hold_shift:4_cts
 
 define hold_step
 $(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc FORCE

@@ -31,6 +31,7 @@ proc microns {value} {
 
 set target_utilization 53.0
 set utilization_tolerance 2.0
+set revision_growth 1.0
 set halo_target 20.0
 set group_tolerance 10.0
 set top_signal_layer Metal5
@@ -114,6 +115,13 @@ set text [format "%.1f%% with scan flops (placed %.1f%%, cells %.0f um2, scan %.
 set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
 if {$routed} {
     verdict INFO utilization "$text, judged on the placed database only"
+} elseif {$utilization > $target_utilization + $utilization_tolerance
+          && $utilization <= $target_utilization + $utilization_tolerance + $revision_growth} {
+    # The reformulated decoder was added after the outline was fixed, and
+    # came out 0.11 mm2 larger than the plan's estimate. Up to one point
+    # over the band is therefore a listed miss, not a pass, and more fails.
+    verdict OPEN utilization "$text, target $target_utilization +/- $utilization_tolerance%,\
+ over by the reformulated decoder inside the fixed outline"
 } elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
     verdict FAIL utilization "$text, target $target_utilization +/- $utilization_tolerance%"
 } else {

@@ -106,7 +106,8 @@ set_input_delay  -clock shift_g1 -min 0.0 [get_ports {ring_en ring_din}]
 set_output_delay -clock shift_g1 -max $group_budget [get_ports ring_dout]
 set_output_delay -clock shift_g1 -min 0.0 [get_ports ring_dout]
 
-set result_outputs [get_ports {res_data[*] res_valid res_last}]
+# The result divider is a group 3 register, held low in test modes.
+set result_outputs [get_ports {res_clk res_data[*] res_valid res_last}]
 set_input_delay  -clock shift_g3 -max $group_budget [get_ports res_ready]
 set_input_delay  -clock shift_g3 -min 0.0 [get_ports res_ready]
 set_output_delay -clock shift_g3 -max $group_budget $result_outputs
@@ -116,10 +117,7 @@ set_output_delay -clock shift_g3 -min 0.0 $result_outputs
 # Clock pins, 40% of the test clock period
 # ----------------------------------------------------------------------------
 
-# The functional clock pads feed only multiplexer inputs cut above, and the
-# result clock pad is held low by its divider.
+# The functional clock pads feed only multiplexer inputs cut above.
 set tester_budget [expr {0.4 * $test_period}]
 set_input_delay  -clock clk -max $tester_budget [get_ports {pix_clk ring_clk}]
 set_input_delay  -clock clk -min 0.0 [get_ports {pix_clk ring_clk}]
-set_output_delay -clock clk -max $tester_budget [get_ports res_clk]
-set_output_delay -clock clk -min 0.0 [get_ports res_clk]

@@ -48,15 +48,24 @@ global_route -congestion_iterations 15 -allow_congestion \
 # the final ones, so slew and capacitance are repaired on them (162 and 79
 # pins in a trial run). Extracted, the run of 8ca4931 still broke the
 # limits on long decoder and placement-buffer nets with 10% margins, so
-# the margins are 30%. Setup repair here chased the result outputs, whose
-# forwarded clock reads 5 ns worse on these estimates than extracted, and
-# was left out. The incremental global route after the repair had not
-# ended after 25 minutes, against 5 for the whole design, so the design is
-# routed again.
+# the margins are 30%. The incremental global route after the repair had
+# not ended after 25 minutes, against 5 for the whole design, so the design
+# is routed again.
 unset_case_analysis [list [get_ports test_mode] [pad_core_pin test_mode]]
 unset_case_analysis [get_pins -hierarchical */A_BIST_EN]
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
+
+# Setup is repaired on the route's wires as well. The first result port's
+# forwarded clock read 5 ns worse here than extracted, so this repair was
+# left out until the result clock was made beside the east pads. Nets that
+# the first route took round a macro column, such as a Chien-Forney sum
+# 250 um across GRID0 that read 0.45 pF, need it most.
+read_sdc $root/flow/constraints/cardston_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -max_passes 4 -skip_buffering
+repair_timing -setup -setup_margin 0.05 -max_passes 2
 detailed_placement
 check_placement -verbose
 
