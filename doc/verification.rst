@@ -540,6 +540,20 @@ end of a chain can only have come from its ``scan_in``. Every chain is
 shifted 64 times more than the longest chain holds. A chain's length counts
 its flops only, because a lockup latch adds no shift.
 
+The chain order file opens each chain with a header line that gives its
+pads, group, length and lockup count, followed by one line for each
+element in shift order (chain, group, position, ``flop`` or ``lockup``,
+instance). The scan stage writes it, and the hand-off copy is the same
+file.
+
+::
+
+    chain 1 group 0 scan_in u_pad_scan_in_1 scan_out u_pad_scan_out_1 length 1379 lockups 1
+    1 0 0 flop u_core.u_locator.u_regions.regions[7].score[15]$_DFF_PN0_
+
+With ``--no-simulation`` the check compares the file with the netlist and
+stops before the simulation. The hand-off load check runs it that way.
+
 The check fails on any of the faults below.
 
 ==============  ==============================================================
@@ -549,6 +563,13 @@ Chain file      a line that cannot be read, a chain outside 0 to 7 or missing,
                 a group other than chain/2, positions other than 0 to n-1, an
                 instance that is not in the netlist, a flop that is not a scan
                 flop, a lockup that is not a latch
+Chain header    a chain without exactly one header line, a header whose group,
+                length (flops) or lockup count differs from the chain's lines,
+                a ``scan_in`` pad that is not the input pad of that chain's
+                port or does not reach the first element through buffers and
+                delay cells, a ``scan_out`` pad that is not the output pad of
+                that chain's port or has the last element more than eight
+                logic levels back
 Coverage        a scan flop (``sg13g2_sdf*``) that is in no chain and not on a
                 ``# excluded INSTANCE reason`` line
 Output          ``scan_out`` X, Z or different from the bit that entered
@@ -603,7 +624,7 @@ Target                       Runs
                              chains (37 scan flops, two lockup latches, one
                              excluded flop, six-level clock trees)
 ``reset-x-sim-case``         the reset check on a small netlist that passes
-``scan-shift-sim-bad``       four bad chain files, each of which must fail with
+``scan-shift-sim-bad``       five bad chain files, each of which must fail with
                              the fault that it names
 ``reset-x-sim-bad``          a small netlist with ``res_valid`` unreset and a
                              flop whose reset is blocked, which must fail on both

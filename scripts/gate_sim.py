@@ -65,6 +65,7 @@ class Netlist:
         self.ports = {}
         self.instances = {}
         self.constants = {}
+        self._pins_on = None
         for statement in self._statements(body):
             self._read(statement)
         if not self.instances:
@@ -137,6 +138,15 @@ class Netlist:
     def cells(self):
         return {instance.cell for instance in self.instances.values()}
 
+    def pins_on(self, net):
+        """(instance name, pin) of every cell pin on a net."""
+        if self._pins_on is None:
+            self._pins_on = {}
+            for name, instance in self.instances.items():
+                for pin, other in instance.pins.items():
+                    self._pins_on.setdefault(net_key(other), []).append((name, pin))
+        return self._pins_on.get(net, [])
+
 
 def net_key(net):
     net = net.strip()
@@ -156,6 +166,24 @@ def reference(instance, pin):
 # ----------------------------------------------------------------------------
 # Kit models
 # ----------------------------------------------------------------------------
+
+def declared_outputs(body):
+    outputs = set()
+    for declaration in re.findall(r"^\s*output\s+([^;]+);", body, re.M):
+        outputs.update(name.strip() for name in declaration.split(","))
+    return outputs
+
+
+def output_pins():
+    """Output pins of every kit cell and pad, by cell name."""
+    found = {}
+    for path in (STDCELL / "sg13g2_stdcell.v", PADS):
+        if not path.is_file():
+            raise NetlistError(f"no kit models at {path}")
+        for cell, body in re.findall(r"^module\s+(\w+)\s*\([^)]*\);(.*?)^endmodule", path.read_text(), re.M | re.S):
+            found[cell] = declared_outputs(body)
+    return found
+
 
 def kit_models(netlist, build):
     """Source files for Icarus, with every flop of the kit behind a delay.
@@ -179,9 +207,7 @@ def kit_models(netlist, build):
     for cell, ports, body in headers:
         source = re.sub(rf"^module\s+{cell}\s*\(", f"module {cell}_kit (", source, flags=re.M)
         names = [port.strip() for port in ports.split(",")]
-        outputs = set()
-        for declaration in re.findall(r"^\s*output\s+([^;]+);", body, re.M):
-            outputs.update(name.strip() for name in declaration.split(","))
+        outputs = declared_outputs(body)
         inputs = [name for name in names if name not in outputs]
         wrappers.append(f"module {cell} ({', '.join(names)});")
         wrappers.append(f"    output {', '.join(sorted(outputs))};")

@@ -31,6 +31,16 @@ CAPTURE_PULSE_NS = 5.0
 MARGIN = 64
 SNAPSHOTS = 32
 
+HEADER = re.compile(r"chain (\d+) group (\d+) scan_in (\S+) scan_out (\S+) length (\d+) lockups (\d+)")
+
+# Cells that pass a scan bit on unchanged between a pad and a chain end, and
+# how many of them may stand in a row
+REPEATER = re.compile(r"sg13g2_(buf|dlygate4sd[123])_\d+$")
+REPEATER_DEPTH = 32
+
+# Logic levels searched back from a scan_out pad for the chain's last element
+OUTPUT_DEPTH = 8
+
 
 class Element:
     def __init__(self, chain, group, position, kind, name):
@@ -42,17 +52,26 @@ class Element:
         self.depth = None
 
 
+class Header:
+    def __init__(self, match, line):
+        self.chain, self.group = int(match.group(1)), int(match.group(2))
+        self.scan_in, self.scan_out = gate_sim.plain(match.group(3)), gate_sim.plain(match.group(4))
+        self.length, self.lockups = int(match.group(5)), int(match.group(6))
+        self.line = line
+
+
 # ----------------------------------------------------------------------------
 # Chain file
 # ----------------------------------------------------------------------------
 
-def read_chains(path, faults):
+def read_chains(path, faults, chain_faults):
     chains = {chain: [] for chain in range(CHAINS)}
+    headers = {}
     excluded = {}
     path = pathlib.Path(path)
     if not path.is_file():
         faults.append(f"no chain file at {path}")
-        return chains, excluded
+        return chains, headers, excluded
 
     for number, text in enumerate(path.read_text().splitlines(), 1):
         line = text.strip()
@@ -66,6 +85,18 @@ def read_chains(path, faults):
                     faults.append(f"{path.name}:{number}: an excluded flop needs a name and a reason")
                 else:
                     excluded[gate_sim.plain(fields[0])] = fields[1]
+            continue
+
+        if line.startswith("chain"):
+            match = HEADER.fullmatch(" ".join(line.split()))
+            if not match:
+                faults.append(f"{path.name}:{number}: unread header {line!r}")
+            elif int(match.group(1)) >= CHAINS:
+                faults.append(f"{path.name}:{number}: header of chain {match.group(1)}, which does not exist")
+            elif int(match.group(1)) in headers:
+                faults.append(f"{path.name}:{number}: second header of chain {match.group(1)}")
+            else:
+                headers[int(match.group(1))] = Header(match, number)
             continue
 
         fields = line.split()
@@ -96,11 +127,100 @@ def read_chains(path, faults):
             if element.kind == "flop":
                 element.depth = flops
                 flops += 1
-    return chains, excluded
+
+        header = headers.get(chain)
+        if header is None:
+            chain_faults[chain].append("no header line")
+            continue
+        where = f"the header on line {header.line} gives"
+        if header.group != chain // 2:
+            chain_faults[chain].append(f"{where} group {header.group}, not {chain // 2}")
+        if header.length != flops:
+            chain_faults[chain].append(f"{where} length {header.length}, but {flops} flops are listed")
+        if header.lockups != len(elements) - flops:
+            chain_faults[chain].append(f"{where} {header.lockups} lockups, but {len(elements) - flops} are listed")
+    return chains, headers, excluded
 
 
 def length(elements):
     return sum(1 for element in elements if element.kind == "flop")
+
+
+# ----------------------------------------------------------------------------
+# Header pads against the netlist
+# ----------------------------------------------------------------------------
+
+def pad_on_port(netlist, name, cell, port, side, faults):
+    """The pad instance, if it is a pad of that kind on that port bit."""
+    pad = netlist.instances.get(name)
+    if pad is None or not re.match(cell, pad.cell):
+        faults.append(f"the header's {side} pad {name} is no {cell.rstrip('.*')} pad in the netlist")
+        return None
+    bonded = gate_sim.net_key(pad.pins.get("pad", ""))
+    if bonded != port:
+        faults.append(f"the header's {side} pad {name} is on {bonded or 'no port'}, not {port}")
+        return None
+    return pad
+
+
+def reaches(netlist, net, target):
+    """Whether a net reaches the target (instance, pin) directly or through repeaters."""
+    frontier, seen = [net], {net}
+    for _ in range(REPEATER_DEPTH + 1):
+        following = []
+        for current in frontier:
+            for name, pin in netlist.pins_on(current):
+                if (name, pin) == target:
+                    return True
+                instance = netlist.instances[name]
+                if pin == "A" and REPEATER.match(instance.cell):
+                    output = gate_sim.net_key(instance.pins.get("X", ""))
+                    if output and output not in seen:
+                        seen.add(output)
+                        following.append(output)
+        frontier = following
+    return False
+
+
+def input_cone(netlist, net, outputs):
+    """Nets within OUTPUT_DEPTH logic levels before a net, stopping at registers."""
+    cone, frontier = {net}, [net]
+    for _ in range(OUTPUT_DEPTH):
+        following = []
+        for current in frontier:
+            for name, pin in netlist.pins_on(current):
+                instance = netlist.instances[name]
+                if pin not in outputs.get(instance.cell, ()) or gate_sim.FLOP.match(instance.cell) \
+                        or gate_sim.LATCH.match(instance.cell):
+                    continue
+                for other, other_net in instance.pins.items():
+                    key = gate_sim.net_key(other_net)
+                    if other not in outputs[instance.cell] and key and key not in cone:
+                        cone.add(key)
+                        following.append(key)
+        frontier = following
+    return cone
+
+
+def compare_pads(chains, headers, netlist, chain_faults):
+    outputs = gate_sim.output_pins()
+    for chain, header in headers.items():
+        elements = chains[chain]
+        faults = chain_faults[chain]
+        if not elements or any(element.name not in netlist.instances for element in (elements[0], elements[-1])):
+            continue
+
+        pad = pad_on_port(netlist, header.scan_in, r"sg13g2_IOPadIn$", f"scan_in[{chain}]", "scan_in", faults)
+        first = elements[0]
+        target = (first.name, "SCD" if first.kind == "flop" else "D")
+        if pad is not None and not reaches(netlist, gate_sim.net_key(pad.pins.get("p2c", "")), target):
+            faults.append(f"the scan_in pad {header.scan_in} does not reach {target[1]} of position 0 ({first.name})")
+
+        pad = pad_on_port(netlist, header.scan_out, r"sg13g2_IOPadOut.*", f"scan_out[{chain}]", "scan_out", faults)
+        last = elements[-1]
+        tail = gate_sim.net_key(netlist.instances[last.name].pins.get("Q", ""))
+        if pad is not None and tail not in input_cone(netlist, gate_sim.net_key(pad.pins.get("c2p", "")), outputs):
+            faults.append(f"the scan_out pad {header.scan_out} is not driven from position {last.position} ({last.name})")
 
 
 # ----------------------------------------------------------------------------
@@ -407,6 +527,33 @@ def judge_capture(chain, elements, loaded, captured, unload, faults):
     return sum(1 for index in flops if captured[index] in "01" and captured[index] != loaded[index])
 
 
+def print_faults(faults, chain_faults):
+    for fault in faults:
+        print(f"FAIL {fault}")
+    for chain in range(CHAINS):
+        for fault in chain_faults[chain]:
+            print(f"FAIL chain {chain}: {fault}")
+    return len(faults) + sum(len(found) for found in chain_faults.values())
+
+
+def report_file(chains, headers, faults, chain_faults):
+    print()
+    print("chain  group  scan_in            scan_out           length  lockups  result")
+    for chain in range(CHAINS):
+        header = headers.get(chain)
+        pads = f"{header.scan_in:<17}  {header.scan_out:<17}" if header else f"{'-':<17}  {'-':<17}"
+        lockups = len(chains[chain]) - length(chains[chain])
+        result = "FAIL" if chain_faults[chain] else "PASS"
+        print(f"{chain:<5}  {chain // 2:<5}  {pads}  {length(chains[chain]):<6}  {lockups:<7}  {result}")
+    print()
+    count = print_faults(faults, chain_faults)
+    if count:
+        print(f"SCAN CHAIN FILE FAIL ({count} faults)")
+        return 1
+    print("SCAN CHAIN FILE PASS")
+    return 0
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -417,6 +564,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--no-simulation", action="store_true",
+                        help="check the chain file against the netlist only")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -425,7 +574,7 @@ def main():
     faults = []
     chain_faults = {chain: [] for chain in range(CHAINS)}
 
-    chains, excluded = read_chains(arguments.chains, faults)
+    chains, headers, excluded = read_chains(arguments.chains, faults, chain_faults)
     try:
         netlist = gate_sim.Netlist(arguments.netlist)
     except gate_sim.NetlistError as error:
@@ -433,11 +582,18 @@ def main():
         print("SCAN SHIFT FAIL (the netlist cannot be read)")
         return 1
     compare_names(chains, excluded, netlist, faults, chain_faults)
+    try:
+        compare_pads(chains, headers, netlist, chain_faults)
+    except gate_sim.NetlistError as error:
+        faults.append(str(error))
 
     print(f"netlist  {arguments.netlist}")
     print(f"chains   {arguments.chains}")
     for name, reason in sorted(excluded.items()):
         print(f"excluded {name}: {reason}")
+
+    if arguments.no_simulation:
+        return report_file(chains, headers, faults, chain_faults)
 
     simulated = False
     observed = {}
@@ -447,7 +603,7 @@ def main():
     states = {chain: {} for chain in range(CHAINS)}
     longest = max((length(elements) for elements in chains.values()), default=0)
     shifts = longest + MARGIN
-    if longest and not any("unread line" in fault or "no chain file" in fault for fault in faults):
+    if longest and not any(": unread " in fault or "no chain file" in fault for fault in faults):
         readable = [chain for chain in range(CHAINS)
                     if chains[chain] and all(element.name in netlist.instances for element in chains[chain])]
         pattern = patterns(shifts)
@@ -498,13 +654,7 @@ def main():
         print(f"{chain:<5}  {chain // 2:<5}  {length(elements):<6}  {lockups:<7}  {changed.get(chain, '-'):<8}  {result}")
     print()
 
-    count = len(faults)
-    for fault in faults:
-        print(f"FAIL {fault}")
-    for chain in range(CHAINS):
-        for fault in chain_faults[chain]:
-            print(f"FAIL chain {chain}: {fault}")
-            count += 1
+    count = print_faults(faults, chain_faults)
     if not simulated and not count:
         count = 1
     print(f"{shifts} shifts of every chain at {CLOCK_PERIOD_NS:g} ns, a capture pulse between "

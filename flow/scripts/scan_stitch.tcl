@@ -108,10 +108,10 @@ proc part_rank {sink} {
 # Scan ports
 # ----------------------------------------------------------------------------
 
-proc pad_core_net {block port pin} {
+proc port_pad {block port} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-            return [[[$iterm getInst] findITerm $pin] getNet]
+            return [$iterm getInst]
         }
     }
     error "scan_stitch: no pad on $port"
@@ -123,7 +123,8 @@ proc pad_core_net {block port pin} {
 
 set chain_file [open $results/cardston.chains w]
 puts $chain_file "# Scan chain order written by flow/scripts/scan_stitch.tcl"
-puts $chain_file "# CHAIN GROUP POSITION KIND INSTANCE, named as in the written netlist"
+puts $chain_file "# chain CHAIN group GROUP scan_in PAD scan_out PAD length FLOPS lockups LATCHES"
+puts $chain_file "# CHAIN GROUP POSITION KIND INSTANCE, in shift order, named as in the written netlist"
 
 set lockups 0
 for {set group 0} {$group < 4} {incr group} {
@@ -160,7 +161,9 @@ for {set group 0} {$group < 4} {incr group} {
             set sinks [concat [lreplace $sinks $moved $moved] [list [lindex $sinks $moved]]]
         }
 
-        set scan_in_net [pad_core_net $block "scan_in\[$chain\]" p2c]
+        set scan_in_pad  [port_pad $block "scan_in\[$chain\]"]
+        set scan_out_pad [port_pad $block "scan_out\[$chain\]"]
+        set scan_in_net  [[$scan_in_pad findITerm p2c] getNet]
         set loads {}
         foreach iterm [$scan_in_net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -171,6 +174,8 @@ for {set group 0} {$group < 4} {incr group} {
         set previous_net  $scan_in_net
         set previous_sink ""
         set position 0
+        set entries {}
+        set first_lockup $lockups
         foreach sink $sinks {
             lassign $sink inst tree edge x y
             if {$previous_sink ne ""} {
@@ -197,14 +202,14 @@ for {set group 0} {$group < 4} {incr group} {
                     [$latch findITerm RESET_B] connect $tie_net
                     set latch_net [odb::dbNet_create $block "${latch_name}_q"]
                     [$latch findITerm Q] connect $latch_net
-                    puts $chain_file "$chain $group $position lockup $latch_name"
+                    lappend entries "$chain $group $position lockup $latch_name"
                     incr position
                     set previous_net $latch_net
                     incr lockups
                 }
             }
             [$inst findITerm SCD] connect $previous_net
-            puts $chain_file "$chain $group $position flop [string map {\\ {}} [$inst getName]]"
+            lappend entries "$chain $group $position flop [string map {\\ {}} [$inst getName]]"
             incr position
             set previous_net  [[$inst findITerm Q] getNet]
             set previous_sink $sink
@@ -215,6 +220,10 @@ for {set group 0} {$group < 4} {incr group} {
             $iterm disconnect
             $iterm connect $previous_net
         }
+        puts $chain_file ""
+        puts $chain_file [format "chain %d group %d scan_in %s scan_out %s length %d lockups %d" \
+            $chain $group [$scan_in_pad getName] [$scan_out_pad getName] [llength $sinks] [expr {$lockups - $first_lockup}]]
+        puts $chain_file [join $entries \n]
         puts "scan_stitch: chain $chain group $group [llength $sinks] flops"
     }
 }
