@@ -323,3 +323,165 @@ flow-gds-bad:
 	    echo "flow-gds-bad: the stream passed without the cell GDS"; exit 1; \
 	fi
 	@grep "FAIL" $(FLOW_LOGS)/gds_bad_no_cells.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Every view is built from the final database as it stands. The database
+# stamp has no rule that could rebuild 6_final.odb, so a missing database
+# stops the hand-off instead of rerunning the flow.
+HANDOFF          := $(FLOW_BUILD)/handoff
+HANDOFF_WORK     := $(FLOW_BUILD)/handoff_work
+HANDOFF_ODB      := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_STAMP    := $(FLOW_STAMPS)/handoff_database
+HANDOFF_CORNERS  := slow typ fast
+HANDOFF_MODES    := func mbist shift capture
+HANDOFF_SESSION   = FLOW_THREADS=4 HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
+HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/cardston_func_model.sdc
+
+# A timer warning while a view is written, such as a constraint that
+# names a missing object, fails that view.
+handoff_warnings = @if grep -E "WARNING STA-[0-9]+" $(1); then echo "handoff: the timer warned, see $(1)"; rm -f $@; exit 1; fi
+
+# Capacitance of each corner against the nominal extraction rules
+handoff_scale = $(if $(filter slow,$(1)),1.12,$(if $(filter fast,$(1)),0.88,1))
+
+HANDOFF_VIEWS := $(HANDOFF)/cardston.gds $(HANDOFF)/cardston.lef $(HANDOFF)/cardston.v $(HANDOFF)/cardston_lvs.v \
+                 $(HANDOFF)/cardston.chains \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cardston_$(corner).spef $(HANDOFF)/cardston_$(corner).lib) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cardston_$(mode).sdc $(HANDOFF)/cardston_$(mode)_written.sdc)
+
+.PHONY: handoff handoff-views handoff-load handoff-load-bad
+
+handoff: handoff-views
+	$(call handoff_load,$(HANDOFF),$(HANDOFF_WORK)/load,$(HANDOFF_LOADS))
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_STAMP): FORCE
+	@test -f $(HANDOFF_ODB) || { echo "handoff: no routed database $(HANDOFF_ODB); the views are built from it and never rebuild it"; exit 1; }
+	$(call stamp,$(HANDOFF_ODB))
+
+# GDS with seal ring and fill, from the GDS recipe without its flow stages
+$(HANDOFF)/cardston.gds: $(HANDOFF_STAMP) FORCE
+	$(MAKE) --no-print-directory -o $(HANDOFF_ODB) flow-gds GDS_STAGE=6_final
+	@mkdir -p $(HANDOFF)
+	cmp -s $(FLOW_RESULTS)/6_final.gds $@ || cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(HANDOFF)/cardston.lef $(HANDOFF)/cardston.v $(HANDOFF)/cardston_lvs.v &: $(HANDOFF_STAMP) $(FLOW_SCRIPTS)/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/cardston.lef $(HANDOFF)/cardston.v $(HANDOFF)/cardston_lvs.v
+	$(call run_openroad,handoff_abstract,$(HANDOFF_SESSION),handoff_abstract)
+
+# One extraction with the kit's nominal rules, scaled to each corner as
+# sign-off scales it
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_STAMP) $(FLOW_SCRIPTS)/handoff_extract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	$(call run_openroad,handoff_extract,$(HANDOFF_SESSION) HANDOFF_SPEF=$(CURDIR)/$@,handoff_extract)
+
+$(HANDOFF)/cardston_%.spef: $(HANDOFF_WORK)/nominal.spef
+	@mkdir -p $(HANDOFF)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(call handoff_scale,$*) PF/' $< > $@.new
+	grep -q '^\*C_UNIT $(call handoff_scale,$*) PF$$' $@.new
+	mv $@.new $@
+
+# The timing models take the func constraints without the board driver,
+# which the model would count into every arc from an input.
+$(HANDOFF_MODEL_SDC): flow/constraints/cardston_func.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	sed '/^set_driving_cell/d' $< > $@.new
+	@if grep -n set_driving_cell $@.new; then echo "handoff: a driving cell is left in $@"; exit 1; fi
+	mv $@.new $@
+
+$(HANDOFF)/cardston_%.lib: $(HANDOFF)/cardston_%.spef $(HANDOFF_MODEL_SDC) $(FLOW_SCRIPTS)/handoff_model.tcl $(HANDOFF_STAMP)
+	rm -f $@
+	$(call run_openroad,handoff_model,$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$(CURDIR)/$(HANDOFF_MODEL_SDC),handoff_model_$*)
+	$(call handoff_warnings,$(FLOW_LOGS)/handoff_model_$*.log)
+
+$(HANDOFF)/cardston_%.sdc: flow/constraints/cardston_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cardston_%_written.sdc: flow/constraints/cardston_%.sdc $(FLOW_SCRIPTS)/handoff_sdc.tcl $(HANDOFF_STAMP)
+	@mkdir -p $(HANDOFF)
+	rm -f $@
+	$(call run_openroad,handoff_sdc,$(HANDOFF_SESSION) HANDOFF_MODE=$*,handoff_sdc_$*)
+	$(call handoff_warnings,$(FLOW_LOGS)/handoff_sdc_$*.log)
+
+$(HANDOFF)/cardston.chains: $(SIM_CHAINS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Hand-off load check
+# ----------------------------------------------------------------------------
+
+# Each view is read back in a fresh session: the abstract, the models and
+# the LVS netlist in one, the netlist with one corner's parasitics and one
+# mode's written constraints in each of the loads, the GDS in KLayout and
+# the chain file against the netlist. A session that stops leaves a FAIL
+# line with its first error. Arguments: view folder, record folder, loads.
+HANDOFF_LOADS := func:slow func:typ func:fast mbist:slow shift:slow capture:slow
+HANDOFF_LINE  := printf "%-9s %-26s %-5s %s\n"
+
+handoff_stopped = { status=1; $(HANDOFF_LINE) $(1) - FAIL "the session stopped: $$(grep -m1 -E '^(Error|\[ERROR)' $(2) || echo 'no error line, see $(2)')" >> $(3); }
+
+define handoff_load
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@status=0; \
+	$(FLOW_ENV) FLOW_THREADS=4 HANDOFF_DIR=$(CURDIR)/$(1) HANDOFF_RECORD=$(CURDIR)/$(2)/views.txt \
+	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/handoff_load_views.tcl > $(2)/views.log 2>&1 \
+	    || $(call handoff_stopped,views,$(2)/views.log,$(2)/views.txt); \
+	for load in $(3); do \
+	    mode=$${load%:*}; corner=$${load#*:}; part=$${mode}_$$corner; \
+	    echo "handoff: loading $$mode at $$corner"; \
+	    $(FLOW_ENV) FLOW_THREADS=4 HANDOFF_DIR=$(CURDIR)/$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        HANDOFF_RECORD=$(CURDIR)/$(2)/$$part.txt \
+	        $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/handoff_load.tcl > $(2)/$$part.log 2>&1 \
+	        || $(call handoff_stopped,$$part,$(2)/$$part.log,$(2)/$$part.txt); \
+	done; \
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/handoff_load_gds.py --gds $(1)/cardston.gds --lef $(1)/cardston.lef \
+	    --record $(2)/gds.txt > $(2)/gds.log 2>&1 || $(call handoff_stopped,gds,$(2)/gds.log,$(2)/gds.txt); \
+	if $(PYTHON) scripts/scan_shift_sim.py --netlist $(1)/cardston.v --chains $(1)/cardston.chains \
+	    --build $(2)/chains --no-simulation > $(2)/chains.log 2>&1; then \
+	    $(HANDOFF_LINE) chains cardston.chains PASS "headers, pads and elements match cardston.v" > $(2)/chains.txt; \
+	else \
+	    $(HANDOFF_LINE) chains cardston.chains FAIL "$$(grep -m1 -E '^(FAIL|SCAN)' $(2)/chains.log)" > $(2)/chains.txt; status=1; \
+	fi; \
+	{ echo "Hand-off load check of $(1), $$(date -u '+%Y-%m-%d %H:%M UTC')"; echo; \
+	  $(HANDOFF_LINE) View File Load Detail; \
+	  cat $(2)/views.txt $(foreach load,$(3),$(2)/$(subst :,_,$(load)).txt) $(2)/gds.txt $(2)/chains.txt; \
+	  if grep -q " FAIL " $(2)/*.txt; then status=1; fi; \
+	  echo; echo "HANDOFF LOAD $$([ $$status = 0 ] && echo PASS || echo FAIL)"; } > $(1)/load_report.txt; \
+	cat $(1)/load_report.txt; \
+	exit $$status
+endef
+
+handoff-load:
+	$(call handoff_load,$(HANDOFF),$(HANDOFF_WORK)/load,$(HANDOFF_LOADS))
+
+# The load check must fail on views with the slow corner's parasitics cut
+# in half. The other views are links to the built ones.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+handoff-load-bad: handoff-views
+	@rm -rf $(HANDOFF_BAD)/views
+	@mkdir -p $(HANDOFF_BAD)/views
+	for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(CURDIR)/$(HANDOFF)/$$view $(HANDOFF_BAD)/views/$$view; done
+	rm $(HANDOFF_BAD)/views/cardston_slow.spef
+	head -c $$(( $$(stat -c %s $(HANDOFF)/cardston_slow.spef) / 2 )) $(HANDOFF)/cardston_slow.spef \
+	    > $(HANDOFF_BAD)/views/cardston_slow.spef
+	@if $(MAKE) --no-print-directory handoff-load-views HANDOFF_LOAD_VIEWS=$(HANDOFF_BAD)/views \
+	    HANDOFF_LOAD_RECORDS=$(HANDOFF_BAD)/load HANDOFF_LOAD_LIST=func:slow > $(HANDOFF_BAD)/load.log 2>&1; then \
+	    echo "handoff-load-bad: the load check passed a truncated SPEF"; exit 1; \
+	fi
+	@grep -E "^(spef|func_slow) .* FAIL " $(HANDOFF_BAD)/views/load_report.txt
+	@grep -q "HANDOFF LOAD FAIL" $(HANDOFF_BAD)/views/load_report.txt
+	@echo "handoff-load-bad: the truncated SPEF fails the load check as it must"
+
+.PHONY: handoff-load-views
+handoff-load-views:
+	$(call handoff_load,$(HANDOFF_LOAD_VIEWS),$(HANDOFF_LOAD_RECORDS),$(HANDOFF_LOAD_LIST))

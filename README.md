@@ -149,3 +149,43 @@ The project needs these installed tools:
 The test command is `make ci`, which `.ci/run` calls after installing
 what it needs. `build/` may be a link to a cache folder; everything in it
 is rebuilt from committed files.
+
+## Hand-off views
+
+`make handoff` writes the views below to `build/flow/handoff/` from the
+routed database `build/flow/results/cardston/6_final.odb`. It reruns no
+flow stage, and it stops when that database is missing. None of the views
+is committed. Each file can also be built alone, for example
+`make build/flow/handoff/cardston.lef`.
+
+| View | File | Built by |
+|---|---|---|
+| GDS with seal ring and fill | `cardston.gds` | the `flow-gds` recipe with `GDS_STAGE=6_final`, copied |
+| Chip abstract: outline, signal and supply bond pads on TopMetal2, obstructions | `cardston.lef` | `write_abstract_lef -bloat_occupied_layers`, with every pad opening cut out of the TopMetal2 obstruction (`handoff_abstract.tcl`) |
+| Netlist | `cardston.v` | `write_verilog` (`handoff_abstract.tcl`) |
+| Netlist with supply pins, for LVS | `cardston_lvs.v` | `write_verilog -include_pwr_gnd` (`handoff_abstract.tcl`) |
+| Parasitics at the slow, typical and fast corners | `cardston_slow.spef`, `cardston_typ.spef`, `cardston_fast.spef` | `extract_parasitics` with the kit's nominal OpenRCX rules, capacitance scaled by 1.12, 1 and 0.88 as sign-off scales it (`handoff_extract.tcl`) |
+| Timing models at the same corners | `cardston_slow.lib`, `cardston_typ.lib`, `cardston_fast.lib` | `write_timing_model`, one session a corner, from that corner's parasitics and the func constraints (`handoff_model.tcl`) |
+| Constraints as signed off | `cardston_func.sdc`, `cardston_mbist.sdc`, `cardston_shift.sdc`, `cardston_capture.sdc` | copies of `flow/constraints/` |
+| Constraints as the timer read them | `cardston_func_written.sdc` and the same for each mode | `write_sdc` after reading the committed file on the final database (`handoff_sdc.tcl`) |
+| Scan chain order | `cardston.chains` | copy of the scan stage's chain file, which `make scan-shift-sim` reads |
+| Load report | `load_report.txt` | the load check below |
+
+The timing models are written without the SDC's board driver, because the
+model counts an input's driving cell into every arc from that input.
+`write_timing_model` relates every arc to a clock on an input port, so the
+result port (`res_clk`, `res_data`, `res_valid`, `res_last`), which is
+launched by the divided clock and budgeted against the forwarded clock,
+has no arc in the models. It is timed from the netlist, the SPEF and the
+written SDC. The func models also have no arc at `scan_en`, `test_mode`
+and `scan_out`, which func mode holds constant.
+
+`make handoff` then reads every view back, each in a fresh session:
+OpenROAD links the netlist with the kit's views, reads a corner's SPEF and
+a mode's written SDC and reports the worst setup and hold slack (func at
+all three corners, mbist, shift and capture at the slow corner). It also
+reads the abstract with the three models and the LVS netlist. KLayout
+reads the GDS and reports its top cell and bounding box, and the scan
+shift simulation checks the chain file against the netlist without
+simulating. A view that does not load fails the target, and
+`make handoff-load-bad` shows the check failing on a SPEF cut in half.
