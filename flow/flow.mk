@@ -352,7 +352,7 @@ HANDOFF_VIEWS := $(HANDOFF)/cardston.gds $(HANDOFF)/cardston.lef $(HANDOFF)/card
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cardston_$(corner).spef $(HANDOFF)/cardston_$(corner).lib) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cardston_$(mode).sdc $(HANDOFF)/cardston_$(mode)_written.sdc)
 
-.PHONY: handoff handoff-views handoff-load handoff-load-bad
+.PHONY: handoff handoff-views handoff-load handoff-load-views handoff-load-bad
 
 handoff: handoff-views
 	$(call handoff_load,$(HANDOFF),$(HANDOFF_WORK)/load,$(HANDOFF_LOADS))
@@ -482,6 +482,5 @@ handoff-load-bad: handoff-views
 	@grep -q "HANDOFF LOAD FAIL" $(HANDOFF_BAD)/views/load_report.txt
 	@echo "handoff-load-bad: the truncated SPEF fails the load check as it must"
 
-.PHONY: handoff-load-views
 handoff-load-views:
 	$(call handoff_load,$(HANDOFF_LOAD_VIEWS),$(HANDOFF_LOAD_RECORDS),$(HANDOFF_LOAD_LIST))
