@@ -1,87 +1,749 @@
 ..  ===========================================================================
-..  integration.rst   Notes for board and system integration
+..  integration.rst   Chip and board integration datasheet
 ..  ===========================================================================
 
 ==========================================
-Cardston-BCR integration notes
+Cardston-BCR integration
 ==========================================
 
-1  Supplies and pads
-====================
-
-The core runs from VDD at 1.2 V through six VDD and six VSS pads spread
-over the four edges. The pad ring runs from IOVDD at 3.3 V through two
-IOVDD and two IOVSS pads. Every signal pad is the kit's input pad or its
-16 mA output pad, and every output is specified into 10 pF. The pad order
-on each edge is given in the floorplan section.
-
-2  Clocks
+1  Design
 =========
 
-The board must supply the clocks below. ``ring_clk`` must run without
-gaps while the ring is in use, because the ring interface answers a
-frame only after eight further ``ring_clk`` cycles.
+Cardston-BCR is a flat IHP SG13G2 chip on a 3,080 um square die with 65
+pads: 49 signal pads, six VDD and six VSS core supply pads, and two IOVDD
+and two IOVSS pad ring supply pads. The sensor bus enters on the west
+edge and the result port leaves on the east edge. The configuration
+ring, the core clock, the chip reset and the test mode pins are on the
+south edge, and the scan data pads are on the north edge.
 
-==============  ============  ==========================================
-Clock           Frequency     Note
-==============  ============  ==========================================
-``clk``         115 MHz       100 MHz in scan test modes
-``pix_clk``     50 MHz        forwarded by the sensor, at most 57.5 MHz
-``ring_clk``    10 MHz        asynchronous to ``clk``
-==============  ============  ==========================================
+The core runs on ``clk`` at 115 MHz. The sensor's pixel clock
+(``pix_clk``, 50 MHz) and the ring clock (``ring_clk``, 10 MHz) are
+asynchronous to it. The result clock ``res_clk`` is made from ``clk``
+in the result port, so the result bus is synchronous to ``clk`` at half
+its rate. Scan test reuses the ``clk`` pad at 100 MHz.
 
-``res_clk`` is ``clk`` divided by two and forwarded with the result bus.
-The host samples ``res_data``, ``res_valid`` and ``res_last`` on its
-rising edge.
+This datasheet describes the interface as the specification gives it.
+The specification has been revised for a second pass, in which the
+result port makes ``res_clk`` from clock group 3 with a divide-by-two
+register and a half-rate clock gate (Clock, reset and test control,
+section 4). The RTL of that revision is still being integrated, and the
+design is not signed off. Each measured figure below names the run
+that made it (section 10), and the open items are listed in section 9.
 
-3  Reset
-========
+2  Pads
+=======
 
-``rst_n`` is asynchronous and must be held low for at least 100 ns. Each
-clock domain releases it on the second edge of its own clock, so
-``clk``, ``pix_clk`` and ``ring_clk`` should run during the release. Two
-soft resets, one for the pixel capture and one for the core pipeline, are
-ring registers of node 0x00. The host holds each for at least one ring
-frame.
+2.1  Pad cells
+--------------
 
-4  Operating sequence
-=====================
+Each signal pad is one of the two pad cells below, and each output is
+specified into a 10 pF board load.
 
-A symbol is read in the sequence below. Register names and addresses are
-given in the interface document.
+=========================  ============  ======  =====
+Pad cell                   Use           Drive   Pads
+=========================  ============  ======  =====
+``sg13g2_IOPadIn``         inputs        none    29
+``sg13g2_IOPadOut16mA``    outputs       16 mA   20
+=========================  ============  ======  =====
 
-1. After reset, read CHIP_ID over the ring and set the locator
-   thresholds and the input unit's frame size.
+Note that the 10 pF load lies inside the output cell's characterized
+tables but above its Liberty max_capacitance (2.1, 4.2 and 6.5 pF at the
+slow, typical and fast corners). The sign-off configuration gives that
+reason for the exception. The specification names no board driver, so
+the constraints model each input as driven by an ``sg13g2_buf_4``.
+
+2.2  Pinout
+-----------
+
+Each edge holds one row of pads spread evenly, so the centre of pad
+``i`` (counted from 1) lies at 320 + (i - 0.5) x 2,440 / n um from the
+die corner where the edge starts, for an edge of n pads. North and south
+run from west to east, east and west from north to south. The west edge
+holds the sensor port in the order below (16 pads, 152.5 um slot).
+
+========  =================  ======  ===================  ============================
+Position  Pad                Dir     Cell                 Function
+========  =================  ======  ===================  ============================
+1         ``pix_clk``        in      ``sg13g2_IOPadIn``   forwarded sensor pixel clock
+2         ``pix_fval``       in      ``sg13g2_IOPadIn``   frame valid
+3         ``pix_lval``       in      ``sg13g2_IOPadIn``   line valid
+4         VDD                supply  ``sg13g2_IOPadVdd``  core supply
+5 to 7    ``pix_data[9:7]``  in      ``sg13g2_IOPadIn``   pixel value
+8         VSS                supply  ``sg13g2_IOPadVss``  core ground
+9 to 11   ``pix_data[6:4]``  in      ``sg13g2_IOPadIn``   pixel value
+12        VDD                supply  ``sg13g2_IOPadVdd``  core supply
+13 to 16  ``pix_data[3:0]``  in      ``sg13g2_IOPadIn``   pixel value
+========  =================  ======  ===================  ============================
+
+The east edge holds the result port (17 pads, 143.5 um slot).
+
+========  =================  ======  =======================  ====================================
+Position  Pad                Dir     Cell                     Function
+========  =================  ======  =======================  ====================================
+1         ``res_clk``        out     ``sg13g2_IOPadOut16mA``  result clock, ``clk`` divided by two
+2         VSS                supply  ``sg13g2_IOPadVss``      core ground
+3 to 6    ``res_data[7:4]``  out     ``sg13g2_IOPadOut16mA``  result byte
+7         VDD                supply  ``sg13g2_IOPadVdd``      core supply
+8 to 11   ``res_data[3:0]``  out     ``sg13g2_IOPadOut16mA``  result byte
+12        VSS                supply  ``sg13g2_IOPadVss``      core ground
+13        ``res_valid``      out     ``sg13g2_IOPadOut16mA``  ``res_data`` holds a byte
+14        ``res_last``       out     ``sg13g2_IOPadOut16mA``  last byte of a symbol
+15        ``res_ready``      in      ``sg13g2_IOPadIn``       host accepts bytes, asynchronous
+16        IOVDD              supply  ``sg13g2_IOPadIOVdd``    pad ring supply
+17        IOVSS              supply  ``sg13g2_IOPadIOVss``    pad ring ground
+========  =================  ======  =======================  ====================================
+
+The south edge holds the ring, clock, reset and mode pins (11 pads,
+221.8 um slot). The ``clk`` pad is at the middle of the edge.
+
+========  =============  ======  =======================  ====================================
+Position  Pad            Dir     Cell                     Function
+========  =============  ======  =======================  ====================================
+1         ``ring_clk``   in      ``sg13g2_IOPadIn``       configuration ring clock
+2         ``ring_en``    in      ``sg13g2_IOPadIn``       frame enable
+3         ``ring_din``   in      ``sg13g2_IOPadIn``       frame data in
+4         ``ring_dout``  out     ``sg13g2_IOPadOut16mA``  response data out
+5         VDD            supply  ``sg13g2_IOPadVdd``      core supply
+6         ``clk``        in      ``sg13g2_IOPadIn``       core clock, test clock in scan modes
+7         VSS            supply  ``sg13g2_IOPadVss``      core ground
+8         ``rst_n``      in      ``sg13g2_IOPadIn``       chip reset, active low
+9         ``test_mode``  in      ``sg13g2_IOPadIn``       scan test mode
+10        VDD            supply  ``sg13g2_IOPadVdd``      core supply
+11        ``scan_en``    in      ``sg13g2_IOPadIn``       scan shift enable
+========  =============  ======  =======================  ====================================
+
+The north edge holds the scan data pads, grouped by shift group with
+group 0 at the west end (21 pads, 116.2 um slot).
+
+========  =================  ======  =======================  =======================
+Position  Pad                Dir     Cell                     Function
+========  =================  ======  =======================  =======================
+1         IOVDD              supply  ``sg13g2_IOPadIOVdd``    pad ring supply
+2, 3      ``scan_in[0:1]``   in      ``sg13g2_IOPadIn``       chains 0 and 1, group 0
+4, 5      ``scan_out[0:1]``  out     ``sg13g2_IOPadOut16mA``  chains 0 and 1, group 0
+6         VSS                supply  ``sg13g2_IOPadVss``      core ground
+7, 8      ``scan_in[2:3]``   in      ``sg13g2_IOPadIn``       chains 2 and 3, group 1
+9, 10     ``scan_out[2:3]``  out     ``sg13g2_IOPadOut16mA``  chains 2 and 3, group 1
+11        VDD                supply  ``sg13g2_IOPadVdd``      core supply
+12, 13    ``scan_in[4:5]``   in      ``sg13g2_IOPadIn``       chains 4 and 5, group 2
+14, 15    ``scan_out[4:5]``  out     ``sg13g2_IOPadOut16mA``  chains 4 and 5, group 2
+16        VSS                supply  ``sg13g2_IOPadVss``      core ground
+17, 18    ``scan_in[6:7]``   in      ``sg13g2_IOPadIn``       chains 6 and 7, group 3
+19, 20    ``scan_out[6:7]``  out     ``sg13g2_IOPadOut16mA``  chains 6 and 7, group 3
+21        IOVSS              supply  ``sg13g2_IOPadIOVss``    pad ring ground
+========  =================  ======  =======================  =======================
+
+2.3  Supply pads
+----------------
+
+The core supply pads are the only feed points of the core ring and grid.
+They are spread over the four edges as below.
+
+=======  =====================  ========  ====  ====  =====  =====  =====
+Net      Pad cell               Nominal   West  East  South  North  Total
+=======  =====================  ========  ====  ====  =====  =====  =====
+VDD      ``sg13g2_IOPadVdd``    1.2 V     2     1     2      1      6
+VSS      ``sg13g2_IOPadVss``    0 V       1     2     1      2      6
+IOVDD    ``sg13g2_IOPadIOVdd``  3.3 V     0     1     0      1      2
+IOVSS    ``sg13g2_IOPadIOVss``  0 V       0     1     0      1      2
+=======  =====================  ========  ====  ====  =====  =====  =====
+
+Sign-off times the chip at 1.08 V and 125 C (slow), 1.2 V and 25 C
+(typical) and 1.32 V and -40 C (fast) on VDD, with the pad cells at
+3.0, 3.3 and 3.6 V on IOVDD. The supply current is given in section 8.
+
+3  Clocks
+=========
+
+3.1  Clock pins
+---------------
+
+The board supplies three clocks and receives one. The frequencies and
+periods are those of the constraints.
+
+==============  =====  ============  ===========  ===============================================
+Clock           Dir    Frequency     Period       Note
+==============  =====  ============  ===========  ===============================================
+``clk``         in     115 MHz       8.695 ns     functional and memory BIST modes
+``clk``         in     100 MHz       10 ns        scan shift, 40 ns cycles around a capture
+``pix_clk``     in     50 MHz        20 ns        asynchronous to ``clk``
+``ring_clk``    in     10 MHz        100 ns       continuous, asynchronous to ``clk``
+``res_clk``     out    57.5 MHz      17.39 ns     ``clk`` divided by two
+==============  =====  ============  ===========  ===============================================
+
+``res_clk`` stops low while ``rst_n`` or the core soft reset holds the
+result side in reset, and in test modes.
+
+3.2  Insertion delay and skew
+-----------------------------
+
+The specification limits the insertion delay of each clock to 3.5 ns
+from its pad and the skew to 0.6 ns within each clock domain and each
+shift group. The insertion delay counts from the pad edge that causes a
+sink's clock edge (the falling edge for ``pix_clk``) at the slow corner
+without derates, and for the result clock it ends at the output
+registers of the result bus, so the output pad is not part of it. The
+figures below come from the sign-off run of 8ca4931 (extracted) and
+from the banded tree run of b7b4fca (placement estimates, tree stage).
+Both runs used the first-pass RTL, in which the result divider stands at
+the clock root.
+
+=====================  ===============  ===============  ================  ================  ==================
+Clock                  Insertion,       Skew,            Insertion,        Skew,             Pending row
+                       8ca4931          8ca4931          b7b4fca (est.)    b7b4fca (est.)
+=====================  ===============  ===============  ================  ================  ==================
+``clk``                4.386 ns         1.813 ns         3.163 ns          0.602 ns          insertion_delay,
+                                                                                             clock_skew
+``pix_clk``            2.674 ns         0.457 ns         not reported      not reported      none, passes
+``ring_clk``           2.413 ns         0.288 ns         not reported      not reported      none, passes
+result clock           7.467 ns         0.385 ns         6.1 ns            not reported      insertion_delay
+shift group 0          not reported     0.856 ns         not reported      1.035 ns          clock_skew
+shift group 1          not reported     1.681 ns         not reported      0.584 ns          clock_skew
+shift group 2          not reported     1.082 ns         not reported      0.509 ns          clock_skew
+shift group 3          not reported     1.451 ns         not reported      1.176 ns          clock_skew
+=====================  ===============  ===============  ================  ================  ==================
+
+At 8ca4931 the mean arrival of the shift groups lies between 3.06 and
+3.66 ns. In the revised result port the divider, the half-rate gate and
+the output registers are leaves of the group 3 tree, so ``res_clk`` and
+the result bus leave the core within the skew of one group. No run has
+measured that yet.
+
+The board sees these delays only through the timing at the pins
+(section 4). The forwarded clock's delay from the ``clk`` pad to the
+``res_clk`` pad is not a limit, because the host times the result bus
+against ``res_clk`` itself.
+
+4  Board timing
+===============
+
+4.1  Sensor port
+----------------
+
+Pixels are sampled on the falling edge of ``pix_clk``. A frame is the
+time for which ``pix_fval`` is high, and a line the time for which
+``pix_lval`` is high inside it. ``pix_clk`` may run up to half the core
+clock, because the core takes one pixel every second ``clk`` cycle. The
+sensor must meet the timing below at the pins.
+
+==============================================  =======  =======  =====
+Parameter                                       Min      Max      Unit
+==============================================  =======  =======  =====
+``pix_clk`` frequency                                    57.5     MHz
+``pix_data``, ``pix_fval``, ``pix_lval`` valid           7.5      ns
+after the rising edge of ``pix_clk``
+hold after the next rising edge                 0                 ns
+==============================================  =======  =======  =====
+
+4.2  Result port
+----------------
+
+``res_data``, ``res_valid`` and ``res_last`` are launched by the
+``clk`` edge at which ``res_clk`` falls, and the host samples them on
+the rising edge of ``res_clk``. A byte is taken at every rising edge
+with ``res_valid`` high, whatever the level of ``res_ready``. After
+``res_ready`` falls, at most four more bytes are sent, so the host must
+keep room for four bytes. With ``res_ready`` high the port sends one
+byte a cycle (57.5 Mbyte/s). The chip meets the timing below at the
+pins.
+
+=========================================  =====  ===  ====
+Parameter                                  Min    Max  Unit
+=========================================  =====  ===  ====
+``res_clk`` period                         17.39       ns
+result bus valid before the rising edge    6.7         ns
+of ``res_clk``
+result bus change after the falling               2.0  ns
+edge of ``res_clk`` (8.695 - 6.7)
+hold after the rising edge of ``res_clk``  0           ns
+=========================================  =====  ===  ====
+
+4.3  Configuration ring
+-----------------------
+
+A frame is 48 bits, sent most significant bit first on ``ring_din``
+while ``ring_en`` is high: write flag, 7-bit node, 8-bit address and
+32-bit data. The response to a frame leaves on ``ring_dout`` during the
+next frame, with busy, dropped, empty, unanswered and write flags in
+bits 47 to 43, the address in bits 39:32 and the data in bits 31:0
+(Configuration ring, section 4). The host leaves at least 8 ``ring_clk``
+cycles with ``ring_en`` low between frames. The port timing is below.
+
+==============================================  =======  =======  =====
+Parameter                                       Min      Max      Unit
+==============================================  =======  =======  =====
+``ring_clk`` frequency                                   10       MHz
+``ring_en``, ``ring_din`` valid after the                45       ns
+rising edge of ``ring_clk``
+hold after the next rising edge                 0                 ns
+``ring_dout`` valid before the next rising      45                ns
+edge
+==============================================  =======  =======  =====
+
+4.4  Other pins
+---------------
+
+``rst_n`` and ``res_ready`` are asynchronous. ``rst_n`` asserts all
+resets at once, and its release passes the reset synchronizers, so the
+constraints bound it to one core period and check no hold. ``test_mode``
+is static in all modes. In functional and memory BIST modes the scan
+pads are timed at 40% of the core period against ``clk`` (3.478 ns),
+the tester's budget. The shift and capture timing of the test pins is
+given in section 6.
+
+4.5  Slack at the pins
+----------------------
+
+No slack at the pins is signed off. The sign-off run of 8ca4931 ended
+SIGNOFF FAIL, and its slack check is open under row ``cardston:slack``
+of the pending list. The table gives what that run printed at the slow
+corner, with the first-pass result port (falling-edge output registers
+behind the root divider). The run record names no miss on the other
+pins and keeps no figure for them.
+
+=============  =======  =================================  =================================
+Pins           Mode     Budget                             Worst slack, 8ca4931
+=============  =======  =================================  =================================
+sensor bus     func     7.5 ns input against ``pix_clk``   no miss named
+result bus     func     6.7 ns output against ``res_clk``  -0.043 ns setup (``res_last``)
+ring pins      func     45 ns against ``ring_clk``         no miss named
+scan pads      shift    16 ns of the group period          no miss named
+result bus     shift    16 ns of ``shift_g3``              -1.628 ns setup (``res_data[3]``)
+``res_ready``  shift    16 ns of ``shift_g3``              -1.630 ns hold
+``scan_out``   capture  16 ns of the 40 ns cycle           -9.601 ns (``res_last`` to
+                                                           ``scan_out[7]``)
+``scan_en``    capture  16 ns of the 40 ns cycle           -3.122 ns setup (result data
+                                                           registers)
+``res_ready``  capture  16 ns of the 40 ns cycle           -3.053 ns hold
+``rst_n``      capture  16 ns of the 40 ns cycle           -2.451 ns recovery, -2.383 ns
+                                                           removal
+=============  =======  =================================  =================================
+
+The revised result port launches the bus on the rising edge of the
+half-rate gated clock, and the revised flow ends each chain on a flop
+beside its own ``scan_out`` pad. Neither has been through a sign-off
+run, so the result bus and capture figures above describe the first
+pass only.
+
+5  Power-up, reset and modes
+============================
+
+5.1  Power-up
+-------------
+
+The specification gives no order for the VDD and IOVDD supplies. The
+board holds ``rst_n`` low while the supplies come up, with
+``test_mode`` and ``scan_en`` low. The registers that a reset clears
+are cleared asynchronously, so no clock needs to run while ``rst_n`` is
+low. Each clock domain leaves reset on the second rising edge of its own
+clock after ``rst_n`` rises, so a domain whose clock is stopped stays in
+reset until that clock has run.
+
+After ``rst_n`` rises the host waits at least four ``ring_clk`` cycles,
+and the first frame starts only after ``ring_en`` has been sampled low
+once. The first response shows empty, and a read of CHIP_ID (node 0x00,
+address 0x00) returns 0x43425201. SRAM contents are undefined after
+power-up.
+
+5.2  Resets
+-----------
+
+``rst_n`` asserts all resets. The two soft resets are the bits of
+SOFT_RESET (node 0x00, address 0x01), bit 0 for the pixel domain and
+bit 1 for the core. Each reset, what asserts it and its minimum length
+are listed below (Clock, reset and test control, section 5).
+
+================  ========================  ============================  ===========================
+Reset             Asserted by               Clears                        Minimum length
+================  ========================  ============================  ===========================
+``clk_rst_n``     ``rst_n``                 ring interface and nodes,     100 ns
+                                            BIST controller and collars
+``core_rst_n``    ``rst_n``, SOFT_RESET[1]  every other unit on ``clk``   100 ns, or 8 ``clk`` cycles
+                                                                          (70 ns) as soft reset
+``result_rst_n``  ``rst_n``, SOFT_RESET[1]  result side of the result     as ``core_rst_n``
+                                            port, released on
+                                            ``clk_group[3]``
+``pixel_rst_n``   ``rst_n``, SOFT_RESET[0]  pixel capture and pixel FIFO  100 ns, or one ``pix_clk``
+                                                                          cycle as soft reset
+``ring_rst_n``    ``rst_n``                 ring frame and response       100 ns
+                                            shifters
+================  ========================  ============================  ===========================
+
+The 100 ns of ``rst_n`` cover the pad, the reset tree and the four
+result clock cycles that the result port's crossing needs. A soft reset
+pulse made with two ring frames lasts at least 56 ``ring_clk`` cycles
+(5.6 us), well above both soft reset minimums. Neither soft reset
+touches the ring, so the host can always clear them. A request to nodes
+0x02 to 0x08 while the core soft reset is set is unanswered. In test
+modes each reset follows ``rst_n`` directly and the soft resets are
+masked.
+
+5.3  Modes
+----------
+
+The mode is set by the two test pins, the clock on ``clk`` and, for
+memory BIST, a write over the ring. The modes are listed below.
+
+=============  =============  ===========  ========================================  ================================
+Mode           ``test_mode``  ``scan_en``  ``clk``                                   Entered by
+=============  =============  ===========  ========================================  ================================
+functional     0              0            115 MHz                                   release of ``rst_n``
+memory BIST    0              0            115 MHz                                   CONTROL[0] of node 0x01
+scan shift     1              1            100 MHz, each group at 25 MHz             tester
+scan capture   1              0            one 5 ns pulse in a 40 ns tester cycle    tester
+=============  =============  ===========  ========================================  ================================
+
+``scan_out`` is held low outside test mode, and ``scan_in`` has no
+effect while ``scan_en`` is low. In test modes ``pix_clk`` and
+``ring_clk`` are not used, since their registers run on the group
+branches of ``clk``.
+
+5.4  Operating sequence
+-----------------------
+
+A symbol is read in the steps below. Registers are given in the
+Cardston-BCR interface, section 5.
+
+1. After reset, read CHIP_ID and set the locator thresholds and the
+   input unit's frame size.
 2. Send a full frame in location mode and read the region table.
 3. Program the sensor to send one region as a window, switch the input
    unit to window mode and arm the finder.
-4. After the window frame, read the finder's results, correct them if
-   needed, and write the four corners and the module count to the
-   sampler. Start the sampler.
+4. After the window frame, read the finder's results and write the four
+   corners and the module count to the sampler, then start it.
 5. Write the symbol's settings to the codeword reader (symbology, size,
    mask and block table) and start its grid buffer. Release the window
    when the sampler has finished.
 6. Take the corrected data codewords from the result port. The decoder's
    status registers flag any block that could not be corrected.
 
-The host may start the next symbol's sampling and write its settings
-while the previous symbol is still being decoded, because the settings
-are kept for each grid buffer.
+The host can sample the next symbol and write its settings while the
+previous one is still being decoded, because the settings are kept for
+each grid buffer. Symbols of 8 to 64 modules a side are sampled. A block
+with more than 32 check codewords is a parameter error and is sent
+unchanged, flagged as uncorrectable.
 
-5  Limits of use
-================
+6  Scan test
+============
 
-Symbols of up to 64 x 64 modules are sampled. The decoder corrects
-blocks with up to 32 check codewords, so QR symbols up to version 11 and
-Data Matrix symbols up to 26 x 26 are corrected. A larger Data Matrix
-symbol has more check codewords per block, and its blocks are passed
-through unchanged and flagged as uncorrectable.
+6.1  Shift
+----------
 
-6  Test
-=======
+The eight chains sit in four shift groups, chain ``k`` in group
+``k/2``, and each group is clocked by its own gated branch of ``clk``.
+With ``test_mode`` and ``scan_en`` high the tester drives ``clk`` at
+100 MHz and the group gates open in rotation. The first rising edge of
+``clk`` after ``scan_en`` rises reaches group 0, the next group 1, and
+so on, so each group shifts once every 40 ns and no two groups rise
+within 10 ns of each other. A group pulse is 5 ns wide. The rotation
+counter is cleared in each cycle with ``scan_en`` low, so the rotation
+always restarts at group 0.
 
-With ``test_mode`` high, ``clk`` carries the 100 MHz test clock and the
-eight scan chains shift in four staggered groups while ``scan_en`` is
-high. ``scan_out`` is low outside test mode. Memory BIST is started over
-the ring from node 0x01 and tests all 12 SRAMs through their BIST ports.
-The units that own a memory must be idle while it is tested.
+The shift timing at the pins is given against the clock of each group,
+whose rising edges are the ``clk`` edges that reach it.
+
+=============================================  =======  =======  =====
+Parameter                                      Min      Max      Unit
+=============================================  =======  =======  =====
+``clk`` period in shift                        10                ns
+``scan_in[k]`` valid after the edge of group            16       ns
+``k/2``
+hold after the next edge of that group         0                 ns
+``scan_out[k]`` valid before the next edge of  16                ns
+group ``k/2``
+=============================================  =======  =======  =====
+
+A load or unload takes four ``clk`` cycles for each flop of the longest
+chain. ``test_mode`` and ``rst_n`` are static during a pattern.
+
+6.2  Capture
+------------
+
+A stuck-at capture takes one 40 ns tester cycle on each side of the
+capture pulse, in the steps below (Clock, reset and test control,
+section 3.1).
+
+====  ===========  ==============================================================
+Step  Time         Action
+====  ===========  ==============================================================
+1     0            last shift pulse of the load, any group
+2     0 to 40 ns   ``clk`` held low for one tester cycle, ``scan_en`` falls
+3     40 ns        capture pulse, 5 ns wide, on all four groups together
+4     40 to 80 ns  ``clk`` low, ``scan_en`` rises after the pulse has ended,
+                   the chain ends are strobed on ``scan_out``
+5     80 ns        first shift pulse of the unload, on group 0
+6     90 ns on     shift at 100 MHz, groups 1, 2, 3, 0 and so on
+====  ===========  ==============================================================
+
+Inputs, ``scan_en`` included, change within the first 16 ns of a
+tester cycle, and outputs are strobed at its end. ``scan_en`` must not
+rise while the capture pulse is high, because a register that captures
+on the falling edge would then shift in place of capturing.
+
+6.3  Chains
+-----------
+
+All flops are scan flops except the rotation counter and the result
+divider, which run on the ungated clock. Each group's flops are cut into
+two chains whose lengths differ by one at most. A lockup latch
+(``sg13g2_dllrq_1``) stands where a chain passes from a core branch to
+the pixel, ring or result branch, and ahead of the first-pass
+falling-edge result registers. The chains of the first routed run of
+3a25f6e are below, as the floorplan description gives them (Floorplan,
+pad ring and power grid, section 8.1).
+
+=======  =====  ===============  ================  =====  ========
+Chain    Group  Input pad        Output pad        Flops  Lockups
+=======  =====  ===============  ================  =====  ========
+0        0      ``scan_in[0]``   ``scan_out[0]``   1,380  0
+1        0      ``scan_in[1]``   ``scan_out[1]``   1,379  1
+2        1      ``scan_in[2]``   ``scan_out[2]``   1,417  0
+3        1      ``scan_in[3]``   ``scan_out[3]``   1,417  1
+4        2      ``scan_in[4]``   ``scan_out[4]``   1,415  0
+5        2      ``scan_in[5]``   ``scan_out[5]``   1,415  0
+6        3      ``scan_in[6]``   ``scan_out[6]``   1,501  0
+7        3      ``scan_in[7]``   ``scan_out[7]``   1,501  2
+=======  =====  ===============  ================  =====  ========
+
+In the banded tree run of b7b4fca each group holds 2,856 or 2,857 scan
+flops, and chains 0 and 7 hold 1,428 each. That record does not list
+the other chains or the lockup latches. The scan shift simulation
+passed all eight chains in 1,565 shifts each on the final netlist of the
+sign-off run of 8ca4931. That simulation flushed the chains without a
+capture. The chain lengths of the revised RTL are open.
+
+6.4  Chain order file
+---------------------
+
+The chain order is handed over as a plain text file beside the netlist.
+For each chain it holds one header line, then one line for every element
+in shift order. The first element takes its scan input from the chain's
+``scan_in`` pad and the last one drives its ``scan_out`` pad. The lines
+are listed below.
+
+==============  ====================================================================
+Line            Fields, separated by blanks
+==============  ====================================================================
+header          ``chain``, chain number, ``scan_in`` pad, ``scan_out`` pad,
+                ``group``, group number, ``length``, number of flops
+flop            ``flop``, instance name as in the netlist
+lockup latch    ``lockup``, instance name as in the netlist
+==============  ====================================================================
+
+The length counts flops only, because a lockup latch adds no shift. A
+chain of length ``L`` therefore needs ``L`` pulses of its group to load,
+and the first bit shifted in reaches ``scan_out`` after ``L`` pulses. For
+example, the header of chain 5 reads
+``chain 5 scan_in[5] scan_out[5] group 2 length 1415`` for the chains of
+3a25f6e.
+
+The make target that writes this file is not yet part of the
+repository. Until it is, the flow writes ``cardston.chains`` beside its
+netlist, with one line per element (chain, group, position, kind and
+instance), from which the header fields follow.
+
+7  Memory BIST
+==============
+
+7.1  Registers
+--------------
+
+The memory BIST controller answers on ring node 0x01 and tests the
+selected SRAMs in parallel through its BIST port with a March C-
+sequence. Its registers are below (Cardston-BCR interface, section 5).
+
+=========  ====================  ======  =======  ===========================================
+Address    Name                  Access  Reset    Fields
+=========  ====================  ======  =======  ===========================================
+0x00       CONTROL               rw      0x0      write [0] = 1 starts a test, [1] = 1 with
+                                                  the start selects the diagnostic test,
+                                                  read [0] running, [1] diagnostic
+0x01       SELECT                rw      0xFFF    [11:0] memories to test
+0x02       STATUS                ro      0x0      [0] running, [1] done, [2] some memory
+                                                  failed
+0x03       PASS                  ro      0x0      [11:0] tested and passed, valid with done
+0x04       FAIL                  ro      0x0      [11:0] failed
+0x10-0x1B  FIRST_FAIL_0 to 11    ro      0x0      [8:0] address of the first failing read
+=========  ====================  ======  =======  ===========================================
+
+Bit ``m`` of SELECT, PASS and FAIL and register 0x10 + ``m`` belong to
+memory ``m`` below.
+
+======  ========  =====  =====
+Number  Memory    Words  Bits
+======  ========  =====  =====
+0       LB0       512    32
+1       LB1       512    32
+2       HIST      256    64
+3       TILE0     512    64
+4       TILE1     512    64
+5       TILE2     512    64
+6       TILE3     512    64
+7       COL       256    48
+8       GRID0     512    64
+9       GRID1     512    64
+10      CW0       256    16
+11      CW1       256    16
+======  ========  =====  =====
+
+7.2  Procedure
+--------------
+
+The units that own the memories must be idle during a test, because the
+BIST port takes over the macro and a functional access is neither
+detected nor defined. The core soft reset keeps them idle, while
+the ring and the BIST controller keep running. The host runs a test with
+the frames below, given as 48-bit hexadecimal values.
+
+====  ==================  ==============================================================
+Step  Frame               Action
+====  ==================  ==============================================================
+1     0x800100000002      set the core soft reset (SOFT_RESET = 0x2)
+2     0x810100000FFF      write SELECT, here all 12 memories
+3     0x810000000001      start the normal test (0x810000000003 starts the diagnostic
+                          test)
+4     0x010200000000      read STATUS, repeated until bit 1 (done) is set
+5     0x010300000000      read PASS
+6     0x010400000000      read FAIL
+7     0x01nn00000000      read FIRST_FAIL of each failing memory, nn = 0x10 + ``m``
+8     0x800100000000      clear the core soft reset
+====  ==================  ==============================================================
+
+Each response arrives during the next frame, so the read of step 7 is
+answered by the frame of step 8. A test takes 5,120 ``clk`` cycles and
+five more to drain, about 44.6 us at 115 MHz, which is the time of
+eight ring frames with their gaps. A start written during a test is ignored, and SELECT
+is latched at the start.
+
+7.3  Results
+------------
+
+The results after done are listed below for the normal test and for
+the diagnostic test, which inverts the values that the reads of two
+March elements expect and so shows that each selected collar can
+report a failure.
+
+=============================  ======  ===============  =============  ===========================
+Test and outcome               STATUS  PASS             FAIL           FIRST_FAIL_m
+=============================  ======  ===============  =============  ===========================
+normal, all selected memories  0x2     SELECT           0              not valid
+pass
+normal, memory ``m`` fails     0x6     bit ``m`` clear  bit ``m`` set  first failing word of ``m``
+diagnostic, selected memories  0x6     0                SELECT         511, or 255 for a 256-word
+work                                                                   memory
+=============================  ======  ===============  =============  ===========================
+
+After a diagnostic test CONTROL reads 0x2 until the next start. Memory
+BIST passed from the pads on the final netlist in the gate-level check
+of the sign-off run of 8ca4931.
+
+8  Power
+========
+
+8.1  Workloads and IR drop
+--------------------------
+
+The specification limits the static IR drop to 2% per rail at 1.25
+times the power of each of two workloads, which is 1.6% at the
+workload's own power. The functional workload is full-frame location
+with sampling and decoding alongside (bench run ``workload``), and the
+shift workload is every group shifting random data (bench run
+``shift_power``). The figures of the sign-off run of 8ca4931 are below.
+
+==========  =============  ===========  ============  =======  ====================
+Workload    Mode           Power        Static drop   Limit    Pending row
+==========  =============  ===========  ============  =======  ====================
+func        functional     96.9 mW      0.52%         1.6%     none, passes
+shift       scan shift     68.3 mW      0.35%         1.6%     none, passes
+mbist       memory BIST    not run      not run       none     none
+capture     scan capture   not run      not run       none     none
+==========  =============  ===========  ============  =======  ====================
+
+The sign-off configuration has a workload for func and shift only. The
+specification sets no limit for memory BIST or capture, and no run has
+measured them. The first clean-checkout sign-off run of 2e98f4e gave the
+func drop per rail as 0.49% on VDD and 0.36% on VSS. The grid itself is
+sized for up to 390 mW of core power by the core ring (Floorplan, pad
+ring and power grid, section 5.2).
+
+8.2  Supply current
+-------------------
+
+No run reports the current of each supply pad. Taken at 1.2 V, the
+func workload's 96.9 mW is 81 mA from VDD, about 13.5 mA for each of the
+six VDD pads if they share it evenly, and the shift workload's 68.3 mW
+is 57 mA, about 9.5 mA a pad. These are averages derived from the power
+of the sign-off run of 8ca4931, not measurements. The IOVDD current of
+the output pads into their board loads has not been measured or
+estimated, and no pending row holds it.
+
+9  Sign-off state
+=================
+
+The design is not signed off. The sign-off run of 8ca4931 ended
+SIGNOFF FAIL in both variants, and each open item stands as a row of
+the pending list of the sign-off configuration. The items that bear on
+integration are below.
+
+=====================  ====================  ===================================  =======================
+Item                   Limit                 Latest figure                        Pending row
+=====================  ====================  ===================================  =======================
+setup, hold, ports     no negative slack in  func setup -4.241 ns (decoder),      ``cardston:slack``
+                       any mode              hold -0.625 ns, removal -1.944 ns,
+                                             result and capture pins as in
+                                             section 4.5
+clock insertion        3.5 ns                ``clk`` 4.386 ns, result clock       ``insertion_delay``
+                                             7.467 ns
+clock skew             0.6 ns                ``clk`` 1.813 ns, shift groups up    ``clock_skew``
+                                             to 1.681 ns
+port skew, clock slew  sign-off's bars       ``clk`` port registers 0.980 ns      ``cardston:clocks``
+                                             from the mean in capture, clock-pin
+                                             slew 1,026.8 ps (typical corner)
+slew, capacitance      kit limits            337 slew and 48 capacitance pins     ``cardston:electrical``
+antenna                no violation          1 net (``net24270``)                 ``cardston:antenna``
+LVS                    clean                 no verdict, extraction timed out     ``cardston:lvs``
+DRC                    kit rules, no waiver  fill density, 3 NW.b1 markers        ``cardston:drc``
+=====================  ====================  ===================================  =======================
+
+The figures are from the sign-off run of 8ca4931. The flow since then
+buffers the constant ``test_mode`` and BIST enable nets, repairs on the
+global route with wider margins, rings the macros with a blockage, lays
+the project's metal fill and distributes the clock in bands. No sign-off run
+has judged those changes.
+
+The items below are open without a pending row.
+
+* The RTL of the revision (result clock in the result port, reformulated
+  decoder iteration) has not been placed through. Two placements stopped
+  in the placer's timing-driven rebuffering while the result clocks were
+  declared by edges, and the divide-by-two declaration has not been
+  through placement yet (banded tree run of b7b4fca, section 4 of its
+  record). All figures in this datasheet were made with the first-pass
+  RTL.
+* The capture protocol of section 6.2 has been simulated only on the
+  netlist of a trial flow, which has no run record.
+* The make target that writes the chain order file of section 6.4 does
+  not exist yet.
+* Power and IR drop in memory BIST and capture, and the IOVDD current,
+  have not been measured.
+* The specification names no supply sequence and no board driver.
+
+10  Runs cited
+==============
+
+The figures in this datasheet come from the run records below, each
+named by its title and commit. Figures of the sign-off run of 8ca4931
+that its record shortens are taken from the pending list rows made from
+that run.
+
+=========================================================  =========  =============================================
+Run record                                                 Commit     Figures used
+=========================================================  =========  =============================================
+2026-12-24 ``make signoff`` of one commit, to its end      8ca4931    slack, insertion and skew (extracted by
+                                                                      sign-off, slow corner), power, IR drop,
+                                                                      scan shift simulation, BIST gate-level check
+Banded clock branches at the tree stage                    b7b4fca    insertion and skew by placement estimates,
+                                                                      group sizes, chains 0 and 7
+2026-12-23 First routed database                           3a25f6e    chain lengths and lockup latches
+2026-12-23 First ``make signoff`` from a clean checkout    2e98f4e    IR drop per rail, func workload
+=========================================================  =========  =============================================

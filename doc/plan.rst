@@ -31,7 +31,9 @@ The chip works in three phases on the pixel stream.
 The behaviour of each unit is given in its own unit description, and the
 ports and registers in the Cardston-BCR interface document. The
 floorplan, pad ring and power grid are derived in their own section, and
-the verification section lists what each testbench run checks. Scan and
+the verification section lists what each testbench run checks. The
+pinout, board timing, test protocols and power as seen from the board
+are collected in the Cardston-BCR integration datasheet. Scan and
 memory BIST follow common practice. Test-data compression, as surveyed in
 "Research on test data compression of SoC based on state correlativity
 and power division" (chapters 2 to 4), is not part of this tapeout.

@@ -128,7 +128,7 @@ The project needs these installed tools:
 | `tests/` | unit benches (`tests/unit/`), generated cases (`tests/cases/`), simulation models of kit cells |
 | `flow/` | constraints by mode and the physical flow scripts |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, floorplan, verification, design review |
+| `doc/` | specification, interface, floorplan, verification, design review, integration datasheet |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | the project's own checks |
 
