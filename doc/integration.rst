@@ -9,8 +9,9 @@ Cardston-BCR integration
 1  Design
 =========
 
-Cardston-BCR is a flat IHP SG13G2 chip on a 3,080 um square die with 65
-pads: 49 signal pads, six VDD and six VSS core supply pads, and two IOVDD
+Cardston-BCR is the barcode and 2D symbol decoder front end of an
+industrial code-reading camera. It is a flat IHP SG13G2 chip on a
+3,080 um square die with 65 pads: 49 signal pads, six VDD and six VSS core supply pads, and two IOVDD
 and two IOVSS pad ring supply pads. The sensor bus enters on the west
 edge and the result port leaves on the east edge. The configuration
 ring, the core clock, the chip reset and the test mode pins are on the
@@ -48,8 +49,8 @@ Pad cell                   Use           Drive   Pads
 
 Note that the 10 pF load lies inside the output cell's characterized
 tables but above its Liberty max_capacitance (2.1, 4.2 and 6.5 pF at the
-slow, typical and fast corners). The sign-off configuration gives that
-reason for the exception. The specification names no board driver, so
+slow, typical and fast corners), and sign-off takes that limit as an
+exception for this reason. The specification names no board driver, so
 the constraints model each input as driven by an ``sg13g2_buf_4``.
 
 2.2  Pinout
@@ -57,7 +58,8 @@ the constraints model each input as driven by an ``sg13g2_buf_4``.
 
 Each edge holds one row of pads spread evenly, so the centre of pad
 ``i`` (counted from 1) lies at 320 + (i - 0.5) x 2,440 / n um from the
-die corner where the edge starts, for an edge of n pads. North and south
+die corner where the edge starts, for an edge of n pads, rounded to
+whole micrometres. North and south
 run from west to east, east and west from north to south. The west edge
 holds the sensor port in the order below (16 pads, 152.5 um slot).
 
@@ -188,20 +190,20 @@ from the banded tree run of b7b4fca (placement estimates, tree stage).
 Both runs used the first-pass RTL, in which the result divider stands at
 the clock root.
 
-=====================  ===============  ===============  ================  ================  ==================
-Clock                  Insertion,       Skew,            Insertion,        Skew,             Pending row
-                       8ca4931          8ca4931          b7b4fca (est.)    b7b4fca (est.)
-=====================  ===============  ===============  ================  ================  ==================
-``clk``                4.386 ns         1.813 ns         3.163 ns          0.602 ns          insertion_delay,
-                                                                                             clock_skew
-``pix_clk``            2.674 ns         0.457 ns         not reported      not reported      none, passes
-``ring_clk``           2.413 ns         0.288 ns         not reported      not reported      none, passes
-result clock           7.467 ns         0.385 ns         6.1 ns            not reported      insertion_delay
-shift group 0          not reported     0.856 ns         not reported      1.035 ns          clock_skew
-shift group 1          not reported     1.681 ns         not reported      0.584 ns          clock_skew
-shift group 2          not reported     1.082 ns         not reported      0.509 ns          clock_skew
-shift group 3          not reported     1.451 ns         not reported      1.176 ns          clock_skew
-=====================  ===============  ===============  ================  ================  ==================
+=============  ============  ========  ==============  ==============  ====================
+Clock          Insertion,    Skew,     Insertion,      Skew,           Pending row
+               8ca4931       8ca4931   b7b4fca (est.)  b7b4fca (est.)
+=============  ============  ========  ==============  ==============  ====================
+``clk``        4.386 ns      1.813 ns  3.163 ns        0.602 ns        ``insertion_delay``,
+                                                                       ``clock_skew``
+``pix_clk``    2.674 ns      0.457 ns  not reported    not reported    none, passes
+``ring_clk``   2.413 ns      0.288 ns  not reported    not reported    none, passes
+result clock   7.467 ns      0.385 ns  6.1 ns          not reported    ``insertion_delay``
+shift group 0  not reported  0.856 ns  not reported    1.035 ns        ``clock_skew``
+shift group 1  not reported  1.681 ns  not reported    0.584 ns        ``clock_skew``
+shift group 2  not reported  1.082 ns  not reported    0.509 ns        ``clock_skew``
+shift group 3  not reported  1.451 ns  not reported    1.176 ns        ``clock_skew``
+=============  ============  ========  ==============  ==============  ====================
 
 At 8ca4931 the mean arrival of the shift groups lies between 3.06 and
 3.66 ns. In the revised result port the divider, the half-rate gate and
@@ -331,9 +333,10 @@ pass only.
 5.1  Power-up
 -------------
 
-The specification gives no order for the VDD and IOVDD supplies. The
-board holds ``rst_n`` low while the supplies come up, with
-``test_mode`` and ``scan_en`` low. The registers that a reset clears
+The specification gives no order for the VDD and IOVDD supplies.
+``rst_n`` must be held low until the supplies are stable and for its
+minimum length after that (section 5.2), with ``test_mode`` and
+``scan_en`` low. The registers that a reset clears
 are cleared asynchronously, so no clock needs to run while ``rst_n`` is
 low. Each clock domain leaves reset on the second rising edge of its own
 clock after ``rst_n`` rises, so a domain whose clock is stopped stays in
@@ -437,7 +440,8 @@ With ``test_mode`` and ``scan_en`` high the tester drives ``clk`` at
 so on, so each group shifts once every 40 ns and no two groups rise
 within 10 ns of each other. A group pulse is 5 ns wide. The rotation
 counter is cleared in each cycle with ``scan_en`` low, so the rotation
-always restarts at group 0.
+always restarts at group 0. Before the first load of a test, ``rst_n``
+low or one ``clk`` edge with ``scan_en`` low clears it.
 
 The shift timing at the pins is given against the clock of each group,
 whose rising edges are the ``clk`` edges that reach it.
