@@ -616,8 +616,8 @@ Step  Frame               Action
 Each response arrives during the next frame, so the read of step 7 is
 answered by the frame of step 8. A test takes 5,120 ``clk`` cycles and
 five more to drain, about 44.6 us at 115 MHz, which is the time of
-eight ring frames with their gaps. A start written during a test is ignored, and SELECT
-is latched at the start.
+eight ring frames with their gaps. A start written during a test is
+ignored, and SELECT is latched at the start.
 
 7.3  Results
 ------------
