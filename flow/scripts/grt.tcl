@@ -4,7 +4,10 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
-load_stage $results/4_cts.odb
+# The slow corner alone: with both loaded, the forwarded result clock's
+# latency mixes them, and setup repair chased res_data at -4.1 ns where
+# the slow corner alone reads +0.1 ns.
+load_stage $results/4_cts.odb slow
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/cardston_func.sdc
 set_propagated_clock [all_clocks]
