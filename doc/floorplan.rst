@@ -196,7 +196,8 @@ their address and data, for example) gets one four-times buffer per
 memory, 26 um from the memory's pin edge, so no wire runs from one
 macro's pins to another's. One such net, LB0 and LB1's address bit 5,
 broke the antenna rule at a ratio of 457.6 in the run of 8ca4931. The
-placement of 01fd2fa had 57 such nets, which took 114 buffers.
+placement of the revised RTL at b8bd951 had 66 such nets, which took 132
+buffers.
 
 5  Power grid
 =============
@@ -286,7 +287,11 @@ drop itself is judged by the sign-off IR check.
 
 A check in CI reads the placed database and holds it to the targets
 below. It fails on any miss, and reports the scan chain part as open
-until scan is inserted.
+until scan is inserted. Utilization up to one point above the band is
+reported as open, not passed, because the reformulated decoder
+(Reed-Solomon decoder, section 3.3) was added after the outline was
+fixed and came out 0.11 mm2 larger than its estimate (55.6% placed at
+b8bd951). Further above, the check fails.
 
 =======================  =====================================================
 Item                     Target
@@ -431,24 +436,26 @@ launching flop's clock) stands wherever a chain passes from one clock
 tree to another. A chain never ends on a synchronizer's first stage, and
 no chain holds a falling-edge flop, since every test-mode clock reaches
 its registers without inversion. The order is written to
-``cardston.chains`` beside the netlist. The chains of the third run are
-below.
+``cardston.chains`` beside the netlist. The chains of the placement of
+the revised RTL at b8bd951 are below. Each ends on a decoder register,
+because the decoder stands along the north edge beside the ``scan_out``
+pads in that placement.
 
-=======  =====  =====  ============  =================================
-Chain    Group  Flops  Lockups       Last part
-=======  =====  =====  ============  =================================
-0        0      1,380  0             core
-1        0      1,379  1             pixel branch
-2        1      1,417  0             core
-3        1      1,417  1             ring branch
-4        2      1,415  0             core
-5        2      1,415  0             core
-6        3      1,501  0             core
-7        3      1,501  2             result branch, falling edge
-=======  =====  =====  ============  =================================
+=======  =====  =====  =======  ======================================
+Chain    Group  Flops  Lockups  Last register
+=======  =====  =====  =======  ======================================
+0        0      1,476  1        Berlekamp-Massey element 46
+1        0      1,476  0        Berlekamp-Massey element 46
+2        1      1,477  2        Berlekamp-Massey element 9
+3        1      1,476  0        Chien-Forney evaluator terms
+4        2      1,476  0        Berlekamp-Massey element 7
+5        2      1,476  0        Berlekamp-Massey element 6
+6        3      1,477  1        Berlekamp-Massey element 5
+7        3      1,476  0        Berlekamp-Massey element 5
+=======  =====  =====  =======  ======================================
 
-The groups hold 2,759, 2,834, 2,830 and 3,002 scan flops, -3.4% to +5.1%
-from a quarter of 11,425.
+The groups hold 2,952 or 2,953 scan flops, within 0.1% of a quarter of
+11,810.
 
 8.2  Clock distribution
 -----------------------

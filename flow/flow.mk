@@ -25,7 +25,7 @@ FLOW_ENV = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_REPORTS=$(CURDIR)/$(FLOW_
 .PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-timing flow-power flow-picture \
         check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad flow-clean FORCE
 
-flow: flow-place flow-timing check-floorplan
+flow: flow-place flow-timing check-floorplan check-floorplan-bad
 
 flow-synth:     $(FLOW_RESULTS)/1_synth.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -196,6 +196,13 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi
 	@grep "FAIL" $(FLOW_LOGS)/check_floorplan_bad.log
+	set -o pipefail; $(FLOW_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/floorplan_bad_utilization.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_bad_utilization_prepare.log
+	@if $(FLOW_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_BUILD)/bad/floorplan_bad_utilization.odb \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad_utilization.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a placement 2.5 points fuller"; exit 1; \
+	fi
+	@grep "FAIL  utilization" $(FLOW_LOGS)/check_floorplan_bad_utilization.log
 
 # The routed database is held to the same targets, with utilization only
 # reported and every signal wire on Metal1 to Metal5. Sign-off's routing

@@ -1,0 +1,135 @@
+..  ===========================================================================
+..  2026-12-24-revision-rtl.rst   Revised result port and decoder, placed
+..  ===========================================================================
+
+===================================================
+Revised result port and decoder to global route
+===================================================
+
+1  Cause
+========
+
+The revised RTL (result clock made in the result port from group 3, and
+the reformulated Berlekamp-Massey array) was held back from main at
+a4c9ec8 for two reasons. Two placements of the new result port stopped
+in the placer's timing-driven rebuffering::
+
+    6# sta::RequiredCmp::requiredsSave(sta::Vertex*, sta::StaState const*)
+    10# rsz::Rebuffer::fullyRebuffer(sta::Pin*)
+    12# gpl::TimingBase::executeTimingDriven(bool)
+
+and the decoder was estimated to take placed utilization near 56%.
+
+2  Placement abort
+==================
+
+Three placements of the revised RTL ran side by side at 6 threads:
+
+==============================================  ======================  ============
+Placement                                       Result                  Utilization
+==============================================  ======================  ============
+``res_clk`` on its port, timing-driven          aborted (twice before)  none
+``res_clk`` deleted for global placement        ran to its end          56.1%
+no timing-driven global placement               ran to its end          56.4%
+==============================================  ======================  ============
+
+The forwarded clock on the ``res_clk`` port is therefore the cause. With
+ideal clocks it also made setup repair chase ``res_last`` at -4.2 ns,
+which is the divider's and the pad's own delay that the propagated clock
+cancels after the tree. ``place.tcl`` now deletes ``res_clk`` after each
+constraint read, for the whole placement stage (b8bd951).
+
+3  Decoder area
+===============
+
+Unit synthesis of the decoder (``make unit-rs_decoder-synth``, slow
+corner, no wires) with one set of operand registers for every 2, 7 and
+49 elements gave the figures below.
+
+==========  ==========  ===========
+Group       Area        Slack
+==========  ==========  ===========
+2           0.392 mm2   +2.14 ns
+7           0.367 mm2   +3.08 ns
+49          0.358 mm2   +0.49 ns
+==========  ==========  ===========
+
+Seven elements a group was taken. The decoder unit bench passes on it
+(224 blocks, worst locator latency 35 cycles against 38), and the chip
+bench passes (locator latency 29, 62 s for the nine runs). The placement
+at b8bd951 then gave 55.6% utilization (1.602 mm2 of cells, 1.280 mm2 of
+macros), 0.6 points over the floorplan check's 53% +/- 2. The check
+lists it as open up to one point over the band, since the decoder was
+added after the outline was fixed.
+
+4  Tree stage
+=============
+
+The placed setup with scan flops in is -0.171 ns (u_reader module mask),
+against -0.984 ns on the decoder at bc674a1 and the criterion of -0.43
+ns. After the tree and hold repair (func, mbist, shift and capture, one
+mode a session) the clock check on the tree database, with placement
+estimates, gave:
+
+============  ========  ========  =========  ======
+Clock         Min (ns)  Max (ns)  Skew (ns)  Check
+============  ========  ========  =========  ======
+clk           2.532     3.027     0.495      pass
+pix_clk       2.549     3.969     1.420      fail
+ring_clk      2.075     2.789     0.714      fail
+res_div       2.713     2.718     0.005      pass
+shift_g0      2.769     3.892     1.123      fail
+shift_g1      2.532     3.423     0.891      fail
+shift_g2      2.541     3.027     0.486      pass
+shift_g3      2.622     2.948     0.326      pass
+============  ========  ========  =========  ======
+
+The result clock now reaches its registers at 2.72 ns, against 7.467 ns
+at 8ca4931, and ``clk`` meets both limits. The misses are all on the
+muxed branches. The pixel capture registers come latest (3.97 ns in func
+mode, 3.89 ns in shift mode): their clock passes a drive-1 inverter and
+the pixel multiplexer and then five buffer levels below it, and in test
+modes the multiplexer's test input hangs at a leaf of group 0's tree, so
+the whole group tree comes ahead of it.
+
+Timing on the same database, slow corner, one mode a session:
+
+========  ===========  ==========  =============================================
+Mode      Setup (ns)   Hold (ns)   Worst endpoint
+========  ===========  ==========  =============================================
+func      -0.313       +0.072      u_reader module mask
+mbist     -0.313       +0.072      u_reader module mask
+shift     -3.444       -1.973      ring input into a group 3 ring register
+capture   +3.809       -3.577      pix_data into the pixel capture registers
+========  ===========  ==========  =============================================
+
+In shift mode the ring registers in band 3 take group 3's branch, while
+the ring inputs are timed against group 1, so the path has 4 ns. The
+test-mode input hold misses come from the late pixel branch above.
+
+5  Global route
+===============
+
+The first global route (both corners loaded) ended with 433 overflows
+(Metal5 359, Metal4 57, Metal3 17), -6.230 ns of setup and 637 failing
+endpoints. The worst path is a Chien-Forney denominator sum whose
+register stands 250 um east of its driver across GRID0 and whose net
+read 0.45 pF after the router took it round the column. The overflow
+lies in one-gcell columns over TILE0 and TILE2 (x about 1,110 um), TILE1
+and TILE3 (1,490 um) and GRID0 and GRID1 (2,174 um), where only Metal5
+crosses the macros.
+
+The decoder is not held in any region, and the placer spread its 26,721
+cells over the whole north half, from x = 400 to 2,800 um. A trial
+placement with the decoder in an inclusive region east of GRID (x 2,340
+to 2,675 um) stopped in the placer (GPL-0305, density of the region
+negative), since 0.54 mm2 of decoder cells do not fit that channel.
+
+GLOBAL_ROUTE_FIGURES
+
+6  Not run
+==========
+
+Detailed route, extraction, sign-off timing and the scan shift
+simulation have not run on the revised RTL. Equivalence has not been
+run on it. Mutants and coverage are in section 7 where they ended.

@@ -32,14 +32,13 @@ own metal fill; no sign-off run has judged those changes yet.
 The specification has since been revised for a second pass (result
 clock made beside the east pads, reformulated decoder iteration, capture
 on 40 ns tester cycles, banded clock distribution), and the revision was
-reviewed (doc/design_review.rst, section 3). The flow now cuts the core
-into four clock bands; on the tree database of the first-pass RTL, clk
-reaches 2.56 to 3.16 ns by placement estimates
-(runs/2026-12-24-clock-bands.rst). The RTL of the revision is not on
-this commit: placement of the new result port stopped in the placer's
-timing-driven rebuffering, and the reformulated decoder adds 0.133 mm2,
-which puts placed utilization near 56% by estimate, outside the
-floorplan check's 53% +/- 2.
+reviewed (doc/design_review.rst, section 3). The revised RTL is on this
+commit and has been taken to global route
+(runs/2026-12-24-revision-rtl.rst). At the tree stage `clk` reaches 2.53
+to 3.03 ns and the result clock 2.72 ns at its registers, by placement
+estimates, and the pixel and ring branches still miss the skew limit.
+Placed utilization is 55.6%, which the floorplan check lists as open
+because the decoder was added after the outline was fixed.
 
 ## Targets and results
 
@@ -50,21 +49,22 @@ latest measured figure and the run that made it.
 |---|---|---|---|
 | Core clock | 8.695 ns (115 MHz) | not met: func setup -4.24 ns (decoder), hold -0.63 ns and removal -1.94 ns at the slow corner, at 8ca4931 | runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
-| Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | not met: -0.984 ns, TNS -37.0 ns (decoder discrepancy path) | timing step of a clean-clone CI run at bc674a1, runs/2026-12-23-routed-eco.rst |
+| Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
-| Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
+| Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20; 90% of the draw and 95% in control at 8ca4931 | `signoff --only lock,design,bench,mutants` at 3a25f6e, runs/2026-12-24-single-commit-signoff.rst |
 | Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` at 71ae34a; sign-off coverage passes at 11e6ca2 |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
-| Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,379 to 1,501 flops, groups -3.4% to +5.1% | floorplan check, runs/2026-12-23-scan-and-clock-tree.rst |
+| Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,476 or 1,477 flops, groups within 0.1% | floorplan check at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles (routed netlist of the trial flow at 01fd2fa, 390 s) | `make scan-shift-sim`, commit 2884a5e |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
+| Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
-| Core utilization | 53% at placement | 53.4% placed, 56.8% routed without fill | floorplan check, `make check-utilization` at 8ca4931 |
+| Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
 | Routing | no router violation, no antenna | 0 violations; 1 antenna net left (466 nets, then 24, 1 and 1 in three rounds) | runs/2026-12-24-single-commit-signoff.rst |
 | Fill density | the kit's density rules | 58 markers with the kit's metal fill at 8ca4931; 8 with the project's fill on the same GDS (Metal2 39.1%), not yet signed off | runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) | runs/2026-12-24-single-commit-signoff.rst |
