@@ -245,14 +245,41 @@ module cardston_tb;
     logic [31:0] read_data;
     bit          read_answered;
 
+    // One process shifts every frame and checks every response. A call
+    // only hands its request over, because each call of a task is compiled
+    // as a copy of its body.
+    bit          request_valid = 1'b0;
+    bit          request_write;
+    bit          request_compare;
+    bit          request_answer;
+    logic [6:0]  request_node;
+    logic [7:0]  request_address;
+    logic [31:0] request_data;
+    logic [31:0] request_mask;
+    logic [31:0] request_value;
+
     task automatic ring_frame(input bit write, input logic [6:0] node, input logic [7:0] address,
                               input logic [31:0] data, input bit compare = 1'b0,
                               input logic [31:0] mask = 32'd0, input logic [31:0] value = 32'd0,
                               input bit answer = 1'b1);
+        request_write = write;
+        request_node = node;
+        request_address = address;
+        request_data = data;
+        request_compare = compare;
+        request_mask = mask;
+        request_value = value;
+        request_answer = answer;
+        request_valid = 1'b1;
+        wait (!request_valid);
+    endtask
+
+    initial forever begin
         logic [47:0] response;
         string       what;
 
-        ring.shift({write, node, address, data}, 8);
+        wait (request_valid);
+        ring.shift({request_write, request_node, request_address, request_data}, 8);
         response = ring.response;
         read_data = response[31:0];
         read_answered = !response[44];
@@ -267,14 +294,15 @@ module cardston_tb;
         end
 
         pending = 1'b1;
-        pending_write = write;
-        pending_compare = compare;
-        pending_answer = answer;
-        pending_node = node;
-        pending_address = address;
-        pending_mask = mask;
-        pending_value = value;
-    endtask
+        pending_write = request_write;
+        pending_compare = request_compare;
+        pending_answer = request_answer;
+        pending_node = request_node;
+        pending_address = request_address;
+        pending_mask = request_mask;
+        pending_value = request_value;
+        request_valid = 1'b0;
+    end
 
     // A read of CHIP_ID pushes the last response out and checks itself later.
     task automatic ring_flush();
@@ -1309,48 +1337,51 @@ module cardston_tb;
         if ($value$plusargs("period_ns=%f", period))
             clk_period = period;
 
+        // Each run is forked as a process of its own. Verilator copies every
+        // task call into its caller, and one coroutine holding all nine runs
+        // took gcc about 30 minutes to compile.
         case (test_name)
             "workload": begin
                 start_watchdog(3000.0);
-                run_workload();
+                fork run_workload(); join
             end
             "pixel_rate": begin
                 pix_period = 2.0 * clk_period;
                 start_watchdog(2000.0);
-                run_pixel_rate();
+                fork run_pixel_rate(); join
             end
             "sampler": begin
                 pix_period = 2.0 * clk_period;
                 start_watchdog(4000.0);
-                run_sampler();
+                fork run_sampler(); join
             end
             "decoder": begin
                 pix_period = 2.0 * clk_period;
                 start_watchdog(4000.0);
-                run_decoder();
+                fork run_decoder(); join
             end
             "ring": begin
                 pix_period = 2.0 * clk_period;
                 start_watchdog(3000.0);
-                run_ring();
+                fork run_ring(); join
             end
             "reset_chip": begin
                 pix_period = 2.0 * clk_period;
                 start_watchdog(5000.0);
-                run_reset_chip();
+                fork run_reset_chip(); join
             end
             "reset_soft": begin
                 pix_period = 2.0 * clk_period;
                 start_watchdog(4000.0);
-                run_reset_soft();
+                fork run_reset_soft(); join
             end
             "shift_power": begin
                 start_watchdog(1000.0);
-                run_shift_power();
+                fork run_shift_power(); join
             end
             "bist_fault": begin
                 start_watchdog(1000.0);
-                run_bist_fault();
+                fork run_bist_fault(); join
             end
             default:
                 $display("error: unknown test %s", test_name);
