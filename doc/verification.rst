@@ -60,7 +60,8 @@ the rising edge of ``pix_clk``, since the chip samples on the falling
 edge. The ring host drives on the falling edge of ``ring_clk`` and takes
 each response bit at the falling edge before the rising edge that the
 specification names. Each frame is followed by 8 idle ``ring_clk``
-cycles. The response to every request is checked in the next frame: no
+cycles, the specification's minimum, counting the cycle in which
+``ring_en`` falls. The response to every request is checked in the next frame: no
 busy, dropped or empty flag, answered or unanswered as expected, the
 request's address and write flag, and the read data under a mask.
 
@@ -72,18 +73,24 @@ with no check fails.
 2  Clocks
 =========
 
-The clock periods of the runs are listed below. Runs other than the
-workload take ``pix_clk`` at half the core rate, where the pixel FIFO
-runs at the specification's limit, which also shortens the frames.
+The clock periods and the sensor's line blanking of the runs are
+listed below. Runs other than the workload take ``pix_clk`` at half the
+core rate and four blanking cycles between lines, where the pixel FIFO
+runs at the specification's limit, which also shortens the frames. The
+input unit needs three ``clk`` cycles after a line end, which two
+``pix_clk`` cycles already cover.
 
-===============  ==========  ============  ==========
-Run              ``clk``     ``pix_clk``   ``ring_clk``
-===============  ==========  ============  ==========
-workload         8.695 ns    20.0 ns       100 ns
-bist_fault       8.695 ns    20.0 ns       100 ns
-shift_power      10.0 ns     20.0 ns       100 ns
-every other      8.695 ns    17.39 ns      100 ns
-===============  ==========  ============  ==========
+===============  ==========  ============  ============  ==============
+Run              ``clk``     ``pix_clk``   ``ring_clk``  Line blanking
+===============  ==========  ============  ============  ==============
+workload         8.695 ns    20.0 ns       100 ns        24 cycles
+bist_fault       8.695 ns    20.0 ns       100 ns        no frame
+shift_power      10.0 ns     20.0 ns       100 ns        no frame
+every other      8.695 ns    17.39 ns      100 ns        4 cycles
+===============  ==========  ============  ============  ==============
+
+The six resets over a pixel transfer in reset_chip keep 24 blanking
+cycles.
 
 3  Cases
 ========

@@ -1324,6 +1324,14 @@ module cardston_tb;
     // Dispatcher
     // ------------------------------------------------------------------------
 
+    // A pixel every second clk cycle, with four blanking cycles between
+    // lines. The input unit needs no more than the three clk cycles after a
+    // line end, and a longer blank would only add idle cycles to each frame.
+    task automatic sensor_at_limit();
+        pix_period = 2.0 * clk_period;
+        sensor.line_blank = 4;
+    endtask
+
     initial begin
         real period;
 
@@ -1346,32 +1354,32 @@ module cardston_tb;
                 fork run_workload(); join
             end
             "pixel_rate": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(2000.0);
                 fork run_pixel_rate(); join
             end
             "sampler": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(4000.0);
                 fork run_sampler(); join
             end
             "decoder": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(4000.0);
                 fork run_decoder(); join
             end
             "ring": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(3000.0);
                 fork run_ring(); join
             end
             "reset_chip": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(5000.0);
                 fork run_reset_chip(); join
             end
             "reset_soft": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(4000.0);
                 fork run_reset_soft(); join
             end

@@ -28,6 +28,8 @@ module ring_host (
     // The host drives on the falling edge. ring_dout changes just after a
     // rising edge, so the bit that the next rising edge would sample is taken
     // at the falling edge, away from the chip's own edge.
+    // The gap counts the idle cycles after the frame, the one in which
+    // ring_en falls included.
     task automatic shift(input logic [47:0] frame, input int gap = 8);
         logic [47:0] captured;
 
@@ -41,7 +43,7 @@ module ring_host (
         @(negedge ring_clk);
         ring_en = 1'b0;
         ring_din = 1'b0;
-        repeat (gap) @(negedge ring_clk);
+        repeat (gap - 1) @(negedge ring_clk);
         response = captured;
         frames++;
         busy = 1'b0;
