@@ -9,7 +9,7 @@ CONFIG  := signoff/cardston.toml
 
 SIGNOFF_THREADS ?= 4
 
-.PHONY: all unit bench bench-ci coverage early ci lock cases-current
+.PHONY: all unit bench bench-ci mutants coverage early ci lock cases-current
 
 all: bench
 
@@ -23,9 +23,13 @@ lock:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
 
-# The testbench with mutants, as CI runs it
+# The testbench with mutants in one run
 bench-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
+
+# Mutants alone, which CI starts once the shorter steps have freed their threads
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out build/signoff/mutants
 
 # Line and branch coverage over every bench run
 coverage:

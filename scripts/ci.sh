@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh   Continuous integration steps, four at a time
+# ci.sh   Continuous integration steps in three phases
 # ============================================================================
 
 set -uo pipefail
@@ -11,21 +11,18 @@ mkdir -p "$logs"
 
 make lock cases-current scan-shift-sim-case scan-shift-sim-bad || exit 1
 
-# Unit benches, the testbench with mutants, the flow run and coverage side by
-# side. Thread counts are pinned so that the four fit the machine's 15 cores.
-# Coverage gets two, because most of its time goes into one compiler job.
-make -j 3 unit > "$logs/unit.log" 2>&1 &
-unit_job=$!
-make bench-ci SIGNOFF_THREADS=4 > "$logs/bench.log" 2>&1 &
-bench_job=$!
-make flow FLOW_THREADS=6 > "$logs/flow.log" 2>&1 &
-flow_job=$!
-make coverage SIGNOFF_THREADS=2 > "$logs/coverage.log" 2>&1 &
-coverage_job=$!
-
 status=0
-for step in unit bench flow coverage; do
-    job_variable=${step}_job
+
+start() {
+    local step=$1
+    shift
+    make "$@" > "$logs/$step.log" 2>&1 &
+    eval "${step}_job=$!"
+}
+
+finish() {
+    local step=$1
+    local job_variable=${step}_job
     if wait "${!job_variable}"; then
         echo "ci: $step passed"
     else
@@ -33,8 +30,40 @@ for step in unit bench flow coverage; do
         status=1
     fi
     tail -n 40 "$logs/$step.log"
-done
-[ $status -eq 0 ] || exit 1
+}
 
-make early || exit 1
+# ----------------------------------------------------------------------------
+# Phase 1: flow beside the short steps
+# ----------------------------------------------------------------------------
+
+# Thread counts are pinned so that every phase fits the machine's 15 cores.
+# The flow through placement is the longest step, so it keeps 8 threads
+# throughout. Bench and coverage each spend about a minute in the compiler.
+start flow     flow FLOW_THREADS=8
+start unit     -j 3 unit
+start bench    bench SIGNOFF_THREADS=2
+start coverage coverage SIGNOFF_THREADS=2
+
+finish unit
+finish bench
+finish coverage
+
+# ----------------------------------------------------------------------------
+# Phase 2: mutants on the threads that the short steps held
+# ----------------------------------------------------------------------------
+
+start mutants mutants SIGNOFF_THREADS=7
+
+# ----------------------------------------------------------------------------
+# Phase 3: early sign-off as soon as the placed database exists
+# ----------------------------------------------------------------------------
+
+finish flow
+if [ $status -eq 0 ]; then
+    start early early SIGNOFF_THREADS=4
+    finish early
+fi
+
+finish mutants
+[ $status -eq 0 ] || exit 1
 echo "ci: every step passed"

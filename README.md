@@ -136,10 +136,11 @@ The project needs these installed tools:
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, coverage, flow through placement, early sign-off |
+| `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, coverage, mutants, flow through placement, early sign-off |
 | `make unit` | every unit bench |
 | `make bench` | the top-level testbench through `signoff --only lock,design,bench` |
-| `make bench-ci` | the same with mutants, as CI runs it |
+| `make bench-ci` | the same with mutants, in one sign-off run |
+| `make mutants` | mutants alone through `signoff --only mutants`, as CI runs them after the shorter steps |
 | `make coverage` | line and branch coverage of every bench run through `signoff --only coverage` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make flow` | synthesis, floorplan, power grid, scan, placement, timing in four modes and the floorplan check |
