@@ -207,8 +207,8 @@ decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
                leaves, and every byte, flag and decoder register is checked
                after ``res_ready`` rises. Last, dm_upright is captured,
                checked against the finder model, sampled and decoded.
-ring           A writable register of every node, with the WINDOW clamp of both
-               fields, unused addresses, nodes 0x09 and 0x7F (unanswered and
+ring           A writable register of every node, both magnitude thresholds of
+               the locator, the WINDOW clamp of both fields, unused addresses, nodes 0x09 and 0x7F (unanswered and
                counted, then UNANSWERED_COUNT cleared), REQUEST_COUNT. Three
                symbols are sampled from the tile store's contents with
                mirrored corners. With both grid buffers full the third is

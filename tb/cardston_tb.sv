@@ -115,6 +115,7 @@ module cardston_tb;
 
     localparam logic [7:0] LOCATOR_STATUS   = 8'h00;
     localparam logic [7:0] MAGNITUDE_LOW    = 8'h01;
+    localparam logic [7:0] MAGNITUDE_HIGH   = 8'h02;
     localparam logic [7:0] SCORE_MIN        = 8'h03;
     localparam logic [7:0] CANDIDATES       = 8'h04;
     localparam logic [7:0] SKIPPED_FRAMES   = 8'h05;
@@ -858,6 +859,8 @@ module cardston_tb;
         ring_expect(INPUT_UNIT, EXPECTED_LINES, 32'h2AB);
         ring_write(LOCATOR, MAGNITUDE_LOW, 32'hFFFF_F555);
         ring_expect(LOCATOR, MAGNITUDE_LOW, 32'h1555);
+        ring_write(LOCATOR, MAGNITUDE_HIGH, 32'hFFFF_EAAA);
+        ring_expect(LOCATOR, MAGNITUDE_HIGH, 32'h0AAA);
         ring_write(FINDER, FINDER_WINDOW, 32'h0000_3F03);
         ring_expect(FINDER, FINDER_WINDOW, 32'h3F07);
         ring_write(FINDER, FINDER_WINDOW, 32'h0000_0250);
