@@ -341,6 +341,22 @@ The decoder run was seen to fail against a copy of the cases with one
 expected result byte changed, and against a copy of the RTL in which
 ``res_last`` is held low.
 
+At e7b28cc, on the revised result port and decoder, the mutant check
+(``make mutants``, four threads) took 1,257 s and caught 26 of its 30
+drawn mutants (86.7%, one more proved equivalent) and 19 of the 20 in
+control logic (95%). Of the 51 mutants, 37 are the same changes as in
+the last full CI run and have the same verdicts. The survivors are the
+result FIFO entries, the hand-over term and the QR walk's
+``row_count`` above, and two new ones. The GRID1 collar's
+``some_zero`` term stuck at 1 (mutant 30) is not understood yet.
+MAGNITUDE_HIGH's write enable stuck at 0 (mutant 29) survived because
+no run wrote that register, and the ring run has done so since 684b759.
+Both also survived all nine runs of the bench of 7492665, whose
+stimulus is that of b8bd951, built by hand against the same mutated
+RTL. Against 684b759 only mutant 29 was run again, and it failed the
+ring run. The times and their causes are given in the run record "CI
+time of the chip bench and its checks".
+
 5.1  Reset of the result FIFO entries
 -------------------------------------
 
@@ -414,6 +430,14 @@ command is therefore missed on this machine with or without the new
 run, which adds under 1 s. The simulated times of
 the eight older runs are unchanged.
 
+From e7b28cc the runs other than the workload send four blanking cycles
+between lines, and every ring frame ends with exactly 8 idle cycles.
+The nine runs then simulate 17,588 us instead of 18,643 us, with the
+same check counts and figures. Side by side with the bench of b8bd951
+on the loaded machine they took 60.2 s of CPU time against 62.8 s, so
+they stay above 40 s. Counted before the change, 1,826 ring frames at
+10 MHz took 10.4 ms of the 18.6 ms, and nearly every frame is a check.
+
 The check of bist_fault was seen to fail. The ring run, which expects
 every memory to pass, was run by hand with
 ``+sram_fault=u_grid1:300:41:1`` and failed with 7 mismatches, among
@@ -440,9 +464,10 @@ coverage``). It builds the bench with Verilator's line coverage, adds the
 points of all eight runs and counts the instances of a module as one.
 The bar is 90% of the RTL's lines and 90% of its branches, a branch being
 each arm of an if or ``?:`` and each case item. CI runs the check beside
-its other long steps with two threads. At commit 71ae34a it took
+its other short steps with two threads. At commit 71ae34a it took
 19 minutes, most of them in the compiler, while the machine was
-shared with other jobs.
+shared with other jobs. At 7492665, where each run became a process of
+its own, it took 234 s with two threads.
 
 The figures before and after the cases added for coverage are given
 below. Both were measured on a clean export of the commit.

@@ -35,10 +35,13 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-23-routed-eco, routed again      2,280 um  final      -4.684 x  -522.7 x  -0.529 x  377       0      not read   not read
 2026-12-24-single-commit-signoff         2,280 um  GDS        -4.241 s  -257.9 s  -0.554 s  342       0      1.665 mm2  56.8%
 2026-12-24-clock-bands                   2,280 um  tree       -4.950    -39.2     not read  not read  none   1.486 mm2  53.3%
+2026-12-24-ci-time                       none      bench      not run   not run   not run   not run   none   not run    none
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
-floorplan check does, and cells are the placed standard cell area.
+floorplan check does, and cells are the placed standard cell area. The
+ci-time run ran the benches and their sign-off checks only, with no
+flow stage.
 
 From 2026-12-23 on, timing is read on the hold-repaired clock tree with
 every clock propagated, one corner a session, and hold is the worst at
