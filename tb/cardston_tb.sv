@@ -233,44 +233,42 @@ module cardston_tb;
     // Ring access
     // ------------------------------------------------------------------------
 
-    // Each frame returns the response to the frame before it, so the check
-    // of a request is kept until the next frame has been shifted.
-    bit          pending;
-    bit          pending_write;
-    bit          pending_compare;
-    bit          pending_answer;
-    logic [6:0]  pending_node;
-    logic [7:0]  pending_address;
-    logic [31:0] pending_mask;
-    logic [31:0] pending_value;
-    logic [31:0] read_data;
-    bit          read_answered;
+    typedef struct {
+        bit          write;
+        bit          compare;
+        bit          answer;
+        logic [6:0]  node;
+        logic [7:0]  address;
+        logic [31:0] data;
+        logic [31:0] mask;
+        logic [31:0] value;
+    } ring_request_t;
 
     // One process shifts every frame and checks every response. A call
     // only hands its request over, because each call of a task is compiled
     // as a copy of its body.
-    bit          request_valid = 1'b0;
-    bit          request_write;
-    bit          request_compare;
-    bit          request_answer;
-    logic [6:0]  request_node;
-    logic [7:0]  request_address;
-    logic [31:0] request_data;
-    logic [31:0] request_mask;
-    logic [31:0] request_value;
+    ring_request_t request;
+    bit            request_valid = 1'b0;
+
+    // Each frame returns the response to the frame before it, so the check
+    // of a request is kept until the next frame has been shifted.
+    ring_request_t pending_request;
+    bit            pending;
+    logic [31:0]   read_data;
+    bit            read_answered;
 
     task automatic ring_frame(input bit write, input logic [6:0] node, input logic [7:0] address,
                               input logic [31:0] data, input bit compare = 1'b0,
                               input logic [31:0] mask = 32'd0, input logic [31:0] value = 32'd0,
                               input bit answer = 1'b1);
-        request_write = write;
-        request_node = node;
-        request_address = address;
-        request_data = data;
-        request_compare = compare;
-        request_mask = mask;
-        request_value = value;
-        request_answer = answer;
+        request.write = write;
+        request.node = node;
+        request.address = address;
+        request.data = data;
+        request.compare = compare;
+        request.mask = mask;
+        request.value = value;
+        request.answer = answer;
         request_valid = 1'b1;
         wait (!request_valid);
     endtask
@@ -280,28 +278,26 @@ module cardston_tb;
         string       what;
 
         wait (request_valid);
-        ring.shift({request_write, request_node, request_address, request_data}, 8);
+        ring.shift({request.write, request.node, request.address, request.data}, 8);
         response = ring.response;
         read_data = response[31:0];
         read_answered = !response[44];
 
         if (pending) begin
-            what = $sformatf("ring response to node 0x%0h address 0x%0h", pending_node, pending_address);
-            expect_value({what, " flags"}, response[47:43], {3'b000, !pending_answer, pending_write});
-            expect_value({what, " address"}, response[39:32], pending_address);
-            if (pending_compare)
-                expect_value($sformatf("node 0x%0h register 0x%0h", pending_node, pending_address),
-                             response[31:0] & pending_mask, pending_value & pending_mask);
+            what = $sformatf("ring response to node 0x%0h address 0x%0h", pending_request.node,
+                             pending_request.address);
+            expect_value({what, " flags"}, response[47:43],
+                         {3'b000, !pending_request.answer, pending_request.write});
+            expect_value({what, " address"}, response[39:32], pending_request.address);
+            if (pending_request.compare)
+                expect_value($sformatf("node 0x%0h register 0x%0h", pending_request.node,
+                                       pending_request.address),
+                             response[31:0] & pending_request.mask,
+                             pending_request.value & pending_request.mask);
         end
 
         pending = 1'b1;
-        pending_write = request_write;
-        pending_compare = request_compare;
-        pending_answer = request_answer;
-        pending_node = request_node;
-        pending_address = request_address;
-        pending_mask = request_mask;
-        pending_value = request_value;
+        pending_request = request;
         request_valid = 1'b0;
     end
 
