@@ -37,9 +37,10 @@ finish() {
 # ----------------------------------------------------------------------------
 
 # Thread counts are pinned so that every phase fits the machine's 15 cores.
-# The flow through placement is the longest step, so it keeps 8 threads
-# throughout. Bench and coverage each spend about a minute in the compiler.
-start flow     flow FLOW_THREADS=8
+# The flow keeps the 6 threads of the recorded placements, because the
+# placer gives the same database only at the same thread count. Bench and
+# coverage each spend about a minute in the compiler.
+start flow     flow FLOW_THREADS=6
 start unit     -j 3 unit
 start bench    bench SIGNOFF_THREADS=2
 start coverage coverage SIGNOFF_THREADS=2
