@@ -229,14 +229,20 @@ flow-power: $(FLOW_RESULTS)/3_place.odb
 # Layout picture
 # ----------------------------------------------------------------------------
 
+# PICTURE_COLOUR=unit or group colours the cells by unit or by shift group
+# instead of drawing their density.
 PICTURE_STAGE      ?= 3_place
 PICTURE_CONGESTION ?=
+PICTURE_COLOUR     ?=
+PICTURE_NAME       := $(PICTURE_STAGE)$(if $(PICTURE_COLOUR),_$(PICTURE_COLOUR))
 
 flow-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).odb
-	@mkdir -p $(FLOW_REPORTS)
-	$(FLOW_ENV) PICTURE_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_REPORTS)/$(PICTURE_STAGE).boxes \
-	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/$(PICTURE_STAGE)_picture.log 2>&1
-	$(PYTHON) $(FLOW_SCRIPTS)/picture.py $(FLOW_REPORTS)/$(PICTURE_STAGE).boxes $(FLOW_REPORTS)/$(PICTURE_STAGE).png $(PICTURE_CONGESTION)
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(FLOW_ENV) PICTURE_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_REPORTS)/$(PICTURE_NAME).boxes \
+	    PICTURE_COLOUR=$(PICTURE_COLOUR) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/$(PICTURE_NAME)_picture.log 2>&1 \
+	    || { grep -E "^(Error|picture)" $(FLOW_LOGS)/$(PICTURE_NAME)_picture.log; exit 1; }
+	@grep "^picture:" $(FLOW_LOGS)/$(PICTURE_NAME)_picture.log || true
+	$(PYTHON) $(FLOW_SCRIPTS)/picture.py $(FLOW_REPORTS)/$(PICTURE_NAME).boxes $(FLOW_REPORTS)/$(PICTURE_NAME).png $(PICTURE_CONGESTION)
 
 # ----------------------------------------------------------------------------
 # GDS with seal ring and fill
