@@ -27,8 +27,8 @@ This datasheet describes the interface as the specification gives it.
 The specification has been revised for a second pass, in which the
 result port makes ``res_clk`` from clock group 3 with a divide-by-two
 register and a half-rate clock gate (Clock, reset and test control,
-section 4). The RTL of that revision is still being integrated, and the
-design is not signed off. Each measured figure below names the run
+section 4). The RTL of that revision has been taken to global route,
+and the design is not signed off. Each measured figure below names the run
 that made it (section 10), and the open items are listed in section 9.
 
 2  Pads
@@ -185,31 +185,31 @@ shift group. The insertion delay counts from the pad edge that causes a
 sink's clock edge (the falling edge for ``pix_clk``) at the slow corner
 without derates, and for the result clock it ends at the output
 registers of the result bus, so the output pad is not part of it. The
-figures below come from the sign-off run of 8ca4931 (extracted) and
-from the banded tree run of b7b4fca (placement estimates, tree stage).
-Both runs used the first-pass RTL, in which the result divider stands at
-the clock root.
+figures below come from the sign-off run of 8ca4931 (extracted, first-pass
+RTL, in which the result divider stands at the clock root) and from the
+tree stage of the revised RTL at 4cf2556 (placement estimates).
 
 =============  ============  ========  ==============  ==============  ====================
 Clock          Insertion,    Skew,     Insertion,      Skew,           Pending row
-               8ca4931       8ca4931   b7b4fca (est.)  b7b4fca (est.)
+               8ca4931       8ca4931   4cf2556 (est.)  4cf2556 (est.)
 =============  ============  ========  ==============  ==============  ====================
-``clk``        4.386 ns      1.813 ns  3.163 ns        0.602 ns        ``insertion_delay``,
+``clk``        4.386 ns      1.813 ns  3.027 ns        0.495 ns        ``insertion_delay``,
                                                                        ``clock_skew``
-``pix_clk``    2.674 ns      0.457 ns  not reported    not reported    none, passes
-``ring_clk``   2.413 ns      0.288 ns  not reported    not reported    none, passes
-result clock   7.467 ns      0.385 ns  6.1 ns          not reported    ``insertion_delay``
-shift group 0  not reported  0.856 ns  not reported    1.035 ns        ``clock_skew``
-shift group 1  not reported  1.681 ns  not reported    0.584 ns        ``clock_skew``
-shift group 2  not reported  1.082 ns  not reported    0.509 ns        ``clock_skew``
-shift group 3  not reported  1.451 ns  not reported    1.176 ns        ``clock_skew``
+``pix_clk``    2.674 ns      0.457 ns  3.969 ns        1.420 ns        ``insertion_delay``,
+                                                                       ``clock_skew``
+``ring_clk``   2.413 ns      0.288 ns  2.789 ns        0.714 ns        ``clock_skew``
+result clock   7.467 ns      0.385 ns  2.718 ns        0.005 ns        ``insertion_delay``
+shift group 0  not reported  0.856 ns  3.892 ns        1.123 ns        ``clock_skew``
+shift group 1  not reported  1.681 ns  3.423 ns        0.891 ns        ``clock_skew``
+shift group 2  not reported  1.082 ns  3.027 ns        0.486 ns        ``clock_skew``
+shift group 3  not reported  1.451 ns  2.948 ns        0.326 ns        ``clock_skew``
 =============  ============  ========  ==============  ==============  ====================
 
 At 8ca4931 the mean arrival of the shift groups lies between 3.06 and
 3.66 ns. In the revised result port the divider, the half-rate gate and
 the output registers are leaves of the group 3 tree, so ``res_clk`` and
-the result bus leave the core within the skew of one group. No run has
-measured that yet.
+the result bus leave the core within the skew of one group (5 ps apart at
+the tree stage of 4cf2556).
 
 The board sees these delays only through the timing at the pins
 (section 4). The forwarded clock's delay from the ``clk`` pad to the
@@ -509,12 +509,11 @@ Chain    Group  Input pad        Output pad        Flops  Lockups
 7        3      ``scan_in[7]``   ``scan_out[7]``   1,501  2
 =======  =====  ===============  ================  =====  ========
 
-In the banded tree run of b7b4fca each group holds 2,856 or 2,857 scan
-flops, and chains 0 and 7 hold 1,428 each. That record does not list
-the other chains or the lockup latches. The scan shift simulation
-passed all eight chains in 1,565 shifts each on the final netlist of the
-sign-off run of 8ca4931. That simulation flushed the chains without a
-capture. The chain lengths of the revised RTL are open.
+In the placement of the revised RTL at 4cf2556 the chains hold 1,476 or
+1,477 flops (2,952 or 2,953 scan flops a group) with four lockup latches
+in all. The scan shift simulation passed all eight chains in 1,565 shifts
+each on the final netlist of the sign-off run of 8ca4931, first-pass RTL,
+without a capture. It has not run on the revised RTL.
 
 6.4  Chain order file
 ---------------------
@@ -528,23 +527,21 @@ are listed below.
 ==============  ====================================================================
 Line            Fields, separated by blanks
 ==============  ====================================================================
-header          ``chain``, chain number, ``scan_in`` pad, ``scan_out`` pad,
-                ``group``, group number, ``length``, number of flops
-flop            ``flop``, instance name as in the netlist
-lockup latch    ``lockup``, instance name as in the netlist
+header          ``chain``, chain number, ``group``, group number, ``scan_in`` and
+                its pad instance, ``scan_out`` and its pad instance, ``length``
+                and the number of flops, ``lockups`` and the number of latches
+element         chain number, group number, position, ``flop`` or ``lockup``,
+                instance name as in the netlist
 ==============  ====================================================================
 
-The length counts flops only, because a lockup latch adds no shift. A
-chain of length ``L`` therefore needs ``L`` pulses of its group to load,
-and the first bit shifted in reaches ``scan_out`` after ``L`` pulses. For
-example, the header of chain 5 reads
-``chain 5 scan_in[5] scan_out[5] group 2 length 1415`` for the chains of
-3a25f6e.
-
-The make target that writes this file is not yet part of the
-repository. Until it is, the flow writes ``cardston.chains`` beside its
-netlist, with one line per element (chain, group, position, kind and
-instance), from which the header fields follow.
+Lines that start with ``#`` are comments. The length counts flops only,
+because a lockup latch adds no shift. A chain of length ``L`` therefore
+needs ``L`` pulses of its group to load, and the first bit shifted in
+reaches ``scan_out`` after ``L`` pulses. For example, the header of chain
+0 reads ``chain 0 group 0 scan_in u_pad_scan_in_0 scan_out
+u_pad_scan_out_0 length 1476 lockups 1`` in the placement of 4cf2556.
+``make handoff`` delivers the file as ``cardston.chains``, exactly as the
+scan shift simulation reads it.
 
 7  Memory BIST
 ==============
@@ -718,16 +715,12 @@ has judged those changes.
 The items below are open without a pending row.
 
 * The RTL of the revision (result clock in the result port, reformulated
-  decoder iteration) has not been placed through. Two placements stopped
-  in the placer's timing-driven rebuffering while the result clocks were
-  declared by edges, and the divide-by-two declaration has not been
-  through placement yet (banded tree run of b7b4fca, section 4 of its
-  record). All figures in this datasheet were made with the first-pass
-  RTL.
+  decoder iteration) has been placed and taken through the clock tree
+  and a global route, with placement estimates only (run record of the
+  revised RTL, 4cf2556). The measured figures of sections 3 to 8 come
+  from the first-pass RTL unless a table names 4cf2556.
 * The capture protocol of section 6.2 has been simulated only on the
   netlist of a trial flow, which has no run record.
-* The make target that writes the chain order file of section 6.4 does
-  not exist yet.
 * Power and IR drop in memory BIST and capture, and the IOVDD current,
   have not been measured.
 * The specification names no supply sequence and no board driver.
