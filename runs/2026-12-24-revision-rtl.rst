@@ -125,11 +125,63 @@ placement with the decoder in an inclusive region east of GRID (x 2,340
 to 2,675 um) stopped in the placer (GPL-0305, density of the region
 negative), since 0.54 mm2 of decoder cells do not fit that channel.
 
-GLOBAL_ROUTE_FIGURES
+Two changes followed for the second global route (4cf2556): the stage
+loads the slow corner alone, since with both corners loaded the forwarded
+result clock read ``res_data`` at -4.1 ns against +0.1 ns with the slow
+corner alone, and setup is repaired on the route's wires by sizing and
+then by buffering. The figures at the slow corner, global routing
+estimates, are below.
 
-6  Not run
+===================================  ============  ============
+Figure                               First route   Second route
+===================================  ============  ============
+Overflow after repair                433           413
+Metal5 overflow                      359           334
+Setup WNS                            -6.230 ns     -6.992 ns
+Setup TNS                            -312.7 ns     -195.9 ns
+Hold WNS                             -1.202 ns     -0.205 ns
+===================================  ============  ============
+
+The repair took TNS down by a third, but the worst nets are still the
+Chien-Forney denominator sums across GRID0 (slew 5.8 to 6.4 ns against
+2.51 ns after the repair and reroute), because a buffer at either end
+leaves the detour round the column in place. They stay until the
+decoder is kept on one side of the column, which needs a place for 0.54
+mm2 of decoder cells in the floorplan. Detailed routing was not started,
+since neither the overflow nor the timing is near its limit.
+
+6  Verification of the revised RTL
+==================================
+
+The checks below ran on the revised RTL at this record's commits.
+
+========================================  =========================================
+Check                                     Result
+========================================  =========================================
+``make unit`` (every unit bench)          pass, b8bd951 less the operand grouping;
+                                          ``make unit-rs_decoder`` pass after it
+chip bench (``make bench-ci``)            pass, nine runs in 55 s of CPU time
+mutants (same run)                        27 of 30 and 19 of 20 in control caught;
+                                          survivors 21, 22, 30 and 93
+coverage (``make coverage``)              pass, 259 s
+equivalence, ``--only equiv`` on the      pass, 6 of 6, 266 s, compared with
+tree database                             scan_en and test_mode low
+scan shift simulation, placed netlist     pass, 8 of 8 chains, 1,541 shifts, a
+(``make scan-shift-sim-placed``)          capture and an unload, 690 s
+four-state reset simulation, placed       pass, 51.5 s
+netlist (``make reset-x-sim-placed``)
+========================================  =========================================
+
+Survivors 21 (result FIFO entries never reset) and 22 (the decoder's
+hand-over term) are the two of the last full run. Survivor 30 (a GRID1
+collar term stuck at 1) and 93 (the QR walk's row counter never reset)
+are new in this draw, and no better test or proof exists for them yet.
+
+7  Not run
 ==========
 
-Detailed route, extraction, sign-off timing and the scan shift
-simulation have not run on the revised RTL. Equivalence has not been
-run on it. Mutants and coverage are in section 7 where they ended.
+Detailed route, extraction, sign-off timing, the routed ECO stage and
+the gate-level BIST run have not run on the revised RTL. The test-mode
+input hold misses were not repaired, since they come from the late
+pixel branch, and delay on the pixel inputs would land on their
+functional setup.

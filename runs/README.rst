@@ -35,6 +35,8 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-23-routed-eco, routed again      2,280 um  final      -4.684 x  -522.7 x  -0.529 x  377       0      not read   not read
 2026-12-24-single-commit-signoff         2,280 um  GDS        -4.241 s  -257.9 s  -0.554 s  342       0      1.665 mm2  56.8%
 2026-12-24-clock-bands                   2,280 um  tree       -4.950    -39.2     not read  not read  none   1.486 mm2  53.3%
+2026-12-24-revision-rtl, tree            2,280 um  tree       -0.313    -0.4      0.072     not read  none   1.602 mm2  55.6%
+2026-12-24-revision-rtl, second route    2,280 um  global rt  -6.992    -195.9    -0.205    413       none   not read   not read
 2026-12-24-ci-time                       none      bench      not run   not run   not run   not run   none   not run    none
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 

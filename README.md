@@ -53,13 +53,13 @@ latest measured figure and the run that made it.
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20; 90% of the draw and 95% in control at 8ca4931 | `signoff --only lock,design,bench,mutants` at 3a25f6e, runs/2026-12-24-single-commit-signoff.rst |
-| Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` at 71ae34a; sign-off coverage passes at 11e6ca2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 on the revised RTL (survivors 21, 22, 30, 93) | `make bench-ci` at 729c06d, runs/2026-12-24-revision-rtl.rst |
+| Coverage | 90% of lines and branches | 99.00% of lines, 96.83% of branches, revised RTL | `make coverage` at 684b759 (runs/2026-12-24-ci-time.rst); sign-off coverage passes at 729c06d |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,476 or 1,477 flops, groups within 0.1% | floorplan check at b8bd951, runs/2026-12-24-revision-rtl.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles (routed netlist of the trial flow at 01fd2fa, 390 s) | `make scan-shift-sim`, commit 2884a5e |
+| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
-| Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
+| Reset simulation | no control output unknown | passes (424 memory-fed data flops listed), revised RTL, placed netlist | `make reset-x-sim-placed`, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
@@ -70,9 +70,8 @@ latest measured figure and the run that made it.
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) | runs/2026-12-24-single-commit-signoff.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants at 8ca4931: antenna (1 net) and LVS (Magic time-out) fail; slack, clocks, electrical, drc, record and the pad nets on TopMetal2 are open; 21 checks pass, gatesim with BIST on the final netlist among them | runs/2026-12-24-single-commit-signoff.rst |
 
-Bench and mutant figures are from `signoff run signoff/cardston.toml
---only lock,design,bench,mutants` at commit 3a25f6e, coverage from
-`make coverage` at commit 71ae34a. Layout figures are from the third run
+Bench and mutant figures are from `make bench-ci` at commit 729c06d,
+coverage from `make coverage` at commit 684b759. Layout figures are from the third run
 of 2026-12-23 unless the table names the clean-checkout run. Timing
 figures from the timing step use placement parasitic estimates, and
 figures from the SRAMs' models are estimates where the kit gives a
