@@ -177,6 +177,12 @@ hand-over term) are the two of the last full run. Survivor 30 (a GRID1
 collar term stuck at 1) and 93 (the QR walk's row counter never reset)
 are new in this draw, and no better test or proof exists for them yet.
 
+The placed timing step of CI (``make flow``, ideal clocks) reads capture
+mode at -261.761 ns on the test enables of the unit clock gates (FIFO
+entry, TILE0 and LB0 gates). On the tree database the same mode reads
++3.809 ns, so the figure belongs to the ideal clocks of the placed
+database, and its cause was not traced.
+
 7  Not run
 ==========
 
