@@ -145,12 +145,19 @@ early sign-off 315 s after it. The flow is now the longest step, so CI
 is expected to take about 31 minutes unless the flow gains from its two
 extra threads.
 
+A clean clone of e7dc381, which runs the flow at 6 threads, passed
+``.ci/run`` with an empty HOME in 41 min 40 s. A global route of 6
+threads and the scan shift simulation ran beside it for its first 20
+minutes, so the figure is an upper bound. Its mutant step took 790 s
+with 7 threads.
+
 5  Not checked
 ==============
 
-The whole of ``.ci/run`` was not run, because these runs were limited to
-four threads. The flow with 8 threads was not timed, and the order and
-failure paths of ``ci.sh`` were checked only with a stand-in for make.
+The whole of ``.ci/run`` has not run on an idle machine. The order and
+failure paths of ``ci.sh`` were checked with a stand-in for make and by
+the clean-clone run above, which passed, so its failure paths were not
+seen in a real run.
 
 The nine runs still take about 60 s of CPU time on the loaded machine,
 above the 40 s that the sign-off command asks, and sign-off's own count
