@@ -120,10 +120,31 @@ and TILE3 (1,490 um) and GRID0 and GRID1 (2,174 um), where only Metal5
 crosses the macros.
 
 The decoder is not held in any region, and the placer spread its 26,721
-cells over the whole north half, from x = 400 to 2,800 um. A trial
-placement with the decoder in an inclusive region east of GRID (x 2,340
-to 2,675 um) stopped in the placer (GPL-0305, density of the region
-negative), since 0.54 mm2 of decoder cells do not fit that channel.
+cells over the whole north half, from x = 400 to 2,800 um. Two trial
+placements held the decoder in an inclusive region, and both stopped in
+the placer before it moved a cell:
+
+===================================  ==========================================
+Region                               Placer
+===================================  ==========================================
+east of GRID, x 2,340 to 2,675 um    GPL-0305, region density set to -0.73
+TILE1 to the east edge, x 1,660 to   GPL-0301, region utilization 264.971%
+2,675 um, y 1,000 to 2,670 um
+===================================  ==========================================
+
+The second region covers 1.695 mm2, and the placer counted 1.491 mm2 of
+fixed instances in it, about the area of all twelve macros with their
+3 um rings, although only GRID0, GRID1, CW0 and CW1 stand inside it::
+
+    [INFO GPL-0015] Region area:                1695050.000 um^2
+    [INFO GPL-0017] Fixed instances area:       1490925.139 um^2
+    [INFO GPL-0018] Movable instances area:     540871.745 um^2
+    [ERROR GPL-0301] Utilization 264.971 % exceeds 100%.
+
+A region on this floorplan therefore cannot hold the decoder as the
+placer stands, and another means (placement blockages that keep other
+units out of a decoder area, or a floorplan with a decoder channel) is
+needed.
 
 Two changes followed for the second global route (4cf2556): the stage
 loads the slow corner alone, since with both corners loaded the forwarded
