@@ -133,8 +133,9 @@ TILE1 to the east edge, x 1,660 to   GPL-0301, region utilization 264.971%
 ===================================  ==========================================
 
 The second region covers 1.695 mm2, and the placer counted 1.491 mm2 of
-fixed instances in it, about the area of all twelve macros with their
-3 um rings, although only GRID0, GRID1, CW0 and CW1 stand inside it::
+fixed instances in it, far more than the 0.36 mm2 of GRID0, GRID1, CW0
+and CW1, the only macros inside it. What else the placer counted was not
+traced::
 
     [INFO GPL-0015] Region area:                1695050.000 um^2
     [INFO GPL-0017] Fixed instances area:       1490925.139 um^2
