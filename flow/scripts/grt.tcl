@@ -88,9 +88,8 @@ global_route -congestion_iterations 15 -allow_congestion \
 # Timing at global route
 # ----------------------------------------------------------------------------
 
-read_sdc $root/flow/constraints/cardston_func.sdc
-set_propagated_clock [all_clocks]
-
+# The constraints read for setup repair still hold, so only the
+# parasitics of the second route are estimated again.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
