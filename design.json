@@ -106,7 +106,8 @@
       "+test=reset_chip",
       "+test=reset_soft",
       "+test=shift_power",
-      "+test=bist_fault +sram_fault=u_grid1:300:41:1"
+      "+test=bist_fault +sram_fault=u_grid1:300:41:1",
+      "+test=bist_fault +sram_fault=u_grid1:511:63:0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -251,7 +251,10 @@ bist_fault     With ``+sram_fault=u_grid1:300:41:1``, memory BIST of all 12
                0xDFF, FAIL 0x200, FIRST_FAIL 300 for GRID1 and 0 for the
                others. A test of the other eleven then passes (STATUS 0x2,
                FAIL 0). The memory and word expected are read from the same
-               setting, and the run fails when it names no memory.
+               setting, and the run fails when it names no memory. A second
+               run with ``+sram_fault=u_grid1:511:63:0`` makes the top bit of
+               the last word stuck at 0, so both compare reductions and the
+               last address of a 512-word memory are exercised.
 =============  ===================================================================
 
 5  Results
@@ -348,7 +351,7 @@ control logic (95%). Of the 51 mutants, 37 are the same changes as in
 the last full CI run and have the same verdicts. The survivors are the
 result FIFO entries, the hand-over term and the QR walk's
 ``row_count`` above, and two new ones. The GRID1 collar's
-``some_zero`` term stuck at 1 (mutant 30) is not understood yet.
+``some_zero`` term stuck at 1 (mutant 30) is explained in section 5.2.
 MAGNITUDE_HIGH's write enable stuck at 0 (mutant 29) survived because
 no run wrote that register, and the ring run has done so since 684b759.
 Both also survived all nine runs of the bench of 7492665, whose
@@ -454,6 +457,19 @@ The bist_fault run failed with no ``+sram_fault`` and with the name
 0 in CW0 (``u_cw0:255:15:0``) and in LB1 (``u_lb1:0:0:0``). These hand
 runs were made from the build of the run's first version, which wrote
 out the three BIST register accesses that ``test_memories`` now makes.
+
+5.2  GRID1 collar compare of bits 63 to 60
+------------------------------------------
+
+Mutant 30 forces the AND of GRID1's read data bits 63 to 60 to 1, so
+``some_zero[15]`` of that collar stays low and a word read as zeros in
+those bits passes a compare against all ones. The only stuck bit of the
+bench was bit 41 stuck at 1, which the ``some_one`` reduction of group
+10 finds, and every other run reads fault-free memories. The mutant was
+therefore unobservable with the bench's faults. Run by hand from the
+mutant build of the clean-clone CI run of e7dc381, a bist_fault run with
+``+sram_fault=u_grid1:511:63:0`` failed 4 of its 128 checks with the
+mutant and passed without it. That case is the bench's tenth run.
 
 6  Coverage
 ===========
