@@ -188,15 +188,26 @@ foreach line $mux_log {
 # on a row, in the order they stood.
 set root_x [expr {round($sum_x / $flop_count)}]
 set root_y [expr {round($sum_y / $flop_count)}]
-# A centre that falls on a memory column moves to the nearer channel.
+set root_cells {}
+set root_width 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+        && [string match *u_clock_control.* [$inst getName]]} {
+        lappend root_cells [list [lindex [$inst getLocation] 0] $inst]
+        incr root_width [expr {[[$inst getMaster] getWidth] + [ord::microns_to_dbu 1.92]}]
+    }
+}
+# A centre that falls on a memory column moves to the nearer channel. The
+# row of root cells runs east from the centre, so on the west side it
+# starts its own width further out.
 set clearance [ord::microns_to_dbu 30.0]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {$root_x > [$box xMin] - $clearance && $root_x < [$box xMax] + $clearance
+    if {$root_x + $root_width > [$box xMin] - $clearance && $root_x < [$box xMax] + $clearance
         && $root_y > [$box yMin] - $clearance && $root_y < [$box yMax] + $clearance} {
         if {$root_x - [$box xMin] < [$box xMax] - $root_x} {
-            set root_x [expr {[$box xMin] - $clearance - [ord::microns_to_dbu 20.0]}]
+            set root_x [expr {[$box xMin] - $clearance - $root_width}]
         } else {
             set root_x [expr {[$box xMax] + $clearance}]
         }
@@ -207,13 +218,6 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     if {$root_row eq "" || abs([$box yMin] - $root_y) < abs([[$root_row getBBox] yMin] - $root_y)} {
         set root_row $row
-    }
-}
-set root_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
-        && [string match *u_clock_control.* [$inst getName]]} {
-        lappend root_cells [list [lindex [$inst getLocation] 0] $inst]
     }
 }
 set row_x [[$root_row getBBox] xMin]
