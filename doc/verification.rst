@@ -469,7 +469,10 @@ bench was bit 41 stuck at 1, which the ``some_one`` reduction of group
 therefore unobservable with the bench's faults. Run by hand from the
 mutant build of the clean-clone CI run of e7dc381, a bist_fault run with
 ``+sram_fault=u_grid1:511:63:0`` failed 4 of its 128 checks with the
-mutant and passed without it. That case is the bench's tenth run.
+mutant and passed without it. That case is the bench's tenth run. With
+it, ``make mutants`` at 072b7ce (four threads, 1,206 s) caught 28 of the
+30 drawn mutants and 19 of the 20 in control logic. The survivors are
+21, 22 and 93 of the table above.
 
 6  Coverage
 ===========

@@ -53,7 +53,7 @@ latest measured figure and the run that made it.
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 on the revised RTL (survivors 21, 22, 30, 93) | `make bench-ci` at 729c06d, runs/2026-12-24-revision-rtl.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 on the revised RTL (survivors 21, 22, 93; 30 caught by the second bist_fault run) | `make mutants` at 072b7ce (1,206 s, four threads), doc/verification.rst section 5.2 |
 | Coverage | 90% of lines and branches | 99.00% of lines, 96.83% of branches, revised RTL | `make coverage` at 684b759 (runs/2026-12-24-ci-time.rst); sign-off coverage passes at 729c06d |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,476 or 1,477 flops, groups within 0.1% | floorplan check at b8bd951, runs/2026-12-24-revision-rtl.rst |
@@ -70,7 +70,7 @@ latest measured figure and the run that made it.
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) | runs/2026-12-24-single-commit-signoff.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants at 8ca4931: antenna (1 net) and LVS (Magic time-out) fail; slack, clocks, electrical, drc, record and the pad nets on TopMetal2 are open; 21 checks pass, gatesim with BIST on the final netlist among them | runs/2026-12-24-single-commit-signoff.rst |
 
-Bench and mutant figures are from `make bench-ci` at commit 729c06d,
+Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
 coverage from `make coverage` at commit 684b759. Layout figures are from the third run
 of 2026-12-23 unless the table names the clean-checkout run. Timing
 figures from the timing step use placement parasitic estimates, and
