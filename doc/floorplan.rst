@@ -522,3 +522,64 @@ clear up to Metal4, their top metal. Metal5 takes no bars, which would put
 it over the 60% global maximum. On the GDS of the run of 8ca4931 the kit's
 density deck then found 8 markers in place of 58 (M2Fil.h 7, M3Fil.h 1),
 with Metal2 at 39.1% over the die.
+
+9  Repair on the routed database
+================================
+
+9.1  Steps
+----------
+
+The routed database is repaired on its extracted wires before fill, in
+the sessions below, and only the nets that the repairs change are routed
+again. Each session loads one mode's constraints, and a session that
+times the result clock loads one corner, because with both loaded that
+clock's latency mixes them.
+
+========================  ===============  ==========================================
+Step                      Mode, corner     Work
+========================  ===============  ==========================================
+``5_3_0_eco_extract``     none             extraction of ``5_2_route``
+``5_3_1_eco_repair``      func, slow       repair_design, a buf_8 beside each driver
+                                           still over a limit, setup repair by sizing
+                                           and pin swaps
+``5_3_2`` to ``5_3_5``    func and mbist,  hold repair, one corner a session
+                          fast, then slow
+``5_3_6``, ``5_3_7``      shift, capture,  hold repair, both corners
+                          slow and fast
+``5_3_eco``               none             incremental global route of the changed
+                                           nets, detailed route, up to three antenna
+                                           rounds, extraction, limit check
+========================  ===============  ==========================================
+
+Extraction uses the platform's OpenRCX pattern rules, which are nominal.
+The slow corner takes its capacitance 12% above nominal and the fast
+corner 12% below, as sign-off does. Extraction drops the detailed
+router's patches from the wires, so it runs in a session that writes no
+database.
+
+The resizer keeps the extracted parasitics of every net that it does not
+change and estimates the nets that it does from placement. Routed nets
+carry up to four times the placement estimate's wire capacitance, so
+repair_design alone leaves weak drivers on long wires. Each driver whose
+net is still over a limit after it gets a buf_8 at its pin. Cells that
+keep their master are locked while the new and resized cells are
+legalized, and every net with a changed pin, master or location loses its
+wires for the route step.
+
+9.2  Limit check
+----------------
+
+The routed result is extracted again and checked at the slow and the
+fast corner, one session each, with the functional constraints and
+test_mode, scan_en and every A_BIST_EN freed, so that the slews of every
+mode are judged at once. The stage fails and prints every pin over its
+Liberty slew, capacitance or fanout limit, with the exceptions that
+sign-off makes:
+
+- pad pins on a top-level port, and those ports, which face the board
+  and are held to the pad's tables by sign-off
+- antenna diodes, which count as capacitance and not as fanout
+
+The database becomes ``5_3_eco.odb`` only when both corners pass.
+``make check-eco-bad`` runs the same check on the unrepaired routed
+database and succeeds only when the check fails on it.

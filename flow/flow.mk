@@ -22,8 +22,8 @@ export FLOW_RTL
 
 FLOW_ENV = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_REPORTS=$(CURDIR)/$(FLOW_REPORTS)
 
-.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-timing flow-power flow-picture \
-        check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad flow-clean FORCE
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-timing flow-power flow-picture \
+        check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad check-eco-bad flow-clean FORCE
 
 flow: flow-place flow-timing check-floorplan
 
@@ -34,6 +34,7 @@ flow-place:     $(FLOW_RESULTS)/3_place.odb
 flow-cts:       $(FLOW_RESULTS)/4_cts.odb
 flow-grt:       $(FLOW_RESULTS)/5_1_grt.odb
 flow-route:     $(FLOW_RESULTS)/5_2_route.odb
+flow-eco:       $(FLOW_RESULTS)/5_3_eco.odb
 flow-final:     $(FLOW_RESULTS)/6_final.odb
 
 # ----------------------------------------------------------------------------
@@ -102,7 +103,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place
 	$(call run_openroad,place,,3_place)
 
 # ----------------------------------------------------------------------------
-# Clock tree, global route, detailed route, final database
+# Clock tree, global route, detailed route
 # ----------------------------------------------------------------------------
 
 CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
@@ -120,15 +121,16 @@ HOLD_STEPS := func:fast:4_1_cts:4_2_hold_fast func:slow:4_2_hold_fast:4_2_hold_s
               shift:slow+fast:4_2_hold_slow:4_3_hold_shift capture:slow+fast:4_3_hold_shift:4_cts
 
 define hold_step
-$(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc FORCE
-	$$(call stamp,$(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc,$(2))
+$(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/$(5).tcl $(6) flow/constraints/cardston_$(1).sdc FORCE
+	$$(call stamp,$(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/$(5).tcl $(6) flow/constraints/cardston_$(1).sdc,$(2))
 
 $(FLOW_RESULTS)/$(4).odb: $(FLOW_STAMPS)/$(4)
-	$$(call run_openroad,hold,FLOW_MODE=$(1) FLOW_CORNERS="$(subst +, ,$(2))" FLOW_INPUT=$(3) FLOW_OUTPUT=$(4),$(4))
+	$$(call run_openroad,$(5),FLOW_MODE=$(1) FLOW_CORNERS="$(subst +, ,$(2))" FLOW_INPUT=$(3) FLOW_OUTPUT=$(4),$(4))
 endef
 
 hold_field = $(word $(1),$(subst :, ,$(2)))
-$(foreach step,$(HOLD_STEPS),$(eval $(call hold_step,$(call hold_field,1,$(step)),$(call hold_field,2,$(step)),$(call hold_field,3,$(step)),$(call hold_field,4,$(step)))))
+hold_steps = $(foreach step,$(1),$(eval $(call hold_step,$(call hold_field,1,$(step)),$(call hold_field,2,$(step)),$(call hold_field,3,$(step)),$(call hold_field,4,$(step)),$(2),$(3))))
+$(call hold_steps,$(HOLD_STEPS),hold)
 
 GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt.tcl \
               flow/constraints/cardston_func.sdc
@@ -147,7 +149,64 @@ $(FLOW_STAMPS)/route: $(ROUTE_INPUTS) FORCE
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/route
 	$(call run_openroad,route,,5_2_route)
 
-FINAL_INPUTS := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/final.tcl
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+ECO_PROCS := $(FLOW_SCRIPTS)/eco_procs.tcl
+
+ECO_REPAIR_INPUTS := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/setup.tcl $(ECO_PROCS) \
+                     $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_repair.tcl flow/constraints/cardston_func.sdc
+
+$(FLOW_STAMPS)/eco_repair: $(ECO_REPAIR_INPUTS) FORCE
+	$(call stamp,$(ECO_REPAIR_INPUTS))
+
+$(FLOW_RESULTS)/5_3_1_eco_repair.odb: $(FLOW_STAMPS)/eco_repair
+	$(call run_openroad,eco_extract,FLOW_INPUT=5_2_route,5_3_0_eco_extract)
+	$(call run_openroad,eco_repair,,5_3_1_eco_repair)
+
+# Hold repair in every mode on the extracted wires, a session each, and
+# one corner a session where the result clock is timed.
+ECO_HOLD_STEPS := func:fast:5_3_1_eco_repair:5_3_2_eco_func_fast \
+                  func:slow:5_3_2_eco_func_fast:5_3_3_eco_func_slow \
+                  mbist:fast:5_3_3_eco_func_slow:5_3_4_eco_mbist_fast \
+                  mbist:slow:5_3_4_eco_mbist_fast:5_3_5_eco_mbist_slow \
+                  shift:slow+fast:5_3_5_eco_mbist_slow:5_3_6_eco_shift \
+                  capture:slow+fast:5_3_6_eco_shift:5_3_7_eco_capture
+
+$(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_PROCS))
+
+ECO_INPUTS := $(FLOW_RESULTS)/5_3_7_eco_capture.odb $(FLOW_SCRIPTS)/setup.tcl $(ECO_PROCS) \
+              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_check.tcl \
+              flow/constraints/cardston_func.sdc
+
+$(FLOW_STAMPS)/eco: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+# The routed result becomes 5_3_eco.odb only once both corners pass the
+# limit check, so a failed check leaves nothing for the final stage.
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco
+	rm -f $@
+	$(call run_openroad,eco,FLOW_INPUT=5_3_7_eco_capture,5_3_eco)
+	$(call run_openroad,eco_extract,FLOW_INPUT=5_3_eco_routed,5_3_eco_extract)
+	$(call run_openroad,eco_check,FLOW_INPUT=5_3_eco_routed FLOW_SPEF=5_3_eco_routed FLOW_CORNER=slow,5_3_eco_check_slow)
+	$(call run_openroad,eco_check,FLOW_INPUT=5_3_eco_routed FLOW_SPEF=5_3_eco_routed FLOW_CORNER=fast,5_3_eco_check_fast)
+	mv $(FLOW_RESULTS)/5_3_eco_routed.odb $@
+
+# The check must fail on the routed database before the repairs.
+check-eco-bad: $(FLOW_RESULTS)/5_3_1_eco_repair.odb
+	@mkdir -p $(FLOW_LOGS)
+	@if $(FLOW_ENV) FLOW_INPUT=5_2_route FLOW_SPEF=5_2_route FLOW_CORNER=slow \
+	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl > $(FLOW_LOGS)/check_eco_bad.log 2>&1; then \
+	    echo "check-eco-bad: the check passed the unrepaired routed database"; exit 1; \
+	fi
+	@grep "FAIL" $(FLOW_LOGS)/check_eco_bad.log
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+FINAL_INPUTS := $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/final.tcl
 
 $(FLOW_STAMPS)/final: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))

@@ -5,7 +5,7 @@
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
 read_views
-read_db $results/5_2_route.odb
+read_db $results/5_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # Filler

@@ -1,0 +1,45 @@
+# ============================================================================
+# eco_hold.tcl   Hold repair of one mode on extracted wires
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+source $::env(FLOW_ROOT)/flow/scripts/eco_procs.tcl
+
+set mode    $::env(FLOW_MODE)
+set corners $::env(FLOW_CORNERS)
+load_stage $results/$::env(FLOW_INPUT).odb $corners
+set ::clock_tree_built 1
+read_sdc $root/flow/constraints/cardston_$mode.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# Nets that an earlier step changed keep their routed parasitics, or none
+# where they are new, until they are routed again.
+read_corner_spefs 5_2_route $corners
+est::set_parasitics_src placement
+
+# Test-mode inputs and the scan flops' D pins in shift mode are left alone,
+# as in the tree stage's hold repair.
+switch $mode {
+    shift {
+        set_false_path -hold -from [all_inputs]
+        set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+    }
+    capture {
+        set_false_path -hold -from [all_inputs]
+    }
+}
+
+report_worst_slack -min -digits 3
+
+set signatures [net_signatures]
+set masters [cell_masters]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
+legalize_changed $masters
+puts "eco: [release_changed $signatures] nets to route again"
+
+write_db $results/$::env(FLOW_OUTPUT).odb
