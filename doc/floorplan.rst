@@ -546,9 +546,10 @@ Step                      Mode, corner     Work
                           fast, then slow
 ``5_3_6``, ``5_3_7``      shift, capture,  hold repair, both corners
                           slow and fast
-``5_3_eco``               none             incremental global route of the changed
-                                           nets, detailed route, up to three antenna
-                                           rounds, extraction, limit check
+``5_3_eco``               none             global and detailed route of the nets
+                                           without wires, then in a session of
+                                           their own up to three antenna rounds,
+                                           extraction and the limit check
 ========================  ===============  ==========================================
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
@@ -564,7 +565,9 @@ repair_design alone leaves weak drivers on long wires. Each driver whose
 net is still over a limit after it gets a buf_8 at its pin. Cells that
 keep their master are locked while the new and resized cells are
 legalized, and every net with a changed pin, master or location loses its
-wires for the route step.
+wires. On a routed database the global router routes only the nets
+without wires, and the detailed router keeps the wires of the others
+unless a new route forces them aside.
 
 9.2  Limit check
 ----------------

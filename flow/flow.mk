@@ -177,8 +177,8 @@ ECO_HOLD_STEPS := func:fast:5_3_1_eco_repair:5_3_2_eco_func_fast \
 $(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_PROCS))
 
 ECO_INPUTS := $(FLOW_RESULTS)/5_3_7_eco_capture.odb $(FLOW_SCRIPTS)/setup.tcl $(ECO_PROCS) \
-              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_check.tcl \
-              flow/constraints/cardston_func.sdc
+              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_antenna.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
+              $(FLOW_SCRIPTS)/eco_check.tcl flow/constraints/cardston_func.sdc
 
 $(FLOW_STAMPS)/eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -188,6 +188,7 @@ $(FLOW_STAMPS)/eco: $(ECO_INPUTS) FORCE
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco
 	rm -f $@
 	$(call run_openroad,eco,FLOW_INPUT=5_3_7_eco_capture,5_3_eco)
+	$(call run_openroad,eco_antenna,,5_3_eco_antenna)
 	$(call run_openroad,eco_extract,FLOW_INPUT=5_3_eco_routed,5_3_eco_extract)
 	$(call run_openroad,eco_check,FLOW_INPUT=5_3_eco_routed FLOW_SPEF=5_3_eco_routed FLOW_CORNER=slow,5_3_eco_check_slow)
 	$(call run_openroad,eco_check,FLOW_INPUT=5_3_eco_routed FLOW_SPEF=5_3_eco_routed FLOW_CORNER=fast,5_3_eco_check_fast)

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
-source $::env(FLOW_ROOT)/flow/scripts/eco_procs.tcl
 
 read_views
 read_db $results/$::env(FLOW_INPUT).odb
@@ -19,9 +18,9 @@ set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.05
 
 # The repair steps took up the wires of every net that they changed. An
-# incremental global route in a new session starts from no routes at all
-# and found no net to route on the trial database, so the whole design is
-# routed globally again. The detailed router keeps the wires that are left.
+# incremental global route in a new session starts from no routes and
+# found no net to route on the trial database. On a routed database the
+# global router routes only the nets without wires, so it serves here.
 set changed 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -34,17 +33,12 @@ global_route -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
-# Detailed route and antennas
+# Detailed route
 # ----------------------------------------------------------------------------
 
-# Nets that keep their wires are left as they are, so the router works on
-# the changed nets and their neighbours only.
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 10
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $reports/5_3_eco_antenna.txt
-
-write_db $results/5_3_eco_routed.odb
+# The antenna rounds run in a session of their own. In this one, the
+# second detailed route after repair_antennas stopped on the trial
+# database with DRT-0352 (input route guides are congested).
+write_db $results/5_3_eco_detailed.odb
