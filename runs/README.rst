@@ -35,6 +35,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-23-routed-eco, routed again      2,280 um  final      -4.684 x  -522.7 x  -0.529 x  377       0      not read   not read
 2026-12-24-single-commit-signoff         2,280 um  GDS        -4.241 s  -257.9 s  -0.554 s  342       0      1.665 mm2  56.8%
 2026-12-24-clock-bands                   2,280 um  tree       -4.950    -39.2     not read  not read  none   1.486 mm2  53.3%
+2026-12-24-routed-eco-stage              2,280 um  ECO        -2.504 x  -143.5 x  0.030 x   13        0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -47,4 +48,7 @@ after its iterations, and DRC the detailed router's count; utilization
 leaves out filler cells. Figures marked x are from an OpenRCX extraction
 of the routed database at the slow corner (hold too), not estimates.
 Figures marked s are sign-off's own (5% OCV, slow corner for setup,
-fast corner for hold).
+fast corner for hold). The row of 2026-12-24-routed-eco-stage takes the extraction's
+capacitance 12% above nominal for setup at the slow corner and 12% below
+for hold at the fast corner, as sign-off does, and is read before its
+antenna rounds.
