@@ -27,7 +27,12 @@ electrical, fill density and NW.b1 are open
 (runs/2026-12-24-single-commit-signoff.rst). The flow since then
 buffers the constant test_mode and A_BIST_EN nets, repairs the global
 route with wider margins, rings the macros with a blockage and lays its
-own metal fill; no sign-off run has judged those changes yet.
+own metal fill; no sign-off run has judged those changes yet. A stage
+between detailed routing and fill (`make flow-eco`) repairs slew,
+capacitance, setup and hold on the extracted wires and routes only the
+nets that it changed. On the routed trial database of an older commit it
+left 6 pins over their limits at the slow corner of 111, which its own
+check fails on (run record "ECO stage on the routed database").
 
 The specification has since been revised for a second pass (result
 clock made beside the east pads, reformulated decoder iteration, capture
