@@ -126,9 +126,12 @@ slow corner, so the target passed in 71 s.
 5  Not checked
 ==============
 
-The antenna rounds of the second try had not ended when this record was
-written, so the antenna count after the reroute and the check after the
-diodes are not known, and no ``5_3_eco.odb`` was written. Setup in the
+The antenna session of the second try found 27 nets, as the first try
+had. Its detailed route after repair_antennas did not stop with DRT-0352,
+and it had 583 violations after its first pass, 14 minutes in, when the
+run was ended for this record. The antenna count after the rounds and
+the limit check after the diodes are therefore not known, and no
+``5_3_eco.odb`` was written. Setup in the
 test modes, hold after the reroute in mbist, shift and capture, the clock
 figures and the fill and GDS stages were not run on the result. The
 stage has not run under make from the route stage, since the build
