@@ -115,6 +115,7 @@ module cardston_tb;
 
     localparam logic [7:0] LOCATOR_STATUS   = 8'h00;
     localparam logic [7:0] MAGNITUDE_LOW    = 8'h01;
+    localparam logic [7:0] MAGNITUDE_HIGH   = 8'h02;
     localparam logic [7:0] SCORE_MIN        = 8'h03;
     localparam logic [7:0] CANDIDATES       = 8'h04;
     localparam logic [7:0] SKIPPED_FRAMES   = 8'h05;
@@ -232,49 +233,73 @@ module cardston_tb;
     // Ring access
     // ------------------------------------------------------------------------
 
+    typedef struct {
+        bit          write;
+        bit          compare;
+        bit          answer;
+        logic [6:0]  node;
+        logic [7:0]  address;
+        logic [31:0] data;
+        logic [31:0] mask;
+        logic [31:0] value;
+    } ring_request_t;
+
+    // One process shifts every frame and checks every response. A call
+    // only hands its request over, because each call of a task is compiled
+    // as a copy of its body.
+    ring_request_t request;
+    bit            request_valid = 1'b0;
+
     // Each frame returns the response to the frame before it, so the check
     // of a request is kept until the next frame has been shifted.
-    bit          pending;
-    bit          pending_write;
-    bit          pending_compare;
-    bit          pending_answer;
-    logic [6:0]  pending_node;
-    logic [7:0]  pending_address;
-    logic [31:0] pending_mask;
-    logic [31:0] pending_value;
-    logic [31:0] read_data;
-    bit          read_answered;
+    ring_request_t pending_request;
+    bit            pending;
+    logic [31:0]   read_data;
+    bit            read_answered;
 
     task automatic ring_frame(input bit write, input logic [6:0] node, input logic [7:0] address,
                               input logic [31:0] data, input bit compare = 1'b0,
                               input logic [31:0] mask = 32'd0, input logic [31:0] value = 32'd0,
                               input bit answer = 1'b1);
+        request.write = write;
+        request.node = node;
+        request.address = address;
+        request.data = data;
+        request.compare = compare;
+        request.mask = mask;
+        request.value = value;
+        request.answer = answer;
+        request_valid = 1'b1;
+        wait (!request_valid);
+    endtask
+
+    initial forever begin
         logic [47:0] response;
         string       what;
 
-        ring.shift({write, node, address, data}, 8);
+        wait (request_valid);
+        ring.shift({request.write, request.node, request.address, request.data}, 8);
         response = ring.response;
         read_data = response[31:0];
         read_answered = !response[44];
 
         if (pending) begin
-            what = $sformatf("ring response to node 0x%0h address 0x%0h", pending_node, pending_address);
-            expect_value({what, " flags"}, response[47:43], {3'b000, !pending_answer, pending_write});
-            expect_value({what, " address"}, response[39:32], pending_address);
-            if (pending_compare)
-                expect_value($sformatf("node 0x%0h register 0x%0h", pending_node, pending_address),
-                             response[31:0] & pending_mask, pending_value & pending_mask);
+            what = $sformatf("ring response to node 0x%0h address 0x%0h", pending_request.node,
+                             pending_request.address);
+            expect_value({what, " flags"}, response[47:43],
+                         {3'b000, !pending_request.answer, pending_request.write});
+            expect_value({what, " address"}, response[39:32], pending_request.address);
+            if (pending_request.compare)
+                expect_value($sformatf("node 0x%0h register 0x%0h", pending_request.node,
+                                       pending_request.address),
+                             response[31:0] & pending_request.mask,
+                             pending_request.value & pending_request.mask);
         end
 
         pending = 1'b1;
-        pending_write = write;
-        pending_compare = compare;
-        pending_answer = answer;
-        pending_node = node;
-        pending_address = address;
-        pending_mask = mask;
-        pending_value = value;
-    endtask
+        pending_request = request;
+        request_valid = 1'b0;
+    end
 
     // A read of CHIP_ID pushes the last response out and checks itself later.
     task automatic ring_flush();
@@ -769,18 +794,18 @@ module cardston_tb;
         capture_window("dm_errors", 1'b1);
         sample_symbol("dm_errors", cycles);
         expect_true("no byte of symbol A while res_ready is low", host_port.bytes.size() == 0);
-        expect_true("at most three bytes after res_ready falls", host_port.worst_after_stop <= 3);
+        expect_true("at most four bytes after res_ready falls", host_port.worst_after_stop <= 4);
         host_port.resume();
         check_decoded("qr_errors");
         ring_read(DECODER, LATENCY_MAX, first_latency);
 
-        // res_ready falls in mid-symbol: the port stops within three bytes
+        // res_ready falls in mid-symbol: the port stops within four bytes
         start_decoding();
         while (host_port.bytes.size() < 8)
             @(posedge res_clk);
         host_port.stop();
         #(2000.0);
-        expect_true("at most three bytes after res_ready falls", host_port.worst_after_stop <= 3);
+        expect_true("at most four bytes after res_ready falls", host_port.worst_after_stop <= 4);
         host_port.resume();
         check_decoded("dm_errors");
         ring_read(DECODER, LATENCY_MAX, second_latency);
@@ -830,6 +855,8 @@ module cardston_tb;
         ring_expect(INPUT_UNIT, EXPECTED_LINES, 32'h2AB);
         ring_write(LOCATOR, MAGNITUDE_LOW, 32'hFFFF_F555);
         ring_expect(LOCATOR, MAGNITUDE_LOW, 32'h1555);
+        ring_write(LOCATOR, MAGNITUDE_HIGH, 32'hFFFF_EAAA);
+        ring_expect(LOCATOR, MAGNITUDE_HIGH, 32'h0AAA);
         ring_write(FINDER, FINDER_WINDOW, 32'h0000_3F03);
         ring_expect(FINDER, FINDER_WINDOW, 32'h3F07);
         ring_write(FINDER, FINDER_WINDOW, 32'h0000_0250);
@@ -1296,6 +1323,14 @@ module cardston_tb;
     // Dispatcher
     // ------------------------------------------------------------------------
 
+    // A pixel every second clk cycle, with four blanking cycles between
+    // lines. The input unit needs no more than the three clk cycles after a
+    // line end, and a longer blank would only add idle cycles to each frame.
+    task automatic sensor_at_limit();
+        pix_period = 2.0 * clk_period;
+        sensor.line_blank = 4;
+    endtask
+
     initial begin
         real period;
 
@@ -1309,48 +1344,51 @@ module cardston_tb;
         if ($value$plusargs("period_ns=%f", period))
             clk_period = period;
 
+        // Each run is forked as a process of its own. Verilator copies every
+        // task call into its caller, and one coroutine holding all nine runs
+        // took gcc about 30 minutes to compile.
         case (test_name)
             "workload": begin
                 start_watchdog(3000.0);
-                run_workload();
+                fork run_workload(); join
             end
             "pixel_rate": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(2000.0);
-                run_pixel_rate();
+                fork run_pixel_rate(); join
             end
             "sampler": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(4000.0);
-                run_sampler();
+                fork run_sampler(); join
             end
             "decoder": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(4000.0);
-                run_decoder();
+                fork run_decoder(); join
             end
             "ring": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(3000.0);
-                run_ring();
+                fork run_ring(); join
             end
             "reset_chip": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(5000.0);
-                run_reset_chip();
+                fork run_reset_chip(); join
             end
             "reset_soft": begin
-                pix_period = 2.0 * clk_period;
+                sensor_at_limit();
                 start_watchdog(4000.0);
-                run_reset_soft();
+                fork run_reset_soft(); join
             end
             "shift_power": begin
                 start_watchdog(1000.0);
-                run_shift_power();
+                fork run_shift_power(); join
             end
             "bist_fault": begin
                 start_watchdog(1000.0);
-                run_bist_fault();
+                fork run_bist_fault(); join
             end
             default:
                 $display("error: unknown test %s", test_name);

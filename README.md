@@ -37,14 +37,13 @@ check fails on (run record "ECO stage on the routed database").
 The specification has since been revised for a second pass (result
 clock made beside the east pads, reformulated decoder iteration, capture
 on 40 ns tester cycles, banded clock distribution), and the revision was
-reviewed (doc/design_review.rst, section 3). The flow now cuts the core
-into four clock bands; on the tree database of the first-pass RTL, clk
-reaches 2.56 to 3.16 ns by placement estimates
-(runs/2026-12-24-clock-bands.rst). The RTL of the revision is not on
-this commit: placement of the new result port stopped in the placer's
-timing-driven rebuffering, and the reformulated decoder adds 0.133 mm2,
-which puts placed utilization near 56% by estimate, outside the
-floorplan check's 53% +/- 2.
+reviewed (doc/design_review.rst, section 3). The revised RTL is on this
+commit and has been taken to global route
+(runs/2026-12-24-revision-rtl.rst). At the tree stage `clk` reaches 2.53
+to 3.03 ns and the result clock 2.72 ns at its registers, by placement
+estimates, and the pixel and ring branches still miss the skew limit.
+Placed utilization is 55.6%, which the floorplan check lists as open
+because the decoder was added after the outline was fixed.
 
 ## Targets and results
 
@@ -55,29 +54,29 @@ latest measured figure and the run that made it.
 |---|---|---|---|
 | Core clock | 8.695 ns (115 MHz) | not met: func setup -4.24 ns (decoder), hold -0.63 ns and removal -1.94 ns at the slow corner, at 8ca4931 | runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
-| Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | not met: -0.984 ns, TNS -37.0 ns (decoder discrepancy path) | timing step of a clean-clone CI run at bc674a1, runs/2026-12-23-routed-eco.rst |
+| Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
-| Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench) | bench `+test=workload`, `make unit-rs_decoder` |
+| Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20; 90% of the draw and 95% in control at 8ca4931 | `signoff --only lock,design,bench,mutants` at 3a25f6e, runs/2026-12-24-single-commit-signoff.rst |
-| Coverage | 90% of lines and branches | 99.03% of lines, 96.87% of branches | `make coverage` at 71ae34a; sign-off coverage passes at 11e6ca2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 on the revised RTL (survivors 21, 22, 30, 93) | `make bench-ci` at 729c06d, runs/2026-12-24-revision-rtl.rst |
+| Coverage | 90% of lines and branches | 99.00% of lines, 96.83% of branches, revised RTL | `make coverage` at 684b759 (runs/2026-12-24-ci-time.rst); sign-off coverage passes at 729c06d |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
-| Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,379 to 1,501 flops, groups -3.4% to +5.1% | floorplan check, runs/2026-12-23-scan-and-clock-tree.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles (routed netlist of the trial flow at 01fd2fa, 390 s) | `make scan-shift-sim`, commit 2884a5e |
+| Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,476 or 1,477 flops, groups within 0.1% | floorplan check at b8bd951, runs/2026-12-24-revision-rtl.rst |
+| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
-| Reset simulation | no control output unknown | passes (424 memory-fed data flops listed) | `make reset-x-sim`, runs/2026-12-23-first-route.rst |
+| Reset simulation | no control output unknown | passes (424 memory-fed data flops listed), revised RTL, placed netlist | `make reset-x-sim-placed`, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
+| Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
-| Core utilization | 53% at placement | 53.4% placed, 56.8% routed without fill | floorplan check, `make check-utilization` at 8ca4931 |
+| Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
 | Routing | no router violation, no antenna | 0 violations; 1 antenna net left (466 nets, then 24, 1 and 1 in three rounds) | runs/2026-12-24-single-commit-signoff.rst |
 | Fill density | the kit's density rules | 58 markers with the kit's metal fill at 8ca4931; 8 with the project's fill on the same GDS (Metal2 39.1%), not yet signed off | runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) | runs/2026-12-24-single-commit-signoff.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants at 8ca4931: antenna (1 net) and LVS (Magic time-out) fail; slack, clocks, electrical, drc, record and the pad nets on TopMetal2 are open; 21 checks pass, gatesim with BIST on the final netlist among them | runs/2026-12-24-single-commit-signoff.rst |
 
-Bench and mutant figures are from `signoff run signoff/cardston.toml
---only lock,design,bench,mutants` at commit 3a25f6e, coverage from
-`make coverage` at commit 71ae34a. Layout figures are from the third run
+Bench and mutant figures are from `make bench-ci` at commit 729c06d,
+coverage from `make coverage` at commit 684b759. Layout figures are from the third run
 of 2026-12-23 unless the table names the clean-checkout run. Timing
 figures from the timing step use placement parasitic estimates, and
 figures from the SRAMs' models are estimates where the kit gives a
@@ -133,7 +132,7 @@ The project needs these installed tools:
 | `tests/` | unit benches (`tests/unit/`), generated cases (`tests/cases/`), simulation models of kit cells |
 | `flow/` | constraints by mode and the physical flow scripts |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, floorplan, verification, design review |
+| `doc/` | specification, interface, floorplan, verification, design review, integration datasheet |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | the project's own checks |
 
@@ -141,10 +140,11 @@ The project needs these installed tools:
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, coverage, flow through placement, early sign-off |
+| `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, coverage, mutants, flow through placement, early sign-off |
 | `make unit` | every unit bench |
 | `make bench` | the top-level testbench through `signoff --only lock,design,bench` |
-| `make bench-ci` | the same with mutants, as CI runs it |
+| `make bench-ci` | the same with mutants, in one sign-off run |
+| `make mutants` | mutants alone through `signoff --only mutants`, as CI runs them after the shorter steps |
 | `make coverage` | line and branch coverage of every bench run through `signoff --only coverage` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make flow` | synthesis, floorplan, power grid, scan, placement, timing in four modes and the floorplan check |
@@ -154,3 +154,43 @@ The project needs these installed tools:
 The test command is `make ci`, which `.ci/run` calls after installing
 what it needs. `build/` may be a link to a cache folder; everything in it
 is rebuilt from committed files.
+
+## Hand-off views
+
+`make handoff` writes the views below to `build/flow/handoff/` from the
+routed database `build/flow/results/cardston/6_final.odb`. It reruns no
+flow stage, and it stops when that database is missing. None of the views
+is committed. Each file can also be built alone, for example
+`make build/flow/handoff/cardston.lef`.
+
+| View | File | Built by |
+|---|---|---|
+| GDS with seal ring and fill | `cardston.gds` | the `flow-gds` recipe with `GDS_STAGE=6_final`, copied |
+| Chip abstract: outline, signal and supply bond pads on TopMetal2, obstructions | `cardston.lef` | `write_abstract_lef -bloat_occupied_layers`, with every pad opening cut out of the TopMetal2 obstruction (`handoff_abstract.tcl`) |
+| Netlist | `cardston.v` | `write_verilog` (`handoff_abstract.tcl`) |
+| Netlist with supply pins, for LVS | `cardston_lvs.v` | `write_verilog -include_pwr_gnd` (`handoff_abstract.tcl`) |
+| Parasitics at the slow, typical and fast corners | `cardston_slow.spef`, `cardston_typ.spef`, `cardston_fast.spef` | `extract_parasitics` with the kit's nominal OpenRCX rules, capacitance scaled by 1.12, 1 and 0.88 as sign-off scales it (`handoff_extract.tcl`) |
+| Timing models at the same corners | `cardston_slow.lib`, `cardston_typ.lib`, `cardston_fast.lib` | `write_timing_model`, one session a corner, from that corner's parasitics and the func constraints (`handoff_model.tcl`) |
+| Constraints as signed off | `cardston_func.sdc`, `cardston_mbist.sdc`, `cardston_shift.sdc`, `cardston_capture.sdc` | copies of `flow/constraints/` |
+| Constraints as the timer read them | `cardston_func_written.sdc` and the same for each mode | `write_sdc` after reading the committed file on the final database (`handoff_sdc.tcl`) |
+| Scan chain order | `cardston.chains` | copy of the scan stage's chain file, which `make scan-shift-sim` reads |
+| Load report | `load_report.txt` | the load check below |
+
+The timing models are written without the SDC's board driver, because the
+model counts an input's driving cell into every arc from that input.
+`write_timing_model` relates every arc to a clock on an input port, so the
+result port (`res_clk`, `res_data`, `res_valid`, `res_last`), which is
+launched by the divided clock and budgeted against the forwarded clock,
+has no arc in the models. It is timed from the netlist, the SPEF and the
+written SDC. The func models also have no arc at `scan_en`, `test_mode`
+and `scan_out`, which func mode holds constant.
+
+`make handoff` then reads every view back, each in a fresh session:
+OpenROAD links the netlist with the kit's views, reads a corner's SPEF and
+a mode's written SDC and reports the worst setup and hold slack (func at
+all three corners, mbist, shift and capture at the slow corner). It also
+reads the abstract with the three models and the LVS netlist. KLayout
+reads the GDS and reports its top cell and bounding box, and the scan
+shift simulation checks the chain file against the netlist without
+simulating. A view that does not load fails the target, and
+`make handoff-load-bad` shows the check failing on a SPEF cut in half.
