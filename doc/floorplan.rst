@@ -555,7 +555,6 @@ clock's latency mixes them.
 ========================  ===============  ==========================================
 Step                      Mode, corner     Work
 ========================  ===============  ==========================================
-``5_3_0_eco_extract``     none             extraction of ``5_2_route``
 ``5_3_1_eco_repair``      func, slow       repair_design, a buf_8 beside each driver
                                            still over a limit, setup repair by sizing
                                            and pin swaps
@@ -563,10 +562,15 @@ Step                      Mode, corner     Work
                           fast, then slow
 ``5_3_6``, ``5_3_7``      shift, capture,  hold repair, both corners
                           slow and fast
-``5_3_eco``               none             global and detailed route of the nets
-                                           without wires, then in a session of
-                                           their own up to three antenna rounds,
-                                           extraction and the limit check
+``5_3_8_eco_route``       none             global and detailed route of the nets
+                                           without wires
+``5_3_9_eco_touchup``     func, slow       a buf_8 beside each driver that the
+                                           extracted route puts over a limit
+``5_3_10_eco_reroute``    none             route as in ``5_3_8``, skipped when no
+                                           net lost its wires
+``5_3_11_eco_antenna``    none             up to three rounds of repair_antennas
+                                           and detailed route
+``5_3_eco``               func, each       extraction and the check of section 9.2
 ========================  ===============  ==========================================
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
@@ -582,24 +586,48 @@ repair_design alone leaves weak drivers on long wires. Each driver whose
 net is still over a limit after it gets a buf_8 at its pin. Cells that
 keep their master are locked while the new and resized cells are
 legalized, and every net with a changed pin, master or location loses its
-wires. On a routed database the global router routes only the nets
-without wires, and the detailed router keeps the wires of the others
-unless a new route forces them aside.
+wires.
 
-9.2  Limit check
-----------------
+An incremental global route in a session after the repairs routed no
+net on the trial database, even with a pin of each changed net joined
+again inside that session, so it is not used. On a routed database
+the plain global route routes only the nets without wires, and the
+detailed router keeps the wires of the others unless a new route forces
+them aside. The repairs judge their new nets on placement estimates, so
+the first route can leave a few pins over a limit. The touch-up step
+buffers exactly those drivers, and the second route takes their nets.
+The antenna rounds run in a session of their own, because in the route
+session the detailed route after repair_antennas stopped with DRT-0352
+(input route guides are congested).
+
+The constraints come from the folder that the make variable
+``ECO_CONSTRAINTS`` names, ``flow/constraints`` by default. A routed
+database of an older commit must be timed with that commit's own
+constraints, since the result clock's pins were renamed.
+
+9.2  Check
+----------
 
 The routed result is extracted again and checked at the slow and the
 fast corner, one session each, with the functional constraints and
 test_mode, scan_en and every A_BIST_EN freed, so that the slews of every
-mode are judged at once. The stage fails and prints every pin over its
-Liberty slew, capacitance or fanout limit, with the exceptions that
-sign-off makes:
+mode are judged at once. The check fails the stage and prints a line for
+each of the following:
+
+- a pin over its Liberty slew, capacitance or fanout limit
+- a net that the router's antenna check finds over its ratio
+- a marker in the report of the stage's last detailed route, or no such
+  report
+
+Two exceptions are made, as sign-off makes them:
 
 - pad pins on a top-level port, and those ports, which face the board
   and are held to the pad's tables by sign-off
 - antenna diodes, which count as capacitance and not as fanout
 
 The database becomes ``5_3_eco.odb`` only when both corners pass.
-``make check-eco-bad`` runs the same check on the unrepaired routed
-database and succeeds only when the check fails on it.
+``make check-eco-bad`` succeeds only when the check fails on two bad
+inputs: the routed database before the repairs, on its slew and
+capacitance pins, and the first route before its antenna rounds, on its
+antenna nets, with a report that holds one route marker
+(``tests/cases/eco_bad_drc.rpt``).

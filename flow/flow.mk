@@ -156,17 +156,31 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/route
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-ECO_PROCS := $(FLOW_SCRIPTS)/eco_procs.tcl
+# A routed database of another commit needs that commit's constraints.
+ECO_CONSTRAINTS ?= flow/constraints
+export ECO_CONSTRAINTS
 
-ECO_REPAIR_INPUTS := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/setup.tcl $(ECO_PROCS) \
-                     $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_repair.tcl flow/constraints/cardston_func.sdc
+ECO_SDCS := $(foreach mode,$(FLOW_MODES),$(ECO_CONSTRAINTS)/cardston_$(mode).sdc)
+ECO_DEPS := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(ECO_SDCS)
 
-$(FLOW_STAMPS)/eco_repair: $(ECO_REPAIR_INPUTS) FORCE
-	$(call stamp,$(ECO_REPAIR_INPUTS))
+# Extraction writes both corners' SPEF beside the database.
+$(FLOW_RESULTS)/%_slow.spef $(FLOW_RESULTS)/%_fast.spef: $(FLOW_RESULTS)/%.odb $(FLOW_SCRIPTS)/setup.tcl \
+                                                       $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_extract.tcl
+	$(call run_openroad,eco_extract,FLOW_INPUT=$*,$*_extract)
 
-$(FLOW_RESULTS)/5_3_1_eco_repair.odb: $(FLOW_STAMPS)/eco_repair
-	$(call run_openroad,eco_extract,FLOW_INPUT=5_2_route,5_3_0_eco_extract)
-	$(call run_openroad,eco_repair,,5_3_1_eco_repair)
+# Each step reads the database before it and, where named, its extracted
+# wires. Arguments: input, output, script, SPEF.
+define eco_step
+$(FLOW_STAMPS)/$(2): $(FLOW_RESULTS)/$(1).odb $(ECO_DEPS) $(FLOW_SCRIPTS)/$(3).tcl $(4) FORCE
+	$$(call stamp,$(FLOW_RESULTS)/$(1).odb $(ECO_DEPS) $(FLOW_SCRIPTS)/$(3).tcl $(4))
+
+$(FLOW_RESULTS)/$(2).odb: $(FLOW_STAMPS)/$(2)
+	$$(call run_openroad,$(3),FLOW_INPUT=$(1) FLOW_OUTPUT=$(2),$(2))
+endef
+
+eco_spefs = $(FLOW_RESULTS)/$(1)_slow.spef $(FLOW_RESULTS)/$(1)_fast.spef
+
+$(eval $(call eco_step,5_2_route,5_3_1_eco_repair,eco_repair,$(call eco_spefs,5_2_route)))
 
 # Hold repair in every mode on the extracted wires, a session each, and
 # one corner a session where the result clock is timed.
@@ -177,34 +191,46 @@ ECO_HOLD_STEPS := func:fast:5_3_1_eco_repair:5_3_2_eco_func_fast \
                   shift:slow+fast:5_3_5_eco_mbist_slow:5_3_6_eco_shift \
                   capture:slow+fast:5_3_6_eco_shift:5_3_7_eco_capture
 
-$(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_PROCS))
+$(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_2_route))
 
-ECO_INPUTS := $(FLOW_RESULTS)/5_3_7_eco_capture.odb $(FLOW_SCRIPTS)/setup.tcl $(ECO_PROCS) \
-              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_antenna.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
-              $(FLOW_SCRIPTS)/eco_check.tcl flow/constraints/cardston_func.sdc
+# Route of the changed nets, a second route for drivers that the extracted
+# route still puts over a limit, then the antenna rounds. A route step
+# with no net to route passes its database on.
+$(eval $(call eco_step,5_3_7_eco_capture,5_3_8_eco_route,eco))
+$(eval $(call eco_step,5_3_8_eco_route,5_3_9_eco_touchup,eco_touchup,$(call eco_spefs,5_3_8_eco_route)))
+$(eval $(call eco_step,5_3_9_eco_touchup,5_3_10_eco_reroute,eco))
+$(eval $(call eco_step,5_3_10_eco_reroute,5_3_11_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_11_eco_antenna
+ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
+ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
+              $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl
 
 $(FLOW_STAMPS)/eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 # The routed result becomes 5_3_eco.odb only once both corners pass the
-# limit check, so a failed check leaves nothing for the final stage.
+# check, so a failed check leaves nothing for the final stage.
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco
 	rm -f $@
-	$(call run_openroad,eco,FLOW_INPUT=5_3_7_eco_capture,5_3_eco)
-	$(call run_openroad,eco_antenna,,5_3_eco_antenna)
-	$(call run_openroad,eco_extract,FLOW_INPUT=5_3_eco_routed,5_3_eco_extract)
-	$(call run_openroad,eco_check,FLOW_INPUT=5_3_eco_routed FLOW_SPEF=5_3_eco_routed FLOW_CORNER=slow,5_3_eco_check_slow)
-	$(call run_openroad,eco_check,FLOW_INPUT=5_3_eco_routed FLOW_SPEF=5_3_eco_routed FLOW_CORNER=fast,5_3_eco_check_fast)
-	mv $(FLOW_RESULTS)/5_3_eco_routed.odb $@
+	set -o pipefail; $(call ECO_CHECK,$(ECO_ROUTED),$(CURDIR)/$(FLOW_REPORTS)/5_3_eco_drc.rpt,slow) 2>&1 | tee $(FLOW_LOGS)/5_3_eco_check_slow.log
+	set -o pipefail; $(call ECO_CHECK,$(ECO_ROUTED),$(CURDIR)/$(FLOW_REPORTS)/5_3_eco_drc.rpt,fast) 2>&1 | tee $(FLOW_LOGS)/5_3_eco_check_fast.log
+	cp $(FLOW_RESULTS)/$(ECO_ROUTED).odb $@
 
-# The check must fail on the routed database before the repairs.
-check-eco-bad: $(FLOW_RESULTS)/5_3_1_eco_repair.odb
+# The check must fail on the routed database before the repairs, and on
+# the first route, before its antenna rounds, with a report that holds a
+# route marker.
+check-eco-bad: $(call eco_spefs,5_2_route) $(call eco_spefs,5_3_8_eco_route)
 	@mkdir -p $(FLOW_LOGS)
-	@if $(FLOW_ENV) FLOW_INPUT=5_2_route FLOW_SPEF=5_2_route FLOW_CORNER=slow \
-	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl > $(FLOW_LOGS)/check_eco_bad.log 2>&1; then \
+	@if $(call ECO_CHECK,5_2_route,$(CURDIR)/$(FLOW_REPORTS)/5_3_eco_drc.rpt,slow) > $(FLOW_LOGS)/check_eco_bad.log 2>&1; then \
 	    echo "check-eco-bad: the check passed the unrepaired routed database"; exit 1; \
 	fi
-	@grep "FAIL" $(FLOW_LOGS)/check_eco_bad.log
+	@grep -E "FAIL  (slew|capacitance)" $(FLOW_LOGS)/check_eco_bad.log
+	@if $(call ECO_CHECK,5_3_8_eco_route,$(CURDIR)/tests/cases/eco_bad_drc.rpt,slow) > $(FLOW_LOGS)/check_eco_bad_route.log 2>&1; then \
+	    echo "check-eco-bad: the check passed the first route before its antenna rounds"; exit 1; \
+	fi
+	@grep "FAIL  antenna" $(FLOW_LOGS)/check_eco_bad_route.log
+	@grep "FAIL  drc" $(FLOW_LOGS)/check_eco_bad_route.log
 
 # ----------------------------------------------------------------------------
 # Final database

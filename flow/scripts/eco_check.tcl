@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_check.tcl   Slew, capacitance and fanout limits at one corner
+# eco_check.tcl   Limits, antennas and route markers at one corner
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
@@ -8,9 +8,7 @@ source $::env(FLOW_ROOT)/flow/scripts/eco_procs.tcl
 set corner $::env(FLOW_CORNER)
 set stage  $::env(FLOW_INPUT)
 load_stage $results/$stage.odb $corner
-set ::clock_tree_built 1
-read_sdc $root/flow/constraints/cardston_func.sdc
-set_propagated_clock [all_clocks]
+read_constraints func
 read_corner_spefs $::env(FLOW_SPEF) $corner
 
 # ----------------------------------------------------------------------------
@@ -25,18 +23,54 @@ report_worst_slack -min -digits 3
 # Electrical limits
 # ----------------------------------------------------------------------------
 
-# Every mode holds test_mode and A_BIST_EN constant, and the slews on their
-# nets count only with them freed, so every mode's slews are judged at once.
-unset_case_analysis [list [get_ports test_mode] [pad_core_pin test_mode]]
-unset_case_analysis [list [get_ports scan_en] [pad_core_pin scan_en]]
-unset_case_analysis [get_pins -hierarchical */A_BIST_EN]
+free_mode_pins
 
+set failures 0
 set violators [electrical_violators $reports/${stage}_electrical_$corner.txt]
 foreach violator $violators {
     lassign $violator kind pin limit value
     puts [format "FAIL  %-12s %-8s %8s  %s" $kind $limit $value $pin]
+    incr failures
 }
-if {[llength $violators]} {
-    error "eco: [llength $violators] pins over their slew, capacitance or fanout limit at the $corner corner"
+
+# A net named like a cell has its inner SPEF nodes read as that cell's
+# pins, and the reader then drops their capacitance with a warning.
+set cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] 1
 }
-puts "eco: no pin over its slew, capacitance or fanout limit at the $corner corner"
+set shared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $cells [$net getName]]} {
+        incr shared
+    }
+}
+if {$shared} {
+    puts [format "FAIL  %-12s %d nets named like a cell" names $shared]
+    incr failures
+}
+
+# ----------------------------------------------------------------------------
+# Antennas and route markers
+# ----------------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_$corner.txt]
+if {$antenna_nets} {
+    puts [format "FAIL  %-12s %d nets over their antenna ratio" antenna $antenna_nets]
+    incr failures
+}
+
+# A missing report fails like a marker, since the route is then unknown.
+set drc_report $::env(FLOW_DRC)
+if {![file exists $drc_report]} {
+    puts [format "FAIL  %-12s no detailed route report %s" drc $drc_report]
+    incr failures
+} elseif {[set markers [route_violations $drc_report]]} {
+    puts [format "FAIL  %-12s %d markers in %s" drc $markers $drc_report]
+    incr failures
+}
+
+if {$failures} {
+    error "eco: $failures failures at the $corner corner"
+}
+puts "eco: no pin over its slew, capacitance or fanout limit, no antenna net and no route marker at the $corner corner"

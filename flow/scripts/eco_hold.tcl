@@ -8,9 +8,7 @@ source $::env(FLOW_ROOT)/flow/scripts/eco_procs.tcl
 set mode    $::env(FLOW_MODE)
 set corners $::env(FLOW_CORNERS)
 load_stage $results/$::env(FLOW_INPUT).odb $corners
-set ::clock_tree_built 1
-read_sdc $root/flow/constraints/cardston_$mode.sdc
-set_propagated_clock [all_clocks]
+read_constraints $mode
 set_dont_use $dont_use_cells
 
 # Nets that an earlier step changed keep their routed parasitics, or none

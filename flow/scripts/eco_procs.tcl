@@ -35,6 +35,42 @@ proc read_corner_spefs {name corners} {
 }
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# A routed database of another commit is timed with that commit's own
+# constraints, which the make variable ECO_CONSTRAINTS names.
+proc read_constraints {mode} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_CONSTRAINTS)/cardston_$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# The slow corner alone, as at placement and the tree stage. After
+# read_spef the resizer has no estimate for the nets that it changes. With
+# placement as their source it estimates those nets alone and keeps the
+# extracted values on every other net.
+proc load_routed {stage} {
+    global results dont_use_cells route_layers
+    load_stage $results/$stage.odb slow
+    read_constraints func
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $route_layers -clock Metal4-Metal5
+    read_corner_spefs $stage slow
+    est::set_parasitics_src placement
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+}
+
+# Every mode holds test_mode and A_BIST_EN constant, and the slews on their
+# nets count only with them freed, so every mode's slews are judged at once.
+proc free_mode_pins {} {
+    unset_case_analysis [list [get_ports test_mode] [pad_core_pin test_mode]]
+    unset_case_analysis [list [get_ports scan_en] [pad_core_pin scan_en]]
+    unset_case_analysis [get_pins -hierarchical */A_BIST_EN]
+}
+
+# ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
 
@@ -187,4 +223,50 @@ proc electrical_violators {report} {
         lappend kept $violator
     }
     return $kept
+}
+
+# Routed nets carry up to four times the wire capacitance of the placement
+# estimate, so repair_design leaves weak drivers on long wires that it
+# judges sound. Each such net gets a buf_8 beside its driver.
+proc buffer_drivers {violators name} {
+    set drivers {}
+    foreach violator $violators {
+        set pin [get_pins -quiet [lindex $violator 1]]
+        if {$pin eq ""} {
+            set pin [get_ports [lindex $violator 1]]
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] 1
+        }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach driver [dict keys $drivers] {
+        set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [get_pins $driver]]] \
+            -buffer_name $name -net_name ${name}_net -location [list $x $y]
+    }
+    return [dict size $drivers]
+}
+
+# ----------------------------------------------------------------------------
+# Routed state
+# ----------------------------------------------------------------------------
+
+# Counts the markers in a detailed route report. A line of any other form
+# stops the run.
+proc route_violations {report} {
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set markers 0
+    foreach line $lines {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr markers
+        } elseif {![regexp {^\s*$} $line] && ![regexp {^\s+(srcs|comment|bbox|congestion information)\y} $line]} {
+            error "eco: unparsed line in $report: $line"
+        }
+    }
+    return $markers
 }
