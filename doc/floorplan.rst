@@ -566,9 +566,12 @@ Step                      Mode, corner     Work
                                            without wires
 ``5_3_9_eco_touchup``     func, slow       a buf_8 beside each driver that the
                                            extracted route puts over a limit
-``5_3_10_eco_reroute``    none             route as in ``5_3_8``, skipped when no
+``5_3_10`` to ``5_3_13``  func and mbist   hold repair as in ``5_3_2`` to ``5_3_7``
+                          fast, shift and  on the first route's extracted wires
+                          capture
+``5_3_14_eco_reroute``    none             route as in ``5_3_8``, skipped when no
                                            net lost its wires
-``5_3_11_eco_antenna``    none             up to three rounds of repair_antennas
+``5_3_15_eco_antenna``    none             up to three rounds of repair_antennas
                                            and detailed route
 ``5_3_eco``               func, each       extraction and the check of section 9.2
 ========================  ===============  ==========================================
@@ -596,6 +599,9 @@ detailed router keeps the wires of the others unless a new route forces
 them aside. The repairs judge their new nets on placement estimates, so
 the first route can leave a few pins over a limit. The touch-up step
 buffers exactly those drivers, and the second route takes their nets.
+A stronger driver speeds its path up, and on the trial database the
+touched-up address pin of an SRAM then missed hold by 0.031 ns at the
+fast corner, so hold is repaired again before the second route.
 The antenna rounds run in a session of their own, because in the route
 session the detailed route after repair_antennas stopped with DRT-0352
 (input route guides are congested).
@@ -615,6 +621,8 @@ mode are judged at once. The check fails the stage and prints a line for
 each of the following:
 
 - a pin over its Liberty slew, capacitance or fanout limit
+- a net named like a cell, whose inner SPEF nodes the timer reads as that
+  cell's pins, dropping their capacitance with a warning (STA-1652)
 - a net that the router's antenna check finds over its ratio
 - a marker in the report of the stage's last detailed route, or no such
   report

@@ -128,11 +128,11 @@ $(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_S
 	$$(call stamp,$(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/$(5).tcl $(6) flow/constraints/cardston_$(1).sdc,$(2))
 
 $(FLOW_RESULTS)/$(4).odb: $(FLOW_STAMPS)/$(4)
-	$$(call run_openroad,$(5),FLOW_MODE=$(1) FLOW_CORNERS="$(subst +, ,$(2))" FLOW_INPUT=$(3) FLOW_OUTPUT=$(4),$(4))
+	$$(call run_openroad,$(5),FLOW_MODE=$(1) FLOW_CORNERS="$(subst +, ,$(2))" FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) FLOW_SPEF=$(7),$(4))
 endef
 
 hold_field = $(word $(1),$(subst :, ,$(2)))
-hold_steps = $(foreach step,$(1),$(eval $(call hold_step,$(call hold_field,1,$(step)),$(call hold_field,2,$(step)),$(call hold_field,3,$(step)),$(call hold_field,4,$(step)),$(2),$(3))))
+hold_steps = $(foreach step,$(1),$(eval $(call hold_step,$(call hold_field,1,$(step)),$(call hold_field,2,$(step)),$(call hold_field,3,$(step)),$(call hold_field,4,$(step)),$(2),$(3),$(4))))
 $(call hold_steps,$(HOLD_STEPS),hold)
 
 GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt.tcl \
@@ -191,17 +191,27 @@ ECO_HOLD_STEPS := func:fast:5_3_1_eco_repair:5_3_2_eco_func_fast \
                   shift:slow+fast:5_3_5_eco_mbist_slow:5_3_6_eco_shift \
                   capture:slow+fast:5_3_6_eco_shift:5_3_7_eco_capture
 
-$(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_2_route))
+$(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_2_route),5_2_route)
 
 # Route of the changed nets, a second route for drivers that the extracted
 # route still puts over a limit, then the antenna rounds. A route step
 # with no net to route passes its database on.
 $(eval $(call eco_step,5_3_7_eco_capture,5_3_8_eco_route,eco))
 $(eval $(call eco_step,5_3_8_eco_route,5_3_9_eco_touchup,eco_touchup,$(call eco_spefs,5_3_8_eco_route)))
-$(eval $(call eco_step,5_3_9_eco_touchup,5_3_10_eco_reroute,eco))
-$(eval $(call eco_step,5_3_10_eco_reroute,5_3_11_eco_antenna,eco_antenna))
 
-ECO_ROUTED := 5_3_11_eco_antenna
+# A stronger driver speeds its path up, so hold is repaired again where
+# the fast corner binds, on the wires of the first route.
+ECO_TOUCHUP_HOLD_STEPS := func:fast:5_3_9_eco_touchup:5_3_10_eco_func_fast \
+                          mbist:fast:5_3_10_eco_func_fast:5_3_11_eco_mbist_fast \
+                          shift:slow+fast:5_3_11_eco_mbist_fast:5_3_12_eco_shift \
+                          capture:slow+fast:5_3_12_eco_shift:5_3_13_eco_capture
+
+$(call hold_steps,$(ECO_TOUCHUP_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_3_8_eco_route),5_3_8_eco_route)
+
+$(eval $(call eco_step,5_3_13_eco_capture,5_3_14_eco_reroute,eco))
+$(eval $(call eco_step,5_3_14_eco_reroute,5_3_15_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_15_eco_antenna
 ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
 ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
               $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl

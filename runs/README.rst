@@ -38,7 +38,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-24-revision-rtl, tree            2,280 um  tree       -0.313    -0.4      0.072     not read  none   1.602 mm2  55.6%
 2026-12-24-revision-rtl, second route    2,280 um  global rt  -6.992    -195.9    -0.205    413       none   not read   not read
 2026-12-24-ci-time                       none      bench      not run   not run   not run   not run   none   not run    none
-2026-12-24-routed-eco-stage              2,280 um  ECO        -2.504 x  -143.5 x  0.030 x   13        0      not read   not read
+2026-12-24-routed-eco-stage              2,280 um  ECO        -2.502 x  -132.6 x  0.032 x   13        0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -55,5 +55,6 @@ of the routed database at the slow corner (hold too), not estimates.
 Figures marked s are sign-off's own (5% OCV, slow corner for setup,
 fast corner for hold). The row of 2026-12-24-routed-eco-stage takes the extraction's
 capacitance 12% above nominal for setup at the slow corner and 12% below
-for hold at the fast corner, as sign-off does, and is read before its
-antenna rounds.
+for hold at the fast corner, as sign-off does. It is read on the stage's
+result after its antenna rounds, on the trial database of the older
+commit 01fd2fa, timed with that RTL's constraints.

@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 
 # Nets that an earlier step changed keep their routed parasitics, or none
 # where they are new, until they are routed again.
-read_corner_spefs 5_2_route $corners
+read_corner_spefs $::env(FLOW_SPEF) $corners
 est::set_parasitics_src placement
 
 # Test-mode inputs and the scan flops' D pins in shift mode are left alone,

@@ -29,10 +29,13 @@ buffers the constant test_mode and A_BIST_EN nets, repairs the global
 route with wider margins, rings the macros with a blockage and lays its
 own metal fill; no sign-off run has judged those changes yet. A stage
 between detailed routing and fill (`make flow-eco`) repairs slew,
-capacitance, setup and hold on the extracted wires and routes only the
-nets that it changed. On the routed trial database of an older commit it
-left 6 pins over their limits at the slow corner of 111, which its own
-check fails on (run record "ECO stage on the routed database").
+capacitance, setup and hold on the extracted wires, routes only the
+nets that it changed and repairs antennas. Run by make on the routed
+trial database of the older commit 01fd2fa, it left no pin over a slew,
+capacitance or fanout limit at either corner (111 before), no antenna
+net and no route violation, with func hold at +0.032 ns. The stage
+takes about two hours on four threads (run record "ECO stage on the
+routed database").
 
 The specification has since been revised for a second pass (result
 clock made beside the east pads, reformulated decoder iteration, capture
@@ -63,6 +66,7 @@ latest measured figure and the run that made it.
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,476 or 1,477 flops, groups within 0.1% | floorplan check at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
+| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | none left of 111 pins; 46 diodes; setup -3.718 to -2.502 ns, hold -0.538 to +0.032 ns (fast) (routed database of the trial flow at 01fd2fa) | `make flow-final` and `make check-eco-bad`, run record "ECO stage on the routed database" |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed), revised RTL, placed netlist | `make reset-x-sim-placed`, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
