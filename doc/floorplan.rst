@@ -539,3 +539,103 @@ clear up to Metal4, their top metal. Metal5 takes no bars, which would put
 it over the 60% global maximum. On the GDS of the run of 8ca4931 the kit's
 density deck then found 8 markers in place of 58 (M2Fil.h 7, M3Fil.h 1),
 with Metal2 at 39.1% over the die.
+
+9  Repair on the routed database
+================================
+
+9.1  Steps
+----------
+
+The routed database is repaired on its extracted wires before fill, in
+the sessions below, and only the nets that the repairs change are routed
+again. Each session loads one mode's constraints, and a session that
+times the result clock loads one corner, because with both loaded that
+clock's latency mixes them.
+
+========================  ===============  ==========================================
+Step                      Mode, corner     Work
+========================  ===============  ==========================================
+``5_3_1_eco_repair``      func, slow       repair_design, a buf_8 beside each driver
+                                           still over a limit, setup repair by sizing
+                                           and pin swaps
+``5_3_2`` to ``5_3_5``    func and mbist,  hold repair, one corner a session
+                          fast, then slow
+``5_3_6``, ``5_3_7``      shift, capture,  hold repair, both corners
+                          slow and fast
+``5_3_8_eco_route``       none             global and detailed route of the nets
+                                           without wires
+``5_3_9_eco_touchup``     func, slow       a buf_8 beside each driver that the
+                                           extracted route puts over a limit
+``5_3_10`` to ``5_3_13``  func and mbist   hold repair as in ``5_3_2`` to ``5_3_7``
+                          fast, shift and  on the first route's extracted wires
+                          capture
+``5_3_14_eco_reroute``    none             route as in ``5_3_8``, skipped when no
+                                           net lost its wires
+``5_3_15_eco_antenna``    none             up to three rounds of repair_antennas
+                                           and detailed route
+``5_3_eco``               func, each       extraction and the check of section 9.2
+========================  ===============  ==========================================
+
+Extraction uses the platform's OpenRCX pattern rules, which are nominal.
+The slow corner takes its capacitance 12% above nominal and the fast
+corner 12% below, as sign-off does. Extraction drops the detailed
+router's patches from the wires, so it runs in a session that writes no
+database.
+
+The resizer keeps the extracted parasitics of every net that it does not
+change and estimates the nets that it does from placement. Routed nets
+carry up to four times the placement estimate's wire capacitance, so
+repair_design alone leaves weak drivers on long wires. Each driver whose
+net is still over a limit after it gets a buf_8 at its pin. Cells that
+keep their master are locked while the new and resized cells are
+legalized, and every net with a changed pin, master or location loses its
+wires.
+
+An incremental global route in a session after the repairs routed no
+net on the trial database, even with a pin of each changed net joined
+again inside that session, so it is not used. On a routed database
+the plain global route routes only the nets without wires, and the
+detailed router keeps the wires of the others unless a new route forces
+them aside. The repairs judge their new nets on placement estimates, so
+the first route can leave a few pins over a limit. The touch-up step
+buffers exactly those drivers, and the second route takes their nets.
+A stronger driver speeds its path up, and on the trial database the
+touched-up address pin of an SRAM then missed hold by 0.031 ns at the
+fast corner, so hold is repaired again before the second route.
+The antenna rounds run in a session of their own, because in the route
+session the detailed route after repair_antennas stopped with DRT-0352
+(input route guides are congested).
+
+The constraints come from the folder that the make variable
+``ECO_CONSTRAINTS`` names, ``flow/constraints`` by default. A routed
+database of an older commit must be timed with that commit's own
+constraints, since the result clock's pins were renamed.
+
+9.2  Check
+----------
+
+The routed result is extracted again and checked at the slow and the
+fast corner, one session each, with the functional constraints and
+test_mode, scan_en and every A_BIST_EN freed, so that the slews of every
+mode are judged at once. The check fails the stage and prints a line for
+each of the following:
+
+- a pin over its Liberty slew, capacitance or fanout limit
+- a net named like a cell, whose inner SPEF nodes the timer reads as that
+  cell's pins, dropping their capacitance with a warning (STA-1652)
+- a net that the router's antenna check finds over its ratio
+- a marker in the report of the stage's last detailed route, or no such
+  report
+
+Two exceptions are made, as sign-off makes them:
+
+- pad pins on a top-level port, and those ports, which face the board
+  and are held to the pad's tables by sign-off
+- antenna diodes, which count as capacitance and not as fanout
+
+The database becomes ``5_3_eco.odb`` only when both corners pass.
+``make check-eco-bad`` succeeds only when the check fails on two bad
+inputs: the routed database before the repairs, on its slew and
+capacitance pins, and the first route before its antenna rounds, on its
+antenna nets, with a report that holds one route marker
+(``tests/cases/eco_bad_drc.rpt``).

@@ -22,8 +22,8 @@ export FLOW_RTL
 
 FLOW_ENV = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_REPORTS=$(CURDIR)/$(FLOW_REPORTS)
 
-.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-timing flow-power flow-picture \
-        check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad flow-clean FORCE
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-timing flow-power flow-picture \
+        check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad check-eco-bad flow-clean FORCE
 
 flow: flow-place flow-timing check-floorplan check-floorplan-bad
 
@@ -34,6 +34,7 @@ flow-place:     $(FLOW_RESULTS)/3_place.odb
 flow-cts:       $(FLOW_RESULTS)/4_cts.odb
 flow-grt:       $(FLOW_RESULTS)/5_1_grt.odb
 flow-route:     $(FLOW_RESULTS)/5_2_route.odb
+flow-eco:       $(FLOW_RESULTS)/5_3_eco.odb
 flow-final:     $(FLOW_RESULTS)/6_final.odb
 
 # ----------------------------------------------------------------------------
@@ -103,7 +104,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place
 	$(call run_openroad,place,,3_place)
 
 # ----------------------------------------------------------------------------
-# Clock tree, global route, detailed route, final database
+# Clock tree, global route, detailed route
 # ----------------------------------------------------------------------------
 
 CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
@@ -123,15 +124,16 @@ HOLD_STEPS := func:fast:4_1_cts:4_2_hold_fast func:slow:4_2_hold_fast:4_2_hold_s
               shift:slow+fast:4_2_hold_mbist_slow:4_3_hold_shift capture:slow+fast:4_3_hold_shift:4_cts
 
 define hold_step
-$(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc FORCE
-	$$(call stamp,$(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/hold.tcl flow/constraints/cardston_$(1).sdc,$(2))
+$(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/$(5).tcl $(6) flow/constraints/cardston_$(1).sdc FORCE
+	$$(call stamp,$(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/$(5).tcl $(6) flow/constraints/cardston_$(1).sdc,$(2))
 
 $(FLOW_RESULTS)/$(4).odb: $(FLOW_STAMPS)/$(4)
-	$$(call run_openroad,hold,FLOW_MODE=$(1) FLOW_CORNERS="$(subst +, ,$(2))" FLOW_INPUT=$(3) FLOW_OUTPUT=$(4),$(4))
+	$$(call run_openroad,$(5),FLOW_MODE=$(1) FLOW_CORNERS="$(subst +, ,$(2))" FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) FLOW_SPEF=$(7),$(4))
 endef
 
 hold_field = $(word $(1),$(subst :, ,$(2)))
-$(foreach step,$(HOLD_STEPS),$(eval $(call hold_step,$(call hold_field,1,$(step)),$(call hold_field,2,$(step)),$(call hold_field,3,$(step)),$(call hold_field,4,$(step)))))
+hold_steps = $(foreach step,$(1),$(eval $(call hold_step,$(call hold_field,1,$(step)),$(call hold_field,2,$(step)),$(call hold_field,3,$(step)),$(call hold_field,4,$(step)),$(2),$(3),$(4))))
+$(call hold_steps,$(HOLD_STEPS),hold)
 
 GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt.tcl \
               flow/constraints/cardston_func.sdc
@@ -150,7 +152,101 @@ $(FLOW_STAMPS)/route: $(ROUTE_INPUTS) FORCE
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/route
 	$(call run_openroad,route,,5_2_route)
 
-FINAL_INPUTS := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/final.tcl
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# A routed database of another commit needs that commit's constraints.
+ECO_CONSTRAINTS ?= flow/constraints
+export ECO_CONSTRAINTS
+
+ECO_SDCS := $(foreach mode,$(FLOW_MODES),$(ECO_CONSTRAINTS)/cardston_$(mode).sdc)
+ECO_DEPS := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(ECO_SDCS)
+
+# Extraction writes both corners' SPEF beside the database.
+$(FLOW_RESULTS)/%_slow.spef $(FLOW_RESULTS)/%_fast.spef: $(FLOW_RESULTS)/%.odb $(FLOW_SCRIPTS)/setup.tcl \
+                                                       $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_extract.tcl
+	$(call run_openroad,eco_extract,FLOW_INPUT=$*,$*_extract)
+
+# Each step reads the database before it and, where named, its extracted
+# wires. Arguments: input, output, script, SPEF.
+define eco_step
+$(FLOW_STAMPS)/$(2): $(FLOW_RESULTS)/$(1).odb $(ECO_DEPS) $(FLOW_SCRIPTS)/$(3).tcl $(4) FORCE
+	$$(call stamp,$(FLOW_RESULTS)/$(1).odb $(ECO_DEPS) $(FLOW_SCRIPTS)/$(3).tcl $(4))
+
+$(FLOW_RESULTS)/$(2).odb: $(FLOW_STAMPS)/$(2)
+	$$(call run_openroad,$(3),FLOW_INPUT=$(1) FLOW_OUTPUT=$(2),$(2))
+endef
+
+eco_spefs = $(FLOW_RESULTS)/$(1)_slow.spef $(FLOW_RESULTS)/$(1)_fast.spef
+
+$(eval $(call eco_step,5_2_route,5_3_1_eco_repair,eco_repair,$(call eco_spefs,5_2_route)))
+
+# Hold repair in every mode on the extracted wires, a session each, and
+# one corner a session where the result clock is timed.
+ECO_HOLD_STEPS := func:fast:5_3_1_eco_repair:5_3_2_eco_func_fast \
+                  func:slow:5_3_2_eco_func_fast:5_3_3_eco_func_slow \
+                  mbist:fast:5_3_3_eco_func_slow:5_3_4_eco_mbist_fast \
+                  mbist:slow:5_3_4_eco_mbist_fast:5_3_5_eco_mbist_slow \
+                  shift:slow+fast:5_3_5_eco_mbist_slow:5_3_6_eco_shift \
+                  capture:slow+fast:5_3_6_eco_shift:5_3_7_eco_capture
+
+$(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_2_route),5_2_route)
+
+# Route of the changed nets, a second route for drivers that the extracted
+# route still puts over a limit, then the antenna rounds. A route step
+# with no net to route passes its database on.
+$(eval $(call eco_step,5_3_7_eco_capture,5_3_8_eco_route,eco))
+$(eval $(call eco_step,5_3_8_eco_route,5_3_9_eco_touchup,eco_touchup,$(call eco_spefs,5_3_8_eco_route)))
+
+# A stronger driver speeds its path up, so hold is repaired again where
+# the fast corner binds, on the wires of the first route.
+ECO_TOUCHUP_HOLD_STEPS := func:fast:5_3_9_eco_touchup:5_3_10_eco_func_fast \
+                          mbist:fast:5_3_10_eco_func_fast:5_3_11_eco_mbist_fast \
+                          shift:slow+fast:5_3_11_eco_mbist_fast:5_3_12_eco_shift \
+                          capture:slow+fast:5_3_12_eco_shift:5_3_13_eco_capture
+
+$(call hold_steps,$(ECO_TOUCHUP_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_3_8_eco_route),5_3_8_eco_route)
+
+$(eval $(call eco_step,5_3_13_eco_capture,5_3_14_eco_reroute,eco))
+$(eval $(call eco_step,5_3_14_eco_reroute,5_3_15_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_15_eco_antenna
+ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
+ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
+              $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl
+
+$(FLOW_STAMPS)/eco: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+# The routed result becomes 5_3_eco.odb only once both corners pass the
+# check, so a failed check leaves nothing for the final stage.
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco
+	rm -f $@
+	set -o pipefail; $(call ECO_CHECK,$(ECO_ROUTED),$(CURDIR)/$(FLOW_REPORTS)/5_3_eco_drc.rpt,slow) 2>&1 | tee $(FLOW_LOGS)/5_3_eco_check_slow.log
+	set -o pipefail; $(call ECO_CHECK,$(ECO_ROUTED),$(CURDIR)/$(FLOW_REPORTS)/5_3_eco_drc.rpt,fast) 2>&1 | tee $(FLOW_LOGS)/5_3_eco_check_fast.log
+	cp $(FLOW_RESULTS)/$(ECO_ROUTED).odb $@
+
+# The check must fail on the routed database before the repairs, and on
+# the first route, before its antenna rounds, with a report that holds a
+# route marker.
+check-eco-bad: $(call eco_spefs,5_2_route) $(call eco_spefs,5_3_8_eco_route)
+	@mkdir -p $(FLOW_LOGS)
+	@if $(call ECO_CHECK,5_2_route,$(CURDIR)/$(FLOW_REPORTS)/5_3_eco_drc.rpt,slow) > $(FLOW_LOGS)/check_eco_bad.log 2>&1; then \
+	    echo "check-eco-bad: the check passed the unrepaired routed database"; exit 1; \
+	fi
+	@grep -E "FAIL  (slew|capacitance)" $(FLOW_LOGS)/check_eco_bad.log
+	@if $(call ECO_CHECK,5_3_8_eco_route,$(CURDIR)/tests/cases/eco_bad_drc.rpt,slow) > $(FLOW_LOGS)/check_eco_bad_route.log 2>&1; then \
+	    echo "check-eco-bad: the check passed the first route before its antenna rounds"; exit 1; \
+	fi
+	@grep "FAIL  antenna" $(FLOW_LOGS)/check_eco_bad_route.log
+	@grep "FAIL  drc" $(FLOW_LOGS)/check_eco_bad_route.log
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+FINAL_INPUTS := $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/final.tcl
 
 $(FLOW_STAMPS)/final: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
