@@ -166,6 +166,8 @@ foreach inst [$block getInsts] {
         set kind supply
     } elseif {[string match sg13g2_IOPad* $name]} {
         set kind pad
+    } elseif {[$master isFiller] || [string match sg13g2_decap_* $name]} {
+        continue
     } elseif {[$master isCore]} {
         set kind cell
         if {$colour ne ""} {
