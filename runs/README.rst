@@ -41,6 +41,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-24-routed-eco-stage              2,280 um  ECO        -2.502 x  -132.6 x  0.032 x   13        0      not read   not read
 2026-12-25-global-route-capacity         2,280 um  global rt  -1.949    -59.1     -0.283    412       none   not read   not read
 2026-12-25-global-route-capacity, area   2,280 um  tree       -1.947    -27.4     not read  552       none   not read   not read
+2026-12-25-routed-revision               2,280 um  final      -2.587 s  -78.1 s   -0.225 s  412       0      1.757 mm2  not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
