@@ -54,15 +54,21 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 
 # ----------------------------------------------------------------------------
-# Group drivers and root registers
+# Group drivers, multiplexed branches and root registers
 # ----------------------------------------------------------------------------
 
 # Each group's tree covers its own band, so the groups are not balanced by
-# delay ahead of their gates. Only the root registers are brought to the
-# groups' mean, since in capture mode they are port registers of scan_en.
+# delay ahead of their gates. The pixel and ring branches are rebuilt and
+# joined to their group trees where they meet the group's mean, and the
+# root registers are brought to the groups' mean, since in capture mode
+# they are port registers of scan_en.
 drive_group_gates
 estimate_parasitics -placement
 report_groups [group_stats [group_members] clk] tree
+
+set muxes [group_muxes]
+build_branches [concat {*}[dict values $muxes]]
+tap_branches $muxes clk
 balance_root clk
 detailed_placement
 estimate_parasitics -placement
