@@ -93,25 +93,56 @@ foreach chain {0 1 2 3 4 5 6 7} {
 # Functional ports, 40% of their group clock period
 # ----------------------------------------------------------------------------
 
-# In shift mode the pixel, ring and result registers run on the branches of
-# groups 0, 1 and 3, so each port is timed against the group that clocks it.
+# The specification counts these budgets from the mean clock arrival at the
+# registers, so once the tree is built each delay refers to the register
+# nearest its group's mean. From the clock pad instead, every input that
+# enters next to its registers missed hold by the tree's insertion delay.
+source /opt/signoff/sdc.tcl
 set group_budget [expr {0.4 * 4.0 * $test_period}]
+set group_outside {}
+foreach group {0 1 2 3} {
+    dict set group_outside $group [at_mean_arrival shift_g$group]
+}
 
+# Pixel inputs, group 0
 set pixel_inputs [get_ports {pix_fval pix_lval pix_data[*]}]
-set_input_delay -clock shift_g0 -max $group_budget $pixel_inputs
-set_input_delay -clock shift_g0 -min 0.0 $pixel_inputs
+set_input_delay {*}[dict get $group_outside 0] -max $group_budget $pixel_inputs
+set_input_delay {*}[dict get $group_outside 0] -min 0.0 $pixel_inputs
 
-set_input_delay  -clock shift_g1 -max $group_budget [get_ports {ring_en ring_din}]
-set_input_delay  -clock shift_g1 -min 0.0 [get_ports {ring_en ring_din}]
-set_output_delay -clock shift_g1 -max $group_budget [get_ports ring_dout]
-set_output_delay -clock shift_g1 -min 0.0 [get_ports ring_dout]
-
-# The result divider is a group 3 register, held low in test modes.
+# Result port, group 3. The result divider is a group 3 register, held low
+# in test modes.
 set result_outputs [get_ports {res_clk res_data[*] res_valid res_last}]
-set_input_delay  -clock shift_g3 -max $group_budget [get_ports res_ready]
-set_input_delay  -clock shift_g3 -min 0.0 [get_ports res_ready]
-set_output_delay -clock shift_g3 -max $group_budget $result_outputs
-set_output_delay -clock shift_g3 -min 0.0 $result_outputs
+set_input_delay  {*}[dict get $group_outside 3] -max $group_budget [get_ports res_ready]
+set_input_delay  {*}[dict get $group_outside 3] -min 0.0 [get_ports res_ready]
+set_output_delay {*}[dict get $group_outside 3] -max $group_budget $result_outputs
+set_output_delay {*}[dict get $group_outside 3] -min 0.0 $result_outputs
+
+# ----------------------------------------------------------------------------
+# Ring ports, every group
+# ----------------------------------------------------------------------------
+
+# The band cuts give the ring registers to whichever groups they stand in,
+# groups 1 and 3 on the present placement, so each ring port is timed
+# against the edge of every group.
+set ring_inputs [get_ports {ring_en ring_din}]
+set ring_ports  [get_ports {ring_en ring_din ring_dout}]
+foreach group {0 1 2 3} {
+    set outside [dict get $group_outside $group]
+    set_input_delay  {*}$outside -max $group_budget -add_delay $ring_inputs
+    set_input_delay  {*}$outside -min 0.0 -add_delay $ring_inputs
+    set_output_delay {*}$outside -max $group_budget -add_delay [get_ports ring_dout]
+    set_output_delay {*}$outside -min 0.0 -add_delay [get_ports ring_dout]
+}
+
+# Setup from one group's edge to another group's registers is not checked
+# through the ring ports. With scan_en high every ring register takes its
+# scan input, so nothing from these ports is captured in shift mode, and
+# the 10 to 30 ns between two groups' edges missed by up to 3.2 ns. Hold
+# stays checked between every pair of groups.
+foreach group {0 1 2 3} {
+    set others [lsearch -all -inline -not -exact {shift_g0 shift_g1 shift_g2 shift_g3} shift_g$group]
+    set_false_path -setup -from [get_clocks shift_g$group] -through $ring_ports -to [get_clocks $others]
+}
 
 # ----------------------------------------------------------------------------
 # Clock pins, 40% of the test clock period

@@ -17,14 +17,10 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Functional, shift and capture mode each time paths that the others
-# don't: scan hops and the capture pulse across groups. Delay added on an
-# input in a test mode lands on a functional setup path (pix_data and
-# res_ready lost 3 ns in the first run), so test-mode inputs are left to
-# the functional repair. In shift mode the flops take SCD, so their D pins
-# need no repair.
-if {$mode ne "func" && $mode ne "mbist"} {
-    set_false_path -hold -from [all_inputs]
-}
+# don't: scan hops and the capture pulse across groups. Test-mode port
+# budgets count from the mean clock arrival, so an input misses hold by
+# a part of the skew at most and is repaired like any other path. In
+# shift mode the flops take SCD, so their D pins need no repair.
 # The reset bypass and scan_en are constant in functional mode, so only
 # capture mode sees their slew and gives them a buffer tree.
 if {$mode eq "capture"} {
