@@ -471,38 +471,45 @@ registers.
   whatever unit it belongs to, so a unit that straddles a cut has its
   clock gate copied into each band. The scan pads of each group stand on
   the north edge above its band.
-* Trunk. The ``clk`` pad drives a chain of sixteen-times buffers at most
-  300 um apart to the root, placed before the tree is built and routed on
-  Metal4 and Metal5 at double width and double spacing.
+* Trunk. The ``clk`` pad drives the root buffer of the tree builder
+  over about 1.45 mm of wire. A pre-placed chain of sixteen-times buffers
+  at most 300 um apart, routed on Metal4 and Metal5 at double width and
+  double spacing, is planned for this stage and not yet built.
 * Root. The root stands at the flop-weighted centre of the core. The
   four group gates, the rotation counter and a driver for each group
   stand there together.
-* Group trees. Each gate's driver feeds a tree over its own band only,
-  with the same number of buffer levels in every group. Leaves are
-  clustered in eights, the kit's fanout limit. A unit clock gate stands
-  at the centroid of its registers and is a node of its group's tree,
-  not a leaf, so its registers arrive with the rest of the group. No
-  delay chain balances a whole group.
+* Group trees. Each gate's driver feeds a tree over its own band only.
+  Leaves are clustered in eights, the kit's fanout limit. A unit clock
+  gate stands at the centroid of its registers. No delay chain balances
+  a whole group.
+* Multiplexed branches. The pixel and ring registers take their clock
+  through a clock multiplexer, with a copy of it in each band that holds
+  some of them (section 8.3).
 * Result clock. The result port's divider, half-rate gate and output
   registers are leaves of the group 3 tree beside the east pads.
 
-The insertion budget from the ``clk`` pad to a register pin at the slow
-corner is below. The pad stage is the figure measured on the runs so
-far. The other stages are the budget that the tree is built to, and each
-is reported per stage when the tree has been built.
+The insertion delay of each stage at the slow corner is below, measured
+on the tree database of the clock branch run of 2026-12-25 in shift mode
+with placement estimates and nominal delays. The plain register is a
+group 0 register without a unit gate, the gated register a group 0
+register behind a unit gate, and the pixel register the last pixel
+capture register.
 
-======================================  ==========
-Stage                                   Budget
-======================================  ==========
-input pad                               0.6 ns
-trunk, about 1.3 mm                     0.6 ns
-root gate and its driver                0.5 ns
-group tree, four levels of fanout 8     1.0 ns
-unit clock gate                         0.4 ns
-leaf wire                               0.1 ns
-total                                   3.2 ns
-limit                                   3.5 ns
-======================================  ==========
+=====================================  ==========  ==========  ==========
+Stage                                  Plain       Gated       Pixel
+=====================================  ==========  ==========  ==========
+input pad                              0.56 ns     0.56 ns     0.56 ns
+trunk, 1.45 mm and two root buffers    0.76 ns     0.76 ns     0.76 ns
+root gate                              0.20 ns     0.20 ns     0.20 ns
+group driver                           0.19 ns     0.19 ns     0.19 ns
+group tree                             1.26 ns     0.58 ns     none
+unit clock gate                        none        0.22 ns     none
+tree below the unit gate               none        0.38 ns     none
+branch input driver and wire           none        none        0.60 ns
+branch driver and three levels         none        none        0.81 ns
+total at the register pin              2.99 ns     2.90 ns     3.13 ns
+limit                                  3.5 ns      3.5 ns      3.5 ns
+=====================================  ==========  ==========  ==========
 
 Skew must stay within 0.6 ns over all of ``clk`` and within each shift
 group. In capture mode every register is a port register of ``rst_n``
@@ -511,7 +518,58 @@ tree within 0.3 ns of its mean arrival. The tree is judged with ``make
 check-clocks`` on the tree database and again after the global route,
 and detailed routing starts only when both limits are met there.
 
-8.3  Repair of constant nets
+8.3  Multiplexed branches
+-------------------------
+
+A clock multiplexer passes the functional clock (``pix_clk`` inverted, or
+``ring_clk``) to its registers, and in test modes the branch of the group
+that holds them. The tree builder treats the multiplexer as a leaf of the
+group's gate tree and builds the branch below it as a tree of its own, so
+the branch comes after the rest of the group. The clock stage therefore
+rebuilds every branch after the tree as below.
+
+* The builder's buffers and dummy loads below the multiplexer are
+  removed. The sinks are clustered by halving their set across its wider
+  side until each cluster holds at most eight sinks within 60 um, and
+  each level above clusters the one below in the same way.
+* A unit gate in the branch joins two levels above the registers,
+  because the gate and its own tree follow it.
+* Every branch gets as many levels as the deepest branch, so that the
+  copies of one multiplexer start level in functional mode.
+* A sixteen-times buffer beside the multiplexer drives the top level, and
+  a functional inverter that feeds the multiplexer alone stands beside it
+  as a four-times cell.
+* Each test input gets a driver of its own, which is moved to the buffer
+  of the group tree that brings the middle of the branch's arrivals
+  nearest the mean arrival of all groups. The functional input of every
+  copy but the largest is moved in the same way within the largest
+  copy's branch, which carries the same clock in functional mode. A move
+  that leaves a branch further off is taken back.
+
+The driver of its own keeps the long wire to the multiplexer off the tree
+point and its registers. The mean of all groups is the target, because in
+capture mode every register is a port register. The result on the tree
+database of the clock branch run of 2026-12-25 is below (slow corner,
+placement estimates, nominal delays).
+
+============  ==========  ==========  ==========  ======
+Clock         Min (ns)    Max (ns)    Skew (ns)   Check
+============  ==========  ==========  ==========  ======
+``clk``       2.534       3.031       0.497       pass
+``pix_clk``   2.801       3.149       0.349       pass
+``ring_clk``  2.310       2.462       0.152       pass
+shift_g0      2.778       3.250       0.471       pass
+shift_g1      2.534       2.990       0.456       pass
+shift_g2      2.541       3.027       0.486       pass
+shift_g3      2.625       2.991       0.366       pass
+============  ==========  ==========  ==========  ======
+
+In capture mode the same database holds 51 of 11,817 registers more than
+0.3 ns from the mean of 2.921 ns. They are 28 pixel FIFO registers at
+most 3.250 ns and 23 sampler planner registers behind a gate copy of
+group 2 at least 2.564 ns.
+
+8.4  Repair of constant nets
 ----------------------------
 
 test_mode is held by case analysis in every mode, and each memory's
@@ -524,7 +582,7 @@ repair_design. Slew and capacitance on the global route are repaired with
 30% margins, since the extracted wires of that run still broke the
 limits on long decoder nets with 10%.
 
-8.4  Metal fill
+8.5  Metal fill
 ---------------
 
 The kit's metal fill keeps 1.5 to 2 um from wires and from its own

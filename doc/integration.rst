@@ -211,6 +211,13 @@ the output registers are leaves of the group 3 tree, so ``res_clk`` and
 the result bus leave the core within the skew of one group (5 ps apart at
 the tree stage of 4cf2556).
 
+With the pixel and ring branches rebuilt below their multiplexers, the
+tree stage of the clock branch run of 2026-12-25 reads every clock and
+group within both limits by placement estimates: ``pix_clk`` 3.149 ns
+and 0.349 ns, ``ring_clk`` 2.462 ns and 0.152 ns, shift groups 0.471,
+0.456, 0.486 and 0.366 ns (Floorplan, pad ring and power grid, section
+8.3). That database has not been routed or extracted.
+
 The board sees these delays only through the timing at the pins
 (section 4). The forwarded clock's delay from the ``clk`` pad to the
 ``res_clk`` pad is not a limit, because the host times the result bus
@@ -480,7 +487,12 @@ Step  Time         Action
 ====  ===========  ==============================================================
 
 Inputs, ``scan_en`` included, change within the first 16 ns of a
-tester cycle, and outputs are strobed at its end. ``scan_en`` must not
+tester cycle, and outputs are strobed at its end. The constraints count
+these 16 ns, and the 16 ns of a group period for the functional pins in
+shift, from the mean clock arrival at the registers, as the
+specification's port budgets do. That arrival is about 2.9 ns after the
+``clk`` edge at the pad on the tree database, so an input must not
+change before it. ``scan_en`` must not
 rise while the capture pulse is high, because a register that captures
 on the falling edge would then shift in place of capturing.
 

@@ -38,6 +38,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-24-revision-rtl, tree            2,280 um  tree       -0.313    -0.4      0.072     not read  none   1.602 mm2  55.6%
 2026-12-24-revision-rtl, second route    2,280 um  global rt  -6.992    -195.9    -0.205    413       none   not read   not read
 2026-12-24-ci-time                       none      bench      not run   not run   not run   not run   none   not run    none
+2026-12-25-clock-branches                2,280 um  tree       -0.313    -0.4      0.025     not read  none   not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
