@@ -118,37 +118,26 @@ set_output_delay {*}[dict get $group_outside 3] -max $group_budget $result_outpu
 set_output_delay {*}[dict get $group_outside 3] -min 0.0 $result_outputs
 
 # ----------------------------------------------------------------------------
-# Ring ports, every group
+# Ring ports
 # ----------------------------------------------------------------------------
 
 # The band cuts give the ring registers to whichever groups they stand in,
-# groups 1 and 3 on the present placement, so each ring port is timed
-# against the edge of every group.
+# groups 1 and 3 on the present placement, and 16 ns of one group's period
+# leaves 4 ns to the next group's edge (-3.4 ns). So the ring inputs are
+# timed at 40% of the 10 ns test clock, which gives every group's
+# registers the same 6 ns after the test clock edge before their own.
+set tester_budget [expr {0.4 * $test_period}]
 set ring_inputs [get_ports {ring_en ring_din}]
-set ring_ports  [get_ports {ring_en ring_din ring_dout}]
-foreach group {0 1 2 3} {
-    set outside [dict get $group_outside $group]
-    set_input_delay  {*}$outside -max $group_budget -add_delay $ring_inputs
-    set_input_delay  {*}$outside -min 0.0 -add_delay $ring_inputs
-    set_output_delay {*}$outside -max $group_budget -add_delay [get_ports ring_dout]
-    set_output_delay {*}$outside -min 0.0 -add_delay [get_ports ring_dout]
-}
+set_input_delay -clock clk -max $tester_budget $ring_inputs
+set_input_delay -clock clk -min 0.0 $ring_inputs
 
-# Setup from one group's edge to another group's registers is not checked
-# through the ring ports. With scan_en high every ring register takes its
-# scan input, so nothing from these ports is captured in shift mode, and
-# the 10 to 30 ns between two groups' edges missed by up to 3.2 ns. Hold
-# stays checked between every pair of groups.
-foreach group {0 1 2 3} {
-    set others [lsearch -all -inline -not -exact {shift_g0 shift_g1 shift_g2 shift_g3} shift_g$group]
-    set_false_path -setup -from [get_clocks shift_g$group] -through $ring_ports -to [get_clocks $others]
-}
+set_output_delay {*}[dict get $group_outside 1] -max $group_budget [get_ports ring_dout]
+set_output_delay {*}[dict get $group_outside 1] -min 0.0 [get_ports ring_dout]
 
 # ----------------------------------------------------------------------------
 # Clock pins, 40% of the test clock period
 # ----------------------------------------------------------------------------
 
 # The functional clock pads feed only multiplexer inputs cut above.
-set tester_budget [expr {0.4 * $test_period}]
 set_input_delay  -clock clk -max $tester_budget [get_ports {pix_clk ring_clk}]
 set_input_delay  -clock clk -min 0.0 [get_ports {pix_clk ring_clk}]

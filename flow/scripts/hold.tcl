@@ -19,15 +19,19 @@ estimate_parasitics -placement
 # Functional, shift and capture mode each time paths that the others
 # don't: scan hops and the capture pulse across groups. Test-mode port
 # budgets count from the mean clock arrival, so an input misses hold by
-# a part of the skew at most and is repaired like any other path. In
-# shift mode the flops take SCD, so their D pins need no repair.
+# a part of the skew at most and is repaired like any other path.
+
 # The reset bypass and scan_en are constant in functional mode, so only
 # capture mode sees their slew and gives them a buffer tree.
 if {$mode eq "capture"} {
     repair_design -slew_margin 20 -cap_margin 20
 }
+# In shift mode the flops take SCD, so paths from registers into their D
+# pins need no repair. Inputs into D pins keep their hold check, since
+# sign-off times every clocked port.
 if {$mode eq "shift"} {
-    set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+    set_false_path -hold -from [all_registers] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 detailed_placement
