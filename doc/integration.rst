@@ -488,9 +488,11 @@ Step  Time         Action
 
 Inputs, ``scan_en`` included, change within the first 16 ns of a
 tester cycle, and outputs are strobed at its end. The constraints count
-these 16 ns, and the 16 ns of a group period for the functional pins in
-shift, from the mean clock arrival at the registers, as the
-specification's port budgets do. That arrival is about 2.9 ns after the
+these 16 ns, and the 16 ns of a group period for the pixel and result
+pins in shift, from the mean clock arrival at the registers, as the
+specification's port budgets do. In shift the ring inputs change within
+4 ns of a ``clk`` edge, 40% of the test clock period, because their
+registers can stand in more than one group. That arrival is about 2.9 ns after the
 ``clk`` edge at the pad on the tree database, so an input must not
 change before it. ``scan_en`` must not
 rise while the capture pulse is high, because a register that captures

@@ -56,10 +56,26 @@ mean of all groups. A move that did worse was taken back once (ring band
 
 The shift and capture constraints now count every non-scan port budget
 from the mean clock arrival at the registers (``at_mean_arrival`` of the
-sign-off helper). In shift mode the ring ports are timed against all four
-groups, with setup between different groups cut through them, because
-scan_en selects the scan input of every ring register. Hold repair no
-longer exempts test-mode inputs.
+sign-off helper). In shift mode the ring inputs are timed at 40% of the
+10 ns test clock, which gives the registers of every group 6 ns after the
+preceding clk edge, and ``ring_dout`` stays on group 1. Hold repair no
+longer exempts test-mode inputs, and in shift mode it cuts only register
+paths into D pins.
+
+A first version timed the ring ports against all four group clocks and
+cut setup between different groups through them. Sign-off's early run
+failed it::
+
+    FAIL  exceptions   2 of 3 items passed, 317 s
+            fail paths: 1 of 39 exceptions match no path in any mode:
+            set_false_path at flow/constraints/cardston_shift.sdc:144
+
+Its audit looks for the paths with ``-from`` a clock and ``-through`` the
+ports for min and max after a timing update. In this OpenSTA that search
+returns no path, while the same search for max alone returns 109, so the
+exception was dropped for the test clock form, which needs none. ``make
+early`` then ended SIGNOFF PARTIAL with exceptions, constrained and sdc
+passing.
 
 3  Figures
 ==========
@@ -83,14 +99,17 @@ shift groups 0 to 3, skew       1.123, 0.891,        0.471, 0.456,
 capture, registers more than    292 of 11,817        51 of 11,817
 0.3 ns from the mean
 func setup, hold (slow)         -0.313, +0.072 ns    -0.313, +0.068 ns
-shift setup, hold (slow)        -3.444, -1.973 ns    +1.358, +0.068 ns
+shift setup, hold (slow)        -3.444, -1.973 ns    +0.618, +0.068 ns
 capture setup, hold (slow)      +3.809, -3.577 ns    +3.839, +0.068 ns
 hold, fast, worst mode          -1.926 ns (capture)  +0.025 ns (capture)
-hold buffers                    not read             366, 0.34% of area
+hold buffers                    not read             432, 0.40% of area
 ==============================  ===================  ===================
 
 The tree alone (constraints of 6244723) gave shift -3.228 and -0.996 ns
-and capture hold -2.600 ns. The 51 registers left in capture are 28
+and capture hold -2.600 ns. The shift setup margin of +0.618 ns is on
+``ring_en`` into a group 3 response register, a path of about 7.9 ns
+with 1.8 ns of functional hold delay and a chain of drive-1 placement
+buffers. The 51 registers left in capture are 28
 pixel FIFO registers up to 3.250 ns, just over mean plus 0.3 ns, and 23
 sampler planner registers behind a group 2 gate copy down to 2.564 ns.
 
@@ -113,5 +132,5 @@ sampler planner registers behind a group 2 gate copy down to 2.564 ns.
 The database was not routed or extracted, so every figure is a
 placement estimate. The trunk from the ``clk`` pad (1.45 mm unbuffered,
 0.76 ns) was not changed. Sign-off's own port and clock checks were not
-run on the new constraints, and the 51 registers above are not repaired.
+run beyond the early run, and the 51 registers above are not repaired.
 Placement was not rerun.
