@@ -16,16 +16,12 @@ set_dont_use $dont_use_cells
 read_corner_spefs $::env(FLOW_SPEF) $corners
 est::set_parasitics_src placement
 
-# Test-mode inputs and the scan flops' D pins in shift mode are left alone,
-# as in the tree stage's hold repair.
-switch $mode {
-    shift {
-        set_false_path -hold -from [all_inputs]
-        set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
-    }
-    capture {
-        set_false_path -hold -from [all_inputs]
-    }
+# In shift mode the scan flops take SCD, so register paths into their D
+# pins are left alone, as in the tree stage's hold repair. Test-mode inputs
+# are repaired, since their budgets count from the mean clock arrival.
+if {$mode eq "shift"} {
+    set_false_path -hold -from [all_registers] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
 }
 
 report_worst_slack -min -digits 3
