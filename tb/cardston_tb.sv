@@ -157,6 +157,10 @@ module cardston_tb;
     real pix_period  = 20.0;
     real ring_period = 100.0;
 
+    // A clk_pulse above zero turns clk into tester cycles, with one pulse of
+    // that width at the end of each clk_period.
+    real clk_pulse   = 0.0;
+
     initial begin
         clk = 1'b0;
         pix_clk = 1'b0;
@@ -169,7 +173,13 @@ module cardston_tb;
 
     task automatic start_clocks();
         fork
-            forever #(clk_period / 2.0) clk = ~clk;
+            forever begin
+                if (clk_pulse > 0.0) begin
+                    #(clk_period - clk_pulse) clk = 1'b1;
+                    #(clk_pulse) clk = 1'b0;
+                end else
+                    #(clk_period / 2.0) clk = ~clk;
+            end
             forever #(pix_period / 2.0) pix_clk = ~pix_clk;
             forever #(ring_period / 2.0) ring_clk = ~ring_clk;
         join_none
@@ -1193,51 +1203,81 @@ module cardston_tb;
     // insertion the chains are empty and that number is zero.
     localparam int ROTATIONS = 3000;
     localparam int LONGEST_CHAIN = 2000;
+    localparam int SAMPLES = 2 * LONGEST_CHAIN + 64;
 
-    bit [7:0] shifted_in  [0:ROTATIONS-1];
-    bit [7:0] shifted_out [0:ROTATIONS-1];
+    bit [7:0] shifted_in  [0:SAMPLES-1];
+    bit [7:0] shifted_out [0:SAMPLES-1];
 
-    task automatic run_shift_power();
-        int  delay;
-        bit  found;
-        bit  aligned;
-        int  toggles [8];
-
-        clk_period = 10.0;
-        power_up();
-
-        // scan_out stays low outside test mode
-        repeat (200) begin
+    task automatic expect_scan_out_low(input string what, input int cycles);
+        repeat (cycles) begin
             @(negedge clk);
             scan_in = 8'($urandom);
-            expect_value("scan_out outside test mode", scan_out, 8'd0);
+            expect_value(what, scan_out, 8'd0);
         end
+    endtask
 
+    // The first rising edge after scan_en rises reaches group 0.
+    task automatic start_shift();
         test_mode = 1'b1;
         repeat (4) @(posedge clk);
         @(negedge clk);
         scan_en = 1'b1;
-        for (int rotation = 0; rotation < ROTATIONS; rotation++) begin
-            repeat (4) @(posedge clk);
-            #(1.0);
-            shifted_out[rotation] = scan_out;
-            scan_in = 8'($urandom);
-            shifted_in[rotation] = scan_in;
-        end
+    endtask
+
+    task automatic shift_rotation(input int sample);
+        repeat (4) @(posedge clk);
+        #(1.0);
+        shifted_out[sample] = scan_out;
+        scan_in = 8'($urandom);
+        shifted_in[sample] = scan_in;
+    endtask
+
+    function automatic bit chain_aligned(input int chain, input int delay, input int first, input int last);
+        for (int sample = first; sample < last; sample++)
+            if (shifted_out[sample][chain] != shifted_in[sample - delay][chain])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Rotations from scan_in to scan_out over the samples from first on,
+    // or 0 where no delay fits
+    function automatic int chain_delay(input int chain, input int first, input int last);
+        for (int delay = 1; delay <= LONGEST_CHAIN; delay++)
+            if (chain_aligned(chain, delay, first + delay, last))
+                return delay;
+        return 0;
+    endfunction
+
+    task automatic leave_test_mode();
+        @(negedge clk);
+        test_mode = 1'b0;
+        expect_scan_out_low("scan_out after test mode", 20);
+        chip_reset();
+        ring_restart();
+        ring_expect(RING, SCRATCH, 32'd0);
+        ring_flush();
+    endtask
+
+    task automatic run_shift_power();
+        int  delay;
+        bit  found;
+        int  toggles [8];
+
+        clk_period = 10.0;
+        power_up();
+        expect_scan_out_low("scan_out outside test mode", 200);
+
+        start_shift();
+        for (int rotation = 0; rotation < ROTATIONS; rotation++)
+            shift_rotation(rotation);
         scan_en = 1'b0;
 
         // Only the samples after a chain's own length carry shifted data, so
         // toggles are counted from there; random data toggles at half rate.
         for (int chain = 0; chain < 8; chain++) begin
-            found = 1'b0;
             toggles[chain] = 0;
-            for (delay = 1; delay <= LONGEST_CHAIN && !found; delay++) begin
-                aligned = 1'b1;
-                for (int rotation = delay; rotation < ROTATIONS && aligned; rotation++)
-                    aligned = shifted_out[rotation][chain] == shifted_in[rotation - delay][chain];
-                found = aligned;
-            end
-            delay = found ? delay - 1 : 0;
+            delay = chain_delay(chain, 0, ROTATIONS);
+            found = delay > 0;
             for (int rotation = delay + 1; rotation < ROTATIONS; rotation++)
                 toggles[chain] += shifted_out[rotation][chain] != shifted_out[rotation - 1][chain];
             expect_true($sformatf("scan chain %0d shifts its input through unchanged", chain), found);
@@ -1245,18 +1285,83 @@ module cardston_tb;
             $display("chain %0d: %0d rotations from scan_in to scan_out", chain, delay);
         end
 
-        // Back to functional mode
+        leave_test_mode();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scan capture
+    // ------------------------------------------------------------------------
+
+    // Sign-off judges the usual clk period of the whole run, so the chains
+    // are loaded and unloaded on the 40 ns tester cycles of the capture as
+    // well, and each group shifts once in 160 ns.
+    localparam real TESTER_CYCLE   = 40.0;
+    localparam real TESTER_PULSE   = 5.0;
+    localparam int  LOAD_ROTATIONS = LONGEST_CHAIN;
+
+    task automatic run_capture_power();
+        real functional_period;
+        real burst_start;
+        int  pulses;
+        int  delay;
+        int  changed;
+        int  empty_chains;
+        bit  loaded;
+
+        if (!$value$plusargs("capture_pulses=%d", pulses))
+            pulses = 8;
+        functional_period = clk_period;
+        clk_period = TESTER_CYCLE;
+        clk_pulse = TESTER_PULSE;
+        power_up();
+        expect_scan_out_low("scan_out outside test mode", 200);
+
+        start_shift();
+        for (int rotation = 0; rotation < LOAD_ROTATIONS; rotation++)
+            shift_rotation(rotation);
+
+        // Burst with every group gate open. scan_en falls in the low phase
+        // after the last shift pulse and rises in the one after the last
+        // capture pulse, so the burst holds exactly its own tester cycles.
         @(negedge clk);
-        test_mode = 1'b0;
-        repeat (20) begin
-            @(negedge clk);
-            scan_in = 8'($urandom);
-            expect_value("scan_out after test mode", scan_out, 8'd0);
+        #(TESTER_PULSE);
+        scan_en = 1'b0;
+        burst_start = $realtime;
+        repeat (pulses) @(posedge clk);
+        #(2.0 * TESTER_PULSE);
+        scan_en = 1'b1;
+        $display("FIGURE capture_from_ns %0.1f", burst_start);
+        $display("FIGURE capture_to_ns %0.1f", $realtime);
+
+        for (int rotation = LOAD_ROTATIONS; rotation < SAMPLES; rotation++)
+            shift_rotation(rotation);
+        scan_en = 1'b0;
+
+        // The first samples of the unload, one fewer than the chain's delay,
+        // show what the burst left in the chain in place of the loaded bits.
+        empty_chains = 0;
+        for (int chain = 0; chain < 8; chain++) begin
+            delay = chain_delay(chain, LOAD_ROTATIONS, SAMPLES);
+            loaded = delay > 0 && chain_aligned(chain, delay, delay, LOAD_ROTATIONS);
+            changed = 0;
+            for (int sample = LOAD_ROTATIONS; sample < LOAD_ROTATIONS + delay - 1; sample++)
+                changed += shifted_out[sample][chain] != shifted_in[sample - delay][chain];
+            expect_true($sformatf("scan chain %0d shifts its input through unchanged after the burst", chain),
+                        delay > 0);
+            expect_true($sformatf("scan chain %0d holds the loaded bits before the burst", chain), loaded);
+            if (delay > 1)
+                expect_true($sformatf("the capture burst changes bits of chain %0d", chain), changed > 0);
+            empty_chains += delay == 1;
+            $display("chain %0d: %0d rotations, %0d of %0d unloaded bits changed by the burst", chain, delay,
+                     changed, delay > 0 ? delay - 1 : 0);
         end
-        chip_reset();
-        ring_restart();
-        ring_expect(RING, SCRATCH, 32'd0);
-        ring_flush();
+        expect_true("every chain or none holds flops", empty_chains == 0 || empty_chains == 8);
+        if (empty_chains == 8)
+            note("every chain is empty, as before scan insertion, so the burst cannot be seen");
+
+        clk_pulse = 0.0;
+        clk_period = functional_period;
+        leave_test_mode();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1268,10 +1373,39 @@ module cardston_tb;
     localparam string MEMORY_NAMES [12] = '{"u_lb0", "u_lb1", "u_hist", "u_tile0", "u_tile1", "u_tile2",
                                             "u_tile3", "u_col", "u_grid0", "u_grid1", "u_cw0", "u_cw1"};
 
-    task automatic test_memories(input logic [11:0] selected);
+    task automatic start_memory_test(input logic [11:0] selected);
         ring_write(MBIST, BIST_SELECT, {20'd0, selected});
         ring_write(MBIST, BIST_CONTROL, 32'h1);
+    endtask
+
+    task automatic test_memories(input logic [11:0] selected);
+        start_memory_test(selected);
         ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
+    endtask
+
+    // Results of a test of all 12 memories, of which only faulty may fail
+    task automatic expect_bist_results(input logic [31:0] status, input int faulty, input int address);
+        logic [11:0] failing;
+
+        failing = (faulty >= 0) ? 12'd1 << faulty : 12'd0;
+        ring_expect(MBIST, BIST_STATUS, status);
+        ring_expect(MBIST, BIST_PASS, {20'd0, ~failing});
+        ring_expect(MBIST, BIST_FAIL, {20'd0, failing});
+        for (int memory = 0; memory < 12; memory++)
+            ring_expect(MBIST, BIST_FIRST_FAIL + 8'(memory), (memory == faulty) ? address : 32'd0);
+    endtask
+
+    // Every unit drives its memory selects low in the core soft reset, which
+    // leaves the memories to the test.
+    task automatic hold_units();
+        ring_write(RING, SOFT_RESET, 32'h2);
+        ring_frame(1'b0, SAMPLER, SAMPLER_STATUS, 32'd0, 1'b0, 32'd0, 32'd0, 1'b0);
+    endtask
+
+    task automatic release_units();
+        ring_write(RING, SOFT_RESET, 32'h0);
+        ring_expect(SAMPLER, SAMPLER_STATUS, 32'h2_0000);
+        ring_flush();
     endtask
 
     task automatic run_bist_fault();
@@ -1298,25 +1432,45 @@ module cardston_tb;
         note($sformatf("%s word %0d bit %0d stuck at %0d, memory %0d", name, address, bit_number, value, faulty));
 
         power_up();
-        ring_write(RING, SOFT_RESET, 32'h2);
-        ring_frame(1'b0, SAMPLER, SAMPLER_STATUS, 32'd0, 1'b0, 32'd0, 32'd0, 1'b0);
+        hold_units();
 
         // All 12 memories, only the faulty one fails
         test_memories(12'hFFF);
-        ring_expect(MBIST, BIST_STATUS, 32'h6);
-        ring_expect(MBIST, BIST_PASS, {20'd0, ~failing});
-        ring_expect(MBIST, BIST_FAIL, {20'd0, failing});
-        for (int memory = 0; memory < 12; memory++)
-            ring_expect(MBIST, BIST_FIRST_FAIL + 8'(memory), (memory == faulty) ? address : 32'd0);
+        expect_bist_results(32'h6, faulty, address);
 
         // The others again, without it
         test_memories(~failing);
         ring_expect(MBIST, BIST_STATUS, 32'h2);
         ring_expect(MBIST, BIST_PASS, {20'd0, ~failing});
         ring_expect(MBIST, BIST_FAIL, 32'h0);
-        ring_write(RING, SOFT_RESET, 32'h0);
-        ring_expect(SAMPLER, SAMPLER_STATUS, 32'h2_0000);
-        ring_flush();
+        release_units();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Memory BIST power
+    // ------------------------------------------------------------------------
+
+    // The window for power ends 40 us after the start write, inside the
+    // 44.6 us of the test. The host reads STATUS once meanwhile, which also
+    // shows that the test still runs 35 us in.
+    localparam real BIST_WINDOW = 40_000.0;
+
+    task automatic run_mbist_power();
+        real test_start;
+
+        power_up();
+        hold_units();
+        start_memory_test(12'hFFF);
+        test_start = $realtime;
+        #(BIST_WINDOW - 10_000.0);
+        ring_expect(MBIST, BIST_STATUS, 32'h1, 32'h3);
+        #(test_start + BIST_WINDOW - $realtime);
+        $display("FIGURE bist_from_ns %0.1f", test_start);
+        $display("FIGURE bist_to_ns %0.1f", $realtime);
+
+        ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
+        expect_bist_results(32'h2, -1, 0);
+        release_units();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1389,6 +1543,14 @@ module cardston_tb;
             "bist_fault": begin
                 start_watchdog(1000.0);
                 fork run_bist_fault(); join
+            end
+            "mbist_power": begin
+                start_watchdog(1000.0);
+                fork run_mbist_power(); join
+            end
+            "capture_power": begin
+                start_watchdog(1000.0);
+                fork run_capture_power(); join
             end
             default:
                 $display("error: unknown test %s", test_name);
