@@ -85,12 +85,18 @@ Run              ``clk``     ``pix_clk``   ``ring_clk``  Line blanking
 ===============  ==========  ============  ============  ==============
 workload         8.695 ns    20.0 ns       100 ns        24 cycles
 bist_fault       8.695 ns    20.0 ns       100 ns        no frame
+mbist_power      8.695 ns    20.0 ns       100 ns        no frame
 shift_power      10.0 ns     20.0 ns       100 ns        no frame
+capture_power    40.0 ns     20.0 ns       100 ns        no frame
 every other      8.695 ns    17.39 ns      100 ns        4 cycles
 ===============  ==========  ============  ============  ==============
 
 The six resets over a pixel transfer in reset_chip keep 24 blanking
-cycles.
+cycles. In capture_power ``clk`` is a 5 ns pulse at the end of each
+40 ns tester cycle, for loading and unloading as well as for the capture
+pulses, and it returns to 8.695 ns for the functional check at the end
+of the run. ``pix_clk`` and ``ring_clk`` keep running in test mode,
+where the clock multiplexers take group branches in their place.
 
 3  Cases
 ========
@@ -255,7 +261,60 @@ bist_fault     With ``+sram_fault=u_grid1:300:41:1``, memory BIST of all 12
                run with ``+sram_fault=u_grid1:511:63:0`` makes the top bit of
                the last word stuck at 0, so both compare reductions and the
                last address of a 512-word memory are exercised.
+mbist_power    Memory BIST of all 12 memories under the core soft reset,
+               without a fault. STATUS reads running 35 us after the start
+               write. After done STATUS is 0x2, PASS 0xFFF, FAIL 0 and every
+               FIRST_FAIL 0, and the sampler answers again after the release.
+               Prints ``bist_from_ns`` and ``bist_to_ns``.
+capture_power  ``scan_out`` is low outside test mode. In test mode random data
+               are shifted into every chain for 2,000 rotations, a burst of
+               eight capture pulses follows with ``scan_en`` low, and 2,064
+               rotations unload the chains while new data enter. Each chain
+               must repeat its ``scan_in`` after one fixed number of rotations
+               both before and after the burst, and the unloaded bits that
+               the burst left in a chain must differ from the loaded bits in
+               at least one place. Before scan insertion every chain is
+               empty, which the run reports, so only the shift checks apply.
+               The chip works after a reset in functional mode. Prints
+               ``capture_from_ns`` and ``capture_to_ns``.
 =============  ===================================================================
+
+4.1  Power workloads
+--------------------
+
+Sign-off measures power and static IR drop on one bench run for each
+variant of the configuration, simulated on the final netlist. Each
+variant file (``signoff/power_VARIANT.toml``) names the mode, whose
+constraints give the clock periods and the port loads, the run, and the
+window in which activity is counted. A window is given by the two
+figures that its run prints. The variants are listed below.
+
+=========  =======  =============  ===============================================
+Variant    Mode     Run            Window
+=========  =======  =============  ===============================================
+func       func     workload       whole run
+shift      shift    shift_power    whole run
+mbist      mbist    mbist_power    40 us from the end of the start write
+capture    capture  capture_power  the burst, eight tester cycles of 40 ns
+=========  =======  =============  ===============================================
+
+The test takes 5,126 cycles (44.6 us) and starts within the 8 idle ring
+cycles after the start write, so the mbist window lies inside it. The
+capture window begins where ``scan_en`` falls, 5 ns after the last shift
+pulse has ended, and closes where ``scan_en`` rises 5 ns after the last
+capture pulse. ``+capture_pulses=N`` sets the length of the burst.
+
+The sign-off command compares the usual period of each clock over the
+whole run, not only over the window, with the mode's period. For this
+reason capture_power shifts on the same 40 ns tester cycles as its
+capture pulses, and each group shifts once in 160 ns instead of the
+protocol's 40 ns. Its functional check at the end takes about 2,000
+``clk`` cycles at 8.695 ns against about 16,600 tester cycles.
+
+The targets ``make power-mbist`` and ``make power-capture`` run the
+sign-off's power and IR checks on the routed database for the two
+variants, each in its own output folder. The func and shift variants are
+judged in full by ``make signoff``.
 
 5  Results
 ==========
@@ -473,6 +532,57 @@ mutant and passed without it. That case is the bench's tenth run. With
 it, ``make mutants`` at 072b7ce (four threads, 1,206 s) caught 28 of the
 30 drawn mutants and 19 of the 20 in control logic. The survivors are
 21, 22 and 93 of the table above.
+
+5.3  Power workload runs
+------------------------
+
+The mbist_power and capture_power runs were added at commit 50be52c,
+where ``make bench`` (``SIGNOFF_THREADS=3``) passed all 12 runs in 90 s
+while the machine ran other jobs. The runs took 52 s of CPU time in all,
+and the ten older runs printed the same lines as before the change. The
+two new runs are listed below.
+
+=============  ======  ==========  ======  ========
+Run            Result  Simulated   CPU     Checks
+=============  ======  ==========  ======  ========
+mbist_power    pass    180.5 us    0.4 s   71
+capture_power  pass    682.2 us    0.4 s   245
+=============  ======  ==========  ======  ========
+
+The sign-off probe read ``clk`` at 8.696 ns in mbist_power and at
+40.000 ns in capture_power. On the RTL every chain is empty, and
+capture_power reports so. Its capture check was therefore run on a
+netlist with scan chains, which the sign-off command's power check
+(``--only power``, capture variant) wrote from a copy of a placed
+database of a separate flow run. The check itself stopped at the
+extraction, because that database has no routing, but its workload run
+had passed, and the program it built holds the whole bench. The runs
+below were made with that program and, where named, with the RTL build
+of ``make bench``.
+
+============================================  =======  ==========================================  ======
+Run                                           Netlist  Result                                      CPU
+============================================  =======  ==========================================  ======
+capture_power                                 placed   pass, 8 chains of 1,476 and 1,477 flops,    25.7 s
+                                                       347 to 603 bits of each changed by the
+                                                       burst, 253 checks
+capture_power ``+capture_pulses=0``           placed   fail, 8 of 253 checks (no bit changed in    24.9 s
+                                                       any chain)
+capture_power ``+capture_pulses=0``           RTL      pass, the chains are empty                  0.5 s
+mbist_power                                   placed   pass, 71 checks                             47.5 s
+mbist_power ``+sram_fault=u_tile2:17:5:1``    placed   fail, 4 of 71 checks                        58.9 s
+mbist_power ``+sram_fault=u_tile2:17:5:1``    RTL      fail, 4 of 71 checks                        0.5 s
+============================================  =======  ==========================================  ======
+
+With the stuck bit in TILE2 the run reported these lines on both::
+
+    mismatch at 90.900 us: node 0x1 register 0x2 is 0x6, expected 0x2
+    mismatch at 96.500 us: node 0x1 register 0x3 is 0xfdf, expected 0xfff
+    mismatch at 102.100 us: node 0x1 register 0x4 is 0x20, expected 0x0
+    mismatch at 135.700 us: node 0x1 register 0x15 is 0x11, expected 0x0
+
+The sign-off's workload run took the window from the figures
+(``+so_from_ns=334245.0 +so_to_ns=334565.0``, eight tester cycles).
 
 6  Coverage
 ===========
@@ -769,4 +879,7 @@ which is longer than their minimum lengths. The minimum lengths (eight
 ``clk`` cycles for the core soft reset, 40 ns for the pixel soft reset)
 are tested in the clock control unit bench, with a result port behind
 its resets. The scan chain check is
-trivial before scan insertion and was not run on a netlist.
+trivial before scan insertion and was not run on a netlist. The capture
+check of capture_power sees nothing on the RTL, so the bench and the
+mutant check pass it with or without capture pulses. It was seen to fail
+only on the placed netlist (section 5.3).

@@ -67,7 +67,7 @@ latest measured figure and the run that made it.
 | Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
 | Routing | no router violation, no antenna | 0 violations; 1 antenna net left (466 nets, then 24, 1 and 1 in three rounds) | runs/2026-12-24-single-commit-signoff.rst |
 | Fill density | the kit's density rules | 58 markers with the kit's metal fill at 8ca4931; 8 with the project's fill on the same GDS (Metal2 39.1%), not yet signed off | runs/2026-12-24-single-commit-signoff.rst |
-| Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) | runs/2026-12-24-single-commit-signoff.rst |
+| Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW); the mbist and capture workloads not yet run on a routed database | runs/2026-12-24-single-commit-signoff.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants at 8ca4931: antenna (1 net) and LVS (Magic time-out) fail; slack, clocks, electrical, drc, record and the pad nets on TopMetal2 are open; 21 checks pass, gatesim with BIST on the final netlist among them | runs/2026-12-24-single-commit-signoff.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
@@ -145,6 +145,7 @@ The project needs these installed tools:
 | `make flow` | synthesis, floorplan, power grid, scan, placement, timing in four modes and the floorplan check |
 | `make flow-gds` | the flow to the routed database and the GDS with seal ring and fill |
 | `make signoff` | the flow to GDS, `signoff run` for the func and shift variants, then the own checks (clocks, hold buffers, utilization, floorplan, scan shift and reset simulations) |
+| `make power-mbist`, `make power-capture` | power and static IR drop of the memory BIST and scan capture workloads on the routed database, through `signoff --only power,ir` with that variant |
 
 The test command is `make ci`, which `.ci/run` calls after installing
 what it needs. `build/` may be a link to a cache folder; everything in it
