@@ -584,6 +584,11 @@ With the stuck bit in TILE2 the run reported these lines on both::
 The sign-off's workload run took the window from the figures
 (``+so_from_ns=334245.0 +so_to_ns=334565.0``, eight tester cycles).
 
+With the 12 runs at commit 9bf0c00, ``make mutants`` (three threads,
+1,356 s) caught 28 of the 30 drawn mutants and 19 of the 20 in control
+logic, with the same survivors 21, 22 and 93, and ``make coverage``
+(176 s) gave 99.004% of lines and 96.831% of branches as before.
+
 6  Coverage
 ===========
 
