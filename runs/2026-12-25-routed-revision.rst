@@ -70,7 +70,37 @@ work of the ECO stage. The shift and capture misses on ``ring_en``,
 ``pix_data`` and ``rst_n`` are those that the pixel and ring branch work
 on branch ``clocks`` treats. Neither was in this run.
 
-3  Not run
+3  ECO stage on this database
+============================
+
+The ECO stage merged at 4fde714 was run on this routed database from a
+worktree at that commit, five threads, with make told to take the routed
+database as built. It ran from 03:40 to 04:50 and its check failed, so
+no ECO database and no final database came out of it.
+
+=====================================  =================================================
+Step                                   Figure
+=====================================  =================================================
+Repair on the extracted route          func setup -2.821 ns (TNS -109.4 ns) to -0.556 ns
+                                       on estimates, 107 pins over their limits to 6
+Route of 1,264 changed nets            no route violation
+Touch-up                               51 pins over on the rerouted wires, 18 drivers
+                                       buffered, 134 nets routed again
+Antenna round                          25 nets, then 0
+Check, slow corner                     setup -1.020 ns (TNS -134.1 ns), hold +0.106 ns,
+                                       6 fanout pins over 8 (32 and 16 loads)
+=====================================  =================================================
+
+The six fanout failures are touch-up buffers (``eco_touch40422`` to
+``40427``) that each took over every load of a driver whose fanout was
+already over the limit, such as the tree buffers of the ring and sampler
+setup clocks at 32 loads in section 2. The touch-up buffers a driver and
+does not split its loads, so a fanout miss passes through it unchanged.
+The stage's check caught it, as it should. The setup figure of the check
+is the stage's own (one corner a session, extracted wires) and is not
+sign-off's.
+
+4  Not run
 ==========
 
 No GDS was written from this database, so DRC, LVS and the own checks
