@@ -302,7 +302,8 @@ The test takes 5,126 cycles (44.6 us) and starts within the 8 idle ring
 cycles after the start write, so the mbist window lies inside it. The
 capture window begins where ``scan_en`` falls, 5 ns after the last shift
 pulse has ended, and closes where ``scan_en`` rises 5 ns after the last
-capture pulse. ``+capture_pulses=N`` sets the length of the burst.
+capture pulse has ended. ``+capture_pulses=N`` sets the length of the
+burst.
 
 The sign-off command compares the usual period of each clock over the
 whole run, not only over the window, with the mode's period. For this
@@ -587,31 +588,34 @@ The sign-off's workload run took the window from the figures
 ``make power-mbist`` and ``make power-capture`` were run at commit
 fff9b2b with three threads on a copy of a routed database (``6_final.odb``
 with its ``1_synth.v``) of the same RTL from a separate flow run. Both
-ended SIGNOFF PARTIAL with the power and IR checks passed. Every one of
-the 355,950 pins was annotated from the simulation, and each clock ran
-at its mode's period (``clk`` at 8.696 and 40 ns). The figures are below,
-at the typical corner.
+ended SIGNOFF PARTIAL with the power and IR checks passed. For
+comparison, the same two checks were run for the func variant on that
+database at 65b028c. Every one of the 355,950 pins was annotated from the
+simulation, and each clock ran at its mode's period (``clk`` at 8.696,
+8.696 and 40 ns). The figures are below, at the typical corner.
 
-=====================  ==========  ==========
-Figure                 mbist       capture
-=====================  ==========  ==========
-Window                 40,000 ns   320 ns
-Power                  142.8 mW    35.2 mW
-Clock power            42.5 mW     10.9 mW
-Sequential power       39.6 mW     13.4 mW
-Combinational power    1.9 mW      3.6 mW
-Macro power            58.8 mW     4.2 mW
-Pad power              0.07 mW     3.1 mW
-IR drop, VDD           0.745%      0.166%
-IR drop, VSS           0.532%      0.122%
-Time of the run        21.1 min    21.1 min
-=====================  ==========  ==========
+=====================  ==========  ==========  ============
+Figure                 mbist       capture     func
+=====================  ==========  ==========  ============
+Window                 40,000 ns   320 ns      2,008,600 ns
+Power                  142.8 mW    35.2 mW     90.0 mW
+Clock power            42.5 mW     10.9 mW     42.2 mW
+Sequential power       39.6 mW     13.4 mW     38.9 mW
+Combinational power    1.9 mW      3.6 mW      1.2 mW
+Macro power            58.8 mW     4.2 mW      0.35 mW
+Pad power              0.07 mW     3.1 mW      7.3 mW
+IR drop, VDD           0.745%      0.166%      0.444%
+IR drop, VSS           0.532%      0.122%      0.341%
+Time of the run        21.1 min    21.1 min    26.1 min
+=====================  ==========  ==========  ============
 
-Both drops are within the 1.6% limit. The IR checks analyse VDD and VSS
-only, fed at their pads, since IOVDD and IOVSS feed no logic cell or
-macro. The capture figure is the mean over the eight tester cycles of
-the burst. Every group is clocked by the same edge in each 40 ns cycle,
-and a static analysis does not show the peak current of that edge.
+Every drop is within the 1.6% limit, and memory BIST gives the largest,
+because all 12 memories are accessed in every cycle of the test. The IR
+checks analyse VDD and VSS only, fed at their pads, since IOVDD and
+IOVSS feed no logic cell or macro. The capture figure is the mean over
+the eight tester cycles of the burst. Every group is clocked by the same
+edge in each 40 ns cycle, and a static analysis does not show the peak
+current of that edge.
 
 With the 12 runs at commit 9bf0c00, ``make mutants`` (three threads,
 1,356 s) caught 28 of the 30 drawn mutants and 19 of the 20 in control
