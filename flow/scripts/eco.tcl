@@ -27,11 +27,7 @@ if {$changed == 0} {
 # Global route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $route_layers -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_route_layers
 
 # The repair sessions took up the wires of every net that they changed.
 # An incremental global route in a new session found no net to route on

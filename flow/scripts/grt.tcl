@@ -17,19 +17,7 @@ set_dont_use $dont_use_cells
 # Global route
 # ----------------------------------------------------------------------------
 
-# Metal2 carries the cell pins and Metal3 the short hops, so they are held
-# back most. With 0.65 and 0.5 on them the router did not clear overflow in
-# 60 iterations. The overflow lies along the pin edges of the TILE1 and GRID
-# columns, where Metal5 alone crosses the macros, so Metal5 is not held
-# back. With 5% held back there, the Chien-Forney sums went round GRID0 and
-# read -6.99 ns on the tree database of 4cf2556, against -1.95 ns without.
-# Forty iterations did not clear the overflow either, so the route stops
-# after fifteen and the overflow left is reported.
-set_routing_layers -signal $route_layers -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_route_layers
 
 # The tree's non-default rules double the clock wires' spacing. When the
 # router gives up on them it starts its iterations again, so they are taken

@@ -94,6 +94,24 @@ set signal_layers   Metal1-Metal5
 set route_layers    Metal2-Metal5
 set supply_layers   {TopMetal1 TopMetal2}
 
+# Global route of the whole design and of an ECO's changed nets.
+# Metal2 carries the cell pins and Metal3 the short hops, so they are held
+# back most. With 0.65 and 0.5 on them the router did not clear overflow in
+# 60 iterations. Metal5 alone crosses the memory columns, so it is not held
+# back. With 5% held back there, the Chien-Forney sums went round GRID0 and
+# read -6.99 ns on the tree database of 4cf2556, against -1.95 ns without.
+# The overflow left lies over the turned memories' Metal4 band, where the
+# router's model has no horizontal capacity and the detailed router still
+# crosses, so the routes stop after fifteen iterations and report it.
+proc set_global_route_layers {} {
+    global route_layers
+    set_routing_layers -signal $route_layers -clock Metal4-Metal5
+    set_global_routing_layer_adjustment Metal2 0.50
+    set_global_routing_layer_adjustment Metal3 0.35
+    set_global_routing_layer_adjustment Metal4 0.10
+    set_global_routing_layer_adjustment Metal5 0.0
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
