@@ -92,16 +92,25 @@ typical view only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause. The clock tree misses its insertion and skew limits: clk reaches
-its latest sink after 4.39 ns and spreads by 1.81 ns at 8ca4931, and
-three attempts have not closed it (runs/2026-12-23-clock-balance.rst).
-The others are the decoder's Berlekamp-Massey update, hold on the
-sampler planner's scan hop, removal on the result reset, capture-mode
-timing of the result outputs, slew and capacitance on the routed
-database, one antenna net into a memory address pin, fill density and
-NW.b1 at memory corners. The last three have changes in the flow that no
-sign-off run has judged yet. The cell count is 2.6 times the plan's
-estimate, inside the size bar.
+cause, and nothing is signed off. The last whole sign-off run, of
+8ca4931, failed. The revised RTL has been routed once, without the ECO
+stage and before the clock branches were rebuilt, and sign-off's timing
+group on that database reads func setup -2.587 ns on a Chien-Forney sum,
+hold -0.225 ns at the fast corner, shift setup -3.151 ns, capture hold
+-3.337 ns and capture removal -1.907 ns, with 74 slew, 26 capacitance and
+6 fanout pins and one clock pin over its slew limit
+(runs/2026-12-25-routed-revision.rst). The ECO stage took func setup to
+-1.020 ns by its own check on that database and then failed its check on
+six fanout pins, because its touch-up buffers a driver without splitting
+its loads. The rebuilt clock branches meet every insertion and skew
+limit at the tree stage by placement estimates
+(runs/2026-12-25-clock-branches.rst), not yet routed. The global route
+keeps 412 overflowed gcells, all over the turned memories' Metal4 band
+where the router's model has no horizontal capacity
+(runs/2026-12-25-global-route-capacity.rst). Fill density, NW.b1 at
+memory corners and LVS time have no run on the revised RTL, and placed
+utilization is 55.6% against 53% +/- 2. The cell count is 2.6 times the
+plan's estimate, inside the size bar.
 
 Signal layers are held by the project's floorplan check on the routed
 database, which fails on any signal or clock wire above Metal5 (pad cells
@@ -109,15 +118,9 @@ and bond pads excluded) and runs in `make signoff`. Sign-off's routing
 check counts ports, and every signal port of this chip is a bond pad on
 TopMetal2, so the locked limits no longer give it a top layer.
 
-Placed timing with the scan flops in misses the 5% criterion (-0.43 ns)
-in func and mbist. Three changes were tried: removing the rebuffer
-chains of placement repair (-4.196 to -0.960 ns on one database, -0.984 ns placed anew, kept), registering the
-decoder's iteration compares (proven equal, -1.903 ns from placement
-spread, not kept) and a repair on the extracted routed database
-(-3.657 to -2.221 ns on the same wires, -4.684 ns once routed again, not
-kept). What limits it is the discrepancy path of the Berlekamp-Massey
-iteration, whose cells spread over about 1.1 mm, so that single-strength
-XOR cells drive long wires (runs/2026-12-23-routed-eco.rst).
+Placed timing with the scan flops in meets the 5% criterion (-0.43 ns)
+on the revised decoder at -0.171 ns (u_reader); the first-pass decoder
+read -0.984 ns (runs/2026-12-24-revision-rtl.rst).
 
 ## Tools
 
