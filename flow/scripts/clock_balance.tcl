@@ -434,6 +434,43 @@ proc build_levels {plan name} {
     }
 }
 
+# Clock nets whose driver takes more loads than the kit's fanout limit get
+# cluster levels below the driver, as the multiplexer branches do. On the
+# tree database of the rebuilt branches the tree builder left one root
+# buffer driving all 16 or 32 registers of five small gated sampler nets.
+# Nets driven by a port or by nothing are left alone. Returns the number
+# of nets split.
+proc split_wide_clock_nets {name} {
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set sinks [loads_of $net]
+        if {[llength $sinks] <= $::branch_fanout} {
+            continue
+        }
+        lassign [plan_levels $sinks 1] plan top
+        build_levels $plan ${name}_$split
+        puts [format "clock_balance: %s, %d loads, split in %d levels, %d loads left on the driver" \
+            [plain_name [$net getName]] [llength $sinks] [llength $plan] [llength [loads_of $net]]]
+        incr split
+    }
+    return $split
+}
+
+# Clock nets over the fanout limit, for the stage's closing count
+proc wide_clock_nets {} {
+    set wide {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"
+            && [llength [loads_of $net]] > $::branch_fanout} {
+            lappend wide [plain_name [$net getName]]
+        }
+    }
+    return $wide
+}
+
 proc place_beside {inst x y} {
     $inst setPlacementStatus PLACED
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]

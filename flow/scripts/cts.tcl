@@ -47,6 +47,8 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: [split_wide_clock_nets clock_split] clock nets over the fanout limit split"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -70,6 +72,7 @@ set muxes [group_muxes]
 build_branches [concat {*}[dict values $muxes]]
 tap_branches $muxes clk
 balance_root clk
+puts "cts: [split_wide_clock_nets clock_split_late] clock nets over the fanout limit split after the balance"
 detailed_placement
 estimate_parasitics -placement
 report_groups [group_stats [group_members] clk] placed
@@ -97,5 +100,12 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# A clock net over the fanout limit fails sign-off's electrical check, so
+# the stage stops on one.
+set wide [wide_clock_nets]
+if {[llength $wide]} {
+    error "cts: [llength $wide] clock nets over the fanout limit: [lrange $wide 0 9]"
+}
 
 write_db $results/4_1_cts.odb
