@@ -161,7 +161,7 @@ ECO_CONSTRAINTS ?= flow/constraints
 export ECO_CONSTRAINTS
 
 ECO_SDCS := $(foreach mode,$(FLOW_MODES),$(ECO_CONSTRAINTS)/cardston_$(mode).sdc)
-ECO_DEPS := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(ECO_SDCS)
+ECO_DEPS := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(ECO_SDCS)
 
 # Extraction writes both corners' SPEF beside the database.
 $(FLOW_RESULTS)/%_slow.spef $(FLOW_RESULTS)/%_fast.spef: $(FLOW_RESULTS)/%.odb $(FLOW_SCRIPTS)/setup.tcl \

@@ -2,6 +2,9 @@
 # eco_procs.tcl   Shared steps of the routed-database ECO
 # ============================================================================
 
+# The clock scripts' clustering splits a driver's loads in the touch-up.
+source $::env(FLOW_ROOT)/flow/scripts/clock_balance.tcl
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
@@ -225,9 +228,23 @@ proc electrical_violators {report} {
     return $kept
 }
 
+# The loads of a net as points {x y pin}, antenna diodes left out
+proc load_points {net} {
+    set points {}
+    foreach term [loads_of $net] {
+        if {[[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend points [list {*}[inst_center [$term getInst]] $term]
+        }
+    }
+    return $points
+}
+
 # Routed nets carry up to four times the wire capacitance of the placement
 # estimate, so repair_design leaves weak drivers on long wires that it
-# judges sound. Each such net gets a buf_8 beside its driver.
+# judges sound. Each such net gets a buf_8 beside its driver. A net with
+# more loads than the fanout limit gets a buf_8 for each part of its loads
+# instead, at the part's centre, since one buffer beside the driver would
+# take over every load and the fanout with them.
 proc buffer_drivers {violators name} {
     set drivers {}
     foreach violator $violators {
@@ -241,7 +258,19 @@ proc buffer_drivers {violators name} {
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach driver [dict keys $drivers] {
-        set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+        set term [sta::sta_to_db_pin [get_pins $driver]]
+        set points [load_points [$term getNet]]
+        if {[llength $points] > $::branch_fanout} {
+            set parts [cluster_points $points 1e9]
+            foreach part $parts {
+                set pins [lmap point $part {timer_pin [[lindex $point 2] getInst] [[[lindex $point 2] getMTerm] getName]}]
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                    -buffer_name $name -net_name ${name}_net -location [cluster_center $part]
+            }
+            puts "eco: $driver, [llength $points] loads split in [llength $parts] parts"
+            continue
+        }
+        set box [$term getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [get_pins $driver]]] \
