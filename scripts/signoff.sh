@@ -36,6 +36,27 @@ for variant in func shift; do
 done
 
 # ----------------------------------------------------------------------------
+# Power and IR of the other workloads
+# ----------------------------------------------------------------------------
+
+# Memory BIST and the capture burst are power workloads of their own,
+# held to the same drop limit. They run after the variants, so that the
+# variants' layout checks have the machine to themselves.
+for variant in mbist capture; do
+    signoff run "$config" --only power,ir -D variant=$variant -D stage=$stage -j "$threads" \
+        --out "$out/power-$variant" > "$out/run-power-$variant.log" 2>&1 &
+    eval "job_$variant=$!"
+done
+for variant in mbist capture; do
+    job=job_$variant
+    wait "${!job}"
+    result=$?
+    verdict=$(tail -n 1 "$out/run-power-$variant.log")
+    echo "signoff power $variant: $verdict (exit $result)" | tee -a "$summary"
+    [ $result -eq 0 ] || status=1
+done
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
