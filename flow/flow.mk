@@ -211,7 +211,16 @@ $(call hold_steps,$(ECO_TOUCHUP_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spef
 $(eval $(call eco_step,5_3_13_eco_capture,5_3_14_eco_reroute,eco))
 $(eval $(call eco_step,5_3_14_eco_reroute,5_3_15_eco_antenna,eco_antenna))
 
-ECO_ROUTED := 5_3_15_eco_antenna
+# The antenna rounds reroute nets and add diodes, which left a memory's
+# data output 10 fF over its 60 fF limit on the revised RTL's routed
+# database. A last touch-up on the extracted wires buffers any driver that
+# they put over a limit, and its nets are routed and checked for antennas
+# again. With nothing over a limit, each step passes its database on.
+$(eval $(call eco_step,5_3_15_eco_antenna,5_3_16_eco_touchup,eco_touchup,$(call eco_spefs,5_3_15_eco_antenna)))
+$(eval $(call eco_step,5_3_16_eco_touchup,5_3_17_eco_reroute,eco))
+$(eval $(call eco_step,5_3_17_eco_reroute,5_3_18_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_18_eco_antenna
 ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
 ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
               $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl
