@@ -411,7 +411,10 @@ proc plan_levels {sinks levels} {
 
 # One buffer for each cluster, from the registers up. The top level is
 # left on the net.
-proc build_levels {plan name} {
+proc build_levels {plan name {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::branch_cell
+    }
     set below {}
     set level 1
     foreach clusters $plan {
@@ -425,7 +428,7 @@ proc build_levels {plan name} {
                 }
                 lappend pins [timer_pin [$item getInst] [[$item getMTerm] getName]]
             }
-            insert_buffer -buffer_cell $::branch_cell -load_pins $pins -location [cluster_center $cluster] \
+            insert_buffer -buffer_cell $cell -load_pins $pins -location [cluster_center $cluster] \
                 -buffer_name ${name}_${level}_[llength $built]
             lappend built [[[[$item getNet] getFirstOutput] getInst] findITerm A]
         }

@@ -78,6 +78,14 @@ estimate_parasitics -placement
 report_groups [group_stats [group_members] clk] placed
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/scripts/reset_tree.tcl
+puts "cts: [build_reset_trees] reset trees built"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
