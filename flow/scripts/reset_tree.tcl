@@ -57,21 +57,66 @@ proc reset_roots {} {
     return $roots
 }
 
+# One buffer for each cluster of the plan, from the registers up, made in
+# the database itself: insert_buffer estimates the whole net again at each
+# call, and a first run took over 20 minutes on the core reset's 9,916
+# sinks without ending. Returns the input pins of the top level.
+proc build_reset_levels {plan name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::reset_level_cell]
+    set below {}
+    set level 1
+    foreach clusters $plan {
+        set built {}
+        foreach cluster $clusters {
+            set buffer [odb::dbInst_create $block $master ${name}_${level}_[llength $built]]
+            set net    [odb::dbNet_create $block ${name}_${level}_[llength $built]_net]
+            [$buffer findITerm X] connect $net
+            foreach point $cluster {
+                set item [lindex $point 2]
+                if {[string is integer -strict $item]} {
+                    set item [lindex $below $item]
+                }
+                $item disconnect
+                $item connect $net
+            }
+            place_beside $buffer {*}[cluster_center $cluster]
+            lappend built [$buffer findITerm A]
+        }
+        set below $built
+        incr level
+    }
+    return $below
+}
+
 proc build_reset_trees {} {
+    set block [ord::get_db_block]
     set index 0
     foreach root [reset_roots] {
         lassign $root net count
         set name [plain_name [$net getName]]
         lassign [flatten_below $net] sinks removed
-        estimate_parasitics -placement
         lassign [plan_levels $sinks 1] plan top
-        build_levels $plan reset_tree_${index} $::reset_level_cell
-        lassign [cluster_center $top] x y
-        insert_buffer -buffer_cell $::reset_driver_cell -net [timer_net $net] \
-            -location [list $x $y] -buffer_name reset_tree_driver_$index
+        set inputs [build_reset_levels $plan reset_tree_${index}]
+        # The root's own cell, a small gate of the reset synchronizer's
+        # bypass, drives a strong buffer beside it, which drives the top
+        # level's buffers. Placed at the top level's centre instead, the
+        # driver left a 3.9 ns slew on the gate's wire in a trial.
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_driver_cell] reset_tree_driver_$index]
+        set top_net [odb::dbNet_create $block reset_tree_driver_${index}_net]
+        [$driver findITerm X] connect $top_net
+        foreach input $inputs {
+            $input disconnect
+            $input connect $top_net
+        }
+        [$driver findITerm A] connect $net
+        lassign [inst_center [[$net getFirstOutput] getInst]] x y
+        place_beside $driver $x [expr {$y + 2 * 3.78}]
         puts [format "reset_tree: %s, %d sinks, %d buffers removed, %d levels, driver at (%.1f, %.1f) um" \
             $name [llength $sinks] $removed [llength $plan] $x $y]
         incr index
     }
+    global_connect
+    estimate_parasitics -placement
     return $index
 }
