@@ -86,4 +86,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
 
+# The worst path of each group in full and the failing endpoints, so that a
+# run can be judged here without loading the database again.
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 > $reports/5_1_grt_setup_paths.txt
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end > $reports/5_1_grt_setup_endpoints.txt
+
 write_db $results/5_1_grt.odb
