@@ -569,7 +569,40 @@ In capture mode the same database holds 51 of 11,817 registers more than
 most 3.250 ns and 23 sampler planner registers behind a gate copy of
 group 2 at least 2.564 ns.
 
-8.4  Repair of constant nets
+8.4  Fanout of clock nets
+------------------------
+
+The kit's fanout limit of 8 binds clock nets too. On the tree database of
+the rebuilt branches the tree builder left one root buffer driving all 16
+or 32 registers of six small gated nets (four sampler region clocks, the
+sampler's setup clock and the ring clock). After the tree, and again after
+the balance, the clock stage gives every clock net whose driver takes
+more than eight loads the cluster levels of section 8.3 below its driver,
+and the stage stops if any such net is left. On the run of 2026-12-25
+("Fanout, reset trees and the ECO touch-up") the six nets took one or two
+levels each, and ``make check-clocks`` on the tree database still passed
+every insertion and skew limit.
+
+8.5  Reset trees
+----------------
+
+The synchronized core reset reaches 9,916 register resets, and in the
+test modes ``rst_n`` reaches them through the same net. Placement's
+repair_design buffers such a net for fanout alone; on the ECO route of
+the routed database of 71d8b27 its path to a decoder register ran through
+eleven buffers, nine of them ``sg13g2_buf_1`` in series, and recovery
+missed by 0.67 ns on 307 registers. The clock stage therefore rebuilds
+each net whose buffer tree reaches at least 64 register resets (nine in
+ten of its sinks) as a tree of cluster levels: registers in clusters of
+at most eight within 60 um, ``sg13g2_buf_8`` at each level, and a
+``sg13g2_buf_16`` beside the root gate driving the top level. The tree is
+built in the database itself, since insert_buffer estimates the whole
+net again at each call. Five nets qualify: the core, clock-control,
+result and ring resets and the pixel capture's write reset. On the
+global route of that run the core reset reaches its registers 4.4 ns
+after the synchronizer's clock pin, and recovery holds +3.2 ns.
+
+8.6  Repair of constant nets
 ----------------------------
 
 test_mode is held by case analysis in every mode, and each memory's
@@ -582,7 +615,7 @@ repair_design. Slew and capacitance on the global route are repaired with
 30% margins, since the extracted wires of that run still broke the
 limits on long decoder nets with 10%.
 
-8.5  Metal fill
+8.7  Metal fill
 ---------------
 
 The kit's metal fill keeps 1.5 to 2 um from wires and from its own

@@ -67,18 +67,19 @@ set_load 10.0 [all_outputs]
 # Every port, 40% of the tester cycle
 # ----------------------------------------------------------------------------
 
-# The specification counts these budgets from the mean clock arrival at the
-# registers, so once the tree is built each delay refers to the register
-# nearest the mean. From the clock pad instead, every input that enters
-# next to its registers missed hold by the tree's insertion delay.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The tester drives and strobes the pins, so these budgets count from the
+# clock edge at the pad, as the specification's port limits do for pads.
+# Counted from the mean clock arrival at the registers instead (14fc2db
+# to ffea6aa), the minimum delays stood 2.9 ns after the pin edge, and
+# sign-off's sdc check failed them. An input that enters next to its
+# registers then needs the tree's insertion delay as hold delay, which
+# the hold repair of this mode gives it.
 set tester_budget [expr {0.4 * $test_period}]
 set other_inputs [get_ports {rst_n scan_en scan_in[*] pix_clk pix_fval pix_lval
                              pix_data[*] res_ready ring_clk ring_en ring_din}]
 set other_outputs [get_ports {scan_out[*] res_clk res_data[*] res_valid res_last
                               ring_dout}]
-set_input_delay  {*}$outside -max $tester_budget $other_inputs
-set_input_delay  {*}$outside -min 0.0 $other_inputs
-set_output_delay {*}$outside -max $tester_budget $other_outputs
-set_output_delay {*}$outside -min 0.0 $other_outputs
+set_input_delay  -clock clk -max $tester_budget $other_inputs
+set_input_delay  -clock clk -min 0.0 $other_inputs
+set_output_delay -clock clk -max $tester_budget $other_outputs
+set_output_delay -clock clk -min 0.0 $other_outputs

@@ -93,29 +93,28 @@ foreach chain {0 1 2 3 4 5 6 7} {
 # Functional ports, 40% of their group clock period
 # ----------------------------------------------------------------------------
 
-# The specification counts these budgets from the mean clock arrival at the
-# registers, so once the tree is built each delay refers to the register
-# nearest its group's mean. From the clock pad instead, every input that
-# enters next to its registers missed hold by the tree's insertion delay.
-source /opt/signoff/sdc.tcl
+# In shift mode the pixel, ring and result registers run on the branches of
+# groups 0, 1 and 3, so each port is timed against the group that clocks it.
+# The tester drives and strobes the pins, so the budgets count from the
+# group's clock edge at the pad, as the specification's port limits do for
+# pads. Counted from the group's mean arrival at the registers instead
+# (14fc2db to ffea6aa), the minimum delays stood 1.6 ns after the pin
+# edge, and sign-off's sdc check failed them; the hold repair of this mode
+# gives such inputs the delay they need.
 set group_budget [expr {0.4 * 4.0 * $test_period}]
-set group_outside {}
-foreach group {0 1 2 3} {
-    dict set group_outside $group [at_mean_arrival shift_g$group]
-}
 
 # Pixel inputs, group 0
 set pixel_inputs [get_ports {pix_fval pix_lval pix_data[*]}]
-set_input_delay {*}[dict get $group_outside 0] -max $group_budget $pixel_inputs
-set_input_delay {*}[dict get $group_outside 0] -min 0.0 $pixel_inputs
+set_input_delay -clock shift_g0 -max $group_budget $pixel_inputs
+set_input_delay -clock shift_g0 -min 0.0 $pixel_inputs
 
 # Result port, group 3. The result divider is a group 3 register, held low
 # in test modes.
 set result_outputs [get_ports {res_clk res_data[*] res_valid res_last}]
-set_input_delay  {*}[dict get $group_outside 3] -max $group_budget [get_ports res_ready]
-set_input_delay  {*}[dict get $group_outside 3] -min 0.0 [get_ports res_ready]
-set_output_delay {*}[dict get $group_outside 3] -max $group_budget $result_outputs
-set_output_delay {*}[dict get $group_outside 3] -min 0.0 $result_outputs
+set_input_delay  -clock shift_g3 -max $group_budget [get_ports res_ready]
+set_input_delay  -clock shift_g3 -min 0.0 [get_ports res_ready]
+set_output_delay -clock shift_g3 -max $group_budget $result_outputs
+set_output_delay -clock shift_g3 -min 0.0 $result_outputs
 
 # ----------------------------------------------------------------------------
 # Ring ports
@@ -131,8 +130,8 @@ set ring_inputs [get_ports {ring_en ring_din}]
 set_input_delay -clock clk -max $tester_budget $ring_inputs
 set_input_delay -clock clk -min 0.0 $ring_inputs
 
-set_output_delay {*}[dict get $group_outside 1] -max $group_budget [get_ports ring_dout]
-set_output_delay {*}[dict get $group_outside 1] -min 0.0 [get_ports ring_dout]
+set_output_delay -clock shift_g1 -max $group_budget [get_ports ring_dout]
+set_output_delay -clock shift_g1 -min 0.0 [get_ports ring_dout]
 
 # ----------------------------------------------------------------------------
 # Clock pins, 40% of the test clock period

@@ -18,7 +18,7 @@ est::set_parasitics_src placement
 
 # In shift mode the scan flops take SCD, so register paths into their D
 # pins are left alone, as in the tree stage's hold repair. Test-mode inputs
-# are repaired, since their budgets count from the mean clock arrival.
+# are repaired, since their budgets count from the clock edge at the pad.
 if {$mode eq "shift"} {
     set_false_path -hold -from [all_registers] \
         -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]

@@ -18,8 +18,9 @@ estimate_parasitics -placement
 
 # Functional, shift and capture mode each time paths that the others
 # don't: scan hops and the capture pulse across groups. Test-mode port
-# budgets count from the mean clock arrival, so an input misses hold by
-# a part of the skew at most and is repaired like any other path.
+# budgets count from the clock edge at the pad, so an input that enters
+# next to its registers misses hold by about the tree's insertion delay,
+# and is repaired like any other path.
 
 # The reset bypass and scan_en are constant in functional mode, so only
 # capture mode sees their slew and gives them a buffer tree.
