@@ -43,6 +43,9 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-global-route-capacity, area   2,280 um  tree       -1.947    -27.4     not read  552       none   not read   not read
 2026-12-25-clock-branches                2,280 um  tree       -0.313    -0.4      0.025     not read  none   not read   not read
 2026-12-25-routed-revision               2,280 um  final      -2.587 s  -78.1 s   -0.225 s  412       0      1.757 mm2  not read
+2026-12-25-fanout-reset-eco, A           2,280 um  ECO        -0.739 s  -22.1 s   0.065 s   412       0      not read   not read
+2026-12-25-fanout-reset-eco, B           2,280 um  global rt  -2.741    -127.7    -0.317    416       none   not read   not read
+2026-12-25-fanout-reset-eco, C           2,280 um  global rt  -0.923    -73.7     -0.278    435       none   not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -62,3 +65,10 @@ capacitance 12% above nominal for setup at the slow corner and 12% below
 for hold at the fast corner, as sign-off does. It is read on the stage's
 result after its antenna rounds, on the trial database of the older
 commit 01fd2fa, timed with that RTL's constraints.
+
+The rows of 2026-12-25-fanout-reset-eco are run A, sign-off's timing
+group on the routed database of 71d8b27 after the ECO stage of c397040
+(its TNS is the sum of the 103 failing endpoints' setup slack, and its
+hold the func fast figure; shift hold reads -0.657 ns on one endpoint),
+and runs B and C at global route, the slow corner only, before and
+after the reset trees.
