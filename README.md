@@ -18,37 +18,26 @@ shift groups.
 ![Routed chip with seal ring and fill](runs/2026-12-24-single-commit-signoff.png)
 
 The design is **not signed off**. The RTL is complete at full size,
-passes its testbench and is frozen at commit 06506a4. The layout has
-been taken through scan insertion, clock tree, routing and a GDS with
-seal ring and fill. `make signoff` from a clean clone of the single
-commit 8ca4931 ran to its end and gave SIGNOFF FAIL in both variants:
-one antenna net and an LVS time-out failed, and slack, clocks,
-electrical, fill density and NW.b1 are open
-(runs/2026-12-24-single-commit-signoff.rst). The flow since then
-buffers the constant test_mode and A_BIST_EN nets, repairs the global
-route with wider margins, rings the macros with a blockage and lays its
-own metal fill; no sign-off run has judged those changes yet. A stage
-between detailed routing and fill (`make flow-eco`) repairs slew,
-capacitance, setup and hold on the extracted wires, routes only the
-nets that it changed and repairs antennas. Run by make on the routed
-trial database of the older commit 01fd2fa, it left no pin over a slew,
-capacitance or fanout limit at either corner (111 before), no antenna
-net and no route violation, with func hold at +0.032 ns. The stage
-takes about two hours on four threads (run record "ECO stage on the
-routed database").
+passes its testbench and was revised for a second pass (result clock
+made beside the east pads, reformulated decoder iteration, capture on
+40 ns tester cycles, banded clock distribution), reviewed in
+doc/design_review.rst section 3. The last whole `make signoff`, of the
+single commit 8ca4931, gave SIGNOFF FAIL in both variants
+(runs/2026-12-24-single-commit-signoff.rst).
 
-The specification has since been revised for a second pass (result
-clock made beside the east pads, reformulated decoder iteration, capture
-on 40 ns tester cycles, banded clock distribution), and the revision was
-reviewed (doc/design_review.rst, section 3). The revised RTL is on this
-commit and has been taken to global route
-(runs/2026-12-24-revision-rtl.rst). At the tree stage `clk` reaches 2.53
-to 3.03 ns and the result clock 2.72 ns at its registers, by placement
-estimates. With the pixel and ring branches rebuilt below their
-multiplexers, every clock and shift group meets both limits there
-(runs/2026-12-25-clock-branches.rst), not yet routed.
-Placed utilization is 55.6%, which the floorplan check lists as open
-because the decoder was added after the outline was fixed.
+The revised RTL has since been routed with no router violation and
+repaired on its extracted wires by the ECO stage (`make flow-eco`),
+whose own check passes at both corners. Sign-off's timing and layout
+groups on that database read every slew, capacitance and fanout limit
+met, capture mode met, func setup -0.739 ns (a memory's BIST data
+input), recovery -0.557 ns on a reset chain, shift hold -0.657 ns on one
+scan input, one clock pin at 176 ps against 150 ps, and a failed sdc
+item on the test-mode port budgets, which the constraints now count
+from the pin again (runs/2026-12-25-fanout-reset-eco.rst, run A). Reset
+trees at the clock tree stage take that recovery to +3.2 ns and func
+setup at global route from -2.741 ns to -0.923 ns (run C). Placed
+utilization is 55.6%, which the floorplan check lists as open because
+the decoder was added after the outline was fixed.
 
 ## Targets and results
 
@@ -57,7 +46,7 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met: func setup -2.59 ns (Chien-Forney sum), hold -0.23 ns at the fast corner, by sign-off on the revised RTL routed without the ECO stage; -4.24 ns at 8ca4931 | runs/2026-12-25-routed-revision.rst at 71d8b27; runs/2026-12-24-single-commit-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | not met: func setup -0.739 ns (TILE3 BIST data input) and recovery -0.557 ns (core reset chain) by sign-off on the revised RTL routed and repaired by the ECO stage; hold met in func, mbist and capture, shift hold -0.657 ns on one scan input; -2.59 ns without the ECO stage, -4.24 ns at 8ca4931 | runs/2026-12-25-fanout-reset-eco.rst (run A, routed database of 71d8b27, ECO of c397040); runs/2026-12-25-routed-revision.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
@@ -68,7 +57,7 @@ latest measured figure and the run that made it.
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,476 or 1,477 flops, groups within 0.1% | floorplan check at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
-| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | none left of 111 pins; 46 diodes; setup -3.718 to -2.502 ns, hold -0.538 to +0.032 ns (fast) (routed database of the trial flow at 01fd2fa) | `make flow-final` and `make check-eco-bad`, run record "ECO stage on the routed database" |
+| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners on the revised RTL: 107 pins over their limits before, none after; setup -2.821 to -0.815 ns and hold +0.105 ns (slow), +0.040 ns (fast) by its own check | `make flow-eco` at c397040 on the routed database of 71d8b27, runs/2026-12-25-fanout-reset-eco.rst |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed), revised RTL, placed netlist | `make reset-x-sim-placed`, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
@@ -78,7 +67,7 @@ latest measured figure and the run that made it.
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
 | Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
 | Routing | no router violation, no antenna | 0 violations and no antenna net on the revised RTL (479 nets, then 17, 1 and 0 in three rounds), sign-off's routing and antenna checks find nothing | detailed route at 71d8b27, runs/2026-12-25-routed-revision.rst |
-| Fill density | the kit's density rules | 58 markers with the kit's metal fill at 8ca4931; 8 with the project's fill on the same GDS (Metal2 39.1%), not yet signed off | runs/2026-12-24-single-commit-signoff.rst |
+| Fill density | the kit's density rules | 10 markers (M2Fil.h 9, M3Fil.h 1; worst window 22.2% Metal2) with the project's fill on the GDS of the revised RTL, Metal2 38.1% over the die; 58 markers with the kit's fill at 8ca4931 | GDS stage's density run, runs/2026-12-25-fanout-reset-eco.rst (run A); runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) at 8ca4931; on a later routed database 0.745% (mbist, 142.8 mW), 0.444% (func, 90.0 mW) and 0.166% (capture, 35.2 mW) | runs/2026-12-24-single-commit-signoff.rst; `make power-mbist` and `make power-capture` at fff9b2b, doc/verification.rst section 5.3 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both variants at 8ca4931: antenna (1 net) and LVS (Magic time-out) fail; slack, clocks, electrical, drc, record and the pad nets on TopMetal2 are open; 21 checks pass, gatesim with BIST on the final netlist among them | runs/2026-12-24-single-commit-signoff.rst |
 
@@ -93,22 +82,28 @@ typical view only.
 
 Open items stand in `signoff/pending`, a row each with its figure and
 cause, and nothing is signed off. The last whole sign-off run, of
-8ca4931, failed. The revised RTL has been routed once, without the ECO
-stage and before the clock branches were rebuilt, and sign-off's timing
-group on that database reads func setup -2.587 ns on a Chien-Forney sum,
-hold -0.225 ns at the fast corner, shift setup -3.151 ns, capture hold
--3.337 ns and capture removal -1.907 ns, with 74 slew, 26 capacitance and
-6 fanout pins and one clock pin over its slew limit
-(runs/2026-12-25-routed-revision.rst). The ECO stage took func setup to
--1.020 ns by its own check on that database and then failed its check on
-six fanout pins, because its touch-up buffers a driver without splitting
-its loads. The rebuilt clock branches meet every insertion and skew
-limit at the tree stage by placement estimates
-(runs/2026-12-25-clock-branches.rst), not yet routed. The global route
-keeps 412 overflowed gcells, all over the turned memories' Metal4 band
-where the router's model has no horizontal capacity
-(runs/2026-12-25-global-route-capacity.rst). Fill density, NW.b1 at
-memory corners and LVS time have no run on the revised RTL, and placed
+8ca4931, failed. On the revised RTL routed at 71d8b27 and repaired by
+the ECO stage, sign-off's timing group reads func and mbist setup
+-0.739 ns on a memory's BIST data input, fed by a chain of drive-1
+buffers that placement's repair made for its fanout, recovery -0.557 ns
+on the core reset (a chain of the same kind), shift hold -0.657 ns on
+one scan input and one clock pin over its slew limit; its sdc item
+failed on test-mode port budgets counted from the mean clock arrival,
+which the constraints of bfc9260 count from the pin again
+(runs/2026-12-25-fanout-reset-eco.rst). Reset trees built at the clock
+tree stage (ffea6aa) clear the recovery miss at global route; that
+database is in the ECO stage, not yet judged by sign-off. With pin-edge
+budgets, hold of the sensor inputs in capture mode misses by up to 2.15
+ns at the tree stage, about the tree's insertion delay, on paths whose
+functional setup slack was about 2.2 ns at the slow corner in run A; a
+delay cell is about twice as slow at the slow corner as at the fast one,
+so the hold repair of capture mode can take that setup slack. Run C's
+sign-off figures decide it. The global route
+keeps 412 to 435 overflowed gcells, all over the turned memories' Metal4
+band where the router's model has no horizontal capacity
+(runs/2026-12-25-global-route-capacity.rst); the detailed router
+crosses it. The fill leaves nine 800 um windows of Metal2 and one of
+Metal3 under 25% in the middle of the die (22.2% at worst), and placed
 utilization is 55.6% against 53% +/- 2. The cell count is 2.6 times the
 plan's estimate, inside the size bar.
 
