@@ -198,6 +198,7 @@ note(f"{metal1_cell.name}: {tiles(metal1_cell)} boxes in {len(rows)} rows")
 # Memories are kept clear up to Metal4, their top metal, since their own
 # metal is dense.
 wire_space = 0.45
+grid = um(0.005)
 memories = db.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
@@ -231,6 +232,14 @@ for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Met
         shapes.append(("bar", (1.0, 4.0) if vertical else (4.0, 1.0), wire_space))
     shapes.append(("small", (1.0, 1.0), wire_space))
     for label, (width, height), space in shapes:
+        # The filler aligns each polygon's pattern to its lower left corner,
+        # and polygons cut from pad and seal ring edges have corners off
+        # the kit's 5 nm drawing grid: in the pad ring 62,156 fill shapes
+        # of Metal1, Metal3, Metal4 and Metal5 stood off it (MxFil
+        # Offgrid). Snapped to the grid, every corner and so every shape is
+        # on it; a corner moves 2.5 nm at most, within the 30 nm between
+        # the fill's 0.45 um and the rules' 0.42 um spacing.
+        rest = rest.snapped(grid, grid)
         shape = layout.create_cell(f"{args.top}_{name}_FILL_{label}")
         shape.shapes(layer(number, 22)).insert(db.DBox(space / 2, space / 2, space / 2 + width, space / 2 + height))
         left = db.Region()
