@@ -192,11 +192,89 @@ memories through one ``mux4``: the read takes 6.8 ns of the 8.695 ns
 period at the slow corner, so the wire across the die to the sampler has
 about 1 ns. B's detailed route was stopped at 08:15 in favour of C.
 
-6  Not run
+6  Run C: detailed route, ECO stage and sign-off
+================================================
+
+Run C's detailed route (8 threads, 75 minutes) ended with no violation,
+and its antenna rounds found 14 nets, then 1 and 0. The ECO stage ran
+with the pin-edge constraints of bfc9260, whose test-mode hold misses it
+repaired on the extracted wires:
+
+==========================================  ===============================================
+Step                                        Figure
+==========================================  ===============================================
+Repair on the extracted route               setup -1.566 ns (TNS -67.6 ns) to -0.541 ns on
+                                            estimates, 161 pins over their limits to none
+Hold in shift, first round                  -0.937 ns to -0.028 ns
+Hold in capture, first round                -1.907 ns to -0.072 ns
+First route of 1,239 nets                   setup -1.453 ns, TNS -52.0 ns
+Hold in capture, second round               -0.427 ns to +0.051 ns
+Check, slow corner                          pass; setup -1.744 ns, TNS -37.4 ns, hold
+                                            +0.105 ns
+Check, fast corner                          pass; hold +0.051 ns
+==========================================  ===============================================
+
+Sign-off's timing, placement, routing and antenna groups on its final
+database (``-j 4``):
+
+==========================  ============================================================
+Group                       Result
+==========================  ============================================================
+placement, parasitics,      pass
+corners, antenna
+electrical                  pass, every limit in every mode and corner
+slack, func and mbist       setup -1.421 ns, 103 endpoints, 22.78 ns in all; recovery
+                            -1.731 ns (``rst_n`` into the pixel reset synchronizer, 6
+                            endpoints); hold met (+0.070 ns fast)
+slack, shift                every check met (hold +0.070 ns fast)
+slack, capture              hold -0.025 ns on one endpoint (``scan_in[0]`` at the
+                            fast corner), every other check met
+==========================  ============================================================
+
+By startpoint, the func misses of the two runs are:
+
+====================================================  =========  =========
+Class                                                 Run A      Run C
+====================================================  =========  =========
+memory read into the sampler (TILE ``A_DOUT``)        69         77
+BIST data from a collar register through a chain      31         8
+of drive-1 buffers
+test-mode inputs: ``pix_data``, ``pix_fval``,         0          17
+``pix_lval``, ``res_ready``, ``scan_in``, and
+``rst_n`` recovery into the reset synchronizers
+core reset recovery                                   180        0
+other                                                 3          2
+====================================================  =========  =========
+
+The reset trees removed the recovery class. The test-mode input class is
+new in run C: the pin-edge budgets of shift and capture ask each of
+these paths for about the tree's insertion delay as hold delay, the hold
+repair of those modes gives it with delay cells, and the same cells are
+about twice as slow at the slow corner, where the functional budgets of
+the same pins (7.5 ns of the pixel clock's half period, the tester's 40%
+of the core clock, the bound on ``rst_n`` into its synchronizers) then
+miss. No delay on a shared path meets both; the remedy is a path whose
+delay only the test modes see, or a tester strobe later than the pin
+edge, and neither is made.
+
+``make check-clocks`` on run C's final database with sign-off's slow
+SPEF (extracted, nominal delays): ``clk`` 2.420 to 3.275 ns, skew 0.855
+ns, fails (the COL memory's clock pin earliest, a decoder syndrome
+register latest); ``pix_clk`` 0.345 ns, ``ring_clk`` 0.147 ns and the
+result clock (2.833 ns at its registers) pass; shift groups 0.528,
+0.605, 0.522 and 0.345 ns, group 1 failing by 5 ps. Every insertion is
+within 3.5 ns. At the tree stage by placement estimates ``clk`` had
+0.508 ns of skew.
+
+7  Not run
 ==========
 
 The density markers were not cleared; the fill has no more room at its
 spacing, and the next attempt is the global route's Metal2 setting or
-fill in the memories' free area. Capture-mode power and the own checks
+fill in the memories' free area. Sign-off's drc on run A's GDS (4,469 s
+at four threads) found, besides the ten density windows, 62,156 fill
+shapes of Metal1, Metal3, Metal4 and Metal5 off the 5 nm drawing grid,
+all in the pad ring; c1ba7e8 snaps the fill to the grid, and run C's GDS
+is its first use, not yet checked by sign-off's drc. Capture-mode power and the own checks
 were not run on run A's database. The clock-pin slew on
 ``u_lockup_0/GATE_N`` was not treated.

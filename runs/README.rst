@@ -46,6 +46,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-fanout-reset-eco, A           2,280 um  ECO        -0.739 s  -22.1 s   0.065 s   412       0      not read   not read
 2026-12-25-fanout-reset-eco, B           2,280 um  global rt  -2.741    -127.7    -0.317    416       none   not read   not read
 2026-12-25-fanout-reset-eco, C           2,280 um  global rt  -0.923    -73.7     -0.278    435       none   not read   not read
+2026-12-25-fanout-reset-eco, C routed    2,280 um  ECO        -1.421 s  -22.8 s   0.070 s   435       0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -70,5 +71,6 @@ The rows of 2026-12-25-fanout-reset-eco are run A, sign-off's timing
 group on the routed database of 71d8b27 after the ECO stage of c397040
 (its TNS is the sum of the 103 failing endpoints' setup slack, and its
 hold the func fast figure; shift hold reads -0.657 ns on one endpoint),
-and runs B and C at global route, the slow corner only, before and
-after the reset trees.
+runs B and C at global route, the slow corner only, before and
+after the reset trees, and run C's routed database after the ECO stage
+of bfc9260 by sign-off's timing group.

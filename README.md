@@ -34,8 +34,11 @@ input), recovery -0.557 ns on a reset chain, shift hold -0.657 ns on one
 scan input, one clock pin at 176 ps against 150 ps, and a failed sdc
 item on the test-mode port budgets, which the constraints now count
 from the pin again (runs/2026-12-25-fanout-reset-eco.rst, run A). Reset
-trees at the clock tree stage take that recovery to +3.2 ns and func
-setup at global route from -2.741 ns to -0.923 ns (run C). Placed
+trees at the clock tree stage clear that recovery miss; routed and
+repaired with pin-edge test-mode budgets (run C), sign-off reads
+electrical clean, shift met, capture hold -0.025 ns on one endpoint and
+func setup -1.421 ns, where the test modes' hold delay on shared input
+pins now costs the functional budget of the same pins. Placed
 utilization is 55.6%, which the floorplan check lists as open because
 the decoder was added after the outline was fixed.
 
@@ -46,7 +49,7 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met: func setup -0.739 ns (TILE3 BIST data input) and recovery -0.557 ns (core reset chain) by sign-off on the revised RTL routed and repaired by the ECO stage; hold met in func, mbist and capture, shift hold -0.657 ns on one scan input; -2.59 ns without the ECO stage, -4.24 ns at 8ca4931 | runs/2026-12-25-fanout-reset-eco.rst (run A, routed database of 71d8b27, ECO of c397040); runs/2026-12-25-routed-revision.rst; runs/2026-12-24-single-commit-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | not met: func setup -1.421 ns on 103 endpoints (memory reads into the sampler, test-mode inputs whose capture-mode hold delay breaks their functional budget, BIST data chains) and rst_n recovery -1.731 ns, by sign-off on the revised RTL with reset trees, routed and repaired by the ECO stage; shift met, capture hold -0.025 ns on one endpoint; run A without reset trees read -0.739 ns, recovery -0.557 ns; -4.24 ns at 8ca4931 | runs/2026-12-25-fanout-reset-eco.rst (runs A and C); runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
@@ -64,6 +67,7 @@ latest measured figure and the run that made it.
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
+| Insertion delay, skew, routed | 3.5 ns, 0.6 ns | extracted on the routed database: insertion met on every clock (clk 3.275 ns at its latest sink); skew not met on clk (0.855 ns) and shift group 1 (0.605 ns), met on pix_clk, ring_clk, the result clock and shift groups 0, 2, 3 | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-fanout-reset-eco.rst (run C) |
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
 | Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
 | Routing | no router violation, no antenna | 0 violations and no antenna net on the revised RTL (479 nets, then 17, 1 and 0 in three rounds), sign-off's routing and antenna checks find nothing | detailed route at 71d8b27, runs/2026-12-25-routed-revision.rst |
@@ -91,14 +95,18 @@ one scan input and one clock pin over its slew limit; its sdc item
 failed on test-mode port budgets counted from the mean clock arrival,
 which the constraints of bfc9260 count from the pin again
 (runs/2026-12-25-fanout-reset-eco.rst). Reset trees built at the clock
-tree stage (ffea6aa) clear the recovery miss at global route; that
-database is in the ECO stage, not yet judged by sign-off. With pin-edge
-budgets, hold of the sensor inputs in capture mode misses by up to 2.15
-ns at the tree stage, about the tree's insertion delay, on paths whose
-functional setup slack was about 2.2 ns at the slow corner in run A; a
-delay cell is about twice as slow at the slow corner as at the fast one,
-so the hold repair of capture mode can take that setup slack. Run C's
-sign-off figures decide it. The global route
+tree stage (ffea6aa) clear the recovery miss. On that database, routed
+and repaired with pin-edge budgets (run C), sign-off reads func setup
+-1.421 ns on 103 endpoints: 77 memory reads into the sampler across the
+die, 17 test-mode inputs and rst_n recovery (-1.731 ns), and 8 BIST data
+inputs behind a chain of drive-1 buffers; shift meets every check and
+capture misses hold by 0.025 ns on one endpoint. The test-mode inputs
+need about the tree's insertion delay as hold delay in capture and
+shift, and the same delay cells, about twice as slow at the slow corner,
+break the functional budget of the same pins; a path whose delay only
+the test modes see, or a later tester strobe, is the remedy, not yet
+made. Extracted, the clock tree meets insertion on every clock and
+misses skew on clk (0.855 ns) and shift group 1 (0.605 ns). The global route
 keeps 412 to 435 overflowed gcells, all over the turned memories' Metal4
 band where the router's model has no horizontal capacity
 (runs/2026-12-25-global-route-capacity.rst); the detailed router
