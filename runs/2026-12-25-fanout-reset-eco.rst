@@ -229,7 +229,16 @@ slack, func and mbist       setup -1.421 ns, 103 endpoints, 22.78 ns in all; rec
 slack, shift                every check met (hold +0.070 ns fast)
 slack, capture              hold -0.025 ns on one endpoint (``scan_in[0]`` at the
                             fast corner), every other check met
+clocks                      every item met: clock-pin slew at the typical corner and
+                            every port-register item in every mode; the group failed
+                            only because the pending row ``cardston:clocks`` had nothing
+                            under it, and the row is removed
+sdc, exceptions,            pass; the pin-edge test-mode budgets of bfc9260 meet the
+constrained, routing        limits' port items
 ==========================  ============================================================
+
+The run took 32 minutes and ended SIGNOFF FAIL with only the slack group
+open and the clocks group failed on its emptied pending row.
 
 By startpoint, the func misses of the two runs are:
 
@@ -277,4 +286,5 @@ shapes of Metal1, Metal3, Metal4 and Metal5 off the 5 nm drawing grid,
 all in the pad ring; c1ba7e8 snaps the fill to the grid, and run C's GDS
 is its first use, not yet checked by sign-off's drc. Capture-mode power and the own checks
 were not run on run A's database. The clock-pin slew on
-``u_lockup_0/GATE_N`` was not treated.
+``u_lockup_0/GATE_N`` was not treated on its own; on run C's database
+it is within the limit.

@@ -35,10 +35,11 @@ scan input, one clock pin at 176 ps against 150 ps, and a failed sdc
 item on the test-mode port budgets, which the constraints now count
 from the pin again (runs/2026-12-25-fanout-reset-eco.rst, run A). Reset
 trees at the clock tree stage clear that recovery miss; routed and
-repaired with pin-edge test-mode budgets (run C), sign-off reads
-electrical clean, shift met, capture hold -0.025 ns on one endpoint and
-func setup -1.421 ns, where the test modes' hold delay on shared input
-pins now costs the functional budget of the same pins. Placed
+repaired with pin-edge test-mode budgets (run C), sign-off's timing
+group passes every group but slack (electrical, clocks and sdc
+included) and reads shift met, capture hold -0.025 ns on one endpoint
+and func setup -1.421 ns, where the test modes' hold delay on shared
+input pins now costs the functional budget of the same pins. Placed
 utilization is 55.6%, which the floorplan check lists as open because
 the decoder was added after the outline was fixed.
 
