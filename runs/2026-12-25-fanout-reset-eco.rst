@@ -280,8 +280,12 @@ within 3.5 ns. At the tree stage by placement estimates ``clk`` had
 
 The density markers were not cleared; the fill has no more room at its
 spacing, and the next attempt is the global route's Metal2 setting or
-fill in the memories' free area. Sign-off's drc on run A's GDS (4,469 s
-at four threads) found, besides the ten density windows, 62,156 fill
+fill in the memories' free area. Sign-off's drc and lvs on run A's GDS ran
+as one run of 7,261 s at four threads, beside run C's route and ECO
+stage: LVS passed every item (28 of 29; the group failed only because
+the pending row ``cardston:lvs`` had nothing under it, and the row is
+removed), in about 2,790 s after the drc group's 4,469 s. The drc group
+found, besides the ten density windows, 62,156 fill
 shapes of Metal1, Metal3, Metal4 and Metal5 off the 5 nm drawing grid,
 all in the pad ring; c1ba7e8 snaps the fill to the grid, and run C's GDS
 is its first use, not yet checked by sign-off's drc. Capture-mode power and the own checks
