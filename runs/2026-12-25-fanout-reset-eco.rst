@@ -275,6 +275,19 @@ result clock (2.833 ns at its registers) pass; shift groups 0.528,
 within 3.5 ns. At the tree stage by placement estimates ``clk`` had
 0.508 ns of skew.
 
+Run C's GDS (c1ba7e8, fill snapped to the grid) leaves 7 density
+markers by the GDS stage's own run of the kit's density deck (M2Fil.h
+7, none on Metal3; Metal2 38.7% over the die), against 10 on run A's.
+``2026-12-25-fanout-reset-eco.png`` shows run C's final database by
+unit: the sampler spreads between the TILE columns, the decoder along
+the north edge.
+
+The tree-stage databases of run C's build folder were built again at
+12:04 to 12:15 by the scripts of c1ba7e8 (pin-edge constraints), when a
+picture target started the flow's chain in that folder; its final
+database, GDS and sign-off figures above are those of 10:53 and 12:07
+and were not touched.
+
 7  Not run
 ==========
 
