@@ -275,9 +275,19 @@ result clock (2.833 ns at its registers) pass; shift groups 0.528,
 within 3.5 ns. At the tree stage by placement estimates ``clk`` had
 0.508 ns of skew.
 
-Run C's GDS (c1ba7e8, fill snapped to the grid) leaves 7 density
-markers by the GDS stage's own run of the kit's density deck (M2Fil.h
-7, none on Metal3; Metal2 38.7% over the die), against 10 on run A's.
+Run C's GDS (c1ba7e8, fill polygons snapped to the grid) leaves 7
+density markers by the GDS stage's own run of the kit's density deck
+(M2Fil.h 7, none on Metal3; Metal2 38.7% over the die), against 10 on
+run A's. Sign-off's drc on it (``--only drc -j 8``, 3,236 s, machine
+otherwise idle) confirms the 7 M2Fil.h windows and finds the off-grid
+fill again, more of it: 15,072 Metal1, 1,296 Metal3, 32,820 Metal4 and
+65,968 Metal5 shapes, all outside the core. Snapping the polygons did
+not help, because the filler shifts its pattern in 1 nm steps to fit
+each polygon: 934 fill placements of run C's GDS stand off the 5 nm
+grid, while every array step and every shape inside the fill cells is
+on it. The fill now moves each placement to the nearest grid point; on
+a copy of run C's GDS the same code left 0 of 934 placements off the
+grid. No GDS has been written with it, and drc has not checked it.
 ``2026-12-25-fanout-reset-eco.png`` shows run C's final database by
 unit: the sampler spreads between the TILE columns, the decoder along
 the north edge.
@@ -300,8 +310,8 @@ the pending row ``cardston:lvs`` had nothing under it, and the row is
 removed), in about 2,790 s after the drc group's 4,469 s. The drc group
 found, besides the ten density windows, 62,156 fill
 shapes of Metal1, Metal3, Metal4 and Metal5 off the 5 nm drawing grid,
-all in the pad ring; c1ba7e8 snaps the fill to the grid, and run C's GDS
-is its first use, not yet checked by sign-off's drc. Capture-mode power and the own checks
+all in the pad ring; c1ba7e8 snapped the fill polygons to the grid,
+which did not help (section 6). Capture-mode power and the own checks
 were not run on run A's database. The clock-pin slew on
 ``u_lockup_0/GATE_N`` was not treated on its own; on run C's database
 it is within the limit.

@@ -199,6 +199,30 @@ note(f"{metal1_cell.name}: {tiles(metal1_cell)} boxes in {len(rows)} rows")
 # metal is dense.
 wire_space = 0.45
 grid = um(0.005)
+
+
+# The filler shifts its pattern in steps of the database unit (1 nm) to fit
+# each polygon, which left 62,156 fill shapes of Metal1, Metal3, Metal4 and
+# Metal5 off the kit's 5 nm drawing grid in the pad ring (MxFil Offgrid);
+# snapping the fill polygons' corners first did not help (115,156). Each
+# placement of a fill cell is moved to the nearest grid point instead,
+# 2.5 nm at most, within the 30 nm between the fill's 0.45 um and the
+# rules' 0.42 um spacing. The cells' shapes and array steps are on the
+# grid already. Returns the number of placements moved.
+def snap_to_grid(cell):
+    moved = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index != cell.cell_index():
+            continue
+        array = instance.cell_inst
+        disp = array.trans.disp
+        x = int(round(disp.x / grid)) * grid
+        y = int(round(disp.y / grid)) * grid
+        if (x, y) != (disp.x, disp.y):
+            array.trans = db.Trans(array.trans.rot, array.trans.is_mirror(), x, y)
+            instance.cell_inst = array
+            moved += 1
+    return moved
 memories = db.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
@@ -232,21 +256,13 @@ for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Met
         shapes.append(("bar", (1.0, 4.0) if vertical else (4.0, 1.0), wire_space))
     shapes.append(("small", (1.0, 1.0), wire_space))
     for label, (width, height), space in shapes:
-        # The filler aligns each polygon's pattern to its lower left corner,
-        # and polygons cut from pad and seal ring edges have corners off
-        # the kit's 5 nm drawing grid: in the pad ring 62,156 fill shapes
-        # of Metal1, Metal3, Metal4 and Metal5 stood off it (MxFil
-        # Offgrid). Snapped to the grid, every corner and so every shape is
-        # on it; a corner moves 2.5 nm at most, within the 30 nm between
-        # the fill's 0.45 um and the rules' 0.42 um spacing.
-        rest = rest.snapped(grid, grid)
         shape = layout.create_cell(f"{args.top}_{name}_FILL_{label}")
         shape.shapes(layer(number, 22)).insert(db.DBox(space / 2, space / 2, space / 2 + width, space / 2 + height))
         left = db.Region()
         top.fill_region(rest, shape.cell_index(), db.DBox(0, 0, width + space, height + space).to_itype(layout.dbu),
                         None, left, db.Vector(), None)
         rest = left
-        note(f"{shape.name}: {tiles(shape)} shapes")
+        note(f"{shape.name}: {tiles(shape)} shapes, {snap_to_grid(shape)} placements moved onto the grid")
     covered = (drawn + flat(number, 22)).merged().area() / die.area()
     note(f"{name} over the die {100 * covered:.1f}% with fill, {time.time() - start:.0f} s")
 
