@@ -75,7 +75,7 @@ latest measured figure and the run that made it.
 | Fill density | the kit's density rules | 10 markers (M2Fil.h 9, M3Fil.h 1; worst window 22.2% Metal2) with the project's fill on the GDS of the revised RTL, Metal2 38.1% over the die; 58 markers with the kit's fill at 8ca4931 | GDS stage's density run, runs/2026-12-25-fanout-reset-eco.rst (run A); runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) at 8ca4931; on a later routed database 0.745% (mbist, 142.8 mW), 0.444% (func, 90.0 mW) and 0.166% (capture, 35.2 mW) | runs/2026-12-24-single-commit-signoff.rst; `make power-mbist` and `make power-capture` at fff9b2b, doc/verification.rst section 5.3 |
 | LVS | no error | passes on the GDS of the revised RTL routed and repaired by the ECO stage (about 2,790 s of a 7,261 s drc and lvs run at four threads on a shared machine); no verdict at 8ca4931 (Magic time-out) | `signoff run --only drc,lvs`, runs/2026-12-25-fanout-reset-eco.rst (run A) |
-| Sign-off | SIGNOFF PASS | not signed off: no whole run since 8ca4931 (SIGNOFF FAIL in both variants). By groups on the revised RTL: timing group of run C passes all but slack (func setup -1.421 ns, capture hold -0.025 ns); drc open on density (10 windows) and off-grid fill (fixed in c1ba7e8, not rechecked); lvs passes (run A) | runs/2026-12-25-fanout-reset-eco.rst; runs/2026-12-24-single-commit-signoff.rst |
+| Sign-off | SIGNOFF PASS | not signed off: no whole run since 8ca4931 (SIGNOFF FAIL in both variants). By groups on the revised RTL: timing group of run C passes all but slack (func setup -1.421 ns, capture hold -0.025 ns); drc open on density (10 windows) and off-grid fill in the pad ring (the placement snap of d3c15ed not yet checked by drc); density 7 windows on run C; lvs passes (run A) | runs/2026-12-25-fanout-reset-eco.rst; runs/2026-12-24-single-commit-signoff.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
 coverage from `make coverage` at commit 684b759. Layout figures are from the third run
