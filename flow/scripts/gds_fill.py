@@ -211,9 +211,8 @@ grid = um(0.005)
 # grid already. Returns the number of placements moved.
 def snap_to_grid(cell):
     moved = 0
-    for instance in list(top.each_inst()):
-        if instance.cell_index != cell.cell_index():
-            continue
+    for parent in list(cell.each_parent_inst()):
+        instance = parent.child_inst()
         array = instance.cell_inst
         disp = array.trans.disp
         x = int(round(disp.x / grid)) * grid
