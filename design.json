@@ -59,6 +59,7 @@
     "rtl/texture_locator.v",
     "rtl/tile_store_port.v",
     "rtl/cardston_core.v",
+    "rtl/test_input_delay.v",
     "rtl/cardston.v"
   ],
   "inc": [],

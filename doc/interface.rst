@@ -37,6 +37,17 @@ Port                Dir    Width  Edge        Meaning
 ``scan_out``        out    8      north       scan chain outputs, low outside test mode
 ==================  =====  =====  ==========  ==================================================
 
+In shift and capture the tester changes every input within 40% of its
+cycle from the test clock's edge at the pin, and may change it at that
+edge, while the registers see the edge one clock tree insertion later.
+``rst_n``, ``pix_fval``, ``pix_lval``, ``pix_data``, ``res_ready`` and
+``scan_in`` feed registers next to their pads, so each enters the core
+through a test-mode input delay (``test_input_delay``): six delay cells
+(about 2.2 ns at the fast corner and 4.2 ns at the slow one) on a
+multiplexer leg that ``test_mode`` selects. With ``test_mode`` low the
+input passes the multiplexer alone, so the delay takes nothing from the
+functional budgets below.
+
 2  Sensor port
 ==============
 

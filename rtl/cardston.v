@@ -44,6 +44,13 @@ module cardston (
     wire [7:0] core_scan_in;
     wire [7:0] core_scan_out;
 
+    wire       pad_rst_n;
+    wire       pad_pix_fval;
+    wire       pad_pix_lval;
+    wire [9:0] pad_pix_data;
+    wire       pad_res_ready;
+    wire [7:0] pad_scan_in;
+
     // Pads are listed along each edge in placement order. Supply pads
     // connect by global connection in the flow and carry no signal pins here.
 
@@ -61,12 +68,12 @@ module cardston (
 
     sg13g2_IOPadIn u_pad_pix_fval (
         .pad (pix_fval),
-        .p2c (core_pix_fval)
+        .p2c (pad_pix_fval)
     );
 
     sg13g2_IOPadIn u_pad_pix_lval (
         .pad (pix_lval),
-        .p2c (core_pix_lval)
+        .p2c (pad_pix_lval)
     );
 
     (* keep *)
@@ -74,27 +81,27 @@ module cardston (
 
     sg13g2_IOPadIn u_pad_pix_data_0 (
         .pad (pix_data[0]),
-        .p2c (core_pix_data[0])
+        .p2c (pad_pix_data[0])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_1 (
         .pad (pix_data[1]),
-        .p2c (core_pix_data[1])
+        .p2c (pad_pix_data[1])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_2 (
         .pad (pix_data[2]),
-        .p2c (core_pix_data[2])
+        .p2c (pad_pix_data[2])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_3 (
         .pad (pix_data[3]),
-        .p2c (core_pix_data[3])
+        .p2c (pad_pix_data[3])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_4 (
         .pad (pix_data[4]),
-        .p2c (core_pix_data[4])
+        .p2c (pad_pix_data[4])
     );
 
     (* keep *)
@@ -102,27 +109,27 @@ module cardston (
 
     sg13g2_IOPadIn u_pad_pix_data_5 (
         .pad (pix_data[5]),
-        .p2c (core_pix_data[5])
+        .p2c (pad_pix_data[5])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_6 (
         .pad (pix_data[6]),
-        .p2c (core_pix_data[6])
+        .p2c (pad_pix_data[6])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_7 (
         .pad (pix_data[7]),
-        .p2c (core_pix_data[7])
+        .p2c (pad_pix_data[7])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_8 (
         .pad (pix_data[8]),
-        .p2c (core_pix_data[8])
+        .p2c (pad_pix_data[8])
     );
 
     sg13g2_IOPadIn u_pad_pix_data_9 (
         .pad (pix_data[9]),
-        .p2c (core_pix_data[9])
+        .p2c (pad_pix_data[9])
     );
 
     // ------------------------------------------------------------------------
@@ -195,7 +202,7 @@ module cardston (
 
     sg13g2_IOPadIn u_pad_res_ready (
         .pad (res_ready),
-        .p2c (core_res_ready)
+        .p2c (pad_res_ready)
     );
 
     (* keep *)
@@ -223,7 +230,7 @@ module cardston (
 
     sg13g2_IOPadIn u_pad_rst_n (
         .pad (rst_n),
-        .p2c (core_rst_n)
+        .p2c (pad_rst_n)
     );
 
     (* keep *)
@@ -263,22 +270,22 @@ module cardston (
 
     sg13g2_IOPadIn u_pad_scan_in_0 (
         .pad (scan_in[0]),
-        .p2c (core_scan_in[0])
+        .p2c (pad_scan_in[0])
     );
 
     sg13g2_IOPadIn u_pad_scan_in_1 (
         .pad (scan_in[1]),
-        .p2c (core_scan_in[1])
+        .p2c (pad_scan_in[1])
     );
 
     sg13g2_IOPadIn u_pad_scan_in_2 (
         .pad (scan_in[2]),
-        .p2c (core_scan_in[2])
+        .p2c (pad_scan_in[2])
     );
 
     sg13g2_IOPadIn u_pad_scan_in_3 (
         .pad (scan_in[3]),
-        .p2c (core_scan_in[3])
+        .p2c (pad_scan_in[3])
     );
 
     (* keep *)
@@ -286,22 +293,22 @@ module cardston (
 
     sg13g2_IOPadIn u_pad_scan_in_4 (
         .pad (scan_in[4]),
-        .p2c (core_scan_in[4])
+        .p2c (pad_scan_in[4])
     );
 
     sg13g2_IOPadIn u_pad_scan_in_5 (
         .pad (scan_in[5]),
-        .p2c (core_scan_in[5])
+        .p2c (pad_scan_in[5])
     );
 
     sg13g2_IOPadIn u_pad_scan_in_6 (
         .pad (scan_in[6]),
-        .p2c (core_scan_in[6])
+        .p2c (pad_scan_in[6])
     );
 
     sg13g2_IOPadIn u_pad_scan_in_7 (
         .pad (scan_in[7]),
-        .p2c (core_scan_in[7])
+        .p2c (pad_scan_in[7])
     );
 
     (* keep *)
@@ -355,6 +362,21 @@ module cardston (
 
     (* keep *)
     sg13g2_IOPadIOVss u_pad_iovss_north_0 ();
+
+    // ------------------------------------------------------------------------
+    // Test-mode input delay
+    // ------------------------------------------------------------------------
+
+    // Inputs that feed registers beside their pads
+    test_input_delay #(
+        .WIDTH (22)
+    ) u_test_delay (
+        .data_in   ({pad_scan_in, pad_pix_data, pad_pix_lval, pad_pix_fval,
+                     pad_res_ready, pad_rst_n}),
+        .test_mode (core_test_mode),
+        .data_out  ({core_scan_in, core_pix_data, core_pix_lval, core_pix_fval,
+                     core_res_ready, core_rst_n})
+    );
 
     // ------------------------------------------------------------------------
     // Core

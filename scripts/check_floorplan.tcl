@@ -426,9 +426,9 @@ proc clock_group {iterm} {
     return ""
 }
 
-# A hop passes through buffers, delay cells and lockup latches, and the last
-# flop reaches its scan_out pad through the test-mode gate and the repeaters
-# of a long wire.
+# A hop passes through buffers, delay cells, lockup latches and the test
+# leg of a test-mode input delay, and the last flop reaches its scan_out pad
+# through the test-mode gate and the repeaters of a long wire.
 # Hold repair on a scan input can string a hundred delay cells in series,
 # so the search allows many buffer levels between two scan elements.
 proc scan_successor {net chain} {
@@ -450,7 +450,8 @@ proc scan_successor {net chain} {
                     }
                     continue
                 }
-                if {[regexp {^sg13g2_(buf_|dlygate|dllrq_|and2_)} $master]} {
+                if {[regexp {^sg13g2_(buf_|dlygate|dllrq_|and2_)} $master] ||
+                    ([string match sg13g2_mux2_* $master] && $pin eq "A1")} {
                     foreach term [$inst getITerms] {
                         if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
                             lappend next_nets [$term getNet]

@@ -37,6 +37,8 @@ HEADER = re.compile(r"chain (\d+) group (\d+) scan_in (\S+) scan_out (\S+) lengt
 # how many of them may stand in a row
 REPEATER = re.compile(r"sg13g2_(buf|dlygate4sd[123])_\d+$")
 REPEATER_DEPTH = 32
+# The test leg of a test-mode input delay, which shift selects
+TEST_DELAY_SELECT = re.compile(r"sg13g2_mux2_\d+$")
 
 # Logic levels searched back from a scan_out pad for the chain's last element
 OUTPUT_DEPTH = 8
@@ -173,7 +175,8 @@ def reaches(netlist, net, target):
                 if (name, pin) == target:
                     return True
                 instance = netlist.instances[name]
-                if pin == "A" and REPEATER.match(instance.cell):
+                if (pin == "A" and REPEATER.match(instance.cell)) or \
+                        (pin == "A1" and TEST_DELAY_SELECT.match(instance.cell)):
                     output = gate_sim.net_key(instance.pins.get("X", ""))
                     if output and output not in seen:
                         seen.add(output)

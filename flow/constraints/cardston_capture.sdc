@@ -72,8 +72,10 @@ set_load 10.0 [all_outputs]
 # Counted from the mean clock arrival at the registers instead (14fc2db
 # to ffea6aa), the minimum delays stood 2.9 ns after the pin edge, and
 # sign-off's sdc check failed them. An input that enters next to its
-# registers then needs the tree's insertion delay as hold delay, which
-# the hold repair of this mode gives it.
+# registers then needs the tree's insertion delay as hold delay. The
+# test-mode input delay at the chip top gives it to rst_n, the pixel
+# inputs, res_ready and scan_in, and the hold repair of this mode gives
+# the rest.
 set tester_budget [expr {0.4 * $test_period}]
 set other_inputs [get_ports {rst_n scan_en scan_in[*] pix_clk pix_fval pix_lval
                              pix_data[*] res_ready ring_clk ring_en ring_din}]

@@ -99,8 +99,8 @@ foreach chain {0 1 2 3 4 5 6 7} {
 # group's clock edge at the pad, as the specification's port limits do for
 # pads. Counted from the group's mean arrival at the registers instead
 # (14fc2db to ffea6aa), the minimum delays stood 1.6 ns after the pin
-# edge, and sign-off's sdc check failed them; the hold repair of this mode
-# gives such inputs the delay they need.
+# edge, and sign-off's sdc check failed them. The test-mode input delay at
+# the chip top gives these inputs the hold delay they need.
 set group_budget [expr {0.4 * 4.0 * $test_period}]
 
 # Pixel inputs, group 0

@@ -89,8 +89,8 @@ detailed_placement
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Port delays count from the mean clock arrival once the tree exists, so
-# the constraints are read again.
+# The constraints are read again with the tree built, so that they
+# propagate every clock through it.
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/cardston_func.sdc
 unset_case_analysis [get_ports scan_en]

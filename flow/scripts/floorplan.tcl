@@ -31,7 +31,23 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Synthesis buffers
 # ----------------------------------------------------------------------------
 
+# The delay cells of the test-mode input delays are buffers by function, so
+# they are held while the synthesis buffers go. Held cells get no supply
+# from global_connect later, so the hold is released again.
+set delay_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
+        lappend delay_cells $inst
+    }
+}
+foreach inst $delay_cells {
+    $inst setDoNotTouch 1
+}
 remove_buffers
+foreach inst $delay_cells {
+    $inst setDoNotTouch 0
+}
+puts "floorplan: [llength $delay_cells] test-mode delay cells kept"
 
 # ----------------------------------------------------------------------------
 # Pads and macros

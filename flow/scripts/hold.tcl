@@ -18,9 +18,10 @@ estimate_parasitics -placement
 
 # Functional, shift and capture mode each time paths that the others
 # don't: scan hops and the capture pulse across groups. Test-mode port
-# budgets count from the clock edge at the pad, so an input that enters
-# next to its registers misses hold by about the tree's insertion delay,
-# and is repaired like any other path.
+# budgets count from the clock edge at the pad, so an input needs about
+# the tree's insertion delay as hold delay in those modes. The chip top's
+# test-mode input delay gives most of it, on a leg that only test_mode
+# selects, and this repair gives the rest.
 
 # The reset bypass and scan_en are constant in functional mode, so only
 # capture mode sees their slew and gives them a buffer tree.

@@ -135,6 +135,19 @@ proc end_beside {sinks pad} {
 # Scan ports
 # ----------------------------------------------------------------------------
 
+# Each scan input reaches the core through its test-mode input delay, and
+# the chain starts at that delay's multiplexer, so that shift sees the delay.
+proc test_delay_output {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] &&
+            [[$iterm getMTerm] getName] eq "A0"} {
+            return [[$inst findITerm X] getNet]
+        }
+    }
+    error "scan_stitch: no test-mode input delay on [$net getName]"
+}
+
 proc port_pad {block port} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
@@ -187,7 +200,7 @@ for {set group 0} {$group < 4} {incr group} {
 
         set scan_in_pad  [port_pad $block "scan_in\[$chain\]"]
         set scan_out_pad [port_pad $block "scan_out\[$chain\]"]
-        set scan_in_net  [[$scan_in_pad findITerm p2c] getNet]
+        set scan_in_net  [test_delay_output [[$scan_in_pad findITerm p2c] getNet]]
         set loads {}
         foreach iterm [$scan_in_net getITerms] {
             if {[$iterm isInputSignal]} {

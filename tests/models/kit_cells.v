@@ -35,6 +35,15 @@ module sg13g2_mux2_2 (
 
 endmodule
 
+module sg13g2_dlygate4sd3_1 (
+    output wire X,
+    input  wire A
+);
+
+    assign X = A;
+
+endmodule
+
 module sg13g2_dlhq_1 (
     output reg  Q,
     input  wire D,
