@@ -214,6 +214,17 @@ proc inst_center {inst} {
                  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# A memory's pins lie along one edge, some hundred microns from its centre.
+proc sink_center {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+    }
+    return [inst_center [$iterm getInst]]
+}
+
 proc output_iterm {inst} {
     return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
 }
@@ -230,6 +241,13 @@ proc is_clock_gate {inst} {
     return [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]
 }
 
+# A memory's own input buffer (macro_buffers.tcl) ends a tree, so that a
+# rebuilt tree never joins two memories on one net.
+proc tree_buffer {inst} {
+    return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                  && ![string match macro_input* [$inst getName]]}]
+}
+
 # The tree below a net, down to the first register, gate or multiplexer:
 # {buffers dummy_loads sinks}. A dummy load is a buffer or inverter that
 # the tree builder left driving nothing.
@@ -242,7 +260,7 @@ proc tree_below {net} {
         set driven [expr {$out ne "" && [$out getNet] ne "NULL"}]
         if {[regexp {^sg13g2_(buf|inv)_} $master] && !$driven} {
             dict lappend found dummies $inst
-        } elseif {[string match sg13g2_buf_* $master] && $driven} {
+        } elseif {[tree_buffer $inst] && $driven} {
             dict lappend found buffers $inst
             dict for {kind items} [tree_below [$out getNet]] {
                 dict lappend found $kind {*}$items
@@ -373,11 +391,11 @@ proc flatten_below {top} {
 # branch_gate_lift levels above the registers, because the gate and its
 # own tree follow them. A cluster is a list of points {x y item}, where the
 # item is a sink pin or the index of a cluster of the level below.
-proc plan_levels {sinks levels} {
+proc plan_levels {sinks levels {reach ""}} {
     set registers {}
     set gates {}
     foreach iterm $sinks {
-        set point [list {*}[inst_center [$iterm getInst]] $iterm]
+        set point [list {*}[sink_center $iterm] $iterm]
         if {[is_clock_gate [$iterm getInst]]} {
             lappend gates $point
         } else {
@@ -388,9 +406,11 @@ proc plan_levels {sinks levels} {
         set registers $gates
         set gates {}
     }
+    if {$reach eq ""} {
+        set reach $::branch_reach
+    }
     set plan   {}
     set points $registers
-    set reach  $::branch_reach
     while {1} {
         set clusters [cluster_points $points $reach]
         lappend plan $clusters
