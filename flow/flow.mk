@@ -108,7 +108,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place
 # ----------------------------------------------------------------------------
 
 CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
-              $(FLOW_SCRIPTS)/reset_tree.tcl \
+              $(FLOW_SCRIPTS)/fanout_trees.tcl \
               flow/constraints/cardston_func.sdc
 
 $(FLOW_STAMPS)/cts: $(CTS_INPUTS) FORCE

@@ -78,11 +78,11 @@ estimate_parasitics -placement
 report_groups [group_stats [group_members] clk] placed
 
 # ----------------------------------------------------------------------------
-# Reset trees
+# Fanout trees
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_ROOT)/flow/scripts/reset_tree.tcl
-puts "cts: [build_reset_trees] reset trees built"
+source $::env(FLOW_ROOT)/flow/scripts/fanout_trees.tcl
+puts "cts: [build_fanout_trees] fanout trees built"
 detailed_placement
 
 # ----------------------------------------------------------------------------
