@@ -583,24 +583,78 @@ and the stage stops if any such net is left. On the run of 2026-12-25
 levels each, and ``make check-clocks`` on the tree database still passed
 every insertion and skew limit.
 
-8.5  Reset trees
-----------------
+8.5  Fanout trees
+-----------------
 
 The synchronized core reset reaches 9,916 register resets, and in the
-test modes ``rst_n`` reaches them through the same net. Placement's
-repair_design buffers such a net for fanout alone; on the ECO route of
-the routed database of 71d8b27 its path to a decoder register ran through
-eleven buffers, nine of them ``sg13g2_buf_1`` in series, and recovery
-missed by 0.67 ns on 307 registers. The clock stage therefore rebuilds
-each net whose buffer tree reaches at least 64 register resets (nine in
-ten of its sinks) as a tree of cluster levels: registers in clusters of
-at most eight within 60 um, ``sg13g2_buf_8`` at each level, and a
-``sg13g2_buf_16`` beside the root gate driving the top level. The tree is
-built in the database itself, since insert_buffer estimates the whole
-net again at each call. Five nets qualify: the core, clock-control,
-result and ring resets and the pixel capture's write reset. On the
-global route of that run the core reset reaches its registers 4.4 ns
-after the synchronizer's clock pin, and recovery holds +3.2 ns.
+test modes ``rst_n`` reaches them through the same net. Placement
+buffers such a net for fanout alone, as a chain of ``sg13g2_buf_1`` in
+which each buffer splits off a few loads and drives the next. On the ECO
+route of the routed database of 71d8b27 the core reset's path to a
+decoder register ran through eleven buffers, nine of them in series, and
+recovery missed by 0.67 ns on 307 registers. Data nets have the same
+shape. On the tree database of run C of 2026-12-25 ("Fanout, reset trees
+and the ECO touch-up") each GRID and TILE collar's data register reached
+the 64 BIST data pins of its memory through eight to ten buffers in
+series, and at sign-off GRID1's last eight pins missed setup by
+0.149 ns.
+
+The chains come from the repair that timing-driven global placement
+keeps: on run C's placement 3,939 of the 4,078 buffers on the nets
+rebuilt below are its ``place`` buffers. Placement's own repair_design,
+run on a copy of that placement with those nets unbuffered, still left
+62 of the 163 nets chained, so the nets are rebuilt after the clock tree
+instead.
+
+The clock stage therefore rebuilds every net that meets all of the rules
+below as a tree of cluster levels.
+
+* A standard cell other than a buffer drives it. Nets from a pad
+  (``scan_en``, ``test_mode``, ``rst_n``) or a memory keep their
+  buffering, and so does a tree with a port on one of its nets.
+* Its buffer tree reaches at least 32 pins.
+* The tree has at least two buffers more in series than the tree that
+  would replace it, which consists of its cluster levels and a driver.
+
+The sinks are clustered in eights within 120 um, a memory pin at its own
+position. A ``sg13g2_buf_2`` drives each cluster, a ``sg13g2_buf_8``
+each cluster of the level above, and a ``sg13g2_buf_16`` beside the root
+drives the top level. The loads that the root drives itself stay on it,
+because setup repair may have placed a critical one there. A memory's own
+input buffer (section 4.2) ends a tree. The trees are built in the
+database itself, since insert_buffer estimates the whole net again at
+each call, and the stage stops if any net still meets the rules.
+
+The thresholds come from the tree database of run C. Of its 553 buffered
+nets with 16 to 31 pins, 7 were two or more buffers deeper than a tree of
+eights, so chains are rare below 32 pins. With 32 pins or more, 132 nets
+were one buffer deeper than their rebuilt tree. Rebuilt, they gained
+0.91 ns of tree delay on average, but 13 of them lost more than 0.05 ns
+of setup slack, because a critical pin early in the chain came later in
+the balanced tree, and their buffers took another 15,800 um2. The 160
+nets two or more buffers deeper gained 1.3 to 7.2 ns on average by depth,
+and 7 of them lost slack.
+
+The rules applied to a copy of run C's tree database give the results
+below (slow corner, placement estimates, after legalization). The tree
+delay is the latest sink arrival after the root pin's. Of the 160 nets
+rebuilt, 8 lost more than 0.05 ns of slack, to +0.750 ns at the least.
+
+================================================  ==============  ==============
+Figure                                            Before          After
+================================================  ==============  ==============
+mean tree delay of the 160 nets                   2.55 ns         0.81 ns
+GRID1 collar tree, buffers in series and delay    10, 8.12 ns     2, 0.75 ns
+GRID1 ``A_BIST_DIN[63]`` setup slack              +0.228 ns       +7.501 ns
+worst BIST data slack of GRID and TILE memories   +0.228 ns       +7.452 ns
+standard cell area                                1,804,914 um2   1,826,041 um2
+================================================  ==============  ==============
+
+The five reset nets of run C qualify in the same way on its placement.
+Recovery with ideal clocks and placement estimates rose from +1.260 ns
+to +4.542 ns there, against +4.548 ns with the earlier reset-only trees
+of eight-times buffers in clusters within 60 um. Finding and building
+the trees took 54 s on that placement (163 nets).
 
 8.6  Repair of constant nets
 ----------------------------
