@@ -5,9 +5,10 @@
 FINDER_BUILD := build/unit/finder
 FINDER_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FINDER_RTL   := rtl/finder.v rtl/tile_store_port.v rtl/finder_runs.v \
-                rtl/finder_slots.v rtl/finder_geometry.v rtl/finder_divider.v
+                rtl/finder_slots.v rtl/finder_geometry.v rtl/finder_divider.v \
+                rtl/clock_gate.v
 FINDER_BENCH := tests/unit/finder/finder_tb.v rtl/sram_512x64.v rtl/sram_256x48.v \
-                rtl/clock_gate.v tests/models/kit_cells.v \
+                tests/models/kit_cells.v \
                 $(FINDER_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(FINDER_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                 $(FINDER_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -25,7 +26,8 @@ unit-finder:
 
 synth-finder:
 	mkdir -p $(FINDER_BUILD)
-	yosys -q -l $(FINDER_BUILD)/synth.log -p "read_verilog $(FINDER_RTL); \
+	yosys -q -l $(FINDER_BUILD)/synth.log -p "read_liberty -lib $(FINDER_LIB); \
+	    read_verilog $(FINDER_RTL); \
 	    hierarchy -top finder; synth -flatten -top finder; \
 	    dfflibmap -liberty $(FINDER_LIB); abc -D 8695 -liberty $(FINDER_LIB); \
 	    opt_clean; stat -liberty $(FINDER_LIB); write_verilog -noattr $(FINDER_BUILD)/finder_netlist.v"

@@ -35,7 +35,7 @@ W_MIN = 1 << 11
 TRUNCATED_MAX = (1 << 16) - 1
 
 # Cycles from a module leaving the issue stage to its grid write
-ISSUE_TO_WRITE = 7
+ISSUE_TO_WRITE = 8
 
 Coefficients = namedtuple(
     "Coefficients",

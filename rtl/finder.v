@@ -284,6 +284,7 @@ module finder (
     tile_store_port u_tile_store_port (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .next_write       (s1_valid),
         .write_valid      (s2_valid),
         .write_x          (s2_x),

@@ -581,6 +581,8 @@ module perspective_sampler #(
     reg         load_target1;
     reg         load_pending2;
     reg         load_target2;
+    reg         load_pending3;
+    reg         load_target3;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -588,11 +590,15 @@ module perspective_sampler #(
             load_target1 <= 1'b0;
             load_pending2 <= 1'b0;
             load_target2 <= 1'b0;
+            load_pending3 <= 1'b0;
+            load_target3 <= 1'b0;
         end else begin
             load_pending1 <= fetch_accepted;
             load_target1 <= issue_target;
             load_pending2 <= load_pending1;
             load_target2 <= load_target1;
+            load_pending3 <= load_pending2;
+            load_target3 <= load_target2;
         end
     end
 
@@ -603,14 +609,14 @@ module perspective_sampler #(
 
     clock_gate u_region_gate0 (
         .clk         (clk),
-        .enable      (load_pending2 & tile_data_valid & !load_target2),
+        .enable      (load_pending3 & tile_data_valid & !load_target3),
         .test_enable (scan_en),
         .gated_clock (region_clock0)
     );
 
     clock_gate u_region_gate1 (
         .clk         (clk),
-        .enable      (load_pending2 & tile_data_valid & load_target2),
+        .enable      (load_pending3 & tile_data_valid & load_target3),
         .test_enable (scan_en),
         .gated_clock (region_clock1)
     );

@@ -28,7 +28,7 @@ module sampler_interpolator (
     // Wait for the region
     // ------------------------------------------------------------------------
 
-    // Three stages cover the issue-to-load time of the tile fetch, so the
+    // Four stages cover the issue-to-load time of the tile fetch, so the
     // select stage reads the region register after its load.
     localparam WIDTH = 27;
 
@@ -36,6 +36,7 @@ module sampler_interpolator (
     reg  [WIDTH-1:0] wait1;
     reg  [WIDTH-1:0] wait2;
     reg  [WIDTH-1:0] wait3;
+    reg  [WIDTH-1:0] wait4;
 
     assign in_word = {in_valid, in_target, in_offset_x, in_offset_y,
                       in_fraction_x, in_fraction_y, in_row, in_column};
@@ -45,10 +46,12 @@ module sampler_interpolator (
             wait1 <= {WIDTH{1'b0}};
             wait2 <= {WIDTH{1'b0}};
             wait3 <= {WIDTH{1'b0}};
+            wait4 <= {WIDTH{1'b0}};
         end else begin
             wait1 <= in_word;
             wait2 <= wait1;
             wait3 <= wait2;
+            wait4 <= wait3;
         end
     end
 
@@ -56,9 +59,9 @@ module sampler_interpolator (
     wire [2:0]  wait_offset_x;
     wire [1:0]  wait_offset_y;
 
-    assign wait_target = wait2[25];
-    assign wait_offset_x = wait2[24:22];
-    assign wait_offset_y = wait2[21:20];
+    assign wait_target = wait3[25];
+    assign wait_offset_x = wait3[24:22];
+    assign wait_offset_y = wait3[21:20];
 
     // The row and column choices are decoded one stage early, so every
     // select line of the pixel multiplexer comes straight from a register.
@@ -91,8 +94,8 @@ module sampler_interpolator (
     wire [5:0]  select_row;
     wire [5:0]  select_column;
 
-    assign select_valid = wait3[26];
-    assign {select_fraction_x, select_fraction_y, select_row, select_column} = wait3[19:0];
+    assign select_valid = wait4[26];
+    assign {select_fraction_x, select_fraction_y, select_row, select_column} = wait4[19:0];
 
     // ------------------------------------------------------------------------
     // Select the 2 x 2 pixels

@@ -5,6 +5,7 @@
 module tile_store_port (
     input  wire           clk,
     input  wire           rst_n,
+    input  wire           scan_en,
 
     // pixel writes
     input  wire           next_write,
@@ -61,8 +62,6 @@ module tile_store_port (
     reg        read_valid;
     reg [4:0]  read_x;
     reg [5:0]  read_y;
-    reg        parity_x;
-    reg        parity_y;
 
     assign tile_accept = tile_request & ~next_write;
 
@@ -80,15 +79,27 @@ module tile_store_port (
         end
     end
 
+    reg        output_valid;
+    reg        output_parity_x;
+    reg        output_parity_y;
+    reg        parity_x;
+    reg        parity_y;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            output_valid <= 1'b0;
+            output_parity_x <= 1'b0;
+            output_parity_y <= 1'b0;
             tile_data_valid <= 1'b0;
             parity_x <= 1'b0;
             parity_y <= 1'b0;
         end else begin
-            tile_data_valid <= read_valid;
-            parity_x <= read_x[0];
-            parity_y <= read_y[0];
+            output_valid <= read_valid;
+            output_parity_x <= read_x[0];
+            output_parity_y <= read_y[0];
+            tile_data_valid <= output_valid;
+            parity_x <= output_parity_x;
+            parity_y <= output_parity_y;
         end
     end
 
@@ -167,6 +178,40 @@ module tile_store_port (
     assign tile3_write_mask = write_lane;
 
     // ------------------------------------------------------------------------
+    // Bank output registers
+    // ------------------------------------------------------------------------
+
+    // The bank outputs are registered beside the banks, ahead of the
+    // crossbar, because the macro access leaves too little of the cycle
+    // for the wire to the sampler's region registers.
+    wire        bank_data_clock;
+    reg  [63:0] bank_data0;
+    reg  [63:0] bank_data1;
+    reg  [63:0] bank_data2;
+    reg  [63:0] bank_data3;
+
+    clock_gate u_bank_data_gate (
+        .clk         (clk),
+        .enable      (output_valid),
+        .test_enable (scan_en),
+        .gated_clock (bank_data_clock)
+    );
+
+    always @(posedge bank_data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_data0 <= 64'd0;
+            bank_data1 <= 64'd0;
+            bank_data2 <= 64'd0;
+            bank_data3 <= 64'd0;
+        end else begin
+            bank_data0 <= tile0_read_data;
+            bank_data1 <= tile1_read_data;
+            bank_data2 <= tile2_read_data;
+            bank_data3 <= tile3_read_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Crossbar
     // ------------------------------------------------------------------------
 
@@ -182,10 +227,10 @@ module tile_store_port (
     wire [63:0] odd_row_left;
     wire [63:0] odd_row_right;
 
-    assign even_row_left  = parity_x ? tile1_read_data : tile0_read_data;
-    assign even_row_right = parity_x ? tile0_read_data : tile1_read_data;
-    assign odd_row_left   = parity_x ? tile3_read_data : tile2_read_data;
-    assign odd_row_right  = parity_x ? tile2_read_data : tile3_read_data;
+    assign even_row_left  = parity_x ? bank_data1 : bank_data0;
+    assign even_row_right = parity_x ? bank_data0 : bank_data1;
+    assign odd_row_left   = parity_x ? bank_data3 : bank_data2;
+    assign odd_row_right  = parity_x ? bank_data2 : bank_data3;
 
     assign top_left     = parity_y ? odd_row_left : even_row_left;
     assign top_right    = parity_y ? odd_row_right : even_row_right;

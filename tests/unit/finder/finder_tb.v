@@ -272,9 +272,9 @@ module finder_tb;
     // ------------------------------------------------------------------------
 
     reg          compare_tiles;
-    reg  [1:0]   issued;
-    reg  [11:0]  issued_block [0:1];
-    reg  [1:0]   issued_compare;
+    reg  [2:0]   issued;
+    reg  [11:0]  issued_block [0:2];
+    reg  [2:0]   issued_compare;
     integer      tile_errors;
     integer      tile_reads;
     integer      order_errors;
@@ -282,12 +282,12 @@ module finder_tb;
 
     always @(posedge clk) begin
         if (rst_n) begin
-            if ((tile_data_valid !== issued[1])) begin
+            if ((tile_data_valid !== issued[2])) begin
                 order_errors = order_errors + 1;
             end
-            if (issued[1] && issued_compare[1]) begin
+            if (issued[2] && issued_compare[2]) begin
                 tile_reads = tile_reads + 1;
-                if (((tile_data ^ tile_expect[2 * issued_block[1]]) & tile_expect[2 * issued_block[1] + 1]) !== 256'd0) begin
+                if (((tile_data ^ tile_expect[2 * issued_block[2]]) & tile_expect[2 * issued_block[2] + 1]) !== 256'd0) begin
                     tile_errors = tile_errors + 1;
                 end
             end
@@ -297,6 +297,9 @@ module finder_tb;
             if (|tile_write) begin
                 pixel_writes = pixel_writes + 1;
             end
+            issued[2] <= issued[1];
+            issued_block[2] <= issued_block[1];
+            issued_compare[2] <= issued_compare[1];
             issued[1] <= issued[0];
             issued_block[1] <= issued_block[0];
             issued_compare[1] <= issued_compare[0];
@@ -326,11 +329,14 @@ module finder_tb;
                         @(negedge clk);
                         #1;
                     end
-                    @(negedge clk);
-                    tile_request = 1'b0;
-                    if ($unsigned($random(seed)) % 4 == 0) @(negedge clk);
+                    if ($unsigned($random(seed)) % 4 == 0) begin
+                        @(negedge clk);
+                        tile_request = 1'b0;
+                    end
                 end
             end
+            @(negedge clk);
+            tile_request = 1'b0;
             repeat (4) @(negedge clk);
             compare_tiles = 1'b0;
             check(tile_reads == 31 * 63 && tile_errors == 0, "tile regions against the model");
@@ -366,8 +372,8 @@ module finder_tb;
         tile_reads = 0;
         order_errors = 0;
         pixel_writes = 0;
-        issued = 2'd0;
-        issued_compare = 2'd0;
+        issued = 3'd0;
+        issued_compare = 3'd0;
         compare_tiles = 1'b0;
         background_requests = 1'b0;
         rst_n = 1'b0;
@@ -426,7 +432,7 @@ module finder_tb;
         check_results;
         order_errors = 0;
         read_tiles(127, 127);
-        check(order_errors == 0, "tile data exactly two cycles after accept");
+        check(order_errors == 0, "tile data exactly three cycles after accept");
 
         // window ownership
         load_case(1);

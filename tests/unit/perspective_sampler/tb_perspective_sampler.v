@@ -108,6 +108,9 @@ module tb_perspective_sampler;
     reg          fetch1_valid = 1'b0;
     reg  [4:0]   fetch1_x;
     reg  [5:0]   fetch1_y;
+    reg          fetch2_valid = 1'b0;
+    reg  [4:0]   fetch2_x;
+    reg  [5:0]   fetch2_y;
     integer      r;
     integer      c;
 
@@ -125,11 +128,14 @@ module tb_perspective_sampler;
         fetch1_valid <= tile_request && tile_accept;
         fetch1_x <= tile_block_x;
         fetch1_y <= tile_block_y;
-        tile_data_valid <= fetch1_valid;
+        fetch2_valid <= fetch1_valid;
+        fetch2_x <= fetch1_x;
+        fetch2_y <= fetch1_y;
+        tile_data_valid <= fetch2_valid;
         for (r = 0; r < 4; r = r + 1) begin
             for (c = 0; c < 8; c = c + 1) begin
-                tile_data[8*(8*r+c) +: 8] <= fetch1_valid ?
-                    pixels[16384*sampling_case + 128*(2*fetch1_y + r) + 4*fetch1_x + c] : 8'd0;
+                tile_data[8*(8*r+c) +: 8] <= fetch2_valid ?
+                    pixels[16384*sampling_case + 128*(2*fetch2_y + r) + 4*fetch2_x + c] : 8'd0;
             end
         end
         if (tile_request && !sampler_busy) begin
