@@ -176,13 +176,18 @@ Port                     Dir    Width   Meaning
 ``tile_block_x``         in     5       block column of the top-left block, 0 to 30
 ``tile_block_y``         in     6       block row of the top-left block, 0 to 62
 ``tile_accept``          out    1       the request of this cycle is taken
-``tile_data_valid``      out    1       high exactly two cycles after an accepted request
+``tile_data_valid``      out    1       high exactly three cycles after an accepted request
 ``tile_data``            out    256     pixel (row r, column c) at bits [8*(8r+c) +: 8]
 ``sampler_busy``         in     1       the sampler is reading the stored window
 =======================  =====  ======  ==============================================
 
 ``tile_accept`` is a function of the finder's registered state and of
 ``tile_request`` only. The finder's own accesses take priority.
+
+``tile_data`` is driven from registers through the finder's crossbar.
+The bank outputs are registered beside the banks, ahead of the
+crossbar, because a TILE macro's access at the slow corner leaves too
+little of the cycle for the wire across the die to the sampler.
 
 4.4  Grid buffers (sampler to codeword reader)
 ----------------------------------------------

@@ -352,6 +352,13 @@ that the same check built from 4bc4b63, the commit before the change.
 They took 47.4 s and 56.2 s, so the new locator makes the bench faster,
 but it stays above 40 s on this machine.
 
+At 367e6f6, where the finder registers the tile bank outputs and the
+sampler waits three cycles for a region, the same check passed 17 of 17
+items. Every sample_cycles figure is one cycle higher than in the table
+above: 1,641 in workload, 1,641, 1,641 and 1,658 at 0, 30 and 45
+degrees in sampler, and 450 at 60 degrees. locator_latency stays 29 and
+pixel_interval 2.
+
 The mutant check (``--only lock,design,bench,mutants``, 50 minutes with
 four threads) was run at commit 3a25f6e, before 9fc4488 and 71ae34a
 (section 6). It caught 27 of its 30 drawn mutants (90%) and 17 of the 20
@@ -461,7 +468,7 @@ leaves open around a reset of the result side alone (section 5 of the
 result port). The entries' reset pins can be observed only through the
 scan chains, which the RTL bench does not have.
 
-Note that a 57 x 57 symbol at 45 degrees takes 1,657 cycles, above the
+Note that a 57 x 57 symbol at 45 degrees takes 1,658 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
 degrees. The model gives the same counts.
 

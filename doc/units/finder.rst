@@ -48,7 +48,7 @@ Port                     Dir    Width  Meaning
 ``tile_block_x``         in     5      top-left block column
 ``tile_block_y``         in     6      top-left block row
 ``tile_accept``          out    1      the request of this cycle is taken
-``tile_data_valid``      out    1      two cycles after an accepted request
+``tile_data_valid``      out    1      three cycles after an accepted request
 ``tile_data``            out    256    8 x 4 region
 ``tile0_*``              both   \-     TILE0 functional port, likewise TILE1 to TILE3
 ``col_*``                both   \-     COL functional port
@@ -117,14 +117,17 @@ contents.
 --------------
 
 A request names the top-left block (bx, by) of an 8 x 4 region. Pixel
-(r, c) of the region is byte 4 (r mod 2) + (c mod 4) of block
-(bx + c div 4, by + r div 2) and appears at ``tile_data`` bits
-[8 (8r + c) +: 8]. Block coordinates wrap at 32 columns and 64 rows.
-The four blocks lie in the four banks, so one read of each bank returns
-the region. The request is registered, the banks are read in the next
-cycle and ``tile_data`` is driven from the bank outputs through the
-crossbar in the cycle after, together with ``tile_data_valid``. The
-sampler registers it.
+(r, c) of the region is byte 4 (r mod 2) + (c mod 4) of block (bx + c
+div 4, by + r div 2) and appears at ``tile_data`` bits [8 (8r + c) +:
+8]. Block coordinates wrap at 32 columns and 64 rows. The four blocks
+lie in the four banks, so one read of each bank returns the region. The
+request is registered and the banks are read in the next cycle. In the
+cycle after, the four bank outputs are registered beside the banks on a
+gated clock, and ``tile_data`` is then driven from these registers
+through the crossbar, together with ``tile_data_valid``. The sampler
+registers it. The bank output registers keep the macro's access time
+(6.83 ns of the period at the slow corner) and the wire across the die
+to the sampler in different cycles.
 
 ``tile_accept`` is ``tile_request`` and not a pixel in the finder's
 input stage, which writes a bank in the following cycle. At most one
@@ -341,28 +344,43 @@ model (four QR windows turned by 0 to 30 degrees, two Data Matrix
 windows, one 96 x 80 QR window turned by 60 degrees and one blank 64 x
 48 window) with random gaps of two to four cycles between pixels, and
 compares RESULT, CORNER0 to CORNER3 and every region of the read port
-with the model. It also checks that a frame sent while not armed is not
-stored, that a stored window blocks arming until it is released and the
-sampler is idle, that a short frame sets SHORT and rearms, that pixel
-writes refuse sampler requests, and that ``tile_data_valid`` follows an
-accepted request by exactly two cycles. Before writing the cases, the
-generator holds the model's results to the drawn symbols: symbology,
-module count and every corner within 1.5 modules.
+with the model. The regions are read with requests in consecutive cycles
+and with random idle cycles between them. It also checks that a frame
+sent while not armed is not stored, that a stored window blocks arming
+until it is released and the sampler is idle, that a short frame sets
+SHORT and rearms, that pixel writes refuse sampler requests, and that
+``tile_data_valid`` follows an accepted request by exactly three cycles.
+Before writing the cases, the generator holds the model's results to the
+drawn symbols: symbology, module count and every corner within 1.5
+modules.
 
-Two altered copies of the RTL were run on the same bench and failed as
-expected. With the multiplier steps cut to two cycles, 25 of the 77
-checks fail, and with the leg terms taken before the picked centres
-follow a swap, 2 fail.
+Altered copies of the RTL were run on the bench and failed as
+expected. The results are given in the table below. The last two rows
+were run on the bench with consecutive region reads. With requests at
+least two cycles apart, as the bench issued them before, the crossbar
+select alteration passes every check.
 
-Synthesis with the slow library (``make synth-finder``) gives about
-11,500 cells, far above the plan's 4,500, with about 1,620 flip-flops.
-Register-to-register paths were timed with the slow library after
-fanout repair without wires, with 250 ps uncertainty and 5% derate. The
-worst slack is +2.63 ns (the row hit queue count). The plain repair
-leaves some nets of high fanout unbuffered, and with every net buffered
-to a fanout of 16 (``repair_design -pre_placement``) the worst slack is
-+3.60 ns. The worst slack of the former critical groups is given below,
-before and after the geometry multiplier was pipelined.
+===============================================================  ==============
+Alteration                                                       Failed checks
+===============================================================  ==============
+Multiplier steps cut to two cycles                               25 of 77
+Leg terms taken before the picked centres follow a swap          2 of 77
+Read port without the bank output registers (two cycles)         11 of 77
+Crossbar select taken from the request register, a stage early   9 of 77
+===============================================================  ==============
+
+Synthesis with the slow library (``make synth-finder``) gives 11,800
+cells, far above the plan's 4,500, with 1,880 flip-flops and one clock
+gate. The bank output registers and their valid and parity stages
+account for 259 of the flip-flops (11,526 cells and 1,621 flip-flops
+without them). Before they were added, register-to-register paths were
+timed with the slow library after fanout repair without wires, with 250
+ps uncertainty and 5% derate, and that timing has not been repeated
+since. The worst slack was +2.63 ns (the row hit queue count). The plain
+repair leaves some nets of high fanout unbuffered, and with every net
+buffered to a fanout of 16 (``repair_design -pre_placement``) the worst
+slack was +3.60 ns. The worst slack of the former critical groups is
+given below, before and after the geometry multiplier was pipelined.
 
 =================================  ========  ========
 Endpoint group                     Before    After
@@ -375,6 +393,10 @@ divider shifter                    +1.94     +4.21
 row hit queue entries              +2.51     +5.38
 =================================  ========  ========
 
-The ``tile_data`` path from the banks through the crossbar
-to the sampler's registers is an interface path and has not been timed
-against the sampler.
+In the sign-off timing of run C (run record "Fanout, reset trees and
+the ECO touch-up", section 6), 77 endpoints missed setup on paths from
+a TILE macro's read data through the crossbar into the sampler's region
+registers, the worst by -0.560 ns (func mode, slow corner). Those paths
+now end at the bank output registers, and the crossbar and the wire to
+the sampler start from them. Neither part has been timed in a placed
+design since.

@@ -61,7 +61,7 @@ Port                       Dir    Width   Meaning
 ``tile_block_x``           out    5       block column of the region, registered
 ``tile_block_y``           out    6       block row of the region, registered
 ``tile_accept``            in     1       the finder takes the request this cycle
-``tile_data_valid``        in     1       region data of the request two cycles back
+``tile_data_valid``        in     1       region data of the request three cycles back
 ``tile_data``              in     256     pixel (row r, column c) at [8 (8 r + c) +: 8]
 ``sampler_busy``           out    1       STATUS.SETUP_BUSY, QUEUED or SAMPLING_BUSY
 ``grid_free``              in     1       the reader has a free grid buffer
@@ -75,7 +75,7 @@ Port                       Dir    Width   Meaning
 =========================  =====  ======  ================================================
 
 Every output except ``reg_read_data`` is driven from a register. The sampler tracks its own
-requests and loads a region two cycles after acceptance, only when
+requests and loads a region three cycles after acceptance, only when
 ``tile_data_valid`` is high in that cycle.
 
 3  Operation
@@ -275,8 +275,8 @@ no correctness, because the planner tests the real positions and
 fetches again.
 
 A request leaves from the issue stage, one cycle after the planner's
-decision, and its data is loaded into the register two cycles after it
-is accepted. While ``tile_accept`` is low the issue stage and the
+decision, and its data is loaded into the register three cycles after
+it is accepted. While ``tile_accept`` is low the issue stage and the
 planner hold, and the modules in the position pipeline stop one cycle
 later through a skid register. The finder has priority on the port, but
 it is idle while ``sampler_busy`` is high, so a refused request only
@@ -305,29 +305,29 @@ The path of one module is given in the table below, in cycles after the
 generator issues it. Every stage is one register. Only the planner and
 the stages before it can be held.
 
-=====  ===============  =========================================================
-Cycle  Stage            Work
-=====  ===============  =========================================================
-0      generator        (X, Y, W) of the module, issue
-1      leading one      clamp W, normalizing shift s
-2      normalize        shifts of W, X and Y
-3      table            reciprocal table lookup, correction products
-4      reciprocal       R
-5      product          partial products of Xt R and Yt R
-6      position         x, y
-7      planner          region tests, fetch decision
-8      issue            tile request
-9, 10  tile wait        region data on ``tile_data`` in cycle 10, loaded at its end
-11     select           2 x 2 pixels and weights
-12     lerp             top and bottom
-13     sample           sample
-14     gather           grid word
-15     write            ``grid_write`` asserted
-=====  ===============  =========================================================
+=========  ===============  =========================================================
+Cycle      Stage            Work
+=========  ===============  =========================================================
+0          generator        (X, Y, W) of the module, issue
+1          leading one      clamp W, normalizing shift s
+2          normalize        shifts of W, X and Y
+3          table            reciprocal table lookup, correction products
+4          reciprocal       R
+5          product          partial products of Xt R and Yt R
+6          position         x, y
+7          planner          region tests, fetch decision
+8          issue            tile request
+9 to 11    tile wait        region data on ``tile_data`` in cycle 11, loaded at its end
+12         select           2 x 2 pixels and weights
+13         lerp             top and bottom
+14         sample           sample
+15         gather           grid word
+16         write            ``grid_write`` asserted
+=========  ===============  =========================================================
 
 sample_cycles counts the cycles from the first issue of a symbol to its
 last grid write, both included. Without stalls it is ceil(N^2 / LANES)
-+ 15, so 1,640 for N = 57 and two lanes, one cycle more when the last
++ 16, so 1,641 for N = 57 and two lanes, one cycle more when the last
 group completes two words. A stall is a cycle in which the
 planner holds back a module. The specification's limit for a 57 x 57
 symbol with two lanes is 1,650 cycles.
@@ -360,7 +360,7 @@ turned square with mild perspective.
 ===============
 
 The unit testbench drives the register port as the host does, models
-the tile-store port with its two-cycle latency and checks every grid
+the tile-store port with its three-cycle latency and checks every grid
 write, in order, against the reference model. It is run by ``make
 unit-perspective_sampler`` with Icarus Verilog, once for each LANES value
 from 1 to 4, over 13 symbols in one run. The symbols are 57 x 57 at 0,
@@ -393,27 +393,29 @@ model's.
 =======  =========  =============  ======
 Angle    Transpose  sample_cycles  Stalls
 =======  =========  =============  ======
-0        no         1,660          20
-15       no         1,640          0
-30       no         1,641          1
-45       no         1,668          28
-60       yes        1,640          0
-90       yes        1,647          7
-270      yes        1,646          6
+0        no         1,661          20
+15       no         1,641          0
+30       no         1,642          1
+45       no         1,669          28
+60       yes        1,641          0
+90       yes        1,648          7
+270      yes        1,647          6
 =======  =========  =============  ======
 
-The workload angle of 15 degrees meets the limit with 10 cycles to
-spare. The worst case over 0, 30 and 45 degrees is 1,668 cycles at
+The workload angle of 15 degrees meets the limit with 9 cycles to
+spare. The worst case over 0, 30 and 45 degrees is 1,669 cycles at
 45 degrees, where the two modules of a cycle often span more than the
 four rows of a region. With other lane counts the 57 x 57 symbols take
-3,264 cycles at one lane, 1,193 to 1,664 at three and 1,281 to 1,653 at
+3,265 cycles at one lane, 1,194 to 1,665 at three and 1,282 to 1,654 at
 four, because three and four modules a cycle more often need two
 regions.
 
-The bench was seen to fail on four altered copies of the RTL, listed
-in the table below. The last two were run at two lanes, and their
+The bench was seen to fail on five altered copies of the RTL, listed
+in the table below. The last three were run at two lanes, and their
 figure counts every error line of the bench, mismatching words and
-cycle counts together.
+cycle counts together. The last one is the sampler as it was before
+the finder registered the bank outputs, which loads the region one
+cycle before the data arrives.
 
 =============================================================  =====================
 Alteration                                                     Result
@@ -422,6 +424,7 @@ Interpolation rounding constant 127 instead of 128             832 mismatching w
 Planner accepts a neighbourhood one column past the region     1,245 mismatching words
 Planner ignores the precomputed fit in the new region          214 errors
 Divider never sets the overflow flag                           149 errors
+Region loaded two cycles after acceptance                      5,033 errors
 =============================================================  =====================
 
 8  Implementation
@@ -439,18 +442,24 @@ model, so the figures are estimates. The first placement of the whole
 chip cost about 2 to 2.5 ns of wire delay on the planner's paths, so
 every register path of the unit must keep at least 2.0 ns of slack
 after buffering. The figures of the synthesized unit are given in the
-table below.
+table below. The planner clock gate's enable slack was measured before
+the region wait grew to three cycles and was not measured again, since
+``timing.tcl`` does not report it.
 
 =================================  ==================
 Figure                             Value
 =================================  ==================
-Cells after synthesis              26,015
-Flip-flops                         3,671
+Cells after synthesis              26,047
+Flip-flops                         3,725
 Clock gates                        5
-Cell area after buffering          409,800 um2
-Worst setup slack, buffered        +2.07 ns
+Cell area after buffering          411,827 um2
+Worst setup slack, buffered        +2.16 ns
 Planner clock gate enable slack    +4.31 ns
 =================================  ==================
+
+The three-cycle region wait adds 54 flip-flops to the 3,671 that the
+same synthesis gives for the two-cycle wait. They are the third load
+stage and one more wait stage in each interpolator.
 
 Sizing finds no path below its 1 ns target, so the buffered figures are
 final. The clock gate of the planner data is checked against an ideal

@@ -53,7 +53,7 @@ latest measured figure and the run that made it.
 | Core clock | 8.695 ns (115 MHz) | not met: func setup -1.421 ns on 103 endpoints (memory reads into the sampler, test-mode inputs whose capture-mode hold delay breaks their functional budget, BIST data chains) and rst_n recovery -1.731 ns, by sign-off on the revised RTL with reset trees, routed and repaired by the ECO stage; shift met, capture hold -0.025 ns on one endpoint; run A without reset trees read -0.739 ns, recovery -0.557 ns; -4.24 ns at 8ca4931 | runs/2026-12-25-fanout-reset-eco.rst (runs A and C); runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
-| Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,640 | bench `+test=workload` |
+| Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,641 (three-cycle tile read) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 on the revised RTL (survivors 21, 22, 93; 30 caught by the second bist_fault run) | `make mutants` at 072b7ce (1,206 s, four threads), doc/verification.rst section 5.2 |
