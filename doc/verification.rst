@@ -385,6 +385,8 @@ at 1                                        the scan chains, which are not inser
                                             clock moved into the result port, for the clock
                                             structure, and the mutant no longer exists.
 QR walk's ``row_count`` never reset         every walk start loads it before it is used
+tile port's ``output_parity_x`` never       no input sequence can observe it (below)
+reset
 COL collar's ``bist_run`` stuck at 1        in its access enable. No run left COL out of a
                                             test, which the diagnostic test of 0xA5C does
                                             from 68bb112.
@@ -426,6 +428,21 @@ stimulus is that of b8bd951, built by hand against the same mutated
 RTL. Against 684b759 only mutant 29 was run again, and it failed the
 ring run. The times and their causes are given in the run record "CI
 time of the chip bench and its checks".
+
+The bank output registers of the tile port (commit 367e6f6) changed the
+drawn set. At d39e963, ``make mutants`` (four threads, 984 s) caught 27
+of the 30 drawn mutants (90%) and 19 of the 20 in control logic (95%).
+The survivors are 21, 22 and 93 as before and 23, the tile port's
+``output_parity_x`` without its reset. Outside test mode ``core_rst_n``
+comes from a reset synchronizer on the finder's own clock branch, so it
+stays low over at least two edges of that clock. At each of them the
+register loads ``read_x[0]``, which the reset holds at 0, and it leaves
+every reset with the value the reset would have given it. Until the
+first such edge only ``output_parity_x`` itself differs, and
+``parity_x``, which selects the crossbar, is reset. No input sequence
+outside test mode can therefore observe the mutant, and no test was
+added for it. ``make coverage`` (133 s) at the same commit gave 99.01%
+of lines and 96.84% of branches.
 
 5.1  Reset of the result FIFO entries
 -------------------------------------

@@ -56,8 +56,8 @@ latest measured figure and the run that made it.
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,641 (three-cycle tile read) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 on the revised RTL (survivors 21, 22, 93; 30 caught by the second bist_fault run) | `make mutants` at 072b7ce (1,206 s, four threads), doc/verification.rst section 5.2 |
-| Coverage | 90% of lines and branches | 99.00% of lines, 96.83% of branches, revised RTL | `make coverage` at 684b759 (runs/2026-12-24-ci-time.rst); sign-off coverage passes at 729c06d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 with the tile port's bank output registers (survivors 21, 22, 93 and 23, which no input can observe) | `make mutants` at d39e963 (984 s, four threads), Cardston-BCR verification, section 5 |
+| Coverage | 90% of lines and branches | 99.01% of lines, 96.84% of branches, with the tile port's bank output registers | `make coverage` at d39e963 |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,476 or 1,477 flops, groups within 0.1% | floorplan check at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
