@@ -352,6 +352,13 @@ that the same check built from 4bc4b63, the commit before the change.
 They took 47.4 s and 56.2 s, so the new locator makes the bench faster,
 but it stays above 40 s on this machine.
 
+At 367e6f6, where the finder registers the tile bank outputs and the
+sampler waits three cycles for a region, the same check passed 17 of 17
+items. Every sample_cycles figure is one cycle higher than in the table
+above: 1,641 in workload, 1,641, 1,641 and 1,658 at 0, 30 and 45
+degrees in sampler, and 450 at 60 degrees. locator_latency stays 29 and
+pixel_interval 2.
+
 The mutant check (``--only lock,design,bench,mutants``, 50 minutes with
 four threads) was run at commit 3a25f6e, before 9fc4488 and 71ae34a
 (section 6). It caught 27 of its 30 drawn mutants (90%) and 17 of the 20
@@ -378,6 +385,8 @@ at 1                                        the scan chains, which are not inser
                                             clock moved into the result port, for the clock
                                             structure, and the mutant no longer exists.
 QR walk's ``row_count`` never reset         every walk start loads it before it is used
+tile port's ``output_parity_x`` never       no input sequence can observe it (below)
+reset
 COL collar's ``bist_run`` stuck at 1        in its access enable. No run left COL out of a
                                             test, which the diagnostic test of 0xA5C does
                                             from 68bb112.
@@ -420,6 +429,21 @@ RTL. Against 684b759 only mutant 29 was run again, and it failed the
 ring run. The times and their causes are given in the run record "CI
 time of the chip bench and its checks".
 
+The bank output registers of the tile port (commit 367e6f6) changed the
+drawn set. At d39e963, ``make mutants`` (four threads, 984 s) caught 27
+of the 30 drawn mutants (90%) and 19 of the 20 in control logic (95%).
+The survivors are 21, 22 and 93 as before and 23, the tile port's
+``output_parity_x`` without its reset. Outside test mode ``core_rst_n``
+comes from a reset synchronizer on the finder's own clock branch, so it
+stays low over at least two edges of that clock. At each of them the
+register loads ``read_x[0]``, which the reset holds at 0, and it leaves
+every reset with the value the reset would have given it. Until the
+first such edge only ``output_parity_x`` itself differs, and
+``parity_x``, which selects the crossbar, is reset. No input sequence
+outside test mode can therefore observe the mutant, and no test was
+added for it. ``make coverage`` (133 s) at the same commit gave 99.01%
+of lines and 96.84% of branches.
+
 5.1  Reset of the result FIFO entries
 -------------------------------------
 
@@ -461,7 +485,7 @@ leaves open around a reset of the result side alone (section 5 of the
 result port). The entries' reset pins can be observed only through the
 scan chains, which the RTL bench does not have.
 
-Note that a 57 x 57 symbol at 45 degrees takes 1,657 cycles, above the
+Note that a 57 x 57 symbol at 45 degrees takes 1,658 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
 degrees. The model gives the same counts.
 
