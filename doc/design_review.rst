@@ -328,3 +328,44 @@ revised plan before the specification was written.
      - One pixel clock cycle in both units, since the reset asserts
        asynchronously and its synchronizer holds it two more edges.
      - ``make unit-input_unit`` soft reset of one pixel clock cycle
+
+4  Findings of the routed revision
+===================================
+
+Sign-off timing of the routed revision (run C of the 25 December run
+record on fanout and reset trees) showed two faults of the plan that no
+placement or repair could remove. Both were fixed in the specification
+and the RTL, and the table below gives each.
+
+.. list-table:: Findings of the routed revision
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - In shift and capture the tester may change an input at the test
+       clock's edge at the pin, and the registers beside the pixel, reset,
+       ``res_ready`` and ``scan_in`` pads see that edge about 1.5 ns later
+       at the fast corner. The hold delay that these inputs need took
+       4 ns at the slow corner on the shared wire, so the functional
+       budgets broke: ``pix_data`` setup -0.846 ns, ``rst_n`` recovery
+       -1.731 ns, ``scan_in[6]`` -1.421 ns.
+     - serious
+     - Each of those inputs enters the core through a delay that only
+       ``test_mode`` selects (interface, section 1).
+     - sign-off timing in every mode; the scan shift simulation through
+       the delayed scan inputs; the floorplan check's chain trace
+   * - 33
+     - A TILE memory's read data leaves its macro 6.83 ns after the clock
+       at the slow corner and crossed the die to the sampler's region
+       registers in the same 8.695 ns cycle, so 77 endpoints missed setup
+       by up to 0.560 ns after routing and repair.
+     - serious
+     - Each bank's read data is registered beside the bank ahead of the
+       crossbar, so the tile read takes three cycles (plan, section 4.3).
+     - ``make unit-finder`` three-cycle latency and back-to-back reads;
+       ``make unit-perspective_sampler``; sign-off timing
