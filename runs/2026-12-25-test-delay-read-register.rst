@@ -102,3 +102,97 @@ memories stays under 20% with fill. The fill's 1 um shapes at 0.42 um
 spacing find no more room there between pin-access pads and wires, so
 the remedy has to add Metal2 that the design owns, for example Metal2
 supply stripes in the logic area. That was not tried.
+
+4  Detailed route and ECO stage
+===============================
+
+Detailed routing started on the global route above, with its 437
+overflowed gcells over the memories' Metal4 band, since every failing
+endpoint was internal and of the kind that the ECO stage repairs on
+extracted wires. It ran 83 minutes at eight threads beside a CI run:
+34,575 violations in the first pass to none, and antenna rounds of 419,
+19, 2 and 0 nets. The ECO stage followed in about an hour, and its check
+passed at both corners.
+
+==========================================  ==========================  ==========================
+Step                                        Run C                       This run
+==========================================  ==========================  ==========================
+Setup on the extracted route, before        -1.566 ns, TNS -67.6 ns     -0.522 ns, TNS -6.6 ns
+repair
+After repair, on estimates                  -0.541 ns                   -0.362 ns, TNS -1.6 ns
+After the first route of changed nets       -1.453 ns, TNS -52.0 ns     -0.434 ns, TNS -5.4 ns
+Shift hold, both corners loaded             -0.937 to -0.028 ns         -0.914 to -0.124 ns
+Check, slow corner                          pass, setup -1.744 ns,      pass, setup -0.436 ns,
+                                            TNS -37.4 ns                TNS -5.4 ns, hold +0.133 ns
+Check, fast corner                          pass, hold +0.051 ns        pass, hold +0.051 ns
+==========================================  ==========================  ==========================
+
+The picture shows the routed database by unit. The decoder still spreads
+over the three memory columns of the north half, and the sampler fills
+the middle.
+
+.. image:: 2026-12-25-test-delay-read-register.png
+
+5  Sign-off timing
+==================
+
+Sign-off's timing group ran on the final database of ff6674d (``signoff
+run --only timing -j 8``, 13 minutes). The table below gives the worst
+slack of each check against run C's.
+
+=======================  ===========================  ==========================
+Check                    Run C                        This run
+=======================  ===========================  ==========================
+func, mbist setup        -1.421 ns, 103 endpoints     -0.235 ns, 6 endpoints,
+                                                      TNS -0.669 ns
+func recovery            -1.731 ns (``rst_n``)        +0.349 ns
+func hold, fast          met                          +0.071 ns
+shift setup              met                          -0.034 ns, 7 endpoints
+shift hold, fast         met                          +0.071 ns
+capture hold, fast       -0.025 ns (``scan_in[0]``)   +0.071 ns
+capture removal, fast    met                          +0.385 ns
+electrical, sdc,         pass                         pass
+exceptions, constrained
+clocks                   pass                         fail: one clock pin at
+                                                      555 ps against 150 ps
+=======================  ===========================  ==========================
+
+The six func endpoints are logic paths of the core clock:
+
+* ``u_reader.u_position.module_mask`` from ``u_dm_walk.anchor_row[1]``,
+  -0.235 ns;
+* ``u_locator.u_histogram.candidate_valid`` from ``total[25]``, -0.194 ns;
+* the sampler lanes' ``x[27]``, -0.135 and -0.056 ns;
+* two TILE1 collar compare registers from the memory's read data,
+  -0.045 and -0.003 ns.
+
+No test-mode input, reset or tile read path is among them. The shift
+misses are ``ring_en`` into ring registers on the 10 ns test clock's 6 ns
+window, by 0.034 ns at most. The tree stage's and the ECO's shift hold
+repairs run with both corners loaded, and there the group clocks'
+latency mixes the corners (section 2), so they give ``ring_en`` more
+delay than the fast corner needs.
+
+The clock pin is ``u_sampler.lanes[0].u_projection.recip_value[2]``. The
+tree stage's ``clock_tree_synthesis`` left it on an upper level net of
+its lane clock's band branch (``clknet_3_7__leaf_...clk_band1``), whose
+buf_16 stands 230 um west and also drives five leaf buffers. The tree
+database already had it so, and neither ``make check-clocks`` nor the ECO
+check judges clock-pin slew at the typical corner.
+
+The same net costs the routed clock tree its limits. ``make check-clocks``
+with sign-off's slow SPEF reads clk from 2.406 ns (COL memory) to
+3.676 ns (``recip_value[10]`` of the same lane, on the same net), so
+insertion (3.5 ns) and skew (1.270 ns against 0.6 ns) both fail, as
+does shift group 1 (0.898 ns). pix_clk (0.339 ns), ring_clk (0.250 ns),
+the result clock and shift groups 0, 2 and 3 (0.530, 0.538 and 0.458 ns)
+pass. At the tree stage the check had passed on placement estimates (clk
+0.575 ns). The next tree stage must move every register off a net that
+drives clock buffers, onto the nearest leaf, and fail on any left.
+
+6  Not run
+==========
+
+Function, power, IR, drc and lvs were not run on this run's database,
+and no GDS was checked. CI passed on a clean clone of ff6674d with an
+empty HOME in 35 min 46 s (``make ci``), beside the detailed route.

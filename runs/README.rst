@@ -47,6 +47,8 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-fanout-reset-eco, B           2,280 um  global rt  -2.741    -127.7    -0.317    416       none   not read   not read
 2026-12-25-fanout-reset-eco, C           2,280 um  global rt  -0.923    -73.7     -0.278    435       none   not read   not read
 2026-12-25-fanout-reset-eco, C routed    2,280 um  ECO        -1.421 s  -22.8 s   0.070 s   435       0      not read   not read
+2026-12-25-test-delay-read-register      2,280 um  global rt  -1.708    -34.5     -0.180    437       none   not read   not read
+2026-12-25-test-delay-read-register      2,280 um  ECO        -0.436 x  -5.4 x    0.051 x   437       0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -74,3 +76,8 @@ hold the func fast figure; shift hold reads -0.657 ns on one endpoint),
 runs B and C at global route, the slow corner only, before and
 after the reset trees, and run C's routed database after the ECO stage
 of bfc9260 by sign-off's timing group.
+
+The rows of 2026-12-25-test-delay-read-register are the flow of ff6674d
+from synthesis at eight threads: global route at the slow corner only,
+and the ECO stage's own check on extracted wires (slow setup, fast
+hold).
