@@ -583,6 +583,23 @@ and the stage stops if any such net is left. On the run of 2026-12-25
 levels each, and ``make check-clocks`` on the tree database still passed
 every insertion and skew limit.
 
+The tree builder can also leave a register on an upper level net, far
+from that net's buffer. In the flow of ff6674d a sampler lane's register
+hung on a buf_16 of its band branch 352 um away, together with five leaf
+buffers. Extracted, the wire gave the register's clock pin 555 ps of
+slew at the typical corner and delayed the leaves on the same net to
+3.68 ns, so the routed tree missed insertion and skew (run of 2026-12-25,
+"Test-mode input delay, tile read register, fanout trees"). Placement
+estimates hid it, and the tree database passed every limit. Before the
+late split, the clock stage therefore moves every register or memory
+more than 150 um (Manhattan) from the driver of a net that also drives
+tree buffers to the nearest leaf net below it, when that leaf's buffer
+is nearer. On that run's placement the tree stage found ten such sinks
+and moved six, the register above among them, now 22 um from a leaf
+buffer; the other four have no nearer leaf below their net and are
+reported. ``make check-clocks`` on that tree database reads clk 0.528 ns
+of skew (0.575 ns before); it has not been routed.
+
 8.5  Fanout trees
 -----------------
 

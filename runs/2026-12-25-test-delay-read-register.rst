@@ -190,7 +190,20 @@ pass. At the tree stage the check had passed on placement estimates (clk
 0.575 ns). The next tree stage must move every register off a net that
 drives clock buffers, onto the nearest leaf, and fail on any left.
 
-6  Not run
+6  Far clock sinks at the tree stage
+====================================
+
+After this run the tree stage moves every register or memory more than
+150 um from the driver of a clock net that also drives tree buffers to
+the nearest leaf below (floorplan, section 8.4). Run alone on this run's
+placement (``cts.tcl``, six threads), it found ten such sinks and moved
+six, ``recip_value[2]`` among them, which now hangs on a split leaf
+buffer 22 um away. Tree stage setup stayed at -0.245 ns (TNS -0.346 ns),
+and ``make check-clocks`` on that database passes every limit, clk at
+0.528 ns of skew (0.575 ns before). The holds, route and ECO stage have
+not run on it.
+
+7  Not run
 ==========
 
 Function, power, IR, drc and lvs were not run on this run's database,

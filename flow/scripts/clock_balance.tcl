@@ -494,6 +494,80 @@ proc wide_clock_nets {} {
     return $wide
 }
 
+# Registers and memories that hang on a clock net which also drives tree
+# buffers, further than trunk_reach from its driver (Manhattan). The tree
+# builder clusters leaves within 60 um, so 150 um finds only strays. The tree builder left
+# a sampler lane's register 230 um from a buf_16 of its band branch, and
+# the wire's slew (555 ps at typical) delayed the leaves on the same net to
+# 3.68 ns. Returns {sink net} pairs.
+set ::trunk_reach 150.0
+
+proc sinks_on_trunks {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+            continue
+        }
+        set loads [loads_of $net]
+        if {![llength [lmap iterm $loads {expr {[tree_buffer [$iterm getInst]] ? 1 : [continue]}}]]} {
+            continue
+        }
+        lassign [inst_center [$driver getInst]] x y
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [sink_center $iterm] sink_x sink_y
+            if {abs($sink_x - $x) + abs($sink_y - $y) > $::trunk_reach} {
+                lappend found [list $iterm $net]
+            }
+        }
+    }
+    return $found
+}
+
+# Each such sink moves to the leaf net below its net whose driver is
+# nearest, when that driver is nearer than the net's own. A leaf that goes
+# over the fanout limit is split afterwards. Returns the number moved.
+proc sinks_to_leaves {} {
+    set moved 0
+    foreach entry [sinks_on_trunks] {
+        lassign $entry iterm net
+        lassign [sink_center $iterm] x y
+        lassign [inst_center [[$net getFirstOutput] getInst]] driver_x driver_y
+        set best ""
+        set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        foreach buffer [tree_buffers $net] {
+            set leaf [[output_iterm $buffer] getNet]
+            if {![llength [lmap load [loads_of $leaf] {expr {[tree_buffer [$load getInst]] ? [continue] : 1}}]]} {
+                continue
+            }
+            lassign [inst_center $buffer] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+
+    # The estimator must see the new connections before insert_buffer.
+    if {$moved} {
+        estimate_parasitics -placement
+    }
+    return $moved
+}
+
 proc place_beside {inst x y} {
     $inst setPlacementStatus PLACED
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]

@@ -72,6 +72,7 @@ set muxes [group_muxes]
 build_branches [concat {*}[dict values $muxes]]
 tap_branches $muxes clk
 balance_root clk
+puts "cts: [sinks_to_leaves] far sinks moved from trunk nets to leaves, [llength [sinks_on_trunks]] left"
 puts "cts: [split_wide_clock_nets clock_split_late] clock nets over the fanout limit split after the balance"
 detailed_placement
 estimate_parasitics -placement

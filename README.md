@@ -93,7 +93,9 @@ The tree stage left that register and others of a sampler lane on an
 upper level clock net 230 um from its buffer, which also breaks the
 routed clock tree's insertion (3.676 ns) and skew (clk 1.270 ns, shift
 group 1 0.898 ns); at the tree stage every clock limit was met
-(runs/2026-12-25-test-delay-read-register.rst). The global route keeps
+(runs/2026-12-25-test-delay-read-register.rst). The tree stage now moves
+such far sinks to the nearest leaf below their net (floorplan document,
+section 8.4), checked at the tree stage only. The global route keeps
 about 435 overflowed gcells, all over the turned memories' Metal4 band
 where the router's model has no horizontal capacity
 (runs/2026-12-25-global-route-capacity.rst); the detailed router
