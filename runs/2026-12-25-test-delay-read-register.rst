@@ -206,6 +206,7 @@ not run on it.
 7  Not run
 ==========
 
-Function, power, IR, drc and lvs were not run on this run's database,
-and no GDS was checked. CI passed on a clean clone of ff6674d with an
+The GDS stage wrote this run's GDS with the fill of a1f9a6a, and its own
+density run found M2Fil.h in 7 windows and nothing else. Function, power,
+IR, drc and lvs were not run on this run's database. CI passed on a clean clone of ff6674d with an
 empty HOME in 35 min 46 s (``make ci``), beside the detailed route.
