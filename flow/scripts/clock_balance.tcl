@@ -496,10 +496,10 @@ proc wide_clock_nets {} {
 
 # Registers and memories that hang on a clock net which also drives tree
 # buffers, further than trunk_reach from its driver (Manhattan). The tree
-# builder clusters leaves within 60 um, so 150 um finds only strays. The tree builder left
-# a sampler lane's register 230 um from a buf_16 of its band branch, and
-# the wire's slew (555 ps at typical) delayed the leaves on the same net to
-# 3.68 ns. Returns {sink net} pairs.
+# builder left a sampler lane's register 352 um from a buf_16 of its band
+# branch, and the wire's slew (555 ps at typical) delayed the leaves on
+# the same net to 3.68 ns. Leaves are clustered within 60 um, so 150 um
+# finds only such strays. Returns {sink net} pairs.
 set ::trunk_reach 150.0
 
 proc sinks_on_trunks {} {
