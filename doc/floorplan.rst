@@ -710,9 +710,11 @@ with Metal2 at 39.1% over the die.
 
 The routed database is repaired on its extracted wires before fill, in
 the sessions below, and only the nets that the repairs change are routed
-again. Each session loads one mode's constraints, and a session that
-times the result clock loads one corner, because with both loaded that
-clock's latency mixes them.
+again. Each session loads one mode's constraints and one corner, because
+with both corners loaded a generated clock's latency mixes them: the
+result clock's latency at the fast corner took the slow delay up to its
+divider, and in the flow of ff6674d the shift step read -0.787 ns of hold
+with both loaded where the fast corner alone read -0.076 ns.
 
 ========================  ===============  ==========================================
 Step                      Mode, corner     Work

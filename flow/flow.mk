@@ -117,12 +117,15 @@ $(FLOW_STAMPS)/cts: $(CTS_INPUTS) FORCE
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/cts
 	$(call run_openroad,cts,,4_1_cts)
 
-# Hold repair in functional and BIST mode at each corner, then shift and
-# capture mode, a session each, since a session holds one mode's
-# constraints.
+# Hold repair in each mode and at each corner, a session each, since a
+# session holds one mode's constraints, and since with both corners loaded
+# the group clocks' latency mixes them: the shift step read -0.787 ns with
+# both loaded where the fast corner alone read -0.076 ns, and its delay
+# cells then cost ring_en its shift setup.
 HOLD_STEPS := func:fast:4_1_cts:4_2_hold_fast func:slow:4_2_hold_fast:4_2_hold_slow \
               mbist:fast:4_2_hold_slow:4_2_hold_mbist_fast mbist:slow:4_2_hold_mbist_fast:4_2_hold_mbist_slow \
-              shift:slow+fast:4_2_hold_mbist_slow:4_3_hold_shift capture:slow+fast:4_3_hold_shift:4_cts
+              shift:fast:4_2_hold_mbist_slow:4_3_hold_shift_fast shift:slow:4_3_hold_shift_fast:4_3_hold_shift \
+              capture:fast:4_3_hold_shift:4_3_hold_capture_fast capture:slow:4_3_hold_capture_fast:4_cts
 
 define hold_step
 $(FLOW_STAMPS)/$(4): $(FLOW_RESULTS)/$(3).odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/$(5).tcl $(6) flow/constraints/cardston_$(1).sdc FORCE
@@ -183,14 +186,16 @@ eco_spefs = $(FLOW_RESULTS)/$(1)_slow.spef $(FLOW_RESULTS)/$(1)_fast.spef
 
 $(eval $(call eco_step,5_2_route,5_3_1_eco_repair,eco_repair,$(call eco_spefs,5_2_route)))
 
-# Hold repair in every mode on the extracted wires, a session each, and
-# one corner a session where the result clock is timed.
+# Hold repair in every mode on the extracted wires, one mode and one
+# corner a session, as in the tree stage.
 ECO_HOLD_STEPS := func:fast:5_3_1_eco_repair:5_3_2_eco_func_fast \
                   func:slow:5_3_2_eco_func_fast:5_3_3_eco_func_slow \
                   mbist:fast:5_3_3_eco_func_slow:5_3_4_eco_mbist_fast \
                   mbist:slow:5_3_4_eco_mbist_fast:5_3_5_eco_mbist_slow \
-                  shift:slow+fast:5_3_5_eco_mbist_slow:5_3_6_eco_shift \
-                  capture:slow+fast:5_3_6_eco_shift:5_3_7_eco_capture
+                  shift:fast:5_3_5_eco_mbist_slow:5_3_6_eco_shift_fast \
+                  shift:slow:5_3_6_eco_shift_fast:5_3_6_eco_shift \
+                  capture:fast:5_3_6_eco_shift:5_3_7_eco_capture_fast \
+                  capture:slow:5_3_7_eco_capture_fast:5_3_7_eco_capture
 
 $(call hold_steps,$(ECO_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_2_route),5_2_route)
 
@@ -204,8 +209,10 @@ $(eval $(call eco_step,5_3_8_eco_route,5_3_9_eco_touchup,eco_touchup,$(call eco_
 # the fast corner binds, on the wires of the first route.
 ECO_TOUCHUP_HOLD_STEPS := func:fast:5_3_9_eco_touchup:5_3_10_eco_func_fast \
                           mbist:fast:5_3_10_eco_func_fast:5_3_11_eco_mbist_fast \
-                          shift:slow+fast:5_3_11_eco_mbist_fast:5_3_12_eco_shift \
-                          capture:slow+fast:5_3_12_eco_shift:5_3_13_eco_capture
+                          shift:fast:5_3_11_eco_mbist_fast:5_3_12_eco_shift_fast \
+                          shift:slow:5_3_12_eco_shift_fast:5_3_12_eco_shift \
+                          capture:fast:5_3_12_eco_shift:5_3_13_eco_capture_fast \
+                          capture:slow:5_3_13_eco_capture_fast:5_3_13_eco_capture
 
 $(call hold_steps,$(ECO_TOUCHUP_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_3_8_eco_route),5_3_8_eco_route)
 

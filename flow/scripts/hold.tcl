@@ -1,13 +1,14 @@
 # ============================================================================
-# hold.tcl   Hold repair in one mode at both corners
+# hold.tcl   Hold repair in one mode at one corner
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
-# One corner a session where a divided clock is timed: with both loaded,
-# the result clock's latency at the fast corner takes the slow corner's
-# delay up to the divider, and repair put a nanosecond of delay cells on
-# the soft reset requests for removal misses that neither corner has.
+# One corner a session: with both loaded, a generated clock's latency at
+# the fast corner takes the slow corner's delay up to its source. Repair
+# then put a nanosecond of delay cells on the soft reset requests for
+# removal misses that neither corner has, and in shift mode over-delayed
+# ring_en behind the group clocks.
 set mode $::env(FLOW_MODE)
 load_stage $results/$::env(FLOW_INPUT).odb $::env(FLOW_CORNERS)
 set ::clock_tree_built 1
