@@ -702,6 +702,37 @@ it over the 60% global maximum. On the GDS of the run of 8ca4931 the kit's
 density deck then found 8 markers in place of 58 (M2Fil.h 7, M3Fil.h 1),
 with Metal2 at 39.1% over the die.
 
+8.8  Global route
+----------------
+
+The global route uses the CUGR router in place of FastRoute. FastRoute's
+capacity model gives each turned memory column zero horizontal capacity
+in a band of two gcell columns 34 to 45 um inside the pin edge, although
+the detailed router crosses the band on Metal5. Removing the memories'
+Metal4 band, their supply shapes or every macro obstruction did not
+change FastRoute's resources. FastRoute therefore takes nets round the
+ends of the columns, and on the tree database of a7fa1be 524 nets had
+guides that reach more than 150 um beyond their pins, clock nets among
+them. The table compares both routers on that database, before repair,
+with global-route parasitics at the slow corner.
+
+=====================================  ============  ============
+Figure                                 FastRoute     CUGR
+=====================================  ============  ============
+Overflow                               441 gcells    8 (CUGR's wire count)
+Nets with guides 150 um beyond pins    524           194
+Total wire length                      9.58 m        8.90 m
+Setup WNS                              -1.921 ns     -0.861 ns
+Setup TNS                              -145.1 ns     -38.4 ns
+Failing setup endpoints                307           117
+Run time                               about 8 min   18 s
+=====================================  ============  ============
+
+CUGR puts more of the route on Metal4 and Metal5 and less on Metal2.
+Whether it applies the layer adjustments of the FastRoute settings was
+not checked. The incremental route of the ECO stage still uses FastRoute
+for the few nets that it changes.
+
 9  Repair on the routed database
 ================================
 

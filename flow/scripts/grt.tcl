@@ -28,8 +28,12 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-global_route -congestion_iterations 15 -allow_congestion \
-    -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+# CUGR in place of FastRoute. FastRoute's model gives the turned memories
+# zero horizontal capacity in a band near their pin edge, so it took about
+# 520 nets round the memory columns, clock nets among them, by up to 1 mm.
+# On the same tree database CUGR left 194 such nets and read -0.861 ns
+# before repair, against -1.921 ns.
+global_route -use_cugr -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on the global route
@@ -62,8 +66,7 @@ repair_timing -setup -setup_margin 0.05 -max_passes 2
 detailed_placement
 check_placement -verbose
 
-global_route -congestion_iterations 15 -allow_congestion \
-    -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt -verbose
+global_route -use_cugr -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Antennas
