@@ -728,6 +728,14 @@ Failing setup endpoints                307           117
 Run time                               about 8 min   18 s
 =====================================  ============  ============
 
+CUGR keeps its first route's usage within a session, and a second route
+of the same database in one session overflowed 12,691 times. The repair
+on the global route therefore writes its database (``5_1_grt_repair``),
+and a session of its own routes the repaired design again
+(``grt_route.tcl``). During the repair, CUGR could not restore the
+segments of some nets that the repair changed (GRT-0304), and their
+parasitics were then left out of the estimate (EST-0026).
+
 CUGR puts more of the route on Metal4 and Metal5 and less on Metal2.
 Whether it applies the layer adjustments of the FastRoute settings was
 not checked. The incremental route of the ECO stage still uses FastRoute

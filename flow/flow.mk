@@ -145,8 +145,17 @@ GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS
 $(FLOW_STAMPS)/grt: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS))
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt
+$(FLOW_RESULTS)/5_1_grt_repair.odb: $(FLOW_STAMPS)/grt
 	$(call run_openroad,grt,,5_1_grt)
+
+GRT_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt_repair.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt_route.tcl \
+                    flow/constraints/cardston_func.sdc
+
+$(FLOW_STAMPS)/grt_route: $(GRT_ROUTE_INPUTS) FORCE
+	$(call stamp,$(GRT_ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt_route
+	$(call run_openroad,grt_route,,5_1_grt_route)
 
 ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl
 

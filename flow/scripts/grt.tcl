@@ -66,32 +66,7 @@ repair_timing -setup -setup_margin 0.05 -max_passes 2
 detailed_placement
 check_placement -verbose
 
-global_route -use_cugr -allow_congestion -verbose
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Antenna repair reroutes every net it touches with the overflow iterations
-# above, and one round of 1,769 nets had not ended after 25 minutes. The
-# routed database is repaired instead, where the router can resolve the
-# diodes' pins locally.
-
-# ----------------------------------------------------------------------------
-# Timing at global route
-# ----------------------------------------------------------------------------
-
-# The constraints read for setup repair still hold, so only the
-# parasitics of the second route are estimated again.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
-
-# The worst path of each group in full and the failing endpoints, so that a
-# run can be judged here without loading the database again.
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 > $reports/5_1_grt_setup_paths.txt
-report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end > $reports/5_1_grt_setup_endpoints.txt
-
-write_db $results/5_1_grt.odb
+# CUGR keeps the first route's usage, and a second route in the same
+# session overflowed 12,691 times, so the repaired design is routed again
+# in a session of its own (grt_route.tcl).
+write_db $results/5_1_grt_repair.odb
