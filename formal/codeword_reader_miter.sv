@@ -95,7 +95,8 @@ module codeword_reader_miter #(
 
     `include "codeword_reader_registers.svh"
 
-    // Both copies power up in the same state, under reset
+    // Both copies start in the same state, out of reset, so that the first
+    // reset leaves the mutant's row_count at any value
     reg power_up = 1'b1;
 
     always @(posedge clk) begin
@@ -104,7 +105,7 @@ module codeword_reader_miter #(
 
     always @(*) begin
         if (power_up) begin
-            assume (!rst_n);
+            assume (rst_n);
             assume (all_registers_equal);
         end
         assert (outputs_equal);

@@ -10,45 +10,49 @@ module reset_source #(
     output wire rst_n
 );
 
-    (* gclk *) wire global_clock;
-
-    wire synchronized_rst_n;
-
     reset_synchronizer u_synchronizer (
         .clk                (clk),
         .rst_n              (request_n),
-        .synchronized_rst_n (synchronized_rst_n)
+        .synchronized_rst_n (rst_n)
     );
 
-    // The release reaches the unit one step after the synchronizer's edge,
-    // as the clock-to-output delay does. Released in the step of the edge,
-    // it would let the unit's registers load data at that very edge.
-    reg       power_up     = 1'b1;
-    reg       released     = 1'b0;
-    reg       clock_before = 1'b0;
-    reg       rst_n_before = 1'b0;
-    reg [3:0] edges        = 4'd0;
+    // The proof starts out of reset, from any state, and the first reset
+    // can come after the first clock edge
+    reg power_up = 1'b1;
 
-    assign rst_n = synchronized_rst_n && released;
+    always @(posedge clk) begin
+        power_up <= 1'b0;
+    end
 
-    always @(posedge global_clock) begin
-        power_up     <= 1'b0;
-        released     <= synchronized_rst_n;
-        clock_before <= clk;
-        rst_n_before <= rst_n;
+    // Set by the first reset and kept
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
+
+    // Rising clock edges of the reset so far. The synchronizer releases the
+    // reset on the second edge after the request, which is counted here.
+    reg [3:0] edges = 4'd0;
+
+    always @(posedge clk or posedge rst_n) begin
         if (rst_n) begin
             edges <= 4'd0;
-        end else if (clk && !clock_before && (edges != LENGTH)) begin
+        end else if (edges != LENGTH) begin
             edges <= edges + 4'd1;
         end
     end
 
     always @(*) begin
         if (power_up) begin
-            assume (!request_n);
+            assume (request_n && u_synchronizer.first_stage && rst_n);
         end
-        if (rst_n && !rst_n_before) begin
-            assume (edges >= LENGTH);
+        if (!rst_n && (edges + 2 < LENGTH)) begin
+            assume (!request_n);
         end
     end
 

@@ -103,7 +103,8 @@ module tile_store_port_miter #(
 
     `include "tile_store_port_registers.svh"
 
-    // Both copies power up in the same state
+    // Both copies start in the same state, out of reset, so that the first
+    // reset leaves the mutant's output_parity_x at any value
     always @(*) begin
         if (u_reset.power_up) begin
             assume (all_registers_equal);
@@ -117,11 +118,22 @@ module tile_store_port_miter #(
     always @(*) begin
         if (CHECK_REGISTERS) begin
             assert (other_registers_equal);
-            assert (!u_reset.synchronized_rst_n || u_reset.u_synchronizer.first_stage);
+            assert (!rst_n || u_reset.u_synchronizer.first_stage);
             if (u_reset.u_synchronizer.first_stage) begin
                 assert (unit[0].u_unit.output_parity_x == unit[1].u_unit.output_parity_x);
             end
         end
+    end
+
+    // Reach a read after the mutant's register has differed
+    reg differed = 1'b0;
+
+    always @(posedge clk) begin
+        differed <= differed || (unit[0].u_unit.output_parity_x != unit[1].u_unit.output_parity_x);
+    end
+
+    always @(*) begin
+        cover (differed && tile_data_valid[0] && (tile_data[0] != 256'd0));
     end
 
 endmodule

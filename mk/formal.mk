@@ -2,7 +2,7 @@
 # formal.mk   Equivalence proofs of the surviving mutants
 # ============================================================================
 
-.PHONY: formal formal-bad
+.PHONY: formal formal-reach formal-bad
 
 FORMAL_BUILD := build/formal
 FORMAL_UNITS := tile_store_port codeword_reader
@@ -12,8 +12,10 @@ FORMAL_TASK  ?= proof
 # Units, their sources and the register that each mutant changes
 # ----------------------------------------------------------------------------
 
-FORMAL_SOURCES_tile_store_port := rtl/tile_store_port.v rtl/clock_gate.v tests/models/kit_cells.v
-FORMAL_SOURCES_codeword_reader := $(READER_RTL)
+# Deferred, because the unit makefile that sets READER_RTL can be read
+# after this one
+FORMAL_SOURCES_tile_store_port = rtl/tile_store_port.v rtl/clock_gate.v tests/models/kit_cells.v
+FORMAL_SOURCES_codeword_reader = $(READER_RTL)
 
 FORMAL_MUTATED_tile_store_port := output_parity_x
 FORMAL_MUTATED_codeword_reader := u_qr_walk.row_count
@@ -24,8 +26,12 @@ FORMAL_MUTATED_codeword_reader := u_qr_walk.row_count
 
 formal: $(addprefix formal-,$(FORMAL_UNITS))
 
-# The proof passes only as a complete k-induction. A bounded pass, an
-# undecided induction, a time-out or an error all fail the target.
+# A proof passes only as a complete k-induction, a reach task only with every
+# cover reached. A bounded pass, an undecided induction, a time-out or an
+# error all fail the target.
+FORMAL_VERDICT_proof := successful proof by k-induction
+FORMAL_VERDICT_reach := DONE (PASS, rc=0)
+
 formal-%:
 	@mkdir -p $(FORMAL_BUILD)
 	yosys -q -l $(FORMAL_BUILD)/$*_registers.log \
@@ -36,8 +42,14 @@ formal-%:
 	    --output $(FORMAL_BUILD)/$*_registers.svh
 	cd formal && sby -f -d ../$(FORMAL_BUILD)/$*_$(FORMAL_TASK) $*.sby $(FORMAL_TASK) \
 	    > ../$(FORMAL_BUILD)/$*_$(FORMAL_TASK).log || { tail -n 4 ../$(FORMAL_BUILD)/$*_$(FORMAL_TASK).log; exit 1; }
-	grep -q 'successful proof by k-induction' $(FORMAL_BUILD)/$*_$(FORMAL_TASK).log
-	@echo "PROVEN $*: $$(grep -o 'Elapsed clock time.*' $(FORMAL_BUILD)/$*_$(FORMAL_TASK).log)"
+	grep -qF '$(FORMAL_VERDICT_$(FORMAL_TASK))' $(FORMAL_BUILD)/$*_$(FORMAL_TASK).log
+	@echo "PASS $* $(FORMAL_TASK): $$(grep -o 'Elapsed clock time.*' $(FORMAL_BUILD)/$*_$(FORMAL_TASK).log)"
+
+# Each cover shows the mutant's register differing and the unit delivering
+# data afterwards, so that the proof does not rest on assumptions that rule
+# out a reset or its release.
+formal-reach:
+	$(MAKE) --no-print-directory formal-tile_store_port FORMAL_TASK=reach
 
 # Each unit's bad task puts an observable mutation into the same miter, and
 # the target succeeds only when every one of them fails with a trace.
