@@ -5,7 +5,7 @@
 .PHONY: formal formal-reach formal-bad
 
 FORMAL_BUILD := build/formal
-FORMAL_UNITS := tile_store_port codeword_reader
+FORMAL_UNITS := tile_store_port codeword_reader result_port
 FORMAL_TASK  ?= proof
 
 # ----------------------------------------------------------------------------
@@ -16,9 +16,11 @@ FORMAL_TASK  ?= proof
 # after this one
 FORMAL_SOURCES_tile_store_port = rtl/tile_store_port.v rtl/clock_gate.v tests/models/kit_cells.v
 FORMAL_SOURCES_codeword_reader = $(READER_RTL)
+FORMAL_SOURCES_result_port     = rtl/result_port.v rtl/clock_gate.v rtl/synchronizer.v tests/models/kit_cells.v
 
 FORMAL_MUTATED_tile_store_port := output_parity_x
 FORMAL_MUTATED_codeword_reader := u_qr_walk.row_count
+FORMAL_MUTATED_result_port     := entry[5]
 
 # ----------------------------------------------------------------------------
 # Proofs
@@ -49,7 +51,7 @@ formal-%:
 # data afterwards, so that the proof does not rest on assumptions that rule
 # out a reset or its release.
 formal-reach:
-	$(MAKE) --no-print-directory formal-tile_store_port FORMAL_TASK=reach
+	$(MAKE) --no-print-directory formal-tile_store_port formal-result_port FORMAL_TASK=reach
 
 # Each unit's bad task puts an observable mutation into the same miter, and
 # the target succeeds only when every one of them fails with a trace.
