@@ -5,22 +5,24 @@
 .PHONY: formal formal-reach formal-bad
 
 FORMAL_BUILD := build/formal
-FORMAL_UNITS := tile_store_port codeword_reader result_port
+FORMAL_UNITS := tile_store_port codeword_reader result_port rs_decoder
 FORMAL_TASK  ?= proof
 
 # ----------------------------------------------------------------------------
 # Units, their sources and the register that each mutant changes
 # ----------------------------------------------------------------------------
 
-# Deferred, because the unit makefile that sets READER_RTL can be read
-# after this one
+# Deferred, because the unit makefiles that set READER_RTL and RS_RTL can
+# be read after this one
 FORMAL_SOURCES_tile_store_port = rtl/tile_store_port.v rtl/clock_gate.v tests/models/kit_cells.v
 FORMAL_SOURCES_codeword_reader = $(READER_RTL)
 FORMAL_SOURCES_result_port     = rtl/result_port.v rtl/clock_gate.v rtl/synchronizer.v tests/models/kit_cells.v
+FORMAL_SOURCES_rs_decoder      = $(RS_RTL)
 
 FORMAL_MUTATED_tile_store_port := output_parity_x
 FORMAL_MUTATED_codeword_reader := u_qr_walk.row_count
 FORMAL_MUTATED_result_port     := entry[5]
+FORMAL_MUTATED_rs_decoder      :=
 
 # ----------------------------------------------------------------------------
 # Proofs
