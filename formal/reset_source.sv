@@ -6,6 +6,7 @@ module reset_source #(
     parameter integer LENGTH = 2
 ) (
     input  wire clk,
+    input  wire power_up,
     input  wire request_n,
     output wire rst_n
 );
@@ -15,14 +16,6 @@ module reset_source #(
         .rst_n              (request_n),
         .synchronized_rst_n (rst_n)
     );
-
-    // The proof starts out of reset, from any state, and the first reset
-    // can come after the first clock edge
-    reg power_up = 1'b1;
-
-    always @(posedge clk) begin
-        power_up <= 1'b0;
-    end
 
     // Set by the first reset and kept
     reg reset_seen = 1'b0;
@@ -47,6 +40,8 @@ module reset_source #(
         end
     end
 
+    // The proof starts out of reset, and the first reset can come after the
+    // first clock edge
     always @(*) begin
         if (power_up) begin
             assume (request_n && u_synchronizer.first_stage && rst_n);

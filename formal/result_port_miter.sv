@@ -22,10 +22,12 @@ module result_port_miter #(
     // rst_n and the core soft reset assert core_rst_n and result_rst_n
     // together through synchronizers on the same clock, which release them
     // at least eight clk cycles later. One source drives both resets.
+    wire power_up;
     wire rst_n;
 
     reset_source #(.LENGTH(8)) u_reset (
         .clk       (clk),
+        .power_up  (power_up),
         .request_n (request_n),
         .rst_n     (rst_n)
     );
@@ -52,11 +54,8 @@ module result_port_miter #(
     wire core_rst_n   = rst_n && (!core_late || released_late);
     wire result_rst_n = rst_n && (!result_late || released_late);
 
-    // Copy 0 is the RTL, copy 1 takes the mutation
-    wire [31:0] reg_read_data [0:1];
-    wire        result_ready  [0:1];
-    wire [10:0] pads          [0:1];
-
+    // Copy 0 is the RTL, copy 1 takes the mutation. Their outputs are
+    // compared by name.
     genvar copy;
 
     generate
@@ -69,35 +68,25 @@ module result_port_miter #(
                 .reg_write      (reg_write),
                 .reg_address    (reg_address),
                 .reg_write_data (reg_write_data),
-                .reg_read_data  (reg_read_data[copy]),
                 .result_valid   (result_valid),
-                .result_ready   (result_ready[copy]),
                 .result_data    (result_data),
                 .result_last    (result_last),
                 .result_rst_n   (result_rst_n),
-                .res_clk        (pads[copy][0]),
-                .res_data       (pads[copy][8:1]),
-                .res_valid      (pads[copy][9]),
-                .res_last       (pads[copy][10]),
                 .res_ready      (res_ready)
             );
         end
     endgenerate
 
-    wire outputs_equal = (reg_read_data[0] == reg_read_data[1])
-                      && (result_ready[0] == result_ready[1])
-                      && (pads[0] == pads[1]);
-
-    `include "result_port_registers.svh"
+    `include "result_port_comparisons.svh"
 
     // Both copies start in the same state, out of reset, so that the first
     // reset leaves the mutant's entry 5 at any value
-    always @(*) begin
-        if (u_reset.power_up) begin
-            assume (all_registers_equal);
-        end
-        assert (outputs_equal);
-    end
+    miter_check u_check (
+        .clk                 (clk),
+        .outputs_equal       (outputs_equal),
+        .all_registers_equal (all_registers_equal),
+        .power_up            (power_up)
+    );
 
     // Induction invariants. Entry 5 of the mutant differs only from a reset
     // until the entry is written again. Until then the write pointer has not
@@ -162,15 +151,10 @@ module result_port_miter #(
         end
     end
 
-    // Reach a byte from entry 5 after the mutant's entry has differed
-    reg differed = 1'b0;
-
-    always @(posedge clk) begin
-        differed <= differed || (unit[0].u_unit.entry[5] != unit[1].u_unit.entry[5]);
-    end
-
+    // Reach the write side ready after a reset, which needs the reset
+    // released and the alive flags passed both ways
     always @(*) begin
-        cover (differed && unit[0].u_unit.read_enable && (read_pointer[2:0] == 3'd5));
+        cover (reset_done && rst_n && unit[0].u_unit.result_ready);
     end
 
 endmodule

@@ -25,14 +25,8 @@ module rs_decoder_miter #(
     input  wire [15:0] cw1_read_data
 );
 
-    // Copy 0 is the RTL, copy 1 takes the mutation
-    wire [31:0] reg_read_data   [0:1];
-    wire        codeword_ready  [0:1];
-    wire [9:0]  result          [0:1];
-    wire [5:0]  buffer_control  [0:1];
-    wire [15:0] buffer_address  [0:1];
-    wire [63:0] buffer_lanes    [0:1];
-
+    // Copy 0 is the RTL, copy 1 takes the mutation. Their outputs are
+    // compared by name.
     genvar copy;
 
     generate
@@ -44,9 +38,7 @@ module rs_decoder_miter #(
                 .reg_write            (reg_write),
                 .reg_address          (reg_address),
                 .reg_write_data       (reg_write_data),
-                .reg_read_data        (reg_read_data[copy]),
                 .codeword_valid       (codeword_valid),
-                .codeword_ready       (codeword_ready[copy]),
                 .codeword_data        (codeword_data),
                 .codeword_first       (codeword_first),
                 .codeword_last        (codeword_last),
@@ -55,48 +47,29 @@ module rs_decoder_miter #(
                 .block_check_count    (block_check_count),
                 .block_field          (block_field),
                 .block_first_root     (block_first_root),
-                .result_valid         (result[copy][0]),
                 .result_ready         (result_ready),
-                .result_data          (result[copy][8:1]),
-                .result_last          (result[copy][9]),
-                .cw0_select           (buffer_control[copy][0]),
-                .cw0_write            (buffer_control[copy][1]),
-                .cw0_read             (buffer_control[copy][2]),
-                .cw0_address          (buffer_address[copy][7:0]),
-                .cw0_write_data       (buffer_lanes[copy][15:0]),
-                .cw0_write_mask       (buffer_lanes[copy][31:16]),
                 .cw0_read_data        (cw0_read_data),
-                .cw1_select           (buffer_control[copy][3]),
-                .cw1_write            (buffer_control[copy][4]),
-                .cw1_read             (buffer_control[copy][5]),
-                .cw1_address          (buffer_address[copy][15:8]),
-                .cw1_write_data       (buffer_lanes[copy][47:32]),
-                .cw1_write_mask       (buffer_lanes[copy][63:48]),
                 .cw1_read_data        (cw1_read_data)
             );
         end
     endgenerate
 
-    wire outputs_equal = (reg_read_data[0] == reg_read_data[1])
-                      && ({codeword_ready[0], result[0]} == {codeword_ready[1], result[1]})
-                      && ({buffer_control[0], buffer_address[0]} == {buffer_control[1], buffer_address[1]})
-                      && (buffer_lanes[0] == buffer_lanes[1]);
+    `include "rs_decoder_comparisons.svh"
 
-    `include "rs_decoder_registers.svh"
+    // Both copies start in the same state, under reset
+    wire power_up;
 
-    // Both copies power up in the same state, under reset
-    reg power_up = 1'b1;
-
-    always @(posedge clk) begin
-        power_up <= 1'b0;
-    end
+    miter_check u_check (
+        .clk                 (clk),
+        .outputs_equal       (outputs_equal),
+        .all_registers_equal (all_registers_equal),
+        .power_up            (power_up)
+    );
 
     always @(*) begin
         if (power_up) begin
             assume (!rst_n);
-            assume (all_registers_equal);
         end
-        assert (outputs_equal);
     end
 
     // Induction invariants of the RTL copy. The locator sequencer is out of

@@ -38,12 +38,12 @@ FORMAL_VERDICT_reach := DONE (PASS, rc=0)
 
 formal-%:
 	@mkdir -p $(FORMAL_BUILD)
-	yosys -q -l $(FORMAL_BUILD)/$*_registers.log \
+	yosys -q -l $(FORMAL_BUILD)/$*_elaborated.log \
 	    -p 'read_slang --top $* --compat vcs $(FORMAL_SOURCES_$*); proc; write_json $(FORMAL_BUILD)/$*.json'
-	$(PYTHON) formal/registers.py --json $(FORMAL_BUILD)/$*.json --top $* \
+	$(PYTHON) formal/comparisons.py --json $(FORMAL_BUILD)/$*.json --top $* \
 	    --design 'unit[0].u_unit' --mutant 'unit[1].u_unit' \
 	    $(foreach register,$(FORMAL_MUTATED_$*),--mutated '$(register)') \
-	    --output $(FORMAL_BUILD)/$*_registers.svh
+	    --output $(FORMAL_BUILD)/$*_comparisons.svh
 	cd formal && sby -f -d ../$(FORMAL_BUILD)/$*_$(FORMAL_TASK) $*.sby $(FORMAL_TASK) \
 	    > ../$(FORMAL_BUILD)/$*_$(FORMAL_TASK).log || { tail -n 4 ../$(FORMAL_BUILD)/$*_$(FORMAL_TASK).log; exit 1; }
 	grep -qF '$(FORMAL_VERDICT_$(FORMAL_TASK))' $(FORMAL_BUILD)/$*_$(FORMAL_TASK).log

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# registers.py   Register comparisons between two copies of a unit
+# comparisons.py   Output and register comparisons of two unit copies
 # ============================================================================
 
 import argparse
@@ -22,7 +22,7 @@ def register_names(module):
     names = []
     for cell_name, cell in module["cells"].items():
         if cell["type"].startswith("$mem"):
-            sys.exit(f"registers.py: memory {cell_name} cannot be compared, map it to registers first")
+            sys.exit(f"comparisons.py: memory {cell_name} cannot be compared, map it to registers first")
         if cell["type"] not in STATE_CELLS:
             continue
 
@@ -33,7 +33,7 @@ def register_names(module):
         elif tuple(cell["connections"]["Q"]) in wires:
             names.append(wires[tuple(cell["connections"]["Q"])])
         else:
-            sys.exit(f"registers.py: no name for the state of cell {cell_name} ({cell['type']})")
+            sys.exit(f"comparisons.py: no name for the state of cell {cell_name} ({cell['type']})")
     return sorted(set(names))
 
 
@@ -51,14 +51,18 @@ def main():
     names = register_names(module)
     missing = set(arguments.mutated) - set(names)
     if missing:
-        sys.exit(f"registers.py: mutated register not found: {', '.join(sorted(missing))}")
+        sys.exit(f"comparisons.py: mutated register not found: {', '.join(sorted(missing))}")
 
     def compare(name):
         return f"({arguments.design}.{name} == {arguments.mutant}.{name})"
 
+    outputs = [name for name, port in module["ports"].items() if port["direction"] != "input"]
     kept = [name for name in names if name not in arguments.mutated]
     lines = [
-        f"// {len(names)} registers of {arguments.top}, {len(kept)} outside the mutation",
+        f"// {len(outputs)} outputs and {len(names)} registers of {arguments.top}",
+        "wire outputs_equal =",
+        " &&\n".join(f"    {compare(name)}" for name in outputs) + ";",
+        "",
         "wire other_registers_equal =",
         " &&\n".join(f"    {compare(name)}" for name in kept) + ";",
         "",
@@ -67,7 +71,7 @@ def main():
         "",
     ]
     open(arguments.output, "w").write("\n".join(lines))
-    print(f"{arguments.top}: {len(names)} registers, {len(kept)} compared in every step")
+    print(f"{arguments.top}: {len(outputs)} outputs, {len(names)} registers, {len(kept)} outside the mutation")
 
 
 if __name__ == "__main__":
