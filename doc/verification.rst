@@ -376,17 +376,21 @@ proven unless a later change is named.
 ==========================================  ===================================================
 Survivor                                    Likely reason
 ==========================================  ===================================================
-result FIFO entries never reset             no input sequence can observe it (section 5.1)
-``front_state == FRONT_LOCATE`` stuck at 1  equivalent, proven below
-in the decoder's handover
+result FIFO entries never reset             no input sequence at the chip's pins can observe
+                                            it, proven formally from 6fba02b (section 5.4).
+                                            The result port alone can show it (section 5.1).
+``front_state == FRONT_LOCATE`` stuck at 1  equivalent, argued below and proven formally
+in the decoder's handover                   from 8f9750d (section 5.4)
 result clock multiplexer test input stuck   the result clock is used in test mode only by
 at 1                                        the scan chains, which are not inserted yet. The
                                             multiplexer itself was removed when the result
                                             clock moved into the result port, for the clock
                                             structure, and the mutant no longer exists.
-QR walk's ``row_count`` never reset         every walk start loads it before it is used
-tile port's ``output_parity_x`` never       no input sequence can observe it (below)
-reset
+QR walk's ``row_count`` never reset         every walk start loads it before it is used,
+                                            proven formally from 7c3ca05 (section 5.4)
+tile port's ``output_parity_x`` never       no input sequence outside test mode can observe
+reset                                       it (below), proven formally from 7c3ca05
+                                            (section 5.4)
 COL collar's ``bist_run`` stuck at 1        in its access enable. No run left COL out of a
                                             test, which the diagnostic test of 0xA5C does
                                             from 68bb112.
@@ -408,6 +412,7 @@ from ``rst_n``. The sequencer is therefore out of its idle state exactly
 while the front stage is in FRONT_LOCATE, and ``locate_done`` implies
 ``front_state == FRONT_LOCATE``, so the term never decides
 ``handover``. This holds for the reformulated locator as it did before.
+Section 5.4 proves it formally.
 
 The decoder run was seen to fail against a copy of the cases with one
 expected result byte changed, and against a copy of the RTL in which
@@ -441,20 +446,21 @@ every reset with the value the reset would have given it. Until the
 first such edge only ``output_parity_x`` itself differs, and
 ``parity_x``, which selects the crossbar, is reset. No input sequence
 outside test mode can therefore observe the mutant, and no test was
-added for it. ``make coverage`` (133 s) at the same commit gave 99.01%
-of lines and 96.84% of branches.
+added for it. Section 5.4 proves it formally. ``make coverage`` (133 s)
+at the same commit gave 99.01% of lines and 96.84% of branches.
 
 5.1  Reset of the result FIFO entries
 -------------------------------------
 
 The reset of the result port's FIFO entries by ``result_rst_n`` cannot
-be observed at the pins in functional or BIST mode, so no bench can
-catch the mutant that removes it. The entries are read in two places
-only. The output registers load the entry at the read pointer when
-``read_enable`` is high, which needs the read pointer to differ from the
-write pointer that the result side holds. The symbol counter reads the
-last flag of the entry behind the read pointer that the core side sees,
-and only when that pointer has moved on by one (``byte_left``).
+be observed at the chip's pins in functional or BIST mode, so no bench
+of the chip can catch the mutant that removes it. The entries are read
+in two places only. The output registers load the entry at the read
+pointer when ``read_enable`` is high, which needs the read pointer to
+differ from the write pointer that the result side holds. The symbol
+counter reads the last flag of the entry behind the read pointer that
+the core side sees, and only when that pointer has moved on by one
+(``byte_left``).
 
 After a reset of the result side, the output registers read only
 entries written after it, for the reasons below.
@@ -473,17 +479,32 @@ entries written after it, for the reasons below.
    and the read pointer never passes that pointer.
 
 A reset of ``rst_n`` alone does not clear the entries in the design or
-in the mutant. For the symbol counter, the read pointer and the alive
-flag fall together when ``result_rst_n`` asserts and pass synchronizers
-of the same length, so in simulation ``byte_left`` is low at the edge at
-which the core side sees the pointer jump to zero, and later steps
-follow reads of written entries. In silicon the two synchronizers can
-resolve on different edges, and one count can then come from an entry
-that the reset has just cleared or, in the mutant, from a stale one.
-Those counts are among those that the result port's specification
-leaves open around a reset of the result side alone (section 5 of the
-result port). The entries' reset pins can be observed only through the
-scan chains, which the RTL bench does not have.
+in the mutant. In the chip, ``rst_n`` and the core soft reset assert
+``core_rst_n`` and ``result_rst_n`` together (Clock, reset and test
+control, section 5), so the symbol counter and its synchronizers are
+cleared with the read pointer, and the counter reads no entry until
+bytes written after the reset have been sent. Section 5.4 proves that
+the mutant then changes no output of the result port, also with either
+reset released one edge late.
+
+The result port's own ports also allow ``result_rst_n`` alone (section
+5 of the result port), and the mutant is then observable through
+SYMBOLS_SENT. The core side counts a symbol from the last flag of the
+entry behind the read pointer that it sees, and it goes on counting for
+two ``clk`` edges after ``result_rst_n`` asserts, until it sees the
+alive flag fall. A read that it sees in that window is counted from an
+entry that the reset has just cleared in the design but not in the
+mutant. A hand simulation in Icarus showed this, with ``result_port``
+beside a copy in which entry 5 is left out of the reset loop. A byte
+with ``result_last`` was offered in every cycle with ``res_ready`` high,
+and ``result_rst_n`` alone was asserted for nine ``clk`` cycles at 81
+points half a cycle apart. At the 8 points in the cycle after the read
+of entry 5, SYMBOLS_SENT read 42 in the design and 43 in the copy after
+the reset, and every pad output stayed equal at all 81. Both counts are
+among those that the result port's specification leaves open around a
+reset of the result side alone, so no bench may expect either of them.
+The entries' reset pins can be observed only through the scan chains,
+which the RTL bench does not have.
 
 Note that a 57 x 57 symbol at 45 degrees takes 1,658 cycles, above the
 1,650 of the specification's limit, which is held at the workload's 15
@@ -645,6 +666,144 @@ With the 12 runs at commit 9bf0c00, ``make mutants`` (three threads,
 1,356 s) caught 28 of the 30 drawn mutants and 19 of the 20 in control
 logic, with the same survivors 21, 22 and 93, and ``make coverage``
 (176 s) gave 99.004% of lines and 96.831% of branches as before.
+
+5.4  Proofs of the surviving mutants
+------------------------------------
+
+At a7fa1be, ``make mutants`` (three threads, 1,423 s) caught 27 of the
+30 drawn mutants (90%, one more proved equivalent by the sign-off
+command) and 19 of the 20 in control logic (95%). The survivors are 21,
+22, 23 and 93 of the table above. Each of them is proven unobservable by
+a formal equivalence proof at the smallest unit that holds the mutation
+and the outputs that can see it. ``make formal`` runs the proofs with
+SymbiYosys (smtbmc engine, yices) and fails unless every one ends as a
+complete proof by k-induction. A bounded pass, an undecided induction, a
+time-out or an error fails the target. CI does not run it, because the
+decoder's proof alone takes 16 to 23 minutes.
+
+Each proof is a miter (``formal/UNIT_miter.sv``) of two copies of the
+unit with the same inputs. The script of each proof reads the RTL with
+``read_slang``, as the mutant check does, and then applies the mutation
+to copy 1 with the Yosys ``mutate`` command on the same cell and pin
+that the check changes. A lost reset is the register's load pin tied
+inactive, and the hand-over term is the output of its comparison tied
+to 1. The proof asserts that every output of the two copies is equal in
+every step. Both copies start in the same state, which is otherwise
+free. For the three lost resets the start is out of reset, so that the
+first reset leaves the mutant's register at any value that it can hold.
+``formal/comparisons.py`` lists the outputs and registers of the
+elaborated unit, so that no output is left out of the comparison. The
+induction invariants assert that every other register of the two copies
+is equal and add the invariants of each unit, listed below.
+
+========  ====================  =========================================================
+Survivor  Unit                  Further invariants
+========  ====================  =========================================================
+21        ``result_port``       From the first reset, the alive flags and their
+                                synchronizer stages hold in order, the write pointer is
+                                zero while the write side does not see the result side
+                                alive, and the read pointer and the read side's copy of
+                                the write pointer are zero while the read side does not
+                                see the core side alive. While entry 5 differs, the
+                                write pointer is at most 5 and every copy of a pointer
+                                lags the one that it follows.
+22        ``rs_decoder``        The front state is never 3. The locator state is at most
+                                4 and is out of idle exactly while the front stage is in
+                                FRONT_LOCATE, where ready is low.
+23        ``tile_store_port``   The synchronizer's second stage is high only with its
+                                first, and ``output_parity_x`` is equal while the first
+                                stage is high.
+93        ``codeword_reader``   While ``row_count`` differs, the QR walk is stopped, and
+                                the walk state is IDLE or INIT or the symbol is a Data
+                                Matrix.
+========  ====================  =========================================================
+
+The inputs of each unit are free in every step, except for the
+assumptions below.
+
+========  ==============================================================  ==================================
+Survivor  Assumption                                                      Source
+========  ==============================================================  ==================================
+all       A reset is asserted at any time and released just after a       Cardston-BCR specification,
+          rising clock edge.                                              section 4.1
+21, 23    ``test_mode`` is low, so each reset comes from its              Clock, reset and test control,
+          synchronizer.                                                   section 5
+21        ``core_rst_n`` and ``result_rst_n`` come from one request       Clock, reset and test control,
+          through synchronizers on the same clock. They assert            section 5, and Result port,
+          together, each is released on the same edge or one edge         section 5
+          later, and each lasts at least eight ``clk`` cycles.
+23        The finder's reset comes from a two-stage synchronizer on its   Clock, reset and test control,
+          own clock and is released on the second rising edge.            section 5
+22        The decoder starts under reset.                                 Cardston-BCR integration,
+                                                                          section 5.1
+========  ==============================================================  ==================================
+
+The units with a clock gate (21 and 23) are proven in the multiclock
+mode, in which ``clk`` and every input can change in any step. The clock
+gates and the synchronizer flops are the zero-delay models of
+``tests/models/kit_cells.v``. In that mode a register whose reset is
+released in the step of a clock edge still holds its reset value after
+that edge, as behind a synchronizer. The other two units have no clock
+gate and are proven one ``clk`` cycle a step, in which a reset is
+asserted for whole cycles. The results are below, from ``make formal``
+at d69e5e9 on a machine shared with other jobs, 23.6 minutes in all.
+The decoder's proof took 971 s at 8f9750d, before the outputs were
+compared by name.
+
+========  ====================  =====  ========  ======================
+Survivor  Unit                  Steps  Time      Result
+========  ====================  =====  ========  ======================
+21        ``result_port``       8      6 s       proven
+22        ``rs_decoder``        1      1,373 s   proven
+23        ``tile_store_port``   8      13 s      proven
+93        ``codeword_reader``   4      20 s      proven
+========  ====================  =====  ========  ======================
+
+Each miter was seen to fail. ``make formal-bad`` puts an observable
+mutation into the same miter, without the register invariants, and
+passes only when each one fails with a trace (75 s at d69e5e9). The
+target ``make formal-UNIT FORMAL_TASK=bad`` runs one of them on its own
+and then fails. The mutations and the steps of the traces are listed
+below.
+
+====================  ==========================================================  ======
+Unit                  Observable mutation                                         Fails
+====================  ==========================================================  ======
+``result_port``       ``res_last`` never reset                                    step 1
+``rs_decoder``        ``back_state == BACK_IDLE`` stuck at 0 in the hand-over     step 6
+``tile_store_port``   data input of ``output_parity_x`` inverted                  step 3
+``codeword_reader``   ``module_row`` of the position stage never reset            step 1
+====================  ==========================================================  ======
+
+The proof of mutant 23 rests on its reset assumption. Run by hand with
+the tile port's reset taken from a free input in place of the
+synchronizer, the miter with mutant 23 failed at step 3, where a reset
+pulse between two clock edges leaves ``output_parity_x`` at its old
+value.
+
+``make formal-reach`` shows that the reset assumptions leave room for
+the cases that matter. After the mutant's register has differed, the
+tile port delivers a valid read at step 11. After a reset the result
+port raises ``result_ready`` at step 25, which needs the eight-cycle
+reset released and both alive flags passed. That cover runs without the
+mutation, so that Yosys merges the two copies, because with the
+mutation the search stood at step 22 after 25 minutes. The decoder and
+the codeword reader have no assumption on their reset after the start
+and no such cover. A cover of a QR walk after ``row_count`` had
+differed found no trace in 600 s, when the search stood at step 7.
+
+The proofs leave out the following.
+
+* In test modes every reset equals ``rst_n``. A reset pulse between two
+  clock edges then leaves the mutant's ``output_parity_x`` at its old
+  value, and ``parity_x`` takes it at the next edge. The proof of mutant
+  23 holds in functional and BIST modes only.
+* The pointer and flag synchronizers inside the result port take their
+  input at the next edge. A stage that misses an edge is not modelled.
+* At the result port alone, ``result_rst_n`` can be asserted without
+  ``rst_n``, and the mutant is then observable (section 5.1). The chip
+  never asserts it alone.
+* Gate-level netlists are not compared.
 
 6  Coverage
 ===========
