@@ -54,20 +54,13 @@ module codeword_reader_miter #(
 
     // Both copies start in the same state, out of reset, so that the first
     // reset leaves the mutant's row_count at any value
-    wire power_up;
-
     miter_check u_check (
         .clk                 (clk),
+        .rst_n               (rst_n),
         .outputs_equal       (outputs_equal),
         .all_registers_equal (all_registers_equal),
-        .power_up            (power_up)
+        .power_up            ()
     );
-
-    always @(*) begin
-        if (power_up) begin
-            assume (rst_n);
-        end
-    end
 
     // Induction invariants. The mutant's row_count can differ only while the
     // QR walk is stopped, and only while the walk state is IDLE or INIT or

@@ -83,6 +83,7 @@ module result_port_miter #(
     // reset leaves the mutant's entry 5 at any value
     miter_check u_check (
         .clk                 (clk),
+        .rst_n               (rst_n),
         .outputs_equal       (outputs_equal),
         .all_registers_equal (all_registers_equal),
         .power_up            (power_up)

@@ -57,20 +57,13 @@ module rs_decoder_miter #(
     `include "rs_decoder_comparisons.svh"
 
     // Both copies start in the same state, under reset
-    wire power_up;
-
-    miter_check u_check (
+    miter_check #(.START_IN_RESET(1)) u_check (
         .clk                 (clk),
+        .rst_n               (rst_n),
         .outputs_equal       (outputs_equal),
         .all_registers_equal (all_registers_equal),
-        .power_up            (power_up)
+        .power_up            ()
     );
-
-    always @(*) begin
-        if (power_up) begin
-            assume (!rst_n);
-        end
-    end
 
     // Induction invariants of the RTL copy. The locator sequencer is out of
     // its idle state exactly while the front stage is in FRONT_LOCATE, where

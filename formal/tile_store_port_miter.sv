@@ -67,6 +67,7 @@ module tile_store_port_miter #(
     // reset leaves the mutant's output_parity_x at any value
     miter_check u_check (
         .clk                 (clk),
+        .rst_n               (rst_n),
         .outputs_equal       (outputs_equal),
         .all_registers_equal (all_registers_equal),
         .power_up            (power_up)
