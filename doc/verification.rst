@@ -679,7 +679,7 @@ and the outputs that can see it. ``make formal`` runs the proofs with
 SymbiYosys (smtbmc engine, yices) and fails unless every one ends as a
 complete proof by k-induction. A bounded pass, an undecided induction, a
 time-out or an error fails the target. CI does not run it, because the
-decoder's proof alone takes 16 to 23 minutes.
+decoder's proof alone takes 16 to 28 minutes.
 
 Each proof is a miter (``formal/UNIT_miter.sv``) of two copies of the
 unit with the same inputs. The script of each proof reads the RTL with
@@ -746,22 +746,21 @@ released in the step of a clock edge still holds its reset value after
 that edge, as behind a synchronizer. The other two units have no clock
 gate and are proven one ``clk`` cycle a step, in which a reset is
 asserted for whole cycles. The results are below, from ``make formal``
-at d69e5e9 on a machine shared with other jobs, 23.6 minutes in all.
-The decoder's proof took 971 s at 8f9750d, before the outputs were
-compared by name.
+at 7ced8b7 on a machine shared with other jobs, 29.0 minutes in all.
+The decoder's proof took 971 s at 8f9750d and 1,373 s at d69e5e9.
 
 ========  ====================  =====  ========  ======================
 Survivor  Unit                  Steps  Time      Result
 ========  ====================  =====  ========  ======================
-21        ``result_port``       8      6 s       proven
-22        ``rs_decoder``        1      1,373 s   proven
-23        ``tile_store_port``   8      13 s      proven
-93        ``codeword_reader``   4      20 s      proven
+21        ``result_port``       8      5 s       proven
+22        ``rs_decoder``        1      1,688 s   proven
+23        ``tile_store_port``   8      16 s      proven
+93        ``codeword_reader``   4      24 s      proven
 ========  ====================  =====  ========  ======================
 
 Each miter was seen to fail. ``make formal-bad`` puts an observable
 mutation into the same miter, without the register invariants, and
-passes only when each one fails with a trace (75 s at d69e5e9). The
+passes only when each one fails with a trace (49 s at 7ced8b7). The
 target ``make formal-UNIT FORMAL_TASK=bad`` runs one of them on its own
 and then fails. The mutations and the steps of the traces are listed
 below.
