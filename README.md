@@ -123,6 +123,7 @@ The project needs these installed tools:
   Only its SIGNOFF PASS counts as signed off.
 - Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 - The IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` (cells, SRAMs and pads).
+- SymbiYosys with yosys-smtbmc and Yices, for `make formal` only.
 
 ## Layout of the repository
 
@@ -152,6 +153,7 @@ The project needs these installed tools:
 | `make flow` | synthesis, floorplan, power grid, scan, placement, timing in four modes and the floorplan check |
 | `make flow-gds` | the flow to the routed database and the GDS with seal ring and fill |
 | `make signoff` | the flow to GDS, `signoff run` for the func and shift variants, then power and IR of the mbist and capture workloads (`--only power,ir`, as `make power-mbist` and `make power-capture`), then the own checks (clocks, hold buffers, utilization, floorplan, scan shift and reset simulations) |
+| `make formal` | the proofs that the four surviving mutants cannot be observed (complete k-induction, about 30 minutes, not in CI); `make formal-bad` shows each proof failing on an observable mutation |
 | `make power-mbist`, `make power-capture` | power and static IR drop of the memory BIST and scan capture workloads on the routed database, through `signoff --only power,ir` with that variant |
 
 The test command is `make ci`, which `.ci/run` calls after installing
