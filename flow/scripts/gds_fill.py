@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import sys
 import time
 
@@ -236,6 +237,23 @@ for x in range(die.left, die.right, tile_side):
     for y in range(die.bottom, die.top, tile_side):
         tiles_grid.insert(db.Box(x, y, min(x + tile_side, die.right) - 1, min(y + tile_side, die.top) - 1))
 
+# Channel fill stays inside the cells of a grid of cuts as wide as the wire
+# spacing, so no piece is over 5 um (MxFil.a2) and cells keep apart.
+channel_layers = {10}
+cut_pitch = um(5.0 + wire_space)
+cuts = db.Region()
+for position in range(die.left, die.right, cut_pitch):
+    cuts.insert(db.Box(position - um(wire_space), die.bottom, position, die.top))
+for position in range(die.bottom, die.top, cut_pitch):
+    cuts.insert(db.Box(die.left, position - um(wire_space), die.right, position))
+
+
+def apart(first, second):
+    across = max(0, second.left - first.right, first.left - second.right)
+    along = max(0, second.bottom - first.top, first.bottom - second.top)
+    return across ** 2 + along ** 2 >= um(wire_space) ** 2
+
+
 for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Metal3", 30, False),
                                ("Metal4", 50, True), ("Metal5", 67, False)]:
     start = time.time()
@@ -266,6 +284,37 @@ for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Met
                         None, left, db.Vector(), None)
         rest = left
         note(f"{shape.name}: {tiles(shape)} shapes, {snap_to_grid(shape)} placements moved onto the grid")
+
+    # The arrays take one origin for each free polygon, and the narrow room
+    # between routing tracks rarely lines up with it, so Metal2 also takes
+    # that room itself. A piece that is not a rectangle can have a neck under
+    # 1 um across a corner, which M2Fil.a1 measures as Euclidian, so every
+    # piece offers its horizontal and vertical slabs instead. The largest
+    # slabs are kept first, each 0.45 um from those already kept in its cell.
+    if number in channel_layers:
+        room = limit - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
+            - flat(number, 23) - flat(number, 24)
+        room = room.snapped(grid, grid)
+        room = room.sized(-um(0.5)).sized(um(0.5)) - cuts
+        room = room.sized(-um(0.5)).sized(um(0.5)).merged()
+        slabs = []
+        for polygon in room.each():
+            for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+                for part in polygon.decompose_trapezoids(mode):
+                    box = part.bbox()
+                    if min(box.width(), box.height()) >= um(1.0):
+                        slabs.append(box)
+        kept = collections.defaultdict(list)
+        for box in sorted(slabs, key=lambda box: -box.area()):
+            cut_cell = ((box.left - die.left) // cut_pitch, (box.bottom - die.bottom) // cut_pitch)
+            if all(apart(box, other) for other in kept[cut_cell]):
+                kept[cut_cell].append(box)
+        channel = layout.create_cell(f"{args.top}_{name}_FILL_channel")
+        for boxes in kept.values():
+            for box in boxes:
+                channel.shapes(layer(number, 22)).insert(box)
+        top.insert(db.CellInstArray(channel.cell_index(), db.Trans()))
+        note(f"{channel.name}: {sum(map(len, kept.values()))} shapes of {len(slabs)} slabs")
     covered = (drawn + flat(number, 22)).merged().area() / die.area()
     note(f"{name} over the die {100 * covered:.1f}% with fill, {time.time() - start:.0f} s")
 
