@@ -702,6 +702,43 @@ it over the 60% global maximum. On the GDS of the run of 8ca4931 the kit's
 density deck then found 8 markers in place of 58 (M2Fil.h 7, M3Fil.h 1),
 with Metal2 at 39.1% over the die.
 
+The arrays still left Metal2 short between the memory columns, because a
+fill array takes one origin for each free polygon and the narrow room
+between Metal2 routing tracks rarely lines up with it. In the worst
+window of the GDS of ff6674d, (1200, 400) to (2000, 1200) um, the arrays
+gave 5.9% of the window and left another 12.8% free in pieces at least
+1 um wide. The memories and the spacing to wires were not the cause (run
+of 2026-12-25, "Metal2 density and channel fill").
+
+Metal2 therefore takes a channel step after the arrays. The room left at
+0.45 um from wires and fill is opened to a width of 1 um and cut by
+0.45 um cuts at a 5.45 um pitch. Each piece is split into its horizontal
+and vertical slabs, since a piece that is not a rectangle can have a neck
+under 1 um across a corner, which M2Fil.a1 measures as Euclidian. The
+largest slabs are kept first, each 0.45 um from the slabs already kept
+in its grid cell, so every channel shape is a rectangle of 1 to 5 um on a
+side. The table below gives Metal2 with fill in the seven windows that
+failed M2Fil.h, by their lower left corner in die coordinates, on the GDS
+of ff6674d and on the same GDS filled again with the channel step.
+
+===================  ==========  ==========
+Window (um)          Before      After
+===================  ==========  ==========
+(1200, 400)          22.33%      29.28%
+(1200, 800)          22.69%      29.45%
+(1600, 400)          22.88%      29.82%
+(800, 400)           23.34%      29.86%
+(1600, 800)          23.63%      30.27%
+(1200, 1600)         24.26%      30.35%
+(1200, 1200)         24.64%      30.62%
+===================  ==========  ==========
+
+On the refilled GDS the kit's density deck found no marker, with Metal2
+at 42.1% over the die, and the kit's rules M2Fil.a1, M2Fil.b, M2Fil.c,
+M2Fil.d and M2Fil.a2 found no error. The other layers keep the arrays
+alone, because they pass and every fill shape adds coupling that the
+extraction of the routed database does not see.
+
 9  Repair on the routed database
 ================================
 

@@ -49,6 +49,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-fanout-reset-eco, C routed    2,280 um  ECO        -1.421 s  -22.8 s   0.070 s   435       0      not read   not read
 2026-12-25-test-delay-read-register      2,280 um  global rt  -1.708    -34.5     -0.180    437       none   not read   not read
 2026-12-25-test-delay-read-register      2,280 um  ECO        -0.436 x  -5.4 x    0.051 x   437       0      not read   not read
+2026-12-25-metal2-channel-fill           2,280 um  GDS        not read  not read  not read  not read  none   not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -81,3 +82,7 @@ The rows of 2026-12-25-test-delay-read-register are the flow of ff6674d
 from synthesis at eight threads: global route at the slow corner only,
 and the ECO stage's own check on extracted wires (slow setup, fast
 hold).
+
+The row of 2026-12-25-metal2-channel-fill is the final database of
+ff6674d with its GDS filled again by the fill script alone. No flow stage
+ran, so it has no timing or route figure of its own.
