@@ -36,8 +36,11 @@ checks passed, and one clock pin at 555 ps against 150 ps, where the
 tree stage left a sampler lane's registers on an upper level clock net
 (runs/2026-12-25-test-delay-read-register.rst). Sign-off's drc on a GDS
 filled on the grid fails only the Metal2 density of seven 800 um
-windows. Placed utilization is 55.6%, which the floorplan check lists as
-open because the decoder was added after the outline was fixed.
+windows. The fill's new Metal2 channel step clears them by the kit's
+density deck on the GDS of ff6674d filled again, and sign-off's drc has
+not yet checked a GDS with it. Placed utilization is 55.6%, which the
+floorplan check lists as open because the decoder was added after the
+outline was fixed.
 
 ## Targets and results
 
@@ -68,7 +71,7 @@ latest measured figure and the run that made it.
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
 | Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
 | Routing | no router violation, no antenna | 0 violations and no antenna net on the revised RTL (479 nets, then 17, 1 and 0 in three rounds), sign-off's routing and antenna checks find nothing | detailed route at 71d8b27, runs/2026-12-25-routed-revision.rst |
-| Fill density | the kit's density rules | M2Fil.h 7 windows of 800 um under 25% Metal2 in the middle of the die, no other drc item failed, with the project's fill on the grid (a1f9a6a) on run C's GDS; 58 markers with the kit's fill at 8ca4931 | sign-off's drc, runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
+| Fill density | the kit's density rules | no marker by the kit's density deck on the GDS of ff6674d filled again with the channel step of 35ed22f, worst Metal2 window 29.28%, sign-off's drc not run on it; before it, M2Fil.h 7 windows of 800 um under 25% Metal2 in the middle of the die, no other drc item failed, with the project's fill on the grid (a1f9a6a) on run C's GDS; 58 markers with the kit's fill at 8ca4931 | the GDS stage's density run, run of 2026-12-25 "Metal2 density and channel fill"; sign-off's drc, runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) at 8ca4931; on a later routed database 0.745% (mbist, 142.8 mW), 0.444% (func, 90.0 mW) and 0.166% (capture, 35.2 mW) | runs/2026-12-24-single-commit-signoff.rst; `make power-mbist` and `make power-capture` at fff9b2b, doc/verification.rst section 5.3 |
 | LVS | no error | passes on the GDS of the revised RTL routed and repaired by the ECO stage (about 2,790 s of a 7,261 s drc and lvs run at four threads on a shared machine); no verdict at 8ca4931 (Magic time-out) | `signoff run --only drc,lvs`, runs/2026-12-25-fanout-reset-eco.rst (run A) |
 | Sign-off | SIGNOFF PASS | not signed off: no whole run since 8ca4931 (SIGNOFF FAIL in both variants). By groups: timing group of the flow of ff6674d fails slack (func -0.235 ns, shift -0.034 ns) and clocks (one pin at 555 ps), passes the rest; drc on run C's GDS with a1f9a6a's fill fails M2Fil.h only (7 windows); lvs passed on run A | runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-25-fanout-reset-eco.rst |
@@ -99,10 +102,12 @@ section 8.4), checked at the tree stage only. The global route keeps
 about 435 overflowed gcells, all over the turned memories' Metal4 band
 where the router's model has no horizontal capacity
 (runs/2026-12-25-global-route-capacity.rst); the detailed router
-crosses it. The fill leaves seven 800 um windows of Metal2 under 25% in
-the middle of the die, where it finds no more room, and placed
-utilization is 55.6% against 53% +/- 2. The cell count is 2.6 times the
-plan's estimate, inside the size bar.
+crosses it. The fill arrays left seven 800 um windows of Metal2 under
+25% in the middle of the die, where the channels between routing tracks
+did not line up with them. The channel step fills those channels, and no
+flow run has yet written a GDS with it. Placed utilization is 55.6%
+against 53% +/- 2. The cell count is 2.6 times the plan's estimate,
+inside the size bar.
 
 Signal layers are held by the project's floorplan check on the routed
 database, which fails on any signal or clock wire above Metal5 (pad cells
