@@ -125,7 +125,15 @@ Deck and rules                                  Errors      Time
 ``sg13g2_maximal.drc``, M2Fil.a1, b and d       0           42 s
 ``run_drc.py``, table metalnfiller (MxFil.c     0           332 s
 and MxFil.a2, Metal1 to Metal5)
+``run_drc.py``, table offgrid, every layer      8,704       2,081 s
 ==============================================  ==========  ========
+
+The offgrid table ran at four threads and was first seen to fail on a
+fill square 1 nm off the grid (metal2_filler_Offgrid). On the refilled
+GDS it flagged only metal1_pin_Offgrid, 8,704 Metal1 pin shapes inside
+the SRAM macros' own views, and no fill of any layer. The snapshot GDS
+was not run through this table, so it is not known whether sign-off's
+drc, which did not report these pins, leaves the table out.
 
 Every channel shape is a rectangle on the 5 nm grid, 1 to 5 um on a
 side, by a count over the cell's shapes. Metal2 over the die rose from
