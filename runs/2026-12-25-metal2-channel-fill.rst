@@ -130,8 +130,9 @@ and MxFil.a2, Metal1 to Metal5)
 
 The offgrid table ran at four threads and was first seen to fail on a
 fill square 1 nm off the grid (metal2_filler_Offgrid). On the refilled
-GDS it flagged only metal1_pin_Offgrid, 8,704 Metal1 pin shapes inside
-the SRAM macros' own views, and no fill of any layer. The snapshot GDS
+GDS it flagged only metal1_pin_Offgrid, 8,704 markers on Metal1 pin
+shapes, all inside the SRAM macros (2,560 in the macro cells and 6,144
+at their placements), and no fill of any layer. The snapshot GDS
 was not run through this table, so it is not known whether sign-off's
 drc, which did not report these pins, leaves the table out.
 
