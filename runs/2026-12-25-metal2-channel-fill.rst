@@ -11,7 +11,8 @@
 
 The GDS of the flow of ff6674d failed M2Fil.h (at least 25% Metal2 with
 fill in every 800 um window) in seven windows in the middle of the die,
-by the GDS stage's own density run and by sign-off's drc. Its Metal2 was
+by the GDS stage's own density run, as sign-off's drc had on run C's GDS
+with the same fill. Its Metal2 was
 measured on the deck's window grid (800 um windows at a 400 um step from
 the die corner) and split by the cell that draws it. The table below gives
 each part as a share of the window, with the windows by their lower left
