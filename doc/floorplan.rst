@@ -745,9 +745,8 @@ extraction of the routed database does not see.
 The global route uses the CUGR router in place of FastRoute. FastRoute's
 capacity model gives each turned memory column zero horizontal capacity
 in a band of two gcell columns 34 to 45 um inside the pin edge, although
-the detailed router crosses the band on Metal5. Removing the memories'
-Metal4 band, their supply shapes or every macro obstruction did not
-change FastRoute's resources. FastRoute therefore takes nets round the
+the detailed router crosses the band on Metal5. The cause of the zero
+was not found. FastRoute therefore takes nets round the
 ends of the columns, and on the tree database of a7fa1be 524 nets had
 guides that reach more than 150 um beyond their pins, clock nets among
 them. The table compares both routers on that database, before repair,

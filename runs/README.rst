@@ -50,6 +50,8 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-test-delay-read-register      2,280 um  global rt  -1.708    -34.5     -0.180    437       none   not read   not read
 2026-12-25-test-delay-read-register      2,280 um  ECO        -0.436 x  -5.4 x    0.051 x   437       0      not read   not read
 2026-12-25-metal2-channel-fill           2,280 um  GDS        not read  not read  not read  not read  none   not read   not read
+2026-12-25-cugr-global-route             2,280 um  global rt  -0.557    -1.8      -0.148    8         none   not read   not read
+2026-12-25-cugr-global-route             2,280 um  ECO        -0.003 s  -0.003 s  0.074 s   8         0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -86,3 +88,9 @@ hold).
 The row of 2026-12-25-metal2-channel-fill is the final database of
 ff6674d with its GDS filled again by the fill script alone. No flow stage
 ran, so it has no timing or route figure of its own.
+
+The rows of 2026-12-25-cugr-global-route are the flow of 85c6aa2 from
+the tree stage at eight threads: global route by CUGR at the slow corner
+only, before hold repair on its wires, whose overflow is CUGR's own wire
+count, and sign-off's timing group on the ECO stage's last database
+(``5_3_18_eco_antenna``), which its check failed on one antenna net.

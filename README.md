@@ -26,21 +26,20 @@ single commit 8ca4931, gave SIGNOFF FAIL in both variants
 (runs/2026-12-24-single-commit-signoff.rst).
 
 The revised RTL has since been routed and repaired on its extracted
-wires by the ECO stage (`make flow-eco`). With a test-mode input delay
-on the inputs beside their pads, the TILE read data registered beside
-the memories and wide nets rebuilt as buffer trees, the flow of ff6674d
-reads in sign-off's timing group func and mbist setup -0.235 ns on six
-logic endpoints, shift setup -0.034 ns on seven `ring_en` paths, every
-hold, recovery and removal check met, electrical, sdc and exception
-checks passed, and one clock pin at 555 ps against 150 ps, where the
-tree stage left a sampler lane's registers on an upper level clock net
-(runs/2026-12-25-test-delay-read-register.rst). Sign-off's drc on a GDS
-filled on the grid fails only the Metal2 density of seven 800 um
-windows. The fill's new Metal2 channel step clears them by the kit's
-density deck on the GDS of ff6674d filled again, and sign-off's drc has
-not yet checked a GDS with it. Placed utilization is 55.6%, which the
-floorplan check lists as open because the decoder was added after the
-outline was fixed.
+wires by the ECO stage (`make flow-eco`). The flow of 85c6aa2 repairs
+hold one mode and one corner a session and routes globally with CUGR,
+which no longer takes about 520 nets round the memory columns. On its
+routed and repaired database, sign-off's timing group reads func and
+mbist setup -0.003 ns on one endpoint (the reader's `module_mask`),
+every other setup, hold, recovery and removal check met, and clocks,
+electrical, sdc, exceptions and constrained passed
+(runs/2026-12-25-cugr-global-route.rst). That run's `make signoff`
+stopped at the ECO stage's check, on one memory input net over its
+antenna ratio, so it reached no GDS. The fill's new Metal2 channel step
+clears the seven density windows of the last GDS by the kit's density
+deck, and sign-off's drc has not yet checked a GDS with it. Placed
+utilization is 55.6%, which the floorplan check lists as open because
+the decoder was added after the outline was fixed.
 
 ## Targets and results
 
@@ -49,7 +48,7 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met: func setup -0.235 ns on 6 endpoints (TNS -0.669 ns, reader, locator, sampler lanes, a TILE1 collar), shift setup -0.034 ns on 7 ring_en paths, every hold, recovery and removal check met, by sign-off on the flow of ff6674d routed and repaired by the ECO stage; run C read -1.421 ns on 103 endpoints; -4.24 ns at 8ca4931 | runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-25-fanout-reset-eco.rst (run C); runs/2026-12-24-single-commit-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | not met: func and mbist setup -0.003 ns on one endpoint (`module_mask`), every other setup, hold, recovery and removal check met (hold +0.074 ns), by sign-off on the flow of 85c6aa2 routed and repaired up to the ECO stage's last antenna session; ff6674d read -0.235 ns on 6 endpoints; -4.24 ns at 8ca4931 | runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,641 (three-cycle tile read) | bench `+test=workload`, `make bench` at 367e6f6 |
@@ -60,21 +59,21 @@ latest measured figure and the run that made it.
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
-| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners on the flow of ff6674d: setup -0.522 ns on the extracted route to -0.436 ns, hold +0.133 ns (slow), +0.051 ns (fast) by its own check | `make flow-eco` at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
+| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | fails on the flow of 85c6aa2: one antenna net (GRID0 `A_DIN[34]`, ratio 446), no electrical violation or route marker, setup -0.329 ns on the extracted route to -0.223 ns, hold +0.095 ns (slow); passed at both corners on the flow of ff6674d | `make flow-eco` at 85c6aa2, runs/2026-12-25-cugr-global-route.rst |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed), revised RTL, placed netlist | `make reset-x-sim-placed`, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
-| Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of ff6674d: clk 3.676 ns and 1.270 ns, shift group 1 0.898 ns, from a sampler lane's registers on an upper level clock net; pix_clk, ring_clk, the result clock and shift groups 0, 2, 3 met; at its tree stage every limit met (clk 0.575 ns); run C read clk 0.855 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-test-delay-read-register.rst |
+| Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of 85c6aa2: insertion met on every clock (clk 3.242 ns), skew clk 0.687 ns and shift group 3 0.628 ns, between the memories and a sampler lane; pix_clk, ring_clk, the result clock and shift groups 0 to 2 met; ff6674d read clk 1.270 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-cugr-global-route.rst |
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
 | Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
-| Routing | no router violation, no antenna | 0 violations and no antenna net on the revised RTL (479 nets, then 17, 1 and 0 in three rounds), sign-off's routing and antenna checks find nothing | detailed route at 71d8b27, runs/2026-12-25-routed-revision.rst |
+| Routing | no router violation, no antenna | 0 router violations on the CUGR guides after 30 minutes; antenna rounds 236, 19, 2 and 2 nets, and one net left after the ECO stage; 0 violations and no antenna net on the flow of 71d8b27 | detailed route at 85c6aa2, runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-routed-revision.rst |
 | Fill density | the kit's density rules | no marker by the kit's density deck on the GDS of ff6674d filled again with the channel step of 35ed22f, worst Metal2 window 29.28%, sign-off's drc not run on it; before it, M2Fil.h 7 windows of 800 um under 25% Metal2 in the middle of the die, no other drc item failed, with the project's fill on the grid (a1f9a6a) on run C's GDS; 58 markers with the kit's fill at 8ca4931 | the GDS stage's density run, run of 2026-12-25 "Metal2 density and channel fill"; sign-off's drc, runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) at 8ca4931; on a later routed database 0.745% (mbist, 142.8 mW), 0.444% (func, 90.0 mW) and 0.166% (capture, 35.2 mW) | runs/2026-12-24-single-commit-signoff.rst; `make power-mbist` and `make power-capture` at fff9b2b, doc/verification.rst section 5.3 |
 | LVS | no error | passes on the GDS of the revised RTL routed and repaired by the ECO stage (about 2,790 s of a 7,261 s drc and lvs run at four threads on a shared machine); no verdict at 8ca4931 (Magic time-out) | `signoff run --only drc,lvs`, runs/2026-12-25-fanout-reset-eco.rst (run A) |
-| Sign-off | SIGNOFF PASS | not signed off: no whole run since 8ca4931 (SIGNOFF FAIL in both variants). By groups: timing group of the flow of ff6674d fails slack (func -0.235 ns, shift -0.034 ns) and clocks (one pin at 555 ps), passes the rest; drc on run C's GDS with a1f9a6a's fill fails M2Fil.h only (7 windows); lvs passed on run A | runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-25-fanout-reset-eco.rst |
+| Sign-off | SIGNOFF PASS | not signed off: no whole run since 8ca4931 (SIGNOFF FAIL in both variants); the make signoff of 85c6aa2 stopped at the ECO check (one antenna net). By groups: timing group on its routed database fails slack only (func -0.003 ns), clocks, electrical, sdc, exceptions and constrained pass; drc on run C's GDS failed M2Fil.h only (7 windows), which the channel fill clears by the density deck; lvs passed on run A | runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-25-fanout-reset-eco.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
 coverage from `make coverage` at commit 684b759. Layout figures are from the third run
@@ -87,27 +86,26 @@ typical view only.
 
 Open items stand in `signoff/pending`, a row each with its figure and
 cause, and nothing is signed off. The last whole sign-off run, of
-8ca4931, failed. On the flow of ff6674d, routed and repaired by the ECO
-stage, sign-off's timing group reads func and mbist setup -0.235 ns on
-six logic endpoints of the core clock and shift setup -0.034 ns on
-seven `ring_en` paths, whose hold delay the shift hold repairs overstate
-because they load both corners, and one clock pin over its slew limit.
-The tree stage left that register and others of a sampler lane on an
-upper level clock net 230 um from its buffer, which also breaks the
-routed clock tree's insertion (3.676 ns) and skew (clk 1.270 ns, shift
-group 1 0.898 ns); at the tree stage every clock limit was met
-(runs/2026-12-25-test-delay-read-register.rst). The tree stage now moves
-such far sinks to the nearest leaf below their net (floorplan document,
-section 8.4), checked at the tree stage only. The global route keeps
-about 435 overflowed gcells, all over the turned memories' Metal4 band
-where the router's model has no horizontal capacity
-(runs/2026-12-25-global-route-capacity.rst); the detailed router
-crosses it. The fill arrays left seven 800 um windows of Metal2 under
-25% in the middle of the die, where the channels between routing tracks
-did not line up with them. The channel step fills those channels, and no
-flow run has yet written a GDS with it. Placed utilization is 55.6%
-against 53% +/- 2. The cell count is 2.6 times the plan's estimate,
-inside the size bar.
+8ca4931, failed. The `make signoff` of 85c6aa2 stopped at the ECO
+stage's check: one net from a repair buffer 845 um away breaks the
+antenna ratio at GRID0's `A_DIN[34]` (446 against 200), where diodes
+cannot stand inside the memory's placement blockage. The memory input
+buffers stand beside the pins only on nets that reach two memories, and
+the next change gives every far-driven memory input its own buffer
+there. On that run's last routed database, sign-off's timing group
+reads func and mbist setup -0.003 ns on the reader's `module_mask`, a
+path of about 25 drive-1 logic levels whose launch clock arrives 0.37 ns
+after its capture clock. Every other timing check and the clocks group
+pass. The routed clock tree meets insertion on every clock but misses
+skew on clk (0.687 ns) and shift group 3 (0.628 ns), between the
+memories and a sampler lane. The global route by CUGR leaves 8 wire
+overflows by its own count, where FastRoute left about 435 gcells over
+the turned memories' Metal4 band (floorplan document, section 8.8). The
+fill arrays left seven 800 um windows of Metal2 under 25% in the middle
+of the die, where the channels between routing tracks did not line up
+with them. The channel step fills those channels, and no flow run has
+yet written a GDS with it. Placed utilization is 55.6% against 53% +/-
+2. The cell count is 2.6 times the plan's estimate, inside the size bar.
 
 Signal layers are held by the project's floorplan check on the routed
 database, which fails on any signal or clock wire above Metal5 (pad cells
