@@ -791,29 +791,41 @@ result clock's latency at the fast corner took the slow delay up to its
 divider, and in the flow of ff6674d the shift step read -0.787 ns of hold
 with both loaded where the fast corner alone read -0.076 ns.
 
-========================  ===============  ==========================================
-Step                      Mode, corner     Work
-========================  ===============  ==========================================
-``5_3_1_eco_repair``      func, slow       repair_design, a buf_8 beside each driver
-                                           still over a limit, setup repair by sizing
-                                           and pin swaps
-``5_3_2`` to ``5_3_5``    func and mbist,  hold repair, one corner a session
-                          fast, then slow
-``5_3_6``, ``5_3_7``      shift, capture,  hold repair, both corners
-                          slow and fast
-``5_3_8_eco_route``       none             global and detailed route of the nets
-                                           without wires
-``5_3_9_eco_touchup``     func, slow       a buf_8 beside each driver that the
-                                           extracted route puts over a limit
-``5_3_10`` to ``5_3_13``  func and mbist   hold repair as in ``5_3_2`` to ``5_3_7``
-                          fast, shift and  on the first route's extracted wires
-                          capture
-``5_3_14_eco_reroute``    none             route as in ``5_3_8``, skipped when no
-                                           net lost its wires
-``5_3_15_eco_antenna``    none             up to three rounds of repair_antennas
-                                           and detailed route
-``5_3_eco``               func, each       extraction and the check of section 9.2
-========================  ===============  ==========================================
+==========================  ===============  ==========================================
+Step                        Mode, corner     Work
+==========================  ===============  ==========================================
+``5_3_1_eco_repair``        func, slow       repair_design, a buf_8 beside each driver
+                                             still over a limit, setup repair by sizing
+                                             and pin swaps
+``5_3_2`` to ``5_3_5``      func and mbist,  hold repair, one corner a session
+                            fast, then slow
+``5_3_6``, ``5_3_7``        shift, capture,  hold repair, one corner a session
+                            fast, then slow
+``5_3_8_eco_route``         none             global and detailed route of the nets
+                                             without wires
+``5_3_9_eco_touchup``       func, slow       a buf_8 beside each driver that the
+                                             extracted route puts over a limit
+``5_3_10`` to ``5_3_13``    func and mbist   hold repair as in ``5_3_2`` to ``5_3_7``
+                            fast, shift and  on the first route's extracted wires
+                            capture
+``5_3_14_eco_reroute``      none             route as in ``5_3_8``, skipped when no
+                                             net lost its wires
+``5_3_15_eco_antenna``      none             up to three rounds of repair_antennas
+                                             and detailed route
+``5_3_16`` to ``5_3_18``    func, slow       touch-up, route and antenna rounds again
+``5_3_19``                  none             a buf_4 26 um out from each memory pin
+                                             still over its antenna ratio
+``5_3_20``, ``5_3_21``      none             route and antenna rounds again
+``5_3_eco``                 func, each       extraction and the check of section 9.2
+==========================  ===============  ==========================================
+
+A diode cannot stand inside a memory's 20 um placement blockage, so a
+long net into a memory pin can stay over its ratio after every antenna
+round. In the flow of 85c6aa2, GRID0's ``A_DIN[34]``, driven from a
+repair buffer 845 um away, kept a Metal2 ratio of 446 against 200
+through the route's and the ECO stage's rounds and a round of
+``repair_antennas -jumper_only``. Its buffer from ``5_3_19`` took the
+ratio under the limit, and the check then passed at both corners.
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
 The slow corner takes its capacitance 12% above nominal and the fast

@@ -237,7 +237,13 @@ $(eval $(call eco_step,5_3_15_eco_antenna,5_3_16_eco_touchup,eco_touchup,$(call 
 $(eval $(call eco_step,5_3_16_eco_touchup,5_3_17_eco_reroute,eco))
 $(eval $(call eco_step,5_3_17_eco_reroute,5_3_18_eco_antenna,eco_antenna))
 
-ECO_ROUTED := 5_3_18_eco_antenna
+# A memory pin still over its antenna ratio gets a buffer beside it, and
+# the changed nets are routed and checked again.
+$(eval $(call eco_step,5_3_18_eco_antenna,5_3_19_eco_antenna_buffer,eco_antenna_buffer))
+$(eval $(call eco_step,5_3_19_eco_antenna_buffer,5_3_20_eco_reroute,eco))
+$(eval $(call eco_step,5_3_20_eco_reroute,5_3_21_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_21_eco_antenna
 ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
 ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
               $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl

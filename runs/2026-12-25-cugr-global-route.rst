@@ -118,6 +118,24 @@ the floorplan document (section 4.2) stand 26 um from the pins, but only
 on nets that reach two memories. A buffer beside every memory input pin
 whose driver stands far away would take the long wire off the pin.
 
+The ECO stage now ends with a step that buffers each memory pin still
+over its antenna ratio, 26 um out from the pin edge, followed by a route
+and antenna rounds of the changed nets (floorplan document, section 9.1).
+Run on this database by ``make flow-eco`` with that change, it found the
+one pin, inserted one buf_4, routed two nets to no violation, and the
+antenna round found no net. The check then passed at both corners:
+
+==========================  ==========================
+Check                       Result
+==========================  ==========================
+slow corner                 pass, setup -0.223 ns,
+                            hold +0.095 ns
+fast corner                 pass, hold +0.051 ns
+==========================  ==========================
+
+The final stage ran after it. The GDS, sign-off and the own checks of
+``make signoff`` were not run on the result.
+
 4  Sign-off timing
 ==================
 
@@ -181,9 +199,9 @@ The picture shows the routed database by unit.
 6  Not run
 ==========
 
-No final stage, GDS, drc, lvs, power, IR, function or own check after
-the clock check ran on this database, because the ECO check stopped
-``make signoff``. A setup step after the ECO stage's hold steps (commit
+No GDS, drc, lvs, power, IR, function or own check after the clock
+check ran on this flow. ``make signoff`` stopped at the ECO check, and
+the step that clears it came after the run. A setup step after the ECO stage's hold steps (commit
 4558b8c, not merged, run on the last run's routed database only) and the
 Metal2 channel fill (merged, not yet in a flow GDS) wait for the next
 run.

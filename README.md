@@ -35,7 +35,8 @@ every other setup, hold, recovery and removal check met, and clocks,
 electrical, sdc, exceptions and constrained passed
 (runs/2026-12-25-cugr-global-route.rst). That run's `make signoff`
 stopped at the ECO stage's check, on one memory input net over its
-antenna ratio, so it reached no GDS. The fill's new Metal2 channel step
+antenna ratio, so it reached no GDS. A last ECO step now buffers such a
+pin, and with it the check passes at both corners. The fill's new Metal2 channel step
 clears the seven density windows of the last GDS by the kit's density
 deck, and sign-off's drc has not yet checked a GDS with it. Placed
 utilization is 55.6%, which the floorplan check lists as open because
@@ -59,7 +60,7 @@ latest measured figure and the run that made it.
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
-| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | fails on the flow of 85c6aa2: one antenna net (GRID0 `A_DIN[34]`, ratio 446), no electrical violation or route marker, setup -0.329 ns on the extracted route to -0.223 ns, hold +0.095 ns (slow); passed at both corners on the flow of ff6674d | `make flow-eco` at 85c6aa2, runs/2026-12-25-cugr-global-route.rst |
+| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners on the flow of 85c6aa2 with the memory pin buffer step: setup -0.329 ns on the extracted route to -0.223 ns, hold +0.095 ns (slow), +0.051 ns (fast); without that step one antenna net (GRID0 `A_DIN[34]`, ratio 446) failed it | `make flow-eco`, runs/2026-12-25-cugr-global-route.rst |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes (424 memory-fed data flops listed), revised RTL, placed netlist | `make reset-x-sim-placed`, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
@@ -89,10 +90,9 @@ cause, and nothing is signed off. The last whole sign-off run, of
 8ca4931, failed. The `make signoff` of 85c6aa2 stopped at the ECO
 stage's check: one net from a repair buffer 845 um away breaks the
 antenna ratio at GRID0's `A_DIN[34]` (446 against 200), where diodes
-cannot stand inside the memory's placement blockage. The memory input
-buffers stand beside the pins only on nets that reach two memories, and
-the next change gives every far-driven memory input its own buffer
-there. On that run's last routed database, sign-off's timing group
+cannot stand inside the memory's placement blockage. A last ECO step
+now gives such a pin its own buffer 26 um out, and the check then passes
+at both corners; the GDS and sign-off have not run after it. On that run's last routed database, sign-off's timing group
 reads func and mbist setup -0.003 ns on the reader's `module_mask`, a
 path of about 25 drive-1 logic levels whose launch clock arrives 0.37 ns
 after its capture clock. Every other timing check and the clocks group
