@@ -816,6 +816,10 @@ Step                        Mode, corner     Work
 ``5_3_19``                  none             a buf_4 26 um out from each memory pin
                                              still over its antenna ratio
 ``5_3_20``, ``5_3_21``      none             route and antenna rounds again
+``5_3_22_eco_setup``        func, slow       setup repair by buffer removal, sizing,
+                                             pin swaps and buffering, hold and delay
+                                             cells kept
+``5_3_23``, ``5_3_24``      none             route and antenna rounds again
 ``5_3_eco``                 func, each       extraction and the check of section 9.2
 ==========================  ===============  ==========================================
 
@@ -826,6 +830,19 @@ repair buffer 845 um away, kept a Metal2 ratio of 446 against 200
 through the route's and the ECO stage's rounds and a round of
 ``repair_antennas -jumper_only``. Its buffer from ``5_3_19`` took the
 ratio under the limit, and the check then passed at both corners.
+
+The first setup repair (``5_3_1``) sizes and swaps pins only, since a
+new buffer brings a new net whose route is not known yet. On the flow
+of 85c6aa2 it left the reader's ``module_mask`` at -0.003 ns by
+sign-off: about 25 levels of drive-1 cells with no larger size, four
+fanout-one placement buffers and a ``nand4_1`` on 22 fF of wire. The
+last setup step (``5_3_22``) offers buffer removal and buffering too,
+and its changed nets are routed in ``5_3_23``. On a copy of that flow's
+last database it took sign-off's func setup to +0.122 ns, with hold
+unchanged (runs/2026-12-26-eco-setup-last-route.rst). In that session
+repair_timing stopped on signal 11 in the global router until the
+route guides read from the database were cleared, and the step clears
+them first.
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
 The slow corner takes its capacitance 12% above nominal and the fast

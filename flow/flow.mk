@@ -243,7 +243,14 @@ $(eval $(call eco_step,5_3_18_eco_antenna,5_3_19_eco_antenna_buffer,eco_antenna_
 $(eval $(call eco_step,5_3_19_eco_antenna_buffer,5_3_20_eco_reroute,eco))
 $(eval $(call eco_step,5_3_20_eco_reroute,5_3_21_eco_antenna,eco_antenna))
 
-ECO_ROUTED := 5_3_21_eco_antenna
+# Setup is repaired once more on the extracted wires of the last route,
+# with buffer removal and buffering besides sizing, and the changed nets
+# are routed and checked for antennas again.
+$(eval $(call eco_step,5_3_21_eco_antenna,5_3_22_eco_setup,eco_setup,$(call eco_spefs,5_3_21_eco_antenna)))
+$(eval $(call eco_step,5_3_22_eco_setup,5_3_23_eco_reroute,eco))
+$(eval $(call eco_step,5_3_23_eco_reroute,5_3_24_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_24_eco_antenna
 ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
 ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
               $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl

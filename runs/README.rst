@@ -52,6 +52,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-metal2-channel-fill           2,280 um  GDS        not read  not read  not read  not read  none   not read   not read
 2026-12-25-cugr-global-route             2,280 um  global rt  -0.557    -1.8      -0.148    8         none   not read   not read
 2026-12-25-cugr-global-route             2,280 um  ECO        -0.003 s  -0.003 s  0.074 s   8         0      not read   not read
+2026-12-26-eco-setup-last-route          2,280 um  ECO        0.122 s   0.000 s   0.074 s   8         0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -94,3 +95,7 @@ the tree stage at eight threads: global route by CUGR at the slow corner
 only, before hold repair on its wires, whose overflow is CUGR's own wire
 count, and sign-off's timing group on the ECO stage's last database
 (``5_3_18_eco_antenna``), which its check failed on one antenna net.
+
+The row of 2026-12-26-eco-setup-last-route is sign-off's timing group
+on ``5_3_24_eco_antenna``, the result of the last setup step and its
+route on a copy of the flow of cdbe3cc, run by hand at four threads.

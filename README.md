@@ -36,7 +36,11 @@ electrical, sdc, exceptions and constrained passed
 (runs/2026-12-25-cugr-global-route.rst). That run's `make signoff`
 stopped at the ECO stage's check, on one memory input net over its
 antenna ratio, so it reached no GDS. A last ECO step now buffers such a
-pin, and with it the check passes at both corners. The fill's new Metal2 channel step
+pin, and with it the check passes at both corners. A last setup step
+with buffering, on the wires of that route, took sign-off's func and
+mbist setup to +0.122 ns on a copy of the database, with hold unchanged
+(+0.074 ns) and every item of the timing group passed
+(runs/2026-12-26-eco-setup-last-route.rst). The fill's new Metal2 channel step
 clears the seven density windows of the last GDS by the kit's density
 deck, and sign-off's drc has not yet checked a GDS with it. Placed
 utilization is 55.6%, which the floorplan check lists as open because
@@ -49,7 +53,7 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met: func and mbist setup -0.003 ns on one endpoint (`module_mask`), every other setup, hold, recovery and removal check met (hold +0.074 ns), by sign-off on the flow of 85c6aa2 routed and repaired up to the ECO stage's last antenna session; ff6674d read -0.235 ns on 6 endpoints; -4.24 ns at 8ca4931 | runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | met by sign-off's timing group on the ECO stage's last database, run by hand on a copy (not yet in a whole run): func and mbist setup +0.122 ns, every hold, recovery and removal check met (hold +0.074 ns); before the last setup step -0.003 ns on one endpoint (`module_mask`); ff6674d read -0.235 ns on 6 endpoints; -4.24 ns at 8ca4931 | runs/2026-12-26-eco-setup-last-route.rst; runs/2026-12-25-cugr-global-route.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,641 (three-cycle tile read) | bench `+test=workload`, `make bench` at 367e6f6 |
@@ -93,10 +97,11 @@ antenna ratio at GRID0's `A_DIN[34]` (446 against 200), where diodes
 cannot stand inside the memory's placement blockage. A last ECO step
 now gives such a pin its own buffer 26 um out, and the check then passes
 at both corners; the GDS and sign-off have not run after it. On that run's last routed database, sign-off's timing group
-reads func and mbist setup -0.003 ns on the reader's `module_mask`, a
+read func and mbist setup -0.003 ns on the reader's `module_mask`, a
 path of about 25 drive-1 logic levels whose launch clock arrives 0.37 ns
-after its capture clock. Every other timing check and the clocks group
-pass. The routed clock tree meets insertion on every clock but misses
+after its capture clock. A last setup step with buffering, on a copy of
+the database, took it to +0.122 ns, and every timing and clocks item
+then passed (runs/2026-12-26-eco-setup-last-route.rst). The routed clock tree meets insertion on every clock but misses
 skew on clk (0.687 ns) and shift group 3 (0.628 ns), between the
 memories and a sampler lane. The global route by CUGR leaves 8 wire
 overflows by its own count, where FastRoute left about 435 gcells over
