@@ -19,17 +19,32 @@ mkdir -p "$out"
 # ----------------------------------------------------------------------------
 
 # The variants differ only in the power workload, so they run side by
-# side, each with its own thread count and out folder.
+# side, each with its own thread count and out folder. SIGNOFF_RECORD=1
+# has each write its figures to runs/signoff.csv (--record); both write
+# that one file, so they then run one after the other. SIGNOFF_RELEASE=1
+# applies the release bars (--release).
+options=()
+[ -n "${SIGNOFF_RECORD:-}" ] && options+=(--record)
+[ -n "${SIGNOFF_RELEASE:-}" ] && options+=(--release)
 status=0
 for variant in func shift; do
-    signoff run "$config" -D variant=$variant -D stage=$stage -j "$threads" \
+    signoff run "$config" -D variant=$variant -D stage=$stage -j "$threads" "${options[@]}" \
         --out "$out/cardston-$variant" > "$out/run-$variant.log" 2>&1 &
     eval "job_$variant=$!"
+    if [ -n "${SIGNOFF_RECORD:-}" ]; then
+        wait $!
+        eval "result_$variant=$?"
+    fi
 done
 for variant in func shift; do
     job=job_$variant
-    wait "${!job}"
-    result=$?
+    if [ -n "${SIGNOFF_RECORD:-}" ]; then
+        result_name=result_$variant
+        result=${!result_name}
+    else
+        wait "${!job}"
+        result=$?
+    fi
     verdict=$(tail -n 1 "$out/run-$variant.log")
     echo "signoff $variant: $verdict (exit $result)" | tee -a "$summary"
     [ $result -eq 0 ] || status=1
