@@ -839,10 +839,11 @@ fanout-one placement buffers and a ``nand4_1`` on 22 fF of wire. The
 last setup step (``5_3_22``) offers buffer removal and buffering too,
 and its changed nets are routed in ``5_3_23``. On a copy of that flow's
 last database it took sign-off's func setup to +0.122 ns, with hold
-unchanged (runs/2026-12-26-eco-setup-last-route.rst). In that session
-repair_timing stopped on signal 11 in the global router until the
-route guides read from the database were cleared, and the step clears
-them first.
+unchanged (runs/2026-12-26-eco-setup-last-route.rst). Without an earlier
+question to the global router in the session, repair_timing stopped on
+signal 11 in it at its first pin swap or buffering; the step first asks
+``grt::have_routes`` and then runs to the end. The cause in the router
+was not traced.
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
 The slow corner takes its capacitance 12% above nominal and the fast

@@ -46,11 +46,16 @@ What the steps did, by their logs:
   nets.
 * The route step routed them to no violation, and the antenna session
   found no net over its ratio.
-* Before the script cleared the route guides that the session had read
-  (``grt::clear_route_guides``), repair_timing stopped twice on signal
-  11 in the global router: in ``addDirtyNet`` at its first pin swap,
-  and in ``getPinGridPositions`` at its first buffering. The cause was
-  not traced.
+* The first two trials stopped on signal 11 in the global router: in
+  ``addDirtyNet`` at the first pin swap, and in ``getPinGridPositions``
+  at the first buffering. The third, which asked ``grt::have_routes``
+  and then cleared the route guides, ran to the end. Two more runs of
+  that step, one with the guides cleared after the question and one
+  with them kept, wrote the same database byte for byte (same MD5). A
+  ``make signoff`` of f98c1cc, whose script cleared the guides without
+  the question, stopped on the same signal at the first pin swap. The
+  script now asks the question and keeps the guides. The cause in the
+  router was not traced.
 
 Figures (ns):
 

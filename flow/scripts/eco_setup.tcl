@@ -31,11 +31,13 @@ puts "eco: [llength $kept] hold and delay cells kept"
 # On the database of 5_3_21_eco_antenna in the flow of 85c6aa2,
 # repair_timing stopped on signal 11 in the global router, in
 # addDirtyNet at its first pin swap and in getPinGridPositions at its
-# first buffering. With the route guides that the session read from the
-# database cleared first, it ran to the end. The cause was not traced.
-# The route step after this one routes every net without wires by a
-# global route of its own, so it needs no guide from here.
-grt::clear_route_guides
+# first buffering, when nothing in the session had asked the router
+# for its routes before. Once grt::have_routes had been asked (whether
+# the design has global routes, which the database's guides give), it
+# ran to the end and wrote the same database in three runs, with the
+# guides cleared after the question or kept. The cause in the router was
+# not traced.
+puts "eco: global routes in the database: [grt::have_routes]"
 
 repair_timing -setup -setup_margin 0.1 -max_passes 20 -sequence "unbuffer,sizeup,swap,buffer"
 unset_dont_touch $kept
