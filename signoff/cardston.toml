@@ -153,8 +153,9 @@ reason = "written with the rise of acknowledge, and selected into the response s
 scheme = "synchroniser"
 from   = ["u_core.u_input.u_fifo.write_gray",
           "u_core.u_input.u_fifo.write_binary[4]",
-          "u_core.u_input.u_fifo.read_gray"]
-reason = "Gray-coded pointers, each bit through a two-stage synchronizer. Synthesis may merge the top Gray bit with the equal top bit of the binary count, which then leaves from write_binary[4]"
+          "u_core.u_input.u_fifo.read_gray",
+          "u_core.u_input.u_fifo.read_binary[4]"]
+reason = "Gray-coded pointers, each bit through a two-stage synchronizer. Synthesis may merge the top Gray bit with the equal top bit of the binary count, which then leaves from write_binary[4] or read_binary[4]"
 
 [[crossing]]
 scheme = "synchroniser"
