@@ -487,6 +487,12 @@ registers.
   some of them (section 8.3).
 * Result clock. The result port's divider, half-rate gate and output
   registers are leaves of the group 3 tree beside the east pads.
+* Memory clock pins. Each memory's clock comes through its own clock
+  gate and two buffer levels, a shorter branch than the registers'. On
+  the routed database of 85c6aa2 six memories stood 0.10 to 0.17 ns
+  ahead of the earliest register. The ECO stage gives each memory clock
+  pin below the window of the latest sink one more buffer level beside
+  it (section 9.1).
 
 The insertion delay of each stage at the slow corner is below, measured
 on the tree database of the clock branch run of 2026-12-25 in shift mode
@@ -820,6 +826,12 @@ Step                        Mode, corner     Work
                                              pin swaps and buffering, hold and delay
                                              cells kept
 ``5_3_23``, ``5_3_24``      none             route and antenna rounds again
+``5_3_25_eco_clock_``       func, slow,      a buffer level beside each memory clock
+``memories``                nominal delays   pin ahead of the registers' window
+``5_3_26`` to ``5_3_29``    func and mbist   hold repair as in ``5_3_10`` to
+                            fast, shift and  ``5_3_13``, on the wires of ``5_3_24``
+                            capture
+``5_3_30``, ``5_3_31``      none             route and antenna rounds again
 ``5_3_eco``                 func, each       extraction and the check of section 9.2
 ==========================  ===============  ==========================================
 

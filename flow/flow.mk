@@ -250,7 +250,24 @@ $(eval $(call eco_step,5_3_21_eco_antenna,5_3_22_eco_setup,eco_setup,$(call eco_
 $(eval $(call eco_step,5_3_22_eco_setup,5_3_23_eco_reroute,eco))
 $(eval $(call eco_step,5_3_23_eco_reroute,5_3_24_eco_antenna,eco_antenna))
 
-ECO_ROUTED := 5_3_24_eco_antenna
+# Memory clock pins ahead of the registers' window get one more buffer
+# level beside them, and hold is repaired again where that delays a
+# memory's inputs' capture, on the wires of the last route.
+$(eval $(call eco_step,5_3_24_eco_antenna,5_3_25_eco_clock_memories,eco_clock_memories,$(FLOW_SCRIPTS)/clock_latency.tcl $(call eco_spefs,5_3_24_eco_antenna)))
+
+ECO_CLOCK_HOLD_STEPS := func:fast:5_3_25_eco_clock_memories:5_3_26_eco_func_fast \
+                        mbist:fast:5_3_26_eco_func_fast:5_3_27_eco_mbist_fast \
+                        shift:fast:5_3_27_eco_mbist_fast:5_3_28_eco_shift_fast \
+                        shift:slow:5_3_28_eco_shift_fast:5_3_28_eco_shift \
+                        capture:fast:5_3_28_eco_shift:5_3_29_eco_capture_fast \
+                        capture:slow:5_3_29_eco_capture_fast:5_3_29_eco_capture
+
+$(call hold_steps,$(ECO_CLOCK_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_3_24_eco_antenna),5_3_24_eco_antenna)
+
+$(eval $(call eco_step,5_3_29_eco_capture,5_3_30_eco_reroute,eco))
+$(eval $(call eco_step,5_3_30_eco_reroute,5_3_31_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_31_eco_antenna
 ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
 ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
               $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl

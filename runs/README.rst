@@ -53,6 +53,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-cugr-global-route             2,280 um  global rt  -0.557    -1.8      -0.148    8         none   not read   not read
 2026-12-25-cugr-global-route             2,280 um  ECO        -0.003 s  -0.003 s  0.074 s   8         0      not read   not read
 2026-12-26-eco-setup-last-route          2,280 um  ECO        0.122 s   0.000 s   0.074 s   8         0      not read   not read
+2026-12-26-memory-clock-level            2,280 um  ECO        0.122 s   0.000 s   0.074 s   8         0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -99,3 +100,7 @@ count, and sign-off's timing group on the ECO stage's last database
 The row of 2026-12-26-eco-setup-last-route is sign-off's timing group
 on ``5_3_24_eco_antenna``, the result of the last setup step and its
 route on a copy of the flow of cdbe3cc, run by hand at four threads.
+
+The row of 2026-12-26-memory-clock-level is sign-off's timing group on
+``5_3_31_eco_antenna``, the memory clock step, its hold steps and route
+on the database of the row above, run by hand at four threads.

@@ -144,49 +144,13 @@ sta::find_timing
 # Arrival at every sink
 # ----------------------------------------------------------------------------
 
-# The rising transition at the pin is measured, late path, for each clock
-# that reaches it. Its clock edge is read from the path tag, so a pin behind
-# an inversion is measured from the falling edge. A propagated generated
-# clock arrives from its master's pad, so the arrival already holds the
-# divider or gate in front of it. The latency report adds that part once
-# more as source latency, which is why it is not used.
-set latencies {}
-set edge_times {}
-set unclocked 0
-foreach pin $sinks {
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    set iterator [$vertex path_iterator rise max]
-    while {[$iterator has_next]} {
-        set path [$iterator next]
-        set tag [$path tag]
-        if {![string match "*(clock *" $tag]} {
-            continue
-        }
-        if {![regexp {^\S+ \S+ \^max (\S+) ([\^v]) \(clock (\w+)\)} $tag -> clock edge kind]} {
-            input_failure "unparsed path tag '$tag' at [get_full_name $pin]"
-        }
-        if {$kind ne "prop"} {
-            input_failure "clock $clock is $kind at [get_full_name $pin]"
-        }
-        set edge [expr {$edge eq "^" ? "rise" : "fall"}]
-        if {![dict exists $edge_times $clock]} {
-            set waveform [[sta::find_clock $clock] waveform]
-            dict set edge_times $clock [dict create rise [lindex $waveform 0] fall [lindex $waveform 1]]
-        }
-        set latency [expr {([$path arrival] - [dict get $edge_times $clock $edge]) * 1e9}]
-        if {![dict exists $found $clock] || $latency > [dict get $found $clock]} {
-            dict set found $clock $latency
-        }
-    }
-    $iterator finish
-    if {![dict size $found]} {
-        incr unclocked
-    }
-    dict for {clock latency} $found {
-        dict lappend latencies $clock [list [get_full_name $pin] $latency]
-    }
+# clock_latency.tcl measures the rising arrival at each pin for each clock
+# that reaches it; the ECO stage's memory clock step reads the same figures.
+source $root/flow/scripts/clock_latency.tcl
+if {[catch {sink_latencies $sinks} measured]} {
+    input_failure $measured
 }
+lassign $measured latencies unclocked
 
 # ----------------------------------------------------------------------------
 # Result port output registers

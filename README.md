@@ -71,6 +71,7 @@ latest measured figure and the run that made it.
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
+| Insertion delay, skew, routed, memory clock level | 3.5 ns, 0.6 ns | met on a trial of the ECO stage's memory clock step (not yet in a whole run): clk 2.681 to 3.242 ns, skew 0.561 ns; shift groups 0.412, 0.441, 0.455, 0.544 ns; pix_clk 0.362 ns, ring_clk 0.198 ns, result clock 2.712 ns | `make check-clocks` with sign-off's slow SPEF on `5_3_31_eco_antenna`, runs/2026-12-26-memory-clock-level.rst |
 | Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of 85c6aa2: insertion met on every clock (clk 3.242 ns), skew clk 0.687 ns and shift group 3 0.628 ns, between the memories and a sampler lane; pix_clk, ring_clk, the result clock and shift groups 0 to 2 met; ff6674d read clk 1.270 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-cugr-global-route.rst |
 | Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
 | Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
@@ -101,9 +102,12 @@ read func and mbist setup -0.003 ns on the reader's `module_mask`, a
 path of about 25 drive-1 logic levels whose launch clock arrives 0.37 ns
 after its capture clock. A last setup step with buffering, on a copy of
 the database, took it to +0.122 ns, and every timing and clocks item
-then passed (runs/2026-12-26-eco-setup-last-route.rst). The routed clock tree meets insertion on every clock but misses
-skew on clk (0.687 ns) and shift group 3 (0.628 ns), between the
-memories and a sampler lane. The global route by CUGR leaves 8 wire
+then passed (runs/2026-12-26-eco-setup-last-route.rst). The routed clock tree met insertion on every clock but missed
+skew on clk (0.687 ns) and shift group 3 (0.628 ns), because six
+memories' clock pins stood ahead of every register. A last ECO step
+gives such a pin one more buffer level, and on a trial of it every
+clock and shift group met skew (clk 0.561 ns) with the timing group
+passed (runs/2026-12-26-memory-clock-level.rst); no whole run has it yet. The global route by CUGR leaves 8 wire
 overflows by its own count, where FastRoute left about 435 gcells over
 the turned memories' Metal4 band (floorplan document, section 8.8). The
 fill arrays left seven 800 um windows of Metal2 under 25% in the middle
