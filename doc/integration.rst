@@ -185,38 +185,34 @@ shift group. The insertion delay counts from the pad edge that causes a
 sink's clock edge (the falling edge for ``pix_clk``) at the slow corner
 without derates, and for the result clock it ends at the output
 registers of the result bus, so the output pad is not part of it. The
-figures below come from the sign-off run of 8ca4931 (extracted, first-pass
-RTL, in which the result divider stands at the clock root) and from the
-tree stage of the revised RTL at 4cf2556 (placement estimates).
+figures below are ``make check-clocks`` with sign-off's slow SPEF on the
+final database of the ``make signoff`` of 332c1e3, and on a trial of the
+ECO stage's memory clock step, which main holds after that run
+(run records of 2026-12-26, "make signoff of cdbe3cc and of 332c1e3"
+and "A buffer level ahead of the early memory clock pins").
 
 =============  ============  ========  ==============  ==============  ====================
 Clock          Insertion,    Skew,     Insertion,      Skew,           Pending row
-               8ca4931       8ca4931   4cf2556 (est.)  4cf2556 (est.)
+               332c1e3       332c1e3   trial           trial
 =============  ============  ========  ==============  ==============  ====================
-``clk``        4.386 ns      1.813 ns  3.027 ns        0.495 ns        ``insertion_delay``,
-                                                                       ``clock_skew``
-``pix_clk``    2.674 ns      0.457 ns  3.969 ns        1.420 ns        ``insertion_delay``,
-                                                                       ``clock_skew``
-``ring_clk``   2.413 ns      0.288 ns  2.789 ns        0.714 ns        ``clock_skew``
-result clock   7.467 ns      0.385 ns  2.718 ns        0.005 ns        ``insertion_delay``
-shift group 0  not reported  0.856 ns  3.892 ns        1.123 ns        ``clock_skew``
-shift group 1  not reported  1.681 ns  3.423 ns        0.891 ns        ``clock_skew``
-shift group 2  not reported  1.082 ns  3.027 ns        0.486 ns        ``clock_skew``
-shift group 3  not reported  1.451 ns  2.948 ns        0.326 ns        ``clock_skew``
+``clk``        3.242 ns      0.687 ns  3.242 ns        0.561 ns        ``clock_skew``
+``pix_clk``    2.490 ns      0.362 ns  2.490 ns        0.362 ns        none
+``ring_clk``   2.228 ns      0.198 ns  2.228 ns        0.198 ns        none
+result clock   2.712 ns      0.011 ns  2.712 ns        0.011 ns        none
+shift group 0  3.199 ns      0.412 ns  3.199 ns        0.412 ns        none
+shift group 1  3.140 ns      0.565 ns  3.139 ns        0.441 ns        none
+shift group 2  3.136 ns      0.581 ns  3.136 ns        0.455 ns        none
+shift group 3  3.242 ns      0.628 ns  3.242 ns        0.544 ns        ``clock_skew``
 =============  ============  ========  ==============  ==============  ====================
 
-At 8ca4931 the mean arrival of the shift groups lies between 3.06 and
-3.66 ns. In the revised result port the divider, the half-rate gate and
-the output registers are leaves of the group 3 tree, so ``res_clk`` and
-the result bus leave the core within the skew of one group (5 ps apart at
-the tree stage of 4cf2556).
-
-With the pixel and ring branches rebuilt below their multiplexers, the
-tree stage of the clock branch run of 2026-12-25 reads every clock and
-group within both limits by placement estimates: ``pix_clk`` 3.149 ns
-and 0.349 ns, ``ring_clk`` 2.462 ns and 0.152 ns, shift groups 0.471,
-0.456, 0.486 and 0.366 ns (Floorplan, pad ring and power grid, section
-8.3). That database has not been routed or extracted.
+On the database of 332c1e3 the earliest ``clk`` sinks are memory clock
+pins (COL at 2.555 ns) and the latest a sampler lane's registers
+(3.242 ns). The memory clock step gives each memory clock pin ahead of
+the registers' window one more buffer level, and on the trial the
+earliest sink moved to 2.681 ns. The result port's divider, half-rate
+gate and output registers are leaves of the group 3 tree, so
+``res_clk`` and the result bus leave the core within 8 ps of each
+other.
 
 The board sees these delays only through the timing at the pins
 (section 4). The forwarded clock's delay from the ``clk`` pad to the
@@ -506,28 +502,29 @@ divider, which run on the ungated clock. Each group's flops are cut into
 two chains whose lengths differ by one at most. A lockup latch
 (``sg13g2_dllrq_1``) stands where a chain passes from a core branch to
 the pixel, ring or result branch, and ahead of the first-pass
-falling-edge result registers. The chains of the first routed run of
-3a25f6e are below, as the floorplan description gives them (Floorplan,
-pad ring and power grid, section 8.1).
+falling-edge result registers. The chains of the final database of the
+``make signoff`` of 332c1e3 are below, as its chain order file gives
+them.
 
 =======  =====  ===============  ================  =====  ========
 Chain    Group  Input pad        Output pad        Flops  Lockups
 =======  =====  ===============  ================  =====  ========
-0        0      ``scan_in[0]``   ``scan_out[0]``   1,380  0
-1        0      ``scan_in[1]``   ``scan_out[1]``   1,379  1
-2        1      ``scan_in[2]``   ``scan_out[2]``   1,417  0
-3        1      ``scan_in[3]``   ``scan_out[3]``   1,417  1
-4        2      ``scan_in[4]``   ``scan_out[4]``   1,415  0
-5        2      ``scan_in[5]``   ``scan_out[5]``   1,415  0
-6        3      ``scan_in[6]``   ``scan_out[6]``   1,501  0
-7        3      ``scan_in[7]``   ``scan_out[7]``   1,501  2
+0        0      ``scan_in[0]``   ``scan_out[0]``   1,515  2
+1        0      ``scan_in[1]``   ``scan_out[1]``   1,515  0
+2        1      ``scan_in[2]``   ``scan_out[2]``   1,515  1
+3        1      ``scan_in[3]``   ``scan_out[3]``   1,515  0
+4        2      ``scan_in[4]``   ``scan_out[4]``   1,516  0
+5        2      ``scan_in[5]``   ``scan_out[5]``   1,516  0
+6        3      ``scan_in[6]``   ``scan_out[6]``   1,516  1
+7        3      ``scan_in[7]``   ``scan_out[7]``   1,515  0
 =======  =====  ===============  ================  =====  ========
 
-In the placement of the revised RTL at 4cf2556 the chains hold 1,476 or
-1,477 flops (2,952 or 2,953 scan flops a group) with four lockup latches
-in all. The scan shift simulation passed all eight chains in 1,565 shifts
-each on the final netlist of the sign-off run of 8ca4931, first-pass RTL,
-without a capture. It has not run on the revised RTL.
+The groups hold 3,030, 3,030, 3,032 and 3,031 scan flops, each within
+0.1% of a quarter. The staggered scan shift simulation on that run's
+final netlist passed all eight chains in 1,580 shifts each at 10 ns
+spacing, with a capture pulse between 40 ns tester cycles and an unload
+(467 s; run record of 2026-12-26, "make signoff of cdbe3cc and of
+332c1e3").
 
 6.4  Chain order file
 ---------------------

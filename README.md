@@ -63,22 +63,23 @@ latest measured figure and the run that made it.
 | Coverage | 90% of lines and branches | 99.01% of lines, 96.84% of branches, with the tile port's bank output registers | `make coverage` at d39e963 |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains flush and unload the capture of 40 ns tester cycles, revised RTL, placed netlist (690 s); routed netlist of the trial flow at 01fd2fa (390 s) | `make scan-shift-sim-placed`, runs/2026-12-24-revision-rtl.rst; `make scan-shift-sim` at 2884a5e |
+| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains of 1,515 or 1,516 flops flush in 1,580 shifts and unload the capture of 40 ns tester cycles on the final netlist of the make signoff of 332c1e3 (467 s) | `make scan-shift-sim` on that run's database, runs/2026-12-26-make-signoff.rst |
 | Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners on the flow of 85c6aa2 with the memory pin buffer step: setup -0.329 ns on the extracted route to -0.223 ns, hold +0.095 ns (slow), +0.051 ns (fast); without that step one antenna net (GRID0 `A_DIN[34]`, ratio 446) failed it | `make flow-eco`, runs/2026-12-25-cugr-global-route.rst |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
-| Reset simulation | no control output unknown | passes (424 memory-fed data flops listed), revised RTL, placed netlist | `make reset-x-sim-placed`, runs/2026-12-24-revision-rtl.rst |
+| Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 332c1e3 (424 memory-fed data flops listed) | `make reset-x-sim` on that run's database, runs/2026-12-26-make-signoff.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
+| Insertion delay, skew, routed, make signoff of 332c1e3 | 3.5 ns, 0.6 ns | not met: insertion met on every clock (clk 3.242 ns, result clock 2.712 ns), skew clk 0.687 ns and shift group 3 0.628 ns, the other clocks and groups met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-26-make-signoff.rst |
 | Insertion delay, skew, routed, memory clock level | 3.5 ns, 0.6 ns | met on a trial of the ECO stage's memory clock step (not yet in a whole run): clk 2.681 to 3.242 ns, skew 0.561 ns; shift groups 0.412, 0.441, 0.455, 0.544 ns; pix_clk 0.362 ns, ring_clk 0.198 ns, result clock 2.712 ns | `make check-clocks` with sign-off's slow SPEF on `5_3_31_eco_antenna`, runs/2026-12-26-memory-clock-level.rst |
 | Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of 85c6aa2: insertion met on every clock (clk 3.242 ns), skew clk 0.687 ns and shift group 3 0.628 ns, between the memories and a sampler lane; pix_clk, ring_clk, the result clock and shift groups 0 to 2 met; ff6674d read clk 1.270 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-cugr-global-route.rst |
-| Hold buffers | under 8% of cell area | 0.62% | `make check-hold-area` in runs/2026-12-24-single-commit-signoff.rst |
-| Core utilization | 53% at placement | open: 55.6% placed with the revised decoder (53.4% placed, 56.8% routed without fill at 8ca4931) | floorplan check at b8bd951, `make check-utilization` at 8ca4931 |
+| Hold buffers | under 8% of cell area | 0.52% (584 delay cells) on the final database of 332c1e3 | `make check-hold-area`, runs/2026-12-26-make-signoff.rst |
+| Core utilization | 53% at placement | open: 55.9% placed with scan flops, by the floorplan check, which reports it as open (the reformulated decoder inside the outline fixed at RTL freeze); 59.78% routed without filler on the final database of 332c1e3 | floorplan check and `make check-utilization` on that run's databases, runs/2026-12-26-make-signoff.rst |
 | Routing | no router violation, no antenna | 0 router violations on the CUGR guides after 30 minutes; antenna rounds 236, 19, 2 and 2 nets, and one net left after the ECO stage; 0 violations and no antenna net on the flow of 71d8b27 | detailed route at 85c6aa2, runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-routed-revision.rst |
-| Fill density | the kit's density rules | no marker by the kit's density deck on the GDS of ff6674d filled again with the channel step of 35ed22f, worst Metal2 window 29.28%, sign-off's drc not run on it; before it, M2Fil.h 7 windows of 800 um under 25% Metal2 in the middle of the die, no other drc item failed, with the project's fill on the grid (a1f9a6a) on run C's GDS; 58 markers with the kit's fill at 8ca4931 | the GDS stage's density run, run of 2026-12-25 "Metal2 density and channel fill"; sign-off's drc, runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
+| Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of cdbe3cc with the Metal2 channel fill of 35ed22f (4,817 s, shift variant); before the channel step M2Fil.h failed in 7 windows of 800 um; 58 markers with the kit's fill at 8ca4931 | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) at 8ca4931; on a later routed database 0.745% (mbist, 142.8 mW), 0.444% (func, 90.0 mW) and 0.166% (capture, 35.2 mW) | runs/2026-12-24-single-commit-signoff.rst; `make power-mbist` and `make power-capture` at fff9b2b, doc/verification.rst section 5.3 |
-| LVS | no error | passes on the GDS of the revised RTL routed and repaired by the ECO stage (about 2,790 s of a 7,261 s drc and lvs run at four threads on a shared machine); no verdict at 8ca4931 (Magic time-out) | `signoff run --only drc,lvs`, runs/2026-12-25-fanout-reset-eco.rst (run A) |
+| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of cdbe3cc (5,990 s, shift variant); earlier on the GDS of run A of 2026-12-25; no verdict at 8ca4931 (Magic time-out) | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-fanout-reset-eco.rst |
 | Sign-off | SIGNOFF PASS | not signed off: no whole run since 8ca4931 (SIGNOFF FAIL in both variants); the make signoff of 85c6aa2 stopped at the ECO check (one antenna net). By groups: timing group on its routed database fails slack only (func -0.003 ns), clocks, electrical, sdc, exceptions and constrained pass; drc on run C's GDS failed M2Fil.h only (7 windows), which the channel fill clears by the density deck; lvs passed on run A | runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-25-fanout-reset-eco.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
