@@ -299,36 +299,31 @@ given in section 6.
 4.5  Slack at the pins
 ----------------------
 
-No slack at the pins is signed off. The sign-off run of 8ca4931 ended
-SIGNOFF FAIL, and its slack check is open under row ``cardston:slack``
-of the pending list. The table gives what that run printed at the slow
-corner, with the first-pass result port (falling-edge output registers
-behind the root divider). The run record names no miss on the other
-pins and keeps no figure for them.
+Every port budget is met in the whole ``make signoff`` of 332c1e3
+(run record of 2026-12-26, "make signoff of cdbe3cc and of 332c1e3"); no slack at the pins is signed off, since that run ended
+SIGNOFF FAIL on another check. The slack check times every mode in each
+variant, and each item names the worst path of its kind over all ports
+and registers. The port budgets are those of section 4 and section 6:
+the sensor bus 7.5 ns against ``pix_clk``, the result bus 6.7 ns
+against ``res_clk``, the ring 45 ns against ``ring_clk``, and the test
+pins 16 ns of the tester cycle.
 
-=============  =======  =================================  =================================
-Pins           Mode     Budget                             Worst slack, 8ca4931
-=============  =======  =================================  =================================
-sensor bus     func     7.5 ns input against ``pix_clk``   no miss named
-result bus     func     6.7 ns output against ``res_clk``  -0.043 ns setup (``res_last``)
-ring pins      func     45 ns against ``ring_clk``         no miss named
-scan pads      shift    16 ns of the group period          no miss named
-result bus     shift    16 ns of ``shift_g3``              -1.628 ns setup (``res_data[3]``)
-``res_ready``  shift    16 ns of ``shift_g3``              -1.630 ns hold
-``scan_out``   capture  16 ns of the 40 ns cycle           -9.601 ns (``res_last`` to
-                                                           ``scan_out[7]``)
-``scan_en``    capture  16 ns of the 40 ns cycle           -3.122 ns setup (result data
-                                                           registers)
-``res_ready``  capture  16 ns of the 40 ns cycle           -3.053 ns hold
-``rst_n``      capture  16 ns of the 40 ns cycle           -2.451 ns recovery, -2.383 ns
-                                                           removal
-=============  =======  =================================  =================================
-
-The revised result port launches the bus on the rising edge of the
-half-rate gated clock, and the revised flow ends each chain on a flop
-beside its own ``scan_out`` pad. Neither has been through a sign-off
-run, so the result bus and capture figures above describe the first
-pass only.
+========  ======================  ======  ===========  ==============================================================
+Mode      Check                   Corner  Slack        Path                                                          
+========  ======================  ======  ===========  ==============================================================
+func      result bus setup        slow    +0.291 ns    u_core.u_result.res_data[7]/Q to res_data[7]
+func      output hold             fast    +2.705 ns    u_core.u_ring.response_shift[47]/Q to ring_dout
+func      setup, worst endpoint   slow    +0.122 ns    u_core.u_reader.u_dm_walk.anchor_row[1]/Q to u_core.u_reader.u_position.module_mask/D
+func      hold, worst endpoint    fast    +0.074 ns    u_core.u_input.u_fifo.entries[7].value[8]/Q to u_core.u_input.u_fifo.entries[6].value[8]/SCD
+func      recovery                slow    +1.309 ns    rst_n to u_core.u_clock_control.u_result_reset.u_stage_2/RESET_B
+func      removal                 fast    +0.259 ns    u_core.u_input.u_fifo.u_read_reset.u_stage_2/Q to u_core.u_input.u_fifo.u_write_release.u_stage_2/RESET_B
+shift     setup, worst endpoint   slow    +0.419 ns    ring_en to u_core.u_ring.response_shift[43]/D
+shift     output hold             fast    +2.106 ns    u_core.u_result.res_data[4]/Q to res_data[4]
+capture   setup, worst endpoint   slow    +4.186 ns    u_core.u_ring.request_hold[4]/Q to u_lockup_2/D
+capture   output setup            slow    +14.391 ns   u_core.u_ring.response_shift[47]/Q to ring_dout
+capture   removal                 fast    +0.243 ns    rst_n to u_core.u_clock_control.u_pixel_reset.u_stage_2/RESET_B
+capture   hold, worst endpoint    fast    +0.074 ns    u_core.u_input.u_fifo.entries[7].value[8]/Q to u_core.u_input.u_fifo.entries[6].value[8]/SCD
+========  ======================  ======  ===========  ==============================================================
 
 5  Power-up, reset and modes
 ============================
@@ -647,7 +642,8 @@ work                                                                   memory
 
 After a diagnostic test CONTROL reads 0x2 until the next start. Memory
 BIST passed from the pads on the final netlist in the gate-level check
-of the sign-off run of 8ca4931.
+(gatesim, 24 of 24 items) of the shift variant of the ``make signoff``
+of 332c1e3.
 
 8  Power
 ========
@@ -658,100 +654,93 @@ of the sign-off run of 8ca4931.
 The specification limits the static IR drop to 2% per rail at 1.25
 times the power of each of two workloads, which is 1.6% at the
 workload's own power. The functional workload is full-frame location
-with sampling and decoding alongside (bench run ``workload``), and the
+with sampling and decoding alongside (bench run ``workload``), the
 shift workload is every group shifting random data (bench run
-``shift_power``). The figures of the sign-off run of 8ca4931 are below.
+``shift_power``), memory BIST is the bench's BIST run and capture a
+burst of capture pulses with all groups together. Each is held to the
+same limit. Power is at the typical corner, with the memories on their
+typical-only model, so every figure below is an estimate.
 
-==========  =============  ===========  ============  =======  ====================
-Workload    Mode           Power        Static drop   Limit    Pending row
-==========  =============  ===========  ============  =======  ====================
-func        functional     96.9 mW      0.52%         1.6%     none, passes
-shift       scan shift     68.3 mW      0.35%         1.6%     none, passes
-mbist       memory BIST    not run      not run       none     none
-capture     scan capture   not run      not run       none     none
-==========  =============  ===========  ============  =======  ====================
+==========  =============  ===========  ===========  ===========  =======  ==========
+Workload    Mode           Power        Drop, VDD    Drop, VSS    Limit    Run
+==========  =============  ===========  ===========  ===========  =======  ==========
+func        functional     92.5 mW      0.461%       0.303%       1.6%     332c1e3
+shift       scan shift     68.7 mW      0.307%       0.218%       1.6%     cdbe3cc
+mbist       memory BIST    144.5 mW     0.758%       0.494%       1.6%     cdbe3cc
+capture     scan capture   40.8 mW      0.196%       0.136%       1.6%     cdbe3cc
+==========  =============  ===========  ===========  ===========  =======  ==========
 
-The sign-off configuration has a workload for func and shift only. The
-specification sets no limit for memory BIST or capture, and no run has
-measured them. The first clean-checkout sign-off run of 2e98f4e gave the
-func drop per rail as 0.49% on VDD and 0.36% on VSS. The grid itself is
-sized for up to 390 mW of core power by the core ring (Floorplan, pad
-ring and power grid, section 5.2).
+The func figure is ``signoff run --only power,ir`` on the final
+database of the ``make signoff`` of 332c1e3, whose func variant had been
+ended before its IR item. The others are from the ``make signoff`` of
+cdbe3cc, whose layout differs from that of 332c1e3 by the last setup
+step's five buffers, three resized cells and 14 pin swaps (run record of 2026-12-26,
+"make signoff of cdbe3cc and of 332c1e3"). The grid itself is sized for
+up to 390 mW of core power by the core ring (Floorplan, pad ring and
+power grid, section 5.2).
 
 8.2  Supply current
 -------------------
 
 No run reports the current of each supply pad. Taken at 1.2 V, the
-func workload's 96.9 mW is 81 mA from VDD, about 13.5 mA for each of the
-six VDD pads if they share it evenly, and the shift workload's 68.3 mW
-is 57 mA, about 9.5 mA a pad. These are averages derived from the power
-of the sign-off run of 8ca4931, not measurements. The IOVDD current of
-the output pads into their board loads has not been measured or
-estimated, and no pending row holds it.
+func workload's 92.5 mW is 77 mA from VDD, about 13 mA for each of the
+six VDD pads if they share it evenly, and memory BIST's 144.5 mW is
+120 mA, about 20 mA a pad. These are averages derived from the
+estimated power above, not measurements. The IOVDD current of the
+output pads into their board loads has not been measured or estimated,
+and no pending row holds it.
 
 9  Sign-off state
 =================
 
-The design is not signed off. The sign-off run of 8ca4931 ended
-SIGNOFF FAIL in both variants, and each open item stands as a row of
-the pending list of the sign-off configuration. The items that bear on
-integration are below.
+The design is not signed off. The ``make signoff`` runs of cdbe3cc and
+of 332c1e3 reached sign-off; the shift variant of each ended SIGNOFF
+FAIL, and the func variant of each was ended by the machine running out
+of memory (run record of 2026-12-26, "make signoff of cdbe3cc and of
+332c1e3"). Each open item stands as a row of the pending list of the
+sign-off configuration. The items that bear on integration are below.
 
 =====================  ====================  ===================================  =======================
 Item                   Limit                 Latest figure                        Pending row
 =====================  ====================  ===================================  =======================
-setup, hold, ports     no negative slack in  func setup -4.241 ns (decoder),      ``cardston:slack``
-                       any mode              hold -0.625 ns, removal -1.944 ns,
-                                             result and capture pins as in
-                                             section 4.5
-clock insertion        3.5 ns                ``clk`` 4.386 ns, result clock       ``insertion_delay``
-                                             7.467 ns
-clock skew             0.6 ns                ``clk`` 1.813 ns, shift groups up    ``clock_skew``
-                                             to 1.681 ns
-port skew, clock slew  sign-off's bars       ``clk`` port registers 0.980 ns      ``cardston:clocks``
-                                             from the mean in capture, clock-pin
-                                             slew 1,026.8 ps (typical corner)
-slew, capacitance      kit limits            337 slew and 48 capacitance pins     ``cardston:electrical``
-antenna                no violation          1 net (``net24270``)                 ``cardston:antenna``
-LVS                    clean                 no verdict, extraction timed out     ``cardston:lvs``
-DRC                    kit rules, no waiver  fill density, 3 NW.b1 markers        ``cardston:drc``
+setup, hold, ports     no negative slack in  met in the whole run of 332c1e3:     none
+                       any mode              func and mbist setup +0.122 ns,
+                                             shift +0.419 ns, capture +4.187 ns,
+                                             hold +0.074 ns
+clock insertion        3.5 ns                met, ``clk`` 3.242 ns                none
+clock skew             0.6 ns                ``clk`` 0.687 ns, shift group 3      ``clock_skew``
+                                             0.628 ns (332c1e3); 0.561 and
+                                             0.544 ns on a trial of the memory
+                                             clock step
+equivalence            layout equals RTL     COL's clock gate and clock pins      ``cardston:equiv``
+                                             not proved in the whole run's shift
+                                             variant; proved by the check alone
+DRC, LVS               kit rules, clean      drc and lvs pass (332c1e3, cdbe3cc)  none
 =====================  ====================  ===================================  =======================
 
-The figures are from the sign-off run of 8ca4931. The flow since then
-buffers the constant ``test_mode`` and BIST enable nets, repairs on the
-global route with wider margins, rings the macros with a blockage, lays
-the project's metal fill and distributes the clock in bands. No sign-off run
-has judged those changes.
+The memory clock step that meets skew on the trial is on main after
+332c1e3 and has not been through a whole run.
 
 The items below are open without a pending row.
 
-* The RTL of the revision (result clock in the result port, reformulated
-  decoder iteration) has been placed and taken through the clock tree
-  and a global route, with placement estimates only (run record of the
-  revised RTL, 4cf2556). The measured figures of sections 3 to 8 come
-  from the first-pass RTL unless a table names 4cf2556.
-* The capture protocol of section 6.2 has been simulated only on the
-  netlist of a trial flow, which has no run record.
-* Power and IR drop in memory BIST and capture, and the IOVDD current,
-  have not been measured.
+* Power and IR drop in memory BIST and capture are measured on the
+  layout of cdbe3cc (section 8.1), and the IOVDD current has not been
+  measured.
 * The specification names no supply sequence and no board driver.
 
 10  Runs cited
 ==============
 
 The figures in this datasheet come from the run records below, each
-named by its title and commit. Figures of the sign-off run of 8ca4931
-that its record shortens are taken from the pending list rows made from
-that run.
+named by its title and commit.
 
 =========================================================  =========  =============================================
 Run record                                                 Commit     Figures used
 =========================================================  =========  =============================================
-2026-12-24 ``make signoff`` of one commit, to its end      8ca4931    slack, insertion and skew (extracted by
-                                                                      sign-off, slow corner), power, IR drop,
-                                                                      scan shift simulation, BIST gate-level check
-Banded clock branches at the tree stage                    b7b4fca    insertion and skew by placement estimates,
-                                                                      group sizes, chains 0 and 7
-2026-12-23 First routed database                           3a25f6e    chain lengths and lockup latches
-2026-12-23 First ``make signoff`` from a clean checkout    2e98f4e    IR drop per rail, func workload
+2026-12-26 ``make signoff`` of cdbe3cc and of 332c1e3      332c1e3,   slack, insertion and skew (extracted by
+                                                           cdbe3cc    sign-off, slow corner), chains, scan shift
+                                                                      simulation, power, IR drop, drc, lvs
+2026-12-26 A buffer level ahead of the early memory        7fab5a3    insertion and skew on the trial of the
+clock pins                                                            memory clock step
+2026-12-24 ``make signoff`` of one commit, to its end      8ca4931    first-pass figures named as such
 =========================================================  =========  =============================================

@@ -106,3 +106,78 @@ capture     40.76 mW    0.196%       0.136%
 
 Own checks before the run was ended: check-clocks open (its pending
 row), check-hold-area, check-utilization and check-floorplan passed.
+
+3  Run B, 332c1e3
+=================
+
+Shift variant: slack passed 78 of 78 items, crossings 15 of 15, drc 3
+of 3 (4,301 s); clocks, electrical, sdc, constrained, exceptions,
+corners, parasitics, power, ir, grid, routing, macros, gatesim, rtl,
+mutants, coverage, goals and lvs (28 of 28, 6,251 s) passed. equiv
+failed as in run A, on the same three points (section 2). The verdict:
+SIGNOFF FAIL, 27 passed; failed: equiv; open: record.
+
+Func variant: every item up to its power item passed (slack 78 of 78,
+crossings 15 of 15, clocks, electrical, sdc and the rest), and at
+1,966 s the kernel's out-of-memory killer ended it (14.7 GB resident)
+while equivalence checks of section 2 ran beside it. Its power and IR
+were then run alone on the same database (``signoff run --only
+power,ir -D variant=func``, 749 s for power): 92.5 mW at the typical
+corner, drop 0.461% on VDD and 0.303% on VSS, against 1.6%. The
+memories' typical-only model makes the power an estimate.
+
+Timing, the worst item of each kind, from sign-off's report:
+
+========  ======================  ======  ===========  ==============================================================
+Mode      Check                   Corner  Slack        Path                                                          
+========  ======================  ======  ===========  ==============================================================
+func      result bus setup        slow    +0.291 ns    u_core.u_result.res_data[7]/Q to res_data[7]
+func      output hold             fast    +2.705 ns    u_core.u_ring.response_shift[47]/Q to ring_dout
+func      setup, worst endpoint   slow    +0.122 ns    u_core.u_reader.u_dm_walk.anchor_row[1]/Q to u_core.u_reader.u_position.module_mask/D
+func      hold, worst endpoint    fast    +0.074 ns    u_core.u_input.u_fifo.entries[7].value[8]/Q to u_core.u_input.u_fifo.entries[6].value[8]/SCD
+func      recovery                slow    +1.309 ns    rst_n to u_core.u_clock_control.u_result_reset.u_stage_2/RESET_B
+func      removal                 fast    +0.259 ns    u_core.u_input.u_fifo.u_read_reset.u_stage_2/Q to u_core.u_input.u_fifo.u_write_release.u_stage_2/RESET_B
+shift     setup, worst endpoint   slow    +0.419 ns    ring_en to u_core.u_ring.response_shift[43]/D
+shift     output hold             fast    +2.106 ns    u_core.u_result.res_data[4]/Q to res_data[4]
+capture   setup, worst endpoint   slow    +4.186 ns    u_core.u_ring.request_hold[4]/Q to u_lockup_2/D
+capture   output setup            slow    +14.391 ns   u_core.u_ring.response_shift[47]/Q to ring_dout
+capture   removal                 fast    +0.243 ns    rst_n to u_core.u_clock_control.u_pixel_reset.u_stage_2/RESET_B
+capture   hold, worst endpoint    fast    +0.074 ns    u_core.u_input.u_fifo.entries[7].value[8]/Q to u_core.u_input.u_fifo.entries[6].value[8]/SCD
+========  ======================  ======  ===========  ==============================================================
+
+Own checks. The make targets that ``signoff.sh`` calls after the
+variants were run by hand in the run's clone on its final database
+while the variants ran, so that their figures would be in before the
+session ended:
+
+=============================  ======  ==========================================
+Check                          Result  Figure
+=============================  ======  ==========================================
+check-clocks                   open    clk 0.687 ns, shift group 3 0.628 ns,
+                                       insertion met (clk 3.242 ns), the other
+                                       clocks and groups within 0.6 ns
+check-hold-area                PASS    584 delay cells, 0.52% of cell area
+check-utilization              PASS    59.78% without filler, 96.49% with it
+check-floorplan                PASS    utilization 55.9% listed as open by the
+                                       check's own rule; groups within 0.1%
+check-floorplan-routed         PASS    no signal or clock wire above Metal5
+check-floorplan-routed-bad     PASS    fails on a net drawn on TopMetal1
+scan-shift-sim                 PASS    8 of 8 chains, 1,580 shifts, capture
+                                       between 40 ns cycles, 467 s
+reset-x-sim                    PASS    424 memory-fed data flops listed
+=============================  ======  ==========================================
+
+The layout picture ``2026-12-26-make-signoff.png`` is this run's GDS
+with seal ring and fill (``make flow-gds-picture``).
+
+4  Not run, and weaknesses
+==========================
+
+* Neither run gave a func verdict: both func variants were ended by the
+  out-of-memory killer. Each variant holds about 15 GB; other runs
+  beside them (a third sign-off, the equivalence trials) took the rest.
+* Run B's checkout moved from eba2b71 to 332c1e3 during the run. The
+  two differ in the sign-off configuration and the pending list, and
+  the flow's files are the same.
+* runs/signoff.csv was not recorded.
+* The memory clock step of 7fab5a3 was in neither run.

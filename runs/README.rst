@@ -54,6 +54,8 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-25-cugr-global-route             2,280 um  ECO        -0.003 s  -0.003 s  0.074 s   8         0      not read   not read
 2026-12-26-eco-setup-last-route          2,280 um  ECO        0.122 s   0.000 s   0.074 s   8         0      not read   not read
 2026-12-26-memory-clock-level            2,280 um  ECO        0.122 s   0.000 s   0.074 s   8         0      not read   not read
+2026-12-26-make-signoff, cdbe3cc         2,280 um  GDS        -0.003 s  -0.003 s  0.074 s   8         0      1.821 mm2  59.8%
+2026-12-26-make-signoff, 332c1e3         2,280 um  GDS        0.122 s   0.000 s   0.074 s   8         0      1.821 mm2  59.8%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -104,3 +106,7 @@ route on a copy of the flow of cdbe3cc, run by hand at four threads.
 The row of 2026-12-26-memory-clock-level is sign-off's timing group on
 ``5_3_31_eco_antenna``, the memory clock step, its hold steps and route
 on the database of the row above, run by hand at four threads.
+
+The rows of 2026-12-26-make-signoff are the two whole runs' sign-off
+figures (shift variant); cells and utilization are sign-off's for
+cdbe3cc and the utilization check's for 332c1e3, routed, without filler.

@@ -15,36 +15,29 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Routed chip with seal ring and fill](runs/2026-12-24-single-commit-signoff.png)
+![Routed chip with seal ring and fill](runs/2026-12-26-make-signoff.png)
 
 The design is **not signed off**. The RTL is complete at full size,
 passes its testbench and was revised for a second pass (result clock
 made beside the east pads, reformulated decoder iteration, capture on
 40 ns tester cycles, banded clock distribution), reviewed in
-doc/design_review.rst section 3. The last whole `make signoff`, of the
-single commit 8ca4931, gave SIGNOFF FAIL in both variants
-(runs/2026-12-24-single-commit-signoff.rst).
+doc/design_review.rst section 3.
 
-The revised RTL has since been routed and repaired on its extracted
-wires by the ECO stage (`make flow-eco`). The flow of 85c6aa2 repairs
-hold one mode and one corner a session and routes globally with CUGR,
-which no longer takes about 520 nets round the memory columns. On its
-routed and repaired database, sign-off's timing group reads func and
-mbist setup -0.003 ns on one endpoint (the reader's `module_mask`),
-every other setup, hold, recovery and removal check met, and clocks,
-electrical, sdc, exceptions and constrained passed
-(runs/2026-12-25-cugr-global-route.rst). That run's `make signoff`
-stopped at the ECO stage's check, on one memory input net over its
-antenna ratio, so it reached no GDS. A last ECO step now buffers such a
-pin, and with it the check passes at both corners. A last setup step
-with buffering, on the wires of that route, took sign-off's func and
-mbist setup to +0.122 ns on a copy of the database, with hold unchanged
-(+0.074 ns) and every item of the timing group passed
-(runs/2026-12-26-eco-setup-last-route.rst). The fill's new Metal2 channel step
-clears the seven density windows of the last GDS by the kit's density
-deck, and sign-off's drc has not yet checked a GDS with it. Placed
-utilization is 55.6%, which the floorplan check lists as open because
-the decoder was added after the outline was fixed.
+Two whole `make signoff` runs of the revised RTL reached sign-off on
+2026-12-26 (runs/2026-12-26-make-signoff.rst). The run of 332c1e3, with
+the ECO stage's last setup step, passes slack in both variants (func and
+mbist setup +0.122 ns, hold +0.074 ns), crossings, clocks, electrical,
+drc and every other timing item. Its shift variant fails the equivalence
+check on COL's clock gate, which the whole run leaves unproved and the
+check alone proves (pending row `cardston:equiv`); its func variant was
+ended when the machine ran out of memory. Own checks on its database
+pass, except the clock check's skew (clk 0.687 ns). The run of cdbe3cc
+gave drc and lvs passes on the channel-filled GDS. A memory clock step,
+on main after 332c1e3 and not yet in a whole run, meets skew on every
+clock on a trial (clk 0.561 ns, runs/2026-12-26-memory-clock-level.rst).
+runs/signoff.csv is not yet recorded. Placed utilization is 55.9%,
+which the floorplan check lists as open because the decoder was added
+after the outline was fixed.
 
 ## Targets and results
 
@@ -53,7 +46,7 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | met by sign-off's timing group on the ECO stage's last database, run by hand on a copy (not yet in a whole run): func and mbist setup +0.122 ns, every hold, recovery and removal check met (hold +0.074 ns); before the last setup step -0.003 ns on one endpoint (`module_mask`); ff6674d read -0.235 ns on 6 endpoints; -4.24 ns at 8ca4931 | runs/2026-12-26-eco-setup-last-route.rst; runs/2026-12-25-cugr-global-route.rst; runs/2026-12-24-single-commit-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | met in the whole make signoff of 332c1e3: func and mbist setup +0.122 ns (`module_mask`), shift +0.419 ns, capture +4.187 ns, every hold, recovery and removal check met (hold +0.074 ns), slack 78 of 78 items in both variants; cdbe3cc read -0.003 ns on one endpoint; -4.24 ns at 8ca4931 | runs/2026-12-26-make-signoff.rst; runs/2026-12-26-eco-setup-last-route.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,641 (three-cycle tile read) | bench `+test=workload`, `make bench` at 367e6f6 |
@@ -78,9 +71,9 @@ latest measured figure and the run that made it.
 | Core utilization | 53% at placement | open: 55.9% placed with scan flops, by the floorplan check, which reports it as open (the reformulated decoder inside the outline fixed at RTL freeze); 59.78% routed without filler on the final database of 332c1e3 | floorplan check and `make check-utilization` on that run's databases, runs/2026-12-26-make-signoff.rst |
 | Routing | no router violation, no antenna | 0 router violations on the CUGR guides after 30 minutes; antenna rounds 236, 19, 2 and 2 nets, and one net left after the ECO stage; 0 violations and no antenna net on the flow of 71d8b27 | detailed route at 85c6aa2, runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-routed-revision.rst |
 | Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of cdbe3cc with the Metal2 channel fill of 35ed22f (4,817 s, shift variant); before the channel step M2Fil.h failed in 7 windows of 800 um; 58 markers with the kit's fill at 8ca4931 | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
-| Static IR drop | 1.6% at the workload's power | 0.52% (func workload, 96.9 mW), 0.35% (shift, 68.3 mW) at 8ca4931; on a later routed database 0.745% (mbist, 142.8 mW), 0.444% (func, 90.0 mW) and 0.166% (capture, 35.2 mW) | runs/2026-12-24-single-commit-signoff.rst; `make power-mbist` and `make power-capture` at fff9b2b, doc/verification.rst section 5.3 |
-| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of cdbe3cc (5,990 s, shift variant); earlier on the GDS of run A of 2026-12-25; no verdict at 8ca4931 (Magic time-out) | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-fanout-reset-eco.rst |
-| Sign-off | SIGNOFF PASS | not signed off: no whole run since 8ca4931 (SIGNOFF FAIL in both variants); the make signoff of 85c6aa2 stopped at the ECO check (one antenna net). By groups: timing group on its routed database fails slack only (func -0.003 ns), clocks, electrical, sdc, exceptions and constrained pass; drc on run C's GDS failed M2Fil.h only (7 windows), which the channel fill clears by the density deck; lvs passed on run A | runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-25-fanout-reset-eco.rst |
+| Static IR drop | 1.6% at the workload's power | met, estimates (typical-only memory model): func 0.461% at 92.5 mW on the final database of 332c1e3; shift 0.307% at 68.7 mW, mbist 0.758% at 144.5 mW, capture 0.196% at 40.8 mW on that of cdbe3cc (VDD, the worse rail) | `signoff run --only power,ir` and make signoff, runs/2026-12-26-make-signoff.rst |
+| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 332c1e3 (6,251 s) and of cdbe3cc (5,990 s), shift variants; earlier on the GDS of run A of 2026-12-25; no verdict at 8ca4931 (Magic time-out) | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-fanout-reset-eco.rst |
+| Sign-off | SIGNOFF PASS | not signed off: make signoff of 332c1e3, shift variant SIGNOFF FAIL on equiv alone (27 passed, lvs and drc among them; COL's clock gate not proved at the whole run's limit, pending row `cardston:equiv`; record open), func variant ended by the out-of-memory killer at 1,966 s with every item until then passed; make signoff of cdbe3cc, shift variant SIGNOFF FAIL (equiv, an unlisted FIFO crossing and a stale drc pending row, both mended), drc and lvs passed | runs/2026-12-26-make-signoff.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
 coverage from `make coverage` at commit 684b759. Layout figures are from the third run
@@ -92,30 +85,26 @@ typical view only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause, and nothing is signed off. The last whole sign-off run, of
-8ca4931, failed. The `make signoff` of 85c6aa2 stopped at the ECO
-stage's check: one net from a repair buffer 845 um away breaks the
-antenna ratio at GRID0's `A_DIN[34]` (446 against 200), where diodes
-cannot stand inside the memory's placement blockage. A last ECO step
-now gives such a pin its own buffer 26 um out, and the check then passes
-at both corners; the GDS and sign-off have not run after it. On that run's last routed database, sign-off's timing group
-read func and mbist setup -0.003 ns on the reader's `module_mask`, a
-path of about 25 drive-1 logic levels whose launch clock arrives 0.37 ns
-after its capture clock. A last setup step with buffering, on a copy of
-the database, took it to +0.122 ns, and every timing and clocks item
-then passed (runs/2026-12-26-eco-setup-last-route.rst). The routed clock tree met insertion on every clock but missed
-skew on clk (0.687 ns) and shift group 3 (0.628 ns), because six
-memories' clock pins stood ahead of every register. A last ECO step
-gives such a pin one more buffer level, and on a trial of it every
-clock and shift group met skew (clk 0.561 ns) with the timing group
-passed (runs/2026-12-26-memory-clock-level.rst); no whole run has it yet. The global route by CUGR leaves 8 wire
-overflows by its own count, where FastRoute left about 435 gcells over
-the turned memories' Metal4 band (floorplan document, section 8.8). The
-fill arrays left seven 800 um windows of Metal2 under 25% in the middle
-of the die, where the channels between routing tracks did not line up
-with them. The channel step fills those channels, and no flow run has
-yet written a GDS with it. Placed utilization is 55.6% against 53% +/-
-2. The cell count is 2.6 times the plan's estimate, inside the size bar.
+cause, and nothing is signed off (runs/2026-12-26-make-signoff.rst).
+
+- Equivalence (`cardston:equiv`): the whole run's shift variant leaves
+  COL's clock gate and COL's A_CLK and A_BIST_CLK unproved at its ABC
+  conflict limit of 100; the check alone proves them at 1,000. The RTL
+  clocks COL from group 1, and the placement's band step moves its gate
+  to group 2, because the band cut at x = 1,673.4 um crosses COL. The
+  fix, keeping memory clock gates on their RTL group, is not landed.
+- Clock skew (`clock_skew`): clk 0.687 ns and shift group 3 0.628 ns in
+  the whole run of 332c1e3, from six memory clock pins ahead of every
+  register. The memory clock step on main meets every clock on a trial
+  (clk 0.561 ns) and has not run in a whole run.
+- Record (`cardston:record`): runs/signoff.csv is not written yet;
+  `make signoff SIGNOFF_RECORD=1` writes it.
+- Both whole runs' func variants were ended by the out-of-memory killer
+  while other runs shared the 48 GB machine. A variant takes about
+  15 GB; run nothing else heavy beside `make signoff`.
+- Placed utilization is 55.9% against 53% +/- 2, which the floorplan
+  check reports as open. The cell count is 2.6 times the plan's
+  estimate, inside the size bar.
 
 Signal layers are held by the project's floorplan check on the routed
 database, which fails on any signal or clock wire above Metal5 (pad cells
