@@ -138,7 +138,6 @@ set sinks [all_registers -clock_pins]
 if {![llength $sinks]} {
     input_failure "no register clock pins in $odb"
 }
-sta::find_timing
 
 # ----------------------------------------------------------------------------
 # Arrival at every sink

@@ -67,7 +67,6 @@ puts [format "eco: clk latest sink %.3f ns, memory clock pins are held from %.3f
 
 set signatures [net_signatures]
 set masters [cell_masters]
-set block [ord::get_db_block]
 set inserted 0
 set short {}
 
@@ -79,7 +78,6 @@ foreach name [memory_clock_pins $latencies] {
     }
     set term [sta::sta_to_db_pin [get_pins $name]]
     set inst [$term getInst]
-    set inst_name [$inst getName]
 
     # The new buffer drives every pin of this memory on the net, A_BIST_CLK
     # too, which shares the net with A_CLK.
