@@ -466,11 +466,14 @@ registers.
 
 * Bands. The core is cut at three x positions into four vertical bands,
   group 0 at the west, each holding a quarter of the scan flops within
-  10%. The cuts are found from the placed flops. Every register, memory
-  and unit clock gate takes the branch of the band that it stands in,
+  10%. The cuts are found from the placed flops. Every register and
+  unit clock gate takes the branch of the band that it stands in,
   whatever unit it belongs to, so a unit that straddles a cut has its
-  clock gate copied into each band. The scan pads of each group stand on
-  the north edge above its band.
+  clock gate copied into each band. A memory, and the gate that clocks
+  it, keeps the group that the RTL gives it, because equivalence compares
+  each macro's clock source with the RTL's and a cut can cross a memory
+  (COL). The scan pads of each group stand on the north edge above its
+  band.
 * Trunk. The ``clk`` pad drives the root buffer of the tree builder
   over about 1.45 mm of wire. A pre-placed chain of sixteen-times buffers
   at most 300 um apart, routed on Metal4 and Metal5 at double width and

@@ -18,7 +18,7 @@ ring, the core clock, the chip reset and the test mode pins are on the
 south edge, and the scan data pads are on the north edge.
 
 The core runs on ``clk`` at 115 MHz. The sensor's pixel clock
-(``pix_clk``, 50 MHz) and the ring clock (``ring_clk``, 10 MHz) are
+(``pix_clk``, up to 57.5 MHz) and the ring clock (``ring_clk``, 10 MHz) are
 asynchronous to it. The result clock ``res_clk`` is made from ``clk``
 in the result port, so the result bus is synchronous to ``clk`` at half
 its rate. Scan test reuses the ``clk`` pad at 100 MHz.
@@ -168,7 +168,7 @@ Clock           Dir    Frequency     Period       Note
 ==============  =====  ============  ===========  ===============================================
 ``clk``         in     115 MHz       8.695 ns     functional and memory BIST modes
 ``clk``         in     100 MHz       10 ns        scan shift, 40 ns cycles around a capture
-``pix_clk``     in     50 MHz        20 ns        asynchronous to ``clk``
+``pix_clk``     in     57.5 MHz      17.39 ns     asynchronous to ``clk``, at most half its rate
 ``ring_clk``    in     10 MHz        100 ns       continuous, asynchronous to ``clk``
 ``res_clk``     out    57.5 MHz      17.39 ns     ``clk`` divided by two
 ==============  =====  ============  ===========  ===============================================

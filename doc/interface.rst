@@ -16,7 +16,7 @@ load. The table below lists the signal ports by edge.
 ==================  =====  =====  ==========  ==================================================
 Port                Dir    Width  Edge        Meaning
 ==================  =====  =====  ==========  ==================================================
-``pix_clk``         in     1      west        forwarded sensor pixel clock, 50 MHz
+``pix_clk``         in     1      west        forwarded sensor pixel clock, up to 57.5 MHz
 ``pix_fval``        in     1      west        frame valid
 ``pix_lval``        in     1      west        line valid
 ``pix_data``        in     10     west        pixel value

@@ -62,7 +62,9 @@ set_disable_timing -from A1 -to X \
 # Sensor and ring clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name pix_clk -period 20.0 [get_ports pix_clk]
+# The sensor may run pix_clk at up to half the core clock (57.5 MHz), so
+# the bus is timed at that rate rather than at the sensor's 50 MHz.
+create_clock -name pix_clk -period 17.39 [get_ports pix_clk]
 create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 
 # ----------------------------------------------------------------------------

@@ -89,9 +89,22 @@ proc move_pin {iterm net} {
     $iterm connect $net
 }
 
-# Registers and memories take the branch of their own band. A clock pin on
-# a group branch belongs to a flop, a latch, a memory, a unit gate or a
-# clock multiplexer.
+# Registers take the branch of their own band. A clock pin on a group
+# branch belongs to a flop, a latch, a memory, a unit gate or a clock
+# multiplexer.
+#
+# Memories keep the group that the RTL gives them, and so does a gate that
+# clocks one. Equivalence compares each macro's clock source with the RTL's,
+# and a gate moved onto another group's branch left COL's clock pins
+# unproved at sign-off's conflict limit, because the band cut crosses COL.
+proc sink_band {iterm group} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return $group
+    }
+    return [band_of $inst]
+}
+
 set moved   0
 set copies  0
 set mux_log {}
@@ -108,8 +121,12 @@ foreach group {0 1 2 3} {
             set branch_pin [$iterm getMTerm]
             set output [[$inst findITerm $output_pin] getNet]
             set by_band {}
+            set clocks_memory 0
             foreach sink [loads_of $output] {
-                dict lappend by_band [band_of [$sink getInst]] $sink
+                dict lappend by_band [sink_band $sink $group] $sink
+                if {[[[$sink getInst] getMaster] isBlock]} {
+                    set clocks_memory 1
+                }
             }
             if {[dict size $by_band] == 0} {
                 continue
@@ -121,6 +138,9 @@ foreach group {0 1 2 3} {
                     set home $band
                     set most [llength $sinks]
                 }
+            }
+            if {$clocks_memory} {
+                set home $group
             }
             if {$home != $group} {
                 move_pin $iterm [lindex $group_nets $home]
@@ -167,7 +187,7 @@ foreach group {0 1 2 3} {
                 $gate setPlacementStatus PLACED
             }
         } else {
-            set band [band_of $inst]
+            set band [sink_band $iterm $group]
             if {$band != $group} {
                 move_pin $iterm [lindex $group_nets $band]
                 incr moved
