@@ -4,7 +4,7 @@
 
 INPUT_UNIT_BUILD := build/unit/front/input_unit
 INPUT_UNIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-INPUT_UNIT_RUNS  := main interval overflow
+INPUT_UNIT_RUNS  := main interval overflow limit short
 
 INPUT_UNIT_SOURCES := \
     tests/unit/input_unit/tb_input_unit.v \

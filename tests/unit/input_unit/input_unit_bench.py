@@ -21,6 +21,7 @@ from model.input_unit import InputUnit, LOCATION, WINDOW
 
 CORE_PERIOD = 8696
 PIXEL_PERIOD = 20000
+LIMIT_PERIOD = 2 * CORE_PERIOD
 
 CONTROL = 0x00
 EXPECTED_LINES = 0x01
@@ -34,6 +35,16 @@ REGISTER_NAMES = ["CONTROL", "EXPECTED_LINES", "STATUS", "FRAME_COUNT", "EARLY_F
 
 def random_frame(generator, width, height):
     return generator.integers(0, 1024, size=(height, width))
+
+
+def random_lines(generator, widths):
+    return [generator.integers(0, 1024, size=int(width)) for width in widths]
+
+
+def dense_frame(lines, **options):
+    """Frame step with one blank cycle between lines and four inside the frame edges."""
+    options.update(hblank=1, lead=4, trail=4)
+    return ("frame", lines, options)
 
 
 def main_steps():
@@ -115,10 +126,61 @@ def overflow_steps():
     return steps
 
 
+def limit_steps():
+    generator = np.random.default_rng(17)
+    steps = [("write", EXPECTED_LINES, 40)]
+
+    # Location frames of 64-pixel lines
+    for _ in range(2):
+        steps.append(dense_frame(random_frame(generator, 64, 40)))
+        steps.append(("wait", 2000))
+        steps.append(("dump",))
+
+    # One- and two-pixel lines, then one to three pixels at random
+    steps.append(("write", EXPECTED_LINES, 600))
+    for widths in ([1] * 600, [2] * 600, generator.integers(1, 4, size=600)):
+        steps.append(dense_frame(random_lines(generator, widths)))
+        steps.append(("dump",))
+
+    # Full-width lines
+    steps.append(("write", EXPECTED_LINES, 6))
+    steps.append(dense_frame(random_frame(generator, 1280, 6)))
+    steps.append(("dump",))
+
+    # Window frames
+    steps.append(("write", CONTROL, WINDOW))
+    steps.append(("write", EXPECTED_LINES, 40))
+    steps.append(dense_frame(random_frame(generator, 64, 40), armed=True))
+    steps.append(("dump",))
+    steps.append(("write", EXPECTED_LINES, 600))
+    steps.append(dense_frame(random_lines(generator, generator.integers(1, 3, size=600)), armed=True))
+    steps.append(("dump",))
+    return steps
+
+
+def short_line_steps():
+    generator = np.random.default_rng(19)
+    steps = [("write", EXPECTED_LINES, 600)]
+
+    # Location frames of one- and two-pixel lines
+    for width in (1, 2):
+        steps.append(dense_frame(random_frame(generator, width, 600)))
+        steps.append(("wait", 2000))
+        steps.append(("dump",))
+
+    # Window frame of one- and two-pixel lines
+    steps.append(("write", CONTROL, WINDOW))
+    steps.append(dense_frame(random_lines(generator, generator.integers(1, 3, size=600)), armed=True))
+    steps.append(("dump",))
+    return steps
+
+
 RUNS = {
-    "main":     {"steps": main_steps,     "core_period": CORE_PERIOD, "pixel_period": PIXEL_PERIOD},
-    "interval": {"steps": interval_steps, "core_period": CORE_PERIOD, "pixel_period": 2 * CORE_PERIOD},
-    "overflow": {"steps": overflow_steps, "core_period": CORE_PERIOD, "pixel_period": PIXEL_PERIOD},
+    "main":     {"steps": main_steps,       "core_period": CORE_PERIOD, "pixel_period": PIXEL_PERIOD},
+    "interval": {"steps": interval_steps,   "core_period": CORE_PERIOD, "pixel_period": LIMIT_PERIOD},
+    "overflow": {"steps": overflow_steps,   "core_period": CORE_PERIOD, "pixel_period": PIXEL_PERIOD},
+    "limit":    {"steps": limit_steps,      "core_period": CORE_PERIOD, "pixel_period": LIMIT_PERIOD},
+    "short":    {"steps": short_line_steps, "core_period": CORE_PERIOD, "pixel_period": PIXEL_PERIOD},
 }
 
 
@@ -134,12 +196,13 @@ def frame_words(lines, options):
     """Bus cycles of one frame, with blanking and an optional reset."""
     armed = options.get("armed", False)
     hblank = options.get("hblank", 6)
+    trail = options.get("trail", hblank)
     cut = options.get("cut", False)
     reset = options.get("reset")
     words = []
 
     words += [bus_word(0, 0, armed=armed)] * 4
-    words += [bus_word(1, 0, armed=armed)] * 3
+    words += [bus_word(1, 0, armed=armed)] * options.get("lead", 3)
     reset_word = None
     for number, line in enumerate(lines):
         if reset and number == reset[1]:
@@ -147,8 +210,10 @@ def frame_words(lines, options):
         for value in line:
             words.append(bus_word(1, 1, int(value), armed))
         last = number == len(lines) - 1
-        if not (last and cut):
+        if not last:
             words += [bus_word(1, 0, armed=armed)] * hblank
+        elif not cut:
+            words += [bus_word(1, 0, armed=armed)] * trail
     words += [bus_word(0, 0, armed=armed)] * 8
 
     if reset_word is not None:
