@@ -77,8 +77,8 @@ The clock periods and the sensor's line blanking of the runs are
 listed below. Runs other than the workload take ``pix_clk`` at half the
 core rate and four blanking cycles between lines, where the pixel FIFO
 runs at the specification's limit, which also shortens the frames. The
-input unit needs three ``clk`` cycles after a line end, which two
-``pix_clk`` cycles already cover.
+input unit keeps up with lines one blank cycle apart at that rate, so
+the four cycles only add idle time to each line.
 
 ===============  ==========  ============  ============  ==============
 Run              ``clk``     ``pix_clk``   ``ring_clk``  Line blanking

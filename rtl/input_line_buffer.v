@@ -40,6 +40,7 @@ module input_line_buffer (
     reg         fetch_next;
     reg         fetch_word_0;
     reg         fetch_current;
+    reg         late_column;
 
     wire [1:0]  pixel_slot;
     wire [8:0]  pixel_word;
@@ -111,10 +112,12 @@ module input_line_buffer (
             fetch_next    <= 1'b0;
             fetch_word_0  <= 1'b0;
             fetch_current <= 1'b0;
+            late_column   <= 1'b0;
         end else begin
             fetch_next    <= prefetch;
             fetch_word_0  <= line_end;
             fetch_current <= fetch_word_0;
+            late_column   <= fetch_current & pixel_valid;
 
             if (line_end) begin
                 slot <= 2'd0;
@@ -174,6 +177,10 @@ module input_line_buffer (
     // Window, column 2 newest
     // ------------------------------------------------------------------------
 
+    // A first pixel can arrive in the cycle that word 0 is read out, two
+    // cycles after the line end, and then takes the rows above it from the
+    // old current words. Those two pixels are written again from word 0 in
+    // the next cycle, which never holds a pixel, so no window is affected.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window <= 90'd0;
@@ -187,6 +194,9 @@ module input_line_buffer (
             window[69:60] <= window[79:70];
             window[79:70] <= window[89:80];
             window[89:80] <= pixel;
+        end else if (late_column) begin
+            window[29:20] <= current_1[9:0];
+            window[59:50] <= current_0[9:0];
         end
     end
 

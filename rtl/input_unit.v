@@ -108,7 +108,6 @@ module input_unit (
 
     reg         entry_valid;
     reg  [13:0] entry;
-    reg  [1:0]  holdoff;
     reg         restart_gap;
     reg         processed;
 
@@ -135,13 +134,12 @@ module input_unit (
     wire consume     = handle & ~restart;
     wire abort       = ~read_running & frame_open & ~processed;
 
-    assign pop = read_running & ~fifo_empty & ~entry_valid & (holdoff == 2'd0);
+    assign pop = read_running & ~fifo_empty & ~entry_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
             entry       <= 14'd0;
-            holdoff     <= 2'd0;
             restart_gap <= 1'b0;
             processed   <= 1'b0;
         end else begin
@@ -153,12 +151,6 @@ module input_unit (
                 entry       <= read_entry;
             end else if (consume | ~read_running) begin
                 entry_valid <= 1'b0;
-            end
-
-            if (consume) begin
-                holdoff <= {1'b0, entry_marker};
-            end else if (holdoff != 2'd0) begin
-                holdoff <= holdoff - 2'd1;
             end
         end
     end

@@ -99,8 +99,11 @@ An entry that meets a full FIFO is lost. The write side then stops
 writing until the next frame start, and bit 10 is set in the first entry
 written after that, which increments FIFO_OVERFLOWS when it is read. The
 frame that overflowed is ended early at the core side (section 4.4).
-With ``clk`` above twice the pixel rate the FIFO cannot fill, so an
-overflow means that the clocks are outside the specification.
+The write side forms at most one entry, pixel or marker, in each pixel
+clock cycle, and the read side takes one every two ``clk`` cycles
+(section 4.1). With ``pix_clk`` at most half of ``clk`` the FIFO
+therefore cannot fill, whatever the line lengths and the blanking, and
+an overflow means that the clocks are outside the specification.
 
 4  Core side
 ============
@@ -109,10 +112,12 @@ overflow means that the clocks are outside the specification.
 ---------------------
 
 The read side takes an entry when the FIFO is not empty, at most once
-every two ``clk`` cycles, and at least three cycles after a marker,
-because a line end needs two cycles of line-buffer access. This is the
-specification's limit on the pixel rate: the core accepts a pixel every
+every two ``clk`` cycles, for markers as for pixels. This is the
+specification's limit on the pixel rate: the core accepts an entry every
 second cycle, 57.5 MHz at 115 MHz, which is above the sensor's 50 MHz.
+Lines one blank cycle apart are therefore taken at the full rate. A
+first pixel that ends an open frame (section 4.2, case 2) is held for
+two more cycles.
 
 Each entry is handled in the cycle after it is read. Pixels are numbered
 by column x from 0 at the first pixel of a line and by row y from 0 at
@@ -161,6 +166,13 @@ line end            if the line ended before x mod 3 = 2: the same    both, writ
                     write, with LB0 masked to the pixels received
 line end + 1        read word 0 of LB0 and LB1 for the next line      both, read
 ==================  ================================================  ==================
+
+The first pixel of the next line can be read two cycles after the line
+end, in the cycle in which word 0 leaves the memories. That pixel then
+takes its rows above from the previous words, and the two window
+entries are written again from word 0 in the next cycle, which never
+holds a pixel. No window is changed by this, and the memory read data
+drives only the word registers.
 
 At each pixel the column of three pixels (x, y - 2), (x, y - 1), (x, y)
 is shifted into the window. From x = 2 and y = 2 on, the window centred
@@ -291,10 +303,20 @@ interval    ``pix_clk`` at 57.5 MHz (17.392 ns), 256 x 8 frames with four and   
 overflow    ``clk`` at 25 MHz for one frame. The overflow is counted once, the  pass
             open frame is ended early at the next frame start, and that frame
             matches the model
+limit       ``pix_clk`` at 57.5 MHz, one blanking cycle between lines and four  pass
+            between the frame edges and the lines. Location frames of 40
+            lines of 64 pixels, of 600 lines of one, of two and of one to
+            three pixels, and of six 1280-pixel lines, then armed window
+            frames of 40 x 64 pixels and of 600 lines of one or two pixels.
+            Every frame must match the model, with FIFO_OVERFLOWS 0
+short       ``pix_clk`` at 50 MHz with the blanking of limit. Location frames   pass
+            of 600 lines of one and of two pixels and an armed window frame
+            of 600 lines of one or two pixels
 ==========  ==================================================================  =======
 
-The bench was seen to fail, in Icarus, on each of the broken copies
-below, built in the build folder from the RTL with one change.
+The bench was seen to fail, in Icarus with all five runs, on each of
+the broken copies below, built in the build folder from the RTL with one
+change.
 
 =================================================  ==========================================
 Change                                             Failure seen
@@ -302,8 +324,12 @@ Change                                             Failure seen
 read side reset by ``rst_n`` only (the pointer     window stream after the pixel soft reset
 is kept through a pixel soft reset)                differs from the model
 LB1 written from the prefetched word               first window differs
-no extra hold-off after a marker                   interval run, first window of a line
-no release handshake on the write side             no frame arrives
+first pixel's rows above not written again         interval and limit runs, first window of
+from word 0                                        a line
+one cycle of hold-off after each marker            limit and short runs, FIFO overflow, frame
+                                                   left open
+write side running from its own reset release,     main run, frames after the pixel soft
+without the handshake                              reset in the window frame
 early rule uses <= instead of <                    frame end flagged early, EARLY_FRAMES
 frame end and restart one cycle apart              spacing check in the overflow run
 interval counter started at 0                      MAX_PIXEL_INTERVAL reads 1
@@ -311,17 +337,21 @@ interval counter started at 0                      MAX_PIXEL_INTERVAL reads 1
 
 Synthesis with Yosys and the slow (1.08 V, 125 C) library, followed by
 fanout repair in OpenROAD without placement and an OpenSTA check at
-8.695 ns, gives the figures below. Wires, placement, scan flops and
-on-chip variation are not included, so they are estimates.
+8.695 ns (the pixel clock at 20 ns), gives the figures below. Wires,
+placement, scan flops and on-chip variation are not included, so they
+are estimates. The worst ``clk`` path runs from the read side's release
+through the entry decode to the line-buffer word registers. Its figure
+depends on how that decode is mapped, and small RTL changes that add no
+gate level to the design's longest path have moved it by up to 1 ns.
 
 ===========================  =========
 Figure                       Value
 ===========================  =========
-Cells                        2,662
-Area                         55,707 um2
-Flip-flops                   747
-Worst slack, ``clk``         2.53 ns
-Worst slack, pixel clock     17.26 ns
+Cells                        2,717
+Area                         55,793 um2
+Flip-flops                   746
+Worst slack, ``clk``         1.87 ns
+Worst slack, pixel clock     17.37 ns
 ===========================  =========
 
 Not run: a full-size frame in this bench (the locator bench runs one
