@@ -511,10 +511,14 @@ module cardston_tb;
         ring_write(DECODER, LATENCY_MAX, 32'd0);
     endtask
 
-    task automatic start_decoding();
-        clear_decoder_counters();
+    task automatic start_reader();
         ring_write(READER, READER_START0 + grid_buffer, 32'h1);
         grid_buffer = 1 - grid_buffer;
+    endtask
+
+    task automatic start_decoding();
+        clear_decoder_counters();
+        start_reader();
     endtask
 
     task automatic release_grid();
@@ -1474,6 +1478,129 @@ module cardston_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Functional power
+    // ------------------------------------------------------------------------
+
+    // A location frame of 1,280-pixel lines streams while the reader walks
+    // the stored symbol and the sampler samples the window a second time.
+    // Each line is five copies of a row of the location frame.
+    localparam int  POWER_COPIES     = 5;
+    localparam int  POWER_LINES      = 9;
+    localparam int  POWER_LINE_BLANK = 120;
+    localparam int  WINDOW_LINE      = 3;
+
+    // The reader starts this long before the sampler, so that the window
+    // holds the end of the first block's walk and its result bytes.
+    localparam real READER_LEAD = 20_000.0;
+
+    // Sampling begins about 0.5 us after the START frame ends, after the
+    // ring latency and the 49 setup cycles, and lasts SAMPLE_CYCLES. The
+    // window starts 1 us after the frame end and lasts SAMPLE_CYCLES less
+    // 1 us, so it lies inside the sampling at both ends.
+    localparam real SAMPLING_DELAY = 1_000.0;
+
+    // Ring reads reach their node within 0.2 us of the frame end
+    localparam real READ_DELAY = 200.0;
+
+    // The frame holds rows 0 to 8 of the location frame, so its only cell
+    // row has every centre of the model's cell row 0, and the copies meet on
+    // background noise far below MAGNITUDE_LOW. Its table is therefore empty
+    // unless a region of the model's table starts in cell row 0.
+    task automatic expect_first_cell_row();
+        int boxes;
+        int first_row;
+
+        for (int i = 0; i < SCRIPT_STEPS; i++)
+            script[i] = {88{1'b1}};
+        $readmemh("tests/cases/location_table.hex", script);
+        boxes = 0;
+        first_row = 0;
+        for (int i = 0; i < SCRIPT_STEPS; i++)
+            if (script[i][87:80] == OPERATION_EXPECT && script[i][78:72] == LOCATOR &&
+                script[i][71:64] >= REGION_BOX && script[i][71:64] < REGION_BOX + 16) begin
+                boxes++;
+                first_row += script[i][31] && script[i][22:16] == 7'd0;
+            end
+        expect_true("tests/cases/location_table.hex holds 16 region boxes", boxes == 16);
+        expect_true("no region of the location frame starts in cell row 0", first_row == 0);
+
+        ring_expect(LOCATOR, LOCATOR_STATUS, 32'h1);
+        ring_expect(LOCATOR, CANDIDATES, 32'd0);
+        ring_expect(LOCATOR, REGION_BOX, 32'd0);
+        ring_expect(LOCATOR, SKIPPED_FRAMES, 32'd0);
+    endtask
+
+    task automatic run_func_power();
+        logic [31:0] cycles;
+        logic [31:0] second_cycles;
+        real         line_start;
+        real         window_from;
+        real         window_to;
+        real         sampler_read;
+        real         locator_read;
+        int          bytes_inside;
+
+        power_up();
+        capture_window("workload");
+        sample_symbol("workload", cycles);
+        clear_decoder_counters();
+        set_location(POWER_LINES);
+        sensor.load("tests/cases/location_frame.hex");
+        sensor.tile(POWER_COPIES, POWER_LINES);
+        sensor.line_blank = POWER_LINE_BLANK;
+        ring_flush();
+
+        // Reader in line 2, sampler at the start of line 3
+        fork
+            sensor.send();
+        join_none
+        @(posedge pix_lval);
+        line_start = $realtime + WINDOW_LINE * (sensor.width + sensor.line_blank) * pix_period;
+        #(line_start - READER_LEAD - $realtime);
+        start_reader();
+        #(line_start - $realtime);
+        ring_write(SAMPLER, SAMPLER_CONTROL, 32'h1);
+        window_from = ring.frame_end + SAMPLING_DELAY;
+        window_to = ring.frame_end + cycles * clk_period;
+
+        // Sampler and locator busy inside the window
+        ring_expect(SAMPLER, SAMPLER_STATUS, {16'd0, 8'(symbols_sampled), 8'h04}, 32'hFF0F);
+        sampler_read = ring.frame_end;
+        ring_expect(LOCATOR, LOCATOR_STATUS, 32'h4, 32'hF);
+        locator_read = ring.frame_end;
+        #(window_to - $realtime);
+        bytes_inside = 0;
+        foreach (host_port.times[i])
+            bytes_inside += host_port.times[i] >= window_from;
+        $display("FIGURE func_from_ns %0.1f", window_from);
+        $display("FIGURE func_to_ns %0.1f", window_to);
+        note($sformatf("window of %0.2f us, %0d result bytes inside it", (window_to - window_from) / 1000.0, bytes_inside));
+
+        expect_true("the window is at least 10 us long", window_to - window_from >= 10_000.0);
+        expect_true("the sampler is read inside the window",
+                    sampler_read > window_from && sampler_read + READ_DELAY < window_to);
+        expect_true("the locator is read inside the window",
+                    locator_read > window_from && locator_read + READ_DELAY < window_to);
+        expect_true("result bytes leave inside the window", bytes_inside > 0);
+        expect_true("the symbol's last byte leaves after the window", host_port.symbols == 0);
+        expect_true("the window ends in the line in which it starts",
+                    pix_lval && sensor.current_line == WINDOW_LINE);
+
+        // Results of all three
+        check_decoded("workload");
+        wait_sampled("workload", second_cycles);
+        expect_value("SAMPLE_CYCLES of the second sampling", second_cycles, cycles);
+        wait (!sensor.busy);
+        expect_first_cell_row();
+        ring_expect(INPUT_UNIT, FRAME_COUNT, 32'd2);
+        ring_expect(INPUT_UNIT, EARLY_FRAMES, 32'd0);
+        ring_expect(INPUT_UNIT, LONG_LINES, 32'd0);
+        ring_expect(INPUT_UNIT, FIFO_OVERFLOWS, 32'd0);
+        ring_expect(RESULT_PORT, SYMBOLS_SENT, 32'd1);
+        ring_flush();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Dispatcher
     // ------------------------------------------------------------------------
 
@@ -1551,6 +1678,10 @@ module cardston_tb;
             "capture_power": begin
                 start_watchdog(1000.0);
                 fork run_capture_power(); join
+            end
+            "func_power": begin
+                start_watchdog(2000.0);
+                fork run_func_power(); join
             end
             default:
                 $display("error: unknown test %s", test_name);

@@ -25,6 +25,7 @@ module pixel_source (
     int          frame_blank = 64;
     bit          abort;
     int          frames_sent;
+    int          current_line;
     bit          busy;
 
     initial begin
@@ -34,6 +35,7 @@ module pixel_source (
         abort = 1'b0;
         busy = 1'b0;
         frames_sent = 0;
+        current_line = 0;
         width = 0;
         height = 0;
     end
@@ -62,6 +64,26 @@ module pixel_source (
         frame[2 + y * width + x] = 16'(level);
     endtask
 
+    // Keeps the first rows of the stored frame and repeats each of them
+    // copies times along its line. The store is filled from its end, where
+    // no source pixel is still needed.
+    task automatic tile(input int copies, input int rows);
+        int source_width;
+        int line_width;
+
+        source_width = width;
+        line_width = copies * source_width;
+        rows = rows < height ? rows : height;
+        if (line_width * rows + 2 > MOST_WORDS) begin
+            $error("%0d copies of %0d rows do not fit the store", copies, rows);
+            return;
+        end
+        for (int i = line_width * rows - 1; i >= 0; i--)
+            frame[2 + i] = frame[2 + (i / line_width) * source_width + i % source_width];
+        width = line_width;
+        height = rows;
+    endtask
+
     // ------------------------------------------------------------------------
     // Frame timing
     // ------------------------------------------------------------------------
@@ -80,6 +102,7 @@ module pixel_source (
         repeat (line_blank) @(posedge pix_clk);
 
         for (int y = 0; y < lines && !abort; y++) begin
+            current_line = y;
             for (int x = 0; x < width && !abort; x++) begin
                 @(posedge pix_clk);
                 pix_lval <= 1'b1;

@@ -12,6 +12,7 @@ module result_sink (
 
     logic [7:0] bytes [$];
     bit         lasts [$];
+    real        times [$];
     int         after_stop;
     int         worst_after_stop;
     int         symbols;
@@ -33,6 +34,7 @@ module result_sink (
         if (res_valid) begin
             bytes.push_back(res_data);
             lasts.push_back(res_last);
+            times.push_back($realtime);
             if (res_last)
                 symbols++;
             if (stopped) begin
@@ -67,6 +69,7 @@ module result_sink (
     task automatic clear();
         bytes.delete();
         lasts.delete();
+        times.delete();
         symbols = 0;
         worst_after_stop = 0;
     endtask

@@ -11,6 +11,7 @@ module ring_host (
 
     logic [47:0] response;
     int          frames;
+    real         frame_end;
     bit          busy;
 
     initial begin
@@ -18,6 +19,7 @@ module ring_host (
         ring_en = 1'b0;
         ring_din = 1'b0;
         frames = 0;
+        frame_end = 0.0;
         response = 48'd0;
     end
 
@@ -43,6 +45,7 @@ module ring_host (
         @(negedge ring_clk);
         ring_en = 1'b0;
         ring_din = 1'b0;
+        frame_end = $realtime;
         repeat (gap - 1) @(negedge ring_clk);
         response = captured;
         frames++;
