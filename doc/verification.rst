@@ -24,7 +24,8 @@ Module                  Contents
 ======================  ============================================================
 ``cardston_tb``         clocks, ``rst_n``, test pins, ring scripts, runs, verdict
 ``ring_host``           48-bit ring frames on ``ring_en`` and ``ring_din``, responses
-``pixel_source``        sensor frames from a case file, early frame ends, noise
+``pixel_source``        sensor frames from a case file, tiled rows, early frame ends,
+                        noise
 ``result_sink``         bytes taken at each rising edge of ``res_clk``, ``res_ready``
 ======================  ============================================================
 
@@ -73,30 +74,33 @@ with no check fails.
 2  Clocks
 =========
 
-The clock periods and the sensor's line blanking of the runs are
-listed below. Runs other than the workload take ``pix_clk`` at half the
-core rate and four blanking cycles between lines, where the pixel FIFO
-runs at the specification's limit, which also shortens the frames. The
-input unit needs three ``clk`` cycles after a line end, which two
-``pix_clk`` cycles already cover.
+The clock periods and the sensor's line blanking of the runs are listed
+below. The runs other than those named in the table take ``pix_clk`` at
+half the core rate and four blanking cycles between lines, where the
+pixel FIFO runs at the specification's limit, which also shortens the
+frames. The input unit needs three ``clk`` cycles after a line end,
+which two ``pix_clk`` cycles already cover.
 
-===============  ==========  ============  ============  ==============
+===============  ==========  ============  ============  =================
 Run              ``clk``     ``pix_clk``   ``ring_clk``  Line blanking
-===============  ==========  ============  ============  ==============
+===============  ==========  ============  ============  =================
 workload         8.695 ns    20.0 ns       100 ns        24 cycles
 bist_fault       8.695 ns    20.0 ns       100 ns        no frame
 mbist_power      8.695 ns    20.0 ns       100 ns        no frame
+func_power       8.695 ns    20.0 ns       100 ns        24 and 120 cycles
 shift_power      10.0 ns     20.0 ns       100 ns        no frame
 capture_power    40.0 ns     20.0 ns       100 ns        no frame
 every other      8.695 ns    17.39 ns      100 ns        4 cycles
-===============  ==========  ============  ============  ==============
+===============  ==========  ============  ============  =================
 
 The six resets over a pixel transfer in reset_chip keep 24 blanking
-cycles. In capture_power ``clk`` is a 5 ns pulse at the end of each
-40 ns tester cycle, for loading and unloading as well as for the capture
-pulses, and it returns to 8.695 ns for the functional check at the end
-of the run. ``pix_clk`` and ``ring_clk`` keep running in test mode,
-where the clock multiplexers take group branches in their place.
+cycles. In func_power the window frame has 24 blanking cycles and the
+location frame 120, so that a 1,280-pixel line takes 28 us. In
+capture_power ``clk`` is a 5 ns pulse at the end of each 40 ns tester
+cycle, for loading and unloading as well as for the capture pulses, and
+it returns to 8.695 ns for the functional check at the end of the run.
+``pix_clk`` and ``ring_clk`` keep running in test mode, where the clock
+multiplexers take group branches in their place.
 
 3  Cases
 ========
@@ -277,6 +281,22 @@ capture_power  ``scan_out`` is low outside test mode. In test mode random data
                empty, which the run reports, so only the shift checks apply.
                The chip works after a reset in functional mode. Prints
                ``capture_from_ns`` and ``capture_to_ns``.
+func_power     The workload window is captured and sampled into GRID0 as in
+               workload. A location frame of nine 1,280-pixel lines then
+               streams, each line five copies of one row of the location
+               frame. The reader starts on GRID0 20 us before line 3, and the
+               sampler samples the window again into GRID1 from the start of
+               line 3. Inside the window the sampler reads SAMPLING_BUSY with
+               one symbol finished, the locator reads busy and result bytes
+               leave. The symbol's last byte leaves after the window, and
+               line 3 is still being sent at its end. Every result byte and
+               flag and the decoder registers of the first symbol, and the
+               grid samples and SAMPLE_CYCLES of the second, are compared with
+               the models. The frame holds rows 0 to 8 of the location frame,
+               whose cell row 0 has no region in the model's table, so STATUS
+               reads 0x1 and CANDIDATES 0. Both frames are counted, with no
+               early frame, long line, overflow or skipped frame. Prints
+               ``func_from_ns`` and ``func_to_ns``.
 =============  ===================================================================
 
 4.1  Power workloads
@@ -292,7 +312,8 @@ figures that its run prints. The variants are listed below.
 =========  =======  =============  ===============================================
 Variant    Mode     Run            Window
 =========  =======  =============  ===============================================
-func       func     workload       whole run
+func       func     func_power     13.3 us of the second sampling, inside line 3
+                                   of the location frame
 shift      shift    shift_power    whole run
 mbist      mbist    mbist_power    40 us from the end of the start write
 capture    capture  capture_power  the burst, eight tester cycles of 40 ns
@@ -304,6 +325,20 @@ capture window begins where ``scan_en`` falls, 5 ns after the last shift
 pulse has ended, and closes where ``scan_en`` rises 5 ns after the last
 capture pulse has ended. ``+capture_pulses=N`` sets the length of the
 burst.
+
+The func run is the specified workload, full-frame location with
+sampling and decoding alongside. Sampling begins about 0.5 us after the
+sampler's START frame ends, after the ring latency and the 49 setup
+cycles, and lasts SAMPLE_CYCLES. The window starts 1 us after the frame
+end and closes SAMPLE_CYCLES after it, so it lies inside the sampling at
+both ends (13.27 us for 1,641 cycles). It lies in the active part of
+line 3, where the locator takes a pixel in every ``pix_clk`` cycle, so
+no line blanking falls inside it. The reader's lead places the end of
+the first block's walk, its decoding and its 43 result bytes inside the
+window. The run takes 1,123 us. The bench check has twelve runs, which
+is the sign-off's limit, so func_power is not among them, and the
+variant file names it by its plusargs for the power check alone. The
+power and IR checks have not been run on it yet.
 
 The sign-off command compares the usual period of each clock over the
 whole run, not only over the window, with the mode's period. For this
