@@ -1605,8 +1605,8 @@ module cardston_tb;
     // ------------------------------------------------------------------------
 
     // A pixel every second clk cycle, with four blanking cycles between
-    // lines. The input unit needs no more than the three clk cycles after a
-    // line end, and a longer blank would only add idle cycles to each frame.
+    // lines. The input unit keeps up with one blank cycle, and a longer
+    // blank would only add idle cycles to each frame.
     task automatic sensor_at_limit();
         pix_period = 2.0 * clk_period;
         sensor.line_blank = 4;
