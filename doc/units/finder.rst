@@ -343,22 +343,23 @@ The unit bench (``make unit-finder``) drives eight windows drawn by the
 model (four QR windows turned by 0 to 30 degrees, two Data Matrix
 windows, one 96 x 80 QR window turned by 60 degrees and one blank 64 x
 48 window) with random gaps of two to four cycles between pixels, and
-compares RESULT, CORNER0 to CORNER3 and every region of the read port
-with the model. The regions are read with requests in consecutive cycles
-and with random idle cycles between them. It also checks that a frame
-sent while not armed is not stored, that a stored window blocks arming
-until it is released and the sampler is idle, that a short frame sets
-SHORT and rearms, that pixel writes refuse sampler requests, and that
-``tile_data_valid`` follows an accepted request by exactly three cycles.
-Before writing the cases, the generator holds the model's results to the
-drawn symbols: symbology, module count and every corner within 1.5
-modules.
+compares RESULT, CORNER0 to CORNER3, the dark bit of every pixel and
+every region of the read port with the model. The regions are read with
+requests in consecutive cycles and with random idle cycles between them.
+It also checks that a frame sent while not armed is not stored, that a
+stored window blocks arming until it is released and the sampler is
+idle, that a short frame sets SHORT and rearms, that pixel writes refuse
+sampler requests, and that ``tile_data_valid`` follows an accepted
+request by exactly three cycles. Before writing the cases, the generator
+holds the model's results to the drawn symbols: symbology, module count
+and every corner within 1.5 modules.
 
-Altered copies of the RTL were run on the bench and failed as
-expected. The results are given in the table below. The last two rows
-were run on the bench with consecutive region reads. With requests at
-least two cycles apart, as the bench issued them before, the crossbar
-select alteration passes every check.
+Altered copies of the RTL were run on the bench, which then made 77
+checks without the dark bits, and failed as expected. The results are
+given in the table below. The last two rows were run on the bench with
+consecutive region reads. With requests at least two cycles apart, as
+the bench issued them before, the crossbar select alteration passes
+every check.
 
 ===============================================================  ==============
 Alteration                                                       Failed checks

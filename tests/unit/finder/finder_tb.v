@@ -185,6 +185,7 @@ module finder_tb;
     reg  [7:0]   window_data [0:16385];
     reg  [31:0]  expect_data [0:4];
     reg  [255:0] tile_expect [0:3905];
+    reg  [127:0] binary_expect [0:127];
 
     task load_case;
         input integer number;
@@ -195,6 +196,8 @@ module finder_tb;
             $readmemh(path, expect_data);
             $sformat(path, "%0s/tile_%0d.hex", folder, number);
             $readmemh(path, tile_expect);
+            $sformat(path, "%0s/binary_%0d.hex", folder, number);
+            $readmemh(path, binary_expect);
         end
     endtask
 
@@ -264,6 +267,44 @@ module finder_tb;
                     $display("     register %0d: %h, model %h", 3 + index, value, expect_data[index]);
                 end
             end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Binarizer scoreboard
+    // ------------------------------------------------------------------------
+
+    reg  [127:0] binary_seen [0:127];
+    integer      binary_row;
+
+    always @(posedge clk) begin
+        if (dut.u_runs.s3_valid) begin
+            binary_seen[dut.u_runs.s3_y][dut.u_runs.s3_x] = dut.u_runs.dark;
+        end
+    end
+
+    task clear_binary;
+        begin
+            for (binary_row = 0; binary_row < 128; binary_row = binary_row + 1) begin
+                binary_seen[binary_row] = {128{1'bx}};
+            end
+        end
+    endtask
+
+    task check_binary;
+        integer x;
+        integer errors;
+        begin
+            errors = 0;
+            for (binary_row = 0; binary_row <= window_data[1]; binary_row = binary_row + 1) begin
+                for (x = 0; x <= window_data[0]; x = x + 1) begin
+                    if (binary_seen[binary_row][x] !== binary_expect[binary_row][x]) begin
+                        errors = errors + 1;
+                    end
+                end
+            end
+            check(errors == 0, "binarized window against the model");
+            if (errors != 0) $display("     %0d pixels differ", errors);
         end
     endtask
 
@@ -422,6 +463,7 @@ module finder_tb;
         check(window_armed === 1'b1, "armed window raises window_armed");
         order_errors = 0;
         background_requests = 1'b1;
+        clear_binary;
         send_frame(200);
         background_requests = 1'b0;
         @(negedge clk);
@@ -430,6 +472,7 @@ module finder_tb;
         check(order_errors == 0, "pixel writes win over sampler requests");
         check(window_armed === 1'b0, "window_armed low while stored");
         check_results;
+        check_binary;
         order_errors = 0;
         read_tiles(127, 127);
         check(order_errors == 0, "tile data exactly three cycles after accept");
@@ -459,9 +502,11 @@ module finder_tb;
         repeat (3) @(negedge clk);
         check(window_armed === 1'b1, "arm takes effect after release and sampler idle");
         load_case(1);
+        clear_binary;
         send_frame(200);
         wait_results;
         check_results;
+        check_binary;
         read_tiles(127, 127);
 
         // short frame
@@ -474,11 +519,13 @@ module finder_tb;
         check(value[6] === 1'b1 && value[5:2] === 4'b0000 && value[0] === 1'b1,
               "short frame flagged, nothing stored, arm kept");
         check(window_armed === 1'b1, "window_armed again after a short frame");
+        clear_binary;
         send_frame(200);
         wait_results;
         read_register(8'h01, value);
         check(value[6] === 1'b1, "short flag sticky until a control write");
         check_results;
+        check_binary;
         read_tiles(127, 127);
 
         // remaining windows
@@ -490,9 +537,11 @@ module finder_tb;
             check(value[14:8] === window_data[1][6:0] && value[6:0] === window_data[0][6:0],
                   "window size register");
             repeat (3) @(negedge clk);
+            clear_binary;
             send_frame(200);
             wait_results;
             check_results;
+            check_binary;
             read_tiles(window_data[0], window_data[1]);
         end
 

@@ -4,13 +4,15 @@
 # ============================================================================
 """Write the finder bench cases into a build folder.
 
-Each case gives three files read by finder_tb.v with $readmemh:
+Each case gives four files read by finder_tb.v with $readmemh:
 
 * ``window_N.hex``: last column, last row, then 128 x 128 pixels in raster
   order (pixels outside the window are zero and never sent).
 * ``expect_N.hex``: RESULT and CORNER0 to CORNER3 as the model gives them.
 * ``tile_N.hex``: for every block (x 0 to 30, y 0 to 62, x fastest) the
   expected 256-bit ``tile_data`` and a mask of the bytes the window wrote.
+* ``binary_N.hex``: the binarized window, one 128-bit word a row with
+  pixel x at bit x.
 
 The script also holds the model to the true symbol geometry of each window,
 and exits non-zero when it misses.
@@ -92,6 +94,14 @@ def main():
             stream.write(header)
             for address in range(0x03, 0x08):
                 stream.write(f"{registers[address]:08x}\n")
+
+        with open(os.path.join(folder, f"binary_{number}.hex"), "w") as stream:
+            stream.write(header)
+            for row in result.binary:
+                word = sum(int(bit) << x for x, bit in enumerate(row))
+                stream.write(f"{word:032x}\n")
+            for _ in range(128 - len(result.binary)):
+                stream.write(f"{0:032x}\n")
 
         with open(os.path.join(folder, f"tile_{number}.hex"), "w") as stream:
             stream.write(header)
