@@ -45,6 +45,8 @@ ROW_MEAN_START = 128 << 4
 ROW_SHIFT = 3
 COLUMN_SHIFT = 3
 COLUMN_MEAN_START = 128 << 2
+LEVEL_FRACTION = 3
+LEVEL_MARGIN = 20
 
 QUOTIENT_BITS = 21
 QUOTIENT_ALL_ONES = (1 << QUOTIENT_BITS) - 1
@@ -409,6 +411,7 @@ def process(window, last_column=127, last_row=127):
     columns = [RunState() for _ in range(WINDOW_SIZE)]
     row_state = RunState()
     row_mean = ROW_MEAN_START
+    light_level = dark_level = 0
     slots = [Slot() for _ in range(SLOTS)]
     row_edge = Edge()
     column_edge = Edge()
@@ -425,12 +428,17 @@ def process(window, last_column=127, last_row=127):
             column = columns[x]
             if x == 0:
                 row_mean = ROW_MEAN_START
+                light_level = dark_level = pixel << LEVEL_FRACTION
             column_mean = COLUMN_MEAN_START if y == 0 else column.mean
-            threshold = (row_mean + 4 * column_mean) >> 5
-            dark = 1 if pixel <= threshold else 0
+            local_mean = (row_mean + 4 * column_mean) >> 5
+            below_light = pixel + LEVEL_MARGIN <= light_level >> LEVEL_FRACTION
+            near_dark = pixel <= (dark_level >> LEVEL_FRACTION) + LEVEL_MARGIN
+            dark = 1 if below_light and (pixel <= local_mean or near_dark) else 0
             binary[y, x] = dark
             row_mean += (16 * pixel - row_mean) >> ROW_SHIFT
             column.mean = column_mean + ((4 * pixel - column_mean) >> COLUMN_SHIFT)
+            light_level = max(pixel << LEVEL_FRACTION, light_level - 1)
+            dark_level = min(pixel << LEVEL_FRACTION, dark_level + 1)
 
             # runs
             row_ended = advance(row_state, dark, x == 0)

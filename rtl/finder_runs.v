@@ -64,6 +64,10 @@ module finder_runs (
     reg          s3_column_last;
     reg  [47:0]  s3_column;
     reg  [11:0]  row_mean;
+    reg  [10:0]  row_light_level;
+    reg  [10:0]  row_dark_level;
+
+    localparam [8:0] LEVEL_MARGIN = 9'd20;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,17 +97,29 @@ module finder_runs (
 
     wire [9:0]   column_mean;
     wire [11:0]  row_mean_used;
-    wire [12:0]  threshold_sum;
+    wire [12:0]  local_mean_sum;
+    wire [10:0]  pixel_level;
+    wire [10:0]  light_level_used;
+    wire [10:0]  dark_level_used;
+    wire         below_mean;
+    wire         below_light;
+    wire         near_dark;
     wire         dark;
     wire [12:0]  row_step;
     wire [11:0]  row_mean_next;
     wire [10:0]  column_step;
     wire [9:0]   column_mean_next;
 
-    assign column_mean   = s3_column_first ? 10'd512 : s3_column[47:38];
-    assign row_mean_used = s3_row_first ? 12'd2048 : row_mean;
-    assign threshold_sum = {1'b0, row_mean_used} + {1'b0, column_mean, 2'b00};
-    assign dark          = s3_pixel <= threshold_sum[12:5];
+    assign column_mean      = s3_column_first ? 10'd512 : s3_column[47:38];
+    assign row_mean_used    = s3_row_first ? 12'd2048 : row_mean;
+    assign local_mean_sum   = {1'b0, row_mean_used} + {1'b0, column_mean, 2'b00};
+    assign pixel_level      = {s3_pixel, 3'b000};
+    assign light_level_used = s3_row_first ? pixel_level : row_light_level;
+    assign dark_level_used  = s3_row_first ? pixel_level : row_dark_level;
+    assign below_mean       = s3_pixel <= local_mean_sum[12:5];
+    assign below_light      = {1'b0, s3_pixel} + LEVEL_MARGIN <= {1'b0, light_level_used[10:3]};
+    assign near_dark        = {1'b0, s3_pixel} <= {1'b0, dark_level_used[10:3]} + LEVEL_MARGIN;
+    assign dark             = below_light & (below_mean | near_dark);
 
     // Both means move by an eighth of the difference, rounded down
     assign row_step         = {1'b0, s3_pixel, 4'b0000} - {1'b0, row_mean_used};
@@ -111,11 +127,17 @@ module finder_runs (
     assign column_step      = {1'b0, s3_pixel, 2'b00} - {1'b0, column_mean};
     assign column_mean_next = column_mean + {{3{column_step[10]}}, column_step[9:3]};
 
+    // The light and dark levels jump to a pixel beyond them and otherwise
+    // move towards it by 1/8 grey level
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_mean <= 12'd2048;
+            row_light_level <= 11'd0;
+            row_dark_level <= 11'd0;
         end else if (s3_valid) begin
             row_mean <= row_mean_next;
+            row_light_level <= (pixel_level >= light_level_used) ? pixel_level : light_level_used - 11'd1;
+            row_dark_level <= (pixel_level <= dark_level_used) ? pixel_level : dark_level_used + 11'd1;
         end
     end
 

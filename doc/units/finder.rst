@@ -137,24 +137,40 @@ outside a capture.
 5  Binarizer
 ============
 
-Two running means are kept: a row mean R in 1/16 grey level (12 bits),
-restarted at 2048 at the first pixel of each row, and a column mean C
-in 1/4 grey level (10 bits) per column, held in COL and started at 512
-in row 0. For pixel p the finder computes the items below, with ``>>``
-an arithmetic shift (rounding down).
+A pixel is dark when it lies at least 20 grey levels below the light
+level of its row and either at or below the local mean or at most 20
+grey levels above the dark level of its row. The local mean comes from
+two running means, a row mean R in 1/16 grey level (12 bits), restarted
+at 2048 at the first pixel of each row, and a column mean C in 1/4 grey
+level (10 bits) per column, held in COL and started at 512 in row 0. The
+light level A and the dark level B of the row are kept in 1/8 grey level
+(11 bits each) and both start at 8 p at the first pixel p of each row.
+For pixel p the finder computes the items below, with ``>>`` an
+arithmetic shift (rounding down).
 
-=================  ==================================================
+=================  ============================================================
 Item               Value
-=================  ==================================================
-threshold          t = (R + 4 C) >> 5
-dark               p <= t
+=================  ============================================================
+local mean         t = (R + 4 C) >> 5
+dark               p + 20 <= (A >> 3), and p <= t or p <= (B >> 3) + 20
 new row mean       R + ((16 p - R) >> 3)
 new column mean    C + ((4 p - C) >> 3)
-=================  ==================================================
+new light level    max(8 p, A - 1)
+new dark level     min(8 p, B + 1)
+=================  ============================================================
 
-The means use the pixels before p. A large light area stays light
-because the means approach it from below, while a mean that reaches
-exactly a dark level still marks it dark.
+The means and levels use the pixels before p, except that A and B start
+at the first pixel of a row itself, which is therefore always light.
+Across the modules of a symbol the local mean lies between the light and
+dark modules and decides. The light level follows a brighter pixel at
+once and otherwise falls by one grey level in eight pixels, so it stays
+on the brightest pixels of a noisy light area and follows shading that
+darkens a row more slowly. A light area therefore stays light under
+noise of up to plus or minus 9 grey levels, although the means settle in
+the middle of its noise. In a large dark area, such as the solid edges
+of a Data Matrix symbol, the local mean settles on the dark level, and
+the pixels stay dark because they lie at most 20 grey levels above the
+dark level of the row.
 
 6  Run tracking
 ===============
@@ -335,30 +351,68 @@ confirms them. Known limits are listed below.
   Random data inside a Data Matrix symbol can show three QR-like
   patterns, which are then reported as QR.
 * The module count of a Data Matrix symbol is held at 63.
+* The light modules of a symbol must lie at least 20 grey levels above
+  its dark modules everywhere in the window, or dark modules are
+  binarized light. Pixel noise beyond plus or minus 9 grey levels can
+  mark pixels of a light area dark.
 
 11  Verification
 ================
 
-The unit bench (``make unit-finder``) drives eight windows drawn by the
-model (four QR windows turned by 0 to 30 degrees, two Data Matrix
-windows, one 96 x 80 QR window turned by 60 degrees and one blank 64 x
-48 window) with random gaps of two to four cycles between pixels, and
-compares RESULT, CORNER0 to CORNER3, the dark bit of every pixel and
-every region of the read port with the model. The regions are read with
-requests in consecutive cycles and with random idle cycles between them.
-It also checks that a frame sent while not armed is not stored, that a
-stored window blocks arming until it is released and the sampler is
-idle, that a short frame sets SHORT and rearms, that pixel writes refuse
-sampler requests, and that ``tile_data_valid`` follows an accepted
-request by exactly three cycles. Before writing the cases, the generator
-holds the model's results to the drawn symbols: symbology, module count
-and every corner within 1.5 modules.
+The unit bench (``make unit-finder``) drives the fourteen windows drawn
+by the model that are listed below, with random gaps of two to four
+cycles between pixels. It compares RESULT, CORNER0 to CORNER3, the dark
+bit of every pixel and every region of the read port with the model.
+The regions are read with requests in consecutive cycles and with random
+idle cycles between them. It also checks that a frame sent while not
+armed is not stored, that a stored window blocks arming until it is
+released and the sampler is idle, that a short frame sets SHORT and
+rearms, that pixel writes refuse sampler requests, and that
+``tile_data_valid`` follows an accepted request by exactly three cycles.
 
-Altered copies of the RTL were run on the bench, which then made 77
-checks without the dark bits, and failed as expected. The results are
-given in the table below. The last two rows were run on the bench with
-consecutive region reads. With requests at least two cycles apart, as
-the bench issued them before, the crossbar select alteration passes
+==========================================================  ==================
+Windows                                                     Noise
+==========================================================  ==================
+four QR, turned by 0 to 30 degrees                          none
+two Data Matrix, 20 x 20 and 24 x 24                        none
+QR, 96 x 80 window, turned by 60 degrees                    none
+blank, 64 x 48 window                                       none
+Data Matrix 16 x 16 at 4 pixels, light 210 and dark 30      plus or minus 8
+Data Matrix 10 x 10 and 12 x 12 at 4 pixels                 none
+Data Matrix 14 x 14 at 3 pixels                             plus or minus 4
+Data Matrix 18 x 18 at 4 pixels, light 150 and dark 100     none
+QR version 3 at 3.5 pixels, turned by 10 degrees            plus or minus 8
+==========================================================  ==================
+
+Noise is uniform and added to every pixel, and the light and dark levels
+are 210 and 40 unless the table gives them. Before writing the cases,
+the generator holds the model's results to the drawn symbols (symbology,
+module count and every corner within 1.5 modules) and checks that no
+pixel more than one pixel outside the symbol's bounding box is dark. It
+then runs a sweep of 40 axis-aligned Data Matrix windows through the
+model, window i of size 10 + 2 (i mod 9) at 3 + (i mod 2) pixels a
+module, in the six settings below. Every window must be found with its
+module count and corners and keep its background light, except that a
+window whose data show three QR-like patterns may be reported as QR
+(section 10). That happens for the 26 x 26 window at 3 pixels in every
+setting, and the other 39 are found.
+
+=====  =====  ===============================
+Light  Dark   Noise
+=====  =====  ===============================
+210    40     none, plus or minus 1, 4 and 8
+145    95     none, plus or minus 8
+=====  =====  ===============================
+
+The renderer darkens the light level by up to 20 grey levels towards the
+bottom right corner, so the 145 and 95 windows have a contrast of 30
+grey levels there.
+
+Altered copies of the RTL were run on the bench of the first eight
+windows, which then made 77 checks, and failed as expected. The results
+are given in the table below. The last two rows were run on the bench
+with consecutive region reads. With requests at least two cycles apart,
+as the bench issued them before, the crossbar select alteration passes
 every check.
 
 ===============================================================  ==============
@@ -370,18 +424,19 @@ Read port without the bank output registers (two cycles)         11 of 77
 Crossbar select taken from the request register, a stage early   9 of 77
 ===============================================================  ==============
 
-Synthesis with the slow library (``make synth-finder``) gives 11,800
-cells, far above the plan's 4,500, with 1,880 flip-flops and one clock
+Synthesis with the slow library (``make synth-finder``) gives 12,089
+cells, far above the plan's 4,500, with 1,902 flip-flops and one clock
 gate. The bank output registers and their valid and parity stages
-account for 259 of the flip-flops (11,526 cells and 1,621 flip-flops
-without them). Before they were added, register-to-register paths were
-timed with the slow library after fanout repair without wires, with 250
-ps uncertainty and 5% derate, and that timing has not been repeated
-since. The worst slack was +2.63 ns (the row hit queue count). The plain
-repair leaves some nets of high fanout unbuffered, and with every net
-buffered to a fanout of 16 (``repair_design -pre_placement``) the worst
-slack was +3.60 ns. The worst slack of the former critical groups is
-given below, before and after the geometry multiplier was pipelined.
+account for 259 of the flip-flops, and the binarizer's light and dark
+levels for 22 flip-flops and 289 cells. Before the bank output
+registers were added, register-to-register paths were timed with the
+slow library after fanout repair without wires, with 250 ps uncertainty
+and 5% derate. The worst slack was +2.63 ns (the row hit queue count).
+The plain repair leaves some nets of high fanout unbuffered, and with
+every net buffered to a fanout of 16 (``repair_design -pre_placement``)
+the worst slack was +3.60 ns. The worst slack of the former critical
+groups is given below, before and after the geometry multiplier was
+pipelined.
 
 =================================  ========  ========
 Endpoint group                     Before    After
@@ -393,6 +448,11 @@ corners                            +1.82     +3.77
 divider shifter                    +1.94     +4.21
 row hit queue entries              +2.51     +5.38
 =================================  ========  ========
+
+The timing with every net buffered to a fanout of 16 was repeated on the
+netlist with the bank output registers and the binarizer's levels. Its
+worst slack is +3.64 ns (+3.62 ns without the levels), and the path to
+the binarizer's dark bit has +5.10 ns.
 
 In the sign-off timing of run C (run record "Fanout, reset trees and
 the ECO touch-up", section 6), 77 endpoints missed setup on paths from

@@ -14,8 +14,9 @@ Each case gives four files read by finder_tb.v with $readmemh:
 * ``binary_N.hex``: the binarized window, one 128-bit word a row with
   pixel x at bit x.
 
-The script also holds the model to the true symbol geometry of each window,
-and exits non-zero when it misses.
+The script also holds the model to the true symbol geometry of each window
+and to a light background around it, runs the Data Matrix sweep of Finder
+section 11 through the model, and exits non-zero when any of them misses.
 """
 
 import math
@@ -39,10 +40,57 @@ CASES = [
     ("qr", dict(version=1, module=3.0, angle=60.0, seed=10, width=96, height=80,
                 centre=(47.5, 39.5))),
     ("blank", dict(width=64, height=48)),
+    ("datamatrix", dict(size=16, module=4.0, light=210, dark=30, seed=1, noise=8)),
+    ("datamatrix", dict(size=10, module=4.0, seed=0)),
+    ("datamatrix", dict(size=12, module=4.0, seed=1)),
+    ("datamatrix", dict(size=14, module=3.0, seed=2, noise=4)),
+    ("datamatrix", dict(size=18, module=4.0, light=150, dark=100, seed=3)),
+    ("qr", dict(version=3, module=3.5, angle=10.0, seed=12, noise=8)),
 ]
+
+# light, dark and noise amplitude of each sweep
+SWEEPS = [(210, 40, 0), (210, 40, 1), (210, 40, 4), (210, 40, 8), (145, 95, 0), (145, 95, 8)]
+SWEEP_WINDOWS = 40
+
+
+def add_noise(window, amplitude, seed):
+    """Uniform integer noise of plus or minus amplitude on every pixel."""
+    generator = np.random.default_rng(seed)
+    noise = generator.integers(-amplitude, amplitude + 1, size=window.shape)
+    return np.clip(window.astype(int) + noise, 0, 255).astype(np.uint8)
+
+
+def corner_error(result, truth, module):
+    return max(math.hypot(x / 16.0 - tx, y / 16.0 - ty) / module
+               for (x, y), (tx, ty) in zip(result.corners, truth))
+
+
+def background_misses(name, result, truth):
+    """Report dark pixels more than a pixel outside the symbol's bounding box."""
+    height, width = result.binary.shape
+    rows, columns = np.mgrid[0:height, 0:width]
+    outside = np.ones((height, width), dtype=bool)
+    if truth is not None:
+        xs = [x for x, _ in truth]
+        ys = [y for _, y in truth]
+        outside = (columns < min(xs) - 1) | (columns > max(xs) + 1) | \
+            (rows < min(ys) - 1) | (rows > max(ys) + 1)
+    dark = int(result.binary[outside].sum())
+    if dark:
+        print(f"{name}: {dark} background pixels binarized dark")
+    return 1 if dark else 0
 
 
 def draw(kind, options):
+    options = dict(options)
+    noise = options.pop("noise", 0)
+    window, corners, modules, symbology = draw_clean(kind, options)
+    if noise:
+        window = add_noise(window, noise, options.get("seed", 0))
+    return window, corners, modules, symbology
+
+
+def draw_clean(kind, options):
     if kind == "qr":
         window, corners = finder.render_qr(**options)
         return window, corners, 17 + 4 * options["version"], finder.SYMBOLOGY_QR
@@ -73,12 +121,12 @@ def main():
             misses += 1
         if truth is not None:
             checks += 1
-            module = options["module"]
-            error = max(math.hypot(x / 16.0 - tx, y / 16.0 - ty) / module
-                        for (x, y), (tx, ty) in zip(result.corners, truth))
+            error = corner_error(result, truth, options["module"])
             if error > 1.5:
                 print(f"case {number}: corner error {error:.2f} modules")
                 misses += 1
+        checks += 1
+        misses += background_misses(f"case {number}", result, truth)
 
         header = "// made by tests/unit/finder/make_cases.py\n"
         with open(os.path.join(folder, f"window_{number}.hex"), "w") as stream:
@@ -113,6 +161,32 @@ def main():
 
     with open(os.path.join(folder, "count.hex"), "w") as stream:
         stream.write(f"{len(CASES):02x}\n")
+
+    # Data Matrix sweep
+    for light, dark_level, amplitude in SWEEPS:
+        found = 0
+        for index in range(SWEEP_WINDOWS):
+            size = 10 + 2 * (index % 9)
+            module = 3.0 + index % 2
+            window, truth = finder.render_datamatrix(size=size, module=module, seed=index,
+                                                     light=light, dark=dark_level)
+            if amplitude:
+                window = add_noise(window, amplitude, 1000 + index)
+            result = finder.process(window)
+            name = f"sweep {light}/{dark_level} noise {amplitude}, {size} x {size} at {module:.0f} px"
+            checks += 1
+            if result.symbology == finder.SYMBOLOGY_DATAMATRIX and result.module_count == size \
+                    and corner_error(result, truth, module) <= 1.5:
+                found += 1
+            elif result.symbology == finder.SYMBOLOGY_QR:
+                print(f"{name}: {result.pattern_count} patterns in its data, reported as QR")
+            else:
+                print(f"{name}: symbology {result.symbology}, {result.module_count} modules")
+                misses += 1
+            checks += 1
+            misses += background_misses(name, result, truth)
+        print(f"sweep {light}/{dark_level} noise {amplitude}: "
+              f"{found} of {SWEEP_WINDOWS} found with their module count")
     print(f"model checks: {checks - misses} passed, {misses} failed")
     return 1 if misses else 0
 
