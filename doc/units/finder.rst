@@ -355,6 +355,9 @@ confirms them. Known limits are listed below.
   its dark modules everywhere in the window, or dark modules are
   binarized light. Pixel noise beyond plus or minus 9 grey levels can
   mark pixels of a light area dark.
+* Each row starts light, so a symbol needs a light margin at the
+  window's left edge, as its quiet zone gives it. A Data Matrix symbol
+  whose solid edge lies in the window's first column is not found.
 
 11  Verification
 ================
