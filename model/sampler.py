@@ -30,8 +30,10 @@ LANES_MAX = 4
 
 STEP_FRACTION = 8
 PERSPECTIVE_FRACTION = 16
-PERSPECTIVE_MAX = (1 << PERSPECTIVE_FRACTION) - 1
+PERSPECTIVE_LIMIT = 3
+PERSPECTIVE_MAX = (PERSPECTIVE_LIMIT << PERSPECTIVE_FRACTION) - 1
 W_MIN = 1 << 11
+W_MAX = (1 << 24) - 1
 TRUNCATED_MAX = (1 << 16) - 1
 
 # Cycles from a module leaving the issue stage to its grid write
@@ -71,13 +73,13 @@ stalls come from the cycle model and are None when it was not run.
 def divide_perspective(numerator, denominator):
     """Signed quotient numerator / denominator with 16 fraction bits.
 
-    The magnitude is truncated and saturates at 65535 (just below 1.0),
+    The magnitude is truncated and saturates at 196607 (just below 3.0),
     which includes a zero denominator. The sign is the exclusive-or of the
-    operand signs.
+    operand signs, with zero counted as positive.
     """
     magnitude_n = abs(numerator)
     magnitude_d = abs(denominator)
-    if magnitude_n >= magnitude_d:
+    if magnitude_n >= PERSPECTIVE_LIMIT * magnitude_d:
         quotient = PERSPECTIVE_MAX
     else:
         quotient = (magnitude_n << PERSPECTIVE_FRACTION) // magnitude_d
@@ -197,7 +199,7 @@ def homogeneous(coefficients, row, column):
 
 def project(x_homogeneous, y_homogeneous, w_homogeneous):
     """Sample position (x, y) in 1/16 pixel, as the lane pipeline forms it."""
-    w_clamped = max(w_homogeneous, W_MIN)
+    w_clamped = min(max(w_homogeneous, W_MIN), W_MAX)
     shift = 24 - w_clamped.bit_length()
     mantissa = w_clamped << shift
     r = reciprocal(mantissa)

@@ -126,15 +126,15 @@ module perspective_sampler #(
     // ------------------------------------------------------------------------
 
     wire        setup_clock;
-    wire signed [20:0] next_a;
-    wire signed [20:0] next_b;
-    wire signed [20:0] next_d;
-    wire signed [20:0] next_e;
-    wire signed [16:0] next_g;
-    wire signed [16:0] next_h;
+    wire signed [21:0] next_a;
+    wire signed [21:0] next_b;
+    wire signed [21:0] next_d;
+    wire signed [21:0] next_e;
+    wire signed [18:0] next_g;
+    wire signed [18:0] next_h;
     wire signed [28:0] next_start_x;
     wire signed [28:0] next_start_y;
-    wire signed [24:0] next_start_w;
+    wire signed [25:0] next_start_w;
     wire        next_transpose;
     wire        next_x_negative;
     wire        next_y_negative;
@@ -267,31 +267,31 @@ module perspective_sampler #(
 
     reg  signed [28:0] inner_x;
     reg  signed [28:0] inner_y;
-    reg  signed [24:0] inner_w;
+    reg  signed [25:0] inner_w;
     reg  signed [28:0] outer_x;
     reg  signed [28:0] outer_y;
-    reg  signed [24:0] outer_w;
+    reg  signed [25:0] outer_w;
     reg  signed [28:0] row_x;
     reg  signed [28:0] row_y;
-    reg  signed [24:0] row_w;
+    reg  signed [25:0] row_w;
     reg  [6:0]  active_size;
     reg         active_transpose;
     reg         active_x_negative;
     reg         active_y_negative;
 
-    wire signed [28:0] wide_a = {{8{next_a[20]}}, next_a};
-    wire signed [28:0] wide_b = {{8{next_b[20]}}, next_b};
-    wire signed [28:0] wide_d = {{8{next_d[20]}}, next_d};
-    wire signed [28:0] wide_e = {{8{next_e[20]}}, next_e};
-    wire signed [24:0] wide_g = {{8{next_g[16]}}, next_g};
-    wire signed [24:0] wide_h = {{8{next_h[16]}}, next_h};
+    wire signed [28:0] wide_a = {{7{next_a[21]}}, next_a};
+    wire signed [28:0] wide_b = {{7{next_b[21]}}, next_b};
+    wire signed [28:0] wide_d = {{7{next_d[21]}}, next_d};
+    wire signed [28:0] wide_e = {{7{next_e[21]}}, next_e};
+    wire signed [25:0] wide_g = {{7{next_g[18]}}, next_g};
+    wire signed [25:0] wide_h = {{7{next_h[18]}}, next_h};
 
     wire signed [28:0] select_inner_x = next_transpose ? wide_b : wide_a;
     wire signed [28:0] select_inner_y = next_transpose ? wide_e : wide_d;
-    wire signed [24:0] select_inner_w = next_transpose ? wide_h : wide_g;
+    wire signed [25:0] select_inner_w = next_transpose ? wide_h : wide_g;
     wire signed [28:0] select_outer_x = next_transpose ? wide_a : wide_b;
     wire signed [28:0] select_outer_y = next_transpose ? wide_d : wide_e;
-    wire signed [24:0] select_outer_w = next_transpose ? wide_g : wide_h;
+    wire signed [25:0] select_outer_w = next_transpose ? wide_g : wide_h;
 
     wire        row_advance;
 
@@ -299,13 +299,13 @@ module perspective_sampler #(
         if (!rst_n) begin
             inner_x <= 29'sd0;
             inner_y <= 29'sd0;
-            inner_w <= 25'sd0;
+            inner_w <= 26'sd0;
             outer_x <= 29'sd0;
             outer_y <= 29'sd0;
-            outer_w <= 25'sd0;
+            outer_w <= 26'sd0;
             row_x <= 29'sd0;
             row_y <= 29'sd0;
-            row_w <= 25'sd0;
+            row_w <= 26'sd0;
             active_size <= 7'd0;
             active_transpose <= 1'b0;
             active_x_negative <= 1'b0;
@@ -338,19 +338,19 @@ module perspective_sampler #(
     // wrap of four
     wire signed [28:0] triple_x;
     wire signed [28:0] triple_y;
-    wire signed [24:0] triple_w;
+    wire signed [25:0] triple_w;
 
     generate
         if (LANES >= 3) begin : triple_step
             reg signed [28:0] x;
             reg signed [28:0] y;
-            reg signed [24:0] w;
+            reg signed [25:0] w;
 
             always @(posedge pipe_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     x <= 29'sd0;
                     y <= 29'sd0;
-                    w <= 25'sd0;
+                    w <= 26'sd0;
                 end else if (state == PRELOAD) begin
                     x <= select_inner_x + (select_inner_x <<< 1);
                     y <= select_inner_y + (select_inner_y <<< 1);
@@ -364,7 +364,7 @@ module perspective_sampler #(
         end else begin : no_triple_step
             assign triple_x = 29'sd0;
             assign triple_y = 29'sd0;
-            assign triple_w = 25'sd0;
+            assign triple_w = 26'sd0;
         end
     endgenerate
 
@@ -388,14 +388,14 @@ module perspective_sampler #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             reg signed [28:0] x;
             reg signed [28:0] y;
-            reg signed [24:0] w;
+            reg signed [25:0] w;
             reg  [5:0]  row;
             reg  [5:0]  column;
             reg         valid;
             reg         wraps;
             reg  signed [28:0] step_x;
             reg  signed [28:0] step_y;
-            reg  signed [24:0] step_w;
+            reg  signed [25:0] step_w;
 
             localparam [6:0] LANE_INDEX = lane;
 
@@ -417,7 +417,7 @@ module perspective_sampler #(
             reg  [2:0]  multiple;
             reg  signed [28:0] next_step_x;
             reg  signed [28:0] next_step_y;
-            reg  signed [24:0] next_step_w;
+            reg  signed [25:0] next_step_w;
 
             always @(*) begin
                 if (state == PREPARE) begin
@@ -430,7 +430,7 @@ module perspective_sampler #(
                     3'd2:    {next_step_x, next_step_y, next_step_w} = {inner_x <<< 1, inner_y <<< 1, inner_w <<< 1};
                     3'd3:    {next_step_x, next_step_y, next_step_w} = {triple_x, triple_y, triple_w};
                     3'd4:    {next_step_x, next_step_y, next_step_w} = {inner_x <<< 2, inner_y <<< 2, inner_w <<< 2};
-                    default: {next_step_x, next_step_y, next_step_w} = 83'd0;
+                    default: {next_step_x, next_step_y, next_step_w} = 84'd0;
                 endcase
             end
 
@@ -438,7 +438,7 @@ module perspective_sampler #(
             // step before its register is loaded.
             reg  signed [28:0] first_step_x;
             reg  signed [28:0] first_step_y;
-            reg  signed [24:0] first_step_w;
+            reg  signed [25:0] first_step_w;
 
             always @(*) begin
                 case (LANE_INDEX[2:0])
@@ -447,7 +447,7 @@ module perspective_sampler #(
                     3'd3:    {first_step_x, first_step_y, first_step_w} = {select_inner_x + (select_inner_x <<< 1),
                                                                            select_inner_y + (select_inner_y <<< 1),
                                                                            select_inner_w + (select_inner_w <<< 1)};
-                    default: {first_step_x, first_step_y, first_step_w} = 83'd0;
+                    default: {first_step_x, first_step_y, first_step_w} = 84'd0;
                 endcase
             end
 
@@ -455,14 +455,14 @@ module perspective_sampler #(
                 if (!rst_n) begin
                     x <= 29'sd0;
                     y <= 29'sd0;
-                    w <= 25'sd0;
+                    w <= 26'sd0;
                     row <= 6'd0;
                     column <= 6'd0;
                     valid <= 1'b0;
                     wraps <= 1'b0;
                     step_x <= 29'sd0;
                     step_y <= 29'sd0;
-                    step_w <= 25'sd0;
+                    step_w <= 26'sd0;
                 end else if (state == PRELOAD) begin
                     x <= next_start_x;
                     y <= next_start_y;

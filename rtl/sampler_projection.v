@@ -8,7 +8,7 @@ module sampler_projection (
     input  wire         in_valid,
     input  wire [28:0]  in_x,
     input  wire [28:0]  in_y,
-    input  wire [24:0]  in_w,
+    input  wire [25:0]  in_w,
     input  wire [5:0]   in_row,
     input  wire [5:0]   in_column,
     output reg          out_valid,
@@ -26,9 +26,12 @@ module sampler_projection (
     reg  [3:0]  shift;
     integer     offset;
 
+    // W is clamped to 2048 to 2^24 - 1
     always @(*) begin
-        if (in_w[24] || in_w[23:11] == 13'd0) begin
+        if (in_w[25] || in_w[24:11] == 14'd0) begin
             w_clamped = 24'd2048;
+        end else if (in_w[24]) begin
+            w_clamped = 24'hFFFFFF;
         end else begin
             w_clamped = in_w[23:0];
         end

@@ -18,7 +18,7 @@ the grid buffer that the codeword reader hands it. The parameter LANES
 cycle.
 
 A setup stage turns the corners into mapping coefficients with one
-shared multiplier and a sequential divider. The coefficients are
+shared multiplier and two sequential dividers. The coefficients are
 double-buffered, so the next symbol can be set up while the current one
 is sampled. A generator steps the homogeneous coordinates (X, Y, W) of
 LANES modules a cycle, each lane forms 1/W and the sample position, a
@@ -33,7 +33,7 @@ Module                          Instances     Contents
 ==============================  ============  ==============================================
 ``perspective_sampler``         1             registers, symbol control, generator, region
                                               registers, clock gates
-``sampler_setup``               1             setup sequence, shared multiplier, divider,
+``sampler_setup``               1             setup sequence, shared multiplier, dividers,
                                               queued coefficient set
 ``sampler_projection``          LANES         clamp, leading one, normalization, reciprocal,
                                               position
@@ -131,26 +131,67 @@ and N is SIZE.
    Y0  = ((N y0) << 8) + ((d + e) >> 1)
    W0  = (N << 16) + ((g + h) >> 1)
 
-div(p, q) has the magnitude ``floor(|p| 2^16 / |q|)``, saturated at 65535
-when ``|p| >= |q|`` (which includes q = 0), and is negative when p and q
-have opposite signs. g and h therefore lie strictly between -1 and 1,
-which covers any convex view of a square with less than a 2 : 1 ratio
-between opposite edges.
+div(p, q) has the magnitude ``floor(|p| 2^16 / |q|)``, saturated at
+196,607 when ``|p| >= 3 |q|`` (which includes q = 0), and is negative
+when p and q have opposite signs. Zero counts as positive, so div(p, 0)
+has the sign of p.
+
+The weight 1 + g u + h v of the unit square takes the values 1, 1 + g,
+1 + g + h and 1 + h at corners 0 to 3. These weights are in the ratio of
+the areas of the triangles formed by the other three corners (corners 1,
+2 and 3 for corner 0, and so on), and in a camera view they are in the
+ratio of the depths of the corners. The sampler covers every convex view
+whose largest corner weight is less than 4 times its smallest, in any
+corner order, which is every view whose far corner lies less than 4
+times as deep as its near corner. Each weight then lies between 1/4 and 4 times that of
+corner 0, so g and h lie between -3/4 and 3 and are never saturated, and
+W lies between N 2^14 and N 2^18 at every module.
+
+A bound on the ratio of opposite edges does not bound g and h. With Ak
+the interior angle at corner k and Lij the length of the edge from
+corner i to corner j, 1 + g = (L03 sin A3) / (L12 sin A2), so g grows
+without limit as corner 2 approaches the line through corners 1 and 3,
+while the edges keep their lengths. The corners (24, 1024),
+(1623, 2024), (1624, 1024) and (1623, 24), for example, have both ratios
+of opposite edges at 1.89 : 1 and g = h = 799. The view through
+(10 + 242 u, 10 + 242 v) / (1 + 1.2 u + 1.2 v) pixels, tilted about the
+diagonal from corner 1 to corner 3, has opposite edges at 1.30 : 1 and
+corner weights of 1, 2.2, 3.4 and 2.2, so it is covered.
+
+The saturation of g and h bounds every other value for any corner
+fields. A step such as a is at most 2,047 x 2^8 + 3 x 2,047 x 2^8 in
+magnitude. X at module (i, j) is about
+``2^8 (x0 (N - j' - i') + j' (1 + g) x1 + i' (1 + h) x3)`` with
+j' = j + 1/2 and i' = i + 1/2, at most 2^8 x 63.5 x 4 x 4,094 and below
+2^28 with its rounding. W is at most (64 + 127 x 3) 2^16 in magnitude. The products
+of the setup stage fit in 30 bits, and its multiplier takes 19-bit and
+13-bit operands. Within the covered views W stays below 2^24, so the
+upper clamp of section 3.5 acts on other views only, and the
+normalizing shift s is 0 to 6. The reciprocal table works on the
+normalized mantissa, so R keeps its range of 16,385 to 32,767 for any W.
 
 The formats that result are given in the table below. X and Y are
 scaled by the homogeneous W, so they carry N times the range of a
 position.
 
-==========  ========  =====  ==========  ==========================================
-Value       Signed    Bits   Fraction    Meaning
-==========  ========  =====  ==========  ==========================================
-x, y        no        11     4           corners, 1/16 pixel
-g, h        yes       17     16          perspective terms
-a, d        yes       21     12          column step of X and Y (8 bits of 1/16 px)
-b, e        yes       21     12          row step of X and Y
-X, Y        yes       29     12          homogeneous position
-W           yes       25     16          homogeneous weight
-==========  ========  =====  ==========  ==========================================
+==========  ========  =====  ==========  ==================  ==========================================
+Value       Signed    Bits   Fraction    Magnitude below     Meaning
+==========  ========  =====  ==========  ==================  ==========================================
+x, y        no        11     4           2^11                corners, 1/16 pixel
+g, h        yes       19     16          3 x 2^16            perspective terms
+a, d        yes       22     12          4 x 2,047 x 2^8     column step of X and Y (8 bits of 1/16 px)
+b, e        yes       22     12          4 x 2,047 x 2^8     row step of X and Y
+X, Y        yes       29     12          2^28                homogeneous position
+W           yes       26     16          445 x 2^16          homogeneous weight
+==========  ========  =====  ==========  ==================  ==========================================
+
+Within the covered views, every sample position inside the clamp of
+section 3.5 lies less than 1.7 of 1/16 pixel (0.11 pixel) from the
+exact mapping of the corner fields. The truncation of x and y
+contributes less than 1, the truncation of Xt less than R / 2^18 (0.125),
+the reciprocal 0.21, the truncation of g and h 0.25 (2^-16 each, scaled
+by up to 4 x 2,047) and the rounding of the steps and start values less
+than 0.04.
 
 3.4  Walk order and transpose
 -----------------------------
@@ -193,7 +234,7 @@ and s the normalizing shift.
 
 .. code-block:: text
 
-   Wc   = max(W, 2048)
+   Wc   = min(max(W, 2048), 2^24 - 1)
    s    = 23 - (position of the leading one of Wc)            0 to 12
    m    = Wc << s
    R    = T0[m[22:17]] - ((T1[m[22:17]] * m[16:7]) >> 10)     about 2^38 / m
@@ -211,7 +252,7 @@ chord's largest error, both rounded to the nearest integer, ties up.
    T0[n] = round(2^38 / ma - ((2^38 / ma + 2^38 / mb) / 2 - 2^38 / (ma + 2^16)) / 2)
 
 R is within 2.6 of 2^38 / m over all 2^23 mantissas, a relative error
-below 1.0e-4, which moves a position by at most 0.2 of 1/16 pixel at the
+below 1.0e-4, which moves a position by at most 0.21 of 1/16 pixel at the
 far edge of the window. R fits in 15 bits (16,385 to 32,767). The clamp to 2031 keeps the
 neighbourhood inside the window, because pixel 127 is then reached with
 a weight of 15/16.
@@ -335,12 +376,13 @@ symbol with two lanes is 1,650 cycles.
 5  Special cases
 ================
 
-Corners that do not form a convex quadrilateral, or that view the square
-with more than a 2 : 1 perspective, give saturated g or h, W values
-below the clamp and positions clamped to the window. The samples are
-then of no use, but every value stays defined and the model reproduces
-it. A zero determinant D gives g = h = 65535 or -65535 by the rule of
-section 3.3.
+Corners that do not form a convex quadrilateral, or whose corner weights
+differ by 4 : 1 or more (section 3.3), can give saturated g or h, W
+values at either clamp and positions clamped to the window. The samples
+are then of no use, but every value stays defined and the model
+reproduces it. A zero determinant D gives g and h of magnitude 196,607
+by the rule of section 3.3. Zero counts as positive, so each has the
+sign of its numerator, and four collinear corners give g = h = 196,607.
 
 A reset clears every register. A symbol in setup, queued or being
 sampled is lost, and ``grid_fill_done`` is not sent for it. After reset
@@ -363,11 +405,18 @@ The unit testbench drives the register port as the host does, models
 the tile-store port with its three-cycle latency and checks every grid
 write, in order, against the reference model. It is run by ``make
 unit-perspective_sampler`` with Icarus Verilog, once for each LANES value
-from 1 to 4, over 13 symbols in one run. The symbols are 57 x 57 at 0,
+from 1 to 4, over 19 symbols in one run. The symbols are 57 x 57 at 0,
 15, 30, 45, 60, 90 and 270 degrees with mild perspective, 21 x 21, 64 x
 64 and 8 x 8 symbols, a 57 x 57 symbol during which the port refuses
-about one request in four, and two corner sets that saturate g and h
-(collinear corners and a 3 : 1 perspective). Each run also checks the
+about one request in four, a 3 : 1 trapezoid (g = 2), three corner sets
+that saturate g and h (collinear corners, a 6 : 1 trapezoid and
+collinear corners that take X and Y to 0.99 of their range), a view
+with corner weights of 1 to 6.8 whose W passes the upper clamp, and
+three views of a QR version 1 symbol. Two of the views are drawn
+through (10 + 242 u, 10 + 242 v) / (1 + 1.2 u + 1.2 v) pixels, one with
+the corners listed from corner 0 and one with the symbol turned by half
+a turn and listed from the far corner. The third is drawn through
+(10 + 200 u, 10 + 200 v) / (1 + 0.8 u + 0.8 v). Each run also checks the
 following.
 
 * The transpose flag and N given with ``grid_fill_done``, and that done
@@ -385,8 +434,25 @@ following.
   the first cycle after it, the reset values of STATUS and
   SAMPLE_CYCLES, quiet ports until the next START, and a complete symbol
   after it.
+* For every symbol within the covered views of section 3.3, g and h
+  within one unit of the exact quotients of the corner fields, and every
+  lane position within 1.7 of 1/16 pixel of the exact mapping.
+* For the QR views, every module on its side of the reader's threshold
+  of 128, and all 26 codewords read and the block decoded without error
+  by the codeword reader and decoder models from the grid words, which
+  the bench has compared with the RTL's.
 
-Every check passed at all four LANES values. The cycle counts of the
+Before the simulations, the bench runs the model over 400 covered views
+in any corner order, half of them with random corners and half with
+weights near 4 : 1, and checks g, h and the positions as above and every
+value against its format of section 3.3.
+
+Every check passed at all four LANES values. The QR views gave
+g = h = 78,755, -23,140 and 52,595, with positions within 1.04, 1.06 and
+1.07 of 1/16 pixel of the exact mapping, and the worst position over the
+covered symbols is 1.10. The worst position of the model sweep is 1.15,
+and 1.19 in a sweep of 4,000 views that was run once outside the bench.
+The cycle counts of the
 57 x 57 symbols at two lanes are listed below. Every figure equals the
 model's.
 
@@ -410,12 +476,13 @@ four rows of a region. With other lane counts the 57 x 57 symbols take
 four, because three and four modules a cycle more often need two
 regions.
 
-The bench was seen to fail on five altered copies of the RTL, listed
-in the table below. The last three were run at two lanes, and their
-figure counts every error line of the bench, mismatching words and
-cycle counts together. The last one is the sampler as it was before
-the finder registered the bank outputs, which loads the region one
-cycle before the data arrives.
+The bench was seen to fail on seven altered copies of the RTL, listed
+in the table below. All but the first two were run at two lanes, and
+their figure counts every error line of the bench, mismatching words
+and cycle counts together. The region row is the sampler as it was
+before the finder registered the bank outputs, which loads the region
+one cycle before the data arrives. The last three rows were run with the
+19 symbols of the present bench, the others with fewer.
 
 =============================================================  =====================
 Alteration                                                     Result
@@ -423,8 +490,10 @@ Alteration                                                     Result
 Interpolation rounding constant 127 instead of 128             832 mismatching words
 Planner accepts a neighbourhood one column past the region     1,245 mismatching words
 Planner ignores the precomputed fit in the new region          214 errors
-Divider never sets the overflow flag                           149 errors
 Region loaded two cycles after acceptance                      5,033 errors
+Dividers never saturate                                        773 errors
+Dividers saturate at 262,143 instead of 196,607                774 errors
+W not clamped above                                            265 errors
 =============================================================  =====================
 
 8  Implementation
@@ -449,11 +518,11 @@ the region wait grew to three cycles and was not measured again, since
 =================================  ==================
 Figure                             Value
 =================================  ==================
-Cells after synthesis              26,047
-Flip-flops                         3,725
+Cells after synthesis              26,832
+Flip-flops                         3,811
 Clock gates                        5
-Cell area after buffering          411,827 um2
-Worst setup slack, buffered        +2.16 ns
+Cell area after buffering          422,824 um2
+Worst setup slack, buffered        +1.98 ns
 Planner clock gate enable slack    +4.31 ns
 =================================  ==================
 
@@ -462,9 +531,18 @@ same synthesis gives for the two-cycle wait. They are the third load
 stage and one more wait stage in each interpolator.
 
 Sizing finds no path below its 1 ns target, so the buffered figures are
-final. The clock gate of the planner data is checked against an ideal
-clock here. In the placed chip its enable loses the insertion delay of
-the gated branch.
+final. The worst path is the 29-bit row adder of ``row_x``, which misses
+the 2.0 ns margin by 0.02 ns (section 8.3). The clock gate of the
+planner data is checked against an ideal clock here. In the placed chip
+its enable loses the insertion delay of the gated branch.
+
+``timing.tcl`` clocks only ``clk``, so the registers on ``setup_clk``
+and ``planner_clk`` are left untimed. A run on the same netlist with
+both ports also clocked at 8.695 ns, made outside the make target, gave
++1.92 ns for the setup stage, at the load of the dividers from the
+negated numerator. Its worst path into the planner, from a lane's valid
+flag into the skid register, had +1.44 ns, because the buffering left
+the register's 104-load enable net unbuffered.
 
 8.2  Path structure
 -------------------
@@ -498,9 +576,10 @@ counts of section 7 and the 49-cycle setup are unchanged.
   of X and Y is registered with the leading one.
 * The setup multiplier keeps three partial products for one step, so a
   product is ready three steps after its operands are chosen, and the
-  coefficient operands are chosen one step earlier to match. The
-  divider is non-restoring, with g and h sharing one numerator
-  register. The coefficient sums and the walk terms are registered
+  coefficient operands are chosen one step earlier to match. g and h
+  have a non-restoring divider each, which share the numerator and
+  divisor registers and the negation, so no multiplexer stands in a
+  divider's path. The coefficient sums and the walk terms are registered
   before the steps that store them.
 
 8.3  Results
@@ -508,7 +587,7 @@ counts of section 7 and the 49-cycle setup are unchanged.
 
 The slack after buffering of the ten endpoints that were worst before
 the restructuring is compared below with the slack of the same
-registers now.
+registers after it.
 
 =================================  ==========  ==========
 Endpoint register                  Before      After
@@ -525,30 +604,30 @@ Endpoint register                  Before      After
 ``u_planner.pending_row``          +0.31 ns    +6.08 ns
 =================================  ==========  ==========
 
-The ten worst endpoints now are listed below. Projection registers are
-named within ``lanes[k].u_projection`` of the lane given. The planner's
-worst endpoint is ``planned_x0`` at +3.04 ns, and the gather's is
-``grid_last`` at +4.25 ns.
+The ten worst pairs of registers of ``make synth-perspective_sampler``
+are listed below. Projection registers are named within
+``lanes[k].u_projection`` of the lane given. The gather's worst endpoint
+is ``grid_last`` at +3.96 ns.
 
 ======  ====  ==============================================  ========
 Rank    Lane  Startpoint to endpoint                          Slack
 ======  ====  ==============================================  ========
-1       1     ``norm_mantissa`` to ``table_correction_high``  +2.07 ns
-2       0     ``recip_value`` to ``product_y_middle``         +2.17 ns
-3       1     ``recip_value`` to ``product_x_middle``         +2.17 ns
-4       none  ``row_x`` to ``row_x``                          +2.22 ns
-5       1     ``recip_value`` to ``product_y_high``           +2.24 ns
-6       0     ``lanes[0].step_y`` to ``lanes[0].y``           +2.31 ns
-7       0     ``row_x`` to ``lanes[0].x``                     +2.31 ns
-8       none  ``row_y`` to ``row_y``                          +2.35 ns
-9       1     ``product_y_middle`` to ``out_y``               +2.37 ns
-10      1     ``norm_mantissa`` to ``table_correction_low``   +2.38 ns
+1       none  ``row_x`` to ``row_x``                          +1.98 ns
+2       1     ``recip_value`` to ``product_x_high``           +2.16 ns
+3       1     ``row_x`` to ``lanes[1].x``                     +2.22 ns
+4       0     ``recip_value`` to ``product_y_middle``         +2.24 ns
+5       0     ``recip_value`` to ``product_x_middle``         +2.24 ns
+6       1     ``recip_value`` to ``product_x_middle``         +2.25 ns
+7       1     ``recip_value`` to ``product_y_middle``         +2.25 ns
+8       none  ``row_y`` to ``row_y``                          +2.26 ns
+9       0     ``lanes[0].step_x`` to ``lanes[0].x``           +2.27 ns
+10      0     ``norm_mantissa`` to ``table_correction_high``  +2.36 ns
 ======  ====  ==============================================  ========
 
 The remaining margin lies in the multipliers of the projection stages
 and in the 29-bit coordinate adders of the generator. Yosys maps both
-with ripple-carry chains, and the slack of these paths moved by up to
-0.3 ns when unrelated logic of the unit changed.
+with ripple-carry chains, and the slack of these paths moves with the
+mapping of unrelated logic, by up to 0.75 ns for the ``row_x`` adder.
 
 The cell count is about three times the planned 8,000. The largest
 parts are the two projection pipelines, the two interpolators (mostly

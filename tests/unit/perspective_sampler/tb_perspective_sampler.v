@@ -7,7 +7,7 @@
 module tb_perspective_sampler;
 
     parameter LANES = 2;
-    parameter CASES = 13;
+    parameter CASES = 19;
 
     localparam ENTRIES = 16;
     localparam WORDS_MAX = 65536;
@@ -213,6 +213,34 @@ module tb_perspective_sampler;
             grid_free <= 1'b1;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Coefficient and position probes
+    // ------------------------------------------------------------------------
+
+    // The bench script checks g, h and the lane positions of the flagged
+    // cases against the exact mapping of their corners.
+    integer      setup_index = 0;
+
+    always @(posedge clk) begin
+        if (dut.setup_done) begin
+            $display("SETUP %0d g %0d h %0d", setup_index, dut.next_g, dut.next_h);
+            setup_index = setup_index + 1;
+        end
+    end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : probes
+            always @(posedge clk) begin
+                if (dut.position_valid[lane] && sampling_case >= 0 && cases[ENTRIES*sampling_case+10] != 0) begin
+                    $display("POSITION %0d %0d %0d %0d %0d", sampling_case,
+                             dut.position_row[6*lane +: 6], dut.position_column[6*lane +: 6],
+                             dut.position_x[11*lane +: 11], dut.position_y[11*lane +: 11]);
+                end
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Host
