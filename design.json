@@ -107,8 +107,7 @@
       "+test=reset_chip",
       "+test=reset_soft",
       "+test=shift_power",
-      "+test=bist_fault +sram_fault=u_grid1:300:41:1",
-      "+test=bist_fault +sram_fault=u_grid1:511:63:0",
+      "+test=bist_fault +sram_fault=u_tile2:300:41:1 +sram_fault_2=u_grid1:511:63:0",
       "+test=mbist_power",
       "+test=capture_power"
     ]

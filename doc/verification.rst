@@ -36,8 +36,8 @@ it in place of the PDK's. It has the PDK model's ports and behaves as its
 functional view. ``A_BIST_EN`` selects every input of the BIST port,
 writes take the bit mask, a read together with a write returns the
 written word, and the read data is registered. A run can make one bit of
-one memory stuck with ``+sram_fault=NAME:ADDRESS:BIT:VALUE``, whose
-fields are listed below.
+each of two memories stuck with ``+sram_fault=NAME:ADDRESS:BIT:VALUE``
+and ``+sram_fault_2`` in the same form, whose fields are listed below.
 
 =========  ==============================================================
 Field      Meaning
@@ -51,9 +51,10 @@ VALUE      0 or 1
 
 The stuck bit holds its value in every write and read, also in a word
 that the simulator filled at the start. The model prints the instance
-that takes the fault. A setting that cannot be read, or that lies
-outside the named memory, stops the run with an error. In the flat
-netlist of the gate-level check the macro instance is named
+that takes the fault. A setting that cannot be read or has text after
+its fourth field, one that lies outside the named memory, and a second
+setting that names the memory of the first stop the run with an error.
+In the flat netlist of the gate-level check the macro instance is named
 ``u_u_core.u_grid1.u_macro``, which the same setting matches.
 
 The sensor model drives ``pix_fval``, ``pix_lval`` and ``pix_data`` on
@@ -256,15 +257,16 @@ shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
                group rotation for 3,000 rotations, and each ``scan_out``
                repeats its ``scan_in`` after a fixed number of rotations. The
                chip works after a reset in functional mode.
-bist_fault     With ``+sram_fault=u_grid1:300:41:1``, memory BIST of all 12
+bist_fault     With ``+sram_fault=u_tile2:300:41:1`` and
+               ``+sram_fault_2=u_grid1:511:63:0``, memory BIST of all 12
                memories under the core soft reset gives STATUS 0x6, PASS
-               0xDFF, FAIL 0x200, FIRST_FAIL 300 for GRID1 and 0 for the
-               others. A test of the other eleven then passes (STATUS 0x2,
-               FAIL 0). The memory and word expected are read from the same
-               setting, and the run fails when it names no memory. A second
-               run with ``+sram_fault=u_grid1:511:63:0`` makes the top bit of
-               the last word stuck at 0, so both compare reductions and the
-               last address of a 512-word memory are exercised.
+               0xDDF, FAIL 0x220, FIRST_FAIL 300 for TILE2, 511 for GRID1 and
+               0 for the others. A test of the other ten then passes (STATUS
+               0x2, FAIL 0). The stuck-at 1 and the stuck-at 0 exercise both
+               compare reductions, and the second lies in the top bit of the
+               last word of a 512-word memory. The memories and words
+               expected are read from the same settings, and the run fails
+               when ``+sram_fault`` names no memory or both name the same.
 mbist_power    Memory BIST of all 12 memories under the core soft reset,
                without a fault. STATUS reads running 35 us after the start
                write. After done STATUS is 0x2, PASS 0xFFF, FAIL 0 and every
@@ -609,10 +611,10 @@ bench was bit 41 stuck at 1, which the ``some_one`` reduction of group
 therefore unobservable with the bench's faults. Run by hand from the
 mutant build of the clean-clone CI run of e7dc381, a bist_fault run with
 ``+sram_fault=u_grid1:511:63:0`` failed 4 of its 128 checks with the
-mutant and passed without it. That case is the bench's tenth run. With
-it, ``make mutants`` at 072b7ce (four threads, 1,206 s) caught 28 of the
-30 drawn mutants and 19 of the 20 in control logic. The survivors are
-21, 22 and 93 of the table above.
+mutant and passed without it. That fault is the second of the bench's
+bist_fault run. With it, ``make mutants`` at 072b7ce (four threads,
+1,206 s) caught 28 of the 30 drawn mutants and 19 of the 20 in control
+logic. The survivors are 21, 22 and 93 of the table above.
 
 5.3  Power workload runs
 ------------------------
@@ -1124,11 +1126,11 @@ start), failed with the same 7 mismatches as on the RTL.
 ==============
 
 A memory fault is shown from the pads only through the SRAM model's
-stuck bit, in one memory (GRID1), one word and one polarity. The stuck-at
-1 is found in M1, and a stuck-at 0, which is found in M2, was run only
-by hand (section 5). Transition, address decoder and coupling faults are
-not modelled. The diagnostic test shows that each collar and the result
-registers can report a failing memory. The soft resets are tested at
+stuck bits, one word and one bit in each of two memories. The bench
+places a stuck-at 1 in TILE2, which is found in M1, and a stuck-at 0 in
+GRID1, which is found in M2. Transition, address decoder and coupling
+faults are not modelled. The diagnostic test shows that each collar and
+the result registers can report a failing memory. The soft resets are tested at
 the shortest pulse that the host can make with two ring frames (5.6 us),
 which is longer than their minimum lengths. The minimum lengths (eight
 ``clk`` cycles for the core soft reset, 40 ns for the pixel soft reset)

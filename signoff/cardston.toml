@@ -44,7 +44,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ----------------------------------------------------------------------------
 
 # The project's own models, which match the kit's and can hold a stuck bit
-# that a bench run selects with +sram_fault.
+# in each of two memories that a bench run selects with +sram_fault and
+# +sram_fault_2.
 
 [[macro]]
 name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"

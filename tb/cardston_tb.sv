@@ -1372,8 +1372,9 @@ module cardston_tb;
     // Memory BIST with a stuck bit
     // ------------------------------------------------------------------------
 
-    // The SRAM models read the same +sram_fault setting and make one bit of
-    // the named memory stuck. The bench takes its expected result from it.
+    // The SRAM models read the same +sram_fault and +sram_fault_2 settings
+    // and make one bit of each named memory stuck. The bench takes its
+    // expected results from them.
     localparam string MEMORY_NAMES [12] = '{"u_lb0", "u_lb1", "u_hist", "u_tile0", "u_tile1", "u_tile2",
                                             "u_tile3", "u_col", "u_grid0", "u_grid1", "u_cw0", "u_cw1"};
 
@@ -1387,16 +1388,15 @@ module cardston_tb;
         ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
     endtask
 
-    // Results of a test of all 12 memories, of which only faulty may fail
-    task automatic expect_bist_results(input logic [31:0] status, input int faulty, input int address);
-        logic [11:0] failing;
-
-        failing = (faulty >= 0) ? 12'd1 << faulty : 12'd0;
+    // Results of a test of all 12 memories, of which only the failing ones
+    // fail, each at its own first word
+    task automatic expect_bist_results(input logic [31:0] status, input logic [11:0] failing,
+                                       input int first_fail [12]);
         ring_expect(MBIST, BIST_STATUS, status);
         ring_expect(MBIST, BIST_PASS, {20'd0, ~failing});
         ring_expect(MBIST, BIST_FAIL, {20'd0, failing});
         for (int memory = 0; memory < 12; memory++)
-            ring_expect(MBIST, BIST_FIRST_FAIL + 8'(memory), (memory == faulty) ? address : 32'd0);
+            ring_expect(MBIST, BIST_FIRST_FAIL + 8'(memory), failing[memory] ? first_fail[memory] : 32'd0);
     endtask
 
     // Every unit drives its memory selects low in the core soft reset, which
@@ -1412,37 +1412,57 @@ module cardston_tb;
         ring_flush();
     endtask
 
-    task automatic run_bist_fault();
-        string       setting;
-        string       name;
-        int          address;
-        int          bit_number;
-        int          value;
-        int          faulty;
-        logic [11:0] failing;
+    // Adds the memory and word of one setting, which must read as
+    // NAME:ADDRESS:BIT:VALUE with one of the 12 names and a memory of its own
+    task automatic add_fault(input string key, input string setting, inout logic [11:0] failing,
+                             inout int first_fail [12]);
+        string fields;
+        string name;
+        int    address;
+        int    bit_number;
+        int    value;
+        int    faulty;
 
         faulty = -1;
-        if ($value$plusargs("sram_fault=%s", setting)) begin
-            for (int i = 0; i < setting.len(); i++)
-                if (setting.getc(i) == ":")
-                    setting.putc(i, " ");
-            if ($sscanf(setting, "%s %d %d %d", name, address, bit_number, value) == 4)
-                foreach (MEMORY_NAMES[memory])
-                    if (MEMORY_NAMES[memory] == name)
-                        faulty = memory;
-        end
-        expect_true("+sram_fault names one of the 12 memories", faulty >= 0);
-        failing = (faulty >= 0) ? 12'd1 << faulty : 12'd0;
+        fields = setting;
+        for (int i = 0; i < fields.len(); i++)
+            if (fields.getc(i) == ":")
+                fields.putc(i, " ");
+        if ($sscanf(fields, "%s %d %d %d", name, address, bit_number, value) == 4
+            && $sformatf("%s:%0d:%0d:%0d", name, address, bit_number, value) == setting)
+            foreach (MEMORY_NAMES[memory])
+                if (MEMORY_NAMES[memory] == name)
+                    faulty = memory;
+        expect_true({"+", key, " names one of the 12 memories"}, faulty >= 0);
+        if (faulty < 0)
+            return;
+        expect_true({"+", key, " names a memory without a stuck bit"}, !failing[faulty]);
+        failing[faulty] = 1'b1;
+        first_fail[faulty] = address;
         note($sformatf("%s word %0d bit %0d stuck at %0d, memory %0d", name, address, bit_number, value, faulty));
+    endtask
+
+    task automatic run_bist_fault();
+        string       setting;
+        int          first_fail [12];
+        logic [11:0] failing;
+
+        failing = 12'd0;
+        first_fail = '{default: 0};
+        if (!$value$plusargs("sram_fault=%s", setting))
+            setting = "";
+        add_fault("sram_fault", setting, failing, first_fail);
+        if ($value$plusargs("sram_fault_2=%s", setting))
+            add_fault("sram_fault_2", setting, failing, first_fail);
 
         power_up();
         hold_units();
 
-        // All 12 memories, only the faulty one fails
+        // All 12 memories, only the faulty ones fail
         test_memories(12'hFFF);
-        expect_bist_results(32'h6, faulty, address);
+        expect_bist_results(32'h6, failing, first_fail);
 
-        // The others again, without it
+        // The others again, without them
         test_memories(~failing);
         ring_expect(MBIST, BIST_STATUS, 32'h2);
         ring_expect(MBIST, BIST_PASS, {20'd0, ~failing});
@@ -1473,7 +1493,7 @@ module cardston_tb;
         $display("FIGURE bist_to_ns %0.1f", $realtime);
 
         ring_poll(MBIST, BIST_STATUS, 32'h3, 32'h2);
-        expect_bist_results(32'h2, -1, 0);
+        expect_bist_results(32'h2, 12'd0, '{default: 0});
         release_units();
     endtask
 

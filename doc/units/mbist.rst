@@ -224,20 +224,20 @@ of 0xA5C), a mutant that the sign-off's mutant check had left alive.
 
 The top-level testbench and the sign-off's gate-level check simulate the
 memories with the project's own SRAM model, which can hold one stuck bit
-(Cardston-BCR verification, section 1). The bench's bist_fault run makes
-bit 41 of word 300 of GRID1 stuck at 1 and tests all 12 memories from
-the pads. FAIL then reads 0x200, PASS 0xDFF, STATUS 0x6, FIRST_FAIL_9
-300 and every other FIRST_FAIL 0, and a second test without GRID1
-passes on the other eleven. A stuck-at 1 is found by the first read of
-M1 and a stuck-at 0 by the first read of M2, both at the faulty word, so
-FIRST_FAIL holds that word for either value, as two stuck-at 0 runs
-made by hand showed (Cardston-BCR verification, section 5). These
-results come from ``make bench`` at commit 0b36f4f, and the bist_fault
-run passed in the same way in the sign-off's gate-level check on
-``1_synth.v``. The ring run, which
-expects every memory to pass, failed with the same fault injected:
-STATUS 0x6, PASS 0xDFF and FAIL 0x200 in both normal tests of all 12,
-and FIRST_FAIL_9 300 instead of 511 in the diagnostic test.
+in each of two memories (Cardston-BCR verification, section 1). The
+bench's bist_fault run makes bit 41 of word 300 of TILE2 stuck at 1 and
+bit 63 of word 511 of GRID1 stuck at 0, and tests all 12 memories from
+the pads. FAIL then reads 0x220, PASS 0xDDF, STATUS 0x6, FIRST_FAIL_5
+300, FIRST_FAIL_9 511 and every other FIRST_FAIL 0, and a second test
+without TILE2 and GRID1 passes on the other ten. A stuck-at 1 is found
+by the first read of M1 and a stuck-at 0 by the first read of M2, both
+at the faulty word, so FIRST_FAIL holds that word for either value.
+
+An earlier form of the run with the GRID1 stuck-at 1 alone passed in the
+sign-off's gate-level check on ``1_synth.v`` at commit 0b36f4f. The ring
+run, which expects every memory to pass, failed with that fault
+injected: STATUS 0x6, PASS 0xDFF and FAIL 0x200 in both normal tests of
+all 12, and FIRST_FAIL_9 300 instead of 511 in the diagnostic test.
 
 The unit bench also passed in Verilator 5, with the cell models that the
 sign-off command builds from the kit's Liberty, when every register and

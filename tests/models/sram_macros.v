@@ -25,8 +25,9 @@ module sram_macro_core #(
     // Fault selection
     // ------------------------------------------------------------------------
 
-    // A run may name one stuck bit as +sram_fault=NAME:ADDRESS:BIT:VALUE
-    // (u_tile2:300:17:0). NAME is matched against whole segments of the
+    // A run may name a stuck bit in each of two memories, as
+    // +sram_fault=NAME:ADDRESS:BIT:VALUE (u_tile2:300:17:0) and the same
+    // with +sram_fault_2. NAME is matched against whole segments of the
     // instance path, so it works alike on the RTL and on a flat netlist,
     // whose macro names carry the hierarchy as one escaped identifier.
     bit    fault_on;
@@ -34,7 +35,6 @@ module sram_macro_core #(
     int    fault_bit;
     int    fault_value;
     string setting;
-    string name;
     string path;
 
     function automatic bit boundary(input byte character);
@@ -54,27 +54,45 @@ module sram_macro_core #(
         return 1'b0;
     endfunction
 
-    initial begin
-        fault_on = 1'b0;
-        if ($value$plusargs("sram_fault=%s", setting)) begin
-            for (int i = 0; i < setting.len(); i++)
-                if (setting.getc(i) == ":")
-                    setting.putc(i, " ");
-            path = $sformatf("%m");
-            if ($sscanf(setting, "%s %d %d %d", name, fault_address, fault_bit, fault_value) != 4)
-                $error("sram_fault: cannot read '%s', expected NAME:ADDRESS:BIT:VALUE", setting);
-            else if (names(path, name)) begin
-                if (fault_address < 0 || fault_address >= WORDS || fault_bit < 0 || fault_bit >= DATA_WIDTH
-                    || fault_value < 0 || fault_value > 1)
-                    $error("sram_fault: word %0d bit %0d value %0d is outside %s", fault_address, fault_bit,
-                           fault_value, path);
-                else begin
-                    fault_on = 1'b1;
-                    $display("sram_fault: %s word %0d bit %0d stuck at %0d", path, fault_address, fault_bit,
-                             fault_value);
-                end
+    // The fields must give back the whole setting, so that text after the
+    // fourth field, a list in one setting for example, is an error too.
+    task automatic take_fault(input string key, input string text);
+        string fields;
+        string name;
+        int    address;
+        int    bit_number;
+        int    value;
+
+        fields = text;
+        for (int i = 0; i < fields.len(); i++)
+            if (fields.getc(i) == ":")
+                fields.putc(i, " ");
+        if ($sscanf(fields, "%s %d %d %d", name, address, bit_number, value) != 4
+            || $sformatf("%s:%0d:%0d:%0d", name, address, bit_number, value) != text)
+            $error("%s: cannot read '%s', expected NAME:ADDRESS:BIT:VALUE", key, text);
+        else if (names(path, name)) begin
+            if (address < 0 || address >= WORDS || bit_number < 0 || bit_number >= DATA_WIDTH
+                || value < 0 || value > 1)
+                $error("%s: word %0d bit %0d value %0d is outside %s", key, address, bit_number, value, path);
+            else if (fault_on)
+                $error("%s: %s already holds a stuck bit", key, path);
+            else begin
+                fault_on = 1'b1;
+                fault_address = address;
+                fault_bit = bit_number;
+                fault_value = value;
+                $display("%s: %s word %0d bit %0d stuck at %0d", key, path, address, bit_number, value);
             end
         end
+    endtask
+
+    initial begin
+        fault_on = 1'b0;
+        path = $sformatf("%m");
+        if ($value$plusargs("sram_fault=%s", setting))
+            take_fault("sram_fault", setting);
+        if ($value$plusargs("sram_fault_2=%s", setting))
+            take_fault("sram_fault_2", setting);
     end
 
     // The stuck cell holds its value in every write and every read, also in
