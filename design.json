@@ -109,7 +109,8 @@
       "+test=shift_power",
       "+test=bist_fault +sram_fault=u_tile2:300:41:1 +sram_fault_2=u_grid1:511:63:0",
       "+test=mbist_power",
-      "+test=capture_power"
+      "+test=capture_power",
+      "+test=func_power"
     ]
   },
   "spec": "doc/plan.rst",

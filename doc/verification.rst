@@ -24,8 +24,7 @@ Module                  Contents
 ======================  ============================================================
 ``cardston_tb``         clocks, ``rst_n``, test pins, ring scripts, runs, verdict
 ``ring_host``           48-bit ring frames on ``ring_en`` and ``ring_din``, responses
-``pixel_source``        sensor frames from a case file, tiled rows, early frame ends,
-                        noise
+``pixel_source``        sensor frames from a case file, early frame ends, noise
 ``result_sink``         bytes taken at each rising edge of ``res_clk``, ``res_ready``
 ======================  ============================================================
 
@@ -118,6 +117,8 @@ Case           Symbol                                         Angle     Transpos
 =============  =============================================  ========  ===========
 location       256 x 64 frame, 11 x 11 code block and a thin  none      none
                line (texture locator model)
+wide           1,280 x 17 frame across three QR and three     none      none
+               Data Matrix symbols (texture locator model)
 workload       QR version 10-M, 57 x 57, mask 2, mild         15 deg    no
                perspective
 angle0-45      corners of a 57-module square on the           0, 30,    no
@@ -160,6 +161,14 @@ edges along the window axes, which the finder needs to report a Data
 Matrix (Finder, section 10), and its 20 x 20 mapping matrix uses the
 first corner pattern. The generator stops unless the finder model
 reports a 22 x 22 Data Matrix.
+
+The wide frame is a strip of two cell rows across six symbols of
+``model/symbols.py``, drawn at 2 to 4 pixels a module with the levels and
+noise of the location frame. Four of the symbols start above the strip,
+so only their middle rows are in it. The locator model finds 13 regions
+from 40 candidates. Five of them span both cell rows, and the right-most
+lies at cells 147 to 149. The generator stops unless every symbol holds
+a region, every region lies on a symbol and the table is not full.
 
 Two frames of the pixel_rate run are drawn by the bench instead. The
 first is 256 x 32 pixels, black, with a 4 x 4 square of level 1000 in
@@ -284,21 +293,18 @@ capture_power  ``scan_out`` is low outside test mode. In test mode random data
                The chip works after a reset in functional mode. Prints
                ``capture_from_ns`` and ``capture_to_ns``.
 func_power     The workload window is captured and sampled into GRID0 as in
-               workload. A location frame of nine 1,280-pixel lines then
-               streams, each line five copies of one row of the location
-               frame. The reader starts on GRID0 20 us before line 3, and the
-               sampler samples the window again into GRID1 from the start of
-               line 3. Inside the window the sampler reads SAMPLING_BUSY with
+               workload. The wide frame then streams. The reader starts on
+               GRID0 20 us before line 3, and the sampler samples the window
+               again into GRID1 from the start of line 3. Inside the window the sampler reads SAMPLING_BUSY with
                one symbol finished, the locator reads busy and result bytes
                leave. The symbol's last byte leaves after the window, and
                line 3 is still being sent at its end. Every result byte and
                flag and the decoder registers of the first symbol, and the
                grid samples and SAMPLE_CYCLES of the second, are compared with
-               the models. The frame holds rows 0 to 8 of the location frame,
-               whose cell row 0 has no region in the model's table, so STATUS
-               reads 0x1 and CANDIDATES 0. Both frames are counted, with no
-               early frame, long line, overflow or skipped frame. Prints
-               ``func_from_ns`` and ``func_to_ns``.
+               the models, and after the frame the region table, STATUS and
+               CANDIDATES against the locator model. Both frames are counted,
+               with no early frame, long line, overflow or skipped frame.
+               Prints ``func_from_ns`` and ``func_to_ns``.
 =============  ===================================================================
 
 4.1  Power workloads
@@ -315,7 +321,7 @@ figures that its run prints. The variants are listed below.
 Variant    Mode     Run            Window
 =========  =======  =============  ===============================================
 func       func     func_power     13.3 us of the second sampling, inside line 3
-                                   of the location frame
+                                   of the wide frame
 shift      shift    shift_power    whole run
 mbist      mbist    mbist_power    40 us from the end of the start write
 capture    capture  capture_power  the burst, eight tester cycles of 40 ns
@@ -337,9 +343,7 @@ both ends (13.27 us for 1,641 cycles). It lies in the active part of
 line 3, where the locator takes a pixel in every ``pix_clk`` cycle, so
 no line blanking falls inside it. The reader's lead places the end of
 the first block's walk, its decoding and its 43 result bytes inside the
-window. The run takes 1,123 us. The bench check has twelve runs, which
-is the sign-off's limit, so func_power is not among them, and the
-variant file names it by its plusargs for the power check alone. The
+window. The run takes 1,414 us, of which the 17 lines take 476 us. The
 power and IR checks have not been run on it yet.
 
 The sign-off command compares the usual period of each clock over the

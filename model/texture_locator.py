@@ -14,7 +14,8 @@ HIST, the region table and the status as the RTL does::
 ``locate(frame)`` runs one location frame through a fresh input unit and
 locator. ``render_review_frame()`` draws a frame with a code-like block
 beside a thin high-contrast line, of which only the block must become a
-candidate.
+candidate. ``render_wide_frame()`` draws a strip of full-width lines
+across several symbols.
 """
 
 import numpy as np
@@ -257,6 +258,24 @@ def locate(frame, **thresholds):
     return locator.regions
 
 
+def _background(width, height, generator):
+    """Mid-grey frame with a little deterministic noise."""
+    frame = np.full((height, width), 620, dtype=np.int64)
+    frame += generator.integers(-6, 7, size=(height, width))
+    return frame
+
+
+def _draw_modules(frame, pattern, left, top, module_size):
+    """Dark modules of a pattern, cut off at the frame's edges."""
+    height, width = frame.shape
+    for row, column in zip(*np.nonzero(pattern)):
+        y = top + row * module_size
+        x = left + column * module_size
+        rows = slice(min(max(y, 0), height), min(max(y + module_size, 0), height))
+        columns = slice(min(max(x, 0), width), min(max(x + module_size, 0), width))
+        frame[rows, columns] = 140
+
+
 def render_review_frame(width=256, height=64, seed=1, block=(24, 10), line_x=150):
     """Frame with a QR-like block of 4-pixel modules and a thin dark line.
 
@@ -266,22 +285,29 @@ def render_review_frame(width=256, height=64, seed=1, block=(24, 10), line_x=150
     background carries a little deterministic noise. Values are 10 bits.
     """
     generator = np.random.default_rng(seed)
-    frame = np.full((height, width), 620, dtype=np.int64)
-    frame += generator.integers(-6, 7, size=(height, width))
+    frame = _background(width, height, generator)
 
     modules = 11
-    module_size = 4
     pattern = generator.integers(0, 2, size=(modules, modules))
     for corner_y, corner_x in ((0, 0), (0, modules - 3), (modules - 3, 0)):
         pattern[corner_y:corner_y + 3, corner_x:corner_x + 3] = 1
         pattern[corner_y + 1, corner_x + 1] = 0
-    left, top = block
-    for row in range(modules):
-        for column in range(modules):
-            if pattern[row, column]:
-                y = top + row * module_size
-                x = left + column * module_size
-                frame[y:y + module_size, x:x + module_size] = 140
+    _draw_modules(frame, pattern, block[0], block[1], 4)
 
     frame[:, line_x:line_x + 2] = 40
+    return np.clip(frame, 0, 1023)
+
+
+def render_wide_frame(placements, width=1280, height=17, seed=2):
+    """Strip of a full-width frame that crosses several symbols.
+
+    ``placements`` lists (modules, x, y, module_size) for each symbol, with
+    (x, y) its top left pixel. A symbol may start above the strip or end
+    below it, and only its rows inside are drawn. Background and levels
+    are those of ``render_review_frame``.
+    """
+    generator = np.random.default_rng(seed)
+    frame = _background(width, height, generator)
+    for modules, left, top, module_size in placements:
+        _draw_modules(frame, modules, left, top, module_size)
     return np.clip(frame, 0, 1023)

@@ -32,7 +32,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import codeword_reader, finder, rs, sampler, symbols  # noqa: E402
 from model.input_unit import InputUnit  # noqa: E402
-from model.texture_locator import TextureLocator, render_review_frame  # noqa: E402
+from model.texture_locator import REGIONS, TextureLocator, render_review_frame, render_wide_frame  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 HEADER = "// made by model/vectors.py\n"
@@ -118,14 +118,32 @@ def sensor_pixels(window, seed):
 # ----------------------------------------------------------------------------
 
 
+def located(frame):
+    """Locator after one location frame through fresh models."""
+    unit = InputUnit()
+    unit.expected_lines = len(frame)
+    locator = TextureLocator()
+    locator.process(unit.frame(frame)[0])
+    return locator
+
+
+def table_steps(registers):
+    """Poll for done, then STATUS, CANDIDATES and every region's box and score.
+
+    SKIPPED_FRAMES depends on the run, so it is left out.
+    """
+    steps = [(POLL, LOCATOR, 0x00, 0x1, 0x1)]
+    steps += [(EXPECT, LOCATOR, address, ALL, registers[address]) for address in (0x00, 0x04)]
+    steps += [(EXPECT, LOCATOR, 0x10 + index, ALL, registers[0x10 + index]) for index in range(REGIONS)]
+    steps += [(EXPECT, LOCATOR, 0x20 + index, ALL, registers[0x20 + index]) for index in range(REGIONS)]
+    return steps
+
+
 def location_case():
     frame = render_review_frame(width=256, height=64, seed=1)
     write_frame("location_frame.hex", frame)
 
-    unit = InputUnit()
-    unit.expected_lines = 64
-    locator = TextureLocator()
-    locator.process(unit.frame(frame)[0])
+    locator = located(frame)
     registers = locator.registers()
     regions = len(locator.regions)
     if regions == 0:
@@ -137,12 +155,7 @@ def location_case():
         if region["x0"] <= line_cell <= region["x1"]:
             raise SystemExit("the thin line in the location frame became a candidate")
 
-    # SKIPPED_FRAMES depends on the run, so it is left out
-    steps = [(POLL, LOCATOR, 0x00, 0x1, 0x1)]
-    steps += [(EXPECT, LOCATOR, address, ALL, registers[address]) for address in (0x00, 0x04)]
-    steps += [(EXPECT, LOCATOR, 0x10 + index, ALL, registers[0x10 + index]) for index in range(16)]
-    steps += [(EXPECT, LOCATOR, 0x20 + index, ALL, registers[0x20 + index]) for index in range(16)]
-    write_script("location_table.hex", steps)
+    write_script("location_table.hex", table_steps(registers))
 
     # Short check of one frame, small enough for the frame gap
     steps = [(POLL, LOCATOR, 0x00, 0x1, 0x1)]
@@ -150,6 +163,50 @@ def location_case():
     steps += [(WRITE, LOCATOR, 0x00, 0, 0x1)]
     write_script("location_brief.hex", steps)
     return regions
+
+
+# ----------------------------------------------------------------------------
+# Wide location frame
+# ----------------------------------------------------------------------------
+
+# Two whole cell rows, which need 17 lines because the first and last line
+# are no window centres
+WIDE_WIDTH = 1280
+WIDE_LINES = 17
+
+
+def wide_case():
+    """Strip of 1,280-pixel lines across six symbols, for the func_power run."""
+    placements = [
+        (symbols.qr_symbol(1, "M", mask=3, seed=71).modules, 24, 3, 4),
+        (symbols.datamatrix_symbol(16, seed=72).modules, 232, -22, 3),
+        (symbols.qr_symbol(2, "L", mask=5, seed=73).modules, 420, -40, 3),
+        (symbols.datamatrix_symbol(22, seed=74).modules, 690, 6, 2),
+        (symbols.qr_symbol(1, "Q", mask=4, seed=75).modules, 900, -70, 4),
+        (symbols.datamatrix_symbol(12, seed=76).modules, 1150, -30, 4),
+    ]
+    frame = render_wide_frame(placements, width=WIDE_WIDTH, height=WIDE_LINES, seed=2)
+    write_frame("wide_frame.hex", frame)
+
+    locator = located(frame)
+    if locator.full or len(locator.regions) < 2:
+        raise SystemExit("the wide frame gives %d regions, full %d" % (len(locator.regions), locator.full))
+    if not any(region["y0"] == 0 and region["y1"] == 1 for region in locator.regions):
+        raise SystemExit("no region of the wide frame spans both cell rows")
+
+    # Every symbol holds a region, and every region lies on a symbol. A cell
+    # beside a symbol sees its edge pixels, so the spans have a cell of margin.
+    spans = [((left - 1) // 8, (left + modules.shape[1] * module_size) // 8)
+             for modules, left, _, module_size in placements]
+    for first, last in spans:
+        if not any(first <= region["x1"] and region["x0"] <= last for region in locator.regions):
+            raise SystemExit("the symbol at cells %d to %d gives no region" % (first, last))
+    for region in locator.regions:
+        if not any(first <= region["x0"] and region["x1"] <= last for first, last in spans):
+            raise SystemExit("region at cells %d to %d lies beside every symbol" % (region["x0"], region["x1"]))
+
+    write_script("wide_table.hex", table_steps(locator.registers()))
+    return len(locator.regions), locator.candidates
 
 
 # ----------------------------------------------------------------------------
@@ -482,6 +539,8 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     regions = location_case()
     print("location_frame: %d regions" % regions)
+    regions, candidates = wide_case()
+    print("wide_frame: %d regions of %d candidates" % (regions, candidates))
     for name, cycles, transpose, latency in window_cases():
         print("%-12s sample_cycles %5d  transpose %d  locator latency %s" % (name, cycles, transpose, latency))
 

@@ -1501,11 +1501,8 @@ module cardston_tb;
     // Functional power
     // ------------------------------------------------------------------------
 
-    // A location frame of 1,280-pixel lines streams while the reader walks
-    // the stored symbol and the sampler samples the window a second time.
-    // Each line is five copies of a row of the location frame.
-    localparam int  POWER_COPIES     = 5;
-    localparam int  POWER_LINES      = 9;
+    // The wide location frame streams while the reader walks the stored
+    // symbol and the sampler samples the window a second time.
     localparam int  POWER_LINE_BLANK = 120;
     localparam int  WINDOW_LINE      = 3;
 
@@ -1522,34 +1519,6 @@ module cardston_tb;
     // Ring reads reach their node within 0.2 us of the frame end
     localparam real READ_DELAY = 200.0;
 
-    // The frame holds rows 0 to 8 of the location frame, so its only cell
-    // row has every centre of the model's cell row 0, and the copies meet on
-    // background noise far below MAGNITUDE_LOW. Its table is therefore empty
-    // unless a region of the model's table starts in cell row 0.
-    task automatic expect_first_cell_row();
-        int boxes;
-        int first_row;
-
-        for (int i = 0; i < SCRIPT_STEPS; i++)
-            script[i] = {88{1'b1}};
-        $readmemh("tests/cases/location_table.hex", script);
-        boxes = 0;
-        first_row = 0;
-        for (int i = 0; i < SCRIPT_STEPS; i++)
-            if (script[i][87:80] == OPERATION_EXPECT && script[i][78:72] == LOCATOR &&
-                script[i][71:64] >= REGION_BOX && script[i][71:64] < REGION_BOX + 16) begin
-                boxes++;
-                first_row += script[i][31] && script[i][22:16] == 7'd0;
-            end
-        expect_true("tests/cases/location_table.hex holds 16 region boxes", boxes == 16);
-        expect_true("no region of the location frame starts in cell row 0", first_row == 0);
-
-        ring_expect(LOCATOR, LOCATOR_STATUS, 32'h1);
-        ring_expect(LOCATOR, CANDIDATES, 32'd0);
-        ring_expect(LOCATOR, REGION_BOX, 32'd0);
-        ring_expect(LOCATOR, SKIPPED_FRAMES, 32'd0);
-    endtask
-
     task automatic run_func_power();
         logic [31:0] cycles;
         logic [31:0] second_cycles;
@@ -1564,9 +1533,8 @@ module cardston_tb;
         capture_window("workload");
         sample_symbol("workload", cycles);
         clear_decoder_counters();
-        set_location(POWER_LINES);
-        sensor.load("tests/cases/location_frame.hex");
-        sensor.tile(POWER_COPIES, POWER_LINES);
+        sensor.load("tests/cases/wide_frame.hex");
+        set_location(sensor.height);
         sensor.line_blank = POWER_LINE_BLANK;
         ring_flush();
 
@@ -1611,7 +1579,8 @@ module cardston_tb;
         wait_sampled("workload", second_cycles);
         expect_value("SAMPLE_CYCLES of the second sampling", second_cycles, cycles);
         wait (!sensor.busy);
-        expect_first_cell_row();
+        run_script("wide_table");
+        ring_expect(LOCATOR, SKIPPED_FRAMES, 32'd0);
         ring_expect(INPUT_UNIT, FRAME_COUNT, 32'd2);
         ring_expect(INPUT_UNIT, EARLY_FRAMES, 32'd0);
         ring_expect(INPUT_UNIT, LONG_LINES, 32'd0);

@@ -64,26 +64,6 @@ module pixel_source (
         frame[2 + y * width + x] = 16'(level);
     endtask
 
-    // Keeps the first rows of the stored frame and repeats each of them
-    // copies times along its line. The store is filled from its end, where
-    // no source pixel is still needed.
-    task automatic tile(input int copies, input int rows);
-        int source_width;
-        int line_width;
-
-        source_width = width;
-        line_width = copies * source_width;
-        rows = rows < height ? rows : height;
-        if (line_width * rows + 2 > MOST_WORDS) begin
-            $error("%0d copies of %0d rows do not fit the store", copies, rows);
-            return;
-        end
-        for (int i = line_width * rows - 1; i >= 0; i--)
-            frame[2 + i] = frame[2 + (i / line_width) * source_width + i % source_width];
-        width = line_width;
-        height = rows;
-    endtask
-
     // ------------------------------------------------------------------------
     // Frame timing
     // ------------------------------------------------------------------------
