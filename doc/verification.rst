@@ -708,6 +708,36 @@ With the 12 runs at commit 9bf0c00, ``make mutants`` (three threads,
 logic, with the same survivors 21, 22 and 93, and ``make coverage``
 (176 s) gave 99.004% of lines and 96.831% of branches as before.
 
+From a71578e the two bist_fault runs are one run with a stuck bit in
+each of TILE2 and GRID1, and from bec4392 func_power is the twelfth run
+of the bench. At bec4392, ``make bench`` (``SIGNOFF_THREADS=2``) passed
+all 12 runs while the machine ran other jobs. The runs, repeated one
+after another from that build, are listed below. They took 17.6 s of
+CPU time together, within the sign-off's 40 s, against 17.8 s for the 12
+runs of the commit before a71578e measured in the same way.
+
+=============  ==========  ======  ========
+Run            Simulated   CPU     Checks
+=============  ==========  ======  ========
+workload       2,008.6 us  1.7 s   1,890
+pixel_rate     1,659.0 us  1.6 s   345
+sampler        3,404.8 us  2.7 s   1,574
+decoder        2,916.8 us  3.5 s   962
+ring           1,659.8 us  1.2 s   708
+reset_chip     2,412.4 us  2.3 s   715
+reset_soft     3,123.5 us  2.5 s   1,157
+shift_power    145.6 us    0.1 s   244
+bist_fault     269.3 us    0.3 s   131
+mbist_power    180.5 us    0.2 s   71
+capture_power  682.2 us    0.2 s   245
+func_power     1,414.3 us  1.5 s   808
+=============  ==========  ======  ========
+
+``make coverage`` (two threads, 97 s) gave 98.836% of lines and
+96.648% of branches, with the same uncovered points as the commit
+before a71578e. The mutant and gate-level checks were not run on the
+new runs.
+
 5.4  Proofs of the surviving mutants
 ------------------------------------
 
