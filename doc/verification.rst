@@ -24,8 +24,7 @@ Module                  Contents
 ======================  ============================================================
 ``cardston_tb``         clocks, ``rst_n``, test pins, ring scripts, runs, verdict
 ``ring_host``           48-bit ring frames on ``ring_en`` and ``ring_din``, responses
-``pixel_source``        sensor frames from a case file, tiled rows, early frame ends,
-                        noise
+``pixel_source``        sensor frames from a case file, early frame ends, noise
 ``result_sink``         bytes taken at each rising edge of ``res_clk``, ``res_ready``
 ======================  ============================================================
 
@@ -36,8 +35,8 @@ it in place of the PDK's. It has the PDK model's ports and behaves as its
 functional view. ``A_BIST_EN`` selects every input of the BIST port,
 writes take the bit mask, a read together with a write returns the
 written word, and the read data is registered. A run can make one bit of
-one memory stuck with ``+sram_fault=NAME:ADDRESS:BIT:VALUE``, whose
-fields are listed below.
+each of two memories stuck with ``+sram_fault=NAME:ADDRESS:BIT:VALUE``
+and ``+sram_fault_2`` in the same form, whose fields are listed below.
 
 =========  ==============================================================
 Field      Meaning
@@ -51,9 +50,10 @@ VALUE      0 or 1
 
 The stuck bit holds its value in every write and read, also in a word
 that the simulator filled at the start. The model prints the instance
-that takes the fault. A setting that cannot be read, or that lies
-outside the named memory, stops the run with an error. In the flat
-netlist of the gate-level check the macro instance is named
+that takes the fault. A setting that cannot be read or has text after
+its fourth field, one that lies outside the named memory, and a second
+setting that names the memory of the first stop the run with an error.
+In the flat netlist of the gate-level check the macro instance is named
 ``u_u_core.u_grid1.u_macro``, which the same setting matches.
 
 The sensor model drives ``pix_fval``, ``pix_lval`` and ``pix_data`` on
@@ -117,6 +117,8 @@ Case           Symbol                                         Angle     Transpos
 =============  =============================================  ========  ===========
 location       256 x 64 frame, 11 x 11 code block and a thin  none      none
                line (texture locator model)
+wide           1,280 x 17 frame across three QR and three     none      none
+               Data Matrix symbols (texture locator model)
 workload       QR version 10-M, 57 x 57, mask 2, mild         15 deg    no
                perspective
 angle0-45      corners of a 57-module square on the           0, 30,    no
@@ -159,6 +161,14 @@ edges along the window axes, which the finder needs to report a Data
 Matrix (Finder, section 10), and its 20 x 20 mapping matrix uses the
 first corner pattern. The generator stops unless the finder model
 reports a 22 x 22 Data Matrix.
+
+The wide frame is a strip of two cell rows across six symbols of
+``model/symbols.py``, drawn at 2 to 4 pixels a module with the levels and
+noise of the location frame. Four of the symbols start above the strip,
+so only their middle rows are in it. The locator model finds 13 regions
+from 40 candidates. Five of them span both cell rows, and the right-most
+lies at cells 147 to 149. The generator stops unless every symbol holds
+a region, every region lies on a symbol and the table is not full.
 
 Two frames of the pixel_rate run are drawn by the bench instead. The
 first is 256 x 32 pixels, black, with a 4 x 4 square of level 1000 in
@@ -256,15 +266,16 @@ shift_power    ``scan_out`` is low outside test mode while ``scan_in`` toggles.
                group rotation for 3,000 rotations, and each ``scan_out``
                repeats its ``scan_in`` after a fixed number of rotations. The
                chip works after a reset in functional mode.
-bist_fault     With ``+sram_fault=u_grid1:300:41:1``, memory BIST of all 12
+bist_fault     With ``+sram_fault=u_tile2:300:41:1`` and
+               ``+sram_fault_2=u_grid1:511:63:0``, memory BIST of all 12
                memories under the core soft reset gives STATUS 0x6, PASS
-               0xDFF, FAIL 0x200, FIRST_FAIL 300 for GRID1 and 0 for the
-               others. A test of the other eleven then passes (STATUS 0x2,
-               FAIL 0). The memory and word expected are read from the same
-               setting, and the run fails when it names no memory. A second
-               run with ``+sram_fault=u_grid1:511:63:0`` makes the top bit of
-               the last word stuck at 0, so both compare reductions and the
-               last address of a 512-word memory are exercised.
+               0xDDF, FAIL 0x220, FIRST_FAIL 300 for TILE2, 511 for GRID1 and
+               0 for the others. A test of the other ten then passes (STATUS
+               0x2, FAIL 0). The stuck-at 1 and the stuck-at 0 exercise both
+               compare reductions, and the second lies in the top bit of the
+               last word of a 512-word memory. The memories and words
+               expected are read from the same settings, and the run fails
+               when ``+sram_fault`` names no memory or both name the same.
 mbist_power    Memory BIST of all 12 memories under the core soft reset,
                without a fault. STATUS reads running 35 us after the start
                write. After done STATUS is 0x2, PASS 0xFFF, FAIL 0 and every
@@ -282,21 +293,18 @@ capture_power  ``scan_out`` is low outside test mode. In test mode random data
                The chip works after a reset in functional mode. Prints
                ``capture_from_ns`` and ``capture_to_ns``.
 func_power     The workload window is captured and sampled into GRID0 as in
-               workload. A location frame of nine 1,280-pixel lines then
-               streams, each line five copies of one row of the location
-               frame. The reader starts on GRID0 20 us before line 3, and the
-               sampler samples the window again into GRID1 from the start of
-               line 3. Inside the window the sampler reads SAMPLING_BUSY with
+               workload. The wide frame then streams. The reader starts on
+               GRID0 20 us before line 3, and the sampler samples the window
+               again into GRID1 from the start of line 3. Inside the window the sampler reads SAMPLING_BUSY with
                one symbol finished, the locator reads busy and result bytes
                leave. The symbol's last byte leaves after the window, and
                line 3 is still being sent at its end. Every result byte and
                flag and the decoder registers of the first symbol, and the
                grid samples and SAMPLE_CYCLES of the second, are compared with
-               the models. The frame holds rows 0 to 8 of the location frame,
-               whose cell row 0 has no region in the model's table, so STATUS
-               reads 0x1 and CANDIDATES 0. Both frames are counted, with no
-               early frame, long line, overflow or skipped frame. Prints
-               ``func_from_ns`` and ``func_to_ns``.
+               the models, and after the frame the region table, STATUS and
+               CANDIDATES against the locator model. Both frames are counted,
+               with no early frame, long line, overflow or skipped frame.
+               Prints ``func_from_ns`` and ``func_to_ns``.
 =============  ===================================================================
 
 4.1  Power workloads
@@ -313,7 +321,7 @@ figures that its run prints. The variants are listed below.
 Variant    Mode     Run            Window
 =========  =======  =============  ===============================================
 func       func     func_power     13.3 us of the second sampling, inside line 3
-                                   of the location frame
+                                   of the wide frame
 shift      shift    shift_power    whole run
 mbist      mbist    mbist_power    40 us from the end of the start write
 capture    capture  capture_power  the burst, eight tester cycles of 40 ns
@@ -335,9 +343,7 @@ both ends (13.27 us for 1,641 cycles). It lies in the active part of
 line 3, where the locator takes a pixel in every ``pix_clk`` cycle, so
 no line blanking falls inside it. The reader's lead places the end of
 the first block's walk, its decoding and its 43 result bytes inside the
-window. The run takes 1,123 us. The bench check has twelve runs, which
-is the sign-off's limit, so func_power is not among them, and the
-variant file names it by its plusargs for the power check alone. The
+window. The run takes 1,414 us, of which the 17 lines take 476 us. The
 power and IR checks have not been run on it yet.
 
 The sign-off command compares the usual period of each clock over the
@@ -609,10 +615,10 @@ bench was bit 41 stuck at 1, which the ``some_one`` reduction of group
 therefore unobservable with the bench's faults. Run by hand from the
 mutant build of the clean-clone CI run of e7dc381, a bist_fault run with
 ``+sram_fault=u_grid1:511:63:0`` failed 4 of its 128 checks with the
-mutant and passed without it. That case is the bench's tenth run. With
-it, ``make mutants`` at 072b7ce (four threads, 1,206 s) caught 28 of the
-30 drawn mutants and 19 of the 20 in control logic. The survivors are
-21, 22 and 93 of the table above.
+mutant and passed without it. That fault is the second of the bench's
+bist_fault run. With it, ``make mutants`` at 072b7ce (four threads,
+1,206 s) caught 28 of the 30 drawn mutants and 19 of the 20 in control
+logic. The survivors are 21, 22 and 93 of the table above.
 
 5.3  Power workload runs
 ------------------------
@@ -701,6 +707,36 @@ With the 12 runs at commit 9bf0c00, ``make mutants`` (three threads,
 1,356 s) caught 28 of the 30 drawn mutants and 19 of the 20 in control
 logic, with the same survivors 21, 22 and 93, and ``make coverage``
 (176 s) gave 99.004% of lines and 96.831% of branches as before.
+
+From a71578e the two bist_fault runs are one run with a stuck bit in
+each of TILE2 and GRID1, and from bec4392 func_power is the twelfth run
+of the bench. At bec4392, ``make bench`` (``SIGNOFF_THREADS=2``) passed
+all 12 runs while the machine ran other jobs. The runs, repeated one
+after another from that build, are listed below. They took 17.6 s of
+CPU time together, within the sign-off's 40 s, against 17.8 s for the 12
+runs of the commit before a71578e measured in the same way.
+
+=============  ==========  ======  ========
+Run            Simulated   CPU     Checks
+=============  ==========  ======  ========
+workload       2,008.6 us  1.7 s   1,890
+pixel_rate     1,659.0 us  1.6 s   345
+sampler        3,404.8 us  2.7 s   1,574
+decoder        2,916.8 us  3.5 s   962
+ring           1,659.8 us  1.2 s   708
+reset_chip     2,412.4 us  2.3 s   715
+reset_soft     3,123.5 us  2.5 s   1,157
+shift_power    145.6 us    0.1 s   244
+bist_fault     269.3 us    0.3 s   131
+mbist_power    180.5 us    0.2 s   71
+capture_power  682.2 us    0.2 s   245
+func_power     1,414.3 us  1.5 s   808
+=============  ==========  ======  ========
+
+``make coverage`` (two threads, 97 s) gave 98.836% of lines and
+96.648% of branches, with the same uncovered points as the commit
+before a71578e. The mutant and gate-level checks were not run on the
+new runs.
 
 5.4  Proofs of the surviving mutants
 ------------------------------------
@@ -1124,11 +1160,11 @@ start), failed with the same 7 mismatches as on the RTL.
 ==============
 
 A memory fault is shown from the pads only through the SRAM model's
-stuck bit, in one memory (GRID1), one word and one polarity. The stuck-at
-1 is found in M1, and a stuck-at 0, which is found in M2, was run only
-by hand (section 5). Transition, address decoder and coupling faults are
-not modelled. The diagnostic test shows that each collar and the result
-registers can report a failing memory. The soft resets are tested at
+stuck bits, one word and one bit in each of two memories. The bench
+places a stuck-at 1 in TILE2, which is found in M1, and a stuck-at 0 in
+GRID1, which is found in M2. Transition, address decoder and coupling
+faults are not modelled. The diagnostic test shows that each collar and
+the result registers can report a failing memory. The soft resets are tested at
 the shortest pulse that the host can make with two ring frames (5.6 us),
 which is longer than their minimum lengths. The minimum lengths (eight
 ``clk`` cycles for the core soft reset, 40 ns for the pixel soft reset)
