@@ -76,10 +76,9 @@ with no check fails.
 
 The clock periods and the sensor's line blanking of the runs are listed
 below. The runs other than those named in the table take ``pix_clk`` at
-half the core rate and four blanking cycles between lines, where the
-pixel FIFO runs at the specification's limit, which also shortens the
-frames. The input unit keeps up with lines one blank cycle apart at that
-rate, so the four cycles only add idle time to each line.
+half the core rate and one blanking cycle between lines, the densest
+input that the integration notes allow, where the pixel FIFO runs at the
+specification's limit.
 
 ===============  ==========  ============  ============  =================
 Run              ``clk``     ``pix_clk``   ``ring_clk``  Line blanking
@@ -90,7 +89,7 @@ mbist_power      8.695 ns    20.0 ns       100 ns        no frame
 func_power       8.695 ns    20.0 ns       100 ns        24 and 120 cycles
 shift_power      10.0 ns     20.0 ns       100 ns        no frame
 capture_power    40.0 ns     20.0 ns       100 ns        no frame
-every other      8.695 ns    17.39 ns      100 ns        4 cycles
+every other      8.695 ns    17.39 ns      100 ns        1 cycle
 ===============  ==========  ============  ============  =================
 
 The six resets over a pixel transfer in reset_chip keep 24 blanking

@@ -1593,12 +1593,11 @@ module cardston_tb;
     // Dispatcher
     // ------------------------------------------------------------------------
 
-    // A pixel every second clk cycle, with four blanking cycles between
-    // lines. The input unit keeps up with one blank cycle, and a longer
-    // blank would only add idle cycles to each frame.
+    // A pixel every second clk cycle, with one blanking cycle between
+    // lines, the densest input that the integration notes allow
     task automatic sensor_at_limit();
         pix_period = 2.0 * clk_period;
-        sensor.line_blank = 4;
+        sensor.line_blank = 1;
     endtask
 
     initial begin
