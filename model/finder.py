@@ -35,10 +35,13 @@ COLUMN_WORDS = 256
 RUN_LIMIT = 63
 OPEN_RUN_LIMIT = 127
 COUNT_LIMIT = 63
-SLOTS = 4
+SLOTS = 6
 HIT_LIMIT = 63
 PENDING_DEPTH = 4
 KEEP_COUNT = 3
+LEADING = 3
+MODULE_SLACK_SHIFT = 2
+RESTART_GAP = 2
 MINIMUM_LAST = 7
 
 ROW_MEAN_START = 128 << 4
@@ -51,6 +54,8 @@ QUOTIENT_ALL_ONES = (1 << QUOTIENT_BITS) - 1
 
 SIZE_STEPS = [16, 20, 24, 28, 32, 36, 40, 44, 48, 52]
 PUSH_TABLE = [256, 199, 163, 138, 119, 105, 94, 85, 78, 72, 66]
+LEG_SLACK_SHIFT = 2
+ANGLE_SLACK_SHIFT = 1
 
 EDGE_MINIMUM = 16
 EDGE_SLACK = 3
@@ -236,44 +241,102 @@ class Slot:
     sum_total: int = 0
 
 
+def slot_ranks(slots):
+    """Rank of each valid slot by hits, 0 for the most, lower slot first on a tie.
+
+    An invalid slot gets None.
+    """
+    ranks = []
+    for index, slot in enumerate(slots):
+        if not slot.valid:
+            ranks.append(None)
+            continue
+        ahead = 0
+        for other_index, other in enumerate(slots):
+            if other_index == index or not other.valid:
+                continue
+            if other.count > slot.count or (other.count == slot.count and other_index < index):
+                ahead += 1
+        ranks.append(ahead)
+    return ranks
+
+
+def slot_matches(slot, hit):
+    """A confirmed centre joins a slot near its anchor with a like module."""
+    if abs(hit.centre - slot.anchor_x) > hit.module:
+        return False
+    if hit.position - slot.anchor_y > 2 * hit.module:
+        return False
+    return abs(hit.module - slot.module) <= slot.module >> MODULE_SLACK_SHIFT
+
+
+def slot_closed(slot, row):
+    """A slot is closed past twice its module from its anchor, or once it has
+    missed two rows of hits, a pattern giving one hit a row."""
+    age = row - slot.anchor_y
+    return age > 2 * slot.module or age > slot.count + 1
+
+
+def new_slot(hit):
+    return Slot(valid=1, anchor_x=hit.centre, anchor_y=hit.position, module=hit.module,
+                sum_x=hit.centre, sum_y=hit.position, count=1, sum_total=hit.total)
+
+
 def update_slots(slots, row_start, row, hit):
     """Apply one pixel's row-start eviction and confirmed centre to the slots.
 
     ``hit`` is a confirmed centre found in ``hit.position`` or None. The
-    match and the choice of a free slot see the slots as they were before
-    this pixel. A slot that takes the hit is not evicted.
+    match, the free slot and the spare slot see the slots as they were
+    before this pixel. A slot that takes the hit is not evicted.
     """
+    ranks = slot_ranks(slots)
     match = None
     free = None
+    spare = None
     for index, slot in enumerate(slots):
         if not slot.valid:
             if free is None:
                 free = index
-        elif hit is not None and match is None:
-            if abs(hit.centre - slot.anchor_x) <= hit.module and \
-                    hit.position - slot.anchor_y <= 2 * hit.module:
-                match = index
+            continue
+        if hit is not None and match is None and slot_matches(slot, hit):
+            match = index
+        if spare is None and ranks[index] >= LEADING and slot_closed(slot, row):
+            spare = index
+
+    target = None
+    if hit is not None:
+        if match is not None:
+            target = match
+        elif free is not None:
+            target = free
+        else:
+            target = spare
 
     for index, slot in enumerate(slots):
         age = row - slot.anchor_y
-        if row_start and slot.valid and index != match and \
+        if row_start and slot.valid and index != target and \
                 ((slot.count < KEEP_COUNT and age > slot.module) or
                  (slot.count < (slot.module >> 1) and age > 2 * slot.module)):
             slot.valid = 0
 
-    if hit is None:
+    if target is None:
         return
-    if match is not None:
-        slot = slots[match]
-        if slot.count < HIT_LIMIT:
-            slot.sum_x += hit.centre
-            slot.sum_y += hit.position
-            slot.count += 1
-            slot.sum_total += hit.total
-    elif free is not None:
-        slots[free] = Slot(valid=1, anchor_x=hit.centre, anchor_y=hit.position,
-                           module=hit.module, sum_x=hit.centre, sum_y=hit.position,
-                           count=1, sum_total=hit.total)
+    slot = slots[target]
+    if target != match or (slot.count == 1 and hit.position - slot.anchor_y > RESTART_GAP):
+        slots[target] = new_slot(hit)
+    elif slot.count < HIT_LIMIT:
+        slot.sum_x += hit.centre
+        slot.sum_y += hit.position
+        slot.count += 1
+        slot.sum_total += hit.total
+
+
+def leading_patterns(slots):
+    """Patterns (slots of three hits or more) and the three with most hits."""
+    ranks = slot_ranks(slots)
+    patterns = [index for index, slot in enumerate(slots) if slot.valid and slot.count >= KEEP_COUNT]
+    chosen = [index for index in patterns if ranks[index] < LEADING]
+    return patterns, chosen
 
 
 # ----------------------------------------------------------------------------
@@ -289,7 +352,11 @@ def divide(dividend, divisor):
 
 
 def finish_qr(slots, chosen):
-    """Corners (1/16 px) and module count from three pattern slots."""
+    """Corners (1/16 px) and module count from three pattern slots.
+
+    Returns None when the three centres do not form the right isosceles
+    triangle of a QR symbol.
+    """
     centre_x = [divide(8 * slots[k].sum_x, slots[k].count) for k in chosen]
     centre_y = [divide(16 * slots[k].sum_y, slots[k].count) for k in chosen]
     module = divide(16 * sum(slots[k].sum_total for k in chosen),
@@ -314,6 +381,16 @@ def finish_qr(slots, chosen):
     else:
         corner, first, second = 2, 0, 1
 
+    # equal legs and a right angle at the corner pattern
+    first_leg = square_distance(corner, first)
+    second_leg = square_distance(corner, second)
+    legs = first_leg + second_leg
+    longest = square_distance(first, second)
+    if abs(first_leg - second_leg) > legs >> LEG_SLACK_SHIFT:
+        return None
+    if abs(longest - legs) > legs >> ANGLE_SLACK_SHIFT:
+        return None
+
     cross = (pixel_x[first] - pixel_x[corner]) * (pixel_y[second] - pixel_y[corner]) - \
         (pixel_y[first] - pixel_y[corner]) * (pixel_x[second] - pixel_x[corner])
     if cross < 0:
@@ -321,7 +398,6 @@ def finish_qr(slots, chosen):
 
     # Horizontal runs across a pattern turned by an angle a are longer by
     # 1 / max(|cos a|, |sin a|), so the larger leg component corrects them.
-    legs = square_distance(corner, first) + square_distance(corner, second)
     spans = max(abs(pixel_x[first] - pixel_x[corner]), abs(pixel_y[first] - pixel_y[corner])) + \
         max(abs(pixel_x[second] - pixel_x[corner]), abs(pixel_y[second] - pixel_y[corner]))
     ratio = divide(4 * legs, module_quarter * spans)
@@ -469,20 +545,15 @@ def process(window, last_column=127, last_row=127):
                     pending.append((row_hit.centre, row_hit.total, y))
             update_slots(slots, x == 0, y, confirmed)
 
-    chosen = [index for index, slot in enumerate(slots) if slot.valid and slot.count >= KEEP_COUNT]
-    pattern_count = len(chosen)
+    patterns, chosen = leading_patterns(slots)
+    pattern_count = len(patterns)
     symbology = SYMBOLOGY_NONE
     corners = [(0, 0)] * 4
     module_count = 0
-    if pattern_count == SLOTS:
-        dropped = 0
-        for index in range(SLOTS):
-            if slots[index].count <= slots[dropped].count:
-                dropped = index
-        chosen.remove(dropped)
-    if pattern_count >= 3:
+    found = finish_qr(slots, chosen) if pattern_count >= 3 else None
+    if found is not None:
         symbology = SYMBOLOGY_QR
-        corners, module_count = finish_qr(slots, chosen)
+        corners, module_count = found
     else:
         found = finish_datamatrix(row_edge, column_edge)
         if found is not None:

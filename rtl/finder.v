@@ -382,11 +382,12 @@ module finder (
         .busy               (runs_busy)
     );
 
-    wire [3:0]   slot_valid;
-    wire [23:0]  slot_count;
-    wire [55:0]  slot_sum_x;
-    wire [51:0]  slot_sum_y;
-    wire [59:0]  slot_sum_total;
+    wire [5:0]   slot_valid;
+    wire [5:0]   slot_leading;
+    wire [35:0]  slot_count;
+    wire [83:0]  slot_sum_x;
+    wire [77:0]  slot_sum_y;
+    wire [89:0]  slot_sum_total;
     wire         slots_busy;
 
     finder_slots u_slots (
@@ -402,6 +403,7 @@ module finder (
         .token_row_first (token_row_first),
         .token_row       (token_row),
         .slot_valid      (slot_valid),
+        .slot_leading    (slot_leading),
         .slot_count      (slot_count),
         .slot_sum_x      (slot_sum_x),
         .slot_sum_y      (slot_sum_y),
@@ -422,6 +424,7 @@ module finder (
         .rst_n              (rst_n),
         .start              (geometry_start),
         .slot_valid         (slot_valid),
+        .slot_leading       (slot_leading),
         .slot_count         (slot_count),
         .slot_sum_x         (slot_sum_x),
         .slot_sum_y         (slot_sum_y),

@@ -7,11 +7,12 @@ module finder_geometry (
     input  wire          rst_n,
     input  wire          start,
 
-    input  wire [3:0]    slot_valid,
-    input  wire [23:0]   slot_count,
-    input  wire [55:0]   slot_sum_x,
-    input  wire [51:0]   slot_sum_y,
-    input  wire [59:0]   slot_sum_total,
+    input  wire [5:0]    slot_valid,
+    input  wire [5:0]    slot_leading,
+    input  wire [35:0]   slot_count,
+    input  wire [83:0]   slot_sum_x,
+    input  wire [77:0]   slot_sum_y,
+    input  wire [89:0]   slot_sum_total,
 
     input  wire [6:0]    row_edge_length,
     input  wire [6:0]    row_edge_line,
@@ -74,63 +75,45 @@ module finder_geometry (
     // Pattern choice
     // ------------------------------------------------------------------------
 
-    wire [5:0]   count0;
-    wire [5:0]   count1;
-    wire [5:0]   count2;
-    wire [5:0]   count3;
-    wire [3:0]   qualified;
-    wire [2:0]   qualified_count;
+    reg  [5:0]   qualified;
+    reg  [2:0]   qualified_count;
+    integer      k;
 
-    assign count0 = slot_count[5:0];
-    assign count1 = slot_count[11:6];
-    assign count2 = slot_count[17:12];
-    assign count3 = slot_count[23:18];
+    always @(*) begin
+        qualified_count = 3'd0;
+        for (k = 0; k < 6; k = k + 1) begin
+            qualified[k] = slot_valid[k] & (slot_count[6*k +: 6] >= 6'd3);
+            qualified_count = qualified_count + {2'b00, qualified[k]};
+        end
+    end
 
-    assign qualified[0] = slot_valid[0] & (count0 >= 6'd3);
-    assign qualified[1] = slot_valid[1] & (count1 >= 6'd3);
-    assign qualified[2] = slot_valid[2] & (count2 >= 6'd3);
-    assign qualified[3] = slot_valid[3] & (count3 >= 6'd3);
+    // With three patterns or more, the three leading slots are patterns.
+    wire [5:0]   chosen;
 
-    assign qualified_count = {2'b00, qualified[0]} + {2'b00, qualified[1]} +
-                             {2'b00, qualified[2]} + {2'b00, qualified[3]};
+    assign chosen = qualified & slot_leading;
 
-    // With four patterns the one with fewest hits is dropped, the later
-    // one on a tie.
-    wire [1:0]   drop_01;
-    wire [5:0]   least_01;
-    wire [1:0]   drop_012;
-    wire [5:0]   least_012;
-    wire [1:0]   dropped;
-    wire [3:0]   chosen;
-
-    assign drop_01   = (count1 <= count0) ? 2'd1 : 2'd0;
-    assign least_01  = (count1 <= count0) ? count1 : count0;
-    assign drop_012  = (count2 <= least_01) ? 2'd2 : drop_01;
-    assign least_012 = (count2 <= least_01) ? count2 : least_01;
-    assign dropped   = (count3 <= least_012) ? 2'd3 : drop_012;
-    assign chosen    = (qualified == 4'b1111) ? ~(4'b0001 << dropped) : qualified;
-
-    function [1:0] lowest;
-        input [3:0] bits;
+    function [2:0] lowest;
+        input [5:0] bits;
         begin
-            lowest = bits[0] ? 2'd0 : (bits[1] ? 2'd1 : (bits[2] ? 2'd2 : 2'd3));
+            lowest = bits[0] ? 3'd0 : bits[1] ? 3'd1 : bits[2] ? 3'd2 :
+                     bits[3] ? 3'd3 : bits[4] ? 3'd4 : 3'd5;
         end
     endfunction
 
-    wire [1:0]   choice0;
-    wire [1:0]   choice1;
-    wire [1:0]   choice2;
-    wire [3:0]   rest1;
-    wire [3:0]   rest2;
+    wire [2:0]   choice0;
+    wire [2:0]   choice1;
+    wire [2:0]   choice2;
+    wire [5:0]   rest1;
+    wire [5:0]   rest2;
 
     assign choice0 = lowest(chosen);
-    assign rest1   = chosen & ~(4'b0001 << choice0);
+    assign rest1   = chosen & ~(6'b000001 << choice0);
     assign choice1 = lowest(rest1);
-    assign rest2   = rest1 & ~(4'b0001 << choice1);
+    assign rest2   = rest1 & ~(6'b000001 << choice1);
     assign choice2 = lowest(rest2);
 
-    reg  [1:0]   selected1;
-    reg  [1:0]   selected2;
+    reg  [2:0]   selected1;
+    reg  [2:0]   selected2;
 
     // ------------------------------------------------------------------------
     // Divisions
@@ -157,7 +140,7 @@ module finder_geometry (
 
     // The slot of the next division is held in a register, so the slot
     // multiplexers are driven from a flip-flop.
-    reg  [1:0]   division_slot;
+    reg  [2:0]   division_slot;
 
     wire [5:0]   division_count;
     wire [13:0]  division_sum_x;
@@ -169,44 +152,42 @@ module finder_geometry (
 
     // Module size terms over the three chosen slots, summed in two registered
     // steps. They are needed only by the seventh division.
-    reg  [3:0]   chosen_held;
-    reg  [15:0]  total_low;
-    reg  [15:0]  total_high;
+    reg  [5:0]   chosen_held;
+    reg  [15:0]  total_pair0;
+    reg  [15:0]  total_pair1;
+    reg  [15:0]  total_pair2;
     reg  [16:0]  total_sum;
     reg  [7:0]   count_sum;
+    reg  [89:0]  masked_total;
+    reg  [7:0]   masked_count_sum;
+    integer      n;
 
-    wire [14:0]  masked_total0;
-    wire [14:0]  masked_total1;
-    wire [14:0]  masked_total2;
-    wire [14:0]  masked_total3;
-    wire [5:0]   masked_count0;
-    wire [5:0]   masked_count1;
-    wire [5:0]   masked_count2;
-    wire [5:0]   masked_count3;
     wire [10:0]  count_sum_7;
 
-    assign masked_total0 = slot_sum_total[14:0]  & {15{chosen_held[0]}};
-    assign masked_total1 = slot_sum_total[29:15] & {15{chosen_held[1]}};
-    assign masked_total2 = slot_sum_total[44:30] & {15{chosen_held[2]}};
-    assign masked_total3 = slot_sum_total[59:45] & {15{chosen_held[3]}};
-    assign masked_count0 = count0 & {6{chosen_held[0]}};
-    assign masked_count1 = count1 & {6{chosen_held[1]}};
-    assign masked_count2 = count2 & {6{chosen_held[2]}};
-    assign masked_count3 = count3 & {6{chosen_held[3]}};
-    assign count_sum_7   = {count_sum, 3'b000} - {3'b000, count_sum};
+    always @(*) begin
+        masked_count_sum = 8'd0;
+        for (n = 0; n < 6; n = n + 1) begin
+            masked_total[15*n +: 15] = slot_sum_total[15*n +: 15] & {15{chosen_held[n]}};
+            masked_count_sum = masked_count_sum +
+                               {2'b00, slot_count[6*n +: 6] & {6{chosen_held[n]}}};
+        end
+    end
+
+    assign count_sum_7 = {count_sum, 3'b000} - {3'b000, count_sum};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            total_low <= 16'd0;
-            total_high <= 16'd0;
+            total_pair0 <= 16'd0;
+            total_pair1 <= 16'd0;
+            total_pair2 <= 16'd0;
             total_sum <= 17'd0;
             count_sum <= 8'd0;
         end else begin
-            total_low <= {1'b0, masked_total0} + {1'b0, masked_total1};
-            total_high <= {1'b0, masked_total2} + {1'b0, masked_total3};
-            total_sum <= {1'b0, total_low} + {1'b0, total_high};
-            count_sum <= {2'b00, masked_count0} + {2'b00, masked_count1} +
-                         {2'b00, masked_count2} + {2'b00, masked_count3};
+            total_pair0 <= {1'b0, masked_total[14:0]} + {1'b0, masked_total[29:15]};
+            total_pair1 <= {1'b0, masked_total[44:30]} + {1'b0, masked_total[59:45]};
+            total_pair2 <= {1'b0, masked_total[74:60]} + {1'b0, masked_total[89:75]};
+            total_sum <= {1'b0, total_pair0} + {1'b0, total_pair1} + {1'b0, total_pair2};
+            count_sum <= masked_count_sum;
         end
     end
 
@@ -365,6 +346,44 @@ module finder_geometry (
     assign legs = (corner == 2'd0) ? {1'b0, side02} + {1'b0, side01} :
                   (corner == 2'd1) ? {1'b0, side12} + {1'b0, side01} :
                                      {1'b0, side12} + {1'b0, side02};
+
+    // Triangle test in two registered steps, which the paced LEGS state
+    // covers: the legs and the longest side picked by the corner, then the
+    // bounds of equal legs and of a right angle.
+    reg  [14:0]  first_leg;
+    reg  [14:0]  second_leg;
+    reg  [14:0]  longest_side;
+    reg  [15:0]  legs_picked;
+    reg          triangle_fits;
+
+    wire [16:0]  leg_bound_first;
+    wire [16:0]  leg_bound_second;
+    wire [16:0]  angle_bound_longest;
+    wire [16:0]  angle_bound_legs;
+
+    assign leg_bound_first     = {2'b00, first_leg} + {3'b000, legs_picked[15:2]};
+    assign leg_bound_second    = {2'b00, second_leg} + {3'b000, legs_picked[15:2]};
+    assign angle_bound_longest = {2'b00, longest_side} + {2'b00, legs_picked[15:1]};
+    assign angle_bound_legs    = {1'b0, legs_picked} + {2'b00, legs_picked[15:1]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_leg <= 15'd0;
+            second_leg <= 15'd0;
+            longest_side <= 15'd0;
+            legs_picked <= 16'd0;
+            triangle_fits <= 1'b0;
+        end else begin
+            first_leg <= (corner == 2'd2) ? side02 : side01;
+            second_leg <= (corner == 2'd0) ? side02 : side12;
+            longest_side <= (corner == 2'd0) ? side12 : (corner == 2'd1) ? side02 : side01;
+            legs_picked <= legs;
+            triangle_fits <= ({2'b00, first_leg} <= leg_bound_second) &
+                             ({2'b00, second_leg} <= leg_bound_first) &
+                             ({1'b0, legs_picked} <= angle_bound_longest) &
+                             ({2'b00, longest_side} <= angle_bound_legs);
+        end
+    end
 
     reg  signed [19:0]  cross_first;
     reg  [8:0]          spans_held;
@@ -564,10 +583,10 @@ module finder_geometry (
             state <= IDLE;
             done <= 1'b0;
             division <= 3'd0;
-            selected1 <= 2'd0;
-            selected2 <= 2'd0;
-            division_slot <= 2'd0;
-            chosen_held <= 4'd0;
+            selected1 <= 3'd0;
+            selected2 <= 3'd0;
+            division_slot <= 3'd0;
+            chosen_held <= 6'd0;
             centre_x0 <= 11'd0;
             centre_x1 <= 11'd0;
             centre_x2 <= 11'd0;
@@ -703,12 +722,13 @@ module finder_geometry (
                         state <= LEGS;
                     end
 
+                    // three centres off the QR triangle are no QR symbol
                     LEGS: begin
                         first_dx_held <= first_dx;
                         first_dy_held <= first_dy;
                         second_dx_held <= second_dx;
                         second_dy_held <= second_dy;
-                        state <= CROSS0;
+                        state <= triangle_fits ? CROSS0 : DATAMATRIX;
                     end
 
                     CROSS0: state <= CROSS1;

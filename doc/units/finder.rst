@@ -88,8 +88,9 @@ again, so the next window frame is captured without another ARM. The
 partly written tile store is not valid. A second frame start during a
 capture is ignored.
 
-The results take about 250 cycles after the last pixel for QR and a few
-cycles for Data Matrix or no symbol (section 9.4).
+The results take about 250 cycles after the last pixel for QR, about
+200 when three patterns miss the QR triangle, and a few cycles
+otherwise (section 9.4).
 
 4  Tile store
 =============
@@ -217,22 +218,41 @@ T <= 14 r <= 3 T. The head leaves the queue whether or not it passes.
 7.3  Clustering
 ---------------
 
-Confirmed centres are gathered in four slots. Each holds an anchor
-(centre a and row b of its first hit), the first hit's E, the hit count
-n (held at 63), and sums of centres, rows and T.
+Confirmed centres are gathered in six slots. Each holds an anchor
+(centre a and row b of its first hit), the first hit's module estimate
+Es, the hit count n (held at 63), and sums of centres, rows and T. A
+confirmed centre c of row r with its own estimate Eh is confirmed in
+the pixel of row y = r + 1 at column c >> 1, and is placed by the rules
+below.
 
-=======================  ===========================================================
+=======================  ================================================================
 Step                     Rule
-=======================  ===========================================================
-match                    lowest valid slot with abs(c - a) <= E and row - b <= 2 E
-join                     add centre, row and T, count plus one, unless n is 63
-create                   lowest free slot, if no slot matched
+=======================  ================================================================
+match                    lowest valid slot with abs(c - a) <= Eh, r - b <= 2 Eh and
+                         abs(Eh - Es) <= Es >> 2
+join                     add centre, row and T to the matched slot, count plus one,
+                         unless n is 63
+restart                  a matched slot with n = 1 and r - b > 2 starts again from
+                         the hit instead
+create                   lowest free slot starts from the hit, if no slot matched
+replace                  lowest closed slot that does not lead starts from the hit,
+                         if no slot matched and none is free
 evict                    at the first pixel of each row, a slot with n < 3 and
-                         row - b > E, or n < E >> 1 and row - b > 2 E, is freed,
-                         unless it takes a hit in the same pixel
-=======================  ===========================================================
+                         y - b > Es, or n < Es >> 1 and y - b > 2 Es, is freed,
+                         unless it takes the hit of the same pixel
+=======================  ================================================================
 
-A confirmed centre is matched against the slots as they were before its
+The match window thus uses the hit's Eh, and the module test compares
+Eh with the slot's Es. Eviction and the closed test use the slot's Es.
+A slot that starts from a hit takes its centre, row and E as anchor and
+Es, with n = 1.
+
+A valid slot is ahead of another when it has more hits, or as many and
+a lower index, and a slot leads when fewer than three valid slots are
+ahead of it. A slot is closed when y - b > 2 Es or y - b > n + 1. A
+pattern gives one hit a row, so the second bound marks a slot that has
+missed at least two rows. The match, the free slot, the leading slots
+and the closed slots are taken from the slots as they were before the
 pixel.
 
 8  Data Matrix edges
@@ -251,13 +271,18 @@ when it is longer, so the leftmost wins.
 -----------
 
 A slot with at least three hits is a pattern, and the pattern count is
-their number. With three or more patterns the symbol is QR. With four,
-the one with fewest hits is dropped (the higher slot on a tie), and the
-remaining three are used in slot order. Otherwise the symbol is Data
-Matrix if both edges are at least 16 pixels long, the column edge ends
-within 3 rows of the row edge's row, and the column edge's column is
-within 3 columns of the row edge's first column. Otherwise no symbol is
-reported.
+their number, at most six. With three or more patterns the three leading
+slots of section 7.3 are all patterns, and they are used in slot order.
+They give a QR symbol if their centres pass the triangle test of section
+9.2, which asks for two nearly equal legs with a nearly right angle
+between them at the corner pattern.
+
+With fewer than three patterns, or three that miss the triangle test,
+the symbol is Data Matrix if both edges are at least 16 pixels long, the
+column edge ends within 3 rows of the row edge's row, and the column
+edge's column is within 3 columns of the row edge's first column.
+Otherwise no symbol is reported. The pattern count is reported with
+every symbology.
 
 9.2  QR geometry
 ----------------
@@ -274,6 +299,9 @@ module (1/16 px)         M = 16 (ST0 + ST1 + ST2) / (7 (n0 + n1 + n2))
 pixel centres            x = X >> 4, y = Y >> 4
 sides                    Lij = (xi - xj)^2 + (yi - yj)^2
 corner pattern           0 if L12 >= L02 and L12 >= L01, else 1 if L02 >= L01, else 2
+triangle test            abs(Lcf - Lcs) <= (Lcf + Lcs) >> 2 and
+                         abs(Lfs - (Lcf + Lcs)) <= (Lcf + Lcs) >> 1, with Lcf and Lcs the
+                         sides from the corner pattern and Lfs the third side
 legs                     first and second are the other two in order, and are swapped
                          when (xf - xc)(ys - yc) - (yf - yc)(xs - xc) < 0
 ratio                    4 (Lcf + Lcs) / (((M + 2) >> 2) (span f + span s)),
@@ -315,12 +343,13 @@ divider gives one quotient bit a cycle. The latency counts from the
 cycle in which the run pipeline has drained to the cycle in which the
 results are written, and is given in the table below.
 
-=======================  ========
-Symbol                   Cycles
-=======================  ========
-QR                       243
-Data Matrix or none      3
-=======================  ========
+====================================  ========
+Result                                Cycles
+====================================  ========
+QR                                    243
+Three patterns off the QR triangle    191
+Fewer than three patterns             3
+====================================  ========
 
 10  Limits
 ==========
@@ -333,26 +362,56 @@ confirms them. Known limits are listed below.
   symbol.
 * Data Matrix edges must lie within a few degrees of the window axes.
   Random data inside a Data Matrix symbol can show three QR-like
-  patterns, which are then reported as QR.
+  patterns, which are reported as QR when they pass the triangle test.
 * The module count of a Data Matrix symbol is held at 63.
 
 11  Verification
 ================
 
-The unit bench (``make unit-finder``) drives eight windows drawn by the
-model (four QR windows turned by 0 to 30 degrees, two Data Matrix
-windows, one 96 x 80 QR window turned by 60 degrees and one blank 64 x
-48 window) with random gaps of two to four cycles between pixels, and
-compares RESULT, CORNER0 to CORNER3 and every region of the read port
-with the model. The regions are read with requests in consecutive cycles
-and with random idle cycles between them. It also checks that a frame
-sent while not armed is not stored, that a stored window blocks arming
-until it is released and the sampler is idle, that a short frame sets
-SHORT and rearms, that pixel writes refuse sampler requests, and that
-``tile_data_valid`` follows an accepted request by exactly three cycles.
-Before writing the cases, the generator holds the model's results to the
-drawn symbols: symbology, module count and every corner within 1.5
-modules.
+The unit bench (``make unit-finder``) drives thirteen windows drawn by
+the model with random gaps of two to four cycles between pixels. They
+are four QR windows turned by 0 to 30 degrees, three Data Matrix
+windows, one 96 x 80 QR window turned by 60 degrees, one blank 64 x 48
+window, and four upright QR windows whose data areas hold false
+patterns. Two of the upright windows (version 2 at 4 pixels a module)
+have every slot taken before the bottom left pattern is reached, one of
+them with its outer corner at pixel (12, 12), light 210 and dark 30.
+The third Data Matrix window shows three false patterns that miss the
+triangle test. The bench compares RESULT, CORNER0 to CORNER3 and every
+region of the read port with the model, and RESULT's symbology and
+module count and every corner with the drawn symbol. A corner must lie
+within 1.5 modules of the drawn one, or half a module in the upright
+windows with false patterns. The generator holds the model's results to
+the same bounds before it writes the cases. The regions are read with
+requests in consecutive cycles and with random idle cycles between
+them. The bench also checks that a frame sent while not armed is not
+stored, that a stored window blocks arming until it is released and the
+sampler is idle, that a short frame sets SHORT and rearms, that pixel
+writes refuse sampler requests, and that ``tile_data_valid`` follows an
+accepted request by exactly three cycles.
+
+The model itself was run on the clean windows of ``render_qr`` listed
+below, upright at the window's centre with seeds 0 to 59 unless given.
+A window counts as right when it gives QR, the drawn module count and
+every corner within half a module of the drawn one.
+
+=======================================================  =======  =====
+Windows                                                  Count    Right
+=======================================================  =======  =====
+Versions 2 and 3 at 4 pixels a module                    120      120
+Versions 4 and 5 at 3 pixels a module                    120      120
+Versions 1 to 5 at 3 to 4.5 pixels a module, seeds 60    700      700
+to 109, where the symbol spans at most 124 pixels
+Versions 1 to 4 at 3 to 4 pixels a module, turned by     960      958
+-45 to 60 degrees, seeds 0 to 19, where the turned
+symbol fits the window
+=======================================================  =======  =====
+
+The two turned windows that miss are version 2 at -45 degrees. Their
+three patterns are found, but the module estimate from the row runs is
+too small at that angle and gives 29 modules. Of 600
+``render_datamatrix`` windows (12 to 26 modules, 3 to 4 pixels a module,
+upright and turned by 3 degrees, seeds 0 to 19) one gives QR.
 
 Altered copies of the RTL were run on the bench and failed as
 expected. The results are given in the table below. The last two rows
@@ -369,18 +428,21 @@ Read port without the bank output registers (two cycles)         11 of 77
 Crossbar select taken from the request register, a stage early   9 of 77
 ===============================================================  ==============
 
-Synthesis with the slow library (``make synth-finder``) gives 11,800
-cells, far above the plan's 4,500, with 1,880 flip-flops and one clock
-gate. The bank output registers and their valid and parity stages
-account for 259 of the flip-flops (11,526 cells and 1,621 flip-flops
-without them). Before they were added, register-to-register paths were
-timed with the slow library after fanout repair without wires, with 250
-ps uncertainty and 5% derate, and that timing has not been repeated
-since. The worst slack was +2.63 ns (the row hit queue count). The plain
-repair leaves some nets of high fanout unbuffered, and with every net
-buffered to a fanout of 16 (``repair_design -pre_placement``) the worst
-slack was +3.60 ns. The worst slack of the former critical groups is
-given below, before and after the geometry multiplier was pipelined.
+Synthesis with the slow library (``make synth-finder``) gives 14,215
+cells (232,400 um2), far above the plan's 4,500, with 2,112 flip-flops
+and one clock gate. The bank output registers and their valid and
+parity stages account for 259 of the flip-flops, and ``finder_slots``
+for 476 flip-flops in 3,972 cells.
+
+Register-to-register paths of the synthesized finder are timed with the
+slow library after fanout repair without wires, with 250 ps uncertainty
+and 5% derate. With every net buffered to a fanout of 16
+(``repair_design -pre_placement``) the worst slack is +3.64 ns, and the
+paths through the slot match, rank and replacement logic have +4.0 ns or
+more. Before the bank output registers were added, the plain repair,
+which leaves some nets of high fanout unbuffered, gave +2.63 ns (the row
+hit queue count). The worst slack of the former critical groups is given
+below, before and after the geometry multiplier was pipelined.
 
 =================================  ========  ========
 Endpoint group                     Before    After
