@@ -184,6 +184,7 @@ module finder_tb;
     reg  [7:0]   case_count [0:0];
     reg  [7:0]   window_data [0:16385];
     reg  [31:0]  expect_data [0:4];
+    reg  [31:0]  truth_data [0:5];
     reg  [255:0] tile_expect [0:3905];
 
     task load_case;
@@ -195,6 +196,8 @@ module finder_tb;
             $readmemh(path, expect_data);
             $sformat(path, "%0s/tile_%0d.hex", folder, number);
             $readmemh(path, tile_expect);
+            $sformat(path, "%0s/truth_%0d.hex", folder, number);
+            $readmemh(path, truth_data);
         end
     endtask
 
@@ -254,6 +257,38 @@ module finder_tb;
         end
     endtask
 
+    // Symbology and module count as drawn, every corner within the case's
+    // tolerance of the drawn one
+    task check_truth;
+        integer index;
+        integer dx;
+        integer dy;
+        integer misses;
+        begin
+            read_register(8'h03, value);
+            check(value[1:0] === truth_data[0][1:0] && value[13:8] === truth_data[0][13:8],
+                  "symbology and module count as drawn");
+            if (value[1:0] !== truth_data[0][1:0] || value[13:8] !== truth_data[0][13:8]) begin
+                $display("     RESULT %h, drawn symbology %0d and %0d modules",
+                         value, truth_data[0][1:0], truth_data[0][13:8]);
+            end
+            if (truth_data[0][1:0] != 2'd0) begin
+                misses = 0;
+                for (index = 0; index < 4; index = index + 1) begin
+                    read_register(8'h04 + index, value);
+                    dx = $signed(value[15:0]) - $signed(truth_data[2 + index][15:0]);
+                    dy = $signed(value[31:16]) - $signed(truth_data[2 + index][31:16]);
+                    if (dx * dx + dy * dy > truth_data[1] * truth_data[1]) begin
+                        misses = misses + 1;
+                        $display("     CORNER%0d %h, drawn %h, tolerance %0d/16 px",
+                                 index, value, truth_data[2 + index], truth_data[1]);
+                    end
+                end
+                check(misses == 0, "corners near the drawn ones");
+            end
+        end
+    endtask
+
     task check_results;
         integer index;
         begin
@@ -264,6 +299,7 @@ module finder_tb;
                     $display("     register %0d: %h, model %h", 3 + index, value, expect_data[index]);
                 end
             end
+            check_truth;
         end
     endtask
 

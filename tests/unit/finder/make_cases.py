@@ -11,9 +11,12 @@ Each case gives three files read by finder_tb.v with $readmemh:
 * ``expect_N.hex``: RESULT and CORNER0 to CORNER3 as the model gives them.
 * ``tile_N.hex``: for every block (x 0 to 30, y 0 to 62, x fastest) the
   expected 256-bit ``tile_data`` and a mask of the bytes the window wrote.
+* ``truth_N.hex``: the drawn symbology and module count as RESULT holds
+  them, the corner tolerance in 1/16 pixel, then the four drawn corners in
+  the CORNER format.
 
-The script also holds the model to the true symbol geometry of each window,
-and exits non-zero when it misses.
+The script also holds the model to the drawn symbol of each window, and
+exits non-zero when it misses.
 """
 
 import math
@@ -27,16 +30,27 @@ import numpy as np  # noqa: E402
 
 import finder  # noqa: E402
 
+# kind, drawing options, corner tolerance in modules
 CASES = [
-    ("qr", dict(version=1, module=4.0, angle=0.0, seed=3)),
-    ("qr", dict(version=2, module=3.5, angle=15.0, seed=4)),
-    ("qr", dict(version=3, module=3.0, angle=30.0, seed=5)),
-    ("qr", dict(version=2, module=4.0, angle=-20.0, seed=6)),
-    ("datamatrix", dict(size=24, module=3.5, seed=8)),
-    ("datamatrix", dict(size=20, module=4.0, seed=1)),
+    ("qr", dict(version=1, module=4.0, angle=0.0, seed=3), 1.5),
+    ("qr", dict(version=2, module=3.5, angle=15.0, seed=4), 1.5),
+    ("qr", dict(version=3, module=3.0, angle=30.0, seed=5), 1.5),
+    ("qr", dict(version=2, module=4.0, angle=-20.0, seed=6), 1.5),
+    ("datamatrix", dict(size=24, module=3.5, seed=8), 1.5),
+    ("datamatrix", dict(size=20, module=4.0, seed=1), 1.5),
     ("qr", dict(version=1, module=3.0, angle=60.0, seed=10, width=96, height=80,
-                centre=(47.5, 39.5))),
-    ("blank", dict(width=64, height=48)),
+                centre=(47.5, 39.5)), 1.5),
+    ("blank", dict(width=64, height=48), 0.0),
+    # Clean upright QR windows whose data area holds false patterns. The
+    # first two fill every slot before the bottom left pattern, the second
+    # with its outer corner at pixel (12, 12).
+    ("qr", dict(version=2, module=4.0, angle=0.0, seed=2), 0.5),
+    ("qr", dict(version=2, module=4.0, angle=0.0, seed=2, centre=(61.5, 61.5),
+                dark=30, light=210, shading=0), 0.5),
+    ("qr", dict(version=3, module=4.0, angle=0.0, seed=12), 0.5),
+    ("qr", dict(version=5, module=3.0, angle=0.0, seed=19), 0.5),
+    # three false patterns that miss the QR triangle
+    ("datamatrix", dict(size=24, module=3.5, seed=10), 1.5),
 ]
 
 
@@ -57,7 +71,7 @@ def main():
     misses = 0
     checks = 0
 
-    for number, (kind, options) in enumerate(CASES):
+    for number, (kind, options, tolerance) in enumerate(CASES):
         window, truth, modules, symbology = draw(kind, options)
         last_row = window.shape[0] - 1
         last_column = window.shape[1] - 1
@@ -74,7 +88,7 @@ def main():
             module = options["module"]
             error = max(math.hypot(x / 16.0 - tx, y / 16.0 - ty) / module
                         for (x, y), (tx, ty) in zip(result.corners, truth))
-            if error > 1.5:
+            if error > tolerance:
                 print(f"case {number}: corner error {error:.2f} modules")
                 misses += 1
 
@@ -86,6 +100,14 @@ def main():
             padded[:last_row + 1, :last_column + 1] = window
             for value in padded.flatten():
                 stream.write(f"{value:02x}\n")
+
+        with open(os.path.join(folder, f"truth_{number}.hex"), "w") as stream:
+            stream.write(header)
+            stream.write(f"{symbology | (modules << 8):08x}\n")
+            stream.write(f"{round(16 * tolerance * options.get('module', 0)):08x}\n")
+            for x, y in truth or [(0, 0)] * 4:
+                word = (round(16 * x) & 0xFFFF) | ((round(16 * y) & 0xFFFF) << 16)
+                stream.write(f"{word:08x}\n")
 
         registers = finder.result_registers(result)
         with open(os.path.join(folder, f"expect_{number}.hex"), "w") as stream:
