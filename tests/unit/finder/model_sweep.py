@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# ============================================================================
+# model_sweep.py   Finder model over clean QR and Data Matrix windows
+# ============================================================================
+"""Count the clean windows that the finder model reads right.
+
+A QR window is right when the model gives QR, the drawn module count and
+every corner within half a module of the drawn one. Data Matrix windows
+are counted when the model reports them as QR. Run from the project root:
+python3 tests/unit/finder/model_sweep.py
+"""
+
+import math
+import os
+import sys
+from concurrent.futures import ProcessPoolExecutor
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+import finder  # noqa: E402
+
+SPAN = 124
+
+
+def qr_right(case):
+    version, module, angle, seed = case
+    window, truth = finder.render_qr(version=version, module=module, angle=angle, seed=seed)
+    result = finder.process(window)
+    error = max(math.hypot(x / 16.0 - tx, y / 16.0 - ty) / module
+                for (x, y), (tx, ty) in zip(result.corners, truth))
+    return (result.symbology == finder.SYMBOLOGY_QR and result.module_count == 17 + 4 * version
+            and error <= 0.5)
+
+
+def datamatrix_as_qr(case):
+    size, module, angle, seed = case
+    window, _ = finder.render_datamatrix(size=size, module=module, angle=angle, seed=seed)
+    return finder.process(window).symbology == finder.SYMBOLOGY_QR
+
+
+def fits(side, angle):
+    turn = math.radians(angle)
+    return side * (abs(math.cos(turn)) + abs(math.sin(turn))) <= SPAN
+
+
+QR_SETS = [
+    ("versions 2 and 3 at 4 pixels a module, seeds 0 to 59",
+     [(v, 4.0, 0.0, s) for v in (2, 3) for s in range(60)]),
+    ("versions 4 and 5 at 3 pixels a module, seeds 0 to 59",
+     [(v, 3.0, 0.0, s) for v in (4, 5) for s in range(60)]),
+    ("versions 1 to 5 at 3 to 4.5 pixels a module, seeds 60 to 109",
+     [(v, m, 0.0, s) for v in range(1, 6) for m in (3.0, 3.5, 4.0, 4.5) for s in range(60, 110)
+      if fits((17 + 4 * v) * m, 0.0)]),
+    ("versions 1 to 4 at 3 to 4 pixels a module, turned by -45 to 60 degrees, seeds 0 to 19",
+     [(v, m, a, s) for v in range(1, 5) for m in (3.0, 3.5, 4.0)
+      for a in (-45, -30, -15, 15, 30, 45, 60) for s in range(20) if fits((17 + 4 * v) * m, a)]),
+]
+
+DATAMATRIX_SET = [(size, m, a, s) for size in range(12, 27, 2) for m in (3.0, 4.0) for a in (0.0, 3.0)
+                  for s in range(20) if size * m <= SPAN]
+
+
+def main():
+    with ProcessPoolExecutor(4) as pool:
+        for name, cases in QR_SETS:
+            right = sum(pool.map(qr_right, cases, chunksize=8))
+            print(f"QR {name}: {right} of {len(cases)} right")
+        as_qr = sum(pool.map(datamatrix_as_qr, DATAMATRIX_SET, chunksize=8))
+        print(f"Data Matrix, 12 to 26 modules at 3 and 4 pixels, upright and turned by 3 degrees, "
+              f"seeds 0 to 19: {as_qr} of {len(DATAMATRIX_SET)} reported as QR")
+
+
+if __name__ == "__main__":
+    main()
