@@ -163,15 +163,15 @@ Sign-off times the chip at 1.08 V and 125 C (slow), 1.2 V and 25 C
 The board supplies three clocks and receives one. The frequencies and
 periods are those of the constraints.
 
-==============  =====  ============  ===========  ===============================================
+==============  =====  ============  ===========  ==================================================
 Clock           Dir    Frequency     Period       Note
-==============  =====  ============  ===========  ===============================================
+==============  =====  ============  ===========  ==================================================
 ``clk``         in     115 MHz       8.695 ns     functional and memory BIST modes
 ``clk``         in     100 MHz       10 ns        scan shift, 40 ns cycles around a capture
 ``pix_clk``     in     57.5 MHz      17.39 ns     asynchronous to ``clk``, at most half its rate
-``ring_clk``    in     10 MHz        100 ns       continuous, asynchronous to ``clk``
+``ring_clk``    in     10 MHz        100 ns       continuous, up to 10 MHz, asynchronous to ``clk``
 ``res_clk``     out    57.5 MHz      17.39 ns     ``clk`` divided by two
-==============  =====  ============  ===========  ===============================================
+==============  =====  ============  ===========  ==================================================
 
 ``res_clk`` stops low while ``rst_n`` or the core soft reset holds the
 result side in reset, and in test modes.
@@ -271,8 +271,9 @@ while ``ring_en`` is high: write flag, 7-bit node, 8-bit address and
 32-bit data. The response to a frame leaves on ``ring_dout`` during the
 next frame, with busy, dropped, empty, unanswered and write flags in
 bits 47 to 43, the address in bits 39:32 and the data in bits 31:0
-(Configuration ring, section 4). The host leaves at least 8 ``ring_clk``
-cycles with ``ring_en`` low between frames. The port timing is below.
+(Configuration ring, section 4). ``ring_clk`` runs continuously at up to
+10 MHz. The host leaves at least 8 ``ring_clk`` cycles with ``ring_en``
+low between frames. The port timing is below.
 
 ==============================================  =======  =======  =====
 Parameter                                       Min      Max      Unit

@@ -18,7 +18,8 @@ Addr       Name                  Access  Reset    Fields
                                                   test, read [0] running, [1] diagnostic
 0x01       SELECT                rw      0xFFF    [11:0] memories to test
 0x02       STATUS                ro      0x0      [0] running, [1] done, [2] some memory
-                                                  failed
+                                                  failed, the OR of FAIL, set at the first
+                                                  failing read
 0x03       PASS                  ro      0x0      [11:0] tested and passed, valid with done
 0x04       FAIL                  ro      0x0      [11:0] failed
 0x10-0x1B  FIRST_FAIL_0 to 11    ro      0x0      [8:0] address of the first failing read of

@@ -21,7 +21,8 @@ Addr     Name                    Access  Reset    Fields
 0x02     BLOCKS_UNCORRECTABLE    rc      0x0      [15:0] uncorrectable blocks, parameter
                                                   errors included
 0x03     SYMBOLS_CORRECTED       ro      0x0      [4:0] codewords corrected in the last block,
-                                                  0 when it was uncorrectable
+                                                  check codewords included; 0 when it was
+                                                  uncorrectable
 0x04     STATUS                  ro      0x0      [4:0] error positions found in the last block,
                                                   [8] the last block was correctable,
                                                   [9] the last block had a parameter error,

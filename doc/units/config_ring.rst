@@ -96,7 +96,7 @@ Bits     Field        Meaning
 31:0     data         write data, ignored by a read
 =======  ===========  =================================================
 
-``ring_clk`` must run continuously at 10 MHz. After ``rst_n`` rises the
+``ring_clk`` runs continuously at up to 10 MHz. After ``rst_n`` rises the
 host waits at least four ``ring_clk`` cycles, and the first frame after
 a reset starts only after ``ring_en`` has been sampled low once. A frame
 ends at its 48th bit. Frames may follow each other with ``ring_en`` held
@@ -156,8 +156,10 @@ Case                               Outcome
 Frame starts before the previous   Its response has busy set. Its own request is executed
 request has completed              if the previous one completes before it ends, which
                                    takes less than 8 cycles.
-Frame ends before the previous     The frame is discarded and the next response has dropped
-request has completed              set. This needs a stopped or very slow core clock.
+Frame ends before the previous     The frame is discarded. The next response has dropped
+request has completed              set and carries the result of the request that was still
+                                   running when the discarded frame ended. This needs a
+                                   stopped or very slow core clock.
 ``ring_en`` falls before bit 48    The partial frame is discarded without a trace.
 Chip reset during a frame          The frame is discarded. Bits that follow the reset are
                                    ignored until ``ring_en`` is sampled low.
