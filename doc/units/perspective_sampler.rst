@@ -215,7 +215,8 @@ codeword reader swaps rows and columns. At exactly 45 degrees the two
 sums can tie, and a tie is not transposed.
 
 The signs of the walk axis in the image (ux and uy, or vx and vy when
-transposed) steer the region choice of section 3.6.
+transposed) steer the region choice of section 3.6. A component of zero
+counts as toward larger x (y).
 
 3.5  Lane arithmetic
 --------------------
@@ -293,8 +294,9 @@ they reach the interpolators. In each cycle it does the following.
 3. Otherwise T is the register of the first module that does not fit,
    and the region is chosen for the first waiting module that uses T.
    It is requested into T, and the modules pass in walk order up to the
-   first one that fits neither its planned region nor the new one. The
-   rest wait for the next cycle.
+   first one that does not fit its register's region after the request,
+   the new region for T and the planned region for the other register.
+   The rest wait for the next cycle.
 
 The region for a module at (px, py) leaves the most room ahead of the
 walk. With the walk axis signs of section 3.4 it is
@@ -306,8 +308,9 @@ walk. With the walk axis signs of section 3.4 it is
    by = min(py >> 1, 62)          walk toward larger y
    by = max((py - 1) >> 1, 0)     walk toward smaller y
 
-When the first module (i, 0) of a row passes, its position is recorded
-in the next cycle. From the second row on, the next row's first position is predicted as
+When the first module (i, 0) of a row passes in cycle t, its position is recorded in
+the next cycle, and the preload predicted from it can be requested from
+cycle t + 2. From the second row on, the next row's first position is predicted as
 twice the last recorded position minus the one before, clamped to 0 to
 2031, and a preload of its region into register (i + 1) mod 2 is due
 once. It is requested in the first cycle in which every waiting module
