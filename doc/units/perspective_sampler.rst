@@ -373,8 +373,21 @@ sample_cycles counts the cycles from the first issue of a symbol to its
 last grid write, both included. Without stalls it is ceil(N^2 / LANES)
 + 16, so 1,641 for N = 57 and two lanes, one cycle more when the last
 group completes two words. A stall is a cycle in which the
-planner holds back a module. The specification's limit for a 57 x 57
-symbol with two lanes is 1,650 cycles.
+planner holds back a module.
+
+The specification's limit of 1,650 cycles for a 57 x 57 symbol with two
+lanes is held at the workload symbol (100 pixels wide, turned by 15
+degrees, with a tilt of 0.04), which takes 1,641. Other views stall the
+planner more often. The worst case found by the reference model over
+80,000 random 57 x 57 views (module pitch 1.0 to 2.2 pixels, any angle,
+trapezoid tilt up to 0.3 of the side) is 1,778 cycles, for views near 45
+degrees at about 1.5 pixels a module with a tilt near 0.29. Without
+tilt the worst is 1,685 cycles, at about 1.48 pixels a module near 45
+degrees. An axis-aligned symbol at exactly 2.0 pixels a module with its
+module centres at px = 4k + 3 takes 1,669 cycles, because two modules 2
+pixels apart never fit one region together with the next two, so the
+port fetches in every cycle of a row and every second row end needs two
+regions (28 stalls).
 
 5  Special cases
 ================
@@ -456,25 +469,24 @@ g = h = 78,755, -23,140 and 52,595, with positions within 1.04, 1.06 and
 covered symbols is 1.10. The worst position of the model sweep is 1.15,
 and 1.19 in a sweep of 4,000 views that was run once outside the bench.
 The cycle counts of the
-57 x 57 symbols at two lanes are listed below. Every figure equals the
-model's.
+57 x 57 symbols at two lanes, each with a tilt of 0.05, are listed
+below. Every figure equals the model's.
 
-=======  =========  =============  ======
-Angle    Transpose  sample_cycles  Stalls
-=======  =========  =============  ======
-0        no         1,661          20
-15       no         1,641          0
-30       no         1,642          1
-45       no         1,669          28
-60       yes        1,641          0
-90       yes        1,648          7
-270      yes        1,647          6
-=======  =========  =============  ======
+=======  ======  =========  =============  ======
+Angle    Side    Transpose  sample_cycles  Stalls
+=======  ======  =========  =============  ======
+0        116     no         1,661          20
+15       98      no         1,641          0
+30       86      no         1,642          1
+45       82      no         1,669          28
+60       86      yes        1,641          0
+90       116     yes        1,648          7
+270      116     yes        1,647          6
+=======  ======  =========  =============  ======
 
-The workload angle of 15 degrees meets the limit with 9 cycles to
-spare. The worst case over 0, 30 and 45 degrees is 1,669 cycles at
-45 degrees, where the two modules of a cycle often span more than the
-four rows of a region. With other lane counts the 57 x 57 symbols take
+The 15 degree symbol takes 1,641 cycles. The 45 degree one takes more
+(section 4), because the two modules of a cycle often span more than
+the four rows of a region. With other lane counts the 57 x 57 symbols take
 3,265 cycles at one lane, 1,194 to 1,665 at three and 1,282 to 1,654 at
 four, because three and four modules a cycle more often need two
 regions.

@@ -49,7 +49,7 @@ latest measured figure and the run that made it.
 | Core clock | 8.695 ns (115 MHz) | met in the whole make signoff of 332c1e3: func and mbist setup +0.122 ns (`module_mask`), shift +0.419 ns, capture +4.187 ns, every hold, recovery and removal check met (hold +0.074 ns), slack 78 of 78 items in both variants; cdbe3cc read -0.003 ns on one endpoint; -4.24 ns at 8ca4931 | runs/2026-12-26-make-signoff.rst; runs/2026-12-26-eco-setup-last-route.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
-| Sample cycles, 57 x 57, two lanes | at most 1,650 | 1,641 (three-cycle tile read) | bench `+test=workload`, `make bench` at 367e6f6 |
+| Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); other views up to 1,778 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 93 proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at a7fa1be (1,423 s, three threads), `make formal` at 7ced8b7, Cardston-BCR verification, section 5.4 |
