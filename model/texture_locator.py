@@ -14,8 +14,8 @@ HIST, the region table and the status as the RTL does::
 ``locate(frame)`` runs one location frame through a fresh input unit and
 locator. ``render_review_frame()`` draws a frame with a code-like block
 beside a thin high-contrast line, of which only the block must become a
-candidate. ``render_wide_frame()`` draws a strip of full-width lines
-across several symbols.
+candidate. ``render_wide_frame()`` draws symbols on the background, by
+default in a strip of full-width lines.
 """
 
 import numpy as np
@@ -299,11 +299,11 @@ def render_review_frame(width=256, height=64, seed=1, block=(24, 10), line_x=150
 
 
 def render_wide_frame(placements, width=1280, height=17, seed=2):
-    """Strip of a full-width frame that crosses several symbols.
+    """Frame that crosses several symbols, by default a full-width strip.
 
     ``placements`` lists (modules, x, y, module_size) for each symbol, with
-    (x, y) its top left pixel. A symbol may start above the strip or end
-    below it, and only its rows inside are drawn. Background and levels
+    (x, y) its top left pixel. A symbol may reach past any edge of the
+    frame, and only its pixels inside are drawn. Background and levels
     are those of ``render_review_frame``.
     """
     generator = np.random.default_rng(seed)

@@ -210,6 +210,52 @@ def wide_case():
 
 
 # ----------------------------------------------------------------------------
+# Left edge frame
+# ----------------------------------------------------------------------------
+
+LEFT_EDGE_WIDTH = 128
+LEFT_EDGE_LINES = 108
+
+
+def left_edge_case():
+    """Two symbols on the frame's left edge, for the pixel_rate run.
+
+    The Data Matrix has its solid edge in column 0 and the QR code is cut
+    by the edge. The centres at x = 1 take column 0 from the line buffers.
+    Lines one blanking cycle apart at the pixel rate limit bring each first
+    pixel in the cycle in which word 0 is read out (Input unit, section 4.3).
+    """
+    placements = [
+        (symbols.datamatrix_symbol(12, seed=81).modules, 0, 2, 3),
+        (symbols.qr_symbol(1, "M", mask=2, seed=82).modules, -7, 42, 3),
+    ]
+    frame = render_wide_frame(placements, width=LEFT_EDGE_WIDTH, height=LEFT_EDGE_LINES, seed=9)
+    write_frame("left_edge_frame.hex", frame)
+
+    locator = located(frame)
+    if locator.full:
+        raise SystemExit("the left edge frame fills the region table")
+    for modules, _, top, module_size in placements:
+        first = top // 8
+        last = (top + modules.shape[0] * module_size - 1) // 8
+        if not any(region["x0"] == 0 and region["y0"] <= last and first <= region["y1"]
+                   for region in locator.regions):
+            raise SystemExit("the symbol at row %d gives no region in cell column 0" % top)
+
+    # The scores must depend on the windows centred on column 1
+    unit = InputUnit()
+    unit.expected_lines = len(frame)
+    events = [event for event in unit.frame(frame)[0] if event[0] != "window" or event[1] != 1]
+    without = TextureLocator()
+    without.process(events)
+    if without.registers() == locator.registers():
+        raise SystemExit("the left edge frame's table does not depend on the centres in column 1")
+
+    write_script("left_edge_table.hex", table_steps(locator.registers()))
+    return len(locator.regions), locator.candidates
+
+
+# ----------------------------------------------------------------------------
 # Symbols with errors
 # ----------------------------------------------------------------------------
 
@@ -541,6 +587,8 @@ def main():
     print("location_frame: %d regions" % regions)
     regions, candidates = wide_case()
     print("wide_frame: %d regions of %d candidates" % (regions, candidates))
+    regions, candidates = left_edge_case()
+    print("left_edge_frame: %d regions of %d candidates" % (regions, candidates))
     for name, cycles, transpose, latency in window_cases():
         print("%-12s sample_cycles %5d  transpose %d  locator latency %s" % (name, cycles, transpose, latency))
 

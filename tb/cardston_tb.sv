@@ -714,6 +714,15 @@ module cardston_tb;
         end
         ring_write(LOCATOR, SKIPPED_FRAMES, 32'hFFFF_FFFF);
         ring_expect(LOCATOR, SKIPPED_FRAMES, 32'd0);
+
+        // Symbols on the left edge. With one blanking cycle the first pixel
+        // of a line comes as word 0 is read, and the scores of cell column 0
+        // need the window entries that are rewritten from word 0.
+        ring_write(LOCATOR, LOCATOR_STATUS, 32'h1);
+        sensor.load("tests/cases/left_edge_frame.hex");
+        set_location(sensor.height);
+        sensor.send();
+        run_script("left_edge_table");
         ring_flush();
         $display("FIGURE pixel_interval %0d", interval[7:0]);
     endtask
@@ -1623,7 +1632,7 @@ module cardston_tb;
             end
             "pixel_rate": begin
                 sensor_at_limit();
-                start_watchdog(2000.0);
+                start_watchdog(2500.0);
                 fork run_pixel_rate(); join
             end
             "sampler": begin
