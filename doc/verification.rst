@@ -118,6 +118,9 @@ location       256 x 64 frame, 11 x 11 code block and a thin  none      none
                line (texture locator model)
 wide           1,280 x 17 frame across three QR and three     none      none
                Data Matrix symbols (texture locator model)
+left_edge      128 x 108 frame, Data Matrix 12 x 12 and QR    none      none
+               version 1-M on its left edge (texture locator
+               model)
 workload       QR version 10-M, 57 x 57, mask 2, mild         15 deg    no
                perspective
 angle0-45      corners of a 57-module square on the           0, 30,    no
@@ -169,6 +172,15 @@ from 40 candidates. Five of them span both cell rows, and the right-most
 lies at cells 147 to 149. The generator stops unless every symbol holds
 a region, every region lies on a symbol and the table is not full.
 
+The left_edge frame holds a Data Matrix 12 x 12 with its solid edge in
+column 0 and a QR version 1-M cut by the left edge, both at 3 pixels a
+module with the levels and noise of the location frame. The dark
+modules in column 0 make the first window of every line, centred on
+x = 1, count in the scores of cell column 0. The locator model finds 7
+regions from 40 candidates. The generator stops unless each symbol
+gives a region in cell column 0 and the table changes when the windows
+centred on x = 1 are left out.
+
 Two frames of the pixel_rate run are drawn by the bench instead. The
 first is 256 x 32 pixels, black, with a 4 x 4 square of level 1000 in
 the middle of every third cell of cell rows 0 and 3. The gradients of
@@ -200,7 +212,8 @@ pixel_rate     A location frame, a frame that ends after 37 of 64 lines, and a
                table is held, so SKIPPED_FRAMES is 1 and LONG_LINES 4. A write
                to FRAME_COUNT leaves EARLY_FRAMES and LONG_LINES as they are,
                and every input unit counter and SKIPPED_FRAMES read zero after
-               a write to its own address. Prints ``pixel_interval``.
+               a write to its own address. Last, the region table of the
+               left_edge frame equals the model. Prints ``pixel_interval``.
 sampler        A window frame that ends after 20 lines leaves the store free
                and rearms the finder (STATUS 0x43, with SHORT), and the ARM
                write of the next capture clears SHORT. The workload window
@@ -873,6 +886,58 @@ The proofs leave out the following.
   ``rst_n``, and the mutant is then observable (section 5.1). The chip
   never asserts it alone.
 * Gate-level netlists are not compared.
+
+5.5  First windows at the pixel rate limit
+------------------------------------------
+
+With lines one blanking cycle apart at the limit rate, the first pixel
+of a line arrives in the cycle in which word 0 of LB0 and LB1 is read
+out, and its two window entries from the rows above are written again
+from word 0 in the next cycle (Input unit, section 4.3). A scratch build
+of the bench with a counter in the line buffer found that cycle at 303
+of the 309 line ends of pixel_rate, 1,152 of 1,797 in reset_chip and
+195 of 197 in reset_soft, and at none in the other runs. Without the
+rewrite the two entries keep column 255 of the rows above. In the
+location frame that column is background like column 0, so the weights
+of the centres at x = 1 stay 0 and the table is unchanged, and the
+squares frame is black at both edges. The left_edge frame (section 3)
+has dark modules in column 0, and its table shows the rewrite.
+
+At 209ce22, ``make mutants`` (four threads, 641 s) caught 27 of the 30
+drawn mutants (90%, one more proved equivalent) and 19 of the 20 in
+control logic (95%). Mutant 92, ``pixel_valid`` inverted in the
+``late_column`` term of the line buffer, fails pixel_rate with 16 of
+its 463 checks, all in the left_edge table. The same lines came from a
+copy of the RTL with that change, run by hand::
+
+    mismatch at 1925.200 us: node 0x3 register 0x0 is 0x61, expected 0x71
+    mismatch at 1930.800 us: node 0x3 register 0x4 is 0x29, expected 0x28
+    mismatch at 2026.000 us: node 0x3 register 0x20 is 0x21, expected 0x18
+    BENCH FAIL pixel_rate: 16 of 463 checks failed
+
+The survivors are 21, 22 and 23 and the QR walk's ``row_count`` without
+its reset, which this draw numbers 94 and section 5.4 numbers 93.
+
+The figures before and after the left_edge frame are below. At 209ce22
+``make bench`` (``SIGNOFF_THREADS=2``) passed 17 of 17 items with the
+same figures as before. The CPU times are those of the 12 runs repeated
+one after another from the build of that check at each commit, while
+the machine ran other jobs. The other runs keep their check counts and
+simulated times. The pixel_rate watchdog is 2,500 us. ``make coverage``
+(two threads, 122 s) left the same points uncovered at both commits.
+
+========================  ===========================  ===========================
+Figure                    dfad03f                      209ce22
+========================  ===========================  ===========================
+pixel_rate simulated      1,648.2 us                   2,115.6 us
+pixel_rate checks         345                          463
+pixel_rate CPU            2.3 s                        2.5 s
+CPU of the 12 runs        22.8 s                       23.5 s
+Lines                     98.576% (3,393 of 3,442)     98.576% (3,393 of 3,442)
+Branches                  96.184% (1,588 of 1,651)     96.184% (1,588 of 1,651)
+========================  ===========================  ===========================
+
+The gate-level check was not run with the new frame.
 
 6  Coverage
 ===========
