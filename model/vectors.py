@@ -521,6 +521,17 @@ def window_cases():
     if not tolerance_hits(window):
         raise SystemExit("shear: no hit lies at the merge tolerance")
 
+    # Clean upright QR whose data area holds a false pattern. It takes slot
+    # 1, so the three true patterns that lead are in slots 0, 2 and 3.
+    window, _ = finder.render_qr(version=2, module=4.0, angle=0.0, seed=4, centre=(61.5, 61.5),
+                                 dark=30, light=210, shading=0)
+    found = finder_only_case("ranking", window, seed=4)
+    if found.symbology != finder.SYMBOLOGY_QR or found.module_count != 25:
+        raise SystemExit("ranking: the finder does not report a 25 x 25 QR symbol")
+    patterns, chosen = finder.leading_patterns(found.slots)
+    if chosen == patterns[:finder.LEADING]:
+        raise SystemExit("ranking: the three lowest pattern slots lead, so the ranking decides nothing")
+
     # Walks that store the grid transposed
     for angle, seed in ((60, 31), (90, 32), (270, 33)):
         symbol = symbols.qr_symbol(2, "M", mask=seed % 8, seed=seed)

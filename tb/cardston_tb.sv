@@ -827,6 +827,9 @@ module cardston_tb;
         // Finder hits at the merge tolerance
         capture_window("shear", 1'b1);
 
+        // A false pattern in slot 1, outranked by the three true ones
+        capture_window("ranking", 1'b1);
+
         // Two-codeword blocks queue in the reader while the host is stopped
         capture_window("dm_blocks", 1'b1);
         sample_symbol("dm_blocks", cycles);
