@@ -106,7 +106,8 @@ multiplexers take group branches in their place.
 
 The case files below are made by ``model/vectors.py``. Each window is
 128 x 128 pixels, drawn by the sampler model's ``render_window`` with
-blur and noise, and sent as 10-bit pixels whose top eight bits are the
+blur and noise, or clean by the finder model's ``render_qr`` for the
+ranking window, and sent as 10-bit pixels whose top eight bits are the
 window. The corners written to the sampler are those of the drawn
 symbol. The finder's own results are compared with the finder model but
 are not used.
@@ -139,13 +140,16 @@ dm_upright     Data Matrix 22 x 22, one block of 30 data and  0 deg     no
                20 check codewords (t = 10), 7 errors
 shear          QR version 2-M, 25 x 25, sheared by 0.36 of    0 deg     none
                its side, finder only
+ranking        QR version 2, 25 x 25, random data, 4 pixels   0 deg     none
+               a module, corner at pixel (12, 12), light
+               210, dark 30, no shading, finder only
 =============  =============================================  ========  ===========
 
 For each window the generator checks that the model corrects every block
 with at most t errors to the original data and flags every block with
 more, so each case tests what it is meant to.
 
-Four cases reach corners of the units that the other windows miss.
+Five cases reach corners of the units that the other windows miss.
 The region_edge corners are given in 1/16 pixel, because its cycle count
 depends on neighbourhoods in the last three columns of a fetched region
 (Perspective sampler, section 3.6) and changes with the last bit of a
@@ -155,10 +159,15 @@ the decoder unchanged, and once the host stops, a whole two-codeword
 block waits in the reader's output queue while the decoder is held. In
 the shear window the row hits of the top left finder pattern drift by
 the merge tolerance from the pattern's first hit. The generator stops if
-it finds no such hit. The dm_upright symbol is drawn with its solid
-edges along the window axes, which the finder needs to report a Data
-Matrix (Finder, section 10), and its 20 x 20 mapping matrix uses the
-first corner pattern. The generator stops unless the finder model
+it finds no such hit. In the ranking window a false 1:1:3:1:1 pattern of
+the data area takes slot 1 with 4 hits, and the true patterns take
+slots 0, 2 and 3 with 12 hits each. The three leading slots (Finder,
+section 7.3) are therefore not the three lowest pattern slots, and the
+generator stops unless they differ and the model reports a 25 x 25 QR
+symbol. The dm_upright symbol is drawn with its solid edges along the
+window axes, which the finder needs to report a Data Matrix (Finder,
+section 10), and its 20 x 20 mapping matrix uses the first corner
+pattern. The generator stops unless the finder model
 reports a 22 x 22 Data Matrix.
 
 The wide frame is a strip of two cell rows across six symbols of
@@ -220,12 +229,13 @@ decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
                Matrix symbol, during which ``res_ready`` falls for 2 us and at
                most four more bytes arrive. Blocks with up to t errors are
                corrected, and blocks with t + 1 and more are flagged and sent
-               unchanged, in both fields. The shear window is captured and
-               its finder results are checked. The dm_blocks symbol is then
-               decoded with ``res_ready`` low for 20 us, during which no byte
-               leaves, and every byte, flag and decoder register is checked
-               after ``res_ready`` rises. Last, dm_upright is captured,
-               checked against the finder model, sampled and decoded.
+               unchanged, in both fields. The shear and ranking windows are
+               captured and their finder results are checked. The dm_blocks
+               symbol is then decoded with ``res_ready`` low for 20 us, during
+               which no byte leaves, and every byte, flag and decoder register
+               is checked after ``res_ready`` rises. Last, dm_upright is
+               captured, checked against the finder model, sampled and
+               decoded.
 ring           A writable register of every node, both magnitude thresholds of
                the locator, the WINDOW clamp of both fields, unused addresses, nodes 0x09 and 0x7F (unanswered and
                counted, then UNANSWERED_COUNT cleared), REQUEST_COUNT. Three
@@ -736,6 +746,20 @@ func_power     1,414.3 us  1.5 s   808
 96.648% of branches, with the same uncovered points as the commit
 before a71578e. The mutant and gate-level checks were not run on the
 new runs.
+
+From e72dabb the decoder run also captures the ranking window, which
+adds 355 us of simulated time (3,238.3 us and 996 checks) and about 1 s
+of CPU time. At that commit ``make mutants`` (two threads, 1,294 s)
+caught 27 of the 30 drawn mutants (90%) and 18 of the 20 in control
+logic (90%). Mutant 2, bit 0 of the constant in ``ahead + 3'd1`` of the
+finder's slot ranking inverted, fails the decoder run on the ranking
+window (RESULT 0x40 against 0x1941). The read RTL unrolls the ranking
+loop, and the drawn adder is the one that counts slot 3 ahead of slot 1,
+so only a window in which a pattern of slot 3 outranks one of slot 1
+can show it. The survivors are 21, 22 and 23 of section 5.4, the QR
+walk's ``row_count`` without its reset (94, proven in section 5.4 as
+93), and 92, ``pixel_valid`` inverted in the input line buffer's
+``late_column``.
 
 5.4  Proofs of the surviving mutants
 ------------------------------------
