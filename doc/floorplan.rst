@@ -704,8 +704,9 @@ and 58 windows of 800 um under 25% on Metal2 to Metal5. The kit's script
 now fills TopMetal1 and TopMetal2 only, and the project's fill lays Metal1
 to Metal5. Each layer takes 2.5 um squares 0.8 um apart, then 1 x 4 um
 bars along its routing direction, then 1 um squares, each 0.45 um from any
-other shape of the layer and 1 um from TRANS. The area is cut into 100 um
-tiles first, so the filler works on small polygons. Memories are kept
+other shape of the layer and 1 um from TRANS. The area is cut into
+stripes of four 100 um tiles, each filled in a process of its own, eight
+at a time, so the filler works on polygons of a stripe at most. Memories are kept
 clear up to Metal4, their top metal. Metal5 takes no bars, which would put
 it over the 60% global maximum. On the GDS of the run of 8ca4931 the kit's
 density deck then found 8 markers in place of 58 (M2Fil.h 7, M3Fil.h 1),

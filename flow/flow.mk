@@ -409,7 +409,7 @@ flow-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).odb
 
 GDS_STAGE      ?= 6_final
 GDS_BUILD      := $(FLOW_BUILD)/gds
-GDS_THREADS    := 4
+GDS_THREADS    := 8
 GDS_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GDS_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -459,7 +459,7 @@ $(FLOW_RESULTS)/$(GDS_STAGE).gds: $(FLOW_STAMPS)/gds_$(GDS_STAGE)
 	    -rd input=$(GDS_WORK)_stream.gds -rd output=$(GDS_WORK)_seal.gds 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_seal.log
 	set -o pipefail; $(GDS_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(GDS_KLAYOUT)/tech/scripts/filler.py -rd no_activ -rd no_metal \
 	    -rd output_file=$(GDS_WORK)_metal.gds $(GDS_WORK)_seal.gds 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_metal.log
-	set -o pipefail; $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_fill.py --gds $(GDS_WORK)_metal.gds \
+	set -o pipefail; $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_fill.py --gds $(GDS_WORK)_metal.gds --threads $(GDS_THREADS) \
 	    --def $(FLOW_RESULTS)/$(GDS_STAGE)_gds.def --top cardston --out $(GDS_WORK)_filled.gds \
 	    --report $(FLOW_REPORTS)/$(GDS_STAGE)_gds_fill.txt 2>&1 | tee $(FLOW_LOGS)/$(GDS_STAGE)_gds_fill.log
 	set -o pipefail; $(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_density.py --gds $(GDS_WORK)_filled.gds --top cardston \

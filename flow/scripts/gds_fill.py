@@ -4,6 +4,7 @@
 
 import argparse
 import collections
+import multiprocessing
 import sys
 import time
 
@@ -15,6 +16,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--threads", type=int, default=1)
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -229,8 +231,9 @@ for instance in top.each_inst():
         memories.insert(instance.bbox())
 fill_limit = inside.sized(-um(seal_space)) - flat(26, 0).sized(um(1.0)) - flat(160, 0)
 
-# The fill area is cut into 100 um tiles, so the filler works on small
-# polygons. They stand 1 nm apart and stay apart when merged.
+# The fill area is cut into 100 um tiles, 1 nm apart. The grid snap below
+# closes those gaps, so the free polygons join across the tiles of a
+# stripe, and only the stripes' edges keep them apart.
 tile_side = um(100.0)
 tiles_grid = db.Region()
 for x in range(die.left, die.right, tile_side):
@@ -254,35 +257,111 @@ def apart(first, second):
     return across ** 2 + along ** 2 >= um(wire_space) ** 2
 
 
-for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Metal3", 30, False),
-                               ("Metal4", 50, True), ("Metal5", 67, False)]:
-    start = time.time()
-    limit = fill_limit if number == 67 else fill_limit - memories.sized(um(wire_space))
+LAYERS = [("Metal1", 8, False), ("Metal2", 10, True), ("Metal3", 30, False), ("Metal4", 50, True),
+          ("Metal5", 67, False)]
+
+
+def layer_limit(number):
+    return fill_limit if number == 67 else fill_limit - memories.sized(um(wire_space))
+
+
+def drawn_near(number, box):
+    """Merged drawn shapes of a layer that touch a box, fill excluded."""
     drawn = db.Region()
     for info in layout.layer_infos():
         if info.layer == number and info.datatype not in (22, 23, 24):
-            drawn.insert(top.begin_shapes_rec(layout.layer(info)))
+            drawn.insert(top.begin_shapes_rec_touching(layout.layer(info), box))
     drawn.merge()
-    rest = limit - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
-        - flat(number, 23) - flat(number, 24)
-    rest = rest & tiles_grid
+    return drawn
+
+
+def blocked(number, box):
+    """Drawn shapes and fill of a layer near a box, with their spacing."""
+    near = box.enlarged(um(5.0), um(5.0))
+    shapes = {}
+    for datatype in (22, 23, 24):
+        shapes[datatype] = db.Region(top.begin_shapes_rec_touching(layer(number, datatype), near))
+        shapes[datatype].merge()
+    return drawn_near(number, near).sized(um(wire_space)) + shapes[22].sized(um(wire_space)) \
+        + shapes[23] + shapes[24]
+
+
+def shape_list(number, vertical):
     # Metal5 has the fewest wires and would pass the 60% global maximum
     # (M5.k) with bars, so it takes squares only.
     shapes = [("square", (2.5, 2.5), 0.8)]
     if number != 67:
         shapes.append(("bar", (1.0, 4.0) if vertical else (4.0, 1.0), wire_space))
     shapes.append(("small", (1.0, 1.0), wire_space))
-    for label, (width, height), space in shapes:
+    return shapes
+
+
+def placements(cell):
+    found = []
+    for parent in cell.each_parent_inst():
+        array = parent.child_inst().cell_inst
+        trans = array.trans
+        found.append((trans.rot, trans.is_mirror(), trans.disp.x, trans.disp.y,
+                       array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+    return found
+
+
+def stripe_fill(task):
+    """Fill one layer inside one stripe of whole 100 um tiles.
+
+    Runs in a forked worker on its own copy of the layout and returns the
+    placements of each fill shape. Each free polygon lies inside one tile
+    and takes its own origin, so a stripe gives the same fill as the whole
+    die would.
+    """
+    name, number, vertical, left, right = task
+    box = db.Box(left, die.bottom, right - 1, die.top)
+    rest = (layer_limit(number) & db.Region(box)) - blocked(number, box)
+    rest = rest & tiles_grid
+    result = []
+    for label, (width, height), space in shape_list(number, vertical):
         # The free region is snapped to the grid as well. Without it the
         # same fill placed 5% fewer Metal2 shapes on run C's GDS, and
         # density missed in two more windows.
         rest = rest.snapped(grid, grid)
+        shape = layout.create_cell(f"{args.top}_{name}_FILL_{label}_work")
+        shape.shapes(layer(number, 22)).insert(db.DBox(space / 2, space / 2, space / 2 + width, space / 2 + height))
+        remaining = db.Region()
+        top.fill_region(rest, shape.cell_index(), db.DBox(0, 0, width + space, height + space).to_itype(layout.dbu),
+                        None, remaining, db.Vector(), None)
+        rest = remaining
+        result.append(placements(shape))
+    return result
+
+
+# Each layer is cut into stripes of whole tiles, filled side by side.
+stripe_tiles = 4
+tasks = []
+for name, number, vertical in LAYERS:
+    for left in range(die.left, die.right, stripe_tiles * tile_side):
+        tasks.append((name, number, vertical, left, min(left + stripe_tiles * tile_side, die.right)))
+start = time.time()
+if args.threads > 1:
+    with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+        filled = pool.map(stripe_fill, tasks, chunksize=1)
+else:
+    filled = [stripe_fill(task) for task in tasks]
+note(f"metal fill of {len(tasks)} stripes with {args.threads} processes, {time.time() - start:.0f} s")
+
+for name, number, vertical in LAYERS:
+    start = time.time()
+    for index, (label, (width, height), space) in enumerate(shape_list(number, vertical)):
         shape = layout.create_cell(f"{args.top}_{name}_FILL_{label}")
         shape.shapes(layer(number, 22)).insert(db.DBox(space / 2, space / 2, space / 2 + width, space / 2 + height))
-        left = db.Region()
-        top.fill_region(rest, shape.cell_index(), db.DBox(0, 0, width + space, height + space).to_itype(layout.dbu),
-                        None, left, db.Vector(), None)
-        rest = left
+        for task, result in zip(tasks, filled):
+            if task[1] != number:
+                continue
+            for rot, mirror, x, y, ax, ay, bx, by, na, nb in result[index]:
+                trans = db.Trans(rot, mirror, x, y)
+                if na == 1 and nb == 1:
+                    top.insert(db.CellInstArray(shape.cell_index(), trans))
+                else:
+                    top.insert(db.CellInstArray(shape.cell_index(), trans, db.Vector(ax, ay), db.Vector(bx, by), na, nb))
         note(f"{shape.name}: {tiles(shape)} shapes, {snap_to_grid(shape)} placements moved onto the grid")
 
     # The arrays take one origin for each free polygon, and the narrow room
@@ -292,7 +371,8 @@ for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Met
     # piece offers its horizontal and vertical slabs instead. The largest
     # slabs are kept first, each 0.45 um from those already kept in its cell.
     if number in channel_layers:
-        room = limit - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
+        drawn = drawn_near(number, die)
+        room = layer_limit(number) - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
             - flat(number, 23) - flat(number, 24)
         room = room.snapped(grid, grid)
         room = room.sized(-um(0.5)).sized(um(0.5)) - cuts
@@ -315,6 +395,7 @@ for name, number, vertical in [("Metal1", 8, False), ("Metal2", 10, True), ("Met
                 channel.shapes(layer(number, 22)).insert(box)
         top.insert(db.CellInstArray(channel.cell_index(), db.Trans()))
         note(f"{channel.name}: {sum(map(len, kept.values()))} shapes of {len(slabs)} slabs")
+    drawn = drawn_near(number, die)
     covered = (drawn + flat(number, 22)).merged().area() / die.area()
     note(f"{name} over the die {100 * covered:.1f}% with fill, {time.time() - start:.0f} s")
 
