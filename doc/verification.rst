@@ -770,10 +770,10 @@ finder's slot ranking inverted, fails the decoder run on the ranking
 window (RESULT 0x40 against 0x1941). The read RTL unrolls the ranking
 loop, and the drawn adder is the one that counts slot 3 ahead of slot 1,
 so only a window in which a pattern of slot 3 outranks one of slot 1
-can show it. The survivors are 21, 22 and 23 of section 5.4, the QR
-walk's ``row_count`` without its reset (94, proven in section 5.4 as
-93), and 92, ``pixel_valid`` inverted in the input line buffer's
-``late_column``.
+can show it. The survivors of that draw are 21, 22 and 23 of section
+5.4, the QR walk's ``row_count`` without its reset (94), and 92,
+``pixel_valid`` inverted in the input line buffer's ``late_column``,
+which the left_edge frame of section 5.5 catches.
 
 5.4  Proofs of the surviving mutants
 ------------------------------------
@@ -781,7 +781,9 @@ walk's ``row_count`` without its reset (94, proven in section 5.4 as
 At a7fa1be, ``make mutants`` (three threads, 1,423 s) caught 27 of the
 30 drawn mutants (90%, one more proved equivalent by the sign-off
 command) and 19 of the 20 in control logic (95%). The survivors are 21,
-22, 23 and 93 of the table above. Each of them is proven unobservable by
+22, 23 and 93 of the table above. Mutant numbers follow each commit's
+draw, and from the finder's six slots on the ``row_count`` survivor is
+94; the tables below give the current numbers. Each of them is proven unobservable by
 a formal equivalence proof at the smallest unit that holds the mutation
 and the outputs that can see it. ``make formal`` runs the proofs with
 SymbiYosys (smtbmc engine, yices) and fails unless every one ends as a
@@ -821,7 +823,7 @@ Survivor  Unit                  Further invariants
 23        ``tile_store_port``   The synchronizer's second stage is high only with its
                                 first, and ``output_parity_x`` is equal while the first
                                 stage is high.
-93        ``codeword_reader``   While ``row_count`` differs, the QR walk is stopped, and
+94        ``codeword_reader``   While ``row_count`` differs, the QR walk is stopped, and
                                 the walk state is IDLE or INIT or the symbol is a Data
                                 Matrix.
 ========  ====================  =========================================================
@@ -863,7 +865,7 @@ Survivor  Unit                  Steps  Time      Result
 21        ``result_port``       8      5 s       proven
 22        ``rs_decoder``        1      1,688 s   proven
 23        ``tile_store_port``   8      16 s      proven
-93        ``codeword_reader``   4      24 s      proven
+94        ``codeword_reader``   4      24 s      proven
 ========  ====================  =====  ========  ======================
 
 Each miter was seen to fail. ``make formal-bad`` puts an observable
@@ -941,7 +943,13 @@ copy of the RTL with that change, run by hand::
     BENCH FAIL pixel_rate: 16 of 463 checks failed
 
 The survivors are 21, 22 and 23 and the QR walk's ``row_count`` without
-its reset, which this draw numbers 94 and section 5.4 numbers 93.
+its reset (94).
+
+With both the left_edge frame and the ranking window, at 68162c6,
+``make mutants`` (three threads, 919 s) caught 27 of the 30 drawn
+mutants (90%) and 19 of the 20 in control logic (95%). The survivors
+are 21, 22, 23 and 94, each proven unobservable in section 5.4, whose
+units' RTL has not changed since the proofs ran.
 
 The figures before and after the left_edge frame are below. At 209ce22
 ``make bench`` (``SIGNOFF_THREADS=2``) passed 17 of 17 items with the

@@ -52,7 +52,7 @@ latest measured figure and the run that made it.
 | Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); other views up to 1,778 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 93 proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at a7fa1be (1,423 s, three threads), `make formal` at 7ced8b7, Cardston-BCR verification, section 5.4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 94 proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at 68162c6 (919 s, three threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
 | Coverage | 90% of lines and branches | 99.01% of lines, 96.84% of branches, with the tile port's bank output registers | `make coverage` at d39e963 |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
