@@ -655,8 +655,10 @@ of 332c1e3.
 The specification limits the static IR drop to 2% per rail at 1.25
 times the power of each of two workloads, which is 1.6% at the
 workload's own power. The functional workload is full-frame location
-with sampling and decoding alongside (bench run ``workload``), the
-shift workload is every group shifting random data (bench run
+with sampling and decoding alongside: bench run ``func_power``, over the
+window in which 1,280-pixel lines stream into the locator while a
+symbol is sampled and another decoded (Cardston-BCR verification,
+section 4), the shift workload is every group shifting random data (bench run
 ``shift_power``), memory BIST is the bench's BIST run and capture a
 burst of capture pulses with all groups together. Each is held to the
 same limit. Power is at the typical corner, with the memories on their
@@ -665,15 +667,17 @@ typical-only model, so every figure below is an estimate.
 ==========  =============  ===========  ===========  ===========  =======  ==========
 Workload    Mode           Power        Drop, VDD    Drop, VSS    Limit    Run
 ==========  =============  ===========  ===========  ===========  =======  ==========
-func        functional     92.5 mW      0.461%       0.303%       1.6%     332c1e3
+func        functional     not run      not run      not run      1.6%     none
 shift       scan shift     68.7 mW      0.307%       0.218%       1.6%     cdbe3cc
 mbist       memory BIST    144.5 mW     0.758%       0.494%       1.6%     cdbe3cc
 capture     scan capture   40.8 mW      0.196%       0.136%       1.6%     cdbe3cc
 ==========  =============  ===========  ===========  ===========  =======  ==========
 
-The func figure is ``signoff run --only power,ir`` on the final
-database of the ``make signoff`` of 332c1e3, whose func variant had been
-ended before its IR item. The others are from the ``make signoff`` of
+No layout has yet been run with the ``func_power`` window. On the final
+database of the ``make signoff`` of 332c1e3, ``signoff run --only
+power,ir`` with the earlier func workload, the whole ``workload`` run
+averaged with its idle time, gave 92.5 mW and a drop of 0.461% on VDD
+and 0.303% on VSS, which understates the functional power. The others are from the ``make signoff`` of
 cdbe3cc, whose layout differs from that of 332c1e3 by the last setup
 step's five buffers, three resized cells and 14 pin swaps (run record of 2026-12-26,
 "make signoff of cdbe3cc and of 332c1e3"). The grid itself is sized for
@@ -683,10 +687,10 @@ power grid, section 5.2).
 8.2  Supply current
 -------------------
 
-No run reports the current of each supply pad. Taken at 1.2 V, the
-func workload's 92.5 mW is 77 mA from VDD, about 13 mA for each of the
-six VDD pads if they share it evenly, and memory BIST's 144.5 mW is
-120 mA, about 20 mA a pad. These are averages derived from the
+No run reports the current of each supply pad. Taken at 1.2 V, memory
+BIST's 144.5 mW is 120 mA from VDD, about 20 mA for each of the six VDD
+pads if they share it evenly. The functional current waits for the
+power of the ``func_power`` window. These are averages derived from the
 estimated power above, not measurements. The IOVDD current of the
 output pads into their board loads has not been measured or estimated,
 and no pending row holds it.

@@ -53,7 +53,7 @@ latest measured figure and the run that made it.
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 94 proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at 68162c6 (919 s, three threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
-| Coverage | 90% of lines and branches | 99.01% of lines, 96.84% of branches, with the tile port's bank output registers | `make coverage` at d39e963 |
+| Coverage | 90% of lines and branches | 98.46% of lines, 95.92% of branches, with the design repairs of runs/2026-12-26-design-repairs.rst | `make coverage` at 1e8df2d (three threads, 85 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains of 1,515 or 1,516 flops flush in 1,580 shifts and unload the capture of 40 ns tester cycles on the final netlist of the make signoff of 332c1e3 (467 s) | `make scan-shift-sim` on that run's database, runs/2026-12-26-make-signoff.rst |
@@ -71,7 +71,7 @@ latest measured figure and the run that made it.
 | Core utilization | 53% at placement | open: 55.9% placed with scan flops, by the floorplan check, which reports it as open (the reformulated decoder inside the outline fixed at RTL freeze); 59.78% routed without filler on the final database of 332c1e3 | floorplan check and `make check-utilization` on that run's databases, runs/2026-12-26-make-signoff.rst |
 | Routing | no router violation, no antenna | 0 router violations on the CUGR guides after 30 minutes; antenna rounds 236, 19, 2 and 2 nets, and one net left after the ECO stage; 0 violations and no antenna net on the flow of 71d8b27 | detailed route at 85c6aa2, runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-routed-revision.rst |
 | Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of cdbe3cc with the Metal2 channel fill of 35ed22f (4,817 s, shift variant); before the channel step M2Fil.h failed in 7 windows of 800 um; 58 markers with the kit's fill at 8ca4931 | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
-| Static IR drop | 1.6% at the workload's power | met, estimates (typical-only memory model): func 0.461% at 92.5 mW on the final database of 332c1e3; shift 0.307% at 68.7 mW, mbist 0.758% at 144.5 mW, capture 0.196% at 40.8 mW on that of cdbe3cc (VDD, the worse rail) | `signoff run --only power,ir` and make signoff, runs/2026-12-26-make-signoff.rst |
+| Static IR drop | 1.6% at the workload's power | func on the `func_power` window (location, sampling and decoding together): not yet run; the earlier func workload, averaged over the whole `workload` run with its idle time, gave 0.461% at 92.5 mW on the final database of 332c1e3 and understates it. Estimates (typical-only memory model): shift 0.307% at 68.7 mW, mbist 0.758% at 144.5 mW, capture 0.196% at 40.8 mW on that of cdbe3cc (VDD, the worse rail) | `signoff run --only power,ir` and make signoff, runs/2026-12-26-make-signoff.rst |
 | LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 332c1e3 (6,251 s) and of cdbe3cc (5,990 s), shift variants; earlier on the GDS of run A of 2026-12-25; no verdict at 8ca4931 (Magic time-out) | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-fanout-reset-eco.rst |
 | Sign-off | SIGNOFF PASS | not signed off: make signoff of 332c1e3, shift variant SIGNOFF FAIL on equiv alone (27 passed, lvs and drc among them; COL's clock gate not proved at the whole run's limit, pending row `cardston:equiv`; record open), func variant ended by the out-of-memory killer at 1,966 s with every item until then passed; make signoff of cdbe3cc, shift variant SIGNOFF FAIL (equiv, an unlisted FIFO crossing and a stale drc pending row, both mended), drc and lvs passed | runs/2026-12-26-make-signoff.rst |
 
