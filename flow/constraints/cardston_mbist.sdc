@@ -155,6 +155,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $core_period -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
+# A scan chain passes from a pixel register through a lockup latch into two
+# ring registers. Only shift mode uses those hops, and at 17.39 ns the
+# pixel and ring clocks have no common period, which leaves the timer no
+# edge pair to check, so the hops are bounded as asynchronous paths.
+set_max_delay $core_period -from [get_clocks pix_clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
+
 # The host drives res_ready without regard to any chip clock, and it enters
 # through a synchronizer. Its bound keeps it within one core period.
 set_max_delay $core_period -from [get_ports res_ready] -ignore_clock_latency
