@@ -56,6 +56,8 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-26-memory-clock-level            2,280 um  ECO        0.122 s   0.000 s   0.074 s   8         0      not read   not read
 2026-12-26-make-signoff, cdbe3cc         2,280 um  GDS        -0.003 s  -0.003 s  0.074 s   8         0      1.821 mm2  59.8%
 2026-12-26-make-signoff, 332c1e3         2,280 um  GDS        0.122 s   0.000 s   0.074 s   8         0      1.821 mm2  59.8%
+2026-12-26-design-repairs, 98657d7       2,280 um  global rt  -0.611    not read  -0.047    7         none   1.676 mm2  57.0%
+2026-12-26-design-repairs, 98657d7       2,280 um  ECO        -0.211 x  -0.226 x  not read  7         0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -110,3 +112,11 @@ on the database of the row above, run by hand at four threads.
 The rows of 2026-12-26-make-signoff are the two whole runs' sign-off
 figures (shift variant); cells and utilization are sign-off's for
 cdbe3cc and the utilization check's for 332c1e3, routed, without filler.
+
+The rows of 2026-12-26-design-repairs are the flow of 98657d7, the
+repaired RTL, at eight threads: global route at the slow corner, the
+core clock's worst (a scan hop from the pixel into the ring clock read
+-1.400 ns before such hops were bounded as asynchronous), and the
+extracted wires of ``5_3_21_eco_antenna`` read with the bound of d521b4d
+(the ECO stage stopped at its setup step). The global route's hold is
+the slow corner's.

@@ -15,29 +15,37 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Routed chip with seal ring and fill](runs/2026-12-26-make-signoff.png)
+![Routed chip with seal ring and fill, make signoff of 332c1e3, before the design repairs](runs/2026-12-26-make-signoff.png)
 
-The design is **not signed off**. The RTL is complete at full size,
-passes its testbench and was revised for a second pass (result clock
-made beside the east pads, reformulated decoder iteration, capture on
-40 ns tester cycles, banded clock distribution), reviewed in
-doc/design_review.rst section 3.
+The design is **not signed off**. The RTL is complete at full size and
+passes its testbench. After the last whole `make signoff` (332c1e3,
+runs/2026-12-26-make-signoff.rst) it was repaired at five faults found
+by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
 
-Two whole `make signoff` runs of the revised RTL reached sign-off on
-2026-12-26 (runs/2026-12-26-make-signoff.rst). The run of 332c1e3, with
-the ECO stage's last setup step, passes slack in both variants (func and
-mbist setup +0.122 ns, hold +0.074 ns), crossings, clocks, electrical,
-drc and every other timing item. Its shift variant fails the equivalence
-check on COL's clock gate, which the whole run leaves unproved and the
-check alone proves (pending row `cardston:equiv`); its func variant was
-ended when the machine ran out of memory. Own checks on its database
-pass, except the clock check's skew (clk 0.687 ns). The run of cdbe3cc
-gave drc and lvs passes on the channel-filled GDS. A memory clock step,
-on main after 332c1e3 and not yet in a whole run, meets skew on every
-clock on a trial (clk 0.561 ns, runs/2026-12-26-memory-clock-level.rst).
-runs/signoff.csv is not yet recorded. Placed utilization is 55.9%,
-which the floorplan check lists as open because the decoder was added
-after the outline was fixed.
+- The input unit takes one pixel FIFO entry every two core cycles,
+  markers included, so lines one blank pixel clock apart no longer
+  overflow the FIFO.
+- The finder clusters confirmed centres in six slots with replacement,
+  and reports QR only when the three leading slots form its triangle.
+- The finder's binarizer keeps light areas light under noise and
+  shading, with the light and dark levels of each row.
+- The sampler's perspective terms cover every view whose far corner
+  lies less than 4 times as deep as its near corner.
+- The sensor bus is timed at the datasheet's 57.5 MHz.
+
+The placement's band step now keeps each memory on its RTL clock group,
+the fix of the equivalence failure of 332c1e3 (pending row
+`cardston:equiv`). No layout of the repaired RTL has reached sign-off.
+A `make signoff` of 98657d7, the repaired RTL, placed, built the tree,
+routed with no violation and ran the ECO stage to its antenna steps, then
+stopped in the ECO setup step (RSZ-0074 on a net whose stored global
+route misses a pin); figures and diagnosis are in the same run record.
+
+Figures in the table below name their run. Those of 332c1e3 and earlier
+runs are of the RTL before the repairs. runs/signoff.csv is not yet
+recorded. Placed utilization is 57.0% on the repaired RTL, which the
+floorplan check lists as open because the decoder and the repairs were
+added after the outline was fixed.
 
 ## Targets and results
 
@@ -51,7 +59,8 @@ latest measured figure and the run that made it.
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); other views up to 1,778 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
-| Pixel interval | at most 2 core cycles | 2 | bench `+test=pixel_rate` |
+| Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, `make bench` at 68162c6; input unit bench runs `limit` and `short` |
+| Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | +0.559 ns at the global route of 98657d7 (placement parasitics, estimate); not yet timed at sign-off | flow of 98657d7, runs/2026-12-26-design-repairs.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 94 proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at 68162c6 (919 s, three threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
 | Coverage | 90% of lines and branches | 98.46% of lines, 95.92% of branches, with the design repairs of runs/2026-12-26-design-repairs.rst | `make coverage` at 1e8df2d (three threads, 85 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
@@ -68,7 +77,7 @@ latest measured figure and the run that made it.
 | Insertion delay, skew, routed, memory clock level | 3.5 ns, 0.6 ns | met on a trial of the ECO stage's memory clock step (not yet in a whole run): clk 2.681 to 3.242 ns, skew 0.561 ns; shift groups 0.412, 0.441, 0.455, 0.544 ns; pix_clk 0.362 ns, ring_clk 0.198 ns, result clock 2.712 ns | `make check-clocks` with sign-off's slow SPEF on `5_3_31_eco_antenna`, runs/2026-12-26-memory-clock-level.rst |
 | Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of 85c6aa2: insertion met on every clock (clk 3.242 ns), skew clk 0.687 ns and shift group 3 0.628 ns, between the memories and a sampler lane; pix_clk, ring_clk, the result clock and shift groups 0 to 2 met; ff6674d read clk 1.270 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-cugr-global-route.rst |
 | Hold buffers | under 8% of cell area | 0.52% (584 delay cells) on the final database of 332c1e3 | `make check-hold-area`, runs/2026-12-26-make-signoff.rst |
-| Core utilization | 53% at placement | open: 55.9% placed with scan flops, by the floorplan check, which reports it as open (the reformulated decoder inside the outline fixed at RTL freeze); 59.78% routed without filler on the final database of 332c1e3 | floorplan check and `make check-utilization` on that run's databases, runs/2026-12-26-make-signoff.rst |
+| Core utilization | 53% at placement | open: 57.0% placed with scan flops on the repaired RTL (flow of 98657d7), which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze; 55.9% placed and 59.78% routed without filler on 332c1e3 | floorplan check on the placed database of 98657d7, runs/2026-12-26-design-repairs.rst; `make check-utilization` on 332c1e3, runs/2026-12-26-make-signoff.rst |
 | Routing | no router violation, no antenna | 0 router violations on the CUGR guides after 30 minutes; antenna rounds 236, 19, 2 and 2 nets, and one net left after the ECO stage; 0 violations and no antenna net on the flow of 71d8b27 | detailed route at 85c6aa2, runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-routed-revision.rst |
 | Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of cdbe3cc with the Metal2 channel fill of 35ed22f (4,817 s, shift variant); before the channel step M2Fil.h failed in 7 windows of 800 um; 58 markers with the kit's fill at 8ca4931 | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
 | Static IR drop | 1.6% at the workload's power | func on the `func_power` window (location, sampling and decoding together): not yet run; the earlier func workload, averaged over the whole `workload` run with its idle time, gave 0.461% at 92.5 mW on the final database of 332c1e3 and understates it. Estimates (typical-only memory model): shift 0.307% at 68.7 mW, mbist 0.758% at 144.5 mW, capture 0.196% at 40.8 mW on that of cdbe3cc (VDD, the worse rail) | `signoff run --only power,ir` and make signoff, runs/2026-12-26-make-signoff.rst |
@@ -87,12 +96,20 @@ typical view only.
 Open items stand in `signoff/pending`, a row each with its figure and
 cause, and nothing is signed off (runs/2026-12-26-make-signoff.rst).
 
-- Equivalence (`cardston:equiv`): the whole run's shift variant leaves
-  COL's clock gate and COL's A_CLK and A_BIST_CLK unproved at its ABC
-  conflict limit of 100; the check alone proves them at 1,000. The RTL
-  clocks COL from group 1, and the placement's band step moves its gate
-  to group 2, because the band cut at x = 1,673.4 um crosses COL. The
-  fix, keeping memory clock gates on their RTL group, is not landed.
+- The repaired RTL has no signed-off layout. Sign-off must run again in
+  every mode on a layout of it, with power and IR on the `func_power`
+  window (runs/2026-12-26-design-repairs.rst).
+- `make signoff` stops in the ECO setup step (`5_3_22_eco_setup`):
+  repair_timing's unbuffer and buffer moves fail with RSZ-0074 on a net
+  of the reader's module_mask cone whose stored global route reaches two
+  of its three pins, and without the stored routes the router crashes
+  at the first pin swap. The step must be mended before a whole run can
+  reach sign-off; module_mask stood at -0.211 ns before it.
+- Equivalence (`cardston:equiv`): the whole runs of 332c1e3 and cdbe3cc
+  left COL's clock gate and clock pins unproved at the whole run's ABC
+  conflict limit of 100, because the band step had moved COL's gate to
+  another shift group than the RTL's. Memories now keep their RTL group;
+  no whole run has judged it yet.
 - Clock skew (`clock_skew`): clk 0.687 ns and shift group 3 0.628 ns in
   the whole run of 332c1e3, from six memory clock pins ahead of every
   register. The memory clock step on main meets every clock on a trial
@@ -102,9 +119,18 @@ cause, and nothing is signed off (runs/2026-12-26-make-signoff.rst).
 - Both whole runs' func variants were ended by the out-of-memory killer
   while other runs shared the 48 GB machine. A variant takes about
   15 GB; run nothing else heavy beside `make signoff`.
-- Placed utilization is 55.9% against 53% +/- 2, which the floorplan
-  check reports as open. The cell count is 2.6 times the plan's
-  estimate, inside the size bar.
+- Placed utilization is 57.0% against 53% +/- 2 on the repaired RTL,
+  which the floorplan check reports as open up to 2.5 points over the
+  band. The outline is fixed by the locked die area, so the core cannot
+  grow. The cell count is 2.6 times the plan's estimate, inside the
+  size bar.
+- The sampler's cycle count of a 57 x 57 symbol at two lanes holds the
+  1,650-cycle limit at the workload symbol (1,641), and reaches 1,778 in
+  the reference model over views with strong tilt near 45 degrees, 9%
+  above the requirement's "about 1,630" (sampler section 4).
+- The finder binarizer starts each row light, so a symbol needs a light
+  margin at the window's left edge, and it needs 20 grey levels between
+  light and dark modules (finder section 10).
 
 Signal layers are held by the project's floorplan check on the routed
 database, which fails on any signal or clock wire above Metal5 (pad cells
