@@ -396,9 +396,9 @@ Corners that do not form a convex quadrilateral, or whose corner weights
 differ by 4 : 1 or more (section 3.3), can give saturated g or h, W
 values at either clamp and positions clamped to the window. The samples
 are then of no use, but every value stays defined and the model
-reproduces it. A zero determinant D gives g and h of magnitude 196,607
-by the rule of section 3.3. Zero counts as positive, so each has the
-sign of its numerator, and four collinear corners give g = h = 196,607.
+reproduces it. A zero determinant D gives g and h of magnitude 196,607,
+each with the sign of its numerator (section 3.3), and four collinear
+corners give g = h = 196,607.
 
 A reset clears every register. A symbol in setup, queued or being
 sampled is lost, and ``grid_fill_done`` is not sent for it. After reset
