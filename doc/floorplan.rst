@@ -861,7 +861,11 @@ unchanged (runs/2026-12-26-eco-setup-last-route.rst). Without an earlier
 question to the global router in the session, repair_timing stopped on
 signal 11 in it at its first pin swap or buffering; the step first asks
 ``grt::have_routes`` and then runs to the end. The cause in the router
-was not traced.
+was not traced. On the flow of 98657d7 the step stops instead with
+RSZ-0074, because the stored global route of one net in the
+``module_mask`` cone reaches two of its three pins, and buffer removal
+and buffering build their trees from the stored routes
+(runs/2026-12-26-design-repairs.rst). That stop is not mended.
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
 The slow corner takes its capacitance 12% above nominal and the fast
