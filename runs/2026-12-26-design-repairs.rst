@@ -177,7 +177,14 @@ Density markers             AFil.g, GFil.g  AFil.g, GFil.g
 ==========================  ==============  ==============
 
 Both outputs gave the same two markers, because that database has no
-filler cells yet. The fill differs near the stripe edges, so the shape
+filler cells yet. A worker then kept its own fill of one stripe in its
+copy of the layout, where the next stripe of the same layer counted it
+as drawn metal, so eight processes placed one Metal5 row 0.155 um away
+from four. Each worker now deletes its fill cells after a stripe
+(a commit after e3f58ed), and the outputs at four and eight processes
+are equal on every fill layer (XOR of the flattened fill empty); eight
+processes took 86 s for the metal fill and about 12 minutes in all,
+beside another fill run. The fill differs near the stripe edges, so the shape
 counts differ by up to 8% on a layer. Neither GDS went through
 sign-off's drc. The four-process run shared the machine with a flow.
 

@@ -261,8 +261,8 @@ LAYERS = [("Metal1", 8, False), ("Metal2", 10, True), ("Metal3", 30, False), ("M
           ("Metal5", 67, False)]
 
 
-def layer_limit(number):
-    return fill_limit if number == 67 else fill_limit - memories.sized(um(wire_space))
+limits = {number: fill_limit if number == 67 else fill_limit - memories.sized(um(wire_space))
+          for _, number, _ in LAYERS}
 
 
 def drawn_near(number, box):
@@ -310,15 +310,16 @@ def stripe_fill(task):
     """Fill one layer inside one stripe of whole 100 um tiles.
 
     Runs in a forked worker on its own copy of the layout and returns the
-    placements of each fill shape. Each free polygon lies inside one tile
-    and takes its own origin, so a stripe gives the same fill as the whole
-    die would.
+    placements of each fill shape. Each free polygon takes its own origin
+    and ends at the stripe's edges, so the fill does not depend on which
+    worker fills a stripe or on how many workers there are.
     """
     name, number, vertical, left, right = task
     box = db.Box(left, die.bottom, right - 1, die.top)
-    rest = (layer_limit(number) & db.Region(box)) - blocked(number, box)
+    rest = (limits[number] & db.Region(box)) - blocked(number, box)
     rest = rest & tiles_grid
     result = []
+    work_cells = []
     for label, (width, height), space in shape_list(number, vertical):
         # The free region is snapped to the grid as well. Without it the
         # same fill placed 5% fewer Metal2 shapes on run C's GDS, and
@@ -331,6 +332,12 @@ def stripe_fill(task):
                         None, remaining, db.Vector(), None)
         rest = remaining
         result.append(placements(shape))
+        work_cells.append(shape)
+
+    # A worker fills several stripes in turn, and its own fill would count
+    # as drawn metal in the next stripe of the layer.
+    for cell in work_cells:
+        layout.delete_cell(cell.cell_index())
     return result
 
 
@@ -370,9 +377,9 @@ for name, number, vertical in LAYERS:
     # 1 um across a corner, which M2Fil.a1 measures as Euclidian, so every
     # piece offers its horizontal and vertical slabs instead. The largest
     # slabs are kept first, each 0.45 um from those already kept in its cell.
+    drawn = drawn_near(number, die)
     if number in channel_layers:
-        drawn = drawn_near(number, die)
-        room = layer_limit(number) - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
+        room = limits[number] - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
             - flat(number, 23) - flat(number, 24)
         room = room.snapped(grid, grid)
         room = room.sized(-um(0.5)).sized(um(0.5)) - cuts
@@ -395,7 +402,6 @@ for name, number, vertical in LAYERS:
                 channel.shapes(layer(number, 22)).insert(box)
         top.insert(db.CellInstArray(channel.cell_index(), db.Trans()))
         note(f"{channel.name}: {sum(map(len, kept.values()))} shapes of {len(slabs)} slabs")
-    drawn = drawn_near(number, die)
     covered = (drawn + flat(number, 22)).merged().area() / die.area()
     note(f"{name} over the die {100 * covered:.1f}% with fill, {time.time() - start:.0f} s")
 
