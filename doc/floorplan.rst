@@ -861,11 +861,20 @@ unchanged (runs/2026-12-26-eco-setup-last-route.rst). Without an earlier
 question to the global router in the session, repair_timing stopped on
 signal 11 in it at its first pin swap or buffering; the step first asks
 ``grt::have_routes`` and then runs to the end. The cause in the router
-was not traced. On the flow of 98657d7 the step stops instead with
-RSZ-0074, because the stored global route of one net in the
-``module_mask`` cone reaches two of its three pins, and buffer removal
-and buffering build their trees from the stored routes
-(runs/2026-12-26-design-repairs.rst). That stop is not mended.
+was not traced. On the flow of 98657d7 it stopped instead with
+RSZ-0074: the stored global route of one net in the ``module_mask`` cone
+reached two of its three pins (runs/2026-12-26-design-repairs.rst).
+repair_timing's command sets the parasitics source to detailed routing
+on a routed block, and the resizer then builds its buffer trees from the
+stored global routes. It stopped the same way with the guides of a new
+global route of every net read in, and with an incremental global route
+started before the repair. The step therefore calls the resizer's
+``repair_setup`` with placement as the source, so that changed nets and
+buffer trees are estimated on Steiner trees and every other net keeps
+its extracted wires. With a margin of 0.3 ns and 200 passes it took
+``module_mask`` from -0.211 ns to +0.078 ns on that flow's ``5_3_21``
+database (96 cells sized up, 46 buffers, 35 pin swaps); a margin of
+0.1 ns and 20 passes ended at -0.039 ns.
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
 The slow corner takes its capacitance 12% above nominal and the fast
