@@ -828,9 +828,13 @@ Step                        Mode, corner     Work
 ``5_3_19``                  none             a buf_4 26 um out from each memory pin
                                              still over its antenna ratio
 ``5_3_20``, ``5_3_21``      none             route and antenna rounds again
-``5_3_22_eco_setup``        func, slow       setup repair by buffer removal, sizing,
-                                             pin swaps and buffering, hold and delay
-                                             cells kept
+``5_3_22_eco_setup``        func, slow       a buf_1 ahead of the clock pin of each
+                                             register near a setup miss (useful
+                                             skew), then setup repair by buffer
+                                             removal, sizing, pin swaps, buffering
+                                             and cloning, hold and delay cells
+                                             kept, and chained new buffers taken
+                                             out
 ``5_3_23``, ``5_3_24``      none             route and antenna rounds again
 ``5_3_25_eco_clock_``       func, slow,      a buffer level beside each memory clock
 ``memories``                nominal delays   pin ahead of the registers' window
@@ -871,10 +875,25 @@ global route of every net read in, and with an incremental global route
 started before the repair. The step therefore calls the resizer's
 ``repair_setup`` with placement as the source, so that changed nets and
 buffer trees are estimated on Steiner trees and every other net keeps
-its extracted wires. With a margin of 0.3 ns and 200 passes it took
-``module_mask`` from -0.211 ns to +0.078 ns on that flow's ``5_3_21``
-database (96 cells sized up, 46 buffers, 35 pin swaps); a margin of
-0.1 ns and 20 passes ended at -0.039 ns.
+its extracted wires (runs/2026-12-27-eco-setup.rst).
+
+Those estimates were optimistic on that flow's ``5_3_21`` database. With
+a margin of 0.3 ns and 200 passes the repair read +0.078 ns on
+``module_mask`` (-0.211 ns before), and the extracted route of its nets
+read -0.158 ns. The buffer move had strung twelve buf_1 side by side on
+one branch of the cone, 1.1 ns of delay in the path that then bound.
+Each new buffer of the repair that is the only load of another new
+buffer within 20 um is now taken out after the repair, and the same
+repair then read +0.038 ns on the extracted route. The cone also starts
+late: anchor_row is launched at 3.06 ns and module_mask captured at
+2.73 ns (late and early clock), while the paths that the end registers
+launch have 5 ns of slack and those that they capture 2 ns of hold
+slack. Before the repair, each clk register with setup slack under
+0.1 ns, at least 1 ns of setup slack on its own paths and 1 ns of hold
+slack on its inputs gets up to three buf_1 levels ahead of its clock
+pin, about 0.1 ns each, until its slack reaches 0.1 ns, as long as it
+stays 0.1 ns below the latest clk sink, so that the clock check's skew
+is unchanged.
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
 The slow corner takes its capacitance 12% above nominal and the fast
