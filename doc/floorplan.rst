@@ -836,11 +836,13 @@ Step                        Mode, corner     Work
                                              kept, and chained new buffers taken
                                              out
 ``5_3_23``, ``5_3_24``      none             route and antenna rounds again
+``5_3_24_1`` to             func, slow       ``5_3_22`` to ``5_3_24`` again, on the
+``5_3_24_3``                                 extracted wires of ``5_3_24``
 ``5_3_25_eco_clock_``       func, slow,      a buffer level beside each memory clock
 ``memories``                nominal delays   pin ahead of the registers' window
 ``5_3_26`` to ``5_3_29``    func and mbist   hold repair as in ``5_3_10`` to
-                            fast, shift and  ``5_3_13``, on the wires of ``5_3_24``
-                            capture
+                            fast, shift and  ``5_3_13``, on the wires of
+                            capture          ``5_3_24_3``
 ``5_3_30``, ``5_3_31``      none             route and antenna rounds again
 ``5_3_eco``                 func, each       extraction and the check of section 9.2
 ==========================  ===============  ==========================================
@@ -893,7 +895,9 @@ slack. Before the repair, each clk register with setup slack under
 slack on its inputs gets up to three buf_1 levels ahead of its clock
 pin, about 0.1 ns each, until its slack reaches 0.1 ns, as long as it
 stays 0.1 ns below the latest clk sink, so that the clock check's skew
-is unchanged.
+is unchanged. On the flow of f74276d the repair read +0.137 ns and the
+extracted route -0.003 ns, so the three steps run a second time on the
+extracted wires of that route (``5_3_24_1`` to ``5_3_24_3``).
 
 Extraction uses the platform's OpenRCX pattern rules, which are nominal.
 The slow corner takes its capacitance 12% above nominal and the fast

@@ -246,14 +246,22 @@ $(eval $(call eco_step,5_3_20_eco_reroute,5_3_21_eco_antenna,eco_antenna))
 # Setup is repaired once more on the extracted wires of the last route,
 # with buffer removal and buffering besides sizing, and the changed nets
 # are routed and checked for antennas again.
-$(eval $(call eco_step,5_3_21_eco_antenna,5_3_22_eco_setup,eco_setup,$(call eco_spefs,5_3_21_eco_antenna)))
+$(eval $(call eco_step,5_3_21_eco_antenna,5_3_22_eco_setup,eco_setup,$(FLOW_SCRIPTS)/clock_latency.tcl $(call eco_spefs,5_3_21_eco_antenna)))
 $(eval $(call eco_step,5_3_22_eco_setup,5_3_23_eco_reroute,eco))
 $(eval $(call eco_step,5_3_23_eco_reroute,5_3_24_eco_antenna,eco_antenna))
+
+# The repair estimates the nets that it changes, and on the flow of
+# f74276d the route of them read 0.14 ns below the estimate, with
+# module_mask at -0.003 ns. A second round on the extracted wires of
+# that route repairs what the estimate missed.
+$(eval $(call eco_step,5_3_24_eco_antenna,5_3_24_1_eco_setup,eco_setup,$(FLOW_SCRIPTS)/clock_latency.tcl $(call eco_spefs,5_3_24_eco_antenna)))
+$(eval $(call eco_step,5_3_24_1_eco_setup,5_3_24_2_eco_reroute,eco))
+$(eval $(call eco_step,5_3_24_2_eco_reroute,5_3_24_3_eco_antenna,eco_antenna))
 
 # Memory clock pins ahead of the registers' window get one more buffer
 # level beside them, and hold is repaired again where that delays a
 # memory's inputs' capture, on the wires of the last route.
-$(eval $(call eco_step,5_3_24_eco_antenna,5_3_25_eco_clock_memories,eco_clock_memories,$(FLOW_SCRIPTS)/clock_latency.tcl $(call eco_spefs,5_3_24_eco_antenna)))
+$(eval $(call eco_step,5_3_24_3_eco_antenna,5_3_25_eco_clock_memories,eco_clock_memories,$(FLOW_SCRIPTS)/clock_latency.tcl $(call eco_spefs,5_3_24_3_eco_antenna)))
 
 ECO_CLOCK_HOLD_STEPS := func:fast:5_3_25_eco_clock_memories:5_3_26_eco_func_fast \
                         mbist:fast:5_3_26_eco_func_fast:5_3_27_eco_mbist_fast \
@@ -262,7 +270,7 @@ ECO_CLOCK_HOLD_STEPS := func:fast:5_3_25_eco_clock_memories:5_3_26_eco_func_fast
                         capture:fast:5_3_28_eco_shift:5_3_29_eco_capture_fast \
                         capture:slow:5_3_29_eco_capture_fast:5_3_29_eco_capture
 
-$(call hold_steps,$(ECO_CLOCK_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_3_24_eco_antenna),5_3_24_eco_antenna)
+$(call hold_steps,$(ECO_CLOCK_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,5_3_24_3_eco_antenna),5_3_24_3_eco_antenna)
 
 $(eval $(call eco_step,5_3_29_eco_capture,5_3_30_eco_reroute,eco))
 $(eval $(call eco_step,5_3_30_eco_reroute,5_3_31_eco_antenna,eco_antenna))
