@@ -435,8 +435,10 @@ chain's ``scan_out`` pad goes last, so each chain ends beside its own pad
 and the output path in capture mode is one short wire into the pad. A
 lockup latch (``sg13g2_dllrq_1``, reset tied high, clocked by the
 launching flop's clock) stands wherever a chain passes from one clock
-tree to another. A chain never ends on a synchronizer's first stage, and
-no chain holds a falling-edge flop, since every test-mode clock reaches
+tree to another. A chain never ends on a synchronizer's first stage, nor
+does a tree's part of it ahead of a lockup latch, whose data input would
+be a second load of that stage; the stitch stops with an error if it
+would put one there. No chain holds a falling-edge flop, since every test-mode clock reaches
 its registers without inversion. The order is written to
 ``cardston.chains`` beside the netlist. The chains of the placement of
 the revised RTL at b8bd951 are below. Each ends on a decoder register,

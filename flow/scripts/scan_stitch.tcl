@@ -131,6 +131,23 @@ proc end_beside {sinks pad} {
     return [concat [lreplace $sinks $best $best] [list [lindex $sinks $best]]]
 }
 
+# A tree's part of a chain is followed by a lockup latch, whose data input
+# the crossing check counts as a second load. A synchronizer's first stage
+# must feed its second stage alone, so it cannot end a part either: the
+# last sink that is not a first stage moves to the end.
+proc end_off_first_stage {sinks} {
+    set last [lindex $sinks end]
+    if {![string match *u_stage_1 [[lindex $last 0] getName]]} {
+        return $sinks
+    }
+    for {set index [expr {[llength $sinks] - 2}]} {$index >= 0} {incr index -1} {
+        if {![string match *u_stage_1 [[lindex [lindex $sinks $index] 0] getName]]} {
+            return [concat [lreplace $sinks $index $index] [list [lindex $sinks $index]]]
+        }
+    }
+    error "scan_stitch: a tree's part holds only synchronizer first stages"
+}
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
@@ -188,7 +205,7 @@ for {set group 0} {$group < 4} {incr group} {
     }
     set leading {}
     foreach tree [lsort -unique [lmap sink $muxed {lindex $sink 1}]] {
-        lappend leading {*}[serpentine [lsearch -all -inline -index 1 -exact $muxed $tree] $band]
+        lappend leading {*}[end_off_first_stage [serpentine [lsearch -all -inline -index 1 -exact $muxed $tree] $band]]
     }
     set core [lsort -integer -index 3 $core]
     set parts [list \
@@ -225,6 +242,9 @@ for {set group 0} {$group < 4} {incr group} {
                 # holds the launched bit through the launching clock's high
                 # phase.
                 if {$previous_edge eq "rise" && ($previous_tree ne $tree || $edge eq "fall")} {
+                    if {[string match *u_stage_1 [$previous_inst getName]]} {
+                        error "scan_stitch: chain $chain puts a lockup latch after [$previous_inst getName]"
+                    }
                     set latch_name "u_lockup_$lockups"
                     set latch [odb::dbInst_create $block $lockup $latch_name]
                     $latch setLocation $x $y
