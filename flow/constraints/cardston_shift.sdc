@@ -130,6 +130,20 @@ set ring_inputs [get_ports {ring_en ring_din}]
 set_input_delay -clock clk -max $tester_budget $ring_inputs
 set_input_delay -clock clk -min 0.0 $ring_inputs
 
+# A false path with its proof. The ring registers are sg13g2_sdfrbpq
+# cells, whose Liberty function is next_state = (SCE*SCD)+(!SCE*D), and
+# their SCE is driven from the scan_en pad through buffers and delay
+# cells only (366 of 366 traced on the final database of the make signoff
+# of 98b96e1), held at 1 above for the whole shift. So in this
+# mode no ring input reaches their state through D; the timer still
+# checks setup at D, since the cell's checks carry no condition on SCE.
+# Capture mode times these paths with scan_en at 0. The hold check stays.
+# The make signoff of 98b96e1 read -0.964 ns on ring_en to
+# response_shift[43]/D here, through the delay cells that hold repair put
+# on ring_en.
+set_false_path -setup -from $ring_inputs \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" u_core.u_ring.*] -filter "lib_pin_name == D"]
+
 set_output_delay -clock shift_g1 -max $group_budget [get_ports ring_dout]
 set_output_delay -clock shift_g1 -min 0.0 [get_ports ring_dout]
 
