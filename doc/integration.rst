@@ -667,70 +667,68 @@ typical-only model, so every figure below is an estimate.
 ==========  =============  ===========  ===========  ===========  =======  ==========
 Workload    Mode           Power        Drop, VDD    Drop, VSS    Limit    Run
 ==========  =============  ===========  ===========  ===========  =======  ==========
-func        functional     not run      not run      not run      1.6%     none
-shift       scan shift     68.7 mW      0.307%       0.218%       1.6%     cdbe3cc
-mbist       memory BIST    144.5 mW     0.758%       0.494%       1.6%     cdbe3cc
-capture     scan capture   40.8 mW      0.196%       0.136%       1.6%     cdbe3cc
+func        functional     150.0 mW     0.78%        0.53%        1.6%     98b96e1
+shift       scan shift     70.4 mW      0.32%        0.22%        1.6%     98b96e1
+mbist       memory BIST    146.9 mW     0.77%        0.50%        1.6%     98b96e1
+capture     scan capture   35.6 mW      0.17%        0.11%        1.6%     98b96e1
 ==========  =============  ===========  ===========  ===========  =======  ==========
 
-No layout has yet been run with the ``func_power`` window. On the final
-database of the ``make signoff`` of 332c1e3, ``signoff run --only
-power,ir`` with the earlier func workload, the whole ``workload`` run
-averaged with its idle time, gave 92.5 mW and a drop of 0.461% on VDD
-and 0.303% on VSS, which understates the functional power. The others are from the ``make signoff`` of
-cdbe3cc, whose layout differs from that of 332c1e3 by the last setup
-step's five buffers, three resized cells and 14 pin swaps (run record of 2026-12-26,
-"make signoff of cdbe3cc and of 332c1e3"). The grid itself is sized for
-up to 390 mW of core power by the core ring (Floorplan, pad ring and
-power grid, section 5.2).
+Every figure is from the ``make signoff`` of 98b96e1, the first whole
+run of the repaired RTL (run record of 2026-12-27, "ECO setup step:
+placement estimates, useful skew"): the func workload over the
+``func_power`` window, the others over theirs. On the final database of
+the ``make signoff`` of 332c1e3, before the repairs, the earlier func
+workload (the whole ``workload`` run averaged with its idle time) gave
+92.5 mW and 0.461% on VDD, which understated the functional power.
+The grid itself is sized for up to
+390 mW of core power by the core ring (Floorplan, pad ring and power
+grid, section 5.2).
 
 8.2  Supply current
 -------------------
 
-No run reports the current of each supply pad. Taken at 1.2 V, memory
-BIST's 144.5 mW is 120 mA from VDD, about 20 mA for each of the six VDD
-pads if they share it evenly. The functional current waits for the
-power of the ``func_power`` window. These are averages derived from the
-estimated power above, not measurements. The IOVDD current of the
+No run reports the current of each supply pad. Taken at 1.2 V, the
+functional 150.0 mW is 125 mA from VDD and memory BIST's 146.9 mW is
+122 mA, about 21 and 20 mA for each of the six VDD pads if they share
+it evenly. These are averages derived from the estimated power above,
+not measurements. The IOVDD current of the
 output pads into their board loads has not been measured or estimated,
 and no pending row holds it.
 
 9  Sign-off state
 =================
 
-The design is not signed off. The ``make signoff`` runs of cdbe3cc and
-of 332c1e3 reached sign-off; the shift variant of each ended SIGNOFF
-FAIL, and the func variant of each was ended by the machine running out
-of memory (run record of 2026-12-26, "make signoff of cdbe3cc and of
-332c1e3"). Each open item stands as a row of the pending list of the
-sign-off configuration. The items that bear on integration are below.
+The design is not signed off. The ``make signoff`` of 98b96e1, the
+first whole run of the repaired RTL, ended SIGNOFF FAIL in both variants
+on crossings, slack and a stale pending row of equiv (run record of
+2026-12-27, "ECO setup step: placement estimates, useful skew"). Each
+open item stands as a row of the pending list of the sign-off
+configuration. The items that bear on integration are below.
 
 =====================  ====================  ===================================  =======================
 Item                   Limit                 Latest figure                        Pending row
 =====================  ====================  ===================================  =======================
-setup, hold, ports     no negative slack in  met in the whole run of 332c1e3:     none
-                       any mode              func and mbist setup +0.122 ns,
-                                             shift +0.419 ns, capture +4.187 ns,
-                                             hold +0.074 ns
-clock insertion        3.5 ns                met, ``clk`` 3.242 ns                none
-clock skew             0.6 ns                ``clk`` 0.687 ns, shift group 3      ``clock_skew``
-                                             0.628 ns (332c1e3); 0.561 and
-                                             0.544 ns on a trial of the memory
-                                             clock step
-equivalence            layout equals RTL     COL's clock gate and clock pins      ``cardston:equiv``
-                                             not proved in the whole run's shift
-                                             variant; proved by the check alone
-DRC, LVS               kit rules, clean      drc and lvs pass (332c1e3, cdbe3cc)  none
+setup, hold, ports     no negative slack in  func and mbist setup +0.329 ns,      ``cardston:slack``
+                       any mode              capture +3.985 ns, hold +0.057 ns;
+                                             shift setup -0.964 ns on three
+                                             ``ring_en`` paths into D pins that
+                                             scan_en deselects, cut in the
+                                             shift constraints since (98b96e1)
+sensor bus             7.5 ns at 57.5 MHz    +0.531 ns (98b96e1)                  none
+clock insertion        3.5 ns                ``clk`` 3.535 ns (98b96e1)           ``insertion_delay``
+clock skew             0.6 ns                ``clk`` 0.910 ns, shift groups       ``clock_skew``
+                                             0.600 to 0.738 ns (98b96e1)
+reset crossings        two-stage             the write reset's first stage fed    ``cardston:crossings``
+                       synchronizers         a lockup latch in the scan chain;
+                                             the stitch is mended since
+                                             (98b96e1)
+equivalence            layout equals RTL     six items proved (98b96e1)           none
+DRC, LVS               kit rules, clean      drc and lvs pass (98b96e1)           none
 =====================  ====================  ===================================  =======================
-
-The memory clock step that meets skew on the trial is on main after
-332c1e3 and has not been through a whole run.
 
 The items below are open without a pending row.
 
-* Power and IR drop in memory BIST and capture are measured on the
-  layout of cdbe3cc (section 8.1), and the IOVDD current has not been
-  measured.
+* The IOVDD current has not been measured.
 * The specification names no supply sequence and no board driver.
 
 10  Runs cited
@@ -742,6 +740,9 @@ named by its title and commit.
 =========================================================  =========  =============================================
 Run record                                                 Commit     Figures used
 =========================================================  =========  =============================================
+2026-12-27 ECO setup step: placement estimates, useful     98b96e1    slack, sensor bus, insertion and skew,
+skew                                                                  crossings, equivalence, func and shift power
+                                                                      and IR drop, drc, lvs
 2026-12-26 ``make signoff`` of cdbe3cc and of 332c1e3      332c1e3,   slack, insertion and skew (extracted by
                                                            cdbe3cc    sign-off, slow corner), chains, scan shift
                                                                       simulation, power, IR drop, drc, lvs

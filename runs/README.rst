@@ -58,6 +58,8 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-26-make-signoff, 332c1e3         2,280 um  GDS        0.122 s   0.000 s   0.074 s   8         0      1.821 mm2  59.8%
 2026-12-26-design-repairs, 98657d7       2,280 um  global rt  -0.611    not read  -0.047    7         none   1.676 mm2  57.0%
 2026-12-26-design-repairs, 98657d7       2,280 um  ECO        -0.211 x  -0.226 x  not read  7         0      not read   not read
+2026-12-27-eco-setup, trial H            2,280 um  ECO        0.125 x   0.000 x   not read  7         0      not read   not read
+2026-12-27-eco-setup, 98b96e1            2,280 um  GDS        0.329 s   0.000 s   0.057 s   11        0      1.889 mm2  61.1%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -120,3 +122,11 @@ core clock's worst (a scan hop from the pixel into the ring clock read
 extracted wires of ``5_3_21_eco_antenna`` read with the bound of d521b4d
 (the ECO stage stopped at its setup step). The global route's hold is
 the slow corner's.
+
+The rows of 2026-12-27-eco-setup are trial H of the mended ECO setup
+step on a copy of ``5_3_21_eco_antenna`` of the flow of 98657d7 (the
+extracted wires of ``5_3_24_eco_antenna`` after it, func setup at the
+slow corner), and the make signoff of 98b96e1: sign-off's func setup
+and fast-corner hold (shift setup read -0.964 ns there), CUGR's wire
+overflow, sign-off's cell area, and the utilization check's routed
+figure without filler on the final database.

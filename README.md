@@ -15,11 +15,11 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Routed chip with seal ring and fill, make signoff of 332c1e3, before the design repairs](runs/2026-12-26-make-signoff.png)
+![Routed chip with seal ring and fill, make signoff of 98b96e1, the repaired RTL](runs/2026-12-27-make-signoff.png)
 
 The design is **not signed off**. The RTL is complete at full size and
-passes its testbench. After the last whole `make signoff` (332c1e3,
-runs/2026-12-26-make-signoff.rst) it was repaired at five faults found
+passes its testbench. After the whole `make signoff` of 332c1e3
+(runs/2026-12-26-make-signoff.rst) it was repaired at five faults found
 by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
 
 - The input unit takes one pixel FIFO entry every two core cycles,
@@ -33,19 +33,31 @@ by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
   lies less than 4 times as deep as its near corner.
 - The sensor bus is timed at the datasheet's 57.5 MHz.
 
-The placement's band step now keeps each memory on its RTL clock group,
-the fix of the equivalence failure of 332c1e3 (pending row
-`cardston:equiv`). No layout of the repaired RTL has reached sign-off.
-A `make signoff` of 98657d7, the repaired RTL, placed, built the tree,
-routed with no violation and ran the ECO stage to its antenna steps, then
-stopped in the ECO setup step (RSZ-0074 on a net whose stored global
-route misses a pin); figures and diagnosis are in the same run record.
+The `make signoff` of 98b96e1 is the first whole run of the repaired
+RTL (runs/2026-12-27-eco-setup.rst), from an empty build folder of a
+clean clone. Its ECO setup step now repairs on placement estimates,
+delays the clock of the registers at the end of the reader's long
+`module_mask` cone (useful skew), takes out chains of new buffers and
+runs twice. It ended SIGNOFF FAIL on three checks:
+
+- crossings: the scan stitch put a lockup latch after a synchronizer's
+  first stage; the stitch is mended in afd65bf, which takes a new
+  placement;
+- slack: shift setup -0.964 ns on `ring_en` paths into ring register D
+  pins, which scan_en deselects for the whole shift; the shift
+  constraints of 5fdb974 cut them with that proof;
+- equiv: its six items were proved, and the check failed only on the
+  stale pending row `cardston:equiv`, now removed.
+
+Func and mbist setup, hold, the sensor and result buses, drc, power and
+IR on the `func_power` window, 47 of 47 clock items and LVS (28 of 28)
+passed there. The project's clock check reads a clk skew of 0.910 ns and
+an insertion delay of 3.535 ns, both over their limits. The next whole
+run, from placement, is the first to carry afd65bf and 5fdb974.
 
 Figures in the table below name their run. Those of 332c1e3 and earlier
 runs are of the RTL before the repairs. runs/signoff.csv is not yet
-recorded. Placed utilization is 57.0% on the repaired RTL, which the
-floorplan check lists as open because the decoder and the repairs were
-added after the outline was fixed.
+recorded.
 
 ## Targets and results
 
@@ -54,35 +66,36 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | met in the whole make signoff of 332c1e3: func and mbist setup +0.122 ns (`module_mask`), shift +0.419 ns, capture +4.187 ns, every hold, recovery and removal check met (hold +0.074 ns), slack 78 of 78 items in both variants; cdbe3cc read -0.003 ns on one endpoint; -4.24 ns at 8ca4931 | runs/2026-12-26-make-signoff.rst; runs/2026-12-26-eco-setup-last-route.rst; runs/2026-12-24-single-commit-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | not met in the make signoff of 98b96e1, the repaired RTL: func and mbist setup +0.329 ns (`tile3_collar.some_zero[11]`; `module_mask` +0.352 ns), capture +3.985 ns, hold +0.057 ns, but shift setup -0.964 ns on three `ring_en` paths into ring register D pins, which scan_en deselects in shift mode; the shift constraints of 5fdb974 cut those paths with that proof (+1.575 ns read by hand on that run's database, not a sign-off run); met in the make signoff of 332c1e3 before the repairs (func +0.122 ns, shift +0.419 ns) | runs/2026-12-27-eco-setup.rst; runs/2026-12-26-make-signoff.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); other views up to 1,778 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, `make bench` at 68162c6; input unit bench runs `limit` and `short` |
-| Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | +0.559 ns at the global route of 98657d7 (placement parasitics, estimate); not yet timed at sign-off | flow of 98657d7, runs/2026-12-26-design-repairs.rst |
+| Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.531 ns at sign-off's slow corner (`data_q[7]`), make signoff of 98b96e1 | runs/2026-12-27-eco-setup.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 94 proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at 68162c6 (919 s, three threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
 | Coverage | 90% of lines and branches | 98.46% of lines, 95.92% of branches, with the design repairs of runs/2026-12-26-design-repairs.rst | `make coverage` at 1e8df2d (three threads, 85 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains of 1,515 or 1,516 flops flush in 1,580 shifts and unload the capture of 40 ns tester cycles on the final netlist of the make signoff of 332c1e3 (467 s) | `make scan-shift-sim` on that run's database, runs/2026-12-26-make-signoff.rst |
-| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners on the flow of 85c6aa2 with the memory pin buffer step: setup -0.329 ns on the extracted route to -0.223 ns, hold +0.095 ns (slow), +0.051 ns (fast); without that step one antenna net (GRID0 `A_DIN[34]`, ratio 446) failed it | `make flow-eco`, runs/2026-12-25-cugr-global-route.rst |
+| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of 98b96e1: setup +0.106 ns and hold +0.109 ns at the slow corner, hold +0.025 ns at the fast corner, on the flow's extraction; the setup step uses placement estimates, useful skew, chain removal and a second round (runs/2026-12-27-eco-setup.rst) | `make flow-eco` in that run |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 332c1e3 (424 memory-fed data flops listed) | `make reset-x-sim` on that run's database, runs/2026-12-26-make-signoff.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
+| Insertion delay, skew, routed, make signoff of 98b96e1 | 3.5 ns, 0.6 ns | not met on the repaired RTL: clk 2.624 to 3.535 ns, skew 0.910 ns and insertion 3.535 ns, both at sampler registers; shift groups 0.738, 0.600, 0.669, 0.702 ns; pix_clk 0.452 ns, ring_clk 0.235 ns and the result clock met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-eco-setup.rst |
 | Insertion delay, skew, routed, make signoff of 332c1e3 | 3.5 ns, 0.6 ns | not met: insertion met on every clock (clk 3.242 ns, result clock 2.712 ns), skew clk 0.687 ns and shift group 3 0.628 ns, the other clocks and groups met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-26-make-signoff.rst |
 | Insertion delay, skew, routed, memory clock level | 3.5 ns, 0.6 ns | met on a trial of the ECO stage's memory clock step (not yet in a whole run): clk 2.681 to 3.242 ns, skew 0.561 ns; shift groups 0.412, 0.441, 0.455, 0.544 ns; pix_clk 0.362 ns, ring_clk 0.198 ns, result clock 2.712 ns | `make check-clocks` with sign-off's slow SPEF on `5_3_31_eco_antenna`, runs/2026-12-26-memory-clock-level.rst |
 | Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of 85c6aa2: insertion met on every clock (clk 3.242 ns), skew clk 0.687 ns and shift group 3 0.628 ns, between the memories and a sampler lane; pix_clk, ring_clk, the result clock and shift groups 0 to 2 met; ff6674d read clk 1.270 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-cugr-global-route.rst |
-| Hold buffers | under 8% of cell area | 0.52% (584 delay cells) on the final database of 332c1e3 | `make check-hold-area`, runs/2026-12-26-make-signoff.rst |
-| Core utilization | 53% at placement | open: 57.0% placed with scan flops on the repaired RTL (flow of 98657d7), which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze; 55.9% placed and 59.78% routed without filler on 332c1e3 | floorplan check on the placed database of 98657d7, runs/2026-12-26-design-repairs.rst; `make check-utilization` on 332c1e3, runs/2026-12-26-make-signoff.rst |
-| Routing | no router violation, no antenna | 0 router violations on the CUGR guides after 30 minutes; antenna rounds 236, 19, 2 and 2 nets, and one net left after the ECO stage; 0 violations and no antenna net on the flow of 71d8b27 | detailed route at 85c6aa2, runs/2026-12-25-cugr-global-route.rst; runs/2026-12-25-routed-revision.rst |
-| Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of cdbe3cc with the Metal2 channel fill of 35ed22f (4,817 s, shift variant); before the channel step M2Fil.h failed in 7 windows of 800 um; 58 markers with the kit's fill at 8ca4931 | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-test-delay-read-register.rst; runs/2026-12-24-single-commit-signoff.rst |
-| Static IR drop | 1.6% at the workload's power | func on the `func_power` window (location, sampling and decoding together): not yet run; the earlier func workload, averaged over the whole `workload` run with its idle time, gave 0.461% at 92.5 mW on the final database of 332c1e3 and understates it. Estimates (typical-only memory model): shift 0.307% at 68.7 mW, mbist 0.758% at 144.5 mW, capture 0.196% at 40.8 mW on that of cdbe3cc (VDD, the worse rail) | `signoff run --only power,ir` and make signoff, runs/2026-12-26-make-signoff.rst |
-| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 332c1e3 (6,251 s) and of cdbe3cc (5,990 s), shift variants; earlier on the GDS of run A of 2026-12-25; no verdict at 8ca4931 (Magic time-out) | make signoff of cdbe3cc, runs/2026-12-26-make-signoff.rst; runs/2026-12-25-fanout-reset-eco.rst |
-| Sign-off | SIGNOFF PASS | not signed off: make signoff of 332c1e3, shift variant SIGNOFF FAIL on equiv alone (27 passed, lvs and drc among them; COL's clock gate not proved at the whole run's limit, pending row `cardston:equiv`; record open), func variant ended by the out-of-memory killer at 1,966 s with every item until then passed; make signoff of cdbe3cc, shift variant SIGNOFF FAIL (equiv, an unlisted FIFO crossing and a stale drc pending row, both mended), drc and lvs passed | runs/2026-12-26-make-signoff.rst |
+| Hold buffers | under 8% of cell area | 0.78% (902 delay cells) on the final database of the make signoff of 98b96e1; 0.52% on that of 332c1e3 | `make check-hold-area`, runs/2026-12-27-eco-setup.rst |
+| Core utilization | 53% at placement | open: 57.0% placed with scan flops in the make signoff of 98b96e1 (floorplan check; the placer reads 55.4%), 61.09% routed without filler, which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze | `make check-floorplan` and `make check-utilization` in that run, runs/2026-12-27-eco-setup.rst |
+| Routing | no router violation, no antenna | 0 router violations and sign-off's antenna item passed in the make signoff of 98b96e1 (CUGR global route, wire overflow 11); earlier 0 violations on the flow of 85c6aa2 | runs/2026-12-27-eco-setup.rst; runs/2026-12-25-cugr-global-route.rst |
+| Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of 98b96e1 (3,794 s func, 3,933 s shift), with the striped metal fill of 25bc7f3 (12 minutes in the flow); the kit's density deck passed in the flow | runs/2026-12-27-eco-setup.rst |
+| Static IR drop | 1.6% at the workload's power | met in the make signoff of 98b96e1: func on the `func_power` window (location, sampling and decoding together) 0.78% on VDD and 0.53% on VSS at 150.0 mW; shift 0.32% at 70.4 mW, mbist 0.77% at 146.9 mW, capture 0.17% at 35.6 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-eco-setup.rst; runs/2026-12-26-make-signoff.rst |
+| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 98b96e1 (4,746 s func, 4,962 s shift); earlier on the GDS of 332c1e3 and cdbe3cc | runs/2026-12-27-eco-setup.rst; runs/2026-12-26-make-signoff.rst |
+| Sign-off | SIGNOFF PASS | not signed off: make signoff of 98b96e1, both variants SIGNOFF FAIL, 25 passed; failed: equiv (the stale pending row alone), crossings (a synchronizer first stage ahead of a lockup latch), slack (shift setup on three `ring_en` paths into deselected D pins); open: record. The mends of afd65bf and 5fdb974 have not yet run in a whole flow | runs/2026-12-27-eco-setup.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
 coverage from `make coverage` at commit 684b759. Layout figures are from the third run
@@ -94,36 +107,36 @@ typical view only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause, and nothing is signed off (runs/2026-12-26-make-signoff.rst).
+cause, and nothing is signed off (runs/2026-12-27-eco-setup.rst).
 
-- The repaired RTL has no signed-off layout. Sign-off must run again in
-  every mode on a layout of it, with power and IR on the `func_power`
-  window (runs/2026-12-26-design-repairs.rst).
-- `make signoff` stops in the ECO setup step (`5_3_22_eco_setup`):
-  repair_timing's unbuffer and buffer moves fail with RSZ-0074 on a net
-  of the reader's module_mask cone whose stored global route reaches two
-  of its three pins, and without the stored routes the router crashes
-  at the first pin swap. The step must be mended before a whole run can
-  reach sign-off; module_mask stood at -0.211 ns before it.
-- Equivalence (`cardston:equiv`): the whole runs of 332c1e3 and cdbe3cc
-  left COL's clock gate and clock pins unproved at the whole run's ABC
-  conflict limit of 100, because the band step had moved COL's gate to
-  another shift group than the RTL's. Memories now keep their RTL group;
-  no whole run has judged it yet.
-- Clock skew (`clock_skew`): clk 0.687 ns and shift group 3 0.628 ns in
-  the whole run of 332c1e3, from six memory clock pins ahead of every
-  register. The memory clock step on main meets every clock on a trial
-  (clk 0.561 ns) and has not run in a whole run.
+- The mends of afd65bf (scan stitch) and 5fdb974 (shift constraints)
+  have run in no whole flow. The next `make signoff` reruns from
+  placement: in the run of 98b96e1 the flow took about three hours at
+  eight threads from an empty build folder, and sign-off two hours.
+- Crossings (`cardston:crossings`): in the run of 98b96e1 the pixel
+  FIFO's write reset synchronizer fed a lockup latch from its first
+  stage.
+- Slack (`cardston:slack`): shift setup -0.964 ns on three `ring_en`
+  paths in that run.
+- Clock skew and insertion (`clock_skew`, `insertion_delay`): clk
+  0.910 ns and 3.535 ns in that run, from 2.624 ns at a sampler plan
+  register to 3.535 ns at a sampler projection register; four tree
+  attempts and the memory clock level have not held skew on every
+  layout.
 - Record (`cardston:record`): runs/signoff.csv is not written yet;
-  `make signoff SIGNOFF_RECORD=1` writes it.
-- Both whole runs' func variants were ended by the out-of-memory killer
-  while other runs shared the 48 GB machine. A variant takes about
-  15 GB; run nothing else heavy beside `make signoff`.
-- Placed utilization is 57.0% against 53% +/- 2 on the repaired RTL,
-  which the floorplan check reports as open up to 2.5 points over the
-  band. The outline is fixed by the locked die area, so the core cannot
-  grow. The cell count is 2.6 times the plan's estimate, inside the
-  size bar.
+  `make signoff SIGNOFF_RECORD=1` writes it, with the variants one
+  after the other.
+- The ECO setup step's useful skew keeps each delayed register 0.1 ns
+  below the latest clk sink by the flow's own extraction with the
+  SDC's derates, while the clock check reads sign-off's extraction
+  without derates; the two were not compared sink by sink.
+- A variant takes about 14 GB; run nothing else heavy beside
+  `make signoff`.
+- Placed utilization is 57.0% by the floorplan check in the run of
+  98b96e1, against 53% +/- 2, which
+  the floorplan check reports as open up to 2.5 points over the band.
+  The outline is fixed by the locked die area, so the core cannot grow.
+  The cell count is 2.6 times the plan's estimate, inside the size bar.
 - The sampler's cycle count of a 57 x 57 symbol at two lanes holds the
   1,650-cycle limit at the workload symbol (1,641), and reaches 1,778 in
   the reference model over views with strong tilt near 45 degrees, 9%
