@@ -51,8 +51,10 @@ runs twice. It ended SIGNOFF FAIL on three checks:
 
 Func and mbist setup, hold, the sensor and result buses, drc, power and
 IR on the `func_power` window, 47 of 47 clock items and LVS (28 of 28)
-passed there. The project's clock check reads a clk skew of 0.910 ns and
-an insertion delay of 3.535 ns, both over their limits. The next whole
+passed there. Of the project's own checks, the scan shift simulation
+fails on chain 0 (cause not traced), and the clock check reads a clk
+skew of 0.910 ns and an insertion delay of 3.535 ns, both over their
+limits. The next whole
 run, from placement, is the first to carry afd65bf and 5fdb974.
 
 Figures in the table below name their run. Those of 332c1e3 and earlier
@@ -77,10 +79,10 @@ latest measured figure and the run that made it.
 | Coverage | 90% of lines and branches | 98.46% of lines, 95.92% of branches, with the design repairs of runs/2026-12-26-design-repairs.rst | `make coverage` at 1e8df2d (three threads, 85 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | 8 of 8 chains of 1,515 or 1,516 flops flush in 1,580 shifts and unload the capture of 40 ns tester cycles on the final netlist of the make signoff of 332c1e3 (467 s) | `make scan-shift-sim` on that run's database, runs/2026-12-26-make-signoff.rst |
+| Scan shift simulation | every chain flushes and unloads a capture | fails in the make signoff of 98b96e1: 7 of 8 chains pass, chain 0 does not repeat scan_in[0] (the netlist from its first flop back to the pad was read and is whole, and that flop takes scan_in[0] in the simulation; cause not traced); 8 of 8 in the make signoff of 332c1e3 | `make scan-shift-sim` in that run, runs/2026-12-27-eco-setup.rst |
 | Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of 98b96e1: setup +0.106 ns and hold +0.109 ns at the slow corner, hold +0.025 ns at the fast corner, on the flow's extraction; the setup step uses placement estimates, useful skew, chain removal and a second round (runs/2026-12-27-eco-setup.rst) | `make flow-eco` in that run |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
-| Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 332c1e3 (424 memory-fed data flops listed) | `make reset-x-sim` on that run's database, runs/2026-12-26-make-signoff.rst |
+| Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 98b96e1, and of 332c1e3 | `make reset-x-sim` in those runs, runs/2026-12-27-eco-setup.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
@@ -123,6 +125,10 @@ cause, and nothing is signed off (runs/2026-12-27-eco-setup.rst).
   register to 3.535 ns at a sampler projection register; four tree
   attempts and the memory clock level have not held skew on every
   layout.
+- Scan shift simulation (`scan_shift_simulation`): in the run of 98b96e1
+  chain 0 does not repeat scan_in[0] at any length, though its first flop
+  takes scan_in[0]; the other seven chains pass. The cause is not
+  traced.
 - Record (`cardston:record`): runs/signoff.csv is not written yet;
   `make signoff SIGNOFF_RECORD=1` writes it, with the variants one
   after the other.
