@@ -206,9 +206,10 @@ chain 0 and passed the other seven chains: chain 0 does not repeat
 chain's first flop, ``u_core.u_input.u_capture.data_q[0]``, back to the
 pad: one delay cell, the test-mode input delay multiplexer
 ``u_test_delay.g_bit[14].u_select`` (select on ``test_mode``), four delay
-cells and the ``scan_in[0]`` pad, all connected. A copy of the bench
-with a monitor, run for its first 1.5 us, showed that flop taking
-``scan_in[0]`` at each group 0 edge, and the lockup latch ``u_lockup_0``
-passing its flop's value on; the window is too short to see a filled
-chain. The cause was not traced; the make signoff of 332c1e3 passed
-8 of 8. The reset simulation passed.
+cells and the ``scan_in[0]`` pad, all connected. Copies of the bench
+with monitors showed that flop taking ``scan_in[0]`` at each group 0
+edge in the first microsecond and again 64 us in, its reset, scan
+enable and ``test_mode`` steady through the shift, and the lockup latch
+``u_lockup_0`` passing its flop's value on in the first microsecond.
+Where the chain breaks was not found; the make signoff of 332c1e3
+passed 8 of 8. The reset simulation passed.
