@@ -211,5 +211,10 @@ with monitors showed that flop taking ``scan_in[0]`` at each group 0
 edge in the first microsecond and again 64 us in, its reset, scan
 enable and ``test_mode`` steady through the shift, and the lockup latch
 ``u_lockup_0`` passing its flop's value on in the first microsecond.
-Where the chain breaks was not found; the make signoff of 332c1e3
-passed 8 of 8. The reset simulation passed.
+Comparing the bench's last 32 snapshots of chain 0 shift by shift, each
+element takes its predecessor's bit except at the chain's two lockup
+latches: ``u_lockup_0`` (position 262, pixel to ring tree) in 10 of 31
+shifts and ``u_lockup_1`` (position 319, ring to core tree) in 20 of 31.
+Why was not found; chains 2 and 6 pass through their lockup latches,
+and the make signoff of 332c1e3 passed 8 of 8. The reset simulation
+passed.

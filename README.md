@@ -79,7 +79,7 @@ latest measured figure and the run that made it.
 | Coverage | 90% of lines and branches | 98.46% of lines, 95.92% of branches, with the design repairs of runs/2026-12-26-design-repairs.rst | `make coverage` at 1e8df2d (three threads, 85 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | fails in the make signoff of 98b96e1: 7 of 8 chains pass, chain 0 does not repeat scan_in[0] (the netlist from its first flop back to the pad was read and is whole, and that flop takes scan_in[0] in the simulation; cause not traced); 8 of 8 in the make signoff of 332c1e3 | `make scan-shift-sim` in that run, runs/2026-12-27-eco-setup.rst |
+| Scan shift simulation | every chain flushes and unloads a capture | fails in the make signoff of 98b96e1: 7 of 8 chains pass, chain 0 does not repeat scan_in[0]: its bits are lost at its two lockup latches in 10 and 20 of the last 31 shifts, though chains 2 and 6 pass theirs; cause not traced; 8 of 8 in the make signoff of 332c1e3 | `make scan-shift-sim` in that run, runs/2026-12-27-eco-setup.rst |
 | Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of 98b96e1: setup +0.106 ns and hold +0.109 ns at the slow corner, hold +0.025 ns at the fast corner, on the flow's extraction; the setup step uses placement estimates, useful skew, chain removal and a second round (runs/2026-12-27-eco-setup.rst) | `make flow-eco` in that run |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 98b96e1, and of 332c1e3 | `make reset-x-sim` in those runs, runs/2026-12-27-eco-setup.rst |
@@ -126,9 +126,9 @@ cause, and nothing is signed off (runs/2026-12-27-eco-setup.rst).
   attempts and the memory clock level have not held skew on every
   layout.
 - Scan shift simulation (`scan_shift_simulation`): in the run of 98b96e1
-  chain 0 does not repeat scan_in[0] at any length, though its first flop
-  takes scan_in[0]; the other seven chains pass. The cause is not
-  traced.
+  chain 0 does not repeat scan_in[0] at any length: its bits are lost at
+  its two lockup latches in some shifts; the other seven chains pass.
+  The cause is not traced.
 - Record (`cardston:record`): runs/signoff.csv is not written yet;
   `make signoff SIGNOFF_RECORD=1` writes it, with the variants one
   after the other.
