@@ -201,20 +201,19 @@ utilization open at 57.0% placed. The clock check is in section 4
 above.
 
 The scan shift simulation (``make scan-shift-sim``, 362 s) failed on
-chain 0 and passed the other seven chains: chain 0 does not repeat
+chain 0 and passed the other seven chains: chain 0 did not repeat
 ``scan_in[0]`` at any length. The netlist was read with odb from the
 chain's first flop, ``u_core.u_input.u_capture.data_q[0]``, back to the
-pad: one delay cell, the test-mode input delay multiplexer
-``u_test_delay.g_bit[14].u_select`` (select on ``test_mode``), four delay
-cells and the ``scan_in[0]`` pad, all connected. Copies of the bench
-with monitors showed that flop taking ``scan_in[0]`` at each group 0
-edge in the first microsecond and again 64 us in, its reset, scan
-enable and ``test_mode`` steady through the shift, and the lockup latch
-``u_lockup_0`` passing its flop's value on in the first microsecond.
-Comparing the bench's last 32 snapshots of chain 0 shift by shift, each
-element takes its predecessor's bit except at the chain's two lockup
-latches: ``u_lockup_0`` (position 262, pixel to ring tree) in 10 of 31
-shifts and ``u_lockup_1`` (position 319, ring to core tree) in 20 of 31.
-Why was not found; chains 2 and 6 pass through their lockup latches,
-and the make signoff of 332c1e3 passed 8 of 8. The reset simulation
-passed.
+pad (one delay cell, the test-mode input delay multiplexer, four delay
+cells, the pad), all connected, and a bench copy with a monitor showed
+that flop taking ``scan_in[0]`` at each group 0 edge. Compared with the
+pattern, the unload of chain 0 matched it at the chain's length except
+for the first bit loaded. The bench raised scan_en at the same instant
+as the first shift edge, and group 0's first flop then took D or SCD as
+the simulator ordered the events of the scan enable (behind three delay
+cells in this layout) and of the clock. The bench now raises scan_en in
+the low phase of the cycle before the first shift edge. With that, the
+check passed 8 of 8 chains on this run's final netlist (266 s, run by
+hand), and ``make scan-shift-sim-case`` and ``make scan-shift-sim-bad``
+behave as before: the small case passes and each bad case fails with
+its fault. The reset simulation passed.

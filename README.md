@@ -52,7 +52,8 @@ runs twice. It ended SIGNOFF FAIL on three checks:
 Func and mbist setup, hold, the sensor and result buses, drc, power and
 IR on the `func_power` window, 47 of 47 clock items and LVS (28 of 28)
 passed there. Of the project's own checks, the scan shift simulation
-fails on chain 0 (cause not traced), and the clock check reads a clk
+failed on chain 0 through a race in its bench (mended since), and the
+clock check reads a clk
 skew of 0.910 ns and an insertion delay of 3.535 ns, both over their
 limits. The next whole
 run, from placement, is the first to carry afd65bf and 5fdb974.
@@ -79,7 +80,7 @@ latest measured figure and the run that made it.
 | Coverage | 90% of lines and branches | 98.46% of lines, 95.92% of branches, with the design repairs of runs/2026-12-26-design-repairs.rst | `make coverage` at 1e8df2d (three threads, 85 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | fails in the make signoff of 98b96e1: 7 of 8 chains pass, chain 0 does not repeat scan_in[0]: its bits are lost at its two lockup latches in 10 and 20 of the last 31 shifts, though chains 2 and 6 pass theirs; cause not traced; 8 of 8 in the make signoff of 332c1e3 | `make scan-shift-sim` in that run, runs/2026-12-27-eco-setup.rst |
+| Scan shift simulation | every chain flushes and unloads a capture | failed in the make signoff of 98b96e1 on chain 0, whose first loaded bit was lost: the bench raised scan_en at the instant of the first shift edge, a race in the simulator; with the bench mended, 8 of 8 chains pass on that run's final netlist (by hand, 266 s); 8 of 8 in the make signoff of 332c1e3 | `make scan-shift-sim` in that run, runs/2026-12-27-eco-setup.rst |
 | Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of 98b96e1: setup +0.106 ns and hold +0.109 ns at the slow corner, hold +0.025 ns at the fast corner, on the flow's extraction; the setup step uses placement estimates, useful skew, chain removal and a second round (runs/2026-12-27-eco-setup.rst) | `make flow-eco` in that run |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
 | Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 98b96e1, and of 332c1e3 | `make reset-x-sim` in those runs, runs/2026-12-27-eco-setup.rst |
@@ -126,9 +127,9 @@ cause, and nothing is signed off (runs/2026-12-27-eco-setup.rst).
   attempts and the memory clock level have not held skew on every
   layout.
 - Scan shift simulation (`scan_shift_simulation`): in the run of 98b96e1
-  chain 0 does not repeat scan_in[0] at any length: its bits are lost at
-  its two lockup latches in some shifts; the other seven chains pass.
-  The cause is not traced.
+  chain 0 lost its first loaded bit, because the bench raised scan_en at
+  the instant of the first shift edge. The mended bench passes 8 of 8 on
+  that netlist by hand; no whole run has judged it.
 - Record (`cardston:record`): runs/signoff.csv is not written yet;
   `make signoff SIGNOFF_RECORD=1` writes it, with the variants one
   after the other.
