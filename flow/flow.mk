@@ -182,13 +182,14 @@ $(FLOW_RESULTS)/%_slow.spef $(FLOW_RESULTS)/%_fast.spef: $(FLOW_RESULTS)/%.odb $
 	$(call run_openroad,eco_extract,FLOW_INPUT=$*,$*_extract)
 
 # Each step reads the database before it and, where named, its extracted
-# wires. Arguments: input, output, script, SPEF.
+# wires. Arguments: input, output, script, SPEF and other inputs, and
+# settings for the script.
 define eco_step
 $(FLOW_STAMPS)/$(2): $(FLOW_RESULTS)/$(1).odb $(ECO_DEPS) $(FLOW_SCRIPTS)/$(3).tcl $(4) FORCE
 	$$(call stamp,$(FLOW_RESULTS)/$(1).odb $(ECO_DEPS) $(FLOW_SCRIPTS)/$(3).tcl $(4))
 
 $(FLOW_RESULTS)/$(2).odb: $(FLOW_STAMPS)/$(2)
-	$$(call run_openroad,$(3),FLOW_INPUT=$(1) FLOW_OUTPUT=$(2),$(2))
+	$$(call run_openroad,$(3),FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) $(5),$(2))
 endef
 
 eco_spefs = $(FLOW_RESULTS)/$(1)_slow.spef $(FLOW_RESULTS)/$(1)_fast.spef
@@ -263,7 +264,14 @@ $(eval $(call eco_step,5_3_24_2_eco_reroute,5_3_24_3_eco_antenna,eco_antenna))
 # memory's inputs' capture, on the wires of the last route.
 $(eval $(call eco_step,5_3_24_3_eco_antenna,5_3_25_eco_clock_memories,eco_clock_memories,$(FLOW_SCRIPTS)/clock_latency.tcl $(call eco_spefs,5_3_24_3_eco_antenna)))
 
-ECO_CLOCK_HOLD_STEPS := func:fast:5_3_25_eco_clock_memories:5_3_26_eco_func_fast \
+# The latest register clock pins lose a buffer level where the tree
+# stage's fanout split gave them one more than their neighbours, and the
+# earliest take buffer levels, so that clk meets the clock check's
+# insertion and skew limits. It reads the last route's wires, as the
+# memory step does.
+$(eval $(call eco_step,5_3_25_eco_clock_memories,5_3_25_1_eco_clock_window,eco_clock_window,$(FLOW_SCRIPTS)/clock_latency.tcl $(call eco_spefs,5_3_24_3_eco_antenna),FLOW_SPEF=5_3_24_3_eco_antenna))
+
+ECO_CLOCK_HOLD_STEPS := func:fast:5_3_25_1_eco_clock_window:5_3_26_eco_func_fast \
                         mbist:fast:5_3_26_eco_func_fast:5_3_27_eco_mbist_fast \
                         shift:fast:5_3_27_eco_mbist_fast:5_3_28_eco_shift_fast \
                         shift:slow:5_3_28_eco_shift_fast:5_3_28_eco_shift \

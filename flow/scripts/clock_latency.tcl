@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Read by the clock check (scripts/check_clocks.tcl) and by the ECO stage's
-# memory clock step, so that both measure latency the same way.
+# setup and clock steps, so that all measure latency the same way.
 #
 # The rising transition at the pin is measured, late path, for each clock
 # that reaches it. Its clock edge is read from the path tag, so a pin behind
@@ -58,4 +58,30 @@ proc sink_latencies {sinks} {
         }
     }
     return [list $latencies $unclocked]
+}
+
+# The latencies of one clock alone, as a dict from pin name to ns. Pins
+# that the clock does not reach are left out, so the dict may be empty.
+proc clock_sink_latencies {clock sinks} {
+    lassign [sink_latencies $sinks] latencies
+    set result {}
+    if {[dict exists $latencies $clock]} {
+        foreach entry [dict get $latencies $clock] {
+            dict set result [lindex $entry 0] [lindex $entry 1]
+        }
+    }
+    return $result
+}
+
+# The clk latencies of the sinks given, or of every register and memory
+# clock pin; no sink of clk is an error.
+proc clk_latencies {{sinks {}}} {
+    if {![llength $sinks]} {
+        set sinks [all_registers -clock_pins]
+    }
+    set result [clock_sink_latencies clk $sinks]
+    if {![dict size $result]} {
+        error "clock_latency: no sink of clk"
+    }
+    return $result
 }

@@ -45,17 +45,7 @@ foreach entry $pins {
     set box [[$inst findITerm $term_name] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set macro [$inst getBBox]
-    set edges [list [ord::dbu_to_microns [$macro xMin]] [ord::dbu_to_microns [$macro xMax]] \
-                   [ord::dbu_to_microns [$macro yMin]] [ord::dbu_to_microns [$macro yMax]]]
-    set distances [list [expr {$x - [lindex $edges 0]}] [expr {[lindex $edges 1] - $x}] \
-                        [expr {$y - [lindex $edges 2]}] [expr {[lindex $edges 3] - $y}]]
-    switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
-        0 { set x [expr {[lindex $edges 0] - $standoff}] }
-        1 { set x [expr {[lindex $edges 1] + $standoff}] }
-        2 { set y [expr {[lindex $edges 2] - $standoff}] }
-        3 { set y [expr {[lindex $edges 3] + $standoff}] }
-    }
+    lassign [beside_memory $inst $x $y $standoff] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "$inst_name/$term_name"] \
         -location [list $x $y] -buffer_name eco_antenna_$inserted
     incr inserted

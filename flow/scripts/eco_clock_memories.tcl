@@ -28,21 +28,6 @@ set guard      0.05
 set standoff   26.0
 set cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
-proc clk_latencies {{sinks {}}} {
-    if {![llength $sinks]} {
-        set sinks [all_registers -clock_pins]
-    }
-    lassign [sink_latencies $sinks] latencies
-    if {![dict exists $latencies clk]} {
-        error "eco: no sink of clk"
-    }
-    set result {}
-    foreach entry [dict get $latencies clk] {
-        dict set result [lindex $entry 0] [lindex $entry 1]
-    }
-    return $result
-}
-
 proc memory_clock_pins {latencies} {
     set pins {}
     dict for {name latency} $latencies {
@@ -81,29 +66,14 @@ foreach name [memory_clock_pins $latencies] {
 
     # The new buffer drives every pin of this memory on the net, A_BIST_CLK
     # too, which shares the net with A_CLK.
-    set loads {}
-    foreach iterm [[$term getNet] getITerms] {
-        if {[$iterm getInst] eq $inst && [$iterm isInputSignal]} {
-            lappend loads [timer_pin $inst [[$iterm getMTerm] getName]]
-        }
-    }
+    set loads [cell_loads_on_net $term]
 
     # 26 um out from the memory edge nearest the pin, outside its placement
     # blockage, as the memory input buffers of the placement stage stand.
     set box [$term getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set macro [$inst getBBox]
-    set edges [list [ord::dbu_to_microns [$macro xMin]] [ord::dbu_to_microns [$macro xMax]] \
-                   [ord::dbu_to_microns [$macro yMin]] [ord::dbu_to_microns [$macro yMax]]]
-    set distances [list [expr {$x - [lindex $edges 0]}] [expr {[lindex $edges 1] - $x}] \
-                        [expr {$y - [lindex $edges 2]}] [expr {[lindex $edges 3] - $y}]]
-    switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
-        0 { set x [expr {[lindex $edges 0] - $standoff}] }
-        1 { set x [expr {[lindex $edges 1] + $standoff}] }
-        2 { set y [expr {[lindex $edges 2] - $standoff}] }
-        3 { set y [expr {[lindex $edges 3] + $standoff}] }
-    }
+    lassign [beside_memory $inst $x $y $standoff] x y
     insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads -location [list $x $y] \
         -buffer_name eco_memory_clock_$inserted -net_name eco_memory_clock_net_$inserted
     incr inserted

@@ -74,6 +74,42 @@ proc free_mode_pins {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+
+# The input pins of a sink's cell on the sink's net, as timer pins: a
+# memory's A_BIST_CLK shares the net with its A_CLK, and a new buffer
+# drives both.
+proc cell_loads_on_net {term} {
+    set inst [$term getInst]
+    set loads {}
+    foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm getInst] eq $inst && [$iterm isInputSignal]} {
+            lappend loads [timer_pin $inst [[$iterm getMTerm] getName]]
+        }
+    }
+    return $loads
+}
+
+# A point standoff um out from the edge of a memory nearest to x y, outside
+# its placement blockage, where the memory input buffers of the placement
+# stage stand.
+proc beside_memory {inst x y standoff} {
+    set macro [$inst getBBox]
+    set edges [list [ord::dbu_to_microns [$macro xMin]] [ord::dbu_to_microns [$macro xMax]] \
+                   [ord::dbu_to_microns [$macro yMin]] [ord::dbu_to_microns [$macro yMax]]]
+    set distances [list [expr {$x - [lindex $edges 0]}] [expr {[lindex $edges 1] - $x}] \
+                        [expr {$y - [lindex $edges 2]}] [expr {[lindex $edges 3] - $y}]]
+    switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set x [expr {[lindex $edges 0] - $standoff}] }
+        1 { set x [expr {[lindex $edges 1] + $standoff}] }
+        2 { set y [expr {[lindex $edges 2] - $standoff}] }
+        3 { set y [expr {[lindex $edges 3] + $standoff}] }
+    }
+    return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
 

@@ -10,19 +10,6 @@ source $::env(FLOW_ROOT)/flow/scripts/clock_latency.tcl
 # Procedures
 # ----------------------------------------------------------------------------
 
-# Late clk arrival in ns at each pin given, from the clock check's
-# measure; the SDC's derates stay in, as in the timing that is repaired.
-proc clk_arrivals {pins} {
-    lassign [sink_latencies $pins] latencies
-    set result {}
-    if {[dict exists $latencies clk]} {
-        foreach entry [dict get $latencies clk] {
-            dict set result [lindex $entry 0] [lindex $entry 1]
-        }
-    }
-    return $result
-}
-
 proc worst_slack_of {paths} {
     if {![llength $paths]} {
         return 1e9
@@ -49,7 +36,7 @@ proc skew_level {clock_pin buffer_name cells ceiling} {
         if {[[$buffer getMaster] getName] ne $size} {
             $buffer swapMaster [[ord::get_db] findMaster $size]
         }
-        if {[dict get [clk_arrivals [list $clock_pin]] $name] <= $ceiling} {
+        if {[dict get [clock_sink_latencies clk [list $clock_pin]] $name] <= $ceiling} {
             return $size
         }
     }
@@ -145,8 +132,10 @@ set skew_guard  0.1
 set skew_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set skew_levels 3
 
+# Late clk arrivals by the clock check's measure (clock_latency.tcl); the
+# SDC's derates stay in here, as in the timing that is repaired.
 set sinks [all_registers -edge_triggered -clock clk -clock_pins]
-set arrivals [clk_arrivals $sinks]
+set arrivals [clock_sink_latencies clk $sinks]
 set clock_pins {}
 foreach pin $sinks {
     dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
@@ -192,7 +181,7 @@ foreach candidate $candidates {
         }
         incr skewed
         incr levels
-        set after [dict get [clk_arrivals [list $clock_pin]] $name]
+        set after [dict get [clock_sink_latencies clk [list $clock_pin]] $name]
         set slack_after [worst_slack_of [find_timing_paths -to [get_pins $endpoint] -path_delay max]]
         set launch_after [worst_slack_of [find_timing_paths -from $cell -path_delay max]]
         puts [format "eco: %s level %d %s: clock %.3f -> %.3f ns, slack %.3f -> %.3f, launch %.3f" \
