@@ -500,6 +500,18 @@ registers.
   ahead of the earliest register. The ECO stage gives each memory clock
   pin below the window of the latest sink one more buffer level beside
   it (section 9.1).
+* Routed window. On the routed database of the make signoff of 98b96e1
+  the clock check read clk from 2.624 to 3.535 ns. The 17 latest sinks
+  hung on the tree stage's late fanout split, a leaf buffer that drove
+  nine sampler registers and then drove two buffers instead, one level
+  more than its neighbours; every other sink stood at or below
+  3.456 ns. The four earliest were the registers of a small gated band
+  of the sampler's plan register, two levels below its gate, and the
+  next earliest stood at 2.825 ns. The ECO stage's window step
+  (section 9.1) takes out the buffer above such leaf buffers where its
+  input net stays within the fanout limit, and gives the sinks below
+  the window of the new latest sink one to three buffer levels at
+  their centre.
 
 The insertion delay of each stage at the slow corner is below, measured
 on the tree database of the clock branch run of 2026-12-25 in shift mode
@@ -842,6 +854,14 @@ Step                        Mode, corner     Work
 ``5_3_24_3``                                 extracted wires of ``5_3_24``
 ``5_3_25_eco_clock_``       func, slow,      a buffer level beside each memory clock
 ``memories``                nominal delays   pin ahead of the registers' window
+``5_3_25_1_eco_clock_``     func, slow,      the buffer above leaf buffers of a
+``window``                  nominal delays,  clk sink over the insertion ceiling
+                            setup derated    (3.48 ns) taken out, then one to three
+                                             buffer levels for sinks below the
+                                             window of the latest sink, taken out
+                                             again where launch setup would fall
+                                             below 0.05 ns, on the wires of
+                                             ``5_3_24_3``
 ``5_3_26`` to ``5_3_29``    func and mbist   hold repair as in ``5_3_10`` to
                             fast, shift and  ``5_3_13``, on the wires of
                             capture          ``5_3_24_3``
@@ -930,6 +950,34 @@ fast corner, so hold is repaired again before the second route.
 The antenna rounds run in a session of their own, because in the route
 session the detailed route after repair_antennas stopped with DRT-0352
 (input route guides are congested).
+
+The window step measures clk at every sink as the clock check does
+(nominal delays, the last route's wires, and no wires yet on the nets
+that the memory step and the step itself change). A sink above 3.48 ns,
+0.02 ns under the insertion limit, loses a level where the buffer two
+levels above it drives leaf buffers alone, is driven by a buffer, and
+leaves its input net within the fanout limit of eight; its leaf buffers
+then hang on that buffer's input net. Sinks below the new latest sink
+less 0.55 ns, grouped by their clock net, then take buffer levels of
+buf_16, buf_8 or buf_4 at their centre (26 um out from a memory's edge
+for a memory pin), the strongest size that brings them into the window,
+up to three levels. With the SDC's derates, a group whose registers or
+memory would then launch a path with less than 0.05 ns of setup slack
+loses its levels again. On a copy of the memory step's database of the
+make signoff of 98b96e1 the step took out 2 buffers and added 33 levels
+on 29 nets, and read clk from 2.907 to 3.456 ns (0.549 ns of skew)
+before the route; the setup guard took nothing out, and func setup
+stayed at +0.106 ns by the flow's extraction.
+
+The step judges clk alone. In the same run shift group 0 ran from 2.938
+to 3.676 ns, its latest sinks the pixel FIFO's entries, which take the
+test clock through the pixel branch, and group 3 from 2.833 ns at the
+result port's registers (the result clock in functional mode) to the
+late split's sampler registers. Group 0's window would need levels on
+most of its registers. A shift pass in the same session was written and
+not used: the shift constraints disable the clock multiplexers'
+functional inputs, and reading the functional constraints again after
+them does not enable them, so the setup guard would time a wrong clock.
 
 The constraints come from the folder that the make variable
 ``ECO_CONSTRAINTS`` names, ``flow/constraints`` by default. A routed
