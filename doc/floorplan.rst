@@ -313,15 +313,21 @@ Routing layers           signals up to Metal5, nothing above it; on the
                          Metal5, pad cells and bond pads excluded
 Scan chains              eight chains from scan_in to scan_out, chain k in
                          group k/2, lengths within a group differing by one
+Scan enable              every scan flop's SCE driven from the scan_en pad
+                         through buffers and delay cells alone
 =======================  =====================================================
 
 The same check runs on the routed database (``6_final``) in ``make
 signoff``. The sign-off routing check cannot hold signal layers on this
 chip, because it counts ports and every signal port is a bond pad on
 TopMetal2, so the floorplan check holds every core signal and clock wire
-to Metal1 to Metal5. A bad floorplan with TILE1 turned to face east and a
-routed database with one signal wire on TopMetal1 are kept as test cases,
-and the check must fail on each.
+to Metal1 to Metal5. The scan enable item is the ground of the shift
+constraints' setup cut from the ring inputs to the ring flops' D pins,
+and it is judged on every placed and routed database. A bad floorplan
+with TILE1 turned to face east, a routed database with one signal wire
+on TopMetal1 and a placed database whose first ring scan flop takes SCE
+from the test_mode pad are kept as test cases, and the check must fail
+on each.
 
 7  Clock tree and area checks
 =============================

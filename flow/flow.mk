@@ -371,6 +371,13 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
 	    echo "check-floorplan-bad: the check passed a placement 2.5 points fuller"; exit 1; \
 	fi
 	@grep "FAIL  utilization" $(FLOW_LOGS)/check_floorplan_bad_utilization.log
+	set -o pipefail; $(FLOW_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/floorplan_bad_scan_enable.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_bad_scan_enable_prepare.log
+	@if $(FLOW_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_BUILD)/bad/floorplan_bad_scan_enable.odb \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad_scan_enable.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a ring scan flop with its scan enable on test_mode"; exit 1; \
+	fi
+	@grep "FAIL  scan_enable" $(FLOW_LOGS)/check_floorplan_bad_scan_enable.log
 
 # The routed database is held to the same targets, with utilization only
 # reported and every signal wire on Metal1 to Metal5. Sign-off's routing

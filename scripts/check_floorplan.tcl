@@ -533,6 +533,93 @@ if {$scan_flops == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# Every scan flop's SCE is driven from the scan_en pad through buffers and
+# delay cells alone, so that scan_en selects SCD on every flop for the whole
+# shift. The shift constraints cut setup from the ring inputs to the ring
+# flops' D pins on that ground. A net's source is kept once found, since
+# the flops share the scan_en tree's nets.
+proc pad_output_net {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        return "NULL"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+            return [[[$iterm getInst] findITerm p2c] getNet]
+        }
+    }
+    return "NULL"
+}
+
+set scan_en_net [pad_output_net scan_en]
+set enable_sources [dict create]
+
+proc enable_source {net} {
+    global scan_en_net enable_sources
+    set walked {}
+    set source ""
+    for {set level 0} {$level < 400} {incr level} {
+        if {$net eq "NULL"} {
+            set source "no net"
+            break
+        }
+        if {$net eq $scan_en_net} {
+            set source pad
+            break
+        }
+        if {[dict exists $enable_sources [$net getName]]} {
+            set source [dict get $enable_sources [$net getName]]
+            break
+        }
+        lappend walked [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set source "[$net getName], which no cell drives"
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf_|dlygate)} $master]} {
+            set source "[$inst getName] ($master)"
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$source eq ""} {
+        set source "more than 400 levels"
+    }
+    foreach name $walked {
+        dict set enable_sources $name $source
+    }
+    return $source
+}
+
+if {$scan_flops == 0} {
+    verdict OPEN scan_enable "no scan flops yet"
+} elseif {$scan_en_net eq "NULL"} {
+    verdict FAIL scan_enable "no scan_en pad output"
+} else {
+    set wrong {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set source [enable_source [[$inst findITerm SCE] getNet]]
+        if {$source ne "pad"} {
+            lappend wrong "[$inst getName] from $source"
+        }
+    }
+    if {[llength $wrong]} {
+        verdict FAIL scan_enable "[llength $wrong] of $scan_flops scan flops take SCE from elsewhere than\
+            the scan_en pad: [join [lrange $wrong 0 4] {; }]"
+    } else {
+        verdict PASS scan_enable "$scan_flops scan flops take SCE from the scan_en pad through buffers and delay cells"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
