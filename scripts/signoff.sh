@@ -21,24 +21,34 @@ mkdir -p "$out"
 # The variants differ only in the power workload, so they run side by
 # side, each with its own thread count and out folder. SIGNOFF_RECORD=1
 # has each write its figures to runs/signoff.csv (--record); both write
-# that one file, so they then run one after the other. SIGNOFF_RELEASE=1
-# applies the release bars (--release).
-options=()
-[ -n "${SIGNOFF_RECORD:-}" ] && options+=(--record)
-[ -n "${SIGNOFF_RELEASE:-}" ] && options+=(--release)
+# that one file, so they then run one after the other. SIGNOFF_RECORD set
+# to a variant's name has that variant alone record, and the two run side
+# by side. SIGNOFF_RELEASE=1 applies the release bars (--release).
+record=${SIGNOFF_RECORD:-}
+case "$record" in
+    ""|1|func|shift) ;;
+    *) echo "signoff.sh: SIGNOFF_RECORD is 1, func or shift, not '$record'"; exit 2 ;;
+esac
+sequential=
+[ "$record" = 1 ] && sequential=1
 status=0
 for variant in func shift; do
+    options=()
+    if [ "$record" = 1 ] || [ "$record" = "$variant" ]; then
+        options+=(--record)
+    fi
+    [ -n "${SIGNOFF_RELEASE:-}" ] && options+=(--release)
     signoff run "$config" -D variant=$variant -D stage=$stage -j "$threads" "${options[@]}" \
         --out "$out/cardston-$variant" > "$out/run-$variant.log" 2>&1 &
     eval "job_$variant=$!"
-    if [ -n "${SIGNOFF_RECORD:-}" ]; then
+    if [ -n "$sequential" ]; then
         wait $!
         eval "result_$variant=$?"
     fi
 done
 for variant in func shift; do
     job=job_$variant
-    if [ -n "${SIGNOFF_RECORD:-}" ]; then
+    if [ -n "$sequential" ]; then
         result_name=result_$variant
         result=${!result_name}
     else
