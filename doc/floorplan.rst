@@ -601,7 +601,7 @@ most 3.250 ns and 23 sampler planner registers behind a gate copy of
 group 2 at least 2.564 ns.
 
 8.4  Fanout of clock nets
-------------------------
+-------------------------
 
 The kit's fanout limit of 8 binds clock nets too. On the tree database of
 the rebuilt branches the tree builder left one root buffer driving all 16
@@ -772,7 +772,7 @@ alone, because they pass and every fill shape adds coupling that the
 extraction of the routed database does not see.
 
 8.8  Global route
-----------------
+-----------------
 
 The global route uses the CUGR router in place of FastRoute. FastRoute's
 capacity model gives each turned memory column zero horizontal capacity
@@ -974,6 +974,10 @@ make signoff of 98b96e1 the step took out 2 buffers and added 33 levels
 on 29 nets, and read clk from 2.907 to 3.456 ns (0.549 ns of skew)
 before the route; the setup guard took nothing out, and func setup
 stayed at +0.106 ns by the flow's extraction.
+In the make signoff of 6919d7b no sink stood above the ceiling (3.454 ns)
+and 837 sinks on 172 nets took 190 levels; the clock check then read clk
+from 2.895 to 3.454 ns (0.559 ns) on sign-off's extraction
+(runs/2026-12-27-clock-window.rst).
 
 The step judges clk alone. In the same run shift group 0 ran from 2.938
 to 3.676 ns, its latest sinks the pixel FIFO's entries, which take the

@@ -667,16 +667,17 @@ typical-only model, so every figure below is an estimate.
 ==========  =============  ===========  ===========  ===========  =======  ==========
 Workload    Mode           Power        Drop, VDD    Drop, VSS    Limit    Run
 ==========  =============  ===========  ===========  ===========  =======  ==========
-func        functional     150.0 mW     0.78%        0.53%        1.6%     98b96e1
-shift       scan shift     70.4 mW      0.32%        0.22%        1.6%     98b96e1
-mbist       memory BIST    146.9 mW     0.77%        0.50%        1.6%     98b96e1
-capture     scan capture   35.6 mW      0.17%        0.11%        1.6%     98b96e1
+func        functional     152.1 mW     0.78%        0.54%        1.6%     6919d7b
+shift       scan shift     71.3 mW      0.33%        0.22%        1.6%     6919d7b
+mbist       memory BIST    148.2 mW     0.77%        0.51%        1.6%     6919d7b
+capture     scan capture   36.0 mW      0.17%        0.11%        1.6%     6919d7b
 ==========  =============  ===========  ===========  ===========  =======  ==========
 
-Every figure is from the ``make signoff`` of 98b96e1, the first whole
-run of the repaired RTL (run record of 2026-12-27, "ECO setup step:
-placement estimates, useful skew"): the func workload over the
-``func_power`` window, the others over theirs. On the final database of
+Every figure is from the ``make signoff`` of 6919d7b, the second whole
+run of the repaired RTL (run record of 2026-12-27, "ECO clock window
+step, scan enable check, make signoff"): the func workload over the
+``func_power`` window, the others over theirs. The make signoff of
+98b96e1 gave 150.0 mW and 0.78% for func. On the final database of
 the ``make signoff`` of 332c1e3, before the repairs, the earlier func
 workload (the whole ``workload`` run averaged with its idle time) gave
 92.5 mW and 0.461% on VDD, which understated the functional power.
@@ -688,8 +689,8 @@ grid, section 5.2).
 -------------------
 
 No run reports the current of each supply pad. Taken at 1.2 V, the
-functional 150.0 mW is 125 mA from VDD and memory BIST's 146.9 mW is
-122 mA, about 21 and 20 mA for each of the six VDD pads if they share
+functional 152.1 mW is 127 mA from VDD and memory BIST's 148.2 mW is
+124 mA, about 21 mA for each of the six VDD pads if they share
 it evenly. These are averages derived from the estimated power above,
 not measurements. The IOVDD current of the
 output pads into their board loads has not been measured or estimated,
@@ -698,32 +699,34 @@ and no pending row holds it.
 9  Sign-off state
 =================
 
-The design is not signed off. The ``make signoff`` of 98b96e1, the
-first whole run of the repaired RTL, ended SIGNOFF FAIL in both variants
-on crossings, slack and a stale pending row of equiv (run record of
-2026-12-27, "ECO setup step: placement estimates, useful skew"). Each
-open item stands as a row of the pending list of the sign-off
-configuration. The items that bear on integration are below.
+The design is not signed off as a whole. In the ``make signoff`` of
+6919d7b, the second whole run of the repaired RTL, the func variant
+ended SIGNOFF PASS and the shift variant SIGNOFF OPEN, with only its
+record open (run record of 2026-12-27, "ECO clock window step, scan
+enable check, make signoff"). Each open item stands as a row of the
+pending list of the sign-off configuration. The items that bear on
+integration are below.
 
 =====================  ====================  ===================================  =======================
 Item                   Limit                 Latest figure                        Pending row
 =====================  ====================  ===================================  =======================
-setup, hold, ports     no negative slack in  func and mbist setup +0.329 ns,      ``cardston:slack``
-                       any mode              capture +3.985 ns, hold +0.057 ns;
-                                             shift setup -0.964 ns on three
-                                             ``ring_en`` paths into D pins that
-                                             scan_en deselects, cut in the
-                                             shift constraints since (98b96e1)
-sensor bus             7.5 ns at 57.5 MHz    +0.531 ns (98b96e1)                  none
-clock insertion        3.5 ns                ``clk`` 3.535 ns (98b96e1)           ``insertion_delay``
-clock skew             0.6 ns                ``clk`` 0.910 ns, shift groups       ``clock_skew``
-                                             0.600 to 0.738 ns (98b96e1)
-reset crossings        two-stage             the write reset's first stage fed    ``cardston:crossings``
-                       synchronizers         a lockup latch in the scan chain;
-                                             the stitch is mended since
-                                             (98b96e1)
-equivalence            layout equals RTL     six items proved (98b96e1)           none
-DRC, LVS               kit rules, clean      drc and lvs pass (98b96e1)           none
+setup, hold, ports     no negative slack in  func and mbist setup +0.285 ns,      none
+                       any mode              shift +1.666 ns, capture
+                                             +3.832 ns, hold +0.069 ns
+                                             (6919d7b)
+sensor bus             7.5 ns at 57.5 MHz    +0.536 ns (6919d7b)                  none
+result bus             no negative slack     +0.365 ns (6919d7b)                  none
+clock insertion        3.5 ns                ``clk`` 3.454 ns, every clock met    none
+                                             (6919d7b)
+clock skew             0.6 ns                ``clk`` 0.559 ns; shift groups 0     ``clock_skew``
+                                             and 3 0.614 and 0.678 ns, groups 1
+                                             and 2 met (6919d7b)
+reset crossings        two-stage             15 of 15 items pass (6919d7b)        none
+                       synchronizers
+equivalence            layout equals RTL     six items proved (6919d7b)           none
+DRC, LVS               kit rules, clean      drc and lvs pass (6919d7b)           none
+record                 figures within 2% of  func variant recorded; no shift      ``cardston-shift:record``
+                       the recorded run      row yet
 =====================  ====================  ===================================  =======================
 
 The items below are open without a pending row.
@@ -740,6 +743,9 @@ named by its title and commit.
 =========================================================  =========  =============================================
 Run record                                                 Commit     Figures used
 =========================================================  =========  =============================================
+2026-12-27 ECO clock window step, scan enable check,       6919d7b    slack, sensor and result bus, insertion and
+make signoff                                                          skew, crossings, equivalence, power and IR
+                                                                      drop of every workload, drc, lvs, record
 2026-12-27 ECO setup step: placement estimates, useful     98b96e1    slack, sensor bus, insertion and skew,
 skew                                                                  crossings, equivalence, func and shift power
                                                                       and IR drop, drc, lvs

@@ -60,6 +60,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-26-design-repairs, 98657d7       2,280 um  ECO        -0.211 x  -0.226 x  not read  7         0      not read   not read
 2026-12-27-eco-setup, trial H            2,280 um  ECO        0.125 x   0.000 x   not read  7         0      not read   not read
 2026-12-27-eco-setup, 98b96e1            2,280 um  GDS        0.329 s   0.000 s   0.057 s   11        0      1.889 mm2  61.1%
+2026-12-27-clock-window, 6919d7b         2,280 um  GDS        0.285 s   0.000 s   0.069 s   7         0      1.897 mm2  61.3%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -130,3 +131,13 @@ slow corner), and the make signoff of 98b96e1: sign-off's func setup
 and fast-corner hold (shift setup read -0.964 ns there), CUGR's wire
 overflow, sign-off's cell area, and the utilization check's routed
 figure without filler on the final database.
+
+``signoff.csv`` in this folder is generated: sign-off writes it with
+``--record``, here through ``make signoff SIGNOFF_RECORD=func`` in the
+make signoff of 6919d7b, and its record check compares later runs with
+it. It holds the func variant's figures alone.
+
+The row of 2026-12-27-clock-window is the make signoff of 6919d7b, the
+first whole run with the ECO clock window step: sign-off's func setup
+and fast-corner hold, CUGR's wire overflow, sign-off's cell area, and
+the utilization check's routed figure without filler.

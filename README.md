@@ -15,7 +15,7 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Routed chip with seal ring and fill, make signoff of 98b96e1, the repaired RTL](runs/2026-12-27-make-signoff.png)
+![Routed chip with seal ring and fill, make signoff of 6919d7b, the repaired RTL](runs/2026-12-27-clock-window.png)
 
 The design is **not signed off**. The RTL is complete at full size and
 passes its testbench. After the whole `make signoff` of 332c1e3
@@ -33,34 +33,35 @@ by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
   lies less than 4 times as deep as its near corner.
 - The sensor bus is timed at the datasheet's 57.5 MHz.
 
-The `make signoff` of 98b96e1 is the first whole run of the repaired
-RTL (runs/2026-12-27-eco-setup.rst), from an empty build folder of a
-clean clone. Its ECO setup step now repairs on placement estimates,
-delays the clock of the registers at the end of the reader's long
-`module_mask` cone (useful skew), takes out chains of new buffers and
-runs twice. It ended SIGNOFF FAIL on three checks:
+The `make signoff` of 6919d7b (runs/2026-12-27-clock-window.rst) is
+the second whole run of the repaired RTL and the first with the scan
+stitch mend (afd65bf), the shift constraints' ring cut (5fdb974) and
+the ECO stage's clock window step, which brings the earliest and latest
+clk sinks into the clock check's window on the routed database.
 
-- crossings: the scan stitch put a lockup latch after a synchronizer's
-  first stage; the stitch is mended in afd65bf, which takes a new
-  placement;
-- slack: shift setup -0.964 ns on `ring_en` paths into ring register D
-  pins, which scan_en deselects for the whole shift; the shift
-  constraints of 5fdb974 cut them with that proof;
-- equiv: its six items were proved, and the check failed only on the
-  stale pending row `cardston:equiv`, now removed.
+- The func variant ended **SIGNOFF PASS**: 28 checks passed, none
+  failed; lock (the run's clone lay outside the folder with the locked
+  limits; `signoff lock` passes in the repository), frozen, rebuilt,
+  levels and faults had nothing to judge, and record wrote its 26
+  figures to runs/signoff.csv.
+- The shift variant ended SIGNOFF OPEN: 28 passed, and record alone
+  open, since runs/signoff.csv holds no shift row yet
+  (`cardston-shift:record` in signoff/pending).
+- Own checks: the clock check is open on shift-mode skew alone (groups
+  0 and 3, `clock_skew`); clk met at 0.559 ns of skew and 3.454 ns of
+  insertion. Hold area, utilization, the floorplan checks with the new
+  scan enable item, the scan shift simulation (8 of 8 chains) and the
+  reset simulation passed.
 
-Func and mbist setup, hold, the sensor and result buses, drc, power and
-IR on the `func_power` window, 47 of 47 clock items and LVS (28 of 28)
-passed there. Of the project's own checks, the scan shift simulation
-failed on chain 0 through a race in its bench (mended since), and the
-clock check reads a clk
-skew of 0.910 ns and an insertion delay of 3.535 ns, both over their
-limits. The next whole
-run, from placement, is the first to carry afd65bf and 5fdb974.
+Func and mbist setup +0.285 ns, shift setup +1.666 ns, capture setup
++3.832 ns and hold +0.069 ns (fast corner) at sign-off, 0 router and
+DRC violations, LVS 28 of 28, power 152.1 mW and IR 0.78% on the
+`func_power` window (estimates: the memories have a typical-only
+model).
 
 Figures in the table below name their run. Those of 332c1e3 and earlier
-runs are of the RTL before the repairs. runs/signoff.csv is not yet
-recorded.
+runs are of the RTL before the repairs. runs/signoff.csv holds the func
+variant's figures of the make signoff of 6919d7b.
 
 ## Targets and results
 
@@ -69,36 +70,37 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | not met in the make signoff of 98b96e1, the repaired RTL: func and mbist setup +0.329 ns (`tile3_collar.some_zero[11]`; `module_mask` +0.352 ns), capture +3.985 ns, hold +0.057 ns, but shift setup -0.964 ns on three `ring_en` paths into ring register D pins, which scan_en deselects in shift mode; the shift constraints of 5fdb974 cut those paths with that proof (+1.575 ns read by hand on that run's database, not a sign-off run); met in the make signoff of 332c1e3 before the repairs (func +0.122 ns, shift +0.419 ns) | runs/2026-12-27-eco-setup.rst; runs/2026-12-26-make-signoff.rst |
+| Core clock | 8.695 ns (115 MHz) | met in the make signoff of 6919d7b, the repaired RTL, at every corner and mode: func and mbist setup +0.285 ns (GRID0 read data into `grid0_collar.some_zero[14]`), shift setup +1.666 ns, capture +3.832 ns, hold +0.069 ns (fast corner, a FIFO synchronizer into a scan input); the make signoff of 98b96e1 read shift setup -0.964 ns on three `ring_en` paths into ring register D pins, which scan_en deselects, cut since in the shift constraints with that proof (5fdb974) | runs/2026-12-27-clock-window.rst; runs/2026-12-27-eco-setup.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); other views up to 1,778 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, `make bench` at 68162c6; input unit bench runs `limit` and `short` |
-| Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.531 ns at sign-off's slow corner (`data_q[7]`), make signoff of 98b96e1 | runs/2026-12-27-eco-setup.rst |
+| Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.536 ns at sign-off's slow corner (`pix_data[7]` to `data_q[7]`), make signoff of 6919d7b; +0.531 ns in that of 98b96e1 | runs/2026-12-27-clock-window.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 94 proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at 68162c6 (919 s, three threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
 | Coverage | 90% of lines and branches | 98.46% of lines, 95.92% of branches, with the design repairs of runs/2026-12-26-design-repairs.rst | `make coverage` at 1e8df2d (three threads, 85 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | failed in the make signoff of 98b96e1 on chain 0, whose first loaded bit was lost: the bench raised scan_en at the instant of the first shift edge, a race in the simulator; with the bench mended, 8 of 8 chains pass on that run's final netlist (by hand, 266 s); 8 of 8 in the make signoff of 332c1e3 | `make scan-shift-sim` in that run, runs/2026-12-27-eco-setup.rst |
-| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of 98b96e1: setup +0.106 ns and hold +0.109 ns at the slow corner, hold +0.025 ns at the fast corner, on the flow's extraction; the setup step uses placement estimates, useful skew, chain removal and a second round (runs/2026-12-27-eco-setup.rst) | `make flow-eco` in that run |
+| Scan shift simulation | every chain flushes and unloads a capture | passes, 8 of 8 chains, on the final netlist of the make signoff of 6919d7b, with the bench raising scan_en in the low phase before the first shift edge (333bcef); in that of 98b96e1 chain 0 lost its first loaded bit through a race in the bench | `make scan-shift-sim` in that run, runs/2026-12-27-clock-window.rst |
+| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of 6919d7b: setup +0.228 ns and hold +0.057 ns at the slow corner, hold +0.042 ns at the fast corner, on the flow's extraction, after the clock window step added 190 buffer levels on 172 clock nets; the setup step uses placement estimates, useful skew, chain removal and a second round (runs/2026-12-27-eco-setup.rst) | `make flow-eco` in that run, runs/2026-12-27-clock-window.rst |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
-| Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 98b96e1, and of 332c1e3 | `make reset-x-sim` in those runs, runs/2026-12-27-eco-setup.rst |
+| Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 6919d7b, and of 98b96e1 and 332c1e3 | `make reset-x-sim` in those runs, runs/2026-12-27-clock-window.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
+| Insertion delay, skew, routed, make signoff of 6919d7b | 3.5 ns, 0.6 ns | not met in shift mode: clk 2.895 to 3.454 ns, skew 0.559 ns, met with the ECO clock window step; every insertion delay met; shift group 0 0.614 ns (a ring register to a pixel FIFO entry) and group 3 0.678 ns (a result port register to a sampler projection register) over, groups 1 and 2 0.507 and 0.424 ns; pix_clk 0.453 ns, ring_clk 0.190 ns, result clock 0.020 ns | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-clock-window.rst |
 | Insertion delay, skew, routed, make signoff of 98b96e1 | 3.5 ns, 0.6 ns | not met on the repaired RTL: clk 2.624 to 3.535 ns, skew 0.910 ns and insertion 3.535 ns, both at sampler registers; shift groups 0.738, 0.600, 0.669, 0.702 ns; pix_clk 0.452 ns, ring_clk 0.235 ns and the result clock met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-eco-setup.rst |
 | Insertion delay, skew, routed, make signoff of 332c1e3 | 3.5 ns, 0.6 ns | not met: insertion met on every clock (clk 3.242 ns, result clock 2.712 ns), skew clk 0.687 ns and shift group 3 0.628 ns, the other clocks and groups met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-26-make-signoff.rst |
 | Insertion delay, skew, routed, memory clock level | 3.5 ns, 0.6 ns | met on a trial of the ECO stage's memory clock step (not yet in a whole run): clk 2.681 to 3.242 ns, skew 0.561 ns; shift groups 0.412, 0.441, 0.455, 0.544 ns; pix_clk 0.362 ns, ring_clk 0.198 ns, result clock 2.712 ns | `make check-clocks` with sign-off's slow SPEF on `5_3_31_eco_antenna`, runs/2026-12-26-memory-clock-level.rst |
 | Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of 85c6aa2: insertion met on every clock (clk 3.242 ns), skew clk 0.687 ns and shift group 3 0.628 ns, between the memories and a sampler lane; pix_clk, ring_clk, the result clock and shift groups 0 to 2 met; ff6674d read clk 1.270 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-cugr-global-route.rst |
-| Hold buffers | under 8% of cell area | 0.78% (902 delay cells) on the final database of the make signoff of 98b96e1; 0.52% on that of 332c1e3 | `make check-hold-area`, runs/2026-12-27-eco-setup.rst |
-| Core utilization | 53% at placement | open: 57.0% placed with scan flops in the make signoff of 98b96e1 (floorplan check; the placer reads 55.4%), 61.09% routed without filler, which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze | `make check-floorplan` and `make check-utilization` in that run, runs/2026-12-27-eco-setup.rst |
-| Routing | no router violation, no antenna | 0 router violations and sign-off's antenna item passed in the make signoff of 98b96e1 (CUGR global route, wire overflow 11); earlier 0 violations on the flow of 85c6aa2 | runs/2026-12-27-eco-setup.rst; runs/2026-12-25-cugr-global-route.rst |
-| Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of 98b96e1 (3,794 s func, 3,933 s shift), with the striped metal fill of 25bc7f3 (12 minutes in the flow); the kit's density deck passed in the flow | runs/2026-12-27-eco-setup.rst |
-| Static IR drop | 1.6% at the workload's power | met in the make signoff of 98b96e1: func on the `func_power` window (location, sampling and decoding together) 0.78% on VDD and 0.53% on VSS at 150.0 mW; shift 0.32% at 70.4 mW, mbist 0.77% at 146.9 mW, capture 0.17% at 35.6 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-eco-setup.rst; runs/2026-12-26-make-signoff.rst |
-| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 98b96e1 (4,746 s func, 4,962 s shift); earlier on the GDS of 332c1e3 and cdbe3cc | runs/2026-12-27-eco-setup.rst; runs/2026-12-26-make-signoff.rst |
-| Sign-off | SIGNOFF PASS | not signed off: make signoff of 98b96e1, both variants SIGNOFF FAIL, 25 passed; failed: equiv (the stale pending row alone), crossings (a synchronizer first stage ahead of a lockup latch), slack (shift setup on three `ring_en` paths into deselected D pins); open: record. The mends of afd65bf and 5fdb974 have not yet run in a whole flow | runs/2026-12-27-eco-setup.rst |
+| Hold buffers | under 8% of cell area | 0.81% (945 delay cells) on the final database of the make signoff of 6919d7b; 0.78% in that of 98b96e1 | `make check-hold-area`, runs/2026-12-27-clock-window.rst |
+| Core utilization | 53% at placement | open: 57.0% placed with scan flops in the make signoff of 6919d7b (floorplan check), 61.25% routed without filler, which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze | `make check-floorplan` and `make check-utilization` in that run, runs/2026-12-27-clock-window.rst |
+| Routing | no router violation, no antenna | 0 router violations, 0 open of 108,362 signal nets and sign-off's antenna item passed in the make signoff of 6919d7b (CUGR global route, wire overflow 7); 0 violations in that of 98b96e1 and on the flow of 85c6aa2 | runs/2026-12-27-clock-window.rst; runs/2026-12-25-cugr-global-route.rst |
+| Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of 6919d7b (591 KLayout rules with density, 4,196 s func), with the striped metal fill of 25bc7f3 (14 minutes in the flow); the kit's density deck passed in the flow | runs/2026-12-27-clock-window.rst |
+| Static IR drop | 1.6% at the workload's power | met in the make signoff of 6919d7b: func on the `func_power` window (location, sampling and decoding together) 0.78% on VDD and 0.54% on VSS at 152.1 mW; shift 0.33% at 71.3 mW, mbist 0.77% at 148.2 mW, capture 0.17% at 36.0 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-clock-window.rst |
+| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 6919d7b (6,082 s func, 6,866 s shift, side by side); earlier on the GDS of 98b96e1, 332c1e3 and cdbe3cc | runs/2026-12-27-clock-window.rst; runs/2026-12-27-eco-setup.rst |
+| Sign-off | SIGNOFF PASS | func variant SIGNOFF PASS (28 passed, none failed or open) and shift variant SIGNOFF OPEN (28 passed, record open: runs/signoff.csv holds the func variant's figures alone) in the make signoff of 6919d7b; the make signoff of 98b96e1 failed on crossings and shift slack, mended since | runs/2026-12-27-clock-window.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
 coverage from `make coverage` at commit 684b759. Layout figures are from the third run
@@ -110,37 +112,36 @@ typical view only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause, and nothing is signed off (runs/2026-12-27-eco-setup.rst).
+cause (runs/2026-12-27-clock-window.rst). The func variant is signed
+off on the layout of 6919d7b; the design as a whole is not, while the
+items below stay open.
 
-- The mends of afd65bf (scan stitch) and 5fdb974 (shift constraints)
-  have run in no whole flow. The next `make signoff` reruns from
-  placement: in the run of 98b96e1 the flow took about three hours at
-  eight threads from an empty build folder, and sign-off two hours.
-- Crossings (`cardston:crossings`): in the run of 98b96e1 the pixel
-  FIFO's write reset synchronizer fed a lockup latch from its first
-  stage.
-- Slack (`cardston:slack`): shift setup -0.964 ns on three `ring_en`
-  paths in that run.
-- Clock skew and insertion (`clock_skew`, `insertion_delay`): clk
-  0.910 ns and 3.535 ns in that run, from 2.624 ns at a sampler plan
-  register to 3.535 ns at a sampler projection register; four tree
-  attempts and the memory clock level have not held skew on every
-  layout.
-- Scan shift simulation (`scan_shift_simulation`): in the run of 98b96e1
-  chain 0 lost its first loaded bit, because the bench raised scan_en at
-  the instant of the first shift edge. The mended bench passes 8 of 8 on
-  that netlist by hand; no whole run has judged it.
-- Record (`cardston:record`): runs/signoff.csv is not written yet;
-  `make signoff SIGNOFF_RECORD=1` writes it, with the variants one
-  after the other.
+- Record (`cardston-shift:record`): runs/signoff.csv holds the func
+  variant's figures alone. `make signoff SIGNOFF_RECORD=shift` on the
+  same layout, or `SIGNOFF_RECORD=1` (the variants one after the other,
+  about three hours of sign-off), writes the shift row.
+- Clock skew in shift mode (`clock_skew`): group 0 0.614 ns and group 3
+  0.678 ns against 0.6 ns. Group 0's latest sinks are the pixel FIFO's
+  entries, whose test clock comes through the pixel multiplexer 1.9 mm
+  from the clock root; group 3's earliest are the result port's
+  registers. A repeater on the multiplexer's test-input wire, or the
+  multiplexer nearer the root, was not tried.
+- The ECO clock window step put 190 buffer levels on 172 clock nets on
+  this layout, against 33 on the trial copy of 98b96e1's; each such
+  level delays a register's launch, held by the step's setup guard, and
+  its capture, repaired by the hold steps after it.
 - The ECO setup step's useful skew keeps each delayed register 0.1 ns
   below the latest clk sink by the flow's own extraction with the
   SDC's derates, while the clock check reads sign-off's extraction
   without derates; the two were not compared sink by sink.
+- The shift constraints' setup cut from the ring inputs rests on every
+  scan flop's SCE coming from the scan_en pad, which the floorplan
+  check now holds on every placed and routed database (12,461 flops in
+  the run of 6919d7b).
 - A variant takes about 14 GB; run nothing else heavy beside
   `make signoff`.
 - Placed utilization is 57.0% by the floorplan check in the run of
-  98b96e1, against 53% +/- 2, which
+  6919d7b, against 53% +/- 2, which
   the floorplan check reports as open up to 2.5 points over the band.
   The outline is fixed by the locked die area, so the core cannot grow.
   The cell count is 2.6 times the plan's estimate, inside the size bar.
