@@ -33,6 +33,10 @@ by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
   lies less than 4 times as deep as its near corner.
 - The sensor bus is timed at the datasheet's 57.5 MHz.
 
+The repairs went into a new layout from synthesis, not into an ECO of
+the earlier one, so no ECO script or metal patch of the earlier layout
+exists; every script in `flow/scripts` is called by a make target.
+
 The `make signoff` of 6919d7b (runs/2026-12-27-clock-window.rst) is
 the second whole run of the repaired RTL and the first with the scan
 stitch mend (afd65bf), the shift constraints' ring cut (5fdb974) and
