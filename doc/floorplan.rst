@@ -984,7 +984,7 @@ to 3.676 ns, its latest sinks the pixel FIFO's entries, which take the
 test clock through the pixel branch, and group 3 from 2.833 ns at the
 result port's registers (the result clock in functional mode) to the
 late split's sampler registers. Group 0's window would need levels on
-most of its registers. A shift pass in the same session was written and
+668 of its 3,185 registers. A shift pass in the same session was written and
 not used: the shift constraints disable the clock multiplexers'
 functional inputs, and reading the functional constraints again after
 them does not enable them, so the setup guard would time a wrong clock.

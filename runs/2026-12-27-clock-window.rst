@@ -108,15 +108,15 @@ The clock check judges each shift group's skew too. On the database of
   output), and each FIFO entry's own gate (slgcp_1) 0.37 ns.
 * Group 3 ran from 2.833 ns at the result port's registers, which are
   result clock sinks in functional mode, to the late split's sinks.
-* Groups 1 and 2 had their extremes at the sinks that the window step
-  moves.
+* Groups 1 and 2 had their earliest sinks among those that the window
+  step moves (locator regions' band 1 leaves, the plan register).
 
 A shift pass inside the window step's session was written and not used:
 the shift constraints disable the clock multiplexers' functional inputs
 (``set_disable_timing``), and reading the functional constraints again
 after them does not enable them, so the setup guard would time a wrong
-clock. Group 0's window would put levels on most of its 3,185
-registers. A repeater on the multiplexer's test-input wire, or a
+clock. Group 0's window (below 3.126 ns) held 668 of its 3,185
+registers, which would each take a level. A repeater on the multiplexer's test-input wire, or a
 multiplexer placed nearer the root, would address its cause; neither
 was tried.
 

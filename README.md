@@ -35,7 +35,7 @@ by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
 
 The repairs went into a new layout from synthesis, not into an ECO of
 the earlier one, so no ECO script or metal patch of the earlier layout
-exists; every script in `flow/scripts` is called by a make target.
+exists; every script in `flow/scripts` is named by a make rule or by another flow script.
 
 The `make signoff` of 6919d7b (runs/2026-12-27-clock-window.rst) is
 the second whole run of the repaired RTL and the first with the scan
