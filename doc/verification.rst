@@ -1030,7 +1030,7 @@ Module                     Points                                  Reason
                            stage state cases                       three of their four codes
 ``rs_berlekamp_massey``    default item of the locator state case  the register is only loaded with five of its
                                                                    eight codes
-``finder_geometry``        default item of the geometry state      the register is only loaded with 26 of its
+``finder_geometry``        default item of the geometry state      the register is only loaded with 28 of its
                            case                                    32 codes
 ``perspective_sampler``    step multiple 3                         occurs with three or more lanes only, and
                                                                    the core sets LANES = 2

@@ -40,6 +40,7 @@ HIT_LIMIT = 63
 PENDING_DEPTH = 4
 KEEP_COUNT = 3
 LEADING = 3
+MISFIT_WEIGHT = 2
 MODULE_SLACK_SHIFT = 2
 RESTART_GAP = 2
 MINIMUM_LAST = 7
@@ -302,7 +303,8 @@ def update_slots(slots, row_start, row, hit):
             continue
         if hit is not None and match is None and slot_matches(slot, hit):
             match = index
-        if spare is None and ranks[index] >= LEADING and slot_closed(slot, row):
+        if ranks[index] >= LEADING and slot_closed(slot, row) and \
+                (spare is None or ranks[index] > ranks[spare]):
             spare = index
 
     target = None
@@ -333,11 +335,36 @@ def update_slots(slots, row_start, row, hit):
         slot.sum_total += hit.total
 
 
-def leading_patterns(slots):
-    """Patterns (slots of three hits or more) and the three with most hits."""
-    ranks = slot_ranks(slots)
-    patterns = [index for index, slot in enumerate(slots) if slot.valid and slot.count >= KEEP_COUNT]
-    chosen = [index for index in patterns if ranks[index] < LEADING]
+def patterns_of(slots):
+    """Slots of three hits or more, in slot order."""
+    return [index for index, slot in enumerate(slots) if slot.valid and slot.count >= KEEP_COUNT]
+
+
+def pattern_triples(patterns):
+    """Every three patterns, in the order of their slot numbers."""
+    return [(a, b, c) for a in patterns for b in patterns for c in patterns if a < b < c]
+
+
+def choose_patterns(slots):
+    """Patterns, and the three that the QR geometry uses, or None.
+
+    Every triple of patterns that passes the triangle test is scored by its
+    squared legs less twice its misfit, and a triple whose patterns all have
+    at least half the hits of the pattern with most hits ranks above any
+    other. The highest score wins, the first triple in slot order on a tie.
+    """
+    patterns = patterns_of(slots)
+    most = max((slots[index].count for index in patterns), default=0)
+    chosen = None
+    best = None
+    for triple in pattern_triples(patterns):
+        fit = qr_triangle(slots, triple)
+        if fit is None:
+            continue
+        strong = all(2 * slots[index].count >= most for index in triple)
+        score = (strong, fit[3] - MISFIT_WEIGHT * fit[4])
+        if best is None or score > best:
+            chosen, best = triple, score
     return patterns, chosen
 
 
@@ -353,18 +380,18 @@ def divide(dividend, divisor):
     return dividend // divisor
 
 
-def finish_qr(slots, chosen):
-    """Corners (1/16 px) and module count from three pattern slots.
-
-    Returns None when the three centres do not form the right isosceles
-    triangle of a QR symbol.
-    """
+def pattern_centres(slots, chosen):
+    """Centres of the chosen slots in 1/16 pixel."""
     centre_x = [divide(8 * slots[k].sum_x, slots[k].count) for k in chosen]
     centre_y = [divide(16 * slots[k].sum_y, slots[k].count) for k in chosen]
-    module = divide(16 * sum(slots[k].sum_total for k in chosen),
-                    7 * sum(slots[k].count for k in chosen))
-    module_quarter = (module + 2) >> 2
+    return centre_x, centre_y
 
+
+def qr_triangle(slots, chosen):
+    """Corner, first and second pattern (0 to 2 in ``chosen``) and the sum
+    of the squared legs, or None when the three centres do not form the
+    right isosceles triangle of a QR symbol."""
+    centre_x, centre_y = pattern_centres(slots, chosen)
     pixel_x = [value >> 4 for value in centre_x]
     pixel_y = [value >> 4 for value in centre_y]
 
@@ -392,6 +419,20 @@ def finish_qr(slots, chosen):
         return None
     if abs(longest - legs) > legs >> ANGLE_SLACK_SHIFT:
         return None
+    misfit = abs(first_leg - second_leg) + abs(longest - legs)
+    return corner, first, second, legs, misfit
+
+
+def finish_qr(slots, chosen):
+    """Corners (1/16 px) and module count from three pattern slots that
+    pass the triangle test."""
+    centre_x, centre_y = pattern_centres(slots, chosen)
+    module = divide(16 * sum(slots[k].sum_total for k in chosen),
+                    7 * sum(slots[k].count for k in chosen))
+    module_quarter = (module + 2) >> 2
+    pixel_x = [value >> 4 for value in centre_x]
+    pixel_y = [value >> 4 for value in centre_y]
+    corner, first, second, legs, _ = qr_triangle(slots, chosen)
 
     cross = (pixel_x[first] - pixel_x[corner]) * (pixel_y[second] - pixel_y[corner]) - \
         (pixel_y[first] - pixel_y[corner]) * (pixel_x[second] - pixel_x[corner])
@@ -553,12 +594,12 @@ def process(window, last_column=127, last_row=127):
                     pending.append((row_hit.centre, row_hit.total, y))
             update_slots(slots, x == 0, y, confirmed)
 
-    patterns, chosen = leading_patterns(slots)
+    patterns, chosen = choose_patterns(slots)
     pattern_count = len(patterns)
     symbology = SYMBOLOGY_NONE
     corners = [(0, 0)] * 4
     module_count = 0
-    found = finish_qr(slots, chosen) if pattern_count >= 3 else None
+    found = finish_qr(slots, chosen) if chosen is not None else None
     if found is not None:
         symbology = SYMBOLOGY_QR
         corners, module_count = found

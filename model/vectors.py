@@ -568,15 +568,16 @@ def window_cases():
         raise SystemExit("shear: no hit lies at the merge tolerance")
 
     # Clean upright QR whose data area holds a false pattern. It takes slot
-    # 1, so the three true patterns that lead are in slots 0, 2 and 3.
+    # 1, so the finder patterns are in slots 0, 2 and 3, and the choice
+    # passes over the first three patterns.
     window, _ = finder.render_qr(version=2, module=4.0, angle=0.0, seed=4, centre=(61.5, 61.5),
                                  dark=30, light=210, shading=0)
     found = finder_only_case("ranking", window, seed=4)
     if found.symbology != finder.SYMBOLOGY_QR or found.module_count != 25:
         raise SystemExit("ranking: the finder does not report a 25 x 25 QR symbol")
-    patterns, chosen = finder.leading_patterns(found.slots)
-    if chosen == patterns[:finder.LEADING]:
-        raise SystemExit("ranking: the three lowest pattern slots lead, so the ranking decides nothing")
+    patterns, chosen = finder.choose_patterns(found.slots)
+    if chosen == tuple(patterns[:3]):
+        raise SystemExit("ranking: the first three patterns are chosen, so the choice decides nothing")
 
     # Walks that store the grid transposed
     for angle, seed in ((60, 31), (90, 32), (270, 33)):

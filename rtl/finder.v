@@ -383,7 +383,6 @@ module finder (
     );
 
     wire [5:0]   slot_valid;
-    wire [5:0]   slot_leading;
     wire [35:0]  slot_count;
     wire [83:0]  slot_sum_x;
     wire [77:0]  slot_sum_y;
@@ -403,7 +402,6 @@ module finder (
         .token_row_first (token_row_first),
         .token_row       (token_row),
         .slot_valid      (slot_valid),
-        .slot_leading    (slot_leading),
         .slot_count      (slot_count),
         .slot_sum_x      (slot_sum_x),
         .slot_sum_y      (slot_sum_y),
@@ -424,7 +422,6 @@ module finder (
         .rst_n              (rst_n),
         .start              (geometry_start),
         .slot_valid         (slot_valid),
-        .slot_leading       (slot_leading),
         .slot_count         (slot_count),
         .slot_sum_x         (slot_sum_x),
         .slot_sum_y         (slot_sum_y),

@@ -8,7 +8,6 @@ module finder_geometry (
     input  wire          start,
 
     input  wire [5:0]    slot_valid,
-    input  wire [5:0]    slot_leading,
     input  wire [35:0]   slot_count,
     input  wire [83:0]   slot_sum_x,
     input  wire [77:0]   slot_sum_y,
@@ -56,6 +55,8 @@ module finder_geometry (
     localparam DATAMATRIX   = 5'd23;
     localparam PREPARE      = 5'd24;
     localparam LEGS         = 5'd25;
+    localparam TRIPLE       = 5'd26;
+    localparam NEXT         = 5'd27;
 
     reg  [4:0]   state;
     reg  [1:0]   pace;
@@ -87,30 +88,69 @@ module finder_geometry (
         end
     end
 
-    // With three patterns or more, the three leading slots are patterns.
-    wire [5:0]   chosen;
+    // A pattern is strong with at least half the hits of the pattern with
+    // most hits.
+    reg  [5:0]   most;
+    reg  [5:0]   strong_slots;
 
-    assign chosen = qualified & slot_leading;
+    always @(*) begin
+        most = 6'd0;
+        for (k = 0; k < 6; k = k + 1) begin
+            if (qualified[k] && slot_count[6*k +: 6] > most) begin
+                most = slot_count[6*k +: 6];
+            end
+        end
+        for (k = 0; k < 6; k = k + 1) begin
+            strong_slots[k] = qualified[k] & ({slot_count[6*k +: 6], 1'b0} >= {1'b0, most});
+        end
+    end
 
-    function [2:0] lowest;
-        input [5:0] bits;
+    // The twenty triples of slots in slot order, {a, b, c} with a < b < c
+    function [8:0] triple_slots;
+        input [4:0] index;
         begin
-            lowest = bits[0] ? 3'd0 : bits[1] ? 3'd1 : bits[2] ? 3'd2 :
-                     bits[3] ? 3'd3 : bits[4] ? 3'd4 : 3'd5;
+            case (index)
+                5'd0:    triple_slots = {3'd0, 3'd1, 3'd2};
+                5'd1:    triple_slots = {3'd0, 3'd1, 3'd3};
+                5'd2:    triple_slots = {3'd0, 3'd1, 3'd4};
+                5'd3:    triple_slots = {3'd0, 3'd1, 3'd5};
+                5'd4:    triple_slots = {3'd0, 3'd2, 3'd3};
+                5'd5:    triple_slots = {3'd0, 3'd2, 3'd4};
+                5'd6:    triple_slots = {3'd0, 3'd2, 3'd5};
+                5'd7:    triple_slots = {3'd0, 3'd3, 3'd4};
+                5'd8:    triple_slots = {3'd0, 3'd3, 3'd5};
+                5'd9:    triple_slots = {3'd0, 3'd4, 3'd5};
+                5'd10:   triple_slots = {3'd1, 3'd2, 3'd3};
+                5'd11:   triple_slots = {3'd1, 3'd2, 3'd4};
+                5'd12:   triple_slots = {3'd1, 3'd2, 3'd5};
+                5'd13:   triple_slots = {3'd1, 3'd3, 3'd4};
+                5'd14:   triple_slots = {3'd1, 3'd3, 3'd5};
+                5'd15:   triple_slots = {3'd1, 3'd4, 3'd5};
+                5'd16:   triple_slots = {3'd2, 3'd3, 3'd4};
+                5'd17:   triple_slots = {3'd2, 3'd3, 3'd5};
+                5'd18:   triple_slots = {3'd2, 3'd4, 3'd5};
+                default: triple_slots = {3'd3, 3'd4, 3'd5};
+            endcase
         end
     endfunction
 
-    wire [2:0]   choice0;
-    wire [2:0]   choice1;
-    wire [2:0]   choice2;
-    wire [5:0]   rest1;
-    wire [5:0]   rest2;
+    // The search runs the geometry up to the triangle test on every triple
+    // of patterns and keeps the best that passes. The final pass runs the
+    // whole geometry on that triple.
+    reg          searching;
+    reg  [4:0]   triple;
+    reg  [4:0]   best_triple;
+    reg          best_found;
+    reg  [19:0]  best_key;
+    reg  [5:0]   qualified_held;
+    reg  [5:0]   strong_held;
 
-    assign choice0 = lowest(chosen);
-    assign rest1   = chosen & ~(6'b000001 << choice0);
-    assign choice1 = lowest(rest1);
-    assign rest2   = rest1 & ~(6'b000001 << choice1);
-    assign choice2 = lowest(rest2);
+    wire [8:0]   triple_now;
+    wire [5:0]   triple_mask;
+
+    assign triple_now  = triple_slots(searching ? triple : best_triple);
+    assign triple_mask = (6'b000001 << triple_now[8:6]) | (6'b000001 << triple_now[5:3]) |
+                         (6'b000001 << triple_now[2:0]);
 
     reg  [2:0]   selected1;
     reg  [2:0]   selected2;
@@ -385,6 +425,30 @@ module finder_geometry (
         end
     end
 
+    // Score of the triple: its squared legs less twice its misfit, the sum of
+    // the differences that the triangle test bounds, as a signed number with
+    // its sign bit turned, after a bit that is set when all three patterns
+    // are strong. A larger key is a better triple.
+    wire [14:0]  leg_gap;
+    wire [15:0]  angle_gap;
+    wire [16:0]  misfit;
+    wire [18:0]  score;
+    reg  [19:0]  score_key;
+
+    assign leg_gap   = (first_leg >= second_leg) ? (first_leg - second_leg) : (second_leg - first_leg);
+    assign angle_gap = ({1'b0, longest_side} >= legs_picked) ? ({1'b0, longest_side} - legs_picked) :
+                                                               (legs_picked - {1'b0, longest_side});
+    assign misfit    = {2'b00, leg_gap} + {1'b0, angle_gap};
+    assign score     = {3'b000, legs_picked} - {1'b0, misfit, 1'b0};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            score_key <= 20'd0;
+        end else begin
+            score_key <= {(chosen_held & ~strong_held) == 6'd0, ~score[18], score[17:0]};
+        end
+    end
+
     reg  signed [19:0]  cross_first;
     reg  [8:0]          spans_held;
     reg  [15:0]         legs_held;
@@ -587,6 +651,13 @@ module finder_geometry (
             selected2 <= 3'd0;
             division_slot <= 3'd0;
             chosen_held <= 6'd0;
+            searching <= 1'b0;
+            triple <= 5'd0;
+            best_triple <= 5'd0;
+            best_found <= 1'b0;
+            best_key <= 20'd0;
+            qualified_held <= 6'd0;
+            strong_held <= 6'd0;
             centre_x0 <= 11'd0;
             centre_x1 <= 11'd0;
             centre_x2 <= 11'd0;
@@ -643,16 +714,40 @@ module finder_geometry (
                     end
 
                     SELECT: begin
-                        selected1 <= choice1;
-                        selected2 <= choice2;
-                        division_slot <= choice0;
-                        chosen_held <= chosen;
                         pattern_count <= qualified_count;
-                        division <= 3'd0;
+                        qualified_held <= qualified;
+                        strong_held <= strong_slots;
+                        triple <= 5'd0;
+                        best_found <= 1'b0;
+                        searching <= 1'b1;
                         if (qualified_count >= 3'd3) begin
-                            state <= DIVIDE_START;
+                            state <= TRIPLE;
                         end else begin
                             state <= DATAMATRIX;
+                        end
+                    end
+
+                    // a triple of patterns in the search, or the best one
+                    TRIPLE: begin
+                        if (!searching || (triple_mask & ~qualified_held) == 6'd0) begin
+                            division_slot <= triple_now[8:6];
+                            selected1 <= triple_now[5:3];
+                            selected2 <= triple_now[2:0];
+                            chosen_held <= triple_mask;
+                            division <= 3'd0;
+                            state <= DIVIDE_START;
+                        end else begin
+                            state <= NEXT;
+                        end
+                    end
+
+                    NEXT: begin
+                        if (triple == 5'd19) begin
+                            searching <= 1'b0;
+                            state <= best_found ? TRIPLE : DATAMATRIX;
+                        end else begin
+                            triple <= triple + 5'd1;
+                            state <= TRIPLE;
                         end
                     end
 
@@ -673,7 +768,9 @@ module finder_geometry (
                                 division_slot <= (division[2:1] == 2'd0) ? selected1 : selected2;
                             end
                             division <= division + 3'd1;
-                            state <= (division == 3'd6) ? SIDE0 : DIVIDE_START;
+                            // the search needs no module size
+                            state <= (division == 3'd6 || (searching && division == 3'd5)) ?
+                                     SIDE0 : DIVIDE_START;
                         end
                     end
 
@@ -722,13 +819,24 @@ module finder_geometry (
                         state <= LEGS;
                     end
 
-                    // three centres off the QR triangle are no QR symbol
+                    // The search keeps the first triple with the highest
+                    // key that passes the triangle test. The final pass
+                    // repeats the steps of the best one, which passed.
                     LEGS: begin
                         first_dx_held <= first_dx;
                         first_dy_held <= first_dy;
                         second_dx_held <= second_dx;
                         second_dy_held <= second_dy;
-                        state <= triangle_fits ? CROSS0 : DATAMATRIX;
+                        if (searching) begin
+                            if (triangle_fits && (!best_found || score_key > best_key)) begin
+                                best_found <= 1'b1;
+                                best_triple <= triple;
+                                best_key <= score_key;
+                            end
+                            state <= NEXT;
+                        end else begin
+                            state <= CROSS0;
+                        end
                     end
 
                     CROSS0: state <= CROSS1;

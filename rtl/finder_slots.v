@@ -17,7 +17,6 @@ module finder_slots (
     input  wire [6:0]    token_row,
 
     output wire [5:0]    slot_valid,
-    output wire [5:0]    slot_leading,
     output wire [35:0]   slot_count,
     output wire [83:0]   slot_sum_x,
     output wire [77:0]   slot_sum_y,
@@ -72,8 +71,6 @@ module finder_slots (
         end
     end
 
-    assign slot_leading = leading;
-
     // ------------------------------------------------------------------------
     // Match stage
     // ------------------------------------------------------------------------
@@ -121,6 +118,28 @@ module finder_slots (
         end
     end
 
+    // A spare candidate is a closed slot that does not lead. behind_any marks
+    // a candidate that has another candidate behind it, one with fewer hits
+    // or as many and a higher index.
+    reg  [5:0]   behind_any;
+    reg  [5:0]   spare_candidate;
+    integer      b;
+    integer      q;
+
+    always @(*) begin
+        spare_candidate = valid & ~leading & closed;
+        for (b = 0; b < SLOTS; b = b + 1) begin
+            behind_any[b] = 1'b0;
+            for (q = 0; q < SLOTS; q = q + 1) begin
+                if (q != b && spare_candidate[q] &&
+                    (count[6*q +: 6] < count[6*b +: 6] ||
+                     (count[6*q +: 6] == count[6*b +: 6] && q > b))) begin
+                    behind_any[b] = 1'b1;
+                end
+            end
+        end
+    end
+
     function [5:0] earliest;
         input [5:0] bits;
         integer     n;
@@ -139,11 +158,11 @@ module finder_slots (
     wire [5:0]   earliest_spare;
     wire [5:0]   earliest_open;
 
-    // A closed slot outside the three leading ones is replaced when no slot
-    // is free.
+    // When no slot is free, the closed slot outside the three leading ones
+    // that is ranked last, with no other such slot behind it, is replaced.
     assign earliest_match = earliest(hit_matches);
     assign earliest_free  = earliest(~valid);
-    assign earliest_spare = earliest(valid & ~leading & closed);
+    assign earliest_spare = spare_candidate & ~behind_any;
     assign earliest_open  = (valid != 6'b111111) ? earliest_free : earliest_spare;
 
     reg          update_valid;

@@ -221,7 +221,7 @@ reason = "the locator state register is only ever loaded with five of its eight 
 [[coverage.exclude]]
 module = "finder_geometry"
 text   = ["default: state <= IDLE"]
-reason = "the geometry state register is only ever loaded with 26 of its 32 codes"
+reason = "the geometry state register is only ever loaded with 28 of its 32 codes"
 
 [[coverage.exclude]]
 module = "perspective_sampler"

@@ -60,7 +60,14 @@ CASES = [
     ("qr", dict(version=5, module=3.0, angle=0.0, seed=19), 0.5),
     # three false patterns that miss the QR triangle
     ("datamatrix", dict(size=24, module=3.5, seed=10), 1.5),
+    # Clean upright QR windows drawn from module maps, whose data area holds
+    # a dark block with as many hits as a finder pattern (version 1) or one
+    # more (version 2)
+    ("modules", dict(name="finder_data_block_version1"), 0.5),
+    ("modules", dict(name="finder_data_block_version2"), 0.5),
 ]
+
+CASE_FOLDER = os.path.join(HERE, "..", "..", "cases")
 
 # light, dark and noise amplitude of each sweep
 SWEEPS = [(210, 40, 0), (210, 40, 1), (210, 40, 4), (210, 40, 8), (145, 95, 0), (145, 95, 8)]
@@ -101,10 +108,49 @@ def draw(kind, options):
     window, corners, modules, symbology = draw_clean(kind, options)
     if noise:
         window = add_noise(window, noise, options.get("seed", 0))
-    return window, corners, modules, symbology
+    return window, corners, modules, symbology, options.get("module", 0)
+
+
+def read_modules(name):
+    """Outer corner (x0, y0), pitch and dark modules of a module map."""
+    values = {}
+    rows = []
+    with open(os.path.join(CASE_FOLDER, name + ".modules")) as stream:
+        for line in stream:
+            line = line.strip()
+            if not line or line.startswith("#") and not set(line) <= set("#."):
+                continue
+            if set(line) <= set("#."):
+                rows.append([character == "#" for character in line])
+            else:
+                key, value = line.split()
+                values[key] = float(value)
+    if len(rows) != len(rows[0]) or any(len(row) != len(rows) for row in rows):
+        raise SystemExit(f"{name}: the module map is not square")
+    return values["x0"], values["y0"], values["pitch"], np.array(rows, dtype=bool)
+
+
+def draw_modules(name, light=210, dark=30):
+    """A 128 x 128 window in which pixel (x, y) is dark when the point (x, y)
+    lies in a dark module."""
+    x0, y0, pitch, modules = read_modules(name)
+    size = len(modules)
+    rows, columns = np.mgrid[0:128, 0:128]
+    module_rows = np.floor((rows - y0) / pitch).astype(int)
+    module_columns = np.floor((columns - x0) / pitch).astype(int)
+    inside = (module_rows >= 0) & (module_rows < size) & (module_columns >= 0) & (module_columns < size)
+    dark_pixels = inside & modules[np.clip(module_rows, 0, size - 1), np.clip(module_columns, 0, size - 1)]
+    window = np.where(dark_pixels, dark, light).astype(np.uint8)
+    side = size * pitch
+    corners = [(x0, y0), (x0 + side, y0), (x0 + side, y0 + side), (x0, y0 + side)]
+    return window, corners, size, pitch
 
 
 def draw_clean(kind, options):
+    if kind == "modules":
+        window, corners, size, pitch = draw_modules(options["name"])
+        options["module"] = pitch
+        return window, corners, size, finder.SYMBOLOGY_QR
     if kind == "qr":
         window, corners = finder.render_qr(**options)
         return window, corners, 17 + 4 * options["version"], finder.SYMBOLOGY_QR
@@ -122,7 +168,7 @@ def main():
     checks = 0
 
     for number, (kind, options, tolerance) in enumerate(CASES):
-        window, truth, modules, symbology = draw(kind, options)
+        window, truth, modules, symbology, pitch = draw(kind, options)
         last_row = window.shape[0] - 1
         last_column = window.shape[1] - 1
         result = finder.process(window, last_column, last_row)
@@ -135,7 +181,7 @@ def main():
             misses += 1
         if truth is not None:
             checks += 1
-            error = corner_error(result, truth, options["module"])
+            error = corner_error(result, truth, pitch)
             if error > tolerance:
                 print(f"case {number}: corner error {error:.2f} modules")
                 misses += 1
@@ -154,7 +200,7 @@ def main():
         with open(os.path.join(folder, f"truth_{number}.hex"), "w") as stream:
             stream.write(header)
             stream.write(f"{symbology | (modules << 8):08x}\n")
-            stream.write(f"{round(16 * tolerance * options.get('module', 0)):08x}\n")
+            stream.write(f"{round(16 * tolerance * pitch):08x}\n")
             for x, y in truth or [(0, 0)] * 4:
                 word = (round(16 * x) & 0xFFFF) | ((round(16 * y) & 0xFFFF) << 16)
                 stream.write(f"{word:08x}\n")
