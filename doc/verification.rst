@@ -571,8 +571,8 @@ which the RTL bench does not have.
 
 Note that a 57 x 57 symbol 84 pixels wide at 45 degrees takes 1,658 cycles, above the
 1,650 of the specification's limit, which is held at the workload
-symbol. The model gives the same counts. The worst case over views is
-given in the sampler's section 4.
+symbol. The model gives the same counts. The sampler's section 4 gives
+the largest count seen for other views.
 
 The bist_fault run was added at commit 0b36f4f, where ``make bench``
 (``SIGNOFF_THREADS=4``) passed all nine runs with the project's SRAM

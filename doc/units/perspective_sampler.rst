@@ -376,14 +376,16 @@ group completes two words. A stall is a cycle in which the
 planner holds back a module.
 
 The specification's limit of 1,650 cycles for a 57 x 57 symbol with two
-lanes is held at the workload symbol (100 pixels wide, turned by 15
-degrees, with a tilt of 0.04), which takes 1,641. Other views stall the
-planner more often. The worst case found by the reference model over
-80,000 random 57 x 57 views (module pitch 1.0 to 2.2 pixels, any angle,
-trapezoid tilt up to 0.3 of the side) is 1,778 cycles, for views near 45
-degrees at about 1.5 pixels a module with a tilt near 0.29. Without
-tilt the worst is 1,685 cycles, at about 1.48 pixels a module near 45
-degrees. An axis-aligned symbol at exactly 2.0 pixels a module with its
+lanes bounds the workload symbol only (100 pixels wide, turned by 15
+degrees, with a tilt of 0.04), which takes 1,641. No bound is given for
+every 57 x 57 view in the window. Other views stall the planner more
+often. The largest count seen is 1,834 cycles (reference model,
+``sample_symbol`` with two lanes) for an untilted square view 89.5
+pixels a side, turned by 45 degrees at about 1.57 pixels a module, with
+corners (1022, 2033), (9, 1020), (1022, 7) and (2035, 1020) in 1/16
+pixel. The same view a fraction of a pixel away, corners (1024, 2028),
+(11, 1016), (1024, 3) and (2037, 1016), takes 1,827 cycles with 186
+stalls. An axis-aligned symbol at exactly 2.0 pixels a module with its
 module centres at px = 4k + 3 takes 1,669 cycles, because two modules 2
 pixels apart never fit one region together with the next two, so the
 port fetches in every cycle of a row and every second row end needs two

@@ -77,7 +77,7 @@ latest measured figure and the run that made it.
 | Core clock | 8.695 ns (115 MHz) | met in the make signoff of 6919d7b, the repaired RTL, at every corner and mode: func and mbist setup +0.285 ns (GRID0 read data into `grid0_collar.some_zero[14]`), shift setup +1.666 ns, capture +3.832 ns, hold +0.069 ns (fast corner, a FIFO synchronizer into a scan input); the make signoff of 98b96e1 read shift setup -0.964 ns on three `ring_en` paths into ring register D pins, which scan_en deselects, cut since in the shift constraints with that proof (5fdb974) | runs/2026-12-27-clock-window.rst; runs/2026-12-27-eco-setup.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
-| Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); other views up to 1,778 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
+| Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); the limit bounds the workload symbol only, and the largest count seen for another view is 1,834 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, `make bench` at 68162c6; input unit bench runs `limit` and `short` |
 | Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.536 ns at sign-off's slow corner (`pix_data[7]` to `data_q[7]`), make signoff of 6919d7b; +0.531 ns in that of 98b96e1 | runs/2026-12-27-clock-window.rst |
@@ -150,9 +150,11 @@ items below stay open.
   The outline is fixed by the locked die area, so the core cannot grow.
   The cell count is 2.6 times the plan's estimate, inside the size bar.
 - The sampler's cycle count of a 57 x 57 symbol at two lanes holds the
-  1,650-cycle limit at the workload symbol (1,641), and reaches 1,778 in
-  the reference model over views with strong tilt near 45 degrees, 9%
-  above the requirement's "about 1,630" (sampler section 4).
+  1,650-cycle limit at the workload symbol (1,641), which is the only
+  view that the limit bounds. Other views take more: the largest count
+  seen is 1,834 in the reference model, for an untilted view turned by
+  45 degrees at about 1.57 pixels a module, 12.5% above the
+  requirement's "about 1,630" (sampler section 4).
 - The finder binarizer starts each row light, so a symbol needs a light
   margin at the window's left edge, and it needs 20 grey levels between
   light and dark modules (finder section 10).
