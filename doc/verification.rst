@@ -164,10 +164,10 @@ the shear window the row hits of the top left finder pattern drift by
 the merge tolerance from the pattern's first hit. The generator stops if
 it finds no such hit. In the ranking window a false 1:1:3:1:1 pattern of
 the data area takes slot 1 with 4 hits, and the true patterns take
-slots 0, 2 and 3 with 12 hits each. The three leading slots (Finder,
-section 7.3) are therefore not the three lowest pattern slots, and the
-generator stops unless they differ and the model reports a 25 x 25 QR
-symbol. The dm_upright symbol is drawn with its solid edges along the
+slots 0, 2 and 3 with 12 hits each. The triple that the choice takes
+(Finder, section 9.1) is therefore not the three lowest pattern slots,
+and the generator stops unless it differs from them and the model
+reports a 25 x 25 QR symbol. The dm_upright symbol is drawn with its solid edges along the
 window axes, which the finder needs to report a Data Matrix (Finder,
 section 10), and its 20 x 20 mapping matrix uses the first corner
 pattern. The generator stops unless the finder model

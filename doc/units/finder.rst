@@ -251,8 +251,8 @@ join                     add centre, row and T to the matched slot, count plus o
 restart                  a matched slot with n = 1 and r - b > 2 starts again from
                          the hit instead
 create                   lowest free slot starts from the hit, if no slot matched
-replace                  lowest closed slot that does not lead starts from the hit,
-                         if no slot matched and none is free
+replace                  the closed slot that does not lead and is ranked last starts
+                         from the hit, if no slot matched and none is free
 evict                    at the first pixel of each row, a slot with n < 3 and
                          y - b > Es, or n < Es >> 1 and y - b > 2 Es, is freed,
                          unless it takes the hit of the same pixel
@@ -265,11 +265,13 @@ Es, with n = 1.
 
 A valid slot is ahead of another when it has more hits, or as many and
 a lower index, and a slot leads when fewer than three valid slots are
-ahead of it. A slot is closed when y - b > 2 Es or y - b > n + 1. A
-pattern gives one hit a row, so the second bound marks a slot that has
-missed at least two rows. The match, the free slot, the leading slots
-and the closed slots are taken from the slots as they were before the
-pixel.
+ahead of it. Among the closed slots that do not lead, the one ranked
+last, with fewest hits and the highest index among equals, is replaced,
+so a closed pattern with many hits is kept ahead of weaker ones. A slot
+is closed when y - b > 2 Es or y - b > n + 1. A pattern gives one hit a
+row, so the second bound marks a slot that has missed at least two rows.
+The match, the free slot, the leading slots and the closed slots are
+taken from the slots as they were before the pixel.
 
 8  Data Matrix edges
 ====================
@@ -287,14 +289,34 @@ when it is longer, so the leftmost wins.
 -----------
 
 A slot with at least three hits is a pattern, and the pattern count is
-their number, at most six. With three or more patterns the three leading
-slots of section 7.3 are all patterns, and they are used in slot order.
-They give a QR symbol if their centres pass the triangle test of section
-9.2, which asks for two nearly equal legs with a nearly right angle
-between them at the corner pattern.
+their number, at most six. A pattern is strong when twice its hit count
+is at least the hit count of the pattern with most hits. The choice
+looks for the three finder patterns among all the patterns: each triple
+of patterns, in the order of its slot numbers (a < b < c, with a, then
+b, then c the slowest to change), is taken through the steps of section
+9.2 up to the triangle test, which asks for two nearly equal legs with
+a nearly right angle between them at the corner pattern. A triple that
+passes gets the key below, and the first triple with the highest key
+gives the QR symbol, its slots used in slot order.
 
-With fewer than three patterns, or three that miss the triangle test,
-the symbol is Data Matrix if both edges are at least 16 pixels long, the
+=====================  ==================================================================
+Term                   Value
+=====================  ==================================================================
+misfit                 abs(Lcf - Lcs) + abs(Lfs - (Lcf + Lcs)), the two terms that the
+                       triangle test bounds
+score                  (Lcf + Lcs) - 2 misfit, signed
+key                    1 when all three patterns are strong, then the score
+=====================  ==================================================================
+
+The score favours the largest well-formed triangle. The finder patterns
+stand at three corners of the symbol and a false pattern of the data
+lies inside it, so a triple with a false pattern has shorter legs or a
+larger misfit. Where a false pattern forms as good a triangle with two
+finder patterns, as at the fourth corner, the strong bit ranks the
+finder pattern above a false one with few hits.
+
+With fewer than three patterns, or no triple that passes the triangle
+test, the symbol is Data Matrix if both edges are at least 16 pixels long, the
 column edge ends within 3 rows of the row edge's row, and the column
 edge's column is within 3 columns of the row edge's first column.
 Otherwise no symbol is reported. The pattern count is reported with
@@ -355,17 +377,24 @@ The QR steps share one signed 10 x 10 multiplier with three register
 stages: the selected operands, two partial products (the operand times
 the low five and the high five bits of the other), and their sum. Every
 step that selects or reads a product therefore takes three cycles. The
-divider gives one quotient bit a cycle. The latency counts from the
-cycle in which the run pipeline has drained to the cycle in which the
-results are written, and is given in the table below.
+divider gives one quotient bit a cycle. The search spends two cycles on
+each of the 20 slot triples and 165 more on each triple of patterns,
+which takes six divisions (the module size is left out) and the steps
+up to the triangle test. The final pass takes the whole geometry on the
+chosen triple. The latency counts from the cycle in which the run
+pipeline has drained to the cycle in which the results are written.
+With t triples of patterns (1, 4, 10 or 20 for 3 to 6 patterns) it is
+given in the table below. The QR figures and the figure for four
+patterns off the triangle were measured in the unit bench at 6ee2c4a;
+the other figures follow from the sums.
 
-====================================  ========
-Result                                Cycles
-====================================  ========
-QR                                    243
-Three patterns off the QR triangle    191
+====================================  ================  ===============================
+Result                                Cycles            3, 4, 5 and 6 patterns
+====================================  ================  ===============================
+QR                                    284 + 165 t       449, 944, 1,934 and 3,584
+No triple on the QR triangle          43 + 165 t        208, 703, 1,693 and 3,343
 Fewer than three patterns             3
-====================================  ========
+====================================  ================  ===============================
 
 10  Limits
 ==========
@@ -375,10 +404,12 @@ confirms them. Known limits are listed below.
 
 * QR patterns are found reliably from 3 pixels per module. At 2.5
   pixels per module turned by 30 to 60 degrees most windows give no
-  symbol.
+  symbol. Near 3 pixels per module a finder pattern can collect only
+  part of its hits, and the corners beside it can then lie more than
+  half a module from the symbol's (section 11).
 * Data Matrix edges must lie within a few degrees of the window axes.
-  Random data inside a Data Matrix symbol can show three QR-like
-  patterns, which are reported as QR when they pass the triangle test.
+  Random data inside a Data Matrix symbol can show QR-like patterns,
+  which are reported as QR when three of them pass the triangle test.
 * The module count of a Data Matrix symbol is held at 63.
 * The light modules of a symbol must lie at least 20 grey levels above
   its dark modules everywhere in the window, or dark modules are
@@ -391,13 +422,14 @@ confirms them. Known limits are listed below.
 11  Verification
 ================
 
-The unit bench (``make unit-finder``) drives the nineteen windows drawn
-by the model that are listed below, with random gaps of two to four
+The unit bench (``make unit-finder``) drives the 21 windows listed
+below, 19 drawn by the model and two from module maps, with random gaps of two to four
 cycles between pixels. It compares RESULT, CORNER0 to CORNER3, the dark
 bit of every pixel and every region of the read port with the model, and
 RESULT's symbology and module count and every corner with the drawn
 symbol. A corner must lie within 1.5 modules of the drawn one, or half a
-module in the upright windows with false patterns. The regions are read
+module in the upright windows with false patterns and the module-map
+windows. The regions are read
 with requests in consecutive cycles and with random idle cycles between
 them. The bench also checks that a frame sent while not armed is not
 stored, that a stored window blocks arming until it is released and the
@@ -423,12 +455,22 @@ pixel (12, 12), light 210, dark 30 and no shading; version 3
 at 4 pixels; version 5 at 3 pixels)
 Data Matrix 24 x 24 at 3.5 pixels whose data show three      none
 false patterns that miss the triangle test
+two upright QR from module maps, version 1 at 4.128 pixels  none
+and version 2 at 3.239 pixels a module, whose data hold a
+dark block with as many hits as a finder pattern (version
+1) or one more (version 2)
 ==========================================================  ==================
+
+A module-map window (``tests/cases/*.modules``) gives the symbol's
+modules, its outer corner (x0, y0) and its pitch p. Pixel (x, y) is dark
+(30) when the point (x, y) lies in a dark module, module row
+floor((y - y0) / p) and column floor((x - x0) / p), and light (210)
+otherwise, with no noise or shading.
 
 Noise is uniform and added to every pixel, and the light and dark levels
 are 210 and 40 unless the table gives them. Before writing the cases,
 the generator holds the model's results to the drawn symbols (symbology,
-module count and every corner within 1.5 modules) and checks that no
+module count and every corner within the bench's tolerance) and checks that no
 pixel more than one pixel outside the symbol's bounding box is dark. It
 then runs a sweep of 40 axis-aligned Data Matrix windows through the
 model, window i of size 10 + 2 (i mod 9) at 3 + (i mod 2) pixels a
@@ -449,11 +491,16 @@ bottom right corner, so the 145 and 95 windows have a contrast of 30
 grey levels there.
 
 The model itself is run on clean windows by
-``tests/unit/finder/model_sweep.py``, with the results below. A QR
-window counts as right when it gives QR, the drawn module count and
-every corner within half a module of the drawn one. Windows are drawn
-at the window's centre, and only those whose symbol spans at most 124
-pixels are counted.
+``tests/unit/finder/model_sweep.py``, with the results below (run at
+6ee2c4a's model). A QR window counts as right when it gives QR, the
+drawn module count and every corner within half a module of the drawn
+one. The first four sets are drawn by the model's renderer at the
+window's centre, and only those whose symbol spans at most 124 pixels
+are counted. The placed set is drawn as the module-map windows are, each
+window with a version of 1 to 4, a pitch of 3 pixels or more and an
+outer corner drawn at random so that a quiet zone of four modules lies
+inside the window; seeds whose version does not fit at 3 pixels are
+left out.
 
 =======================================================  =======  =====
 QR windows                                               Count    Right
@@ -465,7 +512,14 @@ to 109
 Versions 1 to 4 at 3, 3.5 and 4 pixels a module, turned  920      920
 by -45, -30, -15, 15, 30, 45 and 60 degrees, seeds 0
 to 19
+Placed: versions 1 to 4, upright, seeds 0 to 5,999       6,000    5,996
 =======================================================  =======  =====
+
+Every placed window gives QR with its module count. The four that are
+not right have a corner 0.57 to 0.71 modules off: each is version 4 at
+3.01 to 3.07 pixels a module, where the top right finder pattern
+collects 6 or 7 hits against the 9 or 10 of the others, and its centre
+lies off (section 10).
 
 Of 640 Data Matrix windows (12 to 26 modules at 3 and 4 pixels a
 module, upright and turned by 3 degrees, seeds 0 to 19) one is reported

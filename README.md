@@ -26,7 +26,7 @@ by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
   markers included, so lines one blank pixel clock apart no longer
   overflow the FIFO.
 - The finder clusters confirmed centres in six slots with replacement,
-  and reports QR only when the three leading slots form its triangle.
+  and reports QR only when three of its patterns form its triangle.
 - The finder's binarizer keeps light areas light under noise and
   shading, with the light and dark levels of each row.
 - The sampler's perspective terms cover every view whose far corner
