@@ -23,15 +23,28 @@ mkdir -p "$out"
 # has each write its figures to runs/signoff.csv (--record); both write
 # that one file, so they then run one after the other. SIGNOFF_RECORD set
 # to a variant's name has that variant alone record, and the two run side
-# by side. SIGNOFF_RELEASE=1 applies the release bars (--release).
+# by side. SIGNOFF_RECORD=split has func record in its whole run and the
+# shift figures recorded by a run of the checks that give them alone
+# (--only with --record renews those checks' figures), started first
+# beside the two whole runs. It ends long before the whole shift run
+# reaches its record check, which then compares the whole run's figures
+# with the recorded ones; should it not, that check reads open.
+# SIGNOFF_RELEASE=1 applies the release bars (--release).
 record=${SIGNOFF_RECORD:-}
 case "$record" in
-    ""|1|func|shift) ;;
-    *) echo "signoff.sh: SIGNOFF_RECORD is 1, func or shift, not '$record'"; exit 2 ;;
+    ""|1|func|shift|split) ;;
+    *) echo "signoff.sh: SIGNOFF_RECORD is 1, func, shift or split, not '$record'"; exit 2 ;;
 esac
 sequential=
 [ "$record" = 1 ] && sequential=1
 status=0
+record_checks=bench,size,placement,routing,exceptions,constrained,slack,power
+if [ "$record" = split ]; then
+    signoff run "$config" -D variant=shift -D stage=$stage -j "$threads" --only "$record_checks" \
+        --record --out "$out/record-shift" > "$out/run-record-shift.log" 2>&1 &
+    job_record=$!
+    record=func
+fi
 for variant in func shift; do
     options=()
     if [ "$record" = 1 ] || [ "$record" = "$variant" ]; then
@@ -59,6 +72,14 @@ for variant in func shift; do
     echo "signoff $variant: $verdict (exit $result)" | tee -a "$summary"
     [ $result -eq 0 ] || status=1
 done
+
+if [ -n "${job_record:-}" ]; then
+    wait "$job_record"
+    result=$?
+    verdict=$(tail -n 1 "$out/run-record-shift.log")
+    echo "signoff shift record ($record_checks): $verdict (exit $result)" | tee -a "$summary"
+    [ $result -eq 0 ] || status=1
+fi
 
 # ----------------------------------------------------------------------------
 # Power and IR of the other workloads

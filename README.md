@@ -207,7 +207,7 @@ The project needs these installed tools:
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make flow` | synthesis, floorplan, power grid, scan, placement, timing in four modes and the floorplan check |
 | `make flow-gds` | the flow to the routed database and the GDS with seal ring and fill |
-| `make signoff` | the flow to GDS, `signoff run` for the func and shift variants, then power and IR of the mbist and capture workloads (`--only power,ir`, as `make power-mbist` and `make power-capture`), then the own checks (clocks, hold buffers, utilization, floorplan, scan shift and reset simulations); `SIGNOFF_RECORD=1` writes each variant's figures to `runs/signoff.csv` (`--record`, the variants then one after the other), and `SIGNOFF_RECORD=func` or `shift` that variant's alone, with the variants side by side, and `SIGNOFF_RELEASE=1` applies the release bars (`--release`) |
+| `make signoff` | the flow to GDS, `signoff run` for the func and shift variants, then power and IR of the mbist and capture workloads (`--only power,ir`, as `make power-mbist` and `make power-capture`), then the own checks (clocks, hold buffers, utilization, floorplan, scan shift and reset simulations); `SIGNOFF_RECORD=1` writes each variant's figures to `runs/signoff.csv` (`--record`, the variants then one after the other), and `SIGNOFF_RECORD=func` or `shift` that variant's alone, with the variants side by side, `SIGNOFF_RECORD=split` func's in its whole run and shift's in a run of the checks that give them (`--only` with `--record`) beside the two, and `SIGNOFF_RELEASE=1` applies the release bars (`--release`) |
 | `make formal` | the proofs that the four surviving mutants cannot be observed (complete k-induction, about 30 minutes, not in CI); `make formal-bad` shows each proof failing on an observable mutation |
 | `make power-mbist`, `make power-capture` | power and static IR drop of the memory BIST and scan capture workloads on the routed database, through `signoff --only power,ir` with that variant |
 
