@@ -107,8 +107,9 @@ multiplexers take group branches in their place.
 The case files below are made by ``model/vectors.py``. Each window is
 128 x 128 pixels, drawn by the sampler model's ``render_window`` with
 blur and noise, or clean by the finder model's ``render_qr`` for the
-ranking window, and sent as 10-bit pixels whose top eight bits are the
-window. The corners written to the sampler are those of the drawn
+ranking window and its ``render_points`` (point sampling, dark 30,
+light 210) for the strong and spare windows, and sent as 10-bit pixels
+whose top eight bits are the window. The corners written to the sampler are those of the drawn
 symbol. The finder's own results are compared with the finder model but
 are not used.
 
@@ -146,6 +147,12 @@ shear          QR version 2-M, 25 x 25, sheared by 0.36 of    0 deg     none
 ranking        QR version 2, 25 x 25, random data, 4 pixels   0 deg     none
                a module, corner at pixel (12, 12), light
                210, dark 30, no shading, finder only
+strong         QR version 2, 25 x 25, random data, 3.49       0 deg     none
+               pixels a module (``placed_qr(439)``), finder
+               only
+spare          QR version 3, 29 x 29, random data, 3.46       90 deg    none
+               pixels a module, outer corner at (13.84,
+               13.84), finder only
 =============  =============================================  ========  ===========
 
 For each window the generator checks that the model corrects every block
@@ -167,7 +174,15 @@ the data area takes slot 1 with 4 hits, and the true patterns take
 slots 0, 2 and 3 with 12 hits each. The triple that the choice takes
 (Finder, section 9.1) is therefore not the three lowest pattern slots,
 and the generator stops unless it differs from them and the model
-reports a 25 x 25 QR symbol. The dm_upright symbol is drawn with its solid edges along the
+reports a 25 x 25 QR symbol. In the strong window a false pattern of 3
+hits near the fourth corner forms a triangle with two finder patterns
+that scores above the true one, and the generator stops unless the
+model reports the 25 x 25 symbol and the choice without its strong bit
+(Finder, section 9.1) takes another triple. In the spare window slot 1
+holds a weak false pattern with exactly three slots ahead of it, slot 3
+among them, when a later hit finds every slot taken, and the generator
+stops unless the model replaces slot 1 at such a hit and reports the 29 x 29
+symbol. The dm_upright symbol is drawn with its solid edges along the
 window axes, which the finder needs to report a Data Matrix (Finder,
 section 10), and its 20 x 20 mapping matrix uses the first corner
 pattern. The generator stops unless the finder model
@@ -242,8 +257,9 @@ decoder        The QR symbol is decoded while ``res_ready`` is low, so no byte
                Matrix symbol, during which ``res_ready`` falls for 2 us and at
                most four more bytes arrive. Blocks with up to t errors are
                corrected, and blocks with t + 1 and more are flagged and sent
-               unchanged, in both fields. The shear and ranking windows are
-               captured and their finder results are checked. The dm_blocks
+               unchanged, in both fields. The shear, ranking, strong and
+               spare windows are captured and their finder results are
+               checked. The dm_blocks
                symbol is then decoded with ``res_ready`` low for 20 us, during
                which no byte leaves, and every byte, flag and decoder register
                is checked after ``res_ready`` rises. Last, dm_upright is
@@ -950,6 +966,20 @@ With both the left_edge frame and the ranking window, at 68162c6,
 mutants (90%) and 19 of the 20 in control logic (95%). The survivors
 are 21, 22, 23 and 94, each proven unobservable in section 5.4, whose
 units' RTL has not changed since the proofs ran.
+
+At the finder choice repair (6ee2c4a), with that commit's bench,
+``make mutants`` (four threads, 803 s) caught 26 of the 30 drawn mutants
+and 18 of the 20 in control logic. Mutant 2, the slot ranking's adder
+that counts slot 3 ahead of slot 1, survived, since the ranking window no
+longer depends on which slots lead, and so did mutant 90, which holds
+the strong pattern register at its reset value, since no window
+depended on the strong bit. The strong and spare windows of the decoder
+run (section 3) were added for them, and the decoder run's watchdog went
+from 4,000 to 5,000 us (the run now takes 4,038.9 us with 1,104
+checks). With them ``make mutants`` (four threads, 780 s) caught 27 of
+the 30 (90%) and 19 of the 20 (95%); both mutants fail the decoder run.
+The survivors are 21, 22, 23 and the QR walk's ``row_count`` without its
+reset, now numbered 95, proven in section 5.4.
 
 The figures before and after the left_edge frame are below. At 209ce22
 ``make bench`` (``SIGNOFF_THREADS=2``) passed 17 of 17 items with the

@@ -285,12 +285,14 @@ def new_slot(hit):
                 sum_x=hit.centre, sum_y=hit.position, count=1, sum_total=hit.total)
 
 
-def update_slots(slots, row_start, row, hit):
+def update_slots(slots, row_start, row, hit, replaced=None):
     """Apply one pixel's row-start eviction and confirmed centre to the slots.
 
     ``hit`` is a confirmed centre found in ``hit.position`` or None. The
     match, the free slot and the spare slot see the slots as they were
-    before this pixel. A slot that takes the hit is not evicted.
+    before this pixel. A slot that takes the hit is not evicted. Each
+    replacement is appended to ``replaced``, when given, as the row, the
+    slot and the ranks of all slots before it.
     """
     ranks = slot_ranks(slots)
     match = None
@@ -315,6 +317,8 @@ def update_slots(slots, row_start, row, hit):
             target = free
         else:
             target = spare
+            if spare is not None and replaced is not None:
+                replaced.append((row, spare, ranks))
 
     for index, slot in enumerate(slots):
         age = row - slot.anchor_y
@@ -345,13 +349,14 @@ def pattern_triples(patterns):
     return [(a, b, c) for a in patterns for b in patterns for c in patterns if a < b < c]
 
 
-def choose_patterns(slots):
+def choose_patterns(slots, strong_bit=True):
     """Patterns, and the three that the QR geometry uses, or None.
 
     Every triple of patterns that passes the triangle test is scored by its
     squared legs less twice its misfit, and a triple whose patterns all have
     at least half the hits of the pattern with most hits ranks above any
     other. The highest score wins, the first triple in slot order on a tie.
+    strong_bit False leaves the second rule out, for the bench's cases.
     """
     patterns = patterns_of(slots)
     most = max((slots[index].count for index in patterns), default=0)
@@ -361,7 +366,7 @@ def choose_patterns(slots):
         fit = qr_triangle(slots, triple)
         if fit is None:
             continue
-        strong = all(2 * slots[index].count >= most for index in triple)
+        strong = strong_bit and all(2 * slots[index].count >= most for index in triple)
         score = (strong, fit[3] - MISFIT_WEIGHT * fit[4])
         if best is None or score > best:
             chosen, best = triple, score
@@ -508,6 +513,7 @@ class Result:
     slots: list
     row_edge: Edge
     column_edge: Edge
+    replaced: list
 
 
 def process(window, last_column=127, last_row=127):
@@ -530,6 +536,7 @@ def process(window, last_column=127, last_row=127):
     row_mean = ROW_MEAN_START
     light_level = dark_level = 0
     slots = [Slot() for _ in range(SLOTS)]
+    replaced = []
     row_edge = Edge()
     column_edge = Edge()
     previous_count = 0
@@ -592,7 +599,7 @@ def process(window, last_column=127, last_row=127):
                 row_hit = check_pattern(row_ended, row_end)
                 if row_hit is not None and len(pending) < PENDING_DEPTH:
                     pending.append((row_hit.centre, row_hit.total, y))
-            update_slots(slots, x == 0, y, confirmed)
+            update_slots(slots, x == 0, y, confirmed, replaced)
 
     patterns, chosen = choose_patterns(slots)
     pattern_count = len(patterns)
@@ -612,7 +619,7 @@ def process(window, last_column=127, last_row=127):
     return Result(banks=banks, symbology=symbology, corners=corners,
                   module_count=module_count, pattern_count=pattern_count,
                   binary=binary, slots=slots, row_edge=row_edge,
-                  column_edge=column_edge)
+                  column_edge=column_edge, replaced=replaced)
 
 
 def result_registers(result):
@@ -712,6 +719,49 @@ def render(modules, module, angle=0.0, centre=None, width=WINDOW_SIZE,
         corners.append((centre[0] + cos_t * mx - sin_t * my,
                         centre[1] + sin_t * mx + cos_t * my))
     return window, corners
+
+
+def render_points(modules, x0, y0, pitch, dark=30, light=210):
+    """Draw an upright module matrix by point sampling: pixel (x, y) is dark
+    when the point (x, y) lies in a dark module, module row
+    floor((y - y0) / pitch) and column floor((x - x0) / pitch).
+
+    Returns the 128 x 128 window and the symbol corners (top-left,
+    top-right, bottom-right, bottom-left, in pixels).
+    """
+    size = modules.shape[0]
+    rows, columns = np.mgrid[0:WINDOW_SIZE, 0:WINDOW_SIZE]
+    module_rows = np.floor((rows - y0) / pitch).astype(int)
+    module_columns = np.floor((columns - x0) / pitch).astype(int)
+    inside = (module_rows >= 0) & (module_rows < size) & (module_columns >= 0) & \
+        (module_columns < size)
+    dark_pixels = inside & (modules[np.clip(module_rows, 0, size - 1),
+                                    np.clip(module_columns, 0, size - 1)] != 0)
+    window = np.where(dark_pixels, dark, light).astype(np.uint8)
+    side = size * pitch
+    corners = [(x0, y0), (x0 + side, y0), (x0 + side, y0 + side), (x0, y0 + side)]
+    return window, corners
+
+
+def placed_qr(seed):
+    """An upright QR window of version 1 to 4, drawn by render_points at a
+    pitch of 3 pixels or more, with its outer corner drawn at random so that
+    a quiet zone of four modules lies inside the window.
+
+    Returns the window, its corners, the version and the pitch, or None
+    when the drawn version does not fit at 3 pixels a module.
+    """
+    generator = np.random.default_rng(seed)
+    version = int(generator.integers(1, 5))
+    size = 17 + 4 * version
+    largest = WINDOW_SIZE / (size + 8.0)
+    if largest < 3.0:
+        return None
+    pitch = generator.uniform(3.0, largest)
+    x0 = generator.uniform(4 * pitch, WINDOW_SIZE - (size + 4) * pitch)
+    y0 = generator.uniform(4 * pitch, WINDOW_SIZE - (size + 4) * pitch)
+    window, corners = render_points(qr_modules(version, seed + 100000), x0, y0, pitch)
+    return window, corners, version, pitch
 
 
 def render_qr(version=1, module=4.0, angle=0.0, centre=None, seed=1, **options):

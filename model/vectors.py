@@ -435,11 +435,11 @@ def tolerance_hits(window):
     hits = []
     update = finder.update_slots
 
-    def watch(slots, row_start, row, hit):
+    def watch(slots, row_start, row, hit, replaced=None):
         first = slots[0]
         if hit is not None and first.valid and hit.centre - first.anchor_x == hit.module:
             hits.append((hit.centre, hit.position))
-        update(slots, row_start, row, hit)
+        update(slots, row_start, row, hit, replaced)
 
     # The finder model looks the function up at each pixel, so it can be
     # wrapped for one run and put back after.
@@ -578,6 +578,30 @@ def window_cases():
     patterns, chosen = finder.choose_patterns(found.slots)
     if chosen == tuple(patterns[:3]):
         raise SystemExit("ranking: the first three patterns are chosen, so the choice decides nothing")
+
+    # Clean upright QR, point-sampled, whose data hold a false pattern of 3
+    # hits near the fourth corner. Its triangle with two finder patterns
+    # scores above the true one, so the strong bit decides the choice.
+    window, _, version, _ = finder.placed_qr(439)
+    found = finder_only_case("strong", window, seed=439)
+    if found.symbology != finder.SYMBOLOGY_QR or found.module_count != 17 + 4 * version:
+        raise SystemExit("strong: the finder does not report the drawn QR symbol")
+    patterns, chosen = finder.choose_patterns(found.slots)
+    if chosen == finder.choose_patterns(found.slots, strong_bit=False)[1]:
+        raise SystemExit("strong: the score alone gives the same triple, so the strong bit decides nothing")
+
+    # Clean QR version 3 turned by 90 degrees, point-sampled. Slot 1 holds a
+    # weak false pattern that does not lead, with exactly three slots ahead
+    # of it, slot 3 among them, when a hit finds every slot taken, so it is
+    # the spare that the hit replaces.
+    modules = np.ascontiguousarray(np.rot90(finder.qr_modules(3, 201569), 1))
+    window, _ = finder.render_points(modules, 13.84, 13.84, 3.46)
+    found = finder_only_case("spare", window, seed=1569)
+    if found.symbology != finder.SYMBOLOGY_QR or found.module_count != 29:
+        raise SystemExit("spare: the finder does not report the drawn 29 x 29 QR symbol")
+    if not any(slot == 1 and ranks[1] == finder.LEADING and ranks[3] < ranks[1]
+               for _, slot, ranks in found.replaced):
+        raise SystemExit("spare: slot 1 is never replaced with slot 3 among the three ahead of it")
 
     # Walks that store the grid transposed
     for angle, seed in ((60, 31), (90, 32), (270, 33)):

@@ -839,6 +839,14 @@ module cardston_tb;
         // A false pattern in slot 1, outranked by the three true ones
         capture_window("ranking", 1'b1);
 
+        // A weak false pattern near the fourth corner, which only the
+        // choice's strong bit keeps out
+        capture_window("strong", 1'b1);
+
+        // A weak false pattern in slot 1, the spare that a later hit
+        // replaces because slot 3 is among the three slots ahead of it
+        capture_window("spare", 1'b1);
+
         // Two-codeword blocks queue in the reader while the host is stopped
         capture_window("dm_blocks", 1'b1);
         sample_symbol("dm_blocks", cycles);
@@ -1645,7 +1653,7 @@ module cardston_tb;
             end
             "decoder": begin
                 sensor_at_limit();
-                start_watchdog(4000.0);
+                start_watchdog(5000.0);
                 fork run_decoder(); join
             end
             "ring": begin

@@ -134,16 +134,8 @@ def draw_modules(name, light=210, dark=30):
     """A 128 x 128 window in which pixel (x, y) is dark when the point (x, y)
     lies in a dark module."""
     x0, y0, pitch, modules = read_modules(name)
-    size = len(modules)
-    rows, columns = np.mgrid[0:128, 0:128]
-    module_rows = np.floor((rows - y0) / pitch).astype(int)
-    module_columns = np.floor((columns - x0) / pitch).astype(int)
-    inside = (module_rows >= 0) & (module_rows < size) & (module_columns >= 0) & (module_columns < size)
-    dark_pixels = inside & modules[np.clip(module_rows, 0, size - 1), np.clip(module_columns, 0, size - 1)]
-    window = np.where(dark_pixels, dark, light).astype(np.uint8)
-    side = size * pitch
-    corners = [(x0, y0), (x0 + side, y0), (x0 + side, y0 + side), (x0, y0 + side)]
-    return window, corners, size, pitch
+    window, corners = finder.render_points(modules, x0, y0, pitch, dark=dark, light=light)
+    return window, corners, len(modules), pitch
 
 
 def draw_clean(kind, options):

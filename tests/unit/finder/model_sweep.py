@@ -7,9 +7,7 @@
 A QR window is right when the model gives QR, the drawn module count and
 every corner within half a module of the drawn one. Data Matrix windows
 are counted when the model reports them as QR. Placed windows are drawn
-by point sampling: pixel (x, y) is dark when the point (x, y) lies in a
-dark module, with the symbol's outer corner and pitch drawn at random so
-that a quiet zone of four modules lies inside the window. Run from the
+by finder.placed_qr, point-sampled in random positions. Run from the
 project root: python3 tests/unit/finder/model_sweep.py
 """
 
@@ -22,7 +20,6 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 import finder  # noqa: E402
-import numpy as np  # noqa: E402
 
 SPAN = 124
 
@@ -37,35 +34,18 @@ def qr_right(case):
             and error <= 0.5)
 
 
-def placed_qr(seed):
-    """Outcome of an upright, point-sampled QR window of version 1 to 4 at
-    3 pixels a module or more, in a random position: 'right', 'none' (no
+def placed_right(seed):
+    """Outcome of a placed window (finder.placed_qr): 'right', 'none' (no
     QR), 'count' (a wrong module count) or 'corner' (a corner more than
-    half a module off). None when the version does not fit at 3 pixels."""
-    generator = np.random.default_rng(seed)
-    version = int(generator.integers(1, 5))
-    size = 17 + 4 * version
-    largest = 128.0 / (size + 8)
-    if largest < 3.0:
+    half a module off), or None when the drawn version does not fit."""
+    placed = finder.placed_qr(seed)
+    if placed is None:
         return None
-    pitch = generator.uniform(3.0, largest)
-    x0 = generator.uniform(4 * pitch, 128 - (size + 4) * pitch)
-    y0 = generator.uniform(4 * pitch, 128 - (size + 4) * pitch)
-    modules = finder.qr_modules(version, seed + 100000)
-    rows, columns = np.mgrid[0:128, 0:128]
-    module_rows = np.floor((rows - y0) / pitch).astype(int)
-    module_columns = np.floor((columns - x0) / pitch).astype(int)
-    inside = (module_rows >= 0) & (module_rows < size) & (module_columns >= 0) & \
-        (module_columns < size)
-    dark = inside & (modules[np.clip(module_rows, 0, size - 1),
-                             np.clip(module_columns, 0, size - 1)] == 1)
-    window = np.where(dark, 30, 210).astype(np.uint8)
+    window, truth, version, pitch = placed
     result = finder.process(window)
-    side = size * pitch
-    truth = [(x0, y0), (x0 + side, y0), (x0 + side, y0 + side), (x0, y0 + side)]
     if result.symbology != finder.SYMBOLOGY_QR:
         return "none"
-    if result.module_count != size:
+    if result.module_count != 17 + 4 * version:
         return "count"
     error = max(math.hypot(x / 16.0 - tx, y / 16.0 - ty) / pitch
                 for (x, y), (tx, ty) in zip(result.corners, truth))
@@ -108,7 +88,7 @@ def main():
         for name, cases in QR_SETS:
             right = sum(pool.map(qr_right, cases, chunksize=8))
             print(f"QR {name}: {right} of {len(cases)} right")
-        outcomes = [outcome for outcome in pool.map(placed_qr, range(PLACED_SEEDS), chunksize=16)
+        outcomes = [outcome for outcome in pool.map(placed_right, range(PLACED_SEEDS), chunksize=16)
                     if outcome is not None]
         print(f"QR versions 1 to 4, upright, point-sampled at 3 pixels a module or more in random "
               f"positions, seeds 0 to {PLACED_SEEDS - 1}: {outcomes.count('right')} of "
