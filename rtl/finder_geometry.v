@@ -89,19 +89,37 @@ module finder_geometry (
     end
 
     // A pattern is strong with at least half the hits of the pattern with
-    // most hits.
-    reg  [5:0]   most;
+    // most hits. The slots are final from the start, so the most hits are
+    // taken in a tree of maxima and registered in every cycle, and are
+    // those of the final slots in the cycle after the start (SELECT).
+    function [5:0] larger_count;
+        input [5:0] a;
+        input [5:0] b;
+        begin
+            larger_count = (a >= b) ? a : b;
+        end
+    endfunction
+
+    reg  [35:0]  pattern_counts;
+    reg  [5:0]   most_held;
     reg  [5:0]   strong_slots;
 
     always @(*) begin
-        most = 6'd0;
         for (k = 0; k < 6; k = k + 1) begin
-            if (qualified[k] && slot_count[6*k +: 6] > most) begin
-                most = slot_count[6*k +: 6];
-            end
+            pattern_counts[6*k +: 6] = slot_count[6*k +: 6] & {6{qualified[k]}};
         end
         for (k = 0; k < 6; k = k + 1) begin
-            strong_slots[k] = qualified[k] & ({slot_count[6*k +: 6], 1'b0} >= {1'b0, most});
+            strong_slots[k] = qualified[k] & ({slot_count[6*k +: 6], 1'b0} >= {1'b0, most_held});
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            most_held <= 6'd0;
+        end else begin
+            most_held <= larger_count(larger_count(larger_count(pattern_counts[5:0], pattern_counts[11:6]),
+                                                   larger_count(pattern_counts[17:12], pattern_counts[23:18])),
+                                      larger_count(pattern_counts[29:24], pattern_counts[35:30]));
         end
     end
 
@@ -138,6 +156,7 @@ module finder_geometry (
     // of patterns and keeps the best that passes. The final pass runs the
     // whole geometry on that triple.
     reg          searching;
+    reg          tested;
     reg  [4:0]   triple;
     reg  [4:0]   best_triple;
     reg          best_found;
@@ -428,23 +447,30 @@ module finder_geometry (
     // Score of the triple: its squared legs less twice its misfit, the sum of
     // the differences that the triangle test bounds, as a signed number with
     // its sign bit turned, after a bit that is set when all three patterns
-    // are strong. A larger key is a better triple.
-    wire [14:0]  leg_gap;
-    wire [15:0]  angle_gap;
+    // are strong. A larger key is a better triple. The differences and the
+    // key take a register stage each, so the key follows the legs by two
+    // cycles and is read in NEXT, the cycle after LEGS.
+    reg  [14:0]  leg_gap;
+    reg  [15:0]  angle_gap;
+    reg  [15:0]  legs_gapped;
     wire [16:0]  misfit;
     wire [18:0]  score;
     reg  [19:0]  score_key;
 
-    assign leg_gap   = (first_leg >= second_leg) ? (first_leg - second_leg) : (second_leg - first_leg);
-    assign angle_gap = ({1'b0, longest_side} >= legs_picked) ? ({1'b0, longest_side} - legs_picked) :
-                                                               (legs_picked - {1'b0, longest_side});
-    assign misfit    = {2'b00, leg_gap} + {1'b0, angle_gap};
-    assign score     = {3'b000, legs_picked} - {1'b0, misfit, 1'b0};
+    assign misfit = {2'b00, leg_gap} + {1'b0, angle_gap};
+    assign score  = {3'b000, legs_gapped} - {1'b0, misfit, 1'b0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            leg_gap <= 15'd0;
+            angle_gap <= 16'd0;
+            legs_gapped <= 16'd0;
             score_key <= 20'd0;
         end else begin
+            leg_gap <= (first_leg >= second_leg) ? (first_leg - second_leg) : (second_leg - first_leg);
+            angle_gap <= ({1'b0, longest_side} >= legs_picked) ? ({1'b0, longest_side} - legs_picked) :
+                                                                 (legs_picked - {1'b0, longest_side});
+            legs_gapped <= legs_picked;
             score_key <= {(chosen_held & ~strong_held) == 6'd0, ~score[18], score[17:0]};
         end
     end
@@ -652,6 +678,7 @@ module finder_geometry (
             division_slot <= 3'd0;
             chosen_held <= 6'd0;
             searching <= 1'b0;
+            tested <= 1'b0;
             triple <= 5'd0;
             best_triple <= 5'd0;
             best_found <= 1'b0;
@@ -741,7 +768,15 @@ module finder_geometry (
                         end
                     end
 
+                    // The search keeps the first triple with the highest
+                    // key that passes the triangle test.
                     NEXT: begin
+                        tested <= 1'b0;
+                        if (tested && triangle_fits && (!best_found || score_key > best_key)) begin
+                            best_found <= 1'b1;
+                            best_triple <= triple;
+                            best_key <= score_key;
+                        end
                         if (triple == 5'd19) begin
                             searching <= 1'b0;
                             state <= best_found ? TRIPLE : DATAMATRIX;
@@ -819,20 +854,16 @@ module finder_geometry (
                         state <= LEGS;
                     end
 
-                    // The search keeps the first triple with the highest
-                    // key that passes the triangle test. The final pass
-                    // repeats the steps of the best one, which passed.
+                    // The search judges the triple in NEXT, where its key
+                    // is ready. The final pass repeats the steps of the
+                    // best one, which passed.
                     LEGS: begin
                         first_dx_held <= first_dx;
                         first_dy_held <= first_dy;
                         second_dx_held <= second_dx;
                         second_dy_held <= second_dy;
                         if (searching) begin
-                            if (triangle_fits && (!best_found || score_key > best_key)) begin
-                                best_found <= 1'b1;
-                                best_triple <= triple;
-                                best_key <= score_key;
-                            end
+                            tested <= 1'b1;
                             state <= NEXT;
                         end else begin
                             state <= CROSS0;
