@@ -978,6 +978,8 @@ run (section 3) were added for them, and the decoder run's watchdog went
 from 4,000 to 5,000 us (the run now takes 4,038.9 us with 1,104
 checks). With them ``make mutants`` (four threads, 780 s) caught 27 of
 the 30 (90%) and 19 of the 20 (95%); both mutants fail the decoder run.
+At d65d544, where the most hits and the key take register stages, it
+(three threads, 1,045 s) gave the same counts, survivors and catches.
 The survivors are 21, 22, 23 and the QR walk's ``row_count`` without its
 reset, now numbered 95, proven in section 5.4.
 

@@ -384,9 +384,12 @@ up to the triangle test. The final pass takes the whole geometry on the
 chosen triple. The latency counts from the cycle in which the run
 pipeline has drained to the cycle in which the results are written.
 With t triples of patterns (1, 4, 10 or 20 for 3 to 6 patterns) it is
-given in the table below. The QR figures and the figure for four
-patterns off the triangle were measured in the unit bench at 6ee2c4a;
-the other figures follow from the sums.
+given in the table below. The most hits and a triple's key take a
+register stage each, and the key is judged in the cycle after the
+triangle test, which the search spends on the next triple in any case.
+The QR figures and the figure for four patterns off the triangle were
+measured in the unit bench at 6ee2c4a and again at d65d544, with the
+same counts; the other figures follow from the sums.
 
 ====================================  ================  ===============================
 Result                                Cycles            3, 4, 5 and 6 patterns

@@ -81,7 +81,7 @@ latest measured figure and the run that made it.
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, `make bench` at 68162c6; input unit bench runs `limit` and `short` |
 | Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.536 ns at sign-off's slow corner (`pix_data[7]` to `data_q[7]`), make signoff of 6919d7b; +0.531 ns in that of 98b96e1 | runs/2026-12-27-clock-window.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, with the finder choice repair and the bench's strong and spare windows; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at dbc1c49 (780 s, four threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, with the finder choice repair and the bench's strong and spare windows; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at dbc1c49 (780 s, four threads) and d65d544 (1,045 s, three threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
 | Coverage | 90% of lines and branches | 98.66% of lines, 96.28% of branches, with the finder choice repair | `make coverage` at dbc1c49 (three threads, 110 s) |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
