@@ -33,8 +33,22 @@ by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
   lies less than 4 times as deep as its near corner.
 - The sensor bus is timed at the datasheet's 57.5 MHz.
 
-The repairs went into a new layout from synthesis, not into an ECO of
-the earlier one, so no ECO script or metal patch of the earlier layout
+After the `make signoff` of 6919d7b the finder was repaired again
+(6ee2c4a and d65d544, runs/2026-12-27-finder-choice.rst): a false
+pattern in the data could displace a finder pattern, since the choice
+took the three slots that led by hit count. The choice now takes every
+triple of patterns through the triangle test and keeps the best by its
+key (Finder, section 9.1), and with no slot free the weakest closed
+spare slot is replaced. **No layout of this RTL has been signed off.**
+A whole `make signoff` of d65d544 ran from synthesis to the GDS
+stream: detailed route with 0 violations, and the ECO check at slow
+setup +0.159 ns, slow hold +0.067 ns and fast hold +0.028 ns with no
+pin over a limit (runs/2026-12-27-finder-choice.rst, section 4.2); its
+sign-off has not run. The layout and sign-off figures below are of the
+make signoff of 6919d7b, whose finder is the one before this repair.
+
+Each repair went into a new layout from synthesis, not into an ECO of
+the earlier one, so no ECO script or metal patch of an earlier layout
 exists; every script in `flow/scripts` is named by a make rule or by another flow script.
 
 The `make signoff` of 6919d7b (runs/2026-12-27-clock-window.rst) is
@@ -64,8 +78,9 @@ DRC violations, LVS 28 of 28, power 152.1 mW and IR 0.78% on the
 model).
 
 Figures in the table below name their run. Those of 332c1e3 and earlier
-runs are of the RTL before the repairs. runs/signoff.csv holds the func
-variant's figures of the make signoff of 6919d7b.
+runs are of the RTL before the five repairs, and those of 6919d7b and
+earlier of the finder before the choice repair. runs/signoff.csv holds
+the func variant's figures of the make signoff of 6919d7b.
 
 ## Targets and results
 
@@ -104,7 +119,7 @@ latest measured figure and the run that made it.
 | Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of 6919d7b (591 KLayout rules with density, 4,196 s func), with the striped metal fill of 25bc7f3 (14 minutes in the flow); the kit's density deck passed in the flow | runs/2026-12-27-clock-window.rst |
 | Static IR drop | 1.6% at the workload's power | met in the make signoff of 6919d7b: func on the `func_power` window (location, sampling and decoding together) 0.78% on VDD and 0.54% on VSS at 152.1 mW; shift 0.33% at 71.3 mW, mbist 0.77% at 148.2 mW, capture 0.17% at 36.0 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-clock-window.rst |
 | LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 6919d7b (6,082 s func, 6,866 s shift, side by side); earlier on the GDS of 98b96e1, 332c1e3 and cdbe3cc | runs/2026-12-27-clock-window.rst; runs/2026-12-27-eco-setup.rst |
-| Sign-off | SIGNOFF PASS | func variant SIGNOFF PASS (28 passed, none failed or open) and shift variant SIGNOFF OPEN (28 passed, record open: runs/signoff.csv holds the func variant's figures alone) in the make signoff of 6919d7b; the make signoff of 98b96e1 failed on crossings and shift slack, mended since | runs/2026-12-27-clock-window.rst |
+| Sign-off | SIGNOFF PASS | func variant SIGNOFF PASS (28 passed, none failed or open) and shift variant SIGNOFF OPEN (28 passed, record open: runs/signoff.csv holds the func variant's figures alone) in the make signoff of 6919d7b; the make signoff of 98b96e1 failed on crossings and shift slack, mended since; the layout of d65d544, with the finder choice repair, ran to the GDS stream and has not been through sign-off | runs/2026-12-27-clock-window.rst; runs/2026-12-27-finder-choice.rst |
 
 Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
 coverage from `make coverage` at commit 684b759. Layout figures are from the third run
@@ -117,8 +132,14 @@ typical view only.
 
 Open items stand in `signoff/pending`, a row each with its figure and
 cause (runs/2026-12-27-clock-window.rst). The func variant is signed
-off on the layout of 6919d7b; the design as a whole is not, while the
-items below stay open.
+off on the layout of 6919d7b, which holds the finder before the choice
+repair; the design as a whole is not, while the items below stay open.
+
+- Sign-off of the repaired finder: the layout of d65d544 has not been
+  through sign-off in any mode (runs/2026-12-27-finder-choice.rst,
+  section 4.2). Its flow ran to the GDS stream with the ECO check
+  passed at both corners; sign-off in both variants, the other power
+  workloads and the own checks are to run on it.
 
 - Record (`cardston-shift:record`): runs/signoff.csv holds the func
   variant's figures alone. `make signoff SIGNOFF_RECORD=shift` on the
@@ -207,7 +228,7 @@ The project needs these installed tools:
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make flow` | synthesis, floorplan, power grid, scan, placement, timing in four modes and the floorplan check |
 | `make flow-gds` | the flow to the routed database and the GDS with seal ring and fill |
-| `make signoff` | the flow to GDS, `signoff run` for the func and shift variants, then power and IR of the mbist and capture workloads (`--only power,ir`, as `make power-mbist` and `make power-capture`), then the own checks (clocks, hold buffers, utilization, floorplan, scan shift and reset simulations); `SIGNOFF_RECORD=1` writes each variant's figures to `runs/signoff.csv` (`--record`, the variants then one after the other), and `SIGNOFF_RECORD=func` or `shift` that variant's alone, with the variants side by side, `SIGNOFF_RECORD=split` func's in its whole run and shift's in a run of the checks that give them (`--only` with `--record`) beside the two, and `SIGNOFF_RELEASE=1` applies the release bars (`--release`) |
+| `make signoff` | the flow to GDS, `signoff run` for the func and shift variants, then power and IR of the mbist and capture workloads (`--only power,ir`, as `make power-mbist` and `make power-capture`), then the own checks (clocks, hold buffers, utilization, floorplan, scan shift and reset simulations); `SIGNOFF_RECORD=1` writes each variant's figures to `runs/signoff.csv` (`--record`, the variants then one after the other), and `SIGNOFF_RECORD=func` or `shift` that variant's alone, with the variants side by side, `SIGNOFF_RECORD=split` func's in its whole run and shift's in a run of the checks that give them (`--only` with `--record`) beside the two (written at 35f3247, not yet run through to sign-off), and `SIGNOFF_RELEASE=1` applies the release bars (`--release`) |
 | `make formal` | the proofs that the four surviving mutants cannot be observed (complete k-induction, about 30 minutes, not in CI); `make formal-bad` shows each proof failing on an observable mutation |
 | `make power-mbist`, `make power-capture` | power and static IR drop of the memory BIST and scan capture workloads on the routed database, through `signoff --only power,ir` with that variant |
 
