@@ -61,6 +61,8 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-27-eco-setup, trial H            2,280 um  ECO        0.125 x   0.000 x   not read  7         0      not read   not read
 2026-12-27-eco-setup, 98b96e1            2,280 um  GDS        0.329 s   0.000 s   0.057 s   11        0      1.889 mm2  61.1%
 2026-12-27-clock-window, 6919d7b         2,280 um  GDS        0.285 s   0.000 s   0.069 s   7         0      1.897 mm2  61.3%
+2026-12-27-finder-choice, 6ee2c4a        2,280 um  global rt  -2.051    not read  not read  not read  none   not read   not read
+2026-12-27-finder-choice, d65d544        2,280 um  ECO        0.159 x   not read  0.067 x   8         0      not read   not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -141,3 +143,10 @@ The row of 2026-12-27-clock-window is the make signoff of 6919d7b, the
 first whole run with the ECO clock window step: sign-off's func setup
 and fast-corner hold, CUGR's wire overflow, sign-off's cell area, and
 the utilization check's routed figure without filler.
+
+The rows of 2026-12-27-finder-choice are the make signoff of 6ee2c4a,
+stopped in its ECO stage (global route at the slow corner, the core
+clock's worst, at the finder's ``strong_held``), and that of d65d544,
+whose sign-off has not run: the ECO check's setup and hold at the slow
+corner on the flow's extraction (fast hold read +0.028 ns there), CUGR's
+wire overflow and the detailed route's violations.
