@@ -23,6 +23,10 @@ unit-finder:
 	    $(FINDER_RTL) $(FINDER_BENCH)
 	vvp -n $(FINDER_BUILD)/finder_tb.vvp +cases=$(FINDER_BUILD)/cases | tee $(FINDER_BUILD)/bench.log
 	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(FINDER_BUILD)/bench.log
+	iverilog -g2005 -s geometry_tb -o $(FINDER_BUILD)/geometry_tb.vvp \
+	    rtl/finder_geometry.v rtl/finder_divider.v tests/unit/finder/geometry_tb.v
+	vvp -n $(FINDER_BUILD)/geometry_tb.vvp +cases=$(FINDER_BUILD)/cases | tee $(FINDER_BUILD)/geometry.log
+	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(FINDER_BUILD)/geometry.log
 
 synth-finder:
 	mkdir -p $(FINDER_BUILD)

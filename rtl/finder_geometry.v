@@ -166,6 +166,7 @@ module finder_geometry (
 
     wire [8:0]   triple_now;
     wire [5:0]   triple_mask;
+    wire         better;
 
     assign triple_now  = triple_slots(searching ? triple : best_triple);
     assign triple_mask = (6'b000001 << triple_now[8:6]) | (6'b000001 << triple_now[5:3]) |
@@ -459,6 +460,10 @@ module finder_geometry (
 
     assign misfit = {2'b00, leg_gap} + {1'b0, angle_gap};
     assign score  = {3'b000, legs_gapped} - {1'b0, misfit, 1'b0};
+
+    // A triple that the search took through LEGS and that passed the
+    // triangle test with a higher key than the best so far
+    assign better = tested & triangle_fits & (~best_found | (score_key > best_key));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -772,14 +777,15 @@ module finder_geometry (
                     // key that passes the triangle test.
                     NEXT: begin
                         tested <= 1'b0;
-                        if (tested && triangle_fits && (!best_found || score_key > best_key)) begin
+                        if (better) begin
                             best_found <= 1'b1;
                             best_triple <= triple;
                             best_key <= score_key;
                         end
+                        // the last triple may be the first that passes
                         if (triple == 5'd19) begin
                             searching <= 1'b0;
-                            state <= best_found ? TRIPLE : DATAMATRIX;
+                            state <= (best_found | better) ? TRIPLE : DATAMATRIX;
                         end else begin
                             triple <= triple + 5'd1;
                             state <= TRIPLE;

@@ -440,6 +440,13 @@ sampler is idle, that a short frame sets SHORT and rearms, that pixel
 writes refuse sampler requests, and that ``tile_data_valid`` follows an
 accepted request by exactly three cycles.
 
+The same target then runs ``geometry_tb.v``, which drives
+``finder_geometry`` with slot contents and compares RESULT and the four
+corners with the model. In its two cases the chosen triangle lies in
+slots 3, 4 and 5, the last of the twenty triples, and in the first these
+are the only patterns, so the search finds its one passing triple in its
+last step.
+
 ==========================================================  ==================
 Windows                                                     Noise
 ==========================================================  ==================

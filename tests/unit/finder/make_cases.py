@@ -153,6 +153,43 @@ def draw_clean(kind, options):
     return window, None, 0, finder.SYMBOLOGY_NONE
 
 
+# Slot contents driven straight into finder_geometry by geometry_tb.v:
+# (count, centre x, centre y in pixels) for slots 0 to 5, each with runs
+# of 21 pixels (3 pixels a module). In the first case slots 0 to 2 hold
+# fewer than three hits, so the only triple of patterns is the last of the
+# twenty (slots 3, 4 and 5), which the search judges in its last step. In
+# the second all six are patterns, and the model chooses slots 3, 4 and 5.
+GEOMETRY_CASES = [
+    [(2, 20, 12), (1, 64, 12), (2, 108, 12), (9, 40, 40), (9, 100, 40), (9, 40, 100)],
+    [(9, 10, 10), (9, 60, 12), (9, 118, 14), (9, 40, 40), (9, 100, 40), (9, 40, 100)],
+]
+
+
+def geometry_case_slots(case):
+    return [finder.Slot(valid=1, anchor_x=2 * x, anchor_y=y, module=21, sum_x=2 * x * count,
+                        sum_y=y * count, count=count, sum_total=21 * count)
+            for count, x, y in case]
+
+
+def write_geometry_cases(folder):
+    """Slot inputs and the model's RESULT and corners for geometry_tb.v."""
+    with open(os.path.join(folder, "geometry.hex"), "w") as stream:
+        stream.write("// made by tests/unit/finder/make_cases.py\n")
+        stream.write(f"{len(GEOMETRY_CASES):02x}\n")
+        for number, case in enumerate(GEOMETRY_CASES):
+            slots = geometry_case_slots(case)
+            patterns, chosen = finder.choose_patterns(slots)
+            if chosen != (3, 4, 5):
+                raise SystemExit(f"geometry case {number}: the model chooses {chosen}, not slots 3, 4 and 5")
+            corners, module_count = finder.finish_qr(slots, chosen)
+            for slot in slots:
+                stream.write(f"{slot.count:02x} {slot.sum_x:04x} {slot.sum_y:04x} {slot.sum_total:04x}\n")
+            result = finder.SYMBOLOGY_QR | (len(patterns) << 4) | (module_count << 8)
+            stream.write(f"{result:08x}\n")
+            for x, y in corners:
+                stream.write(f"{x & 0x3FFF:04x} {y & 0x3FFF:04x}\n")
+
+
 def main():
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
@@ -221,6 +258,7 @@ def main():
 
     with open(os.path.join(folder, "count.hex"), "w") as stream:
         stream.write(f"{len(CASES):02x}\n")
+    write_geometry_cases(folder)
 
     # Data Matrix sweep
     for light, dark_level, amplitude in SWEEPS:
