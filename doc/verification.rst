@@ -979,7 +979,9 @@ from 4,000 to 5,000 us (the run now takes 4,038.9 us with 1,104
 checks). With them ``make mutants`` (four threads, 780 s) caught 27 of
 the 30 (90%) and 19 of the 20 (95%); both mutants fail the decoder run.
 At d65d544, where the most hits and the key take register stages, it
-(three threads, 1,045 s) gave the same counts, survivors and catches.
+(three threads, 1,045 s) gave the same counts, survivors and catches,
+and so it did at ff93bef (eight threads, 472 s), which mends the end of
+the search.
 The survivors are 21, 22, 23 and the QR walk's ``row_count`` without its
 reset, now numbered 95, proven in section 5.4.
 

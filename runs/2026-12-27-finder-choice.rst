@@ -173,16 +173,34 @@ ECO check                slow setup +0.159 ns, slow hold +0.067 ns, fast hold +0
                          +0.057, +0.042 ns)
 =======================  ===============================================================
 
+4.3  A fault of d65d544, found on reading
+----------------------------------------
+
+Reading d65d544 again after the run showed that its NEXT state judged
+the twentieth triple and ended the search in the same cycle, with
+``best_found`` as it stood before that judgement. A window whose only
+passing triple is slots 3, 4 and 5 then gave no QR symbol. No window of
+the benches had its only passing triple there. ff93bef takes the
+judgement's result (``better``) into the end of the search, and adds
+``geometry_tb.v``, which drives ``finder_geometry`` with slot contents
+and compares RESULT and the corners with the model: the RTL of d65d544
+fails its first case (14 passed, 10 failed), ff93bef passes 24 of 24.
+With it ``make unit-finder`` passes 243 of 243 and 24 of 24, ``make
+bench`` 17 of 17, and ``make mutants`` (eight threads, 472 s) 27 of 30
+and 19 of 20 with the same survivors. The layout of d65d544 therefore holds the
+fault; its run was stopped at the GDS density check.
+
 5  Open
 =======
 
-* Sign-off of the d65d544 layout in every mode, the own checks and the
-  README's layout figures. The stages are stamped in the clone's build,
-  so ``make signoff`` there starts at the GDS or at sign-off.
-* Fast hold reads +0.028 ns at the ECO check, against +0.042 ns in the
-  6919d7b run, whose sign-off read +0.069 ns.
-* The clock window step left clk at 0.590 ns of skew before the route,
-  0.010 ns inside the limit.
+* A new flow from synthesis at ff93bef or later, its sign-off in every
+  mode, the own checks and the README's layout figures. The figures of
+  section 4.2 are the best guide to what that flow will read, since the
+  change is one gate of the search's control.
+* Fast hold read +0.028 ns at the d65d544 ECO check, against +0.042 ns
+  in the 6919d7b run, whose sign-off read +0.069 ns.
+* The clock window step of d65d544 left clk at 0.590 ns of skew before
+  the route, 0.010 ns inside the limit.
 * ``SIGNOFF_RECORD=split`` (35f3247) has not run through to sign-off.
   If its shift record passes, the pending row ``cardston-shift:record``
   must go, since a row under which nothing fails makes the run fail.

@@ -147,6 +147,7 @@ the utilization check's routed figure without filler.
 The rows of 2026-12-27-finder-choice are the make signoff of 6ee2c4a,
 stopped in its ECO stage (global route at the slow corner, the core
 clock's worst, at the finder's ``strong_held``), and that of d65d544,
-whose sign-off has not run: the ECO check's setup and hold at the slow
-corner on the flow's extraction (fast hold read +0.028 ns there), CUGR's
-wire overflow and the detailed route's violations.
+whose sign-off has not run and whose RTL holds a fault mended at
+ff93bef: the ECO check's setup and hold at the slow corner on the flow's
+extraction (fast hold read +0.028 ns there), CUGR's wire overflow and the
+detailed route's violations.

@@ -44,7 +44,10 @@ A whole `make signoff` of d65d544 ran from synthesis to the GDS
 stream: detailed route with 0 violations, and the ECO check at slow
 setup +0.159 ns, slow hold +0.067 ns and fast hold +0.028 ns with no
 pin over a limit (runs/2026-12-27-finder-choice.rst, section 4.2); its
-sign-off has not run. The layout and sign-off figures below are of the
+sign-off has not run. Its RTL holds a fault that d65d544 brought in and
+ff93bef mends (the search's last triple was lost when it was the first
+to pass), so that layout is not the one to sign off, and no layout of
+ff93bef exists yet. The layout and sign-off figures below are of the
 make signoff of 6919d7b, whose finder is the one before this repair.
 
 Each repair went into a new layout from synthesis, not into an ECO of
@@ -96,8 +99,8 @@ latest measured figure and the run that made it.
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, `make bench` at 68162c6; input unit bench runs `limit` and `short` |
 | Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.536 ns at sign-off's slow corner (`pix_data[7]` to `data_q[7]`), make signoff of 6919d7b; +0.531 ns in that of 98b96e1 | runs/2026-12-27-clock-window.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, with the finder choice repair and the bench's strong and spare windows; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at dbc1c49 (780 s, four threads) and d65d544 (1,045 s, three threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
-| Coverage | 90% of lines and branches | 98.66% of lines, 96.28% of branches, with the finder choice repair | `make coverage` at dbc1c49 (three threads, 110 s) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, with the finder choice repair and the bench's strong and spare windows; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at dbc1c49 (780 s, four threads) d65d544 (1,045 s, three threads) and ff93bef (472 s, eight threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
+| Coverage | 90% of lines and branches | 98.66% of lines, 96.28% of branches, with the finder choice repair; 98.66% and 96.29% in CI at df1c2ed (the RTL of d65d544) | `make coverage` at dbc1c49 (three threads, 110 s); `.ci/run` on a clean clone of df1c2ed |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
 | Scan shift simulation | every chain flushes and unloads a capture | passes, 8 of 8 chains, on the final netlist of the make signoff of 6919d7b, with the bench raising scan_en in the low phase before the first shift edge (333bcef); in that of 98b96e1 chain 0 lost its first loaded bit through a race in the bench | `make scan-shift-sim` in that run, runs/2026-12-27-clock-window.rst |
@@ -119,14 +122,12 @@ latest measured figure and the run that made it.
 | Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of 6919d7b (591 KLayout rules with density, 4,196 s func), with the striped metal fill of 25bc7f3 (14 minutes in the flow); the kit's density deck passed in the flow | runs/2026-12-27-clock-window.rst |
 | Static IR drop | 1.6% at the workload's power | met in the make signoff of 6919d7b: func on the `func_power` window (location, sampling and decoding together) 0.78% on VDD and 0.54% on VSS at 152.1 mW; shift 0.33% at 71.3 mW, mbist 0.77% at 148.2 mW, capture 0.17% at 36.0 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-clock-window.rst |
 | LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 6919d7b (6,082 s func, 6,866 s shift, side by side); earlier on the GDS of 98b96e1, 332c1e3 and cdbe3cc | runs/2026-12-27-clock-window.rst; runs/2026-12-27-eco-setup.rst |
-| Sign-off | SIGNOFF PASS | func variant SIGNOFF PASS (28 passed, none failed or open) and shift variant SIGNOFF OPEN (28 passed, record open: runs/signoff.csv holds the func variant's figures alone) in the make signoff of 6919d7b; the make signoff of 98b96e1 failed on crossings and shift slack, mended since; the layout of d65d544, with the finder choice repair, ran to the GDS stream and has not been through sign-off | runs/2026-12-27-clock-window.rst; runs/2026-12-27-finder-choice.rst |
+| Sign-off | SIGNOFF PASS | func variant SIGNOFF PASS (28 passed, none failed or open) and shift variant SIGNOFF OPEN (28 passed, record open: runs/signoff.csv holds the func variant's figures alone) in the make signoff of 6919d7b; the make signoff of 98b96e1 failed on crossings and shift slack, mended since; the layout of d65d544, with the finder choice repair, ran to the GDS stream and has not been through sign-off, and its RTL holds a fault mended at ff93bef | runs/2026-12-27-clock-window.rst; runs/2026-12-27-finder-choice.rst |
 
-Bench figures are from `make bench-ci` at commit 729c06d and mutant figures from `make mutants` at 072b7ce,
-coverage from `make coverage` at commit 684b759. Layout figures are from the third run
-of 2026-12-23 unless the table names the clean-checkout run. Timing
-figures from the timing step use placement parasitic estimates, and
-figures from the SRAMs' models are estimates where the kit gives a
-typical view only.
+Each row names the run or commit behind its figures. Timing figures
+from the timing step use placement parasitic estimates, and figures
+from the SRAMs' models are estimates where the kit gives a typical view
+only.
 
 ## What is open
 
@@ -135,11 +136,12 @@ cause (runs/2026-12-27-clock-window.rst). The func variant is signed
 off on the layout of 6919d7b, which holds the finder before the choice
 repair; the design as a whole is not, while the items below stay open.
 
-- Sign-off of the repaired finder: the layout of d65d544 has not been
-  through sign-off in any mode (runs/2026-12-27-finder-choice.rst,
-  section 4.2). Its flow ran to the GDS stream with the ECO check
-  passed at both corners; sign-off in both variants, the other power
-  workloads and the own checks are to run on it.
+- Sign-off of the repaired finder: no layout of ff93bef exists. The
+  flow of d65d544 ran to the GDS stream with the ECO check passed at
+  both corners (runs/2026-12-27-finder-choice.rst, section 4.2), but its
+  RTL holds the fault that ff93bef mends. A new flow from synthesis,
+  sign-off in both variants, the other power workloads and the own
+  checks are to run.
 
 - Record (`cardston-shift:record`): runs/signoff.csv holds the func
   variant's figures alone. `make signoff SIGNOFF_RECORD=shift` on the
