@@ -65,6 +65,7 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole flow to GDS, both sign-off variants, then the own checks
+# The whole flow to GDS, both sign-off variants, the other power workloads
+# and the own checks
 signoff: flow-gds
 	scripts/signoff.sh
