@@ -516,7 +516,7 @@ registers.
   next earliest stood at 2.825 ns. The ECO stage's window step
   (section 9.1) takes out the buffer above such leaf buffers where its
   input net stays within the fanout limit, and gives the sinks below
-  the window of the new latest sink one to three buffer levels at
+  the window of the new latest sink one to five buffer levels at
   their centre.
 
 The insertion delay of each stage at the slow corner is below, measured
@@ -862,7 +862,7 @@ Step                        Mode, corner     Work
 ``memories``                nominal delays   pin ahead of the registers' window
 ``5_3_25_1_eco_clock_``     func, slow,      the buffer above leaf buffers of a
 ``window``                  nominal delays,  clk sink over the insertion ceiling
-                            setup derated    (3.48 ns) taken out, then one to three
+                            setup derated    (3.48 ns) taken out, then one to five 
                                              buffer levels for sinks below the
                                              window of the latest sink, taken out
                                              again where launch setup would fall
@@ -967,7 +967,7 @@ then hang on that buffer's input net. Sinks below the new latest sink
 less 0.55 ns, grouped by their clock net, then take buffer levels of
 buf_16, buf_8 or buf_4 at their centre (26 um out from a memory's edge
 for a memory pin), the strongest size that brings them into the window,
-up to three levels. With the SDC's derates, a group whose registers or
+up to five levels. With the SDC's derates, a group whose registers or
 memory would then launch a path with less than 0.05 ns of setup slack
 loses its levels again. On a copy of the memory step's database of the
 make signoff of 98b96e1 the step took out 2 buffers and added 33 levels

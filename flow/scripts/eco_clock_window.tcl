@@ -35,7 +35,7 @@ est::set_parasitics_src placement
 # above it is taken out where it drives leaf buffers alone, is driven by
 # a buffer, and leaves its input net within the kit's fanout limit, so
 # that those leaf buffers hang one level higher. Then each clock net's
-# sinks below the window of the new latest sink get one to three buffer
+# sinks below the window of the new latest sink get one to five buffer
 # levels between them and their net, at their centre, of the strongest
 # size that brings them into the window. Where the levels would leave a
 # register's launch or a memory's read path below the setup margin, with
@@ -48,7 +48,12 @@ set window_guard    0.05
 set fanout_limit    8
 set setup_margin    0.05
 set cells           {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
-set max_levels      3
+# Five levels: in the flow of 4247387 one locator region's band
+# gate drove a single register at 2.347 ns, 0.5 ns before every other
+# sink, and three buf_4 levels left it 0.130 ns short (clk skew 0.680 ns
+# before the route); on a copy of that step's input, five levels brought
+# it to 2.961 ns and the earliest register to 2.832 ns.
+set max_levels      5
 
 # ----------------------------------------------------------------------------
 # Measures
