@@ -862,7 +862,7 @@ Step                        Mode, corner     Work
 ``memories``                nominal delays   pin ahead of the registers' window
 ``5_3_25_1_eco_clock_``     func, slow,      the buffer above leaf buffers of a
 ``window``                  nominal delays,  clk sink over the insertion ceiling
-                            setup derated    (3.48 ns) taken out, then one to five 
+                            setup derated    (3.48 ns) taken out, then one to five
                                              buffer levels for sinks below the
                                              window of the latest sink, taken out
                                              again where launch setup would fall
