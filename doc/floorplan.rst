@@ -872,6 +872,7 @@ Step                        Mode, corner     Work
                             fast, shift and  ``5_3_13``, on the wires of
                             capture          ``5_3_24_3``
 ``5_3_30``, ``5_3_31``      none             route and antenna rounds again
+``5_3_32`` to ``5_3_34``    func, slow       touch-up, route and antenna rounds again
 ``5_3_eco``                 func, each       extraction and the check of section 9.2
 ==========================  ===============  ==========================================
 

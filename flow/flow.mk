@@ -283,7 +283,19 @@ $(call hold_steps,$(ECO_CLOCK_HOLD_STEPS),eco_hold,$(ECO_DEPS) $(call eco_spefs,
 $(eval $(call eco_step,5_3_29_eco_capture,5_3_30_eco_reroute,eco))
 $(eval $(call eco_step,5_3_30_eco_reroute,5_3_31_eco_antenna,eco_antenna))
 
-ECO_ROUTED := 5_3_31_eco_antenna
+# The clock window's levels and the hold repairs after them reroute nets
+# beside the memories. In the flow of 202dd40 that left a memory's data
+# output 20 fF over its 60 fF limit and a memory input's slew 0.04 ns
+# over its 0.6 ns limit at the slow corner, so the ECO check failed. A
+# last touch-up, as after the first antenna rounds, buffers any driver
+# that the extracted wires put over a limit, and its nets are routed and
+# checked for antennas again; with nothing over a limit each step passes
+# its database on.
+$(eval $(call eco_step,5_3_31_eco_antenna,5_3_32_eco_touchup,eco_touchup,$(call eco_spefs,5_3_31_eco_antenna)))
+$(eval $(call eco_step,5_3_32_eco_touchup,5_3_33_eco_reroute,eco))
+$(eval $(call eco_step,5_3_33_eco_reroute,5_3_34_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_34_eco_antenna
 ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
 ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
               $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl
