@@ -190,6 +190,100 @@ bench`` 17 of 17, and ``make mutants`` (eight threads, 472 s) 27 of 30
 and 19 of 20 with the same survivors. The layout of d65d544 therefore holds the
 fault; its run was stopped at the GDS density check.
 
+4.4  make signoff of a41d067
+----------------------------
+
+A whole ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=4
+SIGNOFF_RECORD=split`` in the same clone ran from synthesis at
+60fe3f7, whose RTL is ff93bef's. make was stopped between stages and
+started again three times, and each time the content stamps skipped the
+stages whose inputs had not changed:
+
+* after global route, at c1d07cf, to record the shift variant by
+  ``SIGNOFF_RECORD=split`` (the pending row ``cardston-shift:record``
+  went at that commit); 4247387 then started the own checks and the
+  other power workloads beside the long layout checks;
+* from the clock window step, at 202dd40, which gives an early sink up
+  to five buffer levels, from three (below);
+* after the ECO check failed at 202dd40, at a41d067, which adds a
+  touch-up, route and antenna round (``5_3_32`` to ``5_3_34``) after the
+  clock window's hold steps.
+
+The stages from synthesis to the memory clock step therefore ran once,
+on inputs equal by content to a41d067's. Figures from the flow's logs
+and reports, with those of d65d544 (section 4.2) in brackets:
+
+=======================  ===============================================================
+Stage                    Figures
+=======================  ===============================================================
+placement                setup -0.820 ns after repair, at ``u_input.u_capture.data_q[0]``
+                         with ideal clocks (-0.808 ns); no finder endpoint among the worst
+global route             repair from -1.031 to -0.709 ns at ``u_reader.u_position.
+                         module_mask``; after the CUGR route -0.68 ns there, 25 endpoints
+                         below zero, none in the finder; CUGR wire overflow 10 (8)
+detailed route           0 violations after one antenna round, 50 minutes (0)
+ECO repair after route   -0.326 ns before, -0.243 ns after; 18 pins over their limits,
+                         11 drivers buffered (-0.556, -0.325)
+ECO setup, two rounds    35 useful-skew buffers and 33 chained new buffers taken out,
+                         -0.284 to +0.150 ns estimated in the first; +0.087 ns after its
+                         route and +0.196 ns estimated in the second
+memory clock step        6 buffers; CW0, CW1, GRID0 and GRID1 0.052 to 0.134 ns short
+                         of the window with buf_4
+clock window step,       338 levels on 311 nets; clk 2.715 to 3.395 ns (0.680 ns) before
+three levels (4247387)   the route: locator region 10's band gate drove one register at
+                         2.347 ns, 0.5 ns before every other sink, and three buf_4
+                         levels left it 0.130 ns short
+clock window step,       340 levels on 311 nets, that register at 2.961 ns; the step's
+five levels (202dd40)    own measure read clk 2.781 to 3.395 ns (0.614 ns), and the same
+                         measure on its legalized database 2.832 to 3.395 ns (0.563 ns)
+ECO check of 202dd40     failed at the slow corner: TILE3 ``A_DOUT[30]`` 0.08 pF against
+                         0.06 pF and ``A_BIST_REN`` slew 0.64 ns against 0.60 ns
+touch-up (a41d067)       2 drivers buffered, 4 nets routed again, 0 route violations,
+                         no antenna net
+ECO check of a41d067     passed: no pin over a limit, no antenna net, no route marker;
+                         slow setup +0.108 ns, slow hold +0.034 ns, fast hold -0.010 ns
+                         (+0.159, +0.067, +0.028 ns)
+=======================  ===============================================================
+
+The ECO check judges pins, antennas and route markers, and prints
+slack without judging it. Its fast hold miss is one path: the finder's
+``s2_x[5]`` into TILE2's ``A_ADDR[2]``, whose hold time is 0.290 ns, on
+a clock pin at 1.358 ns at the fast corner (OpenSTA on ``5_3_34`` with
+the flow's fast extraction). The hold steps after the clock window
+repair on the wires of ``5_3_24_3``, before the window's levels and the
+memory step's buffer beside TILE2's clock pin are routed; no hold repair
+runs on the wires of the last route.
+
+4.5  Sign-off of a41d067
+-----------------------
+
+Sign-off started at 01:33 on the GDS of 01:33, with the two variants'
+whole runs and the partial shift run side by side at four threads each.
+The partial run (size, placement, bench, power, slack, routing,
+constrained, exceptions, with ``--record``) passed all eight checks
+and wrote the shift variant's 26 figures to runs/signoff.csv in 13
+minutes. Its figures:
+
+==================  =============================================================
+Check               Figures (partial shift run)
+==================  =============================================================
+slack               78 of 78. Func and mbist setup +0.166 ns at the slow corner
+                    (GRID0 ``A_DOUT[61]`` into ``grid0_collar.some_zero[15]``),
+                    sensor bus +0.391 ns (``pix_data[8]``), result bus +0.651 ns
+                    (``res_data[1]``), shift setup +1.589 ns, capture +3.935 ns,
+                    hold +0.042 ns at the fast corner, on the path that the ECO
+                    check read at -0.010 ns (``s2_x[5]`` into TILE2
+                    ``A_ADDR[2]``), and +0.082 ns at the slow corner
+power               71.9 mW on the shift workload (typical corner; an estimate,
+                    since the memories have a typical-only model)
+routing             0 violations; wire 7.114 m
+size, placement     91,863 cells after synthesis, 109,826 placed; cell area
+                    1.919 mm2, utilization 61.67%
+==================  =============================================================
+
+The mbist and capture power runs passed (power and IR). The whole runs
+of both variants had not ended when this section was written.
+
 5  Open
 =======
 

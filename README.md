@@ -15,7 +15,7 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Routed chip with seal ring and fill, make signoff of 6919d7b, the repaired RTL](runs/2026-12-27-clock-window.png)
+![Routed chip with seal ring and fill, make signoff of a41d067, the finder choice repair](runs/2026-12-27-finder-choice.png)
 
 The design is **not signed off**. The RTL is complete at full size and
 passes its testbench. After the whole `make signoff` of 332c1e3
@@ -34,21 +34,21 @@ by driving the chip at its pads (runs/2026-12-26-design-repairs.rst):
 - The sensor bus is timed at the datasheet's 57.5 MHz.
 
 After the `make signoff` of 6919d7b the finder was repaired again
-(6ee2c4a and d65d544, runs/2026-12-27-finder-choice.rst): a false
-pattern in the data could displace a finder pattern, since the choice
-took the three slots that led by hit count. The choice now takes every
-triple of patterns through the triangle test and keeps the best by its
-key (Finder, section 9.1), and with no slot free the weakest closed
-spare slot is replaced. **No layout of this RTL has been signed off.**
-A whole `make signoff` of d65d544 ran from synthesis to the GDS
-stream: detailed route with 0 violations, and the ECO check at slow
-setup +0.159 ns, slow hold +0.067 ns and fast hold +0.028 ns with no
-pin over a limit (runs/2026-12-27-finder-choice.rst, section 4.2); its
-sign-off has not run. Its RTL holds a fault that d65d544 brought in and
-ff93bef mends (the search's last triple was lost when it was the first
-to pass), so that layout is not the one to sign off, and no layout of
-ff93bef exists yet. The layout and sign-off figures below are of the
-make signoff of 6919d7b, whose finder is the one before this repair.
+(6ee2c4a, d65d544 and ff93bef, runs/2026-12-27-finder-choice.rst): a
+false pattern in the data could displace a finder pattern, since the
+choice took the three slots that led by hit count. The choice now takes
+every triple of patterns through the triangle test and keeps the best
+by its key (Finder, section 9.1), and with no slot free the weakest
+closed spare slot is replaced. A whole `make signoff` of a41d067, whose
+RTL is ff93bef's, ran from synthesis to the GDS stream
+(runs/2026-12-27-finder-choice.rst, section 4.4): detailed route with 0
+violations, and the ECO check with no pin over a limit, no antenna net
+and no route marker at either corner. **Its sign-off had not ended when
+this was committed.** Its partial shift run of the figure checks
+passed, with setup +0.166 ns (func and mbist, slow corner) and hold
++0.042 ns (fast corner). The layout and sign-off figures below are still
+of the make signoff of 6919d7b, whose finder is the one before this
+repair.
 
 Each repair went into a new layout from synthesis, not into an ECO of
 the earlier one, so no ECO script or metal patch of an earlier layout
@@ -136,17 +136,12 @@ cause (runs/2026-12-27-clock-window.rst). The func variant is signed
 off on the layout of 6919d7b, which holds the finder before the choice
 repair; the design as a whole is not, while the items below stay open.
 
-- Sign-off of the repaired finder: no layout of ff93bef exists. The
-  flow of d65d544 ran to the GDS stream with the ECO check passed at
-  both corners (runs/2026-12-27-finder-choice.rst, section 4.2), but its
-  RTL holds the fault that ff93bef mends. A new flow from synthesis,
-  sign-off in both variants, the other power workloads and the own
-  checks are to run.
+- Sign-off of the repaired finder: the make signoff of a41d067 (the
+  RTL of ff93bef) ran to the GDS stream, and its sign-off had not ended
+  when this was committed (runs/2026-12-27-finder-choice.rst, section
+  4.4). The pending row `cardston-shift:record` was removed at c1d07cf,
+  since that run records the shift variant by `SIGNOFF_RECORD=split`.
 
-- Record (`cardston-shift:record`): runs/signoff.csv holds the func
-  variant's figures alone. `make signoff SIGNOFF_RECORD=shift` on the
-  same layout, or `SIGNOFF_RECORD=1` (the variants one after the other,
-  about three hours of sign-off), writes the shift row.
 - Clock skew in shift mode (`clock_skew`): group 0 0.614 ns and group 3
   0.678 ns against 0.6 ns. Group 0's latest sinks are the pixel FIFO's
   entries, whose test clock comes through the pixel multiplexer 1.9 mm
