@@ -978,9 +978,14 @@ stayed at +0.106 ns by the flow's extraction.
 In the make signoff of 6919d7b no sink stood above the ceiling (3.454 ns)
 and 837 sinks on 172 nets took 190 levels; the clock check then read clk
 from 2.895 to 3.454 ns (0.559 ns) on sign-off's extraction
-(runs/2026-12-27-clock-window.rst).
+(runs/2026-12-27-clock-window.rst). In the make signoff of a41d067 the
+step put 340 levels on 311 nets; one locator region's band gate drove
+a single register at 2.347 ns, 0.5 ns before every other sink, which
+took five levels, and the clock check then read clk from 2.836 to
+3.389 ns (0.553 ns) on sign-off's extraction
+(runs/2026-12-27-finder-choice.rst).
 
-The step judges clk alone. In the same run shift group 0 ran from 2.938
+The step judges clk alone. In the make signoff of 98b96e1 shift group 0 ran from 2.938
 to 3.676 ns, its latest sinks the pixel FIFO's entries, which take the
 test clock through the pixel branch, and group 3 from 2.833 ns at the
 result port's registers (the result clock in functional mode) to the
@@ -989,6 +994,8 @@ late split's sampler registers. Group 0's window would need levels on
 not used: the shift constraints disable the clock multiplexers'
 functional inputs, and reading the functional constraints again after
 them does not enable them, so the setup guard would time a wrong clock.
+In the make signoff of a41d067 every shift group met the clock check's
+limit (0.541, 0.539, 0.212 and 0.596 ns), with no step aimed at them.
 
 The constraints come from the folder that the make variable
 ``ECO_CONSTRAINTS`` names, ``flow/constraints`` by default. A routed

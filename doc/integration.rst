@@ -186,33 +186,35 @@ sink's clock edge (the falling edge for ``pix_clk``) at the slow corner
 without derates, and for the result clock it ends at the output
 registers of the result bus, so the output pad is not part of it. The
 figures below are ``make check-clocks`` with sign-off's slow SPEF on the
-final database of the ``make signoff`` of 332c1e3, and on a trial of the
-ECO stage's memory clock step, which main holds after that run
-(run records of 2026-12-26, "make signoff of cdbe3cc and of 332c1e3"
-and "A buffer level ahead of the early memory clock pins").
+final database of the ``make signoff`` of a41d067 (run record of
+2026-12-27, "Finder choice over every triple of patterns, make
+signoff"). Every clock and shift group meets both limits.
 
-=============  ============  ========  ==============  ==============  ====================
-Clock          Insertion,    Skew,     Insertion,      Skew,           Pending row
-               332c1e3       332c1e3   trial           trial
-=============  ============  ========  ==============  ==============  ====================
-``clk``        3.242 ns      0.687 ns  3.242 ns        0.561 ns        ``clock_skew``
-``pix_clk``    2.490 ns      0.362 ns  2.490 ns        0.362 ns        none
-``ring_clk``   2.228 ns      0.198 ns  2.228 ns        0.198 ns        none
-result clock   2.712 ns      0.011 ns  2.712 ns        0.011 ns        none
-shift group 0  3.199 ns      0.412 ns  3.199 ns        0.412 ns        none
-shift group 1  3.140 ns      0.565 ns  3.139 ns        0.441 ns        none
-shift group 2  3.136 ns      0.581 ns  3.136 ns        0.455 ns        none
-shift group 3  3.242 ns      0.628 ns  3.242 ns        0.544 ns        ``clock_skew``
-=============  ============  ========  ==============  ==============  ====================
+=============  ============  ========  ====================================
+Clock          Insertion     Skew      Earliest and latest sink
+=============  ============  ========  ====================================
+``clk``        3.389 ns      0.553 ns  TILE3's collar, the finder's tile
+                                       store port
+``pix_clk``    2.844 ns      0.423 ns  a FIFO synchronizer, a lockup latch
+``ring_clk``   2.525 ns      0.357 ns  the ring's request register, a
+                                       lockup latch
+result clock   2.691 ns      0.009 ns  the result port's registers
+shift group 0  3.304 ns      0.541 ns  the ring's request register, a
+                                       lockup latch
+shift group 1  3.389 ns      0.539 ns  a locator region, the finder's tile
+                                       store port
+shift group 2  3.047 ns      0.212 ns  TILE3's collar, a sampler lane
+shift group 3  3.277 ns      0.596 ns  the result port's read pointer, its
+                                       symbol count
+=============  ============  ========  ====================================
 
-On the database of 332c1e3 the earliest ``clk`` sinks are memory clock
-pins (COL at 2.555 ns) and the latest a sampler lane's registers
-(3.242 ns). The memory clock step gives each memory clock pin ahead of
-the registers' window one more buffer level, and on the trial the
-earliest sink moved to 2.681 ns. The result port's divider, half-rate
-gate and output registers are leaves of the group 3 tree, so
-``res_clk`` and the result bus leave the core within 8 ps of each
-other.
+The ECO stage's memory clock step gives each memory clock pin ahead of
+the registers' window one more buffer level, and its clock window step
+brings the earliest and latest ``clk`` sinks into the window (Floorplan,
+pad ring and power grid, section 9.1). The result port's divider,
+half-rate gate and output registers are leaves of the group 3 tree, so
+``res_clk`` and the result bus registers are clocked within 9 ps of
+each other in that run.
 
 The board sees these delays only through the timing at the pins
 (section 4). The forwarded clock's delay from the ``clk`` pad to the
@@ -667,16 +669,17 @@ typical-only model, so every figure below is an estimate.
 ==========  =============  ===========  ===========  ===========  =======  ==========
 Workload    Mode           Power        Drop, VDD    Drop, VSS    Limit    Run
 ==========  =============  ===========  ===========  ===========  =======  ==========
-func        functional     152.1 mW     0.78%        0.54%        1.6%     6919d7b
-shift       scan shift     71.3 mW      0.33%        0.22%        1.6%     6919d7b
-mbist       memory BIST    148.2 mW     0.77%        0.51%        1.6%     6919d7b
-capture     scan capture   36.0 mW      0.17%        0.11%        1.6%     6919d7b
+func        functional     154.3 mW     0.79%        0.55%        1.6%     a41d067
+shift       scan shift     71.9 mW      0.33%        0.24%        1.6%     a41d067
+mbist       memory BIST    151.3 mW     0.80%        0.51%        1.6%     a41d067
+capture     scan capture   40.0 mW      0.19%        0.13%        1.6%     a41d067
 ==========  =============  ===========  ===========  ===========  =======  ==========
 
-Every figure is from the ``make signoff`` of 6919d7b, the second whole
-run of the repaired RTL (run record of 2026-12-27, "ECO clock window
-step, scan enable check, make signoff"): the func workload over the
-``func_power`` window, the others over theirs. The make signoff of
+Every figure is from the ``make signoff`` of a41d067, the first whole
+run of the finder choice repair (run record of 2026-12-27, "Finder
+choice over every triple of patterns, make signoff"): the func workload
+over the ``func_power`` window, the others over theirs. The make signoff
+of 6919d7b gave 152.1 mW and 0.78% for func. The make signoff of
 98b96e1 gave 150.0 mW and 0.78% for func. On the final database of
 the ``make signoff`` of 332c1e3, before the repairs, the earlier func
 workload (the whole ``workload`` run averaged with its idle time) gave
@@ -689,8 +692,8 @@ grid, section 5.2).
 -------------------
 
 No run reports the current of each supply pad. Taken at 1.2 V, the
-functional 152.1 mW is 127 mA from VDD and memory BIST's 148.2 mW is
-124 mA, about 21 mA for each of the six VDD pads if they share
+functional 154.3 mW is 129 mA from VDD and memory BIST's 151.3 mW is
+126 mA, about 21 mA for each of the six VDD pads if they share
 it evenly. These are averages derived from the estimated power above,
 not measurements. The IOVDD current of the
 output pads into their board loads has not been measured or estimated,
@@ -699,35 +702,38 @@ and no pending row holds it.
 9  Sign-off state
 =================
 
-The design is not signed off as a whole. In the ``make signoff`` of
-6919d7b, the second whole run of the repaired RTL, the func variant
-ended SIGNOFF PASS and the shift variant SIGNOFF OPEN, with only its
-record open (run record of 2026-12-27, "ECO clock window step, scan
-enable check, make signoff"). Each open item stands as a row of the
-pending list of the sign-off configuration. The items that bear on
-integration are below.
+The design is not signed off. In the ``make signoff`` of a41d067, the
+first whole run of the finder choice repair, both variants ended
+SIGNOFF FAIL on one drc item alone, a Metal5 density window, and passed
+every other check (run record of 2026-12-27, "Finder choice over every
+triple of patterns, make signoff"). In the make signoff of 6919d7b,
+with the finder before that repair, the func variant ended SIGNOFF
+PASS. Each open item stands as a row of the pending list of the
+sign-off configuration. The items that bear on integration are below.
 
-=====================  ====================  ===================================  =======================
+=====================  ====================  ===================================  ===========================
 Item                   Limit                 Latest figure                        Pending row
-=====================  ====================  ===================================  =======================
-setup, hold, ports     no negative slack in  func and mbist setup +0.285 ns,      none
-                       any mode              shift +1.666 ns, capture
-                                             +3.832 ns, hold +0.069 ns
-                                             (6919d7b)
-sensor bus             7.5 ns at 57.5 MHz    +0.536 ns (6919d7b)                  none
-result bus             no negative slack     +0.365 ns (6919d7b)                  none
-clock insertion        3.5 ns                ``clk`` 3.454 ns, every clock met    none
-                                             (6919d7b)
-clock skew             0.6 ns                ``clk`` 0.559 ns; shift groups 0     ``clock_skew``
-                                             and 3 0.614 and 0.678 ns, groups 1
-                                             and 2 met (6919d7b)
-reset crossings        two-stage             15 of 15 items pass (6919d7b)        none
+=====================  ====================  ===================================  ===========================
+setup, hold, ports     no negative slack in  func and mbist setup +0.166 ns,      none
+                       any mode              shift +1.589 ns, capture
+                                             +3.935 ns, hold +0.042 ns
+                                             (a41d067)
+sensor bus             7.5 ns at 57.5 MHz    +0.391 ns (a41d067)                  none
+result bus             no negative slack     +0.651 ns (a41d067)                  none
+clock insertion        3.5 ns                ``clk`` 3.389 ns, every clock met    none
+                                             (a41d067)
+clock skew             0.6 ns                ``clk`` 0.553 ns; shift groups       none
+                                             0.541, 0.539, 0.212 and 0.596 ns
+                                             (a41d067)
+reset crossings        two-stage             15 of 15 items pass (a41d067)        none
                        synchronizers
-equivalence            layout equals RTL     six items proved (6919d7b)           none
-DRC, LVS               kit rules, clean      drc and lvs pass (6919d7b)           none
-record                 figures within 2% of  func variant recorded; no shift      ``cardston-shift:record``
-                       the recorded run      row yet
-=====================  ====================  ===================================  =======================
+equivalence            layout equals RTL     six items proved (a41d067)           none
+DRC                    kit rules, clean      one Metal5 density window at         ``cardston:drc:rule/M5Fil.h``
+                                             24.37% against 25% (a41d067)
+LVS                    clean                 28 of 28 items pass (a41d067)        none
+record                 figures within 2% of  both variants recorded; shift        none
+                       the recorded run      compared and passed (a41d067)
+=====================  ====================  ===================================  ===========================
 
 The items below are open without a pending row.
 
@@ -743,6 +749,9 @@ named by its title and commit.
 =========================================================  =========  =============================================
 Run record                                                 Commit     Figures used
 =========================================================  =========  =============================================
+2026-12-27 Finder choice over every triple of patterns,    a41d067    slack, sensor and result bus, insertion and
+make signoff                                                          skew, crossings, equivalence, power and IR
+                                                                      drop of every workload, drc, lvs, record
 2026-12-27 ECO clock window step, scan enable check,       6919d7b    slack, sensor and result bus, insertion and
 make signoff                                                          skew, crossings, equivalence, power and IR
                                                                       drop of every workload, drc, lvs, record

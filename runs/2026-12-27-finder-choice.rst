@@ -174,7 +174,7 @@ ECO check                slow setup +0.159 ns, slow hold +0.067 ns, fast hold +0
 =======================  ===============================================================
 
 4.3  A fault of d65d544, found on reading
-----------------------------------------
+-----------------------------------------
 
 Reading d65d544 again after the run showed that its NEXT state judged
 the twentieth triple and ended the search in the same cycle, with
@@ -255,18 +255,32 @@ memory step's buffer beside TILE2's clock pin are routed; no hold repair
 runs on the wires of the last route.
 
 4.5  Sign-off of a41d067
------------------------
+------------------------
 
 Sign-off started at 01:33 on the GDS of 01:33, with the two variants'
 whole runs and the partial shift run side by side at four threads each.
 The partial run (size, placement, bench, power, slack, routing,
 constrained, exceptions, with ``--record``) passed all eight checks
 and wrote the shift variant's 26 figures to runs/signoff.csv in 13
-minutes. Its figures:
+minutes. The mbist and capture power runs then started, and the own
+checks once the func run's parasitics had printed. The whole runs ended
+at 02:50 and 02:51.
+
+* func: **SIGNOFF FAIL**, 28 passed, failed: drc; not applicable:
+  frozen, rebuilt, levels, faults, and record, which wrote 26 figures.
+* shift: **SIGNOFF FAIL**, 29 passed, failed: drc; record passed 28 of
+  28 items against the figures that the partial run had written.
+* Own checks: all eight passed.
 
 ==================  =============================================================
-Check               Figures (partial shift run)
+Check               Figures (func variant unless named)
 ==================  =============================================================
+drc                 3 of 4 items. M5Fil.h: one 800 um window of Metal5, (1200,
+                    800) to (2000, 1600) um, at 24.37% against 25% (4,065 um2
+                    short); 2,438 s func, 3,291 s shift. The flow's density step
+                    had reported the same marker and left it to sign-off. In that
+                    window 15.3% of the area is drawn Metal5 and 9.1% fill; three
+                    windows beside it read 25.4 to 30.0% (KLayout on the GDS)
 slack               78 of 78. Func and mbist setup +0.166 ns at the slow corner
                     (GRID0 ``A_DOUT[61]`` into ``grid0_collar.some_zero[15]``),
                     sensor bus +0.391 ns (``pix_data[8]``), result bus +0.651 ns
@@ -274,27 +288,49 @@ slack               78 of 78. Func and mbist setup +0.166 ns at the slow corner
                     hold +0.042 ns at the fast corner, on the path that the ECO
                     check read at -0.010 ns (``s2_x[5]`` into TILE2
                     ``A_ADDR[2]``), and +0.082 ns at the slow corner
-power               71.9 mW on the shift workload (typical corner; an estimate,
-                    since the memories have a typical-only model)
-routing             0 violations; wire 7.114 m
+clocks              47 of 47; clk port skew 0.092 ns at the slow corner
+power, ir           func 154.3 mW on ``func_power``, drop 0.79% on VDD and 0.55%
+                    on VSS; shift 71.9 mW, 0.33% and 0.24%; mbist 151.3 mW, 0.80%
+                    and 0.51%; capture 40.0 mW, 0.19% and 0.13%; all against
+                    1.6%, and estimates, since the memories have a typical-only
+                    model
+lvs                 28 of 28, 4,403 s func, 4,435 s shift
+routing             0 violations, 0 open of 109,479 signal nets; wire 7.114 m
+gatesim             24 of 24
+bench               17 of 17; coverage 98.66% of lines and 96.29% of branches;
+                    mutants 27 of 30 and 19 of 20, survivors 21, 22, 23 and 95
 size, placement     91,863 cells after synthesis, 109,826 placed; cell area
                     1.919 mm2, utilization 61.67%
+own checks          clock check: clk 2.836 to 3.389 ns (0.553 ns), shift groups
+                    0.541, 0.539, 0.212 and 0.596 ns, every clock met; hold
+                    buffers 0.69% (809 delay cells); floorplan checks with 12,581
+                    scan flops on the scan_en pad, utilization 57.3% placed;
+                    scan shift simulation 8 of 8 chains; reset simulation passed
 ==================  =============================================================
 
-The mbist and capture power runs passed (power and IR). The whole runs
-of both variants had not ended when this section was written.
+The clock check now meets shift groups 0 and 3 (0.541 and 0.596 ns),
+which read 0.614 and 0.678 ns in the run of 6919d7b. Group 0's latest
+sink is now a lockup latch at 3.304 ns. No change in this run aimed at
+the shift groups, and the cause of the change was not traced; group 3
+is 0.004 ns inside the limit. The pending row ``clock_skew`` is removed.
 
 5  Open
 =======
 
-* A new flow from synthesis at ff93bef or later, its sign-off in every
-  mode, the own checks and the README's layout figures. The figures of
-  section 4.2 are the best guide to what that flow will read, since the
-  change is one gate of the search's control.
-* Fast hold read +0.028 ns at the d65d544 ECO check, against +0.042 ns
-  in the 6919d7b run, whose sign-off read +0.069 ns.
-* The clock window step of d65d544 left clk at 0.590 ns of skew before
-  the route, 0.010 ns inside the limit.
-* ``SIGNOFF_RECORD=split`` (35f3247) has not run through to sign-off.
-  If its shift record passes, the pending row ``cardston-shift:record``
-  must go, since a row under which nothing fails makes the run fail.
+* drc: the Metal5 density window (``cardston:drc:rule/M5Fil.h``). The
+  fill's Metal5 shapes are 2.5 um squares at 0.8 um spacing and 1 um
+  squares at 0.45 um, each 0.45 um from wires, and Metal5 takes no bars,
+  so as to stay under the 60% global maximum; the dense Metal5 routing
+  in that window leaves gaps that take none. Metal5 fill in those gaps
+  where a window lies near the minimum, then the GDS stage and sign-off
+  again, is the next step; it has not been tried.
+* Hold at the fast corner rests on sign-off's extraction: the flow read
+  -0.010 ns on the one path where sign-off read +0.042 ns. The hold
+  steps after the clock window repair on the wires of ``5_3_24_3``, and
+  nothing repairs hold on the wires of the last route.
+* The clock window step's own measure read clk 2.781 to 3.395 ns
+  (0.614 ns) before legalization; the clock check on the final database
+  read 0.553 ns. The step gives an early sink up to five buffer levels,
+  while the deeper cause, a band gate that drives a single register
+  0.5 ns before every other sink, lies in the tree stage.
+* Shift group 3 meets its skew by 0.004 ns.

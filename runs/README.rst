@@ -63,6 +63,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-27-clock-window, 6919d7b         2,280 um  GDS        0.285 s   0.000 s   0.069 s   7         0      1.897 mm2  61.3%
 2026-12-27-finder-choice, 6ee2c4a        2,280 um  global rt  -2.051    not read  not read  not read  none   not read   not read
 2026-12-27-finder-choice, d65d544        2,280 um  ECO        0.159 x   not read  0.067 x   8         0      not read   not read
+2026-12-27-finder-choice, a41d067        2,280 um  GDS        0.166 s   0.000 s   0.042 s   10        0      1.919 mm2  61.7%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -135,9 +136,10 @@ overflow, sign-off's cell area, and the utilization check's routed
 figure without filler on the final database.
 
 ``signoff.csv`` in this folder is generated: sign-off writes it with
-``--record``, here through ``make signoff SIGNOFF_RECORD=func`` in the
-make signoff of 6919d7b, and its record check compares later runs with
-it. It holds the func variant's figures alone.
+``--record``, here through ``make signoff SIGNOFF_RECORD=split`` in the
+make signoff of a41d067 (the func variant's whole run and a partial
+shift run of the checks that give the recorded figures), and its record
+check compares later runs with it. It holds both variants' figures.
 
 The row of 2026-12-27-clock-window is the make signoff of 6919d7b, the
 first whole run with the ECO clock window step: sign-off's func setup
@@ -151,3 +153,10 @@ whose sign-off has not run and whose RTL holds a fault mended at
 ff93bef: the ECO check's setup and hold at the slow corner on the flow's
 extraction (fast hold read +0.028 ns there), CUGR's wire overflow and the
 detailed route's violations.
+
+The row of 2026-12-27-finder-choice, a41d067 is the make signoff of
+a41d067, the first whole run of the finder choice repair: sign-off's
+func setup and fast-corner hold, CUGR's wire overflow, sign-off's cell
+area and utilization. Its sign-off failed on drc alone (one Metal5
+density window), so its DRC column counts the router's violations, as
+in the other rows.

@@ -39,51 +39,42 @@ false pattern in the data could displace a finder pattern, since the
 choice took the three slots that led by hit count. The choice now takes
 every triple of patterns through the triangle test and keeps the best
 by its key (Finder, section 9.1), and with no slot free the weakest
-closed spare slot is replaced. A whole `make signoff` of a41d067, whose
-RTL is ff93bef's, ran from synthesis to the GDS stream
-(runs/2026-12-27-finder-choice.rst, section 4.4): detailed route with 0
-violations, and the ECO check with no pin over a limit, no antenna net
-and no route marker at either corner. **Its sign-off had not ended when
-this was committed.** Its partial shift run of the figure checks
-passed, with setup +0.166 ns (func and mbist, slow corner) and hold
-+0.042 ns (fast corner). The layout and sign-off figures below are still
-of the make signoff of 6919d7b, whose finder is the one before this
-repair.
+closed spare slot is replaced.
 
 Each repair went into a new layout from synthesis, not into an ECO of
 the earlier one, so no ECO script or metal patch of an earlier layout
 exists; every script in `flow/scripts` is named by a make rule or by another flow script.
 
-The `make signoff` of 6919d7b (runs/2026-12-27-clock-window.rst) is
-the second whole run of the repaired RTL and the first with the scan
-stitch mend (afd65bf), the shift constraints' ring cut (5fdb974) and
-the ECO stage's clock window step, which brings the earliest and latest
-clk sinks into the clock check's window on the routed database.
+The `make signoff` of a41d067 (runs/2026-12-27-finder-choice.rst,
+sections 4.4 and 4.5), whose RTL is ff93bef's, is the layout of this
+RTL. It ran from synthesis to sign-off, with the ECO clock window step
+at up to five buffer levels (898da40) and a last touch-up round after
+it (a41d067).
 
-- The func variant ended **SIGNOFF PASS**: 28 checks passed, none
-  failed; lock (the run's clone lay outside the folder with the locked
-  limits; `signoff lock` passes in the repository), frozen, rebuilt,
-  levels and faults had nothing to judge, and record wrote its 26
-  figures to runs/signoff.csv.
-- The shift variant ended SIGNOFF OPEN: 28 passed, and record alone
-  open, since runs/signoff.csv holds no shift row yet
-  (`cardston-shift:record` in signoff/pending).
-- Own checks: the clock check is open on shift-mode skew alone (groups
-  0 and 3, `clock_skew`); clk met at 0.559 ns of skew and 3.454 ns of
-  insertion. Hold area, utilization, the floorplan checks with the new
-  scan enable item, the scan shift simulation (8 of 8 chains) and the
-  reset simulation passed.
+- Both variants ended **SIGNOFF FAIL** on drc alone: one 800 um window
+  of Metal5 at 24.37% against the kit's 25% minimum (M5Fil.h), which
+  the flow's density step had found and left to sign-off
+  (`cardston:drc:rule/M5Fil.h` in signoff/pending). The func variant
+  passed its other 28 checks, with record writing its 26 figures to
+  runs/signoff.csv; the shift variant passed its other 29, record
+  among them, which compared its figures with those that its partial
+  run had recorded (`SIGNOFF_RECORD=split`).
+- Own checks: all passed. The clock check met every clock and shift
+  group: clk 2.836 to 3.389 ns (0.553 ns of skew), shift groups 0.541,
+  0.539, 0.212 and 0.596 ns. Hold area, utilization, the floorplan
+  checks, the scan shift simulation (8 of 8 chains) and the reset
+  simulation passed.
 
-Func and mbist setup +0.285 ns, shift setup +1.666 ns, capture setup
-+3.832 ns and hold +0.069 ns (fast corner) at sign-off, 0 router and
-DRC violations, LVS 28 of 28, power 152.1 mW and IR 0.78% on the
+Func and mbist setup +0.166 ns, shift setup +1.589 ns, capture setup
++3.935 ns and hold +0.042 ns (fast corner) at sign-off, 0 router
+violations, LVS 28 of 28, power 154.3 mW and IR 0.79% on the
 `func_power` window (estimates: the memories have a typical-only
 model).
 
 Figures in the table below name their run. Those of 332c1e3 and earlier
 runs are of the RTL before the five repairs, and those of 6919d7b and
 earlier of the finder before the choice repair. runs/signoff.csv holds
-the func variant's figures of the make signoff of 6919d7b.
+both variants' figures of the make signoff of a41d067.
 
 ## Targets and results
 
@@ -92,37 +83,38 @@ latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | met in the make signoff of 6919d7b, the repaired RTL, at every corner and mode: func and mbist setup +0.285 ns (GRID0 read data into `grid0_collar.some_zero[14]`), shift setup +1.666 ns, capture +3.832 ns, hold +0.069 ns (fast corner, a FIFO synchronizer into a scan input); the make signoff of 98b96e1 read shift setup -0.964 ns on three `ring_en` paths into ring register D pins, which scan_en deselects, cut since in the shift constraints with that proof (5fdb974) | runs/2026-12-27-clock-window.rst; runs/2026-12-27-eco-setup.rst |
+| Core clock | 8.695 ns (115 MHz) | met in the make signoff of a41d067, the finder choice repair, at every corner and mode: func and mbist setup +0.166 ns (GRID0 read data into `grid0_collar.some_zero[15]`), shift setup +1.589 ns, capture +3.935 ns, hold +0.042 ns (fast corner, the finder's `s2_x[5]` into TILE2's `A_ADDR[2]`, read at -0.010 ns by the flow's extraction); the make signoff of 6919d7b read +0.285 ns and +0.069 ns | runs/2026-12-27-finder-choice.rst, section 4.5; runs/2026-12-27-clock-window.rst |
 | Placed setup, func and mbist, before scan | WNS no worse than -0.43 ns | -0.368 ns, TNS -4.8 ns | runs/2026-12-22-timing-repair.rst |
 | Placed setup, func and mbist, scan flops in | WNS no worse than -0.43 ns | -0.171 ns after placement repair (u_reader), with the revised decoder; -0.984 ns on the first-pass decoder at bc674a1 | placement at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641 (three-cycle tile read); the limit bounds the workload symbol only, and the largest count seen for another view is 1,834 (sampler section 4) | bench `+test=workload`, `make bench` at 367e6f6 |
 | Locator latency | at most 38 cycles | 29 (bench), 35 worst (unit bench), revised decoder | bench `+test=workload`, `make unit-rs_decoder` at b8bd951 |
 | Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, `make bench` at 68162c6; input unit bench runs `limit` and `short` |
-| Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.536 ns at sign-off's slow corner (`pix_data[7]` to `data_q[7]`), make signoff of 6919d7b; +0.531 ns in that of 98b96e1 | runs/2026-12-27-clock-window.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, with the finder choice repair and the bench's strong and spare windows; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | `make mutants` at dbc1c49 (780 s, four threads) d65d544 (1,045 s, three threads) and ff93bef (472 s, eight threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
-| Coverage | 90% of lines and branches | 98.66% of lines, 96.28% of branches, with the finder choice repair; 98.66% and 96.29% in CI at df1c2ed (the RTL of d65d544) | `make coverage` at dbc1c49 (three threads, 110 s); `.ci/run` on a clean clone of df1c2ed |
+| Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.391 ns at sign-off's slow corner (`pix_data[8]` to `data_q[8]`), make signoff of a41d067; +0.536 ns in that of 6919d7b | runs/2026-12-27-finder-choice.rst, section 4.5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, with the finder choice repair and the bench's strong and spare windows; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | sign-off's mutants check in the make signoff of a41d067 (the same survivors); `make mutants` at dbc1c49 (780 s, four threads) d65d544 (1,045 s, three threads) and ff93bef (472 s, eight threads), `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
+| Coverage | 90% of lines and branches | 98.66% of lines, 96.28% of branches, with the finder choice repair, also in sign-off's coverage check in the make signoff of a41d067; 98.66% and 96.29% in CI at df1c2ed (the RTL of d65d544) | `make coverage` at dbc1c49 (three threads, 110 s); `.ci/run` on a clean clone of df1c2ed |
 | Cells | 30,000 planned, synthesis may hold 1.5 x 60,000 | 77,427 at flat synthesis, size check passes | runs/2026-12-22-cell-count.rst, sign-off at 11e6ca2 |
 | Scan | 8 chains in 4 groups, each group a quarter within 10% | 8 chains of 1,515 or 1,516 flops with the tile read register, groups within 0.1% | floorplan check in CI at ff6674d, runs/2026-12-25-test-delay-read-register.rst |
-| Scan shift simulation | every chain flushes and unloads a capture | passes, 8 of 8 chains, on the final netlist of the make signoff of 6919d7b, with the bench raising scan_en in the low phase before the first shift edge (333bcef); in that of 98b96e1 chain 0 lost its first loaded bit through a race in the bench | `make scan-shift-sim` in that run, runs/2026-12-27-clock-window.rst |
-| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of 6919d7b: setup +0.228 ns and hold +0.057 ns at the slow corner, hold +0.042 ns at the fast corner, on the flow's extraction, after the clock window step added 190 buffer levels on 172 clock nets; the setup step uses placement estimates, useful skew, chain removal and a second round (runs/2026-12-27-eco-setup.rst) | `make flow-eco` in that run, runs/2026-12-27-clock-window.rst |
+| Scan shift simulation | every chain flushes and unloads a capture | passes, 8 of 8 chains, on the final netlist of the make signoff of a41d067, and of 6919d7b; in that of 98b96e1 chain 0 lost its first loaded bit through a race in the bench, mended since (333bcef) | `make scan-shift-sim` in those runs, runs/2026-12-27-finder-choice.rst |
+| Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners in the make signoff of a41d067, after its last touch-up round buffered two memory pins' drivers (the check of 202dd40 had failed on them); setup +0.108 ns and hold +0.034 ns at the slow corner, hold -0.010 ns at the fast corner on the flow's extraction, which the check prints and does not judge | `make flow-eco` in that run, runs/2026-12-27-finder-choice.rst, section 4.4 |
 | Signal layers | Metal1 to Metal5 | 92,266 routed signal nets, none above Metal5 (routed database of the trial flow at 01fd2fa) | floorplan check on 6_final, commit 2884a5e |
-| Reset simulation | no control output unknown | passes on the final netlist of the make signoff of 6919d7b, and of 98b96e1 and 332c1e3 | `make reset-x-sim` in those runs, runs/2026-12-27-clock-window.rst |
+| Reset simulation | no control output unknown | passes on the final netlist of the make signoff of a41d067, and of 6919d7b, 98b96e1 and 332c1e3 | `make reset-x-sim` in those runs, runs/2026-12-27-finder-choice.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not met: clk 4.39 ns and 1.81 ns, shift groups 0.86 to 1.68 ns, result clock 7.47 ns at its outputs, at 8ca4931 | `make check-clocks` in runs/2026-12-24-single-commit-signoff.rst |
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
+| Insertion delay, skew, routed, make signoff of a41d067 | 3.5 ns, 0.6 ns | met on every clock and shift group: clk 2.836 to 3.389 ns (0.553 ns), shift groups 0.541, 0.539, 0.212 and 0.596 ns; pix_clk 0.423 ns, ring_clk 0.357 ns, result clock 0.009 ns; the clock window step took up to five levels (898da40) | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-finder-choice.rst |
 | Insertion delay, skew, routed, make signoff of 6919d7b | 3.5 ns, 0.6 ns | not met in shift mode: clk 2.895 to 3.454 ns, skew 0.559 ns, met with the ECO clock window step; every insertion delay met; shift group 0 0.614 ns (a ring register to a pixel FIFO entry) and group 3 0.678 ns (a result port register to a sampler projection register) over, groups 1 and 2 0.507 and 0.424 ns; pix_clk 0.453 ns, ring_clk 0.190 ns, result clock 0.020 ns | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-clock-window.rst |
 | Insertion delay, skew, routed, make signoff of 98b96e1 | 3.5 ns, 0.6 ns | not met on the repaired RTL: clk 2.624 to 3.535 ns, skew 0.910 ns and insertion 3.535 ns, both at sampler registers; shift groups 0.738, 0.600, 0.669, 0.702 ns; pix_clk 0.452 ns, ring_clk 0.235 ns and the result clock met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-eco-setup.rst |
 | Insertion delay, skew, routed, make signoff of 332c1e3 | 3.5 ns, 0.6 ns | not met: insertion met on every clock (clk 3.242 ns, result clock 2.712 ns), skew clk 0.687 ns and shift group 3 0.628 ns, the other clocks and groups met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-26-make-signoff.rst |
 | Insertion delay, skew, routed, memory clock level | 3.5 ns, 0.6 ns | met on a trial of the ECO stage's memory clock step (not yet in a whole run): clk 2.681 to 3.242 ns, skew 0.561 ns; shift groups 0.412, 0.441, 0.455, 0.544 ns; pix_clk 0.362 ns, ring_clk 0.198 ns, result clock 2.712 ns | `make check-clocks` with sign-off's slow SPEF on `5_3_31_eco_antenna`, runs/2026-12-26-memory-clock-level.rst |
 | Insertion delay, skew, routed | 3.5 ns, 0.6 ns | not met on the extracted routed database of 85c6aa2: insertion met on every clock (clk 3.242 ns), skew clk 0.687 ns and shift group 3 0.628 ns, between the memories and a sampler lane; pix_clk, ring_clk, the result clock and shift groups 0 to 2 met; ff6674d read clk 1.270 ns | `make check-clocks` with sign-off's slow SPEF, runs/2026-12-25-cugr-global-route.rst |
-| Hold buffers | under 8% of cell area | 0.81% (945 delay cells) on the final database of the make signoff of 6919d7b; 0.78% in that of 98b96e1 | `make check-hold-area`, runs/2026-12-27-clock-window.rst |
-| Core utilization | 53% at placement | open: 57.0% placed with scan flops in the make signoff of 6919d7b (floorplan check), 61.25% routed without filler, which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze | `make check-floorplan` and `make check-utilization` in that run, runs/2026-12-27-clock-window.rst |
-| Routing | no router violation, no antenna | 0 router violations, 0 open of 108,362 signal nets and sign-off's antenna item passed in the make signoff of 6919d7b (CUGR global route, wire overflow 7); 0 violations in that of 98b96e1 and on the flow of 85c6aa2 | runs/2026-12-27-clock-window.rst; runs/2026-12-25-cugr-global-route.rst |
-| Fill density | the kit's density rules | met: sign-off's drc passed every item on the GDS of the make signoff of 6919d7b (591 KLayout rules with density, 4,196 s func), with the striped metal fill of 25bc7f3 (14 minutes in the flow); the kit's density deck passed in the flow | runs/2026-12-27-clock-window.rst |
-| Static IR drop | 1.6% at the workload's power | met in the make signoff of 6919d7b: func on the `func_power` window (location, sampling and decoding together) 0.78% on VDD and 0.54% on VSS at 152.1 mW; shift 0.33% at 71.3 mW, mbist 0.77% at 148.2 mW, capture 0.17% at 36.0 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-clock-window.rst |
-| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of 6919d7b (6,082 s func, 6,866 s shift, side by side); earlier on the GDS of 98b96e1, 332c1e3 and cdbe3cc | runs/2026-12-27-clock-window.rst; runs/2026-12-27-eco-setup.rst |
-| Sign-off | SIGNOFF PASS | func variant SIGNOFF PASS (28 passed, none failed or open) and shift variant SIGNOFF OPEN (28 passed, record open: runs/signoff.csv holds the func variant's figures alone) in the make signoff of 6919d7b; the make signoff of 98b96e1 failed on crossings and shift slack, mended since; the layout of d65d544, with the finder choice repair, ran to the GDS stream and has not been through sign-off, and its RTL holds a fault mended at ff93bef | runs/2026-12-27-clock-window.rst; runs/2026-12-27-finder-choice.rst |
+| Hold buffers | under 8% of cell area | 0.69% (809 delay cells) on the final database of the make signoff of a41d067; 0.81% in that of 6919d7b | `make check-hold-area`, runs/2026-12-27-finder-choice.rst |
+| Core utilization | 53% at placement | open: 57.3% placed with scan flops in the make signoff of a41d067 (floorplan check), 61.67% routed without filler, which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze | `make check-floorplan` and `make check-utilization` in that run, runs/2026-12-27-finder-choice.rst |
+| Routing | no router violation, no antenna | 0 router violations, 0 open of 109,479 signal nets and sign-off's antenna item passed in the make signoff of a41d067 (CUGR global route, wire overflow 10); 0 violations in those of 6919d7b and 98b96e1 | runs/2026-12-27-finder-choice.rst; runs/2026-12-27-clock-window.rst |
+| Fill density | the kit's density rules | not met in the make signoff of a41d067: sign-off's drc failed one item, M5Fil.h, one 800 um window of Metal5 at 24.37% against 25% (`cardston:drc:rule/M5Fil.h`); the flow's density step found the same marker; the same fill met every rule on the GDS of 6919d7b | runs/2026-12-27-finder-choice.rst, section 4.5; runs/2026-12-27-clock-window.rst |
+| Static IR drop | 1.6% at the workload's power | met in the make signoff of a41d067: func on the `func_power` window (location, sampling and decoding together) 0.79% on VDD and 0.55% on VSS at 154.3 mW; shift 0.33% at 71.9 mW, mbist 0.80% at 151.3 mW, capture 0.19% at 40.0 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-finder-choice.rst |
+| LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of a41d067 (4,403 s func, 4,435 s shift, side by side); earlier on the GDS of 6919d7b, 98b96e1, 332c1e3 and cdbe3cc | runs/2026-12-27-finder-choice.rst; runs/2026-12-27-clock-window.rst |
+| Sign-off | SIGNOFF PASS | not met on the present RTL: in the make signoff of a41d067 both variants SIGNOFF FAIL on drc alone (one Metal5 density window); func passed its other 28 checks, shift its other 29 with record; the func variant was SIGNOFF PASS on the layout of 6919d7b, the finder before the choice repair | runs/2026-12-27-finder-choice.rst; runs/2026-12-27-clock-window.rst |
 
 Each row names the run or commit behind its figures. Timing figures
 from the timing step use placement parasitic estimates, and figures
@@ -132,24 +124,26 @@ only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause (runs/2026-12-27-clock-window.rst). The func variant is signed
-off on the layout of 6919d7b, which holds the finder before the choice
-repair; the design as a whole is not, while the items below stay open.
+cause (runs/2026-12-27-finder-choice.rst). No variant is signed off on
+the layout of the present RTL: both fail on the one drc item below. The
+func variant was signed off on the layout of 6919d7b, which holds the
+finder before the choice repair.
 
-- Sign-off of the repaired finder: the make signoff of a41d067 (the
-  RTL of ff93bef) ran to the GDS stream, and its sign-off had not ended
-  when this was committed (runs/2026-12-27-finder-choice.rst, section
-  4.4). The pending row `cardston-shift:record` was removed at c1d07cf,
-  since that run records the shift variant by `SIGNOFF_RECORD=split`.
-
-- Clock skew in shift mode (`clock_skew`): group 0 0.614 ns and group 3
-  0.678 ns against 0.6 ns. Group 0's latest sinks are the pixel FIFO's
-  entries, whose test clock comes through the pixel multiplexer 1.9 mm
-  from the clock root; group 3's earliest are the result port's
-  registers. A repeater on the multiplexer's test-input wire, or the
-  multiplexer nearer the root, was not tried.
-- The ECO clock window step put 190 buffer levels on 172 clock nets on
-  this layout, against 33 on the trial copy of 98b96e1's; each such
+- Metal5 density (`cardston:drc:rule/M5Fil.h`): in the make signoff
+  of a41d067 one 800 um window, (1200, 800) to (2000, 1600) um, holds
+  24.37% of Metal5 against 25%. Metal5 routing is dense there and the
+  fill keeps 0.45 um from wires with 2.5 um and 1 um squares only, so
+  narrow gaps take none. Metal5 fill in those gaps, held under the 60%
+  global maximum, then the GDS stage and sign-off again, is the fix; it
+  has not been tried.
+- Hold at the fast corner read -0.010 ns in the flow's ECO check of
+  a41d067 (the finder's `s2_x[5]` into TILE2's `A_ADDR[2]`) and
+  +0.042 ns at sign-off on the same path. No hold repair runs on the
+  wires of the last route, so the flow's margin rests on sign-off's
+  extraction reading better than the flow's.
+- The ECO clock window step put 340 buffer levels on 311 clock nets on
+  the layout of a41d067 (190 on 172 in that of 6919d7b, 33 on the trial
+  copy of 98b96e1's); each such
   level delays a register's launch, held by the step's setup guard, and
   its capture, repaired by the hold steps after it.
 - The ECO setup step's useful skew keeps each delayed register 0.1 ns
@@ -158,12 +152,12 @@ repair; the design as a whole is not, while the items below stay open.
   without derates; the two were not compared sink by sink.
 - The shift constraints' setup cut from the ring inputs rests on every
   scan flop's SCE coming from the scan_en pad, which the floorplan
-  check now holds on every placed and routed database (12,461 flops in
-  the run of 6919d7b).
+  check holds on every placed and routed database (12,581 flops in
+  the run of a41d067).
 - A variant takes about 14 GB; run nothing else heavy beside
   `make signoff`.
-- Placed utilization is 57.0% by the floorplan check in the run of
-  6919d7b, against 53% +/- 2, which
+- Placed utilization is 57.3% by the floorplan check in the run of
+  a41d067, against 53% +/- 2, which
   the floorplan check reports as open up to 2.5 points over the band.
   The outline is fixed by the locked die area, so the core cannot grow.
   The cell count is 2.6 times the plan's estimate, inside the size bar.
