@@ -985,11 +985,11 @@ took five levels, and the clock check then read clk from 2.836 to
 3.389 ns (0.553 ns) on sign-off's extraction
 (runs/2026-12-27-finder-choice.rst).
 
-The step judges clk alone. In the make signoff of 98b96e1 shift group 0 ran from 2.938
-to 3.676 ns, its latest sinks the pixel FIFO's entries, which take the
-test clock through the pixel branch, and group 3 from 2.833 ns at the
-result port's registers (the result clock in functional mode) to the
-late split's sampler registers. Group 0's window would need levels on
+The step judges clk alone. In the make signoff of 98b96e1 shift group
+0 ran from 2.938 to 3.676 ns, its latest sinks the pixel FIFO's
+entries, which take the test clock through the pixel branch, and group
+3 from 2.833 ns at the result port's registers (the result clock in
+functional mode) to the late split's sampler registers. Group 0's window would need levels on
 668 of its 3,185 registers. A shift pass in the same session was written and
 not used: the shift constraints disable the clock multiplexers'
 functional inputs, and reading the functional constraints again after

@@ -264,7 +264,7 @@ constrained, exceptions, with ``--record``) passed all eight checks
 and wrote the shift variant's 26 figures to runs/signoff.csv in 13
 minutes. The mbist and capture power runs then started, and the own
 checks once the func run's parasitics had printed. The whole runs ended
-at 02:50 and 02:51.
+at 02:48 (func) and 02:50 (shift).
 
 * func: **SIGNOFF FAIL**, 28 passed, failed: drc; not applicable:
   frozen, rebuilt, levels, faults, and record, which wrote 26 figures.
