@@ -349,10 +349,22 @@ def pattern_triples(patterns):
     return [(a, b, c) for a in patterns for b in patterns for c in patterns if a < b < c]
 
 
-def choose_patterns(slots, strong_bit=True):
+def enclosed(slots, triple, box):
+    """True when the pixel centres of all three patterns lie in the box of
+    Data Matrix edges that meet."""
+    if box is None:
+        return False
+    left, top, right, bottom = box
+    centre_x, centre_y = pattern_centres(slots, triple)
+    return all(left <= x >> 4 <= right and top <= y >> 4 <= bottom
+               for x, y in zip(centre_x, centre_y))
+
+
+def choose_patterns(slots, box=None, strong_bit=True):
     """Patterns, and the three that the QR geometry uses, or None.
 
-    Every triple of patterns that passes the triangle test is scored by its
+    Every triple of patterns that passes the triangle test and does not lie
+    inside ``box``, the Data Matrix box of datamatrix_box, is scored by its
     squared legs less twice its misfit, and a triple whose patterns all have
     at least half the hits of the pattern with most hits ranks above any
     other. The highest score wins, the first triple in slot order on a tie.
@@ -364,7 +376,7 @@ def choose_patterns(slots, strong_bit=True):
     best = None
     for triple in pattern_triples(patterns):
         fit = qr_triangle(slots, triple)
-        if fit is None:
+        if fit is None or enclosed(slots, triple, box):
             continue
         strong = strong_bit and all(2 * slots[index].count >= most for index in triple)
         score = (strong, fit[3] - MISFIT_WEIGHT * fit[4])
@@ -480,8 +492,9 @@ class Edge:
     count: int = 0
 
 
-def finish_datamatrix(row_edge, column_edge):
-    """Corners and module count from the longest row and column dark runs."""
+def datamatrix_box(row_edge, column_edge):
+    """Left column, top row, right column and bottom row of the symbol when
+    the longest row and column dark runs meet as Data Matrix edges, or None."""
     if row_edge.length < EDGE_MINIMUM or column_edge.length < EDGE_MINIMUM:
         return None
     row_start = row_edge.end - row_edge.length + 1
@@ -490,11 +503,17 @@ def finish_datamatrix(row_edge, column_edge):
         return None
     if abs(column_edge.line - row_start) > EDGE_SLACK:
         return None
-    left = 16 * column_edge.line - 8
-    top = 16 * column_start - 8
-    right = 16 * row_edge.end + 8
-    bottom = 16 * row_edge.line + 8
-    corners = [(left, top), (right, top), (right, bottom), (left, bottom)]
+    return column_edge.line, column_start, row_edge.end, row_edge.line
+
+
+def finish_datamatrix(row_edge, column_edge):
+    """Corners and module count from the longest row and column dark runs."""
+    box = datamatrix_box(row_edge, column_edge)
+    if box is None:
+        return None
+    left, top, right, bottom = box
+    corners = [(16 * left - 8, 16 * top - 8), (16 * right + 8, 16 * top - 8),
+               (16 * right + 8, 16 * bottom + 8), (16 * left - 8, 16 * bottom + 8)]
     return corners, row_edge.count
 
 
@@ -601,7 +620,7 @@ def process(window, last_column=127, last_row=127):
                     pending.append((row_hit.centre, row_hit.total, y))
             update_slots(slots, x == 0, y, confirmed, replaced)
 
-    patterns, chosen = choose_patterns(slots)
+    patterns, chosen = choose_patterns(slots, datamatrix_box(row_edge, column_edge))
     pattern_count = len(patterns)
     symbology = SYMBOLOGY_NONE
     corners = [(0, 0)] * 4

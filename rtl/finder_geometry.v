@@ -163,6 +163,7 @@ module finder_geometry (
     reg  [19:0]  best_key;
     reg  [5:0]   qualified_held;
     reg  [5:0]   strong_held;
+    reg          enclosed;
 
     wire [8:0]   triple_now;
     wire [5:0]   triple_mask;
@@ -461,9 +462,9 @@ module finder_geometry (
     assign misfit = {2'b00, leg_gap} + {1'b0, angle_gap};
     assign score  = {3'b000, legs_gapped} - {1'b0, misfit, 1'b0};
 
-    // A triple that the search took through LEGS and that passed the
-    // triangle test with a higher key than the best so far
-    assign better = tested & triangle_fits & (~best_found | (score_key > best_key));
+    // A triple that the search took through LEGS, that passed the triangle
+    // test outside a Data Matrix box, and whose key beats the best so far
+    assign better = tested & triangle_fits & ~enclosed & (~best_found | (score_key > best_key));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -575,6 +576,27 @@ module finder_geometry (
             edges_meet_held <= 1'b0;
         end else begin
             edges_meet_held <= edges_meet;
+        end
+    end
+
+    // Three QR-like patterns inside a Data Matrix symbol can pass the
+    // triangle test, so a triple whose centres all lie in the box of edges
+    // that meet is not taken. The centres hold from SIDE0 to NEXT, and the
+    // test is registered.
+    wire [2:0]   in_box;
+
+    assign in_box[0] = (pixel_x0 >= column_edge_line) & (pixel_x0 <= row_edge_end) &
+                       (pixel_y0 >= column_start) & (pixel_y0 <= row_edge_line);
+    assign in_box[1] = (pixel_x1 >= column_edge_line) & (pixel_x1 <= row_edge_end) &
+                       (pixel_y1 >= column_start) & (pixel_y1 <= row_edge_line);
+    assign in_box[2] = (pixel_x2 >= column_edge_line) & (pixel_x2 <= row_edge_end) &
+                       (pixel_y2 >= column_start) & (pixel_y2 <= row_edge_line);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enclosed <= 1'b0;
+        end else begin
+            enclosed <= edges_meet_held & (&in_box);
         end
     end
 

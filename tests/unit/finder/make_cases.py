@@ -65,6 +65,11 @@ CASES = [
     # more (version 2)
     ("modules", dict(name="finder_data_block_version1"), 0.5),
     ("modules", dict(name="finder_data_block_version2"), 0.5),
+    # Clean upright Data Matrix windows from module maps, in which three
+    # weak QR-like patterns inside the symbol pass the triangle test
+    ("modules", dict(name="finder_datamatrix_20", symbology=finder.SYMBOLOGY_DATAMATRIX), 0.5),
+    ("modules", dict(name="finder_datamatrix_22", symbology=finder.SYMBOLOGY_DATAMATRIX), 0.5),
+    ("modules", dict(name="finder_datamatrix_36", symbology=finder.SYMBOLOGY_DATAMATRIX), 0.5),
 ]
 
 CASE_FOLDER = os.path.join(HERE, "..", "..", "cases")
@@ -142,7 +147,7 @@ def draw_clean(kind, options):
     if kind == "modules":
         window, corners, size, pitch = draw_modules(options["name"])
         options["module"] = pitch
-        return window, corners, size, finder.SYMBOLOGY_QR
+        return window, corners, size, options.get("symbology", finder.SYMBOLOGY_QR)
     if kind == "qr":
         window, corners = finder.render_qr(**options)
         return window, corners, 17 + 4 * options["version"], finder.SYMBOLOGY_QR
@@ -276,8 +281,6 @@ def main():
             if result.symbology == finder.SYMBOLOGY_DATAMATRIX and result.module_count == size \
                     and corner_error(result, truth, module) <= 1.5:
                 found += 1
-            elif result.symbology == finder.SYMBOLOGY_QR:
-                print(f"{name}: {result.pattern_count} patterns in its data, reported as QR")
             else:
                 print(f"{name}: symbology {result.symbology}, {result.module_count} modules")
                 misses += 1
