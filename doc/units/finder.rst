@@ -299,6 +299,14 @@ a nearly right angle between them at the corner pattern. A triple that
 passes gets the key below, and the first triple with the highest key
 gives the QR symbol, its slots used in slot order.
 
+A triple is not taken when the Data Matrix edges meet (below) and the
+pixel centres x and y of all three patterns lie in their box, from the
+column edge's column to the row edge's last column and from the column
+edge's first row to the row edge's row. Such patterns lie inside a Data
+Matrix symbol. A QR symbol's finder patterns cannot lie in such a box,
+since its column edge would have to run dark across the light separator
+below the top left pattern.
+
 =====================  ==================================================================
 Term                   Value
 =====================  ==================================================================
@@ -411,8 +419,8 @@ confirms them. Known limits are listed below.
   part of its hits, and the corners beside it can then lie more than
   half a module from the symbol's (section 11).
 * Data Matrix edges must lie within a few degrees of the window axes.
-  Random data inside a Data Matrix symbol can show QR-like patterns,
-  which are reported as QR when three of them pass the triangle test.
+  When its edges are not found, a Data Matrix symbol is reported as QR
+  if three QR-like patterns in its data pass the triangle test.
 * The module count of a Data Matrix symbol is held at 63.
 * The light modules of a symbol must lie at least 20 grey levels above
   its dark modules everywhere in the window, or dark modules are
@@ -425,9 +433,9 @@ confirms them. Known limits are listed below.
 11  Verification
 ================
 
-The unit bench (``make unit-finder``) drives the 21 windows listed
-below, 19 drawn by the model and two from module maps, with random gaps of two to four
-cycles between pixels. It compares RESULT, CORNER0 to CORNER3, the dark
+The unit bench (``make unit-finder``) drives the 24 windows listed
+below, 19 drawn by the model and five from module maps, with random gaps
+of two to four cycles between pixels. It compares RESULT, CORNER0 to CORNER3, the dark
 bit of every pixel and every region of the read port with the model, and
 RESULT's symbology and module count and every corner with the drawn
 symbol. A corner must lie within 1.5 modules of the drawn one, or half a
@@ -469,6 +477,10 @@ two upright QR from module maps, version 1 at 4.128 pixels  none
 and version 2 at 3.239 pixels a module, whose data hold a
 dark block with as many hits as a finder pattern (version
 1) or one more (version 2)
+three upright Data Matrix from module maps, 20 x 20 at      none
+4.229, 22 x 22 at 3.637 and 36 x 36 (four data regions) at
+3.081 pixels a module, in each of which three weak QR-like
+patterns pass the triangle test
 ==========================================================  ==================
 
 A module-map window (``tests/cases/*.modules``) gives the symbol's
@@ -485,9 +497,8 @@ pixel more than one pixel outside the symbol's bounding box is dark. It
 then runs a sweep of 40 axis-aligned Data Matrix windows through the
 model, window i of size 10 + 2 (i mod 9) at 3 + (i mod 2) pixels a
 module, in the six settings below. Every window must be found with its
-module count and corners and keep its background light, except that a
-window whose data show three QR-like patterns may be reported as QR
-(section 10). All 40 are found in each of the six settings.
+module count and corners and keep its background light. All 40 are
+found in each of the six settings.
 
 =====  =====  ===============================
 Light  Dark   Noise
@@ -502,9 +513,9 @@ grey levels there.
 
 The model itself is run on clean windows by
 ``tests/unit/finder/model_sweep.py``, with the results below (run at
-6ee2c4a's model). A QR window counts as right when it gives QR, the
-drawn module count and every corner within half a module of the drawn
-one. The first four sets are drawn by the model's renderer at the
+2398234's model). A window counts as right when it gives its
+symbology, the drawn module count and every corner within half a
+module of the drawn one. The first four sets are drawn by the model's renderer at the
 window's centre, and only those whose symbol spans at most 124 pixels
 are counted. The placed set is drawn as the module-map windows are, each
 window with a version of 1 to 4, a pitch of 3 pixels or more and an
@@ -531,9 +542,21 @@ not right have a corner 0.57 to 0.71 modules off: each is version 4 at
 collects 6 or 7 hits against the 9 or 10 of the others, and its centre
 lies off (section 10).
 
-Of 640 Data Matrix windows (12 to 26 modules at 3 and 4 pixels a
-module, upright and turned by 3 degrees, seeds 0 to 19) one is reported
-as QR.
+The placed Data Matrix windows are drawn in the same way, with two
+modules of margin, from the model's Data Matrix module matrix. Symbols
+of 32 and 36 modules have four data regions, each with its own solid
+and alternating edges. Of 640 rendered Data Matrix windows (12 to 26
+modules at 3 and 4 pixels a module, upright and turned by 3 degrees,
+seeds 0 to 19) none is reported as QR.
+
+=======================================================  =======  =====
+Placed Data Matrix windows                               Count    Right
+=======================================================  =======  =====
+10 x 10 to 26 x 26 at 3 to 5 pixels a module (at most    2,700    2,700
+4.27 for 26 x 26), seeds 0 to 299
+32 x 32 at 3 to 3.6 and 36 x 36 at 3 to 3.2 pixels a     600      600
+module, seeds 0 to 299
+=======================================================  =======  =====
 
 Altered copies of the RTL were run on the bench of the first eight
 windows, which then made 77 checks, and failed as expected. The results
