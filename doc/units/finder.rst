@@ -455,33 +455,33 @@ slots 3, 4 and 5, the last of the twenty triples, and in the first these
 are the only patterns, so the search finds its one passing triple in its
 last step.
 
-==========================================================  ==================
-Windows                                                     Noise
-==========================================================  ==================
-four QR, turned by 0 to 30 degrees                          none
-two Data Matrix, 20 x 20 and 24 x 24                        none
-QR, 96 x 80 window, turned by 60 degrees                    none
-blank, 64 x 48 window                                       none
-Data Matrix 16 x 16 at 4 pixels, light 210 and dark 30      plus or minus 8
-Data Matrix 10 x 10 and 12 x 12 at 4 pixels                 none
-Data Matrix 14 x 14 at 3 pixels                             plus or minus 4
-Data Matrix 18 x 18 at 4 pixels, light 150 and dark 100     none
-QR version 3 at 3.5 pixels, turned by 10 degrees            plus or minus 8
-four upright QR whose data hold false patterns (version 2   none
+==============================================================  ==================
+Windows                                                         Noise
+==============================================================  ==================
+four QR, turned by 0 to 30 degrees                              none
+two Data Matrix, 20 x 20 and 24 x 24                            none
+QR, 96 x 80 window, turned by 60 degrees                        none
+blank, 64 x 48 window                                           none
+Data Matrix 16 x 16 at 4 pixels, light 210 and dark 30          plus or minus 8
+Data Matrix 10 x 10 and 12 x 12 at 4 pixels                     none
+Data Matrix 14 x 14 at 3 pixels                                 plus or minus 4
+Data Matrix 18 x 18 at 4 pixels, light 150 and dark 100         none
+QR version 3 at 3.5 pixels, turned by 10 degrees                plus or minus 8
+four upright QR whose data hold false patterns (version 2       none
 at 4 pixels twice, one of them with its outer corner at
 pixel (12, 12), light 210, dark 30 and no shading; version 3
 at 4 pixels; version 5 at 3 pixels)
-Data Matrix 24 x 24 at 3.5 pixels whose data show three      none
+Data Matrix 24 x 24 at 3.5 pixels whose data show three         none
 false patterns that miss the triangle test
-two upright QR from module maps, version 1 at 4.128 pixels  none
+two upright QR from module maps, version 1 at 4.128 pixels      none
 and version 2 at 3.239 pixels a module, whose data hold a
 dark block with as many hits as a finder pattern (version
 1) or one more (version 2)
-three upright Data Matrix from module maps, 20 x 20 at      none
+three upright Data Matrix from module maps, 20 x 20 at          none
 4.229, 22 x 22 at 3.637 and 36 x 36 (four data regions) at
 3.081 pixels a module, in each of which three weak QR-like
 patterns pass the triangle test
-==========================================================  ==================
+==============================================================  ==================
 
 A module-map window (``tests/cases/*.modules``) gives the symbol's
 modules, its outer corner (x0, y0) and its pitch p. Pixel (x, y) is dark
