@@ -39,15 +39,19 @@ false pattern in the data could displace a finder pattern, since the
 choice took the three slots that led by hit count. The choice now takes
 every triple of patterns through the triangle test and keeps the best
 by its key (Finder, section 9.1), and with no slot free the weakest
-closed spare slot is replaced.
+closed spare slot is replaced. Taking every triple also took triangles
+of weak QR-like patterns inside clean Data Matrix symbols, so 2398234
+(runs/2026-12-28-finder-datamatrix.rst) skips a triple whose three
+patterns lie inside the box of Data Matrix edges that meet.
 
 Each repair went into a new layout from synthesis, not into an ECO of
 the earlier one, so no ECO script or metal patch of an earlier layout
 exists; every script in `flow/scripts` is named by a make rule or by another flow script.
 
 The `make signoff` of a41d067 (runs/2026-12-27-finder-choice.rst,
-sections 4.4 and 4.5), whose RTL is ff93bef's, is the layout of this
-RTL. It ran from synthesis to sign-off, with the ECO clock window step
+sections 4.4 and 4.5), whose RTL is ff93bef's, before the Data Matrix
+mend, is the latest layout that has ended. No layout of the present RTL
+has ended yet. It ran from synthesis to sign-off, with the ECO clock window step
 at up to five buffer levels (898da40) and a last touch-up round after
 it (a41d067).
 
@@ -124,8 +128,9 @@ only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause (runs/2026-12-27-finder-choice.rst). No variant is signed off on
-the layout of the present RTL: both fail on the one drc item below. The
+cause (runs/2026-12-27-finder-choice.rst). No layout of the present RTL
+has ended. On the layout of a41d067, the RTL before the Data Matrix
+mend, both variants fail on the one drc item below. The
 func variant was signed off on the layout of 6919d7b, which holds the
 finder before the choice repair.
 
