@@ -729,10 +729,9 @@ bars along its routing direction, then 1 um squares, each 0.45 um from any
 other shape of the layer and 1 um from TRANS. The area is cut into
 stripes of four 100 um tiles, each filled in a process of its own, eight
 at a time, so the filler works on polygons of a stripe at most. Memories are kept
-clear up to Metal4, their top metal. Metal5 takes no bars, which would put
-it over the 60% global maximum. On the GDS of the run of 8ca4931 the kit's
-density deck then found 8 markers in place of 58 (M2Fil.h 7, M3Fil.h 1),
-with Metal2 at 39.1% over the die.
+clear up to Metal4, their top metal. Metal5 takes no bars. On the GDS of
+the run of 8ca4931 the kit's density deck then found 8 markers in place
+of 58 (M2Fil.h 7, M3Fil.h 1), with Metal2 at 39.1% over the die.
 
 The arrays still left Metal2 short between the memory columns, because a
 fill array takes one origin for each free polygon and the narrow room
@@ -746,12 +745,15 @@ Metal2 therefore takes a channel step after the arrays. The room left at
 0.45 um from wires and fill is opened to a width of 1 um and cut by
 0.45 um cuts at a 5.45 um pitch. Each piece is split into its horizontal
 and vertical slabs, since a piece that is not a rectangle can have a neck
-under 1 um across a corner, which M2Fil.a1 measures as Euclidian. The
-largest slabs are kept first, each 0.45 um from the slabs already kept
-in its grid cell, so every channel shape is a rectangle of 1 to 5 um on a
-side. The table below gives Metal2 with fill in the seven windows that
-failed M2Fil.h, by their lower left corner in die coordinates, on the GDS
-of ff6674d and on the same GDS filled again with the channel step.
+under 1 um across a corner, which M2Fil.a1 measures as Euclidian. Opening
+can grow a piece past a 45-degree edge, so the opened pieces are clipped
+back to the room, and slabs along such an edge, which are not rectangles,
+are dropped. The largest slabs are kept first, each 0.45 um from the
+slabs already kept in its grid cell, so every channel shape is a
+rectangle of 1 to 5 um on a side. The table below gives Metal2 with fill
+in the seven windows that failed M2Fil.h, by their lower left corner in
+die coordinates, on the GDS of ff6674d and on the same GDS filled again
+with the channel step.
 
 ===================  ==========  ==========
 Window (um)          Before      After
@@ -767,9 +769,45 @@ Window (um)          Before      After
 
 On the refilled GDS the kit's density deck found no marker, with Metal2
 at 42.1% over the die, and the kit's rules M2Fil.a1, M2Fil.b, M2Fil.c,
-M2Fil.d and M2Fil.a2 found no error. The other layers keep the arrays
-alone, because they pass and every fill shape adds coupling that the
-extraction of the routed database does not see.
+M2Fil.d and M2Fil.a2 found no error. Metal1, Metal3 and Metal4 keep the
+arrays alone, because they pass and every fill shape adds coupling that
+the extraction of the routed database does not see.
+
+Metal5 takes the channel step as well. Its wires cover only 14 to 16% of
+the core windows, and on the GDS of a41d067 the arrays left the window
+(1200, 800) to (2000, 1600) um at 24.37% against the 25% of M5Fil.h, with
+another 13.7% of the window free in pieces at least 1 um wide. Windows
+taken every 40 um read as low as 23.75%, at (1280, 600) um, between the
+deck's windows at a 400 um step. The step runs over the whole die.
+Confined to the windows under 30%, the coverage below which the kit's
+rules note a higher sheet resistance of narrow lines, it would still have
+placed 76% of its fill.
+
+The table below gives Metal5 with fill on that GDS and on the same layout
+filled again with the channel step. The windows are measured with KLayout
+and given by their lower left corner, and the die figures are the kit's
+density deck.
+
+==========================  ==========  ==========
+Window (um)                 Before      After
+==========================  ==========  ==========
+(1200, 800)                 24.36%      33.90%
+(1600, 800)                 25.39%      34.83%
+(1200, 1600)                25.60%      34.36%
+(1200, 1200)                26.09%      34.95%
+Lowest at 40 um steps       23.75%      33.12%
+Highest at 40 um steps      62.96%      66.35%
+Die                         47.52%      52.53%
+==========================  ==========  ==========
+
+On the refilled GDS the kit's density deck found no marker, with Metal5
+under the 60% global maximum (M5.k) and every window under the 75% of
+M5Fil.k. The kit's tables metaln and metalnfiller found no error, among
+them M5.a to M5.i, M5Fil.c and M5Fil.a2. The kit's maximal deck, which
+holds M5Fil.a1 and M5Fil.b, was not run, and a KLayout measurement found
+no Metal5 fill under 1 um wide, none within 0.42 um of other fill and
+none off the 5 nm grid. The fill of every other layer is unchanged. With
+four processes the fill took 18 min, of which 68 s for Metal5.
 
 8.8  Global route
 -----------------

@@ -242,7 +242,7 @@ for x in range(die.left, die.right, tile_side):
 
 # Channel fill stays inside the cells of a grid of cuts as wide as the wire
 # spacing, so no piece is over 5 um (MxFil.a2) and cells keep apart.
-channel_layers = {10}
+channel_layers = {10, 67}
 cut_pitch = um(5.0 + wire_space)
 cuts = db.Region()
 for position in range(die.left, die.right, cut_pitch):
@@ -287,8 +287,7 @@ def blocked(number, box):
 
 
 def shape_list(number, vertical):
-    # Metal5 has the fewest wires and would pass the 60% global maximum
-    # (M5.k) with bars, so it takes squares only.
+    # Metal5 takes no bars, and the channel step fills its narrow gaps.
     shapes = [("square", (2.5, 2.5), 0.8)]
     if number != 67:
         shapes.append(("bar", (1.0, 4.0) if vertical else (4.0, 1.0), wire_space))
@@ -372,24 +371,35 @@ for name, number, vertical in LAYERS:
         note(f"{shape.name}: {tiles(shape)} shapes, {snap_to_grid(shape)} placements moved onto the grid")
 
     # The arrays take one origin for each free polygon, and the narrow room
-    # between routing tracks rarely lines up with it, so Metal2 also takes
-    # that room itself. A piece that is not a rectangle can have a neck under
-    # 1 um across a corner, which M2Fil.a1 measures as Euclidian, so every
-    # piece offers its horizontal and vertical slabs instead. The largest
-    # slabs are kept first, each 0.45 um from those already kept in its cell.
+    # between routing tracks rarely lines up with it, so Metal2 and Metal5
+    # also take that room themselves. In the core, Metal5 wires cover only
+    # 14 to 16% of an 800 um window, and the arrays alone left such a window
+    # at 24.4% (M5Fil.h asks 25%). A piece that is not a rectangle can have
+    # a neck under 1 um across a corner, which MxFil.a1 measures as
+    # Euclidian, so every piece offers its horizontal and vertical slabs
+    # instead. The largest slabs are kept first, each 0.45 um from those
+    # already kept in its cell.
     drawn = drawn_near(number, die)
     if number in channel_layers:
         room = limits[number] - drawn.sized(um(wire_space)) - flat(number, 22).sized(um(wire_space)) \
             - flat(number, 23) - flat(number, 24)
         room = room.snapped(grid, grid)
-        room = room.sized(-um(0.5)).sized(um(0.5)) - cuts
-        room = room.sized(-um(0.5)).sized(um(0.5)).merged()
+
+        # Opening grows a piece past its 45-degree edges. Beside the pad
+        # ring's corners that put Metal5 slabs 0.27 um from its rails, so
+        # the opened pieces are clipped back to the room.
+        pieces = room.sized(-um(0.5)).sized(um(0.5)) - cuts
+        pieces = (pieces.sized(-um(0.5)).sized(um(0.5)) & (room - cuts)).merged()
         slabs = []
-        for polygon in room.each():
+        for polygon in pieces.each():
             for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
                 for part in polygon.decompose_trapezoids(mode):
                     box = part.bbox()
-                    if min(box.width(), box.height()) >= um(1.0):
+
+                    # Room beside the pad ring's 45-degree corners splits
+                    # into slanted trapezoids. Their bounding boxes would
+                    # reach into the rails' spacing and leave the grid.
+                    if part.is_box() and min(box.width(), box.height()) >= um(1.0):
                         slabs.append(box)
         kept = collections.defaultdict(list)
         for box in sorted(slabs, key=lambda box: -box.area()):
