@@ -106,3 +106,55 @@ right, none the other way.
 Not run: the 1c2a00e model on the placed sets, since it has no
 point-sampled renderer; a Data Matrix symbol turned by more than a few
 degrees, whose edges the finder does not find (section 10).
+
+4  make signoff of b207124
+==========================
+
+A whole ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=4
+SIGNOFF_RECORD=split`` ran in a clean clone from synthesis at 2398234,
+whose RTL is that of this mend. The clone was brought to b207124 at
+07:11, during the ECO stage; the commits between change the GDS fill
+(Metal5 channel step, 28cf00a), the pending list, documents and the
+model sweep, none of them an input of a stage before the GDS stream, so
+the run is b207124's by content. Figures from the flow's logs, with
+those of a41d067 (runs/2026-12-27-finder-choice.rst, section 4.4) in
+brackets:
+
+=======================  ===============================================================
+Stage                    Figures
+=======================  ===============================================================
+synthesis to placement   04:31 to 04:48; setup -0.796 ns after repair at
+                         ``u_input.u_capture.data_q[7]`` with ideal clocks (-0.820 ns)
+clock tree               -0.245 ns at ``u_reader.u_position.module_mask`` after the
+                         tree stage's repair
+global route             repair to -0.912 ns, then -0.840 ns after the CUGR route, at
+                         ``module_mask``; CUGR wire overflow 9 (10)
+detailed route           0 violations, 05:07 to 05:54 (50 minutes)
+ECO repair after route   -0.377 ns before, -0.398 ns after; 19 pins over their limits,
+                         11 drivers buffered (-0.326, -0.243 ns)
+ECO setup, two rounds    6 useful-skew buffers, three levels at ``module_mask``, and
+                         repair from -0.477 to +0.081 ns estimated in the first; none
+                         in the second, +0.081 ns
+memory clock step        11 buffers; GRID1 0.040 ns short of the window with buf_4
+clock window step        113 levels on 111 nets, clk 2.767 to 3.325 ns (0.557 ns)
+                         before the route (340 levels on 311 nets, 0.614 ns)
+touch-up rounds          no pin over a limit and no memory pin over its antenna ratio
+                         after any reroute; 0 route violations in every reroute
+ECO check                passed: no pin over a limit, no antenna net, no route marker;
+                         slow setup +0.081 ns, slow hold +0.078 ns, fast hold +0.034 ns
+                         (+0.108, +0.034, -0.010 ns)
+=======================  ===============================================================
+
+The ECO stage ended at 07:35, three hours after synthesis started, with
+no stop of make.
+
+The GDS stage ran from 07:35 to 08:13 with the Metal5 channel fill: the
+fill wrote 733,506 Metal5 shapes, and the density step found no marker,
+with Metal5 at 52.63% over the die against the 35% to 60% of the kit's
+global rules. Sign-off started at 08:13.
+
+.. image:: 2026-12-28-finder-datamatrix.png
+   :width: 600
+
+The picture is the filled GDS of this run, drawn by
+``flow/scripts/gds_picture.py``.
