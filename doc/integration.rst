@@ -702,7 +702,12 @@ and no pending row holds it.
 9  Sign-off state
 =================
 
-The design is not signed off. In the ``make signoff`` of a41d067, the
+The design is not signed off. The ``make signoff`` of b207124, the
+first whole run of the finder's Data Matrix mend, passed drc with the
+Metal5 channel fill, and its clock check failed on shift group 3 (run
+record of 2026-12-28, "Finder choice inside Data Matrix symbols, and a
+new layout"); its LVS and record checks had not ended when this was
+written. In the ``make signoff`` of a41d067, the
 first whole run of the finder choice repair, both variants ended
 SIGNOFF FAIL on one drc item alone, a Metal5 density window, and passed
 every other check (run record of 2026-12-27, "Finder choice over every
@@ -722,14 +727,14 @@ sensor bus             7.5 ns at 57.5 MHz    +0.391 ns (a41d067)                
 result bus             no negative slack     +0.651 ns (a41d067)                  none
 clock insertion        3.5 ns                ``clk`` 3.389 ns, every clock met    none
                                              (a41d067)
-clock skew             0.6 ns                ``clk`` 0.553 ns; shift groups       none
-                                             0.541, 0.539, 0.212 and 0.596 ns
-                                             (a41d067)
+clock skew             0.6 ns                ``clk`` 0.554 ns; shift group 3      ``clock_skew``
+                                             0.669 ns over, groups 0 to 2 met
+                                             (b207124)
 reset crossings        two-stage             15 of 15 items pass (a41d067)        none
                        synchronizers
 equivalence            layout equals RTL     six items proved (a41d067)           none
-DRC                    kit rules, clean      one Metal5 density window at         ``cardston:drc:rule/M5Fil.h``
-                                             24.37% against 25% (a41d067)
+DRC                    kit rules, clean      3 of 3 items pass with the Metal5    none
+                                             channel fill (b207124)
 LVS                    clean                 28 of 28 items pass (a41d067)        none
 record                 figures within 2% of  both variants recorded; shift        none
                        the recorded run      compared and passed (a41d067)

@@ -158,3 +158,61 @@ global rules. Sign-off started at 08:13.
 
 The picture is the filled GDS of this run, drawn by
 ``flow/scripts/gds_picture.py``.
+
+5  Sign-off of b207124
+======================
+
+Sign-off started at 08:13 on the GDS of 08:13, with the two variants'
+whole runs and the partial shift run side by side at four threads each,
+as in the run of a41d067. The partial run passed its eight checks and
+wrote the shift variant's figures to runs/signoff.csv. The figures
+below are from the checks that had ended at 09:50; LVS and the record
+check of both variants, and the mutants check of the func variant, had
+not ended then.
+
+==================  =============================================================
+Check               Figures (func variant unless named)
+==================  =============================================================
+drc                 3 of 3 items, 3,753 s; no Metal5 density window below 25%
+slack               78 of 78. Func and mbist setup +0.101 ns at the slow corner
+                    on the sensor bus (``pix_data[6]`` to ``data_q[6]``); the
+                    worst core path +0.257 ns (TILE1 into its collar's
+                    ``some_zero[7]``); result bus +0.533 ns (``res_data[0]``);
+                    shift setup +1.562 ns, capture +4.172 ns; hold +0.066 ns at
+                    the fast corner (the sampler's ``grid_write_address[3]``
+                    into GRID1) and +0.125 ns at the slow corner
+power, ir           func drop 0.74% on VDD and 0.54% on VSS; shift 70.7 mW
+                    (partial run); mbist 147.8 mW, 0.78% and 0.50%; capture
+                    49.6 mW, 0.21% and 0.15%; all against 1.6%, and estimates,
+                    since the memories have a typical-only model
+routing             5 of 5 items, 0 router violations; wire 7.125 m
+gatesim             24 of 24
+bench, coverage     17 of 17; 8 of 8
+other checks        lock, design, size, structure, equiv (6 of 6), antenna,
+                    placement, crossings (15 of 15), grid, parasitics,
+                    electrical (37 of 37), corners (18 of 18) passed
+==================  =============================================================
+
+Own checks: seven of eight passed. The clock check failed in shift mode
+on group 3 alone, at 0.669 ns against 0.6 ns, from 2.655 ns at the
+result port's ``res_data[3]`` register to 3.324 ns at a sampler
+projection register (``clock_skew`` in signoff/pending). Group 3 read
+0.596 ns in the run of a41d067 and 0.678 ns in that of 6919d7b, and the
+ECO clock window step judges clk alone.
+
+===============  ===============================================================
+Own check        Figures
+===============  ===============================================================
+clock check      func PASS: clk 2.770 to 3.324 ns (0.554 ns), pix_clk 0.358 ns,
+                 ring_clk 0.215 ns, result clocks 0.021 and 0.005 ns; shift
+                 FAIL: groups 0.575, 0.418, 0.263 and 0.669 ns
+hold area        868 delay cells, 0.74% of the cell area
+utilization      61.45% routed without filler
+floorplan        placed and routed checks passed, the bad inputs failed
+scan shift       passed
+reset            passed
+===============  ===============================================================
+
+Not judged in this record: LVS, the record check and the func variant's
+mutants, which had not ended when it was written, and therefore the
+verdict of either variant.

@@ -64,6 +64,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-27-finder-choice, 6ee2c4a        2,280 um  global rt  -2.051    not read  not read  not read  none   not read   not read
 2026-12-27-finder-choice, d65d544        2,280 um  ECO        0.159 x   not read  0.067 x   8         0      not read   not read
 2026-12-27-finder-choice, a41d067        2,280 um  GDS        0.166 s   0.000 s   0.042 s   10        0      1.919 mm2  61.7%
+2026-12-28-finder-datamatrix, b207124    2,280 um  GDS        0.101 s   0.000 s   0.066 s   9         0      1.907 mm2  61.4%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -153,6 +154,13 @@ whose sign-off has not run and whose RTL holds a fault mended at
 ff93bef: the ECO check's setup and hold at the slow corner on the flow's
 extraction (fast hold read +0.028 ns there), CUGR's wire overflow and the
 detailed route's violations.
+
+The row of 2026-12-28-finder-datamatrix, b207124 is the make signoff of
+b207124, the first whole run of the finder's Data Matrix mend and the
+Metal5 channel fill: sign-off's func setup (on the sensor bus) and
+fast-corner hold, CUGR's wire overflow, sign-off's cell area and the
+utilization check's routed figure. Its drc passed; LVS and the record
+check had not ended when the row was written.
 
 The row of 2026-12-27-finder-choice, a41d067 is the make signoff of
 a41d067, the first whole run of the finder choice repair: sign-off's

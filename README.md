@@ -50,8 +50,18 @@ exists; every script in `flow/scripts` is named by a make rule or by another flo
 
 The `make signoff` of a41d067 (runs/2026-12-27-finder-choice.rst,
 sections 4.4 and 4.5), whose RTL is ff93bef's, before the Data Matrix
-mend, is the latest layout that has ended. No layout of the present RTL
-has ended yet. It ran from synthesis to sign-off, with the ECO clock window step
+mend, is the latest layout whose sign-off has ended.
+
+The `make signoff` of b207124 (runs/2026-12-28-finder-datamatrix.rst)
+is the first layout of the present RTL, with Metal5 fill added in the
+narrow gaps between wires (28cf00a). It ran from synthesis to the GDS
+stream in 3 h 42 min, and its ECO check passed at both corners. At the
+time of the last commit its sign-off had passed drc, slack (func setup
++0.101 ns on the sensor bus, hold +0.066 ns), power, ir, routing,
+gatesim, bench, coverage and mutants; LVS and the record check had not
+ended, so neither variant has a verdict. Its clock check failed on
+shift group 3 alone (0.669 ns against 0.6 ns), listed as
+`clock_skew` in signoff/pending. It ran from synthesis to sign-off, with the ECO clock window step
 at up to five buffer levels (898da40) and a last touch-up round after
 it (a41d067).
 
@@ -106,6 +116,7 @@ latest measured figure and the run that made it.
 | Insertion delay, skew, banded tree | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.56 to 3.16 ns, skew 0.60 ns; shift groups 1.04, 0.58, 0.51, 1.18 ns; first-pass result clock 6.1 ns | `make check-clocks` on the tree database, runs/2026-12-24-clock-bands.rst |
 | Insertion delay, skew, revised RTL | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.72 ns; pix_clk 3.97 ns and 1.42 ns, ring_clk 0.71 ns; shift groups 1.12, 0.89, 0.49, 0.33 ns | `make check-clocks` on the tree database at b8bd951, runs/2026-12-24-revision-rtl.rst |
 | Insertion delay, skew, rebuilt branches | 3.5 ns, 0.6 ns | estimate at the tree stage: clk 2.53 to 3.03 ns, skew 0.50 ns; result clock 2.73 ns; pix_clk 3.15 ns and 0.35 ns, ring_clk 0.15 ns; shift groups 0.47, 0.46, 0.49, 0.37 ns | `make check-clocks` on the tree database, runs/2026-12-25-clock-branches.rst |
+| Insertion delay, skew, routed, make signoff of b207124 | 3.5 ns, 0.6 ns | not met in shift mode: shift group 3 0.669 ns (result port register at 2.655 ns to a sampler projection register at 3.324 ns); groups 0 to 2 0.575, 0.418 and 0.263 ns; clk 2.770 to 3.324 ns (0.554 ns), pix_clk 0.358 ns, ring_clk 0.215 ns and the result clocks met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-28-finder-datamatrix.rst, section 5 |
 | Insertion delay, skew, routed, make signoff of a41d067 | 3.5 ns, 0.6 ns | met on every clock and shift group: clk 2.836 to 3.389 ns (0.553 ns), shift groups 0.541, 0.539, 0.212 and 0.596 ns; pix_clk 0.423 ns, ring_clk 0.357 ns, result clock 0.009 ns; the clock window step took up to five levels (898da40) | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-finder-choice.rst |
 | Insertion delay, skew, routed, make signoff of 6919d7b | 3.5 ns, 0.6 ns | not met in shift mode: clk 2.895 to 3.454 ns, skew 0.559 ns, met with the ECO clock window step; every insertion delay met; shift group 0 0.614 ns (a ring register to a pixel FIFO entry) and group 3 0.678 ns (a result port register to a sampler projection register) over, groups 1 and 2 0.507 and 0.424 ns; pix_clk 0.453 ns, ring_clk 0.190 ns, result clock 0.020 ns | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-clock-window.rst |
 | Insertion delay, skew, routed, make signoff of 98b96e1 | 3.5 ns, 0.6 ns | not met on the repaired RTL: clk 2.624 to 3.535 ns, skew 0.910 ns and insertion 3.535 ns, both at sampler registers; shift groups 0.738, 0.600, 0.669, 0.702 ns; pix_clk 0.452 ns, ring_clk 0.235 ns and the result clock met | `make check-clocks` with sign-off's slow SPEF on that run's final database, runs/2026-12-27-eco-setup.rst |
@@ -115,10 +126,10 @@ latest measured figure and the run that made it.
 | Hold buffers | under 8% of cell area | 0.69% (809 delay cells) on the final database of the make signoff of a41d067; 0.81% in that of 6919d7b | `make check-hold-area`, runs/2026-12-27-finder-choice.rst |
 | Core utilization | 53% at placement | open: 57.3% placed with scan flops in the make signoff of a41d067 (floorplan check), 61.67% routed without filler, which the floorplan check reports as open up to 2.5 points over the band, for the decoder reformulated and the finder and sampler repaired inside the outline fixed at RTL freeze | `make check-floorplan` and `make check-utilization` in that run, runs/2026-12-27-finder-choice.rst |
 | Routing | no router violation, no antenna | 0 router violations, 0 open of 109,479 signal nets and sign-off's antenna item passed in the make signoff of a41d067 (CUGR global route, wire overflow 10); 0 violations in those of 6919d7b and 98b96e1 | runs/2026-12-27-finder-choice.rst; runs/2026-12-27-clock-window.rst |
-| Fill density | the kit's density rules | not met in the make signoff of a41d067: sign-off's drc failed one item, M5Fil.h, one 800 um window of Metal5 at 24.37% against 25% (`cardston:drc:rule/M5Fil.h`); the flow's density step found the same marker; the same fill met every rule on the GDS of 6919d7b | runs/2026-12-27-finder-choice.rst, section 4.5; runs/2026-12-27-clock-window.rst |
+| Fill density | the kit's density rules | met in the make signoff of b207124 with the Metal5 channel fill: sign-off's drc 3 of 3 items and the flow's density step without a marker, Metal5 52.63% over the die; the make signoff of a41d067 failed M5Fil.h on one window at 24.37% against 25% | runs/2026-12-28-finder-datamatrix.rst, sections 4 and 5; runs/2026-12-27-finder-choice.rst, section 4.5 |
 | Static IR drop | 1.6% at the workload's power | met in the make signoff of a41d067: func on the `func_power` window (location, sampling and decoding together) 0.79% on VDD and 0.55% on VSS at 154.3 mW; shift 0.33% at 71.9 mW, mbist 0.80% at 151.3 mW, capture 0.19% at 40.0 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items in that run, runs/2026-12-27-finder-choice.rst |
 | LVS | no error | passes, 28 of 28 items, on the GDS of the make signoff of a41d067 (4,403 s func, 4,435 s shift, side by side); earlier on the GDS of 6919d7b, 98b96e1, 332c1e3 and cdbe3cc | runs/2026-12-27-finder-choice.rst; runs/2026-12-27-clock-window.rst |
-| Sign-off | SIGNOFF PASS | not met on the present RTL: in the make signoff of a41d067 both variants SIGNOFF FAIL on drc alone (one Metal5 density window); func passed its other 28 checks, shift its other 29 with record; the func variant was SIGNOFF PASS on the layout of 6919d7b, the finder before the choice repair | runs/2026-12-27-finder-choice.rst; runs/2026-12-27-clock-window.rst |
+| Sign-off | SIGNOFF PASS | not met on the present RTL: the sign-off of b207124 had not ended at the last commit (LVS and record open), and its clock check failed on shift group 3; in the make signoff of a41d067, the RTL before the Data Matrix mend, both variants SIGNOFF FAIL on drc alone; the func variant was SIGNOFF PASS on the layout of 6919d7b | runs/2026-12-28-finder-datamatrix.rst; runs/2026-12-27-finder-choice.rst; runs/2026-12-27-clock-window.rst |
 
 Each row names the run or commit behind its figures. Timing figures
 from the timing step use placement parasitic estimates, and figures
@@ -128,19 +139,21 @@ only.
 ## What is open
 
 Open items stand in `signoff/pending`, a row each with its figure and
-cause (runs/2026-12-27-finder-choice.rst). No layout of the present RTL
-has ended. On the layout of a41d067, the RTL before the Data Matrix
-mend, both variants fail on the one drc item below. The
+cause (runs/2026-12-28-finder-datamatrix.rst). The sign-off of the
+present RTL's layout (b207124) had not ended at the last commit. The
 func variant was signed off on the layout of 6919d7b, which holds the
 finder before the choice repair.
 
-- Metal5 density (`cardston:drc:rule/M5Fil.h`): in the make signoff
-  of a41d067 one 800 um window, (1200, 800) to (2000, 1600) um, holds
-  24.37% of Metal5 against 25%. Metal5 routing is dense there and the
-  fill keeps 0.45 um from wires with 2.5 um and 1 um squares only, so
-  narrow gaps take none. Metal5 fill in those gaps, held under the 60%
-  global maximum, then the GDS stage and sign-off again, is the fix; it
-  has not been tried.
+- Shift group 3 skew (`clock_skew`): 0.669 ns against 0.6 ns in the
+  make signoff of b207124, from the result port's registers at
+  2.655 ns to a sampler projection register at 3.324 ns. The ECO clock
+  window step judges clk alone; group 3 met at 0.596 ns in the run of
+  a41d067. A shift pass of the window step, or a level on the result
+  branch's group 3 leaves, has not been tried.
+- The Metal5 channel fill adds coupling beside signal wires that the
+  extraction of the routed database does not see; its effect on the
+  hold margin (+0.066 ns at sign-off in the run of b207124) was not
+  measured.
 - Hold at the fast corner read -0.010 ns in the flow's ECO check of
   a41d067 (the finder's `s2_x[5]` into TILE2's `A_ADDR[2]`) and
   +0.042 ns at sign-off on the same path. No hold repair runs on the
