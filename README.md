@@ -50,7 +50,9 @@ exists; every script in `flow/scripts` is named by a make rule or by another flo
 
 The `make signoff` of a41d067 (runs/2026-12-27-finder-choice.rst,
 sections 4.4 and 4.5), whose RTL is ff93bef's, before the Data Matrix
-mend, is the latest layout whose sign-off has ended.
+mend, is the latest layout whose sign-off has ended. It ran from
+synthesis to sign-off, with the ECO clock window step at up to five
+buffer levels (898da40) and a last touch-up round after it (a41d067).
 
 The `make signoff` of b207124 (runs/2026-12-28-finder-datamatrix.rst)
 is the first layout of the present RTL, with Metal5 fill added in the
@@ -61,9 +63,7 @@ time of the last commit its sign-off had passed drc, slack (func setup
 gatesim, bench, coverage and mutants; LVS and the record check had not
 ended, so neither variant has a verdict. Its clock check failed on
 shift group 3 alone (0.669 ns against 0.6 ns), listed as
-`clock_skew` in signoff/pending. It ran from synthesis to sign-off, with the ECO clock window step
-at up to five buffer levels (898da40) and a last touch-up round after
-it (a41d067).
+`clock_skew` in signoff/pending.
 
 - Both variants ended **SIGNOFF FAIL** on drc alone: one 800 um window
   of Metal5 at 24.37% against the kit's 25% minimum (M5Fil.h), which
@@ -154,11 +154,11 @@ finder before the choice repair.
   extraction of the routed database does not see; its effect on the
   hold margin (+0.066 ns at sign-off in the run of b207124) was not
   measured.
-- Hold at the fast corner read -0.010 ns in the flow's ECO check of
-  a41d067 (the finder's `s2_x[5]` into TILE2's `A_ADDR[2]`) and
-  +0.042 ns at sign-off on the same path. No hold repair runs on the
-  wires of the last route, so the flow's margin rests on sign-off's
-  extraction reading better than the flow's.
+- Fast-corner hold read +0.034 ns in the flow's ECO check of b207124
+  and +0.066 ns at sign-off (the sampler's `grid_write_address[3]` into
+  GRID1); in the run of a41d067 the flow read -0.010 ns where sign-off
+  read +0.042 ns. No hold repair runs on the wires of the last route,
+  so the margin rests on the extraction of the last touch-up round.
 - The ECO clock window step put 340 buffer levels on 311 clock nets on
   the layout of a41d067 (190 on 172 in that of 6919d7b, 33 on the trial
   copy of 98b96e1's); each such
