@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_clock_window.tcl   Core clock sinks brought into the clock check's window
+# eco_clock_window.tcl   Core and result clock sinks brought into the clock check's window
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
@@ -41,6 +41,17 @@ est::set_parasitics_src placement
 # register's launch or a memory's read path below the setup margin, with
 # the SDC's derates, they are taken out again. The hold steps after this
 # one repair hold in every mode on the new clock.
+#
+# The result port's registers run on res_div, the clock of the result
+# gate below group 3's gate, so the clk window above leaves them out. In
+# shift mode that gate is open and they share shift group 3 with clk's
+# group 3 sinks, through the same buffers, so their arrival there is the
+# one that func mode reads. In the make signoff of b207124 the clock
+# check read shift group 3 from 2.655 ns at the result port's
+# res_data[3] register to 3.324 ns at a sampler register: 0.669 ns
+# against 0.6 ns, with every clk sink at or above 2.770 ns. The res_div
+# sinks below the window therefore take buffer levels too, by the same
+# rule and setup guard, measured on res_div.
 set insertion_limit 3.5
 set skew_limit      0.6
 set guard           0.02
@@ -76,6 +87,30 @@ proc latest {latencies} {
 
 proc earliest {latencies} {
     return [tcl::mathfunc::min {*}[dict values $latencies]]
+}
+
+# The clocks whose sinks the window holds: clk, and res_div, which runs
+# on group 3 in shift mode
+set window_clocks {clk res_div}
+
+# The window clocks' latencies of the pins given, as a dict from pin name
+# to ns; a pin that neither clock reaches is an error.
+proc window_latencies {pins} {
+    global window_clocks
+    lassign [sink_latencies $pins] measured
+    set result {}
+    foreach clock $window_clocks {
+        if {[dict exists $measured $clock]} {
+            foreach entry [dict get $measured $clock] {
+                dict set result [lindex $entry 0] [lindex $entry 1]
+            }
+        }
+    }
+    if {[dict size $result] != [llength $pins]} {
+        error "eco: [expr {[llength $pins] - [dict size $result]}] of [llength $pins] pins reached by neither\
+            [join $window_clocks { nor }]"
+    }
+    return $result
 }
 
 proc db_term {name} {
@@ -133,6 +168,14 @@ set start_low  [earliest $latencies]
 set start_high [latest $latencies]
 puts [format "eco: clk from %.3f to %.3f ns (%.3f ns of skew) over %d sinks" \
     $start_low $start_high [expr {$start_high - $start_low}] [dict size $latencies]]
+set result_latencies [clock_sink_latencies res_div [all_registers -clock_pins]]
+if {![dict size $result_latencies]} {
+    error "eco: no sink of res_div"
+}
+set result_start_low  [earliest $result_latencies]
+set result_start_high [latest $result_latencies]
+puts [format "eco: res_div from %.3f to %.3f ns over %d sinks" \
+    $result_start_low $result_start_high [dict size $result_latencies]]
 
 # ----------------------------------------------------------------------------
 # Late sinks: one level less
@@ -223,12 +266,15 @@ set floor [expr {$high - $skew_limit + $window_guard}]
 set top   [expr {$high - $window_guard}]
 puts [format "eco: sinks below %.3f ns take buffer levels, up to %.3f ns" $floor $top]
 
-# Early sinks by the clock net that drives them
+# Early sinks of clk and res_div by the clock net that drives them
+set result_latencies [clock_sink_latencies res_div [all_registers -clock_pins]]
 set early {}
-dict for {name latency} $latencies {
-    if {$latency < $floor} {
-        set net [[db_term $name] getNet]
-        dict lappend early [$net getName] $name
+foreach sink_latencies [list $latencies $result_latencies] {
+    dict for {name latency} $sink_latencies {
+        if {$latency < $floor} {
+            set net [[db_term $name] getNet]
+            dict lappend early [$net getName] $name
+        }
     }
 }
 
@@ -267,7 +313,7 @@ set inserted 0
 set placed {}
 set short {}
 dict for {net_name names} $early {
-    set before [clk_latencies [lmap name $names {get_pins $name}]]
+    set before [window_latencies [lmap name $names {get_pins $name}]]
     set levels {}
     set reached 0
     for {set level 0} {$level < $max_levels && !$reached} {incr level} {
@@ -287,7 +333,7 @@ dict for {net_name names} $early {
             if {[[$buffer getMaster] getName] ne $cell} {
                 $buffer swapMaster [[ord::get_db] findMaster $cell]
             }
-            set after [clk_latencies [lmap name $names {get_pins $name}]]
+            set after [window_latencies [lmap name $names {get_pins $name}]]
             if {[earliest $after] >= $floor} {
                 set reached 1
                 break
@@ -296,7 +342,7 @@ dict for {net_name names} $early {
         # Where the weakest size comes short, the level keeps it and the
         # next level adds the rest.
     }
-    set after [clk_latencies [lmap name $names {get_pins $name}]]
+    set after [window_latencies [lmap name $names {get_pins $name}]]
     puts [format "eco: %s: %d sinks from %.3f-%.3f to %.3f-%.3f ns with %s" $net_name [llength $names] \
         [earliest $before] [latest $before] [earliest $after] [latest $after] \
         [join [lmap b $levels {format "%s %s" $b [[[[ord::get_db_block] findInst $b] getMaster] getName]}] ", "]]
@@ -338,6 +384,9 @@ dict for {net_name entry} $placed {
 puts [format "eco: %d buffer levels on %d clock nets (%d nets taken out by the setup guard);\
     clk from %.3f to %.3f ns (%.3f ns of skew), %.3f to %.3f before" \
     $kept [dict size $placed] $removed $low $high [expr {$high - $low}] $start_low $start_high]
+set result_latencies [clock_sink_latencies res_div [all_registers -clock_pins]]
+puts [format "eco: res_div from %.3f to %.3f ns, %.3f to %.3f before" \
+    [earliest $result_latencies] [latest $result_latencies] $result_start_low $result_start_high]
 if {[llength $short]} {
     puts "eco: below the window with $max_levels levels: [join $short {, }]"
 }
