@@ -996,44 +996,36 @@ The antenna rounds run in a session of their own, because in the route
 session the detailed route after repair_antennas stopped with DRT-0352
 (input route guides are congested).
 
-The window step measures clk at every sink as the clock check does
-(nominal delays, the last route's wires, and no wires yet on the nets
-that the memory step and the step itself change). A sink above 3.48 ns,
-0.02 ns under the insertion limit, loses a level where the buffer two
-levels above it drives leaf buffers alone, is driven by a buffer, and
-leaves its input net within the fanout limit of eight; its leaf buffers
-then hang on that buffer's input net. Sinks below the new latest sink
-less 0.55 ns, grouped by their clock net, then take buffer levels of
-buf_16, buf_8 or buf_4 at their centre (26 um out from a memory's edge
-for a memory pin), the strongest size that brings them into the window,
-up to five levels. With the SDC's derates, a group whose registers or
+The window step measures clk and the result clock ``res_div`` at every
+sink as the clock check does (nominal delays, the last route's wires,
+and no wires yet on the nets that the memory step and the step itself
+change). A clk sink above 3.48 ns, 0.02 ns under the insertion limit,
+loses a level where the buffer two levels above it drives leaf buffers
+alone, is driven by a buffer, and leaves its input net within the
+fanout limit of eight. Its leaf buffers then hang on that buffer's
+input net. Sinks of either clock below the new latest clk sink less
+0.55 ns, grouped by their clock net, then take buffer levels of buf_16,
+buf_8 or buf_4 at their centre (26 um out from a memory's edge for a
+memory pin), the strongest size that brings them into the window, up
+to five levels. With the SDC's derates, a group whose registers or
 memory would then launch a path with less than 0.05 ns of setup slack
-loses its levels again. On a copy of the memory step's database of the
-make signoff of 98b96e1 the step took out 2 buffers and added 33 levels
-on 29 nets, and read clk from 2.907 to 3.456 ns (0.549 ns of skew)
-before the route; the setup guard took nothing out, and func setup
-stayed at +0.106 ns by the flow's extraction.
-In the make signoff of 6919d7b no sink stood above the ceiling (3.454 ns)
-and 837 sinks on 172 nets took 190 levels; the clock check then read clk
-from 2.895 to 3.454 ns (0.559 ns) on sign-off's extraction
-(runs/2026-12-27-clock-window.rst). In the make signoff of a41d067 the
-step put 340 levels on 311 nets; one locator region's band gate drove
-a single register at 2.347 ns, 0.5 ns before every other sink, which
-took five levels, and the clock check then read clk from 2.836 to
-3.389 ns (0.553 ns) on sign-off's extraction
-(runs/2026-12-27-finder-choice.rst).
+loses its levels again.
 
-The step judges clk alone. In the make signoff of 98b96e1 shift group
-0 ran from 2.938 to 3.676 ns, its latest sinks the pixel FIFO's
-entries, which take the test clock through the pixel branch, and group
-3 from 2.833 ns at the result port's registers (the result clock in
-functional mode) to the late split's sampler registers. Group 0's window would need levels on
-668 of its 3,185 registers. A shift pass in the same session was written and
-not used: the shift constraints disable the clock multiplexers'
-functional inputs, and reading the functional constraints again after
-them does not enable them, so the setup guard would time a wrong clock.
-In the make signoff of a41d067 every shift group met the clock check's
-limit (0.541, 0.539, 0.212 and 0.596 ns), with no step aimed at them.
+The result port's registers are held to clk's window because they share
+shift group 3 with clk's group 3 sinks. In shift mode the result gate
+is open, and the test clock reaches them through the same group gate
+and buffers as in functional mode, so the arrival that the step gives
+them on ``res_div`` is the one that the shift group reads. The pixel
+and ring branches, which make shift groups 0 and 1 with clk's sinks,
+take the test clock through their multiplexers, and the step does not
+measure them in shift mode. The clock check does.
+
+In the make signoff of 9202b93 the step put 121 levels on 119 nets and
+read clk from 2.767 to 3.325 ns before the route. One buf_4 level on each
+of the result clock's eight leaf nets raised its sinks from 2.655 to
+2.676 ns to 2.779 to 2.811 ns, and the clock check then read shift group
+3 at 0.536 ns on sign-off's extraction
+(runs/2026-12-29-result-clock-window.rst).
 
 The constraints come from the folder that the make variable
 ``ECO_CONSTRAINTS`` names, ``flow/constraints`` by default. A routed

@@ -186,35 +186,35 @@ sink's clock edge (the falling edge for ``pix_clk``) at the slow corner
 without derates, and for the result clock it ends at the output
 registers of the result bus, so the output pad is not part of it. The
 figures below are ``make check-clocks`` with sign-off's slow SPEF on the
-final database of the ``make signoff`` of a41d067 (run record of
-2026-12-27, "Finder choice over every triple of patterns, make
-signoff"). Every clock and shift group meets both limits.
+final database of the ``make signoff`` of 9202b93 (run record of
+2026-12-29, "Result clock in the clock window, and a signed-off run").
+Every clock and shift group meets both limits.
 
 =============  ============  ========  ====================================
 Clock          Insertion     Skew      Earliest and latest sink
 =============  ============  ========  ====================================
-``clk``        3.389 ns      0.553 ns  TILE3's collar, the finder's tile
-                                       store port
-``pix_clk``    2.844 ns      0.423 ns  a FIFO synchronizer, a lockup latch
-``ring_clk``   2.525 ns      0.357 ns  the ring's request register, a
+``clk``        3.324 ns      0.554 ns  a sampler setup register, a sampler
+                                       projection register
+``pix_clk``    2.453 ns      0.358 ns  the frame valid capture register, a
+                                       pixel FIFO entry
+``ring_clk``   2.365 ns      0.215 ns  the ring's frame shift register, a
                                        lockup latch
-result clock   2.691 ns      0.009 ns  the result port's registers
-shift group 0  3.304 ns      0.541 ns  the ring's request register, a
-                                       lockup latch
-shift group 1  3.389 ns      0.539 ns  a locator region, the finder's tile
-                                       store port
-shift group 2  3.047 ns      0.212 ns  TILE3's collar, a sampler lane
-shift group 3  3.277 ns      0.596 ns  the result port's read pointer, its
-                                       symbol count
+result clock   2.812 ns      0.024 ns  the result port's registers
+shift group 0  3.364 ns      0.575 ns  the ring's frame shift register, a
+                                       pixel FIFO entry
+shift group 1  3.206 ns      0.418 ns  TILE3, a finder geometry register
+shift group 2  3.033 ns      0.263 ns  a sampler setup register, a sampler
+                                       interpolator
+shift group 3  3.324 ns      0.536 ns  a result bus register, a sampler
+                                       projection register
 =============  ============  ========  ====================================
 
 The ECO stage's memory clock step gives each memory clock pin ahead of
 the registers' window one more buffer level, and its clock window step
-brings the earliest and latest ``clk`` sinks into the window (Floorplan,
-pad ring and power grid, section 9.1). The result port's divider,
-half-rate gate and output registers are leaves of the group 3 tree, so
-``res_clk`` and the result bus registers are clocked within 9 ps of
-each other in that run.
+brings the earliest and latest ``clk`` sinks and the result clock's
+sinks into one window (Floorplan, pad ring and power grid, section 9.1).
+The ten result bus registers are clocked within 6 ps of each other, and
+the result clock's 34 sinks within 24 ps.
 
 The board sees these delays only through the timing at the pins
 (section 4). The forwarded clock's delay from the ``clk`` pad to the
@@ -302,9 +302,9 @@ given in section 6.
 4.5  Slack at the pins
 ----------------------
 
-Every port budget is met in the whole ``make signoff`` of 332c1e3
-(run record of 2026-12-26, "make signoff of cdbe3cc and of 332c1e3"); no slack at the pins is signed off, since that run ended
-SIGNOFF FAIL on another check. The slack check times every mode in each
+Every port budget is met in the ``make signoff`` of 9202b93 (run record
+of 2026-12-29, "Result clock in the clock window, and a signed-off
+run"), which ended SIGNOFF PASS in both variants. The slack check times every mode in each
 variant, and each item names the worst path of its kind over all ports
 and registers. The port budgets are those of section 4 and section 6:
 the sensor bus 7.5 ns against ``pix_clk``, the result bus 6.7 ns
@@ -501,28 +501,28 @@ two chains whose lengths differ by one at most. A lockup latch
 (``sg13g2_dllrq_1``) stands where a chain passes from a core branch to
 the pixel, ring or result branch, and ahead of the first-pass
 falling-edge result registers. The chains of the final database of the
-``make signoff`` of 332c1e3 are below, as its chain order file gives
+``make signoff`` of 9202b93 are below, as its chain order file gives
 them.
 
 =======  =====  ===============  ================  =====  ========
 Chain    Group  Input pad        Output pad        Flops  Lockups
 =======  =====  ===============  ================  =====  ========
-0        0      ``scan_in[0]``   ``scan_out[0]``   1,515  2
-1        0      ``scan_in[1]``   ``scan_out[1]``   1,515  0
-2        1      ``scan_in[2]``   ``scan_out[2]``   1,515  1
-3        1      ``scan_in[3]``   ``scan_out[3]``   1,515  0
-4        2      ``scan_in[4]``   ``scan_out[4]``   1,516  0
-5        2      ``scan_in[5]``   ``scan_out[5]``   1,516  0
-6        3      ``scan_in[6]``   ``scan_out[6]``   1,516  1
-7        3      ``scan_in[7]``   ``scan_out[7]``   1,515  0
+0        0      ``scan_in[0]``   ``scan_out[0]``   1,596  2
+1        0      ``scan_in[1]``   ``scan_out[1]``   1,596  0
+2        1      ``scan_in[2]``   ``scan_out[2]``   1,550  1
+3        1      ``scan_in[3]``   ``scan_out[3]``   1,549  0
+4        2      ``scan_in[4]``   ``scan_out[4]``   1,573  0
+5        2      ``scan_in[5]``   ``scan_out[5]``   1,572  0
+6        3      ``scan_in[6]``   ``scan_out[6]``   1,573  1
+7        3      ``scan_in[7]``   ``scan_out[7]``   1,573  0
 =======  =====  ===============  ================  =====  ========
 
-The groups hold 3,030, 3,030, 3,032 and 3,031 scan flops, each within
-0.1% of a quarter. The staggered scan shift simulation on that run's
-final netlist passed all eight chains in 1,580 shifts each at 10 ns
+The groups hold 3,192, 3,099, 3,145 and 3,146 scan flops, each within
+1.5% of a quarter. The staggered scan shift simulation on that run's
+final netlist passed all eight chains in 1,660 shifts each at 10 ns
 spacing, with a capture pulse between 40 ns tester cycles and an unload
-(467 s; run record of 2026-12-26, "make signoff of cdbe3cc and of
-332c1e3").
+(310 s; run record of 2026-12-29, "Result clock in the clock window, and
+a signed-off run").
 
 6.4  Chain order file
 ---------------------
@@ -645,8 +645,8 @@ work                                                                   memory
 
 After a diagnostic test CONTROL reads 0x2 until the next start. Memory
 BIST passed from the pads on the final netlist in the gate-level check
-(gatesim, 24 of 24 items) of the shift variant of the ``make signoff``
-of 332c1e3.
+(gatesim, 24 of 24 items) of both variants of the ``make signoff``
+of 9202b93.
 
 8  Power
 ========
@@ -666,24 +666,18 @@ burst of capture pulses with all groups together. Each is held to the
 same limit. Power is at the typical corner, with the memories on their
 typical-only model, so every figure below is an estimate.
 
-==========  =============  ===========  ===========  ===========  =======  ==========
-Workload    Mode           Power        Drop, VDD    Drop, VSS    Limit    Run
-==========  =============  ===========  ===========  ===========  =======  ==========
-func        functional     154.3 mW     0.79%        0.55%        1.6%     a41d067
-shift       scan shift     71.9 mW      0.33%        0.24%        1.6%     a41d067
-mbist       memory BIST    151.3 mW     0.80%        0.51%        1.6%     a41d067
-capture     scan capture   40.0 mW      0.19%        0.13%        1.6%     a41d067
-==========  =============  ===========  ===========  ===========  =======  ==========
+==========  =============  ===========  ===========  ===========  =======
+Workload    Mode           Power        Drop, VDD    Drop, VSS    Limit
+==========  =============  ===========  ===========  ===========  =======
+func        functional     150.9 mW     0.75%        0.54%        1.6%
+shift       scan shift     70.7 mW      0.32%        0.23%        1.6%
+mbist       memory BIST    147.8 mW     0.78%        0.50%        1.6%
+capture     scan capture   49.6 mW      0.21%        0.15%        1.6%
+==========  =============  ===========  ===========  ===========  =======
 
-Every figure is from the ``make signoff`` of a41d067, the first whole
-run of the finder choice repair (run record of 2026-12-27, "Finder
-choice over every triple of patterns, make signoff"): the func workload
-over the ``func_power`` window, the others over theirs. The make signoff
-of 6919d7b gave 152.1 mW and 0.78% for func. The make signoff of
-98b96e1 gave 150.0 mW and 0.78% for func. On the final database of
-the ``make signoff`` of 332c1e3, before the repairs, the earlier func
-workload (the whole ``workload`` run averaged with its idle time) gave
-92.5 mW and 0.461% on VDD, which understated the functional power.
+Every figure is from the ``make signoff`` of 9202b93 (run record of
+2026-12-29, "Result clock in the clock window, and a signed-off run"):
+the func workload over the ``func_power`` window, the others over theirs.
 The grid itself is sized for up to
 390 mW of core power by the core ring (Floorplan, pad ring and power
 grid, section 5.2).
@@ -692,8 +686,8 @@ grid, section 5.2).
 -------------------
 
 No run reports the current of each supply pad. Taken at 1.2 V, the
-functional 154.3 mW is 129 mA from VDD and memory BIST's 151.3 mW is
-126 mA, about 21 mA for each of the six VDD pads if they share
+functional 150.9 mW is 126 mA from VDD and memory BIST's 147.8 mW is
+123 mA, about 21 mA for each of the six VDD pads if they share
 it evenly. These are averages derived from the estimated power above,
 not measurements. The IOVDD current of the
 output pads into their board loads has not been measured or estimated,
@@ -702,43 +696,31 @@ and no pending row holds it.
 9  Sign-off state
 =================
 
-The design is not signed off. The ``make signoff`` of b207124, the
-first whole run of the finder's Data Matrix mend, passed drc with the
-Metal5 channel fill, and its clock check failed on shift group 3 (run
-record of 2026-12-28, "Finder choice inside Data Matrix symbols, and a
-new layout"); its LVS and record checks had not ended when this was
-written. In the ``make signoff`` of a41d067, the
-first whole run of the finder choice repair, both variants ended
-SIGNOFF FAIL on one drc item alone, a Metal5 density window, and passed
-every other check (run record of 2026-12-27, "Finder choice over every
-triple of patterns, make signoff"). In the make signoff of 6919d7b,
-with the finder before that repair, the func variant ended SIGNOFF
-PASS. Each open item stands as a row of the pending list of the
-sign-off configuration. The items that bear on integration are below.
+The design is signed off. In the ``make signoff`` of 9202b93 both
+variants, func and shift, ended SIGNOFF PASS, and the project's own
+checks passed (run record of 2026-12-29, "Result clock in the clock
+window, and a signed-off run"). The pending list of the sign-off
+configuration holds no row. The items that bear on integration are below.
 
-=====================  ====================  ===================================  ===========================
-Item                   Limit                 Latest figure                        Pending row
-=====================  ====================  ===================================  ===========================
-setup, hold, ports     no negative slack in  func and mbist setup +0.166 ns,      none
-                       any mode              shift +1.589 ns, capture
-                                             +3.935 ns, hold +0.042 ns
-                                             (a41d067)
-sensor bus             7.5 ns at 57.5 MHz    +0.391 ns (a41d067)                  none
-result bus             no negative slack     +0.651 ns (a41d067)                  none
-clock insertion        3.5 ns                ``clk`` 3.389 ns, every clock met    none
-                                             (a41d067)
-clock skew             0.6 ns                ``clk`` 0.554 ns; shift group 3      ``clock_skew``
-                                             0.669 ns over, groups 0 to 2 met
-                                             (b207124)
-reset crossings        two-stage             15 of 15 items pass (a41d067)        none
+=====================  ====================  ===================================
+Item                   Limit                 Figure
+=====================  ====================  ===================================
+setup, hold, ports     no negative slack in  func and mbist setup +0.101 ns,
+                       any mode              shift +1.562 ns, capture
+                                             +4.172 ns, hold +0.066 ns
+sensor bus             7.5 ns at 57.5 MHz    +0.101 ns
+result bus             no negative slack     +0.369 ns
+clock insertion        3.5 ns                ``clk`` 3.324 ns, every clock met
+clock skew             0.6 ns                ``clk`` 0.554 ns, shift groups
+                                             0.575, 0.418, 0.263, 0.536 ns
+reset crossings        two-stage             15 of 15 items pass
                        synchronizers
-equivalence            layout equals RTL     six items proved (a41d067)           none
-DRC                    kit rules, clean      3 of 3 items pass with the Metal5    none
-                                             channel fill (b207124)
-LVS                    clean                 28 of 28 items pass (a41d067)        none
-record                 figures within 2% of  both variants recorded; shift        none
-                       the recorded run      compared and passed (a41d067)
-=====================  ====================  ===================================  ===========================
+equivalence            layout equals RTL     six items proved
+DRC                    kit rules, clean      591 rules and density, clean
+LVS                    clean                 passes in both variants
+record                 figures within 2% of  both variants recorded; shift
+                       the recorded run      compared, 28 of 28 items
+=====================  ====================  ===================================
 
 The items below are open without a pending row.
 
@@ -748,25 +730,12 @@ The items below are open without a pending row.
 10  Runs cited
 ==============
 
-The figures in this datasheet come from the run records below, each
-named by its title and commit.
+The figures in this datasheet come from the run record below.
 
 =========================================================  =========  =============================================
 Run record                                                 Commit     Figures used
 =========================================================  =========  =============================================
-2026-12-27 Finder choice over every triple of patterns,    a41d067    slack, sensor and result bus, insertion and
-make signoff                                                          skew, crossings, equivalence, power and IR
+2026-12-29 Result clock in the clock window, and a         9202b93    slack, sensor and result bus, insertion and
+signed-off run                                                        skew, crossings, equivalence, power and IR
                                                                       drop of every workload, drc, lvs, record
-2026-12-27 ECO clock window step, scan enable check,       6919d7b    slack, sensor and result bus, insertion and
-make signoff                                                          skew, crossings, equivalence, power and IR
-                                                                      drop of every workload, drc, lvs, record
-2026-12-27 ECO setup step: placement estimates, useful     98b96e1    slack, sensor bus, insertion and skew,
-skew                                                                  crossings, equivalence, func and shift power
-                                                                      and IR drop, drc, lvs
-2026-12-26 ``make signoff`` of cdbe3cc and of 332c1e3      332c1e3,   slack, insertion and skew (extracted by
-                                                           cdbe3cc    sign-off, slow corner), chains, scan shift
-                                                                      simulation, power, IR drop, drc, lvs
-2026-12-26 A buffer level ahead of the early memory        7fab5a3    insertion and skew on the trial of the
-clock pins                                                            memory clock step
-2026-12-24 ``make signoff`` of one commit, to its end      8ca4931    first-pass figures named as such
 =========================================================  =========  =============================================

@@ -65,6 +65,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-27-finder-choice, d65d544        2,280 um  ECO        0.159 x   not read  0.067 x   8         0      not read   not read
 2026-12-27-finder-choice, a41d067        2,280 um  GDS        0.166 s   0.000 s   0.042 s   10        0      1.919 mm2  61.7%
 2026-12-28-finder-datamatrix, b207124    2,280 um  GDS        0.101 s   0.000 s   0.066 s   9         0      1.907 mm2  61.4%
+2026-12-29-result-clock-window, 9202b93  2,280 um  GDS        0.101 s   0.000 s   0.066 s   10        0      1.907 mm2  61.4%
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
