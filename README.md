@@ -78,6 +78,8 @@ limits of the signed-off layout that no check fails.
   groups 0 and 1 also hold the pixel and ring branches, which take the
   test clock through their multiplexers, and no step measures them in
   shift mode. Group 0 reads 0.575 ns against 0.6 ns.
+- The result clock's new level costs the result bus 0.164 ns of setup,
+  which stands at +0.369 ns (+0.533 ns before the level).
 - The window step put 121 buffer levels on 119 clock nets. Each level
   delays a register's launch, held by the step's setup guard, and its
   capture, repaired by the hold steps after it.
