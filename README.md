@@ -51,10 +51,10 @@ or, for figures that no layout gives, the check that measured them.
 | Scan shift simulation | every chain flushes and unloads a capture | passes, 8 of 8 chains, 1,660 shifts of every chain | `make scan-shift-sim` on the final netlist |
 | Reset simulation | no control output unknown | passes | `make reset-x-sim` on the final netlist |
 | Sample cycles, 57 x 57, two lanes, workload symbol (100 pixels wide, 15 degrees, tilt 0.04) | at most 1,650 | 1,641; the limit bounds the workload symbol only; the bench's view turned by 45 degrees takes 1,658, and the largest count seen for another view is 1,834 in the reference model (sampler section 4) | bench `+test=workload`, figures of sign-off's bench item |
-| Locator latency | at most 38 cycles | 29 in the testbench, 35 at worst in the decoder unit bench | bench `+test=workload`, figures of sign-off's bench item; `make unit-rs_decoder` |
+| Locator latency | at most 38 cycles | 29 in the testbench, 35 at worst in the decoder unit bench | bench `+test=workload`, figures of sign-off's bench item; `make unit-rs_decoder` at b8bd951 (the decoder unchanged since) |
 | Pixel interval | at most 2 core cycles | 2, with lines one blank `pix_clk` cycle apart at half the core clock, no FIFO overflow | bench `+test=pixel_rate`, figures of sign-off's bench item; input unit bench runs `limit` and `short` |
 | Testbench | every run passes | 17 of 17 runs on RTL; gate-level simulation 24 of 24 items | sign-off's bench item |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | sign-off's mutants item; `make formal`, Cardston-BCR verification, sections 5.4 and 5.5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 21, 22, 23 and 95 (the QR walk's `row_count`) proven unobservable by formal equivalence (21 with both result port resets asserted together, as in the chip; 23 outside test mode) | sign-off's mutants item; `make formal` at 7ced8b7 (the four units unchanged since), Cardston-BCR verification, sections 5.4 and 5.5 |
 | Coverage | 90% of lines and branches | 98.66% of lines, 96.29% of branches | sign-off's coverage item |
 | Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners; setup +0.081 ns and hold +0.078 ns at the slow corner, hold +0.034 ns at the fast corner on the flow's extraction, which the check prints and does not judge | `make flow-eco` |
 | Signal layers | Metal1 to Metal5 | 109,363 routed signal nets on Metal2 to Metal5, none above | `make check-floorplan-routed` |
