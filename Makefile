@@ -51,7 +51,7 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-early: $(FLOW_RESULTS)/3_place.odb
+early: $(FLOW_RESULTS)/3_place.odb antenna-deck
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_THREADS) --out build/signoff/early
 
 # The committed cases must be what the model gives today.
@@ -67,5 +67,5 @@ ci:
 
 # The whole flow to GDS, both sign-off variants, the other power workloads
 # and the own checks
-signoff: flow-gds
+signoff: flow-gds antenna-deck
 	scripts/signoff.sh

@@ -140,7 +140,7 @@ hold_steps = $(foreach step,$(1),$(eval $(call hold_step,$(call hold_field,1,$(s
 $(call hold_steps,$(HOLD_STEPS),hold)
 
 GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/grt.tcl \
-              flow/constraints/cardston_func.sdc
+              $(FLOW_SCRIPTS)/block_diodes.tcl flow/constraints/cardston_func.sdc
 
 $(FLOW_STAMPS)/grt: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS))
@@ -295,8 +295,21 @@ $(eval $(call eco_step,5_3_31_eco_antenna,5_3_32_eco_touchup,eco_touchup,$(call 
 $(eval $(call eco_step,5_3_32_eco_touchup,5_3_33_eco_reroute,eco))
 $(eval $(call eco_step,5_3_33_eco_reroute,5_3_34_eco_antenna,eco_antenna))
 
-ECO_ROUTED := 5_3_34_eco_antenna
-ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl
+# The repairs since the global route buffered nets into and out of the
+# memories, and the new gates get their diodes here; the nets that gain
+# one are routed and checked for antennas again, and a touch-up, route and
+# antenna round follow for any driver that the new wires put over a limit.
+# The ECO check then finds a diode beside every such gate.
+$(eval $(call eco_step,5_3_34_eco_antenna,5_3_35_eco_diodes,eco_diodes,$(FLOW_SCRIPTS)/block_diodes.tcl))
+$(eval $(call eco_step,5_3_35_eco_diodes,5_3_36_eco_reroute,eco))
+$(eval $(call eco_step,5_3_36_eco_reroute,5_3_37_eco_antenna,eco_antenna))
+$(eval $(call eco_step,5_3_37_eco_antenna,5_3_38_eco_touchup,eco_touchup,$(call eco_spefs,5_3_37_eco_antenna)))
+$(eval $(call eco_step,5_3_38_eco_touchup,5_3_39_eco_reroute,eco))
+$(eval $(call eco_step,5_3_39_eco_reroute,5_3_40_eco_antenna,eco_antenna))
+
+ECO_ROUTED := 5_3_40_eco_antenna
+ECO_INPUTS := $(FLOW_RESULTS)/$(ECO_ROUTED).odb $(call eco_spefs,$(ECO_ROUTED)) $(ECO_DEPS) $(FLOW_SCRIPTS)/eco_check.tcl \
+              $(FLOW_SCRIPTS)/block_diodes.tcl
 ECO_CHECK   = $(FLOW_ENV) FLOW_INPUT=$(1) FLOW_SPEF=$(1) FLOW_DRC=$(2) FLOW_CORNER=$(3) \
               $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_check.tcl
 

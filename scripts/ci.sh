@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 
-make lock cases-current scan-shift-sim-case scan-shift-sim-bad || exit 1
+make lock cases-current scan-shift-sim-case scan-shift-sim-bad check-antenna-deck-bad || exit 1
 
 status=0
 

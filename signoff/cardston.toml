@@ -239,5 +239,14 @@ reason = "SIZE is stored as at least 8, and a lane's index plus LANES is at most
 
 # Over 10,000 cells a release leaves the kit's extra rules out, and on this
 # 3 mm die they add over an hour to every run, so the runs match a release.
+#
+# The kit's antenna deck counts a diode on a gate's net once any metal joins
+# it. A gate that the route joins to its diode or driver only through a
+# higher metal then passes with its long wire below that metal, as a
+# memory's inner gates did. The design's own deck, made from the kit's by
+# scripts/antenna_deck.sh (make antenna-deck), counts each metal against
+# the gate only while nothing protects it through that metal and those
+# below; its items are own/antenna_strict/RULE.
 [decks]
 extra_rules = false
+own = ["build/decks/antenna_strict.drc"]

@@ -60,6 +60,15 @@ if {$antenna_nets} {
     incr failures
 }
 
+# Each memory input and each gate on a memory output has a diode within
+# reach (block_diodes.tcl), since check_antennas does not see the memory's
+# inner gates and wires.
+source $root/flow/scripts/block_diodes.tcl
+if {[catch {report_block_diodes $reports/${stage}_diodes_$corner.txt} message]} {
+    puts [format "FAIL  %-12s %s" diodes $message]
+    incr failures
+}
+
 # A missing report fails like a marker, since the route is then unknown.
 set drc_report $::env(FLOW_DRC)
 if {![file exists $drc_report]} {
@@ -73,4 +82,4 @@ if {![file exists $drc_report]} {
 if {$failures} {
     error "eco: $failures failures at the $corner corner"
 }
-puts "eco: no pin over its slew, capacitance or fanout limit, no antenna net and no route marker at the $corner corner"
+puts "eco: no pin over its slew, capacitance or fanout limit, no antenna net, no memory gate without a diode and no route marker at the $corner corner"

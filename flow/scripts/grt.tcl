@@ -63,8 +63,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 4 -skip_buffering
 repair_timing -setup -setup_margin 0.05 -max_passes 2
+
+# Diodes beside the memory inputs and the gates on memory outputs, after
+# the repairs that may buffer those nets, so that the route joins each
+# one by the wire beside its gate (block_diodes.tcl).
+source $root/flow/scripts/block_diodes.tcl
+place_block_diodes grt_diode
+global_connect
 detailed_placement
 check_placement -verbose
+report_block_diodes $reports/5_1_grt_diodes.txt
 
 # CUGR keeps the first route's usage, and a second route in the same
 # session overflowed 12,691 times, so the repaired design is routed again
