@@ -14,14 +14,19 @@
 # The memories keep logic 20 um off their edges, so a memory input's diode
 # stands just outside that keep-out, in line with the pin. A gate that a
 # memory drives has its diode at the gate's own pin. Memory pins stand
-# 1.375 um apart (the median), closer than a diode's 1.44 um width, so
-# legalisation spreads the diodes along the edge: on the placement of
-# 7cc1e79 it moved them up to 22.5 um, and a diode counts as beside its
-# place within 25 um (Manhattan).
+# 1.375 um apart (the median), closer than a diode's 1.44 um width, and
+# the rows outside the keep-out also hold the memory input buffers, so
+# legalisation spreads the diodes along the edge: on the repaired tree
+# database it moved them up to 33.3 um from their places. A diode counts
+# as beside its place within 40 um (Manhattan). The reach follows from
+# the ratio: the wire from pin to diode, at most 21.5 + 40 um of 0.2 um
+# wide metal on any layers, is 12.3 um2, a ratio of 61 on a memory pin's
+# 0.20 um2 gate, which with the memory's own 13.9 um2 of Metal2 (a ratio
+# of 69) stays under the limit of 200.
 
 set ::block_diode_master  sg13g2_antennanp
 set ::block_diode_keepout 21.5
-set ::block_diode_reach   25.0
+set ::block_diode_reach   40.0
 
 proc block_diode_center {iterm} {
     set box [$iterm getBBox]
