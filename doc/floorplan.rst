@@ -847,6 +847,51 @@ Whether it applies the layer adjustments of the FastRoute settings was
 not checked. The incremental route of the ECO stage still uses FastRoute
 for the few nets that it changes.
 
+8.9  Diodes beside the memories
+-------------------------------
+
+The technology LEF's antenna model of a memory pin holds the pin's gate
+area and the memory's own Metal2 (13.9 um2 for a 0.20 um2 gate on
+``A_ADDR[5]`` of the 512 x 64 memory, a ratio of 69), and the router's
+antenna check counts a driver or diode on the net whatever metal joins
+it. The kit's antenna rule counts a diode or driver only from the metal
+that joins it, so a memory input that the route joins to its driver
+only through Metal4 carries its Metal2 and Metal3 wire, and the
+memory's, against its gate alone. The same holds for a gate on a memory
+output, whose driver sits inside the memory. The routed layout of
+7cc1e79 broke the rule in its GDS on three memory inputs, up to a ratio
+of 264 on Metal4, while the router's check passed.
+
+``block_diodes.tcl`` therefore gives each memory input and each gate
+that a memory drives a diode (``sg13g2_antennanp``) of its own. A memory
+input's diode stands 21.5 um out from the pin's edge, just outside the
+20 um keep-out, in line with the pin; a gate's diode stands at the
+gate's pin. The global route stage places them after its repairs, so
+that the route joins each one by the short wire beside its gate, and the
+ECO stage tops them up after its last route, since its repairs buffer
+nets into and out of the memories (section 9.1). A point keeps the
+nearest diode on its net within 40 um (Manhattan) that no other point
+has taken. Memory pins stand 1.375 um apart (the median), closer than a
+diode's 1.44 um width, and the rows outside the keep-out also hold the
+memory input buffers, so legalisation spreads the diodes along the
+edges. The 40 um reach follows from the ratio: at most 61.5 um of
+0.2 um wide wire from pin to diode is 12.3 um2, a ratio of 61 on a
+memory pin's gate, which with the memory's own Metal2 stays under 200.
+
+On the repaired tree database of 5ede90a the stage placed 3,556 diodes,
+and legalisation left the farthest 33.3 um from its place. The global
+route then read -0.828 ns of setup at the slow corner and a CUGR wire
+overflow of 12 (-0.846 ns and 10 without the diodes, in the run of
+9202b93).
+
+Sign-off runs a strict copy of the kit's antenna deck as the design's
+own deck, made at run time by ``scripts/antenna_deck.sh`` (``make
+antenna-deck``), which counts each metal against a gate only while no
+diode or driver is joined through that metal and those below it.
+``make check-antenna-deck-bad`` holds it to two small layouts: it must
+flag a gate whose diode only Metal4 joins, below which the gate carries
+a Metal3 plate, and pass the same gate with its diode joined on Metal1.
+
 9  Repair on the routed database
 ================================
 
@@ -911,6 +956,11 @@ Step                        Mode, corner     Work
                             capture          ``5_3_24_3``
 ``5_3_30``, ``5_3_31``      none             route and antenna rounds again
 ``5_3_32`` to ``5_3_34``    func, slow       touch-up, route and antenna rounds again
+``5_3_35_eco_diodes``       none             a diode beside each memory input and
+                                             each gate on a memory output that has
+                                             none within 40 um (section 8.9)
+``5_3_36``, ``5_3_37``      none             route and antenna rounds again
+``5_3_38`` to ``5_3_40``    func, slow       touch-up, route and antenna rounds again
 ``5_3_eco``                 func, each       extraction and the check of section 9.2
 ==========================  ===============  ==========================================
 
@@ -1045,6 +1095,8 @@ each of the following:
 - a net named like a cell, whose inner SPEF nodes the timer reads as that
   cell's pins, dropping their capacitance with a warning (STA-1652)
 - a net that the router's antenna check finds over its ratio
+- a memory input, or a gate on a memory output, without a diode on its
+  net within 40 um of its place (section 8.9)
 - a marker in the report of the stage's last detailed route, or no such
   report
 

@@ -16,7 +16,7 @@ antenna-deck:
 # on Metal1 (early.gds). A report that is missing, unreadable or on another
 # cell fails the test.
 check-antenna-deck-bad: antenna-deck
-	$(PYTHON_EXE) tests/cases/antenna_cases.py $(ANTENNA_DECK_CASES)
+	$(or $(PYTHON_EXE),python3) tests/cases/antenna_cases.py $(ANTENNA_DECK_CASES)
 	set -e; for case in late early; do \
 	    rm -f $(ANTENNA_DECK_CASES)/$$case.lyrdb; \
 	    klayout -b -r $(ANTENNA_DECK) -rd input=$(CURDIR)/$(ANTENNA_DECK_CASES)/$$case.gds -rd topcell=antenna_case \

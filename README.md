@@ -135,6 +135,18 @@ The project needs these installed tools:
   Only its SIGNOFF PASS counts as signed off.
 - Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 - The IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` (cells, SRAMs and pads).
+  Its antenna deck is also the source of the design's own strict antenna
+  deck, which `scripts/antenna_deck.sh` writes to
+  `build/decks/antenna_strict.drc` at run time (`make antenna-deck`) and
+  sign-off's drc check runs (`[decks] own`, items
+  `own/antenna_strict/RULE`). The kit's deck counts a diode or driver on
+  a gate's net once any metal joins it; the strict copy counts each metal
+  against the gate only while nothing protects it through that metal and
+  those below, which is what the memories' inputs and the gates they
+  drive need (Cardston-BCR floorplan, section 8.9).
+  `make check-antenna-deck-bad` shows it flagging a gate whose diode only
+  Metal4 joins and passing one joined on Metal1.
+- KLayout, for the GDS stage and the decks.
 - SymbiYosys with yosys-smtbmc and Yices, for `make formal` only.
 
 ## Layout of the repository
@@ -155,7 +167,7 @@ The project needs these installed tools:
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration set: lock, cases, unit benches, testbench, coverage, mutants, flow through placement, early sign-off |
+| `make ci` | the continuous-integration set: lock, cases, the strict antenna deck's test, unit benches, testbench, coverage, mutants, flow through placement, early sign-off |
 | `make unit` | every unit bench |
 | `make bench` | the top-level testbench through `signoff --only lock,design,bench` |
 | `make bench-ci` | the same with mutants, in one sign-off run |
