@@ -858,9 +858,8 @@ it. The kit's antenna rule counts a diode or driver only from the metal
 that joins it, so a memory input that the route joins to its driver
 only through Metal4 carries its Metal2 and Metal3 wire, and the
 memory's, against its gate alone. The same holds for a gate on a memory
-output, whose driver sits inside the memory. The routed layout of
-7cc1e79 broke the rule in its GDS on three memory inputs, up to a ratio
-of 264 on Metal4, while the router's check passed.
+output, whose driver sits inside the memory. The router's check passes
+such nets.
 
 ``block_diodes.tcl`` therefore gives each memory input and each gate
 that a memory drives a diode (``sg13g2_antennanp``) of its own. A memory

@@ -242,8 +242,8 @@ reason = "SIZE is stored as at least 8, and a lane's index plus LANES is at most
 #
 # The kit's antenna deck counts a diode on a gate's net once any metal joins
 # it. A gate that the route joins to its diode or driver only through a
-# higher metal then passes with its long wire below that metal, as a
-# memory's inner gates did. The design's own deck, made from the kit's by
+# higher metal then passes with its long wire below that metal, which a
+# memory's inputs and the gates it drives can meet. The design's own deck, made from the kit's by
 # scripts/antenna_deck.sh (make antenna-deck), counts each metal against
 # the gate only while nothing protects it through that metal and those
 # below; its items are own/antenna_strict/RULE.
