@@ -881,7 +881,11 @@ On the repaired tree database of 5ede90a the stage placed 3,556 diodes,
 and legalisation left the farthest 33.3 um from its place. The global
 route then read -0.828 ns of setup at the slow corner and a CUGR wire
 overflow of 12 (-0.846 ns and 10 without the diodes, in the run of
-9202b93).
+9202b93). In the same flow the ECO diode step (``5_3_35``) kept 3,432
+diodes, added 114 for gates that the ECO repairs had made, and released
+82 nets for the route; the farthest diode stood 34.9 um from its place.
+That flow had not reached the GDS when this was written, so the strict
+deck has not yet judged a layout with the diodes.
 
 Sign-off runs a strict copy of the kit's antenna deck as the design's
 own deck, made at run time by ``scripts/antenna_deck.sh`` (``make

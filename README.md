@@ -17,7 +17,15 @@ shift groups.
 
 ![Routed chip with seal ring and fill, make signoff of 9202b93](runs/2026-12-29-result-clock-window.png)
 
-The design is **signed off**. The `make signoff` of 9202b93
+The present flow is **not signed off**. Sign-off's drc check now also
+runs the design's strict antenna deck (see Tools), which the GDS of
+9202b93 fails on three memory inputs (up to a ratio of 264 on Metal4).
+The flow now places a diode beside every memory input and every gate a
+memory drives (Cardston-BCR floorplan, section 8.9); no layout of that
+flow has yet reached the GDS or sign-off, and signoff/pending lists the
+item. The figures below are those of 9202b93, before the diodes.
+
+The `make signoff` of 9202b93
 (runs/2026-12-29-result-clock-window.rst) ran from synthesis to GDS on
 an empty build folder and gave **SIGNOFF PASS** in both variants, func
 (29 checks passed) and shift (30 passed, its record check comparing 28
@@ -70,8 +78,9 @@ the kit gives a typical view only.
 
 ## What is open
 
-Nothing stands in signoff/pending. The items below are weaknesses and
-limits of the signed-off layout that no check fails.
+signoff/pending lists the strict antenna deck's items (drc), open until a
+layout with the memory diodes is signed off. The items below are weaknesses
+and limits of the layout of 9202b93 that no check fails.
 
 - The ECO clock window step holds clk and the result clock to one
   window, which keeps shift groups 2 and 3 inside the limit. Shift
