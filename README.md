@@ -18,8 +18,10 @@ shift groups.
 ![Routed chip with seal ring and fill, make signoff of 9202b93](runs/2026-12-29-result-clock-window.png)
 
 The present flow is **not signed off**. Sign-off's drc check now also
-runs the design's strict antenna deck (see Tools), which the GDS of
-9202b93 fails on three memory inputs (up to a ratio of 264 on Metal4).
+runs the design's strict antenna deck (see Tools). A run of that deck on
+the GDS of this layout (built from 7cc1e79, whose layout is 9202b93's)
+found three memory inputs over the ratio, up to 264 on Metal4; the
+project has not rerun it on that GDS.
 The flow now places a diode beside every memory input and every gate a
 memory drives (Cardston-BCR floorplan, section 8.9); no layout of that
 flow has yet reached the GDS or sign-off, and signoff/pending lists the
