@@ -877,16 +877,6 @@ edges. The 40 um reach follows from the ratio: at most 61.5 um of
 0.2 um wide wire from pin to diode is 12.3 um2, a ratio of 61 on a
 memory pin's gate, which with the memory's own Metal2 stays under 200.
 
-On the repaired tree database of 5ede90a the stage placed 3,556 diodes,
-and legalisation left the farthest 33.3 um from its place. The global
-route then read -0.828 ns of setup at the slow corner and a CUGR wire
-overflow of 12 (-0.846 ns and 10 without the diodes, in the run of
-9202b93). In the same flow the ECO diode step (``5_3_35``) kept 3,432
-diodes, added 114 for gates that the ECO repairs had made, and released
-82 nets for the route; the farthest diode stood 34.9 um from its place.
-That flow had not reached the GDS when this was written, so the strict
-deck has not yet judged a layout with the diodes.
-
 Sign-off runs a strict copy of the kit's antenna deck as the design's
 own deck, made at run time by ``scripts/antenna_deck.sh`` (``make
 antenna-deck``), which counts each metal against a gate only while no

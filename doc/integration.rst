@@ -27,9 +27,8 @@ This datasheet describes the interface as the specification gives it.
 The specification has been revised for a second pass, in which the
 result port makes ``res_clk`` from clock group 3 with a divide-by-two
 register and a half-rate clock gate (Clock, reset and test control,
-section 4). The RTL of that revision has been taken to global route,
-and the design is not signed off. Each measured figure below names the run
-that made it (section 10), and the open items are listed in section 9.
+section 4). Each measured figure below names the run that made it
+(section 10), and the sign-off state and the open items are in section 9.
 
 2  Pads
 =======
@@ -696,11 +695,20 @@ and no pending row holds it.
 9  Sign-off state
 =================
 
-The design is signed off. In the ``make signoff`` of 9202b93 both
-variants, func and shift, ended SIGNOFF PASS, and the project's own
-checks passed (run record of 2026-12-29, "Result clock in the clock
-window, and a signed-off run"). The pending list of the sign-off
-configuration holds no row. The items that bear on integration are below.
+The present layout, that of the flow of 5ede90a with a diode beside
+every memory input and every gate that a memory drives, is not signed
+off. In its ``make signoff`` of e856660 (run record of 2026-12-30,
+"Diodes beside the memories") both variants, func and shift, ended
+SIGNOFF OPEN with drc alone open: the design's strict antenna deck finds
+one gate over the antenna ratio, the D input of the sampler register
+``recip_value[3]`` at 200.8 against 200 from Metal4 up. No memory input
+and no gate that a memory drives is over the ratio. The project's clock
+check fails shift group 0 at 0.617 ns against 0.6 ns. The pending list
+of the sign-off configuration holds both items
+(``cardston:drc:own/antenna_strict/*`` and ``clock_skew``). The table
+gives the figures of the make signoff of 9202b93, the layout before the
+diodes, which ended SIGNOFF PASS before sign-off's drc ran the strict
+deck, except the rows marked e856660. The items that bear on integration are below.
 
 =====================  ====================  ===================================
 Item                   Limit                 Figure
@@ -711,12 +719,17 @@ setup, hold, ports     no negative slack in  func and mbist setup +0.101 ns,
 sensor bus             7.5 ns at 57.5 MHz    +0.101 ns
 result bus             no negative slack     +0.369 ns
 clock insertion        3.5 ns                ``clk`` 3.324 ns, every clock met
-clock skew             0.6 ns                ``clk`` 0.554 ns, shift groups
-                                             0.575, 0.418, 0.263, 0.536 ns
+clock skew             0.6 ns                e856660: ``clk`` 0.559 ns; shift
+                                             group 0 0.617 ns (pending),
+                                             groups 1 to 3 0.518, 0.251,
+                                             0.482 ns
 reset crossings        two-stage             15 of 15 items pass
                        synchronizers
 equivalence            layout equals RTL     six items proved
-DRC                    kit rules, clean      591 rules and density, clean
+DRC                    kit rules, clean      e856660: kit rules and density
+                                             clean; strict antenna deck: one
+                                             gate at 200.8 against 200
+                                             (pending)
 LVS                    clean                 passes in both variants
 record                 figures within 2% of  both variants recorded; shift
                        the recorded run      compared, 28 of 28 items
@@ -737,5 +750,6 @@ Run record                                                 Commit     Figures us
 =========================================================  =========  =============================================
 2026-12-29 Result clock in the clock window, and a         9202b93    slack, sensor and result bus, insertion and
 signed-off run                                                        skew, crossings, equivalence, power and IR
-                                                                      drop of every workload, drc, lvs, record
+                                                                      drop of every workload, lvs, record
+2026-12-30 Diodes beside the memories                      e856660    sign-off state, drc, clock skew
 =========================================================  =========  =============================================

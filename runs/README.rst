@@ -66,6 +66,7 @@ Run                                      Core      Stage      WNS (ns)  TNS (ns)
 2026-12-27-finder-choice, a41d067        2,280 um  GDS        0.166 s   0.000 s   0.042 s   10        0      1.919 mm2  61.7%
 2026-12-28-finder-datamatrix, b207124    2,280 um  GDS        0.101 s   0.000 s   0.066 s   9         0      1.907 mm2  61.4%
 2026-12-29-result-clock-window, 9202b93  2,280 um  GDS        0.101 s   0.000 s   0.066 s   10        0      1.907 mm2  61.4%
+2026-12-30-memory-diodes, 5ede90a        2,280 um  GDS        0.126 s   0.000 s   0.060 s   12        0      1.929 mm2  not read
 =======================================  ========  =========  ========  ========  ========  ========  =====  =========  ======
 
 Utilization counts cells, scan growth and macros over the core, as the
@@ -169,3 +170,9 @@ func setup and fast-corner hold, CUGR's wire overflow, sign-off's cell
 area and utilization. Its sign-off failed on drc alone (one Metal5
 density window), so its DRC column counts the router's violations, as
 in the other rows.
+
+The row of 2026-12-30-memory-diodes is the make signoff of e856660 on
+the flow of 5ede90a, the first layout with the memory diodes: sign-off's
+func setup and fast-corner hold, CUGR's wire overflow, the router's
+violations and sign-off's cell area. Both variants ended SIGNOFF OPEN on
+the strict antenna deck's one gate at 200.8 against 200.

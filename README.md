@@ -17,26 +17,27 @@ shift groups.
 
 ![Routed chip with seal ring and fill, make signoff of 9202b93](runs/2026-12-29-result-clock-window.png)
 
-The present flow is **not signed off**. Sign-off's drc check now also
-runs the design's strict antenna deck (see Tools). A run of that deck on
-the GDS of this layout (built from 7cc1e79, whose layout is 9202b93's)
-found three memory inputs over the ratio, up to 264 on Metal4; the
-project has not rerun it on that GDS.
-The flow now places a diode beside every memory input and every gate a
-memory drives (Cardston-BCR floorplan, section 8.9); no layout of that
-flow has yet reached the GDS or sign-off, and signoff/pending lists the
-item. The figures below are those of 9202b93, before the diodes.
+The present layout is **not signed off**. It is the layout of the flow
+of 5ede90a, with a diode beside every memory input and every gate a
+memory drives (Cardston-BCR floorplan, section 8.9), laid out to GDS and
+signed off by the `make signoff` of e856660 (runs/2026-12-30-memory-diodes.rst).
+Both variants ended SIGNOFF OPEN, func with 28 checks passed and shift
+with 29 (its record check 28 of 28), and drc alone open: the strict
+antenna deck finds one gate over the ratio, the D input of a sampler
+register (`recip_value[3]`) at 200.8 against 200 from Metal4 up, whose
+driver 745 um away is joined only through Metal5. No memory input and no
+gate that a memory drives is over the ratio. signoff/pending holds the
+item. The project's clock check fails shift group 0 at 0.617 ns against
+0.6 ns (pending row `clock_skew`); its other seven checks passed.
 
-The `make signoff` of 9202b93
-(runs/2026-12-29-result-clock-window.rst) ran from synthesis to GDS on
-an empty build folder and gave **SIGNOFF PASS** in both variants, func
-(29 checks passed) and shift (30 passed, its record check comparing 28
-items with the figures that its partial run wrote to runs/signoff.csv).
-Power and IR of the mbist and capture workloads passed, and so did
-every one of the project's own checks: the clock check, hold buffer
-area, utilization, the placed and routed floorplan checks with the bad
-case, the scan shift simulation and the reset simulation. No row stands
-in signoff/pending.
+Figures of that run: func setup +0.126 ns and hold +0.060 ns at the fast
+corner; power and IR drop (estimates, typical-only memory model) func
+151.0 mW at 0.75%, shift 70.8 mW at 0.32%, mbist 148.0 mW at 0.78%,
+capture 49.7 mW at 0.21%; 7.184 m of wire. The table below gives the
+figures of the make signoff of 9202b93 (runs/2026-12-29-result-clock-window.rst),
+the layout before the diodes, which ended SIGNOFF PASS before sign-off's
+drc ran the strict antenna deck; the rows Insertion delay, Routing and
+Sign-off give the present layout's state.
 
 Every script in `flow/scripts` is named by a make rule or by another
 flow script, and the layout is built from synthesis by `make signoff`.
@@ -46,14 +47,16 @@ No ECO script or metal patch of an earlier layout exists.
 
 The table below sets each target of the specification against the
 figure of the make signoff of 9202b93 (runs/2026-12-29-result-clock-window.rst)
-or, for figures that no layout gives, the check that measured them.
+or, for figures that no layout gives, the check that measured them. The
+rows Insertion delay, Routing and Sign-off give the present layout's
+state, from the make signoff of e856660 (runs/2026-12-30-memory-diodes.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 8.695 ns (115 MHz) | met at every corner and mode: func and mbist setup +0.101 ns (the sensor bus), shift +1.562 ns, capture +4.172 ns; hold +0.066 ns at the fast corner (the sampler's `grid_write_address[3]` into GRID1) and +0.125 ns at the slow corner | sign-off's slack item |
 | Sensor bus at 57.5 MHz | 7.5 ns input delay against `pix_clk` at 17.39 ns | met: +0.101 ns at the slow corner (`pix_data[6]` to `data_q[6]`) | sign-off's slack item |
 | Result bus | 6.7 ns output delay against `res_clk` | met: +0.369 ns (`res_data[0]`) | sign-off's slack item |
-| Insertion delay, skew | 3.5 ns from the pad, 0.6 ns within each domain and shift group | met: clk 2.770 to 3.324 ns (0.554 ns of skew), pix_clk 2.453 ns and 0.358 ns, ring_clk 2.365 ns and 0.215 ns, result clock 2.812 ns and 0.024 ns; shift groups 0.575, 0.418, 0.263 and 0.536 ns | `make check-clocks` with sign-off's slow SPEF on the final database |
+| Insertion delay, skew | 3.5 ns from the pad, 0.6 ns within each domain and shift group | not met: shift group 0 0.617 ns (2.716 ns at a locator register to 3.333 ns at a pixel FIFO entry), see signoff/pending; clk 2.716 to 3.276 ns (0.559 ns), pix_clk 2.487 ns and 0.379 ns, ring_clk 2.297 ns and 0.193 ns, result clock 0.038 ns; shift groups 1 to 3 0.518, 0.251 and 0.482 ns (e856660) | `make check-clocks` with sign-off's slow SPEF on the final database |
 | Hold buffers | under 8% of cell area | 0.74% of 1,907,279 um2 of standard cells | `make check-hold-area` |
 | Core utilization | 53% at placement | open: 57.3% placed with scan flops, 61.45% routed without filler, which the floorplan check reports as open up to 2.5 points over the band; the outline is fixed by the locked die area | `make check-floorplan`, `make check-utilization` |
 | Cells | synthesis may hold 1.5 times 60,000 | 92,043 after synthesis; 87,150 by the size check, buffers and ties aside, against 90,000 | sign-off's size item |
@@ -68,11 +71,11 @@ or, for figures that no layout gives, the check that measured them.
 | Coverage | 90% of lines and branches | 98.66% of lines, 96.29% of branches | sign-off's coverage item |
 | Routed ECO stage | no slew, capacitance, fanout or antenna violation, no route marker, at both corners | passes at both corners; setup +0.081 ns and hold +0.078 ns at the slow corner, hold +0.034 ns at the fast corner on the flow's extraction, which the check prints and does not judge | `make flow-eco` |
 | Signal layers | Metal1 to Metal5 | 109,363 routed signal nets on Metal2 to Metal5, none above | `make check-floorplan-routed` |
-| Routing | no router violation, no antenna | 0 router violations, 0 opens of 109,412 signal nets, 7.125 m of wire; antenna item passed | sign-off's routing and antenna items |
+| Routing | no router violation, no antenna | sign-off's routing and antenna items passed, 7.184 m of wire; not met by the strict antenna deck: one gate at 200.8 against 200 from Metal4 up (`recip_value[3]`/D, net25020), see signoff/pending (e856660) | sign-off's routing and antenna items, the strict antenna deck |
 | Fill density | the kit's density rules | met: 591 rules of the kit's deck with density clean; Metal5 52.63% over the die with the channel fill | sign-off's drc item, the flow's density step |
 | Static IR drop | 1.6% at the workload's power | met: func 0.75% on VDD and 0.54% on VSS at 150.9 mW (`func_power` window); shift 0.32% at 70.7 mW; mbist 0.78% at 147.8 mW; capture 0.21% at 49.6 mW (VDD, the worse rail). All are estimates, since the memories have a typical-only model | sign-off's power and ir items |
 | LVS | no error | passes in both variants (4,863 s func, 4,498 s shift) | sign-off's lvs item |
-| Sign-off | SIGNOFF PASS | met: SIGNOFF PASS in both variants, func and shift | `make signoff` |
+| Sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN in both variants, drc alone open on the strict antenna deck's one gate at 200.8 against 200, see signoff/pending (e856660) | `make signoff` |
 
 Timing figures are sign-off's, with its extraction at the slow and fast
 corners and 5% OCV. Figures from the SRAMs' models are estimates where
@@ -80,15 +83,17 @@ the kit gives a typical view only.
 
 ## What is open
 
-signoff/pending lists the strict antenna deck's items (drc), open until a
-layout with the memory diodes is signed off. The items below are weaknesses
-and limits of the layout of 9202b93 that no check fails.
+signoff/pending lists the strict antenna deck's items (drc) and the
+clock check's shift group 0 of the present layout. The items below are
+weaknesses and limits that no check fails, read on the layout of 9202b93
+unless a run is named.
 
 - The ECO clock window step holds clk and the result clock to one
   window, which keeps shift groups 2 and 3 inside the limit. Shift
   groups 0 and 1 also hold the pixel and ring branches, which take the
   test clock through their multiplexers, and no step measures them in
-  shift mode. Group 0 reads 0.575 ns against 0.6 ns.
+  shift mode. Group 0 read 0.575 ns against 0.6 ns in the run of
+  9202b93 and 0.617 ns in that of e856660 (pending).
 - The result clock's new level costs the result bus 0.164 ns of setup,
   which stands at +0.369 ns (+0.533 ns before the level).
 - The window step put 121 buffer levels on 119 clock nets. Each level
@@ -156,7 +161,8 @@ The project needs these installed tools:
   those below, which is what the memories' inputs and the gates they
   drive need (Cardston-BCR floorplan, section 8.9).
   `make check-antenna-deck-bad` shows it flagging a gate whose diode only
-  Metal4 joins and passing one joined on Metal1.
+  Metal4 joins and passing one joined on Metal1. On the full GDS it took
+  about two hours in the make signoff of e856660.
 - KLayout, for the GDS stage and the decks.
 - SymbiYosys with yosys-smtbmc and Yices, for `make formal` only.
 
