@@ -124,15 +124,15 @@ The gate is the D input (0.226 um2) of the scan flop
 about 226 um on Metal4 and 519 um on Metal5, so that the driver joins
 only through Metal5 and the gate carries the Metal4 alone (read from the
 final database's wire). No memory input and no gate that a memory
-drives is in the report; the three memory inputs of 9202b93's layout
-are gone.
+drives is in the report, so none of the memory pins is over the ratio
+in this layout.
 
 5  Sign-off
 ===========
 
 Sign-off started at 03:34 with the two variants' whole runs and the
-partial shift run side by side at four threads each, and ended at about
-07:35:
+partial shift run side by side at four threads each; both variants had
+ended when the summary was read at 07:40:
 
 .. code-block:: text
 

@@ -15,7 +15,7 @@ result port. Configuration and memory BIST run over a serial register
 ring. The chip has 12 SRAMs, 65 pads, full scan in eight chains and four
 shift groups.
 
-![Routed chip with seal ring and fill, make signoff of 9202b93](runs/2026-12-29-result-clock-window.png)
+![Routed chip with seal ring and fill, make signoff of e856660 (flow of 5ede90a)](runs/2026-12-30-memory-diodes.png)
 
 The present layout is **not signed off**. It is the layout of the flow
 of 5ede90a, with a diode beside every memory input and every gate a
